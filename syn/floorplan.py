@@ -70,6 +70,7 @@ def clock_of(cell):
 
 name_rules = [(region, re.compile(pattern)) for region, pattern in BY_NAME]
 counts = {name: 0 for name, *_ in REGIONS}
+assigned = {}
 for cell_name, cell in ctx.cells:
     if cell.type not in CONSTRAINED:
         continue
@@ -79,7 +80,43 @@ for cell_name, cell in ctx.cells:
         region = next((region for region, net in BY_CLOCK if net == clock), None)
     if region is not None:
         ctx.constrainCellToRegion(cell_name, region)
+        assigned[cell_name] = region
         counts[region] += 1
+
+# CROSSING SOURCES
+# An eng_clk flip-flop whose every load is a flip-flop of one faster clock
+# that has a region is the source of a crossing, such as the link's accept
+# level into its rx_sclk synchronizer. It goes to its loads' region, so that
+# the crossing's routed delay stays within the faster clock's period; the
+# longer path into it is then timed in eng_clk, at 20 ns. Sources in a faster
+# clock stay by their own logic.
+region_of_clock = {net: region for region, net in BY_CLOCK}
+crossing_sources = {}
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or "Q" not in cell.ports or cell.ports["Q"].net is None:
+        continue
+    own = clock_of(cell)
+    if own != "eng_clk":
+        continue
+    loads = []
+    for user in cell.ports["Q"].net.users:
+        loads.append(user.cell)
+    if not loads or any(load.type != "TRELLIS_FF" for load in loads):
+        continue
+    sinks = {clock_of(load) for load in loads}
+    if len(sinks) != 1:
+        continue
+    sink = sinks.pop()
+    if sink == own or sink not in region_of_clock:
+        continue
+    region = region_of_clock[sink]
+    if assigned.get(cell_name) == region:
+        continue
+    ctx.constrainCellToRegion(cell_name, region)
+    group = (re.sub(r"_TRELLIS_FF.*$", "", cell_name), sink, region)
+    crossing_sources[group] = crossing_sources.get(group, 0) + 1
+for (source, sink, region), count in sorted(crossing_sources.items()):
+    print(f"floorplan: crossing sources {source} ({count}, to {sink}) in {region}")
 
 print("floorplan: " + ", ".join(f"{region} {count}" for region, count in counts.items()))
 empty = [region for region, count in counts.items() if count == 0]

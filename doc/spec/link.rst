@@ -445,7 +445,7 @@ These are all the crossings in the unit.
      - handshake (toggle request and acknowledge, payload held)
    * - ``eng_clk``
      - ``rx_sclk``
-     - accept (link up)
+     - accept (link up), from an eng_clk flip-flop one cycle behind ``up``
      - 2-flop level sync
    * - ``eng_clk``
      - ``tx_sclk``

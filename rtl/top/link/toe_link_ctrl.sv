@@ -232,8 +232,13 @@ module toe_link_ctrl
     end
 
   // OUTPUTS
-  assign accept      = (state == UP_WAIT) || (state == RUN);
-  assign up          = accept;
+  // accept crosses into rx_sclk, so it leaves from a flip-flop: a LUT in
+  // front of the synchronizer could pass a glitch between two states.
+  assign up          = (state == UP_WAIT) || (state == RUN);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) accept <= 1'b0;
+    else        accept <= up;
   assign send_enable = (state == RUN);
   assign mode        = (state == RUN) ? MODE_RUN : (state == DOWN) ? MODE_TRAIN : MODE_LINKUP;
   assign ack         = commit_count - ack_base;
