@@ -445,7 +445,8 @@ These are all the crossings in the unit.
      - handshake (toggle request and acknowledge, payload held)
    * - ``eng_clk``
      - ``rx_sclk``
-     - accept (link up), from an eng_clk flip-flop one cycle behind ``up``
+     - accept (link up), from an eng_clk flip-flop that takes the next
+       state, so it equals ``up`` in every cycle
      - 2-flop level sync
    * - ``eng_clk``
      - ``tx_sclk``

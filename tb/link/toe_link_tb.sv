@@ -236,6 +236,23 @@ module toe_link_tb;
       unknown_outputs++;
     end
 
+  // ACCEPT
+  // The accept level that goes to the receiver's synchronizer is a flop of
+  // its own, and must equal up in every eng_clk cycle.
+  int accept_mismatches = 0;
+
+  always @(posedge eng_a)
+    if (eng_rst_a_n && side_a.core.ctrl.accept !== side_a.core.ctrl.up) begin
+      if (accept_mismatches < 5) $display("%t A: accept %b, up %b", $realtime, side_a.core.ctrl.accept, side_a.core.ctrl.up);
+      accept_mismatches++;
+    end
+
+  always @(posedge eng_b)
+    if (eng_rst_b_n && side_b.core.ctrl.accept !== side_b.core.ctrl.up) begin
+      if (accept_mismatches < 5) $display("%t B: accept %b, up %b", $realtime, side_b.core.ctrl.accept, side_b.core.ctrl.up);
+      accept_mismatches++;
+    end
+
   // CHECKS
   int passed = 0, failed = 0;
 
@@ -631,6 +648,9 @@ module toe_link_tb;
              $realtime, a_session_before, side_a.core.ctrl.session, b_echo_before, side_b.core.ctrl.echo);
     check(side_a.core.ctrl.session != 8'(b_echo_before) && side_b.core.ctrl.echo == side_a.core.ctrl.session,
           "reconfiguration: A comes back with a session that B takes for a new peer");
+    if (!ok || errors != 0)
+      $display("%t reconfiguration: drained %0d, errors %0d, to B %0d of %0d, to A %0d of %0d, up A %0d B %0d, jumps to B %0d to A %0d",
+               $realtime, ok, errors, b_next, a_sent, a_next, b_sent, a_up, b_up, b_skipped, a_skipped);
     check(ok && errors == 0, "reconfiguration: link back up, each stream whole and in order after one jump");
 
     // LINKUP COPIES 16 AND 17 LINK LOSSES OLD
@@ -667,6 +687,7 @@ module toe_link_tb;
     if (unknown_outputs != 0 || unknown({a_pins, b_pins}))
       $display("%t unknown control outputs %0d, pins A %b B %b", $realtime, unknown_outputs, a_pins, b_pins);
     check(unknown_outputs == 0 && !unknown({a_pins, b_pins}), "no control output or pin unknown after reset");
+    check(accept_mismatches == 0, "accept equals up in every eng_clk cycle");
 
     $display("%t taps A:%s  B:%s  retrains A %0d B %0d", $realtime, taps_text(a_taps), taps_text(b_taps),
              a_retrains, b_retrains);

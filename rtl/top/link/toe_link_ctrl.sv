@@ -118,7 +118,7 @@ module toe_link_ctrl
   logic [4:0]  dwell;
   logic        new_pairing, pairing_changes;
   logic [15:0] ack_base, limit_base;
-  logic        leave_up, goes_down;
+  logic        leave_up, goes_down, handshake_done;
   logic [TRY_BITS-1:0] paired_try;
 
   assign pairing_changes = linkup_event && (!echo_valid || peer_session != echo);
@@ -131,6 +131,9 @@ module toe_link_ctrl
       leave_up = !rx_ok || !tx_open || train_event || pairing_changes ||
                  (linkup_event && !peer_up && peer_try != paired_try);
   end
+
+  // HANDSHAKE takes the partner's current LINKUP after its 31-cycle wait.
+  assign handshake_done = linkup_event && linkup_current && session_chosen && dwell == '1 && tx_open;
 
   // TRY NUMBER
   // Advanced at every loss of the link, so a LINKUP that echoes an older try
@@ -188,7 +191,7 @@ module toe_link_ctrl
           limit_base <= 16'(RX_DEPTH) - committed_words;
           if (new_pairing || pairing_changes) ack_base <= commit_count;
           if (!rx_ok) state <= DOWN;
-          else if (linkup_event && linkup_current && session_chosen && dwell == '1 && tx_open) begin
+          else if (handshake_done) begin
             state       <= UP_WAIT;
             paired_try  <= peer_try;
             new_pairing <= 1'b0;
@@ -233,12 +236,16 @@ module toe_link_ctrl
 
   // OUTPUTS
   // accept crosses into rx_sclk, so it leaves from a flip-flop: a LUT in
-  // front of the synchronizer could pass a glitch between two states.
+  // front of the synchronizer could pass a glitch between two states. The
+  // flop takes the state's next value, so it equals up in every cycle (the
+  // link test checks this at every edge): the state enters UP_WAIT only from
+  // HANDSHAKE, and leaves UP_WAIT and RUN only on leave_up or a flush.
   assign up          = (state == UP_WAIT) || (state == RUN);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) accept <= 1'b0;
-    else        accept <= up;
+    else        accept <= !(flush_synced && state != FLUSH) &&
+                          ((state == HANDSHAKE && rx_ok && handshake_done) || (up && !leave_up));
   assign send_enable = (state == RUN);
   assign mode        = (state == RUN) ? MODE_RUN : (state == DOWN) ? MODE_TRAIN : MODE_LINKUP;
   assign ack         = commit_count - ack_base;

@@ -232,21 +232,28 @@ module toe_link_train
 
   // DELAYF steps on a MOVE edge, so its controls come straight from flops.
   // While the chosen taps are loaded, each lane compares its target with the
-  // tap in the first cycle of a step and moves in the second.
-  logic [8:0] behind;
+  // tap in the first cycle of a step and moves in the second. The compare is
+  // registered in two halves, the upper four bits and the lower three, and
+  // the halves are joined as the move is registered.
+  logic [8:0] upper_above, upper_equal, lower_above;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       delay_loadn <= '1;
       delay_move  <= '0;
-      behind      <= '0;
+      upper_above <= '0;
+      upper_equal <= '0;
+      lower_above <= '0;
     end else begin
       delay_loadn <= (state == LOAD) ? '0 : '1;
       delay_move  <= '0;
-      for (int lane = 0; lane < RX_LANES; lane++)
-        behind[lane] <= target[lane] > tap;
+      for (int lane = 0; lane < RX_LANES; lane++) begin
+        upper_above[lane] <= target[lane][6:3] > tap[6:3];
+        upper_equal[lane] <= target[lane][6:3] == tap[6:3];
+        lower_above[lane] <= target[lane][2:0] > tap[2:0];
+      end
       if (state == MOVE && count == 5'd0) delay_move <= '1;
-      if (state == SET && count == 5'd1) delay_move <= behind;
+      if (state == SET && count == 5'd1) delay_move <= upper_above | (upper_equal & lower_above);
     end
 
   assign delay_direction = 1'b0;

@@ -39,11 +39,12 @@ module toe_link_tx_word
   logic         credit_wanted, message_wanted;
   logic [15:0]  sent_ack, sent_limit;
   logic [5:0]   since_credit;
+  logic         since_full;              // since_credit == '1, kept in a flop of its own
 
   logic [63:0] linkup_word, credit_word;
 
   assign message_wanted = mode == MODE_RUN && fifo_open && fifo_count != '0;
-  assign credit_wanted  = up && mode != MODE_TRAIN && (credit_changed || since_credit == '1);
+  assign credit_wanted  = up && mode != MODE_TRAIN && (credit_changed || since_full);
 
   assign linkup_word = {OP_LINKUP, session, echo, echo_valid, up, try_number, echo_try, ack, limit};
   assign credit_word = {OP_CREDIT, 28'd0, ack, limit};
@@ -74,6 +75,7 @@ module toe_link_tx_word
       sent_ack       <= '0;
       sent_limit     <= '0;
       since_credit   <= '0;
+      since_full     <= 1'b0;
       start_planned  <= 1'b0;
       credit_changed <= 1'b0;
       differs        <= 1'b0;
@@ -93,6 +95,7 @@ module toe_link_tx_word
       end else begin
         start_planned <= 1'b0;
         since_credit  <= since_credit + 6'd1;
+        since_full    <= since_credit == 6'h3e;
         if (remaining != '0) begin
           word      <= rest[63:0];
           rest      <= rest >> 64;
@@ -108,6 +111,7 @@ module toe_link_tx_word
           sent_ack     <= ack;
           sent_limit   <= limit;
           since_credit <= '0;
+          since_full   <= 1'b0;
         end else if (mode == MODE_LINKUP)
           word <= linkup_word;
         else
