@@ -31,10 +31,10 @@ targeted. Figures are seed 1 unless the row says otherwise.
      - 6 (6)
      - ``dstore-ooc``, store RTL of cc42d5b
    * - link above the gearing, rx and tx (200 MHz), eng (67 MHz)
-     - 213.2, 220.7 and 82.1 MHz, worst of 4 seeds
-     - 4,432 (4,000 for both directions)
+     - 213.2, 208.7 and 77.1 MHz, worst of 4 seeds
+     - 4,398 placed (4,000 for both directions)
      - 6 (4)
-     - ``link-ooc``, link RTL of 9d5af74
+     - ``link-ooc``, commit 3fc5fc7
    * - USB bridge logic, usb side (80 MHz), eng side (67 MHz)
      - 157.3 and 478.2 MHz
      - 652 (1,500 with the register file)
@@ -95,3 +95,12 @@ hold flags in the start logic reached only 134.7 MHz until they were
 registered. The link's transmit side fell to 189.8 MHz on seed 2 in an
 intermediate version of the shorter transmit path, and registering the
 CREDIT compare and driving the framer's start from a flip-flop closed it.
+When the link's accept level was first registered in eng_clk (commit
+b0e2e74), the unit missed 200 MHz on two seeds with no change to either
+path: seed 1's tx_sclk reached 196.4 MHz through the framer's credit timer
+(the all-ones decode of its six-bit count, then the credit and start
+decisions, 5.09 ns) and seed 2's rx_sclk 200.0 MHz through the training's
+tap compare (a seven-bit magnitude compare and four LUT levels, 5.00 ns).
+The timer's decode became a flop of its own and the compare is registered
+in two halves, each with the same cycle behaviour, and every seed met
+(commit 3fc5fc7).

@@ -4,12 +4,16 @@ import re
 # The LFE5U-85F has 52 DP16KD sites in each of rows 22, 46, 70 and 82, at
 # columns 4 to 120; the 26th site of a row is at column 60 and the 27th at 62,
 # so the halves split between columns 61 and 62. A slice needs 30 sites.
-# Slices 0 and 1 take the halves of row 22 and six sites each from the ends of
-# row 46, two more than they need. The static placer's legaliser does not
-# finish when a region has too few sites, so we keep a margin. Slices 2 and 3
-# take the halves of rows 70 and 82. The middle of row 46 is left to the link, the store and
-# later the trace.
-ROW_46_END_SITES = 6
+# The block RAMs of slices 0 and 1 take the halves of rows 22 and 46, and
+# those of slices 2 and 3 the halves of rows 70 and 82.
+#
+# Every region is a rectangle, and a block RAM region begins and ends on a
+# block RAM row. The annealing refinement picks a new site for a constrained
+# cell near its place, clamped to the bounding box of its region, and retries
+# until the site is in the region. A cell left outside a region that has no
+# site of its type near the clamped place makes the refinement retry
+# forever. An earlier floorplan, which gave slices 0 and 1 six sites each
+# from the ends of row 46, stopped seeds in the refinement.
 
 # REGIONS
 # (region, x0, y0, x1, y1); tiles inclusive.
@@ -22,6 +26,10 @@ REGIONS = [
     ("receive", 1, 12, 24, 90),
     ("transmit", 102, 12, 125, 90),
     ("sdram", 10, 1, 116, 10),
+    ("slice0_ram", 1, 22, 61, 46),
+    ("slice1_ram", 62, 22, 125, 46),
+    ("slice2_ram", 1, 70, 61, 82),
+    ("slice3_ram", 62, 70, 125, 82),
 ]
 
 # Cells go to a region by name, or else by the clock of their flip-flop, so
@@ -49,18 +57,6 @@ CONSTRAINED = {"TRELLIS_FF", "DP16KD", "PDPW16KD"}
 for name, x0, y0, x1, y1 in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-# The bel range of the Python API iterates only in a plain for loop.
-row_46 = []
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) == "DP16KD" and ctx.getBelLocation(bel).y == 46:
-        row_46.append(bel)
-row_46.sort(key=lambda bel: ctx.getBelLocation(bel).x)
-for bel in row_46[:ROW_46_END_SITES]:
-    ctx.addBelToRegion("slice0", bel)
-for bel in row_46[-ROW_46_END_SITES:]:
-    ctx.addBelToRegion("slice1", bel)
-
-
 def clock_of(cell):
     for port in ("CLK", "CLKA", "CLKW"):
         if port in cell.ports and cell.ports[port].net is not None:
@@ -75,6 +71,8 @@ for cell_name, cell in ctx.cells:
     if cell.type not in CONSTRAINED:
         continue
     region = next((region for region, pattern in name_rules if pattern.search(cell_name)), None)
+    if region is not None and cell.type != "TRELLIS_FF":
+        region += "_ram"
     if region is None and cell.type == "TRELLIS_FF":
         clock = clock_of(cell)
         region = next((region for region, net in BY_CLOCK if net == clock), None)
