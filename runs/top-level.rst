@@ -12,6 +12,13 @@ register access goes through the USB pins with the host library.
 Regression
 ----------
 
+The link's accept level is now a flop of its own (commit 3fc5fc7). At that
+commit ``make toptb-quick`` gave 27 passed and 0 failed with all 17 planted
+testbench faults caught, ``make toptb-full`` gave the same figures as below
+(maximum 1,063 ns, mean 668 ns, none over 2 us), ``make toptb-netlist`` and
+``make toptb-icarus`` passed, and ``make toptb-coverage`` gave 98.2% of 3,212
+lines. The record below is of commit 227396c.
+
 ``python3 tb/top/run.py`` at commit 227396c gave 26 passed and 0 failed, and
 ``--faults`` caught all 17 planted testbench faults. The new cases since the
 last record:
