@@ -180,13 +180,21 @@ Floorplan
 
 Block RAM sits in four rows of 52 DP16KD sites (rows 22, 46, 70 and 82,
 columns 4 to 120). The 26th site of a row is at column 60 and the 27th at
-column 62, so each half of a row holds 26 sites. A slice needs 30 block RAMs.
-Slices 0 and 1 get six sites each from the ends of row 46 rather than four,
-two more than they need. The static placer's legaliser does not finish when a
-region has too few sites: the first image run split the rows at column 63,
-which left slice 1 with 29 sites for 30 block RAMs, and all four seeds stalled
-in legalisation. ``syn/floorplan.py`` runs before placement and gives
-nextpnr these regions (tile coordinates, inclusive):
+column 62, so each half of a row holds 26 sites. A slice needs 30 block RAMs,
+so each slice's block RAMs get the halves of two rows on its side. The static
+placer's legaliser does not finish when a region has too few sites: the first
+image run split the rows at column 63, which left slice 1 with 29 sites for 30
+block RAMs, and all four seeds stalled in legalisation.
+
+Every region is a rectangle, and a block RAM region begins and ends on a block
+RAM row. The annealing refinement after the static placer picks a new site
+for a constrained cell near its place, clamped to the bounding box of its
+region, and retries until the site is in the region. A floorplan that gave
+slices 0 and 1 their logic rows and six sites each from the ends of row 46
+had points in that bounding box with no site of the region near them, and
+seeds stopped there for more than an hour with the CPU busy.
+``syn/floorplan.py`` runs before placement and gives nextpnr these regions
+(tile coordinates, inclusive):
 
 .. list-table::
    :header-rows: 1
@@ -197,17 +205,25 @@ nextpnr these regions (tile coordinates, inclusive):
      - contents
    * - slice0, slice1
      - 1 to 61, 62 to 125
-     - 1 to 34, and the six end sites of row 46 on their side
-     - engine slices 0 and 1 (the two halves of row 22)
+     - 1 to 34
+     - flip-flops of engine slices 0 and 1
+   * - slice0_ram, slice1_ram
+     - 1 to 61, 62 to 125
+     - 22 to 46
+     - block RAMs of slices 0 and 1 (the halves of rows 22 and 46)
    * - slice2, slice3
      - 1 to 61, 62 to 125
      - 58 to 94
-     - engine slices 2 and 3 (the two halves of rows 70 and 82)
+     - flip-flops of engine slices 2 and 3
+   * - slice2_ram, slice3_ram
+     - 1 to 61, 62 to 125
+     - 70 to 82
+     - block RAMs of slices 2 and 3 (the halves of rows 70 and 82)
    * - core
      - 16 to 110
      - 35 to 57
      - every other eng_clk flip-flop: router, arbiter, the link's and the
-       store's engine sides, egress merge
+       store's engine sides, egress merge, register file, trace capture
    * - receive
      - 1 to 24
      - 12 to 90
@@ -222,12 +238,16 @@ nextpnr these regions (tile coordinates, inclusive):
      - mem_clk flip-flops, under the top banks
 
 Slice cells are found by name (``engine.g_slice[k]``), the others by the
-clock of their flip-flop. Only flip-flops and block RAMs are constrained, and
-block RAMs only for the slices. LUTs follow their loads, and a carry chain or
-a distributed RAM must stay in one region, which the script cannot see from
-the Python interface. The script prints the number of cells per region and
-stops the run if a region matches none, so a renamed hierarchy or clock
-cannot silently drop the floorplan.
+clock of their flip-flop. An eng_clk flip-flop whose loads are all
+flip-flops of one of the faster clocks above (the link's accept level, the
+transmit control payload, some Gray pointer bits) is placed in that clock's
+region instead, so that the crossing's routed delay stays within the faster
+period. Only flip-flops and block RAMs are constrained, and block RAMs only
+for the slices. LUTs follow their loads, and a carry chain or a distributed
+RAM must stay in one region, which the script cannot see from the Python
+interface. The script prints the number of cells per region and the crossing
+sources it moved, and stops the run if a region matches none, so a renamed
+hierarchy or clock cannot silently drop the floorplan.
 
 Checks
 ------
