@@ -181,7 +181,8 @@ Floorplan
 Block RAM sits in four rows of 52 DP16KD sites (rows 22, 46, 70 and 82,
 columns 4 to 120). The 26th site of a row is at column 60 and the 27th at
 column 62, so each half of a row holds 26 sites. A slice needs 30 block RAMs,
-so each slice's block RAMs get the halves of two rows on its side. The static
+so each slice's block RAMs get the halves of two rows on its side, and the
+other block RAMs take row 46. The static
 placer's legaliser does not finish when a region has too few sites: the first
 image run split the rows at column 63, which left slice 1 with 29 sites for 30
 block RAMs, and all four seeds stalled in legalisation.
@@ -219,6 +220,10 @@ seeds stopped there for more than an hour with the CPU busy.
      - 1 to 61, 62 to 125
      - 70 to 82
      - block RAMs of slices 2 and 3 (the halves of rows 70 and 82)
+   * - middle_ram
+     - 1 to 125
+     - 46
+     - every other block RAM: link, store, register file, trace capture
    * - core
      - 16 to 110
      - 35 to 57
@@ -242,8 +247,12 @@ clock of their flip-flop. An eng_clk flip-flop whose loads are all
 flip-flops of one of the faster clocks above (the link's accept level, the
 transmit control payload, some Gray pointer bits) is placed in that clock's
 region instead, so that the crossing's routed delay stays within the faster
-period. Only flip-flops and block RAMs are constrained, and block RAMs only
-for the slices. LUTs follow their loads, and a carry chain or a distributed
+period. Only flip-flops and block RAMs are constrained. On seed 4 of commit
+3ea412b the store and the trace capture, whose block RAMs were then free,
+took six of slice 0's sites in row 22 and pushed ten of its block RAMs into
+row 46, and eng_clk missed its target by 0.06 ns on a path inside slice 0
+that ran between the two rows. Every block RAM outside the slices now takes
+row 46. LUTs follow their loads, and a carry chain or a distributed
 RAM must stay in one region, which the script cannot see from the Python
 interface. The script prints the number of cells per region and the crossing
 sources it moved, and stops the run if a region matches none, so a renamed

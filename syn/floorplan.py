@@ -5,7 +5,10 @@ import re
 # columns 4 to 120; the 26th site of a row is at column 60 and the 27th at 62,
 # so the halves split between columns 61 and 62. A slice needs 30 sites.
 # The block RAMs of slices 0 and 1 take the halves of rows 22 and 46, and
-# those of slices 2 and 3 the halves of rows 70 and 82.
+# those of slices 2 and 3 the halves of rows 70 and 82. Every other block RAM
+# (link, store, register file, trace) takes row 46, so that none of them
+# displaces a slice from row 22, and eight sites of row 46 are left for the
+# four block RAMs that each of slices 0 and 1 cannot fit in its half of row 22.
 #
 # Every region is a rectangle, and a block RAM region begins and ends on a
 # block RAM row. The annealing refinement picks a new site for a constrained
@@ -30,6 +33,7 @@ REGIONS = [
     ("slice1_ram", 62, 22, 125, 46),
     ("slice2_ram", 1, 70, 61, 82),
     ("slice3_ram", 62, 70, 125, 82),
+    ("middle_ram", 1, 46, 125, 46),
 ]
 
 # Cells go to a region by name, or else by the clock of their flip-flop, so
@@ -48,8 +52,8 @@ BY_CLOCK = [
     ("core", "eng_clk"),
 ]
 
-# Only flip-flops and block RAMs are constrained, and block RAMs only by name,
-# because the SDRAM and gearing regions hold no block RAM sites. LUTs follow
+# Only flip-flops and block RAMs are constrained, and block RAMs only by name
+# or to row 46, because the SDRAM and gearing regions hold no block RAM sites. LUTs follow
 # their loads, and a carry chain or a distributed RAM is a cluster whose cells
 # must share one region, which the Python API cannot see.
 CONSTRAINED = {"TRELLIS_FF", "DP16KD", "PDPW16KD"}
@@ -76,6 +80,8 @@ for cell_name, cell in ctx.cells:
     if region is None and cell.type == "TRELLIS_FF":
         clock = clock_of(cell)
         region = next((region for region, net in BY_CLOCK if net == clock), None)
+    elif region is None:
+        region = "middle_ram"
     if region is not None:
         ctx.constrainCellToRegion(cell_name, region)
         assigned[cell_name] = region
