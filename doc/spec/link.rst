@@ -809,7 +809,24 @@ steps and CFLAG, ECLKSYNCB stop, CLKDIVF division and ALIGNWD, ODDRX2F to
 IDDRX2F and IDDRX2F ALIGNWD). The unit test also checks that no control
 output and no pin of either side is unknown after reset, which only a
 four-state simulator can see: ``make link-test-icarus`` runs it in Icarus,
-outside CI (about 12 minutes on this revision).
+outside CI (about 12 minutes on this revision). It checks at every eng_clk
+edge that the accept level sent to the receiver equals ``up``.
+
+A stream counts as drained when every message before the first unknown
+opcode still due has arrived and both transmit queues are empty, since a
+message with an unknown opcode is committed, acknowledged and dropped, and
+never reaches the engine. The earlier rule waited for the unknown message
+itself, and a batch that happened to end on one timed out although nothing
+was lost. That false failure appeared in the Icarus run once accept was
+registered a cycle behind ``up`` (commit b0e2e74), which only moved where a
+batch ended; it was first taken for a loss. With the receiver forced to
+refuse a trailing unknown message, in a separate testbench, the new rule
+fails as it should, because the sender's queue never empties. Forcing ``accept`` later still in
+a separate testbench lost no message with up to 48 rx_sclk cycles of extra
+lag and lost the first two messages after bring-up with 64. Across 13
+link-ups the partner's first message reached the receiver 347 to 620 ns
+after it began accepting. That margin is the round trip through the control
+crossing, the framer and the receive pipeline, and no logic enforces it.
 ``make link-ooc`` places and routes ``toe_link_core`` out of context on four
 seeds. As a one-off check of the gearing, a throwaway top with a PLL, the link
 and pins in banks 2, 3, 6 and 7 was placed and routed on one seed with its

@@ -277,12 +277,27 @@ module toe_link_tb;
     end
   endtask
 
+  // A message with an unknown opcode never reaches the engine, so a stream
+  // that ends on one is drained once every message before it has arrived and
+  // the sender's queue is empty, which shows that the partner acknowledged it.
+  function automatic int first_good(input int stream, input int number);
+    while (kind_of(stream, number) == KIND_BAD) number++;
+    return number;
+  endfunction
+
+  function automatic bit queue_empty(input bit side_b_queue);
+    if (!side_b_queue)
+      return !eng_rst_a_n || side_a.core.tx_queue.acked_message == side_a.core.tx_queue.tail_message;
+    return !eng_rst_b_n || side_b.core.tx_queue.acked_message == side_b.core.tx_queue.tail_message;
+  endfunction
+
   // Count what is still to arrive, and wait for the receivers to catch up.
   task automatic drain(input int timeout_us, output bit ok);
     ok = 0;
     for (int t = 0; t < timeout_us * 10; t++) begin
       #100000;
-      if (b_next >= a_sent && a_next >= b_sent && !a_msg_valid && !b_msg_valid) begin
+      if (first_good(0, b_next) >= a_sent && first_good(1, a_next) >= b_sent && !a_msg_valid && !b_msg_valid &&
+          queue_empty(0) && queue_empty(1)) begin
         ok = 1;
         return;
       end
