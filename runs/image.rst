@@ -4,19 +4,26 @@ Whole image
 The whole design, with the USB bridge, the register file and trace capture,
 was synthesized with ``synth_ecp5 -nowidelut`` and placed and routed with
 ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static``, the LPF
-and the floorplan script, without ``--timing-allow-fail``. The runs of this
-record are of commit 227396c (``make image IMAGE_SEEDS="1 2"``, then seeds 3
-and 4 by ``syn/pnr.sh`` on the same netlist) and of commit 015d52a (four
-seeds, ``make image``). The later commits change only the reset value of the
-chain limit field (16 to 17) and tests.
+and the floorplan script, without ``--timing-allow-fail``. Each run below is
+``make image`` on four seeds of one commit, or ``syn/pnr.sh`` on the netlist
+that ``make image`` synthesized from the same RTL where the record says so.
+``syn/summary.py`` fails a seed on any clock below its target, any hold line,
+any ``ERROR`` line, and any path between two clocks longer than the faster
+clock's period.
 
 Results
 -------
 
-.. list-table:: Fmax in MHz (target), commit 227396c
+The runs of this record are ``make image`` at commit cd23270 and at commit
+3ea412b, four seeds each, with seed 1 committed. The later commits change
+tests and documents only. At cd23270 the image summary passes: the committed
+seed and seed 4 meet every clock, as ``make image`` requires. Seeds 2 and 3
+miss eng_clk, so every reported clock on four seeds is not met.
+
+.. list-table:: Fmax in MHz (target)
    :header-rows: 1
 
-   * - seed
+   * - run
      - eng_clk (50)
      - mem_clk (100)
      - rx_sclk (150)
@@ -25,55 +32,218 @@ Results
      - ref_clk (25)
      - run time
      - summary
-   * - 2
-     - 53.35
-     - 133.78
-     - 216.78
-     - 199.24
-     - 113.31
-     - 107.53
-     - 4,773 s
-     - every clock met, no hold line; crossing eng_clk to rx_sclk 6.68 ns
-       against its 6.67 ns bound
-   * - 1, 3, 4
-     - not finished
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - seed 1 was routing with about 103,000 arcs left after 3,500 s of
-       routing, seed 3 routing, seed 4 still in the annealing refinement,
-       when this record was committed
+   * - cd23270 seed 1
+     - 51.24
+     - 117.37
+     - 216.12
+     - 204.58
+     - 126.98
+     - 93.87
+     - 6,206 s
+     - every clock met
+   * - cd23270 seed 2
+     - 48.27
+     - 126.37
+     - 189.65
+     - 197.71
+     - 126.82
+     - 88.51
+     - 3,624 s
+     - eng_clk missed at 48.27 MHz, target 50.00
+   * - cd23270 seed 3
+     - 48.80
+     - 124.18
+     - 209.60
+     - 204.88
+     - 127.31
+     - 91.73
+     - 3,982 s
+     - eng_clk missed at 48.80 MHz, target 50.00
+   * - cd23270 seed 4
+     - 51.16
+     - 117.40
+     - 214.00
+     - 190.29
+     - 114.98
+     - 90.83
+     - 6,390 s
+     - every clock met
+   * - 3ea412b seed 1
+     - 49.96
+     - 121.20
+     - 194.78
+     - 212.90
+     - 109.65
+     - 90.01
+     - 8,114 s
+     - eng_clk missed at 49.96 MHz, target 50.00
+   * - 3ea412b seed 2
+     - 51.22
+     - 122.74
+     - 205.63
+     - 226.19
+     - 116.25
+     - 87.80
+     - 5,023 s
+     - every clock met
+   * - 3ea412b seed 3
+     - 51.07
+     - 130.79
+     - 201.05
+     - 208.20
+     - 113.08
+     - 87.71
+     - 4,977 s
+     - every clock met
+   * - 3ea412b seed 4
+     - 49.86
+     - 126.97
+     - 188.39
+     - 207.13
+     - 121.67
+     - 93.57
+     - 3,923 s
+     - eng_clk missed at 49.86 MHz, target 50.00
 
-nextpnr now reports usb_clk, so every clock that carries logic is reported.
-No log has a hold-violation line (runs/hold.rst says what that covers). The
-edge clocks are not reported, because they drive only I/O-cell gearing.
+The summary's lines for the committed seed at cd23270:
 
-The image summary bounds the routed delay of every path between two clocks
-by the faster clock's period. On seed 2 one path misses that bound by 10 ps:
-``link.core.accept_sync``, a one-bit level from eng_clk into the first flop
-of its rx_sclk synchronizer, 6.68 ns against 6.67 ns, of which 6.11 ns is
-routing from the middle of the die to the receive logic at the left edge.
-The bound exists for the Gray-coded pointers, whose bits must arrive within
-one period of each other; for a one-bit level it only adds a cycle of
-latency. The check is kept as it is, so seed 2 counts as not met. The
-synchronizer's input also passes through a LUT, which should be a flip-flop
-in the source domain; this is listed in the known issues.
+.. code-block:: text
 
-.. list-table:: Utilization, commit 227396c
+   seed 1 (committed): run time 6206 s, hold violation lines 0
+     eng_clk                                     51.24 MHz  target   50.00  met
+     link.rx_sclk                               216.12 MHz  target  150.01  met
+     link.tx_sclk                               204.58 MHz  target  150.01  met
+     mem_clk                                    117.37 MHz  target  100.00  met
+     usb_clk$TRELLIS_IO_IN                      126.98 MHz  target   60.00  met
+     crossing eng_clk -> link.rx_sclk: 1.17 ns, bound 6.67 ns
+   committed seed 1: met; other seeds met: [4]
+   image: 1 passed, 0 failed
+
+
+Every seed of these runs had no hold-violation line (runs/hold.rst says what
+that covers). nextpnr reports every clock that carries logic, usb_clk
+included. The edge clocks are not reported, because they drive only I/O-cell
+gearing.
+
+The accept crossing
+-------------------
+
+On seed 2 of commit 227396c the path from the link's ``accept`` level into
+the first flop of its rx_sclk synchronizer took 6.68 ns against the 6.67 ns
+bound, 6.11 ns of it routing from a LUT in the middle of the die to the
+receive logic at the left edge. ``accept`` is now a flip-flop that takes the
+link control's next state, so it equals ``up`` in every cycle, and the
+floorplan places an eng_clk flip-flop whose loads are all flip-flops of one
+faster clock beside those loads. On every seed since, this crossing took
+1.0 to 1.3 ns.
+
+Seeds stopped in the refinement
+-------------------------------
+
+Seeds 1, 3 and 4 of commit 227396c, seeds 1, 3 and 4 of 015d52a, seed 1 of
+b0e2e74 and seed 4 of 3fc5fc7 stayed at one iteration of the annealing
+refinement for an hour or more with the CPU busy, while the other seeds left
+it within minutes. The refinement picks a new site for a constrained cell
+near its place, clamped to the bounding box of its region, and retries until
+the site is in the region. The regions of slices 0 and 1 were their logic
+rectangles plus six block RAM sites each at the ends of row 46, so their
+bounding boxes held points with no site of the region near them. Since
+commit 3ea412b every region is a rectangle and the slices' block RAMs have
+regions of their own that begin and end on block RAM rows. None of the
+eight seeds run since has stopped in the refinement. Their whole runs took
+3,600 to 8,100 s, the longest ones in router iterations of several minutes
+each.
+
+eng_clk
+-------
+
+eng_clk has at most 2.5% of margin on these runs, and the worst path
+differs by seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - eng_clk
+     - worst path
+     - routing of the path
+   * - 3ea412b seed 1
+     - 49.96 MHz
+     - slice 1's release FIFO head to slice 2's reply stage
+     - 16.17 of 20.02 ns
+   * - 3ea412b seed 2
+     - 51.22 MHz
+     - slice 0's release FIFO head to slice 1's release FIFO head
+     - 15.55 of 19.52 ns
+   * - 3ea412b seed 3
+     - 51.07 MHz
+     - slice 1's reply FIFO head to slice 2's reply FIFO head
+     - 16.20 of 19.58 ns
+   * - 3ea412b seed 4
+     - 49.86 MHz
+     - slice 0's chain-full flag to its append decision, through its
+       block RAMs in rows 22 and 46
+     - 15.41 of 20.06 ns
+   * - cd23270 seed 1
+     - 51.24 MHz
+     - slice 1's S6 stage to the write enable of its release FIFO
+     - 16.32 of 19.51 ns
+   * - cd23270 seed 2
+     - 48.27 MHz
+     - the link's transmit queue through the egress merge to the transmit
+       FIFO's write pointer, then beside the transmit pins
+     - 17.36 of 20.72 ns
+   * - cd23270 seed 3
+     - 48.80 MHz
+     - slice 0's walk flags to its append decision
+     - 15.67 of 20.49 ns
+   * - cd23270 seed 4
+     - 51.16 MHz
+     - slice 1's S6 stage to the write enable of its release FIFO
+     - 16.40 of 19.55 ns
+
+Most of these paths run from one slice to another through the arbiter's
+release horizon or reply merge, which decide in one cycle from every slice's
+FIFO heads, or across one slice. The slices sit in the four quadrants of the
+die, so about 16 ns of the 20 ns period is routing. Three floorplan changes
+were made for eng_clk, each from a report:
+
+- Every region a rectangle (3ea412b), for the seeds that stopped in the
+  refinement. Two of four seeds met.
+- Every block RAM outside the slices in row 46 (cd23270). On seed 4 of
+  3ea412b the store's and the trace's block RAMs, then free, had taken six
+  of slice 0's sites in row 22, and its worst path ran between rows 22 and
+  46. Two of four seeds met again, and the two misses were deeper (48.27
+  and 48.80 MHz).
+- Crossing sources moved only when they have no clock enable, so that the
+  ``accept`` flop moves and the transmit FIFO's write pointer and control
+  payload stay by their logic. On seed 2 of cd23270 the worst path had
+  ended at a write pointer bit moved beside the transmit pins. This variant
+  of cd23270's floorplan script is not committed. It was run with
+  ``syn/pnr.sh`` on cd23270's netlist: seeds 2 and 4 met every clock
+  (eng_clk 52.86 and 51.48 MHz), seed 3 was still routing when this was
+  written, and seed 1 was stopped after 1,900 s of routing with 142,000 arcs
+  left, in router iterations of several minutes each.
+
+A register between the slices and the merge would take these paths out of
+one cycle, at one engine cycle more on the release path. That is an engine
+change and is not made here.
+
+Utilization
+-----------
+
+.. list-table:: Utilization, commit cd23270
    :header-rows: 1
 
    * - resource
      - synthesis
-     - placed, seed 2
+     - placed, seed 1
    * - LUT4 (with carry and distributed RAM)
-     - 56,156 (47,462 LUT4, 2,970 CCU2C, 1,377 TRELLIS_DPR16X4), 67.1%
-     - 63,376 TRELLIS_COMB, 75.8%
+     - 56,541 (47,899 LUT4, 2,944 CCU2C, 1,377 TRELLIS_DPR16X4), 67.6%
+     - 63,723 TRELLIS_COMB, 76.2%
    * - flip-flops
-     - 26,259, 31.4%
-     - 26,150
+     - 26,279, 31.4%
+     - 26,170
    * - block RAM
      - 150 (78 DP16KD, 72 PDPW16KD), 72.1%
      - 150
@@ -82,18 +252,10 @@ in the source domain; this is listed in the known issues.
      - 97
 
 Against the requirements' estimates (45,300 LUTs and 144 block RAMs, 152 after
-review finding R10) the image uses 56,156 LUT4 and 150 block RAMs. Nothing
+review finding R10) the image uses 56,541 LUT4 and 150 block RAMs. Nothing
 was cut or padded to meet them.
 
-The eng_clk critical path on seed 2 (18.75 ns, 3.60 ns of logic and 15.15 ns
-of routing) runs from slice 2's reply FIFO through the arbiter's reply merge
-to the other slices, whose block RAM rows sit at the corners of the die. The
-router took 4,773 s on seed 2, against about 2,000 s before the new units,
-and seeds 1, 3 and 4 took longer in the annealing refinement and the router.
-
-.. image:: image-placement-seed2.png
-
-The picture colours the new units as OTHER.
+.. image:: image-placement-seed1.png
 
 Earlier runs
 ------------
@@ -112,9 +274,19 @@ Earlier runs
        seed 1 only
      - every clock met, eng_clk 50.68 MHz, usb_clk 115.14 MHz, routing
        about 6,700 s
-   * - commit 015d52a, four seeds
+   * - commit 015d52a
      - seed 2: every clock met (eng 52.59, mem 127.86, rx 183.39, tx
-       231.75, usb 108.26 MHz), no hold line, 6,765 s; the same
-       eng_clk to rx_sclk crossing at its 6.67 ns bound, which the summary
-       counts as a miss. Seeds 1, 3 and 4 were stopped after an hour in the
-       annealing refinement to free cores for the runs of 227396c.
+       231.75, usb 108.26 MHz) with the accept crossing at its bound, 6,765
+       s; seeds 1, 3 and 4 stopped in the refinement
+   * - commit 227396c
+     - seed 2: every clock met (eng 53.35, mem 133.78, rx 216.78, tx 199.24,
+       usb 113.31 MHz), accept crossing 6.68 ns against 6.67 ns, 4,773 s;
+       seeds 1, 3 and 4 stopped in the refinement or were still routing
+       after 100 minutes
+   * - commit b0e2e74 (accept registered a cycle behind ``up``, crossing
+       sources moved)
+     - stopped after an hour: seed 1 in the refinement, seeds 2 to 4
+       routing
+   * - commit 3fc5fc7 (accept from the next state)
+     - stopped after an hour: seed 4 in the refinement, seeds 1 to 3
+       routing

@@ -24,6 +24,9 @@ UNITS = [
     ("STORE", r"^store\.", (240, 110, 200)),
     ("EGRESS", r"^egress\.", (255, 255, 255)),
     ("CLOCKS", r"^(clocks|resets)\.", (160, 160, 160)),
+    ("USB", r"^usb", (60, 170, 130)),
+    ("REGISTERS", r"^regs\.", (200, 140, 100)),
+    ("TRACE", r"^trace\.", (150, 60, 130)),
     ("OTHER", r".", (100, 100, 100)),
 ]
 
