@@ -220,10 +220,12 @@ were made for eng_clk, each from a report:
   payload stay by their logic. On seed 2 of cd23270 the worst path had
   ended at a write pointer bit moved beside the transmit pins. This variant
   of cd23270's floorplan script is not committed. It was run with
-  ``syn/pnr.sh`` on cd23270's netlist: seeds 2 and 4 met every clock
-  (eng_clk 52.86 and 51.48 MHz), seed 3 was still routing when this was
-  written, and seed 1 was stopped after 1,900 s of routing with 142,000 arcs
-  left, in router iterations of several minutes each.
+  ``syn/pnr.sh`` on cd23270's netlist. Seeds 2, 3 and 4 met every clock
+  (eng_clk 52.86, 50.97 and 51.48 MHz, eng_clk to rx_sclk crossing 1.00 to
+  1.16 ns), with no hold line. Seed 1 was stopped after 1,900 s of routing
+  with 142,000 arcs left, in router iterations of several minutes each, so
+  the variant has no four-seed result. It is the next step, with the
+  committed seed run to the end.
 
 A register between the slices and the merge would take these paths out of
 one cycle, at one engine cycle more on the release path. That is an engine
