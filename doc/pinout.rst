@@ -243,11 +243,14 @@ seeds stopped there for more than an hour with the CPU busy.
      - mem_clk flip-flops, under the top banks
 
 Slice cells are found by name (``engine.g_slice[k]``), the others by the
-clock of their flip-flop. An eng_clk flip-flop whose loads are all
-flip-flops of one of the faster clocks above (the link's accept level, the
-transmit control payload, some Gray pointer bits) is placed in that clock's
-region instead, so that the crossing's routed delay stays within the faster
-period. Only flip-flops and block RAMs are constrained. On seed 4 of commit
+clock of their flip-flop. An eng_clk flip-flop without a clock enable whose
+loads are all flip-flops of one of the faster clocks above (the link's
+accept level) is placed in that clock's region instead, so that the
+crossing's routed delay stays within the faster period. A source with a
+clock enable (the transmit control payload, the transmit FIFO's Gray write
+pointer) stays by its own logic: on seed 2 of commit cd23270, which moved
+them too, eng_clk missed on a path that ended at a write pointer bit moved
+beside the transmit pins. Only flip-flops and block RAMs are constrained. On seed 4 of commit
 3ea412b the store and the trace capture, whose block RAMs were then free,
 took six of slice 0's sites in row 22 and pushed ten of its block RAMs into
 row 46, and eng_clk missed its target by 0.06 ns on a path inside slice 0

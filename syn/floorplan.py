@@ -88,12 +88,14 @@ for cell_name, cell in ctx.cells:
         counts[region] += 1
 
 # CROSSING SOURCES
-# An eng_clk flip-flop whose every load is a flip-flop of one faster clock
-# that has a region is the source of a crossing, such as the link's accept
-# level into its rx_sclk synchronizer. It goes to its loads' region, so that
-# the crossing's routed delay stays within the faster clock's period; the
-# longer path into it is then timed in eng_clk, at 20 ns. Sources in a faster
-# clock stay by their own logic.
+# An eng_clk flip-flop without a clock enable whose every load is a
+# flip-flop of one faster clock that has a region is the source of a
+# crossing, such as the link's accept level into its rx_sclk synchronizer. It
+# goes to its loads' region, so that the crossing's routed delay stays within
+# the faster clock's period; the path into it is then timed in eng_clk, at
+# 20 ns. A source with an enable stays by its own logic, because its enable
+# path can already be long: with the transmit FIFO's write pointer moved
+# beside the transmit pins, one seed missed eng_clk on that enable.
 region_of_clock = {net: region for region, net in BY_CLOCK}
 crossing_sources = {}
 for cell_name, cell in ctx.cells:
@@ -101,6 +103,8 @@ for cell_name, cell in ctx.cells:
         continue
     own = clock_of(cell)
     if own != "eng_clk":
+        continue
+    if "CE" in cell.ports and cell.ports["CE"].net is not None:
         continue
     loads = []
     for user in cell.ports["Q"].net.users:
