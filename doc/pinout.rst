@@ -388,7 +388,7 @@ usb_oe_n        output     R1   8     LVCMOS33            D7/IO7
 usb_rd_n        output     R2   8     LVCMOS33            HOLDN/DI/BUSY/CSSPIN/CEN
 usb_rxf_n       input      T2   8     LVCMOS33            SN/CSN
 usb_txe_n       input      U2   8     LVCMOS33            CS1N
-usb_wr_n        output     T3   8     LVCMOS33            WRITEN
+usb_wr_n        output     B20  1     LVCMOS33            URC_GPLL1C_IN
 led_clock_lost  output     A3   7     LVCMOS25
 led_heartbeat   output     B3   7     LVCMOS25
 led_link_up     output     C4   7     LVCMOS25

@@ -21,6 +21,7 @@ PORT_RULES = [
     (r"sdram_\w+(\[\d+\])?", {0, 1}, "LVCMOS33", None),
     (r"clk_25m", {0, 1}, "LVCMOS33", r"GPLL\dT_IN"),
     (r"usb_clk", {0, 1}, "LVCMOS33", r"PCLKT"),
+    (r"usb_wr_n", {1}, "LVCMOS33", None),
     (r"usb_\w+(\[\d+\])?", {8}, "LVCMOS33", None),
     (r"(led_\w+|reset_button_n)", {6, 7}, "LVCMOS25", None),
 ]
@@ -209,6 +210,33 @@ def read_package(path):
     return pins
 
 
+# I/O REGISTER BITS
+# Every pin of the top and bottom edges has its register in the I/O cell, so
+# the database must hold that cell's bits, or ecppack stops. The cell of PIO A
+# is in the tile above the pin's column, that of PIO B one column on, in row 1
+# for the top edge and row 95 for the bottom.
+def io_register_tiles(iodb_path):
+    grid = json.loads((iodb_path.parent / "tilegrid.json").read_text())
+    tiledata = iodb_path.parent.parent / "tiledata"
+    tiles = {}
+    for name in grid:
+        match = re.fullmatch(r"\w+_R(\d+)C(\d+):(\w+)", name)
+        if match and "PIC" in match.group(3):
+            tiles[(int(match.group(1)), int(match.group(2)))] = match.group(3)
+    modes = {}
+    for tile_type in set(tiles.values()):
+        text = (tiledata / tile_type / "bits.db").read_text()
+        modes[tile_type] = set(re.findall(r"\.config_enum IOLOGIC(\w)\.MODE ", text))
+    return tiles, modes
+
+
+def has_io_register(info, tiles, modes):
+    row = {0: 1}.get(info["row"], info["row"])
+    column = info["col"] + (1 if info["pio"] == "B" else 0)
+    tile_type = tiles.get((row, column))
+    return tile_type, tile_type is not None and info["pio"] in modes[tile_type]
+
+
 def port_rule(port):
     for pattern, banks, io_type, function in PORT_RULES:
         if re.fullmatch(pattern, port):
@@ -256,6 +284,7 @@ def main():
 
     checks = Checks()
     pins = read_package(args.iodb)
+    register_tiles, register_modes = io_register_tiles(args.iodb)
     lpf = parse_lpf(args.lpf)
     nets = None
     if args.json:
@@ -299,6 +328,9 @@ def main():
         for item in claimed:
             checks.check(item not in used, f"{port}: pin {item} already used by {used.get(item)}")
             used.setdefault(item, port)
+        if info["row"] in (0, 95) and io_type != "LVDS":
+            tile_type, found = has_io_register(info, register_tiles, register_modes)
+            checks.check(found, f"{port}: pin {pin} has no I/O register bits in the database (tile {tile_type})")
 
         rule = port_rule(port)
         if checks.check(rule is not None, f"{port}: no side rule for this port"):

@@ -200,7 +200,7 @@ LOCATE COMP "usb_data[6]" SITE "T1";
 LOCATE COMP "usb_data[7]" SITE "R3";
 LOCATE COMP "usb_rxf_n" SITE "T2";
 LOCATE COMP "usb_txe_n" SITE "U2";
-LOCATE COMP "usb_wr_n" SITE "T3";
+LOCATE COMP "usb_wr_n" SITE "B20";
 LOCATE COMP "usb_oe_n" SITE "R1";
 LOCATE COMP "usb_rd_n" SITE "R2";
 IOBUF PORT "usb_data[0]" IO_TYPE=LVCMOS33 PULLMODE=UP;
