@@ -59,9 +59,12 @@ usb-faults: $(USB_BUILD)/vtb/tb_usb
 
 # I/O CELL PACKING
 # The bridge alone, with its 14 pins placed as in the board's LPF and the bus
-# ports left to nextpnr, must put every pin register into an I/O cell.
+# ports left to nextpnr, must put every pin register into an I/O cell, and
+# ecppack must turn the result into a bitstream.
 usb-pack: $(USB_BUILD)/pack/placed.json
 	python3 tb/usb/pack_report.py $<
+	ecppack --compress $(USB_BUILD)/pack/usb.config $(USB_BUILD)/pack/usb.bit
+	@echo "usb-bitstream: 1 passed, 0 failed"
 
 $(USB_BUILD)/pack/toe_usb.json: $(call content_stamp,usb-synth,$(USB_RTL) mk/usb.mk) $(USB_BUILD)/io_cells.v
 	@mkdir -p $(USB_BUILD)/pack
@@ -72,6 +75,7 @@ $(USB_BUILD)/pack/placed.json: $(USB_BUILD)/pack/toe_usb.json $(call content_sta
 	grep -E '"usb_' syn/toe_top.lpf > $(USB_BUILD)/pack/usb.lpf
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --lpf $(USB_BUILD)/pack/usb.lpf \
 	  --lpf-allow-unconstrained --placer static --seed 1 --write $@.part --log $(USB_BUILD)/pack/nextpnr.log \
+	  --textcfg $(USB_BUILD)/pack/usb.config \
 	  > /dev/null 2>&1 || { rm -f $@.part; tail -20 $(USB_BUILD)/pack/nextpnr.log; exit 1; }
 	mv $@.part $@
 

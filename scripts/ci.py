@@ -19,6 +19,7 @@ SUITES = [
     ("link-unit", "make --no-print-directory link-test"),
     ("dstore-unit", "make --no-print-directory dstore-test"),
     ("usb-unit", "make --no-print-directory usb-test"),
+    ("usb-pack", "make --no-print-directory usb-pack"),
     ("regs-unit", "make --no-print-directory regs-test regs-engine-test"),
     ("trace-unit", "make --no-print-directory trace-test trace-plants"),
     ("top-regression", "make --no-print-directory toptb-quick"),
