@@ -29,9 +29,9 @@ Banks
      - top
      - 3.3 V
      - 33
-     - 32
+     - 33
      - SDRAM data 16 to 31, DQM 2 and 3, address 8 to 12, bank address,
-       clock and commands; 25 MHz oscillator (B20 spare)
+       clock and commands; 25 MHz oscillator; USB WR# (B20)
    * - 2
      - right
      - 2.5 V
@@ -60,13 +60,14 @@ Banks
      - bottom
      - 3.3 V
      - 13
-     - 13
-     - USB FIFO data and strobes (configuration pins)
+     - 12
+     - USB FIFO data, RD#, OE#, RXF# and TXE# (configuration pins); T3
+       unused
 
 Bank 4 has no bonded pins in this package, so the bottom side is bank 8
-alone. The top banks have 60 pins for the SDRAM's 57, the oscillator and the
-USB clock, which leaves one spare pin (B20). Every bank holds one I/O
-standard, so no bank mixes VCCIO levels.
+alone. The top banks have 60 pins for the SDRAM's 57, the oscillator, the
+USB clock and the USB WR# strobe. Every bank holds one I/O standard, so no
+bank mixes VCCIO levels.
 
 Clock pins
 ----------
@@ -75,7 +76,8 @@ Clock pins
   dedicated reference input of the upper-right PLL. nextpnr places the
   EHXPLLL next to its driving pin, and the pack log shows
   ``placed PLL 'clocks.pll' at bel 'X125/Y4/EHXPLL_UR'``. The complementary
-  pin B20 is left unused to keep it quiet.
+  pin B20 carries the USB WR# strobe (see below), which toggles at most once
+  per usb_clk cycle beside the PLL reference.
 - The USB bridge's 60 MHz CLKOUT (``usb_clk``) is on B11, PCLKT0_0, a
   primary clock input of bank 0.
 - The receive clock (``rx_clk``) is on the pair G3/F3, PCLKT7_1, next to the
@@ -117,10 +119,19 @@ command pins sit together in bank 1.
 USB bridge and configuration pins
 ---------------------------------
 
-The USB FIFO bridge's 13 data and strobe pins take every bonded pin of bank 8,
-which are the dual-purpose sysCONFIG pins. They become user I/O only after
-configuration, and only when no configuration port is kept active
-afterwards. The LPF sets::
+The USB FIFO bridge's data and strobe pins take 12 of the 13 bonded pins of
+bank 8, which are the dual-purpose sysCONFIG pins, and WR# is on B20 in bank
+1. Every bridge pin has its register in the I/O cell, and the Trellis
+database holds no I/O register bits for the cell of T3 (WRITEN, tile type
+SPICB0). With WR# on T3, nextpnr placed its output register there and
+ecppack stopped with ``no word named 'IOLOGICA.DELAY.DEL_VALUE'``, so no
+bitstream could be made. ``scripts/check_pinout.py`` now fails any pin of
+the top or bottom edge whose I/O cell has no register bits in the database,
+and ``make usb-pack`` packs the bridge-alone run into a bitstream. B20 was
+the only free 3.3 V pin.
+
+The bank 8 pins become user I/O only after configuration, and only when no
+configuration port is kept active afterwards. The LPF sets::
 
     SYSCONFIG CONFIG_IOVOLTAGE=3.3 MASTER_SPI_PORT=DISABLE SLAVE_SPI_PORT=DISABLE SLAVE_PARALLEL_PORT=DISABLE;
 
@@ -135,9 +146,10 @@ The risk is what the bridge sees while the device is not yet configured:
   (V2), and DOUT/CSON (R3) can be driven as well. We put RD# on R2 and three
   data bits on W2, V2 and R3. The bridge drives its data lines only while OE#
   is low, so these pins see no contention.
-- RXF# and TXE# (driven by the bridge at all times), WR# and OE# are on SN
-  (T2), CS1N (U2), WRITEN (T3) and D7 (R1), which no master SPI or JTAG
-  configuration drives.
+- RXF# and TXE# (driven by the bridge at all times) and OE# are on SN (T2),
+  CS1N (U2) and D7 (R1), which no master SPI or JTAG configuration drives.
+  WR# on B20 is an ordinary I/O of bank 1, which no configuration mode
+  drives either.
 - The board must pull RD#, WR# and OE# high, so that the bridge stays idle
   until the image drives them. The LPF also enables the internal pull-ups.
 - A master SPI load pulses RD# low while the flash is selected. With OE# high

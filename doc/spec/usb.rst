@@ -106,7 +106,8 @@ Pin registers
 
 Every bridge pin has its register in the I/O cell. A small nextpnr run
 (``make usb-pack``: the bridge alone, its 14 pins placed from the board's LPF)
-shows what nextpnr-ecp5 packs into the bottom bank's SIOLOGIC cells. The
+shows what nextpnr-ecp5 packs into the SIOLOGIC cells of the bottom bank
+and of B20, and ecppack must turn it into a bitstream. The
 bridge's bus ports have no pins there, so this run alone uses
 ``--lpf-allow-unconstrained``. It is a packing probe, not the image.
 
