@@ -14,11 +14,14 @@ clock's period.
 Results
 -------
 
-The runs of this record are ``make image`` at commit cd23270 and at commit
-3ea412b, four seeds each, with seed 1 committed. The later commits change
-tests and documents only. At cd23270 the image summary passes: the committed
-seed and seed 4 meet every clock, as ``make image`` requires. Seeds 2 and 3
-miss eng_clk, so every reported clock on four seeds is not met.
+The runs of this record are ``make image`` at commit ad32524, which moves
+the USB WR# strobe to B20, at commit 81e6bde, whose floorplan moves only
+crossing sources without a clock enable, and at the earlier commits cd23270
+and 3ea412b, four seeds each, with seed 1 committed. At 81e6bde every
+reported clock is met on all four seeds, but its configuration does not pack
+into a bitstream (below). At ad32524 the four seeds were still routing when
+the runs had to be stopped (seed 1 with 28,802 arcs left after 2,820 s of
+routing), so the pinout of that commit has no whole-image result yet.
 
 .. list-table:: Fmax in MHz (target)
    :header-rows: 1
@@ -32,6 +35,42 @@ miss eng_clk, so every reported clock on four seeds is not met.
      - ref_clk (25)
      - run time
      - summary
+   * - 81e6bde seed 1
+     - 51.16
+     - 127.11
+     - 197.82
+     - 208.55
+     - 117.86
+     - 89.04
+     - 13,080 s
+     - every clock met
+   * - 81e6bde seed 2
+     - 52.86
+     - 124.60
+     - 200.92
+     - 183.55
+     - 122.96
+     - 88.49
+     - 2,978 s
+     - every clock met
+   * - 81e6bde seed 3
+     - 50.97
+     - 118.84
+     - 201.69
+     - 204.88
+     - 122.09
+     - 92.50
+     - 4,099 s
+     - every clock met
+   * - 81e6bde seed 4
+     - 51.48
+     - 123.46
+     - 184.23
+     - 198.45
+     - 118.89
+     - 84.71
+     - 3,418 s
+     - every clock met
    * - cd23270 seed 1
      - 51.24
      - 117.37
@@ -105,25 +144,51 @@ miss eng_clk, so every reported clock on four seeds is not met.
      - 3,923 s
      - eng_clk missed at 49.86 MHz, target 50.00
 
-The summary's lines for the committed seed at cd23270:
+The summary's lines for the committed seed at 81e6bde:
 
 .. code-block:: text
 
-   seed 1 (committed): run time 6206 s, hold violation lines 0
-     eng_clk                                     51.24 MHz  target   50.00  met
-     link.rx_sclk                               216.12 MHz  target  150.01  met
-     link.tx_sclk                               204.58 MHz  target  150.01  met
-     mem_clk                                    117.37 MHz  target  100.00  met
-     usb_clk$TRELLIS_IO_IN                      126.98 MHz  target   60.00  met
-     crossing eng_clk -> link.rx_sclk: 1.17 ns, bound 6.67 ns
-   committed seed 1: met; other seeds met: [4]
+   seed 1 (committed): run time 13080 s, hold violation lines 0
+     eng_clk                                     51.16 MHz  target   50.00  met
+     link.rx_sclk                               197.82 MHz  target  150.01  met
+     link.tx_sclk                               208.55 MHz  target  150.01  met
+     mem_clk                                    127.11 MHz  target  100.00  met
+     usb_clk$TRELLIS_IO_IN                      117.86 MHz  target   60.00  met
+     crossing eng_clk -> link.rx_sclk: 1.12 ns, bound 6.67 ns
+   committed seed 1: met; other seeds met: [2, 3, 4]
    image: 1 passed, 0 failed
 
+The ``make image`` process of this run was stopped by mistake while its four
+nextpnr runs went on, so the run times were taken from the start and end of
+each nextpnr process, and the summary and ecppack were run by hand with the
+commands of the target.
 
 Every seed of these runs had no hold-violation line (runs/hold.rst says what
 that covers). nextpnr reports every clock that carries logic, usb_clk
 included. The edge clocks are not reported, because they drive only I/O-cell
 gearing.
+
+The bitstream
+-------------
+
+ecppack stopped on the committed seed's configuration at 81e6bde, and it had
+stopped in the same way at cd23270 and 3ea412b, where the ``make image``
+logs end with::
+
+   terminate called after throwing an instance of 'std::runtime_error'
+     what():  no word named 'IOLOGICA.DELAY.DEL_VALUE'
+
+The image summary had passed before it, and the failure of the target went
+unread. The word belongs to the I/O cell of T3 (tile ``MIB_R95C18:SPICB0``),
+where nextpnr placed WR#'s output register. The Trellis database has no
+I/O register bits at all for that tile type, so dropping the all-zero word
+only moves the stop to the next setting (``no enum named
+'IOLOGICA.SRMODE'``). WR# moved to B20, the only free 3.3 V pin, at commit
+ad32524. The pin check now fails any top or bottom pin whose I/O cell has no
+register bits in the database, and ``make usb-pack``, which CI runs, packs
+the bridge-alone run with ecppack. With WR# on T3 both fail, and with WR# on
+B20 the bridge-alone run packs (a 293,635-byte bitstream). The whole image
+at ad32524 did not finish routing, so its configuration has not been packed.
 
 The accept crossing
 -------------------
@@ -150,14 +215,13 @@ rectangles plus six block RAM sites each at the ends of row 46, so their
 bounding boxes held points with no site of the region near them. Since
 commit 3ea412b every region is a rectangle and the slices' block RAMs have
 regions of their own that begin and end on block RAM rows. None of the
-eight seeds run since has stopped in the refinement. Their whole runs took
-3,600 to 8,100 s, the longest ones in router iterations of several minutes
-each.
+seeds run since has stopped in the refinement. Their whole runs took 2,978
+to 13,080 s, the longest ones in router iterations of several minutes each.
 
 eng_clk
 -------
 
-eng_clk has at most 2.5% of margin on these runs, and the worst path
+eng_clk has at most 6% of margin on these runs, and the worst path
 differs by seed:
 
 .. list-table::
@@ -201,6 +265,22 @@ differs by seed:
      - 51.16 MHz
      - slice 1's S6 stage to the write enable of its release FIFO
      - 16.40 of 19.55 ns
+   * - 81e6bde seed 1
+     - 51.16 MHz
+     - slice 1's release FIFO head to slice 0's release FIFO head
+     - 15.48 of 19.55 ns
+   * - 81e6bde seed 2
+     - 52.86 MHz
+     - slice 0's release FIFO head to slice 1's release FIFO head
+     - 15.28 of 18.92 ns
+   * - 81e6bde seed 3
+     - 50.97 MHz
+     - slice 0's walker to its S6 append flag
+     - 14.96 of 19.62 ns
+   * - 81e6bde seed 4
+     - 51.48 MHz
+     - the router's accept register to the register file's latency monitor
+     - 13.64 of 19.43 ns
 
 Most of these paths run from one slice to another through the arbiter's
 release horizon or reply merge, which decide in one cycle from every slice's
@@ -215,26 +295,37 @@ were made for eng_clk, each from a report:
   of slice 0's sites in row 22, and its worst path ran between rows 22 and
   46. Two of four seeds met again, and the two misses were deeper (48.27
   and 48.80 MHz).
-- Crossing sources moved only when they have no clock enable, so that the
-  ``accept`` flop moves and the transmit FIFO's write pointer and control
-  payload stay by their logic. On seed 2 of cd23270 the worst path had
-  ended at a write pointer bit moved beside the transmit pins. This variant
-  of cd23270's floorplan script is not committed. It was run with
-  ``syn/pnr.sh`` on cd23270's netlist. Seeds 2, 3 and 4 met every clock
-  (eng_clk 52.86, 50.97 and 51.48 MHz, eng_clk to rx_sclk crossing 1.00 to
-  1.16 ns), with no hold line. Seed 1 was stopped after 1,900 s of routing
-  with 142,000 arcs left, in router iterations of several minutes each, so
-  the variant has no four-seed result. It is the next step, with the
-  committed seed run to the end.
+- Crossing sources moved only when they have no clock enable (81e6bde), so
+  that the ``accept`` flop moves and the transmit FIFO's write pointer and
+  control payload stay by their logic. On seed 2 of cd23270 the worst path
+  had ended at a write pointer bit moved beside the transmit pins. All four
+  seeds met every clock (eng_clk 51.16, 52.86, 50.97 and 51.48 MHz, eng_clk
+  to rx_sclk crossing 1.00 to 1.16 ns), with no hold line.
 
-A register between the slices and the merge would take these paths out of
-one cycle, at one engine cycle more on the release path. That is an engine
-change and is not made here.
+Two further attempts were run on other netlists and are not committed:
+
+- nextpnr's router2 (``--router router2``) on four seeds of a netlist with
+  the FIFO head registers below. Its overuse fell from 103,205 to about
+  10,000 wires in eight iterations and then stayed there for six to twelve
+  more (about 75 s each), so the runs were stopped after 40 minutes.
+- Slice FIFOs that hold their head record in flops, loaded on pop or when
+  empty, so that the merge compares start at a flop and not at a distributed
+  RAM read and a bank multiplexer, with the same cycle behaviour. The engine
+  regression, the one-second engine runs (the hashed variant equal in every
+  figure) and the 10 ms top-level run gave the same results. Seeds 1, 2 and
+  3 met every clock (eng_clk 55.65, 53.19 and 55.01 MHz), with the worst
+  paths now inside slice 2 and its walker or in the store, and 11.0 to 14.7
+  ns of routing. Seed 4 was still routing after 11,600 s. The whole runs
+  took 8,461 to 10,658 s while other runs shared the machine.
+
+A register between the slices and the merge would take the cross-slice
+paths out of one cycle, at one engine cycle more on the release path. That
+is an engine change and is not made here.
 
 Utilization
 -----------
 
-.. list-table:: Utilization, commit cd23270
+.. list-table:: Utilization, commits cd23270 and 81e6bde (one netlist)
    :header-rows: 1
 
    * - resource
@@ -256,6 +347,8 @@ Utilization
 Against the requirements' estimates (45,300 LUTs and 144 block RAMs, 152 after
 review finding R10) the image uses 56,541 LUT4 and 150 block RAMs. Nothing
 was cut or padded to meet them.
+
+The placement of seed 1 at commit 81e6bde (``make image-plot``):
 
 .. image:: image-placement-seed1.png
 
