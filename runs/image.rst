@@ -19,9 +19,13 @@ the USB WR# strobe to B20, at commit 81e6bde, whose floorplan moves only
 crossing sources without a clock enable, and at the earlier commits cd23270
 and 3ea412b, four seeds each, with seed 1 committed. At 81e6bde every
 reported clock is met on all four seeds, but its configuration does not pack
-into a bitstream (below). At ad32524 the four seeds were still routing when
-the runs had to be stopped (seed 1 with 28,802 arcs left after 2,820 s of
-routing), so the pinout of that commit has no whole-image result yet.
+into a bitstream (below). At ad32524 the committed seed meets every clock
+and its configuration packs, seed 3 misses eng_clk at 49.87 MHz, and seeds
+2 and 4 were still routing when the runs had to be stopped (seed 2 with
+77,907 arcs left after 3,360 s of routing, seed 4 with 145,428 after 3,874
+s). Every reported clock on four seeds is therefore not met at the landed
+pinout. Both finished seeds of ad32524 have their worst eng_clk path from a
+slice's release FIFO head, with 16.0 ns of routing.
 
 .. list-table:: Fmax in MHz (target)
    :header-rows: 1
@@ -35,6 +39,24 @@ routing), so the pinout of that commit has no whole-image result yet.
      - ref_clk (25)
      - run time
      - summary
+   * - ad32524 seed 1
+     - 50.39
+     - 127.08
+     - 205.89
+     - 196.66
+     - 96.02
+     - 104.72
+     - 4,258 s
+     - every clock met
+   * - ad32524 seed 3
+     - 49.87
+     - 121.88
+     - 187.55
+     - 203.29
+     - 98.96
+     - 86.42
+     - 4,488 s
+     - eng_clk missed at 49.87 MHz, target 50.00
    * - 81e6bde seed 1
      - 51.16
      - 127.11
@@ -187,8 +209,8 @@ only moves the stop to the next setting (``no enum named
 ad32524. The pin check now fails any top or bottom pin whose I/O cell has no
 register bits in the database, and ``make usb-pack``, which CI runs, packs
 the bridge-alone run with ecppack. With WR# on T3 both fail, and with WR# on
-B20 the bridge-alone run packs (a 293,635-byte bitstream). The whole image
-at ad32524 did not finish routing, so its configuration has not been packed.
+B20 the bridge-alone run packs (a 293,635-byte bitstream), and so does the
+whole image: ecppack made a 1,614,613-byte bitstream of seed 1 at ad32524.
 
 The accept crossing
 -------------------
@@ -281,6 +303,14 @@ differs by seed:
      - 51.48 MHz
      - the router's accept register to the register file's latency monitor
      - 13.64 of 19.43 ns
+   * - ad32524 seed 1
+     - 50.39 MHz
+     - slice 1's release FIFO head to its own walk start
+     - 16.00 of 19.85 ns
+   * - ad32524 seed 3
+     - 49.87 MHz
+     - slice 0's release FIFO head to its own release FIFO head
+     - 16.00 of 20.05 ns
 
 Most of these paths run from one slice to another through the arbiter's
 release horizon or reply merge, which decide in one cycle from every slice's
@@ -348,7 +378,7 @@ Against the requirements' estimates (45,300 LUTs and 144 block RAMs, 152 after
 review finding R10) the image uses 56,541 LUT4 and 150 block RAMs. Nothing
 was cut or padded to meet them.
 
-The placement of seed 1 at commit 81e6bde (``make image-plot``):
+The placement of seed 1 at commit ad32524 (``make image-plot``):
 
 .. image:: image-placement-seed1.png
 
