@@ -407,8 +407,13 @@ Queues
 are free after the cycle's writes and pop. ``rel_valid`` and ``rpl_valid``
 are set while the FIFO is not empty, and ``rel_data`` and ``rpl_data`` show
 the head. A record pushed in cycle ``T`` is at the head in cycle ``T + 1`` at
-the earliest. Room for a push is judged on the FIFO counts at the start of
-the cycle, so a pop in the same cycle does not help.
+the earliest. The release and reply FIFOs keep the head record and the
+valid flag in flops, so the arbiter's merges start at a flop and not at a
+storage read and a bank multiplexer. The head record loads when it is popped
+or the FIFO is empty, from storage when another record stays behind it, and
+otherwise from the first record pushed in that cycle (the one at position
+0). Room for a push is judged on the FIFO counts at the start of the cycle, so
+a pop in the same cycle does not help.
 
 Records are formed as follows. A release has the trigger (the INC's sequence
 number, or the POST's for an immediate release), the entry's stamp and
