@@ -4,9 +4,11 @@ Engine full-length runs
 One second of the full-load profile (50 M engine cycles, about 52 M messages)
 was streamed from the traffic generator through named pipes into the engine
 testbench under Verilator and into the reference model, with the FPGA macro
-mapping. The engine RTL is that of commit 3d669e5, which has the release
-horizon, the router's input queue, the counter-access opcodes and the trace
-lanes. The three variants were run side by side with ``make enginetb-full``.
+mapping. The engine RTL is that of commit 6ada8a1, which has the release
+horizon, the router's input queue, the counter-access opcodes, the trace
+lanes, the default chain limit of 17 and the slice FIFOs' head records in
+flops. The three variants were run side by side with ``make enginetb-full``,
+while other runs shared the machine.
 Every trace record of both lanes was compared with the model's prediction as
 well as the release and reply streams.
 
@@ -26,8 +28,8 @@ The prefill differs between the variants:
      - pool full, 1,024
      - hashed, 256
    * - model compare (releases, replies)
-     - 1,936,823 and 2,001,280 equal
-     - 1,748,643 and 2,005,120 equal
+     - 1,940,818 and 2,001,280 equal
+     - 1,760,776 and 2,005,072 equal
      - 1,999,499 and 2,007,015 equal
    * - INC rate, of it to the hot counter
      - 50.0 M/s, 25.0 M/s
@@ -38,16 +40,16 @@ The prefill differs between the variants:
      - 2.00 M/s
      - 2.01 M/s
    * - release rate
-     - 1.94 M/s
-     - 1.75 M/s
+     - 1.94 M/s (1,940,730 per second)
+     - 1.76 M/s (1,760,457 per second)
      - 2.00 M/s (1,999,079 per second)
    * - posts stored (status 0)
-     - 1,938,585
-     - 1,754,205
+     - 1,942,580
+     - 1,766,284
      - 2,007,015
    * - rejected, chain full (status 2)
-     - 62,695
-     - 250,915
+     - 58,700
+     - 238,788
      - 0
    * - rejected, status 1, 3 or 4
      - 0
@@ -55,20 +57,20 @@ The prefill differs between the variants:
      - 0
    * - commands pending at the end
      - 1,762
-     - 5,562
+     - 5,508
      - 7,516
    * - trace records, lane 0 and lane 1, lost
-     - 52.0 M, 128,552, 0
-     - 52.0 M, 508,930, 0
+     - 52.0 M, 129,256, 0
+     - 52.0 M, 481,361, 0
      - 52.0 M, 2,517,972, 0
    * - INC taken to release record, max and mean
-     - 48 and 11.1 cycles
-     - 64 and 12.1 cycles
+     - 50 and 11.2 cycles
+     - 65 and 12.2 cycles
      - 42 and 12.9 cycles
    * - wall time
-     - 729 s
-     - 704 s
-     - 740 s
+     - 436 s
+     - 426 s
+     - 432 s
 
 Excerpt of ``build/enginetb/full_hashed.txt``::
 
@@ -94,6 +96,13 @@ cycles left in the table above come from chain walks.
 
 Earlier record
 --------------
+
+At commit 3d669e5, with the chain limit at 16, the chains variant gave
+1,936,823 releases (62,695 posts rejected with status 2) and the pool-full
+variant 1,748,643 (250,915 rejected); the hashed variant gave the same
+figures as above. Of the changes between the two commits, the chain limit
+(16 then, 17 now) is the one that bears on chain rejects; the FIFO head
+records keep the cycle behaviour, as the equal hashed figures show.
 
 The runs of commit 54a1be6 gave 1.94 M releases/s with the chains prefill and
 1.75 M/s with the pool full, with the same rejects. Before that, the slice of

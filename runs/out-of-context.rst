@@ -16,15 +16,15 @@ targeted. Figures are seed 1 unless the row says otherwise.
      - block RAMs (estimate)
      - make target, tree
    * - slice (67 MHz)
-     - 72.6 MHz
-     - 9,885 (8,000)
+     - 76.1 MHz
+     - 10,176 (8,000)
      - 30 (28, 30 after R10)
-     - ``slice-ooc``, engine RTL of 3d669e5
+     - ``slice-ooc``, engine RTL of 6ada8a1
    * - router and arbiter (67 MHz)
      - 92.5 MHz
      - 4,800 (2,500)
      - 0 (4)
-     - ``engine-ooc-router``, engine RTL of 3d669e5
+     - ``engine-ooc-router``, engine RTL of 6ada8a1
    * - descriptor store, eng side (67 MHz) and mem side (133 MHz)
      - 71.2 and 150.8 MHz
      - 6,168 (2,500)
@@ -52,7 +52,8 @@ targeted. Figures are seed 1 unless the row says otherwise.
      - ``trace-ooc``, trace RTL of 3d669e5
 
 The slice's critical path now runs from the overflow-entry block RAM output
-into ``pending_link`` in the walker. The trace taps first cost it 1.7 MHz
+into ``pending_tail`` in the walker (commit 6ada8a1; 3,728 flip-flops, 184
+distributed RAM cells). The trace taps first cost it 1.7 MHz
 (67.99 MHz), and a version that took the refill-walk count from registers
 failed at 66.55 MHz through ``s6_fill``, the row that S6 writes, the
 forwarding multiplexer and the S5 way compare. S5 now compares against each
@@ -83,6 +84,9 @@ records are enabled only on events.
    * - with the release horizon (3d669e5)
      - 72.6 MHz
      - 9,885
+   * - FIFO head records in flops, chain limit 17 (6ada8a1)
+     - 76.1 MHz
+     - 10,176
 
 The router and arbiter grew by about 1,100 LUTs for the router's two-pair
 input queue, which removed the ingress stall after a POST pair. The trace

@@ -12,11 +12,16 @@ register access goes through the USB pins with the host library.
 Regression
 ----------
 
-The link's accept level is now a flop of its own (commit 3fc5fc7). At that
-commit ``make toptb-quick`` gave 27 passed and 0 failed with all 17 planted
-testbench faults caught, ``make toptb-full`` gave the same figures as below
-(maximum 1,063 ns, mean 668 ns, none over 2 us), ``make toptb-netlist`` and
-``make toptb-icarus`` passed, and ``make toptb-coverage`` gave 98.2% of 3,212
+At commit 6ada8a1, whose slice FIFOs hold their head records in flops, ``make
+toptb-quick`` gave 27 passed and 0 failed with all 17 planted testbench faults
+caught, ``make toptb-full`` gave the same figures as below (maximum 1,063 ns,
+mean 668 ns, none over 2 us, 19,519 releases), ``make toptb-netlist`` passed
+(``top_smoke`` on the synthesized netlist, 46 releases, maximum 1,018 ns, 80
+s), ``make toptb-icarus`` passed, and ``make toptb-coverage`` gave 98.2% of
+3,228 lines (3,170) with all 27 cases passing; its first attempt stopped when
+the C++ compiler was killed while four nextpnr runs and the full-length runs
+shared the machine, and it passed when run again beside two nextpnr runs. At
+commit 3fc5fc7 the same targets gave the same results, coverage 98.2% of 3,212
 lines. The record below is of commit 227396c.
 
 ``python3 tb/top/run.py`` at commit 227396c gave 26 passed and 0 failed, and
