@@ -22,6 +22,7 @@ SUITES = [
     ("usb-pack", "make --no-print-directory usb-pack"),
     ("regs-unit", "make --no-print-directory regs-test regs-engine-test"),
     ("trace-unit", "make --no-print-directory trace-test trace-plants"),
+    ("slice-fifo-unit", "make --no-print-directory slicefifo-test slicefifo-plants"),
     ("top-regression", "make --no-print-directory toptb-quick"),
     ("synth-pack", "make --no-print-directory pack-check"),
     ("hold-probe", "make --no-print-directory hold-probe"),
