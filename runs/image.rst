@@ -14,6 +14,58 @@ clock's period.
 Results
 -------
 
+Commit 6ada8a1 holds the slice FIFOs' head records in flops. ``make image``
+synthesized it to 57,420 LUT4 (48,772 LUT4, 2,947 CCU2C, 1,377
+TRELLIS_DPR16X4), 27,147 flip-flops and 150 block RAMs. Seeds 1 and 3 met
+every reported clock with no hold line; seeds 2 and 4 were stopped while
+routing, then run again with ``syn/pnr.sh`` on the same netlist and stopped
+again, still routing, when this record was written (seed 2 with 26,112
+overused wires and seed 4 with 40,422 after about 13,000 s of routing).
+Every reported clock on four seeds is therefore not met at this commit.
+
+.. list-table:: Commit 6ada8a1, Fmax in MHz (target)
+   :header-rows: 1
+
+   * - run
+     - eng_clk (50)
+     - mem_clk (100)
+     - rx_sclk (150)
+     - tx_sclk (150)
+     - usb_clk (60)
+     - ref_clk (25)
+     - run time
+   * - seed 1
+     - 51.64
+     - 121.57
+     - 225.07
+     - 221.29
+     - 88.87
+     - 74.54
+     - 12,411 s
+   * - seed 3
+     - 51.13
+     - 128.85
+     - 214.22
+     - 194.55
+     - 89.32
+     - 88.43
+     - 8,201 s
+
+Both worst eng_clk paths run inside slice 0, from its S6 stage through the
+reply compare, ``s6_done`` and ``advance`` into the ingress count, with
+3.29 ns of logic and 16.07 (seed 1) and 16.26 ns (seed 3) of routing. On
+seed 1 one LUT of the count logic sits at (62,60), outside slice 0's region,
+and the path goes there and back (4.98 ns).
+
+The router's run time was looked at with nextpnr's router2 congestion maps
+(``--router router2 --router2-heatmap``) of seeds 3 and 4, whose placement is
+that of the router1 runs, stopped after 21 iterations. 76% and 80% of the
+overuse lies in columns 80 to 119 and rows 24 to 59, the right half of the
+core region and the bottom of slice 1; by net, the descriptor store (its
+handle CAM and lookup slot nets first), trace capture's banks and the
+link's transmit queue carry most of it. No change has been made from this
+yet.
+
 The runs of this record are ``make image`` at commit ad32524, which moves
 the USB WR# strobe to B20, at commit 81e6bde, whose floorplan moves only
 crossing sources without a clock enable, and at the earlier commits cd23270
@@ -378,7 +430,7 @@ Against the requirements' estimates (45,300 LUTs and 144 block RAMs, 152 after
 review finding R10) the image uses 56,541 LUT4 and 150 block RAMs. Nothing
 was cut or padded to meet them.
 
-The placement of seed 1 at commit ad32524 (``make image-plot``):
+The placement of seed 1 at commit 6ada8a1 (``make image-plot``):
 
 .. image:: image-placement-seed1.png
 
