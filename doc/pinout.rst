@@ -218,7 +218,7 @@ seeds stopped there for more than an hour with the CPU busy.
      - contents
    * - slice0, slice1
      - 1 to 61, 62 to 125
-     - 1 to 34
+     - 1 to 30
      - flip-flops of engine slices 0 and 1
    * - slice0_ram, slice1_ram
      - 1 to 61, 62 to 125
@@ -226,7 +226,7 @@ seeds stopped there for more than an hour with the CPU busy.
      - block RAMs of slices 0 and 1 (the halves of rows 22 and 46)
    * - slice2, slice3
      - 1 to 61, 62 to 125
-     - 58 to 94
+     - 62 to 94
      - flip-flops of engine slices 2 and 3
    * - slice2_ram, slice3_ram
      - 1 to 61, 62 to 125
@@ -238,7 +238,7 @@ seeds stopped there for more than an hour with the CPU busy.
      - every other block RAM: link, store, register file, trace capture
    * - core
      - 16 to 110
-     - 35 to 57
+     - 31 to 61
      - every other eng_clk flip-flop: router, arbiter, the link's and the
        store's engine sides, egress merge, register file, trace capture
    * - receive
@@ -253,6 +253,17 @@ seeds stopped there for more than an hour with the CPU busy.
      - 10 to 116
      - 1 to 10
      - mem_clk flip-flops, under the top banks
+
+The bands are sized to their LUTs, which follow their flip-flops. The
+eng_clk logic outside the slices synthesizes to about 13,700 LUTs (commit
+6ada8a1's netlist, each LUT counted by its unit's name and the clock of
+the flip-flops it feeds; a tile holds 8 LUTs). In an earlier core band of
+rows 35 to 57 that filled 82% of its LUT sites while the slice quarters, at rows
+1 to 34 and 58 to 94, were filled to 52 to 59%; router2's congestion maps of
+that placement put three quarters of the overused wires in the core band's
+right half and the bottom of slice 1, and two of four seeds did not finish
+routing. With the core band at rows 31 to 61 it is filled to 60%, and the slice
+quarters to 59 to 67%.
 
 Slice cells are found by name (``engine.g_slice[k]``), the others by the
 clock of their flip-flop. An eng_clk flip-flop without a clock enable whose

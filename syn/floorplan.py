@@ -20,12 +20,21 @@ import re
 
 # REGIONS
 # (region, x0, y0, x1, y1); tiles inclusive.
+#
+# The three bands of logic rows are sized to their LUTs. The eng_clk logic
+# outside the slices (router, arbiter, the store's engine side, trace, the
+# register file, the link's engine side, egress) synthesizes to about 13,700
+# LUTs; in the earlier core band (rows 35 to 57, 2,090 logic tiles) that was
+# 82% of its LUT sites against 52 to 59% in the slice bands, and router2's
+# congestion maps of commit 6ada8a1 put three quarters of the overused wires
+# in the core band's right half and the bottom of slice 1. With the core band
+# at rows 31 to 61 every band is filled to 59 to 67% of its LUT sites.
 REGIONS = [
-    ("slice0", 1, 1, 61, 34),
-    ("slice1", 62, 1, 125, 34),
-    ("slice2", 1, 58, 61, 94),
-    ("slice3", 62, 58, 125, 94),
-    ("core", 16, 35, 110, 57),
+    ("slice0", 1, 1, 61, 30),
+    ("slice1", 62, 1, 125, 30),
+    ("slice2", 1, 62, 61, 94),
+    ("slice3", 62, 62, 125, 94),
+    ("core", 16, 31, 110, 61),
     ("receive", 1, 12, 24, 90),
     ("transmit", 102, 12, 125, 90),
     ("sdram", 10, 1, 116, 10),
