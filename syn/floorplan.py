@@ -35,6 +35,7 @@ REGIONS = [
     ("slice2", 1, 62, 61, 94),
     ("slice3", 62, 62, 125, 94),
     ("core", 16, 31, 110, 61),
+    ("store_core", 16, 31, 62, 61),
     ("receive", 1, 12, 24, 90),
     ("transmit", 102, 12, 125, 90),
     ("sdram", 10, 1, 116, 10),
@@ -53,6 +54,14 @@ BY_NAME = [
     ("slice1", r"^engine\.(.*\.)?\w*slice\w*\[?1\]?\."),
     ("slice2", r"^engine\.(.*\.)?\w*slice\w*\[?2\]?\."),
     ("slice3", r"^engine\.(.*\.)?\w*slice\w*\[?3\]?\."),
+]
+# The store's engine side is the largest unit of the core band (about 3,900
+# LUTs and 2,600 flip-flops), and its handle CAM and lookup nets led router2's
+# overuse on commit 6ada8a1, where it sat in the band's right half with the
+# link's transmit queue and beside the transmit pins. Its eng_clk flip-flops
+# take the band's left half, so that the two do not share the same wires.
+BY_NAME_CLOCK = [
+    ("store_core", r"^store\.", "eng_clk"),
 ]
 BY_CLOCK = [
     ("receive", "link.rx_sclk"),
@@ -78,6 +87,7 @@ def clock_of(cell):
 
 
 name_rules = [(region, re.compile(pattern)) for region, pattern in BY_NAME]
+name_clock_rules = [(region, re.compile(pattern), net) for region, pattern, net in BY_NAME_CLOCK]
 counts = {name: 0 for name, *_ in REGIONS}
 assigned = {}
 for cell_name, cell in ctx.cells:
@@ -88,7 +98,10 @@ for cell_name, cell in ctx.cells:
         region += "_ram"
     if region is None and cell.type == "TRELLIS_FF":
         clock = clock_of(cell)
-        region = next((region for region, net in BY_CLOCK if net == clock), None)
+        region = next((region for region, pattern, net in name_clock_rules
+                       if net == clock and pattern.search(cell_name)), None)
+        if region is None:
+            region = next((region for region, net in BY_CLOCK if net == clock), None)
     elif region is None:
         region = "middle_ram"
     if region is not None:
