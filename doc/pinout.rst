@@ -239,8 +239,12 @@ seeds stopped there for more than an hour with the CPU busy.
    * - core
      - 16 to 110
      - 31 to 61
-     - every other eng_clk flip-flop: router, arbiter, the link's and the
-       store's engine sides, egress merge, register file, trace capture
+     - every other eng_clk flip-flop: router, arbiter, the link's engine
+       side, egress merge, register file, trace capture
+   * - store_core
+     - 16 to 62
+     - 31 to 61
+     - the store's eng_clk flip-flops (the core band's left half)
    * - receive
      - 1 to 24
      - 12 to 90
@@ -264,6 +268,15 @@ that placement put three quarters of the overused wires in the core band's
 right half and the bottom of slice 1, and two of four seeds did not finish
 routing. With the core band at rows 31 to 61 it is filled to 60%, and the slice
 quarters to 59 to 67%.
+
+The store's engine side is the largest unit of the core band (about 3,900
+LUTs and 2,600 flip-flops), and its handle CAM and lookup nets led the
+overuse in those maps, where the store sat in the band's right half with the
+link's transmit queue beside the transmit pins. Its eng_clk flip-flops take
+the band's left half, a region of its own found by name and clock before the
+clock rule. With both changes every seed of ``make image`` routed in 21 to 30
+minutes, against 2.3 hours or more before, and met every reported clock
+(runs/image.rst).
 
 Slice cells are found by name (``engine.g_slice[k]``), the others by the
 clock of their flip-flop. An eng_clk flip-flop without a clock enable whose

@@ -14,6 +14,109 @@ clock's period.
 Results
 -------
 
+Commit d2aeeb4 changes only the floorplan (``syn/floorplan.py``) from
+commit 6ada8a1: the core band takes rows 31 to 61 and the slice bands rows 1
+to 30 and 62 to 94 (commit aa978b1), so that every band is filled to 59 to
+67% of its LUT sites instead of 82% for the core band, and the store's
+eng_clk flip-flops take the core band's left half, apart from the link's
+transmit queue (doc/pinout.rst, Floorplan). The RTL is that of 6ada8a1, and
+``make image`` synthesized the same 57,420 LUT4 (48,772 LUT4, 2,947 CCU2C,
+1,377 TRELLIS_DPR16X4), 27,147 flip-flops and 150 block RAMs. All four seeds
+met every reported clock with no hold line, and each took 21 to 30 minutes
+where the seeds of 6ada8a1 took 2.3 hours or more; the whole ``make image``,
+synthesis included, ran from 18:05 to 18:37 on a machine with nothing else
+heavy running but the four seeds of commit aa978b1 beside it. ecppack packed
+seed 1 into a 1,625,470-byte bitstream.
+
+.. list-table:: Commit d2aeeb4, Fmax in MHz (target)
+   :header-rows: 1
+
+   * - run
+     - eng_clk (50)
+     - mem_clk (100)
+     - rx_sclk (150)
+     - tx_sclk (150)
+     - usb_clk (60)
+     - ref_clk (25)
+     - run time
+   * - seed 1 (committed)
+     - 50.60
+     - 125.93
+     - 204.21
+     - 182.35
+     - 99.38
+     - 118.39
+     - 1,301 s
+   * - seed 2
+     - 53.16
+     - 127.68
+     - 196.27
+     - 233.26
+     - 92.11
+     - 119.30
+     - 1,281 s
+   * - seed 3
+     - 52.56
+     - 131.65
+     - 205.38
+     - 215.24
+     - 98.42
+     - 93.45
+     - 1,456 s
+   * - seed 4
+     - 53.54
+     - 131.27
+     - 203.17
+     - 225.53
+     - 95.09
+     - 127.49
+     - 1,776 s
+
+The image summary (``syn/summary.py``, excerpt of seed 1 and the verdict)::
+
+  seed 1 (committed): run time 1301 s, hold violation lines 0
+    eng_clk                                     50.60 MHz  target   50.00  met
+    link.rx_sclk                               204.21 MHz  target  150.01  met
+    link.tx_sclk                               182.35 MHz  target  150.01  met
+    mem_clk                                    125.93 MHz  target  100.00  met
+    usb_clk$TRELLIS_IO_IN                       99.38 MHz  target   60.00  met
+    crossing usb_clk$TRELLIS_IO_IN -> eng_clk: 11.47 ns, bound 16.67 ns
+    TRELLIS_COMB    64618 /  83640   77.3%
+  committed seed 1: met; other seeds met: [2, 3, 4]
+  image: 1 passed, 0 failed
+
+The worst eng_clk paths, from nextpnr's critical path reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - path
+     - logic, routing (ns)
+   * - 1
+     - the link's transmit queue stage, the egress load count (carry
+       chain), ``regs.message_sent``, into the clock enable of the transmit
+       FIFO's write pointer; one LUT of the transmit FIFO's write data sits
+       at (21,39), by the receive pins, and the next hop to (116,40) takes
+       4.06 ns
+     - 3.20, 16.58 (19.76 of 20)
+   * - 2
+     - the same path, with the LUT at (21,40)
+     - 3.20, 15.64 (18.81)
+   * - 3
+     - slice 2's S6 stage, ``s6_done``, its release FIFO head load, into a
+       release FIFO LUT of slice 1 placed at (38,68) in slice 2's band and
+       on to (73,30)
+     - 3.74, 15.29 (19.03)
+   * - 4
+     - slice 1's S6 stage through ``advance`` into its ingress count, one
+       LUT of it placed at (48,63) in slice 2's band, 2.75 ns each way
+     - 3.48, 15.22 (18.68)
+
+Every worst path runs through a LUT that the placer put far from its
+flip-flops, in another unit's band: LUTs are not constrained (only
+flip-flops and block RAMs are), and seed 1 keeps 0.24 ns of its 20 ns.
+
 Commit 6ada8a1 holds the slice FIFOs' head records in flops. ``make image``
 synthesized it to 57,420 LUT4 (48,772 LUT4, 2,947 CCU2C, 1,377
 TRELLIS_DPR16X4), 27,147 flip-flops and 150 block RAMs. Seeds 1 and 3 met
@@ -407,18 +510,18 @@ is an engine change and is not made here.
 Utilization
 -----------
 
-.. list-table:: Utilization, commits cd23270 and 81e6bde (one netlist)
+.. list-table:: Utilization, commit d2aeeb4 (the netlist of 6ada8a1)
    :header-rows: 1
 
    * - resource
      - synthesis
      - placed, seed 1
    * - LUT4 (with carry and distributed RAM)
-     - 56,541 (47,899 LUT4, 2,944 CCU2C, 1,377 TRELLIS_DPR16X4), 67.6%
-     - 63,723 TRELLIS_COMB, 76.2%
+     - 57,420 (48,772 LUT4, 2,947 CCU2C, 1,377 TRELLIS_DPR16X4), 68.7%
+     - 64,618 TRELLIS_COMB, 77.3%
    * - flip-flops
-     - 26,279, 31.4%
-     - 26,170
+     - 27,147, 32.5%
+     - 27,038
    * - block RAM
      - 150 (78 DP16KD, 72 PDPW16KD), 72.1%
      - 150
@@ -427,10 +530,12 @@ Utilization
      - 97
 
 Against the requirements' estimates (45,300 LUTs and 144 block RAMs, 152 after
-review finding R10) the image uses 56,541 LUT4 and 150 block RAMs. Nothing
+review finding R10) the image uses 57,420 LUT4 and 150 block RAMs. Nothing
 was cut or padded to meet them.
 
-The placement of seed 1 at commit 6ada8a1 (``make image-plot``):
+The placement of seed 1 at commit d2aeeb4 (``make image-plot``): the store
+(pink) in the core band's left half, trace capture (purple) in its right
+half.
 
 .. image:: image-placement-seed1.png
 
