@@ -36,6 +36,7 @@ REGIONS = [
     ("slice3", 62, 62, 125, 94),
     ("core", 16, 31, 110, 61),
     ("store_core", 16, 31, 62, 61),
+    ("transmit_core", 63, 31, 110, 61),
     ("receive", 1, 12, 24, 90),
     ("transmit", 102, 12, 125, 90),
     ("sdram", 10, 1, 116, 10),
@@ -60,8 +61,18 @@ BY_NAME = [
 # overuse on commit 6ada8a1, where it sat in the band's right half with the
 # link's transmit queue and beside the transmit pins. Its eng_clk flip-flops
 # take the band's left half, so that the two do not share the same wires.
+#
+# The store's output runs through egress into the link's transmit queue and
+# transmit FIFO, whose write side ends beside the transmit pins. With the
+# store in the left half, three of eight seeds of commit d2aeeb4 had their
+# worst eng_clk path from the transmit queue through the egress load count
+# into the transmit FIFO's write pointer, with the egress and a LUT of the
+# transmit queue by the receive pins (4 ns to the write pointer). The eng_clk
+# flip-flops of egress, the transmit queue and the transmit FIFO take the
+# band's right half, beside the transmit region.
 BY_NAME_CLOCK = [
     ("store_core", r"^store\.", "eng_clk"),
+    ("transmit_core", r"^(egress\.|link\.core\.tx_(queue|fifo)\.)", "eng_clk"),
 ]
 BY_CLOCK = [
     ("receive", "link.rx_sclk"),
