@@ -275,8 +275,9 @@ overuse in those maps, where the store sat in the band's right half with the
 link's transmit queue beside the transmit pins. Its eng_clk flip-flops take
 the band's left half, a region of its own found by name and clock before the
 clock rule. With both changes every seed of ``make image`` routed in 21 to 30
-minutes, against 2.3 hours or more before, and met every reported clock
-(runs/image.rst).
+minutes, against 2.3 hours or more before, and met every reported clock; with
+the bands alone (commit aa978b1) the seeds also met every clock but took 37
+to 100 minutes (runs/image.rst).
 
 Slice cells are found by name (``engine.g_slice[k]``), the others by the
 clock of their flip-flop. An eng_clk flip-flop without a clock enable whose

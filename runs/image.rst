@@ -96,9 +96,9 @@ The worst eng_clk paths, from nextpnr's critical path reports:
    * - 1
      - the link's transmit queue stage, the egress load count (carry
        chain), ``regs.message_sent``, into the clock enable of the transmit
-       FIFO's write pointer; one LUT of the transmit FIFO's write data sits
-       at (21,39), by the receive pins, and the next hop to (116,40) takes
-       4.06 ns
+       FIFO's write pointer; the load count's carry chain sits at (9,51)
+       to (12,51) and a LUT of the transmit queue at (21,39), both by the
+       receive pins, and the hop from there to (116,40) takes 4.06 ns
      - 3.20, 16.58 (19.76 of 20)
    * - 2
      - the same path, with the LUT at (21,40)
@@ -116,6 +116,100 @@ The worst eng_clk paths, from nextpnr's critical path reports:
 Every worst path runs through a LUT that the placer put far from its
 flip-flops, in another unit's band: LUTs are not constrained (only
 flip-flops and block RAMs are), and seed 1 keeps 0.24 ns of its 20 ns.
+
+Seeds 5 to 8 of the same commit, run afterwards with ``make image
+IMAGE_SEEDS="5 6 7 8" IMAGE_SEED=5`` on the same netlist, also met every
+reported clock with no hold line, in 1,342 to 1,533 s each:
+
+.. list-table:: Commit d2aeeb4, seeds 5 to 8, Fmax in MHz (target)
+   :header-rows: 1
+
+   * - run
+     - eng_clk (50)
+     - mem_clk (100)
+     - rx_sclk (150)
+     - tx_sclk (150)
+     - usb_clk (60)
+     - worst eng_clk path (ns of 20)
+   * - seed 5
+     - 51.97
+     - 131.82
+     - 208.25
+     - 211.24
+     - 94.12
+     - slice 1, S6 into the ingress count, 19.24
+   * - seed 6
+     - 53.69
+     - 124.83
+     - 201.33
+     - 183.05
+     - 97.68
+     - slice 3, S6 into the ingress count, 18.62
+   * - seed 7
+     - 51.95
+     - 135.03
+     - 190.04
+     - 199.08
+     - 93.86
+     - transmit queue into the transmit FIFO's write pointer, 19.25
+   * - seed 8
+     - 53.65
+     - 130.07
+     - 188.54
+     - 234.08
+     - 93.86
+     - slice 0, refill into ``s6_append``, 18.64
+
+Commit aa978b1, the resized bands without the store's own region, was run
+with ``make image`` at the same time, on the same machine, with the seeds of
+d2aeeb4 beside it (eight nextpnr runs at once until those finished). All four
+seeds met every reported clock with no hold line, but took 2,227 to 5,978 s:
+
+.. list-table:: Commit aa978b1, Fmax in MHz (target)
+   :header-rows: 1
+
+   * - run
+     - eng_clk (50)
+     - mem_clk (100)
+     - rx_sclk (150)
+     - tx_sclk (150)
+     - usb_clk (60)
+     - run time
+   * - seed 1
+     - 53.34
+     - 124.86
+     - 218.44
+     - 195.27
+     - 94.45
+     - 3,815 s
+   * - seed 2
+     - 53.98
+     - 131.86
+     - 191.24
+     - 203.33
+     - 95.73
+     - 2,637 s
+   * - seed 3
+     - 54.16
+     - 124.19
+     - 197.32
+     - 195.43
+     - 97.84
+     - 2,227 s
+   * - seed 4
+     - 51.17
+     - 129.79
+     - 184.71
+     - 192.64
+     - 97.36
+     - 5,978 s
+
+Its worst eng_clk paths all lie in the slices (18.46 to 19.54 ns). The
+resized bands alone brought the router's run time from 2.3 hours or more to
+37 to 100 minutes; the store's own region (d2aeeb4) brought it to 21 to 30
+minutes, at a lower eng_clk on three of four seeds; on two of them the
+worst path is the one from the transmit queue through egress into the
+transmit FIFO, which crosses the band.
 
 Commit 6ada8a1 holds the slice FIFOs' head records in flops. ``make image``
 synthesized it to 57,420 LUT4 (48,772 LUT4, 2,947 CCU2C, 1,377
