@@ -245,6 +245,11 @@ seeds stopped there for more than an hour with the CPU busy.
      - 16 to 62
      - 31 to 61
      - the store's eng_clk flip-flops (the core band's left half)
+   * - transmit_core
+     - 63 to 110
+     - 31 to 61
+     - the eng_clk flip-flops of egress, the link's transmit queue and its
+       transmit FIFO (the core band's right half)
    * - receive
      - 1 to 24
      - 12 to 90
@@ -278,6 +283,15 @@ clock rule. With both changes every seed of ``make image`` routed in 21 to 30
 minutes, against 2.3 hours or more before, and met every reported clock; with
 the bands alone (commit aa978b1) the seeds also met every clock but took 37
 to 100 minutes (runs/image.rst).
+
+With the store on the left, three of eight seeds of that floorplan (commit
+d2aeeb4) had their worst eng_clk path from the transmit queue through the
+egress load count into the transmit FIFO's write pointer, with egress and a
+LUT of the transmit queue by the receive pins, 4 ns from the write pointer,
+and 0.24 ns to spare on seed 1. The eng_clk flip-flops of egress, the
+transmit queue and the transmit FIFO now take the band's right half, beside
+the transmit region; on four seeds every clock is met and eng_clk reaches
+53.33 to 55.12 MHz (commit 56d5e43, runs/image.rst).
 
 Slice cells are found by name (``engine.g_slice[k]``), the others by the
 clock of their flip-flop. An eng_clk flip-flop without a clock enable whose

@@ -14,8 +14,89 @@ clock's period.
 Results
 -------
 
-Commit d2aeeb4 changes only the floorplan (``syn/floorplan.py``) from
-commit 6ada8a1: the core band takes rows 31 to 61 and the slice bands rows 1
+Commit 56d5e43 is the image of record. It changes only the floorplan
+(``syn/floorplan.py``) from commit 6ada8a1, in three steps, each run on four
+seeds with ``make image``: the core band takes rows 31 to 61 and the slice
+bands rows 1 to 30 and 62 to 94, so that every band is filled to 59 to 67%
+of its LUT sites instead of 82% for the core band (aa978b1); the store's
+eng_clk flip-flops take the core band's left half (d2aeeb4); and the eng_clk
+flip-flops of egress, the link's transmit queue and its transmit FIFO take
+the band's right half (56d5e43), see doc/pinout.rst, Floorplan. The RTL is
+that of 6ada8a1, and ``make image`` synthesized the same 57,420 LUT4 (48,772
+LUT4, 2,947 CCU2C, 1,377 TRELLIS_DPR16X4), 27,147 flip-flops and 150 block
+RAMs. All four seeds met every reported clock with no hold line, in 27 to
+53 minutes a seed; the whole ``make image``, synthesis included, ran from
+19:27 to 20:23, beside one seed of aa978b1 until 19:45. ecppack packed seed
+1 into a 1,630,128-byte bitstream.
+
+.. list-table:: Commit 56d5e43, Fmax in MHz (target)
+   :header-rows: 1
+
+   * - run
+     - eng_clk (50)
+     - mem_clk (100)
+     - rx_sclk (150)
+     - tx_sclk (150)
+     - usb_clk (60)
+     - ref_clk (25)
+     - run time
+   * - seed 1 (committed)
+     - 55.12
+     - 131.73
+     - 190.95
+     - 220.95
+     - 95.75
+     - 110.90
+     - 3,205 s
+   * - seed 2
+     - 54.34
+     - 124.84
+     - 198.18
+     - 209.78
+     - 90.83
+     - 115.42
+     - 2,333 s
+   * - seed 3
+     - 53.69
+     - 127.68
+     - 184.47
+     - 231.75
+     - 95.97
+     - 110.84
+     - 1,639 s
+   * - seed 4
+     - 53.33
+     - 130.16
+     - 196.04
+     - 230.63
+     - 94.23
+     - 100.58
+     - 1,611 s
+
+The image summary (``syn/summary.py``, excerpt of seed 1 and the verdict)::
+
+  seed 1 (committed): run time 3205 s, hold violation lines 0
+    eng_clk                                     55.12 MHz  target   50.00  met
+    link.rx_sclk                               190.95 MHz  target  150.01  met
+    link.tx_sclk                               220.95 MHz  target  150.01  met
+    mem_clk                                    131.73 MHz  target  100.00  met
+    usb_clk$TRELLIS_IO_IN                       95.75 MHz  target   60.00  met
+    crossing usb_clk$TRELLIS_IO_IN -> eng_clk: 11.41 ns, bound 16.67 ns
+    TRELLIS_COMB    64618 /  83640   77.3%
+  committed seed 1: met; other seeds met: [2, 3, 4]
+  image: 1 passed, 0 failed
+
+On every seed the worst eng_clk path is a slice's S6 stage through
+``s6_done`` and ``advance`` into its ingress count: slice 0 on seeds 1, 2
+and 4 (18.14, 18.40 and 18.75 ns of 20; 3.24 to 3.30 ns of logic, the rest
+routing) and slice 3 on seed 3 (18.63 ns). Each runs through a LUT of the
+ingress count placed outside the slice's band and back, 2.5 to 2.9 ns each
+way: slice 0's at (67,62) on seeds 1 and 4 and (72,62) on seed 2, slice 3's
+at (49,30). The ingress count takes the router's write valid and the
+slice's pop in the same cycle, and LUTs are not constrained.
+
+Commit d2aeeb4, the step before, changes only the floorplan from commit
+6ada8a1: the core band takes rows 31 to 61 and the slice bands rows 1
 to 30 and 62 to 94 (commit aa978b1), so that every band is filled to 59 to
 67% of its LUT sites instead of 82% for the core band, and the store's
 eng_clk flip-flops take the core band's left half, apart from the link's
@@ -39,7 +120,7 @@ seed 1 into a 1,625,470-byte bitstream.
      - usb_clk (60)
      - ref_clk (25)
      - run time
-   * - seed 1 (committed)
+   * - seed 1
      - 50.60
      - 125.93
      - 204.21
@@ -604,7 +685,7 @@ is an engine change and is not made here.
 Utilization
 -----------
 
-.. list-table:: Utilization, commit d2aeeb4 (the netlist of 6ada8a1)
+.. list-table:: Utilization, commit 56d5e43 (the netlist of 6ada8a1)
    :header-rows: 1
 
    * - resource
@@ -627,9 +708,9 @@ Against the requirements' estimates (45,300 LUTs and 144 block RAMs, 152 after
 review finding R10) the image uses 57,420 LUT4 and 150 block RAMs. Nothing
 was cut or padded to meet them.
 
-The placement of seed 1 at commit d2aeeb4 (``make image-plot``): the store
-(pink) in the core band's left half, trace capture (purple) in its right
-half.
+The placement of seed 1 at commit 56d5e43 (``make image-plot``): the store
+(pink) in the core band's left half, trace capture (purple) and the
+transmit side in its right half.
 
 .. image:: image-placement-seed1.png
 
