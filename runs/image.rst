@@ -95,6 +95,64 @@ way: slice 0's at (67,62) on seeds 1 and 4 and (72,62) on seed 2, slice 3's
 at (49,30). The ingress count takes the router's write valid and the
 slice's pop in the same cycle, and LUTs are not constrained.
 
+Seeds 5 to 8 of commit 56d5e43, run afterwards with ``make image
+IMAGE_SEEDS="5 6 7 8" IMAGE_SEED=5`` on the same netlist:
+
+.. list-table:: Commit 56d5e43, seeds 5 to 8, Fmax in MHz (target)
+   :header-rows: 1
+
+   * - run
+     - eng_clk (50)
+     - mem_clk (100)
+     - rx_sclk (150)
+     - tx_sclk (150)
+     - usb_clk (60)
+     - run time
+   * - seed 5
+     - 52.76
+     - 131.79
+     - 201.33
+     - 201.49
+     - 93.87
+     - 1,978 s
+   * - seed 6
+     - 53.60
+     - 128.92
+     - 186.95
+     - 223.31
+     - 93.15
+     - 5,320 s
+   * - seed 7
+     - 53.63
+     - 126.92
+     - 200.16
+     - 224.27
+     - 96.55
+     - 1,797 s
+   * - seed 8
+     - 53.44
+     - 125.90
+     - 207.47
+     - 217.01
+     - 91.02
+     - 1,695 s
+
+All four met every reported clock with no hold line. Their worst eng_clk
+paths are slice 0's ingress count path on seeds 5 and 6 (18.95 and 18.66
+ns), slice 3's on seed 8 (18.71 ns) and, on seed 7, the path from slice 2's
+S6 stage into slice 1's release FIFO seen on seed 3 of d2aeeb4 (18.65 ns).
+
+Seed 6 took 5,320 s: its router stayed near 97,000 arcs left from 877 s to
+2,839 s of routing, then finished at 4,862 s. Its placement, run
+again with router2 and its congestion maps (``--router router2
+--router2-heatmap``, stopped after 56 iterations, which did not converge),
+has 72% of the overuse in columns 10 to 62 and rows 24 to 61, the store's
+region and the receive region beside it, and 48% of it on the store's own
+nets (``store.u_core``), the handle CAM and lookup nets first; the link
+(10%) and the descriptor write handle into the store (``dw_handle``, 6%)
+follow. On this seed the
+store's CAM, not the core band as a whole, sets the router's run time.
+
 Commit d2aeeb4, the step before, changes only the floorplan from commit
 6ada8a1: the core band takes rows 31 to 61 and the slice bands rows 1
 to 30 and 62 to 94 (commit aa978b1), so that every band is filled to 59 to
