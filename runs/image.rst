@@ -150,8 +150,8 @@ has 72% of the overuse in columns 10 to 62 and rows 24 to 61, the store's
 region and the receive region beside it, and 48% of it on the store's own
 nets (``store.u_core``), the handle CAM and lookup nets first; the link
 (10%) and the descriptor write handle into the store (``dw_handle``, 6%)
-follow. On this seed the
-store's CAM, not the core band as a whole, sets the router's run time.
+follow. On this seed the overuse points at the store's CAM rather than at
+the core band as a whole; no change has been made from it.
 
 Commit d2aeeb4, the step before, changes only the floorplan from commit
 6ada8a1: the core band takes rows 31 to 61 and the slice bands rows 1
