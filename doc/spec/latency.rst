@@ -37,7 +37,7 @@ every step of the store's read path (runs/latency-defaults.rst).
      - measured
      - hardware minimum
    * - receive, pins to engine ingress
-     - 98 to 172 ns
+     - 98 to 138 ns
      - the link section, Latency
    * - engine, INC taken to release record out
      - 240 ns
@@ -197,9 +197,8 @@ add up over a burst and costs one word at most.
      - source
    * - ``T_fixed``: receive, engine, idle store, egress, transmit
      - 172 + 240 + 240 + 20 + 60 = 732 ns
-     - trace above for the engine, with the link's worst receive and
-       transmit figures (``tb/link/latency.py`` on ``top_r3_post_burst`` and
-       ``top_s6_worst_burst``)
+     - trace above for the engine, the link's worst transmit figure, and
+       172 ns for receive (below)
    * - ``W``: a write started just before the first read
      - 80 ns
      - 8 mem_clk cycles, the data bus
@@ -212,6 +211,20 @@ add up over a burst and costs one word at most.
    * - ``T_c``: a count walk ahead of the trigger in its slice
      - ``(C + 2) x 20 ns``
      - the slice pipeline section, Walk
+
+The receive term includes the trigger's wait at the engine's ingress. At
+commit f879968 the worst receive of a triggering INC is 138 ns in
+``top_r3_post_burst`` and 132 ns in ``top_s6_worst_burst`` at full load
+(``python3 tb/link/latency.py --triggers`` on each case's directory).
+INCs queued behind a walk in their slice wait longer, up to 192 ns in
+``top_s6_worst_burst`` (none of them a trigger) and 558 ns for a trigger
+behind count walks in ``top_s8_count_walk_burst``, and the walk terms of the
+sum count that wait.
+The budget keeps the 172 ns of its earlier revisions, 34 ns above that
+worst figure, because the ingress wait at full load depends on the arrival
+pattern and each case was run with one traffic seed. With 138 ns in its
+place the sums below would be 34 ns lower, and chain 18 would come to
+1,991 ns.
 
 Walks ahead of a trigger
 ~~~~~~~~~~~~~~~~~~~~~~~~

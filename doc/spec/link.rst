@@ -656,26 +656,31 @@ We measure both directions at the pins in the top-level testbench with
 files. Receive runs from the end of the last bit of a message at the receive
 pins (on the latest lane) to the ``eng_clk`` edge at which the engine takes
 it. The message is offered one cycle before that edge when the engine is
-ready. Transmit runs from the edge at which the link takes a RELEASE from
+ready, so a message that waits at the engine's ingress counts its wait here.
+Transmit runs from the edge at which the link takes a RELEASE from
 ``tx_msg_*`` to the start of its first bit at the transmit pins. The figures
-are from ``python3 tb/top/run.py CASE --plusarg +latency_log=latency_link.txt``
-and ``python3 tb/link/latency.py``.
+are of commit f879968, from ``python3 tb/top/run.py CASE --plusarg
++latency_log=latency_link.txt`` and ``python3 tb/link/latency.py``.
 
 .. list-table::
    :header-rows: 1
 
    * - direction
-     - min, median
+     - min, median, max
      - cases
    * - receive, any message
-     - 98 ns, 118 ns
+     - 98 ns, 118 ns, 138 ns
      - ``top_r3_post_burst`` (304 messages)
    * - receive, the INC that follows 64 POSTs in ``top_r3_post_burst``
-     - 152 ns
-     - the engine holds it behind the POSTs
+     - 112 ns
+     - 
+   * - receive at full load
+     - 98 ns, 105 ns, 192 ns
+     - ``top_s6_worst_burst`` (9,224 messages), the maximum on INCs that
+       wait behind a trigger's walk in their slice
    * - transmit, RELEASE
-     - 40 ns, 47 ns (60 ns at most)
-     - ``top_smoke``, ``top_r3_post_burst``, ``top_s6_worst_burst``
+     - 40 ns, 47 ns, 60 ns
+     - ``top_r3_post_burst``, ``top_s6_worst_burst``
 
 The receive path has this hardware minimum:
 

@@ -32,6 +32,27 @@ def read_pairs(directory):
     return receive, transmit
 
 
+def trigger_receive(directory, receive):
+    """Receive latencies of the INCs that trigger a release, one session only."""
+    if (directory / "session1.trf").exists():
+        raise ValueError("trigger receive needs a case of one session")
+    messages = [text.split() for text in open(directory / "session0.trf")
+                if text.strip() and not text.startswith("#")]
+    triggers = set()
+    for text in open(directory / "session0_expected.out"):
+        fields = text.split()
+        if fields and fields[0] == "REL":
+            triggers.add((int(fields[1], 16), fields[2]))
+    values = []
+    for position, counter in sorted(triggers):
+        if position >= len(receive) or messages[position][:2] != ["INC", counter]:
+            raise ValueError("release of counter %s does not map to INC %d" % (counter, position))
+        values.append(receive[position])
+    if not values:
+        raise ValueError("no INC-triggered release")
+    return values
+
+
 def summary(name, values):
     return "%-9s %5d messages  min %6.1f ns  median %6.1f ns  max %6.1f ns" % (
         name, len(values), min(values), statistics.median(values), max(values))
@@ -40,6 +61,8 @@ def summary(name, values):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Link latency at the pins from a top-level case")
     parser.add_argument("directories", nargs="+", type=Path)
+    parser.add_argument("--triggers", action="store_true",
+                        help="also the receive figures of the INCs that trigger a release")
     arguments = parser.parse_args(argv)
     status = 0
     for directory in arguments.directories:
@@ -55,6 +78,12 @@ def main(argv=None):
         print(directory.name)
         print("  " + summary("receive", receive))
         print("  " + summary("transmit", transmit))
+        if arguments.triggers:
+            try:
+                print("  " + summary("triggers", trigger_receive(directory, receive)))
+            except (OSError, ValueError) as error:
+                print("%s: %s" % (directory, error))
+                status = 1
     return status
 
 
