@@ -335,7 +335,9 @@ POST status 5 for a count walk refused while debt is owed, and reply FIFOs of
      - serious (in the design before the change)
      - Open. The release rate from chain tails that one slice sustains is
        stated in the latency section, and the README lists it.
-     - open
+     - ``top_s12_chain_tail_triggers`` (3,485 ns at the pins) and, for INCs
+       whose filter hits with no match, ``top_s13_false_filter_hits``
+       (3,858 ns), both known misses
 
 Protocol model findings
 -----------------------

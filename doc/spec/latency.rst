@@ -274,7 +274,8 @@ the stated burst. Two kinds fall outside it:
   several consecutive buckets makes as many consecutive hot INCs walk.
 
 Neither is refused by the engine, and the bound is not met for such a stream.
-The README lists both.
+``top_s12_chain_tail_triggers`` and ``top_s13_false_filter_hits`` measure
+both at the pins (Check against the testbench), and the README lists them.
 
 Defaults
 ~~~~~~~~
@@ -368,6 +369,51 @@ formula's figure, because the link's receive and transmit parts are shorter
 than their worst case, and a write does not always start just ahead of the
 first read. Earlier revisions and the cases without the walk debt are in
 runs/latency-history.rst.
+
+Two more cases send the INC walks that fall outside the stated burst (Walks
+ahead of a trigger), with the same full-load traffic and limits. Their chains
+are set up before the traffic on counters that are never incremented, and
+the hot counter walks a chain only where the case has put a hot entry in it.
+
+- ``top_s12_chain_tail_triggers``: four runs of eight consecutive hot INCs,
+  each releasing one command from the tail of a full chain, so every INC of a
+  run walks 17 entries. The same eight buckets serve every run. Each keeps 16
+  parked entries, and the hot entries of a run are appended at the tails
+  after the run before it has walked.
+- ``top_s13_false_filter_hits``: four runs of eight consecutive hot INCs whose
+  filter hits a full chain with no entry of their key, each run followed at
+  once by an INC on the hot slice that releases ``fanout_limit`` commands.
+  The tail of each chain is a hot entry far above any value that the counter
+  reaches, with the filter bits of the run's block of values.
+
+After each run, where the model has the slice owing one message of walk
+debt, two POSTs that need a count walk are sent. The first is refused
+(status 5) and the second walks (status 3), so a walk that differs at the
+pins changes their completions, and each case checks four of each.
+
+.. list-table:: Worst release latency at the pins, INC walks outside the burst (``python3 tb/top/run.py``, one seed, commit 46ca388, whose RTL is that of f879968)
+   :header-rows: 1
+
+   * - case
+     - releases
+     - over 2 us
+     - worst release
+   * - ``top_s12_chain_tail_triggers``
+     - 223
+     - 46
+     - 3,485 ns
+   * - ``top_s13_false_filter_hits``
+     - 245
+     - 36
+     - 3,858 ns
+
+In ``top_s12_chain_tail_triggers`` each trigger of a run leaves about 350 ns
+after the one before it, which is its walk of 19 cycles less the two cycles
+between hot INCs. The first three triggers of every run stay under 2 us
+(1,752 ns at most), and the fourth is over in three of the four runs. In
+``top_s13_false_filter_hits`` the fan-out leaves 3,325 to 3,858 ns after its
+INC. Background releases queued behind the walks are late too (27 and 16 of
+them). Both cases are listed as known misses of the top-level testbench.
 
 Raised limits
 ~~~~~~~~~~~~~

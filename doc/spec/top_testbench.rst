@@ -426,6 +426,11 @@ The case files are ``tests/cases/top_*.trf``, written by
      - full-load traffic with count walks placed around the triggers, as the
        release latency budget describes them (Check against the testbench);
        each checks its counts of status 3 and 5
+   * - ``top_s12_chain_tail_triggers``, ``top_s13_false_filter_hits``
+     - full-load traffic with runs of eight hot INCs in a row that walk full
+       chains, releasing from their tails or nothing, as the release latency
+       budget describes them (Check against the testbench); each checks its
+       counts of status 3 and 5, and both are known misses of the 2 us bound
    * - ``top_reconfigure``
      - the prototype reconfigured in mid-traffic (every domain reset and its
        session and try number back at their configuration values) while the

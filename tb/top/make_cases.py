@@ -636,6 +636,360 @@ def dense_walks_case():
           "admits, each right ahead of a trigger of a full fan-out on that slice, %d times" % walks)
 
 
+# INC WALKS
+# INC walks are never refused, so these cases walk the hot slice on
+# consecutive hot INCs. Their chains are parked on counters that are never
+# incremented, and the hot counter walks a chain only while it holds a hot
+# entry that the case put there.
+RUN_LENGTH = 8
+RUN_BLOCKS = (1, 3, 5, 7)
+
+
+def hottest(background):
+    counts = {}
+    for line in background:
+        if line.startswith("INC"):
+            counts[line] = counts.get(line, 0) + 1
+    return int(max(counts, key=counts.get).split()[1])
+
+
+def counter_bits(counter):
+    return filter_mask(counter >> 2, 0) & 0xFFFF
+
+
+def key_bit(counter, threshold):
+    return filter_mask(counter >> 2, threshold >> 9) >> 16
+
+
+def slice_keys(background, hot):
+    """Buckets in which the background stores a POST on the hot slice, and the filter bits of every key
+    but the hot counter's that it probes or stores in each bucket there."""
+    values = {}
+    posted = set()
+    others = {}
+    for line in background:
+        fields = line.split()
+        if fields[0] not in ("INC", "POST"):
+            continue
+        counter = int(fields[1])
+        if fields[0] == "INC":
+            values[counter] = values.get(counter, 0) + 1
+            threshold = values[counter]
+        else:
+            threshold = int(fields[3], 16)
+            if threshold <= values.get(counter, 0):
+                continue
+        if counter & 3 != hot & 3:
+            continue
+        bucket = bucket_index(counter >> 2, threshold)
+        if fields[0] == "POST":
+            posted.add(bucket)
+        if counter != hot:
+            others.setdefault(bucket, set()).add(filter_mask(counter >> 2, threshold >> 9))
+    return posted, others
+
+
+def quiet_bucket(spare, slice_index, threshold, posted):
+    """A counter of its own bucket in which the background stores nothing."""
+    while True:
+        counter = spare.own_bucket(slice_index, threshold)
+        if bucket_index(counter >> 2, threshold) not in posted:
+            return counter
+
+
+class Parking:
+    """Four ways and chain_limit - 1 chain entries for a bucket of the hot slice, with no append that
+    walks, no filter bit of the hot counter and no key that the background walks.
+
+    The filter's counter bits take only twelve patterns. Parked keys use the high bits that no block of
+    the hot counter's values uses and enough counter patterns that every chain append after the
+    first fanout_limit brings a bit that the chain lacks. Each bucket takes patterns that no other
+    background key in it has, single bits first, because fewer counters carry them.
+    """
+
+    def __init__(self, spare, hot, blocks, others):
+        self.others = others
+        used = {key_bit(hot, block << 9) for block in range(blocks)}
+        self.keys = [1 << bit for bit in range(16) if 1 << bit not in used][:12]
+        self.patterns = {}
+        while len(self.patterns) < 11:
+            counter = spare.counter(hot & 3)
+            if counter_bits(counter) != counter_bits(hot):
+                self.patterns.setdefault(counter_bits(counter), counter)
+        self.needed = CHAIN_LIMIT_DEFAULT - FANOUT_LIMIT_DEFAULT - len(self.keys) + 1
+
+    def thresholds(self, counter, bucket, key, count):
+        found = []
+        block = 1
+        while len(found) < count:
+            threshold = threshold_for_bucket(counter >> 2, block << 9, bucket)
+            if key_bit(counter, threshold) == key:
+                found.append(threshold)
+            block += 1
+        return found
+
+    def posts(self, bucket, hot_masks):
+        """The parked POSTs, or None where a background key of the bucket would hit its filter once the
+        hot entries with these filter bits are in it."""
+        others = self.others.get(bucket, set())
+        taken = {mask & 0xFFFF for mask in others}
+        patterns = sorted((pattern for pattern in self.patterns if pattern not in taken),
+                          key=lambda pattern: (bin(pattern).count("1"), pattern))[:self.needed]
+        if len(patterns) < self.needed:
+            return None
+        bits = sum(patterns) | sum(self.keys)
+        for hot_mask in hot_masks:
+            if any(mask & ~(bits | hot_mask) == 0 for mask in others):
+                return None
+        first = self.patterns[patterns[0]]
+        thresholds = self.thresholds(first, bucket, self.keys[0], 4 + FANOUT_LIMIT_DEFAULT)
+        posts = [(first, threshold) for threshold in thresholds]
+        posts += [(first, self.thresholds(first, bucket, key, 1)[0]) for key in self.keys[1:]]
+        for pattern in patterns[1:]:
+            counter = self.patterns[pattern]
+            posts.append((counter, self.thresholds(counter, bucket, self.keys[0], 1)[0]))
+        return posts
+
+
+class Stepped(Directed):
+    """Directed traffic that the reference model follows as it is written, with every walk on one slice."""
+
+    def __init__(self, salt, slice_index):
+        super().__init__(salt)
+        self.engine = Engine()
+        self.slice_index = slice_index
+        self.stepped = 0
+        self.walks = {}                 # line index: entries visited
+        self.results = {}               # line index: records
+
+    def step(self):
+        for index in range(self.stepped, len(self.lines)):
+            message = parse_traffic_line(self.lines[index].encode())
+            if message is None or message[0] in ("GAP", "CFG"):
+                continue
+            debt = self.engine.walk_debt[self.slice_index]
+            self.results[index] = self.engine.step(message)
+            charge = self.engine.walk_debt[self.slice_index] - debt
+            if charge > 0:
+                self.walks[index] = charge // 4 - 2
+        self.stepped = len(self.lines)
+
+    def witness(self, walker):
+        """Two POSTs that need a count walk, placed where the slice owes one message of debt. The first
+        is refused (status 5) and the second walks (status 3), so a debt that differs at the pins shows
+        in their completions."""
+        self.post(walker, 2)
+        self.post(walker, 2)
+        self.step()
+        first, second = self.results[len(self.lines) - 2], self.results[len(self.lines) - 1]
+        if first[0][3] != 5 or second[0][3] != 3:
+            raise ValueError("witness POSTs completed with %d and %d" % (first[0][3], second[0][3]))
+
+    def statuses(self):
+        counts = {}
+        for records in self.results.values():
+            for record in records:
+                if record[0] == "CPL":
+                    counts[record[3]] = counts.get(record[3], 0) + 1
+        return counts
+
+    def check(self, name, planned, witnesses):
+        unplanned = sorted(set(self.walks) - set(planned))
+        if unplanned:
+            raise ValueError("%s: unplanned walk on the hot slice at %s" % (name, self.lines[unplanned[0]]))
+        missing = [index for index, visits in planned.items() if self.walks.get(index) != visits]
+        if missing:
+            raise ValueError("%s: %d planned walks did not happen, first at %s"
+                             % (name, len(missing), self.lines[missing[0]]))
+        statuses = self.statuses()
+        if statuses.get(3) != witnesses or statuses.get(5) != witnesses or statuses.get(2):
+            raise ValueError("%s: completions by status %s" % (name, statuses))
+
+
+def chain_tail_case():
+    """Runs of consecutive hot INCs, each releasing one command from the tail of a full chain, so every
+    INC of a run walks chain_limit entries. The same eight buckets serve every run. Each keeps
+    chain_limit - 1 parked entries, and the hot entries of a run are appended at the tail after the
+    run before it has walked."""
+    name = "top_s12_chain_tail_triggers"
+    background = generated("fullload", 181, 9000)
+    hot = hottest(background)
+    slice_index = hot & 3
+    spare = Spare(background)
+    posted, others = slice_keys(background, hot)
+    reached = sum(1 for line in background if line == "INC %d" % hot)
+    parking = Parking(spare, hot, reached // 512 + 2, others)
+    runs = [filter_mask(hot >> 2, block) for block in RUN_BLOCKS]
+
+    def fits(first):
+        for step in range(RUN_LENGTH):
+            bucket = (first + step) % 512
+            if bucket in posted or parking.posts(bucket, runs) is None:
+                return False
+        return all((threshold_for_bucket(hot >> 2, block << 9, first) + RUN_LENGTH - 1) >> 9 == block
+                   for block in RUN_BLOCKS)
+
+    first = next(bucket for bucket in range(512) if fits(bucket))
+    buckets = [(first + step) % 512 for step in range(RUN_LENGTH)]
+    spare.taken.update((slice_index, bucket) for bucket in buckets)
+    starts = [threshold_for_bucket(hot >> 2, block << 9, first) for block in RUN_BLOCKS]
+
+    traffic = Stepped(0x70000053, slice_index)
+    walker = quiet_bucket(spare, slice_index, 2, posted)
+    for counter, threshold in spare.chain(walker, 2, FANOUT_LIMIT_DEFAULT - 4):
+        traffic.post(counter, threshold)
+    for bucket in buckets:
+        for counter, threshold in parking.posts(bucket, runs):
+            traffic.post(counter, threshold)
+    for value in range(starts[0], starts[0] + RUN_LENGTH):
+        traffic.post(hot, value)
+    traffic.gap(6000)
+    traffic.step()
+    if traffic.walks:
+        raise ValueError("%s: a setup POST walks" % name)
+
+    # Each run's hot entries follow the run before it, one every 20 messages.
+    planned = {}
+    witnessed = 0
+    queue = []
+    due = 0
+    value = 0
+    position = 0
+    for line in background:
+        index = len(traffic.lines)
+        traffic.lines.append(line)
+        if not line.startswith("GAP"):
+            position += 1
+        run = None
+        if line == "INC %d" % hot:
+            value += 1
+            run = next((number for number, start in enumerate(starts) if start <= value < start + RUN_LENGTH), None)
+        if run is not None:
+            if witnessed < run:
+                raise ValueError("%s: run %d starts before the debt of run %d is paid" % (name, run, run - 1))
+            bucket = traffic.engine.bucket_of(hot, value)
+            if len(bucket.chain) != CHAIN_LIMIT_DEFAULT or bucket.chain[-1][1][1:3] != (hot, value):
+                raise ValueError("%s: hot value %d is not at the tail of a full chain" % (name, value))
+            planned[index] = CHAIN_LIMIT_DEFAULT
+        traffic.step()
+        if run is not None and len(traffic.results[index]) != 1:
+            raise ValueError("%s: %s released %d commands" % (name, line, len(traffic.results[index])))
+        if run is not None and value == starts[run] + RUN_LENGTH - 1 and run + 1 < len(starts):
+            queue = list(range(starts[run + 1], starts[run + 1] + RUN_LENGTH))
+            due = position + 100
+        if witnessed < len(starts) and value >= starts[witnessed] + RUN_LENGTH - 1 \
+                and traffic.engine.walk_debt[slice_index] == 1:
+            traffic.witness(walker)
+            planned[len(traffic.lines) - 1] = CHAIN_LIMIT_DEFAULT
+            witnessed += 1
+        if queue and position >= due:
+            traffic.post(hot, queue.pop(0))
+            traffic.step()
+            due = position + 20
+    if witnessed != len(starts):
+        raise ValueError("%s: %d of %d runs witnessed" % (name, witnessed, len(starts)))
+    traffic.check(name, planned, witnessed)
+    write(name, traffic.lines,
+          "full-load traffic with %d runs of %d consecutive hot INCs, each releasing one command from the tail "
+          "of a full chain in buckets %d to %d of slice %d" % (len(starts), RUN_LENGTH, buckets[0], buckets[-1],
+                                                                slice_index))
+
+
+def false_hit_case():
+    """Runs of consecutive hot INCs whose chain filter hits although the chain holds no entry of their
+    key, each run right ahead of a trigger of fanout_limit releases on the hot slice. Every bucket of a
+    run has chain_limit - 1 parked entries and, at the tail, a hot entry far above any value that the
+    hot counter reaches, with the filter bits of the run's block of values."""
+    name = "top_s13_false_filter_hits"
+    background = generated("fullload", 221, 10000)
+    hot = hottest(background)
+    slice_index = hot & 3
+    spare = Spare(background)
+    posted, others = slice_keys(background, hot)
+    reached = sum(1 for line in background if line == "INC %d" % hot)
+    parking = Parking(spare, hot, reached // 512 + 2, others)
+
+    # a run of clean buckets in each of its blocks
+    starts = []
+    runs = []
+    for block in RUN_BLOCKS:
+        mask = filter_mask(hot >> 2, block)
+        for start in range(block << 9, ((block + 1) << 9) - RUN_LENGTH + 1):
+            buckets = [bucket_index(hot >> 2, value) for value in range(start, start + RUN_LENGTH)]
+            if not any(bucket in posted or (slice_index, bucket) in spare.taken
+                       or parking.posts(bucket, [mask]) is None for bucket in buckets):
+                break
+        else:
+            raise ValueError("%s: no clean run of buckets in block %d" % (name, block))
+        spare.taken.update((slice_index, bucket) for bucket in buckets)
+        starts.append(start)
+        runs.append(buckets)
+
+    traffic = Stepped(0x70000054, slice_index)
+    walker = quiet_bucket(spare, slice_index, 2, posted)
+    triggers = [quiet_bucket(spare, slice_index, 1, posted) for _ in RUN_BLOCKS]
+    for counter, threshold in spare.chain(walker, 2, FANOUT_LIMIT_DEFAULT - 4):
+        traffic.post(counter, threshold)
+    for trigger in triggers:
+        for _ in range(FANOUT_LIMIT_DEFAULT):
+            traffic.post(trigger, 1)
+    for start, buckets in zip(starts, runs):
+        mask = filter_mask(hot >> 2, start >> 9)
+        for bucket in buckets:
+            for counter, threshold in parking.posts(bucket, [mask]):
+                traffic.post(counter, threshold)
+            block = reached // 512 + 64
+            while filter_mask(hot >> 2, block) != mask:
+                block += 1
+            traffic.post(hot, threshold_for_bucket(hot >> 2, block << 9, bucket))
+    traffic.gap(6000)
+    traffic.step()
+    if traffic.walks:
+        raise ValueError("%s: a setup POST walks" % name)
+
+    planned = {}
+    witnessed = 0
+    value = 0
+    for line in background:
+        index = len(traffic.lines)
+        traffic.lines.append(line)
+        run = None
+        if line == "INC %d" % hot:
+            value += 1
+            run = next((number for number, start in enumerate(starts) if start <= value < start + RUN_LENGTH), None)
+        if run is not None:
+            if witnessed < run:
+                raise ValueError("%s: run %d starts before the debt of run %d is paid" % (name, run, run - 1))
+            bucket = traffic.engine.bucket_of(hot, value)
+            mask = filter_mask(hot >> 2, value >> 9)
+            held = [entry for entry in list(bucket.ways) + [item[1] for item in bucket.chain]
+                    if entry is not None and entry[1:3] == (hot, value)]
+            if len(bucket.chain) != CHAIN_LIMIT_DEFAULT or bucket.filter & mask != mask or held:
+                raise ValueError("%s: hot value %d has no false filter hit on a full chain" % (name, value))
+            planned[index] = CHAIN_LIMIT_DEFAULT
+        traffic.step()
+        if run is not None and traffic.results[index]:
+            raise ValueError("%s: %s released %d commands" % (name, line, len(traffic.results[index])))
+        if run is not None and value == starts[run] + RUN_LENGTH - 1:
+            traffic.inc(triggers[run])
+            traffic.step()
+            planned[len(traffic.lines) - 1] = 1
+            if len(traffic.results[len(traffic.lines) - 1]) != FANOUT_LIMIT_DEFAULT:
+                raise ValueError("%s: the trigger after run %d does not release a full fan-out" % (name, run))
+        if witnessed < len(starts) and value >= starts[witnessed] + RUN_LENGTH - 1 \
+                and traffic.engine.walk_debt[slice_index] == 1:
+            traffic.witness(walker)
+            planned[len(traffic.lines) - 1] = CHAIN_LIMIT_DEFAULT
+            witnessed += 1
+    if witnessed != len(starts):
+        raise ValueError("%s: %d of %d runs witnessed" % (name, witnessed, len(starts)))
+    traffic.check(name, planned, witnessed)
+    write(name, traffic.lines,
+          "full-load traffic with %d runs of %d consecutive hot INCs whose filter hits a full chain with no "
+          "match, each run right ahead of a trigger of a full fan-out on slice %d"
+          % (len(starts), RUN_LENGTH, slice_index))
+
+
 def domain_reset_cases():
     for number, domain in enumerate(("ref", "eng", "mem", "tx", "rx", "usb")):
         traffic = Directed(0x70000020 + number)
@@ -895,6 +1249,8 @@ def main(argv=None):
     reply_full_burst_case()
     walks_back_to_back_case()
     dense_walks_case()
+    chain_tail_case()
+    false_hit_case()
     reconfigure_case()
     stale_aged_case()
     domain_reset_cases()

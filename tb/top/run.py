@@ -291,6 +291,14 @@ CASES = {
         trf="top_s11_dense_walks.trf", delays=EVEN, start_ns=260000, timeout_us=4000, sessions=1,
         latency_bound=True, fanout_rejects=48, walk_rejects=47,
         about="count walks on the hot slice as close as the walk debt admits, each ahead of a full fan-out there"),
+    "top_s12_chain_tail_triggers": dict(
+        trf="top_s12_chain_tail_triggers.trf", delays=EVEN, start_ns=260000, timeout_us=4000, sessions=1,
+        latency_bound=True, fanout_rejects=4, walk_rejects=4,
+        about="runs of eight hot INCs in a row at full load, each releasing from the tail of a full chain"),
+    "top_s13_false_filter_hits": dict(
+        trf="top_s13_false_filter_hits.trf", delays=EVEN, start_ns=260000, timeout_us=4000, sessions=1,
+        latency_bound=True, fanout_rejects=4, walk_rejects=4,
+        about="runs of eight hot INCs in a row whose filter hits a full chain with no match, then a full fan-out"),
     "top_reconfigure": dict(
         trf="top_reconfigure.trf", ppm=20, delays=SKEWED, start_ns=260000, timeout_us=3000, sessions=2,
         about="prototype reconfigured mid-traffic while the partner keeps its session state"),
@@ -1494,6 +1502,9 @@ def run_coverage(names, jobs):
     return 0 if total and hit >= 0.9 * total else 1
 
 
+LATE_RELEASES = re.compile(r"^\d+ of \d+ releases later than 2 us at the pins \(maximum \d+ ns\)$")
+
+
 def known_misses(path=None):
     misses = {}
     path = Path(path) if path else ROOT / "tests" / "known_misses.txt"
@@ -1580,8 +1591,13 @@ def main(argv=None):
     passed = [name for name in names if not results[name][0]]
     status = 0
     for name in failed:
-        if name in misses:
+        # a listed miss covers the latency bound only, never a model mismatch or a count
+        others = [problem for problem in results[name][0] if not LATE_RELEASES.search(problem)]
+        if name in misses and not others:
             print("%s: known miss (%s)" % (name, misses[name]))
+        elif name in misses:
+            print("%s: listed as a known miss of the 2 us bound, but also: %s" % (name, "; ".join(others)))
+            status = 1
         else:
             status = 1
     for name in passed:
