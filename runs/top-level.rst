@@ -12,6 +12,37 @@ register access goes through the USB pins with the host library.
 Regression
 ----------
 
+At commit 455e9c3, whose RTL is that of release 1.0 (f879968), ``make
+toptb-quick`` gave 30 passed and 2 failed, with all 17 planted testbench
+faults caught. The two failures are the new cases of INC walks outside the
+stated burst, both listed in ``tests/known_misses.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - INC-triggered releases
+     - over 2 us
+     - worst release
+   * - ``top_s12_chain_tail_triggers`` (four runs of eight hot INCs, each
+       releasing from the tail of a full chain)
+     - 223
+     - 46
+     - 3,485 ns
+   * - ``top_s13_false_filter_hits`` (four runs of eight hot INCs whose filter
+       hits a full chain with no match, each ahead of a full fan-out)
+     - 245
+     - 36
+     - 3,858 ns
+
+Each trigger of a chain-tail run leaves about 350 ns after the one before
+it, its walk of 19 cycles less the two cycles between hot INCs, and the
+fourth trigger is the first late one in three of the four runs. Both cases
+equal the model record for record. A known miss used to cover every problem
+of its case; it now covers only the 2 us check, and with the expected output
+of ``top_s12_chain_tail_triggers`` corrupted the runner reported the model
+mismatch and exited 1.
+
 At commit 6ada8a1, whose slice FIFOs hold their head records in flops, ``make
 toptb-quick`` gave 27 passed and 0 failed with all 17 planted testbench faults
 caught, ``make toptb-full`` gave the same figures as below (maximum 1,063 ns,
