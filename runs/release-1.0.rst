@@ -110,8 +110,9 @@ What was not run or not met
   on three seeds, not four, and seed 1 was packed by hand. The
   sign-off's own bar (the committed seed and one other, all four reported)
   is not met for want of seed 3's report.
-- ``make link-test-icarus`` (the link's four-state unit test, about five
-  minutes) is not part of ``make full`` and was not rerun on this commit.
+- ``make link-test-icarus`` (the link's four-state unit test) is not part of
+  ``make full``. It was run afterwards in the same clean clone: 28 passed,
+  0 failed in 342 s.
 - ``make model`` ran in a third clean clone of the same commit, because
   the first clone's chain runs it only after the image ends.
 - The 2 us bound for INC walks back to back outside the stated burst, the
