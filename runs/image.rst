@@ -22,13 +22,19 @@ debt with 32-record reply FIFOs whose room is a registered flag, the link's
 accept handshake, 32-bit link counts and the frame lane's eye nearest the
 middle of the tap range; the floorplan is that of 56d5e43. ``make -k -j5
 image full`` in a clean clone synthesized 66,722 TRELLIS_COMB cells (79.8%),
-27,304 flip-flops and 150 block RAMs. Seeds 1, 2 and 4 met every clock with
-no hold line. Seed 3 was still routing after more than 3,800 s, with about
-84,000 arcs left over and each thousand router iterations taking minutes,
-when the session's landing time came; it has no figure, and the image is
-therefore not shown to meet on four seeds. The summary below was made with
-``syn/summary.py --seeds 1 2 4``, because the make target writes its summary
-only when every seed has ended.
+27,304 flip-flops and 150 block RAMs. All four seeds met every clock with no
+hold line.
+
+Seed 3 was still routing when the first record of this release was written, with
+about 84,000 arcs left after 3,800 s of routing, and was stopped there. We ran
+it again on the same netlist in the same clone (``syn/pnr.sh 3``, the command
+of the make rule), and nextpnr repeated the first run's placement and router
+trace step for step (wirelength 509,855, the same counts at router iteration
+297,000). The router's arcs left fell to 77,000 by iteration 488,000, where the
+first run had been stopped, and to zero at iteration 665,448 after 6,950 s of
+routing, 7,541 s in all. ``make image`` in the clone then found every seed
+configuration up to date, wrote the summary of all four seeds and packed
+seed 1 (1,651,145 bytes).
 
 .. list-table:: Commit f879968, Fmax in MHz (target)
    :header-rows: 1
@@ -58,13 +64,13 @@ only when every seed has ended.
      - 125.36
      - 3,893 s
    * - seed 3
-     - not finished
-     - 
-     - 
-     - 
-     - 
-     - 
-     - over 3,800 s
+     - 56.07
+     - 125.00
+     - 204.62
+     - 227.01
+     - 92.50
+     - 113.08
+     - 7,541 s
    * - seed 4
      - 53.54
      - 134.32
@@ -76,16 +82,32 @@ only when every seed has ended.
 
 Excerpt of the summary::
 
-    seed 1 (committed): run time 2651 s, hold violation lines 0
-      eng_clk                                     56.89 MHz  target   50.00  met
-      crossing usb_clk$TRELLIS_IO_IN -> eng_clk: 12.26 ns, bound 16.67 ns
+    seed 3: run time 7541 s, hold violation lines 0
+      eng_clk                                     56.07 MHz  target   50.00  met
+      crossing clk_25m$TRELLIS_IO_IN -> mem_clk: 5.00 ns, bound 10.00 ns
+      crossing usb_clk$TRELLIS_IO_IN -> eng_clk: 11.31 ns, bound 16.67 ns
     timing-allow-fail: off
-    committed seed 1: met; other seeds met: [2, 4]
+    committed seed 1: met; other seeds met: [2, 3, 4]
+    image: 1 passed, 0 failed
 
 Seed 1's eng_clk rose from 53.69 MHz at 134e57c to 56.89 MHz with the reply
-FIFO's registered room flag. The run times grew with the netlist (80% of the
-LUT sites against 69% at 56d5e43), and seed 3's router had not converged.
-``runs/image-placement-seed1.png`` is seed 1 of this commit.
+FIFO's registered room flag. Seed 3's worst eng_clk path runs from slice 1's
+``init_done`` flop into slice 2's release FIFO (17.84 ns, 14.03 ns of it
+routing). ``runs/image-placement-seed1.png`` is seed 1 of this commit.
+
+The run times grew with the netlist (80% of the LUT sites against 69% at
+56d5e43). To see where seed 3's router spent its time we ran the same seed
+with ``--router router2 --router2-heatmap`` (the placement again equal to the
+router1 run's) and stopped it after 29 iterations, where the overuse had
+stayed between 4,000 and 4,600 wires since iteration 14. In its 26th map 69% of the
+overuse lies in the store's part of the core band (columns 16 to 62, rows 31
+to 61) and 85% in columns 10 to 62 and rows 24 to 61, which takes in the
+receive region beside it; slices 0 and 1 hold 3.3 and 2.5%. By net, the
+store's handle CAM (``store.u_core.cam_handle``, 18%) and free list (9%), the
+slices' outputs (8%) and the descriptor write handle into the store
+(``dw_handle``, 6%) lead. This is the region that seed 6 of 56d5e43 pointed
+at. No change has been made from it, because any change to the floorplan or
+the store would need a new image of the release.
 
 Commit 134e57c: one seed short
 ------------------------------

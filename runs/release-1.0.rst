@@ -5,8 +5,9 @@ Release 1.0 is commit f879968. Every figure below comes from a clean clone
 of that commit with ``build/`` empty: ``make -k -j5 image full`` and then
 ``MODEL_THREADS=4 make model`` in one clone, started at 02:28 UTC, and
 ``bash .ci/run`` with an empty HOME in a second clone, started at 02:27 UTC
-and run beside it on the same 15-core machine. The records of each unit's
-runs are in the other files of runs/.
+and run beside it on the same 15-core machine. Seed 3 of the image and
+``make link-test-icarus`` were run to their end afterwards in the first
+clone. The records of each unit's runs are in the other files of runs/.
 
 Sign-off items
 --------------
@@ -44,18 +45,18 @@ Sign-off items
        model in the three one-second runs (1.94 to 2.01 M records each)
      - CI ``engine-regression``, ``enginetb-full``
    * - every clock and hold on four seeds
-     - seeds 1 (committed), 2 and 4 met every clock with no hold line:
-       eng_clk 56.89, 53.57 and 53.54 MHz, mem_clk 123.76 to 134.32,
-       rx_sclk 200.40 to 209.34, tx_sclk 214.87 to 228.62, usb_clk 90.32
-       to 98.62 MHz. Seed 3 had not finished routing when the release was
-       landed, so it is not reported and four seeds are not shown
+     - all four seeds met every clock with no hold line: eng_clk 56.89,
+       53.57, 56.07 and 53.54 MHz (seeds 1 to 4, seed 1 committed), mem_clk
+       123.76 to 134.32, rx_sclk 200.40 to 209.34, tx_sclk 214.87 to 228.62,
+       usb_clk 90.32 to 98.62 MHz; ``committed seed 1: met; other seeds met:
+       [2, 3, 4]``. Seed 3 was stopped once and run again to its end in the
+       same clone (7,541 s)
      - ``image`` (runs/image.rst)
    * - bitstream
-     - the make target packs seed 1 only once every seed has ended, so we
-       ran its command by hand on seed 1's routed configuration in the
-       release clone: ``ecppack --compress`` wrote 1,651,145 bytes. The
-       bridge-alone image packs in CI (``usb-pack``)
-     - ``ecppack`` by hand, ``usb-pack``
+     - ``make image`` packed seed 1 once every seed had ended:
+       ``ecppack --compress`` wrote 1,651,145 bytes. The bridge-alone image
+       packs in CI (``usb-pack``)
+     - ``image``, ``usb-pack``
    * - crossings
      - every crossing listed with its method and bound, the routed figures
        of the four seeds inside their bounds (doc/spec/clocks_resets.rst,
@@ -106,10 +107,10 @@ Sign-off items
 What was not run or not met
 ---------------------------
 
-- Seed 3 of the image was still routing at landing, so the image is shown
-  on three seeds, not four, and seed 1 was packed by hand. The
-  sign-off's own bar (the committed seed and one other, all four reported)
-  is not met for want of seed 3's report.
+- Seed 3 of the image was still routing when the first version of this
+  record was written, and was stopped. It was run again afterwards with the make rule's command on the same netlist
+  in the same clone and finished; ``make image`` then summarized the four
+  seeds and packed the bitstream without running nextpnr again.
 - ``make link-test-icarus`` (the link's four-state unit test) is not part of
   ``make full``. It was run afterwards in the same clean clone: 28 passed,
   0 failed in 342 s.
@@ -117,5 +118,8 @@ What was not run or not met
   the first clone's chain runs it only after the image ends.
 - The 2 us bound for INC walks back to back outside the stated burst, the
   link's out-of-context target on three seeds and the receive lane skew limit
-  are not met (README, known issues).
+  are not met (README, known issues). The two cases that measure the INC
+  walks at the pins (``top_s12_chain_tail_triggers``, 3,485 ns, and
+  ``top_s13_false_filter_hits``, 3,858 ns) were added after this commit, on
+  its RTL, and are listed misses.
 - Nothing has been run on a board.

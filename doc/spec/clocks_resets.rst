@@ -420,9 +420,8 @@ and those that the link, the descriptor store and the USB bridge list in their
 own sections. The register file's synchronizers are among the top-level rows,
 and trace capture runs on eng_clk alone.
 
-The routed figure is the largest of seeds 1, 2 and 4 in the image summary of
-``make image`` at commit f879968 (runs/release-1.0.rst). Seed 3 had not
-finished routing when the figures were taken.
+The routed figure is the largest of the four seeds in the image summary of
+``make image`` at commit f879968 (runs/release-1.0.rst).
 ``syn/summary.py`` reads nextpnr's report of each seed. The report names one
 path for each ordered pair of clocks, the longest, and the summary prints it
 as ``crossing A -> B: x ns, bound y ns``, where the bound is the period of the
@@ -477,13 +476,13 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
      - top, store
      - request of a four-phase handshake, two flops
      - 10.00
-     - 4.52 (seed 1)
+     - 5.00 (seed 3)
    * - ref_clk to mem_clk
      - ``mem_rst_n``
      - top
      - reset synchronizer
      - 10.00
-     - 4.52 (seed 1)
+     - 5.00 (seed 3)
    * - mem_clk to ref_clk
      - ``mem_stopped``
      - top, store
@@ -531,19 +530,19 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
      - link
      - level from an eng_clk flip-flop, two flops
      - 6.67
-     - 1.43 (seed 1)
+     - 1.62 (seed 3)
    * - eng_clk to rx_sclk
      - receive FIFO clear request
      - link
      - request level, two flops
      - 6.67
-     - 1.43 (seed 1)
+     - 1.62 (seed 3)
    * - eng_clk to rx_sclk
      - receive status acknowledge
      - link
      - toggle, two flops
      - 6.67
-     - 1.43 (seed 1)
+     - 1.62 (seed 3)
    * - rx_sclk to eng_clk
      - receive FIFO committed message count
      - link
