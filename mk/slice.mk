@@ -17,33 +17,16 @@ slice-lint:
 	  | { grep -v ': sorry: constant selects' || true; }
 	yosys -q -p "read_slang --top toe_slice $(SLICE_RTL) $(SLICE_ASIC)"
 
-slice-ooc: $(SLICE_BUILD)/ooc/summary.txt
+SLICE_SEEDS := 1 2 3 4
 
-$(SLICE_BUILD)/ooc/slice.json: $(call content_stamp,slice-fpga,$(SLICE_RTL) $(SLICE_FPGA) $(SLICE_PRIMITIVES) mk/slice.mk)
-	@mkdir -p $(SLICE_BUILD)/ooc
-	yosys -q -l $(SLICE_BUILD)/ooc/synth.log \
-	  -p "read_slang --top toe_slice --blackboxed-module DP16KD --blackboxed-module PDPW16KD $(SLICE_PRIMITIVES) $(SLICE_RTL) $(SLICE_FPGA)" \
-	  -p "synth_ecp5 -nowidelut -top toe_slice -json $@" \
-	  -p "tee -o $(SLICE_BUILD)/ooc/synth_stat.txt stat"
+slice-ooc: $(foreach seed,$(SLICE_SEEDS),$(SLICE_BUILD)/ooc/pnr_$(seed).status)
+	set -o pipefail; python3 syn/slice_ooc.py $(SLICE_BUILD)/ooc $(SLICE_SEEDS) | tee $(SLICE_BUILD)/ooc/summary.txt
 
-# Timed a third above the 50 MHz engine clock. The status is kept so that the
-# figures are summarized even when timing fails, and the target fails after.
-$(SLICE_BUILD)/ooc/pnr.status: $(SLICE_BUILD)/ooc/slice.json
-	rm -f $(SLICE_BUILD)/ooc/report.json
+# Timed a third above the 50 MHz engine clock on each seed. The status is kept
+# so that every seed is summarized even when one fails, and the target fails
+# after.
+$(SLICE_BUILD)/ooc/pnr_%.status: $(SLICE_BUILD)/ooc/slice.json
+	rm -f $(SLICE_BUILD)/ooc/report_$*.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-	  --freq 67 --seed 1 --json $< --report $(SLICE_BUILD)/ooc/report.json \
-	  -l $(SLICE_BUILD)/ooc/pnr.log > /dev/null 2>&1; echo $$? > $@
-
-$(SLICE_BUILD)/ooc/summary.txt: $(SLICE_BUILD)/ooc/pnr.status
-	rm -f $@
-	python3 -c 'import json, sys; \
-	  r = json.load(open(sys.argv[1])); u = r["utilization"]; p = r["critical_paths"][0]["path"]; \
-	  print("luts", u["TRELLIS_COMB"]["used"]); print("ffs", u["TRELLIS_FF"]["used"]); \
-	  print("lutram", u["TRELLIS_RAMW"]["used"]); print("brams", u["DP16KD"]["used"]); \
-	  print("fmax_mhz %.2f" % r["fmax"]["clk"]["achieved"]); print("target_mhz", r["fmax"]["clk"]["constraint"]); \
-	  print("critical_from", p[0]["from"]["cell"] + "." + p[0]["from"]["port"]); \
-	  print("critical_to", p[-1]["to"]["cell"] + "." + p[-1]["to"]["port"])' \
-	  $(SLICE_BUILD)/ooc/report.json > $@.part
-	mv $@.part $@
-	cat $@
-	test "$$(cat $<)" = 0
+	  --freq 67 --seed $* --json $< --report $(SLICE_BUILD)/ooc/report_$*.json \
+	  -l $(SLICE_BUILD)/ooc/pnr_$*.log > /dev/null 2>&1; echo $$? > $@
