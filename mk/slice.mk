@@ -22,6 +22,13 @@ SLICE_SEEDS := 1 2 3 4
 slice-ooc: $(foreach seed,$(SLICE_SEEDS),$(SLICE_BUILD)/ooc/pnr_$(seed).status)
 	set -o pipefail; python3 syn/slice_ooc.py $(SLICE_BUILD)/ooc $(SLICE_SEEDS) | tee $(SLICE_BUILD)/ooc/summary.txt
 
+$(SLICE_BUILD)/ooc/slice.json: $(call content_stamp,slice-fpga,$(SLICE_RTL) $(SLICE_FPGA) $(SLICE_PRIMITIVES) mk/slice.mk)
+	@mkdir -p $(SLICE_BUILD)/ooc
+	yosys -q -l $(SLICE_BUILD)/ooc/synth.log \
+	  -p "read_slang --top toe_slice --blackboxed-module DP16KD --blackboxed-module PDPW16KD $(SLICE_PRIMITIVES) $(SLICE_RTL) $(SLICE_FPGA)" \
+	  -p "synth_ecp5 -nowidelut -top toe_slice -json $@" \
+	  -p "tee -o $(SLICE_BUILD)/ooc/synth_stat.txt stat"
+
 # Timed a third above the 50 MHz engine clock on each seed. The status is kept
 # so that every seed is summarized even when one fails, and the target fails
 # after.
