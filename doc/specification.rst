@@ -59,6 +59,7 @@ pin path, so every budget rests on the sources given.
 .. include:: spec/formats.rst
 .. include:: spec/engine.rst
 .. include:: spec/slice_pipeline.rst
+.. include:: spec/cancel.rst
 .. include:: spec/router_arbiter.rst
 .. include:: spec/link_layer.rst
 .. include:: spec/link.rst

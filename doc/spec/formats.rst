@@ -78,6 +78,16 @@ Fields not listed are sent as zero and ignored on receipt.
      - 2
      - transmit
      - engine
+   * - 0xB
+     - CANCELLED
+     - 1
+     - transmit
+     - engine
+   * - 0xC
+     - CANCEL
+     - 1
+     - receive
+     - engine
    * - 0xF
      - TRAIN
      - 1
@@ -109,10 +119,13 @@ Engine messages
      - COMPLETION
    * - [47:32]
      - tag
-     - POST, READ, COMPLETION, COUNTER
+     - POST, READ, CANCEL, COMPLETION, COUNTER, CANCELLED
+   * - [27:16]
+     - commands removed
+     - CANCELLED
    * - [12:0]
      - counter ID
-     - INC, POST, READ, COMPLETION, COUNTER
+     - INC, POST, READ, CANCEL, COMPLETION, COUNTER, CANCELLED
 
 A POST is four words: the header, the 64-bit threshold in word 1 and a 16-byte
 payload in words 2 and 3. The engine stores all four words unchanged as the
@@ -142,8 +155,8 @@ counter ID, and CTR_WRITE carries the new counter value in word 1.
        chain while its slice still owed walk debt (see the engine section,
        Walk debt). Posting it again later can succeed
 
-Every POST gets exactly one COMPLETION, and every READ exactly one COUNTER. An
-INC gets no reply. A POST with status 1 is also sent as a RELEASE.
+Every POST gets exactly one COMPLETION, every READ exactly one COUNTER and
+every CANCEL exactly one CANCELLED. An INC gets no reply. A POST with status 1 is also sent as a RELEASE.
 
 The counter ID is 13 bits. Bits [1:0] select the slice and bits [12:2] the
 counter within the slice (2,048 per slice, 8,192 in all).
@@ -187,10 +200,10 @@ These records cross the engine boundary. Widths are in bits.
      - meaning
    * - sequence
      - 32
-     - sequence number of the POST or READ
+     - sequence number of the POST, READ or CANCEL
    * - kind
-     - 1
-     - 0 completion, 1 counter value
+     - 2
+     - 0 completion, 1 counter value, 2 cancel (bit 1 is the record's top bit)
    * - status
      - 3
      - completion status
@@ -205,14 +218,16 @@ These records cross the engine boundary. Widths are in bits.
      - descriptor handle of the POST (undefined for status 4 and for READ)
    * - value
      - 64
-     - counter value (READ, CTR_READ and CTR_WRITE)
+     - counter value (READ, CTR_READ and CTR_WRITE), commands removed (CANCEL)
    * - source
      - 1
      - 1 for CTR_READ and CTR_WRITE, which the egress returns to the register
        file, 0 otherwise
 
 A CTR_READ or CTR_WRITE is answered with kind 1, status 0, tag 0 and source 1.
-The value is the counter's value after the message.
+The value is the counter's value after the message. A CANCEL is answered with
+kind 2, status 0, handle 0, source 0 and the number of commands removed as the
+value.
 
 .. list-table:: Trace record
    :header-rows: 1
@@ -241,8 +256,8 @@ The value is the counter's value after the message.
 
 Each slice has two trace lanes, and each lane gives at most one record per
 engine cycle. Lane 0 carries one record for every message when it leaves the
-pipeline. Lane 1 carries the overflow events. A slice that has more lane 1
-events in one cycle than it can give pulses its lost output once per record
+pipeline, and one for every reclaim by a scrub step (see Cancel). Lane 1
+carries the overflow events. A slice that has more lane 1 events in one cycle than it can give pulses its lost output once per record
 it could not give. The trace unit adds the release events from the engine's
 release port.
 
@@ -300,6 +315,17 @@ release port.
      - release port
      - 0
      - ordering stamp (the sequence field holds the trigger)
+   * - 0xA
+     - CANCEL
+     - 0
+     - [0] set when hold steps preceded it
+     - commands removed
+   * - 0xB
+     - RECLAIM
+     - 0
+     - [0] 0 for a way, 1 for a chain entry
+     - threshold of the reclaimed entry (the counter and handle fields are
+       the entry's)
    * - 0xE
      - LOST
      - trace unit

@@ -1,0 +1,248 @@
+Cancel
+======
+
+A CANCEL removes every command of one counter that is pending at its place in
+the stream. It is logical at once and physical later. At the CANCEL the
+counter's generation advances, so every stored entry of the old generation is
+dead: no INC, walk or fan-out count matches it again. The dead entries keep
+their ways, chain places and pool entries until the slice's scrubber reclaims
+them, one entry per scrub step, and each reclaim returns the entry's
+descriptor handle to the store. Scrub steps are paced by the slice's own
+message stream and never by idle cycles, so every status, release, reply and
+trace event remains a function of the stream.
+
+Order contract
+--------------
+
+These rules join the order contract of the engine section.
+
+- A CANCEL is numbered like every engine message and goes to its counter's
+  slice.
+- At its place in the stream it removes every pending command of its
+  counter. None of them is released afterwards, and the handle of each one
+  returns to the descriptor store.
+- The counter's value and next stamp do not change.
+- Releases triggered before the CANCEL leave as usual, even while they are
+  still queued in the release FIFO, the arbiter or the descriptor store.
+- Commands posted after the CANCEL are not affected, including those with
+  the threshold of a removed command. The fan-out limit counts live commands
+  only.
+- The CANCEL is answered by one CANCELLED reply in sequence order among the
+  replies, with its tag and the number of commands removed (0 to 3,072).
+
+The removed commands still occupy storage until they are reclaimed, as the
+storage policy below states, so a CANCEL can leave a POST rejected with
+status 2 that would have been stored had the removed commands been gone.
+
+Generations and pending counts
+------------------------------
+
+Each counter has a 2-bit generation ``g`` and a 12-bit pending count ``P``,
+the number of its live commands stored in the slice. Both are 0 after an
+engine reset. Every way and overflow entry records the generation of its
+counter when it is stored. An entry is live while its generation equals its
+counter's, and dead otherwise.
+
+.. list-table:: Changes to ``g`` and ``P``
+   :header-rows: 1
+
+   * - message
+     - change
+   * - POST, stored in a way or appended
+     - ``P + 1``; the entry takes ``g``
+   * - INC
+     - ``P`` minus the commands it releases (ways and chain)
+   * - CANCEL with ``P = 0``
+     - none
+   * - CANCEL with ``P > 0``
+     - a dead table entry ``(c, g, P)`` is made, then ``g + 1`` (mod 4) and
+       ``P = 0``
+   * - any other message, a refill or a reclaim
+     - none
+
+Matching a way or chain entry against a key compares its counter, threshold
+and generation. A way compare in S5, every walk step and the count walk
+therefore see live entries only.
+
+Dead table
+----------
+
+Each slice has a dead table of four entries. An entry holds a counter, a
+generation and the number of its dead entries still stored (1 to 3,072). A
+CANCEL with ``P > 0`` takes the lowest-numbered free entry. Each reclaim of an
+entry with that counter and generation lowers the number by one, and the
+table entry is freed when it reaches zero. An entry's generation is therefore
+not reused while any entry of it is stored.
+
+A CANCEL with ``P > 0`` has room when the table has a free entry and holds no
+entry for its counter and ``g + 1``. A CANCEL without room is preceded by
+hold steps, scrub steps inserted one at a time until it has room. A counter
+can have at most three dead generations at once.
+
+Scrubber
+--------
+
+The scrubber keeps a bucket ``b``, a phase (row or chain), and in the chain
+phase a cursor entry, the last kept entry and the number of entries left to
+visit. It is active from each CANCEL on, until a scrub step leaves the dead
+table empty. After an engine reset it is inactive, at bucket 0 in the row
+phase.
+
+Each slice counts the messages of its stream, every kind included, modulo
+``K = 8``. After each message that brings the count to zero, one scrub step is
+inserted if the scrubber is active. Hold steps do not count and do not change
+the count. A step takes the first rule of its phase that applies.
+
+.. list-table:: Scrub step in the row phase
+   :header-rows: 1
+
+   * - condition
+     - step
+   * - a valid way is dead
+     - The lowest-numbered dead way is reclaimed. The bucket then follows
+       the refill rule of the storage policy: if its chain is not empty, the
+       chain head moves into the freed way. The phase stays at ``b``.
+   * - the chain is not empty
+     - The chain phase of ``b`` starts at the head, with no kept entry and
+       ``L`` entries to visit.
+   * - otherwise
+     - The row phase of ``b + 1`` (mod 512) follows.
+
+.. list-table:: Scrub step in the chain phase
+   :header-rows: 1
+
+   * - condition
+     - step
+   * - the cursor entry is dead
+     - It is unlinked from the chain and reclaimed (its overflow entry
+       returns to the pool)
+   * - otherwise
+     - It becomes the last kept entry
+
+After either, one entry fewer is left. If none is left, or the cursor entry
+was the chain's tail, the row phase of ``b + 1`` follows. Otherwise the
+cursor moves to the entry's successor. Unlinking follows the walk's rules
+(slice pipeline, Walk) and changes neither the chain key filter nor any other
+entry. Entries appended during the chain phase are not visited in it.
+
+A message other than a scrub step that makes a full or refill walk of bucket
+``b`` while the scrubber is in the chain phase of ``b`` sends the scrubber
+back to the row phase of ``b``, because the walk may have unlinked the cursor
+or the last kept entry. An append, a count walk and a message of another
+bucket leave the chain phase as it is.
+
+A reclaim is the only way a dead entry leaves its storage. A refill moves a
+dead chain head into a freed way as it moves a live one, so no refill walk
+visits more entries than at release 1.0, and the entry is reclaimed from the
+way later.
+
+Scrub steps and hold steps neither charge nor pay walk debt. They have no
+sequence number and give no reply or release. Their trace records carry the
+sequence number of the message they follow (a periodic step) or of the
+CANCEL they precede (a hold step).
+
+Storage policy
+--------------
+
+Dead entries count as stored in every rule of the storage policy until they
+are reclaimed. A dead way is not free, a dead chain entry counts in the chain
+length and the chain limit, and a dead entry's pool entry is not in the pool.
+Only the fan-out limit, which counts entries with the POST's key, ignores
+them, because a dead entry never matches a key.
+
+Trace events
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - lane
+     - detail
+     - value
+     - counter, handle, sequence
+   * - CANCEL (0xA), once per CANCEL
+     - 0
+     - [0] set when hold steps preceded it
+     - commands removed
+     - the CANCEL's counter, 0, its sequence number
+   * - RECLAIM (0xB), once per reclaim
+     - 0
+     - [0] 0 for a way, 1 for a chain entry
+     - the entry's threshold
+     - the entry's counter and handle, the step's sequence number
+
+A scrub step that reclaims nothing gives no record. The REFILL and WALK
+records of a row step's refill carry the step's sequence number. The
+reference model predicts every field except the handle, as for the other
+events.
+
+Slice mechanism
+---------------
+
+The counter row grows to 94 bits: value [63:0], next stamp [79:64],
+generation [81:80] and pending count [93:82], in 11 block RAMs of 2K x 9. A
+way gains its generation in bits [98:97], so a way is 99 bits and the bucket
+row 465 bits (ways at ``99w``, age bits [401:396], head [411:402], tail
+[421:412], length [432:422], filter [464:433]), still in 13 PDPW16KD. An
+overflow entry gains its generation in bits [97:96].
+
+The generation and the pending count are forwarded as the next stamp is: S6's
+counter write in this cycle, else the held counter write or the read data
+into S2, and S6's counter write in this cycle into each of S3 to S5 as the
+message moves on. An INC's pending count is lowered at its finish by its way
+matches and its walk's releases.
+
+A scrub step is inserted in the place of a pop from the ingress FIFO, so it
+moves through S2 to S6 like a message. It is a bubble for the horizons, the
+counter forwarding and the walk debt, and a message for the bucket read and
+the bucket forwarding. The stages hold a step flag beside the valid flag.
+
+- A row step reads its bucket in S3. S5 compares each valid way's counter and
+  generation with the dead table and with the entry that a CANCEL in S6 makes
+  in this cycle. In S6 the lowest dead way is cleared and, if the chain is not
+  empty, a refill walk of one entry follows (``V = 1``).
+- A chain step reads its bucket too. Its cursor entry and link are read at the
+  advance that moves it into S6, a cycle in which the walker never reads, and
+  are corrected by the held writes. The step decides in its first S6 cycle and
+  writes the row, the link and the pool in the second.
+- Only one scrub step is in S2 to S6 at a time, so each step's bucket and
+  cursor are registers when it is inserted. Periodic steps are eight messages
+  apart, and a hold step is inserted only when the previous one has left S6.
+
+A CANCEL at the ingress FIFO head is popped only when S2 to S6 hold no
+message and no step. In the cycle after that, the counter row read for the
+head is exact (no write is in flight), and its ``g`` and ``P`` with the dead
+table decide the room. Without room a hold step is inserted and the check is
+made again once S2 to S6 are empty. The wait costs the slice up to one
+pipeline length of bubbles per CANCEL and is not a result.
+
+Each reclaim pushes its handle into the slice's return queue (8 handles). The
+arbiter moves queued handles to the store's ``df`` return when no rejected
+POST's handle needs it. A step whose reclaim finds the queue full waits in
+S6, which delays the slice and changes no result.
+
+The CANCEL completes S6 in one cycle. It writes the counter row with
+``P = 0`` and the next generation, makes the dead table entry and pushes its
+reply (kind 2, value ``P``).
+
+Cancel rate and hold
+--------------------
+
+A dead table entry is freed at the latest when the scrubber has passed every
+bucket and chain once after the CANCEL. One pass takes at most
+``512 + D + 1,024`` steps, with ``D`` the dead ways reclaimed in it (at most
+2,048), so at most 3,584 steps or ``8 x 3,584 = 28,672`` messages of the slice.
+No CANCEL waits for hold steps while every window of 28,672 messages of a
+slice holds at most four CANCELs that remove commands, at most three of them
+of one counter. This is the cancel rate up to which the release bound of the
+latency section is claimed. At the hot slice's 31.75 M messages per second it
+is about 4,400 such CANCELs per second in the slice.
+
+Beyond that rate a CANCEL waits for at most one pass of hold steps. A hold
+step takes about six cycles (the step through S2 to S6 and the check), a row
+step with a refill two more, so the longest hold is about
+``3,584 x 8 = 28,672`` cycles (573 us). With no dead ways beyond the
+CANCEL's own entries and empty chains it is about ``512 x 6`` cycles (61 us).
+Every message behind the CANCEL in its slice waits for the hold, and the
+release horizon holds every slice's releases for it.
