@@ -339,6 +339,159 @@ POST status 5 for a count walk refused while debt is owed, and reply FIFOs of
        whose filter hits with no match, ``top_s13_false_filter_hits``
        (3,858 ns), both known misses
 
+Cancel plan review
+------------------
+
+The plan for the cancel command was reviewed the same way before the
+specification was written. The specification's section Cancel takes the
+fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - The pending count was taken with the value's forwarding in S2, but a
+       POST's store decision is made in S5 or after a walk. POST(X, 3),
+       CANCEL(X), INC(X) three times: the CANCEL reads 0 and the third INC
+       releases the cancelled command. With an INC in S3 releasing X's only
+       command, the CANCEL reads 1 and opens a dead entry that never empties.
+     - serious
+     - The pending count and the generation change in S6 and are forwarded
+       to S2 to S5 as the next stamp is.
+     - open
+   * - C2
+     - Freeing every dead way in a bucket write gives up to four handles a
+       cycle, against one per two cycles that the store's return takes, so
+       S6 stalls for about 80 us or a 1,536-handle queue costs two block
+       RAMs per slice.
+     - serious
+     - At most one reclaim per scrub step, through a return queue of 8
+       handles whose filling stalls S6 and changes no result.
+     - open
+   * - C3
+     - A refill that skips dead chain heads walks the whole chain: 16 dead
+       entries behind a way of the hot counter make each of its INCs walk 16
+       entries, and the eighth release of eight such buckets leaves about
+       2.8 us after its INC.
+     - serious
+     - A refill moves a dead chain head into the freed way as it moves a
+       live one.
+     - open
+   * - C4
+     - Reclaim in idle cycles made results depend on timing: a POST sent at
+       once after a CANCEL is rejected with status 2, and the same POST sent
+       after an idle spell is stored and released.
+     - serious
+     - Scrub steps follow every eighth message of the slice's own stream,
+       never idle cycles, and the model runs the scrubber step for step.
+     - open
+   * - C5
+     - A retry status for a CANCEL that finds the dead table full is not
+       live on a quiet slice, because scrub steps advance only with that
+       slice's messages.
+     - serious
+     - Such a CANCEL is preceded by hold steps until it has room, and the
+       specification states the rate up to which this never happens and the
+       longest hold.
+     - open
+
+Cancel specification review
+---------------------------
+
+The specification's section Cancel, as first written, was reviewed by a
+reviewer who had no part in it, with the RTL of release 1.0 beside it. The
+section was then changed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - K1
+     - CANCEL(X) then INC(X) back to back: the CANCEL writes the new
+       generation in S6 in the cycle in which the INC compares in S5 with the
+       old one, so the INC releases the cancelled command and the pending
+       count wraps to 4,095.
+     - serious
+     - The S5 compare takes the generation of a CANCEL of its counter in S6
+       in the same cycle.
+     - open
+   * - K2
+     - A chain step inserted behind an INC whose refill walk unlinks the
+       step's cursor unlinks that entry a second time: the pool holds it
+       twice and a later entry of the chain leaks.
+     - serious
+     - A step's phase is set only by steps, and its cursor is taken as it
+       stands after the cycle in which it moves into S6.
+     - open
+   * - K3
+     - The rule that sent the scrubber back to the row phase on any walk of
+       its bucket stops all progress when INCs keep walking that bucket, so
+       dead entries behind it never free and every later CANCEL holds.
+     - serious
+     - Walks of the bucket correct the cursor, the last kept entry and the
+       number left instead, and an unvisited entry moved into a way makes the
+       bucket's row phase come again.
+     - open
+   * - K4
+     - Cancel terms were missing from the latency sum: a scrub step between a
+       count walk and a trigger, a CANCEL that waits for an empty pipeline
+       just ahead of a trigger, and a reclaimed handle in the store's return
+       stage in the cycle before a release.
+     - serious
+     - A CANCEL waits only when its room is not certain, which never happens
+       within the stated cancel rate. The other terms go into the latency
+       budget.
+     - open
+   * - K5
+     - Steps of more than one S6 cycle break the walk debt's cover: with row
+       steps that refill, the hot slice runs at 0.914 of a message a cycle
+       and a second count walk is admitted with messages still queued.
+     - serious
+     - Each S6 cycle of a step beyond the first charges 4 messages of debt.
+     - open
+   * - K6
+     - The router dropped every opcode but INC, POST, READ and the counter
+       accesses, so a CANCEL would be dropped unanswered.
+     - minor
+     - CANCEL is accepted, numbered and sent to its slice.
+     - open
+   * - K7
+     - A POST may not take a dead way, which the plan allowed, and no reason
+       was written. With ``chain_limit`` 0 a POST into four dead ways is
+       rejected until the scrubber reaches them.
+     - minor
+     - The reason is written (a second reclaim source in the POST's own S6
+       cycle and a table compare in the way choice).
+     - none needed
+   * - K8
+     - The pass bound left out the bucket in progress when the CANCEL came.
+     - minor
+     - The window is ``(3,584 + chain_limit + 1) x 8 + 7`` messages.
+     - open
+   * - K9
+     - A CANCEL reaching S6 with the reply FIFO full would overflow it.
+     - minor
+     - It waits for reply room as any message without a walk does.
+     - open
+   * - K10
+     - The flip-flop growth was not derived, and a return queue in
+       flip-flops would pass the bar.
+     - minor
+     - The return queue is in LUT RAM. The growth is measured out of
+       context.
+     - open
+
 Protocol model findings
 -----------------------
 

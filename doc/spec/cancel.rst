@@ -120,16 +120,27 @@ the count. A step takes the first rule of its phase that applies.
      - It becomes the last kept entry
 
 After either, one entry fewer is left. If none is left, or the cursor entry
-was the chain's tail, the row phase of ``b + 1`` follows. Otherwise the
-cursor moves to the entry's successor. Unlinking follows the walk's rules
-(slice pipeline, Walk) and changes neither the chain key filter nor any other
-entry. Entries appended during the chain phase are not visited in it.
+was the chain's tail, the chain phase ends. Otherwise the cursor moves to the
+entry's successor. A chain step that finds no entry left visits nothing and
+ends the chain phase. Unlinking follows the walk's rules (slice pipeline,
+Walk) and changes neither the chain key filter nor any other entry. Entries
+appended during the chain phase are not visited in it. When the chain phase
+ends, the row phase of ``b + 1`` follows, or of ``b`` again if the revisit
+flag below is set, which the end clears.
 
-A message other than a scrub step that makes a full or refill walk of bucket
-``b`` while the scrubber is in the chain phase of ``b`` sends the scrubber
-back to the row phase of ``b``, because the walk may have unlinked the cursor
-or the last kept entry. An append, a count walk and a message of another
-bucket leave the chain phase as it is.
+A full or refill walk of bucket ``b`` by a message while the scrubber is in
+the chain phase of ``b`` keeps the scrubber's position correct. For each
+entry the walk unlinks, in chain order:
+
+- if it is the cursor entry, the cursor moves to its successor,
+- if it is among the entries still to visit (the cursor entry and the
+  entries after it, up to the number left), one entry fewer is left, and if
+  the walk moved it into a way, the revisit flag is set,
+- if it is the last kept entry, the walk's own last kept entry before it
+  becomes the last kept entry, or none if the walk kept none.
+
+Only scrub steps change the phase and the bucket. A count walk unlinks
+nothing, and an append adds an entry that is not visited in this phase.
 
 A reclaim is the only way a dead entry leaves its storage. A refill moves a
 dead chain head into a freed way as it moves a live one, so no refill walk
@@ -169,13 +180,13 @@ Trace events
    * - RECLAIM (0xB), once per reclaim
      - 0
      - [0] 0 for a way, 1 for a chain entry
-     - the entry's threshold
+     - entries of the same counter and generation still stored after this one
      - the entry's counter and handle, the step's sequence number
 
 A scrub step that reclaims nothing gives no record. The REFILL and WALK
-records of a row step's refill carry the step's sequence number. The
-reference model predicts every field except the handle, as for the other
-events.
+records of a row step's refill carry the step's sequence number, and the WALK
+record has local counter 0. The reference model predicts every field except
+the handle, as for the other events.
 
 Slice mechanism
 ---------------
@@ -190,7 +201,9 @@ overflow entry gains its generation in bits [97:96].
 The generation and the pending count are forwarded as the next stamp is: S6's
 counter write in this cycle, else the held counter write or the read data
 into S2, and S6's counter write in this cycle into each of S3 to S5 as the
-message moves on. An INC's pending count is lowered at its finish by its way
+message moves on. The S5 way compare also takes the generation of a CANCEL of
+the same counter that is in S6 in the same cycle, as one added to the S5
+message's own. An INC's pending count is lowered at its finish by its way
 matches and its walk's releases.
 
 A scrub step is inserted in the place of a pop from the ingress FIFO, so it
@@ -207,37 +220,64 @@ the bucket forwarding. The stages hold a step flag beside the valid flag.
   are corrected by the held writes. The step decides in its first S6 cycle and
   writes the row, the link and the pool in the second.
 - Only one scrub step is in S2 to S6 at a time, so each step's bucket and
-  cursor are registers when it is inserted. Periodic steps are eight messages
+  phase are registers when it is inserted. Periodic steps are eight messages
   apart, and a hold step is inserted only when the previous one has left S6.
+  A walk ahead of a chain step can still move the cursor, so the cursor, the
+  last kept entry and the number left are taken as they stand after the
+  cycle in which the step moves into S6.
+- A row step that refills holds S6 for three cycles and a chain step for two.
+  Each cycle beyond the first charges 4 messages of walk debt, as a walk's
+  cycles do, so a row step with a refill charges 8 and a chain step 4. The
+  refusal of a count walk judges the debt after that charge. Other steps
+  neither charge nor pay debt.
 
-A CANCEL at the ingress FIFO head is popped only when S2 to S6 hold no
-message and no step. In the cycle after that, the counter row read for the
-head is exact (no write is in flight), and its ``g`` and ``P`` with the dead
-table decide the room. Without room a hold step is inserted and the check is
-made again once S2 to S6 are empty. The wait costs the slice up to one
-pipeline length of bubbles per CANCEL and is not a result.
+A CANCEL at the ingress FIFO head is popped at once when its room is certain
+whatever its ``g`` and ``P``: the dead table holds no entry of its counter,
+no CANCEL of its counter is in S2 to S6, and the table has more free entries
+than there are CANCELs in S2 to S6. It then takes ``g`` and ``P`` in S6 by
+forwarding. Otherwise it is popped only when S2 to S6 hold no message and no
+step. In the cycle after that, the counter row read for the head is exact (no
+write is in flight), and its ``g`` and ``P`` with the dead table decide the
+room. Without room a hold step is inserted and the check is made again once
+S2 to S6 are empty. The wait costs the slice up to one pipeline length of
+bubbles and is not a result.
 
 Each reclaim pushes its handle into the slice's return queue (8 handles). The
 arbiter moves queued handles to the store's ``df`` return when no rejected
 POST's handle needs it. A step whose reclaim finds the queue full waits in
 S6, which delays the slice and changes no result.
 
-The CANCEL completes S6 in one cycle. It writes the counter row with
-``P = 0`` and the next generation, makes the dead table entry and pushes its
-reply (kind 2, value ``P``).
+The CANCEL completes S6 in its first cycle with room in the reply FIFO, as a
+message without a walk does. It writes the counter row with ``P = 0`` and the
+next generation, makes the dead table entry and pushes its reply (kind 2,
+with ``P`` in the handle field).
+
+A POST does not take a dead way as a free one. Taking it would reclaim an
+entry in the POST's own S6 cycle, beside the POST's own lane 0 record and
+its reply, and would add the dead table compare to the way choice in S5,
+which feeds the stored row. The cost is that a POST finds dead ways full
+until the scrubber reaches them, so with ``chain_limit`` 0 it is rejected
+with status 2 there, and at other limits it is appended.
 
 Cancel rate and hold
 --------------------
 
 A dead table entry is freed at the latest when the scrubber has passed every
-bucket and chain once after the CANCEL. One pass takes at most
-``512 + D + 1,024`` steps, with ``D`` the dead ways reclaimed in it (at most
-2,048), so at most 3,584 steps or ``8 x 3,584 = 28,672`` messages of the slice.
-No CANCEL waits for hold steps while every window of 28,672 messages of a
-slice holds at most four CANCELs that remove commands, at most three of them
-of one counter. This is the cancel rate up to which the release bound of the
-latency section is claimed. At the hot slice's 31.75 M messages per second it
-is about 4,400 such CANCELs per second in the slice.
+bucket and chain once after the CANCEL, and the bucket in progress when it
+came once more. One pass takes at most ``512 + E`` steps, with ``E`` the
+entries reclaimed from ways or visited in chains, at most 3,072, so 3,584
+steps. With the bucket in progress (``chain_limit + 1`` steps) and up to 7
+messages before the first step, the window is
+``(3,584 + chain_limit + 1) x 8 + 7`` messages of the slice, 28,823 at the
+default limits. Revisits of a bucket, which need a walk to move an unvisited
+entry into a way, lengthen a pass by the bucket's steps each time.
+
+No CANCEL waits, for hold steps or for the pipeline, while every window of
+28,823 messages of a slice holds at most four CANCELs, at most one of them of
+any one counter. The free entries then always outnumber the CANCELs ahead and
+the table holds nothing of the counter. This is the cancel rate up to which
+the release bound of the latency section is claimed. At the hot slice's
+31.75 M messages per second it is about 4,400 CANCELs per second in the slice.
 
 Beyond that rate a CANCEL waits for at most one pass of hold steps. A hold
 step takes about six cycles (the step through S2 to S6 and the check), a row

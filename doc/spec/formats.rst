@@ -215,10 +215,11 @@ These records cross the engine boundary. Widths are in bits.
      - counter ID
    * - handle
      - 14
-     - descriptor handle of the POST (undefined for status 4 and for READ)
+     - descriptor handle of the POST (undefined for status 4 and for READ),
+       commands removed (CANCEL)
    * - value
      - 64
-     - counter value (READ, CTR_READ and CTR_WRITE), commands removed (CANCEL)
+     - counter value (READ, CTR_READ and CTR_WRITE)
    * - source
      - 1
      - 1 for CTR_READ and CTR_WRITE, which the egress returns to the register
@@ -226,8 +227,8 @@ These records cross the engine boundary. Widths are in bits.
 
 A CTR_READ or CTR_WRITE is answered with kind 1, status 0, tag 0 and source 1.
 The value is the counter's value after the message. A CANCEL is answered with
-kind 2, status 0, handle 0, source 0 and the number of commands removed as the
-value.
+kind 2, status 0, value 0, source 0 and the number of commands removed in the
+handle field.
 
 .. list-table:: Trace record
    :header-rows: 1
@@ -324,8 +325,8 @@ release port.
      - RECLAIM
      - 0
      - [0] 0 for a way, 1 for a chain entry
-     - threshold of the reclaimed entry (the counter and handle fields are
-       the entry's)
+     - entries of the same counter and generation still stored after it (the
+       counter and handle fields are the reclaimed entry's)
    * - 0xE
      - LOST
      - trace unit

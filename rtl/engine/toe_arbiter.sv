@@ -15,6 +15,11 @@ module toe_arbiter import toe_pkg::*; (
   output logic [SLICES-1:0]           slice_rpl_pop,
   input  logic [SLICES*RPL_BITS-1:0]  slice_rpl_data,
 
+  // SLICE HANDLE RETURNS
+  input  logic [SLICES-1:0]           slice_ret_valid,
+  output logic [SLICES-1:0]           slice_ret_pop,
+  input  logic [SLICES*HANDLE_BITS-1:0] slice_ret_handle,
+
   // ENGINE OUTPUTS
   output logic                        rel_valid,
   input  logic                        rel_ready,
@@ -122,10 +127,43 @@ module toe_arbiter import toe_pkg::*; (
     .push(rpl_pop), .push_data(rpl_next), .skid_valid(rpl_skid_valid),
     .out_valid(rpl_valid), .out_ready(rpl_ready), .out_data(rpl_data));
 
+  logic                   reject_valid;
+  logic [HANDLE_BITS-1:0] reject_handle;
+
   toe_skid #(.WIDTH(HANDLE_BITS)) df_buffer (
     .clk, .rst_n,
     .push(rpl_pop && rpl_returns_handle), .push_data(rpl_next[RPL_HANDLE_LSB +: HANDLE_BITS]),
     .skid_valid(df_skid_valid),
-    .out_valid(df_valid), .out_ready(df_ready), .out_data(df_handle));
+    .out_valid(reject_valid), .out_ready(df_ready), .out_data(reject_handle));
+
+  // RECLAIMED HANDLES
+  // Taken from the slices' return queues in slice order into a buffer of
+  // their own, which gives way on df to a rejected POST's handle. Their
+  // order among themselves and with the rejects is free.
+  logic                   reclaim_skid_valid;
+  logic                   reclaim_pop;
+  logic [SLICES-1:0]      reclaim_winner;
+  logic [HANDLE_BITS-1:0] reclaim_next;
+  logic                   reclaim_valid;
+  logic [HANDLE_BITS-1:0] reclaim_handle;
+
+  always_comb begin
+    reclaim_winner = slice_ret_valid & ~(slice_ret_valid - SLICES'(1));
+    reclaim_next   = '0;
+    for (int slice = 0; slice < SLICES; slice++)
+      if (reclaim_winner[slice])
+        reclaim_next = slice_ret_handle[HANDLE_BITS*slice +: HANDLE_BITS];
+  end
+
+  assign reclaim_pop   = |slice_ret_valid && !reclaim_skid_valid;
+  assign slice_ret_pop = reclaim_pop ? reclaim_winner : '0;
+
+  toe_skid #(.WIDTH(HANDLE_BITS)) reclaim_buffer (
+    .clk, .rst_n,
+    .push(reclaim_pop), .push_data(reclaim_next), .skid_valid(reclaim_skid_valid),
+    .out_valid(reclaim_valid), .out_ready(df_ready && !reject_valid), .out_data(reclaim_handle));
+
+  assign df_valid  = reject_valid || reclaim_valid;
+  assign df_handle = reject_valid ? reject_handle : reclaim_handle;
 
 endmodule

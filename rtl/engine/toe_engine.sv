@@ -65,6 +65,9 @@ module toe_engine import toe_pkg::*; (
   logic [SLICES-1:0]          slice_rpl_valid;
   logic [SLICES-1:0]          slice_rpl_pop;
   logic [SLICES*RPL_BITS-1:0] slice_rpl_data;
+  logic [SLICES-1:0]          slice_ret_valid;
+  logic [SLICES-1:0]          slice_ret_pop;
+  logic [SLICES*HANDLE_BITS-1:0] slice_ret_handle;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [SLICES-1:0]          stat_walk_stall;     // not brought out of the engine
   logic [SLICES-1:0]          stat_queue_stall;
@@ -116,6 +119,8 @@ module toe_engine import toe_pkg::*; (
       .rel_data(slice_rel_data[REL_BITS*slice +: REL_BITS]),
       .rpl_valid(slice_rpl_valid[slice]), .rpl_pop(slice_rpl_pop[slice]),
       .rpl_data(slice_rpl_data[RPL_BITS*slice +: RPL_BITS]),
+      .ret_valid(slice_ret_valid[slice]), .ret_pop(slice_ret_pop[slice]),
+      .ret_handle(slice_ret_handle[HANDLE_BITS*slice +: HANDLE_BITS]),
       .stat_walk_stall(stat_walk_stall[slice]),
       .stat_queue_stall(stat_queue_stall[slice]),
       .trc_valid(trc_valid[2*slice +: 2]),
@@ -128,6 +133,7 @@ module toe_engine import toe_pkg::*; (
     .clk(eng_clk), .rst_n(engine_rst_n), .horizon, .release_horizon,
     .slice_rel_valid, .slice_rel_pop, .slice_rel_data,
     .slice_rpl_valid, .slice_rpl_pop, .slice_rpl_data,
+    .slice_ret_valid, .slice_ret_pop, .slice_ret_handle,
     .rel_valid, .rel_ready, .rel_data,
     .rpl_valid, .rpl_ready, .rpl_data,
     .df_valid, .df_ready, .df_handle);

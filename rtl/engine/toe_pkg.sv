@@ -14,6 +14,8 @@ package toe_pkg;
   localparam int TAG_BITS      = 16;
   localparam int VALUE_BITS    = 64;
   localparam int LIMIT_BITS    = 11;
+  localparam int GEN_BITS      = 2;      // counter generation
+  localparam int PENDING_BITS  = 12;     // live commands of a counter in its slice
 
   // OPCODES
   localparam logic [3:0] OP_IDLE       = 4'h0;
@@ -27,6 +29,8 @@ package toe_pkg;
   localparam logic [3:0] OP_RELEASE    = 4'h8;
   localparam logic [3:0] OP_COMPLETION = 4'h9;
   localparam logic [3:0] OP_COUNTER    = 4'hA;
+  localparam logic [3:0] OP_CANCELLED  = 4'hB;
+  localparam logic [3:0] OP_CANCEL     = 4'hC;
   localparam logic [3:0] OP_TRAIN      = 4'hF;
 
   localparam logic [63:0] TRAIN_WORD   = 64'hFF00_FF00_FF00_FF00;
@@ -35,6 +39,7 @@ package toe_pkg;
   localparam int HDR_OP_LSB      = 60;
   localparam int HDR_STATUS_LSB  = 56;
   localparam int HDR_TAG_LSB     = 32;
+  localparam int HDR_REMOVED_LSB = 16;     // CANCELLED
   localparam int HDR_COUNTER_LSB = 0;
 
   // COMPLETION STATUS
@@ -61,7 +66,8 @@ package toe_pkg;
   localparam int RPL_HANDLE_LSB  = 65;
   localparam int RPL_VALUE_LSB   = 79;
   localparam int RPL_SOURCE_LSB  = 143;    // register counter access
-  localparam int RPL_BITS        = 144;
+  localparam int RPL_CANCEL_LSB  = 144;    // kind bit 1, a CANCEL's reply
+  localparam int RPL_BITS        = 145;
 
   // TRACE RECORD
   localparam int TRC_KIND_LSB     = 0;
@@ -82,6 +88,8 @@ package toe_pkg;
   localparam logic [3:0] TRC_REFILL  = 4'h7;
   localparam logic [3:0] TRC_REJECT  = 4'h8;
   localparam logic [3:0] TRC_RELEASE = 4'h9;
+  localparam logic [3:0] TRC_CANCEL  = 4'hA;
+  localparam logic [3:0] TRC_RECLAIM = 4'hB;
   localparam logic [3:0] TRC_LOST    = 4'hE;
 
   // LIMIT DEFAULTS

@@ -42,7 +42,7 @@ module toe_router import toe_pkg::*; (
   localparam int MSG_THRESHOLD_LSB = 61;
   localparam int MSG_HANDLE_LSB    = 125;
   localparam int MSG_NO_HANDLE     = 139;
-  localparam int MSG_OP_HIGH       = 140;   // opcode bit 2, set for the counter accesses
+  localparam int MSG_OP_HIGH       = 140;   // opcode bit 2, set for the counter accesses and CANCEL
 
   // INPUT QUEUE
   // Two ingress pairs wait here while the accept stage works through a pair
@@ -85,6 +85,7 @@ module toe_router import toe_pkg::*; (
       accept_engine_op[lane]    = accept_words[lane][63:60] == OP_INC
                                || accept_words[lane][63:60] == OP_POST
                                || accept_words[lane][63:60] == OP_READ
+                               || accept_words[lane][63:60] == OP_CANCEL
                                || accept_words[lane][63:60] == OP_CTR_READ
                                || accept_words[lane][63:60] == OP_CTR_WRITE;
       accept_needs_handle[lane] = accept_post[lane] && !accept_has_handle[lane] && !accept_no_handle[lane];
@@ -315,7 +316,7 @@ module toe_router import toe_pkg::*; (
         ready_message[lane][MSG_OP_LSB +: 2]                 <= accept_words[lane][61:60];
         ready_message[lane][MSG_OP_HIGH]                     <= accept_words[lane][62];
         ready_message[lane][MSG_COUNTER_LSB +: LOCAL_BITS]   <= accept_words[lane][12:2];
-        if (!accept_words[lane][62])
+        if (accept_words[lane][63] || !accept_words[lane][62])
           ready_message[lane][MSG_TAG_LSB +: TAG_BITS]       <= accept_words[lane][47:32];
         // The new value of a CTR_WRITE travels in the threshold field
         if (accept_words[lane][63:60] == OP_CTR_WRITE)

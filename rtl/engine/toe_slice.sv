@@ -11,6 +11,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   output logic [SEQ_BITS-1:0] release_horizon,
   output logic rel_valid, input logic rel_pop, output logic [REL_BITS-1:0] rel_data,
   output logic rpl_valid, input logic rpl_pop, output logic [RPL_BITS-1:0] rpl_data,
+  output logic ret_valid, input logic ret_pop, output logic [HANDLE_BITS-1:0] ret_handle,
   output logic stat_walk_stall, output logic stat_queue_stall,
   output logic [1:0] trc_valid, output logic [2*TRACE_BITS-1:0] trc_data, output logic trc_lost);
 
@@ -21,32 +22,42 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   localparam int LENGTH_BITS   = 11;
   localparam int DEBT_BITS     = 13;         // saturates at 8,191 messages
   localparam int REPLY_DEPTH   = 32;
-  localparam int ENTRY_BITS    = 96;
+  localparam int ENTRY_BITS    = 98;
   localparam int COUNTER_ROWS  = 2048;
   localparam int BUCKET_ROWS   = 512;
   localparam int POOL_ENTRIES  = 1024;
-  localparam int COUNTER_WIDTH = VALUE_BITS + STAMP_BITS;
+  localparam int COUNTER_WIDTH = VALUE_BITS + STAMP_BITS + GEN_BITS + PENDING_BITS;
+  localparam int COUNTER_STAMP = VALUE_BITS;
+  localparam int COUNTER_GEN   = VALUE_BITS + STAMP_BITS;
+  localparam int COUNTER_PENDING = COUNTER_GEN + GEN_BITS;
+  localparam int DEAD_ENTRIES  = 4;
+  localparam int SCRUB_PERIOD  = 8;          // messages of the stream per scrub step
+  localparam int RETURN_DEPTH  = 8;
 
-  localparam int WAY_BITS      = 97;
+  localparam int WAY_BITS      = 99;
   localparam int WAY_COUNTER   = 1;
   localparam int WAY_KEY       = 12;
   localparam int WAY_STAMP     = 67;
   localparam int WAY_HANDLE    = 83;
-  localparam int AGE_LSB       = 388;
-  localparam int HEAD_LSB      = 394;
-  localparam int TAIL_LSB      = 404;
-  localparam int LENGTH_LSB    = 414;
-  localparam int FILTER_LSB    = 425;
-  localparam int ROW_BITS      = 457;
+  localparam int WAY_GEN       = 97;
+  localparam int AGE_LSB       = 396;
+  localparam int HEAD_LSB      = 402;
+  localparam int TAIL_LSB      = 412;
+  localparam int LENGTH_LSB    = 422;
+  localparam int FILTER_LSB    = 433;
+  localparam int ROW_BITS      = 465;
 
   localparam int ENTRY_COUNTER = 0;
   localparam int ENTRY_KEY     = 11;
   localparam int ENTRY_STAMP   = 66;
   localparam int ENTRY_HANDLE  = 82;
+  localparam int ENTRY_GEN     = 96;
 
   localparam logic [2:0] MSG_INC       = 3'd1;
   localparam logic [2:0] MSG_POST      = 3'd2;
   localparam logic [2:0] MSG_READ      = 3'd3;
+  localparam logic [2:0] MSG_CANCEL    = 3'd4;
+  localparam logic [2:0] MSG_SCRUB     = 3'd5;   // a scrub step, made by the slice
   localparam logic [2:0] MSG_CTR_READ  = 3'd6;
   localparam logic [2:0] MSG_CTR_WRITE = 3'd7;
 
@@ -68,6 +79,8 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     logic                   no_handle;
     logic [VALUE_BITS-1:0]  value;           // counter value after the message
     logic [STAMP_BITS-1:0]  stamp;           // next stamp before the message
+    logic [GEN_BITS-1:0]    gen;             // counter generation before the message
+    logic [PENDING_BITS-1:0] pending;        // live commands before the message
     logic [KEY_BITS-1:0]    key;
     logic [8:0]             key_low;         // key threshold [8:0]
     logic [BUCKET_BITS-1:0] index;           // formed in S3
@@ -116,7 +129,8 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
                                                    input logic [LOCAL_BITS-1:0] counter,
                                                    input logic [KEY_BITS-1:0] key,
                                                    input logic [STAMP_BITS-1:0] stamp,
-                                                   input logic [HANDLE_BITS-1:0] handle);
+                                                   input logic [HANDLE_BITS-1:0] handle,
+                                                   input logic [GEN_BITS-1:0] gen);
     logic [ROW_BITS-1:0] result;
     result = row;
     for (int way = 0; way < 4; way++) begin
@@ -126,6 +140,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
         result[WAY_BITS*way + WAY_KEY     +: KEY_BITS]    = key;
         result[WAY_BITS*way + WAY_STAMP   +: STAMP_BITS]  = stamp;
         result[WAY_BITS*way + WAY_HANDLE  +: HANDLE_BITS] = handle;
+        result[WAY_BITS*way + WAY_GEN     +: GEN_BITS]    = gen;
         for (int other = 0; other < 4; other++) begin
           if (other < way)
             result[age_bit(other, way)] = 1'b1;
@@ -204,17 +219,35 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic [1:0]              s6_phase;
   logic                    walk_refused;     // a count walk entering S6 now is refused
 
+  // Scrub steps move through S2 to S6 beside the valid flags, so that the
+  // horizons, the counter forwarding and the walk debt pass them as bubbles.
+  logic                    s2_scrub;
+  logic                    s3_scrub;
+  logic                    s4_scrub;
+  logic                    s5_scrub;
+  logic                    s6_scrub;
+  logic                    s6_chain_step;    // a scrub step of the chain phase
+  logic                    s6_busy;
+  logic                    s6_cancel_opens;  // the S6 CANCEL makes a dead table entry
+
   logic s6_done;
   logic advance;
 
-  assign advance = init_done && (!s6_valid || s6_done);
+  assign s6_busy = s6_valid || s6_scrub;
+  assign advance = init_done && (!s6_busy || s6_done);
 
   // INGRESS FIFO
   logic                    ingress_valid;
   logic [MESSAGE_BITS-1:0] ingress_head;
   logic                    ingress_pop;
+  logic                    step_inject;      // a scrub step takes the place of a pop
+  logic                    head_cancel;
+  logic                    cancel_go;
+  logic                    cancel_fast;      // room is certain, no wait
+  logic                    step_owed;
 
-  assign ingress_pop = advance && ingress_valid;
+  assign head_cancel = ingress_valid && {ingress_head[140], ingress_head[33:32]} == MSG_CANCEL;
+  assign ingress_pop = advance && ingress_valid && !step_owed && (!head_cancel || cancel_go || cancel_fast);
 
   toe_slice_ingress #(.WIDTH(MESSAGE_BITS), .DEPTH(8)) ingress (
     .clk(clk), .rst_n(rst_n), .enable(init_done),
@@ -229,12 +262,14 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic [COUNTER_WIDTH-1:0] counter_read_data;
   logic                     s6_counter_write;
   logic [STAMP_BITS-1:0]    s6_stamp_after;
+  logic [GEN_BITS-1:0]      s6_gen_after;
+  logic [PENDING_BITS-1:0]  s6_pending_after;
 
   always_comb begin
     counter_read_address  = advance ? ingress_head[44:34] : s2_message[44:34];
     counter_write_enable  = !init_done || s6_counter_write;
     counter_write_address = init_done ? s6.counter : init_count;
-    counter_write_data    = init_done ? {s6_stamp_after, s6.value} : '0;
+    counter_write_data    = init_done ? {s6_pending_after, s6_gen_after, s6_stamp_after, s6.value} : '0;
   end
 
   toe_sram_1r1w #(.WIDTH(COUNTER_WIDTH), .DEPTH(COUNTER_ROWS)) counter_ram (
@@ -291,14 +326,21 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     else
       s2_value = s2_read_fixed[VALUE_BITS-1:0];
 
-    // Stamp only from a message that has settled it
-    if (s6_valid && s6.counter == s2.counter)
-      s2.stamp = s6_stamp_after;
-    else
-      s2.stamp = s2_read_fixed[COUNTER_WIDTH-1:VALUE_BITS];
+    // Stamp, generation and pending count only from a message that has
+    // settled them
+    if (s6_valid && s6.counter == s2.counter) begin
+      s2.stamp   = s6_stamp_after;
+      s2.gen     = s6_gen_after;
+      s2.pending = s6_pending_after;
+    end else begin
+      s2.stamp   = s2_read_fixed[COUNTER_STAMP +: STAMP_BITS];
+      s2.gen     = s2_read_fixed[COUNTER_GEN +: GEN_BITS];
+      s2.pending = s2_read_fixed[COUNTER_PENDING +: PENDING_BITS];
+    end
 
     s2.immediate   = (s2.op == MSG_POST) && !s2.no_handle && (s2_threshold <= s2_value);
-    s2.uses_bucket = (s2.op == MSG_INC) || ((s2.op == MSG_POST) && !s2.no_handle && !s2.immediate);
+    s2.uses_bucket = (s2.op == MSG_INC) || (s2.op == MSG_SCRUB)
+                  || ((s2.op == MSG_POST) && !s2.no_handle && !s2.immediate);
     if (s2.op == MSG_INC)
       s2.value = s2_value + 1'b1;
     else if (s2.op == MSG_CTR_WRITE)
@@ -319,7 +361,22 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic [BUCKET_BITS-1:0] s3_index;
   logic [FILTER_BITS-1:0] s3_filter;
 
-  assign s3_index = bucket_index(s3.counter, {s3.key, s3.key_low});
+  logic [BUCKET_BITS-1:0]   scrub_bucket;
+  logic [OVERFLOW_BITS-1:0] scrub_cursor;
+  logic [OVERFLOW_BITS-1:0] scrub_prev;
+  logic                     scrub_prev_valid;
+  logic [OVERFLOW_BITS-1:0] scrub_cursor_next;
+  logic [OVERFLOW_BITS-1:0] scrub_prev_next;
+  logic                     scrub_prev_valid_next;
+  logic                     chain_step_live;   // the chain step has an entry to visit
+  logic                   s3_uses_bucket;
+  logic                   s4_uses_bucket;
+  logic                   s5_uses_bucket;
+
+  assign s3_index = s3_scrub ? scrub_bucket : bucket_index(s3.counter, {s3.key, s3.key_low});
+  assign s3_uses_bucket = (s3_valid || s3_scrub) && s3.uses_bucket;
+  assign s4_uses_bucket = (s4_valid || s4_scrub) && s4.uses_bucket;
+  assign s5_uses_bucket = (s5_valid || s5_scrub) && s5.uses_bucket;
   assign s3_filter = filter_mask(s3.counter, s3.key);
 
   logic                    bucket_write_enable;
@@ -334,7 +391,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   // While the pipeline holds, S4 reads its own row again so that a write by
   // S6 or its held copy is never more than one cycle old when S4 moves on.
   always_comb begin
-    bucket_read_enable   = advance ? (s3_valid && s3.uses_bucket) : (s4_valid && s4.uses_bucket);
+    bucket_read_enable   = advance ? s3_uses_bucket : s4_uses_bucket;
     bucket_read_address  = advance ? s3_index : s4.index;
     bucket_write_enable  = !init_done ? (init_count < LOCAL_BITS'(BUCKET_ROWS)) : s6_bucket_write;
     bucket_write_address = init_done ? s6.index : init_count[BUCKET_BITS-1:0];
@@ -368,7 +425,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     end else begin
       s4_from_held <= bucket_read_enable && bucket_write_enable && bucket_read_address == bucket_write_address;
       if (advance)
-        s4_from_s6 <= s3_valid && s3.uses_bucket && s5_valid && s5.uses_bucket && s3_index == s5.index;
+        s4_from_s6 <= s3_uses_bucket && s5_uses_bucket && s3_index == s5.index;
     end
   end
 
@@ -397,12 +454,16 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic                   s5_release_immediate;
   logic                   s5_append;
   logic [1:0]             s5_walk;
+  logic [3:0]             s5_dead_ways;
+  logic [3:0]             s5_dead_lowest;
+  logic                   s5_row_step;
+  logic                   scrub_chain;         // scrubber in the chain phase
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       s5_from_s6 <= 1'b0;
     else if (advance)
-      s5_from_s6 <= s4_valid && s4.uses_bucket && s5_valid && s5.uses_bucket && s4.index == s5.index;
+      s5_from_s6 <= s4_uses_bucket && s5_uses_bucket && s4.index == s5.index;
   end
 
   always_ff @(posedge clk) begin
@@ -411,14 +472,39 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     end
   end
 
-  logic [STAMP_BITS-1:0]  s5_stamp;
+  logic [STAMP_BITS-1:0]   s5_stamp;
+  logic [GEN_BITS-1:0]     s5_gen;
+  logic [PENDING_BITS-1:0] s5_pending;
+  logic                    s5_same_counter;
 
   // Pending walk step, declared here for the compare
   logic                    pending_valid;
   logic [3:0]              pending_refill;   // way that takes the entry
   logic [ENTRY_BITS-1:0]   pending_entry;
 
-  assign s5_stamp = (s6_valid && s6.counter == s5.counter) ? s6_stamp_after : s5.stamp;
+  assign s5_same_counter = s6_valid && s6.counter == s5.counter;
+  assign s5_stamp   = s5_same_counter ? s6_stamp_after : s5.stamp;
+  assign s5_gen     = s5.gen + GEN_BITS'(s5_same_counter && s6_cancel_opens);
+  assign s5_pending = s5_same_counter ? s6_pending_after : s5.pending;
+
+  // DEAD TABLE
+  // Counters and generations of cancelled commands not yet reclaimed, each
+  // with the number of its entries still stored.
+  localparam int DEAD_KEY_BITS = GEN_BITS + LOCAL_BITS;
+
+  logic [DEAD_ENTRIES-1:0]               dead_valid;
+  logic [DEAD_ENTRIES*DEAD_KEY_BITS-1:0] dead_key;       // {generation, counter} of each entry
+  logic [PENDING_BITS-1:0]               dead_left [DEAD_ENTRIES];
+
+  function automatic logic in_dead_table(input logic [DEAD_ENTRIES-1:0] valid,
+                                         input logic [DEAD_ENTRIES*DEAD_KEY_BITS-1:0] keys,
+                                         input logic [DEAD_KEY_BITS-1:0] key);
+    logic found;
+    found = 1'b0;
+    for (int entry = 0; entry < DEAD_ENTRIES; entry++)
+      found = found || (valid[entry] && keys[DEAD_KEY_BITS*entry +: DEAD_KEY_BITS] == key);
+    return found;
+  endfunction
 
   // Way compare
   // A way of the row that S6 writes is compared with each of its sources
@@ -432,17 +518,20 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic [3:0] s5_key_in_captured;
 
   function automatic logic way_key_equal(input logic [ROW_BITS-1:0] row, input int way,
-                                         input logic [LOCAL_BITS-1:0] counter, input logic [KEY_BITS-1:0] key);
-    return row[WAY_BITS*way + WAY_COUNTER +: LOCAL_BITS] == counter && row[WAY_BITS*way + WAY_KEY +: KEY_BITS] == key;
+                                         input logic [LOCAL_BITS-1:0] counter, input logic [KEY_BITS-1:0] key,
+                                         input logic [GEN_BITS-1:0] gen);
+    return row[WAY_BITS*way + WAY_COUNTER +: LOCAL_BITS] == counter && row[WAY_BITS*way + WAY_KEY +: KEY_BITS] == key
+        && row[WAY_BITS*way + WAY_GEN +: GEN_BITS] == gen;
   endfunction
 
   always_comb begin
-    s5_key_is_s6      = s6.counter == s5.counter && s6.key == s5.key;
+    s5_key_is_s6      = s6.counter == s5.counter && s6.key == s5.key && s6.gen == s5_gen;
     s5_key_is_pending = pending_entry[ENTRY_COUNTER +: LOCAL_BITS] == s5.counter
-                     && pending_entry[ENTRY_KEY +: KEY_BITS] == s5.key;
+                     && pending_entry[ENTRY_KEY +: KEY_BITS] == s5.key
+                     && pending_entry[ENTRY_GEN +: GEN_BITS] == s5_gen;
     for (int way = 0; way < 4; way++) begin
-      s5_key_in_s6_row[way]   = way_key_equal(s6_row, way, s5.counter, s5.key);
-      s5_key_in_captured[way] = way_key_equal(s5_row_captured, way, s5.counter, s5.key);
+      s5_key_in_s6_row[way]   = way_key_equal(s6_row, way, s5.counter, s5.key, s5_gen);
+      s5_key_in_captured[way] = way_key_equal(s5_row_captured, way, s5.counter, s5.key, s5_gen);
 
       if (!s5_from_s6)
         s5_match[way] = way_valid(s5_row_captured, way) && s5_key_in_captured[way];
@@ -513,10 +602,23 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
         else
           s5_append = 1'b1;
       end
-      MSG_READ, MSG_CTR_READ, MSG_CTR_WRITE:
+      MSG_READ, MSG_CTR_READ, MSG_CTR_WRITE, MSG_CANCEL:
         s5_reply = 1'b1;
       default: ;
     endcase
+
+    // A row step reclaims the lowest dead way, and refills it if the chain
+    // is not empty. The S6 message ahead may still restart the chain phase.
+    for (int way = 0; way < 4; way++)
+      s5_dead_ways[way] = way_valid(s5_row, way)
+                       && (in_dead_table(dead_valid, dead_key, {s5_row[WAY_BITS*way + WAY_GEN +: GEN_BITS],
+                                                                s5_row[WAY_BITS*way + WAY_COUNTER +: LOCAL_BITS]})
+                           || (s6_cancel_opens && {s6.gen, s6.counter} == {s5_row[WAY_BITS*way + WAY_GEN +: GEN_BITS],
+                                                                           s5_row[WAY_BITS*way + WAY_COUNTER +: LOCAL_BITS]}));
+    s5_dead_lowest = s5_dead_ways & ~(s5_dead_ways - 4'd1);
+    s5_row_step    = s5_scrub && !scrub_chain;
+    if (s5_row_step && s5_dead_lowest != '0 && s5_length != '0)
+      s5_walk = WALK_REFILL;
   end
 
   // S6: BUCKET WRITE AND RELEASE PUSH
@@ -582,7 +684,15 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
 
   logic                    is_inc;
   logic                    is_post;
+  logic                    is_cancel;
   logic                    is_access;        // CTR_READ or CTR_WRITE
+  logic [LENGTH_BITS-1:0]  walk_released;    // releases of the walk carried out so far
+  logic [PENDING_BITS-1:0] s6_released;
+  logic                    return_space;
+  logic                    reclaim_room;
+  logic                    chain_load;       // a chain step moves into S6
+  logic                    entry_dead;
+  logic                    pending_last;     // the pending step's entry was the chain's tail
   logic [LENGTH_BITS-1:0]  s6_length;
   logic                    count_fanout;
   logic                    append_candidate;
@@ -622,6 +732,8 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   always_comb begin
     is_inc    = (s6.op == MSG_INC);
     is_post   = (s6.op == MSG_POST);
+    is_cancel = (s6.op == MSG_CANCEL);
+    s6_cancel_opens = s6_valid && is_cancel && s6.pending != '0;
     is_access = (s6.op == MSG_CTR_READ) || (s6.op == MSG_CTR_WRITE);
     s6_length = s6_row[LENGTH_BITS-1+LENGTH_LSB:LENGTH_LSB];
 
@@ -643,13 +755,24 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     stored         = is_post && (s6_fill != '0 || append_now);
     s6_stamp_after = s6.stamp + STAMP_BITS'(stored);
 
+    // Pending count and generation after the message
+    s6_released = PENDING_BITS'(s6_way_count) + PENDING_BITS'(walk_released)
+                + PENDING_BITS'(pending_valid && pending_release);
+    if (is_inc)
+      s6_pending_after = s6.pending - s6_released;
+    else if (is_cancel)
+      s6_pending_after = '0;
+    else
+      s6_pending_after = s6.pending + PENDING_BITS'(stored);
+    s6_gen_after = s6.gen + GEN_BITS'(s6_cancel_opens);
+
     // S5's way changes are applied here, in the first S6 cycle only
     s6_applied_row = s6_row;
     if (s6_phase == PHASE_FIRST) begin
       for (int way = 0; way < 4; way++)
         if (s6_match[way])
           s6_applied_row[WAY_BITS*way] = 1'b0;
-      s6_applied_row = way_fill(s6_applied_row, s6_fill, s6.counter, s6.key, s6.stamp, s6.handle);
+      s6_applied_row = way_fill(s6_applied_row, s6_fill, s6.counter, s6.key, s6.stamp, s6.handle, s6.gen);
     end
 
     // The walker's pending step
@@ -657,7 +780,8 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     if (pending_valid) begin
       s6_current_row = way_fill(s6_current_row, pending_refill,
                                 pending_entry[ENTRY_COUNTER +: LOCAL_BITS], pending_entry[ENTRY_KEY +: KEY_BITS],
-                                pending_entry[ENTRY_STAMP +: STAMP_BITS], pending_entry[ENTRY_HANDLE +: HANDLE_BITS]);
+                                pending_entry[ENTRY_STAMP +: STAMP_BITS], pending_entry[ENTRY_HANDLE +: HANDLE_BITS],
+                                pending_entry[ENTRY_GEN +: GEN_BITS]);
       if (pending_remove)
         s6_current_row[LENGTH_LSB +: LENGTH_BITS] = s6_length - 1'b1;
       if (pending_head)
@@ -679,46 +803,66 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     end
 
     // Room in the queues
+    // A row step reclaims its way in its first cycle, so it waits there for
+    // room in the return queue. A chain step waits before its decision.
     release_need = s6_release_immediate ? 3'd1 : (is_inc ? s6_way_count : 3'd0);
+    reclaim_room = return_space || !(s6_scrub && !s6_chain_step && s6_match != '0);
     if (s6_walk == WALK_NONE)
-      room = (release_free >= 5'(release_need)) && (reply_space || !s6_reply);
+      room = (release_free >= 5'(release_need)) && (reply_space || !s6_reply)
+          && (reclaim_room || s6_phase != PHASE_FIRST);
     else if (s6_phase == PHASE_FIRST)
-      room = release_free >= 5'(release_need);
+      room = (release_free >= 5'(release_need)) && reclaim_room;
     else
       room = reply_space || !s6_reply;
 
-    walk_start = s6_valid && s6_walk != WALK_NONE && s6_phase == PHASE_FIRST && room;
-    step       = s6_valid && s6_phase == PHASE_STEP;
-    s6_done    = s6_valid && room && (s6_walk == WALK_NONE || s6_phase == PHASE_FINISH);
+    walk_start = s6_busy && s6_walk != WALK_NONE && s6_phase == PHASE_FIRST && room;
+    step       = s6_busy && s6_phase == PHASE_STEP;
+    s6_done    = s6_busy && room
+              && (s6_chain_step ? s6_phase == PHASE_FINISH : (s6_walk == WALK_NONE || s6_phase == PHASE_FINISH));
 
     // Walk step
     // The key is compared with the read data and the held write apart, and
     // the collision flag picks the result, to save a level after the RAM.
     entry_match   = entry_collided
-                  ? (entry_held_data[ENTRY_KEY-1+KEY_BITS:0] == {s6.key, s6.counter})
-                  : (entry_read_data[ENTRY_KEY-1+KEY_BITS:0] == {s6.key, s6.counter});
+                  ? (entry_held_data[ENTRY_KEY-1+KEY_BITS:0] == {s6.key, s6.counter}
+                     && entry_held_data[ENTRY_GEN +: GEN_BITS] == s6.gen)
+                  : (entry_read_data[ENTRY_KEY-1+KEY_BITS:0] == {s6.key, s6.counter}
+                     && entry_read_data[ENTRY_GEN +: GEN_BITS] == s6.gen);
+    entry_dead    = chain_step_live
+                 && (entry_collided
+                     ? in_dead_table(dead_valid, dead_key, {entry_held_data[ENTRY_GEN +: GEN_BITS],
+                                                            entry_held_data[ENTRY_COUNTER +: LOCAL_BITS]})
+                     : in_dead_table(dead_valid, dead_key, {entry_read_data[ENTRY_GEN +: GEN_BITS],
+                                                            entry_read_data[ENTRY_COUNTER +: LOCAL_BITS]}));
     entry_release = (s6_walk == WALK_FULL) && entry_match;
     for (int way = 0; way < 4; way++)
       step_valid_ways[way] = way_valid(s6_row, way) || (pending_valid && pending_refill[way]);
     step_free     = ~step_valid_ways & (step_valid_ways + 4'd1);   // lowest free way
-    entry_refill  = !entry_release && step_free != '0;
-    entry_remove  = entry_release || entry_refill;
-    entry_last    = (walk_remaining == LENGTH_BITS'(1));
-    step_pause    = (s6_walk == WALK_FULL)
-                 && (release_free == '0 || (release_free == 5'd1 && pending_valid && pending_release));
+    entry_refill  = !entry_release && step_free != '0 && !s6_chain_step;
+    entry_remove  = entry_release || entry_refill || entry_dead;
+    // A chain step visits one entry, which is the chain's last when it is the
+    // tail, because entries appended in the chain phase follow it.
+    entry_last    = s6_chain_step ? (walk_pointer == s6_row[TAIL_LSB +: OVERFLOW_BITS])
+                                  : (walk_remaining == LENGTH_BITS'(1));
+    step_pause    = ((s6_walk == WALK_FULL)
+                     && (release_free == '0 || (release_free == 5'd1 && pending_valid && pending_release)))
+                 || (s6_chain_step && !return_space);
 
-    step_end = entry_last
+    step_end = entry_last || s6_chain_step
             || (s6_walk == WALK_REFILL && (step_valid_ways | (entry_refill ? step_free : 4'b0)) == 4'hF);
 
     // Queue and walk stall causes, for the statistics
-    queue_wait = s6_valid && ((s6_phase != PHASE_STEP && !room) || (step && step_pause));
+    queue_wait = s6_busy && ((s6_phase != PHASE_STEP && !room) || (step && step_pause));
   end
 
   // Overflow reads: the chain head at the start, then one entry per step. A
   // refill walk that ends early reads one entry more, which is not used.
+  // A chain step's entry is read at the advance that moves it into S6, a
+  // cycle in which S6 completes and the walker makes no read.
   always_comb begin
-    overflow_read_enable  = walk_start || (step && (step_pause || !entry_last));
+    overflow_read_enable  = walk_start || chain_load || (step && (step_pause || (!entry_last && !s6_chain_step)));
     overflow_read_address = walk_start ? s6_row[HEAD_LSB +: OVERFLOW_BITS]
+                          : chain_load ? scrub_cursor_next
                           : (step_pause ? walk_pointer : link_fixed);
   end
 
@@ -742,7 +886,8 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     pending_head        <= entry_remove && !prev_valid_now && !entry_last;
     pending_tail        <= entry_remove && prev_valid_now && entry_last;
     pending_link        <= entry_remove && prev_valid_now && !entry_last;
-    pending_filter      <= entry_last;
+    pending_filter      <= entry_last && !s6_chain_step;
+    pending_last        <= entry_last;
     pending_match       <= entry_match;
     pending_entry       <= entry_fixed;
     pending_pointer     <= walk_pointer;
@@ -754,7 +899,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   always_comb begin
     entry_write_enable  = s6_done && append_now;
     entry_write_address = pool_head;
-    entry_write_data    = {s6.handle, s6.stamp, s6.key, s6.counter};
+    entry_write_data    = {s6.gen, s6.handle, s6.stamp, s6.key, s6.counter};
     if (pending_valid && pending_link) begin
       link_write_enable  = 1'b1;
       link_write_address = pending_prev;
@@ -809,12 +954,21 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic walker_enable;
   logic walker_clk;
 
-  assign walker_enable = walk_start || (step && !step_pause) || pending_valid;
+  assign chain_load    = advance && s5_scrub && !s5_row_step;
+  assign walker_enable = walk_start || chain_load || (step && !step_pause) || pending_valid;
 
   toe_icg walker_gate (.clk(clk), .enable(walker_enable), .test_enable(1'b0), .gated_clk(walker_clk));
 
+  // A chain step takes the scrubber's cursor and last kept entry
   always_ff @(posedge walker_clk) begin
-    if (walk_start) begin
+    if (chain_load) begin
+      walk_pointer    <= scrub_cursor_next;
+      walk_prev       <= scrub_prev_next;
+      walk_prev_valid <= scrub_prev_valid_next;
+      walk_remaining  <= LENGTH_BITS'(1);
+      walk_needed     <= '0;
+      walk_filter     <= '0;
+    end else if (walk_start) begin
       walk_pointer    <= s6_row[HEAD_LSB +: OVERFLOW_BITS];
       walk_prev_valid <= 1'b0;
       walk_remaining  <= s6_length;
@@ -831,6 +985,15 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       if (pending_kept && pending_match && walk_needed != '0)
         walk_needed <= walk_needed - 1'b1;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      walk_released <= '0;
+    else if (advance)
+      walk_released <= '0;
+    else if (pending_valid && pending_release)
+      walk_released <= walk_released + 1'b1;
   end
 
   // Release records
@@ -857,7 +1020,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     end else begin
       release_candidate = s6_match;
       for (int way = 0; way < 4; way++) begin
-        release_push[way]            = s6_match[way] && s6_phase == PHASE_FIRST && (s6_done || walk_start);
+        release_push[way]            = is_inc && s6_match[way] && s6_phase == PHASE_FIRST && (s6_done || walk_start);
         release_position[2*way +: 2] = way_position[way];
         release_items[30*way +: 30]  = {s6_row[WAY_BITS*way + WAY_HANDLE +: HANDLE_BITS],
                                         s6_row[WAY_BITS*way + WAY_STAMP +: STAMP_BITS]};
@@ -883,10 +1046,13 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   // Replies
   always_comb begin
     reply_push = s6_done && s6_reply;
-    if (s6.op == MSG_READ || is_access)
-      reply_data = {is_access, s6.value, HANDLE_BITS'(0), s6.counter, s6.tag, ST_PENDING, 1'b1, s6.seq};
+    if (is_cancel)
+      reply_data = {1'b1, 1'b0, VALUE_BITS'(0), HANDLE_BITS'(s6.pending), s6.counter, s6.tag, ST_PENDING, 1'b0,
+                    s6.seq};
+    else if (s6.op == MSG_READ || is_access)
+      reply_data = {1'b0, is_access, s6.value, HANDLE_BITS'(0), s6.counter, s6.tag, ST_PENDING, 1'b1, s6.seq};
     else
-      reply_data = {1'b0, VALUE_BITS'(0), s6.handle, s6.counter, s6.tag, status_final, 1'b0, s6.seq};
+      reply_data = {2'b0, VALUE_BITS'(0), s6.handle, s6.counter, s6.tag, status_final, 1'b0, s6.seq};
   end
 
   toe_slice_reply #(.WIDTH(RPL_BITS - 2), .DEPTH(REPLY_DEPTH)) reply_fifo (
@@ -905,6 +1071,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     rpl_data[RPL_HANDLE_LSB +: HANDLE_BITS]   = reply_head[76:63];
     rpl_data[RPL_VALUE_LSB +: VALUE_BITS]     = reply_head[140:77];
     rpl_data[RPL_SOURCE_LSB]                  = reply_head[141];
+    rpl_data[RPL_CANCEL_LSB]                  = reply_head[142];
   end
 
   // TRACE TAPS
@@ -933,6 +1100,12 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic                   refill_event;
   logic                   settle_event;       // an append or a reject
   logic [TRACE_BITS-1:0]  overflow_record;
+  logic                   return_push;
+  logic [HANDLE_BITS-1:0] return_handle;
+  logic [LOCAL_BITS-1:0]  reclaim_counter;
+  logic [GEN_BITS-1:0]    reclaim_gen;
+  logic [PENDING_BITS-1:0] dead_left_after;  // entries of the reclaim's CANCEL still stored after it
+  logic [TRACE_BITS-1:0]  reclaim_record;
 
   always_comb begin
     s6_threshold = {s6.key, s6.key_low};
@@ -946,6 +1119,9 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
                                       status_final == ST_NO_HANDLE ? '0 : s6.handle);
       MSG_CTR_WRITE:
         message_record = trace_record(TRC_WRITE, 4'd0, s6.counter, s6.value, s6.seq, '0);
+      MSG_CANCEL:
+        message_record = trace_record(TRC_CANCEL, {3'b0, s6.key_low[0]}, s6.counter, VALUE_BITS'(s6.pending),
+                                      s6.seq, '0);
       default:
         message_record = trace_record(TRC_READ, {3'b0, s6.op == MSG_CTR_READ}, s6.counter, s6.value,
                                       s6.seq, '0);
@@ -966,6 +1142,10 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     refill_threshold = {pending_entry[ENTRY_KEY +: KEY_BITS],
                         s6.index - bucket_index(pending_entry[ENTRY_COUNTER +: LOCAL_BITS],
                                                 {pending_entry[ENTRY_KEY +: KEY_BITS], 9'd0})};
+
+    // A scrub step's reclaim takes lane 0, which no message uses in its cycles
+    reclaim_record = trace_record(TRC_RECLAIM, {3'b0, s6_chain_step}, reclaim_counter, VALUE_BITS'(dead_left_after),
+                                  s6.seq, return_handle);
 
     refill_event = pending_valid && pending_refill != '0;
     settle_event = s6_done && is_post
@@ -990,7 +1170,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       trc_valid <= '0;
       trc_lost  <= 1'b0;
     end else begin
-      trc_valid <= {refill_event || walk_start || settle_event, s6_done};
+      trc_valid <= {refill_event || walk_start || settle_event, (s6_done && s6_valid) || return_push};
       // A walk gives its WALK record when it starts, its REFILL records in
       // its steps and an append or reject when it finishes, so no two meet.
       trc_lost  <= (refill_event && (walk_start || settle_event)) || (walk_start && settle_event);
@@ -998,15 +1178,291 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   end
 
   always_ff @(posedge clk) begin
-    if (s6_done)
+    if (return_push)
+      trc_data[TRACE_BITS-1:0] <= reclaim_record;
+    else if (s6_done)
       trc_data[TRACE_BITS-1:0] <= message_record;
     if (refill_event || walk_start || settle_event)
       trc_data[2*TRACE_BITS-1:TRACE_BITS] <= overflow_record;
   end
 
   // Table writes of S6
-  assign s6_counter_write = s6_done && (is_inc || stored || s6.op == MSG_CTR_WRITE);
+  assign s6_counter_write = s6_done && s6_valid && (is_inc || stored || is_cancel || s6.op == MSG_CTR_WRITE);
   assign s6_bucket_write  = s6_done && s6.uses_bucket;
+
+  // RECLAIM
+  // A row step reclaims its lowest dead way in its first cycle, a chain step
+  // its entry in the cycle after its decision. Either returns the handle and
+  // lowers the dead table entry of the counter and generation.
+  logic                   row_reclaim;
+  logic                   chain_reclaim;
+
+  always_comb begin
+    row_reclaim   = s6_scrub && !s6_chain_step && s6_phase == PHASE_FIRST && s6_match != '0 && (walk_start || s6_done);
+    chain_reclaim = s6_chain_step && pending_valid && pending_remove;
+    return_push   = row_reclaim || chain_reclaim;
+
+    reclaim_counter = pending_entry[ENTRY_COUNTER +: LOCAL_BITS];
+    reclaim_gen     = pending_entry[ENTRY_GEN +: GEN_BITS];
+    return_handle   = pending_entry[ENTRY_HANDLE +: HANDLE_BITS];
+    if (!s6_chain_step)
+      for (int way = 0; way < 4; way++)
+        if (s6_match[way]) begin
+          reclaim_counter = s6_row[WAY_BITS*way + WAY_COUNTER +: LOCAL_BITS];
+          reclaim_gen     = s6_row[WAY_BITS*way + WAY_GEN +: GEN_BITS];
+          return_handle   = s6_row[WAY_BITS*way + WAY_HANDLE +: HANDLE_BITS];
+        end
+  end
+
+  toe_slice_return #(.WIDTH(HANDLE_BITS), .DEPTH(RETURN_DEPTH)) return_queue (
+    .clk(clk), .rst_n(rst_n),
+    .push(return_push), .push_data(return_handle), .space(return_space),
+    .head_valid(ret_valid), .head_data(ret_handle), .pop(ret_pop));
+
+  // Dead table updates
+  // A CANCEL that removes commands takes the lowest free entry, which its
+  // check before the pop has found. A reclaim lowers its entry, and frees it
+  // at zero. Both never happen in one cycle.
+  logic [DEAD_ENTRIES-1:0] dead_free_lowest;
+  logic [DEAD_ENTRIES-1:0] dead_valid_next;
+  logic [DEAD_ENTRIES-1:0] dead_hit;
+
+  always_comb begin
+    dead_free_lowest = ~dead_valid & (dead_valid + DEAD_ENTRIES'(1));
+    dead_left_after  = '0;
+    for (int entry = 0; entry < DEAD_ENTRIES; entry++) begin
+      dead_hit[entry] = dead_valid[entry] && dead_key[DEAD_KEY_BITS*entry +: DEAD_KEY_BITS] == {reclaim_gen, reclaim_counter};
+      if (dead_hit[entry])
+        dead_left_after = dead_left[entry];
+    end
+    dead_left_after = dead_left_after - 1'b1;
+    dead_valid_next = dead_valid;
+    if (s6_done && s6_cancel_opens)
+      dead_valid_next = dead_valid | dead_free_lowest;
+    else if (return_push && dead_left_after == '0)
+      dead_valid_next = dead_valid & ~dead_hit;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      dead_valid <= '0;
+    else
+      dead_valid <= dead_valid_next;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEAD_ENTRIES; entry++)
+      if (s6_done && s6_cancel_opens && dead_free_lowest[entry]) begin
+        dead_key[DEAD_KEY_BITS*entry +: DEAD_KEY_BITS] <= {s6.gen, s6.counter};
+        dead_left[entry]                               <= s6.pending;
+      end else if (return_push && dead_hit[entry])
+        dead_left[entry] <= dead_left_after;
+  end
+
+  // SCRUBBER
+  // Position of the sweep: a bucket, and in the chain phase the cursor, the
+  // last kept entry and the entries left to visit. Only scrub steps change
+  // the phase and the bucket.
+  logic                     scrub_active;
+  logic [LENGTH_BITS-1:0]   scrub_left;
+  logic                     scrub_revisit;     // an unvisited entry went into a way
+  logic [LENGTH_BITS-1:0]   scrub_left_next;
+  logic                     scrub_revisit_next;
+  logic                     chain_end;
+
+  // A message's walk of the bucket in its chain phase keeps the position
+  // right. It may unlink the cursor, the last kept entry or entries still to
+  // visit, and may move one of those into a way.
+  logic                     walk_tracked;
+  logic                     walk_passed;       // the walk has visited the cursor
+  logic [LENGTH_BITS-1:0]   walk_offset;       // entries visited from the cursor on
+  logic [LENGTH_BITS-1:0]   walk_left_start;
+  logic                     at_cursor;
+  logic                     pending_within;    // the pending entry is one still to visit
+  logic                     pending_prev_valid;
+
+  assign walk_tracked = s6_valid && scrub_chain && s6.index == scrub_bucket;
+  assign at_cursor    = walk_passed || walk_pointer == scrub_cursor;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_passed    <= 1'b0;
+      pending_within <= 1'b0;
+    end else begin
+      if (walk_start || chain_load)
+        walk_passed <= 1'b0;
+      else if (step && !step_pause && at_cursor)
+        walk_passed <= 1'b1;
+      pending_within <= step && !step_pause && walk_tracked && at_cursor && walk_offset < walk_left_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      walk_offset     <= '0;
+      walk_left_start <= scrub_left;
+    end else if (step && !step_pause && at_cursor)
+      walk_offset <= walk_offset + 1'b1;
+    pending_prev_valid <= prev_valid_now;
+  end
+
+  always_comb begin
+    chain_step_live = s6_chain_step && scrub_left != '0;
+    chain_end       = !chain_step_live || pending_last || scrub_left == LENGTH_BITS'(1);
+
+    scrub_cursor_next     = scrub_cursor;
+    scrub_prev_next       = scrub_prev;
+    scrub_prev_valid_next = scrub_prev_valid;
+    scrub_left_next       = scrub_left;
+    scrub_revisit_next    = scrub_revisit;
+    if (s6_done && s6_scrub && !s6_chain_step && s6_match == '0) begin
+      scrub_cursor_next     = s6_row[HEAD_LSB +: OVERFLOW_BITS];
+      scrub_prev_valid_next = 1'b0;
+      scrub_left_next       = s6_length;
+      scrub_revisit_next    = 1'b0;
+    end else if (s6_done && s6_chain_step) begin
+      scrub_cursor_next     = pending_next;
+      scrub_prev_next       = prev_now;
+      scrub_prev_valid_next = prev_valid_now;
+      scrub_left_next       = chain_step_live ? scrub_left - 1'b1 : scrub_left;
+      if (chain_end)
+        scrub_revisit_next = 1'b0;
+    end else if (walk_tracked && pending_valid && pending_remove) begin
+      if (pending_pointer == scrub_cursor)
+        scrub_cursor_next = pending_next;
+      if (scrub_prev_valid && pending_pointer == scrub_prev) begin
+        scrub_prev_next       = pending_prev;
+        scrub_prev_valid_next = pending_prev_valid;
+      end
+      if (pending_within) begin
+        scrub_left_next = scrub_left - 1'b1;
+        if (pending_refill != '0)
+          scrub_revisit_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_active  <= 1'b0;
+      scrub_bucket  <= '0;
+      scrub_chain   <= 1'b0;
+      scrub_revisit <= 1'b0;
+    end else begin
+      if (ingress_pop && head_cancel)
+        scrub_active <= 1'b1;
+      else if (s6_done && s6_scrub && dead_valid_next == '0)
+        scrub_active <= 1'b0;
+
+      if (s6_done && s6_scrub && !s6_chain_step) begin
+        if (s6_match == '0) begin
+          if (s6_length != '0)
+            scrub_chain <= 1'b1;
+          else
+            scrub_bucket <= scrub_bucket + 1'b1;
+        end
+      end else if (s6_done && s6_chain_step && chain_end) begin
+        scrub_chain <= 1'b0;
+        if (!scrub_revisit)
+          scrub_bucket <= scrub_bucket + 1'b1;
+      end
+      scrub_revisit <= scrub_revisit_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scrub_cursor     <= scrub_cursor_next;
+    scrub_prev       <= scrub_prev_next;
+    scrub_prev_valid <= scrub_prev_valid_next;
+    scrub_left       <= scrub_left_next;
+  end
+
+  // Schedule of scrub steps and CANCELs
+  // Every eighth message of the stream owes a scrub step while the scrubber
+  // is active, and the step takes the next slot. A CANCEL at the FIFO head
+  // waits until S2 to S6 are empty, so that the counter row read for it in
+  // that cycle is exact, and is then judged: with room it is popped, without
+  // it one hold step is inserted and the wait starts again.
+  logic [2:0]          message_count;
+  logic                pipe_empty;
+  logic                cancel_peek;         // this cycle's counter read data is the head CANCEL's
+  logic                cancel_judged;
+  logic                cancel_room;
+  logic                cancel_held;         // hold steps went before the head CANCEL
+  logic                cancel_room_now;
+  logic [GEN_BITS-1:0] peek_gen;
+  logic [SEQ_BITS-1:0] last_seq;
+
+  assign pipe_empty = !(s2_valid || s2_scrub || s3_valid || s3_scrub || s4_valid || s4_scrub
+                        || s5_valid || s5_scrub || s6_busy);
+
+  // A CANCEL needs no wait when the table has a free entry for it and for
+  // every CANCEL ahead, and holds nothing of its counter, because it then has
+  // room whatever its pending count and generation are.
+  logic [2:0] cancels_ahead;
+  logic       counter_ahead;
+  logic [2:0] dead_free_count;
+  logic       dead_has_counter;
+
+  always_comb begin
+    cancels_ahead = 3'(s2_valid && s2.op == MSG_CANCEL) + 3'(s3_valid && s3.op == MSG_CANCEL)
+                  + 3'(s4_valid && s4.op == MSG_CANCEL) + 3'(s5_valid && s5.op == MSG_CANCEL)
+                  + 3'(s6_valid && s6.op == MSG_CANCEL);
+    counter_ahead = (s2_valid && s2.op == MSG_CANCEL && s2.counter == ingress_head[44:34])
+                 || (s3_valid && s3.op == MSG_CANCEL && s3.counter == ingress_head[44:34])
+                 || (s4_valid && s4.op == MSG_CANCEL && s4.counter == ingress_head[44:34])
+                 || (s5_valid && s5.op == MSG_CANCEL && s5.counter == ingress_head[44:34])
+                 || (s6_valid && s6.op == MSG_CANCEL && s6.counter == ingress_head[44:34]);
+    dead_free_count  = '0;
+    dead_has_counter = 1'b0;
+    for (int entry = 0; entry < DEAD_ENTRIES; entry++) begin
+      dead_free_count  = dead_free_count + 3'(!dead_valid[entry]);
+      dead_has_counter = dead_has_counter
+                      || (dead_valid[entry] && dead_key[DEAD_KEY_BITS*entry +: LOCAL_BITS] == ingress_head[44:34]);
+    end
+    cancel_fast = head_cancel && !dead_has_counter && !counter_ahead && dead_free_count > cancels_ahead;
+  end
+  assign peek_gen   = counter_read_data[COUNTER_GEN +: GEN_BITS] + 1'b1;
+  assign cancel_room_now = counter_read_data[COUNTER_PENDING +: PENDING_BITS] == '0
+                        || (dead_valid != '1
+                            && !in_dead_table(dead_valid, dead_key, {peek_gen, ingress_head[44:34]}));
+  assign cancel_go   = cancel_judged && cancel_room;
+  assign step_inject = advance && (step_owed || (head_cancel && cancel_judged && !cancel_room));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      message_count <= '0;
+      step_owed     <= 1'b0;
+      cancel_peek   <= 1'b0;
+      cancel_judged <= 1'b0;
+      cancel_room   <= 1'b0;
+      cancel_held   <= 1'b0;
+    end else begin
+      if (ingress_pop) begin
+        message_count <= message_count + 1'b1;
+        step_owed     <= message_count == 3'(SCRUB_PERIOD - 1) && (scrub_active || head_cancel);
+      end else if (step_inject)
+        step_owed <= 1'b0;
+
+      cancel_peek <= init_done && pipe_empty && head_cancel && !step_owed && !cancel_peek && !cancel_judged;
+      if (cancel_peek) begin
+        cancel_judged <= 1'b1;
+        cancel_room   <= cancel_room_now;
+      end else if (advance)
+        cancel_judged <= 1'b0;
+
+      if (ingress_pop)
+        cancel_held <= 1'b0;
+      else if (step_inject && !step_owed)
+        cancel_held <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ingress_pop)
+      last_seq <= ingress_head[31:0];
+  end
+
 
   // PIPELINE REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1016,14 +1472,26 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       s4_valid <= 1'b0;
       s5_valid <= 1'b0;
       s6_valid <= 1'b0;
+      s2_scrub <= 1'b0;
+      s3_scrub <= 1'b0;
+      s4_scrub <= 1'b0;
+      s5_scrub <= 1'b0;
+      s6_scrub <= 1'b0;
+      s6_chain_step <= 1'b0;
       s6_phase <= PHASE_FIRST;
     end else if (advance) begin
-      s2_valid <= ingress_valid;
+      s2_valid <= ingress_pop;
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
       s5_valid <= s4_valid;
       s6_valid <= s5_valid;
-      s6_phase <= PHASE_FIRST;
+      s2_scrub <= step_inject;
+      s3_scrub <= s2_scrub;
+      s4_scrub <= s3_scrub;
+      s5_scrub <= s4_scrub;
+      s6_scrub <= s5_scrub;
+      s6_chain_step <= s5_scrub && !s5_row_step;
+      s6_phase <= (s5_scrub && !s5_row_step) ? PHASE_STEP : PHASE_FIRST;
     end else if (walk_start)
       s6_phase <= PHASE_STEP;
     else if (step && !step_pause && step_end)
@@ -1032,22 +1500,40 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
 
   always_ff @(posedge clk) begin
     if (advance) begin
+      // The head CANCEL carries its hold flag in threshold bit 0, which it
+      // does not otherwise use
+      // A step takes only the op and the sequence number, and the rest of the
+      // head is left as it is because a step reads no other field
       s2_message <= ingress_head;
+      if (step_inject) begin
+        s2_message[140]   <= MSG_SCRUB[2];
+        s2_message[33:32] <= MSG_SCRUB[1:0];
+        s2_message[31:0]  <= step_owed ? last_seq : ingress_head[31:0];
+      end else if (head_cancel)
+        s2_message[61] <= cancel_held;
       s3         <= s2;
       s4         <= s3;
       s4.index   <= s3_index;
       s4.filter  <= s3_filter;
-      if (s6_valid && s6.counter == s3.counter)
-        s4.stamp <= s6_stamp_after;
+      if (s6_valid && s6.counter == s3.counter) begin
+        s4.stamp   <= s6_stamp_after;
+        s4.gen     <= s6_gen_after;
+        s4.pending <= s6_pending_after;
+      end
       s5         <= s4;
-      if (s6_valid && s6.counter == s4.counter)
-        s5.stamp <= s6_stamp_after;
+      if (s6_valid && s6.counter == s4.counter) begin
+        s5.stamp   <= s6_stamp_after;
+        s5.gen     <= s6_gen_after;
+        s5.pending <= s6_pending_after;
+      end
       s6                   <= s5;
       s6.stamp             <= s5_stamp;
+      s6.gen               <= s5_gen;
+      s6.pending           <= s5_pending;
       s6_row               <= s5_row;
-      s6_match             <= (s5.op == MSG_INC) ? s5_match : 4'b0;
+      s6_match             <= (s5.op == MSG_INC) ? s5_match : (s5_row_step ? s5_dead_lowest : 4'b0);
       s6_fill              <= s5_fill;
-      s6_way_count         <= s5_way_count;
+      s6_way_count         <= s5_scrub ? 3'(s5_row_step && s5_dead_lowest != '0) : s5_way_count;
       s6_chain_full        <= s5_chain_full;
       s6_status            <= s5_status;
       s6_reply             <= s5_reply;
@@ -1075,17 +1561,17 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   always_comb begin
     walk_debt_sum  = {1'b0, walk_debt} + {1'b0, walk_charge};
     walk_debt_next = walk_debt;
-    if (s6_done) begin
-      if (s6_walk != WALK_NONE)
-        walk_debt_next = walk_debt_sum[DEBT_BITS] ? '1 : walk_debt_sum[DEBT_BITS-1:0];
-      else if (walk_debt != '0)
-        walk_debt_next = walk_debt - 1'b1;
-    end
+    if (s6_done && (s6_walk != WALK_NONE || s6_chain_step))
+      walk_debt_next = walk_debt_sum[DEBT_BITS] ? '1 : walk_debt_sum[DEBT_BITS-1:0];
+    else if (s6_done && s6_valid && walk_debt != '0)
+      walk_debt_next = walk_debt - 1'b1;
 
-    if (!s6_valid)
+    if (!s6_busy)
       walk_refused = walk_debt_some;
-    else if (s6_walk != WALK_NONE)
+    else if (s6_walk != WALK_NONE || s6_chain_step)
       walk_refused = 1'b1;
+    else if (s6_scrub)
+      walk_refused = walk_debt_some;
     else
       walk_refused = walk_debt_many;
   end
@@ -1102,9 +1588,13 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     end
   end
 
+  // A scrub step is charged 4 for each S6 cycle beyond its first: 8 for a
+  // row step with a refill, 4 for a chain step
   always_ff @(posedge clk)
     if (walk_start)
-      walk_charge <= DEBT_BITS'({walk_visits, 2'b00}) + DEBT_BITS'(8);
+      walk_charge <= s6_scrub ? DEBT_BITS'(8) : DEBT_BITS'({walk_visits, 2'b00}) + DEBT_BITS'(8);
+    else if (chain_load)
+      walk_charge <= DEBT_BITS'(4);
 
   // HORIZON AND STATISTICS
   // Until the tables are cleared the router's next number is passed through,
@@ -1178,8 +1668,8 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
         horizon_held <= ingress_head[31:0];
       else
         horizon_held <= next_seq;
-      stat_walk_stall  <= s6_valid && !s6_done && !queue_wait;
-      stat_queue_stall <= s6_valid && !s6_done && queue_wait;
+      stat_walk_stall  <= s6_busy && !s6_done && !queue_wait;
+      stat_queue_stall <= s6_busy && !s6_done && queue_wait;
     end
   end
 

@@ -24,18 +24,22 @@ module toe_egress import toe_pkg::*; (
 
   // REPLY FIELDS
   logic                   reply_is_counter;
+  logic                   reply_is_cancel;
   logic                   reply_to_registers;
   logic [2:0]             reply_status;
   logic [TAG_BITS-1:0]    reply_tag;
   logic [COUNTER_BITS-1:0] reply_counter;
   logic [VALUE_BITS-1:0]  reply_value;
+  logic [PENDING_BITS-1:0] reply_removed;      // CANCEL, in the handle field
 
   assign reply_is_counter   = rpl_data[RPL_KIND_LSB];
+  assign reply_is_cancel    = rpl_data[RPL_CANCEL_LSB];
   assign reply_to_registers = rpl_data[RPL_SOURCE_LSB];
   assign reply_status       = rpl_data[RPL_STATUS_LSB +: 3];
   assign reply_tag          = rpl_data[RPL_TAG_LSB +: TAG_BITS];
   assign reply_counter      = rpl_data[RPL_COUNTER_LSB +: COUNTER_BITS];
   assign reply_value        = rpl_data[RPL_VALUE_LSB +: VALUE_BITS];
+  assign reply_removed      = rpl_data[RPL_HANDLE_LSB +: PENDING_BITS];
 
   // MESSAGES
   logic [255:0] release_message;
@@ -49,7 +53,11 @@ module toe_egress import toe_pkg::*; (
     reply_message = '0;
     reply_message[HDR_TAG_LSB +: TAG_BITS] = reply_tag;
     reply_message[HDR_COUNTER_LSB +: COUNTER_BITS] = reply_counter;
-    if (reply_is_counter) begin
+    if (reply_is_cancel) begin
+      reply_message[HDR_OP_LSB +: 4] = OP_CANCELLED;
+      reply_message[HDR_REMOVED_LSB +: PENDING_BITS] = reply_removed;
+      reply_words = 3'd1;
+    end else if (reply_is_counter) begin
       reply_message[HDR_OP_LSB +: 4] = OP_COUNTER;
       reply_message[64 +: VALUE_BITS] = reply_value;
       reply_words = 3'd2;

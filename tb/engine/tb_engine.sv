@@ -20,6 +20,7 @@ module tb_engine;
   localparam logic [1:0] OUTCOME_NONE     = 2'd0;
   localparam logic [1:0] OUTCOME_RELEASED = 2'd1;
   localparam logic [1:0] OUTCOME_RETURNED = 2'd2;
+  localparam logic [1:0] OUTCOME_RECLAIMED = 2'd3;
 
   localparam int LOOK_EOF = 0;
   localparam int LOOK_MSG = 1;
@@ -145,6 +146,10 @@ module tb_engine;
   logic [255:0] post_words [POST_QUEUE];
   int           post_head = 0, post_count = 0;
 
+  // last CANCEL of each counter
+  logic [31:0]  cancel_seq [8192];
+  bit           cancel_seen [8192];
+
   // descriptor store
   logic [255:0] store [HANDLES];
   logic [1:0]   handle_state [HANDLES];
@@ -171,7 +176,9 @@ module tb_engine;
   logic [13:0]  df_held_data;
 
   // statistics
-  longint       count_inc = 0, count_post = 0, count_read = 0, count_access = 0;
+  longint       count_inc = 0, count_post = 0, count_read = 0, count_access = 0, count_cancel = 0;
+  longint       count_reclaim = 0;
+  int           return_high = 0;                // most handles in a slice's return queue
   longint       count_trace [3];            // lane 0, lane 1, lost
   longint       count_release = 0, count_reply = 0, count_write = 0, count_return = 0;
   longint       latency_max = 0, latency_count = 0, latency_sum = 0, latency_unknown = 0;
@@ -308,6 +315,12 @@ module tb_engine;
         look_op = OP_READ;
         look_words = '0;
         look_words[63:0] = {OP_READ, 12'h000, 16'(tag), 19'h0, 13'(counter)};
+      end else if (word == "CANCEL" && fields == 3 && $sscanf(line, "%s %d %d", word, counter, tag) == 3 &&
+                   counter >= 0 && counter < 8192 && tag >= 0 && tag < 65536) begin
+        look_kind = LOOK_MSG;
+        look_op = OP_CANCEL;
+        look_words = '0;
+        look_words[63:0] = {OP_CANCEL, 12'h000, 16'(tag), 19'h0, 13'(counter)};
       end else if (word == "CTR_READ" && fields == 2 && $sscanf(line, "%s %d", word, counter) == 2 &&
                    counter >= 0 && counter < 8192) begin
         look_kind = LOOK_MSG;
@@ -378,7 +391,11 @@ module tb_engine;
       count_post++;
     else if (op == OP_READ)
       count_read++;
-    else
+    else if (op == OP_CANCEL) begin
+      count_cancel++;
+      cancel_seq[words[12:0]] = next_seq;
+      cancel_seen[words[12:0]] = 1'b1;
+    end else
       count_access++;
     if (op == OP_POST) begin
       if (post_count == POST_QUEUE)
@@ -533,6 +550,8 @@ module tb_engine;
 
   task automatic handle_return(input logic [13:0] handle);
     logic [31:0] owner;
+    logic [12:0] counter;
+    bit          cancelled;
     count_return++;
     if (unknown(handle)) begin
       fail("df_handle with unknown bits");
@@ -544,7 +563,15 @@ module tb_engine;
       return;
     end
     owner = handle_owner[handle];
-    if (handle_status_known[handle]) begin
+    counter = store[handle][12:0];
+    // A pending command removed by a later CANCEL of its counter comes back
+    // when the scrubber reclaims it
+    cancelled = cancel_seen[counter] && seq_before(owner, cancel_seq[counter]);
+    if (cancelled && (!handle_status_known[handle] || handle_status[handle] == ST_PENDING)) begin
+      count_reclaim++;
+      if (!handle_status_known[handle])
+        ring_outcome[owner[RING_BITS-1:0]] = OUTCOME_RECLAIMED;
+    end else if (handle_status_known[handle]) begin
       if (handle_status[handle] != ST_CHAIN_FULL && handle_status[handle] != ST_FANOUT
           && handle_status[handle] != ST_WALK_LIMIT)
         fail($sformatf("df of handle %0d, whose POST %08x completed with status %0d",
@@ -557,7 +584,8 @@ module tb_engine;
 
   task automatic reply_record(input logic [RPL_BITS-1:0] record);
     logic [31:0] sequence_number;
-    logic        kind;
+    logic [1:0]  kind;
+    logic [1:0]  expected_kind;
     logic [2:0]  status;
     logic [15:0] tag;
     logic [12:0] counter;
@@ -569,14 +597,14 @@ module tb_engine;
 
     count_reply++;
     sequence_number = record[RPL_SEQ_LSB +: 32];
-    kind    = record[RPL_KIND_LSB];
+    kind    = {record[RPL_CANCEL_LSB], record[RPL_KIND_LSB]};
     status  = record[RPL_STATUS_LSB +: 3];
     tag     = record[RPL_TAG_LSB +: 16];
     counter = record[RPL_COUNTER_LSB +: 13];
     handle  = record[RPL_HANDLE_LSB +: 14];
     value   = record[RPL_VALUE_LSB +: 64];
     source  = record[RPL_SOURCE_LSB];
-    if (unknown({source, record[78:0]}) || (kind === 1'b1 && unknown(value))) begin
+    if (unknown({kind, source, record[78:0]}) || (kind != 2'd0 && unknown(value))) begin
       fail($sformatf("reply record with unknown bits: %h", record));
       return;
     end
@@ -594,8 +622,9 @@ module tb_engine;
     last_reply = sequence_number;
 
     access = ring_op[slot] == OP_CTR_READ || ring_op[slot] == OP_CTR_WRITE;
-    if (kind != (ring_op[slot] != OP_POST) || source != access || tag != (access ? 16'd0 : ring_tag[slot])
-        || counter != ring_counter[slot] || (kind && status != ST_PENDING))
+    expected_kind = ring_op[slot] == OP_POST ? 2'd0 : (ring_op[slot] == OP_CANCEL ? 2'd2 : 2'd1);
+    if (kind != expected_kind || source != access || tag != (access ? 16'd0 : ring_tag[slot])
+        || counter != ring_counter[slot] || (kind != 2'd0 && status != ST_PENDING))
       fail($sformatf("reply %08x: kind %0d source %0d status %0d tag %0d counter %0d, message was op %0d tag %0d counter %0d",
                      sequence_number, kind, source, status, tag, counter, ring_op[slot], ring_tag[slot],
                      ring_counter[slot]));
@@ -604,7 +633,13 @@ module tb_engine;
       $fwrite(out_fd, "REG %08x %0d %016x\n", sequence_number, counter, value);
       return;
     end
-    if (kind) begin
+    if (kind == 2'd2) begin
+      if (handle > 14'd3072 || value != '0)
+        fail($sformatf("CANCEL %08x removed %0d commands, value %h", sequence_number, handle, value));
+      $fwrite(out_fd, "CXL %08x %0d %0d\n", sequence_number, tag, handle);
+      return;
+    end
+    if (kind == 2'd1) begin
       $fwrite(out_fd, "CTR %08x %0d %0d %016x\n", sequence_number, tag, counter, value);
       return;
     end
@@ -626,6 +661,9 @@ module tb_engine;
     end else if (ring_outcome[slot] == OUTCOME_RETURNED) begin
       if (status != ST_CHAIN_FULL && status != ST_FANOUT && status != ST_WALK_LIMIT)
         fail($sformatf("completion %08x with status %0d for a returned handle", sequence_number, status));
+    end else if (ring_outcome[slot] == OUTCOME_RECLAIMED) begin
+      if (status != ST_PENDING)
+        fail($sformatf("completion %08x with status %0d for a reclaimed handle", sequence_number, status));
     end else if (handle_state[handle] != H_WRITTEN || handle_owner[handle] != sequence_number) begin
       fail($sformatf("completion %08x: handle %0d no longer holds its descriptor", sequence_number, handle));
     end else begin

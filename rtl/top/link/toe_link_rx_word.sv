@@ -133,7 +133,7 @@ module toe_link_rx_word
   assign opcode    = word[63:60];
   assign header    = word_valid && (remaining == '0);
   assign is_long   = (opcode == OP_POST);
-  assign is_engine = (opcode == OP_INC) || (opcode == OP_POST) || (opcode == OP_READ);
+  assign is_engine = (opcode == OP_INC) || (opcode == OP_POST) || (opcode == OP_READ) || (opcode == OP_CANCEL);
   assign is_drop   = !is_engine && opcode != OP_IDLE && opcode != OP_CREDIT &&
                      opcode != OP_LINKUP && opcode != OP_TRAIN;
 
