@@ -37,7 +37,7 @@ status 2 that would have been stored had the removed commands been gone.
 Generations and pending counts
 ------------------------------
 
-Each counter has a 2-bit generation ``g`` and a 12-bit pending count ``P``,
+Each counter has a 1-bit generation ``g`` and a 12-bit pending count ``P``,
 the number of its live commands stored in the slice. Both are 0 after an
 engine reset. Every way and overflow entry records the generation of its
 counter when it is stored. An entry is live while its generation equals its
@@ -55,7 +55,7 @@ counter's, and dead otherwise.
    * - CANCEL with ``P = 0``
      - none
    * - CANCEL with ``P > 0``
-     - a dead table entry ``(c, g, P)`` is made, then ``g + 1`` (mod 4) and
+     - a dead table entry ``(c, g, P)`` is made, then ``g`` is inverted and
        ``P = 0``
    * - any other message, a refill or a reclaim
      - none
@@ -74,10 +74,17 @@ entry with that counter and generation lowers the number by one, and the
 table entry is freed when it reaches zero. An entry's generation is therefore
 not reused while any entry of it is stored.
 
-A CANCEL with ``P > 0`` has room when the table has a free entry and holds no
-entry for its counter and ``g + 1``. A CANCEL without room is preceded by
-hold steps, scrub steps inserted one at a time until it has room. A counter
-can have at most three dead generations at once.
+A CANCEL has room when the table has a free entry and holds no entry of its
+counter. A CANCEL without room is preceded by hold steps, scrub steps
+inserted one at a time until it has room, whatever the number of commands it
+will remove. A counter therefore has at most one dead generation at once,
+and its next generation is never one that the table holds.
+
+The plan expected two or three generation bits. One is enough because a
+second CANCEL of a counter waits for the first one's entries anyway within
+the stated cancel rate (below), and every bit costs four way fields, an
+entry field and the compares. The room rule does not look at ``P``, so the
+slice can judge it at the FIFO head, before the counter row is read.
 
 Scrubber
 --------
@@ -191,20 +198,20 @@ the handle, as for the other events.
 Slice mechanism
 ---------------
 
-The counter row grows to 94 bits: value [63:0], next stamp [79:64],
-generation [81:80] and pending count [93:82], in 11 block RAMs of 2K x 9. A
-way gains its generation in bits [98:97], so a way is 99 bits and the bucket
-row 465 bits (ways at ``99w``, age bits [401:396], head [411:402], tail
-[421:412], length [432:422], filter [464:433]), still in 13 PDPW16KD. An
-overflow entry gains its generation in bits [97:96].
+The counter row grows to 93 bits: value [63:0], next stamp [79:64],
+generation [80] and pending count [92:81], in 11 block RAMs of 2K x 9. A way
+gains its generation in bit [97], so a way is 98 bits and the bucket row 461
+bits (ways at ``98w``, age bits [397:392], head [407:398], tail [417:408],
+length [428:418], filter [460:429]), still in 13 PDPW16KD. An overflow entry
+gains its generation in bit [96].
 
 The generation and the pending count are forwarded as the next stamp is: S6's
 counter write in this cycle, else the held counter write or the read data
 into S2, and S6's counter write in this cycle into each of S3 to S5 as the
 message moves on. The S5 way compare also takes the generation of a CANCEL of
 the same counter that is in S6 in the same cycle, as one added to the S5
-message's own. An INC's pending count is lowered at its finish by its way
-matches and its walk's releases.
+message's own. An INC's pending count is lowered by its way matches and by
+each release of its walk.
 
 A scrub step is inserted in the place of a pop from the ingress FIFO, so it
 moves through S2 to S6 like a message. It is a bubble for the horizons, the
@@ -231,16 +238,14 @@ the bucket forwarding. The stages hold a step flag beside the valid flag.
   refusal of a count walk judges the debt after that charge. Other steps
   neither charge nor pay debt.
 
-A CANCEL at the ingress FIFO head is popped at once when its room is certain
-whatever its ``g`` and ``P``: the dead table holds no entry of its counter,
-no CANCEL of its counter is in S2 to S6, and the table has more free entries
-than there are CANCELs in S2 to S6. It then takes ``g`` and ``P`` in S6 by
-forwarding. Otherwise it is popped only when S2 to S6 hold no message and no
-step. In the cycle after that, the counter row read for the head is exact (no
-write is in flight), and its ``g`` and ``P`` with the dead table decide the
-room. Without room a hold step is inserted and the check is made again once
-S2 to S6 are empty. The wait costs the slice up to one pipeline length of
-bubbles and is not a result.
+A CANCEL at the ingress FIFO head is popped at once when its room is certain:
+the dead table holds no entry of its counter, no CANCEL of its counter is in
+S2 to S6, and the table has more free entries than there are CANCELs in S2 to
+S6. It then takes ``g`` and ``P`` in S6 by forwarding. Otherwise it waits
+until S2 to S6 hold no message and no step, when the table is exact. If it
+has room it is popped, otherwise one hold step is inserted and the wait
+starts again. The wait costs the slice up to one pipeline length of bubbles
+and is not a result.
 
 Each reclaim pushes its handle into the slice's return queue (8 handles). The
 arbiter moves queued handles to the store's ``df`` return when no rejected

@@ -14,7 +14,7 @@ package toe_pkg;
   localparam int TAG_BITS      = 16;
   localparam int VALUE_BITS    = 64;
   localparam int LIMIT_BITS    = 11;
-  localparam int GEN_BITS      = 2;      // counter generation
+  localparam int GEN_BITS      = 1;      // counter generation
   localparam int PENDING_BITS  = 12;     // live commands of a counter in its slice
 
   // OPCODES

@@ -22,7 +22,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   localparam int LENGTH_BITS   = 11;
   localparam int DEBT_BITS     = 13;         // saturates at 8,191 messages
   localparam int REPLY_DEPTH   = 32;
-  localparam int ENTRY_BITS    = 98;
+  localparam int ENTRY_BITS    = 97;
   localparam int COUNTER_ROWS  = 2048;
   localparam int BUCKET_ROWS   = 512;
   localparam int POOL_ENTRIES  = 1024;
@@ -34,18 +34,18 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   localparam int SCRUB_PERIOD  = 8;          // messages of the stream per scrub step
   localparam int RETURN_DEPTH  = 8;
 
-  localparam int WAY_BITS      = 99;
+  localparam int WAY_BITS      = 98;
   localparam int WAY_COUNTER   = 1;
   localparam int WAY_KEY       = 12;
   localparam int WAY_STAMP     = 67;
   localparam int WAY_HANDLE    = 83;
   localparam int WAY_GEN       = 97;
-  localparam int AGE_LSB       = 396;
-  localparam int HEAD_LSB      = 402;
-  localparam int TAIL_LSB      = 412;
-  localparam int LENGTH_LSB    = 422;
-  localparam int FILTER_LSB    = 433;
-  localparam int ROW_BITS      = 465;
+  localparam int AGE_LSB       = 392;
+  localparam int HEAD_LSB      = 398;
+  localparam int TAIL_LSB      = 408;
+  localparam int LENGTH_LSB    = 418;
+  localparam int FILTER_LSB    = 429;
+  localparam int ROW_BITS      = 461;
 
   localparam int ENTRY_COUNTER = 0;
   localparam int ENTRY_KEY     = 11;
@@ -242,12 +242,11 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic                    ingress_pop;
   logic                    step_inject;      // a scrub step takes the place of a pop
   logic                    head_cancel;
-  logic                    cancel_go;
   logic                    cancel_fast;      // room is certain, no wait
   logic                    step_owed;
 
   assign head_cancel = ingress_valid && {ingress_head[140], ingress_head[33:32]} == MSG_CANCEL;
-  assign ingress_pop = advance && ingress_valid && !step_owed && (!head_cancel || cancel_go || cancel_fast);
+  assign ingress_pop = advance && ingress_valid && !step_owed && (!head_cancel || cancel_fast);
 
   toe_slice_ingress #(.WIDTH(MESSAGE_BITS), .DEPTH(8)) ingress (
     .clk(clk), .rst_n(rst_n), .enable(init_done),
@@ -455,6 +454,11 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic                   s5_append;
   logic [1:0]             s5_walk;
   logic [3:0]             s5_dead_ways;
+  logic [DEAD_ENTRIES-1:0] s5_way_entry [4];
+  logic [3:0]             s5_way_cancelled;
+  logic [DEAD_ENTRIES-1:0] s5_dead_hit;
+  logic [DEAD_ENTRIES-1:0] s6_dead_hit;      // table entry of a row step's reclaim
+  logic [DEAD_ENTRIES-1:0] dead_free_lowest;
   logic [3:0]             s5_dead_lowest;
   logic                   s5_row_step;
   logic                   scrub_chain;         // scrubber in the chain phase
@@ -608,14 +612,24 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     endcase
 
     // A row step reclaims the lowest dead way, and refills it if the chain
-    // is not empty. The S6 message ahead may still restart the chain phase.
-    for (int way = 0; way < 4; way++)
-      s5_dead_ways[way] = way_valid(s5_row, way)
-                       && (in_dead_table(dead_valid, dead_key, {s5_row[WAY_BITS*way + WAY_GEN +: GEN_BITS],
-                                                                s5_row[WAY_BITS*way + WAY_COUNTER +: LOCAL_BITS]})
-                           || (s6_cancel_opens && {s6.gen, s6.counter} == {s5_row[WAY_BITS*way + WAY_GEN +: GEN_BITS],
-                                                                           s5_row[WAY_BITS*way + WAY_COUNTER +: LOCAL_BITS]}));
+    // is not empty. The table entry it lowers is found here too, including
+    // the one that a CANCEL in S6 makes in this cycle.
+    for (int way = 0; way < 4; way++) begin
+      for (int entry = 0; entry < DEAD_ENTRIES; entry++)
+        s5_way_entry[way][entry] = dead_valid[entry]
+                                && dead_key[DEAD_KEY_BITS*entry +: DEAD_KEY_BITS]
+                                   == {s5_row[WAY_BITS*way + WAY_GEN +: GEN_BITS],
+                                       s5_row[WAY_BITS*way + WAY_COUNTER +: LOCAL_BITS]};
+      s5_way_cancelled[way] = s6_cancel_opens
+                           && {s6.gen, s6.counter} == {s5_row[WAY_BITS*way + WAY_GEN +: GEN_BITS],
+                                                       s5_row[WAY_BITS*way + WAY_COUNTER +: LOCAL_BITS]};
+      s5_dead_ways[way] = way_valid(s5_row, way) && (s5_way_entry[way] != '0 || s5_way_cancelled[way]);
+    end
     s5_dead_lowest = s5_dead_ways & ~(s5_dead_ways - 4'd1);
+    s5_dead_hit    = '0;
+    for (int way = 0; way < 4; way++)
+      if (s5_dead_lowest[way])
+        s5_dead_hit = s5_way_cancelled[way] ? dead_free_lowest : s5_way_entry[way];
     s5_row_step    = s5_scrub && !scrub_chain;
     if (s5_row_step && s5_dead_lowest != '0 && s5_length != '0)
       s5_walk = WALK_REFILL;
@@ -686,8 +700,6 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic                    is_post;
   logic                    is_cancel;
   logic                    is_access;        // CTR_READ or CTR_WRITE
-  logic [LENGTH_BITS-1:0]  walk_released;    // releases of the walk carried out so far
-  logic [PENDING_BITS-1:0] s6_released;
   logic                    return_space;
   logic                    reclaim_room;
   logic                    chain_load;       // a chain step moves into S6
@@ -755,11 +767,13 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     stored         = is_post && (s6_fill != '0 || append_now);
     s6_stamp_after = s6.stamp + STAMP_BITS'(stored);
 
-    // Pending count and generation after the message
-    s6_released = PENDING_BITS'(s6_way_count) + PENDING_BITS'(walk_released)
-                + PENDING_BITS'(pending_valid && pending_release);
-    if (is_inc)
-      s6_pending_after = s6.pending - s6_released;
+    // Pending count and generation after the message. A walking INC lowers
+    // its count by its way matches when the walk starts and by each release
+    // of the walk, so only the last one is left here.
+    if (is_inc && s6_phase == PHASE_FIRST)
+      s6_pending_after = s6.pending - PENDING_BITS'(s6_way_count);
+    else if (is_inc)
+      s6_pending_after = s6.pending - PENDING_BITS'(pending_valid && pending_release);
     else if (is_cancel)
       s6_pending_after = '0;
     else
@@ -987,15 +1001,6 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      walk_released <= '0;
-    else if (advance)
-      walk_released <= '0;
-    else if (pending_valid && pending_release)
-      walk_released <= walk_released + 1'b1;
-  end
-
   // Release records
   logic [1:0] way_position [4];
 
@@ -1103,7 +1108,6 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic                   return_push;
   logic [HANDLE_BITS-1:0] return_handle;
   logic [LOCAL_BITS-1:0]  reclaim_counter;
-  logic [GEN_BITS-1:0]    reclaim_gen;
   logic [PENDING_BITS-1:0] dead_left_after;  // entries of the reclaim's CANCEL still stored after it
   logic [TRACE_BITS-1:0]  reclaim_record;
 
@@ -1203,13 +1207,11 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     return_push   = row_reclaim || chain_reclaim;
 
     reclaim_counter = pending_entry[ENTRY_COUNTER +: LOCAL_BITS];
-    reclaim_gen     = pending_entry[ENTRY_GEN +: GEN_BITS];
     return_handle   = pending_entry[ENTRY_HANDLE +: HANDLE_BITS];
     if (!s6_chain_step)
       for (int way = 0; way < 4; way++)
         if (s6_match[way]) begin
           reclaim_counter = s6_row[WAY_BITS*way + WAY_COUNTER +: LOCAL_BITS];
-          reclaim_gen     = s6_row[WAY_BITS*way + WAY_GEN +: GEN_BITS];
           return_handle   = s6_row[WAY_BITS*way + WAY_HANDLE +: HANDLE_BITS];
         end
   end
@@ -1223,24 +1225,30 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   // A CANCEL that removes commands takes the lowest free entry, which its
   // check before the pop has found. A reclaim lowers its entry, and frees it
   // at zero. Both never happen in one cycle.
-  logic [DEAD_ENTRIES-1:0] dead_free_lowest;
+  // A chain step's entry is looked up from the pending register, a row
+  // step's was found in S5. Each entry keeps a flag for a count of one, so
+  // that freeing it needs no subtraction.
   logic [DEAD_ENTRIES-1:0] dead_valid_next;
   logic [DEAD_ENTRIES-1:0] dead_hit;
+  logic [DEAD_ENTRIES-1:0] dead_last;
 
   always_comb begin
     dead_free_lowest = ~dead_valid & (dead_valid + DEAD_ENTRIES'(1));
-    dead_left_after  = '0;
-    for (int entry = 0; entry < DEAD_ENTRIES; entry++) begin
-      dead_hit[entry] = dead_valid[entry] && dead_key[DEAD_KEY_BITS*entry +: DEAD_KEY_BITS] == {reclaim_gen, reclaim_counter};
+    for (int entry = 0; entry < DEAD_ENTRIES; entry++)
+      dead_hit[entry] = s6_chain_step
+                      ? dead_valid[entry] && dead_key[DEAD_KEY_BITS*entry +: DEAD_KEY_BITS]
+                                             == {pending_entry[ENTRY_GEN +: GEN_BITS], pending_entry[ENTRY_COUNTER +: LOCAL_BITS]}
+                      : s6_dead_hit[entry];
+    dead_left_after = '0;
+    for (int entry = 0; entry < DEAD_ENTRIES; entry++)
       if (dead_hit[entry])
         dead_left_after = dead_left[entry];
-    end
     dead_left_after = dead_left_after - 1'b1;
     dead_valid_next = dead_valid;
     if (s6_done && s6_cancel_opens)
       dead_valid_next = dead_valid | dead_free_lowest;
-    else if (return_push && dead_left_after == '0)
-      dead_valid_next = dead_valid & ~dead_hit;
+    else if (return_push)
+      dead_valid_next = dead_valid & ~(dead_hit & dead_last);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1255,8 +1263,11 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       if (s6_done && s6_cancel_opens && dead_free_lowest[entry]) begin
         dead_key[DEAD_KEY_BITS*entry +: DEAD_KEY_BITS] <= {s6.gen, s6.counter};
         dead_left[entry]                               <= s6.pending;
-      end else if (return_push && dead_hit[entry])
+        dead_last[entry]                               <= s6.pending == PENDING_BITS'(1);
+      end else if (return_push && dead_hit[entry]) begin
         dead_left[entry] <= dead_left_after;
+        dead_last[entry] <= dead_left_after == PENDING_BITS'(1);
+      end
   end
 
   // SCRUBBER
@@ -1379,30 +1390,22 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
 
   // Schedule of scrub steps and CANCELs
   // Every eighth message of the stream owes a scrub step while the scrubber
-  // is active, and the step takes the next slot. A CANCEL at the FIFO head
-  // waits until S2 to S6 are empty, so that the counter row read for it in
-  // that cycle is exact, and is then judged: with room it is popped, without
-  // it one hold step is inserted and the wait starts again.
-  logic [2:0]          message_count;
-  logic                pipe_empty;
-  logic                cancel_peek;         // this cycle's counter read data is the head CANCEL's
-  logic                cancel_judged;
-  logic                cancel_room;
-  logic                cancel_held;         // hold steps went before the head CANCEL
-  logic                cancel_room_now;
-  logic [GEN_BITS-1:0] peek_gen;
-  logic [SEQ_BITS-1:0] last_seq;
-
-  assign pipe_empty = !(s2_valid || s2_scrub || s3_valid || s3_scrub || s4_valid || s4_scrub
-                        || s5_valid || s5_scrub || s6_busy);
-
-  // A CANCEL needs no wait when the table has a free entry for it and for
-  // every CANCEL ahead, and holds nothing of its counter, because it then has
-  // room whatever its pending count and generation are.
+  // is active, and the step takes the next slot. A CANCEL at the FIFO head is
+  // popped once its room is certain: the table has a free entry for it and
+  // for every CANCEL ahead, and holds nothing of its counter. Otherwise it
+  // waits until S2 to S6 are empty, when the table is exact, and one hold
+  // step is inserted.
+  logic [2:0] message_count;
+  logic       pipe_empty;
+  logic       cancel_held;                  // hold steps went before the head CANCEL
+  logic       hold_inject;
   logic [2:0] cancels_ahead;
   logic       counter_ahead;
   logic [2:0] dead_free_count;
   logic       dead_has_counter;
+
+  assign pipe_empty = !(s2_valid || s2_scrub || s3_valid || s3_scrub || s4_valid || s4_scrub
+                        || s5_valid || s5_scrub || s6_busy);
 
   always_comb begin
     cancels_ahead = 3'(s2_valid && s2.op == MSG_CANCEL) + 3'(s3_valid && s3.op == MSG_CANCEL)
@@ -1421,21 +1424,15 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
                       || (dead_valid[entry] && dead_key[DEAD_KEY_BITS*entry +: LOCAL_BITS] == ingress_head[44:34]);
     end
     cancel_fast = head_cancel && !dead_has_counter && !counter_ahead && dead_free_count > cancels_ahead;
+    hold_inject = head_cancel && !cancel_fast && pipe_empty && !step_owed;
   end
-  assign peek_gen   = counter_read_data[COUNTER_GEN +: GEN_BITS] + 1'b1;
-  assign cancel_room_now = counter_read_data[COUNTER_PENDING +: PENDING_BITS] == '0
-                        || (dead_valid != '1
-                            && !in_dead_table(dead_valid, dead_key, {peek_gen, ingress_head[44:34]}));
-  assign cancel_go   = cancel_judged && cancel_room;
-  assign step_inject = advance && (step_owed || (head_cancel && cancel_judged && !cancel_room));
+
+  assign step_inject = advance && (step_owed || hold_inject);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       message_count <= '0;
       step_owed     <= 1'b0;
-      cancel_peek   <= 1'b0;
-      cancel_judged <= 1'b0;
-      cancel_room   <= 1'b0;
       cancel_held   <= 1'b0;
     end else begin
       if (ingress_pop) begin
@@ -1444,25 +1441,12 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       end else if (step_inject)
         step_owed <= 1'b0;
 
-      cancel_peek <= init_done && pipe_empty && head_cancel && !step_owed && !cancel_peek && !cancel_judged;
-      if (cancel_peek) begin
-        cancel_judged <= 1'b1;
-        cancel_room   <= cancel_room_now;
-      end else if (advance)
-        cancel_judged <= 1'b0;
-
       if (ingress_pop)
         cancel_held <= 1'b0;
-      else if (step_inject && !step_owed)
+      else if (step_inject && hold_inject)
         cancel_held <= 1'b1;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (ingress_pop)
-      last_seq <= ingress_head[31:0];
-  end
-
 
   // PIPELINE REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1503,12 +1487,13 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       // The head CANCEL carries its hold flag in threshold bit 0, which it
       // does not otherwise use
       // A step takes only the op and the sequence number, and the rest of the
-      // head is left as it is because a step reads no other field
+      // head is left as it is because a step reads no other field. A periodic
+      // step follows its message at once, so that message is still in S2.
       s2_message <= ingress_head;
       if (step_inject) begin
         s2_message[140]   <= MSG_SCRUB[2];
         s2_message[33:32] <= MSG_SCRUB[1:0];
-        s2_message[31:0]  <= step_owed ? last_seq : ingress_head[31:0];
+        s2_message[31:0]  <= step_owed ? s2_message[31:0] : ingress_head[31:0];
       end else if (head_cancel)
         s2_message[61] <= cancel_held;
       s3         <= s2;
@@ -1532,6 +1517,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       s6.pending           <= s5_pending;
       s6_row               <= s5_row;
       s6_match             <= (s5.op == MSG_INC) ? s5_match : (s5_row_step ? s5_dead_lowest : 4'b0);
+      s6_dead_hit          <= s5_dead_hit;
       s6_fill              <= s5_fill;
       s6_way_count         <= s5_scrub ? 3'(s5_row_step && s5_dead_lowest != '0) : s5_way_count;
       s6_chain_full        <= s5_chain_full;
@@ -1540,10 +1526,14 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       s6_release_immediate <= s5_release_immediate;
       s6_append            <= s5_append;
       s6_walk              <= s5_walk;
-    end else if (walk_start)
-      s6_row <= s6_applied_row;
-    else if (pending_valid)
-      s6_row <= s6_current_row;
+    end else begin
+      if (walk_start)
+        s6_row <= s6_applied_row;
+      else if (pending_valid)
+        s6_row <= s6_current_row;
+      if (is_inc && (walk_start || (pending_valid && pending_release)))
+        s6.pending <= s6_pending_after;
+    end
   end
 
   // WALK DEBT
