@@ -33,7 +33,9 @@ module toe_engine import toe_pkg::*; (
 
   output logic [2*SLICES-1:0]      trc_valid,
   output logic [2*SLICES*TRACE_BITS-1:0] trc_data,
-  output logic [SLICES-1:0]        trc_lost
+  output logic [SLICES-1:0]        trc_lost,
+
+  output logic [SLICES-1:0]        stat_hold_step       // a hold step entered S2
 );
 
   // CLOCK AND RESET
@@ -123,6 +125,7 @@ module toe_engine import toe_pkg::*; (
       .ret_handle(slice_ret_handle[HANDLE_BITS*slice +: HANDLE_BITS]),
       .stat_walk_stall(stat_walk_stall[slice]),
       .stat_queue_stall(stat_queue_stall[slice]),
+      .stat_hold_step(stat_hold_step[slice]),
       .trc_valid(trc_valid[2*slice +: 2]),
       .trc_data(trc_data[2*TRACE_BITS*slice +: 2*TRACE_BITS]),
       .trc_lost(trc_lost[slice]));

@@ -12,7 +12,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   output logic rel_valid, input logic rel_pop, output logic [REL_BITS-1:0] rel_data,
   output logic rpl_valid, input logic rpl_pop, output logic [RPL_BITS-1:0] rpl_data,
   output logic ret_valid, input logic ret_pop, output logic [HANDLE_BITS-1:0] ret_handle,
-  output logic stat_walk_stall, output logic stat_queue_stall,
+  output logic stat_walk_stall, output logic stat_queue_stall, output logic stat_hold_step,
   output logic [1:0] trc_valid, output logic [2*TRACE_BITS-1:0] trc_data, output logic trc_lost);
 
   // SIZES AND ROW LAYOUTS
@@ -1280,6 +1280,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic [LENGTH_BITS-1:0]   scrub_left_next;
   logic                     scrub_revisit_next;
   logic                     chain_end;
+  logic [2:0]               cancels_ahead;     // CANCELs in S2 to S6
 
   // A message's walk of the bucket in its chain phase keeps the position
   // right. It may unlink the cursor, the last kept entry or entries still to
@@ -1360,9 +1361,11 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       scrub_chain   <= 1'b0;
       scrub_revisit <= 1'b0;
     end else begin
+      // A CANCEL popped behind the step keeps the scrubber active: in stream
+      // order it comes after the step that emptied the table.
       if (ingress_pop && head_cancel)
         scrub_active <= 1'b1;
-      else if (s6_done && s6_scrub && dead_valid_next == '0)
+      else if (s6_done && s6_scrub && dead_valid_next == '0 && cancels_ahead == '0)
         scrub_active <= 1'b0;
 
       if (s6_done && s6_scrub && !s6_chain_step) begin
@@ -1399,7 +1402,6 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic       pipe_empty;
   logic       cancel_held;                  // hold steps went before the head CANCEL
   logic       hold_inject;
-  logic [2:0] cancels_ahead;
   logic       counter_ahead;
   logic [2:0] dead_free_count;
   logic       dead_has_counter;
@@ -1643,6 +1645,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       horizon_held     <= '0;
       stat_walk_stall  <= 1'b0;
       stat_queue_stall <= 1'b0;
+      stat_hold_step   <= 1'b0;
     end else begin
       if (s6_valid)
         horizon_held <= s6.seq;
@@ -1660,6 +1663,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
         horizon_held <= next_seq;
       stat_walk_stall  <= s6_busy && !s6_done && !queue_wait;
       stat_queue_stall <= s6_busy && !s6_done && queue_wait;
+      stat_hold_step   <= step_inject && hold_inject;
     end
   end
 

@@ -140,6 +140,9 @@ module toe_top import toe_pkg::*; #(
   logic [2*SLICES-1:0]   trc_valid;
   logic [2*SLICES*TRACE_BITS-1:0] trc_data;
   logic [SLICES-1:0]     trc_lost;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SLICES-1:0]     stat_hold_step;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   toe_engine engine (
     .clk_src(eng_src),
@@ -171,7 +174,8 @@ module toe_top import toe_pkg::*; #(
     .rpl_data(rpl_data),
     .trc_valid(trc_valid),
     .trc_data(trc_data),
-    .trc_lost(trc_lost)
+    .trc_lost(trc_lost),
+    .stat_hold_step(stat_hold_step)
   );
 
   // LINK

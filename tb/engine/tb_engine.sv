@@ -73,7 +73,7 @@ module tb_engine;
     .df_valid, .df_ready, .df_handle,
     .rel_valid, .rel_ready, .rel_data,
     .rpl_valid, .rpl_ready, .rpl_data,
-    .trc_valid, .trc_data, .trc_lost
+    .trc_valid, .trc_data, .trc_lost, .stat_hold_step()
   );
 
   always #(CLK_SRC_HALF) clk_src = ~clk_src;
@@ -178,6 +178,7 @@ module tb_engine;
   // statistics
   longint       count_inc = 0, count_post = 0, count_read = 0, count_access = 0, count_cancel = 0;
   longint       count_reclaim = 0;
+  longint       count_reclaim_record = 0, count_cancel_record = 0, count_held = 0;
   int           return_high = 0;                // most handles in a slice's return queue
   longint       count_trace [3];            // lane 0, lane 1, lost
   longint       count_release = 0, count_reply = 0, count_write = 0, count_return = 0;
@@ -232,6 +233,9 @@ module tb_engine;
     $display("tb_engine: %0d cycles, %0d messages in (%0d INC, %0d POST, %0d READ, %0d counter accesses), %0d descriptor writes, %0d releases, %0d returns, %0d replies, rel_ready held %0d cycles",
              cycle, count_inc + count_post + count_read + count_access, count_inc, count_post, count_read,
              count_access, count_write, count_release, count_return, count_reply, held_cycles);
+    if (count_cancel != 0)
+      $display("tb_engine: %0d CANCEL (%0d held), %0d handles reclaimed, %0d RECLAIM records, return queue high-water %0d",
+               count_cancel, count_held, count_reclaim, count_reclaim_record, return_high);
     $display("tb_engine: trace records %0d on lane 0, %0d on lane 1, %0d lost", count_trace[0], count_trace[1],
              count_trace[2]);
     if (errors == 0 && inject == "") begin
@@ -685,6 +689,7 @@ module tb_engine;
     logic [3:0]  op;
     logic [RING_BITS-1:0] slot;
     bit          expect_handle;
+    bit          step_walk;
 
     count_trace[lane]++;
     kind            = record[TRC_KIND_LSB +: 4];
@@ -708,23 +713,43 @@ module tb_engine;
       return;
     end
     op = ring_op[slot];
-    if (counter[1:0] != 2'(slice) || (kind != TRC_REFILL && counter != ring_counter[slot]))
+
+    // Scrub steps carry the sequence number of the message they follow or of
+    // the CANCEL they precede, so their records may follow any message. The
+    // WALK of a row step's refill names local counter 0.
+    step_walk = kind == TRC_WALK && counter[12:2] == '0;
+    if (counter[1:0] != 2'(slice)
+        || (kind != TRC_REFILL && kind != TRC_RECLAIM && !step_walk && counter != ring_counter[slot]))
       fail($sformatf("trace record kind %0d of message %08x on slice %0d names counter %0d", kind,
                      sequence_number, slice, counter));
     if (lane == 0) begin
       if (!(op == OP_INC && kind == TRC_PROBE) && !(op == OP_POST && kind == TRC_POST)
           && !(op == OP_READ && kind == TRC_READ && detail == 0)
           && !(op == OP_CTR_READ && kind == TRC_READ && detail == 1)
-          && !(op == OP_CTR_WRITE && kind == TRC_WRITE && detail == 0))
+          && !(op == OP_CTR_WRITE && kind == TRC_WRITE && detail == 0)
+          && !(op == OP_CANCEL && kind == TRC_CANCEL && detail[3:1] == '0)
+          && !(kind == TRC_RECLAIM && detail[3:1] == '0))
         fail($sformatf("lane 0 record kind %0d detail %0d for message %08x of op %0d", kind, detail,
                        sequence_number, op));
     end else if (!(op == OP_INC && (kind == TRC_WALK || kind == TRC_REFILL))
-                 && !(op == OP_POST && (kind == TRC_WALK || kind == TRC_APPEND || kind == TRC_REJECT))) begin
+                 && !(op == OP_POST && (kind == TRC_WALK || kind == TRC_APPEND || kind == TRC_REJECT))
+                 && !step_walk && kind != TRC_REFILL) begin
       fail($sformatf("lane 1 record kind %0d for message %08x of op %0d", kind, sequence_number, op));
+    end
+    if (kind == TRC_CANCEL) begin
+      count_cancel_record++;
+      if (detail[0])
+        count_held++;
     end
 
     expect_handle = kind == TRC_APPEND || kind == TRC_REJECT || (kind == TRC_POST && detail != 4'(ST_NO_HANDLE));
-    if (kind == TRC_REFILL) begin
+    if (kind == TRC_RECLAIM) begin
+      count_reclaim_record++;
+      if (handle_state[handle] != H_WRITTEN || store[handle][12:0] != counter || !cancel_seen[counter]
+          || !seq_before(handle_owner[handle], cancel_seq[counter]))
+        fail($sformatf("reclaim record of step %08x: handle %0d holds no command of counter %0d posted before its CANCEL",
+                       sequence_number, handle, counter));
+    end else if (kind == TRC_REFILL) begin
       if (handle_state[handle] != H_WRITTEN || store[handle][12:0] != counter || store[handle][127:64] != value)
         fail($sformatf("refill record of message %08x: handle %0d does not hold a POST of counter %0d at %h",
                        sequence_number, handle, counter, value));
@@ -779,6 +804,12 @@ module tb_engine;
     $fdisplay(fd, "trace_lane0_records %0d", count_trace[0]);
     $fdisplay(fd, "trace_lane1_records %0d", count_trace[1]);
     $fdisplay(fd, "trace_lost %0d", count_trace[2]);
+    $fdisplay(fd, "cancel_accepted %0d", count_cancel);
+    $fdisplay(fd, "cancel_records %0d", count_cancel_record);
+    $fdisplay(fd, "cancels_held %0d", count_held);
+    $fdisplay(fd, "reclaim_returns %0d", count_reclaim);
+    $fdisplay(fd, "reclaim_records %0d", count_reclaim_record);
+    $fdisplay(fd, "return_queue_high %0d", return_high);
     $fdisplay(fd, "releases %0d", count_release);
     $fdisplay(fd, "replies %0d", count_reply);
     if (first_input_cycle >= 0) begin
@@ -978,6 +1009,13 @@ module tb_engine;
           horizon_check(slice, "S6", dut.g_slice[slice].slice_unit.s6.seq, shown);
       end
     end
+  end
+
+  // RETURN QUEUE HIGH-WATER MARK
+  for (genvar slice = 0; slice < 4; slice++) begin : g_return_high
+    always @(posedge eng_clk)
+      if (started && rst_n && int'(dut.g_slice[slice].slice_unit.return_queue.count) > return_high)
+        return_high = int'(dut.g_slice[slice].slice_unit.return_queue.count);
   end
 
   task automatic horizon_check(input int slice, input string stage, input logic [31:0] seq, input logic [31:0] shown);

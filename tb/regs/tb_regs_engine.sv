@@ -62,7 +62,7 @@ module tb_regs_engine;
     .df_valid(), .df_ready(1'b1), .df_handle(),
     .rel_valid(rel_valid), .rel_ready(rel_ready), .rel_data(rel_data),
     .rpl_valid(rpl_valid), .rpl_ready(rpl_ready), .rpl_data(rpl_data),
-    .trc_valid(), .trc_data(), .trc_lost());
+    .trc_valid(), .trc_data(), .trc_lost(), .stat_hold_step());
 
   toe_egress egress (
     .eng_clk(eng_clk), .eng_rst_n(eng_rst_n),
