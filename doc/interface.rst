@@ -62,8 +62,8 @@ their table in the least significant bits.
      - 512
      - lane 0 in [255:0], lane 1 in [511:256]; word ``n`` of a lane in bits
        [64n+63:64n]; lane 0 is earlier in the stream; a message whose
-       opcode is not INC, POST, READ, CTR_READ or CTR_WRITE is dropped and
-       takes no sequence number
+       opcode is not INC, POST, READ, CANCEL, CTR_READ or CTR_WRITE is
+       dropped and takes no sequence number
    * - ``hdl_valid``
      - in
      - 2
@@ -92,7 +92,9 @@ their table in the least significant bits.
    * - ``df_valid``, ``df_ready``
      - out, in
      - 1, 1
-     - return a rejected POST's handle once its write has completed
+     - return a rejected POST's handle once its write has completed, or
+       the handle of a command that a CANCEL removed once the scrubber has
+       reclaimed it
    * - ``df_handle``
      - out
      - 14
@@ -111,7 +113,7 @@ their table in the least significant bits.
      - reply record handshake
    * - ``rpl_data``
      - out
-     - 144
+     - 145
      - reply record
    * - ``trc_valid``
      - out
@@ -126,6 +128,10 @@ their table in the least significant bits.
      - out
      - 4
      - one pulse per lane 1 record that slice ``s`` could not give
+   * - ``stat_hold_step``
+     - out
+     - 4
+     - one pulse per hold step that slice ``s`` inserts ahead of a CANCEL
 
 Rules where requests meet:
 
@@ -137,10 +143,57 @@ Rules where requests meet:
   between the two streams is free.
 - A handle is never offered on ``hdl`` while it is held by a pending command,
   a queued release or a queued write. Offering one is a fault of the store.
+- Reclaimed handles and rejected POSTs' handles share ``df``. A rejected
+  POST's handle goes first, and reclaimed handles follow in slice order. The
+  order between ``df`` and the release and reply streams is free.
 - A change of ``cfg_fanout_limit`` or ``cfg_chain_limit`` applies from some
   message between the change and the next idle engine. Which one is free, so
   the limits are changed only with the engine idle when results must match
   the model.
+
+A CANCEL meets other requests on its counter only through the stream order,
+so its outcome depends on sequence numbers alone and never on the cycles in
+between. The table gives it for each request of the same counter, whether it
+arrives in the same cycle on the other lane, in a neighbouring cycle or much
+later.
+
+.. list-table:: CANCEL of counter ``c`` at sequence number ``n``
+   :header-rows: 1
+
+   * - request of counter ``c``
+     - numbered before ``n``
+     - numbered after ``n``
+   * - POST, stored (status 0)
+     - removed and counted in the CANCELLED reply, never released, handle
+       returned on ``df`` after its reclaim
+     - not affected, even with the threshold of a removed command
+   * - POST, released at post (status 1)
+     - released as usual, not counted
+     - released as usual
+   * - POST, rejected (status 2 to 5)
+     - handle returned on ``df`` as usual, not counted
+     - judged with dead entries still stored, so status 2 or 4 can follow
+       from storage that the CANCEL has not yet freed
+   * - INC
+     - its releases leave as usual, even if still queued in the release
+       FIFO, the arbiter or the descriptor store
+     - releases only commands posted after ``n``
+   * - READ, CTR_READ, CTR_WRITE
+     - value as usual; the CANCEL changes neither value nor next stamp
+     - value as usual
+   * - CANCEL
+     - its own commands only
+     - removes only commands posted between the two; it may wait for hold
+       steps until ``n``'s dead entries are reclaimed, which delays every
+       later message of the slice but changes no result
+
+A reclaim of a dead entry in the bucket that an INC probes or a POST stores
+into happens at a scrub step, which follows a fixed message of the slice's
+stream (every eighth), so whether a POST finds a dead way still held is
+also a function of the stream. An engine reset clears the dead table and the
+scrubber with every other table; a CANCEL taken before the reset and its
+reclaims are lost with the pending commands, and the first CANCEL after
+``init_done`` finds an empty table.
 
 Board ports
 -----------

@@ -67,7 +67,7 @@ therefore see live entries only.
 Dead table
 ----------
 
-Each slice has a dead table of four entries. An entry holds a counter, a
+Each slice has a dead table of two entries. An entry holds a counter, a
 generation and the number of its dead entries still stored (1 to 3,072). A
 CANCEL with ``P > 0`` takes the lowest-numbered free entry. Each reclaim of an
 entry with that counter and generation lowers the number by one, and the
@@ -83,7 +83,10 @@ and its next generation is never one that the table holds.
 The plan expected two or three generation bits. One is enough because a
 second CANCEL of a counter waits for the first one's entries anyway within
 the stated cancel rate (below), and every bit costs four way fields, an
-entry field and the compares. The room rule does not look at ``P``, so the
+entry field and the compares. The table has two entries for the same
+reason. Each entry is compared with the counter and generation of every way
+in S5 and of the chain step's entry, and in synthesis two more entries cost
+349 LUT4 of the slice, a third of its growth margin. The room rule does not look at ``P``, so the
 slice can judge it at the FIFO head, before the counter row is read.
 
 Scrubber
@@ -98,7 +101,16 @@ phase.
 Each slice counts the messages of its stream, every kind included, modulo
 ``K = 8``. After each message that brings the count to zero, one scrub step is
 inserted if the scrubber is active. Hold steps do not count and do not change
-the count. A step takes the first rule of its phase that applies.
+the count.
+
+A periodic step acts only where its slice owes no walk debt at the step's
+place in the stream, judged as the refusal of a count walk judges it (engine
+section, Walk debt). Otherwise the step is skipped: it takes its slot in the
+pipeline and changes nothing, and the next step is due after the next eighth
+message. A step's extra S6 cycles therefore never add to the backlog of a
+walk, which the latency budget relies on. Hold steps always act.
+
+A step that acts takes the first rule of its phase that applies.
 
 .. list-table:: Scrub step in the row phase
    :header-rows: 1
@@ -154,8 +166,8 @@ dead chain head into a freed way as it moves a live one, so no refill walk
 visits more entries than at release 1.0, and the entry is reclaimed from the
 way later.
 
-Scrub steps and hold steps neither charge nor pay walk debt. They have no
-sequence number and give no reply or release. Their trace records carry the
+Steps never pay walk debt, and they charge it only for their extra S6
+cycles (Slice mechanism, below). They have no sequence number and give no reply or release. Their trace records carry the
 sequence number of the message they follow (a periodic step) or of the
 CANCEL they precede (a hold step).
 
@@ -275,14 +287,17 @@ steps. With the bucket in progress (``chain_limit + 1`` steps) and up to 7
 messages before the first step, the window is
 ``(3,584 + chain_limit + 1) x 8 + 7`` messages of the slice, 28,823 at the
 default limits. Revisits of a bucket, which need a walk to move an unvisited
-entry into a way, lengthen a pass by the bucket's steps each time.
+entry into a way, lengthen a pass by the bucket's steps each time, and every
+walk of ``V`` entries can skip the periodic steps of up to ``4 (V + 2)``
+messages. The window above counts no skipped step, and each skipped step
+lengthens it by eight messages.
 
 No CANCEL waits, for hold steps or for the pipeline, while every window of
-28,823 messages of a slice holds at most four CANCELs, at most one of them of
+28,823 messages of a slice holds at most two CANCELs, at most one of them of
 any one counter. The free entries then always outnumber the CANCELs ahead and
 the table holds nothing of the counter. This is the cancel rate up to which
 the release bound of the latency section is claimed. At the hot slice's
-31.75 M messages per second it is about 4,400 CANCELs per second in the slice.
+31.75 M messages per second it is about 2,200 CANCELs per second in the slice.
 
 Beyond that rate a CANCEL waits for at most one pass of hold steps. A hold
 step takes about six cycles (the step through S2 to S6 and the check), a row

@@ -30,7 +30,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   localparam int COUNTER_STAMP = VALUE_BITS;
   localparam int COUNTER_GEN   = VALUE_BITS + STAMP_BITS;
   localparam int COUNTER_PENDING = COUNTER_GEN + GEN_BITS;
-  localparam int DEAD_ENTRIES  = 4;
+  localparam int DEAD_ENTRIES  = 2;
   localparam int SCRUB_PERIOD  = 8;          // messages of the stream per scrub step
   localparam int RETURN_DEPTH  = 8;
 
@@ -227,6 +227,8 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic                    s5_scrub;
   logic                    s6_scrub;
   logic                    s6_chain_step;    // a scrub step of the chain phase
+  logic                    s5_step_live;     // a scrub step that acts, not skipped for walk debt
+  logic                    s6_skip;          // a periodic step skipped for walk debt
   logic                    s6_busy;
   logic                    s6_cancel_opens;  // the S6 CANCEL makes a dead table entry
 
@@ -630,7 +632,11 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     for (int way = 0; way < 4; way++)
       if (s5_dead_lowest[way])
         s5_dead_hit = s5_way_cancelled[way] ? dead_free_lowest : s5_way_entry[way];
-    s5_row_step    = s5_scrub && !scrub_chain;
+    // A periodic step acts only where the slice owes no walk debt, so that a
+    // step's extra S6 cycles never add to a walk's backlog. Hold steps always
+    // act. The hold flag rides in threshold bit 0.
+    s5_step_live   = s5_scrub && (s5.key_low[0] || !walk_refused);
+    s5_row_step    = s5_step_live && !scrub_chain;
     if (s5_row_step && s5_dead_lowest != '0 && s5_length != '0)
       s5_walk = WALK_REFILL;
   end
@@ -968,7 +974,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic walker_enable;
   logic walker_clk;
 
-  assign chain_load    = advance && s5_scrub && !s5_row_step;
+  assign chain_load    = advance && s5_step_live && !s5_row_step;
   assign walker_enable = walk_start || chain_load || (step && !step_pause) || pending_valid;
 
   toe_icg walker_gate (.clk(clk), .enable(walker_enable), .test_enable(1'b0), .gated_clk(walker_clk));
@@ -1327,7 +1333,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     scrub_prev_valid_next = scrub_prev_valid;
     scrub_left_next       = scrub_left;
     scrub_revisit_next    = scrub_revisit;
-    if (s6_done && s6_scrub && !s6_chain_step && s6_match == '0) begin
+    if (s6_done && s6_scrub && !s6_skip && !s6_chain_step && s6_match == '0) begin
       scrub_cursor_next     = s6_row[HEAD_LSB +: OVERFLOW_BITS];
       scrub_prev_valid_next = 1'b0;
       scrub_left_next       = s6_length;
@@ -1365,10 +1371,10 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       // order it comes after the step that emptied the table.
       if (ingress_pop && head_cancel)
         scrub_active <= 1'b1;
-      else if (s6_done && s6_scrub && dead_valid_next == '0 && cancels_ahead == '0)
+      else if (s6_done && s6_scrub && !s6_skip && dead_valid_next == '0 && cancels_ahead == '0)
         scrub_active <= 1'b0;
 
-      if (s6_done && s6_scrub && !s6_chain_step) begin
+      if (s6_done && s6_scrub && !s6_skip && !s6_chain_step) begin
         if (s6_match == '0) begin
           if (s6_length != '0)
             scrub_chain <= 1'b1;
@@ -1464,6 +1470,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       s5_scrub <= 1'b0;
       s6_scrub <= 1'b0;
       s6_chain_step <= 1'b0;
+      s6_skip <= 1'b0;
       s6_phase <= PHASE_FIRST;
     end else if (advance) begin
       s2_valid <= ingress_pop;
@@ -1476,8 +1483,9 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       s4_scrub <= s3_scrub;
       s5_scrub <= s4_scrub;
       s6_scrub <= s5_scrub;
-      s6_chain_step <= s5_scrub && !s5_row_step;
-      s6_phase <= (s5_scrub && !s5_row_step) ? PHASE_STEP : PHASE_FIRST;
+      s6_chain_step <= s5_step_live && !s5_row_step;
+      s6_skip <= s5_scrub && !s5_step_live;
+      s6_phase <= (s5_step_live && !s5_row_step) ? PHASE_STEP : PHASE_FIRST;
     end else if (walk_start)
       s6_phase <= PHASE_STEP;
     else if (step && !step_pause && step_end)
@@ -1496,6 +1504,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
         s2_message[140]   <= MSG_SCRUB[2];
         s2_message[33:32] <= MSG_SCRUB[1:0];
         s2_message[31:0]  <= step_owed ? s2_message[31:0] : ingress_head[31:0];
+        s2_message[61]    <= !step_owed;
       end else if (head_cancel)
         s2_message[61] <= cancel_held;
       s3         <= s2;
