@@ -251,9 +251,8 @@ the bucket forwarding. The stages hold a step flag beside the valid flag.
   neither charge nor pay debt.
 
 A CANCEL at the ingress FIFO head is popped at once when its room is certain:
-the dead table holds no entry of its counter, no CANCEL of its counter is in
-S2 to S6, and the table has more free entries than there are CANCELs in S2 to
-S6. It then takes ``g`` and ``P`` in S6 by forwarding. Otherwise it waits
+no CANCEL is in S2 to S6, and the dead table has a free entry and holds no
+entry of its counter. It then takes ``g`` and ``P`` in S6 by forwarding. Otherwise it waits
 until S2 to S6 hold no message and no step, when the table is exact. If it
 has room it is popped, otherwise one hold step is inserted and the wait
 starts again. The wait costs the slice up to one pipeline length of bubbles
@@ -292,11 +291,13 @@ walk of ``V`` entries can skip the periodic steps of up to ``4 (V + 2)``
 messages. The window above counts no skipped step, and each skipped step
 lengthens it by eight messages.
 
-No CANCEL waits, for hold steps or for the pipeline, while every window of
-28,823 messages of a slice holds at most two CANCELs, at most one of them of
-any one counter. The free entries then always outnumber the CANCELs ahead and
-the table holds nothing of the counter. This is the cancel rate up to which
-the release bound of the latency section is claimed. At the hot slice's
+No CANCEL waits while every window of 28,823 messages of a slice holds at
+most two CANCELs, at most one of them of any one counter, and no two CANCELs
+of the slice are fewer than eight messages apart. The table then always has a
+free entry and holds nothing of the counter, and the previous CANCEL has left
+S6. (A CANCEL that finds another in S2 to S6 waits for the pipeline to
+empty, up to one pipeline length of bubbles.) This is the cancel rate up to
+which the release bound of the latency section is claimed. At the hot slice's
 31.75 M messages per second it is about 2,200 CANCELs per second in the slice.
 
 Beyond that rate a CANCEL waits for at most one pass of hold steps. A hold

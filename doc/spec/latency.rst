@@ -277,6 +277,29 @@ Neither is refused by the engine, and the bound is not met for such a stream.
 ``top_s12_chain_tail_triggers`` and ``top_s13_false_filter_hits`` measure
 both at the pins (Check against the testbench), and the README lists them.
 
+Scrub steps
+~~~~~~~~~~~
+
+While a slice's dead table is not empty, a scrub step takes a pipeline slot
+after every eighth message (cancel section). A step that acts holds S6 for
+one cycle, or two with a chain step and three with a row step that refills,
+so a trigger right behind it waits at most 60 ns, less than ``T_c``. A
+periodic step acts only where the slice owes no walk debt, and its own extra
+cycles charge debt as a walk's do, so an acting step and a count walk never
+both stand in the backlog ahead of a trigger. A skipped step still takes
+its slot. A trigger that arrives just as a count walk starts can therefore
+find one step slot between the walk and itself, and the steps that come
+while the backlog drains leave the hot slice's load at
+``0.665 x 9 / 8 = 0.75`` messages a cycle, below 1, so they do not lengthen
+the worst wait beyond that one slot. The budget adds ``T_b`` = 20 ns for
+it while the dead table of the trigger's slice is not empty.
+
+Hold steps come only ahead of a CANCEL that has no room, and every message
+behind the CANCEL in its slice waits for them. The bound is claimed only up
+to the cancel rate of the cancel section (two CANCELs per 28,823 messages of
+a slice, one per counter), where no CANCEL waits. Beyond it a hold lasts up
+to about 573 us, and every release of the engine waits with it.
+
 Defaults
 ~~~~~~~~
 
@@ -302,7 +325,14 @@ With ``T_s`` = 80 ns and one count walk, the sum for ``F`` = 5 is:
      - 2,105 ns
 
 The defaults are therefore ``fanout_limit`` = 5 and ``chain_limit`` = 17, with
-15 ns to spare. Without the count walk the same sum gives 1,625 ns at 5 and 17,
+15 ns to spare, for traffic without CANCEL.
+
+With CANCEL, ``T_b`` adds 20 ns to every sum: 2,005 ns at 5 and 17, and
+1,965 ns at 5 and 16, with 35 ns to spare. The defaults that the budget
+allows with cancel traffic are therefore ``fanout_limit`` = 5 and
+``chain_limit`` = 16. The register's reset value is still 17, and the cases
+built from it have not been regenerated at 16, so with CANCEL in the traffic
+the bound at the reset defaults is open (README, known issues). Without the count walk the same sum gives 1,625 ns at 5 and 17,
 and would allow a fan-out of 7 (1,945 ns at chain 16). The worst-burst cases
 at chain limits 16 to 20, and the earlier form of the sum that allowed 20,
 are in runs/latency-defaults.rst.

@@ -859,7 +859,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       step_valid_ways[way] = way_valid(s6_row, way) || (pending_valid && pending_refill[way]);
     step_free     = ~step_valid_ways & (step_valid_ways + 4'd1);   // lowest free way
     entry_refill  = !entry_release && step_free != '0 && !s6_chain_step;
-    entry_remove  = entry_release || entry_refill || entry_dead;
+    entry_remove  = entry_release || (step_free != '0 && !s6_chain_step) || entry_dead;
     // A chain step visits one entry, which is the chain's last when it is the
     // tail, because entries appended in the chain phase follow it.
     entry_last    = s6_chain_step ? (walk_pointer == s6_row[TAIL_LSB +: OVERFLOW_BITS])
@@ -1286,7 +1286,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic [LENGTH_BITS-1:0]   scrub_left_next;
   logic                     scrub_revisit_next;
   logic                     chain_end;
-  logic [2:0]               cancels_ahead;     // CANCELs in S2 to S6
+  logic                     cancel_ahead;      // a CANCEL in S2 to S6
 
   // A message's walk of the bucket in its chain phase keeps the position
   // right. It may unlink the cursor, the last kept entry or entries still to
@@ -1371,7 +1371,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       // order it comes after the step that emptied the table.
       if (ingress_pop && head_cancel)
         scrub_active <= 1'b1;
-      else if (s6_done && s6_scrub && !s6_skip && dead_valid_next == '0 && cancels_ahead == '0)
+      else if (s6_done && s6_scrub && !s6_skip && dead_valid_next == '0 && !cancel_ahead)
         scrub_active <= 1'b0;
 
       if (s6_done && s6_scrub && !s6_skip && !s6_chain_step) begin
@@ -1400,38 +1400,29 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   // Schedule of scrub steps and CANCELs
   // Every eighth message of the stream owes a scrub step while the scrubber
   // is active, and the step takes the next slot. A CANCEL at the FIFO head is
-  // popped once its room is certain: the table has a free entry for it and
-  // for every CANCEL ahead, and holds nothing of its counter. Otherwise it
-  // waits until S2 to S6 are empty, when the table is exact, and one hold
-  // step is inserted.
+  // popped at once when no CANCEL is ahead in S2 to S6 and the table has a
+  // free entry and holds nothing of its counter. Otherwise it waits until S2
+  // to S6 are empty, when the table is exact, and one hold step is inserted
+  // if it still has no room.
   logic [2:0] message_count;
   logic       pipe_empty;
   logic       cancel_held;                  // hold steps went before the head CANCEL
   logic       hold_inject;
-  logic       counter_ahead;
-  logic [2:0] dead_free_count;
   logic       dead_has_counter;
 
   assign pipe_empty = !(s2_valid || s2_scrub || s3_valid || s3_scrub || s4_valid || s4_scrub
                         || s5_valid || s5_scrub || s6_busy);
 
   always_comb begin
-    cancels_ahead = 3'(s2_valid && s2.op == MSG_CANCEL) + 3'(s3_valid && s3.op == MSG_CANCEL)
-                  + 3'(s4_valid && s4.op == MSG_CANCEL) + 3'(s5_valid && s5.op == MSG_CANCEL)
-                  + 3'(s6_valid && s6.op == MSG_CANCEL);
-    counter_ahead = (s2_valid && s2.op == MSG_CANCEL && s2.counter == ingress_head[44:34])
-                 || (s3_valid && s3.op == MSG_CANCEL && s3.counter == ingress_head[44:34])
-                 || (s4_valid && s4.op == MSG_CANCEL && s4.counter == ingress_head[44:34])
-                 || (s5_valid && s5.op == MSG_CANCEL && s5.counter == ingress_head[44:34])
-                 || (s6_valid && s6.op == MSG_CANCEL && s6.counter == ingress_head[44:34]);
-    dead_free_count  = '0;
+    cancel_ahead = (s2_valid && s2.op == MSG_CANCEL) || (s3_valid && s3.op == MSG_CANCEL)
+                || (s4_valid && s4.op == MSG_CANCEL) || (s5_valid && s5.op == MSG_CANCEL)
+                || (s6_valid && s6.op == MSG_CANCEL);
     dead_has_counter = 1'b0;
     for (int entry = 0; entry < DEAD_ENTRIES; entry++) begin
-      dead_free_count  = dead_free_count + 3'(!dead_valid[entry]);
       dead_has_counter = dead_has_counter
                       || (dead_valid[entry] && dead_key[DEAD_KEY_BITS*entry +: LOCAL_BITS] == ingress_head[44:34]);
     end
-    cancel_fast = head_cancel && !dead_has_counter && !counter_ahead && dead_free_count > cancels_ahead;
+    cancel_fast = head_cancel && !dead_has_counter && !cancel_ahead && !(&dead_valid);
     hold_inject = head_cancel && !cancel_fast && pipe_empty && !step_owed;
   end
 
