@@ -1166,7 +1166,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       overflow_record = trace_record(TRC_REFILL, 4'd0, pending_entry[ENTRY_COUNTER +: LOCAL_BITS],
                                      refill_threshold, s6.seq, pending_entry[ENTRY_HANDLE +: HANDLE_BITS]);
     else if (walk_start)
-      overflow_record = trace_record(TRC_WALK, {3'b0, s6_walk == WALK_COUNT}, s6.counter,
+      overflow_record = trace_record(TRC_WALK, {3'b0, s6_walk == WALK_COUNT}, s6_scrub ? '0 : s6.counter,
                                      VALUE_BITS'(walk_visits), s6.seq, '0);
     else if (append_now)
       overflow_record = trace_record(TRC_APPEND, 4'd0, s6.counter, s6_threshold, s6.seq, s6.handle);

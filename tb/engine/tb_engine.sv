@@ -666,7 +666,11 @@ module tb_engine;
       if (status != ST_CHAIN_FULL && status != ST_FANOUT && status != ST_WALK_LIMIT)
         fail($sformatf("completion %08x with status %0d for a returned handle", sequence_number, status));
     end else if (ring_outcome[slot] == OUTCOME_RECLAIMED) begin
-      if (status != ST_PENDING)
+      // A handle returned before its completion, of a POST ahead of a CANCEL
+      // of its counter, is a reclaim or a rejected POST's return
+      if (status == ST_CHAIN_FULL || status == ST_FANOUT || status == ST_WALK_LIMIT)
+        count_reclaim--;
+      else if (status != ST_PENDING)
         fail($sformatf("completion %08x with status %0d for a reclaimed handle", sequence_number, status));
     end else if (handle_state[handle] != H_WRITTEN || handle_owner[handle] != sequence_number) begin
       fail($sformatf("completion %08x: handle %0d no longer holds its descriptor", sequence_number, handle));
