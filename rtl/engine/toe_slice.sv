@@ -868,8 +868,9 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
                      && (release_free == '0 || (release_free == 5'd1 && pending_valid && pending_release)))
                  || (s6_chain_step && !return_space);
 
+    // A refill walk releases nothing, so its refill needs no entry compare
     step_end = entry_last || s6_chain_step
-            || (s6_walk == WALK_REFILL && (step_valid_ways | (entry_refill ? step_free : 4'b0)) == 4'hF);
+            || (s6_walk == WALK_REFILL && (step_valid_ways | step_free) == 4'hF);
 
     // Queue and walk stall causes, for the statistics
     queue_wait = s6_busy && ((s6_phase != PHASE_STEP && !room) || (step && step_pause));
