@@ -46,3 +46,88 @@ and 30 block RAMs a slice. The attribution by cell name differs from the
 out-of-context count, because names in the flat netlist can belong to the
 next unit (runs/resources-by-unit.rst), so the image's growth is compared
 with this row and the out-of-context growth with the figures above.
+
+Slice with cancel
+-----------------
+
+Each row below is ``make -j4 slice-ooc`` in the working checkout at the
+commit named, four seeds at 67 MHz. The growth is against the baseline
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - LUT4
+     - flip-flops
+     - block RAMs
+     - Fmax, seeds 1 to 4 (MHz)
+   * - release 1.0 (baseline)
+     - 10,636
+     - 3,761
+     - 30
+     - 74.09, 74.19, 76.14, 72.35
+   * - 2d57df8 (one generation bit, dead table of four)
+     - 12,148 (+14.2%)
+     - 4,038 (+7.4%)
+     - 32
+     - 68.62, 68.79, 65.59, 68.71
+   * - bc10cff without the skip rule (dead table of two)
+     - 11,709 (+10.1%)
+     - 3,985 (+6.0%)
+     - 32
+     - 69.31, 70.41, 66.22, 68.71
+   * - 1ed6ccf (skip rule, no per-counter compares at the FIFO head)
+     - 11,793 (+10.9%)
+     - 3,986 (+6.0%)
+     - 32
+     - 70.62, 74.47, 70.08, 70.43
+   * - c08a98a (WALK record of a step)
+     - 11,716 (+10.2%)
+     - 3,986 (+6.0%)
+     - 32
+     - 68.18, 65.22, 70.35, 72.97
+   * - 9fe6c8d (refill end without the entry compare)
+     - 11,680 (+9.8%)
+     - 3,986 (+6.0%)
+     - 32
+     - 75.91, 70.34, 70.58, 72.59
+
+The last row meets the bar in all three counts and 67 MHz on every seed::
+
+    luts 11680
+    ffs 3986
+    lutram 224
+    brams 32
+    synth LUT4 9576 CCU2C 285 TRELLIS_DPR16X4 224 TRELLIS_FF 3986 DP16KD 19 PDPW16KD 13
+    Info: Max frequency for clock 'clk': 75.91 MHz (PASS at 67.00 MHz)
+    Info: Max frequency for clock 'clk': 70.34 MHz (PASS at 67.00 MHz)
+    Info: Max frequency for clock 'clk': 70.58 MHz (PASS at 67.00 MHz)
+    Info: Max frequency for clock 'clk': 72.59 MHz (PASS at 67.00 MHz)
+
+The LUT4 margin is 20 cells, which is less than the spread that synthesis
+shows between RTL changes of a few lines (up to about 150 LUT4 in either
+direction in our variant runs), so every later change to the slice must be
+measured again before a release.
+
+What moved the figures:
+
+- The four-entry dead table cost 349 LUT4 and 54 flip-flops in synthesis
+  against two entries (Yosys alone, same RTL otherwise). Each entry is
+  compared with the counter and generation of four ways in S5 and of the
+  chain step's entry. Two entries halve the stated cancel rate.
+- The seed misses of 2d57df8, bc10cff and c08a98a ran from the overflow
+  entry RAM through the 67-bit walk compare (seven LUT levels as mapped)
+  into the walker's register enables. The refill walk's end was decided
+  through that compare although a refill walk never releases, and the
+  walk's removal through the release term. Both now take the compare's
+  result no further than the pending step's registers.
+- Removing the walk bookkeeping, the fast pop rule or the RECLAIM value
+  each moved synthesis by less than the spread of 150 LUT4, so they stayed.
+- ``synth_ecp5 -abc9`` gave 9,610 LUT4 but 52.5 and 58.1 MHz on seeds 1 and
+  3, so the flow keeps the default mapping.
+
+A fault found by reading the RTL was fixed at fa2dcb9: a scrub step that left
+the dead table empty cleared the scrubber's active flag even when a CANCEL
+had been popped behind it, so that CANCEL's dead entries were reclaimed only
+by later hold steps. The Murphi slice model has a selftest fault for it.
