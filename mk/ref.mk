@@ -10,7 +10,8 @@ REF_MESSAGES_DEFAULT := 4000
 ref_messages = $(or $(REF_MESSAGES_$(1)),$(REF_MESSAGES_DEFAULT))
 
 REF_CASES := $(foreach profile,$(REF_PROFILES),tests/cases/ref_$(profile).trf) \
-  tests/cases/ref_fullload_pool.trf tests/cases/ref_equal_wide.trf
+  tests/cases/ref_fullload_pool.trf tests/cases/ref_equal_wide.trf \
+  tests/cases/ref_cancel_default.trf tests/cases/ref_cancel_low_limits.trf tests/cases/ref_cancel_mixed.trf
 
 .PHONY: ref-test ref-faults ref-cases ref-expected ref-stampwrap ref-speed
 
@@ -35,6 +36,18 @@ tests/cases/ref_fullload_pool.trf: $(call content_stamp,ref-tools,$(REF_TOOLS))
 tests/cases/ref_equal_wide.trf: $(call content_stamp,ref-tools,$(REF_TOOLS))
 	@mkdir -p tests/cases
 	python3 ref/traffic.py --profile equal --seed 2 --messages 4000 --fanout-limit 14 --chain-limit 32 -o $@
+
+tests/cases/ref_cancel_default.trf: $(call content_stamp,ref-tools,$(REF_TOOLS))
+	@mkdir -p tests/cases
+	python3 ref/traffic.py --profile cancel --seed 1 --messages 4000 -o $@
+
+tests/cases/ref_cancel_low_limits.trf: $(call content_stamp,ref-tools,$(REF_TOOLS))
+	@mkdir -p tests/cases
+	python3 ref/traffic.py --profile cancel --seed 2 --messages 4000 --fanout-limit 2 --chain-limit 3 -o $@
+
+tests/cases/ref_cancel_mixed.trf: $(call content_stamp,ref-tools,$(REF_TOOLS))
+	@mkdir -p tests/cases
+	python3 ref/traffic.py --profile mixed --seed 3 --messages 4000 --cancel-interval 50 -o $@
 
 # expected results of the committed cases
 ref-expected: $(patsubst tests/cases/%.trf,$(REF_BUILD)/%.out,$(REF_CASES))

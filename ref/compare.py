@@ -9,6 +9,8 @@ RELEASE = re.compile(r"REL ([0-9a-fA-F]{8}) ([0-9]+) ([0-9a-fA-F]{4}) ([0-9a-fA-
 COMPLETION = re.compile(r"CPL ([0-9a-fA-F]{8}) ([0-9]+) ([0-9]+)")
 COUNTER = re.compile(r"CTR ([0-9a-fA-F]{8}) ([0-9]+) ([0-9]+) ([0-9a-fA-F]{16})")
 ACCESS = re.compile(r"REG ([0-9a-fA-F]{8}) ([0-9]+) ([0-9a-fA-F]{16})")
+CANCELLED = re.compile(r"CXL ([0-9a-fA-F]{8}) ([0-9]+) ([0-9]+)")
+REMOVED_MAX = 3072
 
 
 class ParseError(Exception):
@@ -45,6 +47,12 @@ def parse_line(text):
         if int(counter) >= 8192:
             raise ParseError("counter out of range")
         return "reply", ("REG", int(sequence, 16), int(counter), int(value, 16))
+    match = CANCELLED.fullmatch(text)
+    if match:
+        sequence, tag, removed = match.groups()
+        if int(tag) > 0xFFFF or int(removed) > REMOVED_MAX:
+            raise ParseError("tag or commands removed out of range")
+        return "reply", ("CXL", int(sequence, 16), int(tag), int(removed))
     raise ParseError("unparsable line")
 
 

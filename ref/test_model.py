@@ -592,6 +592,510 @@ def test_comments_blanks_and_gaps_are_skipped(tmp_path):
                                    "REL 00000002 4 0000 %032x" % 7]
 
 
+# CANCEL
+CANCEL = toe_model.CANCEL
+IDLE_LOCAL = 2047                             # a counter that no test posts to
+
+
+def pad(engine, slice_index, count):
+    """READs of an idle counter of the slice, each one message of its stream."""
+    for _ in range(count):
+        engine.step((READ, counter_id(slice_index, IDLE_LOCAL), 0))
+
+
+def place(engine, counter, bucket, number, lowest=1):
+    """POST a command of the counter into the bucket, without a periodic step. Returns its threshold."""
+    threshold = toe_model.threshold_for_bucket(counter >> 2, max(lowest, engine.values[counter] + 1), bucket)
+    assert status(engine.post(counter, number, threshold, payload(number))) == toe_model.PENDING
+    return threshold
+
+
+def release(engine, counter, threshold):
+    """The INC that reaches the threshold, after a counter write just below it."""
+    engine.counter_write(counter, threshold - 1)
+    engine.counts[counter & 3] = 0
+    return releases(engine.increment(counter))
+
+
+def sweep_to(engine, slice_index, bucket, chained=False):
+    """Steps until the scrubber stands at the bucket (in its chain phase if asked). These and the
+    steps that the tests place by hand are run as hold steps, which act whatever the walk debt."""
+    scrubber = engine.scrubbers[slice_index]
+    for _ in range(4 * toe_model.BUCKETS):
+        if scrubber.bucket == bucket and (scrubber.chained is not None) == chained:
+            return
+        engine.scrub(slice_index, engine.sequence - 1, True)
+    raise AssertionError("scrubber never reached bucket %d" % bucket)
+
+
+def stored(engine, counter):
+    return sum(1 for bucket in engine.buckets
+               for entry in [*bucket.ways, *(item[1] for item in bucket.chain)]
+               if entry is not None and entry[1] == counter)
+
+
+def test_cancel_after_post_and_before_three_incs_releases_nothing():
+    engine = Engine()
+    counter = counter_id(0, 5)
+    assert status(engine.step((POST, counter, 1, 3, payload(1)))) == toe_model.PENDING
+    assert engine.step((CANCEL, counter, 9)) == [("CXL", 1, 9, 1)]
+    for _ in range(3):
+        assert not releases(engine.step((INC, counter)))
+    assert engine.values[counter] == 3 and engine.stamp(counter) == 1
+    assert engine.dead_table(0) == [(counter, 0, 1), None]
+    assert engine.live[counter] == 0 and engine.generations[counter] == 1
+
+
+def test_cancel_after_a_releasing_inc_removes_the_rest():
+    engine = Engine()
+    counter = counter_id(1, 5)
+    engine.step((POST, counter, 1, 1, payload(1)))
+    engine.step((POST, counter, 2, 4, payload(2)))
+    assert releases(engine.step((INC, counter))) == [("REL", 2, counter, 0, payload(1))]
+    assert engine.step((CANCEL, counter, 3)) == [("CXL", 3, 3, 1)]
+    for _ in range(3):
+        assert not releases(engine.step((INC, counter)))
+    assert engine.dead_table(1)[0] == (counter, 0, 1)
+
+
+def test_cancel_removes_only_pending_commands_of_its_counter():
+    engine = Engine(chain_limit=4)
+    counter, other = counter_id(2, 9), counter_id(2, 10)
+    bucket = 40
+    for number in range(6):
+        place(engine, counter, bucket, number, lowest=1 + 512 * number)
+    place(engine, other, bucket, 6)
+    engine.step((POST, counter, 7, 0, payload(7)))                      # released at once
+    engine.step((POST, counter, 8, 1 << 50, payload(8)))
+    assert engine.step((CANCEL, counter, 1)) == [("CXL", engine.sequence - 1, 1, 7)]
+    assert stored(engine, counter) == 7 and engine.stamp(counter) == 7
+    assert engine.step((CANCEL, other, 2))[0][3] == 1
+    assert sorted(entry for entry in engine.dead_table(2) if entry) == [(counter, 0, 7), (other, 0, 1)]
+
+
+def test_posts_after_a_cancel_are_live_and_fan_out_counts_live_only():
+    engine = Engine(fanout_limit=2, chain_limit=4)
+    counter = counter_id(3, 12)
+    threshold = 6
+    for number in range(2):
+        engine.step((POST, counter, number, threshold, payload(number)))
+    assert status(engine.step((POST, counter, 2, threshold, payload(2)))) == toe_model.FANOUT
+    engine.step((CANCEL, counter, 0))
+    assert [status(engine.step((POST, counter, number, threshold, payload(number)))) for number in (4, 5, 6)] \
+        == [toe_model.PENDING, toe_model.PENDING, toe_model.FANOUT]
+    released = []
+    while engine.values[counter] < threshold:
+        released += releases(engine.step((INC, counter)))
+    assert [record[4] for record in released] == [payload(4), payload(5)]
+
+
+def test_dead_ways_are_not_free_until_reclaimed():
+    engine = Engine(chain_limit=0)
+    counter, other = counter_id(0, 20), counter_id(0, 21)
+    bucket = 3
+    for number in range(4):
+        place(engine, counter, bucket, number, lowest=1 + 512 * number)
+    engine.cancel(counter, 0)
+    threshold = toe_model.threshold_for_bucket(other >> 2, 1, bucket)
+    assert status(engine.post(other, 9, threshold, payload(9))) == toe_model.CHAIN_FULL
+    sweep_to(engine, 0, bucket)
+    engine.scrub(0, 0, True)
+    assert status(engine.post(other, 10, threshold, payload(10))) == toe_model.PENDING
+    assert engine.bucket_of(other, threshold).ways[0][1] == other
+
+
+def test_dead_chain_entries_count_for_the_chain_limit_and_pool():
+    engine = Engine(chain_limit=2)
+    counter, other = counter_id(1, 30), counter_id(1, 31)
+    bucket = 7
+    for number in range(6):
+        place(engine, counter, bucket, number, lowest=1 + 512 * number)
+    assert engine.pool_free(1) == 1022
+    engine.cancel(counter, 0)
+    threshold = toe_model.threshold_for_bucket(other >> 2, 1, bucket)
+    assert status(engine.post(other, 9, threshold, payload(9))) == toe_model.CHAIN_FULL
+    assert engine.pool_free(1) == 1022
+
+
+def test_scrub_schedule_counts_every_message_of_the_slice():
+    engine = Engine()
+    counter, idle = counter_id(2, 50), counter_id(2, 51)
+    scrubber = engine.scrubbers[2]
+    engine.step((POST, counter, 0, 1 << 40, payload(0)))                # 1
+    engine.step((CANCEL, counter, 0))                                    # 2
+    for slice_index in (0, 1, 3):
+        pad(engine, slice_index, 20)
+    engine.step((INC, idle))                                             # 3
+    engine.step((READ, idle, 0))                                         # 4
+    engine.step((toe_model.CTR_READ, idle))                             # 5
+    engine.step((toe_model.CTR_WRITE, idle, 7))                         # 6
+    engine.step((POST, idle, 1, 2, payload(1)))                          # 7, released at once
+    assert scrubber.steps == 0 and engine.counts[2] == 7
+    engine.step((CANCEL, idle, 1))                                       # 8
+    assert scrubber.steps == 1 and scrubber.bucket == 1
+    pad(engine, 2, 7)
+    assert scrubber.steps == 1
+    pad(engine, 2, 1)
+    assert scrubber.steps == 2 and scrubber.holds == 0
+
+
+def test_cancel_of_nothing_starts_the_scrubber_for_one_step():
+    engine = Engine()
+    counter = counter_id(3, 60)
+    engine.step((CANCEL, counter, 4))
+    assert engine.scrubbing[3] and engine.dead_table(3) == [None, None]
+    pad(engine, 3, 7)
+    assert engine.scrubbers[3].steps == 1 and engine.scrubbers[3].bucket == 1
+    assert not engine.scrubbing[3]
+    pad(engine, 3, 40)
+    assert engine.scrubbers[3].steps == 1
+
+
+def test_a_step_runs_after_the_eighth_message_not_before():
+    engine = Engine()
+    counter = counter_id(0, 70)
+    bucket = 0
+    place(engine, counter, bucket, 0)
+    engine.counts[0] = 0
+    engine.step((CANCEL, counter, 0))
+    pad(engine, 0, 6)
+    assert engine.dead_table(0)[0] == (counter, 0, 1)
+    pad(engine, 0, 1)
+    assert engine.dead_table(0) == [None, None] and engine.scrubbers[0].reclaims == 1
+
+
+def fill_table(engine, slice_index, buckets):
+    counters = [counter_id(slice_index, 100 + index) for index in range(len(buckets))]
+    for number, (counter, bucket) in enumerate(zip(counters, buckets)):
+        place(engine, counter, bucket, number)
+        engine.cancel(counter, number)
+    return counters
+
+
+def test_cancel_without_a_free_table_entry_holds_until_one_is_freed():
+    engine = Engine()
+    counters = fill_table(engine, 1, [30, 20])
+    assert None not in engine.dead_table(1)
+    scrubber = engine.scrubbers[1]
+    start = scrubber.bucket
+    late = counter_id(1, 200)
+    place(engine, late, 60, 9)
+
+    # Hold steps act whatever the walk debt, and the CANCEL pays one message of it.
+    engine.walk_debt[1] = 500
+    records = engine.step((CANCEL, late, 5))
+    assert records == [("CXL", engine.sequence - 1, 5, 1)]
+    assert scrubber.holds == 20 - start + 1 == scrubber.longest_hold
+    assert engine.dead_table(1) == [(counters[0], 0, 1), (late, 0, 1)]
+    assert engine.walk_debt[1] == 499
+
+
+def test_cancel_of_a_counter_in_the_table_holds_whatever_it_removes():
+    engine = Engine()
+    counter = counter_id(2, 80)
+    place(engine, counter, 9, 0)
+    engine.cancel(counter, 0)
+    scrubber = engine.scrubbers[2]
+    assert engine.step((CANCEL, counter, 1)) == [("CXL", 2, 1, 0)]
+    assert scrubber.holds == 10 and engine.dead_table(2) == [None, None]
+    assert engine.generations[counter] == 1
+
+    # Another counter with a free entry and nothing in the table waits for nothing.
+    engine.step((CANCEL, counter_id(2, 81), 2))
+    assert scrubber.holds == 10
+
+
+def test_hold_steps_do_not_count_as_messages():
+    engine = Engine()
+    counters = fill_table(engine, 3, [5, 6])
+    engine.counts[3] = 0
+    late = counter_id(3, 300)
+    place(engine, late, 9, 0)
+    engine.step((CANCEL, late, 0))
+    assert engine.scrubbers[3].holds > 0 and engine.counts[3] == 1 and engine.scrubbers[3].steps == 0
+    pad(engine, 3, 7)
+    assert engine.scrubbers[3].steps == 1
+    assert counters
+
+
+def test_periodic_steps_are_skipped_while_the_slice_owes_walk_debt():
+    engine = Engine()
+    counter = counter_id(0, 75)
+    place(engine, counter, 0, 0)
+    engine.cancel(counter, 0)
+    scrubber = engine.scrubbers[0]
+    engine.counts[0] = 0
+    engine.walk_debt[0] = 9
+    pad(engine, 0, 8)
+    assert (scrubber.steps, scrubber.skipped, engine.walk_debt[0]) == (1, 1, 1)
+    assert engine.dead_table(0) == [(counter, 0, 1), None] and scrubber.bucket == 0
+
+    # The debt is judged after the message that the step follows.
+    engine.walk_debt[0] = 8
+    pad(engine, 0, 8)
+    assert (scrubber.steps, scrubber.skipped, engine.walk_debt[0]) == (2, 1, 0)
+    assert engine.dead_table(0) == [None, None] and not engine.scrubbing[0]
+
+
+def test_a_skipped_step_leaves_the_scrubber_active():
+    engine = Engine()
+    counter = counter_id(2, 76)
+    engine.step((CANCEL, counter, 0))
+    engine.walk_debt[2] = 20
+    pad(engine, 2, 7)
+    assert engine.scrubbers[2].skipped == 1 and engine.scrubbing[2] and engine.scrubbers[2].bucket == 0
+    pad(engine, 2, 8)
+    assert engine.scrubbers[2].skipped == 2 and engine.scrubbing[2]
+    pad(engine, 2, 8)
+    assert engine.scrubbers[2].skipped == 2 and not engine.scrubbing[2] and engine.scrubbers[2].bucket == 1
+
+
+def test_row_steps_reclaim_the_lowest_dead_way_and_refill_it():
+    engine = Engine(chain_limit=4)
+    counter, other = counter_id(0, 90), counter_id(0, 91)
+    bucket = 2
+    owners = [other, counter, other, counter, counter, other, counter]
+    thresholds = [place(engine, owner, bucket, number, lowest=1 + 512 * number)
+                  for number, owner in enumerate(owners)]
+    bucket_row = engine.buckets[bucket]
+    engine.cancel(counter, 0)
+    sweep_to(engine, 0, bucket)
+    seen = []
+    for _ in range(5):
+        engine.scrub(0, 0, True)
+        seen.append([None if entry is None else entry[0] for entry in bucket_row.ways])
+    # ways 1 and 3 are dead, the chain holds counter, other, counter
+    assert seen == [[0, 4, 2, 3], [0, 5, 2, 3], [0, 5, 2, 6], [0, 5, 2, None], [0, 5, 2, None]]
+    assert engine.scrubbers[0].reclaims == 4 and engine.dead_table(0) == [None, None]
+    assert engine.scrubbers[0].bucket == bucket + 1 and not engine.scrubbing[0]
+    assert engine.pool_free(0) == 1024 and thresholds
+
+
+def test_chain_steps_visit_each_entry_once_and_reclaim_the_dead():
+    engine = Engine(chain_limit=8)
+    counter, other = counter_id(1, 92), counter_id(1, 93)
+    bucket = 4
+    owners = [other] * 4 + [other, counter, other, counter]
+    for number, owner in enumerate(owners):
+        place(engine, owner, bucket, number, lowest=1 + 512 * number)
+    engine.cancel(counter, 0)
+    sweep_to(engine, 1, bucket)
+    scrubber = engine.scrubbers[1]
+    engine.scrub(1, 0, True)
+    assert scrubber.chained is not None and (scrubber.cursor, scrubber.left) == (0, 4)
+    chain = engine.buckets[512 + bucket].chain
+    progress = []
+    for _ in range(4):
+        engine.scrub(1, 0, True)
+        progress.append(([item[1][0] for item in chain], scrubber.cursor, scrubber.left))
+    assert progress == [([4, 5, 6, 7], 1, 3), ([4, 6, 7], 1, 2), ([4, 6, 7], 2, 1), ([4, 6], 2, 0)]
+    assert scrubber.chained is None and scrubber.bucket == bucket + 1
+    assert engine.buckets[512 + bucket].filter                  # a chain step leaves the filter as it was
+
+
+def chain_phase(engine, slice_index, bucket, owners, dead):
+    """Commands of the owners in the bucket (four ways, then the chain), the
+    dead counter cancelled, and the scrubber at the start of the chain phase.
+    Returns the thresholds."""
+    thresholds = [place(engine, owner, bucket, number, lowest=1 + 512 * number)
+                  for number, owner in enumerate(owners)]
+    engine.cancel(dead, 0)
+    sweep_to(engine, slice_index, bucket, chained=True)
+    return thresholds
+
+
+def chain_of(engine, slice_index, bucket):
+    return [item[1][0] for item in engine.buckets[slice_index * 512 + bucket].chain]
+
+
+def test_walk_that_releases_the_cursor_moves_it_to_the_successor():
+    engine = Engine(chain_limit=8)
+    dead = counter_id(2, 94)
+    live = [counter_id(2, 95 + index) for index in range(7)]
+    thresholds = chain_phase(engine, 2, 5, live[:4] + [live[4], dead, live[5], dead, live[6]], dead)
+    scrubber = engine.scrubbers[2]
+    engine.scrub(2, 0, True)
+    engine.scrub(2, 0, True)
+    assert chain_of(engine, 2, 5) == [4, 6, 7, 8] and (scrubber.cursor, scrubber.left) == (1, 3)
+    assert release(engine, live[5], thresholds[6]) == [("REL", engine.sequence - 1, live[5], 0, payload(6))]
+    assert (scrubber.cursor, scrubber.left, scrubber.revisit) == (1, 2, False)
+    engine.scrub(2, 0, True)
+    assert chain_of(engine, 2, 5) == [4, 8] and scrubber.chained is not None
+    engine.scrub(2, 0, True)
+    assert scrubber.chained is None and scrubber.bucket == 6 and engine.dead_table(2) == [None, None]
+
+
+def test_walk_that_moves_an_unvisited_entry_into_a_way_sets_revisit():
+    engine = Engine(chain_limit=8)
+    dead = counter_id(3, 110)
+    live = [counter_id(3, 111 + index) for index in range(5)]
+    thresholds = chain_phase(engine, 3, 6, live[:4] + [dead, live[4], dead], dead)
+    scrubber = engine.scrubbers[3]
+    assert (scrubber.cursor, scrubber.left) == (0, 3)
+
+    # way 1 is released and the dead chain head, not yet visited, moves into it
+    assert len(release(engine, live[1], thresholds[1])) == 1
+    assert engine.buckets[3 * 512 + 6].ways[1][0] == 4
+    assert (scrubber.cursor, scrubber.left, scrubber.revisit) == (0, 2, True)
+    engine.scrub(3, 0, True)
+    engine.scrub(3, 0, True)
+    assert scrubber.chained is None and scrubber.bucket == 6 and not scrubber.revisit
+
+    # the row phase of the same bucket finds the moved entry and refills its way
+    engine.scrub(3, 0, True)
+    assert scrubber.reclaims == 2 and engine.dead_table(3) == [None, None]
+    assert engine.buckets[3 * 512 + 6].ways[1][0] == 5 and chain_of(engine, 3, 6) == []
+
+
+def test_walk_that_removes_the_last_kept_entry_keeps_the_cursor_on_its_entry():
+    engine = Engine(chain_limit=8)
+    dead = counter_id(0, 120)
+    live = [counter_id(0, 121 + index) for index in range(6)]
+    thresholds = chain_phase(engine, 0, 8, live[:4] + [live[4], live[5], dead, dead], dead)
+    scrubber = engine.scrubbers[0]
+    engine.scrub(0, 0, True)
+    engine.scrub(0, 0, True)
+    assert (scrubber.cursor, scrubber.left) == (2, 2)
+    release(engine, live[5], thresholds[5])
+    assert (scrubber.cursor, scrubber.left) == (1, 2)
+    engine.scrub(0, 0, True)
+    assert chain_of(engine, 0, 8) == [4, 7] and (scrubber.cursor, scrubber.left) == (1, 1)
+    engine.scrub(0, 0, True)
+    assert chain_of(engine, 0, 8) == [4] and scrubber.chained is None
+    assert engine.dead_table(0) == [None, None]
+
+
+def test_entries_appended_in_the_chain_phase_are_not_visited():
+    engine = Engine(chain_limit=8)
+    dead = counter_id(1, 130)
+    live = [counter_id(1, 131 + index) for index in range(4)]
+    chain_phase(engine, 1, 10, live + [dead], dead)
+    scrubber = engine.scrubbers[1]
+    late = counter_id(1, 140)
+    place(engine, late, 10, 9)
+    engine.cancel(late, 0)
+    assert (scrubber.cursor, scrubber.left) == (0, 1)
+    engine.scrub(1, 0, True)
+    assert scrubber.chained is None and scrubber.bucket == 11
+    assert engine.dead_table(1) == [None, (late, 0, 1)]
+    assert chain_of(engine, 1, 10) == [6]
+
+
+def test_scrub_steps_charge_walk_debt():
+    engine = Engine(chain_limit=8)
+    counter, other = counter_id(2, 150), counter_id(2, 151)
+    owners = [counter, other, other, other, other]
+    for number, owner in enumerate(owners):
+        place(engine, owner, 12, number, lowest=1 + 512 * number)
+    engine.cancel(counter, 0)
+    sweep_to(engine, 2, 12)
+    assert engine.walk_debt[2] == 0
+    engine.scrub(2, 0, True)                                            # reclaim with a refill
+    assert engine.walk_debt[2] == 8
+    engine.scrub(2, 0, True)                                            # nothing dead: next bucket
+    assert engine.walk_debt[2] == 8
+    engine.walk_debt[2] = 8190
+    engine.scrub(2, 0, True)
+    assert engine.walk_debt[2] == 8190
+
+    # chain steps, the one with no entry left included
+    for number in range(5):
+        place(engine, other, 13, 10 + number, lowest=1 + 512 * number)
+    engine.walk_debt[2] = 100
+    scrubber = engine.scrubbers[2]
+    scrubber.bucket = 13
+    engine.scrub(2, 0, True)
+    assert scrubber.chained is not None and scrubber.left == 1 and engine.walk_debt[2] == 100
+    engine.scrub(2, 0, True)
+    assert engine.walk_debt[2] == 104
+    scrubber.chained, scrubber.bucket, scrubber.left = engine.buckets[2 * 512 + 13], 13, 0
+    engine.walk_debt[2] = 8190
+    engine.scrub(2, 0, True)
+    assert engine.walk_debt[2] == 8191 and scrubber.chained is None
+
+
+def test_a_count_walk_is_refused_after_a_refilling_row_step():
+    engine = Engine(fanout_limit=3, chain_limit=8)
+    counter, other = counter_id(3, 160), counter_id(3, 161)
+    bucket = 14
+    threshold = place(engine, other, bucket, 0)
+    for number in range(1, 4):
+        place(engine, counter, bucket, number, lowest=1 + 512 * number)
+    engine.post(other, 4, threshold, payload(4))
+    place(engine, other, bucket, 5, lowest=1 + 512 * 5)
+    engine.cancel(counter, 0)
+    sweep_to(engine, 3, bucket)
+    engine.scrub(3, 0, True)
+    assert engine.walk_debt[3] == 8 and engine.buckets[3 * 512 + bucket].ways[1][0] == 4
+
+    # Two ways and a chain of one reach the limit of three, so the POST needs a count walk.
+    assert status(engine.post(other, 6, threshold, payload(6))) == toe_model.WALK_LIMIT
+    engine.walk_debt[3] = 0
+    assert status(engine.post(other, 7, threshold, payload(7))) == toe_model.PENDING
+
+
+def test_reclaim_values_count_down_per_cancel():
+    engine = Engine(chain_limit=8)
+    first, second = counter_id(0, 170), counter_id(0, 171)
+    for number, owner in enumerate([first, second, first, second, first, second]):
+        place(engine, owner, 16, number, lowest=1 + 512 * number)
+    engine.cancel(first, 0)
+    engine.cancel(second, 1)
+    left = []
+    engine.reclaim_event = lambda slice_index, entry, chained, count, sequence: left.append(
+        (entry[1], chained, count))
+    sweep_to(engine, 0, 16)
+    for _ in range(10):
+        engine.scrub(0, 0, True)
+    # ways first, second, first, second, then the chain first, second
+    assert left == [(first, 0, 2), (first, 0, 1), (second, 0, 2), (second, 0, 1), (first, 0, 0), (second, 0, 0)]
+
+
+def test_gaps_in_a_stream_change_nothing(tmp_path):
+    import traffic
+
+    # Design review C4: the chain is at its limit of one with a dead entry.
+    # Reclaim in idle cycles would let the POST in.
+    ways = [counter_id(0, 200 + index) for index in range(4)]
+    dead, late = counter_id(0, 210), counter_id(0, 211)
+    lines = ["CFG chain_limit 1"]
+    for number, owner in enumerate(ways + [dead]):
+        lines.append("POST %d %d %x %032x" % (owner, number, toe_model.threshold_for_bucket(owner >> 2, 1, 0),
+                                              payload(number)))
+    lines.append("CANCEL %d 7" % dead)
+    lines += ["GAP 5000"] * 4
+    lines.append("POST %d 9 %x %032x" % (late, toe_model.threshold_for_bucket(late >> 2, 1, 0), payload(9)))
+    with_gaps = "".join(line + "\n" for line in lines)
+    without = "".join(line + "\n" for line in lines if not line.startswith("GAP"))
+    assert run_text(with_gaps, tmp_path)[1] == run_text(without, tmp_path)[1]
+    assert run_text(with_gaps, tmp_path)[1].splitlines()[-2:] == ["CXL 00000005 7 1", "CPL 00000006 9 2"]
+
+    settings, messages = traffic_messages("cancel", 5, 6000)
+    assert any(message[0] == CANCEL for message in messages)
+    text = "".join(line + "\n" for line in subprocess.run(
+        [sys.executable, traffic.__file__, "--profile", "cancel", "--seed", "5", "--messages", "6000", "--stream"],
+        capture_output=True, text=True, check=True, timeout=300).stdout.splitlines())
+    bare = "".join(line + "\n" for line in text.splitlines() if not line.startswith("GAP"))
+    spaced = "".join(line + "\n" + ("GAP 37\n" if index % 3 == 0 else "") for index, line in enumerate(bare.splitlines()))
+    results = [run_text(version, tmp_path) for version in (text, bare, spaced)]
+    assert all(code == 0 for code, _, _ in results)
+    assert results[0][1] == results[1][1] == results[2][1] and "CXL" in results[0][1]
+
+
+@pytest.mark.parametrize("line", ["CANCEL 5", "CANCEL 8192 1", "CANCEL 5 65536", "CANCEL 5 1 2", "CANCEL x 1"])
+def test_bad_cancel_lines_are_rejected(line):
+    with pytest.raises(toe_model.FormatError):
+        toe_model.parse_traffic_line(line.encode())
+
+
+def test_cancelled_reply_is_printed_and_compared(tmp_path):
+    assert toe_model.format_record(("CXL", 1 << 32 | 5, 7, 3072)) == "CXL 00000005 7 3072"
+    expected = write(tmp_path, "e.out", EXPECTED + ["CXL 00000007 7 2"])
+    assert compare.main([expected, write(tmp_path, "a.out", EXPECTED + ["CXL 00000007 7 2"])]) == 0
+    assert compare.main([expected, write(tmp_path, "b.out", EXPECTED + ["CXL 00000007 7 3"])]) == 1
+    assert compare.main([expected, write(tmp_path, "c.out", EXPECTED + ["CXL 00000007 7 3073"])]) == 2
+
+
 # CROSS-CHECK
 def key_bits(counter, threshold):
     """The chain filter bits of a key as a set, from the slice pipeline's formulas."""
@@ -768,7 +1272,7 @@ def generate(tmp_path, name, *arguments):
 
 @pytest.mark.parametrize("profile", ["uniform", "hot", "backtoback", "equal", "immediate",
                                      "fanout", "overflow", "reads", "seqwrap", "fullload", "mixed",
-                                     "access"])
+                                     "access", "cancel"])
 def test_generator_is_deterministic_and_well_formed(profile, tmp_path):
     common = ["--profile", profile, "--messages", "3000"]
     first = generate(tmp_path, "a.trf", *common, "--seed", "4")
@@ -798,7 +1302,10 @@ COMMITTED = sorted(name for name in os.listdir(CASES) if name.startswith("ref_")
 
 def test_every_profile_has_a_committed_case():
     import traffic
-    profiles = {name[len("ref_"):-len(".trf")] for name in COMMITTED}
+    profiles = set()
+    for name in COMMITTED:
+        command = open(os.path.join(CASES, name)).readline().split()
+        profiles.add(command[command.index("--profile") + 1])
     assert set(traffic.PROFILES) - {"stampwrap"} <= profiles
 
 
@@ -812,6 +1319,48 @@ def test_committed_case_matches_its_command(name, tmp_path):
     subprocess.run([sys.executable, os.path.join(HERE, "traffic.py"), *arguments], check=True, timeout=300)
     assert (tmp_path / name).read_text().splitlines()[1:] == text.splitlines()[1:]
     assert len(text) < 200_000
+
+
+def test_cancel_profile_mix():
+    settings, messages = traffic_messages("cancel", 3, 20000)
+    engine = Engine(**settings)
+    increments = [message[1] for message in messages if message[0] == INC]
+    hot = max(set(increments), key=increments.count)
+    assert 0.4 < increments.count(hot) / len(increments) < 0.6
+    removed = []
+    held = 0
+    for index, message in enumerate(messages):
+        records = engine.step(message)
+        if message[0] == CANCEL:
+            removed.append(records[0][3])
+            held += engine.scrubbers[message[1] & 3].longest_hold > 0
+    assert len(removed) > 50 and sum(1 for count in removed if count) > 0.7 * len(removed)
+    assert held and sum(scrubber.holds for scrubber in engine.scrubbers)
+
+    # hot-counter CANCELs with the counter's messages right before and after
+    for index, message in enumerate(messages[1:-1], 1):
+        if message[:2] == (CANCEL, hot) and messages[index - 1][1] == hot and messages[index + 1][1] == hot:
+            break
+    else:
+        raise AssertionError("no CANCEL of the hot counter between its own messages")
+
+
+@pytest.mark.parametrize("profile", ["uniform", "overflow", "fullload"])
+def test_cancel_interval_only_adds_cancels(profile, tmp_path):
+    plain = generate(tmp_path, "a.trf", "--profile", profile, "--seed", "2", "--messages", "4000")
+    mixed = generate(tmp_path, "b.trf", "--profile", profile, "--seed", "2", "--messages", "4000",
+                     "--cancel-interval", "40")
+    cancels = [line for line in mixed.splitlines() if line.startswith("CANCEL")]
+    kept = [line for line in mixed.splitlines()[1:] if not line.startswith("CANCEL")]
+    assert 50 < len(cancels) < 200
+    assert kept == plain.splitlines()[1:len(kept) + 1]
+    settings, messages = traffic_messages(profile, 2, 4000, cancel_interval=40)
+    engine = Engine(**settings)
+    removing = 0
+    for message in messages:
+        records = engine.step(message)
+        removing += message[0] == CANCEL and records[0][3] > 0
+    assert removing > len(cancels) / 3
 
 
 def test_overflow_profile_exhausts_the_pool():

@@ -9,10 +9,11 @@ sys.path.insert(0, HERE)
 
 import toe_model  # noqa: E402
 import toe_trace  # noqa: E402
-from test_model import counter_id, payload, traffic_messages  # noqa: E402
-from toe_model import CTR_READ, CTR_WRITE, INC, POST, READ, Engine  # noqa: E402
-from toe_trace import (KIND_APPEND, KIND_POST, KIND_PROBE, KIND_READ, KIND_REFILL,  # noqa: E402
-                       KIND_REJECT, KIND_RELEASE, KIND_WALK, KIND_WRITE, TracingEngine)
+from test_model import counter_id, pad, payload, place, traffic_messages  # noqa: E402
+from toe_model import CANCEL, CTR_READ, CTR_WRITE, INC, POST, READ, Engine  # noqa: E402
+from toe_trace import (KIND_APPEND, KIND_CANCEL, KIND_POST, KIND_PROBE, KIND_READ,  # noqa: E402
+                       KIND_RECLAIM, KIND_REFILL, KIND_REJECT, KIND_RELEASE, KIND_WALK, KIND_WRITE,
+                       TracingEngine)
 
 
 def lane(events, slice_index, name):
@@ -178,6 +179,69 @@ def test_tracing_engine_gives_the_engine_records(profile, limits):
         walks += sum(event[2] == KIND_WALK for event in tracing.events)
         tracing.events.clear()
     assert walks or profile in ("access", "hot")
+
+
+# CANCEL
+def test_scrub_and_cancel_events_by_hand():
+    engine = TracingEngine(chain_limit=4)
+    dead, other = counter_id(1, 40), counter_id(1, 41)
+    place(engine, dead, 1, 0)
+    thresholds = [place(engine, other, 1, number, lowest=1 + 512 * number) for number in range(1, 5)]
+    engine.events.clear()
+    assert engine.step((CANCEL, dead, 3)) == [("CXL", 5, 3, 1)]
+    pad(engine, 1, 15)
+    assert lane(engine.events, 1, "0")[0] == (KIND_CANCEL, 0, dead, 1, 5)
+
+    # The periodic step after the sixteenth message reclaims way 0 and moves the chain head in.
+    assert lane(engine.events, 1, "0")[-1] == (KIND_RECLAIM, 0, dead, 0, 20)
+    assert lane(engine.events, 1, "1") == [(KIND_WALK, 0, 1, 1, 20), (KIND_REFILL, 0, other, thresholds[3], 20)]
+    assert engine.bucket_of(other, thresholds[3]).filter == 0 and not engine.scrubbing[1]
+
+    # Two cancels fill the table, so the third waits for hold steps, which
+    # carry its own sequence number.
+    for number, bucket in enumerate([20, 21]):
+        owner = counter_id(1, 50 + number)
+        place(engine, owner, bucket, 10 + number)
+        engine.step((CANCEL, owner, number))
+    late = counter_id(1, 60)
+    place(engine, late, 30, 20)
+    engine.events.clear()
+    assert engine.step((CANCEL, late, 9)) == [("CXL", 26, 9, 1)]
+    assert lane(engine.events, 1, "0") == [(KIND_RECLAIM, 0, counter_id(1, 50), 0, 26), (KIND_CANCEL, 1, late, 1, 26)]
+    assert engine.scrubbers[1].holds == 20 - 1 + 1
+
+
+def test_chain_reclaim_events_carry_the_entries_left():
+    engine = TracingEngine(chain_limit=8)
+    dead, other = counter_id(2, 70), counter_id(2, 71)
+    for number, owner in enumerate([other] * 4 + [dead, other, dead]):
+        place(engine, owner, 0, number, lowest=1 + 512 * number)
+    engine.step((CANCEL, dead, 0))
+    engine.events.clear()
+    pad(engine, 2, 31)
+    reclaims = [event for event in lane(engine.events, 2, "0") if event[0] == KIND_RECLAIM]
+    assert reclaims == [(KIND_RECLAIM, 1, dead, 1, 22), (KIND_RECLAIM, 1, dead, 0, 38)]
+    assert lane(engine.events, 2, "0")[-2:] == [(KIND_READ, 0, counter_id(2, 2047), 0, 38), reclaims[-1]]
+    assert not engine.scrubbing[2] and engine.scrubbers[2].bucket == 1
+
+
+@pytest.mark.parametrize("profile, limits", [
+    ("cancel", {}), ("cancel", {"chain_limit": 3, "fanout_limit": 2}), ("cancel", {"chain_limit": 32}),
+    ("overflow", {"cancel_interval": 60}), ("mixed", {"cancel_interval": 30}),
+    ("fullload", {"cancel_interval": 200, "pool_occupancy": 256})])
+def test_tracing_engine_gives_the_engine_records_with_cancels(profile, limits):
+    settings, messages = traffic_messages(profile, 12, 20000, **limits)
+    engine = Engine(**settings)
+    tracing = TracingEngine(**settings)
+    reclaims = 0
+    for index, message in enumerate(messages):
+        assert list(engine.step(message)) == tracing.step(message), (index, message)
+        assert engine.walk_debt == tracing.walk_debt, (index, message)
+        assert sum(event[1] == "0" and event[2] != KIND_RECLAIM for event in tracing.events) == 1
+        reclaims += sum(event[2] == KIND_RECLAIM for event in tracing.events)
+        tracing.events.clear()
+    assert [scrubber.bucket for scrubber in engine.scrubbers] == [scrubber.bucket for scrubber in tracing.scrubbers]
+    assert reclaims == sum(scrubber.reclaims for scrubber in engine.scrubbers) > 0
 
 
 # TEXT FORMAT AND COMPARE

@@ -6,9 +6,9 @@ import sys
 from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from toe_model import (CHAIN_FULL, CTR_READ, CTR_WRITE, FANOUT, INC, PENDING, POST,  # noqa: E402
-                       READ, RELEASED, SEQ_MASK, STAMP_MASK, VALUE_MASK, WALK_LIMIT, WAYS, Engine,
-                       walk_charge,
+from toe_model import (CANCEL, CHAIN_FULL, CTR_READ, CTR_WRITE, FANOUT, INC, PENDING,  # noqa: E402
+                       POST, READ, RELEASED, SCRUB_PERIOD, SEQ_MASK, STAMP_MASK, VALUE_MASK,
+                       WALK_LIMIT, WAYS, Engine, walk_charge,
                        FormatError, entry_mask, filter_mask, parse_traffic_line)
 
 # EVENT KINDS
@@ -21,11 +21,13 @@ KIND_WALK = 0x6
 KIND_REFILL = 0x7
 KIND_REJECT = 0x8
 KIND_RELEASE = 0x9
+KIND_CANCEL = 0xA
+KIND_RECLAIM = 0xB
 
 KIND_NAMES = {KIND_POST: "POST", KIND_PROBE: "PROBE", KIND_READ: "READ", KIND_WRITE: "WRITE",
               KIND_APPEND: "APPEND", KIND_WALK: "WALK", KIND_REFILL: "REFILL", KIND_REJECT: "REJECT",
-              KIND_RELEASE: "RELEASE"}
-LANE_KINDS = {"0": {KIND_POST, KIND_PROBE, KIND_READ, KIND_WRITE},
+              KIND_RELEASE: "RELEASE", KIND_CANCEL: "CANCEL", KIND_RECLAIM: "RECLAIM"}
+LANE_KINDS = {"0": {KIND_POST, KIND_PROBE, KIND_READ, KIND_WRITE, KIND_CANCEL, KIND_RECLAIM},
               "1": {KIND_APPEND, KIND_WALK, KIND_REFILL, KIND_REJECT},
               "R": {KIND_RELEASE}}
 
@@ -61,12 +63,15 @@ class TracingEngine(Engine):
         chain = bucket.chain
         pool = self.pools[slice_index]
         events = self.events
+        scrubber = self.scrubbers[slice_index]
+        tracked = scrubber.chained is bucket
 
         length = len(chain)
         mask = filter_mask(counter >> 2, value >> 9)
         hit = length > 0 and bucket.filter & mask == mask
+        key = (counter, value, self.generations[counter])
         matched = [way for way in range(WAYS)
-                   if ways[way] is not None and ways[way][1] == counter and ways[way][2] == value]
+                   if ways[way] is not None and (ways[way][1], ways[way][2], ways[way][5]) == key]
         events.append((slice_index, "0", KIND_PROBE, len(matched) | (8 if hit else 0), counter, value, trigger))
 
         released = []
@@ -76,19 +81,22 @@ class TracingEngine(Engine):
 
         # A full walk visits the chain in order, releasing matches and moving
         # other entries into free ways, and rebuilds the filter from the rest.
+        unlinked = []
         if hit:
             events.append((slice_index, "1", KIND_WALK, 0, counter, length, trigger))
             self.walk_debt[slice_index] = walk_charge(owed, length)
             kept = deque()
             rebuilt = 0
-            for number, entry in chain:
-                if entry[1] == counter and entry[2] == value:
+            for position, (number, entry) in enumerate(chain):
+                if (entry[1], entry[2], entry[5]) == key:
                     released.append(entry)
                     pool.append(number)
+                    unlinked.append((position, False))
                 elif None in ways:
                     self.fill(bucket, ways.index(None), entry)
                     pool.append(number)
                     events.append((slice_index, "1", KIND_REFILL, 0, entry[1], entry[2], trigger))
+                    unlinked.append((position, True))
                 else:
                     kept.append((number, entry))
                     rebuilt |= entry_mask(entry)
@@ -105,12 +113,31 @@ class TracingEngine(Engine):
                 self.fill(bucket, ways.index(None), entry)
                 pool.append(number)
                 events.append((slice_index, "1", KIND_REFILL, 0, entry[1], entry[2], trigger))
+                unlinked.append((len(unlinked), True))
             if not chain:
                 bucket.filter = 0
 
+        # The chain phase of this bucket keeps its place.
+        if tracked and unlinked:
+            cursor = scrubber.cursor
+            end = cursor + scrubber.left
+            for position, moved in unlinked:
+                if position < cursor:
+                    scrubber.cursor -= 1
+                elif position < end:
+                    scrubber.left -= 1
+                    scrubber.revisit = scrubber.revisit or moved
+
         bucket.count -= len(released)
+        self.live[counter] -= len(released)
+        self.count_message(slice_index, trigger)
         released.sort()
         return [("REL", trigger, counter, entry[3], entry[4]) for entry in released]
+
+    def count_message(self, slice_index, sequence):
+        self.counts[slice_index] += 1
+        if self.counts[slice_index] % SCRUB_PERIOD == 0 and self.scrubbing[slice_index]:
+            self.scrub(slice_index, sequence)
 
     def post(self, counter, tag, threshold, payload):
         sequence = self.sequence
@@ -129,9 +156,11 @@ class TracingEngine(Engine):
         chain = bucket.chain
         pool = self.pools[slice_index]
         length = len(chain)
-        in_ways = sum(1 for entry in ways if entry is not None and entry[1] == counter and entry[2] == threshold)
-        in_chain = sum(1 for _, entry in chain if entry[1] == counter and entry[2] == threshold)
-        entry = (sequence, counter, threshold, stamp, payload)
+        generation = self.generations[counter]
+        key = (counter, threshold, generation)
+        in_ways = sum(1 for entry in ways if entry is not None and (entry[1], entry[2], entry[5]) == key)
+        in_chain = sum(1 for _, entry in chain if (entry[1], entry[2], entry[5]) == key)
+        entry = (sequence, counter, threshold, stamp, payload, generation)
 
         status = None
         if in_ways >= self.fanout_limit:
@@ -167,6 +196,7 @@ class TracingEngine(Engine):
         if status == PENDING:
             bucket.count += 1
             self.stored[counter] += 1
+            self.live[counter] += 1
         else:
             events.append((slice_index, "1", KIND_REJECT, status, counter, threshold, sequence))
         events.append((slice_index, "0", KIND_POST, status, counter, threshold, sequence))
@@ -183,6 +213,17 @@ class TracingEngine(Engine):
     def counter_write(self, counter, value):
         self.events.append((counter & 3, "0", KIND_WRITE, 0, counter, value & VALUE_MASK, self.sequence))
         return super().counter_write(counter, value)
+
+    def cancel_event(self, slice_index, counter, removed, holds, sequence):
+        self.events.append((slice_index, "0", KIND_CANCEL, 1 if holds else 0, counter, removed, sequence))
+
+    def reclaim_event(self, slice_index, entry, chained, left, sequence):
+        self.events.append((slice_index, "0", KIND_RECLAIM, chained, entry[1], left, sequence))
+
+    # The refill of a row step is a walk of one entry that names local counter 0.
+    def refill_event(self, slice_index, moved, sequence):
+        self.events.append((slice_index, "1", KIND_WALK, 0, slice_index, 1, sequence))
+        self.events.append((slice_index, "1", KIND_REFILL, 0, moved[1], moved[2], sequence))
 
     def step(self, message):
         records = super().step(message)
@@ -235,7 +276,7 @@ def predict(source, sink):
             continue
         if engine is None:
             engine = TracingEngine(**settings)
-        if message[0] not in (INC, POST, READ, CTR_READ, CTR_WRITE):
+        if message[0] not in (INC, POST, READ, CTR_READ, CTR_WRITE, CANCEL):
             raise FormatError("line %d: unknown message" % number)
         engine.step(message)
         if engine.events:

@@ -4,11 +4,12 @@ import argparse
 import os
 import random
 import sys
+from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from toe_model import (CHAIN_LIMIT_DEFAULT, COUNTERS, FANOUT_LIMIT_DEFAULT,  # noqa: E402
-                       POOL_ENTRIES, SEQ_MASK, SLICES, BUCKETS, WAYS, bucket_index,
-                       filter_mask, threshold_for_bucket)
+                       POOL_ENTRIES, SEQ_MASK, SLICES, BUCKETS, WAYS, Engine, bucket_index,
+                       filter_mask, parse_traffic_line, threshold_for_bucket)
 
 INC_LINES = ["INC %d\n" % counter for counter in range(COUNTERS)]
 FAR_THRESHOLD = 1 << 40
@@ -28,7 +29,7 @@ class Traffic:
     """
 
     def __init__(self, profile, seed, fanout_limit=FANOUT_LIMIT_DEFAULT,
-                 chain_limit=CHAIN_LIMIT_DEFAULT):
+                 chain_limit=CHAIN_LIMIT_DEFAULT, cancel_interval=None):
         self.random = random.Random("%s/%d" % (profile, seed))
         self.fanout_limit = fanout_limit
         self.chain_limit = chain_limit
@@ -36,6 +37,17 @@ class Traffic:
         self.posts = 0
         self.read_count = 0
         self.salt = self.random.getrandbits(32)
+
+        # CANCELs are aimed at counters that hold commands, so the model runs
+        # beside the generator. Their draws have a generator of their own, so
+        # that the profile's own lines stay as they are without them.
+        self.cancel_interval = cancel_interval
+        self.cancel_random = random.Random("%s/%d/cancel" % (profile, seed))
+        self.cancel_count = 0
+        self.recent = deque(maxlen=32)
+        self.engine = None
+        if cancel_interval or profile == "cancel":
+            self.engine = Engine(fanout_limit=fanout_limit, chain_limit=chain_limit)
 
     # MESSAGES
     def inc(self, counter):
@@ -45,6 +57,7 @@ class Traffic:
     def post(self, counter, threshold):
         index = self.posts
         self.posts = index + 1
+        self.recent.append(counter)
         return "POST %d %d %x %032x\n" % (counter, index & 0xFFFF, max(threshold, 0),
                                           (self.salt << 96) | index)
 
@@ -60,6 +73,11 @@ class Traffic:
         value &= (1 << 64) - 1
         self.values[counter] = value
         return "CTR_WRITE %d %x\n" % (counter, value)
+
+    def cancel_message(self, counter):
+        tag = self.cancel_count & 0xFFFF
+        self.cancel_count += 1
+        return "CANCEL %d %d\n" % (counter, tag)
 
     @staticmethod
     def gap(cycles):
@@ -622,6 +640,196 @@ class Traffic:
                 yield from self.noise(counters, rng.randint(1, 12))
             yield None
 
+    def cancel(self):
+        """CANCELs among traffic whose hot counter takes about half the INCs.
+
+        Most CANCELs remove commands: of the hot counter with its INCs and
+        POSTs right before and after, after a POST and before three INCs,
+        right after an INC that releases, before a POST at a removed
+        threshold, of one counter and of many counters of one slice faster
+        than reclaim, of a counter that fills a bucket's ways and chain, and
+        of a bucket just ahead of the scrubber whose live entries are then
+        released while the scrubber visits its chain.
+
+        The patterns read the model's state, which follow() has brought up
+        to their last line when they go on, so they must be consumed line by
+        line.
+        """
+        rng = self.random
+        live = self.engine.live
+        counters = self.counters(64)
+        hot = rng.randrange(COUNTERS)
+        balance = 0
+        while True:
+            for line in self.cancel_pattern(rng, counters, hot):
+                if line.startswith("INC "):
+                    balance += 1 if int(line[4:]) != hot else -1
+                yield line
+
+            # hot INCs after the pattern, with POSTs a little ahead of them
+            if live[hot] < 4:
+                for _ in range(rng.randint(1, 4)):
+                    yield self.post(hot, self.values[hot] + rng.randint(1, 48))
+            while balance > 0:
+                yield self.inc(hot)
+                balance -= 1
+            yield None
+
+    def cancel_pattern(self, rng, counters, hot):
+        live = self.engine.live
+        counter = rng.choice(counters)
+        value = self.values[counter]
+        pattern = rng.choice([0, 0, 1, 1, 2, 2, 3, 3, 4, 5, 6, 6, 7, 9, 9] + [8] * 15)
+
+        # hot counter, with an INC, a POST or a trigger of it either side
+        if pattern == 0:
+            hot_value = self.values[hot]
+            for _ in range(rng.randint(1, 4)):
+                yield self.post(hot, hot_value + rng.randint(2, 40))
+            side = rng.randrange(4)
+            if side == 0:
+                yield self.inc(hot)
+                yield self.cancel_message(hot)
+                yield self.inc(hot)
+            elif side == 1:
+                yield self.post(hot, self.values[hot] + 2)
+                yield self.cancel_message(hot)
+                yield self.post(hot, self.values[hot] + 1)
+            elif side == 2:
+                yield self.post(hot, self.values[hot] + 1)
+                yield self.inc(hot)
+                yield self.cancel_message(hot)
+            else:
+                yield self.inc(hot)
+                yield self.cancel_message(hot)
+                yield self.post(hot, self.values[hot] + 1)
+                yield self.inc(hot)
+
+        # POST, CANCEL and three INCs
+        elif pattern == 1:
+            yield self.post(counter, value + 3)
+            yield self.cancel_message(counter)
+            for _ in range(3):
+                yield self.inc(counter)
+
+        # an INC that releases, then the CANCEL
+        elif pattern == 2:
+            yield self.post(counter, value + 1)
+            if rng.random() < 0.5:
+                yield self.post(counter, value + rng.randint(2, 9))
+            yield self.inc(counter)
+            yield self.cancel_message(counter)
+
+        # POSTs at a removed threshold right after the CANCEL
+        elif pattern == 3:
+            threshold = value + rng.randint(1, 6)
+            for _ in range(rng.randint(1, 3)):
+                yield self.post(counter, threshold)
+            yield self.cancel_message(counter)
+            for _ in range(rng.randrange(2) + 1):
+                yield self.post(counter, threshold)
+            yield from self.raise_to(counter, threshold)
+
+        # one counter cancelled again and again, faster than reclaim
+        elif pattern == 4:
+            for _ in range(rng.randint(3, 6)):
+                for _ in range(rng.randint(1, 3)):
+                    yield self.post(counter, self.values[counter] + rng.randint(1, 1000))
+                yield self.cancel_message(counter)
+
+        # many counters of one slice cancelled, faster than reclaim
+        elif pattern == 5:
+            same_slice = [other for other in counters if other & 3 == counter & 3]
+            for other in rng.sample(same_slice, min(len(same_slice), rng.randint(5, 8))):
+                yield self.post(other, self.values[other] + rng.randint(1, 1000))
+                yield self.cancel_message(other)
+
+        # A counter fills a bucket's ways and part of its chain and is
+        # cancelled next to a walk of that bucket. Another counter's POST
+        # then meets the dead entries.
+        elif pattern == 6:
+            bucket = rng.randrange(BUCKETS)
+            local = counter >> 2
+            blocks = WAYS + rng.randint(0, min(self.chain_limit, 12))
+            for block in range(blocks):
+                yield self.post(counter, threshold_for_bucket(local, value + 1 + (block << 9), bucket))
+            first = threshold_for_bucket(local, value + 1, bucket)
+            walk_first = rng.random() < 0.5
+            if walk_first:
+                yield from self.raise_to(counter, first)
+            yield self.cancel_message(counter)
+            if not walk_first:
+                yield from self.raise_to(counter, first)
+            other, threshold = self.neighbour(counter, threshold_for_bucket(local, self.values[counter] + 1, bucket))
+            yield self.post(other, threshold)
+            yield from self.raise_to(other, threshold)
+
+        # a CANCEL of a counter that holds nothing
+        elif pattern == 7:
+            idle = [other for other in counters if not live[other]]
+            yield self.cancel_message(rng.choice(idle) if idle else counter)
+
+        # A bucket a few rows ahead of an active scrubber gets live entries of
+        # other counters in its ways and chain, between entries of a counter
+        # that is then cancelled. Once the scrubber visits the chain, INCs
+        # release the live entries, which unlinks entries around its cursor
+        # and moves unvisited ones into ways.
+        elif pattern == 9 and self.engine.scrubbing[counter & 3]:
+            slice_index = counter & 3
+            scrubber = self.engine.scrubbers[slice_index]
+            bucket = (scrubber.bucket + 2) % BUCKETS
+            local = counter >> 2
+            owners = []
+            block = 0
+            for _ in range(WAYS + rng.randint(2, max(2, min(self.chain_limit, 8)))):
+                if rng.random() < 0.4 or len(owners) > 8:
+                    yield self.post(counter, threshold_for_bucket(local, value + 1 + (block << 9), bucket))
+                    block += 1
+                else:
+                    other, threshold = self.neighbour(counter, threshold_for_bucket(local, value + 1, bucket), 6)
+                    if all(other != owner for owner, _ in owners):
+                        owners.append((other, threshold))
+                        yield self.post(other, threshold)
+            yield self.cancel_message(counter)
+            for _ in range(BUCKETS):
+                if (scrubber.chained is not None and scrubber.bucket == bucket) or not self.engine.scrubbing[slice_index]:
+                    break
+                yield self.read(counter)
+            rng.shuffle(owners)
+            for other, threshold in owners:
+                yield from self.raise_to(other, threshold)
+
+        # background traffic, then a CANCEL of a counter that holds commands
+        else:
+            yield from self.noise(counters, rng.randint(32, 256))
+            holding = [other for other in counters if live[other]]
+            yield self.cancel_message(rng.choice(holding) if holding else counter)
+
+    def follow(self, lines):
+        """The lines with every message run through the model, and CANCELs mixed in if asked."""
+        engine = self.engine
+        interval = self.cancel_interval
+        live = engine.live
+        draw = self.cancel_random
+        for line in lines:
+            if line is None or line[0] not in "IPRC":
+                yield line
+                continue
+            engine.step(parse_traffic_line(line.encode()))
+            yield line
+            if interval and draw.random() * interval < 1:
+                recent = sorted(set(self.recent))
+                holding = [counter for counter in recent if live[counter]]
+                if holding:
+                    counter = draw.choice(holding)
+                elif recent:
+                    counter = draw.choice(recent)
+                else:
+                    counter = draw.randrange(COUNTERS)
+                line = self.cancel_message(counter)
+                engine.step(parse_traffic_line(line.encode()))
+                yield line
+
     def mixed(self):
         rng = self.random
         names = ["uniform", "hot", "backtoback", "equal", "immediate", "fanout", "overflow", "reads",
@@ -638,13 +846,13 @@ class Traffic:
 
 
 PROFILES = ["uniform", "hot", "backtoback", "equal", "immediate", "fanout", "overflow",
-            "reads", "stampwrap", "seqwrap", "fullload", "mixed", "access"]
+            "reads", "stampwrap", "seqwrap", "fullload", "mixed", "access", "cancel"]
 
 
 def generate(arguments, sink):
     """Write the traffic. Returns the number of messages written."""
     traffic = Traffic(arguments.profile, arguments.seed, arguments.fanout_limit,
-                      arguments.chain_limit)
+                      arguments.chain_limit, arguments.cancel_interval)
     limit = arguments.messages
 
     seq_start = arguments.seq_start
@@ -670,9 +878,10 @@ def generate(arguments, sink):
             yield from traffic.prefill(arguments.pool_occupancy)
         yield from getattr(traffic, arguments.profile)()
 
+    source = lines() if traffic.engine is None else traffic.follow(lines())
     chunk = []
     written = 0
-    for line in lines():
+    for line in source:
         if line is None:
             continue
         chunk.append(line)
@@ -702,6 +911,8 @@ def main(argv=None):
                         help="overflow entries per slice filled before the traffic")
     parser.add_argument("--prefill", choices=["chains", "hashed"], default="chains",
                         help="fill whole chains in few buckets, or draw the posts through the hash")
+    parser.add_argument("--cancel-interval", type=int,
+                        help="mix in a CANCEL after each message with probability 1/N")
     arguments = parser.parse_args(argv)
     arguments.command = list(sys.argv[1:] if argv is None else argv)
 
@@ -713,6 +924,8 @@ def main(argv=None):
         parser.error("--pool-occupancy is 0 to %d" % POOL_ENTRIES)
     if not 1 <= arguments.fanout_limit <= 2047 or not 0 <= arguments.chain_limit <= 2047:
         parser.error("limits out of range")
+    if arguments.cancel_interval is not None and arguments.cancel_interval < 1:
+        parser.error("--cancel-interval is at least 1")
 
     try:
         if arguments.stream:

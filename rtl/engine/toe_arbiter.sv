@@ -129,23 +129,27 @@ module toe_arbiter import toe_pkg::*; (
 
   logic                   reject_valid;
   logic [HANDLE_BITS-1:0] reject_handle;
+  logic                   reclaim_select;   // df shows the reclaimed handle
 
   toe_skid #(.WIDTH(HANDLE_BITS)) df_buffer (
     .clk, .rst_n,
     .push(rpl_pop && rpl_returns_handle), .push_data(rpl_next[RPL_HANDLE_LSB +: HANDLE_BITS]),
     .skid_valid(df_skid_valid),
-    .out_valid(reject_valid), .out_ready(df_ready), .out_data(reject_handle));
+    .out_valid(reject_valid), .out_ready(df_ready && !reclaim_select), .out_data(reject_handle));
 
   // RECLAIMED HANDLES
   // Taken from the slices' return queues in slice order into a buffer of
-  // their own, which gives way on df to a rejected POST's handle. Their
-  // order among themselves and with the rejects is free.
+  // their own, which gives way on df to a rejected POST's handle. A reclaimed
+  // handle once shown stays on df until it is taken, because df_handle must
+  // not change before the transfer. Their order among themselves and with
+  // the rejects is free.
   logic                   reclaim_skid_valid;
   logic                   reclaim_pop;
   logic [SLICES-1:0]      reclaim_winner;
   logic [HANDLE_BITS-1:0] reclaim_next;
   logic                   reclaim_valid;
   logic [HANDLE_BITS-1:0] reclaim_handle;
+  logic                   reclaim_shown;    // shown on df and not yet taken
 
   always_comb begin
     reclaim_winner = slice_ret_valid & ~(slice_ret_valid - SLICES'(1));
@@ -161,9 +165,16 @@ module toe_arbiter import toe_pkg::*; (
   toe_skid #(.WIDTH(HANDLE_BITS)) reclaim_buffer (
     .clk, .rst_n,
     .push(reclaim_pop), .push_data(reclaim_next), .skid_valid(reclaim_skid_valid),
-    .out_valid(reclaim_valid), .out_ready(df_ready && !reject_valid), .out_data(reclaim_handle));
+    .out_valid(reclaim_valid), .out_ready(df_ready && reclaim_select), .out_data(reclaim_handle));
 
-  assign df_valid  = reject_valid || reclaim_valid;
-  assign df_handle = reject_valid ? reject_handle : reclaim_handle;
+  assign reclaim_select = reclaim_valid && (!reject_valid || reclaim_shown);
+  assign df_valid       = reject_valid || reclaim_valid;
+  assign df_handle      = reclaim_select ? reclaim_handle : reject_handle;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      reclaim_shown <= 1'b0;
+    else
+      reclaim_shown <= reclaim_select && !df_ready;
 
 endmodule

@@ -33,6 +33,7 @@ class Case:
         self.values = [0] * COUNTERS
         self.posts = 0
         self.reads = 0
+        self.cancels = 0
         self.messages = 0
         self.seq_start = seq_start
         self.salt = random.Random(name).getrandbits(32)
@@ -65,6 +66,11 @@ class Case:
         self.values[counter] = value
         self.messages += 1
         self.lines.append("CTR_WRITE %d %x\n" % (counter, value))
+
+    def cancel(self, counter):
+        self.messages += 1
+        self.lines.append("CANCEL %d %d\n" % (counter, self.cancels & 0xFFFF))
+        self.cancels += 1
 
     def gap(self, cycles):
         if cycles > 0:
@@ -1193,6 +1199,692 @@ def trace_overflow():
     return case
 
 
+# CANCEL
+def slice_messages(case, slice_index):
+    """Messages of one slice so far, which pace its scrub steps."""
+    count = 0
+    for line in case.lines:
+        fields = line.split()
+        if fields and fields[0] in ("INC", "POST", "READ", "CTR_READ", "CTR_WRITE", "CANCEL"):
+            count += int(fields[1]) & 3 == slice_index
+    return count
+
+
+def pad_to(case, slice_index, count, reader):
+    """READs of a counter of the slice until the slice has taken `count` messages."""
+    missing = count - slice_messages(case, slice_index)
+    assert missing >= 0, "slice %d is already past message %d" % (slice_index, count)
+    for _ in range(missing):
+        case.read(reader)
+
+
+def quiet_threshold(case, counter, bucket, bits, lowest):
+    """Smallest threshold of the counter in the bucket, from `lowest` on, whose three filter bits are not all
+    among `bits`, so that neither its POST nor its INC walks a chain holding only those bits."""
+    while True:
+        threshold = case.in_bucket(counter, bucket, lowest)
+        mask = filter_mask(counter >> 2, threshold >> 9)
+        if mask & bits != mask:
+            return threshold, mask
+        lowest = threshold + 1
+
+
+def quiet_thresholds(case, entries, bucket, lowest, bits=0):
+    """Thresholds in the bucket for a chain of the counters in `entries`, each one left out by the filter
+    bits of those before it, so that no POST of the chain walks. Returns them and the chain's bits."""
+    thresholds = []
+    for counter in entries:
+        threshold, mask = quiet_threshold(case, counter, bucket, bits, lowest)
+        bits |= mask
+        thresholds.append(threshold)
+    return thresholds, bits
+
+
+def fill_ways(case, counter, bucket):
+    """Four POSTs of one counter, far above its value, in the four ways of a bucket."""
+    for block in range(4):
+        case.post(counter, case.in_bucket(counter, bucket, FAR + ((48 + block) << 9)))
+
+
+class Pending:
+    """The order contract for one counter at a time, kept by hand beside a case: stored thresholds, what
+    each INC releases and what a CANCEL removes."""
+
+    def __init__(self, case):
+        self.case = case
+        self.stored = {}
+
+    def post(self, counter, threshold):
+        if threshold > self.case.values[counter]:
+            self.stored.setdefault(counter, []).append(threshold)
+        self.case.post(counter, threshold)
+
+    def inc(self, counter, times=1):
+        released = 0
+        for _ in range(times):
+            self.case.inc(counter)
+            value = self.case.values[counter]
+            kept = [threshold for threshold in self.stored.get(counter, []) if threshold != value]
+            released += len(self.stored.get(counter, [])) - len(kept)
+            self.stored[counter] = kept
+        return released
+
+    def cancel(self, counter):
+        removed = len(self.stored.get(counter, []))
+        self.stored[counter] = []
+        self.case.cancel(counter)
+        return removed
+
+
+def cancel_c1():
+    case = Case("eng_cancel_c1", "C1: POST(X), CANCEL(X) and three INC(X) back to back, with 0 to 2 messages "
+                "between, so that the CANCEL counts the POST stored two stages ahead of it (removed 1) and the "
+                "third INC releases nothing; INC(Y) releasing, then CANCEL(Y), so that the count is taken after "
+                "the release, by way and by full walk (removed 0 or 1); at most two CANCELs that remove "
+                "anything per slice, so none waits for hold steps", knobs=["+stall=0"])
+    rng = random.Random(101)
+    plan = [(0, "post", 0), (0, "post", 1), (1, "post", 2), (1, "post_inc", 0),
+            (2, "release_only", 0), (2, "release_only", 1), (2, "release_only", 2), (2, "release_one", 0),
+            (2, "release_one", 1), (3, "release_one", 2), (3, "release_walk", 0)]
+    for number, (slice_index, pattern, spacing) in enumerate(plan):
+        counter = counter_id(slice_index, rng.randrange(2048))
+        other = counter_id(slice_index, (counter >> 2) ^ 0x7FF)
+        value = case.values[counter]
+        if number % 2:
+            case.read(counter_id(0, 5))
+        if pattern == "post":
+            case.comment("POST(X, %d), %d INCs of another counter, CANCEL(X): removed 1; INC(X) x3: no release"
+                         % (value + 3, spacing))
+            case.post(counter, value + 3)
+            case.inc(other, spacing)
+            case.cancel(counter)
+            case.inc(counter, 3)
+            case.gap(6)
+            case.comment("POST(X, %d) after the CANCEL is stored and released by the next INC" % (value + 4))
+            case.post(counter, value + 4)
+            case.inc(counter)
+        elif pattern == "post_inc":
+            case.comment("POST(X, %d), INC(X), CANCEL(X): removed 1; INC(X) x2: no release" % (value + 3))
+            case.post(counter, value + 3)
+            case.inc(counter)
+            case.cancel(counter)
+            case.inc(counter, 2)
+        elif pattern == "release_only":
+            case.comment("POST(Y, %d), INC(Y) releasing it, %d INCs of another counter, CANCEL(Y): removed 0"
+                         % (value + 1, spacing))
+            case.post(counter, value + 1)
+            case.gap(6)
+            case.inc(counter)
+            case.inc(other, spacing)
+            case.cancel(counter)
+        elif pattern == "release_one":
+            case.comment("POST(Y, %d), POST(Y, %d), INC(Y) releasing the first, %d INCs of another counter, "
+                         "CANCEL(Y): removed 1; INC(Y): no release" % (value + 1, value + 2, spacing))
+            case.post(counter, value + 1)
+            case.post(counter, value + 2)
+            case.gap(6)
+            case.inc(counter)
+            case.inc(other, spacing)
+            case.cancel(counter)
+            case.inc(counter)
+        else:
+            case.comment("five POST(Y, %d) in the ways and the chain, POST(Y, %d); INC(Y) releases five, the last "
+                         "by a full walk, CANCEL(Y) right behind it: removed 1; INC(Y): no release"
+                         % (value + 1, value + 2))
+            for _ in range(5):
+                case.post(counter, value + 1)
+            case.post(counter, value + 2)
+            case.gap(6)
+            case.inc(counter)
+            case.cancel(counter)
+            case.inc(counter)
+        case.gap(10)
+    return case
+
+
+def cancel_c2():
+    case = Case("eng_cancel_c2", "C2: CANCEL of a counter holding all four ways of every bucket of slice 1 "
+                "(removed 2,048), then the slice's hot counter at 25 M INC/s with a POST of its own now and then; "
+                "the scrubber reclaims one way per step, 2,048 in all, and the second 2,048 POSTs of the counter "
+                "find their handles in a store of 2,100 only if every reclaimed handle came back",
+                knobs=["+handles=2100"])
+    counter = counter_id(1, 100)
+    hot = counter_id(1, 1101)
+    for bucket in range(512):
+        for block in range(4):
+            case.post(counter, case.in_bucket(counter, bucket, FAR + (block << 9)))
+    case.gap(200)
+    case.comment("removed 2,048; no hold")
+    case.cancel(counter)
+    # Slice 1 has taken 2,049 messages, so step k follows message 2,048 + 8k.
+    # Every bucket takes five steps (four reclaims, then the move on), so the
+    # last reclaim is step 5 x 512 - 1 = 2,559 and empties the dead table.
+    # A hot POST is released by a full walk of one entry, whose 12 messages of
+    # debt skip at most two periodic steps, so the hot traffic runs 2,000
+    # messages past 22,520 for the 80 or so walks.
+    case.comment("the hot counter at one INC every other cycle; step k follows message 2,048 + 8k of the slice "
+                 "when no step is skipped, and the last of 2,048 reclaims is then step 2,559, after message "
+                 "22,520")
+    taken = 2049
+    number = 0
+    while taken < 22520 + 2000:
+        if number % 256 == 128:
+            case.post(hot, case.values[hot] + 2)
+            taken += 1
+        case.inc(hot)
+        case.gap(1)
+        taken += 1
+        number += 1
+    assert slice_messages(case, 1) == taken
+    case.gap(500)
+    case.comment("2,048 POSTs again, each in a way freed by a reclaim, status 0")
+    for bucket in range(512):
+        for block in range(4):
+            case.post(counter, case.in_bucket(counter, bucket, FAR + ((8 + block) << 9)))
+    return case
+
+
+def cancel_c3():
+    limit = 12 + CHAIN_LIMIT_DEFAULT + 2 + 1
+    case = Case("eng_cancel_c3", "C3: eight buckets of slice 2, each with three live ways of another counter, "
+                "one way of the hot counter H and a chain of 16 dead entries of a cancelled X (removed 128); "
+                "eight INCs of H at 25 M/s each release H's way and refill it with the dead chain head, a walk "
+                "of one entry (3 cycles in S6), so every release leaves within %d cycles of its INC, the "
+                "engine's 12, one walk at the chain limit and one scrub step slot" % limit,
+                knobs=["+stall=0", "+latency_limit=%d" % limit])
+    hot = counter_id(2, 299)
+    owner = counter_id(2, 1500)
+    hot_bits = filter_mask(hot >> 2, 0) & 0xFFFF
+    local = 600
+    while hot_bits & filter_mask(local, 0) & 0xFFFF == hot_bits:
+        local += 1
+    cancelled = counter_id(2, local)
+    for value in range(1, 9):
+        bucket = bucket_index(hot >> 2, value)
+        assert bucket == 299 + value
+        for block in range(3):
+            case.post(owner, case.in_bucket(owner, bucket, FAR + (block << 9)))
+        case.post(hot, value)
+        bits = 0
+        for block in range(16):
+            threshold = case.in_bucket(cancelled, bucket, FAR + ((16 + block) << 9))
+            mask = filter_mask(cancelled >> 2, threshold >> 9)
+            assert mask & bits != mask
+            bits |= mask
+            case.post(cancelled, threshold)
+        assert filter_mask(hot >> 2, 0) & bits != filter_mask(hot >> 2, 0)
+    case.gap(50)
+    case.comment("removed 128; the scrubber starts at bucket 0 and takes one step before the INCs end, far from "
+                 "buckets 300 to 307")
+    case.cancel(cancelled)
+    case.gap(50)
+    case.comment("each INC releases one command of H (stamps 0 to 7) and gives one REFILL of a dead entry of X")
+    for _ in range(8):
+        case.inc(hot)
+        case.gap(1)
+    case.gap(50)
+    return case
+
+
+def cancel_c4(name, idle):
+    case = Case(name, "C4: a chain of slice 1 at the limit of 8 with one entry of X, CANCEL(X) (removed 1), then "
+                "POST(Z) in that bucket at slice messages 15, 64, 65 and 66 (statuses 2, 2, 0, 5), because the "
+                "stream-paced scrubber reclaims X's entry in the step after message 64, and INC(Z) releases the "
+                "one stored; the same stream as %s, %s" % (
+                    "eng_cancel_c4_idle" if not idle else "eng_cancel_c4_dense",
+                    "here with long idle spells, which must change nothing" if idle else "here back to back"),
+                chain_limit=8)
+    owner = counter_id(1, 40)
+    cancelled = counter_id(1, 41)
+    poster = counter_id(1, 42)
+    reader = counter_id(1, 43)
+    bucket = 2
+
+    def spell(cycles):
+        if idle:
+            case.gap(cycles)
+
+    chain = [owner] * 3 + [cancelled] + [owner] * 4
+    thresholds, bits = quiet_thresholds(case, chain, bucket, FAR)
+    target, _ = quiet_threshold(case, poster, bucket, bits, 1 << 20)
+    case.counter_write(poster, target - 1)
+    fill_ways(case, owner, bucket)
+    for counter, threshold in zip(chain, thresholds):
+        case.post(counter, threshold)
+    assert slice_messages(case, 1) == 13
+    spell(400)
+    # Step 1 after message 16 moves to bucket 1, step 2 after 24 to bucket 2,
+    # step 3 after 32 starts its chain phase, steps 4 to 6 keep entries 0 to 2
+    # and step 7, after message 64, reclaims X's entry 3 and empties the table.
+    case.comment("message 14: CANCEL(X), removed 1")
+    case.cancel(cancelled)
+    spell(500)
+    case.comment("message 15: POST(Z), status 2, the chain is at its limit with X's dead entry")
+    case.post(poster, target)
+    spell(300)
+    for number in range(48):
+        case.read(reader)
+        if number % 6 == 5:
+            spell(37)
+    spell(800)
+    assert slice_messages(case, 1) == 63
+    case.comment("message 64: POST(Z), status 2; the step that follows it reclaims X's entry")
+    case.post(poster, target)
+    spell(800)
+    # Each chain step charges 4 of walk debt, so the one after message 64
+    # leaves 3 when message 66 needs a count walk.
+    case.comment("message 65: POST(Z), appended, status 0; message 66: POST(Z), refused with status 5")
+    case.post(poster, target)
+    case.post(poster, target)
+    spell(200)
+    case.comment("message 67: INC(Z) releases the POST of message 65")
+    case.inc(poster)
+    case.gap(20)
+    return case
+
+
+def cancel_c5():
+    case = Case("eng_cancel_c5", "C5: repeated CANCELs of one counter on slice 3 and CANCELs of five counters on "
+                "slice 2 faster than the scrubber reclaims, so CANCELs wait for hold steps (detail bit 0 of "
+                "their trace record), also with nothing to remove; a release on slice 0 triggered right behind "
+                "the hold of 512 steps waits for it; on slice 1, with chain limit 0, the ways that a hold "
+                "reclaims take the next POST, which finds them full without the hold", knobs=["+stall=0"],
+                chain_limit=0)
+    repeated = counter_id(3, 500)
+    reader = counter_id(3, 501)
+    probe = counter_id(0, 77)
+    threshold = case.in_bucket(repeated, 5, 1)
+    case.post(probe, 1)
+    case.gap(20)
+
+    case.comment("ONE COUNTER, SLICE 3")
+    case.comment("3: CANCEL(A), removed 2, no hold; the scrubber starts at bucket 0")
+    case.post(repeated, threshold)
+    case.post(repeated, threshold)
+    case.cancel(repeated)
+    case.comment("4: POST(A) in way 2; 5: CANCEL(A) holds for 7 steps (buckets 0 to 4, then the two dead ways "
+                 "of bucket 5), removed 1")
+    case.post(repeated, threshold)
+    case.cancel(repeated)
+    case.comment("6: CANCEL(A) with nothing to remove holds for 1 step, which reclaims way 2, removed 0")
+    case.cancel(repeated)
+    case.comment("7, 8: READs; the step after 8 moves to bucket 6 and stops the scrubber")
+    case.read(reader)
+    case.read(reader)
+    case.gap(20)
+    case.comment("9: POST(A) in way 0; 10: CANCEL(A), removed 1, no hold; 11: POST(A) in way 1; 12: CANCEL(A) "
+                 "holds for 512 steps (buckets 6 to 511 and 0 to 4, then way 0), removed 1")
+    case.post(repeated, threshold)
+    case.cancel(repeated)
+    case.post(repeated, threshold)
+    case.cancel(repeated)
+    case.comment("INC on slice 0 right behind the held CANCEL: its release waits for the hold")
+    case.inc(probe)
+    case.comment("13 to 16: READs; the step after 16 reclaims way 1 and stops the scrubber")
+    for _ in range(4):
+        case.read(reader)
+    case.gap(20)
+    case.comment("17: POST(A) in way 0; 18: CANCEL(A), removed 1, no hold; 19: POST(A) in way 1; 20: CANCEL(A) "
+                 "holds for 1 step, which reclaims way 0, removed 1")
+    case.post(repeated, threshold)
+    case.cancel(repeated)
+    case.post(repeated, threshold)
+    case.cancel(repeated)
+    case.comment("21 to 24: READs; the step after 24 reclaims way 1 and stops the scrubber")
+    for _ in range(4):
+        case.read(reader)
+    assert slice_messages(case, 3) == 24
+    case.gap(20)
+
+    case.comment("FIVE COUNTERS, SLICE 2")
+    counters = [counter_id(2, 600 + number) for number in range(5)]
+    idle = counter_id(2, 650)
+    reader = counter_id(2, 651)
+    case.comment("1 to 5: one POST of each counter, in buckets 3 to 7")
+    for number, counter in enumerate(counters):
+        case.post(counter, case.in_bucket(counter, 3 + number, 1))
+    case.comment("6, 7: CANCEL of the first two, removed 1 each, no hold; the table is full")
+    for counter in counters[:2]:
+        case.cancel(counter)
+    case.comment("8: the third holds for 4 steps (buckets 0 to 2, then the way of bucket 3), removed 1; the "
+                 "periodic step after it moves to bucket 4")
+    case.cancel(counters[2])
+    case.comment("9: the fourth holds for 1 step (the way of bucket 4), removed 1")
+    case.cancel(counters[3])
+    case.comment("10: the fifth holds for 2 steps (bucket 4, then the way of bucket 5), removed 1")
+    case.cancel(counters[4])
+    case.comment("11: CANCEL of a counter with no commands holds for 2 steps (bucket 5, then the way of bucket "
+                 "6), removed 0")
+    case.cancel(idle)
+    case.comment("12 to 24: READs; the step after 16 moves to bucket 7, the step after 24 reclaims its way and "
+                 "stops the scrubber")
+    pad_to(case, 2, 24, reader)
+    case.gap(20)
+
+    case.comment("FULL WAYS, SLICE 1")
+    counter = counter_id(1, 700)
+    threshold = case.in_bucket(counter, 2, 1)
+    case.counter_write(counter, threshold - 1)
+    case.comment("2 to 5: four POSTs fill the ways of bucket 2; 6: CANCEL, removed 4")
+    for _ in range(4):
+        case.post(counter, threshold)
+    case.cancel(counter)
+    case.comment("7 to 10: POSTs with status 2, the dead ways are not free and the chain limit is 0; the step "
+                 "after 8 moves to bucket 1")
+    for _ in range(4):
+        case.post(counter, threshold)
+    case.comment("11: CANCEL with nothing to remove holds for 5 steps (bucket 1, then the four dead ways of "
+                 "bucket 2), removed 0; 12: POST stored in way 0, status 0; 13: INC releases it")
+    case.cancel(counter)
+    case.post(counter, threshold)
+    case.inc(counter)
+    assert slice_messages(case, 1) == 13
+    case.gap(20)
+    return case
+
+
+def cancel_neighbours():
+    case = Case("eng_cancel_neighbours", "CANCEL of a hot counter taking one INC every other cycle, with INCs "
+                "and POSTs of that counter one message either side, on either lane, and a trigger of it just "
+                "before; releases triggered before the CANCEL leave, removed commands never do, and POSTs "
+                "after it are stored and released; two CANCELs per slice, so none holds", knobs=["+stall=0"])
+    ledger = Pending(case)
+    rng = random.Random(103)
+    for number in range(8):
+        slice_index = number % 4
+        pattern = number % 3
+        counter = counter_id(slice_index, rng.randrange(2048))
+        case.comment("pattern %d" % pattern)
+        value = case.values[counter]
+        ledger.post(counter, value + 8)
+        ledger.post(counter, value + 8)
+        ledger.post(counter, value + 30)
+        case.gap(10)
+        for _ in range(5):
+            ledger.inc(counter)
+            case.gap(1)
+        value = case.values[counter]
+        if pattern == 0:
+            ledger.post(counter, value + 1)
+            ledger.post(counter, value + 1)
+            case.gap(4)
+            released = ledger.inc(counter)
+            removed = ledger.cancel(counter)
+            ledger.inc(counter)
+            case.comment("above: INC(H) releasing %d, CANCEL(H) removing %d, INC(H), back to back"
+                         % (released, removed))
+        elif pattern == 1:
+            ledger.post(counter, value + 3)
+            removed = ledger.cancel(counter)
+            ledger.post(counter, value + 3)
+            case.comment("above: POST(H, v+3), CANCEL(H) removing %d, POST(H, v+3) stored, back to back"
+                         % removed)
+        else:
+            ledger.post(counter, value + 1)
+            case.gap(4)
+            released = ledger.inc(counter)
+            ledger.post(counter, value + 4)
+            removed = ledger.cancel(counter)
+            ledger.inc(counter)
+            ledger.post(counter, value + 4)
+            case.comment("above: INC(H) releasing %d, POST(H, v+4), CANCEL(H) removing %d, INC(H), POST(H, v+4) stored, "
+                         "back to back" % (released, removed))
+        for _ in range(40):
+            ledger.inc(counter)
+            case.gap(1)
+        case.comment("left pending: %d, released at their INCs above" % len(ledger.stored[counter]))
+        case.gap(20)
+    return case
+
+
+def cancel_chain():
+    case = Case("eng_cancel_chain", "CANCEL of a counter right behind POSTs that append to a chain (removed "
+                "3), right behind an INC that walks that bucket's chain for another threshold (removed 2), both "
+                "on slice 1, and on slice 2 one message behind an INC whose filter hits without a match (removed 2); "
+                "dead entries are walked but never released, and a POST after the CANCEL is", knobs=["+stall=0"])
+    owners = [counter_id(1, 1200), counter_id(1, 1201), counter_id(2, 1202)]
+    cancelled = [counter_id(1, 1300), counter_id(1, 1301), counter_id(2, 1302)]
+    reader = counter_id(2, 1400)
+
+    case.comment("appends, then the CANCEL right behind them")
+    counter = cancelled[0]
+    bucket = 100
+    fill_ways(case, owners[0], bucket)
+    first, bits = quiet_threshold(case, counter, bucket, 0, 1000)
+    second, mask = quiet_threshold(case, counter, bucket, bits, first + 1)
+    case.gap(10)
+    case.post(counter, first)
+    case.post(counter, first)
+    case.post(counter, second)
+    case.comment("removed 3")
+    case.cancel(counter)
+    case.comment("POST of the first threshold again, appended; the INC to it walks four entries and releases one")
+    case.post(counter, first)
+    case.counter_write(counter, first - 1)
+    case.inc(counter)
+    case.gap(10)
+
+    case.comment("an INC that walks the chain, releasing one, and the CANCEL right behind it")
+    counter = cancelled[1]
+    bucket = 200
+    fill_ways(case, owners[1], bucket)
+    first, bits = quiet_threshold(case, counter, bucket, 0, 1000)
+    second, _ = quiet_threshold(case, counter, bucket, bits, first + 1)
+    case.post(counter, first)
+    case.post(counter, second)
+    case.post(counter, second)
+    case.counter_write(counter, first - 1)
+    case.gap(10)
+    case.inc(counter)
+    case.comment("removed 2")
+    case.cancel(counter)
+    case.counter_write(counter, second - 1)
+    case.comment("a walk of the two dead entries, no release")
+    case.inc(counter)
+    case.gap(10)
+
+    case.comment("an INC whose filter hits with no entry of its key walks the chain, and the CANCEL one message "
+                 "behind it")
+    counter = cancelled[2]
+    bucket = 300
+    fill_ways(case, owners[2], bucket)
+    stored = case.in_bucket(counter, bucket, FAR)
+    mask = filter_mask(counter >> 2, stored >> 9)
+    probe = case.in_bucket(counter, bucket, 1)
+    while filter_mask(counter >> 2, probe >> 9) != mask:
+        probe = case.in_bucket(counter, bucket, probe + 1)
+    case.post(counter, stored)
+    case.post(counter, stored)
+    case.counter_write(counter, probe - 1)
+    case.gap(10)
+    case.inc(counter)
+    case.read(reader)
+    case.comment("removed 2")
+    case.cancel(counter)
+    case.counter_write(counter, stored - 1)
+    case.inc(counter)
+    case.gap(20)
+    return case
+
+
+def cancel_repost():
+    case = Case("eng_cancel_repost", "POSTs with a removed command's threshold right after the CANCEL: the "
+                "fan-out limit counts live commands only, so five more are stored beside the dead ones and the "
+                "sixth is refused (status 5) or rejected (status 3) by its count walk, and the INC releases "
+                "those five and none of the dead; and a re-POST that takes the last free way")
+    counter = counter_id(0, 1717)
+    reader = counter_id(0, 1718)
+    threshold = case.in_bucket(counter, 400, 1)
+    case.counter_write(counter, threshold - 1)
+    case.comment("five stored (four ways, one chain entry), the sixth rejected with status 3 after a count walk "
+                 "of one entry, which leaves 12 of walk debt, paid by 12 READs")
+    for _ in range(6):
+        case.post(counter, threshold)
+    for _ in range(12):
+        case.read(reader)
+    case.comment("removed 5")
+    case.cancel(counter)
+    case.comment("four POSTs appended (the chain's dead entry keeps the filter hit, n + L below 5), the fifth "
+                 "count-walks five entries, finds four live and is appended too: status 0 for all five, 28 of "
+                 "debt")
+    for _ in range(5):
+        case.post(counter, threshold)
+    case.comment("27 READs leave 1 unit, so the sixth POST is refused (status 5) and the seventh walks six "
+                 "entries and is rejected (status 3)")
+    for _ in range(27):
+        case.read(reader)
+    case.post(counter, threshold)
+    case.post(counter, threshold)
+    case.comment("INC: no live way matches, a full walk of six entries releases the five POSTs after the CANCEL")
+    case.inc(counter)
+    case.gap(20)
+
+    counter = counter_id(3, 1717)
+    threshold = case.in_bucket(counter, 450, 1)
+    case.counter_write(counter, threshold - 1)
+    case.comment("three in ways 0 to 2, CANCEL removes 3, a POST right behind takes way 3, the next goes to the "
+                 "chain, and the INC releases both")
+    for _ in range(3):
+        case.post(counter, threshold)
+    case.cancel(counter)
+    case.post(counter, threshold)
+    case.post(counter, threshold)
+    case.gap(4)
+    case.inc(counter)
+    case.gap(20)
+    return case
+
+
+def cancel_exhaust():
+    case = Case("eng_cancel_exhaust", "CANCELs under overflow pool exhaustion on slice 1: 64 buckets of four ways "
+                "and 16 chain entries of C take every pool entry, a POST to another bucket's chain is rejected "
+                "with status 2 before and after CANCEL(C) (removed 1,280), and each scrub step, reclaiming a way "
+                "and refilling it from the dead chain head, frees exactly one pool entry for the next POST; then "
+                "CANCEL of the other counter (removed 6) with the pool empty again")
+    counter = counter_id(1, 300)
+    other = counter_id(1, 1001)
+    reader = counter_id(1, 1002)
+    for number in range(64):
+        bucket = number * 8
+        fill_ways(case, counter, bucket)
+        bits = 0
+        for block in range(16):
+            threshold = case.in_bucket(counter, bucket, FAR + (block << 9))
+            mask = filter_mask(counter >> 2, threshold >> 9)
+            assert mask & bits != mask
+            bits |= mask
+            case.post(counter, threshold)
+    bucket = 3
+    fill_ways(case, other, bucket)
+    bits = 0
+
+    def other_post():
+        nonlocal bits
+        threshold, mask = quiet_threshold(case, other, bucket, bits, FAR)
+        bits |= mask
+        case.post(other, threshold)
+
+    case.comment("1,285: pool empty, status 2")
+    other_post()
+    case.comment("1,286: CANCEL(C), removed 1,280")
+    case.cancel(counter)
+    case.comment("1,287 and 1,288: status 2; the step after 1,288 reclaims way 0 of bucket 0 and refills it from "
+                 "the chain, which frees one pool entry")
+    other_post()
+    other_post()
+    case.comment("1,289: appended, status 0; 1,290: status 2")
+    other_post()
+    other_post()
+    pad_to(case, 1, 1296, reader)
+    case.comment("1,297: appended after the step that followed 1,296, status 0")
+    other_post()
+    case.comment("1,298: CANCEL of the other counter, removed 6 (four ways, two chain entries)")
+    case.cancel(other)
+    case.comment("1,299: status 2, pool empty; the step after 1,304 frees one entry, so 1,305 is appended")
+    other_post()
+    pad_to(case, 1, 1304, reader)
+    other_post()
+    assert slice_messages(case, 1) == 1305
+    case.gap(20)
+    return case
+
+
+def cancel_empty():
+    case = Case("eng_cancel_empty", "CANCELs that remove nothing (removed 0 each, no hold, no reclaim): the first "
+                "message after reset, counters never posted, counters whose commands were all released, released "
+                "at post or rejected, twice in a row and two in one cycle, on every slice")
+    rng = random.Random(104)
+    case.cancel(counter_id(0, 9))
+    for slice_index in range(4):
+        counter = counter_id(slice_index, rng.randrange(2048))
+        other = counter_id(slice_index, (counter >> 2) ^ 0x555)
+        case.comment("never posted, twice, and two in one cycle")
+        case.cancel(other)
+        case.cancel(other)
+        case.cancel(counter)
+        case.gap(3)
+        case.comment("five stored and a sixth rejected (status 3), all released, then CANCEL")
+        value = case.values[counter]
+        for _ in range(6):
+            case.post(counter, value + 2)
+        case.inc(counter, 2)
+        case.cancel(counter)
+        case.comment("released at post, then CANCEL")
+        case.post(counter, case.values[counter])
+        case.cancel(counter)
+        case.comment("a READ, then CANCEL")
+        case.read(counter)
+        case.cancel(counter)
+        case.gap(10)
+    for slice_index in range(4):
+        for _ in range(8):
+            case.read(counter_id(slice_index, 1))
+    return case
+
+
+def cancel_reset():
+    case = Case("eng_cancel_reset", "CANCEL across an engine reset: the file starts with a CANCEL (removed 0), so "
+                "the replay after the reset does too; at the reset (cycle 700, in the long gap) slice 1 holds a "
+                "dead entry, its scrubber is in a chain phase and its message count is 43, and the replay must "
+                "give the statuses, releases and reclaims of a fresh start", knobs=["+reset_at=700", "+stall=0"],
+                chain_limit=8)
+    owner = counter_id(1, 40)
+    cancelled = counter_id(1, 41)
+    poster = counter_id(1, 42)
+    reader = counter_id(1, 43)
+    bucket = 2
+    case.comment("1: CANCEL removing nothing")
+    case.cancel(reader)
+    chain = [owner] * 5 + [cancelled] + [owner] * 2
+    thresholds, bits = quiet_thresholds(case, chain, bucket, FAR)
+    target, _ = quiet_threshold(case, poster, bucket, bits, 1 << 20)
+    case.counter_write(poster, target - 1)
+    fill_ways(case, owner, bucket)
+    for counter, threshold in zip(chain, thresholds):
+        case.post(counter, threshold)
+    # The first CANCEL starts the scrubber, and the step after message 8
+    # moves it to bucket 1 and stops it. From CANCEL(X) on, the step after 16
+    # moves to bucket 2, the step after 24 starts its chain phase, those after
+    # 32 to 64 keep entries 0 to 4 and the one after 72 reclaims X's entry 5.
+    case.comment("15: CANCEL(X), removed 1; 16: POST(Z), status 2")
+    case.cancel(cancelled)
+    case.post(poster, target)
+    pad_to(case, 1, 43, reader)
+    case.gap(1500)
+    case.comment("72: POST(Z), status 2; 73: POST(Z), status 0; 74: INC(Z) releases it")
+    pad_to(case, 1, 71, reader)
+    case.post(poster, target)
+    case.post(poster, target)
+    case.inc(poster)
+    case.gap(20)
+    return case
+
+
+CANCEL_CASES = [cancel_c1, cancel_c2, cancel_c3, lambda: cancel_c4("eng_cancel_c4_dense", False),
+                lambda: cancel_c4("eng_cancel_c4_idle", True), cancel_c5, cancel_neighbours, cancel_chain,
+                cancel_repost, cancel_exhaust, cancel_empty, cancel_reset]
+
+
 CASES = [seqwrap_stacked, walk_pause, fanout, lambda: burst("eng_r2_burst", FANOUT_LIMIT_DEFAULT, CHAIN_LIMIT_DEFAULT), lambda: burst("eng_r2_burst_raised", 14, 32),
          count_walks, merge_walk, merge_skips, merge_held_inc, merge_settled_flag, merge_reply_full, fanout_raised, walk, limits_low, limits_high, stamp, seqwrap, fourway, back_to_back, merge, pool, immediate, reads, hot,
          access_backtoback, access_reads, access_thresholds, trace_overflow, walk_refusal, walk_handles, walk_saturate,
@@ -1205,7 +1897,7 @@ def main():
     arguments = parser.parse_args()
     folder = Path(arguments.folder)
     folder.mkdir(parents=True, exist_ok=True)
-    for make in CASES:
+    for make in CASES + CANCEL_CASES:
         path = make().write(folder)
         print("%s %d bytes" % (path, path.stat().st_size))
     return 0

@@ -452,9 +452,12 @@ def main():
     parser.add_argument("--time-limit", type=int, help="wall-clock seconds per simulation")
     parser.add_argument("--engine", help="folder of the engine sources (default rtl/engine)")
     parser.add_argument("--netlist", help="synthesized toe_engine netlist to run instead of the RTL")
+    parser.add_argument("--build", help="build and results folder (default build/enginetb)")
     arguments = parser.parse_args()
 
-    global ENGINE, NETLIST
+    global ENGINE, NETLIST, BUILD
+    if arguments.build:
+        BUILD = Path(arguments.build).resolve()
     if arguments.engine:
         ENGINE = Path(arguments.engine).resolve()
     if arguments.netlist:
@@ -610,7 +613,7 @@ def coverage_report(results):
     report.append("total %d %d %.1f" % (total, hit, percent))
     (BUILD / "coverage.txt").write_text("\n".join(report) + "\n")
     detail = "%.1f%% of %d line and branch points in rtl/engine (target 90%%), per file in %s" % (
-        percent, total, (BUILD / "coverage.txt").relative_to(ROOT))
+        percent, total, os.path.relpath(BUILD / "coverage.txt", ROOT))
     return percent >= 90.0, detail
 
 
