@@ -2,16 +2,34 @@
 MODEL_BUILD := $(BUILD)/model
 MODEL_SOURCES := model/message_protocol.m model/slice_pipeline.m model/check.sh
 
-# The message model runs in five configurations because their product
-# exceeds five minutes: traffic collisions without faults, one fault of any
-# kind on shorter traffic (its sixteen scripts in two halves), the liveness
-# proof after a fault on one message, and a long fixed stream for the live
-# window.
-MESSAGE_TRAFFIC := MESSAGES=3 SCRIPTS=64 SCRIPT_FIRST=0 SCRIPT_LAST=63 FAULTS=0 PROVE_LIVE=false COVER_TRAFFIC=true
-MESSAGE_FAULTS := MESSAGES=2 SCRIPTS=16 SCRIPT_FIRST=0 SCRIPT_LAST=7 FAULTS=1 PROVE_LIVE=false COVER_TRAFFIC=false
-MESSAGE_FAULTS_LATE := MESSAGES=2 SCRIPTS=16 SCRIPT_FIRST=8 SCRIPT_LAST=15 FAULTS=1 PROVE_LIVE=false COVER_TRAFFIC=false
-MESSAGE_RECOVERY := MESSAGES=1 SCRIPTS=4 SCRIPT_FIRST=0 SCRIPT_LAST=3 FAULTS=1 PROVE_LIVE=true COVER_TRAFFIC=false
-MESSAGE_WINDOW := MESSAGES=5 SCRIPTS=1024 SCRIPT_FIRST=350 SCRIPT_LAST=350 TX_SLOTS=1 FAULTS=0 PROVE_LIVE=true COVER_TRAFFIC=false
+# The message model runs in several configurations because their product
+# exceeds five minutes: traffic collisions without faults, one fault on
+# shorter traffic, the liveness proof after a fault, a long fixed stream for
+# the live window, and two CANCELs of one counter for the return queue.
+# Scripts from 4^MESSAGES on hold a CANCEL. The fault runs on two messages
+# retain one engine message, and those of every script leave the
+# reconfiguration to the recovery runs. That cuts the largest scripts to
+# between a quarter and a third. The scripts are then split into pieces of
+# at most about ten million states, which leaves nothing out.
+MESSAGE_TRAFFIC := MESSAGES=3 SCRIPT_FIRST=0 SCRIPT_LAST=31 FAULTS=0 PROVE_LIVE=false COVER_TRAFFIC=true
+MESSAGE_TRAFFIC_32 := MESSAGES=3 SCRIPT_FIRST=32 SCRIPT_LAST=63 FAULTS=0 PROVE_LIVE=false COVER_TRAFFIC=false
+MESSAGE_CANCEL := MESSAGES=3 SCRIPT_FIRST=64 SCRIPT_LAST=94 FAULTS=0 PROVE_LIVE=false COVER_TRAFFIC=false COVER_CANCEL=true
+MESSAGE_CANCEL_95 := MESSAGES=3 SCRIPT_FIRST=95 SCRIPT_LAST=124 FAULTS=0 PROVE_LIVE=false COVER_TRAFFIC=false COVER_CANCEL_LAST=true
+MESSAGE_FAULT := MESSAGES=2 FAULTS=1 TX_SLOTS=1 RECONFIGURE=false PROVE_LIVE=false COVER_TRAFFIC=false
+MESSAGE_FAULTS := $(MESSAGE_FAULT) SCRIPT_FIRST=0 SCRIPT_LAST=2
+MESSAGE_FAULTS_3 := $(MESSAGE_FAULT) SCRIPT_FIRST=3 SCRIPT_LAST=5
+MESSAGE_FAULTS_6 := $(MESSAGE_FAULT) SCRIPT_FIRST=6 SCRIPT_LAST=7
+MESSAGE_FAULTS_8 := $(MESSAGE_FAULT) SCRIPT_FIRST=8 SCRIPT_LAST=9
+MESSAGE_FAULTS_10 := $(MESSAGE_FAULT) SCRIPT_FIRST=10 SCRIPT_LAST=10
+MESSAGE_FAULTS_11 := $(MESSAGE_FAULT) SCRIPT_FIRST=11 SCRIPT_LAST=13
+MESSAGE_FAULTS_14 := $(MESSAGE_FAULT) SCRIPT_FIRST=14 SCRIPT_LAST=15
+MESSAGE_CANCEL_FAULTS := $(MESSAGE_FAULT) SCRIPT_FIRST=16 SCRIPT_LAST=19
+MESSAGE_CANCEL_FAULTS_20 := $(MESSAGE_FAULT) SCRIPT_FIRST=20 SCRIPT_LAST=21 COVER_FAULTS=false COVER_CANCEL_FAULTS=true
+MESSAGE_CANCEL_FAULTS_22 := $(MESSAGE_FAULT) SCRIPT_FIRST=22 SCRIPT_LAST=24
+MESSAGE_RECOVERY := MESSAGES=1 SCRIPT_FIRST=0 SCRIPT_LAST=4 FAULTS=1 PROVE_LIVE=true COVER_TRAFFIC=false
+MESSAGE_CANCEL_RECOVERY := MESSAGES=2 SCRIPT_FIRST=20 SCRIPT_LAST=20 TX_SLOTS=1 FAULTS=1 PROVE_LIVE=true COVER_TRAFFIC=false COVER_FAULTS=false COVER_CANCEL_FAULTS=true
+MESSAGE_WINDOW := MESSAGES=5 SCRIPT_FIRST=350 SCRIPT_LAST=350 TX_SLOTS=1 FAULTS=0 PROVE_LIVE=true COVER_TRAFFIC=false
+MESSAGE_CANCEL_HOLD := MESSAGES=4 SCRIPT_FIRST=520 SCRIPT_LAST=520 FAULTS=0 PROVE_LIVE=true COVER_TRAFFIC=false COVER_HOLD=true
 
 # The RTL charges a walk of V entries 4 (V + 2) messages of walk debt, at
 # least 12, which no run of six messages can pay off. The pipeline model
@@ -20,6 +38,19 @@ MESSAGE_WINDOW := MESSAGES=5 SCRIPTS=1024 SCRIPT_FIRST=350 SCRIPT_LAST=350 TX_SL
 SLICE_MIXED := MESSAGES=5 CHOICE_MASK=127 DEBT_LIMIT=1
 SLICE_DEEP := MESSAGES=6 CHOICE_MASK=15 CHAIN_LIMIT=3
 SLICE_DEBT_RTL := $(SLICE_DEEP) DEBT_FACTOR=4 WALK_OVERHEAD=2 DEBT_LIMIT=8191
+
+# CANCEL runs, checked against the order contract. Four messages of all nine
+# kinds, five of the six kinds that cancel and walk on one counter (with a
+# dead table of one entry too), and six that put a cancelled entry in a
+# chain behind live ways for the scrubber's chain phase.
+SLICE_CANCEL := MESSAGES=4 CHOICE_MASK=511 COVER_TRAFFIC=false COVER_CANCEL=true
+SLICE_CANCEL_WALK := MESSAGES=5 CHOICE_MASK=399 COVER_TRAFFIC=false COVER_CANCEL=true COVER_CANCEL_WALK=true
+SLICE_CANCEL_TABLE1 := MESSAGES=5 CHOICE_MASK=399 DEAD_ENTRIES=1 COVER_TRAFFIC=false COVER_CANCEL=true
+SLICE_CANCEL_CHAIN := MESSAGES=6 CHOICE_MASK=269 COVER_TRAFFIC=false COVER_CHAIN=true
+
+# The RTL now skips a periodic step while count walks are refused, which the
+# cancel section does not state yet.
+SLICE_CANCEL_SKIP := $(SLICE_CANCEL_CHAIN) STEP_SKIP=true
 
 .PHONY: model model-selftest
 
@@ -30,13 +61,31 @@ $(MODEL_BUILD)/summary.txt: $(call content_stamp,model,$(MODEL_SOURCES))
 	@mkdir -p $(MODEL_BUILD)
 	@rm -f $@ $@.part
 	set -o pipefail; model/check.sh model/message_protocol.m message_traffic $(MODEL_BUILD) $(MESSAGE_TRAFFIC) | tee -a $@.part
+	set -o pipefail; model/check.sh model/message_protocol.m message_traffic_32 $(MODEL_BUILD) $(MESSAGE_TRAFFIC_32) | tee -a $@.part
+	set -o pipefail; model/check.sh model/message_protocol.m message_cancel $(MODEL_BUILD) $(MESSAGE_CANCEL) | tee -a $@.part
+	set -o pipefail; model/check.sh model/message_protocol.m message_cancel_95 $(MODEL_BUILD) $(MESSAGE_CANCEL_95) | tee -a $@.part
 	set -o pipefail; model/check.sh model/message_protocol.m message_faults $(MODEL_BUILD) $(MESSAGE_FAULTS) | tee -a $@.part
-	set -o pipefail; model/check.sh model/message_protocol.m message_faults_late $(MODEL_BUILD) $(MESSAGE_FAULTS_LATE) | tee -a $@.part
+	set -o pipefail; model/check.sh model/message_protocol.m message_faults_3 $(MODEL_BUILD) $(MESSAGE_FAULTS_3) | tee -a $@.part
+	set -o pipefail; model/check.sh model/message_protocol.m message_faults_6 $(MODEL_BUILD) $(MESSAGE_FAULTS_6) | tee -a $@.part
+	set -o pipefail; model/check.sh model/message_protocol.m message_faults_8 $(MODEL_BUILD) $(MESSAGE_FAULTS_8) | tee -a $@.part
+	set -o pipefail; model/check.sh model/message_protocol.m message_faults_10 $(MODEL_BUILD) $(MESSAGE_FAULTS_10) | tee -a $@.part
+	set -o pipefail; model/check.sh model/message_protocol.m message_faults_11 $(MODEL_BUILD) $(MESSAGE_FAULTS_11) | tee -a $@.part
+	set -o pipefail; model/check.sh model/message_protocol.m message_faults_14 $(MODEL_BUILD) $(MESSAGE_FAULTS_14) | tee -a $@.part
+	set -o pipefail; model/check.sh model/message_protocol.m message_cancel_faults $(MODEL_BUILD) $(MESSAGE_CANCEL_FAULTS) | tee -a $@.part
+	set -o pipefail; model/check.sh model/message_protocol.m message_cancel_faults_20 $(MODEL_BUILD) $(MESSAGE_CANCEL_FAULTS_20) | tee -a $@.part
+	set -o pipefail; model/check.sh model/message_protocol.m message_cancel_faults_22 $(MODEL_BUILD) $(MESSAGE_CANCEL_FAULTS_22) | tee -a $@.part
 	set -o pipefail; model/check.sh model/message_protocol.m message_recovery $(MODEL_BUILD) $(MESSAGE_RECOVERY) | tee -a $@.part
+	set -o pipefail; model/check.sh model/message_protocol.m message_cancel_recovery $(MODEL_BUILD) $(MESSAGE_CANCEL_RECOVERY) | tee -a $@.part
 	set -o pipefail; model/check.sh model/message_protocol.m message_window $(MODEL_BUILD) $(MESSAGE_WINDOW) | tee -a $@.part
+	set -o pipefail; model/check.sh model/message_protocol.m message_cancel_hold $(MODEL_BUILD) $(MESSAGE_CANCEL_HOLD) | tee -a $@.part
 	set -o pipefail; model/check.sh model/slice_pipeline.m slice_mixed $(MODEL_BUILD) $(SLICE_MIXED) | tee -a $@.part
 	set -o pipefail; model/check.sh model/slice_pipeline.m slice_deep $(MODEL_BUILD) $(SLICE_DEEP) | tee -a $@.part
 	set -o pipefail; model/check.sh model/slice_pipeline.m slice_debt_rtl $(MODEL_BUILD) $(SLICE_DEBT_RTL) | tee -a $@.part
+	set -o pipefail; model/check.sh model/slice_pipeline.m slice_cancel $(MODEL_BUILD) $(SLICE_CANCEL) | tee -a $@.part
+	set -o pipefail; model/check.sh model/slice_pipeline.m slice_cancel_walk $(MODEL_BUILD) $(SLICE_CANCEL_WALK) | tee -a $@.part
+	set -o pipefail; model/check.sh model/slice_pipeline.m slice_cancel_table1 $(MODEL_BUILD) $(SLICE_CANCEL_TABLE1) | tee -a $@.part
+	set -o pipefail; model/check.sh model/slice_pipeline.m slice_cancel_chain $(MODEL_BUILD) $(SLICE_CANCEL_CHAIN) | tee -a $@.part
+	set -o pipefail; model/check.sh model/slice_pipeline.m slice_cancel_skip $(MODEL_BUILD) $(SLICE_CANCEL_SKIP) | tee -a $@.part
 	@mv $@.part $@
 
 # Each copy below has a known fault, and the target fails unless every
@@ -50,6 +99,17 @@ model-selftest:
 	  ACCEPT_ORDER=false | grep 'FAIL (Assertion failed: .*message lost'
 	model/check.sh model/message_protocol.m no_accept_low_first $(MODEL_BUILD)/selftest $(MESSAGE_RECOVERY) PROVE_LIVE=false \
 	  ACCEPT_LOW_FIRST=false | grep 'FAIL (Assertion failed: .*message lost'
+	sed '/^      case CANCEL:$$/,/^        end;$$/{/dead\[\|undefine slice\[i\]\.pending/d}' \
+	  model/message_protocol.m > $(MODEL_BUILD)/selftest/cancel_keeps_command.m
+	model/check.sh $(MODEL_BUILD)/selftest/cancel_keeps_command.m cancel_keeps_command $(MODEL_BUILD)/selftest $(MESSAGE_CANCEL) \
+	  | grep 'FAIL (Assertion failed: .*removed command released'
+	sed 's/^    dead\[h\] := false;$$/    dead[h] := true;/' model/message_protocol.m > $(MODEL_BUILD)/selftest/reclaim_twice.m
+	model/check.sh $(MODEL_BUILD)/selftest/reclaim_twice.m reclaim_twice $(MODEL_BUILD)/selftest $(MESSAGE_CANCEL) \
+	  | grep 'FAIL (invariant "every handle held once or free" failed'
+	sed 's/^    & may_leave(i, slice\[i\].replies.abs, false)$$/    \& (script[slice[i].replies.msg].op = CANCEL | may_leave(i, slice[i].replies.abs, false))/' \
+	  model/message_protocol.m > $(MODEL_BUILD)/selftest/cancelled_early.m
+	model/check.sh $(MODEL_BUILD)/selftest/cancelled_early.m cancelled_early $(MODEL_BUILD)/selftest $(MESSAGE_CANCEL) \
+	  | grep 'FAIL (Assertion failed: .*reply passed an'
 	! model/check.sh model/message_protocol.m no_such_constant $(MODEL_BUILD)/selftest MISSING=1
 	sed 's/^rule "run complete"/rule "run complete" &/' model/message_protocol.m > $(MODEL_BUILD)/selftest/syntax.m
 	! model/check.sh $(MODEL_BUILD)/selftest/syntax.m syntax $(MODEL_BUILD)/selftest
@@ -69,3 +129,13 @@ model-selftest:
 	sed 's/if isundefined(s6.message.id) then refused := walk_debt > 0;/if isundefined(s6.message.id) then refused := walk_debt > 1;/' \
 	  model/slice_pipeline.m > $(MODEL_BUILD)/selftest/debt_bubble.m
 	! model/check.sh $(MODEL_BUILD)/selftest/debt_bubble.m debt_bubble $(MODEL_BUILD)/selftest $(SLICE_DEEP)
+	model/check.sh model/slice_pipeline.m cancel_count_in_s2 $(MODEL_BUILD)/selftest $(SLICE_CANCEL) COUNT_AT_S6=false \
+	  | grep "FAIL (Assertion failed: .*pending count differs from the counter's live commands"
+	model/check.sh model/slice_pipeline.m no_walk_tracking $(MODEL_BUILD)/selftest $(SLICE_CANCEL_CHAIN) WALK_TRACKING=false \
+	  | grep "FAIL (Assertion failed: .*scrubber's cursor is not in its bucket's chain"
+	model/check.sh model/slice_pipeline.m active_cleared_early $(MODEL_BUILD)/selftest $(SLICE_CANCEL) ACTIVE_HOLD=false \
+	  | grep 'FAIL (invariant "dead table entries only while the scrubber is active" failed'
+	model/check.sh model/slice_pipeline.m dead_way_matched $(MODEL_BUILD)/selftest $(SLICE_CANCEL) WAY_GEN=false \
+	  | grep "FAIL (Assertion failed: .*INC released more than its counter's live commands"
+	model/check.sh model/slice_pipeline.m no_cancel_bypass $(MODEL_BUILD)/selftest $(SLICE_CANCEL) CANCEL_BYPASS=false \
+	  | grep "FAIL (Assertion failed: .*generation differs from the counter's"

@@ -2,8 +2,7 @@
 
 const
   MESSAGES:      3;     -- engine messages the partner sends in one run
-  SCRIPTS:       64;    -- 4 ^ MESSAGES
-  SCRIPT_FIRST:  0;     -- scripts checked, by number
+  SCRIPT_FIRST:  0;     -- scripts checked, by number (see START)
   SCRIPT_LAST:   63;
   SLICES:        2;
   HANDLES:       2;
@@ -14,10 +13,25 @@ const
   RX_SLOTS:      5;     -- one per word, the shortest message
   PARTNER_WORDS: 4;     -- partner receive FIFO
   TX_SLOTS:      2;     -- engine transmit retention queue
+  RETURN_SLOTS:  1;     -- reclaimed handles queued in each slice
   WIRE:          2;     -- words in flight per direction
   FAULTS:        0;     -- clock losses and domain resets per run
+
+  -- The fault runs on two messages set TX_SLOTS to 1, and those of every
+  -- script RECONFIGURE to false, to stay within five minutes. That cuts the
+  -- largest scripts to between a quarter and a third. A fault there never
+  -- finds two engine messages unacknowledged, and a reconfiguration is
+  -- checked only with one message or with a POST and its CANCEL.
+  RX_RESET:      true;  -- a fault may be an rx reset or a partner clock loss
+  TX_RESET:      true;  -- a fault may be a tx reset
+  ENGINE_RESET:  true;  -- a fault may be an engine reset
   PROVE_LIVE:    false; -- prove that every owed result can still be delivered
   COVER_TRAFFIC: true;  -- require the traffic collisions below to be reached
+  COVER_CANCEL:  false; -- require the cancel collisions below to be reached
+  COVER_CANCEL_LAST: false; -- the same for those that need a CANCEL last
+  COVER_FAULTS:  true;  -- require the fault cases below to be reached when FAULTS > 0
+  COVER_CANCEL_FAULTS: false; -- require faults with a CANCEL in flight
+  COVER_HOLD:    false; -- require a reclaim to wait for return queue room
   REPEAT_LINKUP: true;  -- LINKUP in every free word, as written, or only with news
   SLOW_ALIGN:    false; -- alignment waits until the peer's older words have landed
   SESSIONS:      3;
@@ -47,24 +61,25 @@ type
   Try:        0..TRIES-1;
   Value:      0..4;           -- counter value or completion status
 
-  Op: enum {INC, POST, READ};
+  Op: enum {INC, POST, READ, CANCEL};
   Scripted: record
     op:        Op;
     slice:     SliceId;
     threshold: 0..1;
   end;
-  Choice: 0..3;
+  Choice: 0..4;
+  ScriptNumber: 0..32767;
 
   Side:      enum {ENGINE, PARTNER};
   LinkState: enum {TRAINING, DOWN, OPENING, WAITING, SENDING};
   WordKind:  enum {TRAIN, CREDIT, LINKUP, DATA};
-  OutKind:   enum {RELEASE, COMPLETION, COUNTER};
+  OutKind:   enum {RELEASE, COMPLETION, COUNTER, CANCELLED};
 
   Outbound: record
     kind:  OutKind;
     msg:   MessageId;   -- post released, or message replied to
     data:  MessageId;   -- descriptor contents read back (RELEASE)
-    value: Value;       -- status (COMPLETION) or counter value (COUNTER)
+    value: Value;       -- status, counter value or commands removed
   end;
 
   Word: record
@@ -146,7 +161,13 @@ type
     ingress:       SliceMessage;  -- one entry
     releases:      ReleaseRecord;
     replies:       ReplyRecord;
+    returns:       0..RETURN_SLOTS;
+    return_queue:  array [0..RETURN_SLOTS-1] of Handle;
+    scrub:         Handle;        -- reclaim waiting in S6 for return queue room
   end;
+
+  Values:   array [SliceId] of Value;
+  Pendings: array [SliceId] of MessageId;
 
   DescriptorWrite: record
     handle: Handle;
@@ -184,7 +205,8 @@ var
   no_handle: array [MessageId] of boolean;
   free:      array [Handle] of boolean;
   owner:     array [Handle] of MessageId;
-  give_back: array [Handle] of boolean;   -- rejected post waiting for its write
+  dead:      array [Handle] of boolean;   -- removed by a CANCEL, not yet reclaimed
+  give_back: array [Handle] of boolean;   -- returned handle waiting for its write
   write_queue: DescriptorWrite;
   slot:      array [Handle] of MessageId;
   read_queue:  ReleaseRecord;
@@ -271,7 +293,7 @@ begin
   m := slice[s].ingress;
   switch script[m.msg].op
     case INC:  return true;
-    case READ: return false;
+    case READ, CANCEL: return false;
   else
     return !m.no_handle & slice[s].value >= script[m.msg].threshold;
   end;
@@ -295,64 +317,117 @@ begin
   return may_release(s);
 end;
 
+-- Places that hold handle h. There must be exactly one while it is out of
+-- the free list and none while it is in it.
+function holders(h: Handle): 0..4 * SLICES + 5;
+var count: 0..4 * SLICES + 5;
+begin
+  count := 0;
+  for i: SliceId do
+    alias sl: slice[i] do
+      if !isundefined(sl.ingress.handle) & sl.ingress.handle = h then count := count + 1; end;
+      if !isundefined(sl.pending_handle) & sl.pending_handle = h then count := count + 1; end;
+      if !isundefined(sl.releases.handle) & sl.releases.handle = h then count := count + 1; end;
+      if !isundefined(sl.replies.handle) & sl.replies.handle = h then count := count + 1; end;
+      if !isundefined(sl.scrub) & sl.scrub = h then count := count + 1; end;
+      for j := 0 to RETURN_SLOTS - 1 do
+        if j < sl.returns & sl.return_queue[j] = h then count := count + 1; end;
+      end;
+    end;
+  end;
+  if dead[h] then count := count + 1; end;
+  if give_back[h] then count := count + 1; end;
+  if !isundefined(read_queue.handle) & read_queue.handle = h then count := count + 1; end;
+  return count;
+end;
+
 -- REFERENCE OF THE ORDER CONTRACT
 
+-- Message m of this session's stream applied to the counters and their one
+-- pending command each, with the release and the reply that it makes.
+procedure contract_step(m: MessageId; var value: Values; var pending: Pendings;
+                        var release: Outbound; var reply: Outbound);
+var s: SliceId;
+begin
+  undefine release;
+  undefine reply;
+  s := script[m].slice;
+  switch script[m].op
+    case INC:
+      if value[s] < MESSAGES then value[s] := value[s] + 1; end;
+      if value[s] = 1 & !isundefined(pending[s]) then
+        release.kind := RELEASE; release.msg := pending[s]; release.data := pending[s];
+        undefine pending[s];
+      end;
+    case POST:
+      reply.kind := COMPLETION; reply.msg := m;
+      if !isundefined(no_handle[m]) & no_handle[m] then
+        reply.value := 4;
+      elsif value[s] >= script[m].threshold then
+        release.kind := RELEASE; release.msg := m; release.data := m;
+        reply.value := 1;
+      elsif isundefined(pending[s]) then
+        pending[s] := m;
+        reply.value := 0;
+      else
+        reply.value := 2;
+      end;
+    case READ:
+      reply.kind := COUNTER; reply.msg := m; reply.value := value[s];
+    case CANCEL:
+      reply.kind := CANCELLED; reply.msg := m;
+      if isundefined(pending[s]) then reply.value := 0; else reply.value := 1; end;
+      undefine pending[s];
+  end;
+end;
+
 -- Result k of this session's stream, releases or replies, from the
--- partner's own messages with one pending command per counter.
+-- partner's own messages.
 procedure reference(want_release: boolean; k: Count; var result: Outbound);
 var
-  value:   array [SliceId] of Value;
-  pending: array [SliceId] of MessageId;
+  value:   Values;
+  pending: Pendings;
+  release: Outbound;
+  reply:   Outbound;
   found:   Count;
-  s:       SliceId;
 begin
   undefine result;
   for i: SliceId do value[i] := 0; undefine pending[i]; end;
   found := 0;
   for m := 0 to MESSAGES - 1 do
     if m >= epoch & m < generated & isundefined(result.kind) then
-      s := script[m].slice;
-      switch script[m].op
-        case INC:
-          if value[s] < MESSAGES then value[s] := value[s] + 1; end;
-          if value[s] = 1 & !isundefined(pending[s]) then
-            if want_release then
-              if found = k then result.kind := RELEASE; result.msg := pending[s]; result.data := pending[s]; end;
-              found := found + 1;
-            end;
-            undefine pending[s];
-          end;
-        case POST:
-          if !isundefined(no_handle[m]) & no_handle[m] then
-            if !want_release then
-              if found = k then result.kind := COMPLETION; result.msg := m; result.value := 4; end;
-              found := found + 1;
-            end;
-          elsif value[s] >= script[m].threshold then
-            if found = k then
-              result.msg := m;
-              if want_release then result.kind := RELEASE; result.data := m;
-              else result.kind := COMPLETION; result.value := 1; end;
-            end;
-            found := found + 1;
-          else
-            if !want_release then
-              if found = k then
-                result.kind := COMPLETION; result.msg := m;
-                if isundefined(pending[s]) then result.value := 0; else result.value := 2; end;
-              end;
-              found := found + 1;
-            end;
-            if isundefined(pending[s]) then pending[s] := m; end;
-          end;
-        case READ:
-          if !want_release then
-            if found = k then result.kind := COUNTER; result.msg := m; result.value := value[s]; end;
-            found := found + 1;
-          end;
+      contract_step(m, value, pending, release, reply);
+      if want_release & !isundefined(release.kind) then
+        if found = k then result := release; end;
+        found := found + 1;
+      end;
+      if !want_release & !isundefined(reply.kind) then
+        if found = k then result := reply; end;
+        found := found + 1;
       end;
     end;
   end;
+end;
+
+-- A stored POST that a CANCEL of this session's stream removes.
+function removed(post: MessageId): boolean;
+var
+  value:   Values;
+  pending: Pendings;
+  release: Outbound;
+  reply:   Outbound;
+begin
+  for i: SliceId do value[i] := 0; undefine pending[i]; end;
+  for m := 0 to MESSAGES - 1 do
+    if m >= epoch & m < generated then
+      if script[m].op = CANCEL & !isundefined(pending[script[m].slice])
+         & pending[script[m].slice] = post then
+        return true;
+      end;
+      contract_step(m, value, pending, release, reply);
+    end;
+  end;
+  return false;
 end;
 
 function reference_count(want_release: boolean): Count;
@@ -734,7 +809,7 @@ end;
 -- RULES: FAULTS ON THE ENGINE SIDE
 
 rule "rx reset or partner clock loss"
-  faults < FAULTS & !link[ENGINE].rx_reset
+  RX_RESET & faults < FAULTS & !link[ENGINE].rx_reset
 ==>
 begin
   faults := faults + 1;
@@ -751,7 +826,7 @@ begin
 end;
 
 rule "tx reset"
-  faults < FAULTS & !link[ENGINE].tx_reset
+  TX_RESET & faults < FAULTS & !link[ENGINE].tx_reset
 ==>
 begin
   faults := faults + 1;
@@ -794,7 +869,7 @@ begin
   undefine tx_queue;
   removal_ack := 0;
   next_abs := 0;
-  for h: Handle do free[h] := true; give_back[h] := false; end;
+  for h: Handle do free[h] := true; dead[h] := false; give_back[h] := false; end;
   undefine owner;
   undefine write_queue;
   undefine read_queue;
@@ -806,13 +881,16 @@ begin
     undefine slice[i].ingress;
     undefine slice[i].releases;
     undefine slice[i].replies;
+    slice[i].returns := 0;
+    undefine slice[i].return_queue;
+    undefine slice[i].scrub;
   end;
 end;
 
 -- The engine reset is held until every queue toward and from the engine
 -- has been flushed, then the link comes up with a new session.
 rule "engine reset"
-  faults < FAULTS & link[ENGINE].session < SESSIONS - 1
+  ENGINE_RESET & faults < FAULTS & link[ENGINE].session < SESSIONS - 1
 ==>
 begin
   faults := faults + 1;
@@ -917,7 +995,7 @@ begin
     chosen := false;
     for h: Handle do
       if !chosen & free[h] then
-        assert isundefined(owner[h]) "free handle still owned";
+        assert holders(h) = 0 "free handle offered while held";
         chosen := true;
         free[h] := false;
         owner[h] := m;
@@ -941,10 +1019,21 @@ end;
 
 -- RULES: SLICES
 
+-- Every counter of a slice here is counter 0 of its slice, so a dead entry
+-- of the slice is one of the CANCEL's own counter.
+function holds_dead(i: SliceId): boolean;
+begin
+  return exists h: Handle do dead[h] & script[owner[h]].slice = i end;
+end;
+
+-- A CANCEL whose counter still has dead entries waits for the scrubber, as
+-- it does behind hold steps in the RTL, because the counter has one
+-- generation bit.
 ruleset i: SliceId do
   rule "slice processes a message"
-    !isundefined(slice[i].ingress.abs)
+    !isundefined(slice[i].ingress.abs) & isundefined(slice[i].scrub)
     & isundefined(slice[i].releases.abs) & isundefined(slice[i].replies.abs)
+    & (script[slice[i].ingress.msg].op != CANCEL | !holds_dead(i))
   ==>
   var
     message: SliceMessage;
@@ -986,6 +1075,15 @@ ruleset i: SliceId do
 
       case READ:
         reply.value := slice[i].value;
+
+      case CANCEL:
+        reply.value := 0;
+        if !isundefined(slice[i].pending) then
+          dead[slice[i].pending_handle] := true;
+          undefine slice[i].pending;
+          undefine slice[i].pending_handle;
+          reply.value := 1;
+        end;
     end;
 
     slice[i].replies := reply;
@@ -993,7 +1091,46 @@ ruleset i: SliceId do
   end;
 end;
 
+-- RULES: RECLAIM
+
+procedure push_return(i: SliceId; h: Handle);
+begin
+  slice[i].return_queue[slice[i].returns] := h;
+  slice[i].returns := slice[i].returns + 1;
+end;
+
+-- The scrubber may reach a removed entry at any time after the CANCEL,
+-- although the RTL paces its steps by the slice's messages. With the return
+-- queue full the step waits in S6 and holds the slice's messages behind it.
+ruleset h: Handle do
+  rule "scrub step reclaims a removed entry"
+    dead[h] & isundefined(slice[script[owner[h]].slice].scrub)
+  ==>
+  var i: SliceId;
+  begin
+    i := script[owner[h]].slice;
+    dead[h] := false;
+    if slice[i].returns < RETURN_SLOTS then push_return(i, h); else slice[i].scrub := h; end;
+  end;
+end;
+
+ruleset i: SliceId do
+  rule "waiting scrub step queues its handle"
+    !isundefined(slice[i].scrub) & slice[i].returns < RETURN_SLOTS
+  ==>
+  begin
+    push_return(i, slice[i].scrub);
+    undefine slice[i].scrub;
+  end;
+end;
+
 -- RULES: ARBITER
+
+procedure give_back_handle(h: Handle);
+begin
+  assert !free[h] & !give_back[h] "handle returned twice";
+  give_back[h] := true;
+end;
 
 -- Record FIFO heads leave in serial-number order, each only when it is
 -- before the other slice's horizon.
@@ -1041,6 +1178,7 @@ ruleset i: SliceId do
   ==>
   begin
     check_oldest(i, slice[i].releases.abs, true);
+    assert !removed(slice[i].releases.post) "removed command released";
     read_queue := slice[i].releases;
     undefine slice[i].releases;
   end;
@@ -1055,29 +1193,61 @@ ruleset i: SliceId do
     undefine o;
     o.msg := slice[i].replies.msg;
     o.value := slice[i].replies.value;
-    if script[o.msg].op = READ then o.kind := COUNTER; else o.kind := COMPLETION; end;
-    if !isundefined(slice[i].replies.handle) then give_back[slice[i].replies.handle] := true; end;
+    switch script[o.msg].op
+      case READ:   o.kind := COUNTER;
+      case CANCEL: o.kind := CANCELLED;
+      else         o.kind := COMPLETION;
+    end;
+    if !isundefined(slice[i].replies.handle) then give_back_handle(slice[i].replies.handle); end;
     tx_queue[tx_count] := o;
     tx_count := tx_count + 1;
     undefine slice[i].replies;
   end;
 end;
 
+-- The reclaim buffer and the df stage are left out, and a reclaimed handle
+-- does not wait for a rejected POST's handle on df. The store therefore
+-- sees the two kinds of return in every order.
+ruleset i: SliceId do
+  rule "arbiter returns a reclaimed handle"
+    slice[i].returns > 0
+  ==>
+  begin
+    give_back_handle(slice[i].return_queue[0]);
+    for j := 0 to RETURN_SLOTS - 1 do
+      if j + 1 < slice[i].returns then
+        slice[i].return_queue[j] := slice[i].return_queue[j + 1];
+      else
+        undefine slice[i].return_queue[j];
+      end;
+    end;
+    slice[i].returns := slice[i].returns - 1;
+  end;
+end;
+
 -- RULES: DESCRIPTOR STORE AND EGRESS
 
+-- A handle parked for this write goes to the free list in the same step.
 rule "descriptor write completes"
   !isundefined(write_queue.handle)
 ==>
+var h: Handle;
 begin
-  assert isundefined(read_queue.handle) | read_queue.handle != write_queue.handle
+  h := write_queue.handle;
+  assert isundefined(read_queue.handle) | read_queue.handle != h
          | read_queue.post = write_queue.data
     "slot rewritten while a read of it is queued";
-  slot[write_queue.handle] := write_queue.data;
+  slot[h] := write_queue.data;
   undefine write_queue;
+  if give_back[h] then
+    give_back[h] := false;
+    free[h] := true;
+    undefine owner[h];
+  end;
 end;
 
 -- Reads go ahead of queued writes and are served from the write queue when
--- their handle is still there.
+-- their handle is still there. The handle then waits for the write.
 rule "descriptor read completes"
   !isundefined(read_queue.handle) & isundefined(read_out.kind)
 ==>
@@ -1087,18 +1257,20 @@ begin
   assert !free[h] & owner[h] = read_queue.post "release of a handle it does not own";
   read_out.kind := RELEASE;
   read_out.msg := read_queue.post;
+  undefine read_queue;
   if !isundefined(write_queue.handle) & write_queue.handle = h then
     read_out.data := write_queue.data;
+    give_back_handle(h);
   else
     read_out.data := slot[h];
+    free[h] := true;
+    undefine owner[h];
   end;
-  free[h] := true;
-  undefine owner[h];
-  undefine read_queue;
 end;
 
+-- A returned handle reaches the free list only after its descriptor write.
 ruleset h: Handle do
-  rule "rejected post returns its handle"
+  rule "returned handle reaches the free list"
     give_back[h] & (isundefined(write_queue.handle) | write_queue.handle != h)
   ==>
   begin
@@ -1126,10 +1298,22 @@ begin
          & replies_checked = reference_count(false);
 end;
 
--- A run that has delivered everything may stop, so only a stop short of
--- that counts as a deadlock.
+-- Every handle is back in the free list but those of pending commands.
+function settled(): boolean;
+begin
+  for h: Handle do
+    if !free[h] & !(exists i: SliceId do
+                      !isundefined(slice[i].pending_handle) & slice[i].pending_handle = h end) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- A run that has delivered everything and returned its handles may stop, so
+-- only a stop short of that counts as a deadlock.
 rule "run complete"
-  wire[ENGINE].count = 0 & wire[PARTNER].count = 0 & delivered()
+  wire[ENGINE].count = 0 & wire[PARTNER].count = 0 & delivered() & settled()
 ==>
 begin
 end;
@@ -1137,8 +1321,9 @@ end;
 -- START
 
 -- POST on counter 0 waits for its INC, POST on counter 1 is released at
--- once, and READ returns two words. The partner has every message of the
--- run queued from the start, so only the link paces it.
+-- once, READ returns two words, and CANCEL removes counter 0's command. The
+-- partner has every message of the run queued from the start, so only the
+-- link paces it.
 procedure choose(var next: Scripted; choice: Choice);
 begin
   undefine next;
@@ -1147,18 +1332,58 @@ begin
     case 1: next.op := INC;  next.slice := 0;
     case 2: next.op := POST; next.slice := 1; next.threshold := 0;
     case 3: next.op := READ; next.slice := 1;
+    case 4: next.op := CANCEL; next.slice := 0;
   end;
+end;
+
+function has_cancel(number: ScriptNumber): boolean;
+var rest: ScriptNumber;
+begin
+  rest := number;
+  for m: MessageId do
+    if rest % 5 = 4 then return true; end;
+    rest := rest / 5;
+  end;
+  return false;
+end;
+
+-- Scripts 0 to 4^MESSAGES - 1 hold no CANCEL and keep the numbers of
+-- release 1.0, with message m in base-4 digit m. The scripts with a CANCEL
+-- follow, in the order of their base-5 numbers.
+procedure unpack(number: ScriptNumber);
+var
+  plain:     ScriptNumber;
+  rest:      ScriptNumber;
+  base:      2..5;
+  candidate: ScriptNumber;
+  skipped:   ScriptNumber;
+begin
+  plain := 1;
+  for m: MessageId do plain := plain * 4; end;
+  if number < plain then
+    rest := number;
+    base := 4;
+  else
+    candidate := 0;
+    skipped := 0;
+    while !has_cancel(candidate) | skipped < number - plain do
+      if has_cancel(candidate) then skipped := skipped + 1; end;
+      candidate := candidate + 1;
+    end;
+    rest := candidate;
+    base := 5;
+  end;
+  for m: MessageId do
+    choose(script[m], rest % base);
+    rest := rest / base;
+  end;
+  assert rest = 0 "no script of that number";
 end;
 
 ruleset number: SCRIPT_FIRST..SCRIPT_LAST do
 startstate
-var rest: 0..SCRIPTS-1;
 begin
-  rest := number;
-  for m: MessageId do
-    choose(script[m], rest % 4);
-    rest := rest / 4;
-  end;
+  unpack(number);
   for s: Side do
     undefine link[s];
     link[s].state := TRAINING;
@@ -1196,18 +1421,20 @@ end;
 
 -- PROPERTIES
 
-invariant "handles owned once"
+invariant "every handle held once or free"
   forall h: Handle do
-    free[h] -> (isundefined(owner[h]) & !give_back[h])
+    (free[h] -> (isundefined(owner[h]) & holders(h) = 0
+                 & (isundefined(write_queue.handle) | write_queue.handle != h)))
+    & (!free[h] -> (!isundefined(owner[h]) & holders(h) = 1))
   end;
 
 invariant "live window within the serial-number range"
   next_abs - oldest_live() < SEQ_HALF;
 
 -- Every result the partner is owed in this session arrives once the
--- partner has sent everything and drained.
-liveness "every owed result is delivered"
-  !PROVE_LIVE | delivered();
+-- partner has sent everything and drained, and every reclaim returns.
+liveness "every owed result is delivered and every handle returned"
+  !PROVE_LIVE | (delivered() & settled());
 
 -- COVERAGE, each reached at least once or the run fails
 
@@ -1227,25 +1454,61 @@ cover "post finds no handle"
   !COVER_TRAFFIC | (exists m: MessageId do !isundefined(no_handle[m]) & no_handle[m] end);
 
 cover "tx reset while the removal indication crosses"
-  FAULTS = 0 | (link[ENGINE].tx_reset & removal_ack < link[ENGINE].peer_ack);
+  FAULTS = 0 | !COVER_FAULTS | !TX_RESET | (link[ENGINE].tx_reset & removal_ack < link[ENGINE].peer_ack);
 
 cover "tx reset cuts a message"
-  FAULTS = 0 | (link[ENGINE].tx_reset & !isundefined(link[PARTNER].partial.length));
+  FAULTS = 0 | !COVER_FAULTS | !TX_RESET | (link[ENGINE].tx_reset & !isundefined(link[PARTNER].partial.length));
 
 cover "rx reset while the partner holds credit"
-  FAULTS = 0 | (link[ENGINE].rx_reset & link[PARTNER].state = SENDING
+  FAULTS = 0 | !COVER_FAULTS | !RX_RESET | (link[ENGINE].rx_reset & link[PARTNER].state = SENDING
                 & link[PARTNER].peer_limit > link[PARTNER].sent);
 
 cover "new engine session renumbers unacknowledged messages"
-  FAULTS = 0 | (link[ENGINE].session = 1 & epoch > 0);
+  FAULTS = 0 | !COVER_FAULTS | !ENGINE_RESET | (link[ENGINE].session = 1 & epoch > 0);
 
 cover "accept returned high from an earlier link-up while the engine opens"
-  FAULTS = 0 | !ACCEPT_ORDER | (link[ENGINE].state = OPENING & !link[ENGINE].accept & link[ENGINE].acknowledged);
+  FAULTS = 0 | !COVER_FAULTS | !ACCEPT_ORDER | (link[ENGINE].state = OPENING & !link[ENGINE].accept & link[ENGINE].acknowledged);
 
 cover "partner's LINKUP with up set reaches the engine before its receiver accepts"
   !COVER_TRAFFIC | !ACCEPT_ORDER | (link[ENGINE].state = OPENING & !link[ENGINE].accepting & wire[PARTNER].count > 0
   & wire[PARTNER].words[0].kind = LINKUP & wire[PARTNER].words[0].up);
 
 cover "configured engine moves off the session that the partner echoes"
-  FAULTS = 0 | !RECONFIGURE | !CONFIG_SESSION
+  FAULTS = 0 | !COVER_FAULTS | !RECONFIGURE | !CONFIG_SESSION
   | (reconfigured & link[ENGINE].session = 1 & link[PARTNER].peer_session = 1 & epoch > 0);
+
+cover "reclaimed handle queued while its descriptor write is queued"
+  !COVER_CANCEL | (exists i: SliceId do
+    slice[i].returns > 0 & !isundefined(write_queue.handle)
+    & write_queue.handle = slice[i].return_queue[0] end);
+
+cover "CANCELLED waits behind an older reply of the other slice"
+  !COVER_CANCEL | (!isundefined(slice[0].replies.abs) & !isundefined(slice[1].replies.abs)
+                   & script[slice[0].replies.msg].op = CANCEL
+                   & slice[1].replies.abs < slice[0].replies.abs);
+
+cover "reclaimed handle taken by a new post"
+  !COVER_CANCEL | (!isundefined(write_queue.handle) & !isundefined(slot[write_queue.handle])
+                   & removed(slot[write_queue.handle]));
+
+cover "CANCEL completes while an earlier release of its counter is queued"
+  !COVER_CANCEL_LAST | (!isundefined(slice[0].replies.abs) & script[slice[0].replies.msg].op = CANCEL
+                   & !isundefined(read_queue.abs) & script[read_queue.post].slice = 0);
+
+cover "CANCEL waits for the scrubber"
+  !COVER_CANCEL_LAST | (!isundefined(slice[0].ingress.abs) & script[slice[0].ingress.msg].op = CANCEL
+                   & holds_dead(0));
+
+cover "tx reset while a CANCELLED is retained"
+  !COVER_CANCEL_FAULTS | !TX_RESET
+  | (link[ENGINE].tx_reset & exists j: 0..TX_SLOTS-1 do j < tx_count & tx_queue[j].kind = CANCELLED end);
+
+cover "rx reset while a removed entry waits for the scrubber"
+  !COVER_CANCEL_FAULTS | !RX_RESET | (link[ENGINE].rx_reset & exists h: Handle do dead[h] end);
+
+cover "new engine session renumbers an unacknowledged CANCEL"
+  !COVER_CANCEL_FAULTS | !ENGINE_RESET
+  | (link[ENGINE].session = 1 & epoch > 0 & exists m: MessageId do m >= epoch & script[m].op = CANCEL end);
+
+cover "scrub step waits for return queue room"
+  !COVER_HOLD | (exists i: SliceId do !isundefined(slice[i].scrub) end);

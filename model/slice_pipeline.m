@@ -16,8 +16,25 @@ const
   DEBT_FACTOR:   1;     -- 4 in the RTL
   WALK_OVERHEAD: 0;     -- cycles of a walk beyond its visits, 2 in the RTL
   DEBT_LIMIT:    2;     -- saturation, 8,191 in the RTL
-  CHOICES:       7;     -- message kinds, see choose
+  CHOICES:       9;     -- message kinds, see choose
   CHOICE_MASK:   127;   -- kinds offered in this run, one bit each
+  DEAD_ENTRIES:  2;
+  SCRUB_PERIOD:  2;     -- 8 in the RTL
+  RETURN_DEPTH:  1;     -- 8 in the RTL
+  DRAIN_LIMIT:   18;    -- steps of one pass and the bucket in progress, (BUCKETS + 1) (WAYS + ENTRIES + 2)
+
+  -- Each of these can be turned off to replay the fault that it answers.
+  COUNT_AT_S6:   true;  -- a CANCEL takes P and the generation in S6, not in S2 (C1)
+  WALK_TRACKING: true;  -- a walk keeps the scrubber's chain position
+  ACTIVE_HOLD:   true;  -- a CANCEL behind the last step keeps the scrubber active
+  WAY_GEN:       true;  -- a way compare includes the generation
+  CANCEL_BYPASS: true;  -- S5 takes the generation of a CANCEL completing in S6
+  STEP_SKIP:     false; -- a periodic step is skipped while count walks are refused
+
+  COVER_TRAFFIC: true;  -- require the traffic collisions below to be reached
+  COVER_CANCEL:  false; -- and the CANCEL collisions
+  COVER_CHAIN:   false; -- and the scrubber's chain phase
+  COVER_CANCEL_WALK: false; -- and a CANCEL behind a walk of its counter
 
 -- TYPES
 
@@ -30,13 +47,16 @@ type
   EntryId:    0..ENTRIES-1;
   EntryCount: 0..ENTRIES;
   Value:      0..MESSAGES;
+  Pending:    0..MESSAGES;
+  Gen:        0..1;
+  DeadId:     0..DEAD_ENTRIES-1;
   Stamp:      0..STAMP_MOD-1;
   FilterBit:  0..FILTER_BITS-1;
   Debt:       0..DEBT_LIMIT;
   Status:     0..5;
   Choice:     0..CHOICES;       -- CHOICES is no message
 
-  Op: enum {INC, POST, READ};
+  Op: enum {INC, POST, READ, CANCEL};
 
   Message: record
     op:        Op;
@@ -51,6 +71,7 @@ type
     threshold: Value;
     stamp:     Stamp;
     handle:    MessageId;       -- the post's own number
+    gen:       Gen;
   end;
 
   Row: record
@@ -67,11 +88,14 @@ type
     threshold: Value;
     stamp:     Stamp;
     handle:    MessageId;
+    gen:       Gen;
   end;
 
   CounterRow: record
-    value: Value;
-    stamp: Stamp;
+    value:   Value;
+    stamp:   Stamp;
+    gen:     Gen;
+    pending: Pending;
   end;
 
   -- a message in S2 to S6, with what the earlier stages found
@@ -81,14 +105,18 @@ type
     stamp:     Stamp;           -- counter's next stamp
     immediate: boolean;
     key:       Value;           -- key threshold
+    gen:       Gen;
+    pending:   Pending;
     bucket:    BucketId;
     reads:     boolean;         -- reads and writes a bucket row
+    step:      boolean;         -- a scrub step, with no id
+    hold:      boolean;         -- a hold step
   end;
 
   Walk:    enum {NO_WALK, FULL, REFILL, COUNT};
   Phase:   enum {START, STEP, FINISH};
   Outcome: enum {RELEASE_WAYS, REPLY_VALUE, NO_HANDLE, IMMEDIATE, FANOUT, STORE, CHAIN_FULL, APPEND,
-                 WALK_LIMIT};
+                 WALK_LIMIT, REPLY_CANCEL, ROW_STEP, CHAIN_STEP, SKIPPED};
 
   Last: record
     message:  Staged;
@@ -114,6 +142,15 @@ type
     pending_way:     WayId;     -- way refilled by the step
     pending_entry:   Entry;
     pending_row:     Row;       -- row as S5 compared it, for the matched ways
+    pending_reclaim: Entry;     -- dead chain entry of a chain step
+    -- scrub steps
+    dead:     DeadId;           -- dead table entry of the reclaim
+    live:     boolean;          -- the chain step had an entry to visit
+    tail:     boolean;          -- and it was the chain's tail
+    -- a message's walk of the bucket in the scrubber's chain phase
+    passed:   boolean;          -- the walk has reached the cursor
+    offset:   EntryCount;       -- entries visited from the cursor on
+    left:     EntryCount;       -- scrubber's entries left at the walk's start
   end;
 
   ReleaseRecord: record
@@ -125,7 +162,7 @@ type
 
   ReplyRecord: record
     sequence: MessageId;
-    kind:     0..1;             -- 0 completion, 1 counter value
+    kind:     0..2;             -- 0 completion, 1 counter value, 2 cancel
     status:   Status;
     value:    Value;
   end;
@@ -147,6 +184,15 @@ type
     reply_count: MessageNum;
     debt:     Debt;
   end;
+
+  DeadEntry: record
+    valid:   boolean;
+    counter: CounterId;
+    gen:     Gen;
+    left:    Pending;           -- dead entries still stored
+  end;
+
+  PostState: enum {NOT_STORED, LIVE, QUEUED, DEAD, RETURNED};
 
 -- STATE
 
@@ -193,6 +239,28 @@ var
   releases_checked: MessageNum;
   replies_checked:  MessageNum;
 
+  -- cancel
+  dead:           array [DeadId] of DeadEntry;
+  return_count:   0..RETURN_DEPTH;
+  scrub_active:   boolean;
+  scrub_bucket:   BucketId;
+  scrub_chain:    boolean;      -- chain phase
+  scrub_cursor:   EntryId;
+  scrub_kept:     EntryId;      -- last kept entry
+  scrub_left:     EntryCount;
+  scrub_revisit:  boolean;
+  message_count:  0..SCRUB_PERIOD-1;
+  step_owed:      boolean;
+  unpaced_steps:  0..DRAIN_LIMIT; -- hold and drain steps since the last pop
+
+  -- order contract, one message at a time as each enters S6
+  contract_value: array [CounterId] of Value;
+  contract_stamp: array [CounterId] of Stamp;
+  contract_gen:   array [CounterId] of Gen;
+  post_state:     array [MessageId] of PostState;
+  post_trigger:   array [MessageId] of MessageId;
+  post_stamp:     array [MessageId] of Stamp;
+
 -- FUNCTIONS
 
 function bucket_of(counter: CounterId; key: Value): BucketId;
@@ -233,6 +301,17 @@ begin
   return e.counter = counter & e.threshold = key;
 end;
 
+-- key compares of the slice, which see live entries only
+function live_way(w: Way; counter: CounterId; key: Value; gen: Gen): boolean;
+begin
+  return same_key(w, counter, key) & (!WAY_GEN | w.gen = gen);
+end;
+
+function live_entry(e: Entry; counter: CounterId; key: Value; gen: Gen): boolean;
+begin
+  return entry_key(e, counter, key) & e.gen = gen;
+end;
+
 function free_way(r: Row): boolean;
 begin
   return exists w: WayId do !r.way[w].valid end;
@@ -254,6 +333,7 @@ begin
   r.way[w].threshold := e.threshold;
   r.way[w].stamp := e.stamp;
   r.way[w].handle := e.handle;
+  r.way[w].gen := e.gen;
   r.older01 := (w = 1);
 end;
 
@@ -266,6 +346,32 @@ end;
 function staged_counter(s: Staged): CounterId;
 begin
   return script[s.id].counter;
+end;
+
+-- a stage holds a message or a step
+function occupied(s: Staged): boolean;
+begin
+  return !isundefined(s.step);
+end;
+
+function is_step(s: Staged): boolean;
+begin
+  return !isundefined(s.step) & s.step;
+end;
+
+function on_counter(s: Staged; c: CounterId): boolean;
+begin
+  return !isundefined(s.id) & script[s.id].counter = c;
+end;
+
+function is_cancel(s: Staged): boolean;
+begin
+  return !isundefined(s.id) & script[s.id].op = CANCEL;
+end;
+
+function on_counter_cancel(s: Staged; c: CounterId): boolean;
+begin
+  return is_cancel(s) & script[s.id].counter = c;
 end;
 
 -- walk debt
@@ -318,6 +424,7 @@ begin
   switch script[s.id].op
     case INC: return true;
     case READ: return false;
+    case CANCEL: return false;
   else
     return !script[s.id].no_handle & s.immediate;
   end;
@@ -330,6 +437,7 @@ begin
   switch script[s2.id].op
     case INC: return true;
     case READ: return false;
+    case CANCEL: return false;
   else
     return !script[s2.id].no_handle & !s2_settled;
   end;
@@ -388,6 +496,7 @@ begin
   e.threshold := w.threshold;
   e.stamp := w.stamp;
   e.handle := w.handle;
+  e.gen := w.gen;
   return e;
 end;
 
@@ -498,7 +607,7 @@ begin
             pay_debt(ref.debt);
           elsif m.threshold <= ref.value[m.counter] then
             e.counter := m.counter; e.threshold := m.threshold;
-            e.stamp := ref.stamp[m.counter]; e.handle := id;
+            e.stamp := ref.stamp[m.counter]; e.handle := id; e.gen := 0;
             ref_release(ref, id, e);
             ref_reply(ref, id, 0, 1, 0);
             pay_debt(ref.debt);
@@ -511,7 +620,7 @@ begin
               end;
               walk := r.length > 0 & filter_hit(r.filter, m.counter, m.threshold) & n + r.length >= FANOUT_LIMIT;
               e.counter := m.counter; e.threshold := m.threshold;
-              e.stamp := ref.stamp[m.counter]; e.handle := id;
+              e.stamp := ref.stamp[m.counter]; e.handle := id; e.gen := 0;
               if n >= FANOUT_LIMIT then
                 ref_reply(ref, id, 0, 3, 0);
                 pay_debt(ref.debt);
@@ -562,9 +671,10 @@ end;
 
 function pipeline_empty(): boolean;
 begin
-  return ingress_count = 0 & isundefined(s2.id) & isundefined(s3.id) & isundefined(s4.id)
-         & isundefined(s5.id) & isundefined(s6.message.id);
+  return ingress_count = 0 & !occupied(s2) & !occupied(s3) & !occupied(s4) & !occupied(s5)
+         & !occupied(s6.message) & !step_owed;
 end;
+
 
 -- With the pipeline empty, the tables, the chain key filters and the walk
 -- debt are the reference's, and every overflow entry is in one chain or in
@@ -633,6 +743,143 @@ begin
   return true;
 end;
 
+function live_count(c: CounterId): Pending;
+var n: Pending;
+begin
+  n := 0;
+  for h: MessageId do
+    if post_state[h] = LIVE then
+      if script[h].counter = c then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+function live_key_count(c: CounterId; t: Value): Pending;
+var n: Pending;
+begin
+  n := 0;
+  for h: MessageId do
+    if post_state[h] = LIVE then
+      if script[h].counter = c & script[h].threshold = t then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+function dead_index(c: CounterId; g: Gen; var d: DeadId): boolean;
+begin
+  for i: DeadId do
+    if dead[i].valid then
+      if dead[i].counter = c & dead[i].gen = g then d := i; return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function dead_empty(): boolean;
+begin
+  return forall i: DeadId do !dead[i].valid end;
+end;
+
+-- With S6 empty, every stored command is live or counted dead. Each live
+-- command is stored once, each dead table count equals the dead entries
+-- stored, every P equals its counter's live commands, and every overflow
+-- entry is in one chain or in the pool.
+function storage_agrees(): boolean;
+var
+  seen: array [MessageId] of 0..WAYS*BUCKETS+ENTRIES;
+  dead_seen: array [DeadId] of 0..WAYS*BUCKETS+ENTRIES;
+  in_chain: array [EntryId] of 0..ENTRIES+1;
+  e: EntryId;
+  p: EntryId;
+  d: DeadId;
+  total: 0..ENTRIES*BUCKETS;
+  x: Entry;
+begin
+  for h: MessageId do seen[h] := 0; end;
+  for i: DeadId do dead_seen[i] := 0; end;
+  for i: EntryId do in_chain[i] := 0; end;
+  total := 0;
+  for b: BucketId do
+    alias r: buckets[b] do
+      for w: WayId do
+        if r.way[w].valid then
+          x := way_entry(r.way[w]);
+          seen[x.handle] := seen[x.handle] + 1;
+          if post_state[x.handle] = LIVE & x.gen = counters[x.counter].gen then
+          elsif post_state[x.handle] = DEAD & dead_index(x.counter, x.gen, d) then
+            dead_seen[d] := dead_seen[d] + 1;
+          else
+            return false;
+          end;
+          if x.counter != script[x.handle].counter | x.threshold != script[x.handle].threshold then return false; end;
+        end;
+      end;
+      if r.length > 0 then e := r.head; end;
+      for i: EntryId do
+        if i < r.length then
+          x := entries[e];
+          seen[x.handle] := seen[x.handle] + 1;
+          in_chain[e] := in_chain[e] + 1;
+          if post_state[x.handle] = LIVE & x.gen = counters[x.counter].gen then
+          elsif post_state[x.handle] = DEAD & dead_index(x.counter, x.gen, d) then
+            dead_seen[d] := dead_seen[d] + 1;
+          else
+            return false;
+          end;
+          if x.counter != script[x.handle].counter | x.threshold != script[x.handle].threshold then return false; end;
+          if !filter_hit(r.filter, x.counter, x.threshold) then return false; end;
+          if i + 1 = r.length then
+            if r.tail != e then return false; end;
+          else
+            e := links[e];
+          end;
+        end;
+      end;
+      total := total + r.length;
+    end;
+  end;
+  for h: MessageId do
+    if (post_state[h] = LIVE | post_state[h] = DEAD) != (seen[h] = 1) then return false; end;
+    if seen[h] > 1 then return false; end;
+  end;
+  for i: DeadId do
+    if dead[i].valid then
+      if dead[i].left != dead_seen[i] then return false; end;
+      for j: DeadId do
+        if j != i & dead[j].valid then
+          if dead[j].counter = dead[i].counter then return false; end;
+        end;
+      end;
+    end;
+  end;
+  for c: CounterId do
+    if counters[c].pending != live_count(c) | counters[c].gen != contract_gen[c]
+       | counters[c].value != contract_value[c] | counters[c].stamp != contract_stamp[c] then
+      return false;
+    end;
+  end;
+  if pool_count + total != ENTRIES then return false; end;
+  p := pool_head;
+  for i: EntryId do
+    if i < pool_count then
+      in_chain[pool_rows[p]] := in_chain[pool_rows[p]] + 1;
+      p := (p + 1) % ENTRIES;
+    end;
+  end;
+  for i: EntryId do
+    if in_chain[i] != 1 then return false; end;
+  end;
+  return true;
+end;
+
+-- At the end of a run nothing is owed: no release and no reclaim.
+function contract_settled(): boolean;
+begin
+  return dead_empty() & forall h: MessageId do post_state[h] != QUEUED & post_state[h] != DEAD end;
+end;
+
 function delivered_all(): boolean;
 var ref: Reference;
 begin
@@ -653,7 +900,7 @@ begin
   release_count := release_count + 1;
 end;
 
-procedure push_reply(sequence: MessageId; kind: 0..1; status: Status; value: Value);
+procedure push_reply(sequence: MessageId; kind: 0..2; status: Status; value: Value);
 begin
   assert reply_count < REPLY_DEPTH "reply FIFO overrun";
   reply_fifo[reply_count].sequence := sequence;
@@ -672,6 +919,106 @@ begin
   pool_write := true;
 end;
 
+-- A reclaim returns a removed command's handle once and lowers its dead
+-- table count, which frees the entry at zero.
+procedure reclaim(e: Entry; d: DeadId);
+begin
+  assert return_count < RETURN_DEPTH "return queue overrun";
+  assert post_state[e.handle] != LIVE "live command reclaimed";
+  assert post_state[e.handle] = DEAD "handle returned twice";
+  assert dead[d].valid & dead[d].counter = e.counter & dead[d].gen = e.gen
+         "reclaim lowers another dead table entry";
+  post_state[e.handle] := RETURNED;
+  return_count := return_count + 1;
+  if dead[d].left = 1 then
+    undefine dead[d];
+    dead[d].valid := false;
+  else
+    dead[d].left := dead[d].left - 1;
+  end;
+end;
+
+-- ORDER CONTRACT
+-- Each message is applied as it enters S6, when every earlier one has
+-- completed there, and a POST's store as it completes.
+procedure contract_enter(s: Staged);
+var
+  m: Message;
+  live: Pending;
+begin
+  m := script[s.id];
+  live := live_count(m.counter);
+  assert s.pending = live "pending count differs from the counter's live commands";
+  assert s.gen = contract_gen[m.counter] "generation differs from the counter's";
+  switch m.op
+    case INC:
+      if contract_value[m.counter] < MESSAGES then
+        contract_value[m.counter] := contract_value[m.counter] + 1;
+      end;
+      assert s.value = contract_value[m.counter] "counter value differs";
+      for h: MessageId do
+        if post_state[h] = LIVE then
+          if script[h].counter = m.counter & script[h].threshold = s.value then
+            post_state[h] := QUEUED;
+            post_trigger[h] := s.id;
+          end;
+        end;
+      end;
+    case POST:
+      assert s.immediate = (m.threshold <= contract_value[m.counter])
+             "POST judged immediate against another value";
+      if s.immediate & !m.no_handle then
+        assert s.stamp = contract_stamp[m.counter] "stamp differs";
+        post_state[s.id] := QUEUED;
+        post_trigger[s.id] := s.id;
+        post_stamp[s.id] := s.stamp;
+      end;
+    case READ:
+      assert s.value = contract_value[m.counter] "counter value differs";
+    case CANCEL:
+      for h: MessageId do
+        if post_state[h] = LIVE then
+          if script[h].counter = m.counter then post_state[h] := DEAD; end;
+        end;
+      end;
+      if live > 0 then contract_gen[m.counter] := 1 - contract_gen[m.counter]; end;
+  end;
+end;
+
+-- The fan-out limit counts live commands only, and every other status of a
+-- stored or rejected POST is left to the slice.
+procedure contract_post(s: Staged; stored: boolean; status: Status);
+var m: Message;
+begin
+  m := script[s.id];
+  if status = 0 | status = 2 | status = 3 then
+    assert (status = 3) = (live_key_count(m.counter, m.threshold) >= FANOUT_LIMIT)
+           "fan-out limit applied to other than the live commands";
+  end;
+  if stored then
+    assert s.stamp = contract_stamp[m.counter] "stamp differs";
+    post_state[s.id] := LIVE;
+    post_stamp[s.id] := s.stamp;
+    contract_stamp[m.counter] := (contract_stamp[m.counter] + 1) % STAMP_MOD;
+  end;
+end;
+
+procedure contract_pop(r: ReleaseRecord);
+var h: MessageId;
+begin
+  h := r.handle;
+  assert post_state[h] != DEAD & post_state[h] != RETURNED "removed or returned command released";
+  assert post_state[h] = QUEUED "release that the order contract does not make";
+  assert r.trigger = post_trigger[h] & r.stamp = post_stamp[h] & r.counter = script[h].counter
+         "release carries the wrong trigger, stamp or counter";
+  for g: MessageId do
+    if post_state[g] = QUEUED & g != h then
+      assert post_trigger[g] > r.trigger | (post_trigger[g] = r.trigger & g > h) "release out of order";
+    end;
+  end;
+  post_state[h] := RETURNED;
+end;
+
 -- MESSAGE KINDS
 
 function offered(choice: Choice): boolean;
@@ -682,6 +1029,13 @@ begin
     if i <= choice then mask := mask / 2; end;
   end;
   return mask % 2 = 1;
+end;
+
+-- CANCEL runs are checked against the order contract alone, because the
+-- storage policy's statuses then depend on the scrubber.
+function cancel_run(): boolean;
+begin
+  return offered(7) | offered(8);
 end;
 
 procedure choose(var m: Message; choice: Choice);
@@ -696,6 +1050,8 @@ begin
     case 4: m.op := POST; m.counter := 0; m.threshold := 1;
     case 5: m.op := READ; m.counter := 0;
     case 6: m.op := POST; m.counter := 1; m.threshold := 1; m.no_handle := true;
+    case 7: m.op := CANCEL; m.counter := 0;
+    case 8: m.op := CANCEL; m.counter := 1;
   end;
 end;
 
@@ -727,21 +1083,24 @@ begin
     case READ:
       x.outcome := REPLY_VALUE;
 
+    case CANCEL:
+      x.outcome := REPLY_CANCEL;
+
     case INC:
       x.outcome := RELEASE_WAYS;
       n := 0;
       for w: WayId do
-        if same_key(row.way[w], m.counter, s.key) then n := n + 1; end;
+        if live_way(row.way[w], m.counter, s.key, s.gen) then n := n + 1; end;
       end;
       if n = 2 then
         if row.older01 then x.first := 0; else x.first := 1; end;
       elsif n = 1 then
-        if same_key(row.way[0], m.counter, s.key) then x.first := 0; else x.first := 1; end;
+        if live_way(row.way[0], m.counter, s.key, s.gen) then x.first := 0; else x.first := 1; end;
       end;
       x.matches := n;
       -- the released ways are carried in pending_release order by way number
       for w: WayId do
-        if same_key(row.way[w], m.counter, s.key) then clear_way(x.row, w); end;
+        if live_way(row.way[w], m.counter, s.key, s.gen) then clear_way(x.row, w); end;
       end;
       if row.length > 0 & filter_hit(row.filter, m.counter, s.key) then x.walk := FULL;
       elsif row.length > 0 & n > 0 then x.walk := REFILL; end;
@@ -754,7 +1113,7 @@ begin
       else
         n := 0;
         for w: WayId do
-          if same_key(row.way[w], m.counter, s.key) then n := n + 1; end;
+          if live_way(row.way[w], m.counter, s.key, s.gen) then n := n + 1; end;
         end;
         if n >= FANOUT_LIMIT then
           x.outcome := FANOUT;
@@ -785,16 +1144,97 @@ begin
   return way_entry(row_before.way[(x.first + position) % WAYS]);
 end;
 
+-- SCRUB STEPS
+
+function in_chain(r: Row; x: EntryId): boolean;
+var e: EntryId;
+begin
+  if r.length > 0 then e := r.head; end;
+  for i: EntryId do
+    if i < r.length then
+      if e = x then return true; end;
+      if i + 1 < r.length then e := links[e]; end;
+    end;
+  end;
+  return false;
+end;
+
+-- A row step reclaims the lowest dead way of its bucket, and a chain step
+-- visits the scrubber's cursor entry.
+procedure decide_step(s: Staged; row: Row; var x: Last);
+var
+  found: boolean;
+  d: DeadId;
+begin
+  undefine x;
+  x.message := s;
+  x.phase := START;
+  x.walk := NO_WALK;
+  x.matches := 0;
+  x.row := row;
+  if scrub_chain then
+    x.outcome := CHAIN_STEP;
+    x.phase := STEP;
+    if !isundefined(scrub_cursor) then x.current := scrub_cursor; end;
+    if !isundefined(scrub_kept) then x.kept := scrub_kept; end;
+  else
+    x.outcome := ROW_STEP;
+    found := false;
+    for w: WayId do
+      if !found & row.way[w].valid then
+        if dead_index(row.way[w].counter, row.way[w].gen, d) then
+          found := true;
+          x.store := w;
+          x.dead := d;
+        end;
+      end;
+    end;
+    if found & row.length > 0 then
+      x.walk := REFILL;
+      x.matches := 1;
+      x.length := row.length;
+    end;
+  end;
+end;
+
+-- A row step with a refill holds S6 for two cycles more than a message and
+-- a chain step for one, and each extra cycle is charged as a walk's.
+procedure charge_step(var debt: Debt; cycles: 1..2);
+begin
+  if debt + DEBT_FACTOR * cycles > DEBT_LIMIT then
+    debt := DEBT_LIMIT;
+  else
+    debt := debt + DEBT_FACTOR * cycles;
+  end;
+end;
+
+function step_ahead(): boolean;
+begin
+  return is_step(s2) | is_step(s3) | is_step(s4) | is_step(s5);
+end;
+
+function cancels_ahead(): 0..5;
+var n: 0..5;
+begin
+  n := 0;
+  if is_cancel(s2) then n := n + 1; end;
+  if is_cancel(s3) then n := n + 1; end;
+  if is_cancel(s4) then n := n + 1; end;
+  if is_cancel(s5) then n := n + 1; end;
+  if is_cancel(s6.message) then n := n + 1; end;
+  return n;
+end;
+
 -- ENGINE CYCLE
 
 -- Downstream pops are judged on the FIFO heads at the start of the cycle,
 -- and room for a push on the counts at the start of the cycle.
-ruleset choice: Choice; pop_release: boolean; pop_reply: boolean do
+ruleset choice: Choice; pop_release: boolean; pop_reply: boolean; pop_return: boolean do
 rule "cycle"
   (choice = CHOICES | (generated < MESSAGES & ingress_count < INGRESS_DEPTH
                        & offered(choice)))
-  & (!pop_release | release_count > 0) & (!pop_reply | reply_count > 0)
-  & !(choice = CHOICES & !pop_release & !pop_reply & pipeline_empty())
+  & (!pop_release | release_count > 0) & (!pop_reply | reply_count > 0) & (!pop_return | return_count > 0)
+  & !(choice = CHOICES & !pop_release & !pop_reply & !pop_return & pipeline_empty())
 ==>
 var
   ref: Reference;
@@ -814,6 +1254,8 @@ var
   c:            CounterId;
   value:        Value;
   stamp:        Stamp;
+  gen:          Gen;
+  pending:      Pending;
   found:        boolean;
   -- writes of this cycle
   counter_write: boolean;   counter_row: CounterId;  counter_data: CounterRow;
@@ -834,6 +1276,17 @@ var
   oldest_release: MessageNum;
   settled: boolean;
   refused: boolean;
+  -- scrub steps and CANCELs
+  step_complete: boolean;
+  tracked:      boolean;
+  at_cursor:    boolean;
+  chain_ends:   boolean;
+  d:            DeadId;
+  head_cancel:  boolean;
+  cancel_fast:  boolean;
+  hold_inject:  boolean;
+  free_entries: 0..DEAD_ENTRIES;
+  has_counter:  boolean;
 begin
   release_room := RELEASE_DEPTH - release_count;
   reply_room := REPLY_DEPTH - reply_count;
@@ -841,6 +1294,7 @@ begin
   link_write := false; pool_write := false; pool_take := false;
   undefine counter_addr; undefine bucket_addr; undefine overflow_addr;
   complete := false;
+  step_complete := false;
   pending_pushed := false;
 
   -- HORIZON, the oldest message held in this cycle
@@ -865,18 +1319,47 @@ begin
   -- WALK REFUSAL
   -- S5 moves on only when S6 completes or is empty, so the refusal is judged
   -- on the debt that S6 leaves at this edge, not on the register.
-  if isundefined(s6.message.id) then refused := walk_debt > 0;
+  if is_step(s6.message) then refused := s6.walk != NO_WALK | s6.outcome = CHAIN_STEP | walk_debt > 0;
+  elsif isundefined(s6.message.id) then refused := walk_debt > 0;
   elsif s6.walk != NO_WALK then refused := true;
   else refused := walk_debt > 1; end;
 
+  -- CANCEL AT THE FIFO HEAD
+  -- Room is judged on the registers at the start of the cycle. Without
+  -- certain room the CANCEL waits for an empty pipeline, where the table is
+  -- exact, and a hold step goes in while it has none.
+  head_cancel := ingress_count > 0;
+  if head_cancel then head_cancel := script[ingress[0]].op = CANCEL; end;
+  cancel_fast := false;
+  hold_inject := false;
+  if head_cancel then
+    free_entries := 0;
+    has_counter := false;
+    for i: DeadId do
+      if !dead[i].valid then free_entries := free_entries + 1;
+      elsif dead[i].counter = script[ingress[0]].counter then has_counter := true; end;
+    end;
+    cancel_fast := !has_counter & free_entries > cancels_ahead()
+                   & !on_counter_cancel(s2, script[ingress[0]].counter)
+                   & !on_counter_cancel(s3, script[ingress[0]].counter)
+                   & !on_counter_cancel(s4, script[ingress[0]].counter)
+                   & !on_counter_cancel(s5, script[ingress[0]].counter)
+                   & !on_counter_cancel(s6.message, script[ingress[0]].counter);
+    hold_inject := !cancel_fast & !step_owed
+                   & !occupied(s2) & !occupied(s3) & !occupied(s4) & !occupied(s5) & !occupied(s6.message);
+  end;
+
   -- DOWNSTREAM POPS
-  if pop_release | pop_reply then reference(generated, ref); end;
+  if (pop_release | pop_reply) & !cancel_run() then reference(generated, ref); end;
   if pop_release then
-    assert releases_checked < ref.release_count "release that the order contract does not make";
-    assert release_fifo[0].trigger = ref.releases[releases_checked].trigger
-         & release_fifo[0].handle = ref.releases[releases_checked].handle "release out of order";
-    assert release_fifo[0].stamp = ref.releases[releases_checked].stamp
-         & release_fifo[0].counter = ref.releases[releases_checked].counter "release carries the wrong stamp or counter";
+    contract_pop(release_fifo[0]);
+    if !cancel_run() then
+      assert releases_checked < ref.release_count "release that the order contract does not make";
+      assert release_fifo[0].trigger = ref.releases[releases_checked].trigger
+           & release_fifo[0].handle = ref.releases[releases_checked].handle "release out of order";
+      assert release_fifo[0].stamp = ref.releases[releases_checked].stamp
+           & release_fifo[0].counter = ref.releases[releases_checked].counter "release carries the wrong stamp or counter";
+    end;
     releases_checked := releases_checked + 1;
     for i := 0 to RELEASE_DEPTH - 1 do
       if i + 1 < release_count then release_fifo[i] := release_fifo[i + 1]; else undefine release_fifo[i]; end;
@@ -884,29 +1367,36 @@ begin
     release_count := release_count - 1;
   end;
   if pop_reply then
-    assert replies_checked < ref.reply_count "reply that the order contract does not make";
-    assert reply_fifo[0].sequence = ref.replies[replies_checked].sequence "reply out of order";
-    assert reply_fifo[0].kind = ref.replies[replies_checked].kind
-         & reply_fifo[0].status = ref.replies[replies_checked].status
-         & reply_fifo[0].value = ref.replies[replies_checked].value "reply carries the wrong status or value";
+    if !cancel_run() then
+      assert replies_checked < ref.reply_count "reply that the order contract does not make";
+      assert reply_fifo[0].sequence = ref.replies[replies_checked].sequence "reply out of order";
+      assert reply_fifo[0].kind = ref.replies[replies_checked].kind
+           & reply_fifo[0].status = ref.replies[replies_checked].status
+           & reply_fifo[0].value = ref.replies[replies_checked].value "reply carries the wrong status or value";
+    end;
     replies_checked := replies_checked + 1;
     for i := 0 to REPLY_DEPTH - 1 do
       if i + 1 < reply_count then reply_fifo[i] := reply_fifo[i + 1]; else undefine reply_fifo[i]; end;
     end;
     reply_count := reply_count - 1;
   end;
+  if pop_return then return_count := return_count - 1; end;
 
   -- STAGE 6
-  if !isundefined(s6.message.id) then
+  if occupied(s6.message) then
     alias x: s6 do
-    message := script[x.message.id];
-    c := message.counter;
+    if !is_step(x.message) then
+      message := script[x.message.id];
+      c := message.counter;
+    end;
 
     -- actions of the previous walk step
     if !isundefined(x.pending_release.handle) then
       push_release(x.pending_release, x.message.id);
       undefine x.pending_release;
       pending_pushed := true;
+      assert x.message.pending > 0 "INC released more than its counter's live commands";
+      x.message.pending := x.message.pending - 1;
     end;
     if !isundefined(x.pending_return) then
       return_entry(x.pending_return, pool_write);
@@ -922,13 +1412,82 @@ begin
       undefine x.pending_link;
       undefine x.pending_next;
     end;
+    if !isundefined(x.pending_reclaim.handle) then
+      reclaim(x.pending_reclaim, x.dead);
+      undefine x.pending_reclaim;
+    end;
 
     finishing := x.walk != NO_WALK & x.phase = FINISH;
-    if x.walk != NO_WALK & x.phase = START then
+    if x.outcome = ROW_STEP & x.phase = START then
+      -- the lowest dead way is reclaimed in the first cycle
+      if isundefined(x.dead) then
+        step_complete := true;
+      elsif return_count < RETURN_DEPTH then
+        reclaim(way_entry(x.row.way[x.store]), x.dead);
+        clear_way(x.row, x.store);
+        if x.walk = REFILL then
+          x.visits := 1;
+          x.phase := STEP;
+          x.current := x.row.head;
+          x.visited := 0;
+          undefine x.kept;
+          for f: FilterBit do x.filter[f] := false; end;
+          overflow_addr := x.current;
+        else
+          step_complete := true;
+        end;
+      end;
+
+    elsif x.outcome = CHAIN_STEP & x.phase = STEP then
+      if return_count = RETURN_DEPTH then
+        if scrub_left > 0 then overflow_addr := x.current; end;
+      elsif scrub_left = 0 then
+        x.live := false;
+        x.phase := FINISH;
+      else
+        assert in_chain(x.row, x.current) "scrubber's cursor is not in its bucket's chain";
+        use_read(entry_read, entry_held, x.current);
+        e := entries[x.current];
+        last := x.current = x.row.tail;
+        if !last then
+          use_read(link_read, link_held, x.current);
+          next := links[x.current];
+        end;
+        x.live := true;
+        x.tail := last;
+        if dead_index(e.counter, e.gen, d) then
+          x.pending_reclaim := e;
+          x.dead := d;
+          x.pending_return := x.current;
+          if isundefined(x.kept) then
+            if !last then x.row.head := next; end;
+          elsif last then
+            x.row.tail := x.kept;
+          else
+            x.pending_link := x.kept;
+            x.pending_next := next;
+          end;
+          x.row.length := x.row.length - 1;
+        else
+          x.kept := x.current;
+        end;
+        if last then undefine x.current; else x.current := next; end;
+        x.phase := FINISH;
+      end;
+
+    elsif x.outcome = CHAIN_STEP & x.phase = FINISH then
+      step_complete := true;
+
+    elsif x.outcome = SKIPPED then
+      step_complete := true;
+
+    elsif x.walk != NO_WALK & x.phase = START then
       if release_room >= x.matches then
         for p: WayId do
           if p < x.matches then push_release(matched_entry(x, x.pending_row, p), x.message.id); end;
         end;
+        assert x.message.pending >= x.matches "INC released more than its counter's live commands";
+        x.message.pending := x.message.pending - x.matches;
         assert x.walk != COUNT | walk_debt = 0 "count walk started with walk debt owed";
         if x.walk = REFILL & x.matches < x.length then x.visits := x.matches; else x.visits := x.length; end;
         x.phase := STEP;
@@ -937,6 +1496,11 @@ begin
         undefine x.kept;
         for f: FilterBit do x.filter[f] := false; end;
         overflow_addr := x.current;
+        if scrub_chain & x.message.bucket = scrub_bucket then
+          x.passed := false;
+          x.offset := 0;
+          x.left := scrub_left;
+        end;
       end;
 
     elsif x.walk != NO_WALK & x.phase = STEP then
@@ -953,14 +1517,37 @@ begin
           next := links[x.current];
         end;
 
-        if (x.walk = FULL & entry_key(e, c, x.message.key)) | free_way(x.row) then
-          if x.walk = FULL & entry_key(e, c, x.message.key) then
+        -- a message's walk keeps the scrubber's chain position right
+        tracked := !is_step(x.message) & scrub_chain & x.message.bucket = scrub_bucket & WALK_TRACKING;
+        if tracked then
+          at_cursor := x.passed;
+          if !isundefined(scrub_cursor) then at_cursor := at_cursor | x.current = scrub_cursor; end;
+        end;
+
+        if (x.walk = FULL & live_entry(e, c, x.message.key, x.message.gen)) | free_way(x.row) then
+          if x.walk = FULL & live_entry(e, c, x.message.key, x.message.gen) then
             x.pending_release := e;
           else
             x.pending_way := lowest_free(x.row);
             x.pending_entry := e;
           end;
           x.pending_return := x.current;
+          if tracked then
+            if !isundefined(scrub_cursor) then
+              if x.current = scrub_cursor then
+                if last then undefine scrub_cursor; else scrub_cursor := next; end;
+              end;
+            end;
+            if !isundefined(scrub_kept) then
+              if x.current = scrub_kept then
+                if isundefined(x.kept) then undefine scrub_kept; else scrub_kept := x.kept; end;
+              end;
+            end;
+            if at_cursor & x.offset < x.left then
+              scrub_left := scrub_left - 1;
+              if !isundefined(x.pending_way) then scrub_revisit := true; end;
+            end;
+          end;
           -- unlink
           if isundefined(x.kept) then
             if !last then x.row.head := next; end;
@@ -972,9 +1559,12 @@ begin
           end;
           x.row.length := x.row.length - 1;
         else
-          if x.walk = COUNT & entry_key(e, c, x.message.key) then x.count := x.count + 1; end;
+          if x.walk = COUNT & live_entry(e, c, x.message.key, x.message.gen) then x.count := x.count + 1; end;
           filter_set(x.filter, e.counter, e.threshold);
           x.kept := x.current;
+        end;
+        if tracked then
+          if at_cursor then x.passed := true; x.offset := x.offset + 1; end;
         end;
         x.visited := x.visited + 1;
 
@@ -987,8 +1577,56 @@ begin
       end;
     end;
 
+    -- STEP COMPLETION
+    if is_step(x.message) & (step_complete | (x.outcome = ROW_STEP & finishing)) then
+      complete := true;
+      bucket_write := true;
+      bucket_row := x.message.bucket;
+      bucket_data := x.row;
+      if x.outcome = SKIPPED then
+      elsif x.outcome = ROW_STEP then
+        if x.walk != NO_WALK then
+          assert x.visited = x.visits "walk visited other than it was charged for";
+          charge_step(walk_debt, 2);
+        end;
+        if isundefined(x.dead) then
+          if x.row.length > 0 then
+            scrub_chain := true;
+            scrub_cursor := x.row.head;
+            undefine scrub_kept;
+            scrub_left := x.row.length;
+            scrub_revisit := false;
+          else
+            scrub_bucket := (scrub_bucket + 1) % BUCKETS;
+          end;
+        end;
+      else
+        charge_step(walk_debt, 1);
+        chain_ends := !x.live | x.tail | scrub_left = 1;
+        if x.live then scrub_left := scrub_left - 1; end;
+        if chain_ends then
+          if !scrub_revisit then scrub_bucket := (scrub_bucket + 1) % BUCKETS; end;
+          scrub_chain := false;
+          undefine scrub_cursor;
+          undefine scrub_kept;
+          undefine scrub_left;
+          undefine scrub_revisit;
+        else
+          assert !isundefined(x.current) "chain step moved past the tail";
+          scrub_cursor := x.current;
+          if isundefined(x.kept) then undefine scrub_kept; else scrub_kept := x.kept; end;
+        end;
+      end;
+
+      -- A CANCEL behind the step comes after it in the stream, so it keeps
+      -- the scrubber active.
+      if x.outcome != SKIPPED & dead_empty() & (!ACTIVE_HOLD | cancels_ahead() = 0) then
+        scrub_active := false;
+      end;
+    end;
+
     -- COMPLETION, with or without a walk
-    if (x.walk = NO_WALK | finishing)
+    if !is_step(x.message) & (x.walk = NO_WALK | finishing)
        & (message.op = INC | reply_room >= 1)
        & (x.walk != NO_WALK | x.outcome != RELEASE_WAYS | release_room >= x.matches)
        & (x.walk != NO_WALK | x.outcome != IMMEDIATE | release_room >= 1) then
@@ -1002,14 +1640,34 @@ begin
             for p: WayId do
               if p < x.matches then push_release(matched_entry(x, x.pending_row, p), x.message.id); end;
             end;
+            assert x.message.pending >= x.matches "INC released more than its counter's live commands";
+            x.message.pending := x.message.pending - x.matches;
           end;
         case REPLY_VALUE:
           push_reply(x.message.id, 1, 0, x.message.value);
+        case REPLY_CANCEL:
+          if x.message.pending > 0 then
+            found := false;
+            for i: DeadId do
+              if dead[i].valid then
+                assert dead[i].counter != c "CANCEL reached S6 with a dead generation of its counter";
+              elsif !found then
+                found := true;
+                d := i;
+              end;
+            end;
+            assert found "CANCEL reached S6 with the dead table full";
+            dead[d].valid := true;
+            dead[d].counter := c;
+            dead[d].gen := x.message.gen;
+            dead[d].left := x.message.pending;
+          end;
+          push_reply(x.message.id, 2, 0, x.message.pending);
         case NO_HANDLE:
           status := 4;
         case IMMEDIATE:
           e.counter := c; e.threshold := message.threshold;
-          e.stamp := x.message.stamp; e.handle := x.message.id;
+          e.stamp := x.message.stamp; e.handle := x.message.id; e.gen := x.message.gen;
           push_release(e, x.message.id);
           status := 1;
         case FANOUT:
@@ -1020,7 +1678,7 @@ begin
           status := 5;
         case STORE:
           e.counter := c; e.threshold := message.threshold;
-          e.stamp := x.message.stamp; e.handle := x.message.id;
+          e.stamp := x.message.stamp; e.handle := x.message.id; e.gen := x.message.gen;
           fill_way(x.row, x.store, e);
           stored := true;
         case APPEND:
@@ -1039,6 +1697,7 @@ begin
             entry_write := true;
             entry_data.counter := c; entry_data.threshold := message.threshold;
             entry_data.stamp := x.message.stamp; entry_data.handle := x.message.id;
+            entry_data.gen := x.message.gen;
             if x.row.length > 0 then
               link_write := true; link_row := x.row.tail; link_data := entry_row;
             else
@@ -1050,14 +1709,26 @@ begin
             stored := true;
           end;
       end;
-      if message.op = POST then push_reply(x.message.id, 0, status, 0); end;
+      if message.op = POST then
+        push_reply(x.message.id, 0, status, 0);
+        contract_post(x.message, stored, status);
+      end;
 
-      if message.op = INC | stored then
+      if message.op = INC | message.op = CANCEL | stored then
         counter_write := true;
         counter_row := c;
         counter_data.value := x.message.value;
         counter_data.stamp := x.message.stamp;
-        if stored then counter_data.stamp := (x.message.stamp + 1) % STAMP_MOD; end;
+        counter_data.gen := x.message.gen;
+        counter_data.pending := x.message.pending;
+        if stored then
+          counter_data.stamp := (x.message.stamp + 1) % STAMP_MOD;
+          counter_data.pending := x.message.pending + 1;
+        end;
+        if message.op = CANCEL then
+          counter_data.pending := 0;
+          if x.message.pending > 0 then counter_data.gen := 1 - x.message.gen; end;
+        end;
       end;
       if x.message.reads then
         bucket_write := true;
@@ -1080,15 +1751,37 @@ begin
     end;
   end;
 
-  advance := isundefined(s6.message.id) | complete;
+  advance := !occupied(s6.message) | complete;
 
   -- STAGES 1 TO 5
   undefine n2; undefine n3; undefine n4; undefine n5; undefine n5_row; undefine n6;
   if advance then
     -- S5: way compare or way choice
-    if !isundefined(s5.id) then
+    if is_step(s5) then
+      if bucket_write & bucket_row = s5.bucket then row := bucket_data; else row := s5_row; end;
+      decide_step(s5, row, n6);
+      if STEP_SKIP & !s5.hold & refused then
+        undefine n6;
+        n6.message := s5;
+        n6.outcome := SKIPPED;
+        n6.phase := START;
+        n6.walk := NO_WALK;
+        n6.matches := 0;
+        n6.row := row;
+      end;
+      if n6.outcome = CHAIN_STEP & scrub_left > 0 then
+        -- the cursor entry is read at the advance, when the walker makes no read
+        assert isundefined(overflow_addr) "walker read in the cycle a chain step moves into S6";
+        assert !isundefined(scrub_cursor) "chain step without a cursor";
+        overflow_addr := scrub_cursor;
+      end;
+    elsif occupied(s5) then
       n6.message := s5;
-      if counter_write & counter_row = staged_counter(s5) then n6.message.stamp := counter_data.stamp; end;
+      if counter_write & counter_row = staged_counter(s5) & (COUNT_AT_S6 | script[s5.id].op != CANCEL) then
+        n6.message.stamp := counter_data.stamp;
+        if CANCEL_BYPASS | script[s6.message.id].op != CANCEL then n6.message.gen := counter_data.gen; end;
+        n6.message.pending := counter_data.pending;
+      end;
       if s5.reads then
         if bucket_write & bucket_row = s5.bucket then row := bucket_data; else row := s5_row; end;
       else
@@ -1096,12 +1789,17 @@ begin
       end;
       decide(n6.message, row, refused, n6);
       if s5.reads then n6.pending_row := row; end;
+      contract_enter(n6.message);
     end;
 
     -- S4: bucket row
-    if !isundefined(s4.id) then
+    if occupied(s4) then
       n5 := s4;
-      if counter_write & counter_row = staged_counter(s4) then n5.stamp := counter_data.stamp; end;
+      if counter_write & on_counter(s4, counter_row) & (COUNT_AT_S6 | script[s4.id].op != CANCEL) then
+        n5.stamp := counter_data.stamp;
+        n5.gen := counter_data.gen;
+        n5.pending := counter_data.pending;
+      end;
       if s4.reads then
         if bucket_write & bucket_row = s4.bucket then
           n5_row := bucket_data;
@@ -1113,14 +1811,20 @@ begin
     end;
 
     -- S3: bucket read
-    if !isundefined(s3.id) then
+    if occupied(s3) then
       n4 := s3;
-      if counter_write & counter_row = staged_counter(s3) then n4.stamp := counter_data.stamp; end;
+      if counter_write & on_counter(s3, counter_row) & (COUNT_AT_S6 | script[s3.id].op != CANCEL) then
+        n4.stamp := counter_data.stamp;
+        n4.gen := counter_data.gen;
+        n4.pending := counter_data.pending;
+      end;
       if s3.reads then bucket_addr := s3.bucket; end;
     end;
 
     -- S2: counter update and bucket index
-    if !isundefined(s2.id) then
+    if is_step(s2) then
+      n3 := s2;
+    elsif occupied(s2) then
       message := script[s2.id];
       c := message.counter;
       found := false;
@@ -1138,15 +1842,31 @@ begin
       end;
       if counter_write & counter_row = c then
         stamp := counter_data.stamp;
+        gen := counter_data.gen;
+        pending := counter_data.pending;
         if !found then value := counter_data.value; found := true; end;
       else
         use_read(counter_read, counter_held, c);
         stamp := counters[c].stamp;
+        gen := counters[c].gen;
+        pending := counters[c].pending;
         if !found then value := counters[c].value; end;
+      end;
+
+      -- The count taken with the value's forwarding, as the plan first had
+      -- it, misses every change that the messages ahead make in S6.
+      if !COUNT_AT_S6 & message.op = CANCEL then
+        if on_counter(s3, c) then pending := s3.pending; gen := s3.gen;
+        elsif on_counter(s4, c) then pending := s4.pending; gen := s4.gen;
+        elsif on_counter(s5, c) then pending := s5.pending; gen := s5.gen;
+        elsif on_counter(s6.message, c) then pending := s6.message.pending; gen := s6.message.gen;
+        end;
       end;
 
       n3 := s2;
       n3.stamp := stamp;
+      n3.gen := gen;
+      n3.pending := pending;
       n3.value := value;
       n3.immediate := false;
       switch message.op
@@ -1158,22 +1878,48 @@ begin
           n3.immediate := message.threshold <= value;
           n3.key := message.threshold;
           n3.reads := !n3.immediate & !message.no_handle;
-        case READ:
+        case READ, CANCEL:
           n3.reads := false;
       end;
-      if message.op != READ then
+      if message.op = INC | message.op = POST then
         n3.bucket := bucket_of(c, n3.key);
       end;
     end;
 
-    -- S1: the ingress FIFO head moves into S2
-    if ingress_count > 0 then
+    -- S1: a scrub step or the ingress FIFO head moves into S2
+    -- The model's period is shorter than the pipeline, so an owed step
+    -- waits for the one ahead to leave S6, and is dropped if that one left
+    -- the scrubber inactive. The RTL's period of 8 never has a step in
+    -- flight when the next one is owed.
+    if step_owed & !step_ahead() then
+      step_owed := false;
+      if scrub_active then
+        n2.step := true;
+        n2.hold := false;
+        n2.reads := true;
+        n2.bucket := scrub_bucket;
+      end;
+    end;
+    if isundefined(n2.step) & hold_inject then
+      assert unpaced_steps < DRAIN_LIMIT "CANCEL held past one pass of the scrubber";
+      unpaced_steps := unpaced_steps + 1;
+      n2.step := true;
+      n2.hold := true;
+      n2.reads := true;
+      n2.bucket := scrub_bucket;
+    end;
+    if isundefined(n2.step) & !step_owed & ingress_count > 0 & (!head_cancel | cancel_fast) then
       n2.id := ingress[0];
+      n2.step := false;
       counter_addr := script[ingress[0]].counter;
       for i := 0 to INGRESS_DEPTH - 1 do
         if i + 1 < ingress_count then ingress[i] := ingress[i + 1]; else undefine ingress[i]; end;
       end;
       ingress_count := ingress_count - 1;
+      message_count := (message_count + 1) % SCRUB_PERIOD;
+      if message_count = 0 then step_owed := true; end;
+      if head_cancel then scrub_active := true; end;
+      unpaced_steps := 0;
     end;
 
     s2 := n2; s3 := n3; s4 := n4; s5 := n5; s5_row := n5_row;
@@ -1188,7 +1934,7 @@ begin
         settled := !(!message.no_handle & message.threshold <= value);
       end;
     end;
-    if !isundefined(s4.id) then
+    if occupied(s4) then
       if s4.reads then bucket_addr := s4.bucket; end;
     end;
   end;
@@ -1223,8 +1969,21 @@ begin
 end;
 end;
 
+-- After the last message the stream is taken to go on with messages that
+-- touch no bucket, so that the scrubber finishes its work.
+rule "scrub after the run"
+  generated = MESSAGES & pipeline_empty() & scrub_active
+==>
+begin
+  assert unpaced_steps < DRAIN_LIMIT "dead entries left after one pass of the scrubber";
+  unpaced_steps := unpaced_steps + 1;
+  for i := 1 to SCRUB_PERIOD do pay_debt(walk_debt); end;
+  step_owed := true;
+end;
+
 rule "run complete"
-  generated = MESSAGES & pipeline_empty() & release_count = 0 & reply_count = 0
+  generated = MESSAGES & pipeline_empty() & release_count = 0 & reply_count = 0 & return_count = 0
+  & !scrub_active
 ==>
 begin
 end;
@@ -1244,11 +2003,21 @@ invariant "release horizon lies between the horizon and next_seq"
   horizon <= release_horizon & release_horizon <= generated;
 
 invariant "tables hold the reference's pending commands when idle"
-  !pipeline_empty() | tables_agree();
+  !pipeline_empty() | cancel_run() | tables_agree();
 
 invariant "every record is delivered"
   !(generated = MESSAGES & pipeline_empty() & release_count = 0 & reply_count = 0)
-  | delivered_all();
+  | cancel_run() | delivered_all();
+
+invariant "tables hold the live and dead commands of the order contract"
+  occupied(s6.message) | storage_agrees();
+
+invariant "dead table entries only while the scrubber is active"
+  occupied(s6.message) | dead_empty() | scrub_active;
+
+invariant "every release, reclaim and reply is made by the end"
+  !(generated = MESSAGES & pipeline_empty() & release_count = 0 & reply_count = 0 & !scrub_active)
+  | contract_settled();
 
 -- START
 
@@ -1256,7 +2025,23 @@ startstate
 begin
   undefine script;
   generated := 0;
-  for c: CounterId do counters[c].value := 0; counters[c].stamp := 0; end;
+  for c: CounterId do
+    counters[c].value := 0; counters[c].stamp := 0; counters[c].gen := 0; counters[c].pending := 0;
+    contract_value[c] := 0; contract_stamp[c] := 0; contract_gen[c] := 0;
+  end;
+  for h: MessageId do post_state[h] := NOT_STORED; end;
+  undefine post_trigger;
+  undefine post_stamp;
+  undefine dead;
+  for i: DeadId do dead[i].valid := false; end;
+  return_count := 0;
+  scrub_active := false;
+  scrub_bucket := 0;
+  scrub_chain := false;
+  undefine scrub_cursor; undefine scrub_kept; undefine scrub_left; undefine scrub_revisit;
+  message_count := 0;
+  step_owed := false;
+  unpaced_steps := 0;
   for b: BucketId do
     undefine buckets[b];
     for w: WayId do clear_way(buckets[b], w); end;
@@ -1290,53 +2075,104 @@ end;
 -- COVERAGE, each reached at least once or the run fails
 
 cover "full walk waits for release room"
-  !isundefined(s6.message.id) & s6.walk = FULL & s6.phase = STEP & release_count = RELEASE_DEPTH;
+  !COVER_TRAFFIC | (!isundefined(s6.message.id) & s6.walk = FULL & s6.phase = STEP & release_count = RELEASE_DEPTH);
 
 cover "count walk"
-  !isundefined(s6.message.id) & s6.walk = COUNT & s6.phase = STEP;
+  !COVER_TRAFFIC | (!isundefined(s6.message.id) & s6.walk = COUNT & s6.phase = STEP);
 
 cover "release horizon passes a count walk"
-  !isundefined(s6.message.id) & s6.walk = COUNT & release_horizon > s6.message.id;
+  !COVER_TRAFFIC | (!isundefined(s6.message.id) & s6.walk = COUNT & release_horizon > s6.message.id);
 
 cover "release horizon passes a POST settled in S2"
-  !isundefined(s2.id) & s2_settled & release_horizon > s2.id;
+  !COVER_TRAFFIC | (!isundefined(s2.id) & s2_settled & release_horizon > s2.id);
 
 cover "refill walk"
-  !isundefined(s6.message.id) & s6.walk = REFILL & s6.phase = STEP;
+  !COVER_TRAFFIC | (!isundefined(s6.message.id) & s6.walk = REFILL & s6.phase = STEP);
 
 cover "stage 6 waits for reply room"
-  !isundefined(s6.message.id) & s6.walk = NO_WALK & reply_count = REPLY_DEPTH
-  & script[s6.message.id].op != INC;
+  !COVER_TRAFFIC | (!isundefined(s6.message.id) & s6.walk = NO_WALK & reply_count = REPLY_DEPTH
+     & script[s6.message.id].op != INC);
 
 cover "pool empty"
-  pool_count = 0;
+  !COVER_TRAFFIC | (pool_count = 0);
 
 cover "bucket read collided with a write"
-  !isundefined(bucket_read.row) & bucket_read.poisoned;
+  !COVER_TRAFFIC | (!isundefined(bucket_read.row) & bucket_read.poisoned);
 
 cover "counter read collided with a write"
-  !isundefined(counter_read.row) & counter_read.poisoned;
+  !COVER_TRAFFIC | (!isundefined(counter_read.row) & counter_read.poisoned);
 
 cover "rejected for a full chain"
-  reply_count > 0 & reply_fifo[0].status = 2;
+  !COVER_TRAFFIC | (reply_count > 0 & reply_fifo[0].status = 2);
 
 cover "rejected at the fan-out limit"
-  reply_count > 0 & reply_fifo[0].status = 3;
+  !COVER_TRAFFIC | (reply_count > 0 & reply_fifo[0].status = 3);
 
 cover "count walk refused"
-  !isundefined(s6.message.id) & s6.outcome = WALK_LIMIT;
+  !COVER_TRAFFIC | (!isundefined(s6.message.id) & s6.outcome = WALK_LIMIT);
 
 cover "walk debt saturates"
-  DEBT_LIMIT >= DEBT_FACTOR * (ENTRIES + WALK_OVERHEAD) * MESSAGES
-  | (!isundefined(s6.message.id) & s6.walk != NO_WALK & s6.phase = FINISH
-     & walk_debt + DEBT_FACTOR * (s6.visits + WALK_OVERHEAD) > DEBT_LIMIT);
+  !COVER_TRAFFIC | (DEBT_LIMIT >= DEBT_FACTOR * (ENTRIES + WALK_OVERHEAD) * MESSAGES
+     | (!isundefined(s6.message.id) & s6.walk != NO_WALK & s6.phase = FINISH
+        & walk_debt + DEBT_FACTOR * (s6.visits + WALK_OVERHEAD) > DEBT_LIMIT));
 
 cover "rejected for no descriptor"
-  !offered(6) | (reply_count > 0 & reply_fifo[0].status = 4);
+  !COVER_TRAFFIC | (!offered(6) | (reply_count > 0 & reply_fifo[0].status = 4));
 
 cover "append finds the pool empty"
-  CHAIN_LIMIT <= ENTRIES
-  | (!isundefined(s6.message.id) & s6.outcome = APPEND & s6.walk = NO_WALK & pool_count = 0);
+  !COVER_TRAFFIC | (CHAIN_LIMIT <= ENTRIES
+     | (!isundefined(s6.message.id) & s6.outcome = APPEND & s6.walk = NO_WALK & pool_count = 0));
 
 cover "chain limit reached in S5"
-  CHAIN_LIMIT > ENTRIES | (!isundefined(s6.message.id) & s6.outcome = CHAIN_FULL);
+  !COVER_TRAFFIC | (CHAIN_LIMIT > ENTRIES | (!isundefined(s6.message.id) & s6.outcome = CHAIN_FULL));
+
+cover "CANCEL right behind a stored POST of its counter"
+  !COVER_CANCEL | (is_cancel(s5) & on_counter(s6.message, script[s5.id].counter)
+                   & (s6.outcome = STORE | s6.outcome = APPEND));
+
+cover "CANCEL right behind an INC of its counter that releases"
+  !COVER_CANCEL | (is_cancel(s5) & on_counter(s6.message, script[s5.id].counter)
+                   & s6.outcome = RELEASE_WAYS & s6.matches > 0);
+
+cover "INC compared while a CANCEL of its counter is in S6"
+  !COVER_CANCEL | (is_cancel(s6.message) & s6.message.pending > 0 & !isundefined(s5.id)
+                   & on_counter(s5, script[s6.message.id].counter) & script[s5.id].op = INC);
+
+cover "row step reclaims a dead way"
+  !COVER_CANCEL | (is_step(s6.message) & s6.outcome = ROW_STEP & !isundefined(s6.dead));
+
+cover "hold step"
+  !COVER_CANCEL | (is_step(s2) & s2.hold);
+
+cover "CANCEL waits at the FIFO head"
+  !COVER_CANCEL | (ingress_count > 0 & script[ingress[0]].op = CANCEL & step_ahead());
+
+cover "return queue full holds a reclaim"
+  !COVER_CANCEL | (is_step(s6.message) & s6.outcome = ROW_STEP & s6.phase = START
+                   & !isundefined(s6.dead) & return_count = RETURN_DEPTH);
+
+cover "dead table full"
+  !COVER_CANCEL | forall i: DeadId do dead[i].valid end;
+
+cover "row step refills from the chain"
+  !COVER_CHAIN | (is_step(s6.message) & s6.outcome = ROW_STEP & s6.walk = REFILL & s6.phase = STEP);
+
+cover "chain step reclaims"
+  !COVER_CHAIN | (is_step(s6.message) & s6.outcome = CHAIN_STEP & !isundefined(s6.pending_reclaim.handle));
+
+cover "walk in the scrubber's chain phase of its bucket"
+  !COVER_CHAIN | (!isundefined(s6.message.id) & s6.walk != NO_WALK & s6.phase = STEP
+                  & scrub_chain & s6.message.bucket = scrub_bucket);
+
+cover "walk moves an unvisited entry into a way"
+  !COVER_CHAIN | (scrub_chain & scrub_revisit);
+
+cover "CANCEL right behind a walk"
+  !COVER_CHAIN | (is_cancel(s5) & !isundefined(s6.message.id) & s6.walk != NO_WALK & s6.phase = STEP);
+
+cover "CANCEL right behind a walk of its counter"
+  !COVER_CANCEL_WALK | (is_cancel(s5) & on_counter(s6.message, script[s5.id].counter)
+                        & s6.walk != NO_WALK & s6.phase = STEP);
+
+cover "periodic step skipped for walk debt"
+  !STEP_SKIP | (is_step(s6.message) & s6.outcome = SKIPPED);

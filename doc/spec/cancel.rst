@@ -259,9 +259,12 @@ starts again. The wait costs the slice up to one pipeline length of bubbles
 and is not a result.
 
 Each reclaim pushes its handle into the slice's return queue (8 handles). The
-arbiter moves queued handles to the store's ``df`` return when no rejected
-POST's handle needs it. A step whose reclaim finds the queue full waits in
-S6, which delays the slice and changes no result.
+arbiter moves queued handles to the store's ``df`` return, after any
+rejected POST's handle that ``df`` holds at the time, and keeps a reclaimed
+handle on ``df`` until it is taken once it has shown it. A row step that
+reclaims waits in its first S6 cycle while the queue is full, and a chain
+step waits before its decision whether or not its entry is dead. Either
+delays the slice and changes no result.
 
 The CANCEL completes S6 in its first cycle with room in the reply FIFO, as a
 message without a walk does. It writes the counter row with ``P = 0`` and the

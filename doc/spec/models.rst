@@ -20,10 +20,14 @@ is rejected. Neither target is part of CI.
 Results
 -------
 
-The figures are from one ``MODEL_THREADS=4 make model`` run at commit
-134e57c (the receiver's accept step and the walk debt), on the 15-core build
-machine while other jobs ran. Each configuration is under the five-minute
-limit. Earlier runs are in runs/model-history.rst.
+The message model's figures are from one ``MODEL_THREADS=4 make model`` run
+at the CANCEL change, on the 15-core build machine beside other jobs (load
+average 4 to 9). Earlier runs of the same configurations two to five at a
+time (side by side), at a load average of 27 to 45, gave the same state
+counts in up to 258 s each. The figures before them were
+from one ``MODEL_THREADS=4 make model`` run at commit 134e57c (the
+receiver's accept step and the walk debt). Each configuration is under the
+five-minute limit. Earlier runs are in runs/model-history.rst.
 
 .. list-table::
    :header-rows: 1
@@ -34,52 +38,183 @@ limit. Earlier runs are in runs/model-history.rst.
      - run time
      - verdict
    * - ``message_traffic``
-     - three messages from a four-kind alphabet (64 scripts), no fault
-     - 10,041,112
-     - 21.8 s
+     - three messages, scripts 0 to 31 of the 64 without a CANCEL, no fault
+     - 5,009,788
+     - 47.0 s
+     - no error found
+   * - ``message_traffic_32``
+     - the same, scripts 32 to 63
+     - 5,031,324
+     - 43.4 s
+     - no error found
+   * - ``message_cancel``
+     - three messages, scripts 64 to 94, the first 31 of the 61 with a
+       CANCEL, no fault
+     - 3,467,819
+     - 31.9 s
+     - no error found
+   * - ``message_cancel_95``
+     - the same, scripts 95 to 124
+     - 4,149,308
+     - 38.3 s
      - no error found
    * - ``message_faults``
-     - two messages, scripts 0 to 7 of 16, one fault of any kind at any
-       time, a reconfiguration of the prototype among them
-     - 32,349,274
-     - 76.3 s
+     - two messages, scripts 0 to 2 of the 16 without a CANCEL, one rx, tx or
+       engine reset at any time, one engine message retained
+     - 9,683,502
+     - 99.7 s
      - no error found
-   * - ``message_faults_late``
-     - the same, scripts 8 to 15
-     - 50,735,797
-     - 133.2 s
+   * - ``message_faults_3``
+     - the same, scripts 3 to 5
+     - 3,278,928
+     - 32.6 s
+     - no error found
+   * - ``message_faults_6``
+     - the same, scripts 6 and 7
+     - 6,682,686
+     - 80.1 s
+     - no error found
+   * - ``message_faults_8``
+     - the same, scripts 8 and 9
+     - 3,519,054
+     - 36.2 s
+     - no error found
+   * - ``message_faults_10``
+     - the same, script 10
+     - 10,597,058
+     - 128.6 s
+     - no error found
+   * - ``message_faults_11``
+     - the same, scripts 11 to 13
+     - 4,016,546
+     - 41.0 s
+     - no error found
+   * - ``message_faults_14``
+     - the same, scripts 14 and 15
+     - 6,446,016
+     - 61.6 s
+     - no error found
+   * - ``message_cancel_faults``
+     - the same, scripts 16 to 19 (a CANCEL first)
+     - 5,205,000
+     - 48.7 s
+     - no error found
+   * - ``message_cancel_faults_20``
+     - the same, scripts 20 and 21 (POST or INC, then CANCEL)
+     - 2,637,114
+     - 23.9 s
+     - no error found
+   * - ``message_cancel_faults_22``
+     - the same, scripts 22 to 24
+     - 8,177,738
+     - 79.3 s
      - no error found
    * - ``message_recovery``
-     - one message, one fault, liveness proved
-     - 1,250,212
-     - 17.6 s
+     - one message of five kinds, one fault of any kind, a reconfiguration
+       among them, liveness proved
+     - 1,362,376
+     - 49.3 s
+     - no error found
+   * - ``message_cancel_recovery``
+     - POST on counter 0 and its CANCEL, one fault of any kind, one engine
+       message retained, liveness proved
+     - 2,526,059
+     - 168.4 s
      - no error found
    * - ``message_window``
      - five fixed messages, the partner free to hold its FIFO, liveness
        proved
      - 2,799,971
-     - 51.9 s
+     - 155.8 s
+     - no error found
+   * - ``message_cancel_hold``
+     - POST, CANCEL, POST and CANCEL of counter 0, liveness proved
+     - 1,027,465
+     - 52.9 s
      - no error found
    * - ``slice_mixed``
      - five messages from seven kinds, any arrival and pop timing
      - 4,164,771
-     - 18.8 s
+     - 164.2 s
      - no error found
    * - ``slice_deep``
      - six messages from four kinds that fill one bucket and the pool
      - 1,503,590
-     - 9.7 s
+     - 83.7 s
      - no error found
    * - ``slice_debt_rtl``
      - ``slice_deep`` with the RTL's walk debt figures
      - 1,503,534
-     - 9.6 s
+     - 89.0 s
+     - no error found
+   * - ``slice_cancel``
+     - four messages from all nine kinds, CANCEL of either counter among them
+     - 1,053,944
+     - 23.7 s
+     - no error found
+   * - ``slice_cancel_walk``
+     - five messages from the six kinds that post, increment and cancel
+       both counters in bucket 0
+     - 1,760,293
+     - 35.9 s
+     - no error found
+   * - ``slice_cancel_table1``
+     - ``slice_cancel_walk`` with a dead table of one entry
+     - 1,635,420
+     - 32.9 s
+     - no error found
+   * - ``slice_cancel_chain``
+     - six messages from four kinds that put a cancelled entry in a chain
+       behind live ways
+     - 1,272,443
+     - 30.5 s
+     - no error found
+   * - ``slice_cancel_skip``
+     - ``slice_cancel_chain`` with periodic steps skipped while count walks
+       are refused, as the RTL now does
+     - 1,276,631
+     - 55.9 s
      - no error found
 
-The fault configuration is checked in two halves because in one piece it ran
-past five minutes. Nothing is left out by the split. Every ``cover``
-statement listed below was reached in its configuration, since rumur counts
-an unreached cover as an error.
+The slice pipeline rows are from a later run of the slice configurations
+alone with ``MODEL_THREADS=4``, after the model gained CANCEL, while the
+machine's load average stood at about 33 (``slice_cancel_skip`` was run
+beside two other configurations). Their state counts for the release 1.0
+configurations are unchanged, and their run times are about nine times
+those of the earlier run (18.8 s, 9.7 s and 9.6 s).
+
+At release 1.0 ``message_faults_late`` (scripts 8 to 15, one fault of any
+kind) had 50,735,797 states, and its run here beside other jobs reached the
+300 s limit. Two scripts make most of the fault runs' states: a POST on
+counter 1 followed by a POST on counter 0 or 1 (scripts 2 and 10), where a
+RELEASE leaves while the second POST arrives. The fault runs on two messages
+therefore retain one engine message and leave the reconfiguration to the
+recovery runs. What that leaves out is listed under What the model leaves
+out.
+
+.. list-table:: The cut on the two largest scripts (one fault, two messages)
+   :header-rows: 1
+
+   * - script
+     - states without the cut
+     - states with the cut
+   * - 2: POST on counter 1, POST on counter 0
+     - 24,933,545
+     - 7,584,258
+   * - 10: POST on counter 1, POST on counter 1
+     - over 40,100,000 (stopped after 1,288 s)
+     - 10,597,058
+
+The figures without the cut are from a revision of this model that took one
+more step to return a handle parked for its write. The scripts are then
+split into pieces of at most about ten million states, which leaves nothing
+out, and so are the three-message runs. In the runs side by side
+``message_traffic`` in one piece (scripts 0 to 63), scripts 3 to 9, 11 to 15
+and 20 to 24 of the fault runs as single pieces, and
+``message_cancel_recovery`` with two engine messages retained all reached
+the 300 s limit, which set the pieces above. ``message_cancel`` in one
+piece took 270.5 s there. Every ``cover`` statement listed below was reached in its
+configuration, since rumur counts an unreached cover as an error.
 
 The reconfiguration fault resets every variable of the prototype's side to
 its configuration value while the partner keeps its state. With the session
@@ -113,6 +248,18 @@ with the verdict given:
    * - ``no_accept_low_first``
      - message model, ``message_recovery`` with ``ACCEPT_LOW_FIRST`` off
      - message lost: the receiver does not accept yet
+   * - ``cancel_keeps_command``
+     - message model, ``message_cancel``, a CANCEL counts its counter's
+       pending command but neither removes it nor marks it dead
+     - removed command released
+   * - ``reclaim_twice``
+     - message model, ``message_cancel``, a scrub step leaves its entry dead,
+       so the entry can be reclaimed again
+     - handle held in more than one place
+   * - ``cancelled_early``
+     - message model, ``message_cancel``, the arbiter lets a CANCELLED pass
+       the other slice's horizon and older reply
+     - reply passed an unfinished message or an older reply of another slice
    * - ``no_such_constant``
      - a configuration names a constant that the model lacks
      - rejected before generation
@@ -140,6 +287,26 @@ with the verdict given:
      - pipeline model, ``slice_deep``, one message of debt ignored while S6
        is empty
      - count walk started with walk debt owed
+   * - ``cancel_count_in_s2``
+     - pipeline model, ``slice_cancel``, a CANCEL takes ``P`` and the
+       generation in S2 with the value's forwarding (review C1)
+     - pending count differs from the counter's live commands
+   * - ``no_walk_tracking``
+     - pipeline model, ``slice_cancel_chain``, walks leave the scrubber's
+       chain position as it was
+     - scrubber's cursor is not in its bucket's chain
+   * - ``active_cleared_early``
+     - pipeline model, ``slice_cancel``, a step that empties the dead table
+       clears the active flag with a CANCEL behind it in S2 to S5
+     - dead table entries only while the scrubber is active
+   * - ``dead_way_matched``
+     - pipeline model, ``slice_cancel``, the way compare leaves out the
+       generation
+     - INC released more than its counter's live commands
+   * - ``no_cancel_bypass``
+     - pipeline model, ``slice_cancel``, S5 does not take the generation of
+       a CANCEL of its counter completing in S6
+     - generation differs from the counter's
 
 Message model
 -------------
@@ -150,10 +317,19 @@ the link layer of the link-layer section: TRAIN, LINKUP and CREDIT words,
 sessions, ``ack`` and ``limit``, retention of every message until the peer's
 ``ack`` covers it, rewind at link-up, and a message committed only when its
 last word arrives. A message word carries its link number and its partner
-message number for checking only. The partner sends INC, POST and READ under
-credits and receives RELEASE, COMPLETION and COUNTER. The engine side holds
-the receive FIFO, the router, the descriptor store, two slices, the arbiter,
-the egress and the transmit retention queue.
+message number for checking only. The partner sends INC, POST, READ and
+CANCEL under credits and receives RELEASE, COMPLETION, COUNTER and CANCELLED.
+The engine side holds the receive FIFO, the router, the descriptor store, two
+slices, the arbiter, the egress and the transmit retention queue.
+
+A CANCEL removes its counter's pending command, if there is one, and marks
+the command's handle dead. A scrub step of the same slice later reclaims the
+dead entry and pushes its handle into the slice's return queue, from which the
+arbiter hands it to the store. A CANCEL that finds a dead entry of its counter
+still stored waits for the scrub step, as the hold steps make it wait in the
+RTL. A scrub step that finds the return queue full waits in S6 and holds the
+slice's later messages, and the CANCELLED reply carries the number removed
+(0 or 1 here).
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -165,15 +341,24 @@ the egress and the transmit retention queue.
      - 2 words in flight per direction, in order
      - two LINKUP copies in flight are enough to replay a stale one
    * - messages
-     - 1 to 3 per run (5 in ``message_window``), all queued at the start
+     - 1 to 3 per run (4 in ``message_cancel_hold``, 5 in
+       ``message_window``), all queued at the start
      - three give a post, its trigger and a collision on the other slice
    * - message kinds
      - POST on counter 0 at threshold 1, INC of counter 0, POST on counter 1
-       at threshold 0 (released at once), READ of counter 1
-     - a stored post, its trigger, an immediate release on the other slice
-       and a two-word reply
+       at threshold 0 (released at once), READ of counter 1, CANCEL of
+       counter 0
+     - a stored post, its trigger, an immediate release on the other slice,
+       a two-word reply and the removal of the stored post
+   * - scripts
+     - numbers below ``4^n`` (``n`` messages) hold no CANCEL, with message
+       ``m`` in base-4 digit ``m`` as at release 1.0, and the
+       ``5^n - 4^n`` scripts with a CANCEL follow in the order of their
+       base-5 numbers
+     - the configurations of release 1.0 keep their scripts
    * - POST and RELEASE
-     - 4 words; COUNTER 2 words; INC, READ and COMPLETION 1 word
+     - 4 words; COUNTER 2 words; INC, READ, CANCEL, COMPLETION and
+       CANCELLED 1 word
      - as the formats give them
    * - engine receive FIFO
      - 5 words
@@ -182,7 +367,8 @@ the egress and the transmit retention queue.
      - 4 words
      - one RELEASE, so the partner can hold the engine off
    * - transmit retention queue
-     - 2 messages (1 in ``message_window``)
+     - 2 messages (1 in ``message_window`` and in every fault run on two
+       messages)
      -
    * - slices
      - 2, each with a 1-entry ingress FIFO, release FIFO and reply FIFO, one
@@ -191,6 +377,9 @@ the egress and the transmit retention queue.
    * - descriptor handles
      - 2, one write queue entry, one read queue entry
      - the third POST of a run finds no handle
+   * - return queue
+     - 1 handle per slice (the RTL's has 8)
+     - a second reclaim finds it full
    * - sequence numbers
      - 3 bits, starting at 6, so every run crosses the wrap
      -
@@ -199,7 +388,8 @@ the egress and the transmit retention queue.
      -
    * - faults
      - at most one per run: rx reset (which stands for a partner clock loss
-       as well), tx reset, or engine reset
+       as well), tx reset, engine reset, or a reconfiguration (only in the
+       recovery runs)
      -
 
 The engine reset is one step that clears the engine side, the receive FIFO,
@@ -240,11 +430,15 @@ Checks
   sessions, and the engine receives the partner message that the link number
   stands for.
 - Neither receive FIFO overflows.
-- Every RELEASE, COMPLETION and COUNTER that reaches the partner is the next
-  one that the order contract gives for the partner's own stream since the
-  current engine session began (releases and replies checked as two streams).
-  A RELEASE carries the descriptor of its own post, read from the slot or
-  from the write queue.
+- Every RELEASE, COMPLETION, COUNTER and CANCELLED that reaches the partner
+  is the next one that the order contract gives for the partner's own stream
+  since the current engine session began (releases and replies checked as
+  two streams). A RELEASE carries the descriptor of its own post, read from
+  the slot or from the write queue. A CANCELLED therefore arrives once, in
+  sequence order among the replies, with the number of commands that the
+  contract removes.
+- No release record of a command that a CANCEL of the current session has
+  removed leaves the arbiter.
 - Each reply leaving the arbiter is older than every reply and unfinished
   message of the other slice. Each release is older than every release of
   the other slice and than its queued message if that one will push a
@@ -260,17 +454,36 @@ Checks
 - A free handle has no owner, a released handle is owned by the post it
   releases, and a slot is never rewritten while a read of another post's
   descriptor in it is queued.
+- A handle out of the free list is held in exactly one place and a free one
+  in none. The places are a slice's ingress entry, its pending command, a
+  release or reply record, a dead entry, the return queue or a waiting scrub
+  step, the read queue, and the way back to the free list. A handle goes
+  back only after its release read, its rejected POST's reply or its
+  reclaim, and only once its descriptor write has completed, so it is never
+  offered while a read or write of it is queued.
 - A state with no enabled rule is a deadlock unless the partner has received
-  every result it is owed. In ``message_recovery`` and ``message_window`` the
-  liveness property also holds: from every state a state is reachable in
-  which every owed result has been delivered.
+  every result it is owed and every handle but those of pending commands is
+  back in the free list. In the configurations that prove liveness, from
+  every state a state is reachable in which both hold.
 
 Covers: the partner waits for credit; releases of both slices wait at the
 arbiter; a read is served from the write queue; a post finds no handle; a tx
 reset while the removal indication is still crossing; a tx reset that cuts a
 message on the wire; an rx reset while the partner still holds credit; a new
 engine session that renumbers messages that the old one had not
-acknowledged.
+acknowledged. With CANCEL, in ``message_cancel``: a reclaimed handle queued
+while its descriptor write is still queued; a CANCELLED waiting behind an
+older reply of the other slice; a reclaimed handle taken by a new POST. In
+``message_cancel_95``, whose scripts end with the CANCEL: a CANCEL completing
+while a release of its counter triggered before it is still queued; a CANCEL
+waiting for the scrubber. In ``message_cancel_faults_20`` and
+``message_cancel_recovery``: a tx reset while a CANCELLED is retained; an rx
+reset while a removed entry waits for the scrubber; a new engine session that
+renumbers an unacknowledged CANCEL. In ``message_cancel_hold``: a scrub step
+waiting for return queue room. The traffic covers are required in
+``message_traffic``, and the fault covers in every fault run but
+``message_cancel_faults_20`` and ``message_cancel_recovery``, whose engine
+messages are all one word long.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,8 +506,30 @@ What the model leaves out
   cycle, and the inside of a slice (each slice handles a message in one step,
   pushing its records and leaving the horizon in the same step).
 - A second fault in one run.
+- In the fault runs on two messages, a second unacknowledged engine message
+  and the reconfiguration. These runs are the cut that keeps each
+  configuration within five minutes (Results above). A fault that finds
+  two engine messages unacknowledged is still checked in
+  ``message_recovery``, where one POST on counter 1 gives a RELEASE and a
+  COMPLETION. The partner's rewind over two messages is checked with every
+  fault. The reconfiguration is checked in ``message_recovery`` and in
+  ``message_cancel_recovery``, which retains one engine message too.
 - Counters of ``ack``, ``limit`` and ``sent`` are plain small integers, so
   the modulo-2^16 wrap of those fields is not covered.
+- The scrubber's pace. A scrub step may reclaim a dead entry at any time
+  after its CANCEL, while the RTL inserts steps only after every eighth
+  message of the slice. The liveness result therefore does not say that a
+  quiet slice returns its removed commands' handles. It does not, because
+  no step is inserted without messages, so the handles stay out of the free
+  list until the slice has traffic again.
+- The dead table, the generations and the pending counts. Each slice has one
+  counter and at most one pending command, so a CANCEL removes 0 or 1
+  commands, and a dead entry of the slice is always one of the CANCEL's
+  counter. The slice pipeline model covers the rest.
+- The arbiter's reclaim buffer and the ``df`` stage. A reclaimed handle
+  goes from the return queue to the store in one step and does not wait for
+  a rejected POST's handle, so the store sees the two kinds of return in
+  every order, which includes the RTL's.
 
 Decisions the specification did not settle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,6 +556,17 @@ Decisions the specification did not settle
   still be crossing when a tx reset takes the link down.
 - A rejected POST's handle goes back when the arbiter pops its completion and
   its descriptor write has completed.
+- A release read served from the write queue returns its handle only after
+  the write has completed, as the descriptor store section states. The model
+  of release 1.0 freed it at the read, which the one-entry write queue hid.
+- A reclaimed handle yields on ``df`` only to a rejected POST's handle that
+  the arbiter has already taken into its ``df`` buffer, as the RTL does.
+  Yielding to a rejected POST's reply that still waits at a slice head would
+  let the two wait for each other. A slice whose scrub step waits in S6 for
+  return queue room keeps its horizon, and through it a rejected reply of
+  another slice, while that reply would keep the reclaimed handle off
+  ``df``. The model has no case of this, because only slice 0 stores and
+  rejects POSTs.
 - The router's window guard is scaled to the 3-bit numbers: it stops
   dispatching while any horizon or head is three or more numbers behind
   ``next_seq``. The model dispatches one message per step, so the margin
@@ -407,6 +653,24 @@ long run of INCs follows the held heads. At full size the guard trips only
 after 2^28 numbers, so the case checks the order around the held heads, not
 the trip.
 
+**CANCEL and the handle return.** The model found no counterexample against
+the cancel section, the interface's rules for a CANCEL or the arbiter's
+handle return as the RTL builds it. The copies that ``make model-selftest``
+plants show that the checks reach each hazard. Their traces, as message
+sequences for engine cases, are:
+
+- ``cancel_keeps_command``: POST on counter 0 at threshold 1 (stored), CANCEL
+  of counter 0, INC of counter 0. The INC releases the command that the
+  CANCEL counted. The engine must send COMPLETION (status 0), CANCELLED
+  (1 removed) and no RELEASE, and return the POST's handle on ``df`` once.
+- ``reclaim_twice``: POST on counter 0 at threshold 1, CANCEL of counter 0,
+  INC of counter 0, with the reclaim after the CANCEL. The handle is then
+  both in the return queue and still a dead entry. The engine must return
+  the handle on ``df`` exactly once and not offer it on ``hdl`` before.
+- ``cancelled_early``: READ of a counter of slice 1, then at once a CANCEL of
+  a counter of slice 0 that has nothing pending, so slice 0's reply is
+  ready first. The CANCELLED (0 removed) must follow the COUNTER.
+
 Scenarios for the top-level testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -457,6 +721,15 @@ FIFO heads may each be popped. A reference of the order contract beside it
 executes the storage policy and the walk debt at the same size, one message
 at a time, with unbounded post order.
 
+The model has CANCEL as the cancel section states it: the generation bit and
+the pending count ``P`` in the counter row with their forwarding, the
+generation in every way and overflow entry, the S5 compare against the
+generation of a CANCEL of the same counter in S6, the dead table, the room
+rule at the FIFO head with its hold steps, the stream-paced row and chain
+steps with their extra S6 cycles and walk debt charges, the walk bookkeeping
+of the scrubber's position, the active flag and the return queue with its
+full stall. A CANCEL run also pops the return queue at any time.
+
 .. list-table:: Sizes
    :header-rows: 1
 
@@ -473,6 +746,12 @@ at a time, with unbounded post order.
        bit from threshold bit 1
    * - ingress, release and reply FIFOs
      - 2, 2 and 1 entries (the RTL's reply FIFO has 32)
+   * - dead table
+     - 2 entries, as the RTL (1 in ``slice_cancel_table1``)
+   * - return queue
+     - 1 handle (the RTL's has 8)
+   * - scrub period ``K``
+     - 2 messages (8 in the RTL)
    * - walk debt
      - ``V`` per walk, saturating at 2 (1 in ``slice_mixed``), and the RTL's
        ``4 (V + 2)`` and 8,191 in ``slice_debt_rtl``
@@ -484,10 +763,15 @@ at a time, with unbounded post order.
    * - message kinds
      - INC of counter 0 and of counter 1, POST on counter 0 at threshold 2,
        POST on counter 1 at threshold 1, POST on counter 0 at threshold 1,
-       READ of counter 0, POST on counter 1 marked ``no_handle``
+       READ of counter 0, POST on counter 1 marked ``no_handle``, CANCEL of
+       counter 0 and of counter 1
    * - messages per run
-     - 5 of all seven kinds (``slice_mixed``), 6 of the first four
-       (``slice_deep`` and ``slice_debt_rtl``)
+     - 5 of the first seven kinds (``slice_mixed``), 6 of the first four
+       (``slice_deep`` and ``slice_debt_rtl``), 4 of all nine
+       (``slice_cancel``), 5 of both INCs, the POSTs in bucket 0 and both
+       CANCELs (``slice_cancel_walk`` and ``slice_cancel_table1``), 6 of the
+       INC of counter 0, the POSTs in bucket 0 and the CANCEL of counter 1
+       (``slice_cancel_chain`` and ``slice_cancel_skip``)
 
 In bucket 0 the keys (counter 0, threshold 2) and (counter 1, threshold 1)
 collide, so three posts fill its ways and start a chain, and a fourth
@@ -503,6 +787,34 @@ from its registered flags: on any debt while S6 is empty, always while S6
 holds a walk, and on more than one message of debt while S6 holds any other
 message. The reference applies the rule one message at a time, on the debt
 that the previous message leaves.
+
+Cancel
+~~~~~~
+
+The scrub period is 2 messages rather than 8, because a run of four to six
+messages would otherwise meet no periodic step at all. With 8 a step has
+left S6 before the next one is owed, since at most five messages are popped
+while a step moves from S2 through S6, and the RTL relies on that for its
+single set of scrubber registers. With 2 the next step can be owed while
+one is still in S2 to S6. The model then holds the FIFO head and inserts
+the owed step once the one ahead has left S6, or drops it if that one left
+the scrubber inactive. No message is popped in between, so the step keeps
+its place in the stream and every result is still a function of the
+stream.
+
+The order contract is carried in the state rather than recomputed, because
+with CANCEL the storage policy's statuses depend on the scrubber. It holds
+each counter's value, next stamp and generation and each POST's state
+(stored live, removed, released and queued for its trigger, returned). A
+message is applied to it as it enters S6, when every earlier message has
+completed there, and a POST's store when it completes. In CANCEL runs this
+model replaces the bit-exact reference of the storage policy.
+
+After the last message the run may go on with scrub steps while the
+scrubber is active, standing for messages that touch no bucket, so that the
+model can check that every dead entry is reclaimed. These steps and the
+hold steps are bounded by one pass of the scrubber and the bucket in
+progress, 18 steps at this size.
 
 Checks
 ~~~~~~
@@ -543,6 +855,31 @@ Checks
   the one the stage needs is an error too.
 - No FIFO overruns, the pool neither overruns nor takes and returns an entry
   in one cycle, and no way is chosen when none is free.
+- Each message entering S6 carries the pending count and generation of the
+  contract, so ``P`` is exact at every CANCEL's place in the stream (review
+  C1), and an INC never releases more than its counter's live commands.
+- Every popped release is of a command that the contract has released and
+  queued for that trigger, with its stamp and counter. It is never a removed
+  or returned command, and no other queued release comes before it in
+  trigger and post order. At the end nothing is left queued, so no live
+  command is lost.
+- A POST is rejected with status 3 exactly when the live commands of its key
+  have reached the fan-out limit, among statuses 0, 2 and 3.
+- Every reclaim is of a removed command not yet returned, and lowers the
+  dead table entry of its counter and generation. A handle is therefore
+  returned exactly once, by its release or its reclaim.
+- Whenever S6 is empty, every stored entry is live with its counter's
+  generation or removed with a dead table entry, every live command is
+  stored once, each dead table count equals the dead entries stored, the
+  table holds at most one entry per counter, every counter row holds the
+  contract's value, stamp, generation and ``P``, and every overflow entry is
+  in one chain or in the pool.
+- Whenever S6 is empty and the dead table is not, the scrubber is active.
+- A CANCEL never reaches S6 without a free dead table entry or with a dead
+  generation of its counter still in the table.
+- A chain step's cursor is in its bucket's chain. By the end of a run, and
+  within one pass of steps after it, the dead table is empty and every
+  removed command's handle has been returned.
 
 Covers: a full walk waiting for release room, a count walk, a refill walk,
 S6 waiting for reply room, an empty pool, an append that finds the pool
@@ -551,7 +888,15 @@ read colliding with a write, completions with status 2, 3 and 4, the
 release horizon past a count-walking POST in S6, the release horizon
 past a POST that was found not immediate in S2, a refused count walk in S6,
 and a walk whose charge saturates the debt (not in ``slice_debt_rtl``, where
-six walks cannot reach 8,191).
+six walks cannot reach 8,191). The CANCEL runs require their own covers
+instead: a CANCEL right behind a stored POST, a releasing INC or a walk of
+its counter, an INC compared while a CANCEL of its counter is in S6, a row
+step that reclaims a dead way, a hold step, a CANCEL waiting at the FIFO
+head behind a step, a reclaim held by a full return queue and a full dead
+table, and in ``slice_cancel_chain`` a row step that refills from the chain,
+a chain step that reclaims, a walk in the scrubber's chain phase of its
+bucket, a walk that moves an unvisited entry into a way and a CANCEL right
+behind a walk. ``slice_cancel_skip`` also requires a skipped step.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,6 +939,25 @@ What the model leaves out
   slice cannot fill the FIFO and stop this slice in S6, are not checked here.
 - The handle of a refused POST goes back to the descriptor store, which the
   model does not have. The engine testbench checks that return.
+- In CANCEL runs the statuses 2 and 5, the chain key filters and the walk
+  debt are not compared with a reference of the storage policy, because
+  that reference would have to run the scrubber step for step. The
+  reference model of the engine testbench does. Status 3 is checked against
+  the live commands.
+- A chain step with no entry left to visit makes no overflow read. The RTL
+  reads the stale cursor and does not use the data.
+- The trace records of CANCEL and RECLAIM, and the CANCEL's hold flag, are
+  left out with the other trace taps.
+- The RTL as it stands skips a periodic step, as a bubble, when a count
+  walk entering S6 with it would be refused, and lets hold steps act
+  always. The cancel section does not state that rule. The model has it
+  only in ``slice_cancel_skip`` (``STEP_SKIP``), where the steps after the
+  run pay the walk debt of the messages that they stand for. Whether a
+  slice that keeps owing walk debt starves its scrubber, and so breaks the
+  cancel rate of the cancel section, is not checked at this size.
+- The pending count is checked up to the few commands of a run, not at its
+  12-bit width, and the cancel rate and hold figures of the cancel section
+  are not checked.
 
 Decisions the specification did not settle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -610,6 +974,23 @@ Decisions the specification did not settle
 - The reference rebuilds a filter from the entries left in the chain after
   the walk's releases and refills, which are the entries that the walker
   kept.
+- The steps after the run each pay two messages of walk debt, as the two
+  messages of a period that they stand for would.
+- A CANCEL with ``P = 0`` also makes the scrubber active, as the RTL does,
+  and the next step that finds the table empty clears it again.
+- A periodic step is owed after the message that brings the count to zero,
+  and is inserted only if the scrubber is active once the step ahead has
+  left S6 (see Cancel above). The RTL judges the flag as it pops that
+  message, which is the same for a period of 8.
+- A CANCEL at the FIFO head while a periodic step is owed lets the step go
+  first. No hold step is inserted while one is owed.
+- A chain step waits for return queue room before its decision, whether or
+  not its entry turns out dead, and a row step only when it has a dead way.
+  The cancel section speaks only of a step whose reclaim finds the queue
+  full. The model follows the RTL, which changes only the timing.
+- A walk that unlinks the scrubber's cursor when it is the chain's last
+  entry leaves the cursor undefined. The entries left are then zero, so the
+  next chain step visits nothing and ends the chain phase.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -632,6 +1013,31 @@ reach the hazards they are meant for:
        message completing in S6, or to one message of debt while S6 is empty
      - count walk started with walk debt owed, or tables that disagree with
        the reference
+   * - CANCEL takes ``P`` and the generation in S2 (C1)
+     - pending count differs: INC 0, INC 1, a gap, then POST (counter 0,
+       threshold 2) and CANCEL 0 on consecutive cycles. The CANCEL is in S2
+       while the POST is in S3, so it finds ``P = 0`` and the POST would
+       stay live.
+   * - walks leave the scrubber's chain position alone
+     - cursor not in its chain: POST (0, 2), a gap, POST (0, 2), POST (1, 1)
+       into the chain, CANCEL 1, INC 0, a row step of bucket 0 that starts
+       the chain phase, INC 0. The second INC releases both ways and its
+       refill walk moves the dead entry, which is the cursor, into a way.
+   * - a step that empties the dead table clears the active flag with a
+       CANCEL behind it
+     - dead table entry with the scrubber inactive: POST (0, 2), a gap,
+       CANCEL 1 (nothing pending) as the period's last message, CANCEL 0
+       popped right behind the step that follows it, POST (0, 2). The step
+       finds the table empty and clears the flag, so no periodic step ever
+       reclaims the removed POST.
+   * - the way compare leaves out the generation
+     - an INC releases a removed command: POST (1, 1), a gap, POST (0, 2),
+       then CANCEL 1 and INC 1 on consecutive cycles, so the INC is compared
+       in S5 while the CANCEL completes in S6.
+   * - S5 does not take the generation of a CANCEL completing in S6
+     - generation differs: POST (1, 1) marked ``no_handle``, POST (0, 1),
+       then CANCEL 0 and INC 0 on consecutive cycles. The INC would compare
+       with the old generation and release the removed POST.
 
 These are the self-test copies above. Further copies were run by hand once
 (runs/model-history.rst). The model found no counterexample against the
@@ -672,3 +1078,29 @@ the older count-walk cases ``eng_r2_countwalk`` and
        and a stored POST of the counter. The INC releases the five stored
        POSTs with stamps 0 to 4, and the next INC the later one with stamp 5
      - a refused POST still appends (fails all six cases)
+
+The model found no counterexample against the cancel section, the design
+review's cancel rows or the RTL's CANCEL rules as modelled, including the
+active flag as it now stands. The five traces in the table of planted
+faults are to become engine cases at full size, none of which has been
+written yet. With the RTL's
+period of 8 they read as follows (threshold and bucket chosen so that the
+keys meet as in the model):
+
+- ``P`` at the CANCEL: POST (X, v + 1) and CANCEL X on consecutive cycles,
+  and again with one to four messages between them, then INCs of X past
+  ``v + 1``. The reply counts 1, nothing is released, one RECLAIM follows.
+- Walk bookkeeping: after reset, four POSTs of X at threshold ``v + 1``
+  into the ways of bucket 0 and one POST of Y into its chain, CANCEL Y,
+  READs to complete the period so that the row step of bucket 0 starts the
+  chain phase, then INC X before the next step. The INC releases the four
+  ways and moves Y's dead entry into way 0. Exactly one RECLAIM of Y's
+  handle follows and the handle returns once.
+- Active flag: POST X as the slice's seventh message, CANCEL Y with nothing
+  pending as its eighth, CANCEL X as its ninth on the next cycle, then READs
+  only. X's command is reclaimed within the window of the cancel section
+  without a hold step.
+- Generation in the compare: POST (X, v + 1), then CANCEL X and INC X on
+  consecutive cycles, and with one message between them. Nothing is
+  released and the reply counts 1. The case answers both faults of the
+  generation.
