@@ -447,7 +447,7 @@ the host reads it back.
      - W
      - --
      - eng
-     - any write clears every count above
+     - any write clears every count in this table
    * - 0x080
      - counter ID
      - RW
@@ -468,6 +468,26 @@ the host reads it back.
      - eng
      - write 1 to read, 2 to write the counter (any other value starts
        nothing); reads give [0] busy and [1] done since the last start
+   * - 0x090
+     - CANCEL count
+     - R
+     - 0
+     - eng
+     - CANCEL messages taken by the engine
+   * - 0x094
+     - commands removed
+     - R
+     - 0
+     - eng
+     - sum of the commands-removed fields of the CANCELLED messages taken by
+       the transmit link
+   * - 0x098
+     - hold steps
+     - R
+     - 0
+     - eng
+     - hold steps of all slices, counted as each enters S2. Several slices
+       can step in one cycle
    * - 0x0A0
      - latency control
      - RW
@@ -605,8 +625,9 @@ entries, and a write that makes their sum exceed 511 is clipped to
    * - 0x208
      - store mask
      - RW
-     - 0x0000_43FE
-     - bit k stores events of kind k
+     - 0x0000_4FFE
+     - bit k stores events of kind k. The reset value stores every event
+       kind (1 to 11) and LOST entries
    * - 0x20C
      - trigger mask
      - RW

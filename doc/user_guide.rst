@@ -18,8 +18,8 @@ FT232H-class chip in 245 synchronous FIFO mode.
      - carries
    * - companion board
      - LVDS link, 8 data pairs at 600 Mb/s each way
-     - INC, POST and READ to the prototype; RELEASE, COMPLETION and COUNTER
-       from it
+     - INC, POST, READ and CANCEL to the prototype; RELEASE, COMPLETION,
+       COUNTER and CANCELLED from it
    * - host
      - USB FIFO bridge, 60 MHz from the bridge chip
      - register reads and writes, block reads of the trace banks and the
@@ -214,7 +214,10 @@ transport has one, as the testbench's does, and on ``time.sleep`` otherwise.
    * - ``read_limits``, ``write_limits``
      - the fan-out and chain limits
    * - ``read_counts``, ``wait_for_count``, ``clear_counts``
-     - the counts of 0x040 to 0x064, by name
+     - the counts of 0x040 to 0x064 and 0x090 to 0x098, by name
+   * - ``cancel(link, counter, tag)``
+     - a CANCEL sent on the companion board's link, and the commands removed
+       from its CANCELLED
    * - ``read_counter``, ``write_counter``
      - a counter access through the engine
    * - ``arm_trace``, ``force_trigger``, ``stop_trace``, ``read_capture``
@@ -323,6 +326,12 @@ done is set, 0x084 and 0x088 hold the value that the engine returned.
      - link losses, retrains and framing errors
    * - 0x074
      - COMPLETIONs with status 5
+   * - 0x090
+     - CANCEL messages taken by the engine
+   * - 0x094
+     - commands removed, the sum over the CANCELLED messages sent
+   * - 0x098
+     - hold steps run ahead of CANCELs that had to wait, all slices
 
 Any write to 0x07C clears every count, and so does an eng reset.
 
@@ -393,6 +402,15 @@ number, the descriptor handle and a 23-bit timestamp in engine cycles.
      - RELEASE
      - a release, whose sequence field holds its trigger
      - ordering stamp
+   * - 0xA
+     - CANCEL
+     - a CANCEL, detail 1 when hold steps ran ahead of it
+     - commands removed
+   * - 0xB
+     - RECLAIM
+     - a removed command's storage reclaimed, with its counter and handle,
+       detail 1 for a chain entry
+     - entries of that CANCEL still stored
    * - 0xE
      - LOST
      - a gap in the bank
@@ -449,6 +467,65 @@ In this example the trigger is the release of counter 33.
 The trigger's sequence number is 4 because the companion board's messages are
 numbered from 0 in arrival order, and the second INC of counter 33 is its
 fifth message.
+
+Cancelling a counter's commands
+-------------------------------
+
+A CANCEL from the companion board (opcode 0xC, one word, counter ID in bits
+[12:0] and a tag in bits [47:32]) removes every command of its counter that
+is pending at its place in the message stream. None of them is released
+afterwards, and their descriptors return to the store. The counter's value
+does not change, and releases triggered before the CANCEL still leave.
+Commands posted after it are kept, also at the threshold of a removed one.
+The prototype answers with one CANCELLED (opcode 0xB), in order with the
+other replies, which carries the tag, the counter ID and the number of
+commands removed in bits [27:16] (0 to 3,072).
+
+The removed commands keep their storage until the slice's scrubber reclaims
+them, at most one entry after every eight messages of that slice. Until then
+a POST to one of their buckets can be appended, or rejected with status 2,
+where it would have found a free way. A CANCEL has to wait when its counter
+still has removed commands in storage, or when four other cancels of its
+slice are still being reclaimed. The slice then runs hold steps until there
+is room, which stops its traffic and holds every slice's releases. This
+never happens while every 28,823 messages of a slice hold at most four
+CANCELs, at most one of them of any one counter, about 4,400 CANCELs per
+second on the hot slice (specification, Cancel, Cancel rate and hold).
+
+``toe_host.cancel_word`` and ``toe_host.parse_cancelled`` build and read the
+two words, and ``procedures.cancel`` sends a CANCEL over a link object with
+``send(words)`` and ``receive()`` and returns the number removed. In this
+example the companion board sends the CANCEL, and the host sees it in the
+counts and in a capture triggered on it.
+
+.. code-block:: python
+   :name: guide-cancel
+
+   import toe_host
+   import toe_procedures as procedures
+
+   procedures.arm_trace(host, trigger=["cancel"], counter=70, counter_mask=0x1FFF, pre=8, post=3)
+
+   # three POSTs on counter 70 and an INC, the CANCEL, a POST at a removed
+   # threshold and the two INCs that release it
+   procedures.wait_for_count(host, "release", 1, tries=50, interval=20e-6)
+   counts = procedures.read_counts(host)
+   assert (counts["post"], counts["inc"], counts["release"]) == (4, 3, 1)
+   assert (counts["cancel"], counts["removed"], counts["hold_steps"]) == (1, 3, 0)
+   assert procedures.read_counter(host, 70) == 3
+
+   procedures.wait_for(host, toe_host.TRACE_STATUS, 0x3, 0x3, tries=50, interval=20e-6)
+   capture = procedures.read_capture(host)
+   cancel = capture.trigger_entry()
+   assert cancel.kind == procedures.EVENT_KINDS["cancel"] and cancel.counter(2) == 70
+   assert (cancel.value, cancel.detail, cancel.sequence) == (3, 0, 4)
+   bank = capture.banks[2]
+   post = bank.entries[bank.first + 1]
+   assert post.kind == procedures.EVENT_KINDS["post"] and (post.detail, post.value) == (0, 3)
+
+The CANCEL removes the three commands stored before it, so its entry and
+0x094 both show 3. The POST after it, at the removed threshold 3, is stored
+(status 0) and leaves with the third INC.
 
 Release latency monitor
 -----------------------

@@ -191,3 +191,29 @@ def test_histogram():
     assert toe_host.histogram_bin(124, 2) == 31
     assert toe_host.histogram_bin(10000, 0) == 31
     assert toe_host.histogram_of([0, 3, 4, 200], 2) == [2, 1] + [0] * 29 + [1]
+
+
+def test_cancel_word():
+    word = toe_host.cancel_word(0x1ABC, 0xBEEF)
+    assert word == 0xC000BEEF00001ABC
+    assert toe_host.opcode(word) == toe_host.OP_CANCEL
+    for counter, tag in ((8192, 0), (-1, 0), (0, 0x10000)):
+        with pytest.raises(ValueError):
+            toe_host.cancel_word(counter, tag)
+
+
+def test_cancelled_fields():
+    reply = toe_host.parse_cancelled(0xB000BEEF0C001ABC)
+    assert (reply.tag, reply.counter, reply.removed) == (0xBEEF, 0x1ABC, 3072)
+    assert toe_host.parse_cancelled(0xB000000100000005).removed == 0
+    with pytest.raises(ProtocolError):
+        toe_host.parse_cancelled(0x9000BEEF00001ABC)
+    with pytest.raises(ProtocolError):
+        toe_host.parse_cancelled(0xB000BEEF0C011ABC)
+
+
+def test_cancel_and_reclaim_entries_are_named():
+    for kind, name in ((0xA, "CANCEL"), (0xB, "RECLAIM"), (0x9, "RELEASE"), (0xC, "kind c")):
+        [entry] = toe_host.decode_trace_words([kind, 0, 0, 0, 0])
+        assert entry.name == name
+        assert repr(entry).startswith("TraceEntry(" + name)

@@ -33,8 +33,8 @@ class RegisterFile(dict):
                 self.reply = self.counters.get(counter, 0)
             return
         if address == toe_host.COUNT_CLEAR:
-            for index in range(len(procedures.COUNT_NAMES)):
-                dict.__setitem__(self, procedures.COUNTS + 4 * index, 0)
+            for name in procedures.COUNT_NAMES + procedures.CANCEL_COUNT_NAMES:
+                dict.__setitem__(self, procedures.count_address(name), 0)
             return
         dict.__setitem__(self, address, value)
 
@@ -116,11 +116,15 @@ def test_access_error_names_the_status():
 
 def test_counts_by_name_and_clear():
     values = {procedures.COUNTS + 4 * index: index + 1 for index in range(len(procedures.COUNT_NAMES))}
+    values.update({toe_host.CANCEL_COUNT: 11, toe_host.REMOVED_COUNT: 70000, toe_host.HOLD_STEP_COUNT: 13})
     host, _, _ = board(values)
     counts = procedures.read_counts(host)
     assert counts["inc"] == 1 and counts["release"] == 4 and counts["fanout_limit"] == 6
     assert counts["link_losses"] == 8 and counts["framing_errors"] == 10
+    assert (counts["cancel"], counts["removed"], counts["hold_steps"]) == (11, 70000, 13)
     assert procedures.count_address("release") == 0x04C and procedures.count_address("retrains") == 0x060
+    assert procedures.count_address("cancel") == 0x090 and procedures.count_address("hold_steps") == 0x098
+    assert procedures.wait_for_count(host, "removed", 70000) == 70000
     assert procedures.wait_for_count(host, "post", 2) == 2
     procedures.clear_counts(host)
     assert set(procedures.read_counts(host).values()) == {0}
@@ -206,3 +210,38 @@ def test_bridge_reset_drops_whatever_came_back():
     assert procedures.reset_bridge(host) == bytes([0x81, toe_host.DONE])
     assert registers.writes[-1] == (toe_host.DOMAIN_RESET, 0x20)
     assert host.read(toe_host.IDENTITY) == (toe_host.IDENTITY_VALUE, toe_host.DONE)
+
+
+class FakeLink:
+    """The companion board's side of the link: messages sent, and messages to hand back in order."""
+
+    def __init__(self, incoming):
+        self.incoming = list(incoming)
+        self.sent = []
+
+    def send(self, words):
+        self.sent.append(list(words))
+
+    def receive(self):
+        return self.incoming.pop(0) if self.incoming else None
+
+
+def test_cancel_returns_the_removed_count_and_keeps_other_messages():
+    completion = [0x9000000700000021]
+    other_cancel = [0xB000000500030021]
+    release = [0x8000000300000021, 4, 0, 0]
+    link = FakeLink([completion, None, other_cancel, release, [0xB000000600020021]])
+    removed, others = procedures.cancel(link, 33, 6)
+    assert link.sent == [[0xC000000600000021]]
+    assert removed == 2
+    assert others == [completion, other_cancel, release]
+
+
+def test_cancel_without_reply_times_out():
+    with pytest.raises(procedures.Timeout):
+        procedures.cancel(FakeLink([[0x9000000700000021]]), 33, 6, tries=5)
+
+
+def test_trace_masks_name_cancel_and_reclaim():
+    assert procedures.kind_mask(["cancel"]) == 0x400
+    assert procedures.kind_mask(["reclaim", "release"]) == 0xA00

@@ -36,6 +36,9 @@ COUNTER_ID = 0x080
 COUNTER_LOW = 0x084
 COUNTER_HIGH = 0x088
 COUNTER_ACCESS = 0x08C
+CANCEL_COUNT = 0x090
+REMOVED_COUNT = 0x094
+HOLD_STEP_COUNT = 0x098
 LATENCY_CONTROL = 0x0A0
 LATENCY_MAXIMUM = 0x0A4
 LATENCY_SAMPLES = 0x0A8
@@ -257,7 +260,49 @@ class Host:
         return words, status
 
 
+# ENGINE MESSAGES
+# One-word messages of the companion board's link, as 64-bit integers.
+OP_COMPLETION = 0x9
+OP_CANCELLED = 0xB
+OP_CANCEL = 0xC
+COUNTERS = 8192
+REMOVED_LIMIT = 3072                    # pending commands of one slice
+
+
+def opcode(word):
+    return (word >> 60) & 0xF
+
+
+def cancel_word(counter, tag):
+    if not 0 <= counter < COUNTERS:
+        raise ValueError("counter ID %d is not in 0 to %d" % (counter, COUNTERS - 1))
+    if not 0 <= tag <= 0xFFFF:
+        raise ValueError("tag %d does not fit 16 bits" % tag)
+    return OP_CANCEL << 60 | tag << 32 | counter
+
+
+class Cancelled:
+    def __init__(self, tag, counter, removed):
+        self.tag = tag
+        self.counter = counter
+        self.removed = removed
+
+    def __repr__(self):
+        return "Cancelled(tag %d, counter %d, %d removed)" % (self.tag, self.counter, self.removed)
+
+
+def parse_cancelled(word):
+    if opcode(word) != OP_CANCELLED:
+        raise ProtocolError("word %016x is not a CANCELLED" % word)
+    removed = (word >> 16) & 0xFFF
+    if removed > REMOVED_LIMIT:
+        raise ProtocolError("CANCELLED reports %d commands removed, more than a slice holds" % removed)
+    return Cancelled((word >> 32) & 0xFFFF, word & 0x1FFF, removed)
+
+
 # TRACE ENTRIES
+TRACE_KIND_NAMES = {0x1: "POST", 0x2: "PROBE", 0x3: "READ", 0x4: "WRITE", 0x5: "APPEND", 0x6: "WALK",
+                    0x7: "REFILL", 0x8: "REJECT", 0x9: "RELEASE", 0xA: "CANCEL", 0xB: "RECLAIM", 0xE: "LOST"}
 TRACE_FIELDS = (("kind", 0, 4), ("detail", 4, 4), ("local", 8, 11), ("value", 19, 64),
                 ("sequence", 83, 24), ("handle", 107, 14), ("timestamp", 121, 23))
 
@@ -271,9 +316,13 @@ class TraceEntry:
     def counter(self, bank):
         return (self.local << 2) | bank
 
+    @property
+    def name(self):
+        return TRACE_KIND_NAMES.get(self.kind, "kind %x" % self.kind)
+
     def __repr__(self):
-        return "TraceEntry(kind %x detail %x local %d value %x sequence %06x handle %d time %d)" % (
-            self.kind, self.detail, self.local, self.value, self.sequence, self.handle, self.timestamp)
+        return "TraceEntry(%s detail %x local %d value %x sequence %06x handle %d time %d)" % (
+            self.name, self.detail, self.local, self.value, self.sequence, self.handle, self.timestamp)
 
 
 def decode_trace_words(words):

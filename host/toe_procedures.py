@@ -1,8 +1,8 @@
 import time
 
 import toe_host
-from toe_host import (COUNT_CLEAR, COUNTER_ACCESS, COUNTER_HIGH, COUNTER_ID, COUNTER_LOW, DOMAIN_RESET, DONE,
-                      LATENCY_CONTROL, LATENCY_MAXIMUM, LIMITS, TRACE_BANK_ENTRIES, TRACE_BANK_LOST,
+from toe_host import (CANCEL_COUNT, COUNT_CLEAR, COUNTER_ACCESS, COUNTER_HIGH, COUNTER_ID, COUNTER_LOW, DOMAIN_RESET,
+                      DONE, LATENCY_CONTROL, LATENCY_MAXIMUM, LIMITS, TRACE_BANK_ENTRIES, TRACE_BANK_LOST,
                       TRACE_CONTROL, TRACE_COUNTER_MASK, TRACE_OCCURRENCE, TRACE_POST_DEPTH, TRACE_PRE_DEPTH,
                       TRACE_STATUS, TRACE_STORE_MASK, TRACE_TIME_LOW, TRACE_TRIGGER_COUNTER, TRACE_TRIGGER_MASK)
 
@@ -24,6 +24,7 @@ HANDSHAKE_TIMEOUT = 0x10
 COUNTS = 0x040
 COUNT_NAMES = ("inc", "post", "read", "release", "chain_full", "fanout_limit", "no_descriptor", "link_losses",
                "retrains", "framing_errors")
+CANCEL_COUNT_NAMES = ("cancel", "removed", "hold_steps")
 
 # COUNTER ACCESS
 COUNTER_READ = 1
@@ -31,7 +32,7 @@ COUNTER_WRITE = 2
 
 # TRACE
 EVENT_KINDS = {"post": 0x1, "probe": 0x2, "read": 0x3, "write": 0x4, "append": 0x5, "walk": 0x6, "refill": 0x7,
-               "reject": 0x8, "release": 0x9, "lost": 0xE}
+               "reject": 0x8, "release": 0x9, "cancel": 0xA, "reclaim": 0xB, "lost": 0xE}
 TRACE_STATES = ("idle", "armed", "triggered", "done")
 TIMESTAMP_BITS = 23
 
@@ -95,12 +96,17 @@ def write_limits(host, fanout, chain):
 
 
 def read_counts(host):
-    words, status = host.read_block(COUNTS, len(COUNT_NAMES))
-    checked(COUNTS, status)
-    return dict(zip(COUNT_NAMES, words))
+    counts = {}
+    for base, names in ((COUNTS, COUNT_NAMES), (CANCEL_COUNT, CANCEL_COUNT_NAMES)):
+        words, status = host.read_block(base, len(names))
+        checked(base, status)
+        counts.update(zip(names, words))
+    return counts
 
 
 def count_address(name):
+    if name in CANCEL_COUNT_NAMES:
+        return CANCEL_COUNT + 4 * CANCEL_COUNT_NAMES.index(name)
     return COUNTS + 4 * COUNT_NAMES.index(name)
 
 
@@ -132,6 +138,29 @@ def read_counter(host, counter):
 def write_counter(host, counter, value):
     """Set a counter's value; it releases nothing and returns the value the engine kept."""
     return counter_access(host, counter, COUNTER_WRITE, value)
+
+
+# CANCEL
+def cancel(link, counter, tag, tries=100):
+    """Send a CANCEL on the companion board's link and wait for its CANCELLED.
+
+    link has send(words) and receive(), which returns one whole message as a
+    list of 64-bit words, or None when none came within its time-out. Returns
+    the number of commands removed and the other messages received meanwhile,
+    in order.
+    """
+    link.send([toe_host.cancel_word(counter, tag)])
+    others = []
+    for _ in range(tries):
+        message = link.receive()
+        if message is None:
+            continue
+        if toe_host.opcode(message[0]) == toe_host.OP_CANCELLED:
+            reply = toe_host.parse_cancelled(message[0])
+            if (reply.tag, reply.counter) == (tag, counter):
+                return reply.removed, others
+        others.append(message)
+    raise Timeout("no CANCELLED for counter %d tag %d after %d tries" % (counter, tag, tries))
 
 
 # TRACE

@@ -7,7 +7,7 @@ TRACE_TB     := tb/trace/tb_trace.sv
 TRACE_CELLS   = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 TRACE_SEEDS  ?= 1 2 3
 TRACE_PLANTS := queue15 order clip beyond lost_first time no_reset pulse read_only first_after \
-                injected done extra_done state wait split keep_count
+                injected done extra_done state wait split keep_count cancel_trigger reclaim_store
 
 .PHONY: trace-lint trace-test trace-plants trace-mutants trace-ooc
 

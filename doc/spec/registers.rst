@@ -115,6 +115,25 @@ reset and by any write to 0x07C. The latency monitor's counts are cleared by
      - lane taps (not a count)
      - the link's receive status snapshot
      - eng_clk (destination register of the link's receive status crossing)
+   * - 0x090
+     - CANCEL
+     - a lane of the engine's ingress taken with opcode 0xC, up to two per
+       cycle
+     - eng_clk
+   * - 0x094
+     - commands removed
+     - a CANCELLED message taken by the transmit link adds its removed field
+       (header [27:16], 0 to 3,072)
+     - eng_clk
+   * - 0x098
+     - hold steps
+     - ``stat_hold_step[s]`` of every slice, up to four per cycle
+     - eng_clk (registered once in the file)
+
+The engine pulses ``stat_hold_step[s]`` for one cycle as each hold step of
+slice ``s`` enters S2. The slices sit at the far ends of the block RAM rows,
+so the file registers the four pulses before it adds them, and a hold step
+reaches 0x098 one cycle later than the other counts reach theirs.
 
 The link's own counts are 32 bits wide, wrap like ours and restart with the
 eng reset. We add their steps rather than copy their values, so that a count
@@ -152,7 +171,7 @@ Release latency monitor
 -----------------------
 
 The monitor numbers every message taken on the engine's ingress (INC, POST,
-READ, CTR_READ, CTR_WRITE) from the frozen sequence start, as the router does,
+READ, CANCEL, CTR_READ, CTR_WRITE) from the frozen sequence start, as the router does,
 and writes the eng_clk cycle count of its cycle into a 1,024-entry table
 indexed by the number's low ten bits. Two messages taken in one cycle have
 consecutive numbers, so the table is split into an even and an odd bank of 512
@@ -237,6 +256,9 @@ Where accesses meet traffic
      - returns the value before the event
    * - a count clear (0x07C) in the cycle of an event
      - the event is counted after the clear
+   * - a count clear in the cycle after a hold step pulse
+     - the hold step is counted after the clear, because its pulse is
+       registered first
    * - a latency clear in the cycle a sample reaches the counts
      - the sample is counted after the clear, so releases taken up to three
        cycles before the clear can appear after it
@@ -272,9 +294,11 @@ Verification and figures
 ``make regs-test`` runs the unit testbench (``tb/regs/tb_regs.sv``) with stub
 link, engine, egress and trace unit. The stub engine takes messages with
 random stalls, answers counter accesses after 3 to 12 cycles and checks that
-no valid changes before its transfer. A model in the testbench numbers the
-messages taken and computes every release's figure, bin, maximum and range.
-The checks fall into eleven groups:
+no valid changes before its transfer. The link source mixes CANCELs among
+its INCs, POSTs and READs, and the stub egress sends CANCELLED messages with
+removed fields of 0, 1, 3,072 and random values. A model in the testbench
+numbers the messages taken and computes every release's figure, bin, maximum
+and range. The checks fall into fourteen groups:
 
 .. list-table::
    :header-rows: 1
@@ -307,13 +331,24 @@ The checks fall into eleven groups:
      - set, write-1-to-clear and ``status_clear``
    * - ``latency``
      - maximum, samples, out-of-range count and all 32 bins against the
-       model, at shifts 2 and 0 and after a clear
+       model, at shifts 2 and 0 and after a clear, with CANCELs numbered
+   * - ``cancels``
+     - the CANCEL count, with CANCELs on both lanes of a pair
+   * - ``removed``
+     - the sum of removed fields, past 65,535
+   * - ``hold_steps``
+     - the hold step count, with up to four slices stepping in one cycle
 
 Each group was also run once with a planted bad input (``+plant=group``, for
 example a ref reset during the eng reset for ``kept``, or a release trigger off
 by one in the model for ``latency``), and the script requires that group to
-fail. With the 32-bit link counts (commit f1f47c4) ``make regs-test``
-reports 22 passed, 0 failed (eleven groups in the clean run and eleven plants
+fail. The three cancel groups plant the mistakes an implementation could
+make: CANCELs counted on lane 0 only, CANCELLED messages counted instead of
+their removed fields, and a cycle with hold steps counted once. The three
+cancel counts are also read after the clear and after the eng reset of the
+latency group. A register file that does not number CANCELs fails the
+``latency`` group. With the cancel counts ``make regs-test`` reports 28
+passed, 0 failed (fourteen groups in the clean run and fourteen plants
 caught), and ``make regs-lint`` passes all three tools.
 
 ``make regs-engine-test`` runs the register file with the real engine (with
@@ -321,13 +356,44 @@ its behavioural macros) and the egress merge, the store replaced by a free
 list that always has handles. A CTR_WRITE sets counter 5 to 100, three INCs and
 a POST at 104 follow on the link, a CTR_READ must return 103, a fourth INC
 releases the POST, and a last CTR_READ must return 104. The counts and the one
-latency sample are read back too. The planted run sends a fourth INC before
-the first CTR_READ and must fail. It reported 52 passed, 0 failed, a figure
-of 11 engine cycles for the release, and the planted run failed 3 checks, on
-the tree with the kept-register synchronizer that starts from its
-configuration value (commit 227396c).
+latency sample are read back too. Three POSTs on counter 6 are then
+cancelled, and a POST after the CANCEL is released by the next INC, so the
+CANCEL count must read 1, the removed count 3 and the hold step count 0. A
+second CANCEL of counter 6 follows a further POST while the first one's
+dead entries are still stored, so it waits for hold steps. The removed count
+must then reach 4 and the hold step count be above zero, and a count clear
+must return all three to zero. The planted run sends a fourth INC before
+the first CTR_READ and must fail. On the engine RTL of fa2dcb9 with the
+cancel counts it reported 131 passed, 0 failed, a figure of 11 engine cycles
+for the release and 16 hold steps ahead of the second CANCEL, and the
+planted run failed 3 checks. The testbench checks only that the hold steps
+are above zero, because their number depends on where the scrubber stands,
+which the reference model predicts and this testbench does not run.
 
 ``make regs-ooc`` places and routes ``toe_regs`` alone, with eng_clk at
-67 MHz. On seed 1 it reaches 82.1 MHz and uses 2,983 logic cells, 1,022
-flip-flops, 2 block RAMs and 32 LUT RAM write slices (commit 227396c,
-runs/out-of-context.rst).
+67 MHz. On seed 1 it reached 82.1 MHz with 2,983 logic cells, 1,022
+flip-flops, 2 block RAMs and 32 LUT RAM write slices at commit 227396c
+(runs/out-of-context.rst). The cancel counts were measured the same way
+against the file of fa2dcb9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fa2dcb9
+     - with the cancel counts
+   * - eng_clk
+     - 90.4 MHz
+     - 91.1 MHz
+   * - logic cells
+     - 3,165
+     - 3,571
+   * - flip-flops
+     - 1,102
+     - 1,202
+   * - block RAMs, LUT RAM write slices
+     - 2, 32
+     - 2, 32
+
+The three 32-bit counts and their adders take the added cells. The target of
+67 MHz is met with a margin of 36%.

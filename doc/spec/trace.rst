@@ -85,6 +85,13 @@ The entry layout is the interface document's. Lane records are stored as
 given, with counter ID [12:2] and sequence [23:0]. The unit builds the other
 two kinds.
 
+The store and trigger masks have one bit per kind, so CANCEL (0xA) and
+RECLAIM (0xB) on lane 0 are stored and trigger like the other lane 0 kinds.
+The store mask's reset value 0x4FFE stores every event kind and LOST
+entries. We include CANCEL and RECLAIM because a user expects every event
+stored until the mask is written. A capture that wants only the
+release 1.0 kinds writes 0x43FE.
+
 .. list-table::
    :header-rows: 1
 
@@ -134,7 +141,15 @@ load on the hot slice's bank at full rate is:
      - at most 0.80
      - 20% below the drain rate
 
-The mean load is below the drain rate, so the queue only absorbs bursts. A
+The mean load is below the drain rate, so the queue only absorbs bursts.
+Cancels add scrub steps, at most one after every eight messages of a slice.
+A step gives at most one RECLAIM on lane 0 and, for a row step that refills,
+a WALK and a REFILL on lane 1, so the hot slice's bank can gain 0.08 entries
+per cycle on lane 0 and 0.16 on lane 1 while its scrubber reclaims. The sum
+then reaches 1.04 in the worst case, a reclaim with a refill in every step at
+full load, and a capture in that spell can lose events, which are counted and
+marked by LOST entries. Hold steps run only while the slice holds no
+message, so they do not add to the message load. A
 bank fed on all three sources every cycle gains two entries a cycle after the
 first, so an empty queue holds ``2k + 1`` entries after ``k`` such cycles and
 the first loss comes in the eighth. Lane 0 alone can never overflow the
@@ -339,7 +354,8 @@ Out of context with ``make trace-ooc`` (``synth_ecp5 -nowidelut``,
    * - block RAMs
      - 16
 
-The LUT RAM of the queues takes 1,504 logic cells, and the entry and
+A run on the RTL with the store mask reset value 0x4FFE gave the same five
+figures. The LUT RAM of the queues takes 1,504 logic cells, and the entry and
 readout selects most of the rest. The critical path (14.2 ns, of which
 9.3 ns is routing) runs through the trigger compare and a bank's admission.
 The unit's size against its estimate is given under Resources by unit, and
@@ -364,7 +380,7 @@ an injected trigger event.
    * - reset values
      - every trace address after reset
    * - trigger on each kind
-     - kinds 1 to 9, one injected event, bank and time
+     - kinds 1 to 11, one injected event, bank and time
    * - counter mask and occurrence
      - fifth match of a masked counter, fourth and fifth in one cycle; three
        matches in one cycle in different banks
@@ -400,12 +416,20 @@ an injected trigger event.
        trigger behind both lanes, each with an event of another bank in the
        same cycle. The first index must name the trigger's own entry (kind
        and time read back), and the other bank's index must be 0
+   * - CANCEL and RECLAIM
+     - after an eng reset, with the store mask at its reset value: a RECLAIM
+       of the trigger counter that must not trigger, then a CANCEL trigger
+       among random CANCEL and RECLAIM records of other counters. The store
+       mask must read 0x4FFE, the trigger must have the CANCEL's bank and
+       time, the first index must name the CANCEL's entry, and the RECLAIM's
+       entry must be found before it
    * - random
      - random register writes, control bits, readout and traffic
 
 ``make trace-test`` runs the cases on three seeds in Verilator (20 random
-rounds each) and once in Icarus (``+quick``: kinds 1, 6 and 9, two depth
-cases, short readouts, two random rounds). Two further targets show that
+rounds each) and once in Icarus (``+quick``: kinds 1, 6, 9 and 10, two
+depth cases, short readouts, two random rounds). Lane 0 traffic carries
+kinds 1 to 4, 0xA and 0xB at random. Two further targets show that
 the checks can fail, and each passes only if every one of its runs fails:
 
 - ``make trace-plants`` breaks one rule at a time in the model or the
@@ -415,7 +439,10 @@ the checks can fail, and each passes only if every one of its runs fails:
   trigger time, first-after index off by one, injected time off by one, a
   lost and an extra ``trc_bus_done``, state off by one, no wait for done,
   first index without the entries ahead of the trigger, candidate count kept
-  through an arm).
+  through an arm). Two more plants, CANCEL events never candidates
+  (``+plant_cancel_trigger``) and RECLAIM events never stored
+  (``+plant_reclaim_store``), are not yet in the target's list and were run
+  by hand.
 - ``make trace-mutants`` runs copies of the RTL with one fault each (clip
   at 510, queue of 15, LOST entries ignoring the store mask, readout step of
   two entries, status [4] stuck at 0, reversed trigger bank, ``trc_lost``
@@ -423,7 +450,8 @@ the checks can fail, and each passes only if every one of its runs fails:
   entry count stopping at 511, no flush on an arm after done, no flush on an
   arm while triggered, arm leaving the state as it was, arm keeping the
   candidate count, arm counting the candidates of the cycle before it, first
-  index without the entries ahead of the trigger).
+  index without the entries ahead of the trigger, a 3-bit kind index into
+  the trigger mask and into the store mask). ``--only`` runs a subset.
 
 .. list-table:: Results on the trace RTL with the trigger entry index
    :header-rows: 1
@@ -441,6 +469,25 @@ the checks can fail, and each passes only if every one of its runs fails:
      - 16 of 16 mutants caught (about 11 minutes on two cores)
    * - line coverage, seed 1 (Verilator ``--coverage-line``, run by hand)
      - every line of ``toe_trace`` and ``toe_trace_bank`` reached
+
+.. list-table:: Results with CANCEL and RECLAIM and the store mask reset value 0x4FFE
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make trace-lint``
+     - Verilator ``-Wall``, read_slang and Icarus clean
+   * - ``make trace-test``
+     - 38 passed, 0 failed on each of seeds 1, 2 and 3 (Verilator); 29
+       passed, 0 failed (Icarus, quick)
+   * - ``make trace-plants``
+     - 17 of 17 plants caught
+   * - the two cancel plants, seed 1, three rounds, by hand
+     - both caught (4 and 5 cases failed)
+   * - ``mutants.py --only``, the reset value mutant and the two kind index
+       mutants
+     - 3 of 3 caught. The other 16 mutants and the line coverage were not
+       run again
 
 Not checked here:
 

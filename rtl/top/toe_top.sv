@@ -140,9 +140,7 @@ module toe_top import toe_pkg::*; #(
   logic [2*SLICES-1:0]   trc_valid;
   logic [2*SLICES*TRACE_BITS-1:0] trc_data;
   logic [SLICES-1:0]     trc_lost;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [SLICES-1:0]     stat_hold_step;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   toe_engine engine (
     .clk_src(eng_src),
@@ -373,6 +371,7 @@ module toe_top import toe_pkg::*; #(
     .cfg_fanout_limit(cfg_fanout_limit),
     .cfg_chain_limit(cfg_chain_limit),
     .init_done(init_done),
+    .stat_hold_step(stat_hold_step),
     .link_in_valid(link_in_valid),
     .link_in_ready(link_in_ready),
     .link_in_data(link_in_data),
@@ -384,6 +383,7 @@ module toe_top import toe_pkg::*; #(
     .tx_msg_op(tx_msg_data[HDR_OP_LSB +: 4]),
     .tx_msg_status(tx_msg_data[HDR_STATUS_LSB +: 3]),
     .tx_msg_trigger(tx_msg_trigger),
+    .tx_msg_removed(tx_msg_data[HDR_REMOVED_LSB +: PENDING_BITS]),
     .ctr_reply_valid(ctr_reply_valid),
     .ctr_reply_value(ctr_reply_value),
     .link_up(link_up),

@@ -5,7 +5,8 @@ import subprocess
 import sys
 
 GROUPS = ["reset_values", "access", "kept", "first_cycle", "no_register", "busy",
-          "counter_access", "ingress_order", "counts", "sticky", "latency"]
+          "counter_access", "ingress_order", "counts", "sticky", "latency", "cancels", "removed",
+          "hold_steps"]
 RESULT = re.compile(r"^check (\w+)\s+(passed|FAILED)")
 
 

@@ -42,6 +42,8 @@ module tb_regs;
   logic [3:0]            tx_msg_op = '0;
   logic [2:0]            tx_msg_status = '0;
   logic [SEQ_BITS-1:0]   tx_msg_trigger = '0;
+  logic [PENDING_BITS-1:0] tx_msg_removed = '0;
+  logic [SLICES-1:0]     stat_hold_step = '0;
   logic                  ctr_reply_valid = 1'b0;
   logic [VALUE_BITS-1:0] ctr_reply_value = '0;
   logic                  link_up = 1'b1;
@@ -63,7 +65,8 @@ module tb_regs;
   // must make its own group fail.
   string plant = "";
   string groups [$] = '{"reset_values", "access", "kept", "first_cycle", "no_register", "busy",
-                        "counter_access", "ingress_order", "counts", "sticky", "latency"};
+                        "counter_access", "ingress_order", "counts", "sticky", "latency",
+                        "cancels", "removed", "hold_steps"};
   int    failures [string];
   int    checks [string];
 
@@ -96,6 +99,9 @@ module tb_regs;
   int           counts_inc = 0;
   int           counts_post = 0;
   int           counts_read = 0;
+  int           counts_cancel = 0;
+  int           sent_removed = 0;
+  int           hold_steps = 0;
   bit           tracking = 1'b0;
   bit           start_held;
   int           links_after_start;
@@ -230,10 +236,18 @@ module tb_regs;
     return message;
   endfunction
 
+  function automatic logic [3:0] random_op();
+    case ($urandom_range(7))
+      0, 1, 2: return OP_INC;
+      3, 4:    return OP_POST;
+      5, 6:    return OP_READ;
+      default: return OP_CANCEL;
+    endcase
+  endfunction
+
   task automatic queue_link(input int count, input logic [3:0] op);
     for (int index = 0; index < count; index++)
-      link_ops.push_back(op == 4'hF ? (($urandom_range(2) == 0) ? OP_INC :
-                                      ($urandom_range(1) == 0) ? OP_POST : OP_READ) : op);
+      link_ops.push_back(op == 4'hF ? random_op() : op);
     link_queued += count;
   endtask
 
@@ -347,6 +361,8 @@ module tb_regs;
               if (op == OP_INC) counts_inc++;
               if (op == OP_POST) counts_post++;
               if (op == OP_READ) counts_read++;
+              // planted: CANCELs counted on lane 0 only
+              if (op == OP_CANCEL && (lane == 0 || plant != "cancels")) counts_cancel++;
             end
           end
         end
@@ -387,8 +403,17 @@ module tb_regs;
           end
         end else if (tx_msg_op == OP_COMPLETION) begin
           sent_reject[tx_msg_status]++;
+        end else if (tx_msg_op == OP_CANCELLED) begin
+          // planted: CANCELLED messages counted instead of their removed fields
+          sent_removed += (plant == "removed") ? 1 : int'(tx_msg_removed);
         end
       end
+
+      // planted: a cycle with hold steps counted once
+      if (plant == "hold_steps")
+        hold_steps += int'(stat_hold_step != '0);
+      else
+        hold_steps += $countones(stat_hold_step);
     end
 
     if (trc_bus_valid) begin
@@ -400,12 +425,14 @@ module tb_regs;
     end
   end
 
-  task automatic send_tx(input logic [3:0] op, input logic [2:0] status, input logic [31:0] trigger);
+  task automatic send_tx(input logic [3:0] op, input logic [2:0] status, input logic [31:0] trigger,
+                         input logic [PENDING_BITS-1:0] removed = '0);
     @(negedge clk);
     tx_msg_valid   = 1'b1;
     tx_msg_op      = op;
     tx_msg_status  = status;
     tx_msg_trigger = trigger;
+    tx_msg_removed = removed;
     do begin
       tx_msg_ready = $urandom_range(99) < tx_percent;
       @(posedge clk);
@@ -415,6 +442,7 @@ module tb_regs;
     tx_msg_valid   = 1'b0;
     tx_msg_ready   = 1'b0;
     tx_msg_trigger = 'x;
+    tx_msg_removed = 'x;
   endtask
 
   // RESETS
@@ -429,6 +457,9 @@ module tb_regs;
     counts_inc = 0;
     counts_post = 0;
     counts_read = 0;
+    counts_cancel = 0;
+    sent_removed = 0;
+    hold_steps = 0;
     sent_release = 0;
     foreach (sent_reject[index]) sent_reject[index] = 0;
   endtask
@@ -488,6 +519,29 @@ module tb_regs;
     read_expect("counts", 16'h05C, 32'(model_loss));
     read_expect("counts", 16'h060, 32'(model_retrain));
     read_expect("counts", 16'h064, 32'(model_framing));
+    read_expect("cancels", 16'h090, 32'(counts_cancel));
+    read_expect("removed", 16'h094, 32'(sent_removed));
+    read_expect("hold_steps", 16'h098, 32'(hold_steps));
+  endtask
+
+  // Removed counts of 0 and 1, then 22 of the 3,072 of a full slice, so that
+  // the sum passes 65,535, then random ones.
+  function automatic logic [PENDING_BITS-1:0] removed_field(input int index);
+    if (index < 2)
+      return PENDING_BITS'(index);
+    if (index < 24)
+      return PENDING_BITS'(3072);
+    return PENDING_BITS'($urandom_range(3072));
+  endfunction
+
+  // Hold step pulses of any set of slices, four at once included.
+  task automatic drive_hold_steps(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      stat_hold_step = ($urandom_range(2) == 0) ? SLICES'($urandom) : '0;
+    end
+    @(negedge clk);
+    stat_hold_step = '0;
   endtask
 
   task automatic wait_link_idle();
@@ -546,6 +600,8 @@ module tb_regs;
     read_expect("reset_values", 16'h02C, 32'h0);
     for (int word = 0; word < 10; word++)
       read_expect("reset_values", 16'h040 + 16'(4 * word), 32'h0);
+    for (int word = 0; word < 3; word++)
+      read_expect("reset_values", 16'h090 + 16'(4 * word), 32'h0);
     read_expect("reset_values", 16'h068, 32'h4433_2211);
     read_expect("reset_values", 16'h06C, 32'h8877_6655);
     read_expect("reset_values", 16'h070, 32'h0000_0099);
@@ -576,6 +632,8 @@ module tb_regs;
     check("access", cfg_seq_start == 32'd0, "sequence start applied before the eng reset");
     write_expect("access", 16'h040, 32'h1234_5678, 3'd0);
     read_expect("access", 16'h040, 32'h0);
+    write_expect("access", 16'h094, 32'h1234_5678, 3'd0);
+    read_expect("access", 16'h094, 32'h0);
     write_expect("access", 16'h07C, 32'h1, 3'd0);
     write_expect("access", 16'h080, 32'hFFFF_FFFF, 3'd0);
     read_expect("access", 16'h080, 32'h0000_1FFF);
@@ -661,7 +719,7 @@ module tb_regs;
 
     // NO REGISTER
     begin
-      logic [15:0] holes [$] = '{16'h030, 16'h03C, 16'h078, 16'h090, 16'h09C, 16'h0B0, 16'h0FC,
+      logic [15:0] holes [$] = '{16'h030, 16'h03C, 16'h078, 16'h09C, 16'h0B4, 16'h0B0, 16'h0FC,
                                  16'h180, 16'h1FC, 16'h22C, 16'h258, 16'h2FC, 16'h300, 16'h021, 16'h402,
                                  16'h8040, 16'hFFFC};
       if (plant == "no_register")
@@ -718,11 +776,15 @@ module tb_regs;
 
     // COUNTS
     queue_link(300, 4'hF);
-    for (int event_index = 0; event_index < 40; event_index++) begin
-      send_tx(OP_COMPLETION, 3'($urandom_range(5)), 32'd0);
-      send_tx(OP_COUNTER, 3'd0, 32'd0);
-      send_tx(OP_RELEASE, 3'd0, next_number - 1);
-    end
+    fork
+      for (int event_index = 0; event_index < 40; event_index++) begin
+        send_tx(OP_COMPLETION, 3'($urandom_range(5)), 32'd0);
+        send_tx(OP_COUNTER, 3'd0, 32'd0);
+        send_tx(OP_RELEASE, 3'd0, next_number - 1);
+        send_tx(OP_CANCELLED, 3'd0, 32'd0, removed_field(event_index));
+      end
+      drive_hold_steps(1500);
+    join
     @(negedge clk);
     loss_count = 32'd1;
     retrain_count = 32'd3;
@@ -829,6 +891,7 @@ module tb_regs;
           counter_access(1'b0, 13'($urandom), 64'd0);
         end
       end
+      drive_hold_steps(2000);
     join
     wait_link_idle();
     check_latency("shift 2");
@@ -852,6 +915,9 @@ module tb_regs;
     check_latency("shift 0");
     read_expect("latency", 16'h024, 32'h0000_0008);
 
+    // counts since the eng reset of the latency traffic
+    check_counts();
+
     // RESULT
     repeat (10) @(negedge clk);
     finish_run();
@@ -861,6 +927,9 @@ module tb_regs;
     counts_inc = 0;
     counts_post = 0;
     counts_read = 0;
+    counts_cancel = 0;
+    sent_removed = 0;
+    hold_steps = 0;
     sent_release = 0;
     foreach (sent_reject[index]) sent_reject[index] = 0;
   endtask

@@ -47,6 +47,7 @@ module tb_regs_engine;
   logic [SEQ_BITS-1:0]   tx_msg_trigger;
   logic                  ctr_reply_valid;
   logic [VALUE_BITS-1:0] ctr_reply_value;
+  logic [SLICES-1:0]     stat_hold_step;
 
   // The store is replaced by a free list that always has handles and a
   // release path that passes each record straight to the egress merge.
@@ -62,7 +63,7 @@ module tb_regs_engine;
     .df_valid(), .df_ready(1'b1), .df_handle(),
     .rel_valid(rel_valid), .rel_ready(rel_ready), .rel_data(rel_data),
     .rpl_valid(rpl_valid), .rpl_ready(rpl_ready), .rpl_data(rpl_data),
-    .trc_valid(), .trc_data(), .trc_lost(), .stat_hold_step());
+    .trc_valid(), .trc_data(), .trc_lost(), .stat_hold_step(stat_hold_step));
 
   toe_egress egress (
     .eng_clk(eng_clk), .eng_rst_n(eng_rst_n),
@@ -78,11 +79,12 @@ module tb_regs_engine;
     .trc_bus_valid(trc_bus_valid), .trc_bus_write(), .trc_bus_addr(), .trc_bus_wdata(),
     .trc_bus_done(trc_bus_valid), .trc_bus_rdata(32'd0), .trace_state(2'd0), .trace_lost(1'b0),
     .cfg_seq_start(cfg_seq_start), .cfg_fanout_limit(cfg_fanout_limit), .cfg_chain_limit(cfg_chain_limit),
-    .init_done(init_done),
+    .init_done(init_done), .stat_hold_step(stat_hold_step),
     .link_in_valid(link_in_valid), .link_in_ready(link_in_ready), .link_in_data(link_in_data),
     .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data),
     .tx_msg_valid(tx_msg_valid), .tx_msg_ready(1'b1), .tx_msg_op(tx_msg_data[HDR_OP_LSB +: 4]),
     .tx_msg_status(tx_msg_data[HDR_STATUS_LSB +: 3]), .tx_msg_trigger(tx_msg_trigger),
+    .tx_msg_removed(tx_msg_data[HDR_REMOVED_LSB +: PENDING_BITS]),
     .ctr_reply_valid(ctr_reply_valid), .ctr_reply_value(ctr_reply_value),
     .link_up(1'b1), .rx_aligned(1'b1), .rx_clock_lost(1'b0), .rx_framing_error(1'b0),
     .loss_count(32'd0), .framing_errors(32'd0), .retrain_count(32'd0), .lane_taps(72'd0),
@@ -159,6 +161,8 @@ module tb_regs_engine;
     link_in_valid = '0;
   endtask
 
+  logic [31:0] rdata_unused;
+
   // SEQUENCE
   // CTR_WRITE sets counter 5 to 100, three INCs and a POST at 104 follow on
   // the link, CTR_READ must see 103, one more INC releases the POST, and a
@@ -191,6 +195,45 @@ module tb_regs_engine;
     end
     counter_access(1'b0, 13'd5, 64'd0);
     read_expect(16'h084, 32'd104, "value after the fourth INC");
+
+    // CANCEL
+    // Three POSTs on counter 6 are cancelled, and a POST after the CANCEL is
+    // released by the next INC. A second CANCEL of counter 6 then finds the
+    // first one's dead entries still stored and waits for hold steps.
+    for (int threshold = 10; threshold < 13; threshold++)
+      link_send(OP_POST, 13'd6, 64'(threshold));
+    link_send(OP_CANCEL, 13'd6, 64'd0);
+    link_send(OP_POST, 13'd6, 64'd1);
+    link_send(OP_INC, 13'd6, 64'd0);
+    repeat (100) @(negedge eng_clk);
+    read_expect(16'h090, 32'd1, "cancel count");
+    read_expect(16'h094, 32'd3, "commands removed");
+    read_expect(16'h098, 32'd0, "hold steps without a second CANCEL");
+    read_expect(16'h04C, 32'd2, "release count after the CANCEL");
+    read_expect(16'h044, 32'd5, "POST count after the CANCEL");
+
+    link_send(OP_POST, 13'd6, 64'd20);
+    link_send(OP_CANCEL, 13'd6, 64'd0);
+    begin
+      logic [31:0] removed;
+      logic [31:0] holds;
+      int          polls;
+      polls = 0;
+      do begin
+        access(1'b0, 16'h094, 32'd0, removed);
+        polls++;
+      end while (removed != 32'd4 && polls < 2000);
+      check(removed == 32'd4, $sformatf("commands removed after the second CANCEL: %0d, expected 4", removed));
+      read_expect(16'h090, 32'd2, "cancel count after the second CANCEL");
+      access(1'b0, 16'h098, 32'd0, holds);
+      check(holds > 0 && holds < 4096, $sformatf("hold steps ahead of the second CANCEL: %0d", holds));
+      $display("hold steps ahead of the second CANCEL: %0d", holds);
+    end
+
+    access(1'b1, 16'h07C, 32'd0, rdata_unused);
+    read_expect(16'h090, 32'd0, "cancel count after a clear");
+    read_expect(16'h094, 32'd0, "commands removed after a clear");
+    read_expect(16'h098, 32'd0, "hold steps after a clear");
 
     $display("regs-engine: %0d passed, %0d failed", passed, failed);
     $finish;

@@ -39,6 +39,7 @@ EXAMPLES = {
                               timeout_us=1000),
     "guide-usb-unplug": dict(trf="guide_usb_unplug.trf", delays=run.SKEWED, ppm=40, start_ns=260000,
                              timeout_us=1000),
+    "guide-cancel": dict(trf="guide_cancel.trf", delays=run.SKEWED, ppm=15, start_ns=260000, timeout_us=1000),
 }
 
 

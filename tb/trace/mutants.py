@@ -26,7 +26,7 @@ MUTANTS = [
     ("candidate_order", "toe_trace.sv", "hit_bank = 2'(index / 3);", "hit_bank = 2'(3 - index / 3);"),
     ("engine_lost", "toe_trace_bank.sv", "{2'd0, engine && limit != 3'd0}", "{2'd0, engine && 1'b0}"),
     ("force_time", "toe_trace.sv", "trigger_time <= time_now;", "trigger_time <= event_time;"),
-    ("store_mask_reset", "toe_trace.sv", "store_mask      <= 16'h43FE;", "store_mask      <= 16'h43FF;"),
+    ("store_mask_reset", "toe_trace.sv", "store_mask      <= 16'h4FFE;", "store_mask      <= 16'h4FFF;"),
     ("held_limit", "toe_trace_bank.sv", "if (held != 10'd512)", "if (held != 10'd511)"),
     ("arm_after_done", "toe_trace.sv", ".flush(arm)", ".flush(arm && state != DONE)"),
     ("arm_while_triggered", "toe_trace.sv", ".flush(arm)", ".flush(arm && state != TRIGGERED)"),
@@ -37,6 +37,8 @@ MUTANTS = [
      "if (arm)\n      match_count_next = {12'd0, matches_now};"),
     ("trigger_entry", "toe_trace_bank.sv", "assign first_after = held - after_written + {8'd0, ahead_now};",
      "assign first_after = held - after_written;"),
+    ("trigger_kind_width", "toe_trace.sv", "TRC_KIND_LSB +: 4]] &&", "TRC_KIND_LSB +: 3]] &&"),
+    ("store_kind_width", "toe_trace.sv", "TRC_KIND_LSB +: 4]];", "TRC_KIND_LSB +: 3]];"),
 ]
 
 TALLY = re.compile(r"trace-test: (\d+) passed, (\d+) failed")
@@ -79,11 +81,17 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--tb", nargs="+", required=True)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--only", nargs="+", help="mutant names (default: all)")
     args = parser.parse_args()
     args.build.mkdir(parents=True, exist_ok=True)
 
+    chosen = [mutant for mutant in MUTANTS if not args.only or mutant[0] in args.only]
+    unknown = set(args.only or []) - {mutant[0] for mutant in MUTANTS}
+    if unknown:
+        print("unknown mutants: " + ", ".join(sorted(unknown)))
+        return 1
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        results = list(pool.map(lambda mutant: run(*mutant, args), MUTANTS))
+        results = list(pool.map(lambda mutant: run(*mutant, args), chosen))
     caught = 0
     for name, verdict, detail in results:
         print(f"mutant {name}: {verdict}, {detail}")

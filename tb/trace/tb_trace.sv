@@ -43,7 +43,8 @@ module tb_trace;
   // rule, so that the check guarding that rule can be seen to fail.
   bit plant_queue15, plant_order, plant_clip, plant_beyond, plant_lost_first, plant_time,
       plant_no_reset, plant_pulse, plant_read_only, plant_first_after, plant_injected,
-      plant_done, plant_extra_done, plant_state, plant_wait, plant_split, plant_keep_count;
+      plant_done, plant_extra_done, plant_state, plant_wait, plant_split, plant_keep_count,
+      plant_cancel_trigger, plant_reclaim_store;
 
   initial begin
     plant_queue15     = $test$plusargs("plant_queue15");
@@ -63,6 +64,8 @@ module tb_trace;
     plant_state       = $test$plusargs("plant_state");
     plant_split       = $test$plusargs("plant_split");
     plant_keep_count  = $test$plusargs("plant_keep_count");
+    plant_cancel_trigger = $test$plusargs("plant_cancel_trigger");
+    plant_reclaim_store  = $test$plusargs("plant_reclaim_store");
   end
 
   // MODEL STATE
@@ -147,7 +150,7 @@ module tb_trace;
     model_flush();
     m_time = 0;
     if (!plant_no_reset) begin
-      m_store_mask = 16'h43FE;
+      m_store_mask = 16'h4FFE;
       m_trigger_mask = 0;
       m_counter = 0;
       m_counter_mask = 0;
@@ -203,6 +206,7 @@ module tb_trace;
         bank = plant_order ? 3 - position / 3 : position / 3;
         source = position % 3;
         if (s_valid[bank][source] && m_trigger_mask[s_kind[bank][source]] &&
+            !(plant_cancel_trigger && s_kind[bank][source] == 4'hA) &&
             ((s_counter[bank][source] ^ m_counter) & m_counter_mask) == 0) begin
           match_total++;
           if (match_total == needed && !trigger) begin
@@ -265,7 +269,8 @@ module tb_trace;
       considered = 0;
       lost = 0;
       for (source = 0; source < 3; source++) begin
-        if (s_valid[bank][source] && m_store_mask[s_kind[bank][source]]) begin
+        if (s_valid[bank][source] && m_store_mask[s_kind[bank][source]] &&
+            !(plant_reclaim_store && s_kind[bank][source] == 4'hB)) begin
           if (considered < limit) begin
             if (m_queued[bank] >= capacity) lost++;
             else begin
@@ -441,10 +446,22 @@ module tb_trace;
     return counter;
   endfunction
 
+  // Lane 0 carries POST to WRITE, CANCEL and RECLAIM, lane 1 APPEND to REJECT.
+  function automatic bit [3:0] lane0_kind(input int pick);
+    return pick < 4 ? 4'(pick + 1) : 4'(pick + 6);
+  endfunction
+
   function automatic bit [3:0] random_kind(input int lane);
+    int pick;
     bit [3:0] kind;
-    kind = 4'(lane == 0 ? 1 + $urandom % 4 : 5 + $urandom % 4);
-    if (kind == exclude_kind) kind = (lane == 0) ? (kind == 4 ? 1 : kind + 1) : (kind == 8 ? 5 : kind + 1);
+    if (lane == 0) begin
+      pick = $urandom % 6;
+      kind = lane0_kind(pick);
+      if (kind == exclude_kind) kind = lane0_kind((pick + 1) % 6);
+    end else begin
+      kind = 4'(5 + $urandom % 4);
+      if (kind == exclude_kind) kind = kind == 8 ? 4'd5 : kind + 4'd1;
+    end
     return kind;
   endfunction
 
@@ -634,8 +651,8 @@ module tb_trace;
   task automatic case_kinds();
     bit ok, reached, all_ok;
     int bank, source;
-    for (int kind = 1; kind <= 9; kind++) begin
-      if (quick && kind != 1 && kind != 6 && kind != 9) continue;
+    for (int kind = 1; kind <= 11; kind++) begin
+      if (quick && kind != 1 && kind != 6 && kind != 9 && kind != 10) continue;
       begin_case();
       exclude_kind = kind;
       traffic(40, 20, kind == 9 ? 0 : 20, 0);
@@ -643,7 +660,7 @@ module tb_trace;
       write_register(CONTROL, 1);
       idle_cycles(60);
       bank = kind % 4;
-      source = kind == 9 ? 2 : (kind <= 4 ? 0 : 1);
+      source = kind == 9 ? 2 : (kind <= 4 || kind >= 10 ? 0 : 1);
       inject(bank, source, 4'(kind), {11'($urandom), 2'(bank)});
       inject_commit();
       wait_done(200, reached);
@@ -1213,6 +1230,68 @@ module tb_trace;
     end
   endtask
 
+  // Starts from an eng reset, so that the store mask has its reset value. A
+  // RECLAIM of the trigger counter goes first and must not trigger, and the
+  // CANCEL after it is the trigger. Lane 0 also carries random CANCEL and
+  // RECLAIM records of other counters.
+  task automatic case_cancel_reclaim();
+    bit [31:0]  value;
+    bit [143:0] entry;
+    bit [47:0]  reclaim_time, cancel_time;
+    bit         ok, reached, found;
+    bit [3:0]   trigger_kind;
+    int         first, held;
+    begin_case();
+    traffic(0, 0, 0, 0);
+    eng_reset(3);
+    idle_cycles(2);
+    read_register(STORE_MASK, value);
+    ok = value == 32'h0000_4FFE;
+    exclude_counter = 13'h0426;
+    exclude_mask = 13'h1FFC;
+    write_register(TRIGGER_MASK, 32'h0000_0400);
+    write_register(COUNTER, 32'h0000_0426);
+    write_register(COUNTER_MASK, 32'h0000_1FFF);
+    write_register(PRE_DEPTH, 32'd100);
+    write_register(POST_DEPTH, 32'd4);
+    write_register(CONTROL, 1);
+    traffic(30, 10, 10, 0);
+    idle_cycles(40);
+    inject(2, 0, 4'hB, 13'h0426);
+    inject_commit();
+    reclaim_time = injected_time;
+    idle_cycles(20);
+    read_register(STATUS, value);
+    ok &= value[1:0] == ARMED;
+    idle_cycles(1);
+    inject(2, 0, 4'hA, 13'h0426);
+    inject_commit();
+    cancel_time = injected_time;
+    wait_done(200, reached);
+    traffic(0, 0, 0, 0);
+    exclude_mask = 0;
+    check_trigger("cancel trigger", 2'd2, ok);
+
+    read_register(8'(ENTRIES + 8), value);
+    first = value[25:16];
+    held = value[9:0];
+    read_entry(2, first, entry);
+    trigger_kind = entry[3:0];
+    ok &= entry[3:0] == 4'hA && entry[18:8] == 11'h109 && entry[143:121] == cancel_time[22:0];
+    found = 0;
+    for (int index = 0; index < first; index++) begin
+      read_entry(2, index, entry);
+      if (entry[3:0] == 4'hB && entry[18:8] == 11'h109 && entry[143:121] == reclaim_time[22:0])
+        found = 1;
+    end
+    if (!found || !ok)
+      $display("cancel trigger: RECLAIM entry found %0d, first %0d of %0d, trigger entry kind %0h", found, first,
+               held, trigger_kind);
+    readout(1);
+    end_case("CANCEL trigger behind a RECLAIM of its counter, both stored by the reset mask",
+             ok && reached && found);
+  endtask
+
   task automatic case_random(input int rounds);
     bit [31:0] value;
     bit reached;
@@ -1277,6 +1356,7 @@ module tb_trace;
     case_reset();
     case_rearm();
     case_split();
+    case_cancel_reclaim();
     case_random(rounds);
 
     idle_cycles(5);

@@ -28,6 +28,7 @@ module toe_regs import toe_pkg::*; (
   output logic [LIMIT_BITS-1:0] cfg_fanout_limit,
   output logic [LIMIT_BITS-1:0] cfg_chain_limit,
   input  logic                  init_done,
+  input  logic [SLICES-1:0]     stat_hold_step,
 
   // INGRESS MERGE
   input  logic [1:0]            link_in_valid,
@@ -43,6 +44,7 @@ module toe_regs import toe_pkg::*; (
   input  logic [3:0]            tx_msg_op,
   input  logic [2:0]            tx_msg_status,
   input  logic [SEQ_BITS-1:0]   tx_msg_trigger,
+  input  logic [PENDING_BITS-1:0] tx_msg_removed,   // commands removed, with a CANCELLED
   input  logic                  ctr_reply_valid,
   input  logic [VALUE_BITS-1:0] ctr_reply_value,
 
@@ -62,7 +64,7 @@ module toe_regs import toe_pkg::*; (
   input  logic                  handshake_timeout
 );
 
-  localparam int COUNTS = 11;
+  localparam int COUNTS = 14;
   localparam int BINS   = 32;
 
   // KEPT REGISTER RESET
@@ -118,7 +120,7 @@ module toe_regs import toe_pkg::*; (
       if (word >= 8'd8 && word <= 8'd11)   is_local = 1'b1;   // 0x020 to 0x02C
       if (word >= 8'd16 && word <= 8'd29)  is_local = 1'b1;   // 0x040 to 0x074
       if (word == 8'd31)                   is_local = 1'b1;   // 0x07C
-      if (word >= 8'd32 && word <= 8'd35)  is_local = 1'b1;   // 0x080 to 0x08C
+      if (word >= 8'd32 && word <= 8'd38)  is_local = 1'b1;   // 0x080 to 0x098
       if (word >= 8'd40 && word <= 8'd43)  is_local = 1'b1;   // 0x0A0 to 0x0AC
       if (word >= 8'd64 && word <= 8'd95)  is_local = 1'b1;   // 0x100 to 0x17C
       if (word >= 8'd128 && word <= 8'd138) is_trace = 1'b1;  // 0x200 to 0x228
@@ -261,6 +263,7 @@ module toe_regs import toe_pkg::*; (
   logic [1:0] count_inc;
   logic [1:0] count_post;
   logic [1:0] count_read;
+  logic [1:0] count_cancel;
   logic       message_sent;
   logic [3:0] sent_op;
   logic [2:0] sent_status;
@@ -274,9 +277,10 @@ module toe_regs import toe_pkg::*; (
       count_inc[lane]  = taken[lane] && lane_op[lane] == OP_INC;
       count_post[lane] = taken[lane] && lane_op[lane] == OP_POST;
       count_read[lane] = taken[lane] && lane_op[lane] == OP_READ;
+      count_cancel[lane] = taken[lane] && lane_op[lane] == OP_CANCEL;
       numbered[lane]   = taken[lane] && (lane_op[lane] == OP_INC || lane_op[lane] == OP_POST
-                                         || lane_op[lane] == OP_READ || lane_op[lane] == OP_CTR_READ
-                                         || lane_op[lane] == OP_CTR_WRITE);
+                                         || lane_op[lane] == OP_READ || lane_op[lane] == OP_CANCEL
+                                         || lane_op[lane] == OP_CTR_READ || lane_op[lane] == OP_CTR_WRITE);
     end
   end
 
@@ -302,6 +306,24 @@ module toe_regs import toe_pkg::*; (
     end
   end
 
+  // The slices sit at the far ends of the block RAM rows, so their hold
+  // step pulses are registered before the adder.
+  logic [SLICES-1:0] hold_step;
+  logic [2:0]        hold_steps;
+
+  always_ff @(posedge eng_clk or negedge eng_rst_n) begin
+    if (!eng_rst_n)
+      hold_step <= '0;
+    else
+      hold_step <= stat_hold_step;
+  end
+
+  always_comb begin
+    hold_steps = '0;
+    for (int slice = 0; slice < SLICES; slice++)
+      hold_steps = hold_steps + 3'(hold_step[slice]);
+  end
+
   logic [31:0] step [COUNTS];
 
   always_comb begin
@@ -316,6 +338,9 @@ module toe_regs import toe_pkg::*; (
     step[8] = retrain_count - retrain_last;
     step[9] = framing_errors - framing_last;
     step[10] = 32'(message_sent && sent_op == OP_COMPLETION && sent_status == ST_WALK_LIMIT);
+    step[11] = 32'(count_cancel[0]) + 32'(count_cancel[1]);
+    step[12] = (message_sent && sent_op == OP_CANCELLED) ? 32'(tx_msg_removed) : 32'd0;
+    step[13] = 32'(hold_steps);
   end
 
   // COUNTS
@@ -412,6 +437,8 @@ module toe_regs import toe_pkg::*; (
       default: begin
         if (word >= 8'd16 && word <= 8'd25)
           read_value = count[4'(word - 8'd16)];
+        if (word >= 8'd36 && word <= 8'd38)
+          read_value = count[4'(word - 8'd25)];
         if (word >= 8'd64 && word <= 8'd95)
           read_value = histogram_count;
       end

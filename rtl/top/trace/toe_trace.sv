@@ -281,7 +281,7 @@ module toe_trace
   // REGISTER WRITES
   always_ff @(posedge eng_clk or negedge eng_rst_n) begin
     if (!eng_rst_n) begin
-      store_mask      <= 16'h43FE;
+      store_mask      <= 16'h4FFE;
       trigger_mask    <= '0;
       trigger_counter <= '0;
       counter_mask    <= '0;
