@@ -98,11 +98,17 @@ the first transmission of the message after it.
 engine cycle, as the traffic generator assumes for the full-load profile. A
 message that an event held back shifts the schedule of every later one.
 
+The partner sends INC, POST, READ and CANCEL lines of the traffic file. A
+CANCEL line (``CANCEL <counter> <tag>``) becomes the one-word CANCEL message
+(opcode 0xC, tag in [47:32], counter in [12:0]).
+
 The partner writes three files. ``accepted.trf`` lists every message in the
 order the prototype's ``ack`` covered it, with a marker at each new
 prototype session. ``received.out`` holds every message received while up,
-in the result format. ``timing.txt`` holds the end time of every transmission
-of every message.
+in the result format. A CANCELLED becomes a ``CXL`` line with its tag and
+the commands removed ([27:16]), followed by a comment with its counter and
+the time of its first bit at the pins. ``timing.txt`` holds the end time of
+every transmission of every message.
 
 Measured at the pins
 ~~~~~~~~~~~~~~~~~~~~
@@ -117,6 +123,12 @@ number, less ``seq_start``, is the trigger's position in the accepted stream.
 Only INC-triggered releases are counted against the 2 us bound. Releases of
 POSTs released at once are reported apart. Every release's payload, trigger
 and latency go to ``latency.txt`` in the case's build folder.
+
+The n-th CANCELLED of a session answers the n-th CANCEL accepted in it,
+because replies leave in sequence order. The time from the last bit of the
+CANCEL at the receive pins to the first bit of its CANCELLED at the transmit
+pins is measured the same way, and the case's largest is printed on its
+result line. It contains any hold of the CANCEL.
 
 Bridge chip model
 -----------------
@@ -313,6 +325,22 @@ to the new session.
    * - each trace capture armed at its planned message with the engine idle,
        and its banks equal to the model's window
      - runner
+   * - every CANCELLED carries the tag and counter of the CANCEL it answers
+     - runner
+   * - the handles that the engine holds at the end of the run equal the
+       commands stored in the model after the last session's stream, dead
+       ones included (below)
+     - testbench, runner
+   * - no handle is taken while the engine holds it, or given back (by a
+       release record or through ``df``) while it does not
+     - testbench
+   * - every RECLAIM record on a slice's trace lane 0 names a handle that the
+       engine holds and whose descriptor write carried the record's counter
+     - testbench
+   * - the first engine message after each reset is a CANCEL, at least one
+       CANCEL waited for hold steps, at least one RECLAIM record (cancel
+       cases that ask for it)
+     - runner
 
 A reset is requested by a register write, which the bridge holds for 32
 ``usb_clk`` cycles. The first clock edge after each reset ends meets traffic:
@@ -323,6 +351,17 @@ testbench prints how many eng_clk cycles after the eng reset the first
 access reached the register bus (9 to 29 in our runs), and how many
 ``usb_clk`` cycles after the usb reset the bridge lowered OE# (2 in
 ``top_reset_usb``).
+
+The handle account is kept at the engine's ports. A handle is held from the
+cycle ``hdl_take`` takes it for a POST until its release record passes the
+release port or it comes back through ``df``, which carries the handles of
+rejected POSTs and the handles that scrub steps reclaim. An eng reset clears
+the account, as it clears the free list. A reclaimed handle that never
+reaches ``df``, or a reclaim that the model does not make, leaves the count
+at the end different from the model's stored commands, which is the only
+place where reclaim shows before the free list runs dry. The testbench also
+prints the CANCEL, hold step and RECLAIM counts and every CANCEL that waited
+for hold steps, and with ``+trace_reclaim`` every RECLAIM record.
 
 Counter accesses are placed in the message stream from the engine's ingress
 port, which is where the interface document defines their order: the
@@ -471,6 +510,50 @@ The case files are ``tests/cases/top_*.trf``, written by
    * - ``top_latency``
      - latency monitor cleared, 120 us of full-load traffic, then the
        maximum, sample count and histogram read through the bridge
+   * - ``top_cancel_hot``
+     - four stretches of full-load traffic, each with its own hot counter at
+       25 M INCs per second holding commands in ways and a chain, cancelled
+       once among INCs and POSTs of it one message either side: INC CANCEL
+       INC, POST CANCEL POST (a removed threshold posted again), POST CANCEL
+       and three INCs, INC CANCEL POST; each INC before the CANCEL releases a
+       command; 2 us bound
+   * - ``top_cancel_chain``
+     - one bucket of slice 1 with four counters in its ways and a chain whose
+       appends each bring a new key bit; X cancelled among the appends, W
+       cancelled right behind an INC whose full walk of the bucket runs and
+       posted again at a removed threshold at once (status 5, the walk's
+       debt) and later (stored and released), and an INC that walks the
+       bucket while the scrubber is in its chain phase
+   * - ``top_cancel_overflow``
+     - slice 2's overflow pool exhausted by 66 full chains of eight counters,
+       four of them cancelled while it is empty, appends rejected with status
+       2 while the dead entries hold the pool, and stored again after 6,000
+       messages of reclaim
+   * - ``top_cancel_repeat``
+     - three CANCELs of one counter with a POST between each, then seven
+       CANCELs of other counters of slice 3 back to back, faster than
+       reclaim, so CANCELs wait for hold steps; the largest CANCEL to
+       CANCELLED time is the hold at the pins
+   * - ``top_cancel_c3``
+     - the design review's C3: eight buckets each with three live ways, a way
+       of the hot counter and 16 chain entries of a cancelled counter, then
+       the hot counter's eight INCs at 25 M per second; 2 us bound, and the
+       worst release latency is on the result line
+   * - ``top_cancel_reset_<domain>``, ``top_cancel_clock_stop``
+     - eight counters holding commands, uniform traffic, then a stretch of
+       1,500 CANCELs with a reset of one domain at its start, so CANCELs are
+       in flight at the reset and the first engine message after it is a
+       CANCEL; each holder is posted again and cancelled once in the
+       stretch, so CANCELs remove commands after the reset too; the clock
+       stop case stops the clock before word 2 of a POST inside such a
+       stretch
+   * - ``top_cancel_trace``
+     - trace captures triggered on a CANCEL and on the first RECLAIM after a
+       second CANCEL whose commands sit in the buckets just ahead of the
+       scrubber, read out during traffic as in ``top_trace``
+   * - ``top_cancel_random``
+     - the generator's cancel profile (3,000 messages), then its hot profile
+       with a CANCEL about every 40 messages (2,000)
 
 Every case also checks that the receive FIFO's committed-message count,
 which crosses to eng_clk in Gray code, moves by at most one bit per rx_sclk
@@ -481,6 +564,8 @@ Planted faults
 --------------
 
 ``run.py --faults`` runs each fault below and fails unless its case fails.
+The cancel cases were each seen to fail on faults planted in copies of the
+RTL, listed after this table.
 
 .. list-table::
    :header-rows: 1
@@ -541,6 +626,27 @@ Planted faults
      - ``top_trace``
      - trace comparison
 
+Each cancel case was run on three copies of the RTL, each with one fault
+(``run.py --rtl DIR`` with ``BUILD`` set to a folder of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the copy
+     - cancel cases that fail
+     - caught by
+   * - CANCELLED's removed field sent as zero (``toe_egress``)
+     - every one
+     - model compare
+   * - reclaimed handles dropped instead of returned through ``df``
+       (``toe_arbiter``)
+     - every one but ``top_cancel_c3``, whose run ends before the scrubber
+       reaches its dead entries
+     - handle account
+   * - CANCEL not among the receiver's engine opcodes (``toe_link_rx_word``)
+     - every one
+     - model compare
+
 The unknown-value check was seen to fail in Icarus with ``led_heartbeat``
 forced to X (``+fault=unknown_output``). Its check of the register file's
 outputs was seen to fail on the register file before its kept-register
@@ -593,9 +699,11 @@ its POST by its payload, and that POST must have status 0 or 1 and no earlier
 RELEASE. A status other than 0 to 5 fails the run. The counts must then
 balance::
 
-    accepted = released + pending after - pending before + rejected
+    accepted = released + pending after - pending before + rejected + removed
 
-with the pending counts taken from the model. The count at the pins after the
+with the pending counts taken from the model (live commands only) and the
+removed count from the CANCELLED replies at the pins, which also lower the
+pending count at the pins. The count at the pins after the
 last record must also equal the model's change, so a lost or extra record on
 either side of the link is caught by at least one of the two.
 
@@ -653,11 +761,18 @@ Runs
      - ``top_smoke`` on the netlist that ``synth_ecp5`` makes of the whole
        top, with the installed ECP5 cell library
    * - ``make toptb-cases``
-     - rewrites the case files
+     - rewrites the case files (``make_cases.py --group release`` or
+       ``--group cancel`` writes one group, ``--out DIR`` elsewhere)
+   * - ``python3 tb/top/run.py --group cancel``
+     - the cancel cases, which are not yet in the CI set
 
 The runner prints one line per case and ends with ``N passed, N failed``. It
 exits with zero only when every failing case is listed in
-``tests/known_misses.txt`` and no listed case passes.
+``tests/known_misses.txt`` and no listed case passes. It writes to
+``$BUILD/toptb``, where ``BUILD`` comes from the environment (as a make
+command line sets it) and defaults to ``build``. ``--rtl DIR`` runs the
+cases on another copy of the RTL, such as one with a planted fault, and
+needs a ``BUILD`` of its own because the simulator is rebuilt for it.
 
 On the netlist only the pin-level checks apply: the model comparison, the
 partner's checks, the SDRAM model, the bridge chip model and the replies to
@@ -710,6 +825,46 @@ latency at the pins was 792 ns, inside the 778 to 858 ns that the monitor's
 maximum and those offsets allow. Results of earlier trees are in
 runs/top-level.rst.
 
+Cancel cases
+~~~~~~~~~~~~
+
+The cancel cases are run with ``run.py --group cancel`` and are not part of
+``make toptb-quick``. On the working tree of 2d57df8 all 14 pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - figures at the pins and ports
+   * - ``top_cancel_hot``
+     - release latency at most 805 ns over 193 INC-triggered releases,
+       CANCEL to CANCELLED at most 458 ns
+   * - ``top_cancel_c3``
+     - the eight releases at most 885 ns after their INCs (mean 743 ns)
+   * - ``top_cancel_repeat``
+     - 8 of 10 CANCELs after 1,623 hold steps, CANCEL to CANCELLED at most
+       195,485 ns
+   * - ``top_cancel_overflow``
+     - 2 of 4 CANCELs after 1,523 hold steps, 324 RECLAIM records, CANCEL to
+       CANCELLED at most 246,118 ns
+   * - ``top_cancel_reset_<domain>``
+     - the first engine message after each reset a CANCEL, 0 (mem, usb) to
+       2,839 (ref) eng_clk cycles after the reset ended
+   * - ``top_cancel_random``
+     - 404 releases, 82 CANCELLED, 59 CANCELs after 8,882 hold steps
+
+In these runs the hold steps and RECLAIM records that the testbench counted
+were equal to the model's in ``top_cancel_random``, ``top_cancel_repeat``,
+``top_cancel_reset_mem`` and ``top_cancel_overflow``. That was compared by
+hand, and the runner does not check it.
+
+Before the model took the dead table of two entries that the specification
+gives, it kept four. The handle account then failed in nine of these cases,
+``top_cancel_overflow`` differed from the model after its third CANCEL,
+which the engine held for hold steps and the model did not, and the RECLAIM
+capture of ``top_cancel_trace`` missed the model's trigger. The cases
+passed once the model kept two entries.
+
 Limits
 ------
 
@@ -722,6 +877,12 @@ Limits
 - The prototype's own oscillator is exact. Drift comes only from the
   partner's clock.
 - The unknown-value check is made only in the Icarus run, one case long.
+- Reclaim shows at the pins only through the handle account, the trace
+  captures and, once the pool or the free list runs dry, the statuses. The
+  account is kept from the engine's ports, so it is not made on the netlist.
+- The reset and clock stop cases cannot aim a CANCEL at the first cycle
+  after a reset from the pins. They surround the reset with CANCELs and
+  check that the first message the engine took after it was one.
 - The chip model's timing figures are assumed until they are checked
   against the data sheet's table.
 - The bridge's status 2 (a counter access started while one is busy) has not

@@ -19,7 +19,9 @@ import host_script  # noqa: E402
 import toe_model  # noqa: E402
 from toe_model import CHAIN_LIMIT_DEFAULT, FANOUT_LIMIT_DEFAULT  # noqa: E402
 
-BUILD = ROOT / "build" / "toptb"
+# BUILD set on the make command line reaches the environment.
+BUILD = (ROOT / os.environ.get("BUILD", "build")).resolve() / "toptb"
+RTL = ROOT / "rtl"
 SEQ_MASK = (1 << 32) - 1
 LATENCY_BOUND_NS = 2000.0
 ENGINE_CYCLE_NS = 20
@@ -28,15 +30,15 @@ MESSAGE_SPACING_NS = 10          # two lanes per engine cycle outside GAP lines
 
 # SOURCES
 def rtl_files():
-    engine = sorted((ROOT / "rtl" / "engine").glob("*.sv"))
-    units = (engine + sorted((ROOT / "rtl" / "macro" / "fpga").glob("*.sv"))
-             + sorted((ROOT / "rtl" / "top" / "link").glob("*.sv"))
-             + sorted((ROOT / "rtl" / "top" / "dstore").glob("*.sv"))
-             + sorted((ROOT / "rtl" / "top" / "usb").glob("*.sv"))
-             + sorted((ROOT / "rtl" / "top" / "trace").glob("*.sv")))
+    engine = sorted((RTL / "engine").glob("*.sv"))
+    units = (engine + sorted((RTL / "macro" / "fpga").glob("*.sv"))
+             + sorted((RTL / "top" / "link").glob("*.sv"))
+             + sorted((RTL / "top" / "dstore").glob("*.sv"))
+             + sorted((RTL / "top" / "usb").glob("*.sv"))
+             + sorted((RTL / "top" / "trace").glob("*.sv")))
     packages = [path for path in units if path.name.endswith("_pkg.sv")]
     others = [path for path in units if not path.name.endswith("_pkg.sv")]
-    own = sorted((ROOT / "rtl" / "top" / "regs").glob("*.sv")) + [ROOT / "rtl" / "top" / name for name in
+    own = sorted((RTL / "top" / "regs").glob("*.sv")) + [RTL / "top" / name for name in
            ("toe_clocks.sv", "toe_resets.sv", "toe_egress.sv", "toe_top.sv")]
     return packages + others + own
 
@@ -334,6 +336,41 @@ for domain in ("ref", "eng", "mem", "tx", "rx", "usb"):
         host_checks=["check_waiting_in_reset"] if domain == "usb" else [],
         about="%s reset alone mid-traffic, traffic in the first cycle after it" % domain)
 
+# CANCEL
+CASES.update({
+    "top_cancel_hot": dict(
+        trf="top_cancel_hot.trf", delays=EVEN, start_ns=260000, timeout_us=4000, sessions=1, latency_bound=True,
+        about="full-load traffic, four hot counters each cancelled among INCs and POSTs of it"),
+    "top_cancel_chain": dict(
+        trf="top_cancel_chain.trf", ppm=15, delays=SKEWED, start_ns=260000, timeout_us=3000, sessions=1,
+        reclaims=True, about="CANCELs while a chain fills and while a walk runs, a walk during the bucket's scrub"),
+    "top_cancel_overflow": dict(
+        trf="top_cancel_overflow.trf", ppm=-15, delays=SKEWED, start_ns=260000, timeout_us=4000, sessions=1,
+        reclaims=True, about="CANCELs with the overflow pool exhausted, appends rejected until reclaim"),
+    "top_cancel_repeat": dict(
+        trf="top_cancel_repeat.trf", delays=EVEN, start_ns=260000, timeout_us=4000, sessions=1, holds=True,
+        about="repeated CANCELs of one counter and of many on one slice, faster than reclaim"),
+    "top_cancel_c3": dict(
+        trf="top_cancel_c3.trf", delays=EVEN, start_ns=260000, timeout_us=3000, sessions=1, latency_bound=True,
+        about="eight hot INCs whose refills move dead chain heads into their ways"),
+    "top_cancel_trace": dict(
+        trf="top_cancel_trace.trf", delays=SKEWED, ppm=10, start_ns=260000, timeout_us=4000, fault_timeout_us=2500,
+        sessions=1, host_checks=["check_trace"], captures="CANCEL_CAPTURES",
+        about="trace captures triggered on CANCEL and on RECLAIM, read during traffic"),
+    "top_cancel_clock_stop": dict(
+        trf="top_cancel_clock_stop.trf", ppm=-60, delays=SKEWED, timeout_us=3000, sessions=1, stops=1,
+        about="clock stop mid-POST inside a stretch of CANCELs"),
+})
+for domain in ("ref", "eng", "mem", "tx", "rx", "usb"):
+    CASES["top_cancel_reset_%s" % domain] = dict(
+        trf="top_cancel_reset_%s.trf" % domain, ppm=30, delays=SKEWED, start_ns=260000, timeout_us=3000,
+        sessions=2 if domain == "eng" else 1, resets={domain: 1}, first_after_reset=True,
+        host_checks=["check_waiting_in_reset"] if domain == "usb" else [],
+        about="%s reset alone inside a stretch of CANCELs, a CANCEL the first message after it" % domain)
+CASES["top_cancel_random"] = dict(
+    trf="top_cancel_random.trf", ppm=50, ppm_end=-50, sweep_ns=400000, delays=SKEWED, start_ns=260000,
+    timeout_us=4000, sessions=1, about="the generator's cancel profile, and hot traffic with CANCELs mixed in")
+CANCEL_GROUP = [name for name in CASES if name.startswith("top_cancel_")]
 QUICK = list(CASES)
 
 # Planted faults: each run must fail, or the check it aims at is broken.
@@ -412,12 +449,14 @@ def convert(trf, stimulus):
                 config.append(" ".join(fields))
             elif kind == "GAP":
                 schedule += ENGINE_CYCLE_NS * int(fields[1])
-            elif kind in ("INC", "POST", "READ"):
+            elif kind in ("INC", "POST", "READ", "CANCEL"):
                 counter = int(fields[1])
                 if kind == "INC":
                     words = [(1 << 60) | counter, 0, 0, 0]
                 elif kind == "READ":
                     words = [(3 << 60) | (int(fields[2]) << 32) | counter, 0, 0, 0]
+                elif kind == "CANCEL":
+                    words = [(0xC << 60) | (int(fields[2]) << 32) | counter, 0, 0, 0]
                 else:
                     payload = int(fields[4], 16)
                     words = [(2 << 60) | (int(fields[2]) << 32) | counter, int(fields[3], 16),
@@ -565,6 +604,8 @@ def project(line):
         return stream, "REL 00000000 %d 0000 %032x" % (fields[2], fields[4])
     if fields[0] == "CPL":
         return stream, "CPL 00000000 %d %d" % (fields[2], fields[3])
+    if fields[0] == "CXL":
+        return stream, "CXL 00000000 %d %d" % (fields[2], fields[3])
     return stream, "CTR 00000000 %d %d %016x" % (fields[2], fields[3], fields[4])
 
 
@@ -667,11 +708,13 @@ def analyse(case, directory, config, log_text):
             fields = text.split()
             if fields and fields[0] == "S":
                 timing[int(fields[1])] = int(fields[2])
+    problems += cancel_replies(accepted, received, timing, figures)
     seq_start = seq_start_of(config)
     latencies = []
     immediate = []
     latency_lines = []
     base = 0
+    model_lines = []
     accesses = register_accesses(directory / "ingress.txt")
     figures["register_records"] = []
     figures["release_triggers"] = []
@@ -733,9 +776,10 @@ def analyse(case, directory, config, log_text):
         base += len(segment)
 
     (directory / "latency.txt").write_text("".join("%s\n" % line for line in latency_lines))
+    problems += handle_account(log_text, config, model_lines)
     figures["messages"] = sum(len(segment) for segment in accepted)
     figures["releases"] = sum(1 for segment in received for line in segment if line.startswith("REL"))
-    figures["replies"] = sum(1 for segment in received for line in segment if line[:3] in ("CPL", "CTR"))
+    figures["replies"] = sum(1 for segment in received for line in segment if line[:3] in ("CPL", "CTR", "CXL"))
     if latencies:
         figures["latency_max_ns"] = max(latencies)
         figures["latency_mean_ns"] = sum(latencies) / len(latencies)
@@ -779,7 +823,69 @@ def analyse(case, directory, config, log_text):
                     problems.append("%d %s resets took effect, the case needs %d" % (seen, domain, count))
     if case.get("one_bank"):
         problems[:0] = one_bank_problems(case, log_text, figures)
+    problems += cancel_case_problems(case, log_text, figures)
     return problems, figures
+
+
+def cancel_replies(accepted, received, timing, figures):
+    """Each CANCELLED must answer the CANCEL at its place, and the time between them at the pins is kept."""
+    problems = []
+    times = []
+    base = 0
+    for segment, results in zip(accepted, received):
+        cancels = [(position, line.split()) for position, line in enumerate(segment) if line.startswith("CANCEL")]
+        replies = [line for line in results if line.startswith("CXL")]
+        for (position, cancel), reply in zip(cancels, replies):
+            match = re.search(r"# counter (\d+) first_bit (\d+)", reply)
+            if match is None or int(match.group(1)) != int(cancel[1]) or int(reply.split()[2]) != int(cancel[2]):
+                problems.append("CANCELLED %s does not answer its CANCEL %s" % (reply, " ".join(cancel[1:])))
+                break
+            sent = timing.get(base + position)
+            if sent is not None:
+                times.append((int(match.group(2)) - sent) / 1000.0)
+        base += len(segment)
+    if times:
+        figures["cancel_max_ns"] = max(times)
+        figures["cancel_count"] = len(times)
+    return problems
+
+
+def handle_account(log_text, config, lines):
+    """Handles the engine holds at the end against the commands the model keeps stored, dead ones included."""
+    if "tb: handle account not kept" in log_text:
+        return []
+    match = re.search(r"tb: handles held by the engine at the end: (\d+)", log_text)
+    if not match:
+        return ["no handle account in the log"]
+    with open(os.devnull, "wb") as sink:
+        engine = toe_model.run([("%s\n" % line).encode() for line in config + lines], sink)
+    stored = stored_commands(engine)
+    if int(match.group(1)) != stored:
+        return ["the engine holds %s handles at the end, the model stores %d commands" % (match.group(1), stored)]
+    return []
+
+
+def cancel_case_problems(case, log_text, figures):
+    """What a cancel case needs to have happened at the pins and the engine's ports."""
+    problems = []
+    records = re.search(r"tb: (\d+) CANCEL records, (\d+) after hold steps, (\d+) hold steps, (\d+) RECLAIM records",
+                        log_text)
+    if records:
+        figures["cancels_held"], figures["hold_steps"], figures["reclaims"] = (int(records.group(number))
+                                                                              for number in (2, 3, 4))
+    if case.get("holds") and figures.get("cancels_held", 0) == 0:
+        problems.append("no CANCEL waited for hold steps")
+    if case.get("reclaims") and figures.get("reclaims", 0) == 0:
+        problems.append("no RECLAIM record")
+    if case.get("first_after_reset"):
+        firsts = re.findall(r"tb: first engine message after the reset of domain (\d+): opcode (\w+)", log_text)
+        if not firsts:
+            problems.append("no engine message seen after the reset")
+        for domain, opcode in firsts:
+            if int(opcode, 16) != 0xC:
+                problems.append("the first engine message after the reset of domain %s has opcode %s, not CANCEL"
+                                % (domain, opcode))
+    return problems
 
 
 def one_bank_problems(case, log_text, figures):
@@ -909,7 +1015,8 @@ def check_trace(case, directory, operations, results, figures):
     import make_cases
     import trace_check
     accepted = split_sessions(directory / "accepted.trf")[-1]
-    problems, compared = trace_check.check(accepted, ROOT / "tests" / "cases" / case["trf"], make_cases.CAPTURES,
+    captures = getattr(make_cases, case.get("captures", "CAPTURES"))
+    problems, compared = trace_check.check(accepted, ROOT / "tests" / "cases" / case["trf"], captures,
                                            results, directory / "ingress.txt", case.get("trace_expected", False))
     figures["trace_entries"] = compared
     return problems
@@ -1019,6 +1126,10 @@ def summary_line(name, problems, figures):
                      % (figures["latency_max_ns"], figures["latency_mean_ns"], figures["latency_count"]))
     if "offsets" in figures:
         parts.append("offsets " + figures["offsets"])
+    if "cancel_max_ns" in figures:
+        parts.append("CANCEL to CANCELLED max %.0f ns over %d" % (figures["cancel_max_ns"], figures["cancel_count"]))
+    if figures.get("cancels_held"):
+        parts.append("%d CANCELs after %d hold steps" % (figures["cancels_held"], figures["hold_steps"]))
     if "usb_bytes" in figures:
         parts.append("%d bytes from the bridge" % figures["usb_bytes"])
     parts.append("%s simulated in %.0f s" % (figures.get("simulated", "?"), figures.get("wall_s", 0)))
@@ -1030,7 +1141,7 @@ def first_post_index(trf):
     index = 0
     for text in open(trf):
         fields = text.split("#", 1)[0].split()
-        if fields and fields[0] in ("INC", "POST", "READ"):
+        if fields and fields[0] in ("INC", "POST", "READ", "CANCEL"):
             if fields[0] == "POST":
                 return index
             index += 1
@@ -1082,10 +1193,17 @@ def stored_commands(engine):
                for bucket in engine.buckets)
 
 
+def live_commands(engine):
+    """Stored commands that a CANCEL has not removed."""
+    return sum(1 for bucket in engine.buckets
+               for entry in list(bucket.ways) + [item[1] for item in bucket.chain]
+               if entry is not None and entry[5] == engine.generations[entry[1]])
+
+
 def model_pending(config, accepted):
-    """Commands in the model's tables before the first accepted message and after the last."""
+    """Live commands in the model's tables before the first accepted message and after the last."""
     with open(os.devnull, "wb") as sink:
-        return [stored_commands(toe_model.run([("%s\n" % line).encode() for line in lines], sink))
+        return [live_commands(toe_model.run([("%s\n" % line).encode() for line in lines], sink))
                 for lines in (config, config + accepted)]
 
 
@@ -1126,7 +1244,7 @@ def full_accounting(directory):
 
     # pending count after every record at the transmit pins
     statuses = dict.fromkeys([0, 1] + sorted(REJECTS), 0)
-    pending = released = 0
+    pending = released = removed = 0
     marks = []                       # (first bit in ps, RELEASEs so far, pending) at each RELEASE
     seen = set()
     for line in received:
@@ -1138,6 +1256,9 @@ def full_accounting(directory):
                 statuses[status] = 0
             statuses[status] += 1
             pending += status == 0
+        elif fields[0] == "CXL":
+            removed += int(fields[3])
+            pending -= int(fields[3])
         elif fields[0] == "REL":
             payload = int(fields[4], 16)
             details = release_details(line)
@@ -1158,6 +1279,7 @@ def full_accounting(directory):
         figures["status%d" % status] = statuses[status]
     figures["rejected"] = sum(count for status, count in statuses.items() if status > 1)
     figures["released"] = released
+    figures["removed"] = removed
     figures["pending_pins"] = pending
 
     # balance against the model's pending set
@@ -1166,11 +1288,11 @@ def full_accounting(directory):
     except (toe_model.FormatError, ValueError, IndexError) as error:
         problems.append("the model did not run on the accepted stream: %s" % error)
     else:
-        expected = released + figures["pending_end"] - figures["pending_start"] + figures["rejected"]
+        expected = released + figures["pending_end"] - figures["pending_start"] + figures["rejected"] + removed
         figures["balance"] = "holds" if expected == len(posts) else "does not hold"
         if expected != len(posts):
-            problems.append("accounting does not balance: %d POSTs accepted, %d released + pending and "
-                            "rejected" % (len(posts), expected))
+            problems.append("accounting does not balance: %d POSTs accepted, %d released + pending, rejected "
+                            "and removed" % (len(posts), expected))
         if pending != figures["pending_end"] - figures["pending_start"]:
             problems.append("%d commands pending at the pins, the model holds %d"
                             % (pending, figures["pending_end"] - figures["pending_start"]))
@@ -1215,11 +1337,12 @@ ACCOUNTING_LINES = [
      for status, name in sorted(REJECTS.items())] + [
     ("POSTs rejected in all: %d", ["rejected"]),
     ("RELEASEs at the transmit pins: %d", ["released"]),
+    ("commands removed by CANCELs, as the CANCELLED replies count them: %d", ["removed"]),
     ("commands pending in the model: %d before the traffic, %d after it", ["pending_start", "pending_end"]),
     ("commands pending at the transmit pins after the last record: %d", ["pending_pins"]),
-    ("balance, accepted = released + pending at the end - pending at the start + rejected: "
-     "%d = %d + %d - %d + %d, %s",
-     ["accepted", "released", "pending_end", "pending_start", "rejected", "balance"]),
+    ("balance, accepted = released + pending at the end - pending at the start + rejected + removed: "
+     "%d = %d + %d - %d + %d + %d, %s",
+     ["accepted", "released", "pending_end", "pending_start", "rejected", "removed", "balance"]),
     ("steady window: %.1f to %.1f us (%.1f us of %.1f us of traffic), pending %d at its start and %d at its end",
      ["window_open_us", "window_close_us", "window_us", "traffic_us", "window_pending_open",
       "window_pending_close"]),
@@ -1519,6 +1642,7 @@ def known_misses(path=None):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Top-level testbench runner")
     parser.add_argument("cases", nargs="*", help="case names (default: the CI set)")
+    parser.add_argument("--group", choices=["ci", "cancel"], default="ci", help="case group when no case is named")
     parser.add_argument("--jobs", type=int, default=min(15, os.cpu_count() or 1))
     parser.add_argument("--list", action="store_true")
     parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for every case")
@@ -1532,7 +1656,11 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--known-misses", help="known-miss list (default tests/known_misses.txt)")
     parser.add_argument("--list-rtl", action="store_true", help="print the RTL file list")
+    parser.add_argument("--rtl", help="RTL folder to run instead of rtl/, such as a copy with a planted fault")
     arguments = parser.parse_args(argv)
+    if arguments.rtl:
+        global RTL
+        RTL = Path(arguments.rtl).resolve()
     if arguments.list_rtl:
         print(" ".join(str(path.relative_to(ROOT)) for path in rtl_files()))
         return 0
@@ -1542,7 +1670,7 @@ def main(argv=None):
         for name, case in CASES.items():
             print("%-26s %s" % (name, case["about"]))
         return 0
-    names = arguments.cases or QUICK
+    names = arguments.cases or (CANCEL_GROUP if arguments.group == "cancel" else QUICK)
     unknown = [name for name in names if name not in CASES]
     if unknown:
         print("unknown case: %s" % " ".join(unknown))

@@ -171,6 +171,7 @@ module tb_top;
       link_dropped |= !dut.link_up;
     end
     $display("%0t tb: domain %0d out of reset", $realtime, domain);
+    start_first_message(domain);
 
     // the first register access after an eng reset, the first byte read
     // after a usb reset
@@ -223,6 +224,28 @@ module tb_top;
     fork
       domain_reset(domain);
     join_none
+  endtask
+
+  // The first link message that the engine takes after a reset ends, so a
+  // case can show what met the first cycle the port was open again.
+  task automatic start_first_message(input int domain);
+    fork
+      first_message(domain);
+    join_none
+  endtask
+
+  task automatic first_message(input int domain);
+    int cycles;
+    cycles = 0;
+    while (!(dut.in_valid[0] && dut.in_ready && dut.in_data[63:61] != 3'b011) && cycles < 20000) begin
+      @(posedge dut.eng_clk);
+      cycles++;
+    end
+    if (cycles < 20000)
+      $display("%0t tb: first engine message after the reset of domain %0d: opcode %0h, %0d eng cycles after it ended",
+               $realtime, domain, dut.in_data[63:60], cycles);
+    else
+      $display("%0t tb: no engine message within 20,000 eng cycles after the reset of domain %0d", $realtime, domain);
   endtask
 
   // INGRESS AND EGRESS LOG
@@ -283,6 +306,85 @@ module tb_top;
     end
     if (!dut.eng_rst_n && dut.tx_msg_valid && dut.tx_msg_ready)
       fail("egress transfer in eng reset");
+  end
+
+  // HANDLE ACCOUNT
+  // Handles the engine holds: taken for a POST, given back by a release
+  // record or through df. What is held at the end must equal the commands
+  // that the model keeps stored, dead ones included. Each RECLAIM record
+  // must name a held handle whose descriptor is of its counter.
+  logic        handle_held [16384];
+  logic [12:0] handle_counter [16384];
+  int          handles_held = 0;
+  int          handle_returns = 0;
+  int          reclaim_records = 0;
+  int          cancel_records = 0;
+  int          cancels_after_hold = 0;
+  int          hold_steps = 0;
+  logic        trace_reclaim = 1'b0;             // +trace_reclaim prints every RECLAIM record
+
+  initial trace_reclaim = $test$plusargs("trace_reclaim");
+
+  initial
+    for (int handle = 0; handle < 16384; handle++) begin
+      handle_held[handle] = 1'b0;
+      handle_counter[handle] = '0;
+    end
+
+  function automatic void handle_give_back(input logic [13:0] handle, input string path);
+    if (!handle_held[handle])
+      fail($sformatf("handle %0d given back %s, but the engine does not hold it", handle, path));
+    else
+      handles_held--;
+    handle_held[handle] = 1'b0;
+  endfunction
+
+  always @(posedge dut.eng_clk) begin
+    logic [130:0] record;
+    if (!dut.eng_rst_n) begin
+      for (int handle = 0; handle < 16384; handle++)
+        handle_held[handle] = 1'b0;
+      handles_held = 0;
+    end else begin
+      if (dut.rel_valid && dut.rel_ready)
+        handle_give_back(dut.rel_data[48 +: 14], "by a release record");
+      if (dut.df_valid && dut.df_ready) begin
+        handle_give_back(dut.df_handle, "through df");
+        handle_returns++;
+      end
+      if (dut.dw_valid && dut.dw_ready)
+        handle_counter[dut.dw_handle] = dut.dw_data[12:0];
+      for (int slice = 0; slice < 4; slice++)
+        if (dut.trc_valid[2*slice]) begin
+          record = dut.trc_data[2*slice*131 +: 131];
+          if (record[3:0] == 4'hB) begin
+            reclaim_records++;
+            if (trace_reclaim)
+              $display("%0t tb: RECLAIM on slice %0d after %08h, counter %0d, handle %0d, %0d left, detail %0d",
+                       $realtime, slice, record[85 +: 32], record[20:8], record[117 +: 14], record[21 +: 64],
+                       record[7:4]);
+            if (!handle_held[record[117 +: 14]] || handle_counter[record[117 +: 14]] != record[20:8])
+              fail($sformatf("RECLAIM record of counter %0d names handle %0d, which holds no command of it",
+                             record[20:8], record[117 +: 14]));
+          end
+          if (record[3:0] == 4'hA) begin
+            cancel_records++;
+            cancels_after_hold += record[4];
+            if (record[4])
+              $display("%0t tb: CANCEL %08h of counter %0d after hold steps, %0d removed", $realtime,
+                       record[85 +: 32], record[20:8], record[21 +: 64]);
+          end
+        end
+      hold_steps += $countones(dut.stat_hold_step);
+      for (int lane = 0; lane < 2; lane++)
+        if (dut.hdl_take[lane]) begin
+          if (handle_held[dut.hdl_handle[14*lane +: 14]])
+            fail($sformatf("handle %0d taken while the engine holds it", dut.hdl_handle[14*lane +: 14]));
+          else
+            handles_held++;
+          handle_held[dut.hdl_handle[14*lane +: 14]] = 1'b1;
+        end
+    end
   end
 
   // While the mem domain is in reset, the SDRAM sees no command.
@@ -603,6 +705,12 @@ module tb_top;
     $display("%0t tb: committed count moved %0d times, one Gray step each", $realtime, commit_gray_steps);
     $display("%0t tb: %0d usb_clk cycles with a byte waiting while the usb domain was in reset", $realtime,
              usb_waiting_in_reset);
+    $display("%0t tb: handles held by the engine at the end: %0d", $realtime, handles_held);
+    $display("%0t tb: %0d CANCEL records, %0d after hold steps, %0d hold steps, %0d RECLAIM records, %0d handles through df",
+             $realtime, cancel_records, cancels_after_hold, hold_steps, reclaim_records, handle_returns);
+`endif
+`ifdef NETLIST
+    $display("%0t tb: handle account not kept on the netlist", $realtime);
 `endif
 `ifndef NETLIST
     if (latency_fd != 0)

@@ -26,7 +26,7 @@ def arm_positions(trf):
                 positions[int(fields[1])] = count
             continue
         fields = text.split("#", 1)[0].split()
-        if fields and fields[0] in ("INC", "POST", "READ"):
+        if fields and fields[0] in ("INC", "POST", "READ", "CANCEL"):
             count += 1
     return positions
 

@@ -18,7 +18,8 @@ module toe_partner (
   // OPCODES AND LIMITS
   localparam logic [3:0] OP_IDLE = 4'h0, OP_INC = 4'h1, OP_POST = 4'h2, OP_READ = 4'h3,
                          OP_CREDIT = 4'h4, OP_LINKUP = 4'h5, OP_RELEASE = 4'h8,
-                         OP_COMPLETION = 4'h9, OP_COUNTER = 4'hA, OP_TRAIN = 4'hF;
+                         OP_COMPLETION = 4'h9, OP_COUNTER = 4'hA, OP_CANCELLED = 4'hB, OP_CANCEL = 4'hC,
+                         OP_TRAIN = 4'hF;
   localparam logic [63:0] TRAIN_WORD = 64'hFF00_FF00_FF00_FF00;
   localparam int RING = 8192;                     // messages kept for retransmission
   localparam int ALIGN_WORDS = 4;                 // good frame words before the receiver is aligned
@@ -176,7 +177,7 @@ module toe_partner (
   int          words_since_credit;
   // statistics
   longint      words_out, idle_words_out, message_words_out, resent_messages;
-  longint      received_messages, received_release, received_completion, received_counter;
+  longint      received_messages, received_release, received_completion, received_counter, received_cancelled;
   int          linkups, downs, pairings;
   realtime     last_receive_time;
   realtime     last_send_time;
@@ -257,6 +258,7 @@ module toe_partner (
     case (header[63:60])
       OP_INC:  $fdisplay(accepted_fd, "INC %0d", header[12:0]);
       OP_READ: $fdisplay(accepted_fd, "READ %0d %0d", header[12:0], header[47:32]);
+      OP_CANCEL: $fdisplay(accepted_fd, "CANCEL %0d %0d", header[12:0], header[47:32]);
       OP_POST: $fdisplay(accepted_fd, "POST %0d %0d %0h %032h", header[12:0], header[47:32],
                          ring_word[slot*4 + 1], {ring_word[slot*4 + 3], ring_word[slot*4 + 2]});
       default: $fdisplay(accepted_fd, "# message %0d with opcode %0h", index, header[63:60]);
@@ -403,6 +405,11 @@ module toe_partner (
         received_counter++;
         $fdisplay(received_fd, "CTR 00000000 %0d %0d %016h", header[47:32], header[12:0], rx_message[1]);
       end
+      OP_CANCELLED: begin
+        received_cancelled++;
+        $fdisplay(received_fd, "CXL 00000000 %0d %0d # counter %0d first_bit %0d", header[47:32], header[27:16],
+                  header[12:0], longint'(first_bit));
+      end
       default: ;
     endcase
   endtask
@@ -427,7 +434,7 @@ module toe_partner (
       end
       OP_CREDIT: handle_credit(word);
       OP_LINKUP: handle_linkup(word);
-      OP_RELEASE, OP_COMPLETION, OP_COUNTER: begin
+      OP_RELEASE, OP_COMPLETION, OP_COUNTER, OP_CANCELLED: begin
         rx_message[0] = word;
         rx_message_length = word[63:60] == OP_RELEASE ? 4 : word[63:60] == OP_COUNTER ? 2 : 1;
         rx_message_words = rx_message_length - 1;
@@ -1013,6 +1020,7 @@ module toe_partner (
     received_release = 0;
     received_completion = 0;
     received_counter = 0;
+    received_cancelled = 0;
     linkups = 0;
     downs = 0;
     pairings = 0;
@@ -1083,8 +1091,8 @@ module toe_partner (
   task automatic report();
     $display("%0t partner: finished, %0d messages sent and accepted, %0d resent, %0d words (%0d idle)",
              $realtime, acked, resent_messages, words_out, idle_words_out);
-    $display("%0t partner: received %0d messages (%0d RELEASE, %0d COMPLETION, %0d COUNTER), %0d link-ups, %0d downs, %0d pairings, %0d alignment losses, %0d clock stops checked, %0d stale LINKUP replays",
-             $realtime, received_messages, received_release, received_completion, received_counter,
+    $display("%0t partner: received %0d messages (%0d RELEASE, %0d COMPLETION, %0d COUNTER, %0d CANCELLED), %0d link-ups, %0d downs, %0d pairings, %0d alignment losses, %0d clock stops checked, %0d stale LINKUP replays",
+             $realtime, received_messages, received_release, received_completion, received_counter, received_cancelled,
              linkups, downs, pairings, framing_losses, stops_checked, stale_events);
     $fflush(received_fd);
     $fflush(accepted_fd);
