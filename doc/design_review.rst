@@ -364,7 +364,8 @@ fixes below.
      - serious
      - The pending count and the generation change in S6 and are forwarded
        to S2 to S5 as the next stamp is.
-     - open
+     - ``slice_cancel`` (Murphi) and its selftest copy with the count taken in
+       S2; ``eng_cancel_c1``, which fails on that fault in the RTL
    * - C2
      - Freeing every dead way in a bucket write gives up to four handles a
        cycle, against one per two cycles that the store's return takes, so
@@ -373,7 +374,8 @@ fixes below.
      - serious
      - At most one reclaim per scrub step, through a return queue of 8
        handles whose filling stalls S6 and changes no result.
-     - open
+     - ``eng_cancel_c2``: 2,048 reclaims with the return queue's high-water
+       mark at 1, and a reclaim that loses its handle fails it
    * - C3
      - A refill that skips dead chain heads walks the whole chain: 16 dead
        entries behind a way of the hot counter make each of its INCs walk 16
@@ -382,7 +384,8 @@ fixes below.
      - serious
      - A refill moves a dead chain head into the freed way as it moves a
        live one.
-     - open
+     - ``eng_cancel_c3`` with a 32-cycle latency limit, which a refill that
+       skips dead heads fails; ``top_cancel_c3`` 885 ns worst at the pins
    * - C4
      - Reclaim in idle cycles made results depend on timing: a POST sent at
        once after a CANCEL is rejected with status 2, and the same POST sent
@@ -390,7 +393,9 @@ fixes below.
      - serious
      - Scrub steps follow every eighth message of the slice's own stream,
        never idle cycles, and the model runs the scrubber step for step.
-     - open
+     - reference model tests of the scrub schedule; ``eng_cancel_c4_dense``
+       and ``eng_cancel_c4_idle``, one stream with and without idle cycles,
+       equal to the model
    * - C5
      - A retry status for a CANCEL that finds the dead table full is not
        live on a quiet slice, because scrub steps advance only with that
@@ -399,7 +404,8 @@ fixes below.
      - Such a CANCEL is preceded by hold steps until it has room, and the
        specification states the rate up to which this never happens and the
        longest hold.
-     - open
+     - ``eng_cancel_c5``; ``top_cancel_repeat`` at the pins, 8 of 10 CANCELs
+       held, 1,623 hold steps, longest CANCEL to CANCELLED 195,485 ns
 
 Cancel specification review
 ---------------------------
@@ -425,7 +431,8 @@ section was then changed as below.
      - serious
      - The S5 compare takes the generation of a CANCEL of its counter in S6
        in the same cycle.
-     - open
+     - ``eng_cancel_neighbours`` and ``eng_cancel_c1``, which fail without the
+       S6 generation term; Murphi selftest copy without it
    * - K2
      - A chain step inserted behind an INC whose refill walk unlinks the
        step's cursor unlinks that entry a second time: the pool holds it
@@ -433,7 +440,8 @@ section was then changed as below.
      - serious
      - A step's phase is set only by steps, and its cursor is taken as it
        stands after the cycle in which it moves into S6.
-     - open
+     - ``slice_cancel_chain`` and ``slice_cancel_walk`` (Murphi);
+       ``eng_cancel_chain``
    * - K3
      - The rule that sent the scrubber back to the row phase on any walk of
        its bucket stops all progress when INCs keep walking that bucket, so
@@ -442,7 +450,8 @@ section was then changed as below.
      - Walks of the bucket correct the cursor, the last kept entry and the
        number left instead, and an unvisited entry moved into a way makes the
        bucket's row phase come again.
-     - open
+     - Murphi selftest copy without the walk bookkeeping; ``eng_cancel_chain``
+       and ``top_cancel_chain``, a walk during the bucket's scrub
    * - K4
      - Cancel terms were missing from the latency sum: a scrub step between a
        count walk and a trigger, a CANCEL that waits for an empty pipeline
@@ -452,20 +461,22 @@ section was then changed as below.
      - A CANCEL waits only when its room is not certain, which never happens
        within the stated cancel rate. The other terms go into the latency
        budget.
-     - open
+     - latency section, Scrub steps (one step slot, 20 ns); the reclaimed
+       handle's ``df`` term is not measured (open)
    * - K5
      - Steps of more than one S6 cycle break the walk debt's cover: with row
        steps that refill, the hot slice runs at 0.914 of a message a cycle
        and a second count walk is admitted with messages still queued.
      - serious
      - Each S6 cycle of a step beyond the first charges 4 messages of debt.
-     - open
+     - ``eng_cancel_c4_dense``, which fails when a chain step charges no debt
    * - K6
      - The router dropped every opcode but INC, POST, READ and the counter
        accesses, so a CANCEL would be dropped unanswered.
      - minor
      - CANCEL is accepted, numbered and sent to its slice.
-     - open
+     - every ``top_cancel_`` case, each of which fails with CANCEL removed
+       from the receiver's engine opcodes
    * - K7
      - A POST may not take a dead way, which the plan allowed, and no reason
        was written. With ``chain_limit`` 0 a POST into four dead ways is
@@ -478,19 +489,19 @@ section was then changed as below.
      - The pass bound left out the bucket in progress when the CANCEL came.
      - minor
      - The window is ``(3,584 + chain_limit + 1) x 8 + 7`` messages.
-     - open
+     - specification only, not run
    * - K9
      - A CANCEL reaching S6 with the reply FIFO full would overflow it.
      - minor
      - It waits for reply room as any message without a walk does.
-     - open
+     - open, no case fills the reply FIFO ahead of a CANCEL
    * - K10
      - The flip-flop growth was not derived, and a return queue in
        flip-flops would pass the bar.
      - minor
      - The return queue is in LUT RAM. The growth is measured out of
        context.
-     - open
+     - runs/cancel.rst, 3,986 flip-flops (+6.0%) out of context at 9fe6c8d
 
 Protocol model findings
 -----------------------

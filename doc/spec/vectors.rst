@@ -27,6 +27,8 @@ Traffic files (``.trf``) list the engine messages in stream order:
      - register counter read
    * - ``CTR_WRITE <counter> <value hex>``
      - register counter write
+   * - ``CANCEL <counter> <tag>``
+     - CANCEL
    * - ``GAP <cycles>``
      - no message offered for that many engine cycles (timing only)
 
@@ -59,6 +61,9 @@ the two must be equal line for line within each stream.
    * - ``REG <sequence hex8> <counter> <value hex16>``
      - reply
      - reply to CTR_READ or CTR_WRITE (source 1), the value after it
+   * - ``CXL <sequence hex8> <tag> <removed>``
+     - reply
+     - CANCELLED, with the number of commands removed
 
 CTR_READ and CTR_WRITE lines stand for the register file's counter
 accesses. The link cannot carry them, so only engine-level files and the
