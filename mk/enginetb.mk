@@ -36,7 +36,7 @@ enginetb-cases: tb/engine/cases.py ref/toe_model.py
 # The figures go to full_<variant>.txt, pass or fail; the .pass marker only
 # on a pass, so that a failed run is redone.
 enginetb-full: $(ENGINETB_BUILD)/full_nominal.pass $(ENGINETB_BUILD)/full_poolfull.pass \
-  $(ENGINETB_BUILD)/full_hashed.pass
+  $(ENGINETB_BUILD)/full_hashed.pass $(ENGINETB_BUILD)/full_cancel.pass
 
 $(ENGINETB_BUILD)/full_nominal.pass: $(call content_stamp,enginetb-full,$(ENGINETB_INPUTS))
 	python3 tb/engine/full.py --variant nominal --pool-occupancy $(ENGINETB_POOL_NOMINAL) --cycles $(ENGINETB_FULL_CYCLES)
@@ -51,6 +51,13 @@ $(ENGINETB_BUILD)/full_poolfull.pass: $(call content_stamp,enginetb-full,$(ENGIN
 $(ENGINETB_BUILD)/full_hashed.pass: $(call content_stamp,enginetb-full,$(ENGINETB_INPUTS))
 	python3 tb/engine/full.py --variant hashed --prefill hashed --pool-occupancy $(ENGINETB_POOL_NOMINAL) \
 	  --cycles $(ENGINETB_FULL_CYCLES)
+	touch $@
+
+# The hashed prefill with a CANCEL after about every 20,000 messages, which
+# keeps every slice within the specification's cancel rate.
+$(ENGINETB_BUILD)/full_cancel.pass: $(call content_stamp,enginetb-full,$(ENGINETB_INPUTS))
+	python3 tb/engine/full.py --variant cancel --prefill hashed --pool-occupancy $(ENGINETB_POOL_NOMINAL) \
+	  --cycles $(ENGINETB_FULL_CYCLES) --cancel-interval 20000
 	touch $@
 
 # Smoke test of the testbench on the engine synthesized for the ECP5 (FPGA

@@ -55,6 +55,8 @@ def main():
     parser.add_argument("--mapping", choices=["asic", "fpga"], default="fpga")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--engine", help="folder of the engine sources (default rtl/engine)")
+    parser.add_argument("--cancel-interval", type=int,
+                        help="mix in a CANCEL of a counter holding commands after about every N messages")
     parser.add_argument("--no-probes", action="store_true", help="leave out the slice statistics probes")
     parser.add_argument("--no-catchup", action="store_true",
                         help="let ingress stalls delay the rest of the stream instead of shortening later gaps")
@@ -93,6 +95,8 @@ def main():
     traffic_command = [sys.executable, str(run.TRAFFIC), "--profile", "fullload", "--seed", str(arguments.seed),
                        "--messages", str(messages), "--pool-occupancy", str(arguments.pool_occupancy),
                        "--prefill", arguments.prefill, "--stream"]
+    if arguments.cancel_interval:
+        traffic_command += ["--cancel-interval", str(arguments.cancel_interval)]
 
     start = time.monotonic()
     simulation = subprocess.Popen(simulation_command, stdout=open(directory / "sim.log", "w"),
