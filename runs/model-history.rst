@@ -153,3 +153,26 @@ These copies of the pipeline model were run once with ``model/check.sh`` and
 With the assertion that a count walk starts only at zero debt removed,
 ``debt_walk_ahead`` and ``debt_bubble`` failed as tables that disagree with
 the reference (261,644 and 257,336 states).
+
+Cancel
+------
+
+Both models gained CANCEL before the slice RTL was checked against the
+reference model. The figures are from runs in the working tree before
+commit e157eb8 with ``MODEL_THREADS=4``, at load averages of 4 to 45 while
+other jobs shared the machine; they have not been rerun from a clean clone.
+
+- ``message_faults_late`` of release 1.0 hit its 300 s limit here. Two of
+  its scripts held most of the states (24.9 M and over 40.1 M). The fault
+  runs now keep one engine message waiting for acknowledgement and leave
+  the reconfiguration to ``message_recovery`` and
+  ``message_cancel_recovery``, and the scripts are split into pieces, the
+  largest 10.6 M states in 128.6 s.
+- The slice model's five cancel configurations ran in 23.7 to 55.9 s with no
+  error found. Its selftest copies with the pending count taken in S2, the
+  walk bookkeeping removed, the active flag cleared by a step with a CANCEL
+  behind it, a dead way matched without its generation and the S6
+  generation bypass removed were each rejected with a named check.
+- The message model's three cancel selftest copies (a removed command
+  released, a reclaimed handle held twice, a CANCELLED reply ahead of an
+  older reply of another slice) were rejected.
