@@ -183,3 +183,42 @@ The runs of commit 54a1be6 gave 1.94 M releases/s with the chains prefill and
 08:00 took only 37.3 M INC/s with the pool full, because its chain key filter
 gave about 40% false hits for the hot counter (design-review finding R1); three
 filter bits per key fixed it.
+
+Cancel traffic
+--------------
+
+``make build/enginetb/full_cancel.pass`` at commit ba1a3cc in the working
+checkout (FPGA mapping, hashed prefill of 256 entries a slice, one second of
+full-load traffic) mixes a CANCEL into the stream after about every 20,000
+messages. The generator picks a counter that holds commands among the ones
+posted recently. The run took 1,127 s beside the image and CI runs.
+
+::
+
+    result FAIL
+    correctness PASS
+    rates MISSED (the full-load part took 50000100 cycles for 50000000 offered)
+    tb_engine: 2579 CANCEL (187 held), 4973 handles reclaimed, 4973 RECLAIM records, return queue high-water 1
+    compare: release stream: 1995392 records equal
+    compare: reply stream: 2009496 records equal
+    toe_model: slice 2: 505561 scrub steps (187789 skipped for walk debt), 2147 hold steps, 1713 reclaims, longest hold 688 steps, 794 cancels
+    inc_rate_per_s 49986903
+    post_rate_per_s 2006491
+    release_rate_per_s 1994970
+    latency_max_cycles 3808
+    latency_from_schedule_over_100_cycles 26925
+
+Every release, reply, trace record and reclaim equals the model's. The
+rates are 49.99 M INC/s, 25.0 M/s to the hot counter, 2.01 M POST/s and
+1.99 M releases/s, and the runner's rate verdict misses by 100 cycles in
+50 M. The 2 us bound is not met: 187 CANCELs waited for hold steps, and
+every release behind a hold waited with it (3,808 cycles at worst).
+
+The traffic is outside the cancel rate that the bound is claimed for. The
+generator cancels the recently posted counters, the hot counter among
+them, again and again, while the rate allows one CANCEL per counter in a
+window of 28,823 messages of its slice. The window also counts no skipped
+step, and here 37% to 42% of each slice's periodic steps were skipped for
+walk debt, because the hashed prefill makes the hot counter's INCs walk
+often. A run at the stated rate needs a generator that keeps to it; that
+run has not been made.
