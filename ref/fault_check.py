@@ -253,6 +253,8 @@ FAULTS = [
     ("toe_model.py", "            if self.walk_debt[slice_index]:\n", "            if self.walk_debt[slice_index] > 1:\n", "skip judged before the message pays"),
     ("toe_model.py", "DEAD_ENTRIES = 2\n", "DEAD_ENTRIES = 4\n", "dead table of four entries"),
     ("toe_model.py", "        if hold:\n            scrubber.holds += 1\n        else:\n            scrubber.steps += 1\n", "        if hold:\n            scrubber.holds += 1\n            if self.walk_debt[slice_index]:\n                return\n        else:\n            scrubber.steps += 1\n", "hold steps skipped for walk debt"),
+    ("toe_model.py", "        return (CANCEL, _number(fields[1], 10, COUNTERS - 1, \"counter\"),",
+     "        return (CANCEL, _number(fields[1], 10, 2 * COUNTERS - 1, \"counter\"),", "CANCEL counter range unchecked"),
 ]
 
 
