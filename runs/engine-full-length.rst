@@ -222,3 +222,23 @@ step, and here 37% to 42% of each slice's periodic steps were skipped for
 walk debt, because the hashed prefill makes the hot counter's INCs walk
 often. A run at the stated rate needs a generator that keeps to it; that
 run has not been made.
+
+The same run with a CANCEL after about every 100,000 messages
+(``python3 tb/engine/full.py --variant cancel_sparse --prefill hashed
+--pool-occupancy 256 --cycles 50000000 --cancel-interval 100000`` at commit
+d63ce77, 1,039 s) passes the runner's verdicts, and the bound is still
+missed behind three held CANCELs::
+
+    result PASS
+    correctness PASS
+    rates MET (the full-load part took 50000020 cycles for 50000000 offered)
+    tb_engine: 495 CANCEL (3 held), 1013 handles reclaimed, 1013 RECLAIM records, return queue high-water 1
+    toe_model: slice 3: 114853 scrub steps (63646 skipped for walk debt), 314 hold steps, 212 reclaims, longest hold 311 steps, 115 cancels
+    inc_rate_per_s 49988986
+    post_rate_per_s 2006574
+    release_rate_per_s 1996583
+    latency_max_cycles 1978
+    latency_from_schedule_over_100_cycles 323
+
+Here 47% to 55% of the periodic steps were skipped for walk debt. The runner
+does not judge latency, so its PASS covers correctness and rates only.
