@@ -503,6 +503,54 @@ section was then changed as below.
        context.
      - runs/cancel.rst, 3,986 flip-flops (+6.0%) out of context at 9fe6c8d
 
+Scrub step rule review
+----------------------
+
+The one-second runs with cancel traffic showed the scrubber starved by the
+first skip rule. Its replacement and the cancel rate window were reviewed by
+a reviewer who had no part in them, with concrete streams worked through the
+reference model and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - K11
+     - A periodic step skipped under any walk debt: at the full-load hashed
+       profile INC walks keep the debt up, 37% to 55% of the steps were
+       skipped, and CANCELs within the stated rate waited for hold steps.
+     - serious
+     - A step is skipped only while a count walk's own debt ``D_c`` is
+       unpaid.
+     - runs/engine-full-length.rst, the one-second cancel runs before and
+       after
+   * - K12
+     - With a count-walk flag that any INC walk clears, a POST that count-walks
+       16 entries, then an INC whose refill walk clears the flag, then a row
+       step with a refill, put the step's two extra cycles between the count
+       walk and the trigger: 40 ns beyond ``T_b``, 2,005 ns at fan-out 5 and
+       chain 16.
+     - serious
+     - ``D_c`` is a count of its own, set by the count walk and paid by
+       every message, walks included, so no INC walk ends it.
+     - open, no case yet
+   * - K13
+     - The window counted each stored entry once per pass. A stream that
+       releases each full chain just behind the scrubber and fills another
+       ahead of it makes every bucket cost ``chain_limit + 1`` steps, and a
+       CANCEL 28,824 messages after the first of two waited for 1,309 hold
+       steps in the model and the RTL.
+     - serious
+     - A pass is bounded by ``512 x (chain_limit + 1) + 3,072`` steps, so the
+       window is 94,351 messages at the default limits and the stated rate
+       about 670 CANCELs per second on the hot slice.
+     - open, no case yet
+
 Protocol model findings
 -----------------------
 

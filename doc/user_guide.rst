@@ -237,12 +237,13 @@ commands that one counter and threshold may hold pending, and the chain limit
 is the number of entries in one bucket's overflow chain. A POST past either
 limit is rejected (status 3 or 2) and counted, and nothing is dropped. Both
 are in the limits register (0x028), fan-out in bits [10:0] and chain in bits
-[26:16], with defaults of 5 and 17. The register is kept through an eng
+[26:16], with defaults of 5 and 16. The register is kept through an eng
 reset and returns to its defaults at configuration and on a ref reset. A
 write applies from some message between the write and the next time the
 engine is idle, so we change the limits only while no traffic runs.
 
-The defaults are the largest that keep the 2 us release bound, which runs
+The defaults are the largest that keep the 2 us release bound with cancel
+traffic within the stated cancel rate. The bound runs
 from the last bit of the INC at the receive pins to the first bit of the
 RELEASE at the transmit pins. The specification (Release latency budget,
 Budget) derives it for the worst burst that it covers: two triggers in
@@ -255,16 +256,23 @@ to count it.
 
    * - fan-out, chain
      - last release
-   * - 5, 16
+     - while the slice scrubs
+   * - 5, 16 (defaults)
      - 1,945 ns
-   * - 5, 17 (defaults)
+     - 1,965 ns
+   * - 5, 17
      - 1,985 ns
+     - 2,005 ns
    * - 5, 18
      - 2,025 ns
+     - 2,045 ns
    * - 6, 16
      - 2,105 ns
+     - 2,125 ns
 
-Each chain entry above 17 therefore adds 40 ns and each step of the fan-out
+A slice scrubs from a CANCEL that removed commands until their entries are
+reclaimed, and its scrub steps add one pipeline slot (20 ns). Without CANCEL
+traffic a chain limit of 17 keeps the bound. Each chain entry above 16 adds 40 ns and each step of the fan-out
 limit 160 ns. Raised limits are allowed, and the same formula gives their
 bound. The bound does not cover a burst of more than two triggers, which
 costs one more fan-out of release service time (80 ns a release) for each
@@ -279,15 +287,15 @@ board posts five commands on one counter and threshold.
 
    import toe_procedures as procedures
 
-   assert procedures.read_limits(host) == (5, 17)
-   assert procedures.write_limits(host, fanout=4, chain=17) == (4, 17)
+   assert procedures.read_limits(host) == (5, 16)
+   assert procedures.write_limits(host, fanout=4, chain=16) == (4, 16)
 
    # five POSTs on counter 20 at threshold 3, then three INCs
    procedures.wait_for_count(host, "release", 4, tries=50, interval=20e-6)
    counts = procedures.read_counts(host)
    assert (counts["post"], counts["fanout_limit"], counts["release"]) == (5, 1, 4)
 
-   procedures.write_limits(host, fanout=5, chain=17)
+   procedures.write_limits(host, fanout=5, chain=16)
 
 Counters and counts
 -------------------
@@ -485,12 +493,14 @@ The removed commands keep their storage until the slice's scrubber reclaims
 them, at most one entry after every eight messages of that slice. Until then
 a POST to one of their buckets can be appended, or rejected with status 2,
 where it would have found a free way. A CANCEL has to wait when its counter
-still has removed commands in storage, or when four other cancels of its
+still has removed commands in storage, or when two other cancels of its
 slice are still being reclaimed. The slice then runs hold steps until there
 is room, which stops its traffic and holds every slice's releases. This
-never happens while every 28,823 messages of a slice hold at most four
-CANCELs, at most one of them of any one counter, about 4,400 CANCELs per
-second on the hot slice (specification, Cancel, Cancel rate and hold).
+never happens while every 94,351 messages of a slice hold at most two
+CANCELs, at most one of them of any one counter, about 670 CANCELs per
+second on the hot slice at the default limits. Count walks and scrubber
+revisits lengthen the window a little (specification, Cancel, Cancel rate
+and hold).
 
 ``toe_host.cancel_word`` and ``toe_host.parse_cancelled`` build and read the
 two words, and ``procedures.cancel`` sends a CANCEL over a link object with

@@ -63,7 +63,7 @@ class ClockedBridge(FakeBridge):
 def board(values=None, **options):
     registers = RegisterFile({toe_host.STATUS: 0, toe_host.COUNT_CLEAR: 0, toe_host.COUNTER_ACCESS: 0,
                               toe_host.COUNTER_ID: 0, toe_host.COUNTER_LOW: 0, toe_host.COUNTER_HIGH: 0,
-                              toe_host.LIMITS: 0x00110005, **(values or {})}, **options)
+                              toe_host.LIMITS: 0x00100005, **(values or {})}, **options)
     bridge = ClockedBridge(registers)
     return toe_host.Host(bridge), bridge, registers
 
@@ -87,7 +87,7 @@ def test_wait_for_skips_accesses_that_end_in_error():
 
 def test_limits():
     host, _, registers = board()
-    assert procedures.read_limits(host) == (5, 17)
+    assert procedures.read_limits(host) == (5, 16)
     assert procedures.write_limits(host, 4, 1024) == (4, 1024)
     assert dict.get(registers, toe_host.LIMITS) == 0x04000004
 

@@ -248,13 +248,17 @@ FAULTS = [
     ("toe_trace.py", "KIND_CANCEL, 1 if holds else 0, counter", "KIND_CANCEL, 0, counter", "hold flag never set"),
     ("toe_trace.py", "                elif position < end:\n                    scrubber.left -= 1", "                elif position < end:\n                    pass", "traced walks keep left"),
     ("toe_trace.py", "        self.events.append((slice_index, \"0\", KIND_RECLAIM, chained, entry[1], left, sequence))", "        self.events.append((slice_index, \"0\", KIND_RECLAIM, chained, entry[1], left + 1, sequence))", "traced RECLAIM value before the decrement"),
-    ("toe_model.py", "            if self.walk_debt[slice_index]:\n                scrubber.skipped += 1\n                return\n", "", "periodic steps act while debt is owed"),
+    ("toe_model.py", "            if self.count_debt[slice_index]:\n                scrubber.skipped += 1\n                return\n", "", "periodic steps act while debt is owed"),
     ("toe_model.py", "                scrubber.skipped += 1\n                return\n", "                scrubber.skipped += 1\n                self.scrubbing[slice_index] = False\n                return\n", "a skipped step stops the scrubber"),
-    ("toe_model.py", "            if self.walk_debt[slice_index]:\n", "            if self.walk_debt[slice_index] > 1:\n", "skip judged before the message pays"),
+    ("toe_model.py", "            if self.count_debt[slice_index]:\n", "            if self.count_debt[slice_index] > 1:\n", "skip judged before the message pays"),
     ("toe_model.py", "DEAD_ENTRIES = 2\n", "DEAD_ENTRIES = 4\n", "dead table of four entries"),
     ("toe_model.py", "        if hold:\n            scrubber.holds += 1\n        else:\n            scrubber.steps += 1\n", "        if hold:\n            scrubber.holds += 1\n            if self.walk_debt[slice_index]:\n                return\n        else:\n            scrubber.steps += 1\n", "hold steps skipped for walk debt"),
     ("toe_model.py", "        return (CANCEL, _number(fields[1], 10, COUNTERS - 1, \"counter\"),",
      "        return (CANCEL, _number(fields[1], 10, 2 * COUNTERS - 1, \"counter\"),", "CANCEL counter range unchecked"),
+    ("toe_model.py", "                self.count_debt[slice_index] = walk_charge(0, length)\n", "", "count walk leaves no debt of its own"),
+    ("toe_model.py", "                debt[slice_index] = walk_charge(owed, len(chain))\n",
+     "                debt[slice_index] = walk_charge(owed, len(chain))\n                self.count_debt[slice_index] = 0\n", "full INC walk clears the count walk's debt"),
+    ("toe_model.py", "        if self.count_debt[slice_index]:\n            self.count_debt[slice_index] -= 1\n        counts = self.counts", "        counts = self.counts", "INC pays no count-walk debt"),
 ]
 
 

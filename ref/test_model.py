@@ -818,22 +818,22 @@ def test_hold_steps_do_not_count_as_messages():
     assert counters
 
 
-def test_periodic_steps_are_skipped_while_the_slice_owes_walk_debt():
+def test_periodic_steps_are_skipped_while_a_count_walk_debt_is_owed():
     engine = Engine()
     counter = counter_id(0, 75)
     place(engine, counter, 0, 0)
     engine.cancel(counter, 0)
     scrubber = engine.scrubbers[0]
     engine.counts[0] = 0
-    engine.walk_debt[0] = 9
+    engine.walk_debt[0] = engine.count_debt[0] = 9
     pad(engine, 0, 8)
-    assert (scrubber.steps, scrubber.skipped, engine.walk_debt[0]) == (1, 1, 1)
+    assert (scrubber.steps, scrubber.skipped, engine.count_debt[0]) == (1, 1, 1)
     assert engine.dead_table(0) == [(counter, 0, 1), None] and scrubber.bucket == 0
 
     # The debt is judged after the message that the step follows.
-    engine.walk_debt[0] = 8
+    engine.walk_debt[0] = engine.count_debt[0] = 8
     pad(engine, 0, 8)
-    assert (scrubber.steps, scrubber.skipped, engine.walk_debt[0]) == (2, 1, 0)
+    assert (scrubber.steps, scrubber.skipped, engine.count_debt[0]) == (2, 1, 0)
     assert engine.dead_table(0) == [None, None] and not engine.scrubbing[0]
 
 
@@ -841,7 +841,7 @@ def test_a_skipped_step_leaves_the_scrubber_active():
     engine = Engine()
     counter = counter_id(2, 76)
     engine.step((CANCEL, counter, 0))
-    engine.walk_debt[2] = 20
+    engine.walk_debt[2] = engine.count_debt[2] = 20
     pad(engine, 2, 7)
     assert engine.scrubbers[2].skipped == 1 and engine.scrubbing[2] and engine.scrubbers[2].bucket == 0
     pad(engine, 2, 8)
@@ -1448,7 +1448,7 @@ def test_pool_occupancy_prefill(prefill):
     lines = generator.prefill(1000) if prefill == "chains" else generator.prefill_hashed(1000)
     messages = [toe_model.parse_traffic_line(line.encode()) for line in lines if line and line.startswith("POST")]
     if prefill == "chains":
-        assert len(messages) == 4 * (1000 + 4 * 59)
+        assert len(messages) == 4 * (1000 + 4 * -(-1000 // toe_model.CHAIN_LIMIT_DEFAULT))
     engine = Engine()
     statuses = {status(engine.step(message)) for message in messages}
     assert statuses == {0} and engine.walk_debt == [0] * 4

@@ -34,7 +34,7 @@ NO_HANDLE = 4
 WALK_LIMIT = 5
 
 FANOUT_LIMIT_DEFAULT = 5
-CHAIN_LIMIT_DEFAULT = 17
+CHAIN_LIMIT_DEFAULT = 16
 DEBT_MAX = (1 << 13) - 1
 
 # CANCEL
@@ -121,7 +121,7 @@ class Bucket:
 
 class Scrubber:
     __slots__ = ("bucket", "chained", "cursor", "left", "revisit",
-                 "steps", "skipped", "holds", "reclaims", "longest_hold", "cancels")
+                 "steps", "skipped", "holds", "reclaims", "longest_hold", "cancels", "revisits")
 
     def __init__(self):
         self.bucket = 0
@@ -135,6 +135,7 @@ class Scrubber:
         self.reclaims = 0
         self.longest_hold = 0
         self.cancels = 0
+        self.revisits = 0
 
 
 class Engine:
@@ -165,6 +166,8 @@ class Engine:
         self.buckets = [Bucket() for _ in range(SLICES * BUCKETS)]
         self.pools = [deque(range(POOL_ENTRIES)) for _ in range(SLICES)]
         self.walk_debt = [0] * SLICES
+        self.count_debt = [0] * SLICES         # a count walk's own debt
+        self.count_walks = [0] * SLICES
         self.counter_keys = [counter_key(local) for local in range(COUNTERS // SLICES)]
         self.generations = [0] * COUNTERS
         self.live = [0] * COUNTERS             # pending count P
@@ -212,6 +215,8 @@ class Engine:
     def pay_walk_debt(self, slice_index):
         if self.walk_debt[slice_index]:
             self.walk_debt[slice_index] -= 1
+        if self.count_debt[slice_index]:
+            self.count_debt[slice_index] -= 1
 
     # The periodic scrub step runs at each return, after the INC's own work.
     # The test is count & 7 rather than count % SCRUB_PERIOD, for speed.
@@ -225,6 +230,8 @@ class Engine:
         owed = debt[slice_index]
         if owed:
             debt[slice_index] = owed - 1
+        if self.count_debt[slice_index]:
+            self.count_debt[slice_index] -= 1
         counts = self.counts
         count = counts[slice_index] = counts[slice_index] + 1
 
@@ -308,6 +315,8 @@ class Engine:
         slice_index = counter & 3
         debt = self.walk_debt[slice_index]
         self.walk_debt[slice_index] = debt - 1 if debt else 0
+        if self.count_debt[slice_index]:
+            self.count_debt[slice_index] -= 1
         stamp = self.stored[counter] & STAMP_MASK
         if threshold <= self.values[counter]:
             return [("REL", sequence, counter, stamp, payload),
@@ -342,6 +351,8 @@ class Engine:
                 if debt:
                     return [("CPL", sequence, tag, WALK_LIMIT)]
                 self.walk_debt[slice_index] = walk_charge(0, length)
+                self.count_debt[slice_index] = walk_charge(0, length)
+                self.count_walks[slice_index] += 1
                 bucket.filter = chain_filter(chain)
                 in_chain = sum(1 for _, kept in chain
                                if kept[2] == threshold and kept[1] == counter and kept[5] == generation)
@@ -444,9 +455,10 @@ class Engine:
         else:
             scrubber.steps += 1
 
-            # A periodic step changes nothing while the slice owes walk debt,
-            # so that its extra cycles never add to a walk's backlog.
-            if self.walk_debt[slice_index]:
+            # A periodic step changes nothing while the slice owes the debt of
+            # a count walk, so that its extra cycles never stand in that
+            # walk's backlog.
+            if self.count_debt[slice_index]:
                 scrubber.skipped += 1
                 return
         bucket = self.buckets[slice_index << 9 | scrubber.bucket]
@@ -502,7 +514,9 @@ class Engine:
                 end = tail or not scrubber.left
             if end:
                 scrubber.chained = None
-                if not scrubber.revisit:
+                if scrubber.revisit:
+                    scrubber.revisits += 1
+                else:
                     scrubber.bucket = (scrubber.bucket + 1) % BUCKETS
                 scrubber.revisit = False
 
@@ -758,10 +772,11 @@ def main(argv=None):
               % (stats["messages"], stats["releases"], stats["replies"], elapsed,
                  stats["messages"] / elapsed if elapsed else 0.0), file=sys.stderr)
         for slice_index, scrubber in enumerate(stats["engine"].scrubbers):
-            print("toe_model: slice %d: %d scrub steps (%d skipped for walk debt), %d hold steps, %d reclaims, "
-                  "longest hold %d steps, %d cancels"
+            print("toe_model: slice %d: %d scrub steps (%d skipped for count-walk debt), %d hold steps, %d reclaims, "
+                  "longest hold %d steps, %d cancels, %d revisits, %d count walks"
                   % (slice_index, scrubber.steps, scrubber.skipped, scrubber.holds, scrubber.reclaims,
-                     scrubber.longest_hold, scrubber.cancels), file=sys.stderr)
+                     scrubber.longest_hold, scrubber.cancels, scrubber.revisits,
+                     stats["engine"].count_walks[slice_index]), file=sys.stderr)
     return 0
 
 

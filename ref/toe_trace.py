@@ -178,6 +178,8 @@ class TracingEngine(Engine):
                 else:
                     events.append((slice_index, "1", KIND_WALK, 1, counter, length, sequence))
                     self.walk_debt[slice_index] = walk_charge(0, length)
+                    self.count_debt[slice_index] = walk_charge(0, length)
+                    self.count_walks[slice_index] += 1
                     rebuilt = 0
                     for _, kept in chain:
                         rebuilt |= entry_mask(kept)

@@ -103,12 +103,30 @@ Each slice counts the messages of its stream, every kind included, modulo
 inserted if the scrubber is active. Hold steps do not count and do not change
 the count.
 
-A periodic step acts only where its slice owes no walk debt at the step's
-place in the stream, judged as the refusal of a count walk judges it (engine
-section, Walk debt). Otherwise the step is skipped: it takes its slot in the
-pipeline and changes nothing, and the next step is due after the next eighth
-message. A step's extra S6 cycles therefore never add to the backlog of a
-walk, which the latency budget relies on. Hold steps always act.
+A periodic step is skipped while its slice owes a count walk's own debt at
+the step's place in the stream. Beside the walk debt, each slice keeps a
+count-walk debt ``D_c``. It is 0 after an engine reset, is set to
+``4 (V + 2)`` when a count walk of ``V`` entries completes, and every later
+message of the slice lowers it by one if it is not zero, walks included.
+Scrub steps neither set nor pay it. Because a count walk starts only without
+walk debt, ``D_c`` is the part of the walk debt that the count walk made. It
+is judged as the refusal of a count walk judges the walk debt (engine
+section, Walk debt), after the message in S6 that completes at the same
+edge. A skipped step takes its slot in the pipeline and changes nothing, and
+the next step is due after the next eighth message. Hold steps always act.
+
+An acting step's extra S6 cycles therefore never stand in the backlog of a
+count walk ahead of a trigger, which the latency budget relies on. Steps do
+act behind INC walks, whose backlog the budget covers only within the stated
+burst (latency section, Walks ahead of a trigger).
+
+Two earlier rules were dropped. The first skipped a periodic step under any
+walk debt. In one-second runs of the full-load profile it skipped 37% to 55%
+of the steps, because INC walks keep the debt up, and CANCELs within the
+cancel rate then waited for hold steps. The second skipped steps on a flag
+that a count walk set and any INC walk cleared, so one INC refill walk right
+behind a count walk let a row step with a refill act in that walk's backlog,
+40 ns beyond the budget's one slot.
 
 A step that acts takes the first rule of its phase that applies.
 
@@ -283,30 +301,42 @@ Cancel rate and hold
 
 A dead table entry is freed at the latest when the scrubber has passed every
 bucket and chain once after the CANCEL, and the bucket in progress when it
-came once more. One pass takes at most ``512 + E`` steps, with ``E`` the
-entries reclaimed from ways or visited in chains, at most 3,072, so 3,584
-steps. With the bucket in progress (``chain_limit + 1`` steps) and up to 7
-messages before the first step, the window is
-``(3,584 + chain_limit + 1) x 8 + 7`` messages of the slice, 28,823 at the
-default limits. Revisits of a bucket, which need a walk to move an unvisited
-entry into a way, lengthen a pass by the bucket's steps each time, and every
-walk of ``V`` entries can skip the periodic steps of up to ``4 (V + 2)``
-messages. The window above counts no skipped step, and each skipped step
-lengthens it by eight messages.
+came once more. In one pass a bucket takes one row step that finds no dead
+way, one step for each dead way it reclaims, and one chain step for each
+entry its chain holds when the chain phase starts, at most ``chain_limit``.
+Chains turn over while the scrubber moves on, so a pass can visit far more
+live chain entries than the pool holds at once. One pass therefore takes at
+most ``512 x (chain_limit + 1) + 3,072`` steps, where 3,072 bounds the dead
+entries reclaimed from ways, 11,776 steps at the default limits. With the
+bucket in progress (``chain_limit + 1`` steps) and up to 7 messages before
+the first step, the window is
+``(512 x (chain_limit + 1) + 3,072 + chain_limit + 1) x 8 + 7`` messages of
+the slice, 94,351 at the default limits. Two things lengthen it:
 
-No CANCEL waits while every window of 28,823 messages of a slice holds at
-most two CANCELs, at most one of them of any one counter, and no two CANCELs
-of the slice are fewer than eight messages apart. The table then always has a
+- a revisit of a bucket, which needs a walk to move an unvisited entry into
+  a way, repeats at most ``chain_limit + 1`` steps, so it adds
+  ``8 (chain_limit + 1)`` messages (136 at the default limits),
+- a count walk of ``V`` entries can skip the periodic steps of up to
+  ``4 (V + 2)`` messages, so it adds ``4 (chain_limit + 2)`` messages (72).
+
+No CANCEL waits while every window of 94,351 messages of a slice, lengthened
+by 136 messages for each revisit and 72 for each count walk of the slice in
+it, holds at most two CANCELs, at most one of them of any one counter, and no two CANCELs of the
+slice are fewer than eight messages apart. The table then always has a
 free entry and holds nothing of the counter, and the previous CANCEL has left
 S6. (A CANCEL that finds another in S2 to S6 waits for the pipeline to
 empty, up to one pipeline length of bubbles.) This is the cancel rate up to
 which the release bound of the latency section is claimed. At the hot slice's
-31.75 M messages per second it is about 2,200 CANCELs per second in the slice.
+31.75 M messages per second it is about 670 CANCELs per second in the slice.
+An earlier form of the window counted each stored entry once per pass
+(``3,584 + chain_limit + 1`` steps), which a stream that releases each chain
+just behind the scrubber and fills another ahead of it breaks: a CANCEL at
+that rate waited for 1,309 hold steps.
 
 Beyond that rate a CANCEL waits for at most one pass of hold steps. A hold
 step takes about six cycles (the step through S2 to S6 and the check), a row
 step with a refill two more, so the longest hold is about
-``3,584 x 8 = 28,672`` cycles (573 us). With no dead ways beyond the
+``11,776 x 8 = 94,208`` cycles (1.9 ms) at the default limits. With no dead ways beyond the
 CANCEL's own entries and empty chains it is about ``512 x 6`` cycles (61 us).
 Every message behind the CANCEL in its slice waits for the hold, and the
 release horizon holds every slice's releases for it.

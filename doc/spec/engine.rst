@@ -134,7 +134,7 @@ keeps it, and the chain key filter that decides which messages walk, exactly
 as the slice does. The factor 4 is derived in the latency section. A rejected
 POST can be posted again. The debt falls only as messages of the same slice
 pass, so on an otherwise idle slice a host that retries at once may need up to
-``4 (V + 2)`` attempts (76 after a walk of 17 entries). Any message of the
+``4 (V + 2)`` attempts (72 after a walk of 16 entries). Any message of the
 slice, a READ of one of its counters for example, pays one message of debt.
 
 Limits
@@ -150,7 +150,7 @@ Limits
      - 5
      - 1 to 1,028
    * - ``chain_limit``, chain entries per bucket
-     - 17
+     - 16
      - 0 to 1,024
 
 The defaults are derived from the 2 us release bound in the latency budget. A

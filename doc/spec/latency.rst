@@ -283,22 +283,31 @@ Scrub steps
 While a slice's dead table is not empty, a scrub step takes a pipeline slot
 after every eighth message (cancel section). A step that acts holds S6 for
 one cycle, or two with a chain step and three with a row step that refills,
-so a trigger right behind it waits at most 60 ns, less than ``T_c``. A
-periodic step acts only where the slice owes no walk debt, and its own extra
-cycles charge debt as a walk's do, so an acting step and a count walk never
-both stand in the backlog ahead of a trigger. A skipped step still takes
-its slot. A trigger that arrives just as a count walk starts can therefore
-find one step slot between the walk and itself, and the steps that come
-while the backlog drains leave the hot slice's load at
-``0.665 x 9 / 8 = 0.75`` messages a cycle, below 1, so they do not lengthen
-the worst wait beyond that one slot. The budget adds ``T_b`` = 20 ns for
-it while the dead table of the trigger's slice is not empty.
+so a trigger right behind it waits at most 60 ns, less than ``T_c``.
+
+A periodic step is skipped while the slice owes a count walk's debt, and an
+acting step's extra cycles charge debt as a walk's do, so a count walk
+cannot start behind an acting step before its backlog is worked off. An
+acting step and a count walk therefore never both stand in the backlog ahead
+of a trigger. A skipped step still takes its slot. A trigger that arrives
+just as a count walk starts can therefore find one step slot between the
+walk and itself, and the budget adds ``T_b`` = 20 ns for it while the dead
+table of the trigger's slice is not empty.
+
+Steps do act behind INC walks. Between the two triggers of the stated burst
+a step delays the second trigger's S6 by at most three cycles after the
+first trigger's walk ends. The store is then still serving the first
+trigger's chain release (``T_s`` = 80 ns), so the second trigger's releases
+are queued before the store is free and the sum does not change. Behind
+other INC walks a step adds its cycles to a backlog that the budget covers
+only within the stated burst, as for the walks themselves.
 
 Hold steps come only ahead of a CANCEL that has no room, and every message
 behind the CANCEL in its slice waits for them. The bound is claimed only up
-to the cancel rate of the cancel section (two CANCELs per 28,823 messages of
-a slice, one per counter), where no CANCEL waits. Beyond it a hold lasts up
-to about 573 us, and every release of the engine waits with it.
+to the cancel rate of the cancel section (two CANCELs per 94,351 messages of
+a slice at the default limits, one per counter), where no CANCEL waits.
+Beyond it a hold lasts up to about 1.9 ms, and every release of the engine
+waits with it.
 
 Defaults
 ~~~~~~~~
@@ -328,11 +337,10 @@ The defaults are therefore ``fanout_limit`` = 5 and ``chain_limit`` = 17, with
 15 ns to spare, for traffic without CANCEL.
 
 With CANCEL, ``T_b`` adds 20 ns to every sum: 2,005 ns at 5 and 17, and
-1,965 ns at 5 and 16, with 35 ns to spare. The defaults that the budget
-allows with cancel traffic are therefore ``fanout_limit`` = 5 and
-``chain_limit`` = 16. The register's reset value is still 17, and the cases
-built from it have not been regenerated at 16, so with CANCEL in the traffic
-the bound at the reset defaults is open (README, known issues). Without the count walk the same sum gives 1,625 ns at 5 and 17,
+1,965 ns at 5 and 16, with 35 ns to spare. The defaults are therefore
+``fanout_limit`` = 5 and ``chain_limit`` = 16, the largest that the budget
+allows with cancel traffic within the stated cancel rate. Traffic without
+CANCEL keeps the bound at a chain limit of 17, which a user may set. Without the count walk the same sum gives 1,625 ns at 5 and 17,
 and would allow a fan-out of 7 (1,945 ns at chain 16). The worst-burst cases
 at chain limits 16 to 20, and the earlier form of the sum that allowed 20,
 are in runs/latency-defaults.rst.

@@ -613,7 +613,7 @@ Cycle counts
    * - S6 occupancy with a walk of ``V`` entries
      - ``V + 2``, plus cycles waiting for queue room
    * - longest walk, default limits
-     - ``V = 17``, 19 cycles in S6
+     - ``V = 16``, 18 cycles in S6
    * - longest walk, any limits
      - ``V = 1,024``, 1,026 cycles in S6
    * - initialisation

@@ -94,7 +94,7 @@ package toe_pkg;
 
   // LIMIT DEFAULTS
   localparam logic [LIMIT_BITS-1:0] FANOUT_LIMIT_DEFAULT = 11'd5;
-  localparam logic [LIMIT_BITS-1:0] CHAIN_LIMIT_DEFAULT  = 11'd17;
+  localparam logic [LIMIT_BITS-1:0] CHAIN_LIMIT_DEFAULT  = 11'd16;
 
   // Serial-number order of two sequence numbers.
   function automatic logic seq_before(input logic [SEQ_BITS-1:0] a, input logic [SEQ_BITS-1:0] b);

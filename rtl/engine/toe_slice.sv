@@ -218,6 +218,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic [1:0]              s6_walk;
   logic [1:0]              s6_phase;
   logic                    walk_refused;     // a count walk entering S6 now is refused
+  logic                    step_held;        // a periodic step entering S6 now is skipped
 
   // Scrub steps move through S2 to S6 beside the valid flags, so that the
   // horizons, the counter forwarding and the walk debt pass them as bubbles.
@@ -632,10 +633,10 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     for (int way = 0; way < 4; way++)
       if (s5_dead_lowest[way])
         s5_dead_hit = s5_way_cancelled[way] ? dead_free_lowest : s5_way_entry[way];
-    // A periodic step acts only where the slice owes no walk debt, so that a
-    // step's extra S6 cycles never add to a walk's backlog. Hold steps always
-    // act. The hold flag rides in threshold bit 0.
-    s5_step_live   = s5_scrub && (s5.key_low[0] || !walk_refused);
+    // A periodic step is skipped while a count walk's own debt is unpaid,
+    // so that its extra S6 cycles never stand in that walk's backlog. Hold
+    // steps always act. The hold flag rides in threshold bit 0.
+    s5_step_live   = s5_scrub && (s5.key_low[0] || !step_held);
     s5_row_step    = s5_step_live && !scrub_chain;
     if (s5_row_step && s5_dead_lowest != '0 && s5_length != '0)
       s5_walk = WALK_REFILL;
@@ -1550,6 +1551,9 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic [DEBT_BITS:0]   walk_debt_sum;
   logic                 walk_debt_some;
   logic                 walk_debt_many;
+  logic [DEBT_BITS-1:0] count_debt, count_debt_next;  // a count walk's debt alone
+  logic                 count_debt_some;
+  logic                 count_debt_many;
 
   always_comb begin
     walk_debt_sum  = {1'b0, walk_debt} + {1'b0, walk_charge};
@@ -1567,6 +1571,22 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       walk_refused = walk_debt_some;
     else
       walk_refused = walk_debt_many;
+
+    // A count walk starts only without debt, so its charge is its own debt.
+    // Every later message pays one, walks too, and steps neither charge nor
+    // pay it.
+    count_debt_next = count_debt;
+    if (s6_done && s6_walk == WALK_COUNT)
+      count_debt_next = walk_charge;
+    else if (s6_done && s6_valid && count_debt != '0)
+      count_debt_next = count_debt - 1'b1;
+
+    if (!s6_busy || s6_scrub)
+      step_held = count_debt_some;
+    else if (s6_walk == WALK_COUNT)
+      step_held = 1'b1;
+    else
+      step_held = count_debt_many;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1574,10 +1594,16 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       walk_debt      <= '0;
       walk_debt_some <= 1'b0;
       walk_debt_many <= 1'b0;
+      count_debt      <= '0;
+      count_debt_some <= 1'b0;
+      count_debt_many <= 1'b0;
     end else begin
       walk_debt      <= walk_debt_next;
       walk_debt_some <= walk_debt_next != '0;
       walk_debt_many <= walk_debt_next > DEBT_BITS'(1);
+      count_debt      <= count_debt_next;
+      count_debt_some <= count_debt_next != '0;
+      count_debt_many <= count_debt_next > DEBT_BITS'(1);
     end
   end
 

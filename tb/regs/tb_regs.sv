@@ -616,7 +616,7 @@ module tb_regs;
     read_expect("reset_values", 16'h0AC, 32'h0);
     for (int bin = 0; bin < 32; bin++)
       read_expect("reset_values", 16'h100 + 16'(4 * bin), 32'h0);
-    check("reset_values", cfg_fanout_limit == 11'd5 && cfg_chain_limit == 11'd17 && cfg_seq_start == 32'd0,
+    check("reset_values", cfg_fanout_limit == 11'd5 && cfg_chain_limit == 11'd16 && cfg_seq_start == 32'd0,
           "engine configuration outputs not at their reset values");
 
     // ACCESS
