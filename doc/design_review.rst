@@ -461,8 +461,14 @@ section was then changed as below.
      - A CANCEL waits only when its room is not certain, which never happens
        within the stated cancel rate. The other terms go into the latency
        budget.
-     - latency section, Scrub steps (one step slot, 20 ns); the reclaimed
-       handle's ``df`` term is not measured (open)
+     - latency section, Scrub steps (one step slot, 20 ns).
+       ``top_cancel_df`` against ``top_cancel_df_reads`` (the same stream with
+       READs for the CANCELs): 53 reclaimed handles on ``df`` in eight burst
+       windows, worst release 1,512 ns against 1,472 ns, a difference that
+       reclaims dropped before ``df`` leave as it is, so it is step slots. On
+       six other backgrounds a reclaimed handle added up to 53 ns to a
+       burst's last release, above the budget's 35 ns margin at chain 16,
+       and the term is not bounded in the budget (open)
    * - K5
      - Steps of more than one S6 cycle break the walk debt's cover: with row
        steps that refill, the hot slice runs at 0.914 of a message a cycle
@@ -494,7 +500,8 @@ section was then changed as below.
      - A CANCEL reaching S6 with the reply FIFO full would overflow it.
      - minor
      - It waits for reply room as any message without a walk does.
-     - open, no case fills the reply FIFO ahead of a CANCEL
+     - ``eng_cancel_replyfull``, which fails when a CANCEL completes with
+       the reply FIFO full
    * - K10
      - The flip-flop growth was not derived, and a return queue in
        flip-flops would pass the bar.
@@ -538,7 +545,9 @@ reference model and the RTL.
      - serious
      - ``D_c`` is a count of its own, set by the count walk and paid by
        every message, walks included, so no INC walk ends it.
-     - open, no case yet
+     - ``eng_cancel_skip_mixed``, which fails when an INC walk clears or
+       does not pay ``D_c``; ``eng_cancel_skip_count`` and
+       ``eng_cancel_skip_inc`` for the skip itself
    * - K13
      - The window counted each stored entry once per pass. A stream that
        releases each full chain just behind the scrubber and fills another
@@ -549,7 +558,10 @@ reference model and the RTL.
      - A pass is bounded by ``512 x (chain_limit + 1) + 3,072`` steps, so the
        window is 94,351 messages at the default limits and the stated rate
        about 670 CANCELs per second on the hot slice.
-     - open, no case yet
+     - ``eng_cancel_window_old`` (the stream at the old window, 1,309 hold
+       steps) and ``eng_cancel_window_turnover`` (the third CANCEL at the
+       new window, no hold step); the one-second and 10 ms runs with
+       CANCELs at the stated rate, no hold step
 
 Protocol model findings
 -----------------------

@@ -53,11 +53,12 @@ $(ENGINETB_BUILD)/full_hashed.pass: $(call content_stamp,enginetb-full,$(ENGINET
 	  --cycles $(ENGINETB_FULL_CYCLES)
 	touch $@
 
-# The hashed prefill with a CANCEL after about every 20,000 messages, which
-# keeps every slice within the specification's cancel rate.
+# The hashed prefill with CANCELs at the specification's cancel rate, each
+# slice's next one at the first message where the rate allows it. A CANCEL
+# that waits for hold steps fails the run.
 $(ENGINETB_BUILD)/full_cancel.pass: $(call content_stamp,enginetb-full,$(ENGINETB_INPUTS))
 	python3 tb/engine/full.py --variant cancel --prefill hashed --pool-occupancy $(ENGINETB_POOL_NOMINAL) \
-	  --cycles $(ENGINETB_FULL_CYCLES) --cancel-interval 20000
+	  --cycles $(ENGINETB_FULL_CYCLES) --cancel-rate
 	touch $@
 
 # Smoke test of the testbench on the engine synthesized for the ECP5 (FPGA

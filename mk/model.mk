@@ -48,9 +48,13 @@ SLICE_CANCEL_WALK := MESSAGES=5 CHOICE_MASK=399 COVER_TRAFFIC=false COVER_CANCEL
 SLICE_CANCEL_TABLE1 := MESSAGES=5 CHOICE_MASK=399 DEAD_ENTRIES=1 COVER_TRAFFIC=false COVER_CANCEL=true
 SLICE_CANCEL_CHAIN := MESSAGES=6 CHOICE_MASK=269 COVER_TRAFFIC=false COVER_CHAIN=true
 
-# The RTL now skips a periodic step while count walks are refused, which the
-# cancel section does not state yet.
-SLICE_CANCEL_SKIP := $(SLICE_CANCEL_CHAIN) STEP_SKIP=true
+# Periodic steps skipped while a count walk's own debt is owed. In
+# slice_cancel_skip that debt is paid before a step can follow an INC walk,
+# so slice_cancel_skip_debt charges three messages per entry and posts and
+# increments on one key.
+SLICE_CANCEL_SKIP := $(SLICE_CANCEL_CHAIN) STEP_SKIP=true COVER_SKIP=true
+SLICE_CANCEL_SKIP_DEBT := MESSAGES=6 CHOICE_MASK=266 DEBT_FACTOR=3 DEBT_LIMIT=3 STEP_SKIP=true \
+  COVER_TRAFFIC=false COVER_SKIP_WALK=true
 
 .PHONY: model model-selftest
 
@@ -86,6 +90,7 @@ $(MODEL_BUILD)/summary.txt: $(call content_stamp,model,$(MODEL_SOURCES))
 	set -o pipefail; model/check.sh model/slice_pipeline.m slice_cancel_table1 $(MODEL_BUILD) $(SLICE_CANCEL_TABLE1) | tee -a $@.part
 	set -o pipefail; model/check.sh model/slice_pipeline.m slice_cancel_chain $(MODEL_BUILD) $(SLICE_CANCEL_CHAIN) | tee -a $@.part
 	set -o pipefail; model/check.sh model/slice_pipeline.m slice_cancel_skip $(MODEL_BUILD) $(SLICE_CANCEL_SKIP) | tee -a $@.part
+	set -o pipefail; model/check.sh model/slice_pipeline.m slice_cancel_skip_debt $(MODEL_BUILD) $(SLICE_CANCEL_SKIP_DEBT) | tee -a $@.part
 	@mv $@.part $@
 
 # Each copy below has a known fault, and the target fails unless every
@@ -139,3 +144,11 @@ model-selftest:
 	  | grep "FAIL (Assertion failed: .*INC released more than its counter's live commands"
 	model/check.sh model/slice_pipeline.m no_cancel_bypass $(MODEL_BUILD)/selftest $(SLICE_CANCEL) CANCEL_BYPASS=false \
 	  | grep "FAIL (Assertion failed: .*generation differs from the counter's"
+	sed 's/^      if STEP_SKIP & !s5.hold & step_held then$$/      if STEP_SKIP \& !s5.hold \& refused then/' \
+	  model/slice_pipeline.m > $(MODEL_BUILD)/selftest/skip_any_debt.m
+	model/check.sh $(MODEL_BUILD)/selftest/skip_any_debt.m skip_any_debt $(MODEL_BUILD)/selftest $(SLICE_CANCEL_SKIP) \
+	  | grep "FAIL (Assertion failed: .*periodic step skipped other than a count walk's debt says"
+	sed 's/^  else step_held := count_debt > 1; end;$$/  elsif s6.walk != NO_WALK then step_held := false; else step_held := count_debt > 1; end;/' \
+	  model/slice_pipeline.m > $(MODEL_BUILD)/selftest/inc_walk_ends_skip.m
+	model/check.sh $(MODEL_BUILD)/selftest/inc_walk_ends_skip.m inc_walk_ends_skip $(MODEL_BUILD)/selftest $(SLICE_CANCEL_SKIP_DEBT) \
+	  | grep "FAIL (Assertion failed: .*periodic step skipped other than a count walk's debt says"

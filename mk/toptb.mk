@@ -4,7 +4,8 @@
 TOPTB_JOBS  ?= 4
 TOPTB_RUN   := python3 tb/top/run.py --jobs $(TOPTB_JOBS)
 
-.PHONY: toptb-quick toptb-faults toptb-full toptb-icarus toptb-cases toptb-coverage toptb-netlist toptb-host
+.PHONY: toptb-quick toptb-faults toptb-full toptb-full-cancel toptb-icarus toptb-cases toptb-coverage toptb-netlist \
+  toptb-host
 
 # Unit tests of the host library.
 toptb-host:
@@ -23,6 +24,11 @@ toptb-faults:
 # latency in build/toptb/full.txt (about five minutes).
 toptb-full:
 	$(TOPTB_RUN) --full 10000
+
+# The same with CANCELs at the specification's cancel rate, in
+# build/toptb/full_cancel.txt. A CANCEL that waits for hold steps fails it.
+toptb-full-cancel:
+	$(TOPTB_RUN) --full 10000 --cancel-rate
 
 # One whole case four-state in Icarus, with no unknown control output after
 # reset (about three minutes).

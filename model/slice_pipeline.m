@@ -29,12 +29,14 @@ const
   ACTIVE_HOLD:   true;  -- a CANCEL behind the last step keeps the scrubber active
   WAY_GEN:       true;  -- a way compare includes the generation
   CANCEL_BYPASS: true;  -- S5 takes the generation of a CANCEL completing in S6
-  STEP_SKIP:     false; -- a periodic step is skipped while count walks are refused
+  STEP_SKIP:     false; -- a periodic step is skipped while a count walk's own debt is owed
 
   COVER_TRAFFIC: true;  -- require the traffic collisions below to be reached
   COVER_CANCEL:  false; -- and the CANCEL collisions
   COVER_CHAIN:   false; -- and the scrubber's chain phase
   COVER_CANCEL_WALK: false; -- and a CANCEL behind a walk of its counter
+  COVER_SKIP:    false; -- and steps skipped and acting under walk debt
+  COVER_SKIP_WALK: false; -- and a step skipped right behind an INC walk
 
 -- TYPES
 
@@ -230,6 +232,7 @@ var
   release_horizon: MessageNum;
   s2_settled:     boolean;      -- the S2 POST was found not immediate in a held cycle
   walk_debt:      Debt;
+  count_debt:     Debt;         -- a count walk's own debt D_c, 0 without STEP_SKIP
 
   -- record FIFOs
   release_fifo:   array [0..RELEASE_DEPTH-1] of ReleaseRecord;
@@ -1276,6 +1279,8 @@ var
   oldest_release: MessageNum;
   settled: boolean;
   refused: boolean;
+  step_held: boolean;
+  behind_inc_walk: boolean;
   -- scrub steps and CANCELs
   step_complete: boolean;
   tracked:      boolean;
@@ -1323,6 +1328,15 @@ begin
   elsif isundefined(s6.message.id) then refused := walk_debt > 0;
   elsif s6.walk != NO_WALK then refused := true;
   else refused := walk_debt > 1; end;
+
+  -- STEP SKIP
+  -- D_c is judged as the refusal judges the walk debt, on what S6 leaves at
+  -- this edge. Every message pays one of it, walks included, and steps
+  -- neither charge nor pay it.
+  if is_step(s6.message) | isundefined(s6.message.id) then step_held := count_debt > 0;
+  elsif s6.walk = COUNT then step_held := true;
+  else step_held := count_debt > 1; end;
+  behind_inc_walk := false;
 
   -- CANCEL AT THE FIFO HEAD
   -- Room is judged on the registers at the start of the cycle. Without
@@ -1747,6 +1761,13 @@ begin
       else
         pay_debt(walk_debt);
       end;
+
+      -- A count walk starts only without debt, so its charge is its own.
+      if STEP_SKIP & x.walk = COUNT then
+        count_debt := walk_debt;
+      else
+        pay_debt(count_debt);
+      end;
     end;
     end;
   end;
@@ -1760,7 +1781,7 @@ begin
     if is_step(s5) then
       if bucket_write & bucket_row = s5.bucket then row := bucket_data; else row := s5_row; end;
       decide_step(s5, row, n6);
-      if STEP_SKIP & !s5.hold & refused then
+      if STEP_SKIP & !s5.hold & step_held then
         undefine n6;
         n6.message := s5;
         n6.outcome := SKIPPED;
@@ -1769,6 +1790,13 @@ begin
         n6.matches := 0;
         n6.row := row;
       end;
+
+      -- S6 has completed above, so D_c is the one at the step's place in
+      -- the stream.
+      assert (n6.outcome = SKIPPED) = (STEP_SKIP & !s5.hold & count_debt > 0)
+             "periodic step skipped other than a count walk's debt says";
+      behind_inc_walk := !s5.hold & occupied(s6.message) & !is_step(s6.message)
+                         & (s6.walk = FULL | s6.walk = REFILL);
       if n6.outcome = CHAIN_STEP & scrub_left > 0 then
         -- the cursor entry is read at the advance, when the walker makes no read
         assert isundefined(overflow_addr) "walker read in the cycle a chain step moves into S6";
@@ -1966,6 +1994,11 @@ begin
   assert release_horizon <= oldest_release "release horizon moved back";
   release_horizon := oldest_release;
   s2_settled := settled;
+
+  cover "periodic step acts right behind an INC walk"
+    !COVER_SKIP | (behind_inc_walk & n6.outcome != SKIPPED);
+  cover "periodic step skipped right behind an INC walk"
+    !COVER_SKIP_WALK | (behind_inc_walk & n6.outcome = SKIPPED);
 end;
 end;
 
@@ -1977,7 +2010,7 @@ rule "scrub after the run"
 begin
   assert unpaced_steps < DRAIN_LIMIT "dead entries left after one pass of the scrubber";
   unpaced_steps := unpaced_steps + 1;
-  for i := 1 to SCRUB_PERIOD do pay_debt(walk_debt); end;
+  for i := 1 to SCRUB_PERIOD do pay_debt(walk_debt); pay_debt(count_debt); end;
   step_owed := true;
 end;
 
@@ -2014,6 +2047,9 @@ invariant "tables hold the live and dead commands of the order contract"
 
 invariant "dead table entries only while the scrubber is active"
   occupied(s6.message) | dead_empty() | scrub_active;
+
+invariant "a count walk's debt is part of the walk debt"
+  count_debt <= walk_debt & (STEP_SKIP | count_debt = 0);
 
 invariant "every release, reclaim and reply is made by the end"
   !(generated = MESSAGES & pipeline_empty() & release_count = 0 & reply_count = 0 & !scrub_active)
@@ -2064,6 +2100,7 @@ begin
   release_horizon := 0;
   s2_settled := false;
   walk_debt := 0;
+  count_debt := 0;
   undefine release_fifo;
   release_count := 0;
   undefine reply_fifo;
@@ -2174,5 +2211,5 @@ cover "CANCEL right behind a walk of its counter"
   !COVER_CANCEL_WALK | (is_cancel(s5) & on_counter(s6.message, script[s5.id].counter)
                         & s6.walk != NO_WALK & s6.phase = STEP);
 
-cover "periodic step skipped for walk debt"
-  !STEP_SKIP | (is_step(s6.message) & s6.outcome = SKIPPED);
+cover "periodic step skipped under a count walk's debt"
+  !COVER_SKIP | (is_step(s6.message) & s6.outcome = SKIPPED & count_debt > 0);

@@ -259,6 +259,10 @@ FAULTS = [
     ("toe_model.py", "                debt[slice_index] = walk_charge(owed, len(chain))\n",
      "                debt[slice_index] = walk_charge(owed, len(chain))\n                self.count_debt[slice_index] = 0\n", "full INC walk clears the count walk's debt"),
     ("toe_model.py", "        if self.count_debt[slice_index]:\n            self.count_debt[slice_index] -= 1\n        counts = self.counts", "        counts = self.counts", "INC pays no count-walk debt"),
+    ("traffic.py", "CANCEL_SPACING = 8 ", "CANCEL_SPACING = 7 ", "CANCELs seven messages apart"),
+    ("traffic.py", "self.walk_length = 4 * (chain_limit + 2)", "self.walk_length = 0", "window not lengthened for count walks"),
+    ("traffic.py", "if live[counter] and rate.counter_allows", "if rate.counter_allows", "CANCELs aimed at counters without commands"),
+    ("traffic.py", "cancels = parser.add_mutually_exclusive_group()", "cancels = parser", "cancel rate and interval together"),
 ]
 
 

@@ -1096,6 +1096,95 @@ def test_cancelled_reply_is_printed_and_compared(tmp_path):
     assert compare.main([expected, write(tmp_path, "c.out", EXPECTED + ["CXL 00000007 7 3073"])]) == 2
 
 
+# COUNT-WALK DEBT AND THE SCRUB STEPS
+# The commands below are placed with post(), which counts no message, so the
+# slice's count starts at the first step() and the figures are worked by hand.
+def skip_setup(slice_index):
+    """Eight dead-to-be ways of X in buckets 0 and 1, a key of W whose next POST count-walks one entry and
+    a key of V whose INC to 20 walks one entry in full, each walk leaving 4 (1 + 2) = 12 of debt."""
+    engine = Engine()
+    dead, walker, inc = (counter_id(slice_index, local) for local in (40, 41, 42))
+    for bucket in (0, 1):
+        for number in range(4):
+            place(engine, dead, bucket, number, lowest=1 + 512 * number)
+    ready_to_walk(engine, walker, 300, tag=10)
+    ready_to_walk(engine, inc, 20, tag=20)
+    return engine, dead, walker, inc
+
+
+def test_count_walk_debt_skips_periodic_steps_until_paid():
+    engine, dead, walker, _ = skip_setup(1)
+    scrubber = engine.scrubbers[1]
+    assert engine.step((CANCEL, dead, 0))[0][3] == 8                    # 1
+    pad(engine, 1, 6)
+
+    # A count walk as the 8th message: Dc = 12, and the step right behind it is skipped.
+    assert status(engine.step((POST, walker, 30, 300, payload(30)))) == toe_model.FANOUT
+    assert (scrubber.steps, scrubber.skipped, scrubber.reclaims) == (1, 1, 0)
+    pad(engine, 1, 8)                                                   # 16, Dc = 4
+    assert (scrubber.steps, scrubber.skipped, scrubber.reclaims) == (2, 2, 0)
+    pad(engine, 1, 8)                                                   # 24, Dc = 0 from 20
+    assert (scrubber.steps, scrubber.skipped, scrubber.reclaims) == (3, 2, 1)
+
+    # A walk at 29 leaves Dc = 9 after 32 and 1 after 40, so both steps are skipped, and 48 acts.
+    pad(engine, 1, 4)
+    assert status(engine.step((POST, walker, 31, 300, payload(31)))) == toe_model.FANOUT
+    pad(engine, 1, 11)
+    assert (scrubber.steps, scrubber.skipped, scrubber.reclaims) == (5, 4, 1)
+    pad(engine, 1, 8)
+    assert (scrubber.steps, scrubber.skipped, scrubber.reclaims) == (6, 4, 2)
+    assert engine.dead_table(1) == [(dead, 0, 6), None] and engine.scrubbing[1]
+
+
+def test_an_inc_walk_pays_the_count_walk_debt_and_keeps_the_skip():
+    engine, dead, walker, inc = skip_setup(2)
+    scrubber = engine.scrubbers[2]
+    engine.step((CANCEL, dead, 0))                                      # 1
+    pad(engine, 2, 10)                                                  # the step after 8 reclaims
+    assert status(engine.step((POST, walker, 30, 300, payload(30)))) == toe_model.FANOUT   # 12, Dc = 12
+    engine.step((toe_model.CTR_WRITE, inc, 19))                         # 13
+    assert len(releases(engine.step((INC, inc)))) == 5                  # 14, Dc = 10
+    assert engine.walk_debt[2] == 11 + 12
+
+    # The full walk neither clears Dc nor adds to it, so the step after 16 (Dc = 8) is skipped.
+    pad(engine, 2, 2)
+    assert (scrubber.steps, scrubber.skipped, scrubber.reclaims) == (2, 1, 1)
+
+    # The INC paid one unit of it, so Dc is 0 after 24 and the step acts under the INC's debt.
+    pad(engine, 2, 8)
+    assert (scrubber.steps, scrubber.skipped, scrubber.reclaims) == (3, 1, 2)
+    assert engine.walk_debt[2] == 13
+
+
+def test_hold_steps_act_under_a_count_walks_debt_and_do_not_lengthen_it():
+    engine = Engine()
+    owner, dead, other, walker = (counter_id(3, local) for local in (50, 51, 52, 53))
+    for number in range(4):
+        place(engine, owner, 0, number, lowest=1 + 512 * number)
+    for number in range(2):
+        place(engine, dead, 0, 4 + number, lowest=1 + 512 * number)
+    for number in range(4):
+        place(engine, other, 1, 6 + number, lowest=1 + 512 * number)
+    ready_to_walk(engine, walker, 300, tag=10)
+    scrubber = engine.scrubbers[3]
+    assert engine.step((CANCEL, dead, 0))[0][3] == 2                    # 1
+    assert engine.step((CANCEL, other, 1))[0][3] == 4                   # 2
+    pad(engine, 3, 1)
+    assert status(engine.step((POST, walker, 30, 300, payload(30)))) == toe_model.FANOUT   # 4, Dc = D = 12
+
+    # X is still in the table: three hold steps (the chain phase and X's two entries, +4 each) come
+    # first, then the CANCEL pays one, D = 12 + 8 - 1 and Dc = 11.
+    assert engine.step((CANCEL, dead, 2)) == [("CXL", engine.sequence - 1, 2, 0)]       # 5
+    assert (scrubber.holds, scrubber.reclaims) == (3, 2) and engine.walk_debt[3] == 19
+    pad(engine, 3, 3)                                                   # 8, Dc = 8
+    assert (scrubber.steps, scrubber.skipped, scrubber.reclaims) == (1, 1, 2)
+
+    # Dc is 0 after 16 while D is 8, and the step reclaims Y's first way.
+    pad(engine, 3, 8)
+    assert (scrubber.steps, scrubber.skipped, scrubber.reclaims) == (2, 1, 3)
+    assert engine.walk_debt[3] == 8 and engine.dead_table(3) == [None, (other, 0, 3)]
+
+
 # CROSS-CHECK
 def key_bits(counter, threshold):
     """The chain filter bits of a key as a set, from the slice pipeline's formulas."""
@@ -1453,6 +1542,14 @@ def test_pool_occupancy_prefill(prefill):
     statuses = {status(engine.step(message)) for message in messages}
     assert statuses == {0} and engine.walk_debt == [0] * 4
     assert [engine.pool_free(index) for index in range(4)] == [24] * 4
+
+    # Longer chains need keys of more counters, and none of them may walk either.
+    if prefill == "chains":
+        lines = traffic.Traffic("fullload", 1, chain_limit=24).prefill(1000)
+        engine = Engine(chain_limit=24)
+        statuses = {status(engine.step(toe_model.parse_traffic_line(line.encode())))
+                    for line in lines if line and line.startswith("POST")}
+        assert statuses == {0} and engine.walk_debt == [0] * 4
 
     # The command line gives the same prefill ahead of the traffic.
     settings, streamed = traffic_messages("fullload", 1, len(messages) + 100, pool_occupancy=1000, prefill=prefill)

@@ -237,6 +237,10 @@ def test_tracing_engine_gives_the_engine_records_with_cancels(profile, limits):
     for index, message in enumerate(messages):
         assert list(engine.step(message)) == tracing.step(message), (index, message)
         assert engine.walk_debt == tracing.walk_debt, (index, message)
+        assert [(scrubber.bucket, scrubber.chained is None, scrubber.cursor, scrubber.left, scrubber.revisit)
+                for scrubber in engine.scrubbers] == \
+               [(scrubber.bucket, scrubber.chained is None, scrubber.cursor, scrubber.left, scrubber.revisit)
+                for scrubber in tracing.scrubbers], (index, message)
         assert sum(event[1] == "0" and event[2] != KIND_RECLAIM for event in tracing.events) == 1
         reclaims += sum(event[2] == KIND_RECLAIM for event in tracing.events)
         tracing.events.clear()
@@ -312,3 +316,13 @@ def test_compare_reads_access_replies(tmp_path):
     assert compare.main([str(expected), str(actual)]) == 1
     actual.write_text("REG 00000004 17 00000000000000ff\nCTR 00000005 3 17 00000000000000ff\n")
     assert compare.main([str(expected), str(actual)]) == 0
+
+
+# The tracing engine keeps the scrubber's place across walks as the engine does.
+@pytest.mark.parametrize("name", ["test_walk_that_releases_the_cursor_moves_it_to_the_successor",
+                                  "test_walk_that_moves_an_unvisited_entry_into_a_way_sets_revisit",
+                                  "test_walk_that_removes_the_last_kept_entry_keeps_the_cursor_on_its_entry"])
+def test_traced_walks_keep_the_scrubber_place(name, monkeypatch):
+    import test_model
+    monkeypatch.setattr(test_model, "Engine", TracingEngine)
+    getattr(test_model, name)()

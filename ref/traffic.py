@@ -8,11 +8,81 @@ from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from toe_model import (CHAIN_LIMIT_DEFAULT, COUNTERS, FANOUT_LIMIT_DEFAULT,  # noqa: E402
-                       POOL_ENTRIES, SEQ_MASK, SLICES, BUCKETS, WAYS, Engine, bucket_index,
+                       POOL_ENTRIES, SCRUB_PERIOD, SEQ_MASK, SLICES, BUCKETS, WAYS, Engine, bucket_index,
                        filter_mask, parse_traffic_line, threshold_for_bucket)
 
 INC_LINES = ["INC %d\n" % counter for counter in range(COUNTERS)]
 FAR_THRESHOLD = 1 << 40
+
+# CANCEL RATE
+DEAD_WAY_STEPS = WAYS * BUCKETS + POOL_ENTRIES             # 3,072, the largest pending count
+CANCEL_SPACING = 8                                         # least slice messages between two CANCELs
+RECENT_POSTS = 32
+
+
+class CancelRate:
+    """The specification's cancel rate of every slice, and the CANCELs placed at it.
+
+    A place in a slice is (m, revisits, count walks): m counts the slice's
+    messages ahead of it, the others are the model's figures of the slice at
+    that point. A CANCEL may take a place only if the CANCEL two back in its
+    slice and the last CANCEL of its counter are each at least one window
+    behind, with the window lengthened for every revisit and count walk since
+    them, and the slice's last CANCEL is at least CANCEL_SPACING messages
+    behind.
+    """
+
+    def __init__(self, chain_limit):
+        pass_steps = BUCKETS * (chain_limit + 1) + DEAD_WAY_STEPS
+        self.window = (pass_steps + chain_limit + 1) * SCRUB_PERIOD + SCRUB_PERIOD - 1
+        self.revisit_length = SCRUB_PERIOD * (chain_limit + 1)
+        self.walk_length = 4 * (chain_limit + 2)
+        self.placed = [deque(maxlen=2) for _ in range(SLICES)]
+        self.last_of_counter = {}
+        self.earliest = [0] * SLICES         # no slice CANCEL is allowed before this m
+        self.counts = [0] * SLICES
+        self.first = [None] * SLICES
+        self.waits = [0] * SLICES            # messages where the slice could take a CANCEL but had no target
+
+    def distance(self, then, now):
+        return (now[0] - then[0] - self.revisit_length * (now[1] - then[1])
+                - self.walk_length * (now[2] - then[2]))
+
+    def slice_allows(self, slice_index, now):
+        if now[0] < self.earliest[slice_index]:
+            return False
+        placed = self.placed[slice_index]
+        earliest = placed[-1][0] + CANCEL_SPACING if placed else 0
+        if len(placed) == 2:
+            earliest = max(earliest, now[0] + self.window - self.distance(placed[0], now))
+        self.earliest[slice_index] = earliest
+        return now[0] >= earliest
+
+    def counter_allows(self, counter, now):
+        then = self.last_of_counter.get(counter)
+        return then is None or self.distance(then, now) >= self.window
+
+    def record(self, counter, now):
+        slice_index = counter & 3
+        self.placed[slice_index].append(now)
+        self.last_of_counter[counter] = now
+        self.earliest[slice_index] = now[0] + CANCEL_SPACING
+        if self.first[slice_index] is None:
+            self.first[slice_index] = now[0]
+        self.counts[slice_index] += 1
+
+    def report(self):
+        lines = ["traffic: cancel rate window %d slice messages, %d more per revisit and %d per count walk, "
+                 "CANCELs at least %d apart" % (self.window, self.revisit_length, self.walk_length, CANCEL_SPACING)]
+        for slice_index in range(SLICES):
+            count = self.counts[slice_index]
+            if count > 1:
+                spacing = "%.1f" % ((self.placed[slice_index][-1][0] - self.first[slice_index]) / (count - 1))
+            else:
+                spacing = "none"
+            lines.append("traffic: slice %d: %d CANCELs, mean spacing %s slice messages, %d messages without a target"
+                         % (slice_index, count, spacing, self.waits[slice_index]))
+        return lines
 
 
 def counter_id(slice_index, local):
@@ -29,7 +99,7 @@ class Traffic:
     """
 
     def __init__(self, profile, seed, fanout_limit=FANOUT_LIMIT_DEFAULT,
-                 chain_limit=CHAIN_LIMIT_DEFAULT, cancel_interval=None):
+                 chain_limit=CHAIN_LIMIT_DEFAULT, cancel_interval=None, cancel_rate=False):
         self.random = random.Random("%s/%d" % (profile, seed))
         self.fanout_limit = fanout_limit
         self.chain_limit = chain_limit
@@ -46,8 +116,13 @@ class Traffic:
         self.cancel_count = 0
         self.recent = deque(maxlen=32)
         self.engine = None
-        if cancel_interval or profile == "cancel":
+        if cancel_interval or cancel_rate or profile == "cancel":
             self.engine = Engine(fanout_limit=fanout_limit, chain_limit=chain_limit)
+
+        # At the cancel rate, CANCELs start with the profile, after any prefill.
+        self.cancel_rate = CancelRate(chain_limit) if cancel_rate else None
+        self.recent_in_slice = [deque(maxlen=RECENT_POSTS) for _ in range(SLICES)]
+        self.placing = False
 
     # MESSAGES
     def inc(self, counter):
@@ -58,6 +133,7 @@ class Traffic:
         index = self.posts
         self.posts = index + 1
         self.recent.append(counter)
+        self.recent_in_slice[counter & 3].append(counter)
         return "POST %d %d %x %032x\n" % (counter, index & 0xFFFF, max(threshold, 0),
                                           (self.salt << 96) | index)
 
@@ -805,19 +881,54 @@ class Traffic:
             holding = [other for other in counters if live[other]]
             yield self.cancel_message(rng.choice(holding) if holding else counter)
 
+    def start_cancels(self):
+        """CANCELs at the cancel rate start here and aim only at posts from here on."""
+        for recent in self.recent_in_slice:
+            recent.clear()
+        self.placing = True
+
+    def rate_target(self, slice_index, now):
+        """The counter to cancel at this place of the slice, or None."""
+        rate = self.cancel_rate
+        if not rate.slice_allows(slice_index, now):
+            return None
+        live = self.engine.live
+        holding = sorted(set(counter for counter in self.recent_in_slice[slice_index]
+                             if live[counter] and rate.counter_allows(counter, now)))
+        if not holding:
+            rate.waits[slice_index] += 1
+            return None
+        return self.cancel_random.choice(holding)
+
     def follow(self, lines):
         """The lines with every message run through the model, and CANCELs mixed in if asked."""
         engine = self.engine
         interval = self.cancel_interval
+        rate = self.cancel_rate
         live = engine.live
         draw = self.cancel_random
+        counts = engine.counts
         for line in lines:
             if line is None or line[0] not in "IPRC":
                 yield line
                 continue
-            engine.step(parse_traffic_line(line.encode()))
+            message = parse_traffic_line(line.encode())
+            engine.step(message)
             yield line
-            if interval and draw.random() * interval < 1:
+
+            # at the cancel rate, the first place where the slice may take one
+            if rate is not None:
+                slice_index = message[1] & 3
+                if self.placing and counts[slice_index] >= rate.earliest[slice_index]:
+                    now = (counts[slice_index], engine.scrubbers[slice_index].revisits,
+                           engine.count_walks[slice_index])
+                    counter = self.rate_target(slice_index, now)
+                    if counter is not None:
+                        rate.record(counter, now)
+                        line = self.cancel_message(counter)
+                        engine.step(parse_traffic_line(line.encode()))
+                        yield line
+            elif interval and draw.random() * interval < 1:
                 recent = sorted(set(self.recent))
                 holding = [counter for counter in recent if live[counter]]
                 if holding:
@@ -852,7 +963,7 @@ PROFILES = ["uniform", "hot", "backtoback", "equal", "immediate", "fanout", "ove
 def generate(arguments, sink):
     """Write the traffic. Returns the number of messages written."""
     traffic = Traffic(arguments.profile, arguments.seed, arguments.fanout_limit,
-                      arguments.chain_limit, arguments.cancel_interval)
+                      arguments.chain_limit, arguments.cancel_interval, arguments.cancel_rate)
     limit = arguments.messages
 
     seq_start = arguments.seq_start
@@ -876,6 +987,7 @@ def generate(arguments, sink):
             yield from traffic.prefill_hashed(arguments.pool_occupancy)
         else:
             yield from traffic.prefill(arguments.pool_occupancy)
+        traffic.start_cancels()
         yield from getattr(traffic, arguments.profile)()
 
     source = lines() if traffic.engine is None else traffic.follow(lines())
@@ -893,6 +1005,9 @@ def generate(arguments, sink):
             sink.write("".join(chunk))
             chunk.clear()
     sink.write("".join(chunk))
+    if traffic.cancel_rate is not None:
+        sink.flush()
+        print("\n".join(traffic.cancel_rate.report()), file=sys.stderr)
     return written
 
 
@@ -911,8 +1026,11 @@ def main(argv=None):
                         help="overflow entries per slice filled before the traffic")
     parser.add_argument("--prefill", choices=["chains", "hashed"], default="chains",
                         help="fill whole chains in few buckets, or draw the posts through the hash")
-    parser.add_argument("--cancel-interval", type=int,
-                        help="mix in a CANCEL after each message with probability 1/N")
+    cancels = parser.add_mutually_exclusive_group()
+    cancels.add_argument("--cancel-interval", type=int,
+                         help="mix in a CANCEL after each message with probability 1/N")
+    cancels.add_argument("--cancel-rate", action="store_true",
+                         help="place CANCELs of counters holding commands at the specification's cancel rate")
     arguments = parser.parse_args(argv)
     arguments.command = list(sys.argv[1:] if argv is None else argv)
 
@@ -926,6 +1044,8 @@ def main(argv=None):
         parser.error("limits out of range")
     if arguments.cancel_interval is not None and arguments.cancel_interval < 1:
         parser.error("--cancel-interval is at least 1")
+    if arguments.cancel_rate and arguments.profile == "cancel":
+        parser.error("--cancel-rate needs a profile without CANCELs of its own")
 
     try:
         if arguments.stream:

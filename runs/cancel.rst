@@ -92,8 +92,13 @@ above.
      - 3,986 (+6.0%)
      - 32
      - 75.91, 70.34, 70.58, 72.59
+   * - 9edafb5 (count-walk debt ``D_c`` for the skip rule)
+     - 11,753 (+10.5%)
+     - 4,001 (+6.4%)
+     - 32
+     - 68.45, 78.33, 72.38, 72.12
 
-The last row meets the bar in all three counts and 67 MHz on every seed::
+The row of 9fe6c8d met the bar in all three counts and 67 MHz on every seed::
 
     luts 11680
     ffs 3986
@@ -109,6 +114,23 @@ The LUT4 margin is 20 cells, which is less than the spread that synthesis
 shows between RTL changes of a few lines (up to about 150 LUT4 in either
 direction in our variant runs), so every later change to the slice must be
 measured again before a release.
+
+The skip rule of 9edafb5 adds a 13-bit count-walk debt with two flags (15
+flip-flops) and a few gates, and the LUT4 count rose by 73 past the bar::
+
+    luts 11753
+    ffs 4001
+    lutram 224
+    brams 32
+    synth LUT4 9647 CCU2C 286 TRELLIS_DPR16X4 224 TRELLIS_FF 4001 DP16KD 19 PDPW16KD 13
+
+Yosys alone shows how much of that is the mapping's spread. The RTL of
+9fe6c8d with the new signals declared but unused, which synthesis removes,
+gave 9,741 LUT4 against the 9,576 of the committed run of 9fe6c8d, and an
+earlier form of the rule (a one-bit flag) gave 9,684. Folding the RECLAIM
+record into the lane 0 field multiplexers gave 9,654, so it was not kept.
+The growth in LUT4 is therefore within the spread of the bar on either
+side, and at the release RTL it is over it (README, known issues).
 
 What moved the figures:
 

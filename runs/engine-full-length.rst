@@ -242,3 +242,46 @@ missed behind three held CANCELs::
 
 Here 47% to 55% of the periodic steps were skipped for walk debt. The runner
 does not judge latency, so its PASS covers correctness and rates only.
+
+Both runs showed the cause and the fix. Most skipped steps followed INC
+walks, which the budget does not need to keep steps away from, so from
+commit 9edafb5 a periodic step is skipped only while a count walk's own debt
+is unpaid (design review K11 and K12). The generator gained
+``--cancel-rate``, which places each slice's next CANCEL at the first
+message where the cancel section's rule allows it (two per window of
+94,351 slice messages at the default limits, lengthened for revisits and
+count walks, one per counter, eight messages apart), aimed at a recently
+posted counter that holds commands. A CANCEL that waits for hold steps
+fails the run, because the rule claims none does.
+
+``python3 tb/engine/full.py --variant cancel --prefill hashed
+--pool-occupancy 256 --cycles 50000000 --cancel-rate`` on the RTL of
+9edafb5 (FPGA mapping, own build folder, 1,043 s)::
+
+    result PASS
+    correctness PASS
+    rates MET (the full-load part took 50000042 cycles, the stream offered it in 50000042, at most 50000000 and one cycle for each of 1104 CANCELs)
+    cancels 1104 at the testbench, 1104 in the model
+    cancels_after_hold_steps 0 (RTL trace records)
+    tb_engine: 1104 CANCEL (0 held), 2310 handles reclaimed, 2310 RECLAIM records, return queue high-water 1
+    toe_model: slice 2: 195972 scrub steps (71 skipped for count-walk debt), 0 hold steps, 1535 reclaims, longest hold 0 steps, 690 cancels, 1 revisits, 486 count walks
+    compare: release stream: 1996570 records equal
+    compare: reply stream: 2008077 records equal
+    inc_rate_per_s 49988379
+    post_rate_per_s 2006549
+    release_rate_per_s 1996149
+    latency_max_cycles 42
+    latency_from_schedule_over_100_cycles 0
+
+Every result equals the model's. The rates are 50.0 M INC/s, 25.0 M/s to the
+hot counter, 2.01 M POST/s and 2.00 M releases/s, no CANCEL waited, and the
+worst release left 42 cycles (840 ns) after its trigger at the engine
+ports. Fewer than 0.2% of the periodic steps were skipped. The rate verdict
+of a cancel run allows one cycle of the offered schedule for each CANCEL,
+because each CANCEL takes a slot of its own in the stream; the earlier
+20,000-interval run missed by 100 cycles with 2,579 CANCELs for that
+reason. 1,436 POSTs were refused with status 5 (walk limit).
+
+The window is wide, so the run holds about 690 CANCELs on the hot slice and
+138 on each other slice, and only four scrubber revisits in all, so the
+revisit term of the window is barely exercised here.

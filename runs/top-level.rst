@@ -407,3 +407,38 @@ Other runs:
   tree's DP16KD model the run stops at time zero on the link's receive RAM.
   Synthesis took 8 minutes, Verilator 7 minutes and the -O0 compile
   2 minutes on three cores.
+
+Full-load run with cancels
+--------------------------
+
+``python3 tb/top/run.py --full 10000 --cancel-rate`` (the rule of
+``make toptb-full-cancel``) on the RTL of commit 9edafb5 simulated 10 ms of
+the full-load profile with CANCELs placed at the stated cancel rate, in
+629 s in a build folder of its own. Every record matched the model::
+
+    result: PASS
+    INC rate: 50.00 M/s (499986)
+    hot counter INC rate: 25.00 M/s (249993)
+    POST rate: 2.00 M/s (20000)
+    balance, accepted = released + pending at the end - pending at the start + rejected + removed: 20000 = 19503 + 483 - 0 + 0 + 14, holds
+    RELEASE rate over the steady window at the transmit pins: 2.00 M/s (17012)
+    CANCELs accepted at the receive pins: 14, placed by the generator: 14
+    CANCEL to CANCELLED at the pins: maximum 470 ns
+    hold steps: 0, CANCELs after hold steps: 0
+    release latency, INC to RELEASE at the pins: 19503 measured, maximum 969 ns, mean 668 ns
+    over 2 us: 0
+
+The window of 94,351 slice messages lets 10 ms hold only 14 CANCELs, the
+first pair on each slice and about one more window on the hot slice, each
+removing one command. The rate checks count RELEASEs alone, and the
+commands removed are reported beside them.
+
+The case ``top_cancel_df`` and its twin ``top_cancel_df_reads`` (the same
+stream with READs for the CANCELs) send 993 commands on four counters,
+cancel them just ahead of the eight worst bursts of ``top_s6_worst_burst``
+and let the scrubber reclaim through the bursts: 53 reclaimed handles
+reached ``df`` inside the burst windows and the worst release was 1,512 ns
+against 1,472 ns without them. Reclaimed handles dropped before ``df`` in a
+copy of the RTL gave the same figure, so that difference is step slots. On
+six other backgrounds, generated outside the repository, a reclaimed handle
+added up to 53 ns to a burst's last release (review K4, open).

@@ -302,6 +302,17 @@ are queued before the store is free and the sum does not change. Behind
 other INC walks a step adds its cycles to a backlog that the budget covers
 only within the stated burst, as for the walks themselves.
 
+Reclaimed handles reach the store on ``df``. A handle in the store's return
+stage takes the lookup from a waiting release for a cycle, and its free-list
+write can hold a read's own returned handle, which holds the next
+descriptor. ``top_cancel_df`` measures no added latency on its worst
+release, but on six other backgrounds of the same bursts a reclaimed handle
+added up to 53 ns to a burst's last release. That is more than the 35 ns
+that the sum leaves at 5 and 16, and the budget has no bounded term for it,
+so with reclaims in flight the bound rests on the measured cases only
+(README, known issues). Giving release records the lookup ahead of returned
+handles would remove the term.
+
 Hold steps come only ahead of a CANCEL that has no room, and every message
 behind the CANCEL in its slice waits for them. The bound is claimed only up
 to the cancel rate of the cancel section (two CANCELs per 94,351 messages of
@@ -377,7 +388,7 @@ releases whose first probe walks a full chain of ``C`` entries.
 Each case checks its counts of status 3 and status 5 at the pins, so a case
 whose walks did not happen fails.
 
-.. list-table:: Worst release latency at the pins, defaults (``python3 tb/top/run.py``, one seed, commit b87e67c)
+.. list-table:: Worst release latency at the pins, defaults 5 and 16 (``python3 tb/top/run.py``, one seed, RTL of commit 9edafb5)
    :header-rows: 1
 
    * - case
@@ -385,24 +396,26 @@ whose walks did not happen fails.
      - worst release
    * - ``top_s6_worst_burst``
      - 0 and 0
-     - 1,432 ns
+     - 1,472 ns
    * - ``top_s7_one_bank_burst``
      - 0 and 0
      - 1,432 ns
    * - ``top_s8_count_walk_burst``
      - 20 and 0
-     - 1,912 ns
+     - 1,885 ns
    * - ``top_s9_replyfull_burst``
      - 8 and 56
-     - 1,485 ns
+     - 1,458 ns
    * - ``top_s10_walks_back_to_back``
      - 8 and 24
-     - 1,845 ns
+     - 1,818 ns
    * - ``top_s11_dense_walks``
      - 48 and 47
-     - 1,525 ns
+     - 1,552 ns
 
-Every case stays under the budget's 1,985 ns. The cases do not reach the
+Every case stays under the budget's 1,945 ns, and under 1,965 ns with a
+scrubbing slice's step slot. The figures at the chain limit of 17, before
+the cases were regenerated at 16, are in runs/release-1.0.rst. The cases do not reach the
 formula's figure, because the link's receive and transmit parts are shorter
 than their worst case, and a write does not always start just ahead of the
 first read. Earlier revisions and the cases without the walk debt are in
@@ -415,7 +428,7 @@ the hot counter walks a chain only where the case has put a hot entry in it.
 
 - ``top_s12_chain_tail_triggers``: four runs of eight consecutive hot INCs,
   each releasing one command from the tail of a full chain, so every INC of a
-  run walks 17 entries. The same eight buckets serve every run. Each keeps 16
+  run walks 16 entries. The same eight buckets serve every run. Each keeps 15
   parked entries, and the hot entries of a run are appended at the tails
   after the run before it has walked.
 - ``top_s13_false_filter_hits``: four runs of eight consecutive hot INCs whose
@@ -429,7 +442,7 @@ debt, two POSTs that need a count walk are sent. The first is refused
 (status 5) and the second walks (status 3), so a walk that differs at the
 pins changes their completions, and each case checks four of each.
 
-.. list-table:: Worst release latency at the pins, INC walks outside the burst (``python3 tb/top/run.py``, one seed, commit 46ca388, whose RTL is that of f879968)
+.. list-table:: Worst release latency at the pins, INC walks outside the burst (``python3 tb/top/run.py``, one seed, RTL of commit 9edafb5, chain limit 16)
    :header-rows: 1
 
    * - case
@@ -438,14 +451,15 @@ pins changes their completions, and each case checks four of each.
      - worst release
    * - ``top_s12_chain_tail_triggers``
      - 223
-     - 46
-     - 3,485 ns
+     - 41
+     - 3,338 ns
    * - ``top_s13_false_filter_hits``
      - 245
-     - 36
-     - 3,858 ns
+     - 41
+     - 3,712 ns
 
-In ``top_s12_chain_tail_triggers`` each trigger of a run leaves about 350 ns
+At release 1.0, with chains of 17 entries, the two cases behaved as follows,
+and at 16 the walks are one cycle shorter. In ``top_s12_chain_tail_triggers`` each trigger of a run leaves about 350 ns
 after the one before it, which is its walk of 19 cycles less the two cycles
 between hot INCs. The first three triggers of every run stay under 2 us
 (1,752 ns at most), and the fourth is over in three of the four runs. In

@@ -135,53 +135,59 @@ five-minute limit. Earlier runs are in runs/model-history.rst.
    * - ``slice_mixed``
      - five messages from seven kinds, any arrival and pop timing
      - 4,164,771
-     - 164.2 s
+     - 128.9 s
      - no error found
    * - ``slice_deep``
      - six messages from four kinds that fill one bucket and the pool
      - 1,503,590
-     - 83.7 s
+     - 53.8 s
      - no error found
    * - ``slice_debt_rtl``
      - ``slice_deep`` with the RTL's walk debt figures
      - 1,503,534
-     - 89.0 s
+     - 60.7 s
      - no error found
    * - ``slice_cancel``
      - four messages from all nine kinds, CANCEL of either counter among them
      - 1,053,944
-     - 23.7 s
+     - 18.6 s
      - no error found
    * - ``slice_cancel_walk``
      - five messages from the six kinds that post, increment and cancel
        both counters in bucket 0
      - 1,760,293
-     - 35.9 s
+     - 43.3 s
      - no error found
    * - ``slice_cancel_table1``
      - ``slice_cancel_walk`` with a dead table of one entry
      - 1,635,420
-     - 32.9 s
+     - 38.0 s
      - no error found
    * - ``slice_cancel_chain``
      - six messages from four kinds that put a cancelled entry in a chain
        behind live ways
      - 1,272,443
-     - 30.5 s
+     - 31.8 s
      - no error found
    * - ``slice_cancel_skip``
-     - ``slice_cancel_chain`` with periodic steps skipped while count walks
-       are refused, as the RTL now does
-     - 1,276,631
-     - 55.9 s
+     - ``slice_cancel_chain`` with periodic steps skipped while a count
+       walk's own debt is owed
+     - 1,272,987
+     - 37.3 s
+     - no error found
+   * - ``slice_cancel_skip_debt``
+     - six messages of the INC, the POST and the CANCEL of counter 1, three
+       messages of debt per walked entry, the same skip rule
+     - 274,250
+     - 7.9 s
      - no error found
 
-The slice pipeline rows are from a later run of the slice configurations
-alone with ``MODEL_THREADS=4``, after the model gained CANCEL, while the
-machine's load average stood at about 33 (``slice_cancel_skip`` was run
-beside two other configurations). Their state counts for the release 1.0
-configurations are unchanged, and their run times are about nine times
-those of the earlier run (18.8 s, 9.7 s and 9.6 s).
+The slice pipeline rows are from a run of the slice configurations one at
+a time with ``MODEL_THREADS=4`` after the skip rule changed to the count
+walk's own debt, while other jobs kept the load average between 10 and 36.
+The state counts of the configurations without ``STEP_SKIP`` are those of
+the run before the change. With a step skipped under any walk debt, as
+the model had it before, ``slice_cancel_skip`` had 1,276,631 states.
 
 At release 1.0 ``message_faults_late`` (scripts 8 to 15, one fault of any
 kind) had 50,735,797 states, and its run here beside other jobs reached the
@@ -307,6 +313,14 @@ with the verdict given:
      - pipeline model, ``slice_cancel``, S5 does not take the generation of
        a CANCEL of its counter completing in S6
      - generation differs from the counter's
+   * - ``skip_any_debt``
+     - pipeline model, ``slice_cancel_skip``, S5 skips a periodic step under
+       any walk debt, as the first dropped rule of the cancel section did
+     - periodic step skipped other than a count walk's debt says
+   * - ``inc_walk_ends_skip``
+     - pipeline model, ``slice_cancel_skip_debt``, S5 lets a periodic step
+       act behind a completing INC walk, as the second dropped rule did
+     - periodic step skipped other than a count walk's debt says
 
 Message model
 -------------
@@ -753,7 +767,8 @@ full stall. A CANCEL run also pops the return queue at any time.
    * - scrub period ``K``
      - 2 messages (8 in the RTL)
    * - walk debt
-     - ``V`` per walk, saturating at 2 (1 in ``slice_mixed``), and the RTL's
+     - ``V`` per walk, saturating at 2 (1 in ``slice_mixed``), ``3 V``
+       saturating at 3 in ``slice_cancel_skip_debt``, and the RTL's
        ``4 (V + 2)`` and 8,191 in ``slice_debt_rtl``
    * - limits
      - ``fanout_limit`` 3, ``chain_limit`` 2 (3 in ``slice_deep``, so that
@@ -771,7 +786,8 @@ full stall. A CANCEL run also pops the return queue at any time.
        (``slice_cancel``), 5 of both INCs, the POSTs in bucket 0 and both
        CANCELs (``slice_cancel_walk`` and ``slice_cancel_table1``), 6 of the
        INC of counter 0, the POSTs in bucket 0 and the CANCEL of counter 1
-       (``slice_cancel_chain`` and ``slice_cancel_skip``)
+       (``slice_cancel_chain`` and ``slice_cancel_skip``), 6 of the INC, the
+       POST and the CANCEL of counter 1 (``slice_cancel_skip_debt``)
 
 In bucket 0 the keys (counter 0, threshold 2) and (counter 1, threshold 1)
 collide, so three posts fill its ways and start a chain, and a fourth
@@ -809,6 +825,27 @@ each counter's value, next stamp and generation and each POST's state
 message is applied to it as it enters S6, when every earlier message has
 completed there, and a POST's store when it completes. In CANCEL runs this
 model replaces the bit-exact reference of the storage policy.
+
+In ``slice_cancel_skip`` and ``slice_cancel_skip_debt`` (``STEP_SKIP``)
+the periodic steps follow the skip rule of the cancel section. The model
+keeps a count walk's own debt ``D_c`` beside the walk debt. A count walk
+sets it to its charge as it completes in S6, every message that completes
+there pays one, walks included, and steps neither charge nor pay it. A step
+moving from S5 is judged on what the S6 message leaves at the same edge, as
+a count walk's refusal is: skipped behind a count walk, and behind any other
+message only while more than one message of ``D_c`` is owed. The reference
+of the storage policy has no steps and keeps no ``D_c``. In six messages of
+``slice_cancel_skip`` a count walk's debt is paid off before an INC can walk
+behind it, so ``slice_cancel_skip_debt`` charges three messages per entry
+and posts and increments on one key, where an INC walk can follow a count
+walk while ``D_c`` is owed.
+
+In the other CANCEL runs every periodic step acts. A count walk needs four
+POSTs in one bucket, so at four and five messages no periodic step can follow
+one while the scrubber is active. ``slice_cancel``, ``slice_cancel_walk``
+and ``slice_cancel_table1`` were run once with ``STEP_SKIP`` as well, and
+none skipped a step. ``slice_cancel_chain`` is the traffic of
+``slice_cancel_skip`` with every step acting.
 
 After the last message the run may go on with scrub steps while the
 scrubber is active, standing for messages that touch no bucket, so that the
@@ -880,6 +917,11 @@ Checks
 - A chain step's cursor is in its bucket's chain. By the end of a run, and
   within one pass of steps after it, the dead table is empty and every
   removed command's handle has been returned.
+- A periodic step is skipped exactly when ``D_c`` is owed at its place in
+  the stream. This is checked as the step moves into S6, on ``D_c`` as the
+  message completing there leaves it, so the judgement made in S5 is held
+  against the rule applied in stream order. ``D_c`` never exceeds the walk
+  debt.
 
 Covers: a full walk waiting for release room, a count walk, a refill walk,
 S6 waiting for reply room, an empty pool, an append that finds the pool
@@ -896,7 +938,9 @@ head behind a step, a reclaim held by a full return queue and a full dead
 table, and in ``slice_cancel_chain`` a row step that refills from the chain,
 a chain step that reclaims, a walk in the scrubber's chain phase of its
 bucket, a walk that moves an unvisited entry into a way and a CANCEL right
-behind a walk. ``slice_cancel_skip`` also requires a skipped step.
+behind a walk. ``slice_cancel_skip`` also requires a periodic step skipped
+under a count walk's debt and one acting right behind an INC walk, and
+``slice_cancel_skip_debt`` one skipped right behind an INC walk.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -948,13 +992,10 @@ What the model leaves out
   reads the stale cursor and does not use the data.
 - The trace records of CANCEL and RECLAIM, and the CANCEL's hold flag, are
   left out with the other trace taps.
-- The RTL as it stands skips a periodic step, as a bubble, when a count
-  walk entering S6 with it would be refused, and lets hold steps act
-  always. The cancel section does not state that rule. The model has it
-  only in ``slice_cancel_skip`` (``STEP_SKIP``), where the steps after the
-  run pay the walk debt of the messages that they stand for. Whether a
-  slice that keeps owing walk debt starves its scrubber, and so breaks the
-  cancel rate of the cancel section, is not checked at this size.
+- The skip rule is checked with the scaled debt, so ``D_c`` lasts one to
+  three messages rather than ``4 (V + 2)``. The number of steps that a
+  count walk skips, which the cancel rate of the cancel section counts, is
+  not checked at this size.
 - The pending count is checked up to the few commands of a run, not at its
   12-bit width, and the cancel rate and hold figures of the cancel section
   are not checked.
@@ -974,8 +1015,8 @@ Decisions the specification did not settle
 - The reference rebuilds a filter from the entries left in the chain after
   the walk's releases and refills, which are the entries that the walker
   kept.
-- The steps after the run each pay two messages of walk debt, as the two
-  messages of a period that they stand for would.
+- The steps after the run each pay two messages of walk debt and of
+  ``D_c``, as the two messages of a period that they stand for would.
 - A CANCEL with ``P = 0`` also makes the scrubber active, as the RTL does,
   and the next step that finds the table empty clears it again.
 - A periodic step is owed after the message that brings the count to zero,
@@ -1038,6 +1079,16 @@ reach the hazards they are meant for:
      - generation differs: POST (1, 1) marked ``no_handle``, POST (0, 1),
        then CANCEL 0 and INC 0 on consecutive cycles. The INC would compare
        with the old generation and release the removed POST.
+   * - a periodic step skipped under any walk debt
+     - step skipped other than ``D_c`` says: INC 0, POST (1, 1), POST (0, 2)
+       twice, CANCEL 1 and INC 0 on consecutive cycles. The second INC
+       walks bucket 0, and the step behind it is skipped under that walk's
+       debt alone.
+   * - a periodic step acting behind an INC walk
+     - step skipped other than ``D_c`` says: four POSTs (1, 1), CANCEL 1 and
+       INC 1 on consecutive cycles. The fourth POST count-walks the chain
+       (``D_c`` of 3), and the INC's walk leaves one message of it, so the
+       step behind the INC must be skipped.
 
 These are the self-test copies above. Further copies were run by hand once
 (runs/model-history.rst). The model found no counterexample against the
@@ -1081,9 +1132,9 @@ the older count-walk cases ``eng_r2_countwalk`` and
 
 The model found no counterexample against the cancel section, the design
 review's cancel rows or the RTL's CANCEL rules as modelled, including the
-active flag as it now stands. The five traces in the table of planted
-faults are to become engine cases at full size, none of which has been
-written yet. With the RTL's
+active flag and the skip rule as they now stand. The traces of the CANCEL
+and skip faults in the table of planted faults are to become engine cases
+at full size, none of which has been written yet. With the RTL's
 period of 8 they read as follows (threshold and bucket chosen so that the
 keys meet as in the model):
 
@@ -1104,3 +1155,9 @@ keys meet as in the model):
   consecutive cycles, and with one message between them. Nothing is
   released and the reply counts 1. The case answers both faults of the
   generation.
+- Skip rule: with the scrubber on a bucket that holds a dead way, an INC
+  walk as the slice's eighth message within ``4 (V + 2)`` messages of a
+  count walk of ``V`` entries, and another INC walk as the first eighth
+  message after that debt is paid. The step behind the first INC is skipped
+  and leaves the dead way, and the step behind the second reclaims it, with
+  the second INC's sequence number. The case answers both skip faults.

@@ -690,6 +690,15 @@ The run fails if the report lacks any of the figures below.
    * - release latency count, maximum, mean, count over 2 us and histogram
      - the pins, as for every case
 
+``make toptb-full-cancel`` runs the same traffic with CANCELs placed at the
+stated cancel rate (generator option ``--cancel-rate``) and writes
+``build/toptb/full_cancel.txt``. Its report adds the CANCELs accepted and
+placed, the CANCELLED replies and the commands they removed, the longest
+CANCEL to CANCELLED time, the hold steps and the RECLAIM records, and the
+balance below counts the removed commands. A CANCEL that waits for hold
+steps fails the run, because the stated rate allows none. The RELEASE rate
+is judged on RELEASEs alone.
+
 Accounting
 ~~~~~~~~~~
 

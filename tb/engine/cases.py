@@ -1880,9 +1880,445 @@ def cancel_reset():
     return case
 
 
+# SCRUB STEPS AGAINST WALK DEBT
+# In these cases the dead counter X fills the four ways of buckets 0 up, so
+# an acting row step reclaims one way (four steps a bucket, then a step that
+# moves on) and charges no debt. Every step follows a message of the slice
+# whose count is a multiple of 8. D is the walk debt and Dc the count walk's
+# own debt after that message.
+def dead_chain(case, owner, dead, bucket, entries):
+    """Four live ways of the owner and a chain of `entries` commands of the dead counter behind them."""
+    fill_ways(case, owner, bucket)
+    thresholds, _ = quiet_thresholds(case, [dead] * entries, bucket, FAR)
+    for threshold in thresholds:
+        case.post(dead, threshold)
+
+
+def refill_chain(case, counter, slice_index, bucket):
+    """Two ways of the counter's key, two ways and a chain of three of an owner whose filter bits leave
+    the key out, so that the INC to the key releases two ways and refills them in a walk of two."""
+    mine = filter_mask(counter >> 2, 0) & 0xFFFF
+    local = 1500
+    while filter_mask(local, 0) & mine == mine:
+        local += 1
+    owner = counter_id(slice_index, local)
+    threshold = case.in_bucket(counter, bucket)
+    case.post(counter, threshold)
+    case.post(counter, threshold)
+    for block in range(5):
+        case.post(owner, case.in_bucket(owner, bucket, FAR + (block << 9)))
+    return threshold
+
+
+def walk_inc(case, counter, threshold):
+    case.counter_write(counter, threshold - 1)
+    case.inc(counter)
+
+
+def skip_scene(case, slice_index, walkers):
+    """X in the ways of buckets 0 to 7 and a quiet chain for each (local counter, bucket, length) of
+    `walkers`. Returns X, the reader and each walker's counter and threshold."""
+    dead = counter_id(slice_index, 100)
+    reader = counter_id(slice_index, 2047)
+    for bucket in range(8):
+        fill_ways(case, dead, bucket)
+    keys = []
+    for local, bucket, length in walkers:
+        counter = counter_id(slice_index, local)
+        threshold = case.in_bucket(counter, bucket)
+        other = quiet_chain(case, counter, threshold, length)
+        assert other not in (dead, reader)
+        keys.append((counter, threshold))
+    return dead, reader, keys
+
+
+def skip_count_paid(case, slice_index, length, cancel_at, walk_at, end, text):
+    dead, reader, [(walker, threshold)] = skip_scene(case, slice_index, [(574, 300, length)])
+    pad_to(case, slice_index, cancel_at - 1, reader)
+    case.comment("slice %d: CANCEL(X), removed 32; %s" % (slice_index, text))
+    case.cancel(dead)
+    pad_to(case, slice_index, walk_at - 1, reader)
+    case.comment("slice %d: count walk of %d, status 3, D = Dc = %d" % (slice_index, length, 4 * (length + 2)))
+    case.post(walker, threshold)
+    pad_to(case, slice_index, end, reader)
+    case.gap(20)
+
+
+def skip_count():
+    case = Case("eng_cancel_skip_count", "Periodic scrub steps skipped while the slice owes a count walk's own "
+                "debt and acting again once it is paid, with X's dead ways in reach of every step: slice 0, a "
+                "walk of 16 at message 80, the steps after 64 and 72 reclaim, 80 to 144 are skipped (Dc = 72 to "
+                "8), 152 (Dc = 0) reclaims; slice 1, a walk of 5 at 61, 64 to 88 skipped, the last at Dc = 1, "
+                "96 reclaims; slice 2, a walk of 16 at 44 and a CANCEL at 64 whose hold steps reclaim X's two "
+                "chain entries and charge 8 to D but not to Dc, so 48 to 112 are skipped and 120 (D = 4, Dc = 0) "
+                "reclaims; slice 3, a walk of 16 paid off at 135, then a CANCEL at 161 whose hold charges 12, "
+                "and the step after 168 (D = 4, Dc = 0) reclaims")
+    skip_count_paid(case, 0, 16, 59, 80, 176, "steps after 64 and 72 reclaim bucket 0 ways 0 and 1")
+    case.comment("slice 0: steps after 80 to 144 skipped; 152 and 160 reclaim ways 2 and 3, 168 moves on, "
+                 "176 reclaims bucket 1 way 0")
+    skip_count_paid(case, 1, 5, 43, 61, 112, "steps after 48 and 56 reclaim bucket 0 ways 0 and 1")
+    case.comment("slice 1: steps after 64, 72, 80 and 88 skipped (Dc = 25, 17, 9, 1); 96 and 104 reclaim ways 2 "
+                 "and 3, 112 moves on")
+
+    # Slice 2: X in a chain behind live ways, Y in the ways of buckets 1 and 2
+    dead, other_dead = counter_id(2, 100), counter_id(2, 101)
+    walker, reader = counter_id(2, 574), counter_id(2, 2047)
+    dead_chain(case, counter_id(2, 1500), dead, 0, 2)
+    fill_ways(case, other_dead, 1)
+    fill_ways(case, other_dead, 2)
+    threshold = case.in_bucket(walker, 300)
+    quiet_chain(case, walker, threshold, 16)
+    pad_to(case, 2, 40, reader)
+    case.comment("slice 2: 41 CANCEL(X), removed 2; 43 CANCEL(Y), removed 8; 44 count walk of 16, D = Dc = 72")
+    case.cancel(dead)
+    case.read(reader)
+    case.cancel(other_dead)
+    case.post(walker, threshold)
+    pad_to(case, 2, 63, reader)
+    case.comment("slice 2: 64 CANCEL(X) holds for three steps (the chain phase, then X's two entries reclaimed, "
+                 "+8 to D), removed 0; D = 53 + 8 - 1 = 60, Dc = 52; steps after 48 to 112 skipped, 120 to 144 "
+                 "reclaim Y's bucket 1 ways 0 to 3, 152 moves on")
+    case.cancel(dead)
+    pad_to(case, 2, 152, reader)
+    case.gap(20)
+
+    # Slice 3: X in buckets 0 and 1 and a chain of bucket 2, Y in bucket 3
+    dead, other_dead = counter_id(3, 100), counter_id(3, 101)
+    walker, reader = counter_id(3, 574), counter_id(3, 2047)
+    fill_ways(case, dead, 0)
+    fill_ways(case, dead, 1)
+    dead_chain(case, counter_id(3, 1500), dead, 2, 3)
+    fill_ways(case, other_dead, 3)
+    threshold = case.in_bucket(walker, 300)
+    quiet_chain(case, walker, threshold, 16)
+    pad_to(case, 3, 40, reader)
+    case.comment("slice 3: 41 CANCEL(X), removed 11; 43 CANCEL(Y), removed 4; steps after 48 and 56 reclaim "
+                 "bucket 0 ways 0 and 1")
+    case.cancel(dead)
+    case.read(reader)
+    case.cancel(other_dead)
+    pad_to(case, 3, 62, reader)
+    case.comment("slice 3: 63 count walk of 16, D = Dc = 72; steps after 64 to 128 skipped; 136 and 144 reclaim "
+                 "ways 2 and 3, 152 moves on, 160 reclaims bucket 1 way 0; D = Dc = 0 from message 135")
+    case.post(walker, threshold)
+    pad_to(case, 3, 160, reader)
+    case.comment("slice 3: 161 CANCEL(X) holds for eight steps (bucket 1 ways 1 to 3, the move, the chain "
+                 "phase and three chain reclaims, +12 to D), removed 0, D = 11; the step after 168 (D = 4) "
+                 "reclaims Y's bucket 3 way 0, 176 and 184 ways 1 and 2")
+    case.cancel(dead)
+    pad_to(case, 3, 184, reader)
+    case.gap(20)
+    return case
+
+
+def skip_inc():
+    case = Case("eng_cancel_skip_inc", "Periodic scrub steps act while the slice owes only INC walks' debt, so "
+                "X's dead ways are reclaimed inside it: slice 0, an INC full walk of 16 at message 80 (D = 72), "
+                "steps after 64 to 160 act; slice 1, an INC refill walk of two at 63 (D = 16), steps after 64 "
+                "(D = 15) and 72 (D = 7) reclaim; slice 2, INC full walks of 16 at 63 and 65 (D = 151) while "
+                "three row steps reclaim and refill from a live chain (+8 to D each), and every step after 64 to "
+                "160 acts, because a step's charge is no count walk's debt")
+    dead, reader, [(walker, threshold)] = skip_scene(case, 0, [(575, 300, 16)])
+    pad_to(case, 0, 58, reader)
+    case.comment("slice 0: 59 CANCEL(X), removed 32")
+    case.cancel(dead)
+    pad_to(case, 0, 78, reader)
+    case.comment("slice 0: 80 INC full walk of 16 releasing five, D = 72; steps after 64 to 88 reclaim bucket 0, "
+                 "96 moves on, 104 to 128 reclaim bucket 1, 136 moves on, 144 (D = 8) to 160 reclaim bucket 2 "
+                 "ways 0 to 2")
+    walk_inc(case, walker, threshold)
+    pad_to(case, 0, 160, reader)
+    case.gap(20)
+
+    dead, reader, _ = skip_scene(case, 1, [])
+    refill = counter_id(1, 576)
+    threshold = refill_chain(case, refill, 1, 300)
+    pad_to(case, 1, 42, reader)
+    case.comment("slice 1: 43 CANCEL(X), removed 32")
+    case.cancel(dead)
+    pad_to(case, 1, 61, reader)
+    case.comment("slice 1: 63 INC releasing two ways, a refill walk of two, D = 16; steps after 48 to 72 reclaim "
+                 "bucket 0, 80 moves on, 88 and 96 reclaim bucket 1 ways 0 and 1")
+    walk_inc(case, refill, threshold)
+    pad_to(case, 1, 96, reader)
+    case.gap(20)
+
+    # Slice 2: bucket 0 has X's four ways and a live chain of three
+    dead, reader = counter_id(2, 100), counter_id(2, 2047)
+    walkers = [counter_id(2, 575), counter_id(2, 577)]
+    fill_ways(case, dead, 0)
+    owner = counter_id(2, 1500)
+    for block in range(3):
+        case.post(owner, case.in_bucket(owner, 0, FAR + (block << 9)))
+    for bucket in range(1, 4):
+        fill_ways(case, dead, bucket)
+    thresholds = []
+    for walker, bucket in zip(walkers, (300, 310)):
+        thresholds.append(case.in_bucket(walker, bucket))
+        quiet_chain(case, walker, thresholds[-1], 16)
+    pad_to(case, 2, 60, reader)
+    case.comment("slice 2: 61 CANCEL(X), removed 16; 63 INC full walk of 16, D = 72")
+    case.cancel(dead)
+    walk_inc(case, walkers[0], thresholds[0])
+    case.comment("slice 2: the step after 64 reclaims way 0 and refills it (D = 71 + 8); 65 INC full walk of 16, "
+                 "D = 151; 72 and 80 reclaim and refill, 88 reclaims way 3, 96 moves on, 104 to 128 reclaim "
+                 "bucket 1, 136 moves on, 144 to 160 reclaim bucket 2")
+    walk_inc(case, walkers[1], thresholds[1])
+    pad_to(case, 2, 160, reader)
+    case.gap(20)
+    return case
+
+
+def skip_mixed():
+    case = Case("eng_cancel_skip_mixed", "INC walks while a count walk's own debt is owed: they pay it like any "
+                "message and neither end nor lengthen the skip, and once it is paid the steps act under the INC "
+                "walks' debt: slice 0, a count walk of 16 at message 88 (Dc = 72), an INC full walk of 8 at 108, "
+                "steps after 88 to 152 skipped, 160 (Dc = 0, D = 41) reclaims; slice 1, a count walk of 5 at 68 "
+                "(Dc = 28), an INC full walk of 4 at 75, 72 to 88 skipped, and an INC refill walk at 96 pays the "
+                "last unit, so the step right behind it reclaims; slice 2, a count walk at 70 and an INC full "
+                "walk of 4 at 73, 72 to 136 skipped, 144 to 160 act (D = 23 to 7), a second count walk at 168 "
+                "skips 168 to 232 and 240 acts")
+    dead, reader, [(walker, threshold), (inc, inc_threshold)] = skip_scene(
+        case, 0, [(574, 300, 16), (578, 310, 8)])
+    pad_to(case, 0, 66, reader)
+    case.comment("slice 0: 67 CANCEL(X), removed 32; steps after 72 and 80 reclaim bucket 0 ways 0 and 1")
+    case.cancel(dead)
+    pad_to(case, 0, 87, reader)
+    case.comment("slice 0: 88 count walk of 16, D = Dc = 72")
+    case.post(walker, threshold)
+    pad_to(case, 0, 106, reader)
+    case.comment("slice 0: 108 INC full walk of 8, D = 53 + 40, Dc = 52; steps after 88 to 152 skipped (Dc = 72 "
+                 "to 8); 160 (Dc = 0, D = 41) and 168 reclaim ways 2 and 3, 176 moves on, 184 reclaims bucket 1 "
+                 "way 0")
+    walk_inc(case, inc, inc_threshold)
+    pad_to(case, 0, 184, reader)
+    case.gap(20)
+
+    dead, reader, [(walker, threshold), (inc, inc_threshold)] = skip_scene(
+        case, 1, [(574, 300, 5), (578, 310, 4)])
+    refill = counter_id(1, 576)
+    refill_threshold = refill_chain(case, refill, 1, 320)
+    pad_to(case, 1, 58, reader)
+    case.comment("slice 1: 59 CANCEL(X), removed 32; the step after 64 reclaims bucket 0 way 0")
+    case.cancel(dead)
+    pad_to(case, 1, 67, reader)
+    case.comment("slice 1: 68 count walk of 5, D = Dc = 28; 75 INC full walk of 4, D = 22 + 24, Dc = 21; steps "
+                 "after 72, 80 and 88 skipped (Dc = 24, 16, 8)")
+    case.post(walker, threshold)
+    pad_to(case, 1, 73, reader)
+    walk_inc(case, inc, inc_threshold)
+    pad_to(case, 1, 94, reader)
+    case.comment("slice 1: 96 INC refill walk of two pays Dc's last unit, D = 26 + 16; the step right behind it "
+                 "and 104 and 112 reclaim ways 1 to 3, 120 moves on, 128 reclaims bucket 1 way 0")
+    walk_inc(case, refill, refill_threshold)
+    pad_to(case, 1, 128, reader)
+    case.gap(20)
+
+    dead, reader, [(walker, threshold), (inc, inc_threshold)] = skip_scene(
+        case, 2, [(574, 300, 16), (578, 310, 4)])
+    pad_to(case, 2, 60, reader)
+    case.comment("slice 2: 61 CANCEL(X), removed 32; the step after 64 reclaims bucket 0 way 0")
+    case.cancel(dead)
+    pad_to(case, 2, 69, reader)
+    case.comment("slice 2: 70 count walk of 16, D = Dc = 72; 73 INC full walk of 4, D = 70 + 24, Dc = 69")
+    case.post(walker, threshold)
+    case.counter_write(inc, inc_threshold - 1)
+    case.read(reader)
+    case.inc(inc)
+    pad_to(case, 2, 167, reader)
+    case.comment("slice 2: steps after 72 to 136 skipped (Dc = 70 to 6); 144 to 160 reclaim ways 1 to 3 (Dc = 0, "
+                 "D = 23 to 7); D = 0 from message 167; 168 count walk of 16, D = Dc = 72; steps after 168 to 232 "
+                 "skipped, 240 moves on, 248 reclaims bucket 1 way 0")
+    case.post(walker, threshold)
+    pad_to(case, 2, 248, reader)
+    case.gap(20)
+    return case
+
+
+def cancel_reply_full():
+    case = Case("eng_cancel_replyfull", "K9: CANCELs reach S6 while the slice's reply FIFO is full, behind 40 READs "
+                "with rpl_ready low in 90% of cycles: on every slice CANCEL(X) removing 3, CANCEL of a counter "
+                "never posted (removed 0), CANCEL(X) again after hold steps that reclaim X's 3 (removed 0), then "
+                "a POST of X released by its INC; at the end a CANCEL on each slice back to back (removed 2 "
+                "each); every CANCELLED reply arrives once, in sequence order, with its count",
+                knobs=["+stall=90"])
+    for slice_index in range(4):
+        counter = counter_id(slice_index, 200)
+        reader = counter_id(slice_index, 2047)
+        for bucket in range(3):
+            case.post(counter, case.in_bucket(counter, bucket, FAR))
+        case.gap(10)
+        case.comment("slice %d: 40 READs, then CANCEL(X), removed 3" % slice_index)
+        for _ in range(40):
+            case.read(reader)
+        case.cancel(counter)
+        for _ in range(4):
+            case.read(reader)
+        case.comment("slice %d: CANCEL of a counter never posted, removed 0, and CANCEL(X) again, held until "
+                     "X's three entries are reclaimed, removed 0" % slice_index)
+        case.cancel(counter_id(slice_index, 201))
+        case.cancel(counter)
+        for _ in range(20):
+            case.read(reader)
+        case.comment("slice %d: POST(X) stored and released by the second INC" % slice_index)
+        case.post(counter, case.values[counter] + 2)
+        case.inc(counter, 2)
+        case.read(counter)
+    case.comment("40 READs on every slice, then one CANCEL per slice back to back, removed 2 each")
+    counters = [counter_id(slice_index, 300) for slice_index in range(4)]
+    for counter in counters:
+        case.post(counter, FAR)
+        case.post(counter, FAR + 1)
+    for _ in range(40):
+        for slice_index in range(4):
+            case.read(counter_id(slice_index, 2047))
+    for counter in counters:
+        case.cancel(counter)
+    for slice_index in range(4):
+        case.read(counter_id(slice_index, 2047))
+    return case
+
+
+# K13: CANCEL RATE WINDOW
+# Every bucket holds a full chain when the scrubber reaches it, because each
+# chain is released just behind it and another is filled 64 buckets ahead,
+# which the pool of 1,024 entries allows. X and Y sit in the last bucket's
+# ways, so the dead table empties only at the end of the pass.
+def cancel_window(chain_limit):
+    """Messages of a slice from the first of two CANCELs to the first place that a third one may take."""
+    return (512 * (chain_limit + 1) + 3072 + chain_limit + 1) * 8 + 7
+
+
+class Shadow:
+    """The reference model kept in step with a case, so that a case can place a message by the scrubber."""
+
+    def __init__(self, case):
+        settings = {}
+        for line in case.config:
+            _, name, value = line.split()
+            settings[name] = int(value, 16) if name == "seq_start" else int(value)
+        self.engine = Engine(**settings)
+        self.case = case
+        self.done = 0
+
+    def update(self):
+        for line in self.case.lines[self.done:]:
+            message = parse_traffic_line(line.encode())
+            if message is not None and message[0] != "GAP":
+                self.engine.step(message)
+        self.done = len(self.case.lines)
+        return self.engine
+
+
+def turnover_chain(case, bucket):
+    """Messages that fill the bucket's chain with one counter, none of whose POSTs walks."""
+    counter = counter_id(0, 16 + bucket)
+    thresholds, _ = quiet_thresholds(case, [counter] * CHAIN_LIMIT_DEFAULT, bucket, FAR)
+    return counter, thresholds
+
+
+def window_case(name, purpose, place, held):
+    """CANCEL(X), CANCEL(Y) eight messages later and CANCEL(Z) `place` messages after CANCEL(X) on slice 0,
+    under chain turnover. `held` is whether the model holds CANCEL(Z)."""
+    case = Case(name, purpose)
+    shadow = Shadow(case)
+    parking, reader = counter_id(0, 2047), counter_id(0, 2000)
+    cancelled = [counter_id(0, 1), counter_id(0, 2)]
+    third = counter_id(0, 3)
+    last = 511
+    ahead = 1024 // CHAIN_LIMIT_DEFAULT
+
+    case.comment("parking commands in every way, X and Y in ways 2 and 3 of bucket 511")
+    for bucket in range(last):
+        fill_ways(case, parking, bucket)
+    for block in range(2):
+        case.post(parking, case.in_bucket(parking, last, FAR + ((48 + block) << 9)))
+    for counter in cancelled:
+        case.post(counter, case.in_bucket(counter, last, FAR))
+
+    case.comment("full chains in buckets 0 to %d" % (ahead - 1))
+    chains = {}
+    for bucket in range(ahead):
+        counter, thresholds = turnover_chain(case, bucket)
+        for threshold in thresholds:
+            case.post(counter, threshold)
+        chains[bucket] = (counter, thresholds)
+    engine = shadow.update()
+    for bucket in range(ahead):
+        assert len(engine.buckets[bucket].chain) == CHAIN_LIMIT_DEFAULT, bucket
+    base = engine.counts[0]
+    scrubber = engine.scrubbers[0]
+    revisits, walks = scrubber.revisits, engine.count_walks[0]
+
+    case.comment("0: CANCEL(X), removed 1; 8: CANCEL(Y), removed 1")
+    case.cancel(cancelled[0])
+    for _ in range(7):
+        case.read(reader)
+    case.cancel(cancelled[1])
+
+    # Turnover, one message a loop so that CANCEL(Z) takes its exact place
+    queue = []
+    behind = 0
+    emptied = None
+    while True:
+        engine = shadow.update()
+        count = engine.counts[0] - base
+        if emptied is None and not engine.scrubbing[0]:
+            emptied = count
+            case.comment("%d: the dead table is empty" % count)
+        lengthening = (8 * (CHAIN_LIMIT_DEFAULT + 1) * (scrubber.revisits - revisits)
+                       + 4 * (CHAIN_LIMIT_DEFAULT + 2) * (engine.count_walks[0] - walks))
+        if count >= place + lengthening:
+            break
+        if not queue and behind < scrubber.bucket and behind in chains:
+            counter, thresholds = chains.pop(behind)
+            for threshold in thresholds:
+                queue.append((case.counter_write, counter, threshold - 1))
+                queue.append((case.inc, counter))
+            if behind + ahead < last:
+                counter, thresholds = turnover_chain(case, behind + ahead)
+                queue.extend((case.post, counter, threshold) for threshold in thresholds)
+                chains[behind + ahead] = (counter, thresholds)
+            behind += 1
+        if queue:
+            send, *fields = queue.pop(0)
+            send(*fields)
+        else:
+            case.read(reader)
+
+    case.comment("%d: CANCEL(Z), removed 0, after %d revisits and %d count walks" % (
+        count, scrubber.revisits - revisits, engine.count_walks[0] - walks))
+    case.cancel(third)
+    engine = shadow.update()
+    assert (scrubber.holds > 0) == held, "CANCEL(Z) after %d hold steps" % scrubber.holds
+    case.comment("%d hold steps" % scrubber.holds)
+    case.gap(20)
+    return case, count, emptied, scrubber.holds
+
+
+def cancel_window_turnover():
+    window = cancel_window(CHAIN_LIMIT_DEFAULT)
+    case, place, emptied, _ = window_case(
+        "eng_cancel_window_turnover", "K13: chain turnover just behind the scrubber, so that every bucket costs "
+        "chain_limit + 1 steps, with CANCEL(X) and CANCEL(Y) eight messages apart and CANCEL(Z) at the first "
+        "place that the cancel rate allows, %d messages of slice 0 after CANCEL(X); the dead table empties "
+        "before it and no CANCEL waits for hold steps" % window, window, False)
+    assert place >= window and emptied < place
+    return case
+
+
+def cancel_window_old():
+    case, _, _, _ = window_case(
+        "eng_cancel_window_old", "K13: the turnover of eng_cancel_window_turnover with CANCEL(Z) at message "
+        "28,824 after CANCEL(X), which the window of 3,584 + chain_limit + 1 steps a pass allowed; the dead "
+        "table still holds X and Y there, so CANCEL(Z) waits for hold steps", 28824, True)
+    return case
+
+
 CANCEL_CASES = [cancel_c1, cancel_c2, cancel_c3, lambda: cancel_c4("eng_cancel_c4_dense", False),
                 lambda: cancel_c4("eng_cancel_c4_idle", True), cancel_c5, cancel_neighbours, cancel_chain,
-                cancel_repost, cancel_exhaust, cancel_empty, cancel_reset]
+                cancel_repost, cancel_exhaust, cancel_empty, cancel_reset, skip_count, skip_inc, skip_mixed,
+                cancel_reply_full, cancel_window_turnover, cancel_window_old]
 
 
 CASES = [seqwrap_stacked, walk_pause, fanout, lambda: burst("eng_r2_burst", FANOUT_LIMIT_DEFAULT, CHAIN_LIMIT_DEFAULT), lambda: burst("eng_r2_burst_raised", 14, 32),

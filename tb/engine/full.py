@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import threading
@@ -45,6 +46,59 @@ def outcome_counts(path):
     return statuses, releases
 
 
+MODEL_SLICE = re.compile(r"toe_model: slice (\d): \d+ scrub steps \(\d+ skipped for count-walk debt\), "
+                         r"(\d+) hold steps, \d+ reclaims, longest hold (\d+) steps, (\d+) cancels, "
+                         r"(\d+) revisits, (\d+) count walks")
+TRAFFIC_SLICE = re.compile(r"traffic: slice (\d): (\d+) CANCELs, mean spacing ([0-9.]+|none) slice messages, "
+                           r"(\d+) messages without a target")
+
+
+def cancel_figures(figures, model_text, traffic_text, at_rate):
+    """Report lines and problems of a cancel run. A figure that is not found is a problem, never a zero."""
+    lines = []
+    problems = []
+    accepted = figures.get("cancel_accepted")
+    held = figures.get("cancels_held")
+    if accepted is None or held is None:
+        problems.append("the testbench statistics have no cancel_accepted or cancels_held line")
+    slices = {int(match.group(1)): match for match in MODEL_SLICE.finditer(model_text)}
+    if sorted(slices) != list(range(4)):
+        problems.append("the model's --stats output lacks the scrub figures of slices %s"
+                        % sorted(set(range(4)) - set(slices)))
+    placed = {int(match.group(1)): match for match in TRAFFIC_SLICE.finditer(traffic_text)}
+    if at_rate and sorted(placed) != list(range(4)):
+        problems.append("the generator's cancel rate report lacks slices %s" % sorted(set(range(4)) - set(placed)))
+    if problems:
+        return ["cancels unknown"], problems
+
+    holds = sum(int(match.group(2)) for match in slices.values())
+    model_cancels = sum(int(match.group(4)) for match in slices.values())
+    lines.append("cancels %d at the testbench, %d in the model" % (accepted, model_cancels))
+    lines.append("cancels_after_hold_steps %d (RTL trace records)" % held)
+    lines.append("hold_steps %d (model, whose results the RTL's match), longest %d"
+                 % (holds, max(int(match.group(3)) for match in slices.values())))
+    for index in range(4):
+        model = slices[index]
+        text = "cancel_slice%d %s CANCELs, %s hold steps, %s revisits, %s count walks" % (
+            index, model.group(4), model.group(2), model.group(5), model.group(6))
+        if at_rate:
+            text += ", mean spacing %s slice messages, %s messages without a target" % (
+                placed[index].group(3), placed[index].group(4))
+        lines.append(text)
+    if accepted != model_cancels:
+        problems.append("%d CANCELs at the testbench, %d in the model" % (accepted, model_cancels))
+    if accepted == 0:
+        problems.append("no CANCEL reached the engine")
+    if at_rate:
+        generated = sum(int(match.group(2)) for match in placed.values())
+        if generated != accepted:
+            problems.append("%d CANCELs placed by the generator, %d at the testbench" % (generated, accepted))
+        if held or holds:
+            problems.append("%d CANCELs waited for %d hold steps within the stated cancel rate, where the "
+                            "specification says that none waits" % (held, holds))
+    return lines, problems
+
+
 def main():
     parser = argparse.ArgumentParser(description="Full-length engine run")
     parser.add_argument("--variant", required=True)
@@ -55,19 +109,25 @@ def main():
     parser.add_argument("--mapping", choices=["asic", "fpga"], default="fpga")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--engine", help="folder of the engine sources (default rtl/engine)")
-    parser.add_argument("--cancel-interval", type=int,
-                        help="mix in a CANCEL of a counter holding commands after about every N messages")
+    parser.add_argument("--build", help="build folder (default build/enginetb)")
+    cancels = parser.add_mutually_exclusive_group()
+    cancels.add_argument("--cancel-interval", type=int,
+                         help="mix in a CANCEL of a counter holding commands after about every N messages")
+    cancels.add_argument("--cancel-rate", action="store_true",
+                         help="CANCELs at the specification's cancel rate; any hold step fails the run")
     parser.add_argument("--no-probes", action="store_true", help="leave out the slice statistics probes")
     parser.add_argument("--no-catchup", action="store_true",
                         help="let ingress stalls delay the rest of the stream instead of shortening later gaps")
     arguments = parser.parse_args()
     if arguments.engine:
         run.ENGINE = Path(arguments.engine).resolve()
+    if arguments.build:
+        run.BUILD = Path(arguments.build).resolve()
 
     directory = run.BUILD / ("full_%s" % arguments.variant)
     report = run.BUILD / ("full_%s.txt" % arguments.variant)
     directory.mkdir(parents=True, exist_ok=True)
-    for name in ("sim.trf", "model.trf", "actual.out", "expected.out", "stats.txt"):
+    for name in ("sim.trf", "model.trf", "actual.out", "expected.out", "stats.txt", "traffic.log"):
         path = directory / name
         if path.exists() or path.is_symlink():
             path.unlink()
@@ -97,11 +157,13 @@ def main():
                        "--prefill", arguments.prefill, "--stream"]
     if arguments.cancel_interval:
         traffic_command += ["--cancel-interval", str(arguments.cancel_interval)]
+    if arguments.cancel_rate:
+        traffic_command.append("--cancel-rate")
 
     start = time.monotonic()
     simulation = subprocess.Popen(simulation_command, stdout=open(directory / "sim.log", "w"),
                                   stderr=subprocess.STDOUT)
-    generator = subprocess.Popen(traffic_command, stdout=subprocess.PIPE)
+    generator = subprocess.Popen(traffic_command, stdout=subprocess.PIPE, stderr=open(directory / "traffic.log", "w"))
 
     # One copy of the generator's output goes into each pipe. The copier
     # opens the model's pipe first, and the open below completes it.
@@ -132,7 +194,12 @@ def main():
             print("%6.0f s  %s" % (last_print - start, progress[-1]), flush=True)
     simulation_code = simulation.wait()
     copier.join(timeout=60)
-    generator.kill()
+
+    # The generator writes its cancel report after its last line.
+    try:
+        generator.wait(timeout=60)
+    except subprocess.TimeoutExpired:
+        generator.kill()
     model_code = model.wait()
     elapsed = time.monotonic() - start
 
@@ -151,19 +218,47 @@ def main():
             figures[fields[0]] = float(fields[1])
     cycles = figures.get("engine_cycles", 0)
 
+    cancel_lines = []
+    cancel_problems = []
+    if arguments.cancel_interval or arguments.cancel_rate:
+        traffic_text = (directory / "traffic.log").read_text(errors="replace")
+        counts = {name: int(figures[name]) for name in ("cancel_accepted", "cancels_held") if name in figures}
+        cancel_lines, cancel_problems = cancel_figures(counts, model_text, traffic_text, arguments.cancel_rate)
+        cancel_lines += [line for line in traffic_text.splitlines() if line.startswith("traffic: cancel rate")]
+
     # The full-load part of the stream (from its first GAP line, after any
     # prefill) carries 50 M INC/s, 25 M/s of them to the hot counter, and
     # 2 M POST/s. The engine sustains it when it takes that part in the
     # cycles it spans, give or take one round.
     schedule_cycles = figures.get("schedule_input_cycles", 0)
     rates_met = 0 < schedule_cycles <= arguments.cycles + ROUND_CYCLES
+    rates_line = "rates %s (the full-load part took %d cycles for %d offered)" % (
+        "MET" if rates_met else "MISSED", schedule_cycles, arguments.cycles)
+
+    # A CANCEL takes a lane slot of its own, which can add a cycle to the
+    # stream's schedule, so the engine is held to the schedule that the
+    # stream offered (the cycles taken less the lag left at the end).
+    if arguments.cancel_interval or arguments.cancel_rate:
+        lag = figures.get("schedule_lag_end_cycles")
+        cancels = figures.get("cancel_accepted", 0)
+        offered = schedule_cycles - lag if lag is not None else None
+        rates_met = (offered is not None and 0 < schedule_cycles and lag <= ROUND_CYCLES
+                     and offered <= arguments.cycles + cancels)
+        rates_line = ("rates %s (the full-load part took %d cycles, the stream offered it in %s, at most %d "
+                      "and one cycle for each of %d CANCELs)" % (
+                          "MET" if rates_met else "MISSED", schedule_cycles,
+                          "unknown" if offered is None else "%d" % offered, arguments.cycles, cancels))
     correct = passed
-    passed = correct and rates_met
+    passed = correct and rates_met and not cancel_problems
     lines = [
         "result %s" % ("PASS" if passed else "FAIL"),
         "correctness %s" % ("PASS" if correct else "FAIL"),
-        "rates %s (the full-load part took %d cycles for %d offered)" % (
-            "MET" if rates_met else "MISSED", schedule_cycles, arguments.cycles),
+        rates_line,
+    ]
+    if arguments.cancel_interval or arguments.cancel_rate:
+        lines.append("cancel_check %s" % ("FAIL " + "; ".join(cancel_problems) if cancel_problems else "PASS"))
+        lines += cancel_lines
+    lines += [
         "hot_counter_inc_rate_per_s %.0f (every other INC of the full-load part)" % (
             figures.get("schedule_inc_rate_per_s", 0) / 2),
         "catchup %s" % ("off" if arguments.no_catchup else "on"),

@@ -1614,6 +1614,107 @@ def cancel_random_cases():
           "CANCELs mixed in about every 40 messages")
 
 
+def cancel_df_case():
+    """The eight worst bursts of top_s6_worst_burst, on its background, while reclaimed handles stream into
+    the store's df return. Before the traffic one counter of each slice fills three ways of each bucket
+    from 0 up, the buckets of the bursts left out, and the four are cancelled just ahead of the first
+    burst. From then on every slice's scrub steps reclaim, three steps in four, until after the last
+    burst. top_cancel_df_reads is the same stream with each CANCEL replaced by a READ of its counter, so
+    the two differ only in the scrub steps and their reclaims."""
+    background = generated("fullload", 61, 9000)
+    messages = [line for line in background if line.split()[0] in ("INC", "POST", "READ")]
+    spare = spare_counters(background)
+    triggers = spare[:16]
+    traffic = Directed(0x70000067)
+    cancel_at = 1001                         # background position of the first CANCEL
+    window = 104                             # messages in 2 us at the full-load rate
+
+    injections = {}
+    excluded = set()
+    for burst in range(8):
+        start = 800 + 1000 * burst
+        first, second = triggers[2 * burst], triggers[2 * burst + 1]
+        posts = burst_posts(first, second)
+        for index, post in enumerate(posts):
+            injections[start + 20 * index] = ("post",) + post
+        injections[start + 20 * len(posts) + 100] = ("incs", first, second)
+        excluded |= {(counter & 3, bucket_index(counter >> 2, 1)) for counter in (first, second)}
+    owners = [next(counter for counter in spare[16:] if counter & 3 == slice_index) for slice_index in range(4)]
+    for slice_index, owner in enumerate(owners):
+        injections[cancel_at + slice_index] = ("cancel", owner)
+
+    # dead ways for about a quarter more steps than each slice has from its CANCEL to the last window
+    last = max(position for position, action in injections.items() if action[0] == "incs") + window
+    load = [0] * 4
+    for position in range(cancel_at, last):
+        counters = [int(messages[position].split()[1])]
+        action = injections.get(position)
+        if action:
+            counters += list(action[1:]) if action[0] == "incs" else [action[1]]
+        for counter in counters:
+            load[counter & 3] += 1
+    dead = 0
+    for way in range(3):
+        for slice_index, owner in enumerate(owners):
+            buckets = [bucket for bucket in range(512) if (slice_index, bucket) not in excluded]
+            for bucket in buckets[:load[slice_index] * 5 // 128 + 8]:
+                traffic.post(owner, threshold_for_bucket(owner >> 2, (1 << 30) + 512 * way, bucket))
+                dead += 1
+    traffic.event("quiet 25000")
+
+    position = 0
+    for line in background:
+        if line.split()[0] in ("INC", "POST", "READ"):
+            action = injections.get(position, ("none",))
+            if action[0] == "post":
+                traffic.post(action[1], action[2])
+            elif action[0] == "incs":
+                traffic.inc(action[1])
+                traffic.inc(action[2])
+            elif action[0] == "cancel":
+                traffic.cancel(action[1])
+            position += 1
+        traffic.lines.append(line)
+
+    # releases, reclaims and holds in the model
+    engine = Engine()
+    reclaims = []
+    engine.reclaim_event = lambda slice_index, entry, chained, left, sequence: reclaims.append(
+        (sequence, slice_index))
+    sent = {}
+    released = {}
+    for line in traffic.lines:
+        message = parse_traffic_line(line.encode())
+        if message is None or message[0] in ("GAP", "CFG"):
+            continue
+        if line.startswith("INC") and message[1] in triggers:
+            sent[message[1]] = engine.sequence
+        for record in engine.step(message):
+            if record[0] == "REL":
+                released[record[1]] = released.get(record[1], 0) + 1
+            elif record[0] == "CPL" and record[3] > 1:
+                raise ValueError("top_cancel_df: POST %d rejected with status %d" % (record[1], record[3]))
+    if any(scrubber.holds for scrubber in engine.scrubbers):
+        raise ValueError("top_cancel_df: a CANCEL waited for hold steps")
+    counts = []
+    for burst in range(8):
+        first, second = sent[triggers[2 * burst]], sent[triggers[2 * burst + 1]]
+        if (released.get(first), released.get(second)) != (FANOUT_LIMIT_DEFAULT, FANOUT_LIMIT_DEFAULT):
+            raise ValueError("top_cancel_df: burst %d does not release two full fan-outs" % burst)
+        counts.append(sum(1 for sequence, _ in reclaims if first <= sequence < first + window))
+    ends = [max((sequence for sequence, slice_index in reclaims if slice_index == number), default=-1)
+            for number in range(4)]
+    if min(counts) < 4 or min(ends) < max(sent.values()) + window:
+        raise ValueError("top_cancel_df: reclaims in the burst windows %s, last reclaim by slice %s"
+                         % (counts, ends))
+
+    about = ("full-load traffic with the eight bursts of top_s6_worst_burst, and %d commands of counters %s in "
+             "the ways ahead of the scrubbers, " % (dead, " ".join(str(owner) for owner in owners)))
+    write("top_cancel_df", traffic.lines, about + "cancelled just ahead of the first burst; reclaims in the model in "
+          "the %d messages from each burst's first trigger: %s" % (window, " ".join(map(str, counts))))
+    twin = [line.replace("CANCEL", "READ", 1) if line.startswith("CANCEL") else line for line in traffic.lines]
+    write("top_cancel_df_reads", twin, about + "each read where top_cancel_df cancels it, so nothing is reclaimed")
+
 
 # The whole pre-trigger depth is read for the RECLAIM capture, the last one, because where a reclaim
 # falls after the arm depends on the scrubber's place.
@@ -1668,6 +1769,7 @@ def cancel_cases():
     cancel_c3_case()
     cancel_trace_case()
     cancel_random_cases()
+    cancel_df_case()
 
 def main(argv=None):
     global CASES

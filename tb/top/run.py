@@ -370,6 +370,12 @@ for domain in ("ref", "eng", "mem", "tx", "rx", "usb"):
 CASES["top_cancel_random"] = dict(
     trf="top_cancel_random.trf", ppm=50, ppm_end=-50, sweep_ns=400000, delays=SKEWED, start_ns=260000,
     timeout_us=4000, sessions=1, about="the generator's cancel profile, and hot traffic with CANCELs mixed in")
+CASES["top_cancel_df"] = dict(
+    trf="top_cancel_df.trf", delays=EVEN, start_ns=260000, timeout_us=4000, sessions=1, latency_bound=True,
+    reclaims=True, about="two full fan-outs in consecutive INCs at full load while reclaimed handles stream into df")
+CASES["top_cancel_df_reads"] = dict(
+    trf="top_cancel_df_reads.trf", delays=EVEN, start_ns=260000, timeout_us=4000, sessions=1, latency_bound=True,
+    about="top_cancel_df with a READ in place of each CANCEL, so nothing is reclaimed")
 CANCEL_GROUP = [name for name in CASES if name.startswith("top_cancel_")]
 QUICK = list(CASES)
 
@@ -1316,12 +1322,21 @@ def full_accounting(directory):
     kinds = [line.split()[0] for line in accepted]
     figures["window_posts"] = sum(1 for index, sent in timing.items()
                                   if opening[0] < sent <= closing[0] and index < len(kinds) and kinds[index] == "POST")
+    figures["window_removed"] = 0
+    for line in received:
+        match = re.search(r"# counter \d+ first_bit (\d+)", line)
+        if line.startswith("CXL") and match and opening[0] < int(match.group(1)) <= closing[0]:
+            figures["window_removed"] += int(line.split()[3])
     if figures["window_us"] < figures["traffic_us"] / 2:
         problems.append("the pending count settled %.0f us before the traffic stopped, less than half of its "
                         "%.0f us" % (figures["window_us"], figures["traffic_us"]))
+
+    # The target counts RELEASEs alone. Commands that a CANCEL removed are
+    # reported beside it, never counted in it.
     if figures["window_us"] > 0:
         figures["window_rate"] = figures["window_releases"] / figures["window_us"]
         figures["window_post_rate"] = figures["window_posts"] / figures["window_us"]
+        figures["window_served_rate"] = (figures["window_releases"] + figures["window_removed"]) / figures["window_us"]
         if figures["window_rate"] < RELEASE_TARGET - 0.005:
             problems.append("RELEASE rate over the steady window %.3f M/s, the target is %.2f M/s"
                             % (figures["window_rate"], RELEASE_TARGET))
@@ -1409,6 +1424,51 @@ RATE_LINES = [
 ]
 
 
+def full_cancels(directory, case_figures):
+    """CANCELs, replies and hold steps of a full-load run with CANCELs at the cancel rate."""
+    figures = {name: case_figures.get(name) for name in ("cancels_held", "hold_steps", "reclaims", "cancel_max_ns")}
+    problems = []
+    try:
+        accepted = split_sessions(directory / "accepted.trf")[0]
+        received = split_sessions(directory / "received.out")[0]
+        report = (directory / "traffic.log").read_text()
+    except (OSError, ValueError, IndexError) as error:
+        return figures, ["CANCEL figures unreadable: %s" % error], []
+    figures["cancels"] = sum(1 for line in accepted if line.startswith("CANCEL"))
+    replies = [line.split() for line in received if line.startswith("CXL")]
+    figures["replies"] = len(replies)
+    figures["removed"] = sum(int(fields[3]) for fields in replies)
+    placed = dict(re.findall(r"traffic: slice (\d): (\d+) CANCELs", report))
+    if sorted(placed) == ["0", "1", "2", "3"]:
+        figures["placed"] = sum(int(count) for count in placed.values())
+    else:
+        problems.append("the generator's cancel report lacks slices %s" % sorted({"0", "1", "2", "3"} - set(placed)))
+    if figures["cancels"] == 0:
+        problems.append("no CANCEL was accepted")
+    if figures["replies"] != figures["cancels"]:
+        problems.append("%d CANCELLED replies for %d CANCELs" % (figures["replies"], figures["cancels"]))
+    if figures.get("placed") not in (None, figures["cancels"]):
+        problems.append("%d CANCELs placed by the generator, %d accepted" % (figures["placed"], figures["cancels"]))
+    if figures["hold_steps"] or figures["cancels_held"]:
+        problems.append("%d CANCELs waited for %d hold steps within the stated cancel rate, where the specification "
+                        "says that none waits" % (figures["cancels_held"] or 0, figures["hold_steps"] or 0))
+    return figures, problems, [line for line in report.splitlines() if line.startswith("traffic: ")]
+
+
+CANCEL_LINES = [
+    ("CANCELs accepted at the receive pins: %d, placed by the generator: %d", ["cancels", "placed"]),
+    ("CANCELLED replies at the transmit pins: %d, removing %d commands", ["replies", "removed"]),
+    ("CANCEL to CANCELLED at the pins: maximum %.0f ns", ["cancel_max_ns"]),
+    ("hold steps: %d, CANCELs after hold steps: %d", ["hold_steps", "cancels_held"]),
+    ("RECLAIM records: %d", ["reclaims"]),
+]
+
+SERVED_LINES = [
+    ("RELEASEs plus commands removed over the steady window: %.2f M/s (%d + %d)",
+     ["window_served_rate", "window_releases", "window_removed"]),
+]
+
+
 def latency_figures(latencies):
     if not latencies:
         return {}
@@ -1437,15 +1497,18 @@ def tree_description():
     return "working tree of %s, changed in rtl, tb and ref: %s" % (head, ", ".join(changed))
 
 
-def run_full(binary, seed, microseconds):
+def run_full(binary, seed, microseconds, cancel_rate=False):
     """Full-load traffic for the given time: rates, accounting and latency at the pins."""
-    directory = BUILD / "top_full"
+    name = "top_full_cancel" if cancel_rate else "top_full"
+    directory = BUILD / name
     directory.mkdir(parents=True, exist_ok=True)
     tree = tree_description()
     trf = directory / "traffic.trf"
     messages = 52 * microseconds
-    subprocess.check_call([sys.executable, str(ROOT / "ref" / "traffic.py"), "--profile", "fullload",
-                           "--seed", str(seed), "--messages", str(messages), "-o", str(trf)])
+    with open(directory / "traffic.log", "w") as log:
+        subprocess.check_call([sys.executable, str(ROOT / "ref" / "traffic.py"), "--profile", "fullload",
+                               "--seed", str(seed), "--messages", str(messages), "-o", str(trf)]
+                              + (["--cancel-rate"] if cancel_rate else []), stderr=log)
     case = dict(trf_path=trf, delays=SKEWED, ppm=100, ppm_end=-100, sweep_ns=1000 * microseconds,
                 start_ns=260000, timeout_us=microseconds + 3000, sessions=1, latency_bound=True,
                 wall_timeout=6 * 3600, about="full load")
@@ -1453,7 +1516,7 @@ def run_full(binary, seed, microseconds):
     private = directory / "tb_top"
     private.write_bytes(Path(binary).read_bytes())
     private.chmod(0o755)
-    name, problems, figures = run_case("top_full", case, private, [])
+    name, problems, figures = run_case(name, case, private, [])
     print(summary_line(name, problems, figures))
 
     rates, rate_problems = render(RATE_LINES, full_rates(directory))
@@ -1462,13 +1525,20 @@ def run_full(binary, seed, microseconds):
     latencies = figures.get("latencies", [])
     latency, latency_problems = render(LATENCY_LINES, latency_figures(latencies))
     problems = problems + rate_problems + accounting_problems + count_problems + latency_problems
+    cancels = []
+    if cancel_rate:
+        cancel_figures, cancel_problems, generator_lines = full_cancels(directory, figures)
+        cancels, missing = render(CANCEL_LINES, cancel_figures)
+        served, served_missing = render(SERVED_LINES, accounting)
+        cancels += served + generator_lines
+        problems += cancel_problems + missing + served_missing
     if tree is None:
         problems.append("the tree could not be named")
-    lines = ["full-load run: python3 tb/top/run.py --full %d --seed %d on the %s"
-             % (microseconds, seed, tree or "unknown tree"),
+    lines = ["full-load run: python3 tb/top/run.py --full %d --seed %d%s on the %s"
+             % (microseconds, seed, " --cancel-rate" if cancel_rate else "", tree or "unknown tree"),
              "result: %s" % ("PASS" if not problems else "FAIL " + "; ".join(problems)),
              "simulated: %s in %.0f s" % (figures.get("simulated", "?"), figures.get("wall_s", 0))]
-    lines += rates + counts + latency
+    lines += rates + counts + cancels + latency
     if latencies:
         lines.append("histogram (100 ns bins):")
         bins = {}
@@ -1476,7 +1546,7 @@ def run_full(binary, seed, microseconds):
             bins[int(value // 100)] = bins.get(int(value // 100), 0) + 1
         for low in range(min(bins), max(bins) + 1):
             lines.append("  %5d to %5d ns  %d" % (100 * low, 100 * low + 99, bins.get(low, 0)))
-    (BUILD / "full.txt").write_text("\n".join(lines) + "\n")
+    (BUILD / ("full_cancel.txt" if cancel_rate else "full.txt")).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 0 if not problems else 1
 
@@ -1651,6 +1721,8 @@ def main(argv=None):
     parser.add_argument("--coverage", action="store_true", help="line coverage of the RTL over the cases")
     parser.add_argument("--netlist", action="store_true", help="smoke case on the synthesized netlist")
     parser.add_argument("--full", type=int, metavar="US", help="full-load run of this many microseconds")
+    parser.add_argument("--cancel-rate", action="store_true",
+                        help="with --full, CANCELs at the specification's cancel rate (report in full_cancel.txt)")
     parser.add_argument("--recount", metavar="DIR", help="accounting of a finished full-load run's folder")
     parser.add_argument("--service", action="store_true", help="release service time at the pins")
     parser.add_argument("--seed", type=int, default=1)
@@ -1658,6 +1730,8 @@ def main(argv=None):
     parser.add_argument("--list-rtl", action="store_true", help="print the RTL file list")
     parser.add_argument("--rtl", help="RTL folder to run instead of rtl/, such as a copy with a planted fault")
     arguments = parser.parse_args(argv)
+    if arguments.cancel_rate and not arguments.full:
+        parser.error("--cancel-rate goes with --full")
     if arguments.rtl:
         global RTL
         RTL = Path(arguments.rtl).resolve()
@@ -1702,7 +1776,7 @@ def main(argv=None):
     if arguments.faults:
         return run_faults(binary, arguments.jobs)
     if arguments.full:
-        return run_full(binary, arguments.seed, arguments.full)
+        return run_full(binary, arguments.seed, arguments.full, arguments.cancel_rate)
     if arguments.service:
         return run_service(binary, arguments.jobs)
 

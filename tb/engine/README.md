@@ -76,7 +76,7 @@ next message offered, which ties a stall to a place in the stream.
 | `enginetb-icarus` | a short four-state set with the ASIC macros in Icarus, including the unknown-value checks and a counter access and a trace-heavy case |
 | `enginetb-regress` | four seeds of every case at 200,000 messages per generated case |
 | `enginetb-coverage` | the quick set with line coverage of `rtl/engine`, 90% of Verilator's line and branch points required |
-| `enginetb-full` | one second of full-load traffic through named pipes, with the overflow pool at 256 and at 1,024 entries per slice filled as whole chains, and at 256 drawn through the hash |
+| `enginetb-full` | one second of full-load traffic through named pipes, with the overflow pool at 256 and at 1,024 entries per slice filled as whole chains, at 256 drawn through the hash, and the same with CANCELs placed at the stated cancel rate (`--cancel-rate`, a held CANCEL fails the run) |
 | `enginetb-cases` | rewrites `tests/cases/eng_*.trf` from `cases.py` |
 
 Every run that compares with the model also compares its trace file with
