@@ -371,7 +371,7 @@ the host reads it back.
    * - 0x028
      - limits
      - RW, kept
-     - 0x0011_0005
+     - 0x0010_0005
      - eng
      - ``fanout_limit`` [10:0], ``chain_limit`` [26:16]. A write takes effect
        as stated for ``cfg_fanout_limit`` among the engine ports.

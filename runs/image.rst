@@ -14,6 +14,84 @@ clock's period.
 Results
 -------
 
+Cancel RTL, commit 9edafb5: placement did not finish
+----------------------------------------------------
+
+``make -k image image-plot`` in a clean clone of 9edafb5 (the skip rule with
+the count-walk debt, chain limit default 16, and the register, arbiter and
+trace changes made after 99f51e9) synthesized 72,191 TRELLIS_COMB cells
+(86.3%, 715 more than 99f51e9) and 158 block RAMs. The floorplan assigned
+the same block RAM counts as at 99f51e9. All four seeds reached the static
+placer's strict legalisation of 66,911 cells about 12 minutes after the
+start and were still in it more than 100 minutes later, each on a whole
+core. At 99f51e9 the same step ended and the seeds went on to refinement
+and routing. The cause has not been found. The image of the final RTL is
+therefore not closed, and this release has no new crossing or by-unit
+table, placement picture or bitstream of it.
+
+Cancel RTL, commit 99f51e9
+--------------------------
+
+Commit 99f51e9 has the slice of 9fe6c8d (dead table of two entries, the
+first skip rule) and the router and link with CANCEL, before the register
+counts, the trace defaults, the arbiter's reclaim fix and the count-walk
+debt. ``make -k image`` in a clean clone synthesized 71,476 TRELLIS_COMB
+cells (85.5%), 28,260 flip-flops and 158 block RAMs. All four seeds met
+every clock with no hold line, and seed 1 packed to 1,724,803 bytes::
+
+    committed seed 1: met; other seeds met: [2, 3, 4]
+    image: 1 passed, 0 failed
+
+.. list-table:: Commit 99f51e9, Fmax in MHz (target)
+   :header-rows: 1
+
+   * - run
+     - eng_clk (50)
+     - mem_clk (100)
+     - rx_sclk (150)
+     - tx_sclk (150)
+     - usb_clk (60)
+     - ref_clk (25)
+     - run time
+   * - seed 1 (committed)
+     - 53.07
+     - 128.83
+     - 223.46
+     - 240.15
+     - 93.34
+     - 91.81
+     - 4,601 s
+   * - seed 2
+     - 53.07
+     - 130.16
+     - 199.48
+     - 235.29
+     - 86.85
+     - 87.99
+     - 8,892 s
+   * - seed 3
+     - 54.52
+     - 126.49
+     - 215.01
+     - 218.91
+     - 91.84
+     - 106.38
+     - 5,197 s
+   * - seed 4
+     - 51.91
+     - 127.31
+     - 194.82
+     - 234.85
+     - 90.07
+     - 104.87
+     - 11,522 s
+
+The longest crossing of seed 1 against its bound is usb_clk to eng_clk,
+12.84 ns of 16.67 ns. eng_clk is met by 0.7 to 1.7 ns, less than release
+1.0's 1.3 to 2.4 ns. The placement of seed 1 is in
+image-placement-99f51e9-seed1.png. The runs took 77 to 192 minutes beside
+other jobs.
+
 Release 1.0, commit f879968
 ---------------------------
 

@@ -596,7 +596,7 @@ module tb_regs;
     // RESET VALUES
     read_expect("reset_values", 16'h020, 32'h0000_002B);
     read_expect("reset_values", 16'h024, 32'h0);
-    read_expect("reset_values", 16'h028, 32'h0011_0005);
+    read_expect("reset_values", 16'h028, 32'h0010_0005);
     read_expect("reset_values", 16'h02C, 32'h0);
     for (int word = 0; word < 10; word++)
       read_expect("reset_values", 16'h040 + 16'(4 * word), 32'h0);
@@ -672,7 +672,7 @@ module tb_regs;
     repeat (4) @(negedge clk);
     check("kept", cfg_seq_start == 32'hFFFF_FC00, "sequence start changed outside an eng reset");
     ref_reset();
-    read_expect("kept", 16'h028, 32'h0011_0005);
+    read_expect("kept", 16'h028, 32'h0010_0005);
     read_expect("kept", 16'h02C, 32'h0);
     write_expect("kept", 16'h02C, 32'hFFFF_FC00, 3'd0);
 
@@ -733,7 +733,7 @@ module tb_regs;
         check("no_register", status == 3'd3, $sformatf("write of 0x%04h gave status %0d", holes[index], status));
       end
       check("no_register", trace_accesses == 0, "an address with no register reached the trace unit");
-      read_expect("no_register", 16'h028, 32'h0011_0005);
+      read_expect("no_register", 16'h028, 32'h0010_0005);
     end
 
     // COUNTER ACCESS WITH TRAFFIC
