@@ -72,11 +72,11 @@ $(ENGINE_BUILD)/macro/map.ok: $(call content_stamp,engine-macro,$(ENGINE_FPGA) $
 define ENGINE_OOC_HARNESS
 module toe_fabric_harness import toe_pkg::*; (
   input  logic clk, rst_n,
-  input  logic [2125:0] stimulus,
-  output logic [1685:0] observed);
+  input  logic [2189:0] stimulus,
+  output logic [1690:0] observed);
 
-  logic [2125:0] inputs;
-  logic [1685:0] outputs;
+  logic [2189:0] inputs;
+  logic [1690:0] outputs;
 
   always_ff @(posedge clk) begin
     inputs <= stimulus;
@@ -113,16 +113,20 @@ module toe_fabric_harness import toe_pkg::*; (
   assign slice_rel_data = inputs[1414:1115];
   logic [3:0] slice_rpl_valid;
   assign slice_rpl_valid = inputs[1418:1415];
-  logic [575:0] slice_rpl_data;
-  assign slice_rpl_data = inputs[1994:1419];
+  logic [579:0] slice_rpl_data;
+  assign slice_rpl_data = inputs[1998:1419];
   logic [0:0] rel_ready;
-  assign rel_ready = inputs[1995:1995];
+  assign rel_ready = inputs[1999:1999];
   logic [0:0] rpl_ready;
-  assign rpl_ready = inputs[1996:1996];
+  assign rpl_ready = inputs[2000:2000];
   logic [0:0] df_ready;
-  assign df_ready = inputs[1997:1997];
+  assign df_ready = inputs[2001:2001];
   logic [127:0] release_horizon;
-  assign release_horizon = inputs[2125:1998];
+  assign release_horizon = inputs[2129:2002];
+  logic [3:0] slice_ret_valid;
+  assign slice_ret_valid = inputs[2133:2130];
+  logic [55:0] slice_ret_handle;
+  assign slice_ret_handle = inputs[2189:2134];
   logic [0:0] in_ready;
   assign outputs[0:0] = in_ready;
   logic [1:0] hdl_take;
@@ -149,20 +153,22 @@ module toe_fabric_harness import toe_pkg::*; (
   assign outputs[1525:1451] = rel_data;
   logic [0:0] rpl_valid;
   assign outputs[1526:1526] = rpl_valid;
-  logic [143:0] rpl_data;
-  assign outputs[1670:1527] = rpl_data;
+  logic [144:0] rpl_data;
+  assign outputs[1671:1527] = rpl_data;
   logic [0:0] df_valid;
-  assign outputs[1671:1671] = df_valid;
+  assign outputs[1672:1672] = df_valid;
   logic [13:0] df_handle;
-  assign outputs[1685:1672] = df_handle;
+  assign outputs[1686:1673] = df_handle;
+  logic [3:0] slice_ret_pop;
+  assign outputs[1690:1687] = slice_ret_pop;
 
   toe_router router (.clk, .rst_n, .cfg_seq_start, .enable, .in_valid, .in_ready, .in_data,
     .hdl_valid, .hdl_handle, .hdl_take, .hdl_empty, .dw_valid, .dw_ready, .dw_handle, .dw_data,
     .slice_valid, .slice_space, .slice_data, .next_seq, .live_valid, .live_seq);
 
   toe_arbiter arbiter (.clk, .rst_n, .horizon, .release_horizon, .slice_rel_valid, .slice_rel_pop, .slice_rel_data,
-    .slice_rpl_valid, .slice_rpl_pop, .slice_rpl_data, .rel_valid, .rel_ready, .rel_data,
-    .rpl_valid, .rpl_ready, .rpl_data, .df_valid, .df_ready, .df_handle);
+    .slice_rpl_valid, .slice_rpl_pop, .slice_rpl_data, .slice_ret_valid, .slice_ret_pop, .slice_ret_handle,
+    .rel_valid, .rel_ready, .rel_data, .rpl_valid, .rpl_ready, .rpl_data, .df_valid, .df_ready, .df_handle);
 
 endmodule
 endef

@@ -23,9 +23,10 @@ trace changes made after 99f51e9) synthesized 72,191 TRELLIS_COMB cells
 (86.3%, 715 more than 99f51e9) and 158 block RAMs. The floorplan assigned
 the same block RAM counts as at 99f51e9. All four seeds reached the static
 placer's strict legalisation of 66,911 cells about 12 minutes after the
-start and were still in it more than 100 minutes later, each on a whole
-core. At 99f51e9 the same step ended and the seeds went on to refinement
-and routing. The cause has not been found. The image of the final RTL is
+start and were still in it 123 minutes later, each on a whole core, when
+they were stopped. At 99f51e9 the same step ended and the seeds went on to
+refinement and routing. A stack of one process showed no symbols, and the
+cause has not been found. The image of the final RTL is
 therefore not closed, and this release has no new crossing or by-unit
 table, placement picture or bitstream of it.
 
