@@ -25,6 +25,11 @@ targeted. Figures are seed 1 unless the row says otherwise.
      - 4,800 (2,500)
      - 0 (4)
      - ``engine-ooc-router``, engine RTL of 6ada8a1
+   * - router and arbiter with the reclaim return (67 MHz)
+     - 88.51 MHz
+     - 4,885 (2,500)
+     - 0 (4)
+     - ``engine-ooc-router``, commit ba9aa42, seed 1
    * - descriptor store, eng side (67 MHz) and mem side (133 MHz)
      - 71.2 and 150.8 MHz
      - 6,168 (2,500)
