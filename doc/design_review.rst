@@ -494,8 +494,9 @@ section was then changed as below.
    * - K8
      - The pass bound left out the bucket in progress when the CANCEL came.
      - minor
-     - The window is ``(3,584 + chain_limit + 1) x 8 + 7`` messages.
-     - specification only, not run
+     - The window counts the bucket in progress (``chain_limit + 1``
+       steps). Its pass bound was later found wrong (K13).
+     - specification only; the window as a whole is run in K13's cases
    * - K9
      - A CANCEL reaching S6 with the reply FIFO full would overflow it.
      - minor

@@ -153,3 +153,61 @@ A fault found by reading the RTL was fixed at fa2dcb9: a scrub step that left
 the dead table empty cleared the scrubber's active flag even when a CANCEL
 had been popped behind it, so that CANCEL's dead entries were reclaimed only
 by later hold steps. The Murphi slice model has a selftest fault for it.
+
+Clean-clone runs of the cancel RTL
+----------------------------------
+
+The RTL of 9edafb5 is the cancel work's final RTL so far. From clean clones
+with ``build/`` empty we ran ``make -k -j3`` of every ``full`` target but
+the image at commit 5f114e3 (same RTL), ``bash .ci/run`` with an empty HOME
+at e5c7683 (same RTL, the register testbench's reset value fixed) and
+``MODEL_THREADS=4 make model`` at e5c7683, side by side on the 15-core
+machine. The image is recorded in runs/image.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``enginetb-full``, four variants
+     - every variant PASS: nominal 1.94 M releases/s, pool full 1.75 M/s,
+       hashed 2.00 M/s, cancel at the stated rate 2.00 M/s with 1,104
+       CANCELs and none held; 50.0 M INC/s in all; worst release 42 to
+       64 cycles
+   * - ``toptb-full``
+     - PASS, 2.00 M RELEASE/s over the steady window, worst 1,063 ns
+   * - ``toptb-full-cancel``
+     - PASS, 14 CANCELs, none held, worst release 969 ns
+   * - ``toptb-coverage``
+     - 98.2% of 3,573 lines
+   * - ``enginetb-coverage``
+     - 97.9% of 1,920 line and branch points
+   * - ``toptb-netlist``
+     - ``top_smoke`` PASS on the netlist
+   * - ``toptb-icarus``
+     - ``top_reset_usb`` PASS four-state
+   * - ``slice-ooc``
+     - 11,753 LUT4, 4,001 flip-flops, 32 block RAMs, 68.45 to 78.33 MHz
+   * - ``engine-ooc-router``
+     - failed to build: its harness had the reply record of release 1.0
+       and no reclaim return ports. Fixed at ba9aa42, where it gives
+       88.51 MHz and 4,885 LUTs (working checkout)
+   * - ``dstore-ooc``, ``usb-ooc``, ``regs-ooc``, ``trace-ooc``
+     - met: 71.23 and 150.76 MHz, 157.28 and 478.24 MHz, 91.11 MHz,
+       70.39 MHz
+   * - ``link-ooc``
+     - tx_sclk missed on seeds 3 and 4 (193.84 and 180.60 MHz), as listed
+       before; seeds 1 and 2 met
+   * - ``bash .ci/run``, e5c7683
+     - 3,546 passed, 2 failed (the two listed misses), CI passes, 23 min
+       beside the other runs
+   * - ``bash .ci/run``, 5f114e3
+     - 3,403 passed, 14 failed: the register testbench still expected the
+       limits register's old reset value, and the planted-fault stage
+       failed on that baseline; fixed at e5c7683
+
+``MODEL_THREADS=4 make model`` at e5c7683 found no error in any of its 27
+configurations, the longest ``message_cancel_recovery`` in 149.8 s beside
+the other runs; ``slice_cancel_skip`` (1,272,987 states, 31.5 s) and
+``slice_cancel_skip_debt`` (274,250 states, 7.8 s) check the count-walk
+debt.

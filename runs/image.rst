@@ -25,8 +25,30 @@ the same block RAM counts as at 99f51e9. All four seeds reached the static
 placer's strict legalisation of 66,911 cells about 12 minutes after the
 start and were still in it 123 minutes later, each on a whole core, when
 they were stopped. At 99f51e9 the same step ended and the seeds went on to
-refinement and routing. A stack of one process showed no symbols, and the
-cause has not been found. The image of the final RTL is
+refinement and routing. A stack of one process showed no symbols.
+
+To find the change behind it we placed seed 1 of four copies of 9edafb5,
+each synthesized anew with some files taken back to 99f51e9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - files of 99f51e9
+     - strict legalisation
+   * - slice (``toe_slice.sv`` of 9fe6c8d)
+     - still running after 40 minutes
+   * - register file, trace, top level and arbiter
+     - ended, then refinement and routing
+   * - arbiter only
+     - still running after 14 minutes
+   * - register file, trace and top level
+     - ended, then refinement
+
+So the slice and arbiter changes are not the cause, and the register file,
+trace and top-level changes of becc6f4 are (the CANCEL, removed and hold
+step counts with their registered hold pulses, the CANCEL opcode in the
+numbered count, and the trace store mask's new reset value). Which of them
+stops the legaliser has not been narrowed further. The image of the final RTL is
 therefore not closed, and this release has no new crossing or by-unit
 table, placement picture or bitstream of it.
 
