@@ -734,7 +734,8 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   logic                    entry_last;
   logic [3:0]              step_free;
   logic [3:0]              step_valid_ways;
-  logic [ROW_BITS-1:0]     s6_applied_row;
+  logic [3:0]              fill_target;      // way filled in this cycle
+  logic [ENTRY_BITS-1:0]   fill_entry;
   logic [ROW_BITS-1:0]     s6_current_row;
   logic [LENGTH_BITS-1:0]  s6_current_length;
 
@@ -787,22 +788,27 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       s6_pending_after = s6.pending + PENDING_BITS'(stored);
     s6_gen_after = s6.gen + GEN_BITS'(s6_cancel_opens);
 
-    // S5's way changes are applied here, in the first S6 cycle only
-    s6_applied_row = s6_row;
+    // A pending step never falls in the first S6 cycle, so S5's way changes
+    // and the walker's refill share one fill. At a walk's start the row
+    // therefore already carries S5's changes.
+    s6_current_row = s6_row;
     if (s6_phase == PHASE_FIRST) begin
       for (int way = 0; way < 4; way++)
         if (s6_match[way])
-          s6_applied_row[WAY_BITS*way] = 1'b0;
-      s6_applied_row = way_fill(s6_applied_row, s6_fill, s6.counter, s6.key, s6.stamp, s6.handle, s6.gen);
+          s6_current_row[WAY_BITS*way] = 1'b0;
+      fill_target = s6_fill;
+      fill_entry  = {s6.gen, s6.handle, s6.stamp, s6.key, s6.counter};
+    end else begin
+      fill_target = pending_valid ? pending_refill : 4'b0;
+      fill_entry  = pending_entry;
     end
+    s6_current_row = way_fill(s6_current_row, fill_target,
+                              fill_entry[ENTRY_COUNTER +: LOCAL_BITS], fill_entry[ENTRY_KEY +: KEY_BITS],
+                              fill_entry[ENTRY_STAMP +: STAMP_BITS], fill_entry[ENTRY_HANDLE +: HANDLE_BITS],
+                              fill_entry[ENTRY_GEN +: GEN_BITS]);
 
     // The walker's pending step
-    s6_current_row = s6_applied_row;
     if (pending_valid) begin
-      s6_current_row = way_fill(s6_current_row, pending_refill,
-                                pending_entry[ENTRY_COUNTER +: LOCAL_BITS], pending_entry[ENTRY_KEY +: KEY_BITS],
-                                pending_entry[ENTRY_STAMP +: STAMP_BITS], pending_entry[ENTRY_HANDLE +: HANDLE_BITS],
-                                pending_entry[ENTRY_GEN +: GEN_BITS]);
       if (pending_remove)
         s6_current_row[LENGTH_LSB +: LENGTH_BITS] = s6_length - 1'b1;
       if (pending_head)
@@ -1142,7 +1148,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
     // A refill walk moves one entry per step until the ways are full, and
     // every other walk visits the whole chain. A bucket with a chain has no
     // free way before the INC, so the ways to refill are its matches. The
-    // count comes from registers rather than the applied row, which lies on
+    // count comes from registers rather than the current row, which lies on
     // the forwarding path into the S5 compare.
     if (s6_walk == WALK_REFILL && LENGTH_BITS'(s6_way_count) < s6_length)
       walk_visits = LENGTH_BITS'(s6_way_count);
@@ -1531,9 +1537,7 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
       s6_append            <= s5_append;
       s6_walk              <= s5_walk;
     end else begin
-      if (walk_start)
-        s6_row <= s6_applied_row;
-      else if (pending_valid)
+      if (walk_start || pending_valid)
         s6_row <= s6_current_row;
       if (is_inc && (walk_start || (pending_valid && pending_release)))
         s6.pending <= s6_pending_after;

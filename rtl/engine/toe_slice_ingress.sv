@@ -1,7 +1,7 @@
 // Ingress FIFO of a slice, written by two lanes per cycle.
 module toe_slice_ingress #(
   parameter int WIDTH = 140,
-  parameter int DEPTH = 8                    // even, a power of two
+  parameter int DEPTH = 8                    // a power of two
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -14,59 +14,49 @@ module toe_slice_ingress #(
   input  logic               pop
 );
 
-  localparam int SLOT_BITS  = $clog2(DEPTH);
-  localparam int BANK_DEPTH = DEPTH / 2;
+  localparam int SLOT_BITS = $clog2(DEPTH);
 
   logic [SLOT_BITS-1:0] head;
   logic [SLOT_BITS-1:0] tail;
   logic [SLOT_BITS:0]   count;
 
   // STORAGE
-  // Slots alternate between two banks, so each bank takes at most one write
-  // per cycle whichever lanes are valid.
-  logic [WIDTH-1:0] bank_even [BANK_DEPTH];
-  logic [WIDTH-1:0] bank_odd  [BANK_DEPTH];
-  logic             write_even;
-  logic             write_odd;
-  logic [WIDTH-1:0] data_even;
-  logic [WIDTH-1:0] data_odd;
-  logic [SLOT_BITS-2:0] row_next;           // row of slot tail + 1
-  logic [SLOT_BITS-2:0] row_even;
-  logic [SLOT_BITS-2:0] row_odd;
-  logic             gated_clk;
+  // Lane 0 writes the first bank and lane 1 the second, each at its own slot,
+  // which saves steering the write data. A flag per slot marks the slots that
+  // the second bank holds, and the flag of the head slot is registered.
+  logic [WIDTH-1:0]     bank_first  [DEPTH];
+  logic [WIDTH-1:0]     bank_second [DEPTH];
+  logic [SLOT_BITS-1:0] tail_next;           // slot tail + 1
+  logic [SLOT_BITS-1:0] head_next;           // slot head + 1
+  logic [DEPTH-1:0]     in_second;           // slot held by the second bank
+  logic [DEPTH-1:0]     in_second_next;
+  logic                 head_second;         // the head slot is in the second bank
+  logic                 gated_clk;
 
-  always_comb begin
-    row_next = tail[SLOT_BITS-1:1] + (SLOT_BITS-1)'(tail[0]);
-    if (!tail[0]) begin
-      write_even = in_valid[0];
-      write_odd  = in_valid[1];
-      data_even  = in_data[WIDTH-1:0];
-      data_odd   = in_data[2*WIDTH-1:WIDTH];
-      row_even   = tail[SLOT_BITS-1:1];
-      row_odd    = row_next;
-    end else begin
-      write_odd  = in_valid[0];
-      write_even = in_valid[1];
-      data_odd   = in_data[WIDTH-1:0];
-      data_even  = in_data[2*WIDTH-1:WIDTH];
-      row_odd    = tail[SLOT_BITS-1:1];
-      row_even   = row_next;
-    end
-  end
+  assign tail_next = tail + 1'b1;
+  assign head_next = head + 1'b1;
 
   toe_icg storage_gate (.clk(clk), .enable(in_valid[0]), .test_enable(1'b0), .gated_clk(gated_clk));
 
   always_ff @(posedge gated_clk) begin
     if (in_valid[0]) begin
-      if (write_even)
-        bank_even[row_even] <= data_even;
-      if (write_odd)
-        bank_odd[row_odd] <= data_odd;
+      bank_first[tail] <= in_data[WIDTH-1:0];
+      if (in_valid[1])
+        bank_second[tail_next] <= in_data[2*WIDTH-1:WIDTH];
+    end
+  end
+
+  always_comb begin
+    in_second_next = in_second;
+    if (in_valid[0]) begin
+      in_second_next[tail] = 1'b0;
+      if (in_valid[1])
+        in_second_next[tail_next] = 1'b1;
     end
   end
 
   assign head_valid = (count != '0);
-  assign head_data  = head[0] ? bank_odd[head[SLOT_BITS-1:1]] : bank_even[head[SLOT_BITS-1:1]];
+  assign head_data  = head_second ? bank_second[head] : bank_first[head];
 
   // POINTERS
   logic [1:0]         write_count;
@@ -81,15 +71,19 @@ module toe_slice_ingress #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head     <= '0;
-      tail     <= '0;
-      count    <= '0;
-      in_space <= '0;
+      head        <= '0;
+      tail        <= '0;
+      count       <= '0;
+      in_space    <= '0;
+      in_second   <= '0;
+      head_second <= 1'b0;
     end else begin
-      head     <= head + SLOT_BITS'(pop);
-      tail     <= tail + SLOT_BITS'(write_count);
-      count    <= count_next;
-      in_space <= enable ? {free_next >= 2, free_next >= 1} : 2'b00;
+      head        <= head + SLOT_BITS'(pop);
+      in_second   <= in_second_next;
+      head_second <= pop ? in_second_next[head_next] : in_second_next[head];
+      tail        <= tail + SLOT_BITS'(write_count);
+      count       <= count_next;
+      in_space    <= enable ? {free_next >= 2, free_next >= 1} : 2'b00;
     end
   end
 
