@@ -89,9 +89,12 @@ Ports
 
 ``dw_ready`` is high every other cycle at most, because a descriptor is
 written into the queue in two 128-bit rows. That is 25 M posts per second,
-above the link's 18.75 M. A returned handle (``df``) is taken into a
-one-entry stage and looked up there in the next cycle, and ``rel_ready`` and
-``df_ready`` are low while it waits. ``hdl_valid``, ``hdl_empty``,
+above the link's 18.75 M. ``rel_ready`` is high while fewer than 15 release
+reads are open (accepted on ``rel`` and not yet returned on ``rd``), and
+nothing on ``df`` lowers it. A returned handle (``df``) is taken into a
+one-entry stage and looked up there in the first cycle in which no release
+record takes the lookup, and ``df_ready`` is low while the stage is full.
+``hdl_valid``, ``hdl_empty``,
 ``dw_ready``, ``df_ready``, ``rel_ready`` and ``rd_valid`` depend on registers
 only.
 
@@ -233,6 +236,14 @@ queue has entries. A handle that leaves a read or a rejected post without a
 queued write goes to the free list ahead of the deferred ones, because it
 holds ``rd_valid`` low while it waits and a deferred one holds nothing up
 until the queue is full.
+
+While a release read is open, only handles of completed reads enter the free
+list. Returned and deferred handles wait until no read is open, or until the
+deferred queue is full, which stops ``rd_valid`` itself. A returned handle in
+the free list's input register would otherwise hold the next read's own
+handle, and with it that read's ``rd`` transfer. Returned handles therefore
+never delay a release, and a reclaim burst during a run of releases only
+waits in the store, the arbiter and the slices' return queues.
 
 Where requests meet on one handle:
 

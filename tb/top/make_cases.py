@@ -294,7 +294,7 @@ def burst_posts(first, second):
 
 
 def worst_burst_case():
-    background = generated("fullload", 61, 9000)
+    background = generated("fullload", seed, 9000)
     spare = spare_counters(background)
     traffic = Directed(0x70000016)
     # Each burst: its POSTs one every 20 messages, then 100 messages later the
@@ -333,7 +333,7 @@ def one_bank_burst_case():
     entries or by fillers that wait on counters that are never incremented.
     The INCs come at full load as in top_s6_worst_burst, after a pause in
     which the POSTs' writes drain."""
-    background = generated("fullload", 61, 9000)
+    background = generated("fullload", seed, 9000)
     spare = spare_counters(background)
     traffic = Directed(0x70000017)
     injections = {}
@@ -1614,14 +1614,14 @@ def cancel_random_cases():
           "CANCELs mixed in about every 40 messages")
 
 
-def cancel_df_case():
+def cancel_df_case(seed=61, name="top_cancel_df"):
     """The eight worst bursts of top_s6_worst_burst, on its background, while reclaimed handles stream into
     the store's df return. Before the traffic one counter of each slice fills three ways of each bucket
     from 0 up, the buckets of the bursts left out, and the four are cancelled just ahead of the first
     burst. From then on every slice's scrub steps reclaim, three steps in four, until after the last
     burst. top_cancel_df_reads is the same stream with each CANCEL replaced by a READ of its counter, so
     the two differ only in the scrub steps and their reclaims."""
-    background = generated("fullload", 61, 9000)
+    background = generated("fullload", seed, 9000)
     messages = [line for line in background if line.split()[0] in ("INC", "POST", "READ")]
     spare = spare_counters(background)
     triggers = spare[:16]
@@ -1693,27 +1693,27 @@ def cancel_df_case():
             if record[0] == "REL":
                 released[record[1]] = released.get(record[1], 0) + 1
             elif record[0] == "CPL" and record[3] > 1:
-                raise ValueError("top_cancel_df: POST %d rejected with status %d" % (record[1], record[3]))
+                raise ValueError("%s: POST %d rejected with status %d" % (name, record[1], record[3]))
     if any(scrubber.holds for scrubber in engine.scrubbers):
-        raise ValueError("top_cancel_df: a CANCEL waited for hold steps")
+        raise ValueError("%s: a CANCEL waited for hold steps" % name)
     counts = []
     for burst in range(8):
         first, second = sent[triggers[2 * burst]], sent[triggers[2 * burst + 1]]
         if (released.get(first), released.get(second)) != (FANOUT_LIMIT_DEFAULT, FANOUT_LIMIT_DEFAULT):
-            raise ValueError("top_cancel_df: burst %d does not release two full fan-outs" % burst)
+            raise ValueError("%s: burst %d does not release two full fan-outs" % (name, burst))
         counts.append(sum(1 for sequence, _ in reclaims if first <= sequence < first + window))
     ends = [max((sequence for sequence, slice_index in reclaims if slice_index == number), default=-1)
             for number in range(4)]
     if min(counts) < 4 or min(ends) < max(sent.values()) + window:
-        raise ValueError("top_cancel_df: reclaims in the burst windows %s, last reclaim by slice %s"
-                         % (counts, ends))
+        raise ValueError("%s: reclaims in the burst windows %s, last reclaim by slice %s"
+                         % (name, counts, ends))
 
     about = ("full-load traffic with the eight bursts of top_s6_worst_burst, and %d commands of counters %s in "
              "the ways ahead of the scrubbers, " % (dead, " ".join(str(owner) for owner in owners)))
-    write("top_cancel_df", traffic.lines, about + "cancelled just ahead of the first burst; reclaims in the model in "
+    write(name, traffic.lines, about + "cancelled just ahead of the first burst; reclaims in the model in "
           "the %d messages from each burst's first trigger: %s" % (window, " ".join(map(str, counts))))
     twin = [line.replace("CANCEL", "READ", 1) if line.startswith("CANCEL") else line for line in traffic.lines]
-    write("top_cancel_df_reads", twin, about + "each read where top_cancel_df cancels it, so nothing is reclaimed")
+    write(name + "_reads", twin, about + "each read where %s cancels it, so nothing is reclaimed" % name)
 
 
 # The whole pre-trigger depth is read for the RECLAIM capture, the last one, because where a reclaim
@@ -1774,13 +1774,19 @@ def cancel_cases():
 def main(argv=None):
     global CASES
     parser = argparse.ArgumentParser(description="Write the top-level test cases")
-    parser.add_argument("--group", choices=["all", "release", "cancel"], default="all",
-                        help="release: the cases of release 1.0, cancel: the top_cancel cases")
+    parser.add_argument("--group", choices=["all", "release", "cancel", "df"], default="all",
+                        help="release: the cases of release 1.0, cancel: the top_cancel cases, "
+                        "df: top_cancel_df on the backgrounds of --seeds (not committed)")
+    parser.add_argument("--seeds", type=int, nargs="*", default=[], help="background seeds of the df group")
     parser.add_argument("--out", help="folder to write to instead of tests/cases")
     arguments = parser.parse_args(argv)
     if arguments.out:
         CASES = Path(arguments.out)
     CASES.mkdir(parents=True, exist_ok=True)
+    if arguments.group == "df":
+        for seed in arguments.seeds:
+            cancel_df_case(seed, "top_cancel_df_b%d" % seed)
+        return 0
     if arguments.group != "cancel":
         release_cases()
     if arguments.group != "release":

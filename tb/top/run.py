@@ -379,6 +379,18 @@ CASES["top_cancel_df_reads"] = dict(
 CANCEL_GROUP = [name for name in CASES if name.startswith("top_cancel_")]
 QUICK = list(CASES)
 
+# top_cancel_df and its twin on six more backgrounds, written into the build folder by make_cases.py
+DF_SEEDS = (63, 64, 65, 67, 68, 69)
+DF_CASES = BUILD / "df_cases"
+DF_GROUP = []
+for seed in DF_SEEDS:
+    for suffix, twin in (("", False), ("_reads", True)):
+        name = "top_cancel_df_b%d%s" % (seed, suffix)
+        CASES[name] = dict(CASES["top_cancel_df_reads" if twin else "top_cancel_df"],
+                           trf=name + ".trf", trf_path=DF_CASES / (name + ".trf"),
+                           about="top_cancel_df%s on background %d" % (suffix, seed))
+        DF_GROUP.append(name)
+
 # Planted faults: each run must fail, or the check it aims at is broken.
 FAULTS = [
     ("drop", "top_main", ["+fault=drop"], "a message left out of the accepted stream"),
@@ -896,7 +908,7 @@ def cancel_case_problems(case, log_text, figures):
 
 def one_bank_problems(case, log_text, figures):
     """Every burst of a one-bank case must have its released handles in one bank."""
-    trf = ROOT / "tests" / "cases" / case["trf"]
+    trf = case.get("trf_path") or ROOT / "tests" / "cases" / case["trf"]
     bursts = []
     for text in trf.read_text().splitlines():
         if text.startswith("# one-bank bursts:"):
@@ -1712,7 +1724,7 @@ def known_misses(path=None):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Top-level testbench runner")
     parser.add_argument("cases", nargs="*", help="case names (default: the CI set)")
-    parser.add_argument("--group", choices=["ci", "cancel"], default="ci", help="case group when no case is named")
+    parser.add_argument("--group", choices=["ci", "cancel", "df"], default="ci", help="case group when no case is named")
     parser.add_argument("--jobs", type=int, default=min(15, os.cpu_count() or 1))
     parser.add_argument("--list", action="store_true")
     parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for every case")
@@ -1744,7 +1756,10 @@ def main(argv=None):
         for name, case in CASES.items():
             print("%-26s %s" % (name, case["about"]))
         return 0
-    names = arguments.cases or (CANCEL_GROUP if arguments.group == "cancel" else QUICK)
+    names = arguments.cases or {"cancel": CANCEL_GROUP, "df": DF_GROUP}.get(arguments.group, QUICK)
+    if any(name in DF_GROUP for name in names):
+        subprocess.run([sys.executable, str(ROOT / "tb" / "top" / "make_cases.py"), "--group", "df", "--out",
+                        str(DF_CASES), "--seeds"] + [str(seed) for seed in DF_SEEDS], check=True)
     unknown = [name for name in names if name not in CASES]
     if unknown:
         print("unknown case: %s" % " ".join(unknown))

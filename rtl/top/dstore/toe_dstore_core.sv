@@ -170,11 +170,11 @@ module toe_dstore_core import toe_pkg::*; #(
   logic [WQ_BITS-1:0]     lookup_index;
   logic [WQ_BITS:0]       lookup_slot;
 
-  // A returned handle waiting in the stage has the lookup to itself, so
-  // that the port selection comes from a register.
-  assign rel_ready  = running && rel_allowed && !df_stage_valid;
+  // A release takes the lookup ahead of a returned handle, so that reclaims
+  // never hold a release. The returned handle waits in its stage.
+  assign rel_ready  = running && rel_allowed;
   assign rel_port   = rel_valid && rel_ready;
-  assign lookup_key = df_stage_valid ? df_stage_handle : rel_data[REL_HANDLE_LSB +: HANDLE_BITS];
+  assign lookup_key = rel_port ? rel_data[REL_HANDLE_LSB +: HANDLE_BITS] : df_stage_handle;
 
   // At most one entry matches, so the index is an OR of the matches.
   always_comb begin
@@ -236,19 +236,39 @@ module toe_dstore_core import toe_pkg::*; #(
   assign deferred_ready = (deferred_count != '0) && !still_queued(deferred_slot, queue_retired, queue_write);
   assign deferred_full  = (deferred_count >= (DEFERRED_BITS+1)'(DEFERRED - 1));
 
+  // Handles of completed reads wait in a queue of their own, so that a
+  // returned handle ahead of them in the free list's input register holds
+  // the queue and never rd_valid. A free-list operation takes at most four
+  // cycles with an allocation between, and read returns come at least
+  // three cycles apart, so two entries would do.
+  localparam int RD_HOLDS = 4;
+  logic [HANDLE_BITS-1:0] rd_hold_memory [RD_HOLDS];
+  logic [1:0]             rd_hold_head;
+  logic [1:0]             rd_hold_tail;
+  logic [2:0]             rd_hold_count;
   logic                   rd_hold_valid;
+  logic                   rd_hold_full;
   logic [HANDLE_BITS-1:0] rd_hold;
+
+  assign rd_hold_valid = rd_hold_count != '0;
+  assign rd_hold_full  = rd_hold_count == 3'(RD_HOLDS);
+  assign rd_hold       = rd_hold_memory[rd_hold_head];
   logic                   df_hold_valid;
   logic [HANDLE_BITS-1:0] df_hold;
 
   // The free list takes returns from a register, to keep the source
-  // selection out of its bitmap address path.
+  // selection out of its bitmap address path. Returned and deferred handles
+  // are loaded only while no read's data is waiting, so that a burst of
+  // buffered returns never finds the register taken. A full deferred queue
+  // stops the reads, so it lifts the rule.
   logic                   free_valid;
   logic                   free_ready;
   logic [HANDLE_BITS-1:0] free_handle;
   logic                   free_load;
+  logic                   read_waiting;
 
-  assign free_load = (!free_valid || free_ready) && (deferred_ready || rd_hold_valid || df_hold_valid);
+  assign free_load = (!free_valid || free_ready)
+                  && (rd_hold_valid || (!read_waiting && (deferred_ready || df_hold_valid)));
 
   always_ff @(posedge eng_clk) begin
     if (deferred_push)
@@ -280,15 +300,15 @@ module toe_dstore_core import toe_pkg::*; #(
 
   assign return_ready = (return_read != return_written);
   assign return_drop  = return_ready && (mode == DRAIN || (mode == RUN && drop_count != '0));
-  assign rd_valid     = running && return_ready && (drop_count == '0) && (record_count != '0) && !rd_hold_valid
-                     && !deferred_full;
+  assign read_waiting = running && return_ready && (drop_count == '0) && (record_count != '0) && !deferred_full;
+  assign rd_valid     = read_waiting && !rd_hold_full;
   assign rd_record    = record[REL_BITS-1:0];
   assign rd_data      = return_memory[return_read[3:0]];
   assign rd_fire      = rd_valid && rd_ready;
   assign rel_fire     = rel_port;
   assign df_ready     = running && !df_stage_valid;
   assign df_fire      = df_valid && df_ready;
-  assign df_lookup    = df_stage_valid && !df_hold_valid && !deferred_full && !(rd_valid && record_hit);
+  assign df_lookup    = df_stage_valid && !rel_port && !df_hold_valid && !deferred_full && !(rd_valid && record_hit);
 
   logic defer_rd;
   logic defer_df;
@@ -303,6 +323,8 @@ module toe_dstore_core import toe_pkg::*; #(
   end
 
   always_ff @(posedge eng_clk) begin
+    if (rd_fire && !defer_rd)
+      rd_hold_memory[rd_hold_tail] <= record_handle;
     if (rel_fire)
       request_memory[request_write[3:0]] <= {lookup_hit, lookup_slot, rel_data[REL_HANDLE_LSB +: HANDLE_BITS]};
     if (rel_fire)
@@ -333,8 +355,9 @@ module toe_dstore_core import toe_pkg::*; #(
       deferred_count  <= '0;
       free_valid      <= 1'b0;
       free_handle     <= '0;
-      rd_hold_valid   <= 1'b0;
-      rd_hold         <= '0;
+      rd_hold_head    <= '0;
+      rd_hold_tail    <= '0;
+      rd_hold_count   <= '0;
       df_hold_valid   <= 1'b0;
       df_hold         <= '0;
       df_stage_valid  <= 1'b0;
@@ -359,7 +382,7 @@ module toe_dstore_core import toe_pkg::*; #(
         free_valid  <= 1'b1;
         free_handle <= rd_hold_valid ? rd_hold : df_hold_valid ? df_hold : deferred_handle;
         if (rd_hold_valid)
-          rd_hold_valid <= 1'b0;
+          rd_hold_head <= rd_hold_head + 1'b1;
         else if (df_hold_valid)
           df_hold_valid <= 1'b0;
         else
@@ -369,10 +392,9 @@ module toe_dstore_core import toe_pkg::*; #(
         deferred_tail <= deferred_tail + 1'b1;
       deferred_count <= deferred_count + (DEFERRED_BITS+1)'(deferred_push)
                       - (DEFERRED_BITS+1)'(free_load && !rd_hold_valid && !df_hold_valid);
-      if (rd_fire && !defer_rd) begin
-        rd_hold_valid <= 1'b1;
-        rd_hold       <= record_handle;
-      end
+      if (rd_fire && !defer_rd)
+        rd_hold_tail <= rd_hold_tail + 1'b1;
+      rd_hold_count <= rd_hold_count + 3'(rd_fire && !defer_rd) - 3'(free_load && rd_hold_valid);
       if (df_fire) begin
         df_stage_valid  <= 1'b1;
         df_stage_handle <= df_handle;
@@ -417,7 +439,9 @@ module toe_dstore_core import toe_pkg::*; #(
           deferred_tail  <= '0;
           deferred_count <= '0;
           free_valid     <= 1'b0;
-          rd_hold_valid  <= 1'b0;
+          rd_hold_head   <= '0;
+          rd_hold_tail   <= '0;
+          rd_hold_count  <= '0;
           df_hold_valid  <= 1'b0;
           df_stage_valid <= 1'b0;
         end
