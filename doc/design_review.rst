@@ -465,10 +465,16 @@ section was then changed as below.
        ``top_cancel_df`` against ``top_cancel_df_reads`` (the same stream with
        READs for the CANCELs): 53 reclaimed handles on ``df`` in eight burst
        windows, worst release 1,512 ns against 1,472 ns, a difference that
-       reclaims dropped before ``df`` leave as it is, so it is step slots. On
-       six other backgrounds a reclaimed handle added up to 53 ns to a
-       burst's last release, above the budget's 35 ns margin at chain 16,
-       and the term is not bounded in the budget (open)
+       reclaims dropped before ``df`` leave as it is, so it is step slots.
+       A returned handle in the store took the lookup from a release and
+       could hold a read's own handle, which added up to 53 ns on six
+       backgrounds generated outside the repository, and 26 to 27 ns on three
+       of the seven ``run.py --group df`` cases against a copy that drops
+       reclaimed handles. The store now gives releases the lookup and queues the
+       handles of completed reads, so the term is gone: the
+       ``run.py --group df`` cases are within 14 ns either way of a copy that
+       drops reclaimed handles (bank order), and the store's unit test checks
+       ``rel_ready`` and the ``rd`` times with ``df`` streaming
    * - K5
      - Steps of more than one S6 cycle break the walk debt's cover: with row
        steps that refill, the hot slice runs at 0.914 of a message a cycle

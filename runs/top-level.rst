@@ -441,4 +441,82 @@ reached ``df`` inside the burst windows and the worst release was 1,512 ns
 against 1,472 ns without them. Reclaimed handles dropped before ``df`` in a
 copy of the RTL gave the same figure, so that difference is step slots. On
 six other backgrounds, generated outside the repository, a reclaimed handle
-added up to 53 ns to a burst's last release (review K4, open).
+added up to 53 ns to a burst's last release (review K4).
+
+Returned handles in the store
+-----------------------------
+
+A returned handle waited in the store's one-entry stage with the handle
+lookup to itself, so ``rel_ready`` was low for a cycle or more, and its
+free-list write could hold the handle of a completed read, which held
+``rd_valid`` for the next descriptor. Commit 73d2e1f gives a release record
+the lookup ahead of the stage, queues the handles of completed reads (four
+places) in front of the free list, and lets returned and deferred handles
+into the free list only while no read's data waits.
+
+The same bursts on six more backgrounds are written into the build folder by
+``make_cases.py --group df`` and run by ``run.py --group df``. Each case was
+also run on a copy of the RTL in which the store drops reclaimed handles at
+``df`` (``df_fire`` tied low), so that only the returns differ. Worst release
+at the pins, in ns, on the store of b667b62 and of 73d2e1f, each against its
+own copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - background
+     - b667b62
+     - dropped
+     - 73d2e1f
+     - dropped
+     - READ twin
+   * - 61 (``top_cancel_df``)
+     - 1,512
+     - 1,512
+     - 1,512
+     - 1,512
+     - 1,472
+   * - 63
+     - 1,525
+     - 1,498
+     - 1,498
+     - 1,498
+     - 1,498
+   * - 64
+     - 1,525
+     - 1,498
+     - 1,512
+     - 1,498
+     - 1,498
+   * - 65
+     - 1,512
+     - 1,512
+     - 1,512
+     - 1,512
+     - 1,485
+   * - 67
+     - 1,538
+     - 1,512
+     - 1,512
+     - 1,512
+     - 1,552
+   * - 68
+     - 1,472
+     - 1,485
+     - 1,485
+     - 1,485
+     - 1,472
+   * - 69
+     - 1,498
+     - 1,498
+     - 1,485
+     - 1,498
+     - 1,472
+
+Per release the two runs of one RTL differ by up to about 100 ns either way,
+because handles that come back change which handles, and so which banks,
+later POSTs take. The worst releases of 73d2e1f are within 14 ns of its copy
+either way, and the 26 to 27 ns of b667b62 on backgrounds 63, 64 and 67 are
+gone. The READ twins differ from the
+CANCEL cases by the scrub steps as well. Every case passed, with every
+record equal to the model.

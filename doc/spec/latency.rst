@@ -302,16 +302,19 @@ are queued before the store is free and the sum does not change. Behind
 other INC walks a step adds its cycles to a backlog that the budget covers
 only within the stated burst, as for the walks themselves.
 
-Reclaimed handles reach the store on ``df``. A handle in the store's return
-stage takes the lookup from a waiting release for a cycle, and its free-list
-write can hold a read's own returned handle, which holds the next
-descriptor. ``top_cancel_df`` measures no added latency on its worst
-release, but on six other backgrounds of the same bursts a reclaimed handle
-added up to 53 ns to a burst's last release. That is more than the 35 ns
-that the sum leaves at 5 and 16, and the budget has no bounded term for it,
-so with reclaims in flight the bound rests on the measured cases only
-(README, known issues). Giving release records the lookup ahead of returned
-handles would remove the term.
+Reclaimed handles reach the store on ``df`` and need no term of their own.
+A release record takes the store's handle lookup ahead of a returned handle,
+and the handles of completed reads wait in a queue of four in front of the
+free list, which a returned handle enters only while no read's data waits.
+Its free-list write then takes at most four cycles, with an allocation
+between, and at most two reads complete in that time, so a returned handle
+holds neither ``rel_ready`` nor ``rd_valid``. What remains is the order of
+the free list, which changes the banks that later POSTs take, and
+``T_store`` holds for any pattern of banks. ``top_cancel_df`` and the same
+bursts on six more backgrounds (``run.py --group df``) give each case's worst
+release within 14 ns either way of a copy of the RTL that drops reclaimed
+handles before the store. Before the store gave releases the lookup, three
+of the seven cases were 26 to 27 ns later than that copy.
 
 Hold steps come only ahead of a CANCEL that has no room, and every message
 behind the CANCEL in its slice waits for them. The bound is claimed only up
