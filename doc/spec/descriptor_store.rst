@@ -89,11 +89,15 @@ Ports
 
 ``dw_ready`` is high every other cycle at most, because a descriptor is
 written into the queue in two 128-bit rows. That is 25 M posts per second,
-above the link's 18.75 M. ``rel_ready`` is high while fewer than 15 release
-reads are open (accepted on ``rel`` and not yet returned on ``rd``), and
-nothing on ``df`` lowers it. A returned handle (``df``) is taken into a
-one-entry stage and looked up there in the first cycle in which no release
-record takes the lookup, and ``df_ready`` is low while the stage is full.
+above the link's 18.75 M. A release read is open from its ``rel`` transfer
+to its ``rd`` transfer. ``rel_ready`` is high while fewer than 15 reads are
+open, counted at the end of the previous cycle with that cycle's ``rd``
+transfer still open, and nothing on ``df`` lowers it. A returned handle
+(``df``) is taken into a one-entry stage and looked up there in a cycle in
+which no release record takes the lookup, the hold register behind the
+stage is empty, the deferred queue has room and ``rd`` offers no read that
+was served from the write queue. ``df_ready`` is low while the stage is
+full.
 ``hdl_valid``, ``hdl_empty``,
 ``dw_ready``, ``df_ready``, ``rel_ready`` and ``rd_valid`` depend on registers
 only.
@@ -237,13 +241,19 @@ queued write goes to the free list ahead of the deferred ones, because it
 holds ``rd_valid`` low while it waits and a deferred one holds nothing up
 until the queue is full.
 
-While a release read is open, only handles of completed reads enter the free
-list. Returned and deferred handles wait until no read is open, or until the
-deferred queue is full, which stops ``rd_valid`` itself. A returned handle in
-the free list's input register would otherwise hold the next read's own
-handle, and with it that read's ``rd`` transfer. Returned handles therefore
-never delay a release, and a reclaim burst during a run of releases only
-waits in the store, the arbiter and the slices' return queues.
+The handles of completed reads wait in a queue of four ahead of the free
+list, so that an allocation in progress holds that queue and not
+``rd_valid``. While a release read is open, only these handles enter the
+free list. Returned and deferred handles wait until no read is open, or
+until the deferred queue is full, which stops ``rd_valid`` itself. A
+returned handle taken into the free list between two reads would put the
+later read's handle behind it, and with allocations keeping the free list
+busy every later read of the run would stay a cycle behind. Returned handles
+therefore never delay a release. During a run of open reads they wait in the
+store, the arbiter and the slices' return queues of eight. A run of the
+stated burst lasts under 2 us (100 cycles), in which the hot slice takes at
+most 67 messages and so at most eight scrub steps, and another slice fewer,
+so no return queue fills at the stated rates.
 
 Where requests meet on one handle:
 

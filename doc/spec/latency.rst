@@ -304,17 +304,14 @@ only within the stated burst, as for the walks themselves.
 
 Reclaimed handles reach the store on ``df`` and need no term of their own.
 A release record takes the store's handle lookup ahead of a returned handle,
-and the handles of completed reads wait in a queue of four in front of the
-free list, which a returned handle enters only while no read's data waits.
-Its free-list write then takes at most four cycles, with an allocation
-between, and at most two reads complete in that time, so a returned handle
-holds neither ``rel_ready`` nor ``rd_valid``. What remains is the order of
-the free list, which changes the banks that later POSTs take, and
-``T_store`` holds for any pattern of banks. ``top_cancel_df`` and the same
-bursts on six more backgrounds (``run.py --group df``) give each case's worst
-release within 14 ns either way of a copy of the RTL that drops reclaimed
-handles before the store. Before the store gave releases the lookup, three
-of the seven cases were 26 to 27 ns later than that copy.
+and returned handles enter the free list only while no release read is open,
+so they hold neither ``rel_ready`` nor ``rd_valid`` (descriptor store,
+Read priority). What remains is the order of the free list, which changes
+the banks that later POSTs take, and ``T_store`` holds for any pattern of
+banks. ``top_cancel_df`` and the same bursts on six more backgrounds
+(``run.py --group df``) give each case's worst release equal to that of a
+copy of the RTL that drops reclaimed handles before the store. Before the
+change, three of the seven cases were 26 to 27 ns later than that copy.
 
 Hold steps come only ahead of a CANCEL that has no room, and every message
 behind the CANCEL in its slice waits for them. The bound is claimed only up

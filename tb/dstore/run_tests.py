@@ -15,7 +15,8 @@ RTL = ["rtl/engine/toe_pkg.sv", "rtl/top/dstore/toe_dstore_sync.sv", "rtl/top/ds
 BENCH = ["tb/dstore/oddrx1f_model.sv", "tb/models/ecp5/pdpw16kd.sv", "tb/models/sdram/sdram_model.sv",
          "tb/dstore/tb_dstore.sv"]
 TALLY = re.compile(r"^(?:[\w-]+: )?(\d+) passed, (\d+) failed", re.M)
-SUMMARY = re.compile(r"^(PASS|FAIL)|release wait|service|read-after-write|refresh inside|rotation:|SDRAM model:|random traffic:")
+SUMMARY = re.compile(r"^(PASS|FAIL)|release wait|service|read-after-write|refresh inside|rotation:|SDRAM model:|random traffic:"
+                     r"|ports with returned handles:|returns against releases")
 
 
 def run(command, log, timeout=1800):
@@ -48,28 +49,46 @@ def verdict(name, log, code):
     return passed, failed
 
 
-# Planted store faults: a copy of the controller with one change, run on seed
-# 1, must fail at least the named phases.
+# Planted store faults: a copy of the store with one line changed, run on
+# seed 1, must fail at least the named phases.
 PLANTED = [
-    ("second copy never read", (r"assign read_copy  = !bank_free\[request_handle\[1:0\]\];", "assign read_copy  = 1'b0;"),
+    ("second copy never read", "toe_dstore_sdram.sv",
+     (r"assign read_copy  = !bank_free\[request_handle\[1:0\]\];", "assign read_copy  = 1'b0;"),
      ["reads of handles in one bank back to back", "reads of one bank while posts are written take the other copy"]),
-    ("queue hit read from SDRAM after the first copy",
+    ("queue hit read from SDRAM after the first copy", "toe_dstore_sdram.sv",
      (r"assign request_from_queue = request_hit && !slot_ahead\[WQ_BITS\];",
       "assign request_from_queue = request_hit && !slot_ahead[WQ_BITS] && !(slot_ahead == '0 && write_copy);"),
      ["release of a handle whose second copy is still queued"]),
-    ("second copy in the first copy's row", (r"start_row    = \{start_copy, ", "start_row    = {1'b0, "),
+    ("second copy in the first copy's row", "toe_dstore_sdram.sv",
+     (r"start_row    = \{start_copy, ", "start_row    = {1'b0, "),
      ["reads of handles in one bank back to back"]),
+    ("rel_ready low while a returned handle is staged", "toe_dstore_core.sv",
+     (r"assign rel_ready  = running && rel_allowed;", "assign rel_ready  = running && rel_allowed && !df_stage_valid;"),
+     ["rel_ready and df_ready with returned handles streaming"]),
+    ("returned handles enter the free list while a read is open", "toe_dstore_core.sv",
+     (r"\(rd_hold_valid \|\| \(!reads_open && \(deferred_ready \|\| df_hold_valid\)\)\)",
+      "(rd_hold_valid || ((deferred_ready || df_hold_valid)))"),
+     ["returned handles never delay a release"]),
+    ("returned handles wait only while a read's data waits", "toe_dstore_core.sv",
+     (r"\(rd_hold_valid \|\| \(!reads_open && ", "(rd_hold_valid || (!read_waiting && "),
+     ["returned handles never delay a release while handles are taken"]),
+    # With returned handles kept out while reads are open, one held handle
+    # delays no release against its own run, so only the phase's check that
+    # its traffic reached 15 open reads fails.
+    ("one completed read's handle held at a time", "toe_dstore_core.sv",
+     (r"assign rd_valid     = read_waiting && !rd_hold_full;", "assign rd_valid     = read_waiting && !rd_hold_valid;"),
+     ["rel_ready and df_ready with returned handles streaming"]),
 ]
 
 
-def planted(build, name, substitution, phases):
+def planted(build, name, target, substitution, phases):
     """Return (passed, failed): one pass when the planted run fails the named phases."""
     folder = build / "planted" / re.sub(r"\W+", "_", name)
     folder.mkdir(parents=True, exist_ok=True)
     sources = []
     for path in RTL:
         source = ROOT / path
-        if path.endswith("toe_dstore_sdram.sv"):
+        if path.endswith(target):
             text, count = re.subn(substitution[0], substitution[1], source.read_text())
             if count != 1:
                 print(f"  planted {name}: substitution matched {count} times")
@@ -127,8 +146,8 @@ def main():
         p, f = verdict("four-state", log, code)
         passed, failed = passed + p, failed + f
 
-    for name, substitution, phases in PLANTED:
-        p, f = planted(build, name, substitution, phases)
+    for name, target, substitution, phases in PLANTED:
+        p, f = planted(build, name, target, substitution, phases)
         passed, failed = passed + p, failed + f
 
     log = build / "test_model_check.log"

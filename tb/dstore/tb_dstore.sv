@@ -153,10 +153,17 @@ module tb_dstore;
   int  forced_list [256];         // then these, in order
   int  forced_head     = 0;
   int  forced_count    = 0;
-  int  return_list [32];          // taken handles to return through df, in order
+  int  return_list [256];         // taken handles to return through df, in order
   int  return_head     = 0;
   int  return_count    = 0;
   logic closed         = 1'b0;    // ports must not accept
+  int  post_list [128];           // taken handles to post next, in order
+  logic [255:0] post_data [128];
+  int  post_head       = 0;
+  int  post_count      = 0;
+  logic stall_driven   = 1'b0;    // rd_ready from stall_pattern
+  logic stall_pattern [1024];
+  int  stall_index     = 0;
 
   // observations
   int  posts_done = 0;
@@ -175,6 +182,16 @@ module tb_dstore;
   logic read_logging = 1'b0;
   int   read_logged = 0;
   real  read_times [1024];
+
+  // cycles of a release run, counted from its first rel transfer
+  localparam int RUN_RELEASES = 96;
+  localparam int RETURNS      = 128;        // offered on df during the third run
+  localparam int ALIGNMENT    = 5000;       // eng periods in a whole number of mem periods
+  logic   run_logging  = 1'b0;
+  int     run_releases = 0;
+  int     run_reads    = 0;
+  longint run_first_release;
+  longint run_cycles [RUN_RELEASES];
 
   logic [1:0] take_mask = 2'b00;
   assign hdl_take = {hdl_valid[1] & take_mask[1] & hdl_valid[0] & take_mask[0], hdl_valid[0] & take_mask[0]};
@@ -259,11 +276,15 @@ module tb_dstore;
   end
 
   // ENGINE-SIDE DRIVER AND CHECKER
+  longint eng_cycles = 0;
+
   always @(posedge eng_clk) begin
     logic [255:0] data;
     logic [74:0]  record;
     int           pick;
     int           handle;
+
+    eng_cycles++;
 
     // handles offered must be free
     if (eng_rst_n) begin
@@ -315,6 +336,9 @@ module tb_dstore;
         owner[rel_data[REL_HANDLE_LSB +: 14]] = 3;
         releases_done++;
         last_release_time = $realtime;
+        if (run_logging && run_releases == 0)
+          run_first_release = eng_cycles;
+        run_releases++;
       end
 
       if (df_valid && df_ready) begin
@@ -339,6 +363,8 @@ module tb_dstore;
         last_read_time = $realtime;
         if (read_logging && read_logged < 1024)
           read_times[read_logged++] = $realtime;
+        if (run_logging && run_reads < RUN_RELEASES)
+          run_cycles[run_reads++] = eng_cycles - run_first_release;
       end
     end
 
@@ -351,7 +377,17 @@ module tb_dstore;
       // hold until taken
     end else begin
       dw_valid <= 1'b0;
-      if (taken_count > 0 && below(100) < post_percent) begin
+      if (post_head < post_count) begin
+        handle = post_list[post_head];
+        data   = post_data[post_head];
+        post_head++;
+        for (int i = 0; i < taken_count; i++)
+          if (taken_list[i] == handle)
+            taken_list[i] = taken_list[--taken_count];
+        dw_valid  <= 1'b1;
+        dw_handle <= 14'(handle);
+        dw_data   <= data;
+      end else if (taken_count > 0 && below(100) < post_percent) begin
         pick   = below(taken_count);
         handle = taken_list[pick];
         taken_list[pick] = taken_list[--taken_count];
@@ -420,7 +456,65 @@ module tb_dstore;
 
     take_mask[0] <= (taken_count < take_limit) && (below(100) < take_percent);
     take_mask[1] <= (taken_count + 1 < take_limit) && (below(100) < take_percent);
-    rd_ready     <= below(100) < ready_percent;
+    if (stall_driven) begin
+      rd_ready <= stall_pattern[stall_index % 1024];
+      stall_index++;
+    end else
+      rd_ready <= below(100) < ready_percent;
+  end
+
+  // RELEASE AND RETURN PORTS
+  // Sampled at the falling edge, where this cycle's valid and ready and the
+  // counts after the last edge's transfers are settled. rel_ready follows
+  // the open release reads alone. A returned handle sits in its stage from
+  // the cycle after its transfer, and the stage empties only after a cycle
+  // in which no release record took the lookup.
+  localparam int OPEN_READS = 15;
+  logic port_checking   = 1'b0;
+  logic rel_taken       = 1'b0;   // in the last cycle
+  logic rd_taken        = 1'b0;
+  logic df_taken        = 1'b0;
+  logic df_staged       = 1'b0;   // stage full in the last cycle
+  int   ready_lags      = 0;      // rel_ready low in the cycle after an rd transfer left 14 open
+  int   limit_cycles    = 0;      // rel_ready low with 15 open
+  int   contested       = 0;      // a release took the lookup with a handle staged
+  int   stage_waits     = 0;      // handle staged through a cycle without a release
+  int   lookups         = 0;
+
+  always @(negedge eng_clk) begin
+    int open;
+    if (port_checking) begin
+      open = expected_tail - expected_head;
+      if (open > OPEN_READS || (open == OPEN_READS && rel_ready))
+        fail($sformatf("rel_ready high or reads over the limit with %0d release reads open", open));
+      else if (open == OPEN_READS)
+        limit_cycles++;
+      else if (!rel_ready) begin
+        // The flag is a register that counts the rd transfer a cycle late.
+        if (open == OPEN_READS - 1 && rd_taken)
+          ready_lags++;
+        else
+          fail($sformatf("rel_ready low with %0d release reads open%s", open, df_staged ? ", returned handle staged" : ""));
+      end
+
+      if (df_taken && df_ready)
+        fail("df_ready high in the cycle after a returned handle was taken");
+      if (df_staged && df_ready) begin
+        lookups++;
+        if (rel_taken)
+          fail("returned handle looked up in a cycle in which a release record took the lookup");
+      end
+      if (df_staged && !df_ready && !rel_taken)
+        stage_waits++;
+
+      df_staged = (df_staged && !df_ready) || df_taken;
+      if (df_staged && rel_valid && rel_ready)
+        contested++;
+    end else
+      df_staged = 1'b0;
+    rel_taken = rel_valid && rel_ready;
+    rd_taken  = rd_valid && rd_ready;
+    df_taken  = df_valid && df_ready;
   end
 
   // SDRAM COMMAND LOG
@@ -620,6 +714,155 @@ module tb_dstore;
     mem_stop_request = 1'b0;
     cycles(10);
     @(posedge mem_clk); #1 mem_rst_n = 1'b1;
+  endtask
+
+  // RELEASE RUNS WITH AND WITHOUT RETURNED HANDLES
+  // The same 96 releases run three times, the third time with taken handles
+  // offered on df back to back. Both domains are reset before each run and
+  // released at one phase of the two clocks (5000 eng periods are exactly
+  // 10037 mem periods), and the store is given the same handles,
+  // descriptors, random numbers and rd stalls. The second run repeats the
+  // first without df and must match it cycle for cycle, which shows that
+  // the comparison with the third run is exact.
+  task automatic release_runs(input int run_take_percent, input int long_stall_percent, input string where);
+    int           order [RUN_RELEASES];
+    logic [255:0] descriptor [RUN_RELEASES];
+    int           handles [3][RUN_RELEASES + RETURNS];
+    longint       cycles_of [3][RUN_RELEASES];
+    real          start_time [3];
+    logic [63:0]  run_random;
+    int           returned;
+    int           df_gaps;
+    int           later;
+    int           earlier;
+    int           first_later;
+    int           gap;
+    int           limit;
+    int           swap;
+
+    // one draw of descriptors, release order and stalls
+    for (int i = 0; i < RUN_RELEASES; i++) begin
+      for (int w = 0; w < 8; w++)
+        descriptor[i][32*w +: 32] = random32();
+      order[i] = i;
+    end
+    for (int i = RUN_RELEASES - 1; i > 0; i--) begin
+      gap = below(i + 1);
+      swap = order[i]; order[i] = order[gap]; order[gap] = swap;
+    end
+    for (int i = 0; i < 1024; ) begin
+      gap = 1 + below(16);
+      for (int j = 0; j < gap && i < 1024; j++)
+        stall_pattern[i++] = 1'b1;
+      gap = (below(100) < long_stall_percent) ? 20 + below(40) : 1 + below(3);
+      for (int j = 0; j < gap && i < 1024; j++)
+        stall_pattern[i++] = 1'b0;
+    end
+    run_random = random_state;
+
+    returned = 0;
+    df_gaps = 0;
+    for (int run = 0; run < 3; run++) begin
+      quiet();
+      ready_percent = 100;
+      settle(where);
+
+      // both domains reset, released at one phase of the clocks
+      // The stop starts 3 us ahead, because the SDRAM gets no refresh while
+      // the mem side is stopped.
+      while (eng_cycles % ALIGNMENT != ALIGNMENT - 150) @(negedge eng_clk);
+      mem_stop_request = 1'b1;
+      while (!mem_stopped) @(posedge mem_clk);
+      #(3.3) mem_rst_n = 1'b0;
+      @(negedge eng_clk) eng_rst_n = 1'b0;
+      forget_all();
+      cycles(10);
+      mem_stop_request = 1'b0;
+      while (eng_cycles % ALIGNMENT != 0) @(negedge eng_clk);
+      start_time[run] = $realtime;
+      random_state = run_random;
+      @(posedge mem_clk); #1 mem_rst_n = 1'b1;
+      @(posedge eng_clk); #1 eng_rst_n = 1'b1;
+      wait_running(where);
+
+      // the same handles and descriptors
+      take_percent = 100; take_limit = RUN_RELEASES + RETURNS;
+      while (taken_count < RUN_RELEASES + RETURNS) @(negedge eng_clk);
+      take_percent = 0;
+      for (int i = 0; i < RUN_RELEASES + RETURNS; i++)
+        handles[run][i] = taken_list[i];
+      for (int i = 0; i < RUN_RELEASES; i++) begin
+        post_list[i] = handles[run][i];
+        post_data[i] = descriptor[i];
+      end
+      post_head = 0; post_count = RUN_RELEASES;
+      while (post_head < post_count) @(negedge eng_clk);
+      post_count = 0; post_head = 0;
+      settle(where);
+      pending_count = 0;
+      cycles(100);
+
+      // the run
+      for (int i = 0; i < RUN_RELEASES; i++)
+        forced_list[i] = handles[run][order[i]];
+      for (int i = 0; i < RETURNS; i++)
+        return_list[i] = handles[run][RUN_RELEASES + i];
+      run_releases = 0; run_reads = 0; run_logging = 1'b1;
+      stall_index = 0; stall_driven = 1'b1;
+      port_checking = 1'b1;
+      take_percent = run_take_percent; take_limit = 16384;
+      forced_head = 0; forced_count = RUN_RELEASES;
+      return_head = 0; return_count = (run == 2) ? RETURNS : 0;
+      limit = 0;
+      while (run_reads < RUN_RELEASES && limit < 20000) begin
+        @(negedge eng_clk);
+        if (run == 2 && run_releases > 0 && !df_valid)
+          df_gaps++;
+        limit++;
+      end
+      if (run == 2)
+        returned = return_head;
+      run_logging = 1'b0; stall_driven = 1'b0; port_checking = 1'b0;
+      take_percent = 0; forced_count = 0;
+      for (int i = 0; i < RUN_RELEASES; i++)
+        cycles_of[run][i] = run_cycles[i];
+      if (run_reads < RUN_RELEASES)
+        fail($sformatf("%s: %0d of %0d reads returned", where, run_reads, RUN_RELEASES));
+      while (return_head < return_count) @(negedge eng_clk);
+      return_count = 0; return_head = 0;
+      quiet();
+      settle(where);
+    end
+
+    // the comparison holds only if every run started from one state
+    for (int run = 1; run < 3; run++) begin
+      if (longint'(1000.0 * (start_time[run] - start_time[0])) % 10000 != 0)
+        fail($sformatf("%s: runs started %.3f ns apart, not a whole number of mem periods", where, start_time[run] - start_time[0]));
+      for (int i = 0; i < RUN_RELEASES + RETURNS; i++)
+        if (handles[run][i] != handles[0][i])
+          fail($sformatf("%s: handle %0d of run %0d is %0d, the first run took %0d", where, i, run, handles[run][i], handles[0][i]));
+    end
+    for (int i = 0; i < RUN_RELEASES; i++)
+      if (cycles_of[1][i] != cycles_of[0][i])
+        fail($sformatf("%s: read %0d returned %0d cycles after the first release in the repeat, %0d in the first run",
+                       where, i, cycles_of[1][i], cycles_of[0][i]));
+
+    later = 0; earlier = 0; first_later = -1;
+    for (int i = 0; i < RUN_RELEASES; i++)
+      if (cycles_of[2][i] > cycles_of[0][i]) begin
+        if (later++ == 0)
+          first_later = i;
+      end else if (cycles_of[2][i] < cycles_of[0][i])
+        earlier++;
+    if (later > 0)
+      fail($sformatf("%s: %0d reads later with df traffic, the first read %0d (handle %0d) %0d cycles after the first release against %0d",
+                     where, later, first_later, handles[0][order[first_later]], cycles_of[2][first_later], cycles_of[0][first_later]));
+    $display("%s: %0d reads in %0d cycles without df traffic and %0d with it, %0d returned handles accepted on df, %0d reads later, %0d earlier",
+             where, RUN_RELEASES, cycles_of[0][RUN_RELEASES-1], cycles_of[2][RUN_RELEASES-1], returned, later, earlier);
+    if (df_gaps != 0)
+      fail($sformatf("%s: df idle for %0d cycles of the run", where, df_gaps));
+    if (returned < 1 || contested < 4 || limit_cycles < 4)
+      fail($sformatf("%s: too little df traffic or too few reads open to test the order", where));
   endtask
 
   // PHASES
@@ -1257,6 +1500,46 @@ module tb_dstore;
         settle("rotation");
       end
       phase_result("consecutive handles rotate over the banks");
+
+      // 19. release and return ports with returned handles streaming
+      // Random traffic with most taken and posted handles rejected, and long
+      // rd stalls that fill the 15 open reads.
+      begin
+        ready_lags = 0; limit_cycles = 0; contested = 0; stage_waits = 0; lookups = 0;
+        take_percent = 80; take_limit = 64; post_percent = 60; release_percent = 80; reject_percent = 40;
+        pending_floor = 4;
+        port_checking = 1'b1;
+        for (int round = 0; round < 6; round++) begin
+          reject_taken = round[0];
+          ready_percent = 100;
+          cycles(300);
+          ready_percent = 5;
+          cycles(200);
+        end
+        port_checking = 1'b0;
+        quiet();
+        reject_taken = 1'b0; pending_floor = 0; ready_percent = 100;
+        settle("ports with returned handles");
+        $display("ports with returned handles: %0d lookups, %0d cycles with a release ahead of a staged handle, %0d cycles at %0d open reads, %0d cycles of rel_ready lagging an rd transfer, %0d cycles of a staged handle not looked up with the lookup free",
+                 lookups, contested, limit_cycles, OPEN_READS, ready_lags, stage_waits);
+        if (lookups < 50 || contested < 10 || limit_cycles < 10)
+          fail("returned handles never met releases at the open-read limit");
+      end
+      phase_result("rel_ready and df_ready with returned handles streaming");
+
+      // 20. returned handles never delay a release
+      // Once with the free list serving only returns, where long rd stalls
+      // end in bursts of reads, and once with handles taken throughout and
+      // short stalls, where every free-list slot is contested.
+      ready_lags = 0; limit_cycles = 0; contested = 0; stage_waits = 0; lookups = 0;
+      release_runs(0, 30, "returns against releases");
+      release_runs(100, 0, "returns against releases, handles taken");
+      phase_result("returned handles never delay a release");
+
+      // 21. the same with handles taken and long rd stalls
+      for (int draw = 0; draw < 3; draw++)
+        release_runs(100, 30, "returns against releases, handles taken, long stalls");
+      phase_result("returned handles never delay a release while handles are taken");
     end
 
     // model verdict and read choice

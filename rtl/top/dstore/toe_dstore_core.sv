@@ -236,11 +236,8 @@ module toe_dstore_core import toe_pkg::*; #(
   assign deferred_ready = (deferred_count != '0) && !still_queued(deferred_slot, queue_retired, queue_write);
   assign deferred_full  = (deferred_count >= (DEFERRED_BITS+1)'(DEFERRED - 1));
 
-  // Handles of completed reads wait in a queue of their own, so that a
-  // returned handle ahead of them in the free list's input register holds
-  // the queue and never rd_valid. A free-list operation takes at most four
-  // cycles with an allocation between, and read returns come at least
-  // three cycles apart, so two entries would do.
+  // Handles of completed reads wait in a queue of their own, so that an
+  // allocation in the free list holds the queue and not rd_valid.
   localparam int RD_HOLDS = 4;
   logic [HANDLE_BITS-1:0] rd_hold_memory [RD_HOLDS];
   logic [1:0]             rd_hold_head;
@@ -258,17 +255,19 @@ module toe_dstore_core import toe_pkg::*; #(
 
   // The free list takes returns from a register, to keep the source
   // selection out of its bitmap address path. Returned and deferred handles
-  // are loaded only while no read's data is waiting, so that a burst of
-  // buffered returns never finds the register taken. A full deferred queue
-  // stops the reads, so it lifts the rule.
+  // are loaded only while no release read is open, because one of them in
+  // the register, with allocations keeping the free list busy, puts every
+  // later read's handle a cycle behind. A full deferred queue stops the
+  // reads, so it lifts the rule.
   logic                   free_valid;
   logic                   free_ready;
   logic [HANDLE_BITS-1:0] free_handle;
   logic                   free_load;
+  logic                   reads_open;
   logic                   read_waiting;
 
   assign free_load = (!free_valid || free_ready)
-                  && (rd_hold_valid || (!read_waiting && (deferred_ready || df_hold_valid)));
+                  && (rd_hold_valid || (!reads_open && (deferred_ready || df_hold_valid)));
 
   always_ff @(posedge eng_clk) begin
     if (deferred_push)
@@ -300,6 +299,7 @@ module toe_dstore_core import toe_pkg::*; #(
 
   assign return_ready = (return_read != return_written);
   assign return_drop  = return_ready && (mode == DRAIN || (mode == RUN && drop_count != '0));
+  assign reads_open   = (record_count != '0) && !deferred_full;
   assign read_waiting = running && return_ready && (drop_count == '0) && (record_count != '0) && !deferred_full;
   assign rd_valid     = read_waiting && !rd_hold_full;
   assign rd_record    = record[REL_BITS-1:0];
