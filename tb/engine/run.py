@@ -48,10 +48,11 @@ INJECTIONS = {
     "trace_lost": "lost a lane 1 trace record",
     "trace_handle": "names handle",
 }
-# The release horizon check reads the slices' stages by name, so it runs in
-# Verilator on the RTL only.
+# The release horizon and S6 fill checks read the slices' stages by name, so
+# they run in Verilator on the RTL only.
 RTL_INJECTIONS = {
     "horizon_ahead": "release horizon",
+    "fill_first": "pending step in the first S6 cycle",
 }
 FOUR_STATE_INJECTIONS = {
     "x_control": "unknown control output",

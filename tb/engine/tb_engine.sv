@@ -1015,6 +1015,17 @@ module tb_engine;
     end
   end
 
+  // ONE FILL IN S6
+  // S5's way changes and the walker's refill share one fill in S6, which is
+  // exact only while the walker's pending step never falls in the first S6
+  // cycle.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_fill_check
+    always @(posedge eng_clk)
+      if (started && rst_n && !finished && !reset_request && dut.g_slice[slice].slice_unit.pending_valid
+          && ((dut.g_slice[slice].slice_unit.s6_phase == 2'd0) != (inject == "fill_first")))
+        fail($sformatf("slice %0d walker's pending step in the first S6 cycle", slice));
+  end
+
   // RETURN QUEUE HIGH-WATER MARK
   for (genvar slice = 0; slice < 4; slice++) begin : g_return_high
     always @(posedge eng_clk)
