@@ -470,11 +470,11 @@ section was then changed as below.
        could hold a read's own handle, which added up to 53 ns on six
        backgrounds generated outside the repository, and 26 to 27 ns on three
        of the seven ``run.py --group df`` cases against a copy that drops
-       reclaimed handles. The store now gives releases the lookup and queues the
-       handles of completed reads, so the term is gone: the
-       ``run.py --group df`` cases are within 14 ns either way of a copy that
-       drops reclaimed handles (bank order), and the store's unit test checks
-       ``rel_ready`` and the ``rd`` times with ``df`` streaming
+       reclaimed handles. The store now gives releases the lookup and takes
+       returned handles into the free list only while no read is open, so
+       the term is gone: each ``run.py --group df`` case's worst release
+       equals that of the dropping copy, and the store's unit test checks
+       ``rel_ready``, the lookup and the ``rd`` times with ``df`` streaming
    * - K5
      - Steps of more than one S6 cycle break the walk debt's cover: with row
        steps that refill, the hot slice runs at 0.914 of a message a cycle

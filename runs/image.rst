@@ -47,10 +47,41 @@ each synthesized anew with some files taken back to 99f51e9:
 So the slice and arbiter changes are not the cause, and the register file,
 trace and top-level changes of becc6f4 are (the CANCEL, removed and hold
 step counts with their registered hold pulses, the CANCEL opcode in the
-numbered count, and the trace store mask's new reset value). Which of them
-stops the legaliser has not been narrowed further. The image of the final RTL is
-therefore not closed, and this release has no new crossing or by-unit
-table, placement picture or bitstream of it.
+numbered count, and the trace store mask's new reset value).
+
+Three more copies of 9edafb5, each with one of those changes taken out and
+synthesized anew, were placed on seed 1 beside the unchanged commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - LUT4 in synthesis
+     - strict legalisation
+   * - 9edafb5 unchanged
+     - 54,207
+     - still running after 46 minutes
+   * - trace store mask reset to 0x43FE
+     - 54,207
+     - still running (the placement before it was the same to the last
+       digit of its wirelength)
+   * - CANCEL and removed counts tied to zero
+     - 53,947
+     - still running after 46 minutes
+   * - hold step count tied to zero
+     - 53,702
+     - ended, then routed in 2,232 s with every clock met (eng_clk
+       50.09 MHz)
+
+Taking out the hold step count also took 505 LUT4 out of synthesis, far
+more than its 32-bit count, so these copies do not single out a cell. The
+legaliser in nextpnr 0.11 looks for a free legal site in a growing radius
+around each cell's place and rips up other cells only rarely, so it can run
+without end when the cells around a region are packed to their limit.
+Which region was packed was not measured, and the floorplan was not
+changed. The slice change of 286f9aa (one fill in S6, one ingress
+bank per lane) took about 1,100 LUT4 out of each slice, and its image is
+the next record.
 
 Cancel RTL, commit 99f51e9
 --------------------------

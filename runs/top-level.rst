@@ -449,17 +449,21 @@ Returned handles in the store
 A returned handle waited in the store's one-entry stage with the handle
 lookup to itself, so ``rel_ready`` was low for a cycle or more, and its
 free-list write could hold the handle of a completed read, which held
-``rd_valid`` for the next descriptor. Commit 73d2e1f gives a release record
-the lookup ahead of the stage, queues the handles of completed reads (four
-places) in front of the free list, and lets returned and deferred handles
-into the free list only while no read's data waits.
+``rd_valid`` for the next descriptor. Commit 73d2e1f gave a release record
+the lookup ahead of the stage, queued the handles of completed reads (four
+places) in front of the free list, and let returned and deferred handles
+into the free list only while no read's data waited. The store's unit test
+then showed, with handles taken throughout a run of releases, that a
+returned handle taken between two reads kept every later read of the run a
+cycle behind (85 of 96 reads on seed 1). Commit fa2aa75 lets returned and
+deferred handles in only while no release read is open, which passes the
+unit test on every seed.
 
 The same bursts on six more backgrounds are written into the build folder by
 ``make_cases.py --group df`` and run by ``run.py --group df``. Each case was
 also run on a copy of the RTL in which the store drops reclaimed handles at
 ``df`` (``df_fire`` tied low), so that only the returns differ. Worst release
-at the pins, in ns, on the store of b667b62 and of 73d2e1f, each against its
-own copy:
+at the pins, in ns, each store against its own dropping copy:
 
 .. list-table::
    :header-rows: 1
@@ -469,8 +473,12 @@ own copy:
      - dropped
      - 73d2e1f
      - dropped
+     - fa2aa75
+     - dropped
      - READ twin
    * - 61 (``top_cancel_df``)
+     - 1,512
+     - 1,512
      - 1,512
      - 1,512
      - 1,512
@@ -482,13 +490,19 @@ own copy:
      - 1,498
      - 1,498
      - 1,498
+     - 1,498
+     - 1,498
    * - 64
      - 1,525
      - 1,498
      - 1,512
      - 1,498
      - 1,498
+     - 1,498
+     - 1,498
    * - 65
+     - 1,512
+     - 1,512
      - 1,512
      - 1,512
      - 1,512
@@ -499,9 +513,13 @@ own copy:
      - 1,512
      - 1,512
      - 1,512
+     - 1,512
+     - 1,512
      - 1,552
    * - 68
      - 1,472
+     - 1,485
+     - 1,485
      - 1,485
      - 1,485
      - 1,485
@@ -511,12 +529,14 @@ own copy:
      - 1,498
      - 1,485
      - 1,498
+     - 1,498
+     - 1,498
      - 1,472
 
 Per release the two runs of one RTL differ by up to about 100 ns either way,
 because handles that come back change which handles, and so which banks,
-later POSTs take. The worst releases of 73d2e1f are within 14 ns of its copy
-either way, and the 26 to 27 ns of b667b62 on backgrounds 63, 64 and 67 are
-gone. The READ twins differ from the
-CANCEL cases by the scrub steps as well. Every case passed, with every
-record equal to the model.
+later POSTs take. The worst releases of fa2aa75 equal those of its copy on
+all seven backgrounds. Those of b667b62 were 26 to 27 ns later on
+backgrounds 63, 64 and 67, and those of 73d2e1f within 14 ns either way.
+The READ twins differ from the CANCEL cases by the scrub steps as well.
+Every case passed, with every record equal to the model.
