@@ -62,9 +62,11 @@ PLANTED = [
     ("second copy in the first copy's row", "toe_dstore_sdram.sv",
      (r"start_row    = \{start_copy, ", "start_row    = {1'b0, "),
      ["reads of handles in one bank back to back"]),
+    # The staged handle then waits for the release and the release for the
+    # handle, so the store stops in the first phase with a returned handle.
     ("rel_ready low while a returned handle is staged", "toe_dstore_core.sv",
      (r"assign rel_ready  = running && rel_allowed;", "assign rel_ready  = running && rel_allowed && !df_stage_valid;"),
-     ["rel_ready and df_ready with returned handles streaming"]),
+     ["random posts, releases and rejects with stalls"]),
     ("returned handles enter the free list while a read is open", "toe_dstore_core.sv",
      (r"\(rd_hold_valid \|\| \(!reads_open && \(deferred_ready \|\| df_hold_valid\)\)\)",
       "(rd_hold_valid || ((deferred_ready || df_hold_valid)))"),

@@ -171,10 +171,15 @@ module toe_dstore_core import toe_pkg::*; #(
   logic [WQ_BITS:0]       lookup_slot;
 
   // A release takes the lookup ahead of a returned handle, so that reclaims
-  // never hold a release. The returned handle waits in its stage.
+  // never hold a release. The key select leaves out running, which lies on
+  // a long path from the mode register, so outside RUN a returned handle
+  // also waits for an offered release.
+  logic rel_lookup;
+
   assign rel_ready  = running && rel_allowed;
   assign rel_port   = rel_valid && rel_ready;
-  assign lookup_key = rel_port ? rel_data[REL_HANDLE_LSB +: HANDLE_BITS] : df_stage_handle;
+  assign rel_lookup = rel_valid && rel_allowed;
+  assign lookup_key = rel_lookup ? rel_data[REL_HANDLE_LSB +: HANDLE_BITS] : df_stage_handle;
 
   // At most one entry matches, so the index is an OR of the matches.
   always_comb begin
@@ -308,7 +313,7 @@ module toe_dstore_core import toe_pkg::*; #(
   assign rel_fire     = rel_port;
   assign df_ready     = running && !df_stage_valid;
   assign df_fire      = df_valid && df_ready;
-  assign df_lookup    = df_stage_valid && !rel_port && !df_hold_valid && !deferred_full && !(rd_valid && record_hit);
+  assign df_lookup    = df_stage_valid && !rel_lookup && !df_hold_valid && !deferred_full && !(rd_valid && record_hit);
 
   logic defer_rd;
   logic defer_df;
