@@ -94,10 +94,10 @@ to its ``rd`` transfer. ``rel_ready`` is high while fewer than 15 reads are
 open, counted at the end of the previous cycle with that cycle's ``rd``
 transfer still open, and nothing on ``df`` lowers it. A returned handle
 (``df``) is taken into a one-entry stage and looked up there in a cycle in
-which no release record takes the lookup, the hold register behind the
-stage is empty, the deferred queue has room and ``rd`` offers no read that
-was served from the write queue. ``df_ready`` is low while the stage is
-full.
+which no release record is offered while fewer than 15 reads are open
+(counted as for ``rel_ready``), the hold register behind the stage is
+empty, the deferred queue has room and ``rd`` offers no read that was
+served from the write queue. ``df_ready`` is low while the stage is full.
 ``hdl_valid``, ``hdl_empty``,
 ``dw_ready``, ``df_ready``, ``rel_ready`` and ``rd_valid`` depend on registers
 only.
