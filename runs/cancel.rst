@@ -97,6 +97,11 @@ above.
      - 4,001 (+6.4%)
      - 32
      - 68.45, 78.33, 72.38, 72.12
+   * - 286f9aa (one fill in S6, one ingress bank per lane), clean clone
+     - 10,673 (+0.3%)
+     - 4,010 (+6.6%)
+     - 32
+     - 74.97, 76.51, 77.34, 74.32
 
 The row of 9fe6c8d met the bar in all three counts and 67 MHz on every seed::
 
@@ -131,6 +136,44 @@ earlier form of the rule (a one-bit flag) gave 9,684. Folding the RECLAIM
 record into the lane 0 field multiplexers gave 9,654, so it was not kept.
 The growth in LUT4 is therefore within the spread of the bar on either
 side, and at the release RTL it is over it (README, known issues).
+
+The slice of 286f9aa meets the bar in all three counts and 67 MHz on every
+seed, in a clean clone of fa2aa75 (same slice RTL) with ``build/`` empty::
+
+    luts 10673
+    ffs 4010
+    lutram 224
+    brams 32
+    synth LUT4 8533 CCU2C 298 TRELLIS_DPR16X4 224 TRELLIS_FF 4010 DP16KD 19 PDPW16KD 13
+    slice-ooc: every seed met its target
+
+Two changes made it, neither of which changes a port of the slice in any
+cycle:
+
+- S6 applied S5's way changes in its first cycle and the walker's refill in
+  a later one through two copies of the fill logic, chained. The walker's
+  pending step is set only in the cycle after a step cycle, in which the
+  message cannot finish, so it never falls in the first S6 cycle, and one
+  fill with a select in front of it does both. That took 1,025 LUT4 out of
+  synthesis. The engine testbench now fails any case in which a pending
+  step meets the first S6 cycle, and an injected fault shows the check fire.
+- The ingress FIFO kept its slots in two banks by slot parity, so both
+  lanes' 140-bit words were steered to the bank of their slot. Each lane now
+  writes a bank of its own at its own slot, and a flag a slot says which
+  bank holds it (393 LUT4, 9 flip-flops, no more LUT RAM cells).
+
+Before the change the two slices were run side by side in a copy of the
+engine over the quick and full engine regressions, every control output and
+every valid data field compared in every cycle from the first reset (about
+204 million slice cycles, no difference; a planted fill fault was reported).
+That copy is not kept in the repository.
+
+In the image's by-unit table of a72a026 (the specification's Resources by
+unit) the four slices take 38,254 LUT4, 15,689 flip-flops and 128 block
+RAMs, which is 9,564 LUT4 (-1.7%), 3,922 flip-flops (+6.8%) and 32 block
+RAMs (+6.7%) a slice against release 1.0's row. The attribution by cell name
+moves LUT4 between the slices and the router: the netlist of fa2aa75, whose
+RTL differs only in the store, gave 9,794 LUT4 a slice (+0.7%).
 
 What moved the figures:
 

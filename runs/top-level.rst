@@ -457,7 +457,11 @@ then showed, with handles taken throughout a run of releases, that a
 returned handle taken between two reads kept every later read of the run a
 cycle behind (85 of 96 reads on seed 1). Commit fa2aa75 lets returned and
 deferred handles in only while no release read is open, which passes the
-unit test on every seed.
+unit test on every seed. Its key select ran through ``running`` from the
+mode register, and ``dstore-ooc`` missed 67 MHz on eng_clk (66.08 MHz), so
+a72a026 selects the key by an offered release with room for its read
+(73.84 MHz). Every case and copy below gave the same figures at a72a026 as
+at fa2aa75.
 
 The same bursts on six more backgrounds are written into the build folder by
 ``make_cases.py --group df`` and run by ``run.py --group df``. Each case was
@@ -535,8 +539,8 @@ at the pins, in ns, each store against its own dropping copy:
 
 Per release the two runs of one RTL differ by up to about 100 ns either way,
 because handles that come back change which handles, and so which banks,
-later POSTs take. The worst releases of fa2aa75 equal those of its copy on
-all seven backgrounds. Those of b667b62 were 26 to 27 ns later on
+later POSTs take. The worst releases of fa2aa75 and a72a026 equal those of
+their copies on all seven backgrounds. Those of b667b62 were 26 to 27 ns later on
 backgrounds 63, 64 and 67, and those of 73d2e1f within 14 ns either way.
 The READ twins differ from the CANCEL cases by the scrub steps as well.
 Every case passed, with every record equal to the model.
