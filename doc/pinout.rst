@@ -230,7 +230,7 @@ placement and gives nextpnr these regions (tile coordinates, inclusive):
      - every other block RAM: link, store, register file, trace capture
    * - core
      - 16 to 110
-     - 31 to 61
+     - 28 to 64
      - every other eng_clk flip-flop: router, arbiter, the link's engine
        side, egress merge, register file, trace capture
    * - store_core
@@ -267,6 +267,11 @@ transmit queue and the transmit FIFO take the band's right half. On four
 seeds of commit 56d5e43 every clock is met and eng_clk reaches 53.33 to
 55.12 MHz (runs/image.rst). The earlier bands are in
 runs/floorplan-history.rst.
+
+The core region reaches three rows into each slice band, to rows 28 and 64.
+Held to the band, the static placer's strict legalisation of every netlist
+from commit 9edafb5 on ran without end, and the cell that it could not place
+was not found (runs/image.rst).
 
 Slice cells are found by name (``engine.g_slice[k]``), the others by the
 clock of their flip-flop. An eng_clk flip-flop without a clock enable whose

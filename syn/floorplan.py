@@ -29,12 +29,18 @@ import re
 # congestion maps of commit 6ada8a1 put three quarters of the overused wires
 # in the core band's right half and the bottom of slice 1. With the core band
 # at rows 31 to 61 every band is filled to 59 to 67% of its LUT sites.
+#
+# The core region reaches three rows into each slice band. Held to rows 31
+# to 61, the static placer's strict legalisation of every netlist from
+# commit 9edafb5 on ran without end, on every seed tried, and it ended at
+# once without the core region or with these rows. The cell it could not
+# place was not found.
 REGIONS = [
     ("slice0", 1, 1, 61, 30),
     ("slice1", 62, 1, 125, 30),
     ("slice2", 1, 62, 61, 94),
     ("slice3", 62, 62, 125, 94),
-    ("core", 16, 31, 110, 61),
+    ("core", 16, 28, 110, 64),
     ("store_core", 16, 31, 62, 61),
     ("transmit_core", 63, 31, 110, 61),
     ("receive", 1, 12, 24, 90),
