@@ -14,6 +14,74 @@ clock's period.
 Results
 -------
 
+Cancel RTL with the wider core region, commit f2fb85b
+-----------------------------------------------------
+
+``make -k image-plot`` in a clean clone of f2fb85b (the RTL of a72a026, the
+core region at rows 28 to 64) synthesized 67,791 TRELLIS_COMB cells (81.1%),
+28,453 flip-flops and 158 block RAMs. Every seed passed the strict
+legalisation and routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - eng_clk (50)
+     - mem_clk (100)
+     - rx_sclk (150)
+     - tx_sclk (150)
+     - usb_clk (60)
+     - run time
+   * - 1 (committed)
+     - 48.98, missed
+     - 121.61
+     - 201.57
+     - 230.79
+     - 92.21
+     - 3,235 s
+   * - 2
+     - 50.22
+     - 117.86
+     - 210.97
+     - 224.82
+     - 93.37
+     - 2,432 s
+   * - 3
+     - 54.45
+     - 126.86
+     - 181.06
+     - 219.68
+     - 96.57
+     - 4,137 s
+   * - 4
+     - 52.79
+     - 128.72
+     - 206.19
+     - 222.02
+     - 95.55
+     - 2,722 s
+
+::
+
+    timing-allow-fail: off
+    committed seed 1: not met; other seeds met: [2, 3, 4]
+    image: 0 passed, 1 failed
+
+No seed has a hold line, and every crossing is inside its bound. ``make
+image`` packed seed 1's configuration anyway (1,688,122 bytes), but that
+seed misses eng_clk by 0.42 ns, so the bitstream does not count as met.
+The placement picture of seed 1 is ``image-placement-f2fb85b-seed1.png``.
+
+On every seed the worst eng_clk path starts at a slice's ``init_done``
+register, which has about 680 loads, and runs 3.65 to 5.32 ns across the
+chip to a LUT by the arbiter's reply merge, then through the merge, the
+egress load and a slice's ``s6_reply`` into the enable of its reply FIFO's
+head record (seed 1: 3.20 ns of logic and 17.21 ns of routing). The flag is
+set once after the tables are cleared and then stays high, but nextpnr times
+it as any other path. A copy of the flag for the reply path, or a register
+between it and the merge, would take it off the path. Neither has been made
+yet (README, known issues).
+
 Cancel RTL, commit 9edafb5: placement did not finish
 ----------------------------------------------------
 
@@ -78,10 +146,44 @@ more than its 32-bit count, so these copies do not single out a cell. The
 legaliser in nextpnr 0.11 looks for a free legal site in a growing radius
 around each cell's place and rips up other cells only rarely, so it can run
 without end when the cells around a region are packed to their limit.
-Which region was packed was not measured, and the floorplan was not
-changed. The slice change of 286f9aa (one fill in S6, one ingress
-bank per lane) took about 1,100 LUT4 out of each slice, and its image is
-the next record.
+Which region was packed was not measured.
+
+The slice change of 286f9aa (one fill in S6, one ingress bank per lane) took
+about 1,100 LUT4 out of each slice, 64,067 LUT4 equivalents at 9edafb5
+against 60,014 at 9c72aba, but the images of fa2aa75 and a72a026 stopped in
+the same step on all four seeds, and were stopped for the next commit after
+about 23 and 40 minutes in it. Seed 1 of the netlist of a72a026 was then
+placed with the floorplan script cut down in one way at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - strict legalisation
+   * - none
+     - ended (eng_clk estimated at 37.72 MHz after placement)
+   * - without the crossing-source rule
+     - still running after 9 minutes
+   * - without the store and transmit halves of the core band
+     - still running after 9 minutes
+   * - without the receive, transmit and SDRAM regions
+     - stopped before an outcome
+   * - flip-flops only, no block RAM regions
+     - stopped before an outcome
+   * - without the core region (eng_clk flip-flops outside the slices and
+       the two halves unconstrained)
+     - ended
+   * - core region at rows 28 to 64 instead of 31 to 61
+     - ended
+   * - core region across the whole width (columns 1 to 125)
+     - stopped before an outcome
+   * - register file and trace flip-flops unconstrained
+     - stopped before an outcome
+
+So the core region's rows decide it. The core region now reaches three rows
+into each slice band (f2fb85b). The cell that the legaliser could not place
+at rows 31 to 61 was not found. The heap placer on the full floorplan was
+still in its analytical placement after 28 minutes and was stopped.
 
 Cancel RTL, commit 99f51e9
 --------------------------
