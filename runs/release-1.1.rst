@@ -12,7 +12,8 @@ machine:
 - ``make -k image-plot`` in a clone of f2fb85b, started at 01:46 UTC;
 - ``MODEL_THREADS=4 make model`` and ``make model-selftest`` in a clone of
   fa2aa75, beside the other runs;
-- ``bash .ci/run`` with an empty HOME in a clone of fa2aa75.
+- ``bash .ci/run`` with an empty HOME in a clone of 08e5af9, and earlier in
+  one of fa2aa75 beside the other runs.
 
 The RTL and the testbenches did not change after a72a026, and the commits
 after it change the floorplan (f2fb85b), documents and run records. The
@@ -52,7 +53,7 @@ Sign-off items
        1,512 ns, against a budget of 1,945 ns (1,965 ns with a scrubbing
        slice). Not met for INC walks back to back outside the stated burst
        (README, known issues)
-     - CI ``top-regression`` of fa2aa75; the same figures in the working tree at a72a026 (doc/spec/latency.rst)
+     - CI ``top-regression`` of 08e5af9 (doc/spec/latency.rst)
    * - model agreement
      - engine regression with injected faults on both macro mappings; every
        release, reply, trace record and reclaim equal to the model in the
@@ -112,8 +113,9 @@ Sign-off items
      - ``slice-ooc``, ``engine-ooc-router``, ``dstore-ooc``, ``usb-ooc``,
        ``regs-ooc``, ``trace-ooc``, ``link-ooc``
    * - CI
-     - fa2aa75: 3,559 passed, 2 failed (the two listed misses), CI passes,
-       13 minutes beside the image and the full-size runs
+     - 08e5af9: 3,561 passed, 2 failed (the two listed misses), CI passes,
+       690 s; fa2aa75: 3,559 passed and the same 2, 13 minutes beside the
+       image and the full-size runs
      - ``bash .ci/run``, empty HOME
 
 What was not run or not met
