@@ -76,11 +76,15 @@ On every seed the worst eng_clk path starts at a slice's ``init_done``
 register, which has about 680 loads, and runs 3.65 to 5.32 ns across the
 chip to a LUT by the arbiter's reply merge, then through the merge, the
 egress load and a slice's ``s6_reply`` into the enable of its reply FIFO's
-head record (seed 1: 3.20 ns of logic and 17.21 ns of routing). The flag is
-set once after the tables are cleared and then stays high, but nextpnr times
-it as any other path. A copy of the flag for the reply path, or a register
-between it and the merge, would take it off the path. Neither has been made
-yet (README, known issues).
+head record (seed 1: 3.20 ns of logic and 17.21 ns of routing). The flag
+selects the slice's ``horizon`` and ``release_horizon`` outputs, which pass
+the router's next number through until the tables are cleared, and the
+merge compares the horizons. The flag is set once after the tables are
+cleared and then stays high, but nextpnr times it as any other path.
+Loading the held horizons with the router's number during initialisation,
+so that the outputs come straight from registers, or a copy of the flag
+beside them, would take it off the path. Neither has been made yet (README,
+known issues).
 
 Cancel RTL, commit 9edafb5: placement did not finish
 ----------------------------------------------------
