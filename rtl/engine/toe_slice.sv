@@ -1621,12 +1621,25 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
 
   // HORIZON AND STATISTICS
   // Until the tables are cleared the router's next number is passed through,
-  // because the reset value of the register could lead it.
+  // because the reset value of the register could lead it. The select is a
+  // copy of init_done a cycle late, so that it stays by the outputs instead
+  // of fanning out across the slice. No message is in the slice before
+  // the engine's own flag, which also comes a cycle after the slices', so
+  // in that cycle the held values are the router's number of the cycle
+  // before.
   logic [SEQ_BITS-1:0] horizon_held;
   logic [SEQ_BITS-1:0] release_horizon_held;
+  logic                horizon_live;
 
-  assign horizon         = init_done ? horizon_held : next_seq;
-  assign release_horizon = init_done ? release_horizon_held : next_seq;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      horizon_live <= 1'b0;
+    else
+      horizon_live <= init_done;
+  end
+
+  assign horizon         = horizon_live ? horizon_held : next_seq;
+  assign release_horizon = horizon_live ? release_horizon_held : next_seq;
 
   // Messages that may still push a release record
   // A POST in S2 counts as one until it has been judged not immediate in a
