@@ -151,9 +151,19 @@ number. Each slice reports two limits, ``horizon`` for the reply merge and
 - ``t`` is before the limit of every other slice for that merge.
 
 At most one head wins, because two slices never hold records of the same
-message. The winner is popped and written into the output buffer in the same
-edge. Records of one trigger leave in the order their slice pushed them,
-which is post order.
+message. A reply winner is popped and written into the output buffer in the
+same edge. A release winner is registered, and it is popped and written into
+the output buffer one edge later. No release is judged in that second
+cycle, because the winner's slice still shows the old head, so the release
+merge passes at most one record every two cycles (25 M/s, against the
+store's 8.8 M reads per second). The registered winner is still the oldest
+record when it is popped. A record that another slice pushes in between has
+a trigger at or past that slice's ``release_horizon``, which the winner's
+trigger was before. The extra cycle splits what was one path from the flip-flops of
+one slice through the merge into the FIFO of another, which crossed the
+device twice and limited eng_clk in the image (runs/image.rst). Records of
+one trigger leave in the order their slice pushed them, which is post
+order.
 
 Serial-number compare
 ~~~~~~~~~~~~~~~~~~~~~
@@ -244,9 +254,10 @@ Output buffers and handle returns
 
 Each output (``rel``, ``rpl`` and ``df``) has an output register and one skid
 register. A merge pops only while its skid register is empty, so a pop never
-depends on a ready input in the same cycle, and each output carries one
-record per cycle when its ready stays high. A record at its slice's head in
-cycle ``c`` is valid at the output in cycle ``c + 1`` at the earliest.
+depends on a ready input in the same cycle. The reply output carries one
+record per cycle and the release output one every two cycles when its ready
+stays high. A reply at its slice's head in cycle ``c`` is valid at the
+output in cycle ``c + 1`` at the earliest, and a release in cycle ``c + 2``.
 
 A completion with status 2, 3 or 5 releases its handle back to the store. The
 arbiter pops such a reply only when the ``df`` skid register is empty too,

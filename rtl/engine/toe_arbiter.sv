@@ -108,18 +108,45 @@ module toe_arbiter import toe_pkg::*; (
   logic rel_skid_valid;
   logic rpl_skid_valid;
   logic df_skid_valid;
-  logic rel_pop;
   logic rpl_pop;
 
-  assign rel_pop = |rel_winner && !rel_skid_valid;
   assign rpl_pop = |rpl_winner && !rpl_skid_valid && !(rpl_returns_handle && df_skid_valid);
 
-  assign slice_rel_pop = rel_pop ? rel_winner : '0;
   assign slice_rpl_pop = rpl_pop ? rpl_winner : '0;
+
+  // Release pop a cycle after the judgement
+  // The winner is registered and popped in the next cycle, so that no path
+  // runs from one slice's flip-flops through the merge into another slice's
+  // FIFO. No merge is judged in the pop cycle, while the winner's old head
+  // is still shown. The winner stays the oldest record, because a record
+  // pushed later by another slice has a trigger past that slice's
+  // release_horizon, which the winner was before. The skid register stays
+  // empty in between, since only the pop pushes.
+  logic                rel_judge;
+  logic                rel_judged;
+  logic [SLICES-1:0]   rel_taken;
+  logic [REL_BITS-1:0] rel_taken_data;
+
+  assign rel_judge = |rel_winner && !rel_skid_valid && !rel_judged;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rel_judged <= 1'b0;
+      rel_taken  <= '0;
+    end else begin
+      rel_judged <= rel_judge;
+      rel_taken  <= rel_judge ? rel_winner : '0;
+    end
+
+  always_ff @(posedge clk)
+    if (rel_judge)
+      rel_taken_data <= rel_next;
+
+  assign slice_rel_pop = rel_taken;
 
   toe_skid #(.WIDTH(REL_BITS)) rel_buffer (
     .clk, .rst_n,
-    .push(rel_pop), .push_data(rel_next), .skid_valid(rel_skid_valid),
+    .push(rel_judged), .push_data(rel_taken_data), .skid_valid(rel_skid_valid),
     .out_valid(rel_valid), .out_ready(rel_ready), .out_data(rel_data));
 
   toe_skid #(.WIDTH(RPL_BITS)) rpl_buffer (
