@@ -258,21 +258,20 @@ to count it.
      - last release
      - while the slice scrubs
    * - 5, 16 (defaults)
-     - 1,945 ns
      - 1,965 ns
-   * - 5, 17
      - 1,985 ns
+   * - 5, 17
      - 2,005 ns
-   * - 5, 18
      - 2,025 ns
+   * - 5, 18
      - 2,045 ns
+     - 2,065 ns
    * - 6, 16
-     - 2,105 ns
      - 2,125 ns
+     - 2,145 ns
 
 A slice scrubs from a CANCEL that removed commands until their entries are
-reclaimed, and its scrub steps add one pipeline slot (20 ns). Without CANCEL
-traffic a chain limit of 17 keeps the bound. Each chain entry above 16 adds 40 ns and each step of the fan-out
+reclaimed, and its scrub steps add one pipeline slot (20 ns). Each chain entry above 16 adds 40 ns and each step of the fan-out
 limit 160 ns. Raised limits are allowed, and the same formula gives their
 bound. The bound does not cover a burst of more than two triggers, which
 costs one more fan-out of release service time (80 ns a release) for each

@@ -40,10 +40,10 @@ every step of the store's read path (runs/latency-defaults.rst).
      - 98 to 138 ns
      - the link section, Latency
    * - engine, INC taken to release record out
-     - 240 ns
+     - 260 ns
      - owned by the engine
    * - store, release record to descriptor out
-     - 240 ns idle, 320 ns in this trace
+     - 240 ns idle, 300 ns in this trace
      - 240 ns, derived below
    * - egress merge
      - 20 ns
@@ -53,7 +53,7 @@ every step of the store's read path (runs/latency-defaults.rst).
      - the link section, Latency
 
 The trace (``python3 tb/top/run.py top_r3_post_burst --plusarg
-+trace_counter=1 --plusarg +trace_store``) gave:
++trace_counter=1 --plusarg +trace_store``, RTL of commit a7f6af8) gave:
 
 .. list-table::
    :header-rows: 1
@@ -68,12 +68,12 @@ The trace (``python3 tb/top/run.py top_r3_post_burst --plusarg
      - 111.7 ns
    * - engine
      - INC taken by the engine
-     - release record out, 264,620 ns
-     - 240 ns (12 cycles)
+     - release record out, 264,640 ns
+     - 260 ns (13 cycles)
    * - store
      - release record out
      - descriptor out, 264,940 ns
-     - 320 ns
+     - 300 ns
    * - egress merge
      - descriptor out
      - RELEASE into the link, 264,960 ns
@@ -83,8 +83,12 @@ The trace (``python3 tb/top/run.py top_r3_post_burst --plusarg
      - RELEASE at the pins, 265,006.8 ns
      - 46.8 ns
 
-The whole path is 738.5 ns at the pins. The store's read waited 80 ns for a
-post write (to bank 3) that held the data bus.
+The whole path is 738.5 ns at the pins. The store's read waited 60 ns for a
+post write (to bank 3) that held the data bus. The engine's 13 cycles
+include the cycle in which the arbiter holds a release winner before it pops
+it (router and arbiter section, Arbiter), and before that change the same
+trace gave 240 ns in the engine and 320 ns in the store, because the read
+then waited 80 ns for the same write.
 
 The store's 240 ns is its hardware minimum with the clocks in the phase the
 PLL gives them (every other mem_clk edge on an eng_clk edge):
@@ -196,7 +200,7 @@ add up over a burst and costs one word at most.
      - value
      - source
    * - ``T_fixed``: receive, engine, idle store, egress, transmit
-     - 172 + 240 + 240 + 20 + 60 = 732 ns
+     - 172 + 260 + 240 + 20 + 60 = 752 ns
      - trace above for the engine, the link's worst transmit figure, and
        172 ns for receive (below)
    * - ``W``: a write started just before the first read
@@ -223,8 +227,8 @@ sum count that wait.
 The budget keeps the 172 ns of its earlier revisions, 34 ns above that
 worst figure, because the ingress wait at full load depends on the arrival
 pattern and each case was run with one traffic seed. With 138 ns in its
-place the sums below would be 34 ns lower, and chain 18 would come to
-1,991 ns.
+place the sums below would be 34 ns lower, and chain 17 would come to
+1,971 ns.
 
 Walks ahead of a trigger
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,27 +336,28 @@ With ``T_s`` = 80 ns and one count walk, the sum for ``F`` = 5 is:
      - arithmetic
      - L
    * - 5, 16
-     - 732 + 80 + 360 + max(720, 360 + 400) + 13
-     - 1,945 ns
+     - 752 + 80 + 360 + max(720, 360 + 400) + 13
+     - 1,965 ns
    * - 5, 17
-     - 732 + 80 + 380 + max(720, 380 + 400) + 13
-     - 1,985 ns
+     - 752 + 80 + 380 + max(720, 380 + 400) + 13
+     - 2,005 ns
    * - 5, 18
-     - 732 + 80 + 400 + max(720, 400 + 400) + 13
-     - 2,025 ns
+     - 752 + 80 + 400 + max(720, 400 + 400) + 13
+     - 2,045 ns
    * - 6, 16
-     - 732 + 80 + 360 + max(880, 360 + 560) + 13
-     - 2,105 ns
+     - 752 + 80 + 360 + max(880, 360 + 560) + 13
+     - 2,125 ns
 
-The defaults are therefore ``fanout_limit`` = 5 and ``chain_limit`` = 17, with
-15 ns to spare, for traffic without CANCEL.
+The defaults are therefore ``fanout_limit`` = 5 and ``chain_limit`` = 16, with
+35 ns to spare, for traffic without CANCEL.
 
-With CANCEL, ``T_b`` adds 20 ns to every sum: 2,005 ns at 5 and 17, and
-1,965 ns at 5 and 16, with 35 ns to spare. The defaults are therefore
-``fanout_limit`` = 5 and ``chain_limit`` = 16, the largest that the budget
-allows with cancel traffic within the stated cancel rate. Traffic without
-CANCEL keeps the bound at a chain limit of 17, which a user may set. Without the count walk the same sum gives 1,625 ns at 5 and 17,
-and would allow a fan-out of 7 (1,945 ns at chain 16). The worst-burst cases
+With CANCEL, ``T_b`` adds 20 ns to every sum: 1,985 ns at 5 and 16, with
+15 ns to spare, and 2,025 ns at 5 and 17. The defaults ``fanout_limit`` = 5
+and ``chain_limit`` = 16 are the largest that the budget allows, with and
+without cancel traffic within the stated cancel rate. A chain limit of 17,
+which the budget allowed before the arbiter's extra cycle, now sums to
+2,005 ns without CANCEL. Without the count walk the same sum gives 1,645 ns
+at 5 and 17, and would allow a fan-out of 7 (1,965 ns at chain 16). The worst-burst cases
 at chain limits 16 to 20, and the earlier form of the sum that allowed 20,
 are in runs/latency-defaults.rst.
 
@@ -388,7 +393,7 @@ releases whose first probe walks a full chain of ``C`` entries.
 Each case checks its counts of status 3 and status 5 at the pins, so a case
 whose walks did not happen fails.
 
-.. list-table:: Worst release latency at the pins, defaults 5 and 16 (``python3 tb/top/run.py``, one seed, RTL of commit 9edafb5)
+.. list-table:: Worst release latency at the pins, defaults 5 and 16 (``python3 tb/top/run.py``, one seed, RTL of commit a7f6af8)
    :header-rows: 1
 
    * - case
@@ -396,10 +401,10 @@ whose walks did not happen fails.
      - worst release
    * - ``top_s6_worst_burst``
      - 0 and 0
-     - 1,472 ns
+     - 1,485 ns
    * - ``top_s7_one_bank_burst``
      - 0 and 0
-     - 1,432 ns
+     - 1,498 ns
    * - ``top_s8_count_walk_burst``
      - 20 and 0
      - 1,885 ns
@@ -408,13 +413,15 @@ whose walks did not happen fails.
      - 1,458 ns
    * - ``top_s10_walks_back_to_back``
      - 8 and 24
-     - 1,818 ns
+     - 1,832 ns
    * - ``top_s11_dense_walks``
      - 48 and 47
      - 1,552 ns
 
-Every case stays under the budget's 1,945 ns, and under 1,965 ns with a
-scrubbing slice's step slot. The figures at the chain limit of 17, before
+Every case stays under the budget's 1,965 ns, and under 1,985 ns with a
+scrubbing slice's step slot. Before the arbiter held a release winner for a
+cycle (RTL of commit 9edafb5) the three cases that changed gave 1,472,
+1,432 and 1,818 ns. The figures at the chain limit of 17, before
 the cases were regenerated at 16, are in runs/release-1.0.rst. The cases do not reach the
 formula's figure, because the link's receive and transmit parts are shorter
 than their worst case, and a write does not always start just ahead of the
@@ -442,7 +449,7 @@ debt, two POSTs that need a count walk are sent. The first is refused
 (status 5) and the second walks (status 3), so a walk that differs at the
 pins changes their completions, and each case checks four of each.
 
-.. list-table:: Worst release latency at the pins, INC walks outside the burst (``python3 tb/top/run.py``, one seed, RTL of commit 9edafb5, chain limit 16)
+.. list-table:: Worst release latency at the pins, INC walks outside the burst (``python3 tb/top/run.py``, one seed, RTL of commit a7f6af8, chain limit 16)
    :header-rows: 1
 
    * - case
@@ -451,12 +458,15 @@ pins changes their completions, and each case checks four of each.
      - worst release
    * - ``top_s12_chain_tail_triggers``
      - 223
-     - 41
-     - 3,338 ns
+     - 43
+     - 3,352 ns
    * - ``top_s13_false_filter_hits``
      - 245
-     - 41
-     - 3,712 ns
+     - 42
+     - 3,765 ns
+
+At commit 9edafb5, before the arbiter's extra cycle, they gave 41 and 41
+releases over 2 us and 3,338 and 3,712 ns.
 
 At release 1.0, with chains of 17 entries, the two cases behaved as follows,
 and at 16 the walks are one cycle shorter. In ``top_s12_chain_tail_triggers`` each trigger of a run leaves about 350 ns

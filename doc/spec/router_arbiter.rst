@@ -223,7 +223,7 @@ walk's hold. POSTs still in the walking slice's ingress FIFO hold its limit
 too, because their counters have not been read, so the FIFO head holds the
 limit until the last of them has been judged in S2.
 
-.. list-table:: Longest INC to release behind POST count walks (``run.py --seeds 1``, FPGA mapping, no stalls)
+.. list-table:: Longest INC to release behind POST count walks (``run.py --seeds 1``, FPGA mapping, no stalls, RTL of commit a7f6af8)
    :header-rows: 1
 
    * - case
@@ -232,19 +232,19 @@ limit until the last of them has been judged in S2.
    * - ``eng_merge_countwalk``
      - a POST count-walks a 16-entry chain on one slice while another slice
        releases (limit 16)
-     - 12
+     - 13
    * - ``eng_r2_countwalk``
      - POSTs beyond the fan-out limit whose key is in a full chain of 16,
        followed at once by a trigger on another slice
-     - 28
+     - 29
    * - ``eng_merge_replyfull``
      - eight count walks on slice 0, READ replies on slice 2 and a release
        on slice 1; the first POST walks and the other seven are refused
-     - 19
+     - 20
    * - ``eng_walk_replyfull``
      - the same pattern with walks of 17 entries (limit 31, one walk and the
-       engine's fixed path of 12 cycles)
-     - 22
+       engine's fixed path of 13 cycles)
+     - 23
 
 The figures without the release horizon or the walk debt are in
 runs/engine-history.rst.
