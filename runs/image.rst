@@ -14,6 +14,68 @@ clock's period.
 Results
 -------
 
+Horizon select on a copy of init_done, commit 9bfcdc8
+------------------------------------------------------
+
+At 9bfcdc8 the slices' ``horizon`` and ``release_horizon`` select on
+``horizon_live``, a copy of ``init_done`` a cycle late that sits by the
+outputs. ``make -k image-plot`` in a clean clone synthesized 67,570
+TRELLIS_COMB cells (80.8%), 28,457 flip-flops and 158 block RAMs. Every
+seed legalised. Seeds 3 and 4 routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - eng_clk (50)
+     - mem_clk (100)
+     - rx_sclk (150)
+     - tx_sclk (150)
+     - usb_clk (60)
+     - run time
+   * - 3
+     - 51.50
+     - 112.92
+     - 201.98
+     - 215.89
+     - 88.46
+     - 4,829 s
+   * - 4
+     - 49.57, missed
+     - 116.24
+     - 202.92
+     - 201.45
+     - 88.75
+     - 4,650 s
+
+Seeds 1 and 2 were still routing after about 100 minutes (21,216 and
+18,401 overused wires) when they were stopped, because seed 4 had already
+missed and the commit could not close on four seeds. The machine ran the
+full-size runs, ``make model``, CI and other work beside the image, and
+router1 took up to 235 s per thousand iterations on seed 1.
+
+``init_done`` is off the worst path. On both routed seeds the worst eng_clk
+path now starts at one slice's ``horizon_live`` and runs through the
+release merge's ``seq_before`` carry chains into the arbiter, then to a
+carry chain placed beside another slice's release FIFO head (the compare
+of the two heads), and back across the device into the first slice's
+release FIFO pointers (``toe_slice_release.sv``, the pop). Seed 4, from
+the ``src`` attributes of the routed netlist::
+
+    Source slice 2 horizon_live         X60/Y63   toe_slice.sv:1634
+    Sink   seq_before carry chain       X62/Y48   toe_pkg.sv:102
+    Sink   merge and output push LUTs   X61/Y45
+    Sink   head compare carry chain     X79/Y11   (slice 1's corner)
+    Sink   slice 2 release FIFO pop     X34/Y62   toe_slice_release.sv:127
+    3.85 ns logic, 16.32 ns routing
+
+The path crosses the device twice, from one slice's flip-flops through the
+merge into another slice's FIFO, and the routes from X61/Y45 to X78/Y23
+(2.27 ns) and from X79/Y12 to X34/Y62 (4.49 ns) take a third of it. Seed 3
+has the same path from slice 0 (19.42 ns, 2.76 and 3.83 ns on the two long
+routes). The arbiter now registers the release winner and pops it a cycle
+later (commit a7f6af8), so that each cycle's path crosses the device once.
+
 Cancel RTL with the wider core region, commit f2fb85b
 -----------------------------------------------------
 
