@@ -14,6 +14,70 @@ clock's period.
 Results
 -------
 
+Release 1.1, commit a7f6af8
+---------------------------
+
+At a7f6af8 the arbiter registers the release winner and pops it a cycle
+later, on top of the horizon select of 9bfcdc8. ``make -k image-plot`` in a
+clean clone synthesized 67,742 TRELLIS_COMB cells (81.0%), 28,537
+flip-flops and 158 block RAMs, and every seed met every clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - eng_clk (50)
+     - mem_clk (100)
+     - rx_sclk (150)
+     - tx_sclk (150)
+     - usb_clk (60)
+     - run time
+   * - 1 (committed)
+     - 53.47
+     - 120.90
+     - 204.37
+     - 231.75
+     - 93.53
+     - 3,345 s
+   * - 2
+     - 55.79
+     - 123.52
+     - 223.66
+     - 211.82
+     - 93.41
+     - 3,898 s
+   * - 3
+     - 52.87
+     - 119.10
+     - 198.18
+     - 223.36
+     - 98.78
+     - 3,320 s
+   * - 4
+     - 54.82
+     - 122.74
+     - 219.39
+     - 215.84
+     - 95.47
+     - 3,577 s
+
+::
+
+    timing-allow-fail: off
+    committed seed 1: met; other seeds met: [2, 3, 4]
+    image: 1 passed, 0 failed
+
+No seed has a hold line, and every crossing is inside its bound (the
+largest, usb_clk to eng_clk, 11.06 ns against 16.67 ns on seed 4).
+``ecppack --compress`` packed seed 1's configuration into 1,684,502 bytes.
+The placement picture of seed 1 is ``image-placement-a7f6af8-seed1.png``.
+
+The eng_clk figures are 3.4 to 5.6 MHz above those of 9bfcdc8's two routed
+seeds. Seed 1's worst eng_clk path now runs through the reply merge, which
+still pops in the cycle of its judgement: from slice 0's ``horizon_live``
+through the ``seq_before`` carry chains into slice 1's reply FIFO
+(``toe_slice_reply.sv``), 18.70 ns. The release merge no longer appears.
+
 Horizon select on a copy of init_done, commit 9bfcdc8
 ------------------------------------------------------
 

@@ -414,15 +414,15 @@ ref_clk, the others in eng_clk), so they add no crossing.
 Crossings at the routed delays
 ------------------------------
 
-This table lists every clock crossing of the RTL of commit a72a026, the
-cancel work's RTL, which added no crossing to release 1.0's. It holds the
+This table lists every clock crossing of the RTL of commit a7f6af8, release
+1.1, which added no crossing to release 1.0's. It holds the
 top-level crossings above
 and those that the link, the descriptor store and the USB bridge list in their
 own sections. The register file's synchronizers are among the top-level rows,
 and trace capture runs on eng_clk alone.
 
 The routed figure is the largest of the four seeds in the image summary of
-``make image`` at commit f2fb85b (runs/image.rst).
+``make image`` at commit a7f6af8 (runs/image.rst).
 ``syn/summary.py`` reads nextpnr's report of each seed. The report names one
 path for each ordered pair of clocks, the longest, and the summary prints it
 as ``crossing A -> B: x ns, bound y ns``, where the bound is the period of the
@@ -432,7 +432,7 @@ crossing the path belongs to. The summary calls ref_clk
 ``clk_25m$TRELLIS_IO_IN``, usb_clk ``usb_clk$TRELLIS_IO_IN`` and the link
 clocks ``link.rx_sclk`` and ``link.tx_sclk``.
 
-.. list-table:: Clock crossings, routed figures of commit f2fb85b
+.. list-table:: Clock crossings, routed figures of commit a7f6af8
    :header-rows: 1
 
    * - clocks
@@ -446,227 +446,227 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
      - top, link, store
      - request of a four-phase handshake, two flops in each receiver
      - 20.00
-     - 3.79 (seed 2)
+     - 3.07 (seed 1)
    * - ref_clk to eng_clk
      - receive clock running, receive clock lost
      - link
      - two flops each
      - 20.00
-     - 3.79 (seed 2)
+     - 3.07 (seed 1)
    * - ref_clk to eng_clk
      - ``lock_ok``, ``handshake_timeout``
      - top, registers
      - two flops per bit, independent bits
      - 20.00
-     - 3.79 (seed 2)
+     - 3.07 (seed 1)
    * - ref_clk to eng_clk
      - ``eng_rst_n``, and ``ref_rst_n`` into the kept registers
      - top, registers
      - reset synchronizer, asserted asynchronously, released through two
        flops
      - 20.00
-     - 3.79 (seed 2)
+     - 3.07 (seed 1)
    * - eng_clk to ref_clk
      - ``flush_done`` of the link and the store
      - top
      - acknowledge of the handshake, two flops each
      - 20.00
-     - 0.94 (seed 4)
+     - 1.20 (seed 1)
    * - ref_clk to mem_clk
      - ``mem_stop_request``
      - top, store
      - request of a four-phase handshake, two flops
      - 10.00
-     - 5.49 (seed 2)
+     - 4.34 (seed 4)
    * - ref_clk to mem_clk
      - ``mem_rst_n``
      - top
      - reset synchronizer
      - 10.00
-     - 5.49 (seed 2)
+     - 4.34 (seed 4)
    * - mem_clk to ref_clk
      - ``mem_stopped``
      - top, store
      - acknowledge of the handshake, two flops
      - 10.00
-     - 0.91 (seed 1)
+     - 0.92 (seed 1)
    * - ref_clk to rx_sclk
      - rx domain reset (``rx_rst_request``, the clock monitor's hold)
      - link
      - reset synchronizer
      - 6.67
-     - 4.09 (seed 2)
+     - 3.01 (seed 2)
    * - ref_clk to rx_sclk
      - RST of the receive IDDRX2F cells
      - link
      - gearing start-up, released while the edge clock is stopped
      - 6.67
-     - 4.09 (seed 2)
+     - 3.01 (seed 2)
    * - ref_clk to tx_sclk
      - tx domain reset (``tx_rst_n`` and the gearing's ready)
      - link
      - reset synchronizer
      - 6.67
-     - 2.72 (seed 1)
+     - 2.69 (seed 1)
    * - ref_clk to tx_sclk
      - RST of the ODDRX2F cells
      - link
      - gearing start-up, released while the edge clock is stopped
      - 6.67
-     - 2.72 (seed 1)
+     - 2.69 (seed 1)
    * - ref_clk to usb_clk
      - ``usb_rst_n``
      - top
      - reset synchronizer
      - 16.67
-     - 2.49 (seed 1)
+     - 2.40 (seed 1)
    * - ref_clk to usb_clk
      - ``domain_in_reset`` bits 0, 3 and 4
      - top, bridge
      - two flops per bit, independent levels
      - 16.67
-     - 2.49 (seed 1)
+     - 2.40 (seed 1)
    * - eng_clk to rx_sclk
      - ``accept``
      - link
      - level from an eng_clk flip-flop, two flops
      - 6.67
-     - 1.47 (seed 2)
+     - 1.41 (seed 2)
    * - eng_clk to rx_sclk
      - receive FIFO clear request
      - link
      - request level, two flops
      - 6.67
-     - 1.47 (seed 2)
+     - 1.41 (seed 2)
    * - eng_clk to rx_sclk
      - receive status acknowledge
      - link
      - toggle, two flops
      - 6.67
-     - 1.47 (seed 2)
+     - 1.41 (seed 2)
    * - rx_sclk to eng_clk
      - receive FIFO committed message count
      - link
      - 16-bit Gray count, two flops
      - 6.67
-     - 3.20 (seed 2)
+     - 3.38 (seed 4)
    * - rx_sclk to eng_clk
      - receive FIFO clear state
      - link
      - two-bit code stepping one bit at a time, two flops
      - 6.67
-     - 3.20 (seed 2)
+     - 3.38 (seed 4)
    * - rx_sclk to eng_clk
      - receive status (aligned, taps, TRAIN, LINKUP and CREDIT seen with
        their fields, committed words)
      - link
      - toggle request and acknowledge, payload held
      - 6.67
-     - 3.20 (seed 2)
+     - 3.38 (seed 4)
    * - rx_sclk to eng_clk
      - accept acknowledgement, the receiver's accept flop
      - link
      - two flops, level
      - 6.67
-     - 3.20 (seed 2)
+     - 3.38 (seed 4)
    * - rx_sclk to ref_clk
      - ``rx_sclk`` / 16 toggle
      - link
      - two flops
      - 6.67
-     - 1.40 (seed 1)
+     - 1.02 (seed 4)
    * - eng_clk to tx_sclk
      - transmit FIFO write pointer
      - link
      - 3-bit Gray pointer, two flops
      - 6.67
-     - 1.62 (seed 2)
+     - 1.82 (seed 4)
    * - eng_clk to tx_sclk
      - transmit FIFO clear request
      - link
      - request level, two flops
      - 6.67
-     - 1.62 (seed 2)
+     - 1.82 (seed 4)
    * - eng_clk to tx_sclk
      - link control state (62 bits) and its request
      - link
      - toggle request and acknowledge, payload held
      - 6.67
-     - 1.62 (seed 2)
+     - 1.82 (seed 4)
    * - tx_sclk to eng_clk
      - transmit FIFO read pointer
      - link
      - 3-bit Gray pointer, two flops
      - 6.67
-     - 1.46 (seed 1)
+     - 1.36 (seed 4)
    * - tx_sclk to eng_clk
      - transmit FIFO clear state, link control acknowledge
      - link
      - two-bit code and toggle, two flops each
      - 6.67
-     - 1.46 (seed 1)
+     - 1.36 (seed 4)
    * - eng_clk to mem_clk
      - write queue write pointer, read request pointer
      - store
      - 8-bit and 5-bit Gray pointers, two flops
      - 10.00
-     - 2.18 (seed 2)
+     - 2.14 (seed 4)
    * - mem_clk to eng_clk
      - write queue retire pointer, read return pointer
      - store
      - 8-bit and 5-bit Gray pointers, two flops
      - 10.00
-     - 2.17 (seed 2)
+     - 2.15 (seed 2)
    * - usb_clk to eng_clk
      - ``request``
      - bridge
      - two flops, level held until the result is taken
      - 16.67
-     - 11.52 (seed 4)
+     - 11.06 (seed 4)
    * - usb_clk to eng_clk
      - ``bus_addr``, ``bus_write``, ``bus_wdata``
      - bridge
      - held, used two eng_clk cycles after ``request`` arrives (its own
        bound is the delay of ``request`` plus 40 ns)
      - 16.67
-     - 11.52 (seed 4)
+     - 11.06 (seed 4)
    * - eng_clk to usb_clk
      - eng side state
      - bridge
      - two-bit code stepping one bit at a time, two flops
      - 16.67
-     - 1.54 (seed 2)
+     - 1.63 (seed 3)
    * - eng_clk to usb_clk
      - held ``bus_rdata``, ``bus_status``
      - bridge
      - held, taken two usb_clk cycles after the state changes (its own
        bound is the delay of the state plus 33 ns)
      - 16.67
-     - 1.54 (seed 2)
+     - 1.63 (seed 3)
    * - eng_clk to usb_clk
      - ``domain_in_reset`` bit 1
      - top, bridge
      - two flops
      - 16.67
-     - 1.54 (seed 2)
+     - 1.63 (seed 3)
    * - mem_clk to usb_clk
      - ``domain_in_reset`` bit 2
      - top, bridge
      - two flops
      - 10.00
-     - 1.23 (seed 2)
+     - 1.23 (seed 1)
    * - usb_clk to ref_clk
      - ``reset_request[5:0]``
      - top, bridge
      - two flops per bit, each request held 32 usb_clk cycles
      - 16.67
-     - 1.10 (seed 4)
+     - 1.15 (seed 2)
    * - usb_clk to ref_clk
      - ``usb_clk`` / 16 toggle
      - bridge
      - two flops
      - 16.67
-     - 1.10 (seed 4)
+     - 1.15 (seed 2)
    * - rx_sclk to eng_clk
      - receive FIFO words
      - link
