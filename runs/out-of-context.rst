@@ -118,3 +118,64 @@ tap compare (a seven-bit magnitude compare and four LUT levels, 5.00 ns).
 The timer's decode became a flop of its own and the compare is registered
 in two halves, each with the same cycle behaviour, and every seed met
 (commit 3fc5fc7).
+
+Transmit framer at release 1.1
+------------------------------
+
+``make -j4 link-ooc`` at 9bfcdc8 repeated the release 1.1 figures exactly and
+missed ``tx_sclk`` on seeds 3 and 4. The cell names in the nextpnr report
+come from the framer's ``credit_wanted`` net, but matched against a
+synthesis that keeps the flop names they are two other paths:
+
+- Seeds 1 to 3 end at ``differs``, the 32-bit compare of ``ack`` and
+  ``limit`` with the values of the last CREDIT. ABC built it as a chain of
+  five LUTs and a PFUMX, 5.16 ns on seed 3 (3.67 ns of it routing).
+- Seed 4 runs from ``remaining`` through the decode of ``remaining`` and
+  ``start`` into the clock enable of ``rest`` and ``remaining``, three LUTs
+  and 194 loads, 5.54 ns with 4.60 ns of routing.
+
+Seed 3's report, with the cell names shortened:
+
+::
+
+  clk-to-q  0.40  0.40 Source control_crossing.dst_data_TRELLIS_FF_Q_22.Q
+   routing  0.92  1.31 Net control[9] (53,31) -> (52,30)
+     logic  0.19  4.81 Source tx_word.credit_wanted_..._PFUMX_Z_BLUT_LUT4_Z.OFX
+     setup  0.00  5.16 Source tx_word.credit_wanted_..._LUT4_D_Z_TRELLIS_FF_Q.M
+  ERROR: Max frequency for clock 'tx_sclk': 193.84 MHz (FAIL at 200.00 MHz)
+
+The compare is now registered per byte of ``ack`` and ``limit`` and ORed
+into ``credit_changed`` as before. ``rest`` and ``remaining`` take their
+enable from a flop set in the first cycle of a word (``advance``), and their
+select from another (``continuing``). ``credit_due`` also holds
+``remaining == 0``, so the CREDIT decision in the second cycle is one LUT.
+The framer's outputs are the same cycle for cycle. A throwaway testbench ran
+the old and new framer side by side on random inputs with asynchronous
+resets for 4,000,000 cycles on each of three seeds with no difference. A
+copy that left the training check out of the CREDIT decision differed after
+416,325 cycles, so the testbench does see such a fault.
+The worst ``tx_sclk`` path is now the word select from ``mode``, four LUTs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (target)
+     - 9bfcdc8, seeds 1 to 4
+     - with the registered framer decisions, seeds 1 to 4
+   * - ``rx_sclk`` (200 MHz)
+     - 224.77, 228.52, 222.37, 220.36 MHz
+     - 214.41, 222.72, 213.17, 234.36 MHz
+   * - ``tx_sclk`` (200 MHz)
+     - 214.50, 213.86, **193.84**, **180.60** MHz
+     - 231.16, 251.57, 246.73, 260.48 MHz
+   * - ``eng_clk`` (67 MHz)
+     - 84.96, 85.93, 86.30, 80.48 MHz
+     - 74.01, 85.76, 84.85, 86.21 MHz
+   * - ``ref_clk`` (33 MHz)
+     - 304.88, 262.54, 256.74, 286.86 MHz
+     - 273.82, 289.44, 285.96, 295.07 MHz
+   * - placed LUTs and flip-flops, seed 1
+     - 4,439 and 3,680
+     - 4,401 and 3,685
+
+The full image was not rerun with this change.

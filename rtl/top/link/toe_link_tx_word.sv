@@ -34,7 +34,10 @@ module toe_link_tx_word
   logic [1:0]   remaining;
   logic [191:0] rest;
   logic [257:0] head;
-  logic         credit_due, credit_changed, differs;
+  logic         continuing;              // remaining != 0, held for the second cycle
+  logic         advance;                 // rest and remaining step in the second cycle
+  logic         credit_due, credit_sent, credit_changed;
+  logic [3:0]   differs;                 // one bit per byte of ack and limit
   logic         credit_wanted, message_wanted;
   logic [15:0]  sent_ack, sent_limit;
   logic [5:0]   since_credit;
@@ -51,25 +54,42 @@ module toe_link_tx_word
   // The FIFO may be cleared only in the first cycle of a word, when no
   // message can start. A message start is planned in the first cycle, never
   // in one that closes the FIFO, so the FIFO is still open when the start is
-  // made in the second. The start drives the enables of 256 flops, which is
-  // why it comes straight from a flop. A start planned just before the mode
-  // leaves RUN still goes out whole, and link control accounts for it like
-  // any other message on the wire.
-  logic start, start_planned;
+  // made in the second. A start planned just before the mode leaves RUN
+  // still goes out whole, and link control accounts for it like any other
+  // message on the wire.
+  logic start, start_planned, start_wanted;
 
-  assign boundary  = (remaining == '0) && !phase;
-  assign start     = start_planned;
+  assign boundary     = (remaining == '0) && !phase;
+  assign start        = start_planned;
+  assign start_wanted = message_wanted && !credit_wanted && remaining == '0 && !fifo_closing;
 
   assign fifo_read = phase && start_planned;
 
+  // credit_due is set only when no message is under way and never together
+  // with a start, so a CREDIT goes out in any second cycle that holds it
+  // outside training.
+  assign credit_sent = phase && credit_due && mode != MODE_TRAIN;
+
   always_ff @(posedge clk) if (!phase) head <= fifo_data;
+
+  // MESSAGE WORDS
+  // The enable of these 194 flops comes straight from a flop, because the
+  // decode of remaining and start in front of it missed 200 MHz once placed.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rest      <= '0;
+      remaining <= '0;
+    end else if (advance) begin
+      rest      <= continuing ? rest >> 64 : head[255:64];
+      remaining <= continuing ? remaining - 2'd1 : head[257:256];
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       phase          <= 1'b0;
       word           <= '0;
-      remaining      <= '0;
-      rest           <= '0;
+      continuing     <= 1'b0;
+      advance        <= 1'b0;
       credit_due     <= 1'b0;
       sent_ack       <= '0;
       sent_limit     <= '0;
@@ -77,41 +97,43 @@ module toe_link_tx_word
       since_full     <= 1'b0;
       start_planned  <= 1'b0;
       credit_changed <= 1'b0;
-      differs        <= 1'b0;
+      differs        <= '0;
     end else begin
       phase <= ~phase;
 
-      // The 32-bit compare is registered twice. A CREDIT sent in this cycle
-      // carries the current values, so nothing has changed after it. The
-      // compare still shows the old values for one cycle after that, which
-      // falls in a second cycle of a word, where nothing reads the flag.
-      differs        <= ack != sent_ack || limit != sent_limit;
-      credit_changed <= !(phase && remaining == '0 && !start && mode != MODE_TRAIN && credit_due) && differs;
+      // The 32-bit compare is registered per byte, then ORed into
+      // credit_changed. A CREDIT sent in this cycle carries the current
+      // values, so nothing has changed after it. The compare still shows the
+      // old values for one cycle after that, which falls in a second cycle of
+      // a word, where nothing reads the flag.
+      differs        <= {ack[15:8] != sent_ack[15:8], ack[7:0] != sent_ack[7:0],
+                         limit[15:8] != sent_limit[15:8], limit[7:0] != sent_limit[7:0]};
+      credit_changed <= !credit_sent && differs != '0;
+
+      if (credit_sent) begin
+        sent_ack   <= ack;
+        sent_limit <= limit;
+      end
 
       if (!phase) begin
-        credit_due    <= credit_wanted;
-        start_planned <= message_wanted && !credit_wanted && remaining == '0 && !fifo_closing;
+        continuing    <= remaining != '0;
+        advance       <= remaining != '0 || start_wanted;
+        credit_due    <= credit_wanted && remaining == '0;
+        start_planned <= start_wanted;
       end else begin
+        advance       <= 1'b0;
         start_planned <= 1'b0;
-        since_credit  <= since_credit + 6'd1;
-        since_full    <= since_credit == 6'h3e;
-        if (remaining != '0) begin
-          word      <= rest[63:0];
-          rest      <= rest >> 64;
-          remaining <= remaining - 2'd1;
-        end else if (start) begin
-          word      <= head[63:0];
-          rest      <= head[255:64];
-          remaining <= head[257:256];
-        end else if (mode == MODE_TRAIN)
+        since_credit  <= credit_sent ? 6'd0 : since_credit + 6'd1;
+        since_full    <= !credit_sent && since_credit == 6'h3e;
+        if (continuing)
+          word <= rest[63:0];
+        else if (start)
+          word <= head[63:0];
+        else if (mode == MODE_TRAIN)
           word <= TRAIN_WORD;
-        else if (credit_due) begin
-          word         <= credit_word;
-          sent_ack     <= ack;
-          sent_limit   <= limit;
-          since_credit <= '0;
-          since_full   <= 1'b0;
-        end else if (mode == MODE_LINKUP)
+        else if (credit_due)
+          word <= credit_word;
+        else if (mode == MODE_LINKUP)
           word <= linkup_word;
         else
           word <= '0;
