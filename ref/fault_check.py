@@ -126,6 +126,8 @@ FAULTS = [
      "CTR_WRITE value read as decimal"),
     ("toe_model.py", "    return (1 << first) | (1 << second) | (1 << (16 + whole))",
      "    return (1 << first) | (1 << second) | (1 << (15 + whole))", "filter bit of the whole key shifted"),
+    ("toe_model.py", "    second = ((local >> 4) & 0xF) ^ (rotated << 1) ^ high",
+     "    second = (local & 0xF) ^ (rotated << 1) ^ high", "second filter counter bit folds c[3:0] again"),
     ("toe_trace.py", "KIND_WALK, 0, counter, min(len(matched), length), trigger",
      "KIND_WALK, 0, counter, length, trigger", "refill walk counted as the whole chain"),
     ("toe_trace.py", "\"1\", KIND_WALK, 1, counter, length, sequence", "\"1\", KIND_WALK, 0, counter, length, sequence",

@@ -1190,9 +1190,8 @@ def key_bits(counter, threshold):
     """The chain filter bits of a key as a set, from the slice pipeline's formulas."""
     c = [(counter >> (2 + index)) & 1 for index in range(11)]
     local = counter >> 2
-    a = (local & 15) ^ ((local >> 4) & 15) ^ (local >> 8)
-    b = ((8 * c[7] + 4 * c[8] + 2 * c[9] + c[10]) ^ (8 * c[3] + 4 * c[4] + 2 * c[5] + c[6])
-         ^ (4 * c[0] + 2 * c[1] + c[2]))
+    a = 8 * (c[3] ^ c[10]) + 4 * (c[2] ^ c[10] ^ c[9]) + 2 * (c[1] ^ c[9] ^ c[8]) + (c[0] ^ c[8])
+    b = 8 * (c[7] ^ c[9]) + 4 * (c[6] ^ c[8] ^ c[10]) + 2 * (c[5] ^ c[10] ^ c[9]) + (c[4] ^ c[8])
     word = (threshold >> 9) << 11 | local
     k = 0
     for _ in range(17):

@@ -76,12 +76,53 @@ def test_access_profile_writes_between_incs_of_one_counter():
 # Each mask was worked out by hand from the filter formula.
 @pytest.mark.parametrize("local, key, mask", [
     (0x000, 0, 0x0001_0001),           # a = b = k = 0
-    (0x001, 0, 0x0002_0012),           # a = 1, b = {0, c0, c1, c2} = 4, k = 1
-    (0x7FF, 0, 0x0080_0080),           # a = F ^ F ^ 7 = 7, b = F ^ F ^ 7 = 7, k = F ^ F ^ 7 = 7
+    (0x001, 0, 0x0002_0003),           # a = 1, b = 0, k = 1
+    (0x100, 0, 0x0002_0028),           # a = 0 ^ 2 ^ 1 = 3, b = 0 ^ 4 ^ 1 = 5, k = 1
+    (0x400, 0, 0x0010_1040),           # a = 0 ^ 8 ^ 4 = C, b = 0 ^ 2 ^ 4 = 6, k = 4
+    (0x7FF, 0, 0x0080_0040),           # a = F ^ E ^ 7 = 6, b = F ^ E ^ 7 = 6, k = F ^ F ^ 7 = 7
     (0x000, 1, 0x0100_0001),           # key bit 0 is padded bit 11, so k = 8
 ])
 def test_filter_mask_by_hand(local, key, mask):
     assert toe_trace.filter_mask(local, key) == mask
+
+
+def test_filter_counter_bits_spread_evenly():
+    # 16 single bits (a = b) of 8 counters each and 120 pairs of 16 counters each
+    counts = {}
+    for local in range(2048):
+        bits = toe_trace.filter_mask(local, 0) & 0xFFFF
+        counts[bits] = counts.get(bits, 0) + 1
+    sizes = sorted((bin(bits).count("1"), count) for bits, count in counts.items())
+    assert sizes == [(1, 8)] * 16 + [(2, 16)] * 120
+
+
+@pytest.mark.parametrize("length, percent", [(4, 3.7), (8, 16.9), (16, 49.3)])
+def test_filter_false_hit_probability(length, percent):
+    # A probe against a chain of entries of the 2,047 other counters, each with a random key bit, summed
+    # exactly over every probing counter, against the closed form of the slice pipeline section.
+    masks = [toe_trace.filter_mask(local, 0) & 0xFFFF for local in range(2048)]
+    counts = {}
+    for bits in masks:
+        counts[bits] = counts.get(bits, 0) + 1
+    total = 0.0
+    for bits in masks:
+        first = bits & -bits
+        second = bits & ~first or first
+        with_first = with_second = with_both = 0
+        for other, count in counts.items():
+            count -= other == bits
+            with_first += count * bool(other & first)
+            with_second += count * bool(other & second)
+            with_both += count * bool(other & first and other & second)
+        miss_first = 1 - with_first / 2047
+        miss_second = 1 - with_second / 2047
+        both = with_both / 2047
+        total += 1 - miss_first ** length - miss_second ** length + (miss_first + miss_second - 1 + both) ** length
+    key = 1 - (15 / 16) ** length
+    exact = total / 2048 * key
+    closed = (15 / 16 * (1 - 2 * (225 / 256) ** length + (196 / 256) ** length)
+              + 1 / 16 * (1 - (225 / 256) ** length)) * key
+    assert abs(exact - closed) < 0.002 and round(100 * exact, 1) == percent
 
 
 # EVENTS

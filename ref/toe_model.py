@@ -84,11 +84,10 @@ def threshold_for_bucket(local, lowest, bucket):
 
 def filter_mask(local, key):
     """The three chain filter bits of a key: local counter and threshold bits [63:9]."""
-    bit = [(local >> index) & 1 for index in range(11)]
-    first = (local & 0xF) ^ ((local >> 4) & 0xF) ^ ((local >> 8) & 0x7)
-    second = ((bit[7] << 3 | bit[8] << 2 | bit[9] << 1 | bit[10])
-              ^ (bit[3] << 3 | bit[4] << 2 | bit[5] << 1 | bit[6])
-              ^ (bit[0] << 2 | bit[1] << 1 | bit[2]))
+    high = local >> 8
+    rotated = (high << 1 | high >> 2) & 0x7
+    first = (local & 0xF) ^ (high << 1) ^ high
+    second = ((local >> 4) & 0xF) ^ (rotated << 1) ^ high
     padded = (key << 11) | local
     whole = 0
     for part in range(17):

@@ -93,9 +93,8 @@ The chain key filter is 32 bits. Every key ``(c, t)`` has three filter bits:
 bits ``a(c)`` and ``b(c)`` in [15:0], which depend on the counter alone, and
 bit ``16 + k(c, t)`` in [31:16]::
 
-    a(c)    = c[3:0] ^ c[7:4] ^ {1'b0, c[10:8]}
-    b(c)    = {c[7], c[8], c[9], c[10]} ^ {c[3], c[4], c[5], c[6]}
-            ^ {1'b0, c[0], c[1], c[2]}
+    a(c)    = c[3:0] ^ {c[10:8], 1'b0} ^ {1'b0, c[10:8]}
+    b(c)    = c[7:4] ^ {c[9:8], c[10], 1'b0} ^ {1'b0, c[10:8]}
     k(c, t) = XOR of the seventeen 4-bit groups of {2'b0, t[63:9], c}
 
 An append sets its key's three bits, and a probe hits when all three bits of
@@ -104,9 +103,69 @@ filter with the bits of the entries it keeps. A walk that stops early leaves
 the filter as it was. The filter therefore never misses a key that is in the
 chain, and may hold stale bits.
 
-The counter bits keep a chain of other counters' entries from making a probe
-walk, however long the chain. This matters for the hot counter, which probes
-every bucket in turn (runs/engine-history.rst, Chain key filter).
+The two counter bits are independent folds of all eleven counter bits.
+Together they map the counter one to one within each aligned block of 256
+counters (c[10:8] fixed), so each of the 256 pairs ``(a, b)`` belongs to
+exactly eight counters of the slice, and two counters with the same pair
+differ in at least five bits. The filter holds a set of bits, so the pairs
+give 136 masks: 16 single bits (``a = b``) of 8 counters each and 120 bit
+pairs of 16 counters each. The unit tests of the trace model enumerate the
+2,048 counters and check these counts.
+
+A probe of key ``(c, t)`` against a chain of ``L`` entries of other
+counters, none with its key, hits falsely when those entries set all three
+of its bits. With random thresholds an entry's key bit is uniform over 16
+and independent of its counter bits, and its pair is uniform over the 256.
+An entry then sets a given counter bit with probability 31/256 and leaves
+two given bits clear with probability (14/16)^2, which gives::
+
+    P_ab(L) = 1 - 2 (225/256)^L + (196/256)^L     probe with a != b (15 counters in 16)
+    P_a(L)  = 1 - (225/256)^L                     probe with a = b
+    P_k(L)  = 1 - (15/16)^L
+    P(L)    = (15/16 P_ab(L) + 1/16 P_a(L)) P_k(L)
+
+.. list-table:: False-hit probability against a chain of other counters
+   :header-rows: 1
+
+   * - L
+     - P(L)
+     - enumeration
+     - Monte Carlo
+     - the earlier counter bits
+   * - 4
+     - 3.78%
+     - 3.74%
+     - 3.75%
+     - 7.27%
+   * - 8
+     - 16.97%
+     - 16.88%
+     - 16.93%
+     - 21.29%
+   * - 16
+     - 49.42%
+     - 49.30%
+     - 49.37%
+     - 49.01%
+
+The enumeration sums, over every probing counter, the exact probability for
+entries drawn from the other 2,047 counters of the slice, which the closed
+form approximates by drawing from all 2,048. The Monte Carlo figures are
+200,000 probes each, with random counters and thresholds run through
+``filter_mask`` of the reference model. The last column is the same
+enumeration for the earlier counter bits (``a = c[3:0] ^ c[7:4] ^ {1'b0,
+c[10:8]}`` and ``b`` a bit-reversed fold of the same bits), whose pairs took
+only 12 masks because ``b`` was a function of ``a``.
+
+The independent bits halve the false hits of short chains. At the default
+chain limit the counter half of a full chain's filter is mostly set, and the
+key half limits the false hits to about one probe in two, as before. The
+filter therefore keeps short chains of other counters from making the hot
+counter walk, but not full ones (runs/engine-history.rst, Chain key filter).
+A host can also make a probe hit on purpose. An entry of the probing counter
+at a far threshold whose fold gives the same key bit makes that counter's
+probe of the bucket walk, which ``top_s13_false_filter_hits`` does (latency
+section, Walks ahead of a trigger).
 
 Stages
 ------

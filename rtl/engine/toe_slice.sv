@@ -90,18 +90,17 @@ module toe_slice import toe_pkg::*; #(parameter logic [1:0] SLICE_INDEX = 2'd0) 
   } stage_t;
 
   // FIELD ACCESS
-  // Filter bits of a key: two bits of the counter alone in [15:0], so that a
-  // chain of other counters seldom matches, and one bit of the whole key in
-  // [31:16].
+  // Filter bits of a key: two bits of the counter alone in [15:0] and one bit
+  // of the whole key in [31:16]. Each of the 256 (first, second) pairs belongs
+  // to exactly eight counters.
   function automatic logic [FILTER_BITS-1:0] filter_mask(input logic [LOCAL_BITS-1:0] counter,
                                                          input logic [KEY_BITS-1:0] key);
     logic [3:0]  first;
     logic [3:0]  second;
     logic [3:0]  whole;
     logic [67:0] padded;
-    first  = counter[3:0] ^ counter[7:4] ^ {1'b0, counter[10:8]};
-    second = {counter[7], counter[8], counter[9], counter[10]} ^ {counter[3], counter[4], counter[5], counter[6]}
-           ^ {1'b0, counter[0], counter[1], counter[2]};
+    first  = counter[3:0] ^ {counter[10:8], 1'b0} ^ {1'b0, counter[10:8]};
+    second = counter[7:4] ^ {counter[9:8], counter[10], 1'b0} ^ {1'b0, counter[10:8]};
     padded = {2'b0, key, counter};
     whole  = '0;
     for (int part = 0; part < 17; part++)

@@ -294,7 +294,7 @@ def burst_posts(first, second):
 
 
 def worst_burst_case():
-    background = generated("fullload", seed, 9000)
+    background = generated("fullload", 61, 9000)
     spare = spare_counters(background)
     traffic = Directed(0x70000016)
     # Each burst: its POSTs one every 20 messages, then 100 messages later the
@@ -333,7 +333,7 @@ def one_bank_burst_case():
     entries or by fillers that wait on counters that are never incremented.
     The INCs come at full load as in top_s6_worst_burst, after a pause in
     which the POSTs' writes drain."""
-    background = generated("fullload", seed, 9000)
+    background = generated("fullload", 61, 9000)
     spare = spare_counters(background)
     traffic = Directed(0x70000017)
     injections = {}
@@ -707,20 +707,22 @@ class Parking:
     """Four ways and chain_limit - 1 chain entries for a bucket of the hot slice, with no append that
     walks, no filter bit of the hot counter and no key that the background walks.
 
-    The filter's counter bits take only twelve patterns. Parked keys use the high bits that no block of
-    the hot counter's values uses and enough counter patterns that every chain append after the
-    first fanout_limit brings a bit that the chain lacks. Each bucket takes patterns that no other
-    background key in it has, single bits first, because fewer counters carry them.
+    Parked keys use the high bits that no block of the hot counter's values uses, and counters whose two
+    counter bits both differ from the hot counter's. Every chain append after the first fanout_limit
+    brings a bit that the chain lacks. Counter bits overlap between counters, so each bucket takes
+    patterns that leave all its background keys out, those that add the fewest bits first.
     """
+
+    SCANNED = 160                       # spare counters of the hot slice searched for patterns
 
     def __init__(self, spare, hot, blocks, others):
         self.others = others
         used = {key_bit(hot, block << 9) for block in range(blocks)}
-        self.keys = [1 << bit for bit in range(16) if 1 << bit not in used][:12]
+        self.keys = [1 << bit for bit in range(16) if 1 << bit not in used][:CHAIN_LIMIT_DEFAULT - FANOUT_LIMIT_DEFAULT]
         self.patterns = {}
-        while len(self.patterns) < 11:
+        for _ in range(self.SCANNED):
             counter = spare.counter(hot & 3)
-            if counter_bits(counter) != counter_bits(hot):
+            if counter_bits(counter) & counter_bits(hot) == 0:
                 self.patterns.setdefault(counter_bits(counter), counter)
         self.needed = CHAIN_LIMIT_DEFAULT - FANOUT_LIMIT_DEFAULT - len(self.keys) + 1
 
@@ -734,19 +736,30 @@ class Parking:
             block += 1
         return found
 
+    def choose(self, others, hot_masks):
+        """Counter patterns, each with a bit that those before it lack, that leave every background key
+        of the bucket out of the chain's filter bits with any of the hot entries' bits added, or None."""
+        chosen = []
+        bits = 0
+        for key in self.keys:
+            bits |= key << 16
+        while len(chosen) < self.needed:
+            candidates = [pattern for pattern in self.patterns if pattern & ~bits
+                          and not any(mask & ~(bits | pattern | hot_mask) == 0
+                                      for mask in others for hot_mask in hot_masks)]
+            if not candidates:
+                return None
+            pattern = min(candidates, key=lambda pattern: (bin(pattern | bits).count("1"), pattern))
+            chosen.append(pattern)
+            bits |= pattern
+        return chosen
+
     def posts(self, bucket, hot_masks):
         """The parked POSTs, or None where a background key of the bucket would hit its filter once the
         hot entries with these filter bits are in it."""
-        others = self.others.get(bucket, set())
-        taken = {mask & 0xFFFF for mask in others}
-        patterns = sorted((pattern for pattern in self.patterns if pattern not in taken),
-                          key=lambda pattern: (bin(pattern).count("1"), pattern))[:self.needed]
-        if len(patterns) < self.needed:
+        patterns = self.choose(self.others.get(bucket, set()), hot_masks)
+        if patterns is None:
             return None
-        bits = sum(patterns) | sum(self.keys)
-        for hot_mask in hot_masks:
-            if any(mask & ~(bits | hot_mask) == 0 for mask in others):
-                return None
         first = self.patterns[patterns[0]]
         thresholds = self.thresholds(first, bucket, self.keys[0], 4 + FANOUT_LIMIT_DEFAULT)
         posts = [(first, threshold) for threshold in thresholds]
@@ -1429,8 +1442,14 @@ def cancel_overflow_case():
     the pool is empty, so POSTs are still rejected while the dead entries hold the pool, and are
     stored again once the scrubber has reclaimed entries."""
     owners = [counter_id(2, 800 + 37 * index) for index in range(8)]
-    late = counter_id(2, 1900)
-    filler = counter_id(2, 1950)
+    # The late POSTs and the filler INCs must not walk the full chains, which the late POSTs join, so
+    # each takes the first counter from its start with a counter bit that those chains lack.
+    chained = 0
+    for owner in owners:
+        chained |= filter_mask(owner >> 2, 0) & 0xFFFF
+    late = counter_id(2, next(local for local in range(1900, 2048) if filter_mask(local, 0) & 0xFFFF & ~chained))
+    chained |= filter_mask(late >> 2, 0) & 0xFFFF
+    filler = counter_id(2, next(local for local in range(1950, 2048) if filter_mask(local, 0) & 0xFFFF & ~chained))
     others = [counter_id(slice_index, 1960 + slice_index) for slice_index in (0, 1, 3)]
     traffic = Followed(0x70000062)
     buckets = [(40 + 7 * number) % 512 for number in range(66)]
