@@ -102,6 +102,12 @@ above.
      - 4,010 (+6.6%)
      - 32
      - 74.97, 76.51, 77.34, 74.32
+   * - 9bfcdc8 (horizon select on a copy of ``init_done``), release 1.1
+       slice, clean clone of 6562d3a
+     - 10,596 (-0.4%)
+     - 4,011 (+6.6%)
+     - 32
+     - 76.95, 74.46, 76.49, 75.39
 
 The row of 9fe6c8d met the bar in all three counts and 67 MHz on every seed::
 

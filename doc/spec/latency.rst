@@ -393,7 +393,7 @@ releases whose first probe walks a full chain of ``C`` entries.
 Each case checks its counts of status 3 and status 5 at the pins, so a case
 whose walks did not happen fails.
 
-.. list-table:: Worst release latency at the pins, defaults 5 and 16 (``python3 tb/top/run.py``, one seed, RTL of commit a7f6af8)
+.. list-table:: Worst release latency at the pins, defaults 5 and 16 (``python3 tb/top/run.py``, one seed, RTL of commit 1ecbfd7)
    :header-rows: 1
 
    * - case
@@ -416,12 +416,15 @@ whose walks did not happen fails.
      - 1,832 ns
    * - ``top_s11_dense_walks``
      - 48 and 47
-     - 1,552 ns
+     - 1,458 ns
 
 Every case stays under the budget's 1,965 ns, and under 1,985 ns with a
 scrubbing slice's step slot. Before the arbiter held a release winner for a
-cycle (RTL of commit 9edafb5) the three cases that changed gave 1,472,
-1,432 and 1,818 ns. The figures at the chain limit of 17, before
+cycle (RTL of commit 9edafb5) ``top_s6_worst_burst``,
+``top_s7_one_bank_burst`` and ``top_s10_walks_back_to_back`` gave 1,472,
+1,432 and 1,818 ns. ``top_s11_dense_walks`` gave 1,552 ns before the chain
+key filter took independent counter bits, which changed the background
+walks of its traffic. The figures at the chain limit of 17, before
 the cases were regenerated at 16, are in runs/release-1.0.rst. The cases do not reach the
 formula's figure, because the link's receive and transmit parts are shorter
 than their worst case, and a write does not always start just ahead of the
@@ -449,7 +452,7 @@ debt, two POSTs that need a count walk are sent. The first is refused
 (status 5) and the second walks (status 3), so a walk that differs at the
 pins changes their completions, and each case checks four of each.
 
-.. list-table:: Worst release latency at the pins, INC walks outside the burst (``python3 tb/top/run.py``, one seed, RTL of commit a7f6af8, chain limit 16)
+.. list-table:: Worst release latency at the pins, INC walks outside the burst (``python3 tb/top/run.py``, one seed, RTL of commit 1ecbfd7, chain limit 16)
    :header-rows: 1
 
    * - case
@@ -462,11 +465,13 @@ pins changes their completions, and each case checks four of each.
      - 3,352 ns
    * - ``top_s13_false_filter_hits``
      - 245
-     - 42
+     - 43
      - 3,765 ns
 
 At commit 9edafb5, before the arbiter's extra cycle, they gave 41 and 41
-releases over 2 us and 3,338 and 3,712 ns.
+releases over 2 us and 3,338 and 3,712 ns. At a7f6af8, with the earlier
+filter bits, s13 had 42 releases over 2 us. Its runs are built for the new bits, so
+every run INC still false-hits a full chain.
 
 At release 1.0, with chains of 17 entries, the two cases behaved as follows,
 and at 16 the walks are one cycle shorter. In ``top_s12_chain_tail_triggers`` each trigger of a run leaves about 350 ns
