@@ -9,8 +9,8 @@ comes from a clean clone with ``build/`` empty on the 15-core machine:
   6562d3a, 06:03 to 06:31 UTC, beside the image;
 - ``MODEL_THREADS=4 make model`` and ``make model-selftest`` in a clone of
   9bfcdc8, 04:33 to 05:49 UTC, beside other runs;
-- ``bash .ci/run`` with an empty HOME in a clone of the commit that records
-  these runs (below).
+- ``bash .ci/run`` with an empty HOME in a clone of 5c9c48a, the commit
+  that first recorded these runs, 07:19 to 07:31 UTC.
 
 6562d3a changes only documents after a7f6af8. The Murphi models, the
 reference model and the make rules did not change after fa2aa75, and
@@ -111,7 +111,9 @@ Sign-off items
      - ``slice-ooc``, ``engine-ooc-router``, ``dstore-ooc``, ``usb-ooc``,
        ``regs-ooc``, ``trace-ooc``, ``link-ooc``
    * - CI
-     - CI_FIGURE
+     - 5c9c48a, the commit that first recorded these runs: 3,561 passed,
+       2 failed (the two listed misses), CI passes, 701 s, nine planted
+       faults caught
      - ``bash .ci/run``, empty HOME
 
 What was not run or not met
