@@ -178,4 +178,7 @@ The worst ``tx_sclk`` path is now the word select from ``mode``, four LUTs.
      - 4,439 and 3,680
      - 4,401 and 3,685
 
-The full image was not rerun with this change.
+``make -k -j4 link-ooc`` in a clean clone of a0be29a, which holds the
+change as 9a96c7d, gave the same figures on all four seeds and ended with
+``link-ooc: every clock met its target on every seed``. The full image was
+not rerun with this change.
