@@ -226,7 +226,8 @@ behind count walks in ``top_s8_count_walk_burst``, and the walk terms of the
 sum count that wait.
 The budget keeps the 172 ns of its earlier revisions, 34 ns above that
 worst figure, because the ingress wait at full load depends on the arrival
-pattern and each case was run with one traffic seed. With 138 ns in its
+pattern, and the receive figures above come from one traffic background
+per case. With 138 ns in its
 place the sums below would be 34 ns lower, and chain 17 would come to
 1,971 ns.
 
@@ -393,44 +394,6 @@ releases whose first probe walks a full chain of ``C`` entries.
 Each case checks its counts of status 3 and status 5 at the pins, so a case
 whose walks did not happen fails.
 
-.. list-table:: Worst release latency at the pins, defaults 5 and 16 (``python3 tb/top/run.py``, one seed, RTL of commit 1ecbfd7)
-   :header-rows: 1
-
-   * - case
-     - status 3 and 5 completions
-     - worst release
-   * - ``top_s6_worst_burst``
-     - 0 and 0
-     - 1,485 ns
-   * - ``top_s7_one_bank_burst``
-     - 0 and 0
-     - 1,498 ns
-   * - ``top_s8_count_walk_burst``
-     - 20 and 0
-     - 1,885 ns
-   * - ``top_s9_replyfull_burst``
-     - 8 and 56
-     - 1,458 ns
-   * - ``top_s10_walks_back_to_back``
-     - 8 and 24
-     - 1,832 ns
-   * - ``top_s11_dense_walks``
-     - 48 and 47
-     - 1,458 ns
-
-Every case stays under the budget's 1,965 ns, and under 1,985 ns with a
-scrubbing slice's step slot. Before the arbiter held a release winner for a
-cycle (RTL of commit 9edafb5) ``top_s6_worst_burst``,
-``top_s7_one_bank_burst`` and ``top_s10_walks_back_to_back`` gave 1,472,
-1,432 and 1,818 ns. ``top_s11_dense_walks`` gave 1,552 ns before the chain
-key filter took independent counter bits, which changed the background
-walks of its traffic. The figures at the chain limit of 17, before
-the cases were regenerated at 16, are in runs/release-1.0.rst. The cases do not reach the
-formula's figure, because the link's receive and transmit parts are shorter
-than their worst case, and a write does not always start just ahead of the
-first read. Earlier revisions and the cases without the walk debt are in
-runs/latency-history.rst.
-
 Two more cases send the INC walks that fall outside the stated burst (Walks
 ahead of a trigger), with the same full-load traffic and limits. Their chains
 are set up before the traffic on counters that are never incremented, and
@@ -452,26 +415,133 @@ debt, two POSTs that need a count walk are sent. The first is refused
 (status 5) and the second walks (status 3), so a walk that differs at the
 pins changes their completions, and each case checks four of each.
 
-.. list-table:: Worst release latency at the pins, INC walks outside the burst (``python3 tb/top/run.py``, one seed, RTL of commit 1ecbfd7, chain limit 16)
+Every case is run on the full-load background of its committed file and on
+backgrounds 75, 76 and 83, with the same construction on each. The other
+backgrounds are written into the build folder, never over the committed
+files, and one command writes and runs all 32 cases::
+
+    python3 tb/top/run.py --group bursts
+
+A case on another background keeps every check of the committed case. The
+generator also follows each case in the model and stops unless every trigger
+of a burst releases ``fanout_limit`` commands, the first of a pair after a
+walk of ``chain_limit`` entries. The s12 and s13 cases stop there unless
+their own walks, false hits and witness POSTs happen as planned.
+
+The three seeds are the lowest above 61 on which all eight cases build and
+keep their status counts. We tried every seed from 62 to 130. Of those 69,
+``top_s6_worst_burst`` failed on 23, mostly because a background POST in the
+first trigger's bucket pushed one of its entries out of the full chain.
+``top_s12_chain_tail_triggers`` failed on 37, mostly because its last run fell
+too near the end of the traffic for the witness POSTs, and
+``top_s13_false_filter_hits`` failed on 25 (no clean run of buckets in a block,
+or a walk that the case did not plan). The other five cases failed on at most
+four each.
+
+.. list-table:: Worst release latency at the pins on four backgrounds, defaults 5 and 16 (``python3 tb/top/run.py --group bursts``, RTL of commit 1ecbfd7)
    :header-rows: 1
 
    * - case
-     - releases
-     - over 2 us
-     - worst release
+     - status 3 and 5 completions, every background
+     - committed background
+     - worst release, committed background
+     - background 75
+     - background 76
+     - background 83
+     - releases over 2 us
+   * - ``top_s6_worst_burst``
+     - 0 and 0
+     - 61
+     - 1,485 ns
+     - 1,498 ns
+     - 1,485 ns
+     - 1,472 ns
+     - none
+   * - ``top_s7_one_bank_burst``
+     - 0 and 0
+     - 61
+     - 1,498 ns
+     - 1,485 ns
+     - 1,538 ns
+     - 1,578 ns
+     - none
+   * - ``top_s8_count_walk_burst``
+     - 20 and 0
+     - 63
+     - 1,885 ns
+     - 1,845 ns
+     - 1,885 ns
+     - 1,952 ns
+     - none
+   * - ``top_s9_replyfull_burst``
+     - 8 and 56
+     - 91
+     - 1,458 ns
+     - 1,458 ns
+     - 1,538 ns
+     - 1,658 ns
+     - none
+   * - ``top_s10_walks_back_to_back``
+     - 8 and 24
+     - 101
+     - 1,832 ns
+     - 1,845 ns
+     - 1,832 ns
+     - 1,912 ns
+     - none
+   * - ``top_s11_dense_walks``
+     - 48 and 47
+     - 111
+     - 1,458 ns
+     - 1,512 ns
+     - 1,498 ns
+     - 1,538 ns
+     - none
    * - ``top_s12_chain_tail_triggers``
-     - 223
-     - 43
+     - 4 and 4
+     - 181
      - 3,352 ns
+     - 3,352 ns
+     - 3,325 ns
+     - 3,365 ns
+     - 43 of 223, 33 of 234, 40 of 224 and 41 of 225
    * - ``top_s13_false_filter_hits``
-     - 245
-     - 43
+     - 4 and 4
+     - 221
      - 3,765 ns
+     - 3,752 ns
+     - 3,712 ns
+     - 3,805 ns
+     - 43 of 245, 35 of 243, 35 of 235 and 38 of 231
 
-At commit 9edafb5, before the arbiter's extra cycle, they gave 41 and 41
-releases over 2 us and 3,338 and 3,712 ns. At a7f6af8, with the earlier
-filter bits, s13 had 42 releases over 2 us. Its runs are built for the new bits, so
-every run INC still false-hits a full chain.
+Every case of the stated burst stays under the budget's 1,965 ns on all four
+backgrounds, and under 1,985 ns with a scrubbing slice's step slot. The
+margin is thinner than the committed backgrounds showed. The closest case is
+``top_s8_count_walk_burst`` on background 83 at 1,952 ns, 13 ns under the
+sum and 33 ns under it with the step slot, against 1,885 ns on its committed
+background. The worst release of one case moves by up to 200 ns between
+backgrounds (``top_s9_replyfull_burst``, 1,458 to 1,658 ns).
+
+On their committed backgrounds, before the arbiter held a release winner for
+a cycle (RTL of commit 9edafb5), ``top_s6_worst_burst``,
+``top_s7_one_bank_burst`` and ``top_s10_walks_back_to_back`` gave 1,472,
+1,432 and 1,818 ns. ``top_s11_dense_walks`` gave 1,552 ns before the chain
+key filter took independent counter bits, which changed the background
+walks of its traffic. The figures at the chain limit of 17, before
+the cases were regenerated at 16, are in runs/release-1.0.rst. The cases do not reach the
+formula's figure, because the link's receive and transmit parts are shorter
+than their worst case, and a write does not always start just ahead of the
+first read. Earlier revisions and the cases without the walk debt are in
+runs/latency-history.rst.
+
+``top_s12_chain_tail_triggers`` and ``top_s13_false_filter_hits`` miss the
+bound on every background. Both are known misses of the top-level testbench,
+and a listed miss covers the case on every background of the group for its
+2 us check only. At commit 9edafb5, before the arbiter's extra cycle, they
+gave 41 and 41 releases over 2 us and 3,338 and 3,712 ns on their committed
+backgrounds. At a7f6af8, with the earlier filter bits, s13 had 42 releases
+over 2 us. Its runs are built for the new bits, so every run INC still
+false-hits a full chain.
 
 At release 1.0, with chains of 17 entries, the two cases behaved as follows,
 and at 16 the walks are one cycle shorter. In ``top_s12_chain_tail_triggers`` each trigger of a run leaves about 350 ns
@@ -480,7 +550,7 @@ between hot INCs. The first three triggers of every run stay under 2 us
 (1,752 ns at most), and the fourth is over in three of the four runs. In
 ``top_s13_false_filter_hits`` the fan-out leaves 3,325 to 3,858 ns after its
 INC. Background releases queued behind the walks are late too (27 and 16 of
-them). Both cases are listed as known misses of the top-level testbench.
+them).
 
 Raised limits
 ~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "ref"))
-from toe_model import (CHAIN_LIMIT_DEFAULT, FANOUT_LIMIT_DEFAULT, Engine, bucket_index,  # noqa: E402
+from toe_model import (CHAIN_LIMIT_DEFAULT, FANOUT_LIMIT_DEFAULT, INC, Engine, bucket_index,  # noqa: E402
                        filter_mask, parse_traffic_line, threshold_for_bucket)
 
 CASES = ROOT / "tests" / "cases"
@@ -293,14 +293,38 @@ def burst_posts(first, second):
     return full_chain_posts(first, 1, FANOUT_LIMIT_DEFAULT - 4) + [(second, 1)] * FANOUT_LIMIT_DEFAULT
 
 
-def worst_burst_case():
-    background = generated("fullload", 61, 9000)
+def check_triggers(name, lines, walks):
+    """Raise unless the first INC of every counter in walks releases fanout_limit commands in the model,
+    after a chain walk of the given number of entries where one is given. A background POST in a
+    trigger's bucket can push one of its entries out of the full chain."""
+    engine = Engine()
+    found = {}
+    for line in lines:
+        message = parse_traffic_line(line.encode())
+        if message is None or message[0] in ("GAP", "CFG"):
+            continue
+        slice_index = message[1] & 3
+        debt = engine.walk_debt[slice_index]
+        records = engine.step(message)
+        if message[0] == INC and message[1] in walks and message[1] not in found:
+            charge = engine.walk_debt[slice_index] - debt
+            found[message[1]] = (len(records), charge // 4 - 2 if charge > 0 else 0)
+    for counter, visits in walks.items():
+        released, walked = found.get(counter, (0, 0))
+        if released != FANOUT_LIMIT_DEFAULT or visits is not None and walked != visits:
+            raise ValueError("%s: the trigger on counter %d releases %d commands after a walk of %d entries"
+                             % (name, counter, released, walked))
+
+
+def worst_burst_case(seed=61, name="top_s6_worst_burst"):
+    background = generated("fullload", seed, 9000)
     spare = spare_counters(background)
     traffic = Directed(0x70000016)
     # Each burst: its POSTs one every 20 messages, then 100 messages later the
     # two INCs in consecutive messages. A POST every message would push the
     # receive link past its rate.
     injections = {}
+    walks = {}
     for burst in range(8):
         start = 800 + 1000 * burst
         first, second = spare[2 * burst], spare[2 * burst + 1]
@@ -308,6 +332,7 @@ def worst_burst_case():
         for index, post in enumerate(posts):
             injections[start + 20 * index] = ("post",) + post
         injections[start + 20 * len(posts) + 100] = ("incs", first, second)
+        walks.update({first: CHAIN_LIMIT_DEFAULT, second: None})
     position = 0
     for line in background:
         if line.split()[0] in ("INC", "POST", "READ"):
@@ -319,12 +344,13 @@ def worst_burst_case():
                 traffic.inc(action[2])
             position += 1
         traffic.lines.append(line)
-    write("top_s6_worst_burst", traffic.lines,
+    check_triggers(name, traffic.lines, walks)
+    write(name, traffic.lines,
           "full-load traffic with eight bursts of two full fan-outs in consecutive INCs, the first probe "
           "walking a full chain")
 
 
-def one_bank_burst_case():
+def one_bank_burst_case(seed=61, name="top_s7_one_bank_burst"):
     """The worst burst of top_s6_worst_burst with every released handle of a
     burst in one SDRAM bank. The burst POSTs come first, while every handle
     is free, so allocation hands out handles 0, 1, 2 and so on over the four
@@ -333,11 +359,12 @@ def one_bank_burst_case():
     entries or by fillers that wait on counters that are never incremented.
     The INCs come at full load as in top_s6_worst_burst, after a pause in
     which the POSTs' writes drain."""
-    background = generated("fullload", 61, 9000)
+    background = generated("fullload", seed, 9000)
     spare = spare_counters(background)
     traffic = Directed(0x70000017)
     injections = {}
     bursts = []
+    walks = {}
     filler_count = 0
 
     def pad_to_bank_zero(fillers):
@@ -351,6 +378,7 @@ def one_bank_burst_case():
         fillers = spare[16 + 3 * burst:19 + 3 * burst]
         injections[900 + 1000 * burst] = (first, second)
         bursts.append("%d %d" % (first, second))
+        walks.update({first: CHAIN_LIMIT_DEFAULT, second: None})
         for counter, threshold in burst_posts(first, second):
             if threshold == 1:
                 pad_to_bank_zero(fillers)
@@ -368,7 +396,8 @@ def one_bank_burst_case():
                 traffic.inc(action[1])
             position += 1
         traffic.lines.append(line)
-    write("top_s7_one_bank_burst", traffic.lines,
+    check_triggers(name, traffic.lines, walks)
+    write(name, traffic.lines,
           "full-load traffic with eight bursts of two full fan-outs whose released handles share one bank")
 
 
@@ -463,7 +492,7 @@ def settle_debt(lines, readers, window=400, quiet=30):
             lines.insert(position + 1, text)
 
 
-def count_walk_burst_case():
+def count_walk_burst_case(seed=63, name="top_s8_count_walk_burst"):
     """The worst burst of top_s6_worst_burst with POSTs that count-walk a
     full chain in the messages just before the two INCs. Even bursts have
     one walking POST on the first trigger's slice, odd bursts one on each of
@@ -471,10 +500,11 @@ def count_walk_burst_case():
     chain entries of its key and is rejected with status 3 after visiting
     all chain_limit entries. The chains are set up before the traffic, and
     READs ahead of each burst pay any walk debt that its slices still owe."""
-    background = generated("fullload", 63, 9000)
+    background = generated("fullload", seed, 9000)
     spare = Spare(background)
     traffic = Directed(0x70000018)
     injections = {}
+    walks = {}
     for burst in range(8):
         first, second = spare.own_bucket(burst % 4, 1), spare.own_bucket((burst + 1) % 4, 1)
         posts = spare.chain(first, 1, FANOUT_LIMIT_DEFAULT - 4) + [(second, 1)] * FANOUT_LIMIT_DEFAULT
@@ -486,6 +516,7 @@ def count_walk_burst_case():
             for counter, threshold in spare.chain(walker, 2, FANOUT_LIMIT_DEFAULT - 4):
                 traffic.post(counter, threshold)
         injections[900 + 1000 * burst] = (walkers, first, second)
+        walks.update({first: CHAIN_LIMIT_DEFAULT, second: None})
     readers = [spare.counter(slice_index) for slice_index in range(4)]
     # pause while the writes of these POSTs drain
     traffic.gap(6000)
@@ -502,18 +533,19 @@ def count_walk_burst_case():
             position += 1
         traffic.lines.append(line)
     settle_debt(traffic.lines, readers)
-    write("top_s8_count_walk_burst", traffic.lines,
+    check_triggers(name, traffic.lines, walks)
+    write(name, traffic.lines,
           "full-load traffic with eight bursts of two full fan-outs, each right behind POSTs that count-walk a "
           "full chain on one slice or on all four")
 
 
-def reply_full_burst_case():
+def reply_full_burst_case(seed=91, name="top_s9_replyfull_burst"):
     """The release horizon review's T4 pattern at the pins, eight times in
     full-load traffic: eight POSTs back to back on one slice, each of which
     needs a count walk of a full chain, then READs and an INC on a second
     slice and a trigger of fanout_limit releases on a third. Only the first
     POST walks (status 3) and the other seven are refused (status 5)."""
-    background = generated("fullload", 91, 9000)
+    background = generated("fullload", seed, 9000)
     spare = Spare(background)
     traffic = Directed(0x70000050)
     bursts = []
@@ -543,16 +575,17 @@ def reply_full_burst_case():
             position += 1
         traffic.lines.append(line)
     settle_debt(traffic.lines, readers)
-    write("top_s9_replyfull_burst", traffic.lines,
+    check_triggers(name, traffic.lines, {trigger: None for _, _, _, trigger in bursts})
+    write(name, traffic.lines,
           "full-load traffic with eight POSTs that need a count walk back to back on one slice, 24 READs and an "
           "INC on another and a trigger of a full fan-out on a third, eight times")
 
 
-def walks_back_to_back_case():
+def walks_back_to_back_case(seed=101, name="top_s10_walks_back_to_back"):
     """The worst burst of top_s8_count_walk_burst with four walking POSTs
     back to back on the first trigger's slice, each on a full chain of its
     own. The first walks and the other three are refused for its debt."""
-    background = generated("fullload", 101, 9000)
+    background = generated("fullload", seed, 9000)
     spare = Spare(background)
     traffic = Directed(0x70000051)
     bursts = []
@@ -582,18 +615,20 @@ def walks_back_to_back_case():
             position += 1
         traffic.lines.append(line)
     settle_debt(traffic.lines, readers)
-    write("top_s10_walks_back_to_back", traffic.lines,
+    check_triggers(name, traffic.lines, {counter: visits for _, first, second in bursts
+                                         for counter, visits in ((first, CHAIN_LIMIT_DEFAULT), (second, None))})
+    write(name, traffic.lines,
           "full-load traffic with eight bursts of two full fan-outs, each right behind four POSTs that need a "
           "count walk of a full chain on the first trigger's slice")
 
 
-def dense_walks_case():
+def dense_walks_case(seed=111, name="top_s11_dense_walks"):
     """Count walks on the hot counter's slice as close together as the walk
     debt admits, each right ahead of a trigger of fanout_limit releases on
     that slice. The reference model follows the stream as it is written,
     and when the slice owes one unit a POST that needs a walk is placed,
     which is refused and pays it, then the walking POST and the trigger."""
-    background = generated("fullload", 111, 9000)
+    background = generated("fullload", seed, 9000)
     counts = {}
     for line in background:
         if line.startswith("INC"):
@@ -604,6 +639,7 @@ def dense_walks_case():
     traffic = Directed(0x70000052)
     walker = spare.own_bucket(slice_index, 2)
     triggers = [spare.own_bucket(slice_index, 1) for _ in range(48)]
+    placed = list(triggers)
     for counter, threshold in spare.chain(walker, 2, FANOUT_LIMIT_DEFAULT - 4):
         traffic.post(counter, threshold)
     for trigger in triggers:
@@ -636,8 +672,9 @@ def dense_walks_case():
             if message is not None and message[0] not in ("GAP", "CFG"):
                 engine.step(message)
     if triggers:
-        raise ValueError("%d triggers of top_s11_dense_walks left over" % len(triggers))
-    write("top_s11_dense_walks", traffic.lines,
+        raise ValueError("%s: %d triggers left over" % (name, len(triggers)))
+    check_triggers(name, traffic.lines, {counter: None for counter in placed})
+    write(name, traffic.lines,
           "full-load traffic with count walks on the hot counter's slice as close together as the walk debt "
           "admits, each right ahead of a trigger of a full fan-out on that slice, %d times" % walks)
 
@@ -825,13 +862,12 @@ class Stepped(Directed):
             raise ValueError("%s: completions by status %s" % (name, statuses))
 
 
-def chain_tail_case():
+def chain_tail_case(seed=181, name="top_s12_chain_tail_triggers"):
     """Runs of consecutive hot INCs, each releasing one command from the tail of a full chain, so every
     INC of a run walks chain_limit entries. The same eight buckets serve every run. Each keeps
     chain_limit - 1 parked entries, and the hot entries of a run are appended at the tail after the
     run before it has walked."""
-    name = "top_s12_chain_tail_triggers"
-    background = generated("fullload", 181, 9000)
+    background = generated("fullload", seed, 9000)
     hot = hottest(background)
     slice_index = hot & 3
     spare = Spare(background)
@@ -914,13 +950,12 @@ def chain_tail_case():
                                                                 slice_index))
 
 
-def false_hit_case():
+def false_hit_case(seed=221, name="top_s13_false_filter_hits"):
     """Runs of consecutive hot INCs whose chain filter hits although the chain holds no entry of their
     key, each run right ahead of a trigger of fanout_limit releases on the hot slice. Every bucket of a
     run has chain_limit - 1 parked entries and, at the tail, a hot entry far above any value that the
     hot counter reaches, with the filter bits of the run's block of values."""
-    name = "top_s13_false_filter_hits"
-    background = generated("fullload", 221, 10000)
+    background = generated("fullload", seed, 10000)
     hot = hottest(background)
     slice_index = hot & 3
     spare = Spare(background)
@@ -1790,21 +1825,45 @@ def cancel_cases():
     cancel_random_cases()
     cancel_df_case()
 
+
+# top_s6 to top_s13, which the bursts group writes on other backgrounds
+BURST_CASES = {
+    "top_s6_worst_burst": worst_burst_case,
+    "top_s7_one_bank_burst": one_bank_burst_case,
+    "top_s8_count_walk_burst": count_walk_burst_case,
+    "top_s9_replyfull_burst": reply_full_burst_case,
+    "top_s10_walks_back_to_back": walks_back_to_back_case,
+    "top_s11_dense_walks": dense_walks_case,
+    "top_s12_chain_tail_triggers": chain_tail_case,
+    "top_s13_false_filter_hits": false_hit_case,
+}
+
+
 def main(argv=None):
     global CASES
     parser = argparse.ArgumentParser(description="Write the top-level test cases")
-    parser.add_argument("--group", choices=["all", "release", "cancel", "df"], default="all",
+    parser.add_argument("--group", choices=["all", "release", "cancel", "df", "bursts"], default="all",
                         help="release: the cases of release 1.0, cancel: the top_cancel cases, "
-                        "df: top_cancel_df on the backgrounds of --seeds (not committed)")
-    parser.add_argument("--seeds", type=int, nargs="*", default=[], help="background seeds of the df group")
+                        "df: top_cancel_df on the backgrounds of --seeds, "
+                        "bursts: top_s6 to top_s13 on the backgrounds of --seeds (neither committed)")
+    parser.add_argument("--seeds", type=int, nargs="*", default=[], help="background seeds of the df or bursts group")
+    parser.add_argument("--cases", nargs="*", default=list(BURST_CASES), choices=list(BURST_CASES),
+                        help="the cases of the bursts group to write (default all)")
     parser.add_argument("--out", help="folder to write to instead of tests/cases")
     arguments = parser.parse_args(argv)
     if arguments.out:
         CASES = Path(arguments.out)
+    if arguments.group in ("df", "bursts") and CASES.resolve() == (ROOT / "tests" / "cases").resolve():
+        parser.error("the %s group is written into a build folder, give --out" % arguments.group)
     CASES.mkdir(parents=True, exist_ok=True)
     if arguments.group == "df":
         for seed in arguments.seeds:
             cancel_df_case(seed, "top_cancel_df_b%d" % seed)
+        return 0
+    if arguments.group == "bursts":
+        for name in arguments.cases:
+            for seed in arguments.seeds:
+                BURST_CASES[name](seed, "%s_b%d" % (name, seed))
         return 0
     if arguments.group != "cancel":
         release_cases()

@@ -391,6 +391,22 @@ for seed in DF_SEEDS:
                            about="top_cancel_df%s on background %d" % (suffix, seed))
         DF_GROUP.append(name)
 
+# top_s6 to top_s13 on three more backgrounds, written into the build folder by make_cases.py. The seeds
+# are the three lowest above 61 on which all eight cases build and keep their status counts.
+BURST_BASES = ["top_s6_worst_burst", "top_s7_one_bank_burst", "top_s8_count_walk_burst", "top_s9_replyfull_burst",
+               "top_s10_walks_back_to_back", "top_s11_dense_walks", "top_s12_chain_tail_triggers",
+               "top_s13_false_filter_hits"]
+BURST_SEEDS = (75, 76, 83)
+BURST_CASES = BUILD / "burst_cases"
+BURST_GROUP = []
+for base in BURST_BASES:
+    BURST_GROUP.append(base)
+    for seed in BURST_SEEDS:
+        name = "%s_b%d" % (base, seed)
+        CASES[name] = dict(CASES[base], trf=name + ".trf", trf_path=BURST_CASES / (name + ".trf"), base=base,
+                           background=seed, about="%s on background %d" % (base, seed))
+        BURST_GROUP.append(name)
+
 # Planted faults: each run must fail, or the check it aims at is broken.
 FAULTS = [
     ("drop", "top_main", ["+fault=drop"], "a message left out of the accepted stream"),
@@ -707,17 +723,15 @@ def analyse(case, directory, config, log_text):
                 break
 
     # Without its rejects the walks of a count-walk case did not happen.
-    if "fanout_rejects" in case:
-        rejects = sum(1 for segment in received for line in segment
-                      if line.startswith("CPL") and line.split()[3] == "3")
-        if rejects != case["fanout_rejects"]:
-            problems.append("%d POSTs rejected at the fan-out limit, the case needs %d"
-                            % (rejects, case["fanout_rejects"]))
-    if "walk_rejects" in case:
-        rejects = sum(1 for segment in received for line in segment
-                      if line.startswith("CPL") and line.split()[3] == "5")
-        if rejects != case["walk_rejects"]:
-            problems.append("%d POSTs refused at the walk limit, the case needs %d" % (rejects, case["walk_rejects"]))
+    for status in (3, 5):
+        figures["status%d" % status] = sum(1 for segment in received for line in segment
+                                           if line.startswith("CPL") and line.split()[3] == str(status))
+    if "fanout_rejects" in case and figures["status3"] != case["fanout_rejects"]:
+        problems.append("%d POSTs rejected at the fan-out limit, the case needs %d"
+                        % (figures["status3"], case["fanout_rejects"]))
+    if "walk_rejects" in case and figures["status5"] != case["walk_rejects"]:
+        problems.append("%d POSTs refused at the walk limit, the case needs %d"
+                        % (figures["status5"], case["walk_rejects"]))
 
     # The model on the messages each engine session accepted.
     timing = {}
@@ -802,10 +816,10 @@ def analyse(case, directory, config, log_text):
         figures["latency_max_ns"] = max(latencies)
         figures["latency_mean_ns"] = sum(latencies) / len(latencies)
         figures["latency_count"] = len(latencies)
+        figures["latency_over"] = sum(1 for value in latencies if value > LATENCY_BOUND_NS)
         if case.get("latency_bound") and max(latencies) > LATENCY_BOUND_NS:
-            over = sum(1 for value in latencies if value > LATENCY_BOUND_NS)
             problems.append("%d of %d releases later than 2 us at the pins (maximum %.0f ns)"
-                            % (over, len(latencies), max(latencies)))
+                            % (figures["latency_over"], len(latencies), max(latencies)))
     elif case.get("latency_bound"):
         problems.append("no INC-triggered release to measure")
     if immediate:
@@ -1711,6 +1725,7 @@ LATE_RELEASES = re.compile(r"^\d+ of \d+ releases later than 2 us at the pins \(
 
 
 def known_misses(path=None):
+    """Listed misses by case name. An entry also covers the case on the other backgrounds of its group."""
     misses = {}
     path = Path(path) if path else ROOT / "tests" / "known_misses.txt"
     if path.exists():
@@ -1718,13 +1733,33 @@ def known_misses(path=None):
             fields = text.split(None, 1)
             if fields and not fields[0].startswith("#") and fields[0] in CASES:
                 misses[fields[0]] = fields[1] if len(fields) > 1 else ""
+    for name, case in CASES.items():
+        if case.get("base") in misses and name not in misses:
+            misses[name] = "as %s: %s" % (case["base"], misses[case["base"]])
     return misses
+
+
+def burst_table(names, results):
+    """Worst release, releases over 2 us and status 3 and 5 counts of each case of the bursts group."""
+    lines = ["%-30s %10s %12s %10s %10s %8s %8s" % ("case", "background", "worst (ns)", "releases", "over 2 us",
+                                                    "status 3", "status 5")]
+    for name in names:
+        case = CASES[name]
+        figures = results[name][1]
+        worst = figures.get("latency_max_ns")
+        lines.append("%-30s %10s %12s %10s %10s %8s %8s" % (
+            case.get("base", name), case.get("background", "committed"),
+            "%.0f" % worst if worst is not None else "-", figures.get("latency_count", "-"),
+            figures.get("latency_over", "-"), figures.get("status3", "-"), figures.get("status5", "-")))
+    (BUILD / "bursts.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Top-level testbench runner")
     parser.add_argument("cases", nargs="*", help="case names (default: the CI set)")
-    parser.add_argument("--group", choices=["ci", "cancel", "df"], default="ci", help="case group when no case is named")
+    parser.add_argument("--group", choices=["ci", "cancel", "df", "bursts"], default="ci",
+                        help="case group when no case is named")
     parser.add_argument("--jobs", type=int, default=min(15, os.cpu_count() or 1))
     parser.add_argument("--list", action="store_true")
     parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for every case")
@@ -1756,10 +1791,16 @@ def main(argv=None):
         for name, case in CASES.items():
             print("%-26s %s" % (name, case["about"]))
         return 0
-    names = arguments.cases or {"cancel": CANCEL_GROUP, "df": DF_GROUP}.get(arguments.group, QUICK)
+    names = arguments.cases or {"cancel": CANCEL_GROUP, "df": DF_GROUP, "bursts": BURST_GROUP}.get(arguments.group,
+                                                                                                 QUICK)
     if any(name in DF_GROUP for name in names):
         subprocess.run([sys.executable, str(ROOT / "tb" / "top" / "make_cases.py"), "--group", "df", "--out",
                         str(DF_CASES), "--seeds"] + [str(seed) for seed in DF_SEEDS], check=True)
+    bases = [CASES[name]["base"] for name in names if "base" in CASES.get(name, {})]
+    if bases:
+        subprocess.run([sys.executable, str(ROOT / "tb" / "top" / "make_cases.py"), "--group", "bursts", "--out",
+                        str(BURST_CASES), "--cases"] + sorted(set(bases), key=bases.index)
+                       + ["--seeds"] + [str(seed) for seed in BURST_SEEDS], check=True)
     unknown = [name for name in names if name not in CASES]
     if unknown:
         print("unknown case: %s" % " ".join(unknown))
@@ -1802,6 +1843,9 @@ def main(argv=None):
             name, problems, figures = future.result()
             results[name] = (problems, figures)
             print(summary_line(name, problems, figures), flush=True)
+
+    if any("base" in CASES[name] for name in names):
+        burst_table(names, results)
 
     misses = known_misses(arguments.known_misses)
     failed = [name for name in names if results[name][0]]
