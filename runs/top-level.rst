@@ -544,3 +544,30 @@ their copies on all seven backgrounds. Those of b667b62 were 26 to 27 ns later o
 backgrounds 63, 64 and 67, and those of 73d2e1f within 14 ns either way.
 The READ twins differ from the CANCEL cases by the scrub steps as well.
 Every case passed, with every record equal to the model.
+
+Worst-burst cases on four backgrounds
+-------------------------------------
+
+``python3 tb/top/run.py --group bursts --jobs 5`` at 1ecbfd7 (the RTL of
+release 1.1 with the link framer and filter changes) writes s6 to s13 on
+backgrounds 75, 76 and 83 beside the committed files and runs all 32. It
+ended with ``24 passed, 8 failed``, the 8 being the s12 and s13 variants as
+listed misses of the 2 us check, and gave the same table on three runs. The
+table is in doc/spec/latency.rst (Check against the testbench). Its lines
+for the case closest to the budget:
+
+::
+
+    top_s8_count_walk_burst      release latency max 1885 ns   (committed background 63)
+    top_s8_count_walk_burst_b75  release latency max 1845 ns
+    top_s8_count_walk_burst_b76  release latency max 1885 ns
+    top_s8_count_walk_burst_b83  release latency max 1952 ns
+
+The committed backgrounds gave the figures of the earlier one-seed tables
+exactly. Three planted faults were each seen to fail: s7 on background 75
+with one filler POST removed failed its one-bank check, s12 with one witness
+POST removed failed its fan-out count while its 2 us check still counted as
+listed, and s6 on background 66 stopped in the generator because a trigger
+released four commands. The seeds were chosen before any simulation, as the
+three lowest above 61 on which all eight cases build. Icarus, coverage and
+the netlist run were not made with these cases.
