@@ -552,16 +552,17 @@ Worst-burst cases on four backgrounds
 release 1.1 with the link framer and filter changes) writes s6 to s13 on
 backgrounds 75, 76 and 83 beside the committed files and runs all 32. It
 ended with ``24 passed, 8 failed``, the 8 being the s12 and s13 variants as
-listed misses of the 2 us check, and gave the same table on three runs. The
-table is in doc/spec/latency.rst (Check against the testbench). Its lines
-for the case closest to the budget:
+listed misses of the 2 us check, and gave the same table on four runs. The
+table is in doc/spec/latency.rst (Check against the testbench). The
+runner's lines for the case closest to the budget:
 
 ::
 
-    top_s8_count_walk_burst      release latency max 1885 ns   (committed background 63)
-    top_s8_count_walk_burst_b75  release latency max 1845 ns
-    top_s8_count_walk_burst_b76  release latency max 1885 ns
-    top_s8_count_walk_burst_b83  release latency max 1952 ns
+    case                           background   worst (ns)   releases  over 2 us status 3 status 5
+    top_s8_count_walk_burst         committed         1885        272          0       20        0
+    top_s8_count_walk_burst                75         1845        280          0       20        0
+    top_s8_count_walk_burst                76         1885        270          0       20        0
+    top_s8_count_walk_burst                83         1952        273          0       20        0
 
 The committed backgrounds gave the figures of the earlier one-seed tables
 exactly. Three planted faults were each seen to fail: s7 on background 75
