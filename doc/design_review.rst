@@ -603,3 +603,64 @@ are kept here with the same columns.
      - The router stops numbering while any head or horizon is 2^30 or more
        behind.
      - message model ``message_window``; ``mur_live_window``
+
+Lane check review
+-----------------
+
+The lane check after training, and the link-up change that it needs, were
+reviewed by a reviewer who had no part in them, with concrete cases worked
+through the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - The partner's word changes during our data-lane sweep, from TRAIN to
+       CHECK as its receiver aligns or to TRAIN and back around its eng
+       reset. The watch that holds the change fails on lane 4 and splits its
+       eye, and the lane takes the centre of one part, with 3.2 taps of
+       margin in place of 12 in the worst case.
+     - serious
+     - A data-lane tap that fails after a good one, or at tap 0, is watched
+       again 64 cycles later and the second watch decides.
+     - split run of ``make link-lane-skew``, every tap within 3 taps of its
+       skew (not yet built)
+   * - L2
+     - The link-up change (CHECK in place of LINKUP while the peer trains,
+       alignment only on TRAIN or CHECK) was missing from the message model,
+       which let a receiver align at any time.
+     - serious
+     - The model has the CHECK word, each side's ``peer_training`` and the
+       guard on alignment. It found no deadlock, livelock or lost message,
+       and copies without CHECK or without the answer to TRAIN livelock.
+     - message model, every message configuration, self-test copies
+       ``no_send_check`` and ``train_unanswered``; the partner model's
+       CHECK at the pins (not yet built)
+   * - L3
+     - A data lane whose eye is narrower than 8 taps takes the frame lane's
+       tap and passes the check when that tap falls in its eye.
+     - minor
+     - A lane with no run fails every attempt and is recorded in
+       ``lane_state``.
+     - faults run of ``make link-lane-skew``, lane 3 with a 150 ps eye
+       (not yet built)
+   * - L4
+     - After an eng reset 0x078 steps by the slips in use, although no check
+       ran, because link control sees the receiver aligned again.
+     - minor
+     - 0x078 is specified to add the slipped lanes whenever the retrain
+       count steps, which includes once after every eng reset.
+     - far run of ``make link-lane-skew``, eng reset of A (not yet built)
+   * - L5
+     - During a clock loss 0x0B4 keeps the slips and failed lanes of the last
+       payload while the receiver is in reset.
+     - minor
+     - 0x0B4 reads 0 while link control does not use the receive status.
+     - far run of ``make link-lane-skew``, clock stop toward B, and the
+       faults run's rx reset (not yet built)

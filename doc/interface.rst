@@ -303,11 +303,11 @@ eng_clk cycle after the eng reset ends.
 Registers marked *kept* hold their value through an eng reset and return to
 their reset value only at configuration and on a ref reset. A write to a kept
 register while the ref reset is asserted is lost and still ends with status 0.
-Every count is 32 bits wide and wraps. The counts from 0x040 to 0x064 are
-cleared by an eng reset and by writing 0x07C, and the latency counts by an eng
-reset and by bit 31 of 0x0A0. A write to a read-only register is ignored and
-ends with status 0. An address in the trace range that has no trace register
-ends with status 3.
+Every count is 32 bits wide and wraps. The counts from 0x040 to 0x078, from
+0x090 to 0x098 and at 0x0B0 are cleared by an eng reset and by writing 0x07C,
+and the latency counts by an eng reset and by bit 31 of 0x0A0. A write to a
+read-only register is ignored and ends with status 0. An address in the trace
+range that has no trace register ends with status 3.
 
 An access whose acknowledge comes within about two ``usb_clk`` cycles before
 an eng reset begins can end with status 1 although it was carried out. A
@@ -442,6 +442,14 @@ the host reads it back.
      - 0
      - eng
      - COMPLETION messages with status 5
+   * - 0x078
+     - lane slips
+     - R
+     - 0
+     - eng
+     - receive data lanes with a slip, added whenever the retrain count
+       (0x060) steps, so after each passing lane check and once after an
+       eng reset, from the link's 32-bit count
    * - 0x07C
      - count clear
      - W
@@ -514,6 +522,25 @@ the host reads it back.
      - eng
      - releases not measured because their trigger was more than 1,023
        messages older than the newest message taken
+   * - 0x0B0
+     - lane check failures
+     - R
+     - 0
+     - eng
+     - receive trainings restarted after four failed lane check attempts,
+       from the link's 32-bit count
+   * - 0x0B4
+     - lane check state
+     - R
+     - --
+     - eng
+     - slip in use on receive data lane L in [2L+1:2L] (0 none, 1 one bit
+       early, 2 one bit late, 0 while the receiver trains), and [16+L] set
+       when lane L had no match at the last failed attempt, cleared by a
+       passing check and by an rx reset. The whole register reads 0 after
+       an eng reset until the link's receive status has crossed twice, and
+       from a receive clock loss or an rx reset until it has crossed twice
+       after the receive gearing restart.
    * - 0x100 to 0x17C
      - latency histogram
      - R

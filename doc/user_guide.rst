@@ -152,6 +152,15 @@ trace state and bit 6 a counter access in progress.
    counts = procedures.read_counts(host)
    assert (counts["inc"], counts["post"], counts["release"]) == (2, 1, 1)
 
+The receiver counts as aligned only after every data lane has passed the
+lane check against the training pattern. A lane that never passes, one with
+a broken pair for example, keeps the link down. The lane check failures
+count (0x0B0) then steps every 53 to 62 us, and bits [23:16] of 0x0B4 name
+the failing lanes. Bits [15:0] of 0x0B4 show which lanes the check took a
+bit early or late. A slip is normal, because the training may place a lane
+in the eye of a neighbouring bit. 0x0B4 reads 0 from a clock loss or an rx
+reset until the first lane check after it.
+
 Host library
 ------------
 
@@ -333,12 +342,17 @@ done is set, 0x084 and 0x088 hold the value that the engine returned.
      - link losses, retrains and framing errors
    * - 0x074
      - COMPLETIONs with status 5
+   * - 0x078
+     - receive data lanes taken one bit early or late, added each time the
+       receiver aligns and once after an eng reset
    * - 0x090
      - CANCEL messages taken by the engine
    * - 0x094
      - commands removed, the sum over the CANCELLED messages sent
    * - 0x098
      - hold steps run ahead of CANCELs that had to wait, all slices
+   * - 0x0B0
+     - receive trainings restarted because a data lane failed the lane check
 
 Any write to 0x07C clears every count, and so does an eng reset.
 
@@ -673,7 +687,7 @@ comes back. The prototype recovers by itself:
   and holds every message queued for the board.
 - Once the clock has toggled steadily for 2.56 us, the receive gearing
   restarts (0.96 us), the lanes train and align, and a link-up handshake sets
-  the credits again in both directions, about 52 us in all.
+  the credits again in both directions, 52 to 62 us in all.
 - A board that comes back with its state lost shows a new session in the
   handshake. The prototype then sends every message that the board had not
   acknowledged to the new session.

@@ -115,6 +115,12 @@ model-selftest:
 	  model/message_protocol.m > $(MODEL_BUILD)/selftest/cancelled_early.m
 	model/check.sh $(MODEL_BUILD)/selftest/cancelled_early.m cancelled_early $(MODEL_BUILD)/selftest $(MESSAGE_CANCEL) \
 	  | grep 'FAIL (Assertion failed: .*reply passed an'
+	model/check.sh model/message_protocol.m no_send_check $(MODEL_BUILD)/selftest $(MESSAGE_RECOVERY) SEND_CHECK=false \
+	  | grep 'FAIL (liveness property "every owed result is delivered and every handle returned" violated'
+	sed '/^    case TRAIN:$$/,/^    case CHECK:$$/{/l.peer_training := true;/d}' model/message_protocol.m \
+	  > $(MODEL_BUILD)/selftest/train_unanswered.m
+	model/check.sh $(MODEL_BUILD)/selftest/train_unanswered.m train_unanswered $(MODEL_BUILD)/selftest $(MESSAGE_RECOVERY) \
+	  | grep 'FAIL (liveness property "every owed result is delivered and every handle returned" violated'
 	! model/check.sh model/message_protocol.m no_such_constant $(MODEL_BUILD)/selftest MISSING=1
 	sed 's/^rule "run complete"/rule "run complete" &/' model/message_protocol.m > $(MODEL_BUILD)/selftest/syntax.m
 	! model/check.sh $(MODEL_BUILD)/selftest/syntax.m syntax $(MODEL_BUILD)/selftest

@@ -39,6 +39,7 @@ summary=$(printf '%s states, %.1f s' "${states:-no}" "$seconds")
 [ $status -eq 124 ] && fail "time-out after $limit s, $summary"
 if [ $status -ne 0 ]; then
   reason=$(grep -A2 'error trace for the error' "$log" | sed -n '3p' | sed -E 's/^[[:space:]]+//')
+  [ -n "$reason" ] || reason=$(grep -m1 -oE 'liveness property ".*" violated' "$log")
   fail "${reason:-exit status $status}, $summary"
 fi
 grep -q 'No error found' "$log" || fail "no verdict in the log, $summary"

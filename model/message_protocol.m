@@ -45,6 +45,7 @@ const
   CONFIG_SESSION: true; -- a new engine session moves off a session that the partner echoes
   ACCEPT_ORDER:  true;  -- the engine announces up only once its receiver's accept has come back
   ACCEPT_LOW_FIRST: true; -- the engine raises accept only while the returned level reads low
+  SEND_CHECK:    true;  -- CHECK in place of LINKUP while the peer may be training
 
 -- TYPES
 
@@ -72,7 +73,7 @@ type
 
   Side:      enum {ENGINE, PARTNER};
   LinkState: enum {TRAINING, DOWN, OPENING, WAITING, SENDING};
-  WordKind:  enum {TRAIN, CREDIT, LINKUP, DATA};
+  WordKind:  enum {TRAIN, CHECK, CREDIT, LINKUP, DATA};
   OutKind:   enum {RELEASE, COMPLETION, COUNTER, CANCELLED};
 
   Outbound: record
@@ -132,6 +133,8 @@ type
     accept:       boolean;  -- engine: link control asks its receiver to accept
     accepting:    boolean;  -- engine: the receiver accepts messages
     acknowledged: boolean;  -- engine: the receiver's accept as link control sees it
+    peer_training: boolean; -- the peer may be training, so CHECK goes in place of LINKUP
+    pattern:      boolean;  -- training: the last word received was TRAIN or CHECK
   end;
 
   SliceMessage: record
@@ -479,6 +482,13 @@ begin
   end;
 end;
 
+procedure start_training(s: Side);
+begin
+  link[s].state := TRAINING;
+  link[s].peer_training := true;
+  link[s].pattern := false;
+end;
+
 procedure start_sending(s: Side; ack: Count; limit: Count);
 begin
   link[s].state := SENDING;
@@ -598,10 +608,16 @@ begin
   switch w.kind
     case TRAIN:
       undefine l.partial;
+      l.peer_training := true;
       if is_paired(s) then go_down(s); end;
+
+    case CHECK:
+      undefine l.partial;
+      l.peer_training := false;
 
     case LINKUP:
       undefine l.partial;
+      l.peer_training := false;
       -- The first LINKUP of an engine session may echo a session that a
       -- configuration has reused. The engine then moves to the next one, which
       -- it can do because none of its LINKUPs has echoed the partner yet.
@@ -645,6 +661,7 @@ begin
 
     case CREDIT:
       assert isundefined(l.partial.length) "CREDIT inside a message";
+      l.peer_training := false;
       if l.state = WAITING then
         start_sending(s, w.ack, w.limit);
       elsif l.state = SENDING then
@@ -701,16 +718,24 @@ ruleset s: Side do
     link[s].said_down := true;
   end;
 
-  rule "send LINKUP"
+  -- A CHECK carries none of the LINKUP's news, so the news waits for the
+  -- first LINKUP after it.
+  rule "send LINKUP or CHECK"
     (link[s].state = DOWN | link[s].state = OPENING | link[s].state = WAITING) & !link[s].tx_reset
     & wire[s].count < WIRE & (REPEAT_LINKUP | link[s].announce | (link[s].state = DOWN & !link[s].said_down))
   ==>
   var w: Word;
   begin
-    linkup_word(s, w);
-    push_word(s, w);
-    if link[s].state = DOWN then link[s].said_down := true; end;
-    link[s].announce := false;
+    if SEND_CHECK & link[s].peer_training then
+      undefine w;
+      w.kind := CHECK;
+      push_word(s, w);
+    else
+      linkup_word(s, w);
+      push_word(s, w);
+      if link[s].state = DOWN then link[s].said_down := true; end;
+      link[s].announce := false;
+    end;
   end;
 
   rule "send CREDIT"
@@ -752,15 +777,22 @@ ruleset s: Side do
   begin
     w := wire[peer(s)].words[0];
     pop_word(peer(s));
-    if !link[s].rx_reset & link[s].state != TRAINING then
-      receive_word(s, w);
+    if !link[s].rx_reset then
+      if link[s].state = TRAINING then
+        link[s].pattern := (w.kind = TRAIN | w.kind = CHECK);
+      else
+        receive_word(s, w);
+      end;
     end;
   end;
 
-  -- Without SLOW_ALIGN a receiver may align while words that the peer sent
-  -- before it saw this side's TRAIN are still in flight.
+  -- The lane check passes only on the pattern of TRAIN and CHECK, so a
+  -- LINKUP, CREDIT or message word received while training holds the
+  -- receiver back until the next TRAIN or CHECK. Without SLOW_ALIGN it may
+  -- still align while later words that the peer sent before it saw this
+  -- side's TRAIN are in flight.
   rule "align receiver"
-    link[s].state = TRAINING & !link[s].rx_reset & !link[s].tx_reset
+    link[s].state = TRAINING & !link[s].rx_reset & !link[s].tx_reset & link[s].pattern
     & (!SLOW_ALIGN | (wire[peer(s)].count = 0
                       & (link[peer(s)].state = TRAINING | link[peer(s)].state = DOWN)))
   ==>
@@ -768,6 +800,7 @@ ruleset s: Side do
     link[s].state := DOWN;
     link[s].said_down := false;
     link[s].received := 0;
+    undefine link[s].pattern;
   end;
 
 end;
@@ -815,7 +848,7 @@ begin
   faults := faults + 1;
   link[ENGINE].rx_reset := true;
   go_down(ENGINE);
-  link[ENGINE].state := TRAINING;
+  start_training(ENGINE);
 end;
 
 rule "rx reset ends"
@@ -915,9 +948,9 @@ begin
   reconfigured := true;
   clear_engine();
   go_down(PARTNER);
-  link[PARTNER].state := TRAINING;
+  start_training(PARTNER);
   go_down(ENGINE);
-  link[ENGINE].state := TRAINING;
+  start_training(ENGINE);
   link[ENGINE].rx_reset := false;
   link[ENGINE].tx_reset := false;
   link[ENGINE].acknowledged := false;
@@ -1386,7 +1419,7 @@ begin
   unpack(number);
   for s: Side do
     undefine link[s];
-    link[s].state := TRAINING;
+    start_training(s);
     link[s].rx_reset := false;
     link[s].tx_reset := false;
     link[s].said_down := false;
@@ -1472,6 +1505,23 @@ cover "accept returned high from an earlier link-up while the engine opens"
 cover "partner's LINKUP with up set reaches the engine before its receiver accepts"
   !COVER_TRAFFIC | !ACCEPT_ORDER | (link[ENGINE].state = OPENING & !link[ENGINE].accepting & wire[PARTNER].count > 0
   & wire[PARTNER].words[0].kind = LINKUP & wire[PARTNER].words[0].up);
+
+cover "both sides aligned and sending CHECK"
+  !COVER_TRAFFIC | !SEND_CHECK | (link[ENGINE].state = DOWN & link[PARTNER].state = DOWN
+  & link[ENGINE].peer_training & link[PARTNER].peer_training);
+
+cover "training receiver about to take a CHECK"
+  !COVER_TRAFFIC | !SEND_CHECK | (exists s: Side do
+    link[s].state = TRAINING & wire[peer(s)].count > 0 & wire[peer(s)].words[0].kind = CHECK end);
+
+cover "engine's receiver training after a fault and about to take a LINKUP, CREDIT or message word"
+  FAULTS = 0 | !COVER_FAULTS | !RX_RESET | (link[ENGINE].state = TRAINING & !link[ENGINE].rx_reset
+  & wire[PARTNER].count > 0 & wire[PARTNER].words[0].kind != TRAIN & wire[PARTNER].words[0].kind != CHECK);
+
+cover "partner that had paired answers the engine's training with CHECK"
+  FAULTS = 0 | !COVER_FAULTS | !RX_RESET | !SEND_CHECK | (link[ENGINE].state = TRAINING
+  & link[PARTNER].state = DOWN & link[PARTNER].peer_training & !isundefined(link[PARTNER].peer_try)
+  & faults > 0);
 
 cover "configured engine moves off the session that the partner echoes"
   FAULTS = 0 | !COVER_FAULTS | !RECONFIGURE | !CONFIG_SESSION

@@ -176,3 +176,101 @@ other jobs shared the machine; they have not been rerun from a clean clone.
 - The message model's three cancel selftest copies (a removed command
   released, a reclaimed handle held twice, a CANCELLED reply ahead of an
   older reply of another slice) were rejected.
+
+Message model at the CANCEL change
+----------------------------------
+
+One ``MODEL_THREADS=4 make model`` run at the CANCEL change, on the 15-core
+build machine beside other jobs (load average 4 to 9). Runs of the same
+configurations two to five at a time, at a load average of 27 to 45, gave
+the same state counts in up to 258 s each. The figures before them were from
+one ``MODEL_THREADS=4 make model`` run at commit 134e57c (the receiver's
+accept step and the walk debt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - states
+     - run time
+   * - ``message_traffic``
+     - 5,009,788
+     - 47.0 s
+   * - ``message_traffic_32``
+     - 5,031,324
+     - 43.4 s
+   * - ``message_cancel``
+     - 3,467,819
+     - 31.9 s
+   * - ``message_cancel_95``
+     - 4,149,308
+     - 38.3 s
+   * - ``message_faults``
+     - 9,683,502
+     - 99.7 s
+   * - ``message_faults_3``
+     - 3,278,928
+     - 32.6 s
+   * - ``message_faults_6``
+     - 6,682,686
+     - 80.1 s
+   * - ``message_faults_8``
+     - 3,519,054
+     - 36.2 s
+   * - ``message_faults_10``
+     - 10,597,058
+     - 128.6 s
+   * - ``message_faults_11``
+     - 4,016,546
+     - 41.0 s
+   * - ``message_faults_14``
+     - 6,446,016
+     - 61.6 s
+   * - ``message_cancel_faults``
+     - 5,205,000
+     - 48.7 s
+   * - ``message_cancel_faults_20``
+     - 2,637,114
+     - 23.9 s
+   * - ``message_cancel_faults_22``
+     - 8,177,738
+     - 79.3 s
+   * - ``message_recovery``
+     - 1,362,376
+     - 49.3 s
+   * - ``message_cancel_recovery``
+     - 2,526,059
+     - 168.4 s
+   * - ``message_window``
+     - 2,799,971
+     - 155.8 s
+   * - ``message_cancel_hold``
+     - 1,027,465
+     - 52.9 s
+
+Link-up change
+--------------
+
+The message model gained the CHECK word, each side's ``peer_training`` and
+the guard on alignment. Its eighteen configurations were run one at a time
+with ``MODEL_THREADS=4`` and passed (figures in the specification's protocol
+models section). The state counts grew by 0 to 10%, and the largest,
+``message_faults_10``, took 11,533,182 states in 90.3 s.
+
+``MODEL_THREADS=4 make model-selftest`` then rejected every copy as
+required, ``no_send_check`` after 711,362 states and ``train_unanswered``
+after 736,311, both on the liveness property. Two further copies were run by
+hand with ``model/check.sh`` on the settings of ``message_recovery``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - found as
+   * - TRAIN sent in place of CHECK while ``peer_training`` is set
+     - eight covers unreached and, with ``COVER_FAULTS=false``, liveness
+       violated from the start state (2,045 states): neither side ever
+       sends LINKUP
+   * - guard on alignment removed
+     - liveness violated (1,731,907 states): the engine aligns after its rx
+       reset before sending TRAIN, and its CHECK leaves the partner up

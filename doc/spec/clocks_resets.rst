@@ -255,7 +255,8 @@ release synchronizer.
        trainings, does not step
      - 16 + 4 ref cycles
    * - rx
-     - as a receive clock loss: the partial message, the word aligner
+     - as a receive clock loss: the partial message, the word aligner and
+       its lane slips
      - the receive FIFO's committed words, the clock monitor's divider,
        every pending command
      - the link goes down and retrains; the retrain count steps
@@ -391,11 +392,12 @@ flop, which nextpnr reports but does not constrain.
        link's transmit FIFO
      - 
    * - link status (``link_up``, ``rx_aligned``, ``rx_clock_lost``,
-       ``rx_framing_error``, the three counts, ``lane_taps``)
+       ``rx_framing_error``, the five counts, ``lane_taps``, ``lane_state``)
      - link
      - register file
      - none: every one is an eng_clk register of the link (its control block,
-       or the eng_clk side of its receive status handshake for the taps)
+       or the eng_clk side of its receive status handshake for the taps and
+       the lane state)
      - 
    * - register bus (``bus_*``)
      - bridge
@@ -557,8 +559,9 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
      - 6.67
      - 3.38 (seed 4)
    * - rx_sclk to eng_clk
-     - receive status (aligned, taps, TRAIN, LINKUP and CREDIT seen with
-       their fields, committed words)
+     - receive status (aligned, taps, lane slips and failed lanes,
+       ``peer_training``, TRAIN, LINKUP and CREDIT seen with their fields,
+       lane check failed, committed words)
      - link
      - toggle request and acknowledge, payload held
      - 6.67

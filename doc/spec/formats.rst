@@ -88,6 +88,11 @@ Fields not listed are sent as zero and ignored on receipt.
      - 1
      - receive
      - engine
+   * - 0xE
+     - CHECK
+     - 1
+     - both
+     - link
    * - 0xF
      - TRAIN
      - 1
@@ -164,9 +169,10 @@ counter within the slice (2,048 per slice, 8,192 in all).
 Link-layer words
 ----------------
 
-IDLE, CREDIT, LINKUP and TRAIN words belong to the link layer. They are decoded
-in the receive clock domain as they arrive and never enter the receive FIFO,
-and they are sent without credits. Their fields are given with the link layer.
+IDLE, CREDIT, LINKUP, CHECK and TRAIN words belong to the link layer. They
+are decoded in the receive clock domain as they arrive and never enter the
+receive FIFO, and they are sent without credits. Their fields are given with
+the link layer.
 
 Engine records
 --------------

@@ -136,29 +136,139 @@ all, about 1.9 bit times) ahead of its IDDRX2F. The training runs on
    of 8 good taps (200 ps) or more is an eye. The frame lane takes the eye
    whose centre is nearest the middle of the range (63.5) and its tap is set
    to that centre. With no eye the sweep repeats. Eyes recur every bit
-   (66.7 taps), so the frame tap lies at least 30 taps from either end,
-   which leaves a data lane room for its eye on both sides (Lane skew,
-   below).
+   (66.7 taps), so the frame tap lies at least 30 taps from either end.
 3. Second sweep, data lanes. A tap is good when the lane's nibbles repeat every
-   two cycles and are not all equal. Any repeated word gives this, so the lanes
-   train on the partner's LINKUP words as well as on TRAIN. Each data lane
-   takes the centre of the run (8 taps or more) nearest the frame lane's tap.
-   A lane whose bits never change takes the frame lane's tap.
+   two cycles and are not all equal, which any repeated word gives. When a
+   data lane is not good at tap 0, or not good at a tap after being good at
+   the one before, the tap is watched a second time, starting 64 cycles after
+   the first watch ends, and the second watch decides for every lane. A run
+   of 8 good taps or more is an eye. It is cut when it starts at tap 0 or is
+   still good at tap 127, and whole otherwise. Each data lane takes the
+   centre of the whole run nearest the frame lane's tap, or, if it has no
+   whole run, of the cut run nearest it. Of two runs at the same distance the
+   first one met wins. A lane with no run takes the frame lane's tap and
+   fails the lane check.
 4. All taps are loaded to 0 again and each lane is stepped up to its tap.
 5. Word alignment: the frame lane's last twelve bits are compared with
    11110000 at the four bit offsets. An offset that matches on five
-   consecutive words is taken, and a fabric bit-slip applies it to all lanes.
-   If none is found within 256 cycles the training starts again.
+   consecutive words is taken for every lane. If none is found within 256
+   cycles the training starts again.
+6. Lane check (below). The receiver is aligned only once the check passes.
 
 Aligned, every word's frame bits are checked. One mismatch drops the alignment
 and any partial message and starts a new training, which the eng side counts
 in ``retrain_count``.
 
-We do not require TRAIN on the data lanes because the link layer does not
-guarantee it. A partner whose receiver aligned first sends LINKUP, not TRAIN,
-while we train. The price is that the lane skew relative to the frame lane
-must stay below half a bit time (830 ps at the pins), because a data lane is
-placed in the eye nearest the frame lane's and is not slipped by whole bits.
+A whole run keeps the sampling point in the middle of its eye, whereas the
+centre of a cut run lies off its eye's centre. The eye taken this way may
+hold a neighbouring bit, which the lane check finds and takes back. The lane
+skew that this allows, 1,650 ps at the IDDRX2F, is derived in the pin timing
+budget (Lane skew).
+
+The partner's word can change while we sweep the data lanes. It goes from
+TRAIN to CHECK when its receiver aligns, back to TRAIN when it retrains, and
+to TRAIN and back around its eng reset. A watch that contains the change
+sees no repeat on the lanes whose bits differ, so a single change inside an
+eye would split it, and the lane could take the centre of one part with a
+few taps of margin in place of 12. The second watch is clear of a single
+change. Two changes defeat it only when they are 64 to 96 cycles apart, and
+the two changes around an eng reset are at least the reset's 0.8 us (120
+cycles) apart. A change at the first tap of an eye shortens the run by one
+tap, and at tap 0 the second watch keeps a cut run from passing for a whole
+one. The frame sweep needs no second watch, because the frame pattern is the
+same in every word.
+
+A reset of the partner's transmitter is not a change of word. Done as ours,
+it stops the partner's clock for at least 1.3 us (the last 17 of the reset's
+20 ref cycles and the first 16 of the gearing restart), which our monitor
+takes for a clock loss, so the training starts again.
+
+Each second watch adds 80 cycles. A clean eye edge costs one for each eye
+that ends inside the range, at most two per lane, and tap 0 costs one more.
+The data sweep therefore grows by 240 cycles (1.6 us) when the lanes' eyes
+end at the same taps and by at most 17 x 80 = 1,360 cycles (9.1 us).
+
+Lane check
+~~~~~~~~~~
+
+The sweep accepts any repeated word, but the check needs a known one. TRAIN
+and CHECK words (``TRAIN_WORD`` and ``CHECK_WORD`` in ``toe_pkg``) carry the
+same pattern on every data lane, and the link layer has the partner send
+nothing else while our receiver trains (link-layer section, Link-up).
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - value
+     - bit times 0 to 7 on each lane
+   * - TRAIN
+     - ``0xFF00_FF00_FFFF_0000``
+     - 00110101
+   * - CHECK
+     - ``0xEF00_FF00_FFFF_0000``
+     - 00110101, and 00110100 on lane 4
+
+Bit time 7 of lanes 4 to 7 is the opcode, which differs between the two
+words, so the check compares bit times 0 to 6 of every lane (word bits 0 to
+55). Shifted by one to seven bits either way, the pattern differs from
+itself in at least three of these seven bit times, whatever bit time 7 of
+each word holds. A lane that is in place, one bit early or one bit late
+therefore matches in exactly one of the three positions below, and a lane two
+to six bits off, or stuck, matches in none. A lane whose eye is narrower
+than 8 taps can still match at the frame lane's tap, so a lane with no run
+fails the check whatever it shows.
+
+The word aligner keeps each lane's last twelve bits, oldest in bit 0, and a
+word at offset ``k`` takes bit time ``t`` of a lane from bit ``1 + k + t``. We
+extend each data lane by one bit at the top, the oldest bit of the nibble
+arriving in the same cycle (``nibbles[4L]``), which gives 13 bits numbered 0
+to 12. A lane with slip ``s`` (-1 early, 0, +1 late) takes bit time ``t``
+from bit ``1 + k + s + t`` of these 13 bits, which lies between 0 and 12 for
+every offset and slip.
+
+1. The check starts at the edge at which the word alignment is found, with
+   the next word. It looks at each word whose frame bits match, the words
+   that an aligned receiver would decode. A word whose frame bits do not
+   match starts a new training, as it does when aligned. The 256-cycle limit
+   of step 5 does not run during the check.
+2. An attempt takes 32 consecutive words (64 cycles, 427 ns). For every data
+   lane and each of the slips -1, 0 and +1, a flag starts set and is cleared
+   by the first word whose bit times 0 to 6 in that position differ from the
+   pattern. The three flags of a lane that had no run in the sweep start
+   clear.
+3. At the end of an attempt each data lane takes slip 0 if its flag for 0 is
+   still set, and otherwise -1 or +1, whichever flag is set. If every data
+   lane has a slip, the check passes. The receiver becomes aligned and the
+   slips are registered at the same edge, before the next word is taken, so
+   that word is the first one decoded and it already uses them.
+4. If any data lane has no flag set, the attempt fails, the lanes without a
+   flag are recorded, and the next attempt starts with the next word. After
+   the fourth failed attempt of a training the training starts again and
+   ``lane_check_failures`` steps by one.
+
+With its slip in place, a lane one bit late takes bit time 7 from the nibble
+arriving in the word's last cycle, at the same time as the frame lane's bit
+time 0 of the next word. A lane one bit early takes bit time 0 from the
+oldest bit of the register, which arrived with the frame lane's bit time 7
+of the previous word. The word is taken in the same cycle either way, so a
+slip adds no latency. The slips return to 0 when a training starts, and the
+recorded lanes are cleared by a passing check and by an rx reset.
+
+The whole-run choice of step 3 and the check are built while ``LANE_CHECK``
+in ``toe_link_pkg`` is 1, which it is in the design. With 0, which only a
+testbench copy uses (Verification), data lanes take the run nearest the frame
+tap, cut or whole, the receiver is aligned once the word alignment is found,
+and every slip stays 0.
+
+A data lane that fails every attempt, because it had no run, is stuck, or is
+two or more bits off, keeps the receiver from aligning. The training then
+repeats every 53 to 62 us, ``lane_check_failures`` steps each time,
+``lane_state`` shows the lane in bits [23:16], and ``rx_aligned``,
+``link_up`` and ``retrain_count`` do not move. Our transmitter sends TRAIN
+all along, so the partner stays down as well and no message moves either
+way. Messages queued on both sides are kept, and the engine is not touched.
+Two bits off needs more than the lane skew limit.
 
 .. list-table:: Training time
    :header-rows: 1
@@ -169,12 +279,18 @@ placed in the eye nearest the frame lane's and is not slipped by whole bits.
    * - two sweeps of 128 taps at 29 cycles a tap
      - 7,424
      - 49.5 us
+   * - second watches in the data sweep, up to 17 of 80 cycles
+     - 0 to 1,360
+     - 0 to 9.1 us
    * - loading the taps (127 steps of 2 cycles)
      - 254 + 4
      - 1.7 us
    * - word alignment
      - about 12
      - 0.1 us
+   * - lane check, one to four attempts of 32 words
+     - 64 to 256
+     - 0.4 to 1.7 us
 
 Receive path
 ------------
@@ -191,15 +307,25 @@ by its opcode:
    * - IDLE
      - none
    * - TRAIN
-     - reported to link control
+     - reported to link control, sets ``peer_training``
+   * - CHECK
+     - clears ``peer_training``
    * - CREDIT, LINKUP
-     - fields kept and reported to link control, never written to the FIFO
+     - fields kept and reported to link control, never written to the FIFO,
+       clears ``peer_training``
    * - INC, READ
      - one-word message
    * - POST
      - four-word message
    * - any other
      - one-word message tagged for dropping
+
+``peer_training`` is an ``rx_sclk`` flop that tells whether the partner may
+be training. It is set by the rx reset, while the receiver is not aligned
+and by a TRAIN header, and it reaches link control in the receive status.
+While it is set link control sends CHECK wherever it would send LINKUP, so
+the partner's lane check sees its pattern. IDLE and engine messages leave
+it as it is.
 
 Later words of a POST are data, whatever their top bits, so a link-layer word
 inside a partner's POST cannot be seen here. We rely on the partner sending the
@@ -316,7 +442,7 @@ The framer chooses each word in this order:
 3. CREDIT, when the side is up and ``ack`` or ``limit`` differ from the last
    CREDIT sent, or 64 words have gone since it;
 4. a new message, in mode RUN;
-5. LINKUP, in mode LINKUP;
+5. LINKUP, in mode LINKUP, or CHECK, in mode CHECK;
 6. IDLE.
 
 Link control
@@ -360,6 +486,15 @@ Link control
      - LINKUP, ``up`` clear
      - no
      - ``flush_request`` falls (DOWN)
+
+Link control gives the framer mode TRAIN (0) in DOWN and in any state in
+which it does not see the receiver aligned, which outside DOWN lasts at most
+a cycle except in FLUSH. It gives RUN (2) in RUN. In every other state it
+gives LINKUP (1), or CHECK (3) while the receive status shows
+``peer_training``, so the states above that send LINKUP send CHECK in its
+place. A side whose receiver trains thus never sends LINKUP or CHECK, which
+would tell the partner that it has finished. A CHECK received changes no
+state of link control.
 
 A LINKUP is current when it echoes our session and our try number, with
 ``echo_valid`` set. We keep the peer's try from the LINKUP that ended
@@ -468,7 +603,8 @@ These are all the crossings in the unit.
      - handshake (two-bit code stepping one bit at a time, 2-flop)
    * - ``rx_sclk``
      - ``eng_clk``
-     - status: aligned, taps, TRAIN, LINKUP and CREDIT seen and their fields,
+     - status: aligned, taps, lane slips and failed lanes, ``peer_training``,
+       TRAIN, LINKUP and CREDIT seen and their fields, lane check failed,
        committed words
      - handshake (toggle request and acknowledge, payload held)
    * - ``eng_clk``
@@ -547,8 +683,10 @@ Resets
        dropped. It is still in our queue and is sent again after the rewind.
        The framer holds the frame lane high in reset for this, see below.
    * - eng (``flush_request``, then ``eng_rst_n``)
-     - FLUSH sends LINKUP with ``up`` clear, ``flush_done`` rises after 31
-       cycles. The reset clears the queue, the read side and link control.
+     - FLUSH sends LINKUP with ``up`` clear (CHECK or TRAIN as in Link
+       control), ``flush_done`` rises after 31 cycles. The reset clears
+       the queue, the read side and link control, and the framer sends
+       TRAIN from then until link control sees the receiver aligned.
        The receive FIFO is closed until its clear handshake completes with
        ``rx_sclk`` running. The session advances and a new handshake follows.
      - our queued messages and the messages acknowledged but not yet read by
@@ -598,8 +736,9 @@ that has no reset, so it toggles every 53 ns while the partner's clock runs.
      - 0.96 us
    * - retrain and handshake
      - training (above), then HANDSHAKE and UP_WAIT
-     - about 52 us (in the unit test both sides are up 57 us after
-       ``ref_rst_n`` rises, gearing start-up included)
+     - 52 to 62 us (in the unit test of the training without lane check
+       and second watches, both sides were up 57 us after ``ref_rst_n``
+       rose, gearing start-up included)
 
 An ``rx_rst_request`` takes the same path without counting a loss.
 
@@ -621,7 +760,8 @@ top level.
      - link control in RUN
    * - ``rx_aligned``
      - 1
-     - receive clock running and the receiver trained and word-aligned
+     - receive clock running and the receiver trained, word-aligned and
+       lane-checked
    * - ``rx_clock_lost``
      - 1
      - set on a clock loss, cleared by ``status_clear``
@@ -637,16 +777,55 @@ top level.
      - words dropped for an unknown opcode
    * - ``retrain_count``
      - 32
-     - trainings completed, the first one included
+     - trainings completed, the first one included. It restarts at 1
+       after an eng reset (below).
    * - ``lane_taps``
      - 72
      - lane L (0 to 7 data, 8 frame) in ``[8L+7:8L]``, the DELAYF tap in
        the low seven bits
+   * - ``lane_slips``
+     - 32
+     - data lanes with a slip other than 0, added each time
+       ``retrain_count`` steps
+   * - ``lane_check_failures``
+     - 32
+     - trainings restarted after four failed lane check attempts
+   * - ``lane_state``
+     - 24
+     - slip in use on data lane L in ``[2L+1:2L]`` (0 none, 1 one bit
+       early, 2 one bit late, 0 while training), and in ``[16+L]`` lane L
+       without a match at the last failed attempt, cleared by a passing check
+       and by an rx reset. All 0 while link control does not use the
+       receive status.
    * - ``status_clear``
      - 1 (in)
      - clears ``rx_clock_lost``
 
-The counts wrap at 2^32 and clear at an eng reset.
+The counts wrap at 2^32 and clear at an eng reset. Link control uses the
+receive status from the second payload after the monitor reports the clock
+running, or after an eng reset, because the first may have been loaded
+before the clock stopped. ``retrain_count`` and ``lane_slips`` step in the
+cycle in which link control first sees the receiver aligned, ``lane_slips``
+by the number of non-zero slips in that payload. That happens once after
+each training whose lane check passes, and once after every eng reset,
+because link control restarts in DOWN while the receiver stays aligned.
+After an eng reset the two counts therefore read 1 and the number of lanes
+slipped at the last check, with no new training.
+
+The lane-check-failed event is held on ``rx_sclk`` until a payload takes
+it, like TRAIN, LINKUP and CREDIT seen, and ``lane_check_failures`` steps
+once for each payload that carries it. Link control takes that event while
+the monitor reports the clock running and after the first two payloads, as
+it takes the others, but whether or not the receiver is aligned.
+
+``lane_state`` is the crossing's destination register, forced to 0 while
+link control does not use the receive status. It therefore reads 0 after an
+eng reset until the second payload, and from a clock loss or an rx reset
+until the second payload after the gearing restart, when the receiver trains
+with every slip at 0 and no lane recorded. ``lane_taps`` is the destination
+register without the gate. It reads 0 after an eng reset until the first
+payload and holds the taps of the last payload while the monitor reports no
+clock.
 
 Latency
 -------
@@ -783,8 +962,9 @@ number. Every check below is made in mid-traffic.
    * - check
      - what is done
    * - bring-up and traffic
-     - taps against the injected skew, traffic in both directions, unknown
-       opcodes
+     - taps against the injected skew and each lane's slip (as in the far
+       run of ``make link-lane-skew`` below), no lane check failure, traffic
+       in both directions, unknown opcodes
    * - resets
      - an rx reset alone; six tx resets alone, each cutting the wire at a
        different point of a word; eight tx resets placed from the framer's
@@ -832,14 +1012,205 @@ never reaches the engine.
 values, outside CI (5 minutes and 28 passed at commit f1f47c4).
 
 ``make link-lane-skew`` runs ``tb/link/toe_link_skew_tb.sv``, two links
-with the eye narrowed to the budget's 659 ps and clock delays that put the
-frame lane's wider eye 15 and 16 taps from the ends of the range, and data
-lanes 0, 3, 5 and 7 450 to 800 ps further out. It checks bring-up, a frame
-tap between 30 and 97, every data tap against its skew, and 1,500 messages
-each way before and after an rx reset of both sides. It is part of ``make
-link-test`` and so of CI. The training before the frame lane's eye was
-chosen nearest the middle failed all six of its checks (lanes 3 and 5 on
-the neighbouring bit).
+with the eye narrowed to the budget's 659 ps, five times. It is part of
+``make link-test`` and so of CI. Each run moves messages each way whose
+contents are a function of their number, and prints a line for each check and
+``N passed, N failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - trace delays
+     - required result
+   * - near
+     - as built
+     - the frame lane's wider eye 15 and 16 taps from the ends of the range,
+       data lanes up to 800 ps from the frame lane
+     - 7 passed, 0 failed
+   * - far (``+far``)
+     - as built
+     - below
+     - 10 passed, 0 failed
+   * - faults (``+faults``)
+     - as built
+     - near, and toward B data lane 6 two bits (3,334 ps) later, data lane
+       1 held low and data lane 3 with an eye of 150 ps (6 taps) centred
+       where the frame lane's is, for the first 200 us after the ref reset
+       ends
+     - 5 passed, 0 failed
+   * - split (``+split``)
+     - as built
+     - near
+     - 5 passed, 0 failed
+   * - far, no lane check (``+far +until_traffic``)
+     - ``LANE_CHECK`` set to 0
+     - below
+     - the traffic check fails
+
+The near run checks bring-up, a frame tap between 30 and 97, every data tap
+against its skew within 3 taps, and 1,500 messages each way before and after
+an rx reset of both sides. Its seventh check requires that no lane is
+slipped and that ``lane_slips`` and ``lane_check_failures`` read 0 after
+bring-up and after the rx resets. A training that gave the frame lane its
+widest eye failed all six of the other checks (lanes 3 and 5 on the
+neighbouring bit).
+
+In the far run the clock delays put the frame tap between 30 and 36 toward B
+and between 91 and 97 toward A, so that one end of the range is near. Data
+lanes are skewed against the frame lane as below, a positive skew arriving
+later, and each is taken as the slip column says. Lanes 2, 3, 5 and 7 lie
+toward the near end, where their own eye is cut or out of range, so they
+take the next whole eye and are slipped. Lanes 4 and 6 lie the other way. Without the check they
+would take the cut eye of the neighbouring bit, and with it they keep their
+own whole eye.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - skew toward B, ps
+     - +200
+     - -150
+     - +1,550
+     - +750
+     - -800
+     - +825
+     - -875
+     - +900
+   * - slip at B
+     - 0
+     - 0
+     - late
+     - late
+     - 0
+     - late
+     - 0
+     - late
+   * - skew toward A, ps
+     - -200
+     - +150
+     - -1,550
+     - -750
+     - +800
+     - -825
+     - +875
+     - -900
+   * - slip at A
+     - 0
+     - 0
+     - early
+     - early
+     - 0
+     - early
+     - 0
+     - early
+
+.. list-table:: Checks of the far run
+   :header-rows: 1
+
+   * - check
+     - requirement
+   * - bring-up
+     - both sides reach link up
+   * - frame lane
+     - tap between 30 and 36 at B and between 91 and 97 at A
+   * - lane slips
+     - ``lane_state`` on each side shows the slips of the table and no
+       failed lane
+   * - lane taps
+     - every data tap within 3 taps of frame tap - (skew - 1,667 x slip) /
+       25, with skew in ps and slip +1 late, -1 early
+   * - lane counts
+     - on each side ``lane_slips`` is four times ``retrain_count``, and
+       ``lane_check_failures`` is 0
+   * - traffic
+     - 1,500 messages each way, none corrupted, lost or repeated
+   * - rx resets of both sides
+     - mid-traffic, as in the near run: both sides retrain and come up with
+       the same slips and taps, and the lane counts still hold
+   * - eng reset of A
+     - mid-traffic, A's receiver does not train, and afterwards A's
+       ``retrain_count`` reads 1 and its ``lane_slips`` 4
+   * - clock stop toward B
+     - B's ``lane_state`` reads 0 from 0.2 us after the stop until the
+       lane check after the return, and then shows the slips again, while
+       B's ``lane_taps`` keep their values while the clock is stopped
+   * - after the resets
+     - 1,500 more messages each way, none corrupted, lost or repeated
+
+The faults run holds B's receiver on a lane two bits off, a stuck lane and
+a lane whose eye is too narrow for the sweep, then removes the faults.
+
+.. list-table:: Checks of the faults run
+   :header-rows: 1
+
+   * - check
+     - requirement
+   * - held out
+     - at 200 us neither side is up, A's receiver is aligned and B's is not
+   * - failures seen
+     - at 200 us B's ``lane_check_failures`` is at least 2 and A's is 0, and
+       B's ``lane_state`` shows lanes 1, 3 and 6 failed and no other
+   * - rx reset while held out
+     - an rx reset of B at 120 us: B's ``lane_state`` reads 0 from 0.2 us
+       after the request until the next failed attempt, and then shows the
+       same three lanes
+   * - recovery
+     - with lane 6's delay restored, lane 1 released and lane 3's eye
+       widened to 659 ps, both sides are up within 300 us, with no failed
+       lane and no slip
+   * - traffic
+     - 300 messages each way, none corrupted, lost or repeated
+
+The split run retrains B while A's words change. In its first part B's rx
+reset follows A's by about 14.7 us, so that A aligns, and turns its TRAIN
+into CHECK, while B's data sweep is inside lane 4's eye. In its second part
+B's rx reset comes alone, and the testbench asserts A's eng reset when B's
+sweep reaches the first tap of lane 4's eye, so that A's CHECK turns into
+TRAIN and back inside the eye.
+
+.. list-table:: Checks of the split run
+   :header-rows: 1
+
+   * - check
+     - requirement
+   * - change reached
+     - in each part every change of A's word reaches B within a watch of a
+       tap inside lane 4's eye, and B watches that tap twice
+   * - taps after the change
+     - after the first part every data tap at B within 3 taps of its skew,
+       with no failed lane and no slip
+   * - taps after the eng reset
+     - the same after the second part
+   * - bring-up
+     - both sides up after each part
+   * - traffic
+     - 300 messages each way after each part, none corrupted, lost or
+       repeated
+
+The last run uses a copy of the RTL built with ``LANE_CHECK`` in
+``toe_link_pkg`` set to 0, which gives the training without the lane check.
+Data lanes then take the run nearest the frame tap, cut or whole, the
+receiver is aligned once the word alignment is found, and no lane is
+slipped. The target requires this copy's far run to fail its traffic check,
+either because the link does not come up or because words arrive changed.
+The run stops after that check (``+until_traffic``). The geometry above puts lanes 2, 4 and 6 on
+the neighbouring bit at every frame tap of the run without the check.
+
+``python3 tb/link/skew_limit.py --check`` applies steps 2 and 3 and the
+check's reach of one bit to every phase of the frame eye, and prints the
+skew from which a data lane can be taken two bits off. It must give 83.1
+taps at the default eye and 66.1 taps with ``--eye 1507``.
 
 ``make link-accept-lag`` checks that link control waits for the receiver
 however late it accepts. It runs ``tb/link/toe_link_lag_tb.sv``, two links
@@ -876,14 +1247,16 @@ seeds, a third above each clock (runs/out-of-context.rst). The gearing has no
 I/O cells out of context and is timed in the full image.
 
 Not covered by the unit test: a partner that follows only the specification
-(the top-level test has one), lane skew of half a bit or more, a ref reset,
+(the top-level test has one), lane skew above 1,550 ps, a ref reset,
 and ``flush_request`` withdrawn without an eng reset.
 
 Known limits
 ------------
 
-- Lane skew relative to the frame lane must stay below half a bit time
-  (above).
+- Lane skew relative to the frame lane must stay below 1,650 ps at the
+  IDDRX2F (Pin timing budget, Lane skew).
+- Data lanes are checked once per training. A data lane that leaves its eye
+  later is not seen until the frame lane fails too.
 - The receive FIFO write side does not check for overflow. It relies on the
   partner keeping to ``limit``.
 - A LINKUP copy exactly 32 link losses old passes as current. The link-layer

@@ -18,8 +18,11 @@ Link-layer words
    * - IDLE
      - none
    * - TRAIN
-     - the constant ``0xFF00_FF00_FF00_FF00``, so every lane alternates
-       ``01010101`` within the word
+     - the constant ``0xFF00_FF00_FFFF_0000``, so every lane carries
+       ``00110101`` in bit times 0 to 7
+   * - CHECK
+     - the constant ``0xEF00_FF00_FFFF_0000``, TRAIN with opcode 0xE, so
+       lane 4 carries ``00110100`` and every other lane ``00110101``
    * - CREDIT
      - [31:16] ``ack``, [15:0] ``limit``
    * - LINKUP
@@ -37,6 +40,10 @@ credit, and a CREDIT is sent ahead of any queued message.
 
 A message is committed to the receive FIFO only when its last word has
 arrived. Its length comes from the opcode of its first word.
+
+TRAIN and CHECK carry the pattern against which a receiver checks the bit of
+each data lane after it has trained (LVDS link, Lane check). The two words
+differ only in bit time 7 of lane 4, which the check leaves out.
 
 Sessions
 --------
@@ -83,11 +90,13 @@ attempt are still in flight when a new one starts, and they look like current
 ones. The try number tells them apart. A LINKUP is current for a side only
 when its ``echo_try`` equals that side's try number.
 
-A side's link is down after configuration, while its receiver is not trained
-and word-aligned, while either link domain is in reset, and after it sees
+A side's link is down after configuration, while its receiver is not
+aligned, while either link domain is in reset, and after it sees
 TRAIN or a LINKUP with ``up`` clear from a peer it considered up.
 
-1. While its receiver is not aligned, a side sends TRAIN.
+1. While its receiver is not aligned, a side sends TRAIN. A receiver is
+   aligned once it has trained, found the word alignment and checked its
+   data lanes.
 2. Once aligned, it sends LINKUP with its session, the last peer session seen
    in ``echo`` (``echo_valid`` set once it has seen one), ``up`` clear, and
    its current ``ack`` and ``limit``. ``limit`` is its receive FIFO's free
@@ -106,6 +115,21 @@ TRAIN or a LINKUP with ``up`` clear from a peer it considered up.
 5. A LINKUP with ``up`` clear takes a paired side down only when its
    ``try`` differs from the peer try the side paired with. TRAIN always
    takes it down.
+6. A side sends CHECK in place of every LINKUP from the time its receiver
+   aligns, and again from every TRAIN that it receives, until it next
+   receives a LINKUP, CHECK or CREDIT. CHECK never changes the state of the
+   side that receives it.
+
+Rule 6 means that a side whose receiver trains gets only TRAIN and CHECK from
+its peer, apart from words that the peer sent before it had decoded the
+side's first TRAIN. A peer that is not aligned sends TRAIN, and an aligned
+one sees the TRAIN and answers with CHECK. Two sides that align at about the
+same time both send CHECK, each takes the other's CHECK, and both go on with
+LINKUP, so neither waits on the other. Answering with TRAIN instead would
+not end, because each side would keep the other sending it. CHECK can leave
+the receiving side's state alone because a side whose receiver trains again
+sends TRAIN for the whole of the training, and TRAIN takes a paired peer
+down.
 
 The receiving side's ``ack`` cannot change between its LINKUP and the first
 message of the new link, because it accepts nothing before its peer starts

@@ -83,9 +83,9 @@ measures what is left at the IDDRX2F input and centres the lane in it.
 The training judges a tap on 64 bit times, so it sees an eye slightly wider
 than the long-run one. The 300 ps on each side must cover that and any drift
 of the delays after training. The frame lane is checked in every word and
-retrains on an error, but a data lane is not checked, and the link layer
-carries no check code. A data lane that drifts out of its eye therefore
-corrupts words without a retrain.
+retrains on an error. A data lane is checked only once, after each
+training, and the link layer carries no check code. A data lane that drifts
+out of its eye after the check therefore corrupts words without a retrain.
 
 The range must hold one whole eye at any phase, which needs 127 steps of at
 least (1,667 + 659) / 127 = 18.3 ps. The assumed 25 ps gives 3,175 ps.
@@ -96,41 +96,48 @@ Lane skew
 Word alignment takes the word from the frame lane alone. Four bit offsets and
 two word phases cover all eight bit times of a word, and the DELAYF covers any
 fraction of a bit, so the frame lane may arrive with any delay against the
-clock. Data lanes are not slipped separately. Each takes the run nearest the
-frame lane's tap and the frame lane's offset, so a data lane must reach its
-IDDRX2F within half a bit (833 ps) of the frame lane, or it takes the
-neighbouring bit.
+clock. Each data lane is placed in one of its own eyes by its DELAYF and then
+checked against the training pattern, which shows which bit that eye holds. A
+lane found one bit early or late is taken one bit later or earlier from the
+word aligner's shift register (LVDS link, Lane check). The skew between a data
+lane and the frame lane is therefore not bound by half a bit, but by the reach
+of that slip.
 
-The tap range makes the limit tighter. With 1.9 bits of range two whole
-frame eyes can fit, and the wider one can lie half an eye (13 taps) from an
-end. Had the frame lane taken its widest eye, a data lane whose eye lay more
-than 13 + 13 - 8 = 18 taps (450 ps) further out would have kept less than
-8 taps of it, which is not an eye. The training gives the frame lane the eye
-nearest the middle of the range (63.5) instead. Frame eyes recur every bit
-(66.7 taps), so that eye's centre is within 33.3 taps of the middle and the
-frame tap f is at least 30 taps from either end. A data lane skewed by s
-taps then behaves as follows:
+The eye is chosen so that the sampling point keeps the receive eye's margin.
+A run of good taps that starts at tap 0 or is still good at tap 127 is cut by
+the range, and its centre is not its eye's centre. A data lane takes the
+centre of the whole run nearest the frame lane's tap, and a cut run only if
+it has no whole run. At any skew every lane is then centred in a whole eye,
+with the 12 taps each side that the budget's 659 ps eye leaves.
 
-- Toward the nearer end, its whole eye is in range up to s = f - 13, at
-  least 17 taps (425 ps). Beyond that it is centred in the part that it sees,
-  which stays an eye up to s = f + 13 - 8, at least 35 taps (875 ps).
-- Away from the nearer end, the eye of the neighbouring bit is cut by that
-  end, and the part that is seen has its centre moved toward f. With f = 33
-  and s = 28.1 taps, the lane's own eye is centred 29 taps from f, and the
-  neighbouring one shows taps 0 to 7, centred at tap 4, also 29 taps away.
-  The lane takes the first of two equal distances and so the neighbouring
-  bit.
+The eye taken may hold a neighbouring bit. The check takes back one bit
+either way, so the limit is the skew at which the whole eye nearest the frame
+tap can lie two bits from the lane's own eye. That skew is two bits (133.3
+taps) less the largest distance between the frame tap and the eye taken:
 
-The second case sets the limit. ``python3 tb/link/skew_limit.py`` applies
-both rules of the training to every phase of the frame eye, and gives
-18.1 taps (453 ps) for the widest frame eye and 28.1 taps (702 ps) for the
-eye nearest the middle, with the 659 ps eye of the receive budget. The
-limit falls as the eye widens, because the cut part of the neighbouring eye
-grows. With ``--eye 1347`` it is 568 ps, and with ``--eye 1507`` (an eye of
-almost a bit) 538 ps, for either frame rule. All of these are below half a
-bit. A lane seen in part also keeps less than the 12 taps of the receive eye
-on its inner side, 11 taps (275 ps) at 520 ps of skew and 8 taps (200 ps) at
-670 ps.
+- With an eye of almost a bit (1,507 ps, 60.3 taps) only one whole eye fits
+  in the range, centred between taps 30 and 97. The frame tap lies between
+  30 and 97 as well, so the two can be 67.2 taps apart at whole taps, and the
+  limit is 133.3 - 67.2 = 66.1 taps (1,653 ps).
+- With the budget's 659 ps eye (26.4 taps) whole eyes are centred between
+  taps 13 and 114, the nearest one lies at most 50.2 taps from any frame tap,
+  and the limit is 133.3 - 50.2 = 83.1 taps (2,078 ps).
+
+A sweep of every phase of the frame eye in steps of 0.05 taps, with the
+training's rules at whole taps, gives both figures, and a limit that falls as
+the eye widens (1,903 ps at a 1,000 ps eye, 1,730 ps at 1,347 ps). A smaller
+DELAYF step does not lower it. At steps of 18.3, 19, 21, 23 and 25 ps, and
+eyes from 200 to 1,507 ps in steps of 50 ps wherever the range holds a whole
+eye beside a bit, the sweep gives 1,653 ps or more.
+
+We therefore take 66 taps, 1,650 ps at the IDDRX2F, as the lane skew limit
+for every eye up to 1,507 ps. Its margins are the 12 taps of the
+receive eye on each side of every data lane, which no skew below the limit
+takes away, and the spare against the budget in the table below. Beyond the
+limit a lane can be taken two bits off. The check then finds no match on it,
+as on a lane with no eye, and the link stays down (LVDS link, Lane check). A
+slip of seven bits or more can pass the check as one bit and a whole word,
+but it needs about 10 ns of skew (7 x 1,667 - 67.2 x 25 ps).
 
 .. list-table:: Frame lane against a data lane, at the IDDRX2F
    :header-rows: 1
@@ -150,33 +157,27 @@ on its inner side, 11 taps (275 ps) at 520 ps of skew and 8 taps (200 ps) at
    * - total
      - 520 ps
      - 670 ps
+   * - against the lane skew limit (1,650 ps, eyes up to 1,507 ps)
+     - 1,130 ps to spare
+     - 980 ps to spare
    * - against half a bit (833 ps)
      - 313 ps to spare
      - 163 ps to spare
-   * - against the 702 ps that holds for every frame tap, 659 ps eye
-     - 182 ps to spare
-     - 32 ps to spare
-   * - against the 538 ps that holds for every frame tap, 1,507 ps eye
-     - 18 ps to spare
-     - 132 ps short
 
-With the budget's eye every lane is within the limit, but an eye wider than
-about 800 ps can put lanes 3 to 7 on the neighbouring bit when the frame
-tap lies near an end. A lane on the wrong bit is not detected, because only
-the frame lane is checked. In a one-off run of the testbench below with the
-frame tap at 33, a data lane 725 ps earlier than the frame lane took tap 4,
-the link came up, and words were corrupted.
+Without the check, a data lane would have to take its own bit from the eye
+nearest the frame tap. An eye cut by an end of the range has its centre
+pulled toward the frame tap, so the neighbouring bit's eye could win from
+702 ps of skew with the budget's eye and from 538 ps with an eye of almost a
+bit (``python3 tb/link/skew_limit.py``), which leaves lanes 3 to 7 132 ps
+short. In a one-off run of the testbench below with the frame tap at 33, a
+data lane 725 ps earlier than the frame lane took tap 4, the link came up,
+and words were corrupted. A lane taken in a cut eye would also keep less
+than the 12 taps of margin, 8 taps (200 ps) at 670 ps of skew.
 
 The link and top-level testbenches keep their data lanes within 400 ps of
-the frame lane, so they reach neither limit. ``make link-lane-skew``, part of ``make link-test``, runs two links
-whose IDDRX2F model leaves an eye of 659 ps. The wider frame eye lies 15
-taps from the low end toward one side and 16 taps from the high end toward
-the other, and data lanes 0, 3, 5 and 7 are 450 to 800 ps further out. With
-the widest-eye rule, in a one-off run, lanes 3 and 5 took the neighbouring
-bit, lanes 0 and 7 were centred in 8 to 11 taps of their eyes, neither side
-came up and all 6 checks failed. With the rule above every tap follows its
-skew within 3 taps, and 3,000 messages each way arrive unchanged across a
-retrain of both receivers.
+the frame lane. ``make link-lane-skew`` (LVDS link, Verification) places
+lanes 450 to 900 ps toward and away from the nearer end of the range, and one
+lane 1,550 ps from the frame lane, with an eye of 659 ps.
 
 Transmit and the partner's receiver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,12 +221,13 @@ The partner's receiver must therefore:
 The partner's transmitter must give our receiver an eye of at least
 200 + 688 = 888 ps per lane at our pins for the training to accept it, and
 the budget above assumes 1,347 ps. At our pins its data lanes must stay
-within the limit of Lane skew above, 702 ps at the assumed eye and 538 ps
-at an eye of almost a bit, less our own part of the skew (150 ps of bridge
-skew for lanes 3 to 7). While
-we train it must repeat one word (TRAIN, or LINKUP while it waits for us),
-because a data lane is judged by its nibbles repeating every two cycles. A
-sweep takes about 25 us.
+within the lane skew limit above, 1,650 ps, less our own part of the skew.
+That is 1,650 ps for lanes 0 to 2 and 1,500 ps for lanes 3 to 7, whose
+bridge skew is ours. While we train it must send TRAIN or CHECK and nothing
+else (link-layer section, Link-up), because a data lane is judged by its
+nibbles repeating every two cycles and then checked against the pattern that
+both words carry. A sweep takes about 25 us, and the data sweep up to 9 us
+more for its second watches.
 
 What the tools do not time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,6 +258,8 @@ In place of an analysis the design relies on:
   figure,
 - the frame check of every word, which retrains on an error of the frame
   lane,
+- the lane check after every training, which finds the bit of each data lane
+  from the training pattern,
 - the technical note's figures in the tables above, for our outputs and our
   capture,
 - the link and top-level testbenches, whose primitive models have no delay
@@ -286,10 +290,11 @@ Sources
 Open
 ~~~~
 
-- The lane skew limit stays below half a bit, because a data lane takes the
-  eye whose centre is nearest the frame tap, and an eye cut by an end of the
-  range has its centre pulled inward (Lane skew, above). Judging a cut eye by
-  its inner edge would lift the limit, and is not built.
+- The lane check needs TRAIN or CHECK from the partner while we train. A
+  partner that sends LINKUP in place of CHECK keeps our receiver from
+  aligning, so the link stays down.
+- The lane skew limit above 1,550 ps rests on the sweep alone, because no
+  testbench lane is skewed further.
 - Every device figure is assumed or taken from the note's 400 MHz examples,
   not from the data sheet. The bridge skew between banks has no source at
   all.

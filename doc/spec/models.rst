@@ -20,14 +20,13 @@ is rejected. Neither target is part of CI.
 Results
 -------
 
-The message model's figures are from one ``MODEL_THREADS=4 make model`` run
-at the CANCEL change, on the 15-core build machine beside other jobs (load
-average 4 to 9). Earlier runs of the same configurations two to five at a
-time (side by side), at a load average of 27 to 45, gave the same state
-counts in up to 258 s each. The figures before them were
-from one ``MODEL_THREADS=4 make model`` run at commit 134e57c (the
-receiver's accept step and the walk debt). Each configuration is under the
-five-minute limit. Earlier runs are in runs/model-history.rst.
+The message model's figures are from one run of its eighteen configurations
+at the link-up change (the CHECK word and the guard on alignment), one at a
+time with ``MODEL_THREADS=4`` and the settings that ``make model`` gives
+each, on the 15-core build machine beside other jobs (load average 4 to 15).
+The slice rows of the table were not rerun, because the pipeline model did
+not change. Each configuration is under the five-minute limit. The figures
+at the CANCEL change and earlier runs are in runs/model-history.rst.
 
 .. list-table::
    :header-rows: 1
@@ -39,98 +38,98 @@ five-minute limit. Earlier runs are in runs/model-history.rst.
      - verdict
    * - ``message_traffic``
      - three messages, scripts 0 to 31 of the 64 without a CANCEL, no fault
-     - 5,009,788
-     - 47.0 s
+     - 5,010,588
+     - 33.1 s
      - no error found
    * - ``message_traffic_32``
      - the same, scripts 32 to 63
-     - 5,031,324
-     - 43.4 s
+     - 5,032,124
+     - 34.7 s
      - no error found
    * - ``message_cancel``
      - three messages, scripts 64 to 94, the first 31 of the 61 with a
        CANCEL, no fault
-     - 3,467,819
-     - 31.9 s
+     - 3,468,594
+     - 24.5 s
      - no error found
    * - ``message_cancel_95``
      - the same, scripts 95 to 124
-     - 4,149,308
-     - 38.3 s
+     - 4,150,058
+     - 30.0 s
      - no error found
    * - ``message_faults``
      - two messages, scripts 0 to 2 of the 16 without a CANCEL, one rx, tx or
        engine reset at any time, one engine message retained
-     - 9,683,502
-     - 99.7 s
+     - 10,522,710
+     - 77.9 s
      - no error found
    * - ``message_faults_3``
      - the same, scripts 3 to 5
-     - 3,278,928
-     - 32.6 s
+     - 3,554,388
+     - 25.4 s
      - no error found
    * - ``message_faults_6``
      - the same, scripts 6 and 7
-     - 6,682,686
-     - 80.1 s
+     - 7,275,266
+     - 59.5 s
      - no error found
    * - ``message_faults_8``
      - the same, scripts 8 and 9
-     - 3,519,054
-     - 36.2 s
+     - 3,842,422
+     - 27.8 s
      - no error found
    * - ``message_faults_10``
      - the same, script 10
-     - 10,597,058
-     - 128.6 s
+     - 11,533,182
+     - 90.3 s
      - no error found
    * - ``message_faults_11``
      - the same, scripts 11 to 13
-     - 4,016,546
-     - 41.0 s
+     - 4,365,550
+     - 32.2 s
      - no error found
    * - ``message_faults_14``
      - the same, scripts 14 and 15
-     - 6,446,016
-     - 61.6 s
+     - 7,030,212
+     - 55.5 s
      - no error found
    * - ``message_cancel_faults``
      - the same, scripts 16 to 19 (a CANCEL first)
-     - 5,205,000
-     - 48.7 s
+     - 5,652,384
+     - 38.9 s
      - no error found
    * - ``message_cancel_faults_20``
      - the same, scripts 20 and 21 (POST or INC, then CANCEL)
-     - 2,637,114
-     - 23.9 s
+     - 2,872,102
+     - 19.9 s
      - no error found
    * - ``message_cancel_faults_22``
      - the same, scripts 22 to 24
-     - 8,177,738
-     - 79.3 s
+     - 8,913,218
+     - 65.0 s
      - no error found
    * - ``message_recovery``
      - one message of five kinds, one fault of any kind, a reconfiguration
        among them, liveness proved
-     - 1,362,376
-     - 49.3 s
+     - 1,413,291
+     - 41.4 s
      - no error found
    * - ``message_cancel_recovery``
      - POST on counter 0 and its CANCEL, one fault of any kind, one engine
        message retained, liveness proved
-     - 2,526,059
-     - 168.4 s
+     - 2,695,257
+     - 115.4 s
      - no error found
    * - ``message_window``
      - five fixed messages, the partner free to hold its FIFO, liveness
        proved
-     - 2,799,971
-     - 155.8 s
+     - 2,799,996
+     - 98.5 s
      - no error found
    * - ``message_cancel_hold``
      - POST, CANCEL, POST and CANCEL of counter 0, liveness proved
-     - 1,027,465
-     - 52.9 s
+     - 1,027,490
+     - 31.5 s
      - no error found
    * - ``slice_mixed``
      - five messages from seven kinds, any arrival and pop timing
@@ -266,6 +265,14 @@ with the verdict given:
      - message model, ``message_cancel``, the arbiter lets a CANCELLED pass
        the other slice's horizon and older reply
      - reply passed an unfinished message or an older reply of another slice
+   * - ``no_send_check``
+     - message model, ``message_recovery`` with ``SEND_CHECK`` off, so a
+       side sends LINKUP while its peer trains
+     - liveness fails
+   * - ``train_unanswered``
+     - message model, ``message_recovery``, a TRAIN received does not set
+       ``peer_training``
+     - liveness fails
    * - ``no_such_constant``
      - a configuration names a constant that the model lacks
      - rejected before generation
@@ -327,14 +334,23 @@ Message model
 
 ``model/message_protocol.m`` has two sides, the prototype (engine) and the
 companion board (partner), joined by a wire in each direction. Both sides run
-the link layer of the link-layer section: TRAIN, LINKUP and CREDIT words,
-sessions, ``ack`` and ``limit``, retention of every message until the peer's
-``ack`` covers it, rewind at link-up, and a message committed only when its
-last word arrives. A message word carries its link number and its partner
+the link layer of the link-layer section: TRAIN, CHECK, LINKUP and CREDIT
+words, sessions, ``ack`` and ``limit``, retention of every message until the
+peer's ``ack`` covers it, rewind at link-up, and a message committed only
+when its last word arrives. A message word carries its link number and its partner
 message number for checking only. The partner sends INC, POST, READ and
 CANCEL under credits and receives RELEASE, COMPLETION, COUNTER and CANCELLED.
 The engine side holds the receive FIFO, the router, the descriptor store, two
 slices, the arbiter, the egress and the transmit retention queue.
+
+Each side keeps ``peer_training`` as its receive path does. It is set while
+the side's receiver trains and by a TRAIN received, and cleared by a CHECK,
+LINKUP or CREDIT received. While it is set the side sends CHECK wherever it
+would send LINKUP, and a CHECK received changes nothing else. A receiver
+that trains aligns only when the last word it took was a TRAIN or a CHECK,
+which stands for the lane check passing on their pattern. A LINKUP, CREDIT
+or message word taken while it trains holds it back until the next TRAIN or
+CHECK.
 
 A CANCEL removes its counter's pending command, if there is one, and marks
 the command's handle dead. A scrub step of the same slice later reclaims the
@@ -494,10 +510,14 @@ waiting for the scrubber. In ``message_cancel_faults_20`` and
 ``message_cancel_recovery``: a tx reset while a CANCELLED is retained; an rx
 reset while a removed entry waits for the scrubber; a new engine session that
 renumbers an unacknowledged CANCEL. In ``message_cancel_hold``: a scrub step
-waiting for return queue room. The traffic covers are required in
-``message_traffic``, and the fault covers in every fault run but
-``message_cancel_faults_20`` and ``message_cancel_recovery``, whose engine
-messages are all one word long.
+waiting for return queue room. For the link-up change, both sides aligned
+and sending CHECK, and a training receiver about to take a CHECK, are
+traffic covers. The engine's receiver training after a fault and about to
+take a LINKUP, CREDIT or message word, and a partner that had paired
+answering the engine's training with CHECK, are fault covers. The traffic
+covers are required in ``message_traffic``, and the fault covers in every
+fault run but ``message_cancel_faults_20`` and ``message_cancel_recovery``,
+whose engine messages are all one word long.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,10 +529,27 @@ What the model leaves out
   The wire loses words only while a receiver is in reset or not aligned, and
   then the link retrains, so no CREDIT that the model omits could be the only
   carrier of a change.
-- The gearing, the delay taps and the word aligner. Alignment is one step
-  that may come at any time after the reset ends, even while words that the
-  peer sent under the old link are still in flight. The real link trains for
-  far longer than that flight, so the model is the harsher case.
+- The gearing, the delay taps, the word aligner and the attempts of the lane
+  check. Alignment is one step that may come at any time after the reset
+  ends once the last word taken was a TRAIN or a CHECK, even while words that
+  the peer sent under the old link are still in flight behind it, and even
+  before the side has sent its own TRAIN. The real receiver needs 32 such
+  words in a row, about 50 us after its reset, when those words have long
+  landed and it has sent TRAIN all along, so the model is the harsher case. A lane
+  that never passes keeps the link down, which the LVDS link section
+  states, and is not modelled.
+- The TRAIN that link control sends after an engine reset until it sees the
+  receiver aligned. The partner learns of the engine reset from the next
+  LINKUP instead, and a TRAIN reaching a partner that has paired is checked
+  after every rx reset of the engine.
+- The delay of the receive status crossing. Link control sees
+  ``peer_training`` as soon as the receive path changes it. A LINKUP sent
+  while a TRAIN crosses is the same as one sent before the TRAIN arrived,
+  which the wire already allows.
+- The partner's retraining after a tx reset of the engine, which stops the
+  engine's clock long enough for the partner to see a clock loss. That is a
+  reset of the partner's own receive domain, left out above, and the
+  engine's rx reset checks the same rules from the other side.
 - The Gray-coded crossing of the receive FIFO's committed write pointer. A
   POST is committed as one step, so its pointer moves by four words at once.
   The RTL must not let that crossing or an rx reset expose part of a message.
@@ -557,8 +594,14 @@ Decisions the specification did not settle
 - A side sends LINKUP in every free word while it is down or waiting, as
   written, so up to two copies are in flight.
 - The words of a message are sent back to back. Link words go only between
-  messages. A TRAIN or LINKUP in the middle of a message drops the partial
-  message, and a CREDIT there is a framing fault.
+  messages. A TRAIN, CHECK or LINKUP in the middle of a message drops the
+  partial message, and a CREDIT there is a framing fault.
+- A message word taken while the receiver trains holds the alignment back,
+  as a LINKUP or CREDIT does, because the lane check fails on every word but
+  TRAIN and CHECK.
+- A CHECK carries none of the LINKUP's fields, so a side that sends CHECK
+  keeps its news (``announce``, and the first LINKUP after going down) for
+  the LINKUP that follows.
 - A side that is up but not yet sending (it has not seen the peer's LINKUP
   with ``up`` set) already accepts messages, and a CREDIT received then starts
   its sending as a LINKUP with ``up`` set would. A CREDIT received while down
@@ -685,6 +728,35 @@ sequences for engine cases, are:
   a counter of slice 0 that has nothing pending, so slice 0's reply is
   ready first. The CANCELLED (0 removed) must follow the COUNTER.
 
+**Link-up change.** The model found no deadlock, livelock or lost message
+with the CHECK word, ``peer_training`` and the guard on alignment, in any
+configuration. Liveness is proved in the four configurations that prove it,
+two of them with every kind of fault. The copies that ``make
+model-selftest`` plants show that each half of the CHECK rule is needed:
+
+- ``no_send_check``: both receivers align and the sides pair and come up.
+  An rx reset then retrains the engine's receiver, and the engine sends
+  TRAIN. The partner goes down on it and answers with LINKUP in every free
+  word, so the engine's receiver never takes a TRAIN or CHECK again and the
+  link stays down with the partner's INC unacknowledged.
+- ``train_unanswered``: the same trace, in which the engine's receiver
+  aligned first and sent CHECK. The partner cleared ``peer_training`` on
+  that CHECK, and the engine's later TRAIN does not set it again.
+
+Two more copies were run once by hand on ``message_recovery``
+(runs/model-history.rst). One answers a TRAIN with TRAIN in place of CHECK.
+It fails liveness from the start, as the link-layer section says it must,
+because two aligned sides keep each other's ``peer_training`` set and
+neither ever sends LINKUP. The other drops the guard on alignment and fails
+liveness as well. The engine's rx reset ends and its receiver aligns before
+it has sent its TRAIN, which the model allows because it sends TRAIN as one
+word. The engine then sends CHECK to a partner that is still up, the CHECK
+takes nothing down, and no handshake follows. The real receiver sends TRAIN
+for the whole of its training, about 50 us, so the trace cannot happen at
+the pins. It shows that CHECK may leave the peer's state alone only because
+every side that trains again sends TRAIN first, which the link-layer section
+now states.
+
 Scenarios for the top-level testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -713,6 +785,15 @@ lost or repeated in either direction, and no framing error.
   unacknowledged messages go to the new session from number zero, and no
   result of the old session reaches the partner after the new session's
   LINKUP.
+- Retraining while the partner is up: an rx reset of the prototype in
+  mid-traffic. The partner answers the prototype's TRAIN with CHECK until
+  it takes a LINKUP, CHECK or CREDIT from the prototype, and both come up
+  again. Repeat with a partner copy that answers with LINKUP, the trace of
+  ``no_send_check``. The prototype's receiver must then stay unaligned,
+  with ``lane_check_failures`` stepping, and no message may move.
+- Both receivers aligning together: rx resets of both sides in the same
+  cycle, so that both send CHECK and each takes the other's before the
+  handshake.
 
 Slice pipeline model
 --------------------

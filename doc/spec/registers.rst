@@ -115,6 +115,16 @@ reset and by any write to 0x07C. The latency monitor's counts are cleared by
      - lane taps (not a count)
      - the link's receive status snapshot
      - eng_clk (destination register of the link's receive status crossing)
+   * - 0x078, 0x0B0
+     - lane slips, lane check failures
+     - a step of the link's 32-bit count, added as the difference from the
+       previous cycle
+     - eng_clk (registers of the link's control block)
+   * - 0x0B4
+     - lane check state (not a count)
+     - the link's ``lane_state``, from its receive status snapshot, 0 while
+       link control does not use the snapshot
+     - eng_clk (destination register of the link's receive status crossing)
    * - 0x090
      - CANCEL
      - a lane of the engine's ingress taken with opcode 0xC, up to two per

@@ -22,12 +22,13 @@ Partner model
 -------------
 
 ``tb/models/partner/toe_partner.sv`` implements the link layer from the
-specification alone: word framing and lane mapping, TRAIN, the LINKUP
-handshake with sessions, CREDIT with ``ack`` and ``limit``, retention of
-every message until it is acknowledged, and the rewind at link-up. Its framer
-uses the same word order as the prototype's (message in progress, TRAIN,
-CREDIT, new message, LINKUP, IDLE). It sends a CREDIT whenever its ``ack`` or
-``limit`` changes and after 64 words without one.
+specification alone: word framing and lane mapping, TRAIN and CHECK with the
+rule for CHECK, the LINKUP handshake with sessions, CREDIT with ``ack`` and
+``limit``, retention of every message until it is acknowledged, and the
+rewind at link-up. Its framer uses the same word order as the prototype's
+(message in progress, TRAIN, CREDIT, new message, LINKUP or CHECK, IDLE). It
+sends a CREDIT whenever its ``ack`` or ``limit`` changes and after 64 words
+without one.
 
 Its transmitter drives the receive pins from an ideal 300 MHz clock, edge
 aligned with the data, through one board delay per pin. Its receiver samples
@@ -279,8 +280,8 @@ to the new session.
      - partner
    * - no message words beyond the ``limit`` advertised since link-up
      - partner
-   * - no engine-message or unknown opcode from the prototype, TRAIN words
-       carry the constant
+   * - no engine-message or unknown opcode from the prototype, TRAIN and
+       CHECK words carry their constants
      - partner
    * - after a clock stop, every message that ended 4 words (53 ns) or more
        before it is accepted, the message it cut is not, and the case's
