@@ -628,9 +628,13 @@ through the specification.
        margin in place of 12 in the worst case.
      - serious
      - A data-lane tap that fails after a good one, or at tap 0, is watched
-       again 64 cycles later and the second watch decides.
-     - split run of ``make link-lane-skew``, every tap within 3 taps of its
-       skew (not yet built)
+       again 64 cycles later, and a lane is good there when either watch
+       finds it good. Letting the second watch decide alone would let a
+       change inside it fail a lane that passed the first, at a tap watched
+       twice for another lane's eye edge.
+     - split run of ``make link-lane-skew``: a change fails a first watch
+       inside lane 4's eye in each part, lane 4 is good at every tap inside
+       its eye, and every tap lies within 3 taps of its skew
    * - L2
      - The link-up change (CHECK in place of LINKUP while the peer trains,
        alignment only on TRAIN or CHECK) was missing from the message model,

@@ -422,7 +422,9 @@ the host reads it back.
      - R
      - 0
      - eng
-     - link retrains, from the link's 32-bit count
+     - link retrains, from the link's 32-bit count. It restarts at 1 after
+       an eng reset, with no new training, and steps after each training
+       whose lane check passes
    * - 0x064
      - framing errors
      - R
@@ -449,7 +451,8 @@ the host reads it back.
      - eng
      - receive data lanes with a slip, added whenever the retrain count
        (0x060) steps, so after each passing lane check and once after an
-       eng reset, from the link's 32-bit count
+       eng reset, when it takes the slips of the last check with no new
+       check, from the link's 32-bit count
    * - 0x07C
      - count clear
      - W
@@ -539,8 +542,9 @@ the host reads it back.
        when lane L had no match at the last failed attempt, cleared by a
        passing check and by an rx reset. The whole register reads 0 after
        an eng reset until the link's receive status has crossed twice, and
-       from a receive clock loss or an rx reset until it has crossed twice
-       after the receive gearing restart.
+       from at most 1.26 us after the receive clock stops, or 0.2 us after
+       an rx reset request, until it has crossed twice after the receive
+       gearing restart. It never shows a value held from before the loss.
    * - 0x100 to 0x17C
      - latency histogram
      - R

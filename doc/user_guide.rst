@@ -625,7 +625,8 @@ transfer while the logic behind it is in reset.
      - the SDRAM contents, the limits, the sequence start
      - status 1 for every register above 0x01F until the reset ends, then
        the engine initialises for 41 us and the link comes up with a new
-       session
+       session, two numbers on from the last one, of which the board sees
+       the first with no traffic
    * - mem
      - the SDRAM controller, which initialises again
      - the SDRAM contents and the queued requests

@@ -85,21 +85,53 @@ link-test-icarus: $(call content_stamp,link-tb,$(LINK_RTL) $(LINK_MODELS) $(LINK
 
 # LANE SKEW
 # Two links whose IDDRX2F copy has setup and hold widened to 504 ps, which
-# leaves an eye of 659 ps, with the frame lane's widest eye near an end of
-# the tap range and data lanes 450 to 800 ps from the frame lane.
-LINK_SKEW_TB := tb/link/toe_link_skew_tb.sv
-LINK_NARROW  := $(LINK_BUILD)/skew/iddrx2f.sv
+# leaves an eye of 659 ps. The near run keeps the data lanes within 800 ps of
+# the frame lane, the far run puts them up to 1,550 ps away, the faults run
+# holds B's receiver out with three bad lanes, and the split run changes A's
+# word during B's data sweep. The copy built with LANE_CHECK at 0 must fail
+# the far run's traffic check.
+LINK_SKEW_TB   := tb/link/toe_link_skew_tb.sv
+LINK_SKEW      := $(LINK_BUILD)/skew
+LINK_PACKAGE   := $(filter %/toe_link_pkg.sv,$(LINK_RTL))
+LINK_NARROW    := sed -e 's/SETUP = 80.0;/SETUP = 504.0;/' -e 's/HOLD  = 80.0;/HOLD  = 504.0;/'
 
-link-lane-skew: $(LINK_BUILD)/skew/toe_link_skew_tb
-	set -o pipefail; $(LINK_BUILD)/skew/toe_link_skew_tb | tee $(LINK_BUILD)/skew/test.log
+link-lane-skew: $(LINK_SKEW)/checked/toe_link_skew_tb $(LINK_SKEW)/no_check/toe_link_skew_tb
+	$(LINK_SKEW)/checked/toe_link_skew_tb > $(LINK_SKEW)/near.log 2>&1 & \
+	$(LINK_SKEW)/checked/toe_link_skew_tb +far > $(LINK_SKEW)/far.log 2>&1 & \
+	$(LINK_SKEW)/checked/toe_link_skew_tb +faults > $(LINK_SKEW)/faults.log 2>&1 & \
+	$(LINK_SKEW)/checked/toe_link_skew_tb +split > $(LINK_SKEW)/split.log 2>&1 & \
+	$(LINK_SKEW)/no_check/toe_link_skew_tb +far +until_traffic > $(LINK_SKEW)/no_check.log 2>&1 & \
+	wait
+	grep -e '^PASS' -e '^FAIL' -e 'passed, [0-9]* failed' $(addprefix $(LINK_SKEW)/,near.log far.log faults.log split.log no_check.log)
+	status=0; \
+	for run in near:7 far:10 faults:5 split:5; do \
+	  grep -q "^$${run#*:} passed, 0 failed" $(LINK_SKEW)/$${run%:*}.log || { echo "link-lane-skew: $${run%:*} run failed"; status=1; }; \
+	done; \
+	grep -q '^FAIL traffic' $(LINK_SKEW)/no_check.log || { echo "link-lane-skew: the copy without the lane check did not fail its traffic check"; status=1; }; \
+	exit $$status
+	@echo "link-lane-skew: every run passed, and the copy without the lane check failed its traffic check"
 
-$(LINK_BUILD)/skew/toe_link_skew_tb: $(call content_stamp,link-skew,$(LINK_RTL) $(LINK_MODELS) $(LINK_SKEW_TB) mk/link.mk)
-	rm -rf $(LINK_BUILD)/skew
-	mkdir -p $(LINK_BUILD)/skew
-	sed -e 's/SETUP = 80.0;/SETUP = 504.0;/' -e 's/HOLD  = 80.0;/HOLD  = 504.0;/' tb/models/ecp5/iddrx2f.sv > $(LINK_NARROW)
-	test $$(grep -c ' = 504.0;' $(LINK_NARROW)) -eq 2
-	$(LINK_VERILATOR) -Mdir $(LINK_BUILD)/skew -o toe_link_skew_tb --top-module toe_link_skew_tb \
-	  $(LINK_RTL) $(filter-out %/iddrx2f.sv,$(LINK_MODELS)) $(LINK_NARROW) $(LINK_SKEW_TB) > $(LINK_BUILD)/skew/build.log
+$(LINK_SKEW)/checked/toe_link_skew_tb: $(call content_stamp,link-skew,$(LINK_RTL) $(LINK_MODELS) $(LINK_SKEW_TB) mk/link.mk)
+	rm -rf $(LINK_SKEW)/checked
+	mkdir -p $(LINK_SKEW)/checked
+	$(LINK_NARROW) tb/models/ecp5/iddrx2f.sv > $(LINK_SKEW)/checked/iddrx2f.sv
+	test $$(grep -c ' = 504.0;' $(LINK_SKEW)/checked/iddrx2f.sv) -eq 2
+	$(LINK_VERILATOR) -Mdir $(LINK_SKEW)/checked -o toe_link_skew_tb --top-module toe_link_skew_tb \
+	  $(LINK_RTL) $(filter-out %/iddrx2f.sv,$(LINK_MODELS)) $(LINK_SKEW)/checked/iddrx2f.sv $(LINK_SKEW_TB) \
+	  > $(LINK_SKEW)/checked/build.log
+
+# The copy sets LANE_CHECK, whichever way the package spells the 1, to 0.
+$(LINK_SKEW)/no_check/toe_link_skew_tb: $(call content_stamp,link-skew,$(LINK_RTL) $(LINK_MODELS) $(LINK_SKEW_TB) mk/link.mk)
+	rm -rf $(LINK_SKEW)/no_check
+	mkdir -p $(LINK_SKEW)/no_check
+	$(LINK_NARROW) tb/models/ecp5/iddrx2f.sv > $(LINK_SKEW)/no_check/iddrx2f.sv
+	test $$(grep -c ' = 504.0;' $(LINK_SKEW)/no_check/iddrx2f.sv) -eq 2
+	sed -E "s/(LANE_CHECK *= *)(1'[bd]1|'1|1)\b/\10/" $(LINK_PACKAGE) > $(LINK_SKEW)/no_check/toe_link_pkg.sv
+	test $$(grep -cE "LANE_CHECK *= *0\b" $(LINK_SKEW)/no_check/toe_link_pkg.sv) -eq 1
+	$(LINK_VERILATOR) -Mdir $(LINK_SKEW)/no_check -o toe_link_skew_tb --top-module toe_link_skew_tb \
+	  $(patsubst $(LINK_PACKAGE),$(LINK_SKEW)/no_check/toe_link_pkg.sv,$(LINK_RTL)) \
+	  $(filter-out %/iddrx2f.sv,$(LINK_MODELS)) $(LINK_SKEW)/no_check/iddrx2f.sv $(LINK_SKEW_TB) \
+	  > $(LINK_SKEW)/no_check/build.log
 
 # OUT-OF-CONTEXT TIMING
 # The logic above the gearing (toe_link_core), a third faster than each

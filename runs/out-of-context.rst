@@ -182,3 +182,104 @@ The worst ``tx_sclk`` path is now the word select from ``mode``, four LUTs.
 change as 9a96c7d, gave the same figures on all four seeds and ended with
 ``link-ooc: every clock met its target on every seed``. The full image was
 not rerun with this change.
+
+Lane check
+----------
+
+The first build of the lane check missed ``rx_sclk`` by a wide margin on
+every seed of ``make -k -j2 link-ooc`` (154.5 and 151.9 MHz on seeds 1 and 2,
+which were the only two run). The attempt's decision ran from the registered
+window compares through the flags, the AND over the eight data lanes and the
+alignment state machine, which also loaded the flags, counts and shifts of
+every lane when the word alignment was found, nine LUTs in all:
+
+::
+
+  clk-to-q  0.40  0.40 Source rx_word.word_match[0]_TRELLIS_FF_Q_4.Q
+     logic  0.19  6.20 Source rx_word.retrain_..._PFUMX_Z_BLUT_LUT4_Z.OFX
+     setup  0.00  6.47 Source rx_word.retrain_TRELLIS_FF_Q.M
+  ERROR: Max frequency for clock 'rx_sclk': 154.54 MHz (FAIL at 200.00 MHz)
+
+We moved the work off that path in steps, each with the same cycle behaviour:
+
+- The three windows of each lane are selected by the offset and compared as
+  they are registered from the shift register's next value, and the flags
+  are ANDed with them a cycle ahead of the decision, which then reads two
+  flops (one per group of four lanes) and a flop that marks the attempt's
+  last word.
+- The flags, the word count and the attempt count are loaded while the check
+  is not running, and the lane shifts follow the hunt offset while the
+  receiver hunts, so finding the alignment sets only three registers.
+- The training's second-watch decision is registered over two cycles and
+  acted on in MAGNITUDE. The pause before a second watch has a counter of its
+  own, so the state counter stays five bits wide.
+- The run width and centre are prepared for both outcomes of the watch and
+  only selected in MEASURE, EVALUATE takes a registered copy of the watch's
+  result, and ``keep`` is loaded in every cycle instead of with an enable
+  decoded from RANK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (target)
+     - first build, seeds 1 and 2
+     - final, seeds 1 to 4
+   * - ``rx_sclk`` (200 MHz)
+     - **154.54**, **151.91** MHz
+     - 205.8, 211.6, 204.7, 200.1 MHz
+   * - ``tx_sclk`` (200 MHz)
+     - 258.00, 236.35 MHz
+     - 215.3, 250.2, 237.5, 249.2 MHz
+   * - ``eng_clk`` (67 MHz)
+     - 84.59, 86.03 MHz
+     - 79.3, 87.5, 85.5, 82.0 MHz
+   * - ``ref_clk`` (33 MHz)
+     - 251.89, 277.85 MHz
+     - 305.0, 297.7, 273.3, 282.9 MHz
+
+The final run ended with ``link-ooc: every clock met its target on every
+seed``. Seed 4's ``rx_sclk`` kept only 0.08 MHz, from the training's
+pause counter through its compare into the next state, six LUTs and a PFUMX (5.00 ns,
+3.51 ns of it routing). The intermediate versions missed on one to three seeds
+(190.8 to 199.8 MHz). The placed design has 5,390 logic cells, and the
+receive direction's 2,281 LUTs are now above the 2,000 estimate. The full
+image was not rerun with the lane check.
+
+We then took the end of the pause from a flop decoded a cycle early, and
+the training keeps a data lane's pass from the first watch through the
+second (LVDS link, Training and alignment). That run, on the working tree
+of the lane check, met every clock but seed 2's ``rx_sclk`` (189.83 MHz),
+whose worst path ran from the word aligner's ``offset`` through the frame
+compare it selects into ``retrain``, five LUTs and a PFUMX. The aligner now
+registers the frame compare at ``offset`` directly from the shift
+register's next value. It lags a change of offset by one cycle, which is
+never a word end while the aligner uses the compare, so its behaviour is the
+same cycle for cycle. The link testbench checks this at every such word end
+on both sides (check ``framing``), and fails on a copy that takes the
+compare a cycle late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (target)
+     - pause flop only, seeds 1 to 4
+     - with the frame compare, seeds 1 to 4
+   * - ``rx_sclk`` (200 MHz)
+     - 214.92, **189.83**, 206.53, 211.28 MHz
+     - 203.1, 203.2, 224.5, 210.3 MHz
+   * - ``tx_sclk`` (200 MHz)
+     - 269.69, 233.05, 228.99, 241.20 MHz
+     - 267.7, 249.4, 231.4, 236.7 MHz
+   * - ``eng_clk`` (67 MHz)
+     - 80.42, 80.80, 84.85, 86.52 MHz
+     - 82.4, 81.4, 84.2, 71.7 MHz
+   * - ``ref_clk`` (33 MHz)
+     - 276.40, 280.90, 276.47, 268.10 MHz
+     - 295.9, 288.4, 263.7, 293.9 MHz
+
+The second run ended with ``link-ooc: every clock met its target on every
+seed`` (5,384 logic cells placed). Seed 4 now keeps 10 MHz on ``rx_sclk``,
+but seeds 1 and 2 keep only about 3 MHz, on lane check paths: seed 1 from
+``offset`` into a lane's window compare (``word_match``) and seed 2 from the
+training's ``centre_distance`` into ``keep``, both 4.92 ns. Neither was
+registered further, and the full image was not rerun.

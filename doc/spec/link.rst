@@ -141,7 +141,8 @@ all, about 1.9 bit times) ahead of its IDDRX2F. The training runs on
    two cycles and are not all equal, which any repeated word gives. When a
    data lane is not good at tap 0, or not good at a tap after being good at
    the one before, the tap is watched a second time, starting 64 cycles after
-   the first watch ends, and the second watch decides for every lane. A run
+   the first watch ends. A lane is then good at the tap when either watch
+   finds it good. A run
    of 8 good taps or more is an eye. It is cut when it starts at tap 0 or is
    still good at tap 127, and whole otherwise. Each data lane takes the
    centre of the whole run nearest the frame lane's tap, or, if it has no
@@ -170,8 +171,11 @@ TRAIN to CHECK when its receiver aligns, back to TRAIN when it retrains, and
 to TRAIN and back around its eng reset. A watch that contains the change
 sees no repeat on the lanes whose bits differ, so a single change inside an
 eye would split it, and the lane could take the centre of one part with a
-few taps of margin in place of 12. The second watch is clear of a single
-change. Two changes defeat it only when they are 64 to 96 cycles apart, and
+few taps of margin in place of 12. A single change falls in at most one of
+the two watches, and the other one then judges every lane. A lane that
+passed the first watch keeps that pass, because a change inside the second
+watch of a tap watched twice for another lane's eye edge would otherwise
+fail it. Two changes defeat it only when they are 64 to 96 cycles apart, and
 the two changes around an eng reset are at least the reset's 0.8 us (120
 cycles) apart. A change at the first tap of an eye shortens the run by one
 tap, and at tap 0 the second watch keeps a cut run from passing for a whole
@@ -544,7 +548,7 @@ Sessions and counts
    * - session
      - ``eng_clk``, no reset
      - advances by one in the first cycle after every eng reset, and by one
-       more if the first LINKUP received afterwards echoes it
+       more if the first LINKUP received afterwards echoes it (below)
    * - ``echo``
      - ``eng_clk``
      - the peer session of the last LINKUP; a different one starts a new
@@ -571,6 +575,23 @@ Sessions and counts
      - transmit queue
      - messages from the first one of the pairing; a new pairing makes the
        first unacknowledged message number 0
+
+An eng reset of a link that is up moves the session by exactly two. The
+reset sends TRAIN, and the partner answers it with CHECK in place of every
+LINKUP until it receives our first LINKUP, which carries the new number with
+``echo_valid`` clear. The first LINKUP that link control takes after the
+reset is therefore the partner's answer to that word and echoes the new
+number, so we move on once more before pairing. The partner sees both
+numbers, and no message moves under the first. This needs the partner's
+LINKUPs from before it decoded our TRAIN to reach us before link control
+takes its first payload after the reset, which the flush, the reset of at
+least 16 ``ref_clk`` cycles and the two payloads that link control ignores
+allow in every testbench. A clock loss, an rx or tx reset and a retrain
+leave the session alone. Configuration gives one number under which
+messages move. It is preceded by one without traffic when the partner took
+our first LINKUP before it sent its own, which the order of the two
+bring-ups decides, and when the partner kept its state (link-layer section,
+Sessions).
 
 The ``limit`` rule keeps ``committed - read`` at or below 1,024 words: the
 partner sends at most ``limit`` words after link-up, and every word that the
@@ -820,7 +841,9 @@ it takes the others, but whether or not the receiver is aligned.
 
 ``lane_state`` is the crossing's destination register, forced to 0 while
 link control does not use the receive status. It therefore reads 0 after an
-eng reset until the second payload, and from a clock loss or an rx reset
+eng reset until the second payload, from 0.2 us after an rx reset request,
+and from at most 1.26 us after the partner's clock stops (the monitor's
+1.2 us and the reaction's 3 ``eng_clk`` cycles), in both cases
 until the second payload after the gearing restart, when the receiver trains
 with every slip at 0 and no lane recorded. ``lane_taps`` is the destination
 register without the gate. It reads 0 after an eng reset until the first
@@ -996,6 +1019,10 @@ number. Every check below is made in mid-traffic.
        the acknowledgement are high, ``accept`` equals ACCEPT_WAIT, UP_WAIT
        or RUN in every ``eng_clk`` cycle, and the receiver refuses no message
        header while link control is anywhere from ACCEPT_CLEAR to RUN
+   * - framing
+     - at every word end while the aligner is aligned or checking, the frame
+       compare that is registered at the current offset equals the compare
+       of that offset among the four registered ones, on both sides
    * - counts
      - A's framing and retrain counts start just below 2^16 and B's framing
        count and A's loss count just below 2^32, and must pass 65,535 or wrap
@@ -1142,7 +1169,7 @@ own whole eye.
      - mid-traffic, A's receiver does not train, and afterwards A's
        ``retrain_count`` reads 1 and its ``lane_slips`` 4
    * - clock stop toward B
-     - B's ``lane_state`` reads 0 from 0.2 us after the stop until the
+     - B's ``lane_state`` reads 0 from 1.26 us after the stop until the
        lane check after the return, and then shows the slips again, while
        B's ``lane_taps`` keep their values while the clock is stopped
    * - after the resets
@@ -1185,8 +1212,10 @@ TRAIN and back inside the eye.
    * - check
      - requirement
    * - change reached
-     - in each part every change of A's word reaches B within a watch of a
-       tap inside lane 4's eye, and B watches that tap twice
+     - in each part a change of A's word fails B's first watch of a tap
+       inside lane 4's eye (a tap whose neighbours are in the eye), every
+       such tap is watched twice, and lane 4 is judged good at every tap
+       inside its eye. A part is tried up to five times to place a change
    * - taps after the change
      - after the first part every data tap at B within 3 taps of its skew,
        with no failed lane and no slip

@@ -272,7 +272,10 @@ to the new session.
    * - every RELEASE carries the header, threshold and payload of its own
        POST
      - runner
-   * - the number of prototype sessions (1, or 2 with an eng reset)
+   * - the number of prototype sessions that carry traffic (1, or 2 with
+       an eng reset), and exactly one number without traffic per eng reset,
+       besides one at configuration that the bring-up order may give (LVDS
+       link, Sessions and counts)
      - runner
    * - release latency at most 2 us at the pins (latency cases)
      - runner

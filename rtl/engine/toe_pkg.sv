@@ -31,9 +31,11 @@ package toe_pkg;
   localparam logic [3:0] OP_COUNTER    = 4'hA;
   localparam logic [3:0] OP_CANCELLED  = 4'hB;
   localparam logic [3:0] OP_CANCEL     = 4'hC;
+  localparam logic [3:0] OP_CHECK      = 4'hE;
   localparam logic [3:0] OP_TRAIN      = 4'hF;
 
-  localparam logic [63:0] TRAIN_WORD   = 64'hFF00_FF00_FF00_FF00;
+  localparam logic [63:0] TRAIN_WORD   = 64'hFF00_FF00_FFFF_0000;
+  localparam logic [63:0] CHECK_WORD   = 64'hEF00_FF00_FFFF_0000;
 
   // HEADER WORD FIELDS
   localparam int HDR_OP_LSB      = 60;

@@ -192,6 +192,9 @@ module toe_top import toe_pkg::*; #(
   logic [31:0]  framing_errors;
   logic [31:0]  retrain_count;
   logic [71:0]  lane_taps;
+  logic [31:0]  lane_slips;
+  logic [31:0]  lane_check_failures;
+  logic [23:0]  lane_state;
   logic         status_clear;
 
   toe_link link (
@@ -225,7 +228,10 @@ module toe_top import toe_pkg::*; #(
     .loss_count(loss_count),
     .framing_errors(framing_errors),
     .retrain_count(retrain_count),
-    .lane_taps(lane_taps)
+    .lane_taps(lane_taps),
+    .lane_slips(lane_slips),
+    .lane_check_failures(lane_check_failures),
+    .lane_state(lane_state)
   );
 
   // DESCRIPTOR STORE
@@ -394,6 +400,9 @@ module toe_top import toe_pkg::*; #(
     .framing_errors(framing_errors),
     .retrain_count(retrain_count),
     .lane_taps(lane_taps),
+    .lane_slips(lane_slips),
+    .lane_check_failures(lane_check_failures),
+    .lane_state(lane_state),
     .status_clear(status_clear),
     .lock_ok(lock_ok),
     .handshake_timeout(handshake_timeout)

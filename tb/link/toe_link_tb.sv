@@ -289,6 +289,25 @@ module toe_link_tb;
       refused_headers++;
     end
 
+  // The frame compare at the current offset is registered a cycle ahead of
+  // its use, and must equal the indexed compare at every word end where the
+  // aligner uses it.
+  int frame_lags = 0;
+
+  always @(posedge side_a.rx_sclk)
+    if (side_a.core.rx_word.word_end && (side_a.core.rx_word.aligned || side_a.core.rx_word.checking) &&
+        side_a.core.rx_word.frame_at_offset !== side_a.core.rx_word.frame_match[side_a.core.rx_word.offset]) begin
+      if (frame_lags < 5) $display("%t A: early frame compare differs at a word end", $realtime);
+      frame_lags++;
+    end
+
+  always @(posedge side_b.rx_sclk)
+    if (side_b.core.rx_word.word_end && (side_b.core.rx_word.aligned || side_b.core.rx_word.checking) &&
+        side_b.core.rx_word.frame_at_offset !== side_b.core.rx_word.frame_match[side_b.core.rx_word.offset]) begin
+      if (frame_lags < 5) $display("%t B: early frame compare differs at a word end", $realtime);
+      frame_lags++;
+    end
+
   // A's completed trainings, each of which steps its retrain count.
   int a_trainings = 0;
 
@@ -358,12 +377,16 @@ module toe_link_tb;
   endfunction
 
   // A lane that arrives later than the frame lane needs fewer taps, 25 ps each.
-  function automatic bit taps_follow_skew(input logic [71:0] taps, input bit toward_b);
-    int frame_tap, expected, actual, skew;
+  // A lane whose own eye is cut by an end of the range takes a whole eye a
+  // bit away, and the lane check slips it by that bit (+1 late, -1 early).
+  function automatic bit taps_follow_skew(input logic [71:0] taps, input logic [23:0] state, input bit toward_b);
+    int frame_tap, expected, actual, skew, slip;
     frame_tap = int'(taps[8*8 +: 7]);
+    if (state[23:16] != '0) return 0;
     for (int lane = 0; lane < 8; lane++) begin
       skew     = toward_b ? delay_ab[2 + lane] - delay_ab[1] : delay_ba[2 + lane] - delay_ba[1];
-      expected = frame_tap - skew / 25;
+      slip     = state[2*lane +: 2] == 2'd2 ? 1 : state[2*lane +: 2] == 2'd1 ? -1 : 0;
+      expected = frame_tap - (skew - 1667 * slip) / 25;
       actual   = int'(taps[8*lane +: 7]);
       if (actual < expected - 3 || actual > expected + 3) return 0;
     end
@@ -526,9 +549,11 @@ module toe_link_tb;
     eng_rst_b_n = 1;
     wait_up(300, ok);
     check(ok, "bring-up: both sides reach link up");
-    $display("%t taps A:%s  B:%s", $realtime, taps_text(a_taps), taps_text(b_taps));
-    check(taps_follow_skew(a_taps, 0) && taps_follow_skew(b_taps, 1),
-          "lane skew: every data lane's tap is offset from the frame lane's by its skew, within 3 taps");
+    $display("%t taps A:%s  B:%s  lane state A %h B %h", $realtime, taps_text(a_taps), taps_text(b_taps),
+             side_a.lane_state, side_b.lane_state);
+    check(taps_follow_skew(a_taps, side_a.lane_state, 0) && taps_follow_skew(b_taps, side_b.lane_state, 1)
+          && side_a.lane_check_failures == 0 && side_b.lane_check_failures == 0,
+          "lane skew: every data lane's tap follows its skew and slip within 3 taps, no lane check failure");
 
     // LINK COUNTS NEAR A WRAP
     // A's framing and retrain counts are preloaded to just below 2^16, so
@@ -646,8 +671,10 @@ module toe_link_tb;
     b_gap_allowed = 0;
     a_gap_allowed = 0;
     check(ok && errors == 0, "eng reset: link back up, each stream whole and in order after one jump");
-    check(side_b.core.ctrl.session == 8'(session_before + 1) && side_a.core.ctrl.echo == side_b.core.ctrl.session,
-          "eng reset: new session, echoed by the partner");
+    // A answers B's TRAIN with CHECK, so the first LINKUP that B receives
+    // echoes the number B took at its reset, and B moves on once more.
+    check(side_b.core.ctrl.session == 8'(session_before + 2) && side_a.core.ctrl.echo == side_b.core.ctrl.session,
+          "eng reset: session two on, echoed by the partner");
     $display("%t stream jumps at the eng reset (messages): to B %0d, to A %0d", $realtime, b_skipped, a_skipped);
 
     // STALE LINKUP COPIES
@@ -764,6 +791,7 @@ module toe_link_tb;
     check(early_ups == 0, "accept: link control comes up only while its receiver accepts");
     check(refused_headers == 0, "accept: no message refused while link control is past HANDSHAKE");
     check(accept_mismatches == 0, "accept: the flop equals ACCEPT_WAIT, UP_WAIT or RUN in every eng_clk cycle");
+    check(frame_lags == 0, "framing: the early frame compare equals the one at the offset at every word end");
 
     $display("%t taps A:%s  B:%s  retrains A %0d B %0d", $realtime, taps_text(a_taps), taps_text(b_taps),
              a_retrains, b_retrains);

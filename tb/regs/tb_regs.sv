@@ -54,6 +54,9 @@ module tb_regs;
   logic [31:0]           framing_errors = '0;
   logic [31:0]           retrain_count = '0;
   logic [71:0]           lane_taps = 72'h99_8877_6655_4433_2211;
+  logic [31:0]           lane_slips = '0;
+  logic [31:0]           lane_check_failures = '0;
+  logic [23:0]           lane_state = 24'h5A_9126;
   logic                  status_clear;
   logic                  lock_ok = 1'b1;
   logic                  handshake_timeout = 1'b0;
@@ -121,6 +124,8 @@ module tb_regs;
   int           model_loss = 0;
   int           model_retrain = 0;
   int           model_framing = 0;
+  int           model_slips = 0;
+  int           model_failures = 0;
 
   // BUS
   int          bus_outstanding = 0;
@@ -479,9 +484,13 @@ module tb_regs;
     loss_count = '0;
     retrain_count = '0;
     framing_errors = '0;
+    lane_slips = '0;
+    lane_check_failures = '0;
     model_loss = 0;
     model_retrain = 0;
     model_framing = 0;
+    model_slips = 0;
+    model_failures = 0;
   endtask
 
   task automatic ref_reset();
@@ -519,6 +528,8 @@ module tb_regs;
     read_expect("counts", 16'h05C, 32'(model_loss));
     read_expect("counts", 16'h060, 32'(model_retrain));
     read_expect("counts", 16'h064, 32'(model_framing));
+    read_expect("counts", 16'h078, 32'(model_slips));
+    read_expect("counts", 16'h0B0, 32'(model_failures));
     read_expect("cancels", 16'h090, 32'(counts_cancel));
     read_expect("removed", 16'h094, 32'(sent_removed));
     read_expect("hold_steps", 16'h098, 32'(hold_steps));
@@ -605,6 +616,9 @@ module tb_regs;
     read_expect("reset_values", 16'h068, 32'h4433_2211);
     read_expect("reset_values", 16'h06C, 32'h8877_6655);
     read_expect("reset_values", 16'h070, 32'h0000_0099);
+    read_expect("reset_values", 16'h078, 32'h0);
+    read_expect("reset_values", 16'h0B0, 32'h0);
+    read_expect("reset_values", 16'h0B4, 32'h005A_9126);
     read_expect("reset_values", 16'h07C, 32'h0);
     read_expect("reset_values", 16'h080, 32'h0);
     read_expect("reset_values", 16'h084, 32'h0);
@@ -719,7 +733,7 @@ module tb_regs;
 
     // NO REGISTER
     begin
-      logic [15:0] holes [$] = '{16'h030, 16'h03C, 16'h078, 16'h09C, 16'h0B4, 16'h0B0, 16'h0FC,
+      logic [15:0] holes [$] = '{16'h030, 16'h03C, 16'h09C, 16'h0B8, 16'h0FC,
                                  16'h180, 16'h1FC, 16'h22C, 16'h258, 16'h2FC, 16'h300, 16'h021, 16'h402,
                                  16'h8040, 16'hFFFC};
       if (plant == "no_register")
@@ -788,6 +802,8 @@ module tb_regs;
     @(negedge clk);
     loss_count = 32'd1;
     retrain_count = 32'd3;
+    lane_slips = 32'd6;
+    lane_check_failures = 32'd2;
     @(negedge clk);
     framing_errors = 32'd2;
     @(negedge clk);
@@ -795,6 +811,8 @@ module tb_regs;
     model_loss = 1;
     model_retrain = 3;
     model_framing = 5;
+    model_slips = 6;
+    model_failures = 2;
     wait_link_idle();
     check_counts();
     write_expect("counts", 16'h07C, 32'h0, 3'd0);
@@ -802,8 +820,12 @@ module tb_regs;
     model_loss = 0;
     model_retrain = 0;
     model_framing = 0;
+    model_slips = 0;
+    model_failures = 0;
     @(negedge clk);
     loss_count = 32'd2;
+    lane_check_failures = 32'd3;
+    model_failures = 1;
     framing_errors = 32'hFFFF;
     model_loss = 1;
     model_framing = 32'hFFFF - 5;

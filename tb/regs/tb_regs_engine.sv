@@ -88,6 +88,7 @@ module tb_regs_engine;
     .ctr_reply_valid(ctr_reply_valid), .ctr_reply_value(ctr_reply_value),
     .link_up(1'b1), .rx_aligned(1'b1), .rx_clock_lost(1'b0), .rx_framing_error(1'b0),
     .loss_count(32'd0), .framing_errors(32'd0), .retrain_count(32'd0), .lane_taps(72'd0),
+    .lane_slips(32'd0), .lane_check_failures(32'd0), .lane_state(24'd0),
     .status_clear(), .lock_ok(1'b1), .handshake_timeout(1'b0));
 
   // CHECKS

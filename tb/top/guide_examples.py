@@ -34,7 +34,7 @@ EXAMPLES = {
     "guide-trace": dict(trf="guide_trace.trf", delays=run.SKEWED, ppm=-10, start_ns=260000, timeout_us=1000),
     "guide-latency": dict(trf="guide_latency.trf", delays=run.EVEN, start_ns=260000, timeout_us=1000),
     "guide-resets": dict(trf="guide_resets.trf", delays=run.SKEWED, ppm=20, start_ns=260000, timeout_us=1000,
-                         sessions=2),
+                         sessions=2, eng_resets=1),
     "guide-board-reset": dict(trf="guide_board_reset.trf", delays=run.SKEWED, ppm=-30, start_ns=260000,
                               timeout_us=1000),
     "guide-usb-unplug": dict(trf="guide_usb_unplug.trf", delays=run.SKEWED, ppm=40, start_ns=260000,

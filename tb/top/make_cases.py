@@ -1130,7 +1130,7 @@ def bridge_case():
             "raw 0128 reply=fe0105", "flush", "delay 80000",
             "read 0x00c expect=0x0101 mask=0xffff",
             "# a block read that meets an address with no register",
-            "block 0x06c 4 status=3",
+            "block 0x090 4 status=3",
             "block 0x100 32",
             "port 0x000 3 expect=0x544f4501",
             "# usb_clk stopped in the middle of a write, commands queued while the usb domain is in reset",

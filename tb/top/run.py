@@ -258,7 +258,7 @@ CASES = {
         trf="top_s3_rx_reset.trf", ppm=-40, delays=SKEWED, timeout_us=3000, sessions=1,
         resets={"rx": 1}, about="rx reset while the partner holds credits and keeps sending"),
     "top_s4_eng_reset": dict(
-        trf="top_s4_eng_reset.trf", ppm=25, delays=SKEWED, start_ns=260000, timeout_us=3000, sessions=2,
+        trf="top_s4_eng_reset.trf", ppm=25, delays=SKEWED, start_ns=260000, timeout_us=3000, sessions=2, eng_resets=1,
         resets={"eng": 1}, about="eng reset mid-traffic, new session, model restarted"),
     "top_s5_mem_reset": dict(
         trf="top_s5_mem_reset.trf", ppm=-25, delays=SKEWED, start_ns=260000, timeout_us=3000, sessions=1,
@@ -332,7 +332,7 @@ CASES.update({
 for domain in ("ref", "eng", "mem", "tx", "rx", "usb"):
     CASES["top_reset_%s" % domain] = dict(
         trf="top_reset_%s.trf" % domain, ppm=30, delays=SKEWED, start_ns=260000, timeout_us=3000,
-        sessions=2 if domain == "eng" else 1, resets={domain: 1},
+        sessions=2 if domain == "eng" else 1, eng_resets=1 if domain == "eng" else 0, resets={domain: 1},
         host_checks=["check_waiting_in_reset"] if domain == "usb" else [],
         about="%s reset alone mid-traffic, traffic in the first cycle after it" % domain)
 
@@ -364,7 +364,7 @@ CASES.update({
 for domain in ("ref", "eng", "mem", "tx", "rx", "usb"):
     CASES["top_cancel_reset_%s" % domain] = dict(
         trf="top_cancel_reset_%s.trf" % domain, ppm=30, delays=SKEWED, start_ns=260000, timeout_us=3000,
-        sessions=2 if domain == "eng" else 1, resets={domain: 1}, first_after_reset=True,
+        sessions=2 if domain == "eng" else 1, eng_resets=1 if domain == "eng" else 0, resets={domain: 1}, first_after_reset=True,
         host_checks=["check_waiting_in_reset"] if domain == "usb" else [],
         about="%s reset alone inside a stretch of CANCELs, a CANCEL the first message after it" % domain)
 CASES["top_cancel_random"] = dict(
@@ -631,6 +631,30 @@ def split_sessions(path, keep_comments=False):
     return segments
 
 
+def split_pairings(directory):
+    """Accepted messages and received results per pairing, and the number of interim numbers.
+
+    After an eng reset the prototype takes a new number, the partner echoes it
+    in its first LINKUP, and the prototype moves on once more before it pairs
+    (link-layer section, Sessions), so every eng reset shows the partner
+    exactly one number under which no message moves. Such a part is left out
+    of the pairings and counted. At configuration the prototype also moves on
+    once when the partner took its LINKUP before answering with one, which
+    the order of the two bring-ups decides, so a first part without traffic
+    is left out and not counted.
+    """
+    accepted = split_sessions(directory / "accepted.trf")
+    received = split_sessions(directory / "received.out")
+    if len(accepted) != len(received):
+        return accepted, received, 0
+    kept = [index for index in range(len(accepted))
+            if accepted[index] or received[index] or index == len(accepted) - 1]
+    interim = len(accepted) - len(kept)
+    if len(accepted) > 1 and not accepted[0] and not received[0]:
+        interim -= 1
+    return [accepted[index] for index in kept], [received[index] for index in kept], interim
+
+
 def project(line):
     """The fields of a result line that can be seen at the pins."""
     stream, fields = parse_line(line)
@@ -690,11 +714,13 @@ def analyse(case, directory, config, log_text):
         failure = re.findall(r"(?:tb|partner) error: (.*)", log_text)
         problems.append("testbench: " + (failure[0] if failure else "no result line"))
 
-    accepted = split_sessions(directory / "accepted.trf")
-    received = split_sessions(directory / "received.out")
+    accepted, received, interim = split_pairings(directory)
     figures["sessions"] = len(accepted)
     if len(accepted) != case.get("sessions", 1):
         problems.append("%d prototype sessions, the case expects %d" % (len(accepted), case.get("sessions", 1)))
+    if interim != case.get("eng_resets", 0):
+        problems.append("%d prototype numbers without traffic, the case expects %d (one per eng reset)"
+                        % (interim, case.get("eng_resets", 0)))
     if len(received) > len(accepted):
         problems.append("results of %d sessions, messages of %d" % (len(received), len(accepted)))
     while len(received) < len(accepted):
@@ -1247,8 +1273,7 @@ def full_accounting(directory):
     """
     figures = {}
     try:
-        accepted = split_sessions(directory / "accepted.trf")
-        received = split_sessions(directory / "received.out")
+        accepted, received, _ = split_pairings(directory)
         if len(accepted) != 1 or len(received) != 1:
             raise ValueError("%d sessions accepted and %d received, the run needs one"
                              % (len(accepted), len(received)))

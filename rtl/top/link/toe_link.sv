@@ -34,7 +34,10 @@ module toe_link (
   output logic [31:0]  loss_count,
   output logic [31:0]  framing_errors,
   output logic [31:0]  retrain_count,
-  output logic [71:0]  lane_taps
+  output logic [71:0]  lane_taps,
+  output logic [31:0]  lane_slips,
+  output logic [31:0]  lane_check_failures,
+  output logic [23:0]  lane_state
 );
 
   logic        rx_sclk, tx_sclk;
@@ -66,6 +69,7 @@ module toe_link (
     .status_clear(status_clear), .link_up(link_up), .rx_aligned(rx_aligned),
     .rx_clock_lost(rx_clock_lost), .rx_framing_error(rx_framing_error),
     .loss_count(loss_count), .framing_errors(framing_errors),
-    .retrain_count(retrain_count), .lane_taps(lane_taps));
+    .retrain_count(retrain_count), .lane_taps(lane_taps),
+    .lane_slips(lane_slips), .lane_check_failures(lane_check_failures), .lane_state(lane_state));
 
 endmodule

@@ -41,7 +41,10 @@ module toe_link_core
   output logic [31:0]  loss_count,
   output logic [31:0]  framing_errors,
   output logic [31:0]  retrain_count,
-  output logic [71:0]  lane_taps
+  output logic [71:0]  lane_taps,
+  output logic [31:0]  lane_slips,
+  output logic [31:0]  lane_check_failures,
+  output logic [23:0]  lane_state
 );
 
   // CLOCK MONITOR AND RECEIVE GEARING START-UP
@@ -77,6 +80,9 @@ module toe_link_core
   // RECEIVE, rx_sclk
   logic        retrain, trained, aligned, accept, accept_synced, accepting;
   logic [62:0] taps;
+  logic [7:0]  lanes_found, failed_lanes;
+  logic [15:0] slips;
+  logic        check_failed, peer_training;
   logic        rx_clear_request;
   logic [1:0]  rx_clear_state;
   logic        ram_write;
@@ -90,13 +96,15 @@ module toe_link_core
   toe_link_train train (
     .clk(rx_sclk), .rst_n(rx_rst_n), .start(retrain), .nibbles(rx_nibbles),
     .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
-    .taps(taps), .trained(trained));
+    .taps(taps), .lanes_found(lanes_found), .trained(trained));
 
   toe_link_sync #(.WIDTH(1)) accept_sync (.clk(rx_sclk), .rst_n(rx_rst_n), .d(accept), .q(accept_synced));
 
   toe_link_rx_word rx_word (
-    .clk(rx_sclk), .rst_n(rx_rst_n), .nibbles(rx_nibbles), .trained(trained), .retrain(retrain),
-    .aligned(aligned), .accept(accept_synced), .accepting(accepting),
+    .clk(rx_sclk), .rst_n(rx_rst_n), .nibbles(rx_nibbles), .trained(trained), .lanes_found(lanes_found),
+    .retrain(retrain), .aligned(aligned),
+    .lane_slips(slips), .failed_lanes(failed_lanes), .check_failed(check_failed), .peer_training(peer_training),
+    .accept(accept_synced), .accepting(accepting),
     .clear_request(rx_clear_request), .clear_state(rx_clear_state),
     .ram_write(ram_write), .ram_address(ram_write_address), .ram_data(ram_write_data),
     .commit_gray(commit_gray), .commit_words(commit_words),
@@ -105,17 +113,21 @@ module toe_link_core
 
   // RECEIVE STATUS CROSSING
   // Events are held until the next payload leaves, so none falls between two.
-  localparam int SNAPSHOT_BITS = 1 + 63 + 3 + 64 + 32 + 16;
+  localparam int SNAPSHOT_BITS = 1 + 1 + 24 + 1 + 63 + 3 + 64 + 32 + 16;
+  localparam int SNAP_ALIGNED  = 178;
+  localparam int SNAP_TAPS     = 115;
+  localparam int SNAP_STATE    = 179;
 
   logic                     snapshot_load, snapshot_update;
-  logic [2:0]               recent;
+  logic [3:0]               recent;
   logic [SNAPSHOT_BITS-1:0] snapshot_source, snapshot;
 
   always_ff @(posedge rx_sclk or negedge rx_rst_n)
     if (!rx_rst_n) recent <= '0;
-    else recent <= {train_seen, linkup_seen, credit_seen} | (recent & {3{!snapshot_load}});
+    else recent <= {check_failed, train_seen, linkup_seen, credit_seen} | (recent & {4{!snapshot_load}});
 
-  assign snapshot_source = {aligned, taps, recent | {train_seen, linkup_seen, credit_seen},
+  assign snapshot_source = {recent[3] | check_failed, peer_training, failed_lanes, slips,
+                            aligned, taps, recent[2:0] | {train_seen, linkup_seen, credit_seen},
                             linkup_word, credit_word, commit_words};
 
   toe_link_handshake #(.WIDTH(SNAPSHOT_BITS)) snapshot_crossing (
@@ -154,7 +166,9 @@ module toe_link_core
     .clk(eng_clk), .rst_n(eng_rst_n), .flush_request(flush_request), .flush_done(flush_done),
     .rx_running(rx_running), .rx_lost(rx_lost),
     .snapshot_update(snapshot_update && rx_open),
-    .peer_aligned(snapshot[SNAPSHOT_BITS-1]),
+    .peer_aligned(snapshot[SNAP_ALIGNED]),
+    .peer_training(snapshot[SNAPSHOT_BITS-2]), .check_failed_seen(snapshot[SNAPSHOT_BITS-1]),
+    .lane_state_snapshot(snapshot[SNAP_STATE +: 24]),
     .train_seen(snapshot[114]), .linkup_seen(snapshot[113]), .credit_seen(snapshot[112]),
     .linkup_word(snapshot[111:48]), .credit_word(snapshot[47:16]), .committed_words(snapshot[15:0]),
     .commit_count(commit_count), .read_words(read_words), .accept(accept), .accept_acknowledge(accepting),
@@ -165,10 +179,11 @@ module toe_link_core
     .status_clear(status_clear), .framing_error(framing_error),
     .link_up(link_up), .rx_aligned(rx_aligned), .rx_clock_lost(rx_clock_lost),
     .rx_framing_error(rx_framing_error),
-    .loss_count(loss_count), .framing_errors(framing_errors), .retrain_count(retrain_count));
+    .loss_count(loss_count), .framing_errors(framing_errors), .retrain_count(retrain_count),
+    .lane_slips(lane_slips), .lane_check_failures(lane_check_failures), .lane_state(lane_state));
 
   for (genvar lane = 0; lane < RX_LANES; lane++) begin : g_tap
-    assign lane_taps[8*lane +: 8] = {1'b0, snapshot[SNAPSHOT_BITS-64 + 7*lane +: 7]};
+    assign lane_taps[8*lane +: 8] = {1'b0, snapshot[SNAP_TAPS + 7*lane +: 7]};
   end
 
   // TRANSMIT QUEUE AND CROSSING FIFO

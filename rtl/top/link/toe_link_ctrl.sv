@@ -11,6 +11,9 @@ module toe_link_ctrl
   // receive side
   input  logic        snapshot_update,
   input  logic        peer_aligned,      // the local receiver is aligned
+  input  logic        peer_training,     // the partner may be training
+  input  logic        check_failed_seen,
+  input  logic [23:0] lane_state_snapshot,
   input  logic        train_seen,
   input  logic        linkup_seen,
   input  logic        credit_seen,
@@ -48,7 +51,10 @@ module toe_link_ctrl
   output logic        rx_framing_error,
   output logic [31:0] loss_count,
   output logic [31:0] framing_errors,
-  output logic [31:0] retrain_count
+  output logic [31:0] retrain_count,
+  output logic [31:0] lane_slips,
+  output logic [31:0] lane_check_failures,
+  output logic [23:0] lane_state
 );
 
   // SYNCHRONIZERS
@@ -91,14 +97,15 @@ module toe_link_ctrl
   // The first payload after the monitor reports a running clock may have been
   // loaded before the clock stopped, so two are awaited.
   logic [1:0] fresh;
-  logic       rx_ok, event_valid;
+  logic       status_used, rx_ok, event_valid;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) fresh <= '0;
     else if (!running_synced) fresh <= '0;
     else if (snapshot_update && fresh != 2'd2) fresh <= fresh + 2'd1;
 
-  assign rx_ok       = running_synced && fresh == 2'd2 && peer_aligned;
+  assign status_used = running_synced && fresh == 2'd2;
+  assign rx_ok       = status_used && peer_aligned;
   assign event_valid = snapshot_update && rx_ok;
 
   assign peer_session    = linkup_word[LU_SESSION_LSB +: 8];
@@ -262,12 +269,20 @@ module toe_link_ctrl
 
   // OUTPUTS
   assign send_enable = (state == RUN);
-  assign mode        = (state == RUN) ? MODE_RUN : (state == DOWN) ? MODE_TRAIN : MODE_LINKUP;
+  assign mode        = (state == RUN) ? MODE_RUN : (state == DOWN || !rx_ok) ? MODE_TRAIN :
+                       peer_training ? MODE_CHECK : MODE_LINKUP;
   assign ack         = commit_count - ack_base;
   assign limit       = limit_base + read_words;
 
   // STATUS
-  logic lost_last, ok_last;
+  logic       lost_last, ok_last;
+  logic [3:0] slipped;
+
+  always_comb begin
+    slipped = '0;
+    for (int lane = 0; lane < DATA_LANES; lane++)
+      slipped = slipped + 4'(lane_state_snapshot[2*lane +: 2] != 2'd0);
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -278,6 +293,8 @@ module toe_link_ctrl
       loss_count       <= '0;
       framing_errors <= '0;
       retrain_count  <= '0;
+      lane_slips     <= '0;
+      lane_check_failures <= '0;
     end else begin
       lost_last <= lost_synced;
       ok_last   <= rx_ok;
@@ -288,10 +305,16 @@ module toe_link_ctrl
       if (framing_error)     framing_errors <= framing_errors + 32'd1;
       if (framing_error)     rx_framing_error <= 1'b1;
       else if (status_clear) rx_framing_error <= 1'b0;
-      if (rx_ok && !ok_last) retrain_count <= retrain_count + 32'd1;
+      if (rx_ok && !ok_last) begin
+        retrain_count <= retrain_count + 32'd1;
+        lane_slips    <= lane_slips + 32'(slipped);
+      end
+      if (snapshot_update && status_used && check_failed_seen)
+        lane_check_failures <= lane_check_failures + 32'd1;
     end
 
   assign link_up    = (state == RUN);
   assign rx_aligned = rx_ok;
+  assign lane_state = status_used ? lane_state_snapshot : '0;
 
 endmodule

@@ -6,6 +6,7 @@ package toe_link_pkg;
   localparam int RX_LANES     = 9;       // data lanes 0 to 7, frame lane 8
   localparam int FRAME_LANE   = 8;
   localparam int TAP_BITS     = 7;
+  localparam bit LANE_CHECK   = 1'b1;    // 0 only in a testbench copy without the lane check
 
   // RECEIVE FIFO
   localparam int RX_ADDR_BITS = 10;      // 1,024 words in two banks of 512
@@ -20,6 +21,7 @@ package toe_link_pkg;
   localparam logic [1:0] MODE_TRAIN  = 2'd0;
   localparam logic [1:0] MODE_LINKUP = 2'd1;
   localparam logic [1:0] MODE_RUN    = 2'd2;
+  localparam logic [1:0] MODE_CHECK  = 2'd3;
 
   // RECEIVE FIFO WORD TAGS
   localparam int TAG_LONG = 64;          // header of a four-word message

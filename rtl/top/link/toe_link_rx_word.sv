@@ -7,8 +7,14 @@ module toe_link_rx_word
   input  logic        rst_n,             // rx reset, released on clk
   input  logic [35:0] nibbles,
   input  logic        trained,
+  input  logic [7:0]  lanes_found,
   output logic        retrain,
   output logic        aligned,
+  // lane check
+  output logic [15:0] lane_slips,        // lane L in [2L+1:2L]: 0 none, 1 one bit early, 2 one bit late
+  output logic [7:0]  failed_lanes,      // without a match at the last failed attempt
+  output logic        check_failed,      // fourth failed attempt of a training
+  output logic        peer_training,
   input  logic        accept,            // synchronized: link control asks for messages
   output logic        accepting,         // returned to link control as its acknowledgement
   // receive FIFO
@@ -30,12 +36,16 @@ module toe_link_rx_word
   // ALIGNMENT
   // Each lane keeps its last twelve bits, oldest in bit 0. A word ends in
   // the newest nibble at offset `offset`, so its bit time t is bit
-  // 1 + offset + t of the lane's shift register.
+  // 1 + offset + t of the lane's shift register. A data lane slipped by one
+  // bit takes bit time t from bit offset + t (early) or 2 + offset + t
+  // (late), where bit 12 is the oldest bit of the nibble arriving now.
   logic [3:0]  frame_match;
   logic        slot, word_phase;
+  logic        checking;
   logic [1:0]  offset, hunt_offset;
   logic [2:0]  hunt_count;
   logic [7:0]  hunt_time;
+  logic [2:0]  lane_shift[DATA_LANES];   // 1 + offset + slip
 
   // The frame compares are registered from the shift register's next value,
   // so they stay in step with it. `next_start` tells whether the four bits
@@ -46,6 +56,11 @@ module toe_link_rx_word
 
   assign frame_next = {nibbles[4*FRAME_LANE +: 4], shifter[FRAME_LANE][11:4]};
 
+  // `frame_at_offset` is frame_match[offset] compared ahead of the
+  // register, to keep the offset's select off the alignment decision. It
+  // lags a change of offset by a cycle, which is never a word end.
+  logic frame_at_offset;
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < RX_LANES; lane++)
       shifter[lane] <= {nibbles[4*lane +: 4], shifter[lane][11:4]};
@@ -53,32 +68,147 @@ module toe_link_rx_word
       frame_match[k] <= (frame_next[k + 1 +: 8] == 8'b0000_1111);
       next_start[k]  <= (frame_next[k + 5 +: 4] == 4'b1111);
     end
+    frame_at_offset <= (frame_next[int'(offset) + 1 +: 8] == 8'b0000_1111);
   end
 
   logic word_end;
   assign word_end = (slot == word_phase);
 
+  // LANE CHECK COMPARES
+  // Bit times 0 to 6 of TRAIN and CHECK, the same on every lane. Bit time 7
+  // carries part of the opcode and is left out. Like the frame compares, a
+  // lane's three windows are registered from the shift register's next
+  // value. A window at 1 + offset + slip never reaches bit 12.
+  localparam logic [6:0] PATTERN = {TRAIN_WORD[48], TRAIN_WORD[40], TRAIN_WORD[32], TRAIN_WORD[24],
+                                    TRAIN_WORD[16], TRAIN_WORD[8], TRAIN_WORD[0]};
+
+  logic [11:0] data_next[DATA_LANES];
+  logic [2:0]  word_match[DATA_LANES];   // slips -1, 0 and +1
+
+  for (genvar lane = 0; lane < DATA_LANES; lane++) begin : g_next
+    assign data_next[lane] = {nibbles[4*lane +: 4], shifter[lane][11:4]};
+  end
+
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < DATA_LANES; lane++)
+      for (int slip = 0; slip < 3; slip++)
+        word_match[lane][slip] <= (data_next[lane][int'(offset) + slip +: 7] == PATTERN);
+
+  // The lane check judges every word whose frame bits match at its word
+  // end, and registers the result. The attempt acts on it a cycle later, so
+  // a passing attempt sets the slips and the alignment before the next word.
+  // The attempt's flags and counts are loaded while the check is not
+  // running, which keeps them off the alignment decision.
+  logic [2:0] flags[DATA_LANES];
+  logic [2:0] passed[DATA_LANES];
+  logic [7:0] lane_passed;
+  logic [1:0] half_passed;               // lanes 0 to 3, lanes 4 to 7
+  logic       check_word, last_check_word;
+  logic       check_passes, attempt_fails;
+  logic [4:0] check_words;
+  logic [1:0] attempts;
+  logic [2:0] shift_early, shift_middle, shift_late;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < DATA_LANES; lane++) begin
+      passed[lane]      <= flags[lane] & word_match[lane];
+      lane_passed[lane] <= (flags[lane] & word_match[lane]) != '0;
+    end
+    half_passed     <= '1;
+    for (int lane = 0; lane < DATA_LANES; lane++)
+      if ((flags[lane] & word_match[lane]) == '0) half_passed[lane / 4] <= 1'b0;
+    shift_early     <= 3'(offset);
+    shift_middle    <= 3'(offset) + 3'd1;
+    shift_late      <= 3'(offset) + 3'd2;
+  end
+
+  assign check_passes  = checking && last_check_word && half_passed == '1;
+  assign attempt_fails = checking && last_check_word && half_passed != '1;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      slot        <= 1'b0;
-      word_phase  <= 1'b0;
-      offset      <= '0;
-      hunt_offset <= '0;
-      hunt_count  <= '0;
-      hunt_time   <= '0;
-      aligned     <= 1'b0;
-      retrain     <= 1'b0;
+      check_word      <= 1'b0;
+      last_check_word <= 1'b0;
+      check_words     <= '0;
+      attempts        <= '0;
+      for (int lane = 0; lane < DATA_LANES; lane++)
+        flags[lane] <= '0;
     end else begin
-      slot    <= ~slot;
-      retrain <= 1'b0;
+      check_word      <= checking && word_end && frame_at_offset;
+      last_check_word <= checking && word_end && frame_at_offset && check_words == '1;
+      if (!checking) begin
+        check_words <= '0;
+        attempts    <= '0;
+      end else if (check_word) begin
+        check_words <= check_words + 5'd1;
+        if (attempt_fails) attempts <= attempts + 2'd1;
+      end
+      for (int lane = 0; lane < DATA_LANES; lane++)
+        if (!checking || attempt_fails) flags[lane] <= {3{lanes_found[lane]}};
+        else if (check_word)           flags[lane] <= passed[lane];
+    end
+
+  // SLIPS
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      lane_slips <= '0;
+      for (int lane = 0; lane < DATA_LANES; lane++)
+        lane_shift[lane] <= 3'd1;
+    end else if (!trained) begin
+      lane_slips <= '0;
+    end else if (!aligned && !checking) begin
+      for (int lane = 0; lane < DATA_LANES; lane++)
+        lane_shift[lane] <= 3'(hunt_offset) + 3'd1;
+    end else if (check_passes) begin
+      for (int lane = 0; lane < DATA_LANES; lane++) begin
+        lane_shift[lane] <= passed[lane][1] ? shift_middle : passed[lane][0] ? shift_early : shift_late;
+        lane_slips[2*lane +: 2] <= passed[lane][1] ? 2'd0 : passed[lane][0] ? 2'd1 : 2'd2;
+      end
+    end
+
+  // ALIGNMENT AND ATTEMPTS
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      slot         <= 1'b0;
+      word_phase   <= 1'b0;
+      offset       <= '0;
+      hunt_offset  <= '0;
+      hunt_count   <= '0;
+      hunt_time    <= '0;
+      aligned      <= 1'b0;
+      checking     <= 1'b0;
+      retrain      <= 1'b0;
+      check_failed <= 1'b0;
+      failed_lanes <= '0;
+    end else begin
+      slot         <= ~slot;
+      retrain      <= 1'b0;
+      check_failed <= 1'b0;
       if (!trained) begin
         aligned    <= 1'b0;
+        checking   <= 1'b0;
         hunt_count <= '0;
         hunt_time  <= '0;
       end else if (aligned) begin
-        if (word_end && !frame_match[offset]) begin
+        if (word_end && !frame_at_offset) begin
           aligned <= 1'b0;
           retrain <= 1'b1;
+        end
+      end else if (checking) begin
+        if (word_end && !frame_at_offset) begin
+          checking <= 1'b0;
+          retrain  <= 1'b1;
+        end else if (check_passes) begin
+          aligned      <= 1'b1;
+          checking     <= 1'b0;
+          failed_lanes <= '0;
+        end else if (attempt_fails) begin
+          failed_lanes <= ~lane_passed;
+          if (attempts == 2'd3) begin
+            checking     <= 1'b0;
+            retrain      <= 1'b1;
+            check_failed <= 1'b1;
+          end
         end
       end else begin
         hunt_time <= hunt_time + 8'd1;
@@ -93,8 +223,10 @@ module toe_link_rx_word
         end else if (word_end) begin
           if (!frame_match[hunt_offset]) hunt_count <= '0;
           else if (hunt_count == 3'd4) begin
-            aligned <= 1'b1;
-            offset  <= hunt_offset;
+            aligned    <= !LANE_CHECK;
+            checking   <= LANE_CHECK;
+            hunt_count <= '0;
+            offset     <= hunt_offset;
           end else hunt_count <= hunt_count + 3'd1;
         end
       end
@@ -106,13 +238,19 @@ module toe_link_rx_word
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) word_valid <= 1'b0;
-    else        word_valid <= aligned && word_end && frame_match[offset];
+    else        word_valid <= aligned && word_end && frame_at_offset;
 
   // The word has no reset, which keeps 64 flops off the rx reset net.
+  logic [12:0] extended[DATA_LANES];
+
+  for (genvar lane = 0; lane < DATA_LANES; lane++) begin : g_extended
+    assign extended[lane] = {nibbles[4*lane], shifter[lane]};
+  end
+
   always_ff @(posedge clk)
     for (int lane = 0; lane < DATA_LANES; lane++)
       for (int t = 0; t < 8; t++)
-        word[8*t + lane] <= shifter[lane][1 + int'(offset) + t];
+        word[8*t + lane] <= extended[lane][int'(lane_shift[lane]) + t];
 
   // DECODE
   // Link-layer words are recognised only where a message header may start,
@@ -135,7 +273,7 @@ module toe_link_rx_word
   assign is_long   = (opcode == OP_POST);
   assign is_engine = (opcode == OP_INC) || (opcode == OP_POST) || (opcode == OP_READ) || (opcode == OP_CANCEL);
   assign is_drop   = !is_engine && opcode != OP_IDLE && opcode != OP_CREDIT &&
-                     opcode != OP_LINKUP && opcode != OP_TRAIN;
+                     opcode != OP_LINKUP && opcode != OP_TRAIN && opcode != OP_CHECK;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -146,12 +284,18 @@ module toe_link_rx_word
       credit_seen  <= 1'b0;
       linkup_word  <= '0;
       credit_word  <= '0;
+      peer_training <= 1'b1;
     end else begin
       train_seen  <= header && opcode == OP_TRAIN;
       linkup_seen <= header && opcode == OP_LINKUP;
       credit_seen <= header && opcode == OP_CREDIT;
       if (header && opcode == OP_LINKUP) linkup_word <= word;
       if (header && opcode == OP_CREDIT) credit_word <= word[31:0];
+
+      if (!aligned || (header && opcode == OP_TRAIN))
+        peer_training <= 1'b1;
+      else if (header && (opcode == OP_CHECK || opcode == OP_LINKUP || opcode == OP_CREDIT))
+        peer_training <= 1'b0;
 
       if (!aligned) remaining <= '0;
       else if (header) begin

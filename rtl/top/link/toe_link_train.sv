@@ -14,26 +14,36 @@ module toe_link_train
   output logic [8:0]  delay_move,
   output logic        delay_direction,
   output logic [62:0] taps,              // lane L in [7L+6:7L]
+  output logic [7:0]  lanes_found,       // data lanes with a run of MIN_EYE taps or more
   output logic        trained
 );
 
   // The first sweep finds the frame lane's eye from its fixed 11110000
   // pattern. The second sweep finds, for each data lane, the eye nearest the
   // frame lane's centre, judged by whether the lane repeats itself from word
-  // to word, which any repeated word (TRAIN, LINKUP) gives. A data lane whose
-  // bits never change in the second sweep takes the frame lane's tap.
+  // to word, which any repeated word gives. A data lane with no eye takes
+  // the frame lane's tap and is failed by the lane check.
   //
   // The frame lane takes the eye whose centre is nearest the middle of the
-  // range rather than its widest eye. The range holds almost two bits, and a
-  // widest eye half an eye from an end would leave a data lane skewed further
-  // that way too little of its own eye, so it could lock onto the next bit.
-  typedef enum logic [3:0] {IDLE, LOAD, SETTLE, OBSERVE, MEASURE, COMPARE, MAGNITUDE, RANK, EVALUATE, MOVE, SET, DONE} state_t;
+  // range rather than its widest eye, so that it lies at least 30 taps from
+  // either end. A data lane prefers a whole run to one cut by an end of the
+  // range, whose centre is not the centre of its eye. The lane check takes
+  // back the bit that the eye may be off by.
+  //
+  // The partner's word may change while a data tap is watched, which splits
+  // an eye. A data tap that fails at tap 0, or after a good tap, is watched
+  // again 64 cycles after the first watch ends, and a lane is good at the tap
+  // when either watch finds it good.
+  typedef enum logic [3:0] {IDLE, LOAD, SETTLE, OBSERVE, MEASURE, PAUSE, COMPARE, MAGNITUDE, RANK, EVALUATE, MOVE, SET, DONE} state_t;
   state_t     state;
   logic       data_pass;                 // second sweep
   logic       set_pass;                  // loading the chosen taps
+  logic       second_watch;              // this tap is being watched a second time
   logic [6:0] tap;
-  logic       last_tap, next_to_last_tap;  // registered compares, tap changes only every few cycles
+  logic       first_tap, last_tap, next_to_last_tap;  // registered compares, tap changes only every few cycles
   logic [4:0] count;
+  logic [5:0] pause_count;               // 62 cycles before a second watch
+  logic       pause_done;
 
   // OBSERVATION
   logic [35:0] current, previous, older;
@@ -53,7 +63,7 @@ module toe_link_train
   endfunction
 
   always_ff @(posedge clk)
-    if (state == SETTLE) begin
+    if (state == SETTLE || state == PAUSE) begin
       steady <= '1;
       varied <= '0;
     end else if (state == OBSERVE) begin
@@ -67,12 +77,39 @@ module toe_link_train
       varied[FRAME_LANE] <= 1'b1;
     end
 
+  // A lane that passed the first watch keeps its pass through the second,
+  // so that a change of word inside the second watch cannot fail it.
+  logic [8:0] first_good;
+
+  always_ff @(posedge clk)
+    if (state == SETTLE)     first_good <= '0;
+    else if (state == PAUSE) first_good <= first_good | (steady & varied);
+
   always_comb
     for (int lane = 0; lane < RX_LANES; lane++)
-      good[lane] = steady[lane] && varied[lane] && (data_pass ? lane != FRAME_LANE : lane == FRAME_LANE);
+      good[lane] = (steady[lane] && varied[lane] || first_good[lane]) &&
+                   (data_pass ? lane != FRAME_LANE : lane == FRAME_LANE);
+
+  // The watch ends four cycles before EVALUATE, which takes a registered copy.
+  logic [8:0] good_held;
+
+  always_ff @(posedge clk)
+    good_held <= good;
+
+  // SECOND WATCH
+  // Judged over two cycles and acted on in MAGNITUDE. The registers that
+  // COMPARE and MAGNITUDE load are loaded again after the second watch.
+  logic [8:0] in_run;
+  logic [7:0] lane_watch;
+  logic       watch_again;
+
+  always_ff @(posedge clk) begin
+    lane_watch  <= ~good[DATA_LANES-1:0] & (first_tap ? '1 : in_run[DATA_LANES-1:0]);
+    watch_again <= data_pass && !second_watch && lane_watch != '0;
+  end
 
   // EYE SEARCH
-  logic [8:0] in_run, found;
+  logic [8:0] found, best_cut;
   logic [6:0] run_start  [RX_LANES];
   logic [6:0] best_centre[RX_LANES];
   logic [6:0] best_distance[RX_LANES];
@@ -82,19 +119,33 @@ module toe_link_train
   // width, centre and distance are registered one step at a time, because
   // the sweep has cycles to spare. A data lane measures from the frame
   // lane's centre and the frame lane from the middle of the range (63.5).
-  logic [8:0] closing;
+  logic [8:0] closing, cut;
   logic [7:0] width [RX_LANES];
   logic [6:0] centre[RX_LANES];
   logic [7:0] centre_offset[RX_LANES];
   logic [6:0] centre_distance[RX_LANES];
   logic [8:0] keep;                      // the closed run becomes the lane's best
 
+  // Both outcomes of the last watch are prepared while the tap is watched,
+  // so the watch's result only selects one.
+  logic [7:0] span[RX_LANES], span_good[RX_LANES];
+  logic [6:0] middle[RX_LANES], middle_good[RX_LANES];
+
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < RX_LANES; lane++) begin
+      span[lane]        <= {1'b0, tap} - {1'b0, run_start[lane]};
+      span_good[lane]   <= {1'b0, tap} - {1'b0, run_start[lane]} + 8'd1;
+      middle[lane]      <= 7'(({1'b0, run_start[lane]} + {1'b0, tap}) >> 1);
+      middle_good[lane] <= 7'(({1'b0, run_start[lane]} + {1'b0, tap} + 8'd1) >> 1);
+    end
+
   always_ff @(posedge clk)
     if (state == MEASURE)
       for (int lane = 0; lane < RX_LANES; lane++) begin
         closing[lane] <= in_run[lane] && (!good[lane] || last_tap);
-        width[lane]   <= {1'b0, tap} - {1'b0, run_start[lane]} + 8'(good[lane]);
-        centre[lane]  <= 7'(({1'b0, run_start[lane]} + {1'b0, tap} + 8'(good[lane])) >> 1);
+        cut[lane]     <= LANE_CHECK && lane != FRAME_LANE && (run_start[lane] == '0 || (good[lane] && last_tap));
+        width[lane]   <= good[lane] ? span_good[lane] : span[lane];
+        centre[lane]  <= good[lane] ? middle_good[lane] : middle[lane];
       end
     else if (state == COMPARE)
       for (int lane = 0; lane < RX_LANES; lane++)
@@ -105,15 +156,20 @@ module toe_link_train
           centre_distance[lane] <= {1'b0, centre[lane][6] ? centre[lane][5:0] : ~centre[lane][5:0]};
         else
           centre_distance[lane] <= centre_offset[lane][7] ? 7'(-centre_offset[lane]) : centre_offset[lane][6:0];
-    else if (state == RANK)
-      for (int lane = 0; lane < RX_LANES; lane++)
-        keep[lane] <= closing[lane] && width[lane] >= 8'(MIN_EYE) &&
-                      (!found[lane] || centre_distance[lane] < best_distance[lane]);
+
+  // Loaded in every cycle. Only EVALUATE reads it, and its inputs hold from
+  // MAGNITUDE to EVALUATE.
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < RX_LANES; lane++)
+      keep[lane] <= closing[lane] && width[lane] >= 8'(MIN_EYE) &&
+                    (!found[lane] || (best_cut[lane] && !cut[lane]) ||
+                     (best_cut[lane] == cut[lane] && centre_distance[lane] < best_distance[lane]));
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      in_run <= '0;
-      found  <= '0;
+      in_run   <= '0;
+      found    <= '0;
+      best_cut <= '0;
       for (int lane = 0; lane < RX_LANES; lane++) begin
         run_start[lane]     <= '0;
         best_centre[lane]   <= '0;
@@ -124,25 +180,28 @@ module toe_link_train
       for (int lane = 0; lane < RX_LANES; lane++)
         if ((lane == FRAME_LANE) != data_pass) begin
           found[lane]         <= 1'b0;
+          best_cut[lane]      <= 1'b0;
           best_distance[lane] <= '1;
         end
     end else if (state == EVALUATE) begin
       for (int lane = 0; lane < RX_LANES; lane++) begin
-        if (good[lane] && !in_run[lane] && !last_tap) begin
+        if (good_held[lane] && !in_run[lane] && !last_tap) begin
           run_start[lane] <= tap;
           in_run[lane]    <= 1'b1;
-        end else if (!good[lane] || last_tap)
+        end else if (!good_held[lane] || last_tap)
           in_run[lane] <= 1'b0;
 
         if (keep[lane]) begin
           best_distance[lane] <= centre_distance[lane];
           best_centre[lane]   <= centre[lane];
+          best_cut[lane]      <= cut[lane];
           found[lane]         <= 1'b1;
         end
       end
     end
 
   assign frame_centre = best_centre[FRAME_LANE];
+  assign lanes_found  = found[DATA_LANES-1:0];
 
   // TAPS
   logic [6:0] target[RX_LANES];
@@ -159,18 +218,27 @@ module toe_link_train
       taps[7*lane +: 7] = target[lane];
 
   // SEQUENCE
+  // The end of the pause is decoded a cycle early and registered, to keep
+  // the compare off the state's next-value logic.
   always_ff @(posedge clk) begin
+    pause_count <= (state == PAUSE) ? pause_count + 6'd1 : '0;
+    pause_done  <= (state == PAUSE) && pause_count == 6'd59;
+  end
+
+  always_ff @(posedge clk) begin
+    first_tap        <= (tap == 7'd0);
     last_tap         <= (tap == 7'd127);
     next_to_last_tap <= (tap == 7'd126);
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state     <= IDLE;
-      data_pass <= 1'b0;
-      set_pass  <= 1'b0;
-      tap       <= '0;
-      count     <= '0;
+      state        <= IDLE;
+      data_pass    <= 1'b0;
+      set_pass     <= 1'b0;
+      second_watch <= 1'b0;
+      tap          <= '0;
+      count        <= '0;
     end else begin
       count <= count + 5'd1;
       case (state)
@@ -189,8 +257,9 @@ module toe_link_train
           end
         SETTLE:
           if (count == 5'(SETTLE_CYCLES - 1)) begin
-            count <= '0;
-            state <= OBSERVE;
+            count        <= '0;
+            second_watch <= 1'b0;
+            state        <= OBSERVE;
           end
         OBSERVE:
           if (count == 5'(OBSERVE_CYCLES - 1)) state <= MEASURE;
@@ -198,8 +267,18 @@ module toe_link_train
           state <= COMPARE;
         COMPARE:
           state <= MAGNITUDE;
-        MAGNITUDE:
-          state <= RANK;
+        MAGNITUDE: begin
+          count <= '0;
+          if (watch_again) begin
+            second_watch <= 1'b1;
+            state        <= PAUSE;
+          end else state <= RANK;
+        end
+        PAUSE:
+          if (pause_done) begin
+            count <= '0;
+            state <= OBSERVE;
+          end
         RANK:
           state <= EVALUATE;
         EVALUATE: begin

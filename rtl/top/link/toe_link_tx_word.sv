@@ -135,6 +135,8 @@ module toe_link_tx_word
           word <= credit_word;
         else if (mode == MODE_LINKUP)
           word <= linkup_word;
+        else if (mode == MODE_CHECK)
+          word <= CHECK_WORD;
         else
           word <= '0;
       end

@@ -57,6 +57,9 @@ module toe_regs import toe_pkg::*; (
   input  logic [31:0]           framing_errors,
   input  logic [31:0]           retrain_count,
   input  logic [71:0]           lane_taps,
+  input  logic [31:0]           lane_slips,
+  input  logic [31:0]           lane_check_failures,
+  input  logic [23:0]           lane_state,
   output logic                  status_clear,
 
   // SEQUENCER STATUS, ref_clk levels
@@ -64,7 +67,7 @@ module toe_regs import toe_pkg::*; (
   input  logic                  handshake_timeout
 );
 
-  localparam int COUNTS = 14;
+  localparam int COUNTS = 16;
   localparam int BINS   = 32;
 
   // KEPT REGISTER RESET
@@ -118,10 +121,9 @@ module toe_regs import toe_pkg::*; (
     is_trace = 1'b0;
     if (aligned) begin
       if (word >= 8'd8 && word <= 8'd11)   is_local = 1'b1;   // 0x020 to 0x02C
-      if (word >= 8'd16 && word <= 8'd29)  is_local = 1'b1;   // 0x040 to 0x074
-      if (word == 8'd31)                   is_local = 1'b1;   // 0x07C
+      if (word >= 8'd16 && word <= 8'd31)  is_local = 1'b1;   // 0x040 to 0x07C
       if (word >= 8'd32 && word <= 8'd38)  is_local = 1'b1;   // 0x080 to 0x098
-      if (word >= 8'd40 && word <= 8'd43)  is_local = 1'b1;   // 0x0A0 to 0x0AC
+      if (word >= 8'd40 && word <= 8'd45)  is_local = 1'b1;   // 0x0A0 to 0x0B4
       if (word >= 8'd64 && word <= 8'd95)  is_local = 1'b1;   // 0x100 to 0x17C
       if (word >= 8'd128 && word <= 8'd138) is_trace = 1'b1;  // 0x200 to 0x228
       if (word >= 8'd140 && word <= 8'd149) is_trace = 1'b1;  // 0x230 to 0x254
@@ -293,16 +295,22 @@ module toe_regs import toe_pkg::*; (
   logic [31:0] loss_last;
   logic [31:0] retrain_last;
   logic [31:0] framing_last;
+  logic [31:0] slips_last;
+  logic [31:0] failures_last;
 
   always_ff @(posedge eng_clk or negedge eng_rst_n) begin
     if (!eng_rst_n) begin
       loss_last    <= '0;
       retrain_last <= '0;
       framing_last <= '0;
+      slips_last    <= '0;
+      failures_last <= '0;
     end else begin
       loss_last    <= loss_count;
       retrain_last <= retrain_count;
       framing_last <= framing_errors;
+      slips_last    <= lane_slips;
+      failures_last <= lane_check_failures;
     end
   end
 
@@ -341,6 +349,8 @@ module toe_regs import toe_pkg::*; (
     step[11] = 32'(count_cancel[0]) + 32'(count_cancel[1]);
     step[12] = (message_sent && sent_op == OP_CANCELLED) ? 32'(tx_msg_removed) : 32'd0;
     step[13] = 32'(hold_steps);
+    step[14] = lane_slips - slips_last;
+    step[15] = lane_check_failures - failures_last;
   end
 
   // COUNTS
@@ -426,6 +436,7 @@ module toe_regs import toe_pkg::*; (
       8'd27: read_value = lane_taps[63:32];
       8'd28: read_value = {24'd0, lane_taps[71:64]};
       8'd29: read_value = count[10];
+      8'd30: read_value = count[14];
       8'd32: read_value = {19'd0, counter_id};
       8'd33: read_value = counter_value[31:0];
       8'd34: read_value = counter_value[63:32];
@@ -434,6 +445,8 @@ module toe_regs import toe_pkg::*; (
       8'd41: read_value = latency_maximum;
       8'd42: read_value = latency_samples;
       8'd43: read_value = latency_skipped;
+      8'd44: read_value = count[15];
+      8'd45: read_value = {8'd0, lane_state};
       default: begin
         if (word >= 8'd16 && word <= 8'd25)
           read_value = count[4'(word - 8'd16)];

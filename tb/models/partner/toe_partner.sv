@@ -19,10 +19,11 @@ module toe_partner (
   localparam logic [3:0] OP_IDLE = 4'h0, OP_INC = 4'h1, OP_POST = 4'h2, OP_READ = 4'h3,
                          OP_CREDIT = 4'h4, OP_LINKUP = 4'h5, OP_RELEASE = 4'h8,
                          OP_COMPLETION = 4'h9, OP_COUNTER = 4'hA, OP_CANCELLED = 4'hB, OP_CANCEL = 4'hC,
-                         OP_TRAIN = 4'hF;
-  localparam logic [63:0] TRAIN_WORD = 64'hFF00_FF00_FF00_FF00;
+                         OP_CHECK = 4'hE, OP_TRAIN = 4'hF;
+  localparam logic [63:0] TRAIN_WORD = 64'hFF00_FF00_FFFF_0000;
+  localparam logic [63:0] CHECK_WORD = 64'hEF00_FF00_FFFF_0000;
   localparam int RING = 8192;                     // messages kept for retransmission
-  localparam int ALIGN_WORDS = 4;                 // good frame words before the receiver is aligned
+  localparam int ALIGN_WORDS = 4;                 // TRAIN or CHECK words in a row before the receiver is aligned
   // A stopped clock may strand the words still in the prototype's receive
   // pipeline: 40 ns to the RAM write and one rx_sclk cycle to the commit,
   // 3.5 words. A message that ended 4 words before the stop must be accepted.
@@ -159,6 +160,7 @@ module toe_partner (
   logic        aging;
   // receive side
   logic        rx_word_aligned;
+  logic        peer_training;                     // send CHECK in place of LINKUP
   longint      rx_accepted;                       // messages accepted in this pairing
   longint      rx_words;                          // message words received since link-up
   longint      limit_base;
@@ -313,6 +315,7 @@ module toe_partner (
     echo_valid = word[43];
     peer_up    = word[42];
     word_try   = try_field(word, 32 + try_bits);
+    peer_training = 1'b0;
 
     // A new peer session starts a pairing: our ack restarts and every
     // unacknowledged message is numbered from zero.
@@ -371,6 +374,7 @@ module toe_partner (
   endtask
 
   task automatic handle_credit(input logic [63:0] word);
+    peer_training = 1'b0;
     if (state == UP_WAIT)
       start_run(word[31:16], word[15:0]);
     else if (state == RUN) begin
@@ -429,8 +433,14 @@ module toe_partner (
       OP_TRAIN: begin
         if (word != TRAIN_WORD)
           fail($sformatf("malformed TRAIN word %016h", word));
+        peer_training = 1'b1;
         if (up())
           enter_handshake();
+      end
+      OP_CHECK: begin
+        if (word != CHECK_WORD)
+          fail($sformatf("malformed CHECK word %016h", word));
+        peer_training = 1'b0;
       end
       OP_CREDIT: handle_credit(word);
       OP_LINKUP: handle_linkup(word);
@@ -479,7 +489,7 @@ module toe_partner (
               word[8*k + lane] = lane_window[lane][k];
           if (rx_word_aligned)
             handle_word(word, sample_time[0] - SAMPLE_DELAY);
-          else if (bits_since_word == 8) begin
+          else if (bits_since_word == 8 && word[55:0] == TRAIN_WORD[55:0]) begin
             good_frames++;
             if (good_frames >= ALIGN_WORDS) begin
               rx_word_aligned = 1'b1;
@@ -502,6 +512,7 @@ module toe_partner (
   task automatic lose_alignment(input string reason);
     framing_losses++;
     rx_word_aligned = 1'b0;
+    peer_training = 1'b1;
     good_frames = 0;
     rx_message_words = 0;
     enter_down();
@@ -778,6 +789,8 @@ module toe_partner (
         stale_out_left--;
         return stale_out_word;
       end
+      if (peer_training)
+        return CHECK_WORD;
       word = linkup_word();
       if (word[42] && !first_up_sent_fresh) begin
         first_up_sent = word;
@@ -882,6 +895,7 @@ module toe_partner (
       send_word(TRAIN_WORD);
     partner_in_reset = 1'b0;
     rx_word_aligned = 1'b0;
+    peer_training = 1'b1;
     good_frames = 0;
     occupancy = 0;
     peer_session_valid = 1'b0;
@@ -969,6 +983,7 @@ module toe_partner (
     aged_advances = 0;
     stale_run_left = 0;
     rx_word_aligned = 1'b0;
+    peer_training = 1'b1;
     rx_accepted = 0;
     rx_words = 0;
     limit_base = buffer_words;
