@@ -256,7 +256,8 @@ register's next value. It lags a change of offset by one cycle, which is
 never a word end while the aligner uses the compare, so its behaviour is the
 same cycle for cycle. The link testbench checks this at every such word end
 on both sides (check ``framing``), and fails on a copy that takes the
-compare a cycle late.
+compare a cycle late (that copy's run printed the check's message on both
+sides, never brought the link up and timed out).
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +278,9 @@ compare a cycle late.
      - 276.40, 280.90, 276.47, 268.10 MHz
      - 295.9, 288.4, 263.7, 293.9 MHz
 
-The second run ended with ``link-ooc: every clock met its target on every
-seed`` (5,384 logic cells placed). Seed 4 now keeps 10 MHz on ``rx_sclk``,
+The second run, on the RTL of commit ba7cc13, ended with ``link-ooc: every
+clock met its target on every seed`` (5,384 logic cells placed), and a
+second ``make link-ooc`` of the same RTL gave the same figures. Seed 4 now keeps 10 MHz on ``rx_sclk``,
 but seeds 1 and 2 keep only about 3 MHz, on lane check paths: seed 1 from
 ``offset`` into a lane's window compare (``word_match``) and seed 2 from the
 training's ``centre_distance`` into ``keep``, both 4.92 ns. Neither was

@@ -491,7 +491,8 @@ module tb_top;
       release sdram_ba;
     end
     if (fault == "init_done") begin
-      #65us;
+      do @(posedge dut.eng_clk); while (!(dut.in_valid[0] && dut.in_ready));
+      #2us;
       $display("%0t tb: fault, init_done forced low", $realtime);
       force dut.init_done = 1'b0;
       #5us;
