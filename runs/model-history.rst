@@ -274,3 +274,10 @@ hand with ``model/check.sh`` on the settings of ``message_recovery``:
    * - guard on alignment removed
      - liveness violated (1,731,907 states): the engine aligns after its rx
        reset before sending TRAIN, and its CHECK leaves the partner up
+
+In a clean clone of 98229eb, ``MODEL_THREADS=4 make model`` passed all 27
+configurations beside other runs, the longest ``message_cancel_recovery``
+(2,695,257 states, 103.6 s) and the largest ``message_faults_10``
+(11,533,182 states, 92.6 s). ``make model-selftest`` in the same clone
+rejected all 25 copies, ``no_send_check`` and ``train_unanswered`` among
+them. The models did not change after 98229eb.
