@@ -143,9 +143,11 @@ Rules where requests meet:
   between the two streams is free.
 - A handle is never offered on ``hdl`` while it is held by a pending command,
   a queued release or a queued write. Offering one is a fault of the store.
-- Reclaimed handles and rejected POSTs' handles share ``df``. A rejected
-  POST's handle goes first, and reclaimed handles follow in slice order. The
-  order between ``df`` and the release and reply streams is free.
+- Reclaimed handles and rejected POSTs' handles share ``df``. Each slice's
+  reclaimed handles leave in the order of its reclaims, taken from the
+  slices lowest-numbered first. A rejected POST's handle goes ahead of any
+  reclaimed handle not yet shown on ``df``. The order between ``df`` and the
+  release and reply streams is free.
 - A change of ``cfg_fanout_limit`` or ``cfg_chain_limit`` applies from some
   message between the change and the next idle engine. Which one is free, so
   the limits are changed only with the engine idle when results must match

@@ -193,8 +193,9 @@ The units therefore come out of reset with no flush or stop pending.
 The store completes a flush only while its mem side runs. When both resets
 are due at once (the button), the mem handshake therefore starts only after
 the eng reset has been asserted. An eng reset requested while the mem domain
-is held in reset waits for the mem reset to end, and ends by the timeout below
-if that takes longer. The
+is held in reset waits for the mem reset to end while the flush needs the
+SDRAM (queued descriptors or open reads), and ends by the timeout below if
+that takes longer. The
 acknowledges are registers in the domain being reset, so step 4 normally
 completes at once. If an acknowledge does not arrive within 4,096 ref cycles
 (164 us) in step 2, or does not drop within the same time in step 4, the
@@ -713,8 +714,8 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
      - none
      - none
 
-Every figure is inside its bound. The closest are usb_clk to eng_clk, 11.83 of
-16.67 ns, and ref_clk to mem_clk, 5.19 of 10.00 ns. The bridge's payload rows
+Every figure is inside its bound. The closest are usb_clk to eng_clk, 11.06 of
+16.67 ns, and ref_clk to mem_clk, 4.34 of 10.00 ns. The bridge's payload rows
 have a looser bound of their own, which the period bound covers.
 
 The summary gives no figure for the last seven rows:

@@ -11,6 +11,8 @@ at reset. The engine's results depend on the message stream alone:
 
 - An INC adds one (modulo 2^64) to its counter and releases every pending
   command with that counter and a threshold equal to the new value.
+- A POST that finds no descriptor handle is rejected with status 4 before
+  any other rule, even at or below the counter's value.
 - A POST whose threshold is at or below the counter's value, as of the POST's
   place in the stream, is released at once (status 1). Otherwise it is checked
   against the limits below and either stored (status 0) or rejected.
@@ -78,7 +80,8 @@ policy below fixes which posts are rejected, so the reference model follows it
 exactly.
 
 1. A POST with a threshold at or below the counter's value is released at
-   once. No limit applies and no storage is used.
+   once, unless it found no descriptor handle (status 4, Order contract). No
+   limit applies and no storage is used.
 2. If the bucket's ways already hold ``fanout_limit`` pending commands with
    the same counter and threshold, the POST is rejected with status 3.
 3. If the chain is empty and a way is free, the POST takes the lowest-numbered

@@ -761,7 +761,8 @@ that has no reset, so it toggles every 53 ns while the partner's clock runs.
        and second watches, both sides were up 57 us after ``ref_rst_n``
        rose, gearing start-up included)
 
-An ``rx_rst_request`` takes the same path without counting a loss.
+An ``rx_rst_request`` takes the same path without counting a loss. A loss
+that lasts past the end of an eng reset is counted and flagged again after it.
 
 Status
 ------

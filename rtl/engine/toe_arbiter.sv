@@ -165,11 +165,10 @@ module toe_arbiter import toe_pkg::*; (
     .out_valid(reject_valid), .out_ready(df_ready && !reclaim_select), .out_data(reject_handle));
 
   // RECLAIMED HANDLES
-  // Taken from the slices' return queues in slice order into a buffer of
-  // their own, which gives way on df to a rejected POST's handle. A reclaimed
-  // handle once shown stays on df until it is taken, because df_handle must
-  // not change before the transfer. Their order among themselves and with
-  // the rejects is free.
+  // Each slice's reclaims keep their order, and the slices are taken lowest
+  // first into a buffer of their own. A rejected POST's handle goes ahead of
+  // a reclaimed handle not yet shown on df. One once shown stays on df until
+  // it is taken, because df_handle must not change before the transfer.
   logic                   reclaim_skid_valid;
   logic                   reclaim_pop;
   logic [SLICES-1:0]      reclaim_winner;
