@@ -224,8 +224,9 @@ release synchronizer.
        sequencer itself is never reset
      - every other domain, the sequencer
      - the link's monitor and gearing start-up restart (the link section
-       gives the effect); the engine sees the default limits as soon as the
-       ref reset is asserted
+       gives the effect); the engine sees the default limits from the second
+       or third eng_clk edge after the ref reset is asserted (registers
+       section, Kept registers)
      - 16 + 4 ref cycles (0.8 us)
    * - eng
      - the engine (counters, pending tables, sequence numbers), the link's
@@ -360,9 +361,10 @@ flop, which nextpnr reports but does not constrain.
    * - ``ref_rst_n`` into ``toe_regs``
      - ref_clk
      - eng_clk (kept registers)
-     - reset synchronizer: asynchronous assertion, release through two
-       eng_clk flops
-     - release two eng_clk cycles (40 ns) after ``ref_rst_n`` rises
+     - two flops; the kept registers are cleared synchronously from the
+       second
+     - two to three eng_clk cycles (60 ns) after either edge of
+       ``ref_rst_n``; the ref reset lasts 20 ref cycles, far longer
    * - ``lock_ok``, ``handshake_timeout``
      - ref_clk
      - eng_clk (status and sticky flag registers)
@@ -463,10 +465,16 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
      - 20.00
      - 3.07 (seed 1)
    * - ref_clk to eng_clk
-     - ``eng_rst_n``, and ``ref_rst_n`` into the kept registers
-     - top, registers
+     - ``eng_rst_n``
+     - top
      - reset synchronizer, asserted asynchronously, released through two
        flops
+     - 20.00
+     - 3.07 (seed 1)
+   * - ref_clk to eng_clk
+     - ``ref_rst_n`` into the kept registers
+     - registers
+     - two flops, the kept registers cleared synchronously from the second
      - 20.00
      - 3.07 (seed 1)
    * - eng_clk to ref_clk

@@ -386,10 +386,10 @@ event of an access is at a fixed offset from its start:
    * - write data, eight words
      - 3 to 10
    * - read data in the input registers, eight words
-     - 9 to 16
+     - 8 to 15
    * - read entry written to the return queue, the last word taken from the
        input register
-     - 16
+     - 15
    * - write retired, the second copy's retires the entry (the engine side
        may reuse the slot)
      - 11
@@ -397,8 +397,8 @@ event of an access is at a fixed offset from its start:
 A start needs the bank's previous access to be over (14 cycles after a read
 start, 15 after a write start) and the data bus to be free. Reads and writes
 follow each other 8 cycles apart, except a write after a read, which waits
-14 cycles: the read data passes, the bus stays idle for a cycle, and the data
-drivers turn on a cycle before the WRITE. A read served from the write queue
+14 cycles: the read data passes, the bus stays idle, and the data drivers
+turn on a cycle before the WRITE. A read served from the write queue
 takes a read's place on this schedule without any SDRAM command, so that
 returns stay in order.
 
@@ -589,7 +589,11 @@ DQM comes from a fabric flop too, because it changes only at the end of the
 initialisation. The SDRAM clock is driven by an ODDRX1F with D0 low and D1
 high, so its rising edge leaves half a period after mem_clk rises. We assume
 the same clock-to-pad time for the clock and the other outputs. Times are from
-a mem_clk rising edge at the I/O registers.
+the mem_clk rising edge that loads a command into its I/O register (cycle 4
+for a READ, one after cycle 3 of the access table). The SDRAM registers the command on the
+clock edge half a period later (T0). With CL 3 it drives beat ``k`` from tAC
+after its edge T0 + 2 + ``k`` and holds it until tOH after edge T0 + 3 + ``k``,
+so beat 0 is captured four mem_clk edges after the READ leaves.
 
 .. list-table::
    :header-rows: 1
@@ -608,20 +612,25 @@ a mem_clk rising edge at the I/O registers.
      - 8.3 - 5.7 = 2.6 ns
    * - hold at the SDRAM (need 1.0 ns)
      - 13.3 - 10.7 = 2.6 ns
-   * - read word valid at the FPGA pin
-     - from 10.7 + 6.0 + 0.7 = 17.4 ns until 18.3 + 2.5 + 0.3 = 21.1 ns
-   * - capture edge (mem_clk, two cycles after the READ leaves)
-     - 20.0 ns
+   * - edge T0 + 2, which launches beat 0
+     - 20.0 + 8.3 to 10.7 = 28.3 to 30.7 ns
+   * - beat 0 valid at the FPGA pin
+     - from 30.7 + 6.0 + 0.7 = 37.4 ns until 38.3 + 2.5 + 0.3 = 41.1 ns
+   * - capture edge (mem_clk, four cycles after the READ leaves)
+     - 40.0 ns
    * - input register setup and hold (assumed)
      - 0.5 ns, 0.5 ns
    * - read setup slack
-     - 20.0 - 17.4 - 0.5 = 2.1 ns
+     - 40.0 - 37.4 - 0.5 = 2.1 ns
    * - read hold slack
-     - 21.1 - 20.0 - 0.5 = 0.6 ns
+     - 41.1 - 40.0 - 0.5 = 0.6 ns
 
-The SDRAM releases the bus by 10.7 + 6.0 ns (tHZ, assumed) after the edge of
-its last read word, 6.7 ns into the cycle after. The drivers turn on no
-earlier than 3.0 ns into the cycle after that, which leaves 6.3 ns.
+Each later beat is 10 ns later at both ends, so every beat has the same
+slack. The SDRAM releases the bus by tHZ (6.0 ns, assumed) after edge
+T0 + 10, which ends its last beat: 10.7 + 6.0 ns after the tenth mem_clk edge
+from the READ's, 6.7 ns after the eleventh. A write starts at least 14 cycles
+after a read, so its drivers turn on 13 edges after the READ's at the
+earliest, plus 3.0 ns, which leaves 16.3 ns.
 
 The hold side of the read capture is the tight one. If the routed figures of
 the full image shrink it, the capture can move to mem_clk_shift (CLKOS3),

@@ -444,7 +444,9 @@ The framer chooses each word in this order:
 1. the next word of a message in progress;
 2. TRAIN, while link control asks for training;
 3. CREDIT, when the side is up and ``ack`` or ``limit`` differ from the last
-   CREDIT sent, or 64 words have gone since it;
+   CREDIT sent, or 64 words have gone since it. Either request is held until
+   the CREDIT is sent, so a message in progress delays it by at most three
+   words and no run without a CREDIT or LINKUP is longer than 67 words;
 4. a new message, in mode RUN;
 5. LINKUP, in mode LINKUP, or CHECK, in mode CHECK;
 6. IDLE.

@@ -56,19 +56,20 @@ Kept registers
 --------------
 
 The limits (0x028) and the sequence start (0x02C) are reset by the ref reset
-and not by the eng reset. The ref reset enters eng_clk through a reset
-synchronizer of its own (asserted asynchronously, released through two eng_clk
-flops), so the kept registers return to their reset values as soon as the ref
-reset is asserted, and are writable again two eng_clk cycles after it ends. A
-write that reaches a kept register while the ref reset is asserted is lost,
-although it ends with status 0.
+and not by the eng reset. The ref reset enters eng_clk through two
+synchronizer flops, and the kept registers are cleared synchronously from the
+second, because every slice samples the limits on every eng_clk edge while
+the engine runs. The defaults therefore apply from an eng_clk edge, the
+second or third after the ref reset is asserted, as a bus write's value
+would, and stay until a write made two or three eng_clk cycles after the ref
+reset ends. A write that reaches a kept register while the synchronized reset
+is low is lost, although it ends with status 0.
 
 At power-up the ref reset is released before the PLL locks, so eng_clk never
 runs while it is asserted. The synchronizer therefore starts from its
 configuration value (0), and the kept registers take their reset values on
 the first eng_clk edge, well before the eng reset ends. In the four-state
-run this is what keeps ``cfg_seq_start`` and the limits known: a simulator
-need not see the assertion at time zero as an edge.
+run this is what keeps ``cfg_seq_start`` and the limits known.
 
 The engine loads its first sequence number on the eng_clk edges after its
 reset, so ``cfg_seq_start`` is a copy of 0x02C that follows it while the eng

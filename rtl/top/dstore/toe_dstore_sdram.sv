@@ -56,7 +56,7 @@ module toe_dstore_sdram #(
 );
 
   localparam int BURST        = 8;
-  localparam int CAPTURE      = T_RCD + CAS_LATENCY + 3;          // beat 0 in the input register
+  localparam int CAPTURE      = T_RCD + CAS_LATENCY + 2;          // beat 0 in the input register
   localparam int LAST         = CAPTURE + BURST - 1;               // last beat in the input register
   localparam int RETIRE       = T_RCD + BURST;                     // write data all on the pins
   localparam int READ_BUSY    = (T_RCD + BURST + T_RP > T_RC) ? T_RCD + BURST + T_RP : T_RC;
@@ -204,7 +204,7 @@ module toe_dstore_sdram #(
   logic [1:0]         kind_line [1:LAST];
   logic [1:0]         bank_line [1:T_RCD];
   logic [5:0]         column_line [1:T_RCD];
-  logic [WQ_BITS-1:0] slot_line [1:11];
+  logic [WQ_BITS-1:0] slot_line [1:10];
   logic               last_line [1:RETIRE];   // second copy of a queue entry
 
   always_comb begin
@@ -275,7 +275,7 @@ module toe_dstore_sdram #(
       column_line[k] <= column_line[k-1];
     end
     slot_line[1] <= start_slot;
-    for (int k = 2; k <= 11; k++)
+    for (int k = 2; k <= 10; k++)
       slot_line[k] <= slot_line[k-1];
     last_line[1] <= write_copy;
     for (int k = 2; k <= RETIRE; k++)
@@ -462,7 +462,7 @@ module toe_dstore_sdram #(
 
   // WRITE DATA AND QUEUE READS
   // Write slots are read at stages 1 and 5 into the data buffer, and slots
-  // served to a read at stages 7 and 11. With the start spacing these never
+  // served to a read at stages 6 and 10. With the start spacing these never
   // meet on the read port or in the buffer.
   logic [255:0] data_buffer;
   logic [2:0]   write_beat;
@@ -480,19 +480,19 @@ module toe_dstore_sdram #(
     end else if (kind_line[5] == KIND_WRITE) begin
       data_read = 1'b1;
       data_row  = {slot_line[5], 1'b1};
-    end else if (kind_line[7] == KIND_RAW) begin
+    end else if (kind_line[6] == KIND_RAW) begin
       data_read = 1'b1;
-      data_row  = {slot_line[7], 1'b0};
-    end else if (kind_line[11] == KIND_RAW) begin
+      data_row  = {slot_line[6], 1'b0};
+    end else if (kind_line[10] == KIND_RAW) begin
       data_read = 1'b1;
-      data_row  = {slot_line[11], 1'b1};
+      data_row  = {slot_line[10], 1'b1};
     end
   end
 
   always_ff @(posedge mem_clk) begin
-    if (kind_line[2] == KIND_WRITE || kind_line[8] == KIND_RAW)
+    if (kind_line[2] == KIND_WRITE || kind_line[7] == KIND_RAW)
       data_buffer[127:0] <= data_value;
-    if (kind_line[6] == KIND_WRITE || kind_line[12] == KIND_RAW)
+    if (kind_line[6] == KIND_WRITE || kind_line[11] == KIND_RAW)
       data_buffer[255:128] <= data_value;
   end
 
@@ -650,10 +650,10 @@ module toe_dstore_sdram #(
   assign queued_entries = write_binary - write_retire;
 
   always @(posedge mem_clk) begin
-    if (mem_rst_n && kind_line[7] == KIND_RAW && (WQ_BITS+1)'(WQ_BITS'(slot_line[7] - write_retire[WQ_BITS-1:0])) >= queued_entries)
-      $error("sdram: write queue slot %0d left the queue before it was read for a hit", slot_line[7]);
-    if (mem_rst_n && kind_line[11] == KIND_RAW && (WQ_BITS+1)'(WQ_BITS'(slot_line[11] - write_retire[WQ_BITS-1:0])) >= queued_entries)
-      $error("sdram: write queue slot %0d left the queue before it was read for a hit", slot_line[11]);
+    if (mem_rst_n && kind_line[6] == KIND_RAW && (WQ_BITS+1)'(WQ_BITS'(slot_line[6] - write_retire[WQ_BITS-1:0])) >= queued_entries)
+      $error("sdram: write queue slot %0d left the queue before it was read for a hit", slot_line[6]);
+    if (mem_rst_n && kind_line[10] == KIND_RAW && (WQ_BITS+1)'(WQ_BITS'(slot_line[10] - write_retire[WQ_BITS-1:0])) >= queued_entries)
+      $error("sdram: write queue slot %0d left the queue before it was read for a hit", slot_line[10]);
   end
 `endif
 

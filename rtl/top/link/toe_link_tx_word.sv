@@ -41,7 +41,7 @@ module toe_link_tx_word
   logic         credit_wanted, message_wanted;
   logic [15:0]  sent_ack, sent_limit;
   logic [5:0]   since_credit;
-  logic         since_full;              // since_credit == '1, kept in a flop of its own
+  logic         since_full;              // 64 words without a CREDIT, held until one is sent
 
   logic [63:0] linkup_word, credit_word;
 
@@ -123,8 +123,10 @@ module toe_link_tx_word
       end else begin
         advance       <= 1'b0;
         start_planned <= 1'b0;
-        since_credit  <= credit_sent ? 6'd0 : since_credit + 6'd1;
-        since_full    <= !credit_sent && since_credit == 6'h3e;
+        // The periodic request is held until a CREDIT goes out, because
+        // one that falls inside a message would otherwise be lost.
+        since_credit  <= credit_sent ? 6'd0 : since_credit + {5'd0, since_credit != 6'h3f};
+        since_full    <= !credit_sent && (since_full || since_credit == 6'h3e);
         if (continuing)
           word <= rest[63:0];
         else if (start)

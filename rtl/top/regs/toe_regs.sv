@@ -2,7 +2,7 @@
 module toe_regs import toe_pkg::*; (
   input  logic                  eng_clk,
   input  logic                  eng_rst_n,
-  input  logic                  ref_rst_n,          // asynchronous, resets the kept registers
+  input  logic                  ref_rst_n,          // asynchronous, synchronized for the kept registers
 
   // REGISTER BUS
   input  logic                  bus_valid,
@@ -71,21 +71,17 @@ module toe_regs import toe_pkg::*; (
   localparam int BINS   = 32;
 
   // KEPT REGISTER RESET
-  // The ref reset is asserted asynchronously and released through two
-  // eng_clk flops, because it comes from ref_clk. The synchronizer starts
-  // from its configuration value, because at power-up the ref reset ends
-  // before eng_clk runs and a simulator may miss its assertion at time zero.
+  // The ref reset is synchronized both ways and clears the kept registers
+  // synchronously, because every slice samples them on eng_clk while the
+  // engine runs. The synchronizer starts from its configuration value, so
+  // the first eng_clk edges after power-up load the defaults.
   /* verilator lint_off PROCASSINIT */
   logic [1:0] kept_sync = '0;
   /* verilator lint_on PROCASSINIT */
   logic       kept_rst_n;
 
-  always_ff @(posedge eng_clk or negedge ref_rst_n) begin
-    if (!ref_rst_n)
-      kept_sync <= '0;
-    else
-      kept_sync <= {kept_sync[0], 1'b1};
-  end
+  always_ff @(posedge eng_clk)
+    kept_sync <= {kept_sync[0], ref_rst_n};
 
   assign kept_rst_n = kept_sync[1];
 
@@ -164,7 +160,7 @@ module toe_regs import toe_pkg::*; (
   // KEPT REGISTERS
   logic [SEQ_BITS-1:0] sequence_start;
 
-  always_ff @(posedge eng_clk or negedge kept_rst_n) begin
+  always_ff @(posedge eng_clk) begin
     if (!kept_rst_n) begin
       cfg_fanout_limit <= FANOUT_LIMIT_DEFAULT;
       cfg_chain_limit  <= CHAIN_LIMIT_DEFAULT;
