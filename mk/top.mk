@@ -16,7 +16,7 @@ IMAGE_SEEDS    ?= 1 2 3 4
 TIMING_ALLOW_FAIL ?= 0
 PNR_OPTIONS    := $(if $(filter 1,$(TIMING_ALLOW_FAIL)),--timing-allow-fail)
 
-.PHONY: top-lint pinout-check synth pack-check image image-plot
+.PHONY: top-lint pinout-check synth pack-check reset-check image image-plot
 
 # LINT
 # Verilator warns on the top-level files only; the units lint their own.
@@ -59,6 +59,12 @@ pack-check: $(IMAGE)/utilization.txt
 	  --lpf syn/toe_top.lpf --pack-only --log $(IMAGE)/pack.log --quiet
 	! grep -E "ignoring|does not exist" $(IMAGE)/pack.log
 	@echo "pack-check: 1 passed, 0 failed"
+
+# RESET CHECK
+# The self-test synthesizes its two small cases before the image is judged.
+reset-check: $(IMAGE)/toe_top.json
+	python3 syn/check_resets.py --self-test --cases tests/cases --work build/reset_check
+	python3 syn/check_resets.py $(IMAGE)/toe_top.json --report $(IMAGE)/reset_check.txt
 
 # IMAGE
 # nextpnr is single-threaded, so the seeds run side by side. The seeds follow

@@ -25,7 +25,7 @@ SUITES = [
     ("slice-fifo-unit", "make --no-print-directory slicefifo-test slicefifo-plants"),
     ("top-regression", "make --no-print-directory toptb-quick"),
     ("guide-examples", "make --no-print-directory toptb-guide"),
-    ("synth-pack", "make --no-print-directory pack-check"),
+    ("synth-pack", "make --no-print-directory pack-check reset-check"),
     ("hold-probe", "make --no-print-directory hold-probe"),
     ("planted-faults", "python3 scripts/mutate.py run"),
 ]

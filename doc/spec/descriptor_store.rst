@@ -643,6 +643,8 @@ Verification
 SDRAM model (``tb/models/sdram/sdram_model.sv``, 128 rows per bank) and runs:
 
 - random posts, releases and rejects with random stalls on every port,
+- 64 posts, each released only after both copies are in SDRAM, so that
+  every release reads SDRAM, with every word compared,
 - reads of bank 3 handles released 4 to 8 cycles apart, once alone and once
   with posts written in between,
 - read-after-write, every post released at once,
@@ -681,11 +683,22 @@ controller at most 8 cycles unless a refresh, a stop or the initialisation
 falls in its wait, and a read from SDRAM of a handle with a queued entry
 needs that entry's second write started. The SDRAM model's initial contents
 differ from every posted descriptor, so a read of a copy that was never
-written fails the data check. The bench runs in Verilator on three seeds and
-its first two phases in Icarus with four-state values.
+written fails the data check. Every word of every release is compared, and
+the run ends by checking that eight words were compared per read.
 
-Three planted faults, each a copy of the controller with one line changed,
-must fail named phases on seed 1 (``tb/dstore/run_tests.py``):
+The SDRAM model drives beat ``k`` of a READ registered at edge T0 from tAC
+after edge T0 + CL - 1 + ``k`` until tOH after edge T0 + CL + ``k``, unknown in
+between, and releases the bus tHZ after the edge that ends the last beat,
+with the figures of the timing table. Every change reaches the controller's
+pins a round trip later (the SDRAM clock out and the data back). The bench
+runs at both ends of the pin budget's round trip, 3.6 and 6.4 ns, in
+Verilator on three seeds and its first phases in Icarus with four-state
+values, so a word taken outside its valid window is unknown there. The
+model flags any overlap of its drivers and the controller's, and drivers
+turned on less than a clock after the bus release.
+
+Planted faults, each a copy of the controller with one line changed, must
+fail named phases on seed 1 (``tb/dstore/run_tests.py``). Among them:
 
 .. list-table::
    :header-rows: 1
@@ -703,6 +716,11 @@ must fail named phases on seed 1 (``tb/dstore/run_tests.py``):
    * - the second copy is written to the first copy's row
      - 11 and 40 reads of one bank
      - 11 phases, with wrong data
+   * - the read capture a cycle late (beat 0 taken five edges after the
+       READ leaves)
+     - the read-back of posted descriptors and both runs of reads of one
+       bank, at both round trips
+     - every read from SDRAM a word late
 
 The model checks (``tb/dstore/model_check.py``) run the first two phases once
 with each of these wrong settings and require the model to report the

@@ -125,6 +125,13 @@ Only INC-triggered releases are counted against the 2 us bound. Releases of
 POSTs released at once are reported apart. Every release's payload, trigger
 and latency go to ``latency.txt`` in the case's build folder.
 
+The partner measures every run of words that the prototype sends from a
+CREDIT, or a LINKUP with ``up`` set, to the next one. A run longer than 67
+words (64, and three more while a CREDIT waits for a message in progress) is
+an error. The watch stops at TRAIN, CHECK, a LINKUP with ``up`` clear, a loss
+of the partner's word alignment and the partner's own reset, because the
+prototype is then down or cannot be heard. Each case prints its longest run.
+
 The n-th CANCELLED of a session answers the n-th CANCEL accepted in it,
 because replies leave in sequence order. The time from the last bit of the
 CANCEL at the receive pins to the first bit of its CANCELLED at the transmit
@@ -453,6 +460,10 @@ The case files are ``tests/cases/top_*.trf``, written by
      - uniform traffic with an eng reset in the middle
    * - ``top_s5_mem_reset``
      - POSTs released at once and stored, mem reset in the middle
+   * - ``top_credit_spacing``
+     - fan-out and chain limits 1,028, 300 POSTs on one counter and
+       threshold, then their INC and nothing more, so that 300 RELEASEs leave
+       while the prototype's ack and limit stay still
    * - ``top_s2_credit_deadlock``
      - credits withheld until the partner has been held by the prototype's
        credits for 5 us, with READs backing up the transmit side and INCs
@@ -586,6 +597,10 @@ RTL, listed after this table.
    * - one field of the expected file changed
      - ``top_r3_post_burst``
      - model compare
+   * - every second CREDIT or LINKUP from the prototype ignored by the
+       partner
+     - ``top_smoke``
+     - CREDIT spacing check
    * - the cut message required as accepted
      - ``top_r7_clock_stop``
      - clock stop check

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Build and run the descriptor store testbench: every phase in Verilator on a
-few seeds, the first phase in four states with Icarus, the planted store
-faults, then the SDRAM model checks. Prints one closing tally and exits
-non-zero on any failure."""
+few seeds, the first phases in four states with Icarus, each at both ends of
+the SDRAM round trip, the planted store faults, then the SDRAM model checks.
+Prints one closing tally and exits non-zero on any failure."""
 import argparse
 import pathlib
 import re
@@ -16,7 +16,12 @@ BENCH = ["tb/dstore/oddrx1f_model.sv", "tb/models/ecp5/pdpw16kd.sv", "tb/models/
          "tb/dstore/tb_dstore.sv"]
 TALLY = re.compile(r"^(?:[\w-]+: )?(\d+) passed, (\d+) failed", re.M)
 SUMMARY = re.compile(r"^(PASS|FAIL)|release wait|service|read-after-write|refresh inside|rotation:|SDRAM model:|random traffic:"
-                     r"|ports with returned handles:|returns against releases")
+                     r"|ports with returned handles:|returns against releases|read-back from SDRAM:|release data:")
+
+# SDRAM clock out and read data back, in ns: the pin budget's clock-to-pad of
+# 3.0 to 5.0 ns plus 0.3 to 0.7 ns of board each way. The testbench default
+# is the slow end.
+ROUND_TRIPS = [3.6, 6.4]
 
 
 def run(command, log, timeout=1800):
@@ -75,17 +80,27 @@ PLANTED = [
      (r"\(rd_hold_valid \|\| \(!reads_open && ", "(rd_hold_valid || (!read_waiting && "),
      ["returned handles never delay a release while handles are taken"]),
     # With returned handles kept out while reads are open, one held handle
-    # delays no release against its own run, so only the phase's check that
-    # its traffic reached 15 open reads fails.
+    # delays no release against its own run. The release runs' check that
+    # rd_valid stays high while fewer than four completed reads' handles
+    # wait fails instead.
     ("one completed read's handle held at a time", "toe_dstore_core.sv",
      (r"assign rd_valid     = read_waiting && !rd_hold_full;", "assign rd_valid     = read_waiting && !rd_hold_valid;"),
-     ["rel_ready and df_ready with returned handles streaming"]),
+     ["returned handles never delay a release", "returned handles never delay a release while handles are taken"]),
+    # Beat 0 is then taken a cycle after it left the pins, so every release
+    # read from SDRAM is a word late, at both ends of the round trip.
+    ("read capture a cycle late", "toe_dstore_sdram.sv",
+     (r"localparam int CAPTURE      = T_RCD \+ CAS_LATENCY \+ 2;", "localparam int CAPTURE      = T_RCD + CAS_LATENCY + 3;"),
+     ["posted descriptors read back from SDRAM, every word compared", "reads of one bank spaced around the row cycle",
+      "reads of handles in one bank back to back"], ROUND_TRIPS),
 ]
 
 
-def planted(build, name, target, substitution, phases):
+def planted(build, name, target, substitution, phases, round_trip=None):
     """Return (passed, failed): one pass when the planted run fails the named phases."""
     folder = build / "planted" / re.sub(r"\W+", "_", name)
+    if round_trip is not None:
+        folder = folder.with_name(f"{folder.name}_{round_trip}ns")
+        name = f"{name} at {round_trip} ns"
     folder.mkdir(parents=True, exist_ok=True)
     sources = []
     for path in RTL:
@@ -98,9 +113,10 @@ def planted(build, name, target, substitution, phases):
             source = folder / source.name
             source.write_text(text)
         sources.append(str(source))
+    setting = [] if round_trip is None else [f"-GROUND_TRIP={round_trip}"]
     code = run(["verilator", "--binary", "--timing", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "2",
-                "--top-module", "tb_dstore", "-Mdir", str(folder / "verilator"), "-o", "tb_dstore"] + sources + BENCH,
-               folder / "build.log")
+                "--top-module", "tb_dstore", "-Mdir", str(folder / "verilator"), "-o", "tb_dstore"] + setting
+               + sources + BENCH, folder / "build.log")
     if code != 0:
         print(f"  planted {name}: build failed (exit {code})")
         return 0, 1
@@ -124,33 +140,40 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
 
-    code = run(["verilator", "--binary", "--timing", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4",
-                "--top-module", "tb_dstore", "-Mdir", str(build / "verilator"), "-o", "tb_dstore"] + RTL + BENCH,
-               build / "verilator_build.log")
-    if code != 0:
-        print(f"  verilator build failed (exit {code}), see {build / 'verilator_build.log'}")
-        failed += 1
-    else:
+    for round_trip in ROUND_TRIPS:
+        folder = build / f"verilator_{round_trip}ns"
+        log = build / f"verilator_build_{round_trip}ns.log"
+        code = run(["verilator", "--binary", "--timing", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4",
+                    "--top-module", "tb_dstore", "-Mdir", str(folder), "-o", "tb_dstore", f"-GROUND_TRIP={round_trip}"]
+                   + RTL + BENCH, log)
+        if code != 0:
+            print(f"  verilator build at {round_trip} ns failed (exit {code}), see {log}")
+            failed += 1
+            continue
         for seed in args.seeds:
-            log = build / f"test_seed{seed}.log"
-            code = run([str(build / "verilator" / "tb_dstore"), "+verilator+error+limit+100", f"+seed={seed}"], log)
-            p, f = verdict(f"seed {seed}", log, code)
+            log = build / f"test_seed{seed}_{round_trip}ns.log"
+            code = run([str(folder / "tb_dstore"), "+verilator+error+limit+100", f"+seed={seed}"], log)
+            p, f = verdict(f"seed {seed} at {round_trip} ns", log, code)
             passed, failed = passed + p, failed + f
 
-    code = run(["iverilog", "-g2012", "-o", str(build / "four_state.vvp"), "-s", "tb_dstore",
-                "-P", "tb_dstore.QUICK=1", "-P", "tb_dstore.SCALE=2"] + RTL + BENCH, build / "iverilog_build.log")
-    if code != 0:
-        print(f"  icarus build failed (exit {code})")
-        failed += 1
-    else:
-        log = build / "test_four_state.log"
-        code = run(["vvp", "-n", str(build / "four_state.vvp")], log)
-        p, f = verdict("four-state", log, code)
+    for round_trip in ROUND_TRIPS:
+        image = build / f"four_state_{round_trip}ns.vvp"
+        code = run(["iverilog", "-g2012", "-o", str(image), "-s", "tb_dstore", "-P", "tb_dstore.QUICK=1",
+                    "-P", "tb_dstore.SCALE=2", "-P", f"tb_dstore.ROUND_TRIP={round_trip}"] + RTL + BENCH,
+                   build / f"iverilog_build_{round_trip}ns.log")
+        if code != 0:
+            print(f"  icarus build at {round_trip} ns failed (exit {code})")
+            failed += 1
+            continue
+        log = build / f"test_four_state_{round_trip}ns.log"
+        code = run(["vvp", "-n", str(image)], log)
+        p, f = verdict(f"four-state at {round_trip} ns", log, code)
         passed, failed = passed + p, failed + f
 
-    for name, target, substitution, phases in PLANTED:
-        p, f = planted(build, name, target, substitution, phases)
-        passed, failed = passed + p, failed + f
+    for name, target, substitution, phases, *ends in PLANTED:
+        for round_trip in (ends[0] if ends else [None]):
+            p, f = planted(build, name, target, substitution, phases, round_trip)
+            passed, failed = passed + p, failed + f
 
     log = build / "test_model_check.log"
     code = run([sys.executable, "tb/dstore/model_check.py", "--build", str(build / "model_check")], log)

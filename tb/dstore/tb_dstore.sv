@@ -17,8 +17,9 @@ module tb_dstore;
   parameter int REFRESH_EARLY    = 400;
   parameter int SEED             = 1;
   parameter int SCALE            = 4;         // length of the random phases
-  parameter int QUICK            = 0;         // stop after the first phase
+  parameter int QUICK            = 0;         // stop after the first three phases
   parameter int POSTS_FIRST      = 0;         // only posts until the SDRAM is initialised
+  parameter real ROUND_TRIP      = 6.4;       // ns, SDRAM clock out and read data back, 3.6 to 6.4 in the pin budget
 
   localparam int  POWER_UP_CYCLES = 1100;     // shortened from 200 us, model told the same
   localparam real ENG_HALF        = 10.037;   // slightly off 50 MHz so the phases drift
@@ -83,7 +84,7 @@ module tb_dstore;
     .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq)
   );
 
-  sdram_model #(.T_POWER_UP(POWER_UP_CYCLES * 2.0 * MEM_HALF)) memory (
+  sdram_model #(.T_POWER_UP(POWER_UP_CYCLES * 2.0 * MEM_HALF), .ROUND_TRIP(ROUND_TRIP)) memory (
     .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
     .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq),
     .host_drive(dut.dq_enable[0]), .violations(model_violations), .refreshes(model_refreshes)
@@ -275,6 +276,44 @@ module tb_dstore;
     end
   end
 
+  // RELEASE DATA CHECK
+  // Every word of a release is compared with its post. A read that is off
+  // by a beat is named, because a capture edge a cycle late or early shows
+  // as exactly that.
+  int words_compared = 0;
+
+  task automatic compare_words(input int handle, input logic [255:0] data);
+    int    wrong;
+    int    first;
+    logic  late;
+    logic  early;
+    string shift;
+    wrong = 0;
+    first = -1;
+    late  = 1'b1;
+    early = 1'b1;
+    for (int w = 0; w < 8; w++) begin
+      words_compared++;
+      if (data[32*w +: 32] !== content[handle][32*w +: 32]) begin
+        wrong++;
+        if (first < 0)
+          first = w;
+      end
+      if (w < 7 && data[32*w +: 32] !== content[handle][32*(w+1) +: 32])
+        late = 1'b0;
+      if (w > 0 && data[32*w +: 32] !== content[handle][32*(w-1) +: 32])
+        early = 1'b0;
+    end
+    shift = "";
+    if (late)
+      shift = ", each word read is the next one posted";
+    if (early)
+      shift = ", each word read is the one posted before";
+    if (wrong > 0)
+      fail($sformatf("handle %0d: %0d of 8 words differ, word %0d read %h, posted %h%s", handle, wrong, first,
+                     data[32*first +: 32], content[handle][32*first +: 32], shift));
+  endtask
+
   // ENGINE-SIDE DRIVER AND CHECKER
   longint eng_cycles = 0;
 
@@ -353,10 +392,9 @@ module tb_dstore;
           record = expected_record[expected_head % 4096];
           expected_head++;
           handle = record[REL_HANDLE_LSB +: 14];
-          if (rd_record != record)
+          if (rd_record !== record)
             fail($sformatf("release record %h, expected %h", rd_record, record));
-          else if (rd_data != content[handle])
-            fail($sformatf("handle %0d read %h, expected %h", handle, rd_data, content[handle]));
+          compare_words(handle, rd_data);
           owner[handle] = 0;
         end
         reads_done++;
@@ -470,6 +508,7 @@ module tb_dstore;
   // the cycle after its transfer, and the stage empties only after a cycle
   // in which no release record took the lookup.
   localparam int OPEN_READS = 15;
+  localparam int READ_HOLDS = 4;        // completed reads' handles ahead of the free list
   logic port_checking   = 1'b0;
   logic rel_taken       = 1'b0;   // in the last cycle
   logic rd_taken        = 1'b0;
@@ -480,10 +519,32 @@ module tb_dstore;
   int   contested       = 0;      // a release took the lookup with a handle staged
   int   stage_waits     = 0;      // handle staged through a cycle without a release
   int   lookups         = 0;
+  int   held_reads      = 0;      // rd offered with completed reads' handles waiting
+  int   kept_returns    = 0;      // returned or deferred handle kept out while reads are open
 
   always @(negedge eng_clk) begin
     int open;
     if (port_checking) begin
+      // Completed reads' handles hold rd_valid low only when all four
+      // places ahead of the free list are taken.
+      if (dut.u_core.read_waiting && dut.u_core.rd_hold_count < 3'(READ_HOLDS)) begin
+        if (!rd_valid)
+          fail($sformatf("rd_valid low with a read waiting and %0d completed reads' handles held", dut.u_core.rd_hold_count));
+        else if (dut.u_core.rd_hold_count != '0)
+          held_reads++;
+      end
+
+      // While a release read is open, only completed reads' handles enter
+      // the free list, unless the deferred queue is full.
+      if ((expected_tail - expected_head) != 0 && !dut.u_core.deferred_full
+          && (dut.u_core.df_hold_valid || dut.u_core.deferred_ready) && !dut.u_core.rd_hold_valid) begin
+        if (dut.u_core.free_load)
+          fail($sformatf("returned or deferred handle taken into the free list with %0d release reads open",
+                         expected_tail - expected_head));
+        else
+          kept_returns++;
+      end
+
       open = expected_tail - expected_head;
       if (open > OPEN_READS || (open == OPEN_READS && rel_ready))
         fail($sformatf("rel_ready high or reads over the limit with %0d release reads open", open));
@@ -857,8 +918,9 @@ module tb_dstore;
     if (later > 0)
       fail($sformatf("%s: %0d reads later with df traffic, the first read %0d (handle %0d) %0d cycles after the first release against %0d",
                      where, later, first_later, handles[0][order[first_later]], cycles_of[2][first_later], cycles_of[0][first_later]));
-    $display("%s: %0d reads in %0d cycles without df traffic and %0d with it, %0d returned handles accepted on df, %0d reads later, %0d earlier",
-             where, RUN_RELEASES, cycles_of[0][RUN_RELEASES-1], cycles_of[2][RUN_RELEASES-1], returned, later, earlier);
+    $display("%s: %0d reads in %0d cycles without df traffic and %0d with it, %0d returned handles accepted on df, %0d reads later, %0d earlier, %0d cycles of rd offered with completed reads' handles held, %0d of a return kept out",
+             where, RUN_RELEASES, cycles_of[0][RUN_RELEASES-1], cycles_of[2][RUN_RELEASES-1], returned, later, earlier,
+             held_reads, kept_returns);
     if (df_gaps != 0)
       fail($sformatf("%s: df idle for %0d cycles of the run", where, df_gaps));
     if (returned < 1 || contested < 4 || limit_cycles < 4)
@@ -930,8 +992,62 @@ module tb_dstore;
     end
     phase_result("reads of one bank spaced around the row cycle");
 
+    // 3. posted descriptors read back from SDRAM
+    // Both copies of every descriptor are written, and found in the model,
+    // before any of them is released, so every release reads SDRAM and none
+    // is served from the write queue. The bank 0 handles go first and back
+    // to back, so that their reads alternate between the two copies.
+    begin
+      int          count;
+      int          start_pending;
+      int          start_raw;
+      int          start_words;
+      int          start_copies [2];
+      int          sdram_reads;
+      int          handle;
+      logic [31:0] stored;
+      start_pending = pending_count;
+      fill_pending(start_pending + 64, "read-back set-up");
+      count = 0;
+      for (int pass = 0; pass < 2; pass++)
+        for (int i = start_pending; i < pending_count; i++)
+          if ((pending_list[i] % 4 == 0) == (pass == 0))
+            forced_list[count++] = pending_list[i];
+      pending_count = start_pending;
+
+      for (int i = 0; i < count; i++) begin
+        handle = forced_list[i];
+        for (int copy = 0; copy < 2; copy++)
+          for (int w = 0; w < 8; w++) begin
+            stored = memory.peek((handle % 4) ^ (2 * copy), 64 * copy + handle / 256, 8 * ((handle / 4) % 64) + w);
+            if (stored !== content[handle][32*w +: 32])
+              fail($sformatf("handle %0d copy %0d word %0d is %h in SDRAM before its release, posted %h",
+                             handle, copy, w, stored, content[handle][32*w +: 32]));
+          end
+      end
+
+      start_raw    = raw_served;
+      start_words  = words_compared;
+      start_copies[0] = copy_reads[0];
+      start_copies[1] = copy_reads[1];
+      run_forced(count, "read-back from SDRAM");
+      sdram_reads = copy_reads[0] - start_copies[0] + copy_reads[1] - start_copies[1];
+      $display("read-back from SDRAM: %0d releases, %0d words compared, %0d reads of the first copy and %0d of the second, %0d from the write queue",
+               count, words_compared - start_words, copy_reads[0] - start_copies[0], copy_reads[1] - start_copies[1],
+               raw_served - start_raw);
+      if (count < 64)
+        fail($sformatf("only %0d posts to read back", count));
+      if (raw_served != start_raw || sdram_reads != count)
+        fail($sformatf("%0d of %0d releases read SDRAM", sdram_reads, count));
+      if (words_compared - start_words != 8 * count)
+        fail($sformatf("%0d words compared for %0d releases", words_compared - start_words, count));
+      if (copy_reads[0] == start_copies[0] || copy_reads[1] == start_copies[1])
+        fail("the reads did not take both copies");
+    end
+    phase_result("posted descriptors read back from SDRAM, every word compared");
+
     if (QUICK == 0) begin
-      // 3. read-after-write through the write queue
+      // 4. read-after-write through the write queue
       raw_served = 0;
       take_percent = 80; take_limit = 16; post_percent = 100; raw_follow = 1'b1; ready_percent = 100;
       cycles(2000);
@@ -943,7 +1059,7 @@ module tb_dstore;
       $display("read-after-write: %0d releases served from the write queue", raw_served);
       phase_result("read-after-write served from the write queue");
 
-      // 4. release behind 64 queued posts
+      // 5. release behind 64 queued posts
       ready_percent = 100;
       take_percent = 100; take_limit = 80;
       cycles(200);
@@ -969,7 +1085,7 @@ module tb_dstore;
         fail("too few writes queued to test read priority");
       phase_result("release ahead of 64 queued posts");
 
-      // 5. mem reset alone, mid-traffic
+      // 6. mem reset alone, mid-traffic
       take_percent = 60; take_limit = 48; post_percent = 60; release_percent = 40; reject_percent = 5;
       ready_percent = 70; pending_floor = 8;
       cycles(2000);
@@ -1014,7 +1130,7 @@ module tb_dstore;
       settle("mem reset");
       phase_result("mem reset alone mid-traffic, access waiting when it ends, stops during the wait and withdrawn");
 
-      // 6. eng flush then eng reset
+      // 7. eng flush then eng reset
       take_percent = 60; take_limit = 48; post_percent = 60; release_percent = 60; reject_percent = 5;
       ready_percent = 30; pending_floor = 0;
       cycles(2000);
@@ -1052,7 +1168,7 @@ module tb_dstore;
         fail("no post after the eng reset");
       phase_result("eng flush and reset, access offered in the first cycle after");
 
-      // 7. eng reset alone with reads outstanding
+      // 8. eng reset alone with reads outstanding
       take_percent = 100; take_limit = 32; post_percent = 100; ready_percent = 100;
       cycles(300);
       quiet();
@@ -1074,7 +1190,7 @@ module tb_dstore;
       settle("after abrupt reset");
       phase_result("eng reset with reads outstanding drops their data");
 
-      // 8. free list runs empty
+      // 9. free list runs empty
       ready_percent = 100; release_percent = 100; pending_floor = 0;
       while (pending_count > 0) @(negedge eng_clk);
       quiet();
@@ -1102,7 +1218,7 @@ module tb_dstore;
       end
       phase_result("free list empty only with every handle held");
 
-      // 9. service time
+      // 10. service time
       take_percent = 100; take_limit = 256; post_percent = 100; ready_percent = 100;
       while (pending_count < 256) @(negedge eng_clk);
       quiet();
@@ -1167,7 +1283,7 @@ module tb_dstore;
         fail("release reads slower than the 114 ns budget");
       phase_result("release read service time");
 
-      // 10. reads of different banks overlap
+      // 11. reads of different banks overlap
       fill_pending(200, "overlap set-up");
       for (int i = 0; i < 32; i++)
         forced_list[i] = take_pending_bank(i % 4);
@@ -1204,7 +1320,7 @@ module tb_dstore;
       end
       phase_result("reads of different banks overlap");
 
-      // 11. reads of handles in one bank back to back
+      // 12. reads of handles in one bank back to back
       // The worst burst of the latency budget is 11 reads, then a run of 40.
       fill_pending(300, "one bank set-up");
       for (int run = 0; run < 2; run++) begin
@@ -1225,7 +1341,7 @@ module tb_dstore;
       end
       phase_result("reads of handles in one bank back to back");
 
-      // 12. read of a queued write among reads of other banks
+      // 13. read of a queued write among reads of other banks
       // Sixteen posts are made back to back and released at once between
       // releases of older handles in banks 1 to 3. Reads go ahead of the
       // writes, so the later posts are still queued when they are read.
@@ -1262,7 +1378,7 @@ module tb_dstore;
       end
       phase_result("read of a queued write between overlapping reads of other banks");
 
-      // 13. reads of one bank while posts are written
+      // 14. reads of one bank while posts are written
       // Posts go to every bank, so a read's home bank is often busy with a
       // write. The read must take the other copy instead of waiting.
       fill_pending(240, "reads among writes set-up");
@@ -1296,7 +1412,7 @@ module tb_dstore;
       end
       phase_result("reads of one bank while posts are written take the other copy");
 
-      // 14. release of a handle whose second copy is still queued
+      // 15. release of a handle whose second copy is still queued
       // Each post is released 0 to 15 engine cycles after it, so that some
       // requests reach the controller between the writes of its two copies.
       begin
@@ -1322,7 +1438,7 @@ module tb_dstore;
       end
       phase_result("release of a handle whose second copy is still queued");
 
-      // 15. refresh inside a run of reads
+      // 16. refresh inside a run of reads
       fill_pending(220, "refresh set-up");
       for (int i = 0; i < 200; i++) begin
         forced_list[i] = take_pending_bank(i % 4);
@@ -1361,7 +1477,7 @@ module tb_dstore;
       end
       phase_result("refresh inside a run of reads");
 
-      // 16. refresh inside a run of reads of one bank
+      // 17. refresh inside a run of reads of one bank
       fill_pending(640, "one-bank refresh set-up");
       begin
         int count;
@@ -1396,7 +1512,7 @@ module tb_dstore;
       end
       phase_result("refresh inside a run of reads of one bank");
 
-      // 17. mem reset and eng reset in the middle of a run of reads of one bank
+      // 18. mem reset and eng reset in the middle of a run of reads of one bank
       // Posts are written meanwhile, so some entries have one copy written
       // when the reset comes. Every handle is then read back bank by bank,
       // which reads both copies.
@@ -1440,7 +1556,7 @@ module tb_dstore;
       end
       phase_result("mem reset and eng reset in a run of reads of one bank, every copy read back");
 
-      // 18. consecutive handles rotate over the banks
+      // 19. consecutive handles rotate over the banks
       // Every handle of the lowest free word is taken, and the word is given
       // back with its bank-0 handles in the lower half and the other banks'
       // handles in the upper half. Lowest-first allocation would hand out
@@ -1501,15 +1617,17 @@ module tb_dstore;
       end
       phase_result("consecutive handles rotate over the banks");
 
-      // 19. release and return ports with returned handles streaming
+      // 20. release and return ports with returned handles streaming
       // Random traffic with most taken and posted handles rejected, and long
       // rd stalls that fill the 15 open reads.
       begin
-        ready_lags = 0; limit_cycles = 0; contested = 0; stage_waits = 0; lookups = 0;
+        ready_lags = 0; limit_cycles = 0; contested = 0; stage_waits = 0; lookups = 0; held_reads = 0; kept_returns = 0;
         take_percent = 80; take_limit = 64; post_percent = 60; release_percent = 80; reject_percent = 40;
         pending_floor = 4;
         port_checking = 1'b1;
-        for (int round = 0; round < 6; round++) begin
+        // Six rounds at least, and up to twelve until the traffic has met
+        // every case counted below, because the counts vary with the seed.
+        for (int round = 0; round < 12 && (round < 6 || lookups < 50 || contested < 10 || limit_cycles < 10); round++) begin
           reject_taken = round[0];
           ready_percent = 100;
           cycles(300);
@@ -1520,23 +1638,25 @@ module tb_dstore;
         quiet();
         reject_taken = 1'b0; pending_floor = 0; ready_percent = 100;
         settle("ports with returned handles");
-        $display("ports with returned handles: %0d lookups, %0d cycles with a release ahead of a staged handle, %0d cycles at %0d open reads, %0d cycles of rel_ready lagging an rd transfer, %0d cycles of a staged handle not looked up with the lookup free",
-                 lookups, contested, limit_cycles, OPEN_READS, ready_lags, stage_waits);
+        $display("ports with returned handles: %0d lookups, %0d cycles with a release ahead of a staged handle, %0d cycles at %0d open reads, %0d cycles of rel_ready lagging an rd transfer, %0d cycles of a staged handle not looked up with the lookup free, %0d cycles of rd offered with completed reads' handles held, %0d cycles of a return kept out while reads are open",
+                 lookups, contested, limit_cycles, OPEN_READS, ready_lags, stage_waits, held_reads, kept_returns);
         if (lookups < 50 || contested < 10 || limit_cycles < 10)
           fail("returned handles never met releases at the open-read limit");
       end
       phase_result("rel_ready and df_ready with returned handles streaming");
 
-      // 20. returned handles never delay a release
+      // 21. returned handles never delay a release
       // Once with the free list serving only returns, where long rd stalls
       // end in bursts of reads, and once with handles taken throughout and
       // short stalls, where every free-list slot is contested.
-      ready_lags = 0; limit_cycles = 0; contested = 0; stage_waits = 0; lookups = 0;
+      ready_lags = 0; limit_cycles = 0; contested = 0; stage_waits = 0; lookups = 0; held_reads = 0; kept_returns = 0;
       release_runs(0, 30, "returns against releases");
       release_runs(100, 0, "returns against releases, handles taken");
+      if (held_reads < 10 || kept_returns < 10)
+        fail("the release runs never offered rd with completed reads' handles held or kept a return out");
       phase_result("returned handles never delay a release");
 
-      // 21. the same with handles taken and long rd stalls
+      // 22. the same with handles taken and long rd stalls
       for (int draw = 0; draw < 3; draw++)
         release_runs(100, 30, "returns against releases, handles taken, long stalls");
       phase_result("returned handles never delay a release while handles are taken");
@@ -1550,6 +1670,9 @@ module tb_dstore;
     if (model_refreshes < int'($realtime / 7812.5) - 4)
       fail($sformatf("only %0d refreshes in %.0f us", model_refreshes, $realtime / 1000.0));
     $display("SDRAM model: %0d refreshes in %.1f us, %0d violations", model_refreshes, $realtime / 1000.0, model_violations);
+    $display("release data: %0d words compared in %0d reads", words_compared, reads_done);
+    if (words_compared != 8 * reads_done)
+      fail("a read was not compared word by word");
     phase_result("SDRAM timing and refresh");
 
     $display("%0d passed, %0d failed", passed, failed);

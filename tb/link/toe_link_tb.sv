@@ -70,8 +70,13 @@ module toe_link_tb;
 
   localparam int KIND_INC = 0, KIND_POST = 1, KIND_READ = 2, KIND_BAD = 3;
 
+  // Messages post_first to post_last - 1 of stream 0 are all POSTs. The range
+  // is set before A's sender reaches it and kept.
+  int post_first = -1, post_last = -1;
+
   function automatic int kind_of(input int stream, input int number);
     logic [31:0] h;
+    if (stream == 0 && number >= post_first && number < post_last) return KIND_POST;
     if (number % 211 == 105) return KIND_BAD;
     h = mix(32'(number) ^ (32'(stream) << 28));
     if (h % 10 < 6) return KIND_INC;
@@ -134,11 +139,12 @@ module toe_link_tb;
 
   // SENDERS
   int  a_sent = 0, b_sent = 0, a_limit = 0, b_limit = 0;
+  bit  a_flood = 0;                       // A offers a message in every cycle
 
   always @(posedge eng_a)
     if (!eng_rst_a_n) a_msg_valid <= 0;
     else if (!a_msg_valid || a_msg_ready) begin
-      if (a_sent < a_limit && ($random & 3) != 0) begin
+      if (a_sent < a_limit && (a_flood || ($random & 3) != 0)) begin
         a_msg_valid <= 1;
         a_msg_words <= 3'(words_of(0, a_sent));
         for (int i = 0; i < 4; i++) a_msg_data[64*i +: 64] <= word_of(0, a_sent, i);
@@ -307,6 +313,80 @@ module toe_link_tb;
       if (frame_lags < 5) $display("%t B: early frame compare differs at a word end", $realtime);
       frame_lags++;
     end
+
+  // CREDIT SPACING
+  // Each receiver watches the words it decodes from its peer. While the peer
+  // is up it must send a CREDIT at least every 64 words, or every 67 when the
+  // CREDIT waits for a four-word message to end. A run starts at a CREDIT or
+  // a LINKUP with up set, which both carry ack and limit, and ends at the
+  // next one. TRAIN, CHECK, a LINKUP with up clear and a loss of alignment
+  // end the watch, because the peer is then down or cannot be heard.
+  localparam int CREDIT_RUN_WORDS = 67;
+
+  localparam int WORD_OTHER = 0, WORD_CREDIT = 1, WORD_DOWN = 2;
+
+  bit ab_watching = 0, ba_watching = 0;
+  int ab_run = 0, ba_run = 0, ab_longest = 0, ba_longest = 0, ab_over = 0, ba_over = 0;
+  bit credit_stretch = 0;                 // the POST stretch below is running
+  int stretch_longest = 0, stretch_words = 0;
+
+  function automatic int credit_kind(input logic [63:0] word, input bit header);
+    if (!header) return WORD_OTHER;
+    if (word[63:60] == toe_pkg::OP_CREDIT || (word[63:60] == toe_pkg::OP_LINKUP && word[42])) return WORD_CREDIT;
+    if (word[63:60] == toe_pkg::OP_LINKUP || word[63:60] == toe_pkg::OP_TRAIN || word[63:60] == toe_pkg::OP_CHECK)
+      return WORD_DOWN;
+    return WORD_OTHER;
+  endfunction
+
+  always @(posedge side_b.rx_sclk)
+    if (!side_b.core.rx_word.aligned) ab_watching = 0;
+    else if (side_b.core.rx_word.word_valid)
+      case (credit_kind(side_b.core.rx_word.word, side_b.core.rx_word.header))
+        WORD_CREDIT: begin
+          ab_watching = 1;
+          ab_run = 0;
+        end
+        WORD_DOWN: ab_watching = 0;
+        default: if (ab_watching) begin
+          ab_run++;
+          if (ab_run > ab_longest) ab_longest = ab_run;
+          if (credit_stretch && ab_run > stretch_longest) stretch_longest = ab_run;
+          if (ab_run == CREDIT_RUN_WORDS + 1) begin
+            if (ab_over < 5) $display("%t B: %0d words from A without a CREDIT or LINKUP", $realtime, ab_run);
+            ab_over++;
+          end
+        end
+      endcase
+
+  always @(posedge side_b.rx_sclk)
+    if (credit_stretch && side_b.core.rx_word.word_valid) stretch_words++;
+
+  always @(posedge side_a.rx_sclk)
+    if (!side_a.core.rx_word.aligned) ba_watching = 0;
+    else if (side_a.core.rx_word.word_valid)
+      case (credit_kind(side_a.core.rx_word.word, side_a.core.rx_word.header))
+        WORD_CREDIT: begin
+          ba_watching = 1;
+          ba_run = 0;
+        end
+        WORD_DOWN: ba_watching = 0;
+        default: if (ba_watching) begin
+          ba_run++;
+          if (ba_run > ba_longest) ba_longest = ba_run;
+          if (ba_run == CREDIT_RUN_WORDS + 1) begin
+            if (ba_over < 5) $display("%t A: %0d words from B without a CREDIT or LINKUP", $realtime, ba_run);
+            ba_over++;
+          end
+        end
+      endcase
+
+  // A's ack and limit must stand still through the stretch.
+  logic [15:0] stretch_ack, stretch_limit;
+  bit          stretch_moved = 0;
+
+  always @(posedge eng_a)
+    if (credit_stretch && (side_a.core.ctrl.ack != stretch_ack || side_a.core.ctrl.limit != stretch_limit))
+      stretch_moved = 1;
 
   // A's completed trainings, each of which steps its retrain count.
   int a_trainings = 0;
@@ -784,6 +864,34 @@ module toe_link_tb;
       check(ok && errors == 0 && b_up && !aged_took,
             $sformatf("LINKUP copy %0d losses old while B runs: ack not taken, nothing lost or repeated", age));
     end
+
+    // CREDIT SPACING AMONG BACK-TO-BACK POSTS
+    // B sends nothing and A's engine has read every word, so A's ack and
+    // limit stand still and only the periodic CREDIT is due, while A offers
+    // 2,000 POSTs as fast as its queue takes them.
+    wait_up(300, ok);
+    drain(600, ok);
+    post_first = a_sent;
+    post_last = a_sent + 2000;
+    a_limit = post_last;
+    stretch_ack = side_a.core.ctrl.ack;
+    stretch_limit = side_a.core.ctrl.limit;
+    credit_stretch = 1;
+    a_flood = 1;
+    drain(600, ok);
+    a_flood = 0;
+    credit_stretch = 0;
+    $display("%t credit spacing: %0d words from A during 2,000 POSTs, longest run without a CREDIT %0d, ack and limit %s",
+             $realtime, stretch_words, stretch_longest, stretch_moved ? "moved" : "still");
+    check(ok && errors == 0 && !stretch_moved && stretch_words >= 8000 && stretch_longest <= CREDIT_RUN_WORDS,
+          $sformatf("credit spacing: with ack and limit still, A sends a CREDIT at least every %0d words among back-to-back POSTs (longest %0d)",
+                    CREDIT_RUN_WORDS, stretch_longest));
+
+    $display("%t credit spacing over the whole test: longest run A to B %0d, B to A %0d, %0d and %0d over %0d",
+             $realtime, ab_longest, ba_longest, ab_over, ba_over, CREDIT_RUN_WORDS);
+    check(ab_over == 0 && ba_over == 0 && ab_longest > 0 && ba_longest > 0,
+          $sformatf("credit spacing: no up side sends more than %0d words without a CREDIT or LINKUP in the whole test",
+                    CREDIT_RUN_WORDS));
 
     if (unknown_outputs != 0 || unknown({a_pins, b_pins}))
       $display("%t unknown control outputs %0d, pins A %b B %b", $realtime, unknown_outputs, a_pins, b_pins);

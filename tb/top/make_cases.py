@@ -267,6 +267,21 @@ def stale_aged_case():
           "LINKUP copies 16 and 17 link losses old, replayed while the prototype waits and while it runs")
 
 
+def credit_spacing_case():
+    # Both limits are raised so that all 300 POSTs are stored. After the INC
+    # the partner sends nothing, so the prototype's ack and limit stand still
+    # while the RELEASEs leave at the store's pace, and only the periodic
+    # CREDIT is due.
+    traffic = Directed(0x7000001A)
+    traffic.extend(["CFG fanout_limit 1028", "CFG chain_limit 1028"])
+    for _ in range(300):
+        traffic.post(1, 1)
+    traffic.inc(1)
+    write("top_credit_spacing", traffic.lines,
+          "300 POSTs on one counter and threshold, then their INC, so that 300 RELEASEs leave with ack and limit "
+          "unchanged")
+
+
 def spare_counters(background):
     used = set()
     for line in background:
@@ -1894,6 +1909,7 @@ def release_cases():
     false_hit_case()
     reconfigure_case()
     stale_aged_case()
+    credit_spacing_case()
     domain_reset_cases()
     smoke_case()
     register_case()

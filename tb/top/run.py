@@ -308,6 +308,10 @@ CASES = {
         trf="top_stale_aged.trf", ppm=-20, delays=SKEWED, start_ns=260000, timeout_us=3000, sessions=1,
         aged_replays=[16, 17], max_downs=40,
         about="LINKUP copies 16 and 17 link losses old, replayed in the handshake and in RUN"),
+    "top_credit_spacing": dict(
+        trf="top_credit_spacing.trf", delays=EVEN, start_ns=260000, timeout_us=3000, sessions=1,
+        credit_release_run=300,
+        about="300 RELEASEs of one trigger with ack and limit unchanged, so only the periodic CREDIT is due"),
 }
 CASES.update({
     "top_registers": dict(
@@ -414,6 +418,7 @@ FAULTS = [
     ("corrupt_expected", "top_r3_post_burst", [], "one field of the expected file changed"),
     ("stop_check", "top_r7_clock_stop", ["+fault=stop_check"], "the cut message required as accepted"),
     ("overrun", "top_s2_credit_deadlock", ["+fault=overrun"], "the credit limit checked 64 words short"),
+    ("credit_spacing", "top_smoke", ["+fault=credit_spacing"], "every second CREDIT or LINKUP not seen"),
     ("withhold_forever", "top_s2_credit_deadlock", ["+fault=withhold_forever"], "credits never granted again"),
     ("sdram_glitch", "top_reset_usb", ["+fault=sdram_glitch"], "a READ to an idle SDRAM bank"),
     ("init_done", "top_main", ["+fault=init_done"], "init_done seen low during traffic"),
@@ -852,6 +857,8 @@ def analyse(case, directory, config, log_text):
         figures["immediate_max_ns"] = max(immediate)
     figures["latencies"] = latencies
 
+    problems += credit_spacing_problems(case, log_text, figures)
+
     stops = len(re.findall(r"partner: clock stop check", log_text))
     figures["stops"] = stops
     if stops < case.get("stops", 0):
@@ -883,6 +890,34 @@ def analyse(case, directory, config, log_text):
         problems[:0] = one_bank_problems(case, log_text, figures)
     problems += cancel_case_problems(case, log_text, figures)
     return problems, figures
+
+
+# Words from the prototype without a CREDIT or LINKUP while it is up: 64,
+# or 67 when the CREDIT waits for a four-word message in progress.
+CREDIT_RUN_BOUND = 67
+CREDIT_SPACING = re.compile(r"partner: longest run of (\d+) words without a CREDIT or LINKUP while up \(bound (\d+)\), "
+                            r"ending at [0-9.]+, (\d+) runs over the bound, (\d+) words watched")
+
+
+def credit_spacing_problems(case, log_text, figures):
+    """The partner's watch of the CREDIT spacing must have run, and a case that needs it must have its RELEASE run."""
+    match = CREDIT_SPACING.search(log_text)
+    if not match:
+        return ["no CREDIT spacing line from the partner"]
+    longest, bound, over, watched = (int(value) for value in match.groups())
+    figures["credit_run_max"] = longest
+    problems = []
+    if watched == 0:
+        problems.append("the partner watched no word while the prototype was up, so the CREDIT spacing went unchecked")
+    if bound != CREDIT_RUN_BOUND:
+        problems.append("the partner checked the CREDIT spacing against %d words, not %d" % (bound, CREDIT_RUN_BOUND))
+    if over or longest > CREDIT_RUN_BOUND:
+        problems.append("%d runs of words without a CREDIT or LINKUP over %d, the longest %d"
+                        % (over, CREDIT_RUN_BOUND, longest))
+    if "credit_release_run" in case and figures.get("releases", 0) < case["credit_release_run"]:
+        problems.append("%d RELEASEs received, the case needs %d" % (figures.get("releases", 0),
+                                                                    case["credit_release_run"]))
+    return problems
 
 
 def cancel_replies(accepted, received, timing, figures):
@@ -1190,6 +1225,8 @@ def summary_line(name, problems, figures):
         parts.append("%d CANCELs after %d hold steps" % (figures["cancels_held"], figures["hold_steps"]))
     if "usb_bytes" in figures:
         parts.append("%d bytes from the bridge" % figures["usb_bytes"])
+    if "credit_run_max" in figures:
+        parts.append("longest run without a CREDIT %d words" % figures["credit_run_max"])
     parts.append("%s simulated in %.0f s" % (figures.get("simulated", "?"), figures.get("wall_s", 0)))
     verdict = "PASS" if not problems else "FAIL " + problems[0]
     return "%-26s %s (%s)" % (name, verdict, ", ".join(parts))

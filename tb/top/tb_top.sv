@@ -56,7 +56,9 @@ module tb_top;
 
   int sdram_violations, sdram_refreshes;
 
-  sdram_model sdram (
+  // The read data come back at the slow end of the pin budget (ns), which
+  // also leaves the least time between the bus release and a write.
+  sdram_model #(.ROUND_TRIP(6.4)) sdram (
     .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
     .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq),
     .host_drive(`SDRAM_HOST_DRIVE), .violations(sdram_violations), .refreshes(sdram_refreshes)

@@ -418,9 +418,63 @@ module toe_partner (
     endcase
   endtask
 
-  task automatic handle_word(input logic [63:0] word, input realtime first_bit);
-    if (partner_in_reset)
+  // CREDIT SPACING
+  // While the prototype is up it must send a CREDIT at least every 64 words,
+  // or every 67 when the CREDIT waits for a four-word message to end. A run is
+  // counted from a CREDIT or a LINKUP with up set, since both carry its ack
+  // and limit, to the next one. TRAIN, CHECK and a LINKUP with up clear end
+  // the watch, because the prototype sends them only while it is down or
+  // going down, and so do a loss of our alignment and our own reset, when its
+  // words cannot be heard. Words inside a message are counted too.
+  localparam int CREDIT_RUN_WORDS = 67;
+  logic    credit_watch;
+  int      credit_run;                            // words since the last CREDIT or LINKUP
+  int      credit_run_longest;
+  realtime credit_run_longest_end;
+  int      credit_runs_over;
+  longint  credit_watched_words;
+  longint  credit_words_seen;
+
+  task automatic watch_credit_spacing(input logic [63:0] word);
+    logic [3:0] opcode;
+    opcode = word[63:60];
+    if (rx_message_words == 0 && (opcode == OP_CREDIT || opcode == OP_LINKUP)) begin
+      credit_words_seen++;
+      // The planted fault takes every second one of them for a missing word.
+      if (!(fault == "credit_spacing" && credit_words_seen % 2 == 0)) begin
+        credit_watch = opcode == OP_CREDIT || word[42];
+        credit_run = 0;
+        return;
+      end
+    end else if (rx_message_words == 0 && (opcode == OP_TRAIN || opcode == OP_CHECK)) begin
+      credit_watch = 1'b0;
       return;
+    end
+    if (!credit_watch)
+      return;
+
+    credit_run++;
+    credit_watched_words++;
+    if (credit_run > credit_run_longest) begin
+      credit_run_longest = credit_run;
+      credit_run_longest_end = $realtime;
+    end
+    if (credit_run == CREDIT_RUN_WORDS + 1) begin
+      credit_runs_over++;
+      if (credit_runs_over <= 10)
+        fail($sformatf("%0d words from the prototype without a CREDIT or LINKUP while it is up, the bound is %0d",
+                       credit_run, CREDIT_RUN_WORDS));
+      else
+        error_count++;
+    end
+  endtask
+
+  task automatic handle_word(input logic [63:0] word, input realtime first_bit);
+    if (partner_in_reset) begin
+      credit_watch = 1'b0;
+      return;
+    end
+    watch_credit_spacing(word);
     if (rx_message_words > 0) begin
       rx_message[rx_message_length - rx_message_words] = word;
       rx_message_words--;
@@ -515,6 +569,7 @@ module toe_partner (
     peer_training = 1'b1;
     good_frames = 0;
     rx_message_words = 0;
+    credit_watch = 1'b0;
     enter_down();
     if (verbose) $display("%0t partner: receiver lost word alignment (%s)", $realtime, reason);
   endtask
@@ -1024,6 +1079,13 @@ module toe_partner (
     good_frames = 0;
     framing_losses = 0;
     rx_message_words = 0;
+    credit_watch = 1'b0;
+    credit_run = 0;
+    credit_run_longest = 0;
+    credit_run_longest_end = 0.0;
+    credit_runs_over = 0;
+    credit_watched_words = 0;
+    credit_words_seen = 0;
     last_receive_time = 0.0;
     last_send_time = 0.0;
     traffic_started = 1'b0;
@@ -1109,6 +1171,9 @@ module toe_partner (
     $display("%0t partner: received %0d messages (%0d RELEASE, %0d COMPLETION, %0d COUNTER, %0d CANCELLED), %0d link-ups, %0d downs, %0d pairings, %0d alignment losses, %0d clock stops checked, %0d stale LINKUP replays",
              $realtime, received_messages, received_release, received_completion, received_counter, received_cancelled,
              linkups, downs, pairings, framing_losses, stops_checked, stale_events);
+    $display("%0t partner: longest run of %0d words without a CREDIT or LINKUP while up (bound %0d), ending at %0t, %0d runs over the bound, %0d words watched",
+             $realtime, credit_run_longest, CREDIT_RUN_WORDS, credit_run_longest_end, credit_runs_over,
+             credit_watched_words);
     $fflush(received_fd);
     $fflush(accepted_fd);
     $fflush(timing_fd);

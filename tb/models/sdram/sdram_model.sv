@@ -4,8 +4,11 @@
 // Organisation, refresh count and latencies from the IS42R32160F/IS42S32160F
 // data sheet (ISSI, Rev. B), section Features. The AC figures are those of
 // the IS42/45VM32160D data sheet (ISSI, Rev. A), Table 12 AC Characteristic,
-// -75 column, because the F die's AC table was not at hand. The power-up
-// wait and the idle cycle between read and write data are our assumptions.
+// -75 column, because the F die's AC table was not at hand. Read data and
+// the DQM read latency follow the IS42R32160F/IS42S32160F data sheet,
+// sections CAS Latency and READs. The power-up wait, the round trip of
+// the clock and data between the FPGA and the part, and the idle clock
+// between read and write data are our assumptions.
 module sdram_model #(
   parameter real T_RCD        = 22.5,        // ns
   parameter real T_RP         = 22.5,
@@ -19,8 +22,11 @@ module sdram_model #(
   parameter int  CAS_LATENCY  = 3,           // the only latency the board is timed for
   parameter real T_CK_CL3     = 7.5,
   parameter real T_CK_CL2     = 10.0,
-  parameter int  TURNAROUND   = 1,           // idle clocks between read data and the controller's drivers
-  parameter int  HOST_LEAD    = 1,           // clocks the controller drives DQ ahead of a WRITE
+  parameter real T_AC         = 6.0,         // access time at CL 3, maximum
+  parameter real T_OH         = 2.5,         // output hold, minimum
+  parameter real T_HZ         = 6.0,         // output to high impedance, maximum
+  parameter real ROUND_TRIP   = 6.4,         // controller clock pin to SDRAM and data back to the controller
+  parameter int  TURNAROUND   = 1,           // idle clocks between the bus release and the controller's drivers
   parameter real T_REFI_MAX   = 7812.5,      // 64 ms / 8192
   parameter real T_REF        = 64.0e6,
   parameter real T_POWER_UP   = 200000.0,
@@ -88,20 +94,26 @@ module sdram_model #(
   int    mode_latency;
   logic  refresh_late;
 
-  // read output schedule, indexed by cycle modulo 32
+  // read beats by launch edge, indexed by cycle modulo 32
   logic        out_valid [32];
   int          out_index [32];
   logic [3:0]  dqm_history [4];
+  logic        beat_open;              // a beat was launched at the last edge
+  logic [3:0]  open_lanes;             // and these lanes were not masked
   longint      last_read_cycle;
   longint      last_write_cycle;
-  longint      read_data_end;          // last cycle with read data on the bus
   int          write_left;
   int          write_base;
   int          write_offset;
 
-  logic [31:0] dq_drive;
-  logic        dq_enable;
-  assign dq = dq_enable ? dq_drive : 'z;
+  // DQ as the controller's pins see it
+  logic [31:0] dq_word;
+  logic [3:0]  dq_lanes;
+  real         bus_free;               // time of the last release
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign dq[8*lane +: 8] = dq_lanes[lane] ? dq_word[8*lane +: 8] : 'z;
+  end
 
   initial begin
     violations       = 0;
@@ -120,10 +132,12 @@ module sdram_model #(
     refresh_late     = 1'b0;
     last_read_cycle  = -1000;
     last_write_cycle = -1000;
-    read_data_end    = -1000;
+    beat_open        = 1'b0;
+    open_lanes       = '0;
     write_left       = 0;
-    dq_enable        = 1'b0;
-    dq_drive         = '0;
+    dq_word          = '0;
+    dq_lanes         = '0;
+    bus_free         = -1.0e9;
     for (int b = 0; b < 4; b++) begin
       bank_open[b]        = 1'b0;
       bank_auto[b]        = 1'b0;
@@ -243,11 +257,6 @@ module sdram_model #(
             violation("tRCD", $sformatf("column command %.1f ns after activate of bank %0d", now - bank_act[b], b));
           if (cycle - last_read_cycle < burst_length || cycle - last_write_cycle < burst_length)
             violation("burst interrupted", "column command inside an earlier burst");
-          // Read data of edge n is on the bus until the falling edge after
-          // n+1, and the controller drives HOST_LEAD clocks ahead of a WRITE.
-          if (is_write && cycle - HOST_LEAD < read_data_end + 2 + TURNAROUND)
-            violation("bus turnaround", $sformatf("write %0d clocks after the last read data edge, the bus needs %0d idle",
-                                               cycle - read_data_end, TURNAROUND));
           if (bank_open[b]) begin
             int base;
             base = word_index(2'(b), bank_row[b], {a[8:3], 3'b000});
@@ -271,10 +280,9 @@ module sdram_model #(
             end else begin
               last_read_cycle = cycle;
               for (int k = 0; k < burst_length; k++) begin
-                out_valid[int'((cycle + mode_latency + k) % 32)] = 1'b1;
-                out_index[int'((cycle + mode_latency + k) % 32)] = base + ((int'(a[2:0]) + k) % 8);
+                out_valid[int'((cycle + mode_latency - 1 + k) % 32)] = 1'b1;
+                out_index[int'((cycle + mode_latency - 1 + k) % 32)] = base + ((int'(a[2:0]) + k) % 8);
               end
-              read_data_end = cycle + mode_latency + burst_length - 1;
               if (a[10]) begin
                 bank_auto[b]      = 1'b1;
                 bank_precharge[b] = now + burst_length * period;
@@ -358,28 +366,105 @@ module sdram_model #(
     end else if (!cke) begin
       violation("command", "clock enable low is not modelled");
     end
+
+    // read beats launched and ended at this edge
+    // A beat launched here is the one the data sheet shows at the next
+    // edge, so its DQM was registered at the edge before this one. The
+    // low-impedance time is not in the table of assumed figures, so the
+    // bus is taken as driven from the launch edge of the first beat.
+    begin
+      int slot;
+      logic [3:0] lanes;
+      slot  = int'(cycle % 32);
+      lanes = ~dqm_history[1];
+      if (out_valid[slot]) begin
+        if (!beat_open)
+          queue_change(now + ROUND_TRIP, unknown_word(), lanes);
+        else
+          queue_change(now + T_OH + ROUND_TRIP, unknown_word(), open_lanes | lanes);
+        queue_change(now + T_AC + ROUND_TRIP, memory[out_index[slot]], lanes);
+        beat_open       = 1'b1;
+        open_lanes      = lanes;
+        out_valid[slot] = 1'b0;
+      end else if (beat_open) begin
+        queue_change(now + T_OH + ROUND_TRIP, unknown_word(), open_lanes);
+        queue_change(now + T_HZ + ROUND_TRIP, unknown_word(), 4'b0000);
+        beat_open = 1'b0;
+      end
+    end
   end
 
   // READ DATA
-  // Data of the edge is driven from the falling edge after it, because the
-  // access time is longer than half a clock at 100 MHz.
-  always @(negedge clk) begin
-    int slot;
-    if (dq_enable && host_drive === 1'b1)
-      violation("DQ contention", "controller and SDRAM drive DQ together");
-    slot = int'(cycle % 32);
-    if (out_valid[slot]) begin
-      dq_enable = 1'b1;
-      dq_drive  = memory[out_index[slot]];
-      for (int byte_lane = 0; byte_lane < 4; byte_lane++)
-        if (dqm_history[2][byte_lane])
-          dq_drive[8*byte_lane +: 8] = 'z;
-      out_valid[slot] = 1'b0;
-      if (host_drive === 1'b1)
-        violation("DQ contention", "read data while the controller drives DQ");
-    end else begin
-      dq_enable = 1'b0;
+  // Every pin change is queued with its time at the controller's pins, and
+  // one process applies them. The edges queue them in time order, because
+  // tAC, tOH and tHZ are all shorter than the clock period.
+  localparam int PENDING = 16;
+  real         change_time  [PENDING];
+  logic [31:0] change_word  [PENDING];
+  logic [3:0]  change_lanes [PENDING];
+  int          change_head = 0;
+  int          change_tail = 0;
+  real         change_last = 0.0;
+  event        change_queued;
+
+  // Random bits stand for the unknown value in a two-state simulator.
+  function automatic logic [31:0] unknown_word();
+`ifdef VERILATOR
+    return $urandom;
+`else
+    return 'x;
+`endif
+  endfunction
+
+  task automatic queue_change(input real at, input logic [31:0] word, input logic [3:0] lanes);
+    if (at < change_last)
+      violation("read timing", $sformatf("pin change for %.3f ns queued after one for %.3f ns", at, change_last));
+    if (change_tail - change_head == PENDING)
+      violation("read timing", "pin change queue full");
+    else begin
+      change_time[change_tail % PENDING]  = at;
+      change_word[change_tail % PENDING]  = word;
+      change_lanes[change_tail % PENDING] = lanes;
+      change_tail++;
+      change_last = at;
+      -> change_queued;
     end
+  endtask
+
+  initial forever begin
+    if (change_head == change_tail)
+      @(change_queued);
+    else begin
+      if (change_time[change_head % PENDING] > $realtime)
+        #(change_time[change_head % PENDING] - $realtime);
+      dq_word  = change_word[change_head % PENDING];
+      dq_lanes = change_lanes[change_head % PENDING];
+      if (dq_lanes == '0)
+        bus_free = $realtime;
+      change_head++;
+    end
+  end
+
+  // BUS CHECKS
+  // host_drive is the controller's enable register, ahead of its pad delay.
+  // An overlap of no duration, within one time step, is not contention.
+  real overlap_start = -1.0;
+
+  always @(dq_lanes or host_drive) begin
+    if (dq_lanes != '0 && host_drive === 1'b1) begin
+      if (overlap_start < 0.0)
+        overlap_start = $realtime;
+    end else if (overlap_start >= 0.0) begin
+      if ($realtime > overlap_start)
+        violation("DQ contention", $sformatf("controller and SDRAM drove DQ together for %.3f ns", $realtime - overlap_start));
+      overlap_start = -1.0;
+    end
+  end
+
+  always @(posedge host_drive) begin
+    if (host_drive === 1'b1 && dq_lanes == '0 && $realtime < bus_free + TURNAROUND * period - 0.001)
+      violation("bus turnaround", $sformatf("controller drives DQ %.3f ns after the SDRAM released it, %0d idle clocks needed",
+                                           $realtime - bus_free, TURNAROUND));
   end
 
   // TESTBENCH ACCESS
