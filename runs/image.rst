@@ -14,6 +14,89 @@ clock's period.
 Results
 -------
 
+Release 1.2, commit acdc864
+---------------------------
+
+acdc864 carries the receive lane check of ba7cc13, which had not been
+placed before, the store's read capture a cycle earlier, the framer's held
+CREDIT request and the kept registers cleared in eng_clk. ``make -k
+image-plot`` in a clean clone (02:12 to 02:55 UTC) synthesized 68,716
+TRELLIS_COMB cells (82.2%), 29,196 flip-flops and 158 block RAMs, and every
+seed met every clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - eng_clk (50)
+     - mem_clk (100)
+     - rx_sclk (150)
+     - tx_sclk (150)
+     - usb_clk (60)
+     - run time
+   * - 1 (committed)
+     - 52.84
+     - 126.66
+     - 182.98
+     - 242.13
+     - 84.06
+     - 2,114 s
+   * - 2
+     - 55.66
+     - 108.80
+     - 188.54
+     - 220.41
+     - 83.65
+     - 2,203 s
+   * - 3
+     - 54.99
+     - 125.11
+     - 183.65
+     - 221.88
+     - 86.75
+     - 2,365 s
+   * - 4
+     - 53.11
+     - 117.16
+     - 185.29
+     - 224.62
+     - 86.80
+     - 2,210 s
+
+::
+
+    seed 1 (committed): run time 2114 s, hold violation lines 0
+      eng_clk                                     52.84 MHz  target   50.00  met
+      crossing usb_clk$TRELLIS_IO_IN -> eng_clk: 12.37 ns, bound 16.67 ns
+    timing-allow-fail: off
+    committed seed 1: met; other seeds met: [2, 3, 4]
+    image: 1 passed, 0 failed
+
+No seed has a hold line, and every crossing is inside its bound (the
+largest, usb_clk to eng_clk, 12.37 ns against 16.67 ns on seed 1).
+``ecppack --compress`` packed seed 1's configuration into 1,697,391 bytes.
+The placement picture of seed 1 is ``image-placement-acdc864-seed1.png``.
+The seeds took 35 to 39 minutes, against 55 to 65 at a7f6af8, with unit
+regressions running beside them.
+
+The worst paths:
+
+- eng_clk, 18.92 ns on seed 1 from the receive FIFO's block RAM output
+  (``link.core.rx_ram``) into the credit limit's carry chain in link control;
+  on seeds 2 and 4 the reply merge again, from slice 0's S2 horizon compare
+  into slice 2's reply FIFO; on seed 3 slice 0's walker, from ``entry_last``
+  into ``s6_walk``. Routing is 66 to 81% of each.
+- rx_sclk, 5.3 to 5.5 ns: the lane check's window compare (``word_match``)
+  from the input DDR registers on seeds 2 to 4, and the word register into
+  ``commit_next`` on seed 1. Each seed's rx_sclk is 15 to 35 MHz lower
+  than at a7f6af8 (198 to 224 MHz), with the lane check's compares in the
+  receive band.
+- mem_clk, 7.9 to 9.2 ns from the request pointer through the start
+  decision into the RAS# I/O register; the lowest, 108.80 MHz on seed 2.
+- tx_sclk, from ``credit_sent`` into the lane nibbles on seeds 1, 3 and 4.
+- usb_clk, from the bridge's write state into the WR# I/O register, 11.5 to
+  12.0 ns, of which 10.3 to 10.7 ns is routing to B20.
+
 Release 1.1, commit a7f6af8
 ---------------------------
 

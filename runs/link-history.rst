@@ -5,6 +5,45 @@ These are the faults found in the link and the changes that followed, with
 the figures before and after each. The present design and its checks are in
 the specification's link and link layer sections.
 
+Periodic CREDIT inside a message
+--------------------------------
+
+The framer raised its periodic CREDIT request (``since_full``) for one word
+when the 6-bit word count reached 62, and the count wrapped. ``credit_due``
+is taken only between messages, so when that word fell inside a message the
+request was lost and the count started another 64 words. With 300 RELEASEs
+of one trigger leaving at the store's pace and nothing from the partner, so
+that ack and limit stayed still, the longest run on the transmit pins
+without a CREDIT or LINKUP was 191 words.
+
+Fix (acdc864): the request is held until a CREDIT is sent, and the count
+saturates. The partner and the link bench now measure every such run
+(db37ce0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - framer of 7c5f13f
+     - framer of acdc864
+   * - ``top_credit_spacing`` (300 POSTs on one key, fan-out and chain 1,028,
+       then the INC)
+     - fails, longest run 191 words, 10 runs over 67
+     - passes, longest 65
+   * - top-level quick cases
+     - 11 more cases fail the spacing check
+     - longest run 63 to 66 words in every case
+   * - ``make link-test``
+     - 29 passed, 2 failed (2,000 back-to-back POSTs: 191 words; whole test
+       319 and 127)
+     - 31 passed, 0 failed (66, and 66 and 65)
+
+The top-level figures for the framer of acdc864 were taken with a local
+copy of the SDRAM model whose read data came a cycle earlier, before the
+model of db37ce0 existed. link-ooc of acdc864 met every clock on four seeds:
+tx_sclk 232.4 to 236.5 MHz and rx_sclk 202.5 to 216.3 MHz (200), eng_clk
+77.5 to 86.1 MHz (67).
+
 Cut word after a tx reset
 -------------------------
 

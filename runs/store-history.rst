@@ -5,6 +5,51 @@ These are the measurements behind the present descriptor store and the
 figures of its earlier revisions. The design is in the specification's
 descriptor store section.
 
+Read capture at CAS latency 3
+-----------------------------
+
+With CL 3, beat ``k`` of a READ registered at edge T0 is driven from tAC
+after edge T0 + 2 + ``k``, so beat 0 must be taken four mem_clk edges after
+the READ leaves its I/O register. The capture took it five edges after
+(``CAPTURE = T_RCD + CAS_LATENCY + 3``), so on a real part every release read
+from SDRAM would carry beats 1 to 7 in places 0 to 6. Releases served from the
+write queue were right. Every test passed because the SDRAM model drove beat
+``k`` from the falling edge after edge T0 + 3 + ``k``, a cycle later than the
+part, and the access table in the store section said 9 to 16, in agreement
+with the RTL but not with the pin budget.
+
+Fix (acdc864): the capture is a cycle earlier, and the write-queue reads that
+stand in for a READ move to stages 6 and 10 to stay aligned with it. The
+model (db37ce0) now drives each beat from tAC after its launch edge until
+tOH after the next, unknown in between, a round trip later at the
+controller's pins, and the bench runs at both ends of the pin budget's round
+trip. ``python3 tb/dstore/run_tests.py --seeds 1 2 3`` with the new bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - store RTL
+     - result
+   * - 7c5f13f (capture five edges after the READ)
+     - 52 passed, 115 failed: 18 of 23 phases fail on each seed at each round
+       trip, two of the four Icarus runs, and the model check of the clean
+       store; every read from SDRAM a word late (``8 of 8 words differ ...
+       each word read is the next one posted``)
+   * - acdc864
+     - 167 passed, 0 failed, with the planted copy ``read capture a cycle
+       late`` caught at 3.6 and 6.4 ns
+
+The new phase (64 posts, each released after both copies are in SDRAM)
+shifted the bench's random stream, and one planted fault, ``one completed
+read's handle held at a time``, was then no longer caught, because the check
+that had caught it depended on a phase reaching 47 of a limit of 50
+lookups. Two checks of the specification's rules were added (``rd_valid``
+stays high while fewer than four completed reads' handles wait, no returned
+handle enters the free list while a read is open), and the fault is caught
+by them. The section names that the model cites for the read timing of the
+IS42S32160F data sheet were not checked against that document, which was
+not at hand.
+
 Second descriptor copy
 ----------------------
 

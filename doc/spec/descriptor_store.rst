@@ -461,8 +461,9 @@ done.
 Service time
 ------------
 
-Measured in the unit testbench (``make dstore-test``, seeds 1 to 3, release
-records always offered, ``rd_ready`` always high):
+Measured in the unit testbench (``make dstore-test`` of db37ce0, seeds 1 to
+3 at both round trips, release records always offered, ``rd_ready`` always
+high):
 
 .. list-table::
    :header-rows: 1
@@ -470,32 +471,34 @@ records always offered, ``rd_ready`` always high):
    * - pattern
      - figure
    * - four banks in turn (32 reads)
-     - 79.6 to 80.3 ns, reads 8 cycles apart with the next ACTIVE inside the
+     - 79.9 to 80.3 ns, reads 8 cycles apart with the next ACTIVE inside the
        burst
    * - handles of one bank, 11 reads
      - 80.3 ns, banks 2 and 0 in turn
    * - handles of one bank, 40 reads
-     - 79.8 ns, banks 2 and 0 in turn
+     - 80.3 ns, banks 2 and 0 in turn
    * - random banks (256 reads as posted)
-     - 81.3 to 82.0 ns
+     - 81.4 to 82.0 ns
    * - posts and releases mixed, both always offered
-     - 143.4 to 145.7 ns per post or release, a post being two writes
+     - 151.8 to 154.7 ns per post or release, a post being two writes
    * - a read served from the write queue between reads of banks 1 to 3
-     - 79.9 to 80.3 ns
+     - 79.9 ns
    * - 200 reads in turn with refreshes falling inside
      - widest gap between returns 261.0 ns
    * - 150 reads of bank 1 handles with refreshes falling inside
-     - 81.1 to 82.2 ns per read
+     - 81.2 to 82.3 ns per read
    * - idle store, ``rel`` to ``rd_valid``
-     - 240.9 ns
+     - 220.8 ns
    * - a release behind 64 back-to-back posts
-     - 240.9 to 281.0 ns
+     - 220.8 to 261.0 ns
    * - longest wait of a read in the controller
      - 7 cycles
 
 Reads of one bank are as fast as spread reads, at the burst rate. At the
 stated rates (2 M POSTs and 2 M releases per second, 250 ns per post or
-release) the mixed figure leaves about 42% of the SDRAM free. The figures of
+release) the mixed figure leaves about 38% of the SDRAM free. The mixed
+figure depends on the share of posts in the bench's random traffic. The
+figures of
 the store before the second copy are in runs/store-history.rst.
 
 Resets

@@ -90,8 +90,12 @@ it (router and arbiter section, Arbiter), and before that change the same
 trace gave 240 ns in the engine and 320 ns in the store, because the read
 then waited 80 ns for the same write.
 
-The store's 240 ns is its hardware minimum with the clocks in the phase the
-PLL gives them (every other mem_clk edge on an eng_clk edge):
+The store's hardware minimum is 230 ns with the clocks in the phase the PLL
+gives them (every other mem_clk edge on an eng_clk edge). The trace above
+and the other measured figures of this section were taken with the read
+capture a cycle later than the store's pin budget puts it (RTL before
+acdc864), so their store part is 10 ns above what the store now takes, and
+the budget keeps them:
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +113,7 @@ PLL gives them (every other mem_clk edge on an eng_clk edge):
      - 30 ns
      - tRCD, 3 cycles
    * - READ to the first word in the input register
-     - 50 ns
+     - 40 ns
      - CAS latency 3 and the pin round trip of the pin timing budget
    * - the other seven words
      - 70 ns
