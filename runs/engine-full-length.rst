@@ -1,6 +1,75 @@
 Engine full-length runs
 =======================
 
+Release 1.2 (commit db37ce0)
+----------------------------
+
+``make -k -j5`` of the full-size targets in a clean clone of db37ce0, whose
+engine differs from release 1.1 in the chain filter's counter folds
+(1ecbfd7). Every release and reply equals the model in all four variants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - chains, 256
+     - pool full, 1,024
+     - hashed, 256
+     - hashed with CANCELs
+   * - model compare (releases, replies)
+     - 1,936,823 and 2,001,280 equal
+     - 1,748,643 and 2,005,120 equal
+     - 1,998,055 and 2,007,014 equal
+     - 1,997,293 and 2,008,076 equal
+   * - INC rate, of it to the hot counter
+     - 50.0 M/s, 25.0 M/s
+     - 50.0 M/s, 25.0 M/s
+     - 50.0 M/s, 25.0 M/s
+     - 50.0 M/s, 25.0 M/s
+   * - POST rate
+     - 2.00 M/s
+     - 2.00 M/s
+     - 2.01 M/s
+     - 2.01 M/s
+   * - release rate
+     - 1.94 M/s (1,936,749 per second)
+     - 1.75 M/s (1,748,375 per second)
+     - 2.00 M/s (1,997,636 per second)
+     - 2.00 M/s (1,996,872 per second)
+   * - rejected, chain full (status 2)
+     - 62,679
+     - 250,700
+     - 0
+     - 0
+   * - rejected, walk limit (status 5)
+     - 16
+     - 215
+     - 1,444
+     - 758
+   * - commands pending at the end
+     - 1,762
+     - 5,562
+     - 7,515
+     - 6,660
+   * - trace records, lane 1, lost
+     - 77,705, 0
+     - 305,558, 0
+     - 2,209,098, 0
+     - 1,840,117, 0
+   * - INC taken to release record, max
+     - 42 cycles
+     - 51 cycles
+     - 42 cycles
+     - 40 cycles
+   * - wall time
+     - 538 s
+     - 537 s
+     - 560 s
+     - 618 s
+
+The CANCEL variant placed 1,104 CANCELs at the stated cancel rate, none of
+which held S6 (0 hold steps).
+
 Walk debt (commit 134e57c)
 --------------------------
 
