@@ -281,3 +281,9 @@ configurations beside other runs, the longest ``message_cancel_recovery``
 (11,533,182 states, 92.6 s). ``make model-selftest`` in the same clone
 rejected all 25 copies, ``no_send_check`` and ``train_unanswered`` among
 them. The models did not change after 98229eb.
+
+For release 1.2, in a clean clone of 3252699 (03:40 to 04:24 UTC, beside a
+CI run for its first 16 minutes), ``MODEL_THREADS=4 make model`` passed all
+27 configurations, the longest ``message_cancel_recovery`` (2,695,257
+states, 100.5 s) and the largest ``message_faults_10`` (11,533,182 states,
+90.4 s), and ``make model-selftest`` rejected all 25 copies.

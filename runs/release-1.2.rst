@@ -13,12 +13,13 @@ with ``build/`` empty on the 15-core machine:
 - ``make -k -j5`` of every other ``make full`` target in a clone of
   db37ce0, 03:06 to 03:37 UTC, which ended with status 0;
 - ``bash .ci/run`` with an empty HOME in a clone of db37ce0, 03:07 to
-  03:26 UTC, beside the full-size runs.
+  03:26 UTC, beside the full-size runs, and again in a clone of 3252699
+  (records only after db37ce0), 03:40 to 03:56 UTC;
+- ``MODEL_THREADS=4 make model`` and ``make model-selftest`` in a clone of
+  3252699, 03:40 to 04:24 UTC.
 
-db37ce0 changes no RTL after acdc864. The Murphi models and the reference
-model have not changed since 98229eb, whose ``make model`` and ``make
-model-selftest`` in a clean clone are recorded in runs/model-history.rst
-and were not run again.
+db37ce0 changes no RTL after acdc864, and 3252699 only records after
+db37ce0.
 
 Sign-off items
 --------------
@@ -118,16 +119,21 @@ Sign-off items
        and tx_sclk 232.4 to 236.5 MHz (200), eng_clk 77.5 to 86.1 MHz (67)
      - ``slice-ooc``, ``engine-ooc-router``, ``dstore-ooc``, ``usb-ooc``,
        ``regs-ooc``, ``trace-ooc``, ``link-ooc``
+   * - Murphi
+     - 27 configurations, no error found, the longest
+       ``message_cancel_recovery`` in 100.5 s; ``make model-selftest``: 25
+       copies, every one rejected
+     - ``MODEL_THREADS=4 make model``, ``make model-selftest``
+       (runs/model-history.rst)
    * - CI
      - db37ce0: 3,652 passed, 2 failed (the two listed misses), CI passes,
-       1,134 s beside the full-size runs, nine planted faults caught
+       1,134 s beside the full-size runs, nine planted faults caught;
+       3252699: the same tally in 933 s
      - ``bash .ci/run``, empty HOME
 
 What was not run or not met
 ---------------------------
 
-- ``make model`` and ``make model-selftest`` were not run for this release;
-  the models they check have not changed since their run at 98229eb.
 - ``make link-test-icarus`` (the link's four-state unit test) is not part
   of ``make full`` and was not run on acdc864.
 - The worst-burst figures are those of one traffic background per case; the
