@@ -26,6 +26,7 @@ module toe_resets #(
   output logic       tx_rst_n,            // asynchronous, synchronized in the link
   output logic       rx_rst_request,      // asynchronous, active high
   output logic       usb_rst_n,
+  output logic       kept_rst_n,          // eng_clk, synchronous clear of what the eng reset keeps
   output logic       lock_ok,
   output logic       handshake_timeout    // sticky until configuration
 );
@@ -66,7 +67,11 @@ module toe_resets #(
   // been steady for the filter time, so even a short glitch runs a full reset.
   logic [1:0]                  lock_sync = '0;
   logic [LOCK_FILTER_BITS-1:0] lock_count = '0;
+  // lock_held clears the eng and mem synchronizers at once and is also
+  // sampled by two-flop synchronizers in eng_clk and usb_clk.
+  /* verilator lint_off SYNCASYNCNET */
   logic                        lock_held = 1'b0;
+  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge ref_clk or negedge pll_lock) begin
     if (!pll_lock) begin
@@ -204,49 +209,53 @@ module toe_resets #(
   assign mem_stop_request  = handshake[MEM];
 
   // RESET OUTPUTS
-  // Each domain reset is asserted asynchronously by the sequencer's flop and
-  // released through two flops of its own clock.
+  // A requested reset is asserted and released through two flops of the
+  // domain's own clock, so every register that keeps its value across the
+  // reset can block its load with the reset net from the first edge after
+  // the assertion. Only a cause that leaves the clock unusable asserts a
+  // reset at once: loss of PLL lock for eng and mem, a stopped usb_clk for
+  // usb.
   logic       ref_hold_n;
-  logic       eng_hold_n;
-  logic       mem_hold_n;
-  logic       usb_hold_n;
+  logic       usb_running;
   logic [1:0] ref_sync = '0;
   logic [1:0] eng_sync = '0;
   logic [1:0] mem_sync = '0;
   logic [1:0] usb_sync = '0;
+  logic [1:0] kept_sync = '0;
 
-  assign ref_hold_n = hold_n[REF];
-  assign eng_hold_n = hold_n[ENG] && lock_ok;
-  assign mem_hold_n = hold_n[MEM] && lock_ok;
-  assign usb_hold_n = hold_n[USB];
+  assign ref_hold_n  = hold_n[REF];
+  assign usb_running = !usb_stopped;
 
-  always_ff @(posedge ref_clk or negedge ref_hold_n) begin
-    if (!ref_hold_n)
-      ref_sync <= '0;
-    else
-      ref_sync <= {ref_sync[0], 1'b1};
-  end
+  always_ff @(posedge ref_clk)
+    ref_sync <= {ref_sync[0], ref_hold_n};
 
-  always_ff @(posedge eng_clk or negedge eng_hold_n) begin
-    if (!eng_hold_n)
+  always_ff @(posedge eng_clk or negedge lock_ok) begin
+    if (!lock_ok)
       eng_sync <= '0;
     else
-      eng_sync <= {eng_sync[0], 1'b1};
+      eng_sync <= {eng_sync[0], hold_n[ENG]};
   end
 
-  always_ff @(posedge mem_clk or negedge mem_hold_n) begin
-    if (!mem_hold_n)
+  always_ff @(posedge mem_clk or negedge lock_ok) begin
+    if (!lock_ok)
       mem_sync <= '0;
     else
-      mem_sync <= {mem_sync[0], 1'b1};
+      mem_sync <= {mem_sync[0], hold_n[MEM]};
   end
 
-  always_ff @(posedge usb_clk or negedge usb_hold_n) begin
-    if (!usb_hold_n)
+  always_ff @(posedge usb_clk or negedge usb_running) begin
+    if (!usb_running)
       usb_sync <= '0;
     else
-      usb_sync <= {usb_sync[0], 1'b1};
+      usb_sync <= {usb_sync[0], hold_n[USB]};
   end
+
+  // KEPT REGISTER RESET
+  // The ref reset and a loss of lock reach the kept registers through two
+  // plain flops and clear them synchronously, because they are sampled on
+  // eng_clk while the engine runs.
+  always_ff @(posedge eng_clk)
+    kept_sync <= {kept_sync[0], ref_sync[1] && lock_ok};
 
   /* verilator lint_on PROCASSINIT */
 
@@ -254,7 +263,12 @@ module toe_resets #(
   assign eng_rst_n      = eng_sync[1];
   assign mem_rst_n      = mem_sync[1];
   assign usb_rst_n      = usb_sync[1];
-  assign tx_rst_n       = hold_n[TX] && lock_ok;
-  assign rx_rst_request = !hold_n[RX];
+  assign kept_rst_n     = kept_sync[1];
+  // A ref reset restarts the link's gearing, which stops rx_sclk and tx_sclk
+  // and asserts their resets at once. The ref reset therefore also requests
+  // the rx and tx resets, which their two-flop paths assert within 14 ns,
+  // well before ref_rst_n falls two ref_clk edges later.
+  assign tx_rst_n       = hold_n[TX] && hold_n[REF] && lock_ok;
+  assign rx_rst_request = !hold_n[RX] || !hold_n[REF];
 
 endmodule

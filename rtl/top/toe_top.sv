@@ -75,6 +75,7 @@ module toe_top import toe_pkg::*; #(
   logic tx_rst_n;
   logic rx_rst_request;
   logic usb_rst_n;
+  logic kept_rst_n;
   logic lock_ok;
   logic handshake_timeout;
   logic flush_request;
@@ -108,6 +109,7 @@ module toe_top import toe_pkg::*; #(
     .tx_rst_n(tx_rst_n),
     .rx_rst_request(rx_rst_request),
     .usb_rst_n(usb_rst_n),
+    .kept_rst_n(kept_rst_n),
     .lock_ok(lock_ok),
     .handshake_timeout(handshake_timeout)
   );
@@ -308,6 +310,7 @@ module toe_top import toe_pkg::*; #(
   logic        bus_write;
   logic [15:0] bus_addr;
   logic [31:0] bus_wdata;
+  logic        bus_kept_write;
   logic        bus_done;
   logic [31:0] bus_rdata;
   logic [2:0]  bus_status;
@@ -325,13 +328,16 @@ module toe_top import toe_pkg::*; #(
     .usb_wr_n(usb_wr_n),
     .usb_oe_n(usb_oe_n),
     .domain_in_reset(domain_in_reset),
+    .lock_ok(lock_ok),
     .reset_request(reset_request),
     .eng_clk(eng_clk),
     .eng_rst_n(eng_rst_n),
+    .kept_rst_n(kept_rst_n),
     .bus_valid(bus_valid),
     .bus_write(bus_write),
     .bus_addr(bus_addr),
     .bus_wdata(bus_wdata),
+    .bus_kept_write(bus_kept_write),
     .bus_done(bus_done),
     .bus_rdata(bus_rdata),
     .bus_status(bus_status)
@@ -357,11 +363,12 @@ module toe_top import toe_pkg::*; #(
   toe_regs regs (
     .eng_clk(eng_clk),
     .eng_rst_n(eng_rst_n),
-    .ref_rst_n(ref_rst_n),
+    .kept_rst_n(kept_rst_n),
     .bus_valid(bus_valid),
     .bus_write(bus_write),
     .bus_addr(bus_addr),
     .bus_wdata(bus_wdata),
+    .bus_kept_write(bus_kept_write),
     .bus_done(bus_done),
     .bus_rdata(bus_rdata),
     .bus_status(bus_status),

@@ -419,7 +419,7 @@ module toe_dstore_sdram #(
   end
 
   always_ff @(posedge mem_clk) begin
-    if (state == WAIT && wait_loaded && wait_count == '0 && !stop_sync)
+    if (mem_rst_n && state == WAIT && wait_loaded && wait_count == '0 && !stop_sync)
       power_up_done <= 1'b1;
   end
 
@@ -581,7 +581,7 @@ module toe_dstore_sdram #(
   assign buffer_word = data_buffer[32*buffer_beat +: 32];
 
   always_ff @(posedge mem_clk) begin
-    dq_out_q <= buffer_word;
+    dq_out_q <= mem_rst_n ? buffer_word : '0;
     dq_in_q  <= sdram_dq_in;
   end
 
@@ -610,29 +610,33 @@ module toe_dstore_sdram #(
       capture <= capture_next[255:32];
   end
 
-  assign return_write = (kind_line[LAST] == KIND_READ) || (kind_line[LAST] == KIND_RAW);
+  assign return_write = mem_rst_n && (kind_line[LAST] == KIND_READ || kind_line[LAST] == KIND_RAW);
   assign return_data  = capture_next;
 
+  // The pointers keep their values across the mem reset. The reset is
+  // asserted on a mem_clk edge, so they load only while mem_rst_n is high.
   always_ff @(posedge mem_clk) begin
-    if (return_write) begin
-      return_gray_q  <= (5'(request_retire + 1'b1) >> 1) ^ 5'(request_retire + 1'b1);
-      request_retire <= request_retire + 1'b1;
-    end
-    if (kind_line[RETIRE] == KIND_WRITE && last_line[RETIRE]) begin
-      write_retire  <= write_retire + 1'b1;
-      retire_gray_q <= ((WQ_BITS+1)'(write_retire + 1'b1) >> 1) ^ (WQ_BITS+1)'(write_retire + 1'b1);
-    end
-    if (resync) begin
-      request_issue      <= request_retire;
-      request_issue_gray <= (request_retire >> 1) ^ request_retire;
-      write_issue        <= write_retire;
-    end else begin
-      if (start_kind == KIND_READ || start_kind == KIND_RAW) begin
-        request_issue      <= request_issue + 1'b1;
-        request_issue_gray <= (5'(request_issue + 1'b1) >> 1) ^ 5'(request_issue + 1'b1);
+    if (mem_rst_n) begin
+      if (return_write) begin
+        return_gray_q  <= (5'(request_retire + 1'b1) >> 1) ^ 5'(request_retire + 1'b1);
+        request_retire <= request_retire + 1'b1;
       end
-      if (start_kind == KIND_WRITE && write_copy)
-        write_issue <= write_issue + 1'b1;
+      if (kind_line[RETIRE] == KIND_WRITE && last_line[RETIRE]) begin
+        write_retire  <= write_retire + 1'b1;
+        retire_gray_q <= ((WQ_BITS+1)'(write_retire + 1'b1) >> 1) ^ (WQ_BITS+1)'(write_retire + 1'b1);
+      end
+      if (resync) begin
+        request_issue      <= request_retire;
+        request_issue_gray <= (request_retire >> 1) ^ request_retire;
+        write_issue        <= write_retire;
+      end else begin
+        if (start_kind == KIND_READ || start_kind == KIND_RAW) begin
+          request_issue      <= request_issue + 1'b1;
+          request_issue_gray <= (5'(request_issue + 1'b1) >> 1) ^ 5'(request_issue + 1'b1);
+        end
+        if (start_kind == KIND_WRITE && write_copy)
+          write_issue <= write_issue + 1'b1;
+      end
     end
   end
 

@@ -74,8 +74,13 @@ module toe_link_core
   // DOMAIN RESETS
   logic rx_rst_n, tx_logic_rst_n;
 
-  toe_link_reset_sync rx_reset (.clk(rx_sclk), .arst_n(!rx_hold && !rx_rst_request), .rst_n(rx_rst_n));
-  toe_link_reset_sync tx_reset (.clk(tx_sclk), .arst_n(tx_rst_n && tx_gear_ready), .rst_n(tx_logic_rst_n));
+  // A requested reset reaches the rx and tx logic through two flops of its
+  // own clock, long before the monitor or the gearing start-up stops that
+  // clock, so the registers kept across it can block their loads with the
+  // reset net. The gearing start-up asserts at once only while the clock is
+  // stopped or lost.
+  toe_link_reset_sync rx_reset (.clk(rx_sclk), .arst_n(!rx_hold), .request_n(!rx_rst_request), .rst_n(rx_rst_n));
+  toe_link_reset_sync tx_reset (.clk(tx_sclk), .arst_n(tx_gear_ready), .request_n(tx_rst_n), .rst_n(tx_logic_rst_n));
 
   // RECEIVE, rx_sclk
   logic        retrain, trained, aligned, accept, accept_synced, accepting;

@@ -72,6 +72,9 @@ module toe_link_ctrl
   // SESSION
   // No reset clears the session number. It advances in the first cycle after
   // every eng reset, so each engine restart is a new session for the partner.
+  // Like every register kept across the eng reset, it loads only while
+  // rst_n is high, because the reset is asserted on an eng_clk edge and the
+  // state it clears may still be moving on the next.
   // Configuration restarts it from the same value, which a partner that kept
   // its state may still hold as its peer. If the first LINKUP received in an
   // engine session echoes our session, we move to the next one before we echo
@@ -86,8 +89,10 @@ module toe_link_ctrl
     else        started <= {started[0], 1'b1};
 
   always_ff @(posedge clk)
-    if (started == 2'b01) session <= session + 8'd1;
-    else if (choose_session && peer_echo_valid && peer_echo == session) session <= session + 8'd1;
+    if (rst_n) begin
+      if (started == 2'b01) session <= session + 8'd1;
+      else if (choose_session && peer_echo_valid && peer_echo == session) session <= session + 8'd1;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)              session_chosen <= 1'b0;
@@ -153,7 +158,7 @@ module toe_link_ctrl
   initial try_number = '0;
 
   always_ff @(posedge clk)
-    if (goes_down) try_number <= try_number + 1'b1;
+    if (goes_down && rst_n) try_number <= try_number + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

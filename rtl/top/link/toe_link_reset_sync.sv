@@ -1,7 +1,8 @@
-// Reset synchronizer, asserted asynchronously and released on the second edge.
+// Reset synchronizer: a request is asserted and released on the second edge, a stopped clock asserts at once.
 module toe_link_reset_sync (
   input  logic clk,
-  input  logic arst_n,
+  input  logic arst_n,                   // only while clk is stopped or about to stop
+  input  logic request_n,                // asynchronous level
   output logic rst_n
 );
 
@@ -9,6 +10,6 @@ module toe_link_reset_sync (
 
   always_ff @(posedge clk or negedge arst_n)
     if (!arst_n) {rst_n, stage} <= 2'b00;
-    else         {rst_n, stage} <= {stage, 1'b1};
+    else         {rst_n, stage} <= {stage, request_n};
 
 endmodule

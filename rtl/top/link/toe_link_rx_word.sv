@@ -358,7 +358,7 @@ module toe_link_rx_word
       ram_write   <= write_word && !drop_partial;
       commit_next <= write_word && last_word && confirm && !drop_partial;
 
-      if (word_valid) begin
+      if (word_valid && rst_n) begin
         held_address <= write_address + 1'b1;
         held_length  <= header ? 3'd1 : 3'd4;
       end

@@ -150,13 +150,23 @@ module toe_link_tx_word
   // lands between the two halves of a word would otherwise complete its frame
   // pattern with a second half of zeros, and the partner would take a cut
   // message as whole.
+  //
+  // The output cells take the reset pattern straight from rst_n, because the
+  // reset is asserted on a tx_sclk edge and the cleared nibbles may still be
+  // moving at the next.
+  localparam logic [35:0] RESET_NIBBLES = {4'b1111, 32'd0};
+
+  logic [35:0] nibbles_q;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) nibbles <= {4'b1111, 32'd0};
+    if (!rst_n) nibbles_q <= RESET_NIBBLES;
     else begin
       for (int lane = 0; lane < DATA_LANES; lane++)
         for (int j = 0; j < 4; j++)
-          nibbles[4*lane + j] <= phase ? word[8*(4 + j) + lane] : word[8*j + lane];
-      nibbles[4*FRAME_LANE +: 4] <= phase ? 4'b0000 : 4'b1111;
+          nibbles_q[4*lane + j] <= phase ? word[8*(4 + j) + lane] : word[8*j + lane];
+      nibbles_q[4*FRAME_LANE +: 4] <= phase ? 4'b0000 : 4'b1111;
     end
+
+  assign nibbles = rst_n ? nibbles_q : RESET_NIBBLES;
 
 endmodule

@@ -2,13 +2,14 @@
 module toe_regs import toe_pkg::*; (
   input  logic                  eng_clk,
   input  logic                  eng_rst_n,
-  input  logic                  ref_rst_n,          // asynchronous, synchronized for the kept registers
+  input  logic                  kept_rst_n,         // synchronous, ref reset or loss of lock
 
   // REGISTER BUS
   input  logic                  bus_valid,
   input  logic                  bus_write,
   input  logic [15:0]           bus_addr,
   input  logic [31:0]           bus_wdata,
+  output logic                  bus_kept_write,     // the access writes a kept register
   output logic                  bus_done,
   output logic [31:0]           bus_rdata,
   output logic [2:0]            bus_status,
@@ -69,21 +70,6 @@ module toe_regs import toe_pkg::*; (
 
   localparam int COUNTS = 16;
   localparam int BINS   = 32;
-
-  // KEPT REGISTER RESET
-  // The ref reset is synchronized both ways and clears the kept registers
-  // synchronously, because every slice samples them on eng_clk while the
-  // engine runs. The synchronizer starts from its configuration value, so
-  // the first eng_clk edges after power-up load the defaults.
-  /* verilator lint_off PROCASSINIT */
-  logic [1:0] kept_sync = '0;
-  /* verilator lint_on PROCASSINIT */
-  logic       kept_rst_n;
-
-  always_ff @(posedge eng_clk)
-    kept_sync <= {kept_sync[0], ref_rst_n};
-
-  assign kept_rst_n = kept_sync[1];
 
   // SEQUENCER LEVELS INTO ENG_CLK
   logic [1:0] level_meta;
@@ -158,14 +144,20 @@ module toe_regs import toe_pkg::*; (
   assign access_refused = write_access && access_busy && (bus_wdata == 32'd1 || bus_wdata == 32'd2);
 
   // KEPT REGISTERS
+  // A write is taken only while eng_rst_n is high, on the same edge and terms
+  // as the bridge's record of it, so the bridge reports status 0 exactly when
+  // the value changed. The eng reset is asserted on an eng_clk edge, so the
+  // load is blocked before anything that the reset clears can move.
   logic [SEQ_BITS-1:0] sequence_start;
+
+  assign bus_kept_write = bus_write && aligned && (word == 8'd10 || word == 8'd11);
 
   always_ff @(posedge eng_clk) begin
     if (!kept_rst_n) begin
       cfg_fanout_limit <= FANOUT_LIMIT_DEFAULT;
       cfg_chain_limit  <= CHAIN_LIMIT_DEFAULT;
       sequence_start   <= '0;
-    end else begin
+    end else if (eng_rst_n) begin
       if (write_limits) begin
         cfg_fanout_limit <= bus_wdata[LIMIT_BITS-1:0];
         cfg_chain_limit  <= bus_wdata[16 +: LIMIT_BITS];

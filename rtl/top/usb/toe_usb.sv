@@ -12,15 +12,18 @@ module toe_usb (
 
   // RESETS
   input  logic [5:0]  domain_in_reset,     // ref, eng, mem, tx, rx, usb; asynchronous
+  input  logic        lock_ok,             // asynchronous
   output logic [5:0]  reset_request,       // usb_clk levels
 
   // REGISTER BUS
   input  logic        eng_clk,
   input  logic        eng_rst_n,
+  input  logic        kept_rst_n,
   output logic        bus_valid,
   output logic        bus_write,
   output logic [15:0] bus_addr,
   output logic [31:0] bus_wdata,
+  input  logic        bus_kept_write,
   input  logic        bus_done,
   input  logic [31:0] bus_rdata,
   input  logic [2:0]  bus_status
@@ -40,8 +43,8 @@ module toe_usb (
   // PIN HOLD
   // The pin registers take the usb reset as data at a usb_clk edge, because
   // an asynchronous preset would move RD#, WR# or OE# inside the chip's setup
-  // window. The reset is released on a usb_clk edge, and its assertion can
-  // only meet the register's own setup window, which is far shorter.
+  // window. The reset is asserted and released on usb_clk edges, so the
+  // registers see it before anything that it clears can move.
   logic pin_hold;
 
   assign pin_hold = usb_reset;
@@ -55,7 +58,7 @@ module toe_usb (
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : data_pin
     logic out_q, release_q;
 
-    OFS1P3DX out_register     (.CD(1'b0), .D(data_d[bit_index]), .SP(1'b1), .SCLK(usb_clk), .Q(out_q));
+    OFS1P3DX out_register     (.CD(1'b0), .D(data_d[bit_index] && !pin_hold), .SP(1'b1), .SCLK(usb_clk), .Q(out_q));
     OFS1P3BX release_register (.PD(1'b0), .D(release_d || pin_hold), .SP(1'b1), .SCLK(usb_clk), .Q(release_q));
     BB pad (.I(out_q), .T(release_q), .O(data_in[bit_index]), .B(usb_data[bit_index]));
   end
@@ -91,9 +94,9 @@ module toe_usb (
     .usb_clk(usb_clk), .usb_rst_n(usb_rst_n),
     .rxf_n_q(rxf_n_q), .txe_n_q(txe_n_q), .data_q(data_q),
     .rd_n_d(rd_n_d), .wr_n_d(wr_n_d), .oe_n_d(oe_n_d), .release_d(release_d), .data_d(data_d),
-    .domain_in_reset(domain_in_reset), .reset_request(reset_request),
-    .eng_clk(eng_clk), .eng_rst_n(eng_rst_n),
+    .domain_in_reset(domain_in_reset), .lock_ok(lock_ok), .reset_request(reset_request),
+    .eng_clk(eng_clk), .eng_rst_n(eng_rst_n), .kept_rst_n(kept_rst_n),
     .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
-    .bus_done(bus_done), .bus_rdata(bus_rdata), .bus_status(bus_status));
+    .bus_kept_write(bus_kept_write), .bus_done(bus_done), .bus_rdata(bus_rdata), .bus_status(bus_status));
 
 endmodule

@@ -3,7 +3,7 @@ module toe_usb_cross (
   // USB SIDE
   input  logic        usb_clk,
   input  logic        usb_rst_n,
-  input  logic        eng_in_reset,        // usb_clk level
+  input  logic        eng_stopped,         // usb_clk level, PLL lock lost
   output logic        ready,               // a new access can start
   input  logic        start,               // only while ready
   input  logic        write,
@@ -17,10 +17,12 @@ module toe_usb_cross (
   // ENG SIDE
   input  logic        eng_clk,
   input  logic        eng_rst_n,
+  input  logic        kept_rst_n,          // synchronous
   output logic        bus_valid,
   output logic        bus_write,
   output logic [15:0] bus_addr,
   output logic [31:0] bus_wdata,
+  input  logic        bus_kept_write,
   input  logic        bus_done,
   input  logic [31:0] bus_rdata,
   input  logic [2:0]  bus_status
@@ -40,6 +42,7 @@ module toe_usb_cross (
   logic       request_synced;
   logic [31:0] eng_read_data;
   logic [2:0]  eng_status;
+  logic        committed;
 
   // USB SIDE
   typedef enum logic [1:0] {SETTLE, IDLE, ASK, DROP} usb_state_t;
@@ -58,7 +61,7 @@ module toe_usb_cross (
   logic [31:0] held_data;
 
   always_ff @(posedge usb_clk)
-    if (start && ready) begin
+    if (start && ready && usb_rst_n) begin
       held_write   <= write;
       held_address <= address;
       held_data    <= write_data;
@@ -91,8 +94,9 @@ module toe_usb_cross (
             done      <= 1'b1;
             read_data <= eng_read_data;
             status    <= eng_status;
-          end else if (eng_in_reset) begin
-            // Withdraw at once: the eng reset lasts far longer than this takes,
+          end else if (eng_stopped) begin
+            // eng_clk may have stopped, so the eng side may never answer.
+            // Withdraw at once: the reset lasts far longer than this takes,
             // so the request is gone before the eng side can see it again.
             usb_state <= DROP;
             request   <= 1'b0;
@@ -106,22 +110,43 @@ module toe_usb_cross (
     end
 
   // ENG SIDE
-  toe_usb_sync request_sync (.clk(eng_clk), .rst_n(eng_rst_n), .d(request), .q(request_synced));
+  // The eng side keeps its state across the eng reset and answers every
+  // request itself while the domain is in reset, so the usb side learns the
+  // outcome from one place. An access issued before the reset is recorded as
+  // committed on the edge that loads a kept register, and is answered with
+  // status 0 even if the reset then cuts the register file's reply.
+  logic request_meta;
 
-  always_ff @(posedge eng_clk or negedge eng_rst_n)
-    if (!eng_rst_n) begin
+  always_ff @(posedge eng_clk) begin
+    request_meta   <= request;
+    request_synced <= request_meta;
+  end
+
+  logic issued;
+  logic answer_now;
+
+  assign answer_now = !eng_rst_n || !issued;
+
+  always_ff @(posedge eng_clk)
+    if (!kept_rst_n) begin
       eng_state <= ENG_IDLE;
       bus_valid <= 1'b0;
+      issued    <= 1'b0;
+      committed <= 1'b0;
     end else begin
       bus_valid <= 1'b0;
+      if (bus_valid && eng_rst_n)
+        committed <= bus_kept_write;
       case (eng_state)
         ENG_IDLE:
           if (request_synced) begin
             eng_state <= ENG_WAIT;
-            bus_valid <= 1'b1;
+            bus_valid <= eng_rst_n;
+            issued    <= eng_rst_n;
+            committed <= 1'b0;
           end
         ENG_WAIT:
-          if (bus_done) eng_state <= ENG_DONE;
+          if (answer_now || bus_done) eng_state <= ENG_DONE;
         ENG_DONE:
           if (!request_synced) eng_state <= ENG_RELEASE;
         default:
@@ -130,7 +155,10 @@ module toe_usb_cross (
     end
 
   always_ff @(posedge eng_clk)
-    if (eng_state == ENG_WAIT && bus_done) begin
+    if (eng_state == ENG_WAIT && answer_now) begin
+      eng_read_data <= '0;
+      eng_status    <= committed ? 3'd0 : STATUS_IN_RESET;
+    end else if (eng_state == ENG_WAIT && bus_done) begin
       eng_read_data <= bus_rdata;
       eng_status    <= bus_status;
     end

@@ -18,15 +18,18 @@ module toe_usb_logic #(
 
   // RESETS
   input  logic [5:0]  domain_in_reset,     // asynchronous
+  input  logic        lock_ok,             // asynchronous
   output logic [5:0]  reset_request,
 
   // REGISTER BUS
   input  logic        eng_clk,
   input  logic        eng_rst_n,
+  input  logic        kept_rst_n,
   output logic        bus_valid,
   output logic        bus_write,
   output logic [15:0] bus_addr,
   output logic [31:0] bus_wdata,
+  input  logic        bus_kept_write,
   input  logic        bus_done,
   input  logic [31:0] bus_rdata,
   input  logic [2:0]  bus_status
@@ -45,10 +48,14 @@ module toe_usb_logic #(
   // DOMAIN STATUS
   logic [5:0] domain_synced;
   logic       eng_in_reset;
+  logic       lock_synced;
+  logic       eng_stopped;
 
-  toe_usb_sync #(.WIDTH(6)) domain_sync (.clk(usb_clk), .rst_n(usb_rst_n), .d(domain_in_reset), .q(domain_synced));
+  toe_usb_sync #(.WIDTH(7)) domain_sync (.clk(usb_clk), .rst_n(usb_rst_n), .d({lock_ok, domain_in_reset}),
+                                         .q({lock_synced, domain_synced}));
 
   assign eng_in_reset = domain_synced[1];
+  assign eng_stopped  = !lock_synced;
 
   // RECEIVE FIFO
   logic [7:0] rx_memory [RX_DEPTH];
@@ -413,12 +420,12 @@ module toe_usb_logic #(
 
   // CROSSING
   toe_usb_cross crossing (
-    .usb_clk(usb_clk), .usb_rst_n(usb_rst_n), .eng_in_reset(eng_in_reset),
+    .usb_clk(usb_clk), .usb_rst_n(usb_rst_n), .eng_stopped(eng_stopped),
     .ready(cross_ready), .start(cross_start), .write(is_write), .address(address),
     .write_data(arguments[47:16]), .done(cross_done), .read_data(cross_data), .status(cross_status),
     .request(),
-    .eng_clk(eng_clk), .eng_rst_n(eng_rst_n),
+    .eng_clk(eng_clk), .eng_rst_n(eng_rst_n), .kept_rst_n(kept_rst_n),
     .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
-    .bus_done(bus_done), .bus_rdata(bus_rdata), .bus_status(bus_status));
+    .bus_kept_write(bus_kept_write), .bus_done(bus_done), .bus_rdata(bus_rdata), .bus_status(bus_status));
 
 endmodule
