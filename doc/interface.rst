@@ -295,26 +295,25 @@ Register bus
 The bridge answers the usb-domain registers (0x000 to 0x01F) itself. Every
 other access crosses into eng_clk by a four-phase request and acknowledge
 handshake, with address and data held stable, and is answered by the register
-file in the eng domain. When the eng domain is in reset, the bridge ends the
-access with status 1 without waiting. The eng reset lasts at least 16 ref
-cycles, far longer than the bridge takes to see it, so a request that is
-aborted this way is withdrawn before the eng domain leaves reset and is
-never carried out later. The register file accepts an access in the first
-eng_clk cycle after the eng reset ends.
+file in the eng domain. While the eng domain is in reset, the bridge ends
+every access with status 1 and carries out none of it. An access already
+issued when the eng reset begins ends with the register file's answer, or
+with status 1 if the reset cuts it. A write to a kept register ends with
+status 0 exactly when it changed the register, and with status 1 when the
+register kept its old value. The register file accepts an access in the
+first eng_clk cycle after the eng reset ends. After a loss of PLL lock the
+bridge ends the access in flight with status 1 at once, because eng_clk may
+have stopped.
 
 Registers marked *kept* hold their value through an eng reset and return to
-their reset value only at configuration and on a ref reset. A write to a kept
-register while the ref reset is asserted is lost and still ends with status 0.
+their reset value only at configuration, on a ref reset and after a loss of
+PLL lock. An access that meets a ref reset waits until the ref reset ends and
+is then carried out.
 Every count is 32 bits wide and wraps. The counts from 0x040 to 0x078, from
 0x090 to 0x098 and at 0x0B0 are cleared by an eng reset and by writing 0x07C,
 and the latency counts by an eng reset and by bit 31 of 0x0A0. A write to a
 read-only register is ignored and ends with status 0. An address in the trace
 range that has no trace register ends with status 3.
-
-An access whose acknowledge comes within about two ``usb_clk`` cycles before
-an eng reset begins can end with status 1 although it was carried out. A
-write that ends with status 1 may therefore have reached a kept register, and
-the host reads it back.
 
 .. list-table:: Register map
    :header-rows: 1

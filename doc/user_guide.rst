@@ -617,7 +617,8 @@ transfer while the logic behind it is in reset.
      - the link's clock monitor and gearing start-up, the USB clock
        monitor, the limits and the sequence start
      - everything else
-     - the link retrains, and the limits are back at their defaults
+     - the link retrains, the limits are back at their defaults, and a
+       register access made meanwhile waits for the reset to end
    * - eng
      - the engine's counters and pending commands, the messages queued for
        the companion board, the counts, the sticky flags, the counter
@@ -649,9 +650,10 @@ transfer while the logic behind it is in reset.
 An eng reset first waits for the link and the store to flush what they hold
 for the engine, so no old data reaches the restarted engine. The other resets
 end 0.8 us after the request clears, about 1.4 us after the write, and are
-usually over before the host's next access returns. A write that ends with
-status 1 just as an eng reset begins may still have been carried out, so the
-host reads back a kept register that it wrote then.
+usually over before the host's next access returns. A write to the limits or
+the sequence start that ends with status 1 left the old value in place, and
+one that ends with status 0 took effect, even when an eng reset began in the
+middle of it.
 
 .. code-block:: python
    :name: guide-resets

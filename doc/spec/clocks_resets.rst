@@ -121,11 +121,13 @@ LOCK and stops its outputs when the reference stops for 1.5 periods.
 Resets
 ------
 
-Each domain has one reset, asserted asynchronously and released
-synchronously to its own clock through two flops. The sequencer
-(``toe_resets``) runs on ref_clk. It has no reset of its own, because its
-flops start from their configuration values, which hold every domain in
-reset. A domain is reset by any of these causes:
+Each domain has one reset net, asserted and released on edges of its own
+clock. The sequencer (``toe_resets``) runs on ref_clk and holds one flop per
+domain. Each domain takes that flop through two plain flops of its own
+clock, and the second drives the domain's asynchronous clears, so the clears
+begin just after a clock edge. The sequencer has no reset of its own,
+because its flops start from their configuration values, which hold every
+domain in reset. A domain is reset by any of these causes:
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +161,60 @@ the monitor raises after 2 us without a usb_clk toggle and drops once the
 clock has toggled steadily again, so the usb domain is held in reset for the
 whole stop.
 
-PLL lock is filtered. Any drop of LOCK clears ``lock_ok`` at once, which
-asserts the eng, mem and tx resets in the same instant, and ``lock_ok``
-returns only after LOCK has been high for 2^8 ref cycles (10.2 us).
+PLL lock is filtered. Any drop of LOCK clears ``lock_ok`` at once, and
+``lock_ok`` returns only after LOCK has been high for 2^8 ref cycles
+(10.2 us).
+
+Registers kept across a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register that keeps its value across a domain reset runs on the domain
+clock while the reset clears the state around it. The clears are asynchronous,
+so no timing report covers what a kept register samples while they settle.
+Every kept register therefore loads only while the domain's reset net is
+high. The net falls on a clock edge, so at that edge nothing it clears has
+moved yet, and from the next edge on the kept register is held by the net
+itself, a timed path. The kept registers of each domain are the survivors in
+the table below, and the pin registers of the domain, whose values the chip
+on the far side takes.
+
+Only a cause that leaves the clock stopped or unusable clears a reset net at
+once, because nothing samples on a stopped clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - cleared at once by
+     - why the clock does not run
+   * - eng, mem
+     - ``lock_ok`` low
+     - the PLL has lost lock
+   * - tx
+     - the transmit gearing start-up (``tx_gear_ready`` low)
+     - the start-up stops the edge clock and holds the divider in reset
+   * - rx
+     - the clock monitor's hold (``rx_hold``)
+     - the receive clock is lost, or the start-up holds the divider in reset
+   * - usb
+     - ``usb_stopped``
+     - usb_clk has not toggled for 2 us
+
+A requested rx or tx reset reaches its net through two flops of rx_sclk or
+tx_sclk (13.3 ns), and the monitor and the gearing start-up follow it at the
+earliest one ref_clk edge (40 ns) later, so their clear finds the net already
+low. The ref reset restarts both gearings, so the sequencer requests the rx
+and tx resets whenever it holds the ref reset. Those requests fall with the
+sequencer's ref flop, two ref_clk edges before ``ref_rst_n`` clears the
+monitor and the start-up. After a loss of lock no register of the eng, mem or
+tx domain is protected, because their clock itself is in question. The kept
+registers of the register file and the bridge's eng side are then reloaded
+with their defaults (``kept_rst_n``, two plain eng_clk flops of
+``ref_rst_n`` and ``lock_ok``), and the link's session and try number are
+left as the loss found them.
+
+``make reset-check`` proves this structure on the synthesized netlist
+(runs/reset-check.rst).
 
 Handshakes
 ~~~~~~~~~~
@@ -175,7 +228,7 @@ finished with it:
 - mem: the sequencer raises ``mem_stop_request`` to the store and asserts the
   mem reset when ``mem_stopped`` is high, which the store sets once the
   controller is idle at the end of its current SDRAM access with the command
-  pins deselected. An asynchronous reset therefore never glitches an SDRAM
+  pins deselected. The reset's clear therefore never glitches an SDRAM
   command.
 
 Each handshake has four phases, all seen in ref_clk:
@@ -223,18 +276,18 @@ release synchronizer.
        clock monitor, and the kept registers (limits and sequence start); the
        sequencer itself is never reset
      - every other domain, the sequencer
-     - the link's monitor and gearing start-up restart (the link section
-       gives the effect); the engine sees the default limits from the second
-       or third eng_clk edge after the ref reset is asserted (registers
-       section, Kept registers)
+     - the rx and tx resets are requested with it, and the link's monitor
+       and gearing start-up restart (the link section gives the effect); the
+       engine sees the default limits from the second or third eng_clk edge
+       after ``ref_rst_n`` falls (registers section, Kept registers)
      - 16 + 4 ref cycles (0.8 us)
    * - eng
      - the engine (counters, pending tables, sequence numbers), the link's
        and the store's engine sides, the egress merge, the LEDs, the register
        file except its kept registers (counts, sticky flags, counter access,
-       latency monitor), trace capture, the bridge's bus side
-     - SDRAM contents, the link session register (advanced by one), the kept
-       registers, mem, tx, rx and usb logic
+       latency monitor), trace capture
+     - SDRAM contents, the link's session (advanced by one) and try number,
+       the kept registers, the bridge's eng side, mem, tx, rx and usb logic
      - the link goes down and comes up with a new session; the store's mem
        side is idle because the flush emptied its queues; a counter access in
        flight is dropped without a reply and ``busy`` reads 0 afterwards; the
@@ -244,7 +297,8 @@ release synchronizer.
    * - mem
      - the SDRAM controller, which re-runs its initialisation
      - SDRAM contents (the reset is far shorter than the 64 ms refresh
-       window), the store's engine-side queues
+       window), the store's engine-side queues and its mem-side queue
+       pointers and return buffer
      - the store holds requests in its engine-side queues and issues them
        after initialisation
      - stop time, then 16 + 4 ref cycles, then the controller's
@@ -259,14 +313,15 @@ release synchronizer.
    * - rx
      - as a receive clock loss: the partial message, the word aligner and
        its lane slips
-     - the receive FIFO's committed words, the clock monitor's divider,
-       every pending command
+     - the receive FIFO's committed words and write-side pointers, the clock
+       monitor's divider, every pending command
      - the link goes down and retrains; the retrain count steps
      - 16 + 4 ref cycles
    * - usb
      - the bridge's usb_clk logic: a partial command, a reply not yet sent,
        the bridge error counts and the domain reset register
-     - everything else, the register file included
+     - the bridge's held address, data and write flag, and everything else,
+       the register file included
      - a register access already issued to the eng domain completes there,
        and its reply is dropped; the engine, link and store see nothing
      - 16 + 4 ref cycles, or as long as ``usb_stopped`` is high
@@ -356,13 +411,14 @@ flop, which nextpnr reports but does not constrain.
    * - ``ref_rst_n``, ``eng_rst_n``, ``mem_rst_n``, ``usb_rst_n``
      - ref_clk
      - own clock
-     - reset synchronizer: asynchronous assertion, release through two flops
-     - release two own-clock cycles after the sequencer's flop
-   * - ``ref_rst_n`` into ``toe_regs``
+     - two flops of the own clock for assertion and release; eng and mem are
+       also cleared at once by ``lock_ok``, usb by ``usb_stopped``
+     - assertion and release two own-clock cycles after the sequencer's flop
+   * - ``ref_rst_n`` and ``lock_ok`` into ``kept_rst_n``
      - ref_clk
-     - eng_clk (kept registers)
-     - two flops; the kept registers are cleared synchronously from the
-       second
+     - eng_clk (kept registers, the bridge's eng side)
+     - two flops; the kept registers and the bridge's eng side are cleared
+       synchronously from the second
      - two to three eng_clk cycles (60 ns) after either edge of
        ``ref_rst_n``; the ref reset lasts 20 ref cycles, far longer
    * - ``lock_ok``, ``handshake_timeout``
@@ -380,7 +436,8 @@ flop, which nextpnr reports but does not constrain.
    * - ``tx_rst_n``, ``rx_rst_request``
      - ref_clk
      - link (tx_sclk, rx_sclk)
-     - asynchronous level; the link synchronizes it to its own gearing clocks
+     - asynchronous level; the link takes it through two flops of each
+       gearing clock
      - 
    * - ingress (``in_valid``, ``in_data``)
      - link and register file
@@ -467,14 +524,15 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
    * - ref_clk to eng_clk
      - ``eng_rst_n``
      - top
-     - reset synchronizer, asserted asynchronously, released through two
-       flops
+     - two flops for assertion and release, cleared at once only by
+       ``lock_ok``
      - 20.00
      - 4.43 (seed 1)
    * - ref_clk to eng_clk
-     - ``ref_rst_n`` into the kept registers
-     - registers
-     - two flops, the kept registers cleared synchronously from the second
+     - ``ref_rst_n`` and ``lock_ok`` into ``kept_rst_n``
+     - top, registers, bridge
+     - two flops, the kept registers and the bridge's eng side cleared
+       synchronously from the second
      - 20.00
      - 4.43 (seed 1)
    * - eng_clk to ref_clk
@@ -492,7 +550,7 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
    * - ref_clk to mem_clk
      - ``mem_rst_n``
      - top
-     - reset synchronizer
+     - two flops, cleared at once only by ``lock_ok``
      - 10.00
      - 5.70 (seed 1)
    * - mem_clk to ref_clk
@@ -504,7 +562,7 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
    * - ref_clk to rx_sclk
      - rx domain reset (``rx_rst_request``, the clock monitor's hold)
      - link
-     - reset synchronizer
+     - two flops for the request, cleared at once only by the hold
      - 6.67
      - 4.00 (seed 1)
    * - ref_clk to rx_sclk
@@ -516,7 +574,7 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
    * - ref_clk to tx_sclk
      - tx domain reset (``tx_rst_n`` and the gearing's ready)
      - link
-     - reset synchronizer
+     - two flops for the request, cleared at once only by the start-up
      - 6.67
      - 2.89 (seed 3)
    * - ref_clk to tx_sclk
@@ -528,7 +586,7 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
    * - ref_clk to usb_clk
      - ``usb_rst_n``
      - top
-     - reset synchronizer
+     - two flops, cleared at once only by ``usb_stopped``
      - 16.67
      - 2.36 (seed 2)
    * - ref_clk to usb_clk

@@ -510,7 +510,12 @@ Mem reset alone
 On ``mem_stop_request`` the controller starts no new access, lets the
 started ones finish (their data reaches the return queue), issues one AUTO
 REFRESH and deselects the command pins. ``mem_stopped`` rises after tRFC.
-The mem reset can then be asserted asynchronously without cutting a command.
+The mem reset can then be asserted without cutting a command. The mem-side
+queue pointers, the return buffer's write and the power-up flag keep their
+values across the reset and load only while ``mem_rst_n`` is high, which
+falls on a mem_clk edge (clocks and resets section, Registers kept across a
+reset). The write data pins are held at zero in reset for the same
+reason.
 During the wait after a reset, when no command is due, ``mem_stopped``
 follows the request at once.
 Requests that were not started wait in the engine-side queues. After the

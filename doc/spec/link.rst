@@ -674,7 +674,9 @@ These are all the crossings in the unit.
    * - ``ref_clk`` and ports
      - ``rx_sclk``, ``tx_sclk``
      - domain resets
-     - asserted asynchronously, released by a 2-flop reset synchronizer
+     - two flops for a requested reset, assertion and release; cleared at
+       once only by the monitor's hold or the gearing start-up, while the
+       clock is stopped
 
 Each FIFO clear works the same way. The requester freezes its pointer and
 raises the request. The responder waits for a message boundary, zeroes its own

@@ -56,19 +56,28 @@ Kept registers
 --------------
 
 The limits (0x028) and the sequence start (0x02C) are reset by the ref reset
-and not by the eng reset. The ref reset enters eng_clk through two
-synchronizer flops, and the kept registers are cleared synchronously from the
-second, because every slice samples the limits on every eng_clk edge while
-the engine runs. The defaults therefore apply from an eng_clk edge, the
-second or third after the ref reset is asserted, as a bus write's value
-would, and stay until a write made two or three eng_clk cycles after the ref
-reset ends. A write that reaches a kept register while the synchronized reset
-is low is lost, although it ends with status 0.
+and by a loss of PLL lock, and not by the eng reset. ``ref_rst_n`` and
+``lock_ok`` enter eng_clk through two synchronizer flops (``kept_rst_n``),
+and the kept registers are cleared synchronously from the second, because
+every slice samples the limits on every eng_clk edge while the engine runs.
+The defaults therefore apply from an eng_clk edge, the second or third after
+``ref_rst_n`` falls, as a bus write's value would. The bridge's eng side is
+held by the same net, so an access that meets a ref reset waits until it
+ends and is then carried out.
 
-At power-up the ref reset is released before the PLL locks, so eng_clk never
-runs while it is asserted. The synchronizer therefore starts from its
+A kept register loads only while ``eng_rst_n`` is high. The eng reset is
+asserted on an eng_clk edge, so the load is blocked from the edge after the
+assertion, before anything that the reset clears asynchronously can reach the
+register. The bridge's eng side records a write to a kept register on the
+same edge and with the same terms (``bus_valid`` and ``eng_rst_n``), and
+answers it with status 0 even if the reset then cuts the register file's
+reply. A write to 0x028 or 0x02C therefore ends with status 0 exactly when it
+changed the register, and with status 1 when the register kept its old
+value.
+
+At power-up the PLL is not locked, so the synchronizer starts from its
 configuration value (0), and the kept registers take their reset values on
-the first eng_clk edge, well before the eng reset ends. In the four-state
+the first eng_clk edges, well before the eng reset ends. In the four-state
 run this is what keeps ``cfg_seq_start`` and the limits known.
 
 The engine loads its first sequence number on the eng_clk edges after its

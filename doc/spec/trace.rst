@@ -28,7 +28,7 @@ Every port is synchronous to eng_clk.
    * - ``eng_rst_n``
      - in
      - 1
-     - eng reset, asserted asynchronously, released synchronously
+     - eng reset, asserted and released on eng_clk edges
    * - ``trc_valid``, ``trc_data``, ``trc_lost``
      - in
      - 8, 1048, 4

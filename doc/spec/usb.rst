@@ -39,7 +39,7 @@ Ports
      - in
      - 1
      - usb_clk
-     - usb reset from the sequencer, asserted asynchronously
+     - usb reset from the sequencer, asserted and released on usb_clk edges
    * - ``usb_data``
      - inout
      - 8
@@ -60,21 +60,32 @@ Ports
      - 6
      - asynchronous
      - 1 while a domain is in reset (0 ref, 1 eng, 2 mem, 3 tx, 4 rx, 5 usb)
+   * - ``lock_ok``
+     - in
+     - 1
+     - asynchronous
+     - PLL lock, filtered by the sequencer
    * - ``reset_request``
      - out
      - 6
      - usb_clk
      - domain reset requests, same bit order, held 32 cycles
-   * - ``eng_clk``, ``eng_rst_n``
+   * - ``eng_clk``, ``eng_rst_n``, ``kept_rst_n``
      - in
-     - 1, 1
+     - 1, 1, 1
      - --
-     - register bus clock and the eng reset
+     - register bus clock, the eng reset, and the synchronous clear of the
+       eng side (ref reset or loss of lock)
    * - ``bus_valid``, ``bus_write``, ``bus_addr``, ``bus_wdata``
      - out
      - 1, 1, 16, 32
      - eng_clk
      - one access, as the register bus defines it
+   * - ``bus_kept_write``
+     - in
+     - 1
+     - eng_clk
+     - the access writes a kept register (0x028, 0x02C)
    * - ``bus_done``, ``bus_rdata``, ``bus_status``
      - in
      - 1, 32, 3
@@ -273,18 +284,32 @@ handshake:
 The eng side's state steps through 00 (idle), 01 (waiting), 11 (done), 10
 (releasing) and back to 00, one bit per step, so its synchronized copy in
 ``usb_clk`` is always a state that the eng side really held. The holding
-registers on both sides have no reset. A usb reset therefore never changes
-``bus_addr`` or ``bus_wdata`` under an access that the eng side is still
-carrying out. After a usb reset the usb side waits for four cycles of an idle
-eng side before its first access, so it cannot mistake the end of an older
-access for its own.
+registers on both sides have no reset, and the usb side loads its own only
+while ``usb_rst_n`` is high. The usb reset is asserted on a usb_clk edge, so
+a usb reset never changes ``bus_addr``, ``bus_write`` or ``bus_wdata`` under
+an access that the eng side is still carrying out. After a usb reset the usb
+side waits for four cycles of an idle eng side before its first access, so it
+cannot mistake the end of an older access for its own.
+
+The eng side is outside the eng reset. ``kept_rst_n`` (the ref reset or a
+loss of lock, through two eng_clk flops) clears it synchronously, as it
+clears the kept registers. While ``eng_rst_n`` is low the eng side answers a
+request itself with status 1 and read data 0, and raises no ``bus_valid``.
+An access issued before the reset began is answered by the register file, or
+with status 1 if the reset cuts the reply, except a write to a kept register
+(0x028, 0x02C). The register file flags such a write on ``bus_kept_write``,
+and the eng side records it on the edge that loads the register, with the
+same terms (``bus_valid`` and ``eng_rst_n``), and answers it with status 0.
+A write to a kept register therefore ends with status 0 exactly when it
+changed the register.
 
 When the eng domain is in reset (``domain_in_reset[1]``, which the top level
 takes from ``eng_rst_n``), the parser ends an access with status 1 before
-issuing it. If the eng reset begins while ``request`` is up, the usb side
-drops ``request`` and ends the access with status 1 without waiting. The eng
-side's synchronizer and state are in the eng reset, so nothing of the
-withdrawn request survives the reset.
+issuing it. The usb side withdraws a request on its own only when PLL lock is
+lost (``lock_ok``, two ``usb_clk`` flops), because eng_clk may then have
+stopped. It drops ``request`` and ends the access with status 1 without
+waiting. The eng side and the kept registers are then reloaded with their
+defaults, so nothing of the withdrawn request survives.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -317,6 +342,10 @@ withdrawn request survives the reset.
      - sequencer and domain resets
      - usb_clk
      - two flops per bit, independent levels
+   * - ``lock_ok``
+     - sequencer (ref_clk)
+     - usb_clk
+     - two flops, a level that stays low for at least 10.2 us
    * - ``reset_request``
      - usb_clk
      - ref_clk
@@ -329,19 +358,11 @@ withdrawn request survives the reset.
 The routed delays of these crossings in the full image are listed in the
 clocks and resets section (Crossings at the routed delays).
 
-The withdrawal bound is a margin of time. The usb side sees
-``domain_in_reset[1]`` within three ``usb_clk`` cycles (50 ns) and drops
-``request`` in the next. The eng reset lasts at least 16 ref cycles (640 ns)
-from its assertion, so ``request`` is low at least 570 ns before the eng side
-can leave reset. The testbench asserts on every eng reset that ``request``
-is low 16 ref cycles after the reset began.
-
-An access whose ``bus_done`` comes within about two ``usb_clk`` cycles before
-an eng reset can lose its done state to the reset before the usb side sees
-it. It is then reported with status 1 although it was carried out. For a
-register that the eng reset clears this makes no difference, but a write to a
-*kept* register (0x028, 0x02C) can then have taken effect. The host can read
-the register back after a status 1.
+The withdrawal bound is a margin of time. The usb side sees ``lock_ok`` low
+within three ``usb_clk`` cycles (50 ns) and drops ``request`` in the next.
+``kept_rst_n`` stays low until ``lock_ok`` has been high again for 2^8 ref
+cycles (10.2 us), so ``request`` is low long before the eng side can see it
+again.
 
 The earliest access after an eng reset reaches the register file in the fifth
 eng_clk cycle after ``eng_rst_n`` rises (two ``usb_clk`` flops for

@@ -122,7 +122,7 @@ module toe_resets #(
   logic               timeout_seen = 1'b0;
 
   assign urgent = PLL_DOMAINS & {DOMAINS{!lock_ok}};
-  assign cause  = urgent | {DOMAINS{button_pressed}} | request_sync | (DOMAINS'(usb_stopped) << USB);
+  assign cause  = urgent | {DOMAINS{button_pressed}} | request_sync | (DOMAINS'(usb_stopped && ref_rst_n) << USB);
 
   // The store completes a flush only while its mem side runs, so a mem reset
   // waits while the engine flush is in progress (the button asks for both).

@@ -1,30 +1,35 @@
-// Limit register cleared synchronously from a two-flop synchronizer of a reset from another clock.
+// Kept limit blocked by a reset net that is asserted on an eng_clk edge.
 module reset_check_sync (
-  input  logic       ref_clk,
   input  logic       eng_clk,
   input  logic       hold_n,
   input  logic       write,
+  input  logic       update,
   input  logic [3:0] value,
-  output logic [3:0] limit_copy
+  output logic [3:0] limit
 );
 
-  logic       ref_meta;
-  logic       ref_rst_n;
-  logic [1:0] kept_sync;
-  logic [3:0] limit;
-
-  always_ff @(posedge ref_clk or negedge hold_n)
-    if (!hold_n) {ref_rst_n, ref_meta} <= '0;
-    else         {ref_rst_n, ref_meta} <= {ref_meta, 1'b1};
+  logic meta;
+  logic rst_n;
+  (* keep *) logic write_q;
+  logic [3:0] value_q;
+  logic [3:0] staged;
 
   always_ff @(posedge eng_clk)
-    kept_sync <= {kept_sync[0], ref_rst_n};
+    {rst_n, meta} <= {meta, hold_n};
+
+  always_ff @(posedge eng_clk or negedge rst_n)
+    if (!rst_n) begin
+      write_q <= 1'b0;
+      value_q <= '0;
+    end else begin
+      write_q <= write;
+      value_q <= value;
+    end
 
   always_ff @(posedge eng_clk)
-    if (!kept_sync[1]) limit <= 4'd5;
-    else if (write)    limit <= value;
+    staged <= value_q;
 
   always_ff @(posedge eng_clk)
-    limit_copy <= limit;
+    if (rst_n && (write_q || update)) limit <= write_q ? value_q : staged;
 
 endmodule

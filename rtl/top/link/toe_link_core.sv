@@ -51,7 +51,8 @@ module toe_link_core
   // The rx_sclk / 16 divider has no reset, so it keeps toggling through an rx
   // reset and the monitor can see the clock come back.
   logic [3:0] toggle_divider;
-  logic       rx_hold, rx_running, rx_lost;
+  logic       rx_running, rx_lost;
+  (* keep *) logic rx_hold;              // the only net that may clear the rx reset at once
 
   initial toggle_divider = '0;
 
@@ -63,7 +64,8 @@ module toe_link_core
     .stop(rx_stop), .gear_reset(rx_gear_reset), .hold(rx_hold), .running(rx_running), .lost(rx_lost));
 
   // TRANSMIT GEARING START-UP
-  logic tx_rst_synced, tx_gear_ready;
+  logic tx_rst_synced;
+  (* keep *) logic tx_gear_ready;        // the only net that may clear the tx reset at once
 
   toe_link_sync #(.WIDTH(1)) tx_reset_sync (.clk(ref_clk), .rst_n(ref_rst_n), .d(tx_rst_n), .q(tx_rst_synced));
 
