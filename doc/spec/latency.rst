@@ -5,7 +5,8 @@ A released command must leave within 2 us (100 engine cycles) of its
 triggering increment at full load. Latency is measured from the last bit of
 the INC at the receive pins to the first bit of the RELEASE at the transmit
 pins. Every figure below was measured in the top-level testbench or the store
-unit testbench on the RTL of this section, and the run that gave it is named.
+unit testbench, and the run and the commit of the RTL that gave it are
+named.
 
 Full-load profile
 -----------------
@@ -43,8 +44,8 @@ every step of the store's read path (runs/latency-defaults.rst).
      - 260 ns
      - owned by the engine
    * - store, release record to descriptor out
-     - 240 ns idle, 300 ns in this trace
-     - 240 ns, derived below
+     - 240 ns idle (RTL before acdc864), 300 ns in this trace
+     - 230 ns, derived below
    * - egress merge
      - 20 ns
      - one engine cycle
@@ -91,11 +92,10 @@ trace gave 240 ns in the engine and 320 ns in the store, because the read
 then waited 80 ns for the same write.
 
 The store's hardware minimum is 230 ns with the clocks in the phase the PLL
-gives them (every other mem_clk edge on an eng_clk edge). The trace above
-and the other measured figures of this section were taken with the read
-capture a cycle later than the store's pin budget puts it (RTL before
-acdc864), so their store part is 10 ns above what the store now takes, and
-the budget keeps them:
+gives them (every other mem_clk edge on an eng_clk edge). The measured
+figures of this section come from RTL older than commit acdc864, named with
+each, and their store part is 10 ns above what the store takes from acdc864
+on. The budget keeps those figures:
 
 .. list-table::
    :header-rows: 1
