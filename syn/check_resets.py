@@ -265,6 +265,8 @@ class Netlist:
                 for bit in connections.get(pin, []):
                     if not isinstance(bit, str):
                         self.driver.setdefault(bit, ("source", f"{name}.{pin}"))
+        self.output_bits = {bit for entry in ports.values() if entry["direction"] in ("output", "inout")
+                            for bit in entry["bits"] if not isinstance(bit, str)}
         for port, entry in ports.items():
             if entry["direction"] in ("input", "inout"):
                 for bit in entry["bits"]:
@@ -846,11 +848,15 @@ def read_next(evaluator, netlist, element):
 
 
 def pin_registers(netlist, clock):
-    """Elements on the clock whose outputs drive a pad directly, and output DDR registers."""
-    pads = set()
+    """Elements on the clock whose outputs drive a pad or an output port, directly or through a tristate buffer."""
+    pads = set(netlist.output_bits)
     for name, cell in netlist.cells.items():
         if cell["type"] == "TRELLIS_IO":
             for pin in ("I", "T"):
+                pads |= {bit for bit in cell["connections"].get(pin, []) if not isinstance(bit, str)}
+    for name, cell in netlist.cells.items():
+        if cell["type"] == "$_TBUF_" and any(bit in pads for bit in cell["connections"].get("Y", [])):
+            for pin in ("A", "E"):
                 pads |= {bit for bit in cell["connections"].get(pin, []) if not isinstance(bit, str)}
     found = set()
     for index, element in enumerate(netlist.sequentials):
