@@ -303,7 +303,8 @@ status 0 exactly when it changed the register, and with status 1 when the
 register kept its old value. The register file accepts an access in the
 first eng_clk cycle after the eng reset ends. After a loss of PLL lock the
 bridge ends the access in flight with status 1 at once, because eng_clk may
-have stopped.
+have stopped, and the kept registers take their defaults, even after a write
+that ended with status 0 just before the loss.
 
 Registers marked *kept* hold their value through an eng reset and return to
 their reset value only at configuration, on a ref reset and after a loss of

@@ -6,7 +6,7 @@ USB_RTL    := rtl/top/usb/toe_usb_sync.sv rtl/top/usb/toe_usb_cross.sv rtl/top/u
 USB_MODELS := tb/models/ecp5/ofs1p3bx.sv tb/models/ecp5/ofs1p3dx.sv tb/models/ecp5/bb.sv
 USB_TB     := tb/usb/usb_chip.sv tb/usb/tb_usb.sv tb/usb/tb_usb_tests.svh
 
-.PHONY: usb-lint usb-test usb-faults usb-pack usb-ooc
+.PHONY: usb-lint usb-test usb-kept-test usb-faults usb-pack usb-ooc
 
 # I/O CELL DECLARATIONS
 # read_slang needs the I/O register and pad cells as black boxes. They are
@@ -51,10 +51,34 @@ $(USB_BUILD)/vtb/tb_usb: $(call content_stamp,usb-tb,$(USB_RTL) $(USB_MODELS) $(
 	  -Itb/usb -Mdir $(USB_BUILD)/vtb -o tb_usb --top-module tb_usb \
 	  $(USB_RTL) $(USB_MODELS) tb/usb/usb_chip.sv tb/usb/tb_usb.sv > $(USB_BUILD)/vtb_build.log
 
+# WITH THE REGISTER FILE
+# The bridge and the real register file, with an eng reset swept across
+# kept-register writes and other accesses, and loss of lock. Verilator and
+# Icarus run the same tests.
+USB_KEPT_RTL := rtl/engine/toe_pkg.sv rtl/top/regs/toe_regs_merge.sv rtl/top/regs/toe_regs_latency.sv \
+                rtl/top/regs/toe_regs.sv $(USB_RTL)
+USB_KEPT_TB  := tb/usb/usb_chip.sv tb/usb/tb_usb_kept.sv
+
+usb-kept-test: $(USB_BUILD)/vkept/tb_usb_kept $(USB_BUILD)/tb_usb_kept.vvp
+	set -o pipefail; $(USB_BUILD)/vkept/tb_usb_kept | tee $(USB_BUILD)/kept.log
+	set -o pipefail; vvp -n $(USB_BUILD)/tb_usb_kept.vvp | tee $(USB_BUILD)/kept_icarus.log
+
+$(USB_BUILD)/tb_usb_kept.vvp: $(call content_stamp,usb-kept-tb,$(USB_KEPT_RTL) $(USB_MODELS) $(USB_KEPT_TB) mk/usb.mk)
+	@mkdir -p $(USB_BUILD)
+	iverilog -g2012 -o $@ $(USB_KEPT_RTL) $(USB_MODELS) $(USB_KEPT_TB) 2> $(USB_BUILD)/kept_iverilog.log; \
+	  status=$$?; grep -v ": sorry: constant selects" $(USB_BUILD)/kept_iverilog.log || true; test $$status = 0
+
+$(USB_BUILD)/vkept/tb_usb_kept: $(call content_stamp,usb-kept-tb,$(USB_KEPT_RTL) $(USB_MODELS) $(USB_KEPT_TB) mk/usb.mk)
+	rm -rf $(USB_BUILD)/vkept
+	mkdir -p $(USB_BUILD)
+	verilator --binary --timing -O1 -CFLAGS -O1 -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	  -Mdir $(USB_BUILD)/vkept -o tb_usb_kept --top-module tb_usb_kept \
+	  $(USB_KEPT_RTL) $(USB_MODELS) $(USB_KEPT_TB) > $(USB_BUILD)/vkept_build.log
+
 # CHECKS SEEN TO FAIL
 # Each row plants one bad input, in the testbench or in a copy of the RTL,
 # and the named test must then fail.
-usb-faults: $(USB_BUILD)/vtb/tb_usb
+usb-faults: $(USB_BUILD)/vtb/tb_usb $(USB_BUILD)/vkept/tb_usb_kept
 	python3 tb/usb/faults.py --build $(USB_BUILD)
 
 # I/O CELL PACKING

@@ -18,7 +18,7 @@ SUITES = [
     ("engine-four-state", "make --no-print-directory enginetb-icarus"),
     ("link-unit", "make --no-print-directory link-test"),
     ("dstore-unit", "make --no-print-directory dstore-test"),
-    ("usb-unit", "make --no-print-directory usb-test"),
+    ("usb-unit", "make --no-print-directory usb-test usb-kept-test"),
     ("usb-pack", "make --no-print-directory usb-pack"),
     ("regs-unit", "make --no-print-directory regs-test regs-engine-test"),
     ("trace-unit", "make --no-print-directory trace-test trace-plants"),

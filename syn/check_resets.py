@@ -848,16 +848,17 @@ def read_next(evaluator, netlist, element):
 
 
 def pin_registers(netlist, clock):
-    """Elements on the clock whose outputs drive a pad or an output port, directly or through a tristate buffer."""
+    """Elements on the clock whose outputs drive a pad, an output port or the enable of a tristate buffer."""
     pads = set(netlist.output_bits)
     for name, cell in netlist.cells.items():
         if cell["type"] == "TRELLIS_IO":
             for pin in ("I", "T"):
                 pads |= {bit for bit in cell["connections"].get(pin, []) if not isinstance(bit, str)}
+    # Behind a tristate buffer only the enable counts: the far side sees the
+    # data only while the enable drives it.
     for name, cell in netlist.cells.items():
         if cell["type"] == "$_TBUF_" and any(bit in pads for bit in cell["connections"].get("Y", [])):
-            for pin in ("A", "E"):
-                pads |= {bit for bit in cell["connections"].get(pin, []) if not isinstance(bit, str)}
+            pads |= {bit for bit in cell["connections"].get("E", []) if not isinstance(bit, str)}
     found = set()
     for index, element in enumerate(netlist.sequentials):
         if element.clock != clock:

@@ -514,8 +514,7 @@ The mem reset can then be asserted without cutting a command. The mem-side
 queue pointers, the return buffer's write and the power-up flag keep their
 values across the reset and load only while ``mem_rst_n`` is high, which
 falls on a mem_clk edge (clocks and resets section, Registers kept across a
-reset). The write data pins are held at zero in reset for the same
-reason.
+reset).
 During the wait after a reset, when no command is due, ``mem_stopped``
 follows the request at once.
 Requests that were not started wait in the engine-side queues. After the

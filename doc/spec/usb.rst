@@ -529,9 +529,9 @@ reply byte. The tests are:
      - 60 commands sent at once with 20 to 60 eng cycles per access, so the
        receive FIFO fills and reading stops
    * - ``eng_reset``
-     - an eng reset of 16 ref cycles cuts a write in flight (status 1, never
-       carried out), a read and a block read while the eng domain is in reset
-       (status 1 at once), the status 1 count
+     - an eng reset of 16 ref cycles cuts a write in flight (status 1 from
+       the eng side, not written), a read and a block read while the eng
+       domain is in reset (status 1 at once), the status 1 count
    * - ``eng_first_cycle``
      - a write sent at 24 offsets around the end of an eng reset: status 0 with
        exactly one write or status 1 with none, and the earliest access
@@ -546,14 +546,45 @@ reply byte. The tests are:
        answered after it
    * - ``usb_self_reset``
      - a write of bit 5 of 0x008, then the bridge answers again
+   * - ``usb_reset_hold``
+     - 64 usb resets requested at every usb_clk cycle after the last byte of
+       a write, and 8 usb_clk stops: ``bus_addr``, ``bus_write`` and
+       ``bus_wdata`` never change before the eng side is done, and a new
+       write follows each reset
 
-The register file model also checks that no second ``bus_valid`` comes
-before ``bus_done`` and that the request does not change before ``bus_done``.
-The testbench checks that no byte is pushed into a full receive FIFO and, on
-every eng reset, the withdrawal bound above. The whole run has a limit of
-400 ms of simulated time, so a hang fails. Icarus runs every test except
-``block_long`` with four-state values, so an unknown strobe after reset fails
-there too.
+The register file model loads 0x028 and 0x02C on ``bus_valid`` as the
+register file does, and checks that no second ``bus_valid`` comes before
+``bus_done`` and that the address, write flag and write data do not change
+before ``bus_done``. The testbench checks that no byte is pushed into a full
+receive FIFO and that ``request`` is low 16 ref cycles after every eng reset
+began. The whole run has a limit of 400 ms of simulated time, so a hang
+fails. Icarus runs every test except ``block_long`` with four-state values, so
+an unknown strobe after reset fails there too.
+
+``make usb-kept-test`` builds ``tb/usb/tb_usb_kept.sv`` in Verilator and in
+Icarus with the bridge, the real register file and the same reset stand-in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it does
+   * - ``kept_sweep``
+     - for 0x028 and 0x02C, an eng reset raised 0 to 356 ns after the last
+       byte of a write, in 4 ns steps, at 8 usb_clk and eng_clk phase
+       settings, with a completed write to the same register just ahead on
+       every second setting; each trial reads the register back and requires
+       status 1 with the old value or status 0 with the new value in every
+       bit, and the run requires both outcomes and the eng side's own answer
+       after the load
+   * - ``other_sweep``
+     - the same sweep for a write of 0x080, a read of 0x028 and trace writes
+       and reads of varying latency: status 1 or the register file's answer,
+       no hang
+   * - ``lock_loss``
+     - loss of lock with eng_clk stopped and with it running: the access ends
+       with status 1 within 40 usb_clk cycles, and 0x028 and 0x02C then read
+       their defaults
 
 ``make usb-faults`` shows each check failing once. It plants one fault per run,
 either a bad input from the testbench (a corrupted reply byte, wrong register
@@ -561,8 +592,14 @@ data, a chip that drives the bus regardless of OE#) or a changed line in a
 copy of the RTL, and requires the named test to fail. The RTL faults are: RD#
 without the open cycle, no turn cycle, no room check before reading, a write
 verdict that ignores TXE#, a 4,000-cycle truncation, a 31-cycle reset
-request, no withdrawal on an eng reset, status 0 instead of 1 in an eng reset,
-and a 44-cycle stop threshold. ``make usb-pack`` fails when any pin register
+request, no answer from the eng side in an eng reset, status 0 instead of 1
+in an eng reset, a 44-cycle stop threshold, held registers cleared by the usb
+reset, no withdrawal on a loss of lock, a kept load without ``eng_rst_n``,
+two faults in the eng side's record of a kept write, 0x02C missing from
+``bus_kept_write``, and a kept clear blocked during an eng reset. Dropping
+``eng_rst_n`` from the record itself changes no answer, because the eng side
+answers from the record's earlier value on the first edge of a reset, so that
+fault is equivalent and not in the list. ``make usb-pack`` fails when any pin register
 is missing from its I/O cell. It was seen to fail on a copy of the placed
 netlist with the RXF# cell removed.
 

@@ -8,14 +8,23 @@ module tb_regs;
   logic clk = 1'b0;
   logic eng_rst_n = 1'b0;
   logic ref_rst_n = 1'b0;
+  logic lock_ok = 1'b1;
+  logic [1:0] kept_sync = '0;
+  logic kept_rst_n;
 
   always #10 clk = !clk;
+
+  // The sequencer clears the kept registers through two plain eng_clk flops.
+  always @(posedge clk) kept_sync <= {kept_sync[0], ref_rst_n && lock_ok};
+
+  assign kept_rst_n = kept_sync[1];
 
   // DEVICE UNDER TEST
   logic                  bus_valid = 1'b0;
   logic                  bus_write = 1'b0;
   logic [15:0]           bus_addr = '0;
   logic [31:0]           bus_wdata = '0;
+  logic                  bus_kept_write;
   logic                  bus_done;
   logic [31:0]           bus_rdata;
   logic [2:0]            bus_status;
@@ -58,7 +67,6 @@ module tb_regs;
   logic [31:0]           lane_check_failures = '0;
   logic [23:0]           lane_state = 24'h5A_9126;
   logic                  status_clear;
-  logic                  lock_ok = 1'b1;
   logic                  handshake_timeout = 1'b0;
 
   toe_regs dut (.eng_clk(clk), .*);
@@ -689,6 +697,51 @@ module tb_regs;
     read_expect("kept", 16'h028, 32'h0010_0005);
     read_expect("kept", 16'h02C, 32'h0);
     write_expect("kept", 16'h02C, 32'hFFFF_FC00, 3'd0);
+
+    // The bridge records a kept-register write from bus_kept_write, a decode
+    // of bus_write and bus_addr alone.
+    begin
+      logic [15:0] addresses [$] = '{16'h028, 16'h02C, 16'h024, 16'h030, 16'h029, 16'h02E, 16'h428, 16'h82C,
+                                     16'h0A8, 16'h22C};
+      foreach (addresses[index])
+        for (int write = 0; write < 2; write++) begin
+          bit expected;
+          @(negedge clk);
+          bus_write = write[0];
+          bus_addr  = addresses[index];
+          expected  = write == 1 && index < 2;
+          #1;
+          check("kept", bus_kept_write === expected,
+                $sformatf("bus_kept_write %b for %s of 0x%03h", bus_kept_write, write ? "a write" : "a read",
+                          addresses[index]));
+        end
+      bus_write = 1'b0;
+      bus_addr  = 16'hFFFF;
+    end
+
+    // A kept-register write offered while eng_rst_n is low is not taken, on
+    // the first edge of the reset too.
+    for (int cycle_index = 0; cycle_index < 3; cycle_index++) begin
+      @(negedge clk);
+      eng_rst_n = 1'b0;
+      for (int pass = 0; pass < cycle_index; pass++) @(negedge clk);
+      bus_valid = 1'b1;
+      bus_write = 1'b1;
+      bus_addr  = (cycle_index == 1) ? 16'h02C : 16'h028;
+      bus_wdata = 32'h0001_0001;
+      @(negedge clk);
+      bus_valid = 1'b0;
+      bus_write = 1'b0;
+      bus_addr  = 16'hFFFF;
+      repeat (3) @(negedge clk);
+      check("kept", cfg_fanout_limit == 11'd5 && cfg_chain_limit == 11'd16,
+            "limits loaded while the eng reset was asserted");
+      eng_rst_n = 1'b1;
+      repeat (2) @(negedge clk);
+    end
+    reset_model(32'hFFFF_FC00);
+    read_expect("kept", 16'h028, 32'h0010_0005);
+    read_expect("kept", 16'h02C, 32'hFFFF_FC00);
 
     // FIRST CYCLE AFTER THE ENG RESET
     // bus_valid is raised in the same instant as the reset is released, as

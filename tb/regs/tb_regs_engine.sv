@@ -10,8 +10,17 @@ module tb_regs_engine;
   logic eng_clk;
   logic eng_rst_n = 1'b0;
   logic ref_rst_n = 1'b0;
+  logic [1:0] kept_sync = '0;
+  logic kept_rst_n;
 
   always #10 clk_src = !clk_src;
+
+  // The sequencer clears the kept registers through two plain eng_clk flops.
+  // The divider holds eng_clk while the engine is in reset, so its first
+  // edges still see them cleared and load the defaults.
+  always @(posedge eng_clk) kept_sync <= {kept_sync[0], ref_rst_n};
+
+  assign kept_rst_n = kept_sync[1];
 
   // REGISTER BUS
   logic                  bus_valid = 1'b0;
@@ -73,9 +82,9 @@ module tb_regs_engine;
     .tx_msg_trigger(tx_msg_trigger), .ctr_reply_valid(ctr_reply_valid), .ctr_reply_value(ctr_reply_value));
 
   toe_regs regs (
-    .eng_clk(eng_clk), .eng_rst_n(eng_rst_n), .ref_rst_n(ref_rst_n),
+    .eng_clk(eng_clk), .eng_rst_n(eng_rst_n), .kept_rst_n(kept_rst_n),
     .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
-    .bus_done(bus_done), .bus_rdata(bus_rdata), .bus_status(bus_status),
+    .bus_kept_write(), .bus_done(bus_done), .bus_rdata(bus_rdata), .bus_status(bus_status),
     .trc_bus_valid(trc_bus_valid), .trc_bus_write(), .trc_bus_addr(), .trc_bus_wdata(),
     .trc_bus_done(trc_bus_valid), .trc_bus_rdata(32'd0), .trace_state(2'd0), .trace_lost(1'b0),
     .cfg_seq_start(cfg_seq_start), .cfg_fanout_limit(cfg_fanout_limit), .cfg_chain_limit(cfg_chain_limit),

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run the bridge testbench on planted faults; each named test must then fail.
+"""Run the bridge testbenches on planted faults; each named test must then fail.
 
 Usage: faults.py --build BUILD_DIR [--only NAME]
 """
@@ -10,12 +10,31 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-RTL = ["rtl/top/usb/toe_usb_sync.sv", "rtl/top/usb/toe_usb_cross.sv", "rtl/top/usb/toe_usb_logic.sv",
-       "rtl/top/usb/toe_usb_monitor.sv", "rtl/top/usb/toe_usb.sv"]
+USB_RTL = ["rtl/top/usb/toe_usb_sync.sv", "rtl/top/usb/toe_usb_cross.sv", "rtl/top/usb/toe_usb_logic.sv",
+           "rtl/top/usb/toe_usb_monitor.sv", "rtl/top/usb/toe_usb.sv"]
+REGS_RTL = ["rtl/engine/toe_pkg.sv", "rtl/top/regs/toe_regs_merge.sv", "rtl/top/regs/toe_regs_latency.sv",
+            "rtl/top/regs/toe_regs.sv"]
 MODELS = ["tb/models/ecp5/ofs1p3bx.sv", "tb/models/ecp5/ofs1p3dx.sv", "tb/models/ecp5/bb.sv"]
-BENCH = ["tb/usb/usb_chip.sv", "tb/usb/tb_usb.sv"]
 
-# name, test, plusarg or (file, text, replacement), the check that should fire
+# bench: RTL, testbench files, binary built by the make target
+BENCHES = {
+    "tb_usb": (USB_RTL, ["tb/usb/usb_chip.sv", "tb/usb/tb_usb.sv"], "vtb/tb_usb"),
+    "tb_usb_kept": (REGS_RTL + USB_RTL, ["tb/usb/usb_chip.sv", "tb/usb/tb_usb_kept.sv"], "vkept/tb_usb_kept"),
+}
+
+HELD_LOAD = """always_ff @(posedge usb_clk)
+    if (start && ready && usb_rst_n) begin"""
+HELD_RESET = """always_ff @(posedge usb_clk or negedge usb_rst_n)
+    if (!usb_rst_n) begin
+      held_write   <= 1'b0;
+      held_address <= '0;
+      held_data    <= '0;
+    end else if (start && ready) begin"""
+KEPT_CLEAR = """    if (!kept_rst_n) begin
+      cfg_fanout_limit <= FANOUT_LIMIT_DEFAULT;"""
+
+# name, test, plusarg or (file, text, replacement), the check that should fire;
+# a test of tb_usb_kept is named bench:test
 FAULTS = [
     ("reply_data", "local", "+fault=reply_data", "reply bytes compared with the expected reply"),
     ("register_data", "bus", "+fault=register_data", "read data compared with the register model"),
@@ -40,24 +59,44 @@ FAULTS = [
      ("toe_usb_logic.sv", "parameter int REQUEST_CYCLES = 32", "parameter int REQUEST_CYCLES = 31"),
      "domain reset request length"),
     ("no_abort", "eng_reset",
-     ("toe_usb_cross.sv", "end else if (eng_in_reset) begin", "end else if (1'b0) begin"),
-     "abort assertion: request withdrawn within 16 ref cycles"),
+     ("toe_usb_cross.sv", "assign answer_now = !eng_rst_n || !issued;", "assign answer_now = !issued;"),
+     "request answered within 16 ref cycles of the eng reset"),
     ("in_reset_status", "eng_reset",
      ("toe_usb_logic.sv", "            result_status = STATUS_IN_RESET;", "            result_status = STATUS_DONE;"),
      "status 1 while the eng domain is in reset"),
     ("stop_time", "clock_stop",
      ("toe_usb_monitor.sv", "parameter int STOP_CYCLES   = 52,", "parameter int STOP_CYCLES   = 44,"),
      "usb_stopped between 2.0 and 2.3 us"),
+    ("held_reset", "usb_reset_hold", ("toe_usb_cross.sv", HELD_LOAD, HELD_RESET),
+     "bus request changed before bus_done"),
+    ("lock_withdraw", "tb_usb_kept:lock_loss",
+     ("toe_usb_cross.sv", "end else if (eng_stopped) begin", "end else if (1'b0) begin"),
+     "access ended within 40 usb cycles of the loss of lock"),
+    ("kept_load_in_reset", "tb_usb_kept:kept_sweep",
+     ("toe_regs.sv", "end else if (eng_rst_n) begin", "end else begin"),
+     "status 1 and the old value, or status 0 and the new value"),
+    ("commit_lost", "tb_usb_kept:kept_sweep",
+     ("toe_usb_cross.sv", "committed <= bus_kept_write;", "committed <= 1'b0;"),
+     "status 1 and the old value, or status 0 and the new value"),
+    ("commit_stale", "tb_usb_kept:kept_sweep",
+     ("toe_usb_cross.sv", "            committed <= 1'b0;\n", ""),
+     "status 1 and the old value, or status 0 and the new value"),
+    ("kept_decode", "tb_usb_kept:kept_sweep",
+     ("toe_regs.sv", "(word == 8'd10 || word == 8'd11)", "word == 8'd10"),
+     "status 1 and the old value, or status 0 and the new value"),
+    ("kept_clear", "tb_usb_kept:lock_loss",
+     ("toe_regs.sv", KEPT_CLEAR, KEPT_CLEAR.replace("!kept_rst_n", "!kept_rst_n && eng_rst_n")),
+     "kept registers at their defaults after the loss of lock"),
 ]
 
 
-def build(directory, sources):
+def build(directory, sources, top):
     command = ["verilator", "--binary", "--timing", "-O0", "-CFLAGS", "-O0", "-j", "2", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--timescale", "1ps/1ps", f"-I{ROOT / 'tb/usb'}", "-Mdir", str(directory / "obj"),
-               "-o", "tb_usb", "--top-module", "tb_usb"] + [str(source) for source in sources]
+               "-o", top, "--top-module", top] + [str(source) for source in sources]
     result = subprocess.run(command, capture_output=True, text=True)
     (directory / "build.log").write_text(result.stdout + result.stderr)
-    return directory / "obj" / "tb_usb" if result.returncode == 0 else None
+    return directory / "obj" / top if result.returncode == 0 else None
 
 
 def main():
@@ -70,17 +109,19 @@ def main():
     for name, test, fault, check in FAULTS:
         if arguments.only and arguments.only != name:
             continue
+        bench, test = test.split(":") if ":" in test else ("tb_usb", test)
+        rtl, bench_files, built = BENCHES[bench]
         directory = base / name
         shutil.rmtree(directory, ignore_errors=True)
         directory.mkdir(parents=True)
         plusargs = [f"+only={test}"]
         if isinstance(fault, str):
-            binary = pathlib.Path(arguments.build).resolve() / "vtb" / "tb_usb"
+            binary = pathlib.Path(arguments.build).resolve() / built
             plusargs.append(fault)
         else:
             file_name, text, replacement = fault
             sources = []
-            for path in RTL:
+            for path in rtl:
                 source = ROOT / path
                 if source.name == file_name:
                     content = source.read_text()
@@ -92,12 +133,12 @@ def main():
                     source.write_text(content.replace(text, replacement))
                 sources.append(source)
             else:
-                binary = build(directory, sources + [ROOT / path for path in MODELS + BENCH])
+                binary = build(directory, sources + [ROOT / path for path in MODELS + bench_files], bench)
                 if binary is None:
                     print(f"{name}: mutant does not build, see {directory / 'build.log'}")
                     missed += 1
                     continue
-            if len(sources) != len(RTL):
+            if len(sources) != len(rtl):
                 continue
         try:
             result = subprocess.run([str(binary)] + plusargs, capture_output=True, text=True, timeout=900)

@@ -10,7 +10,12 @@ module tb_usb;
   logic usb_clk = 1'b0, eng_clk = 1'b0, ref_clk = 1'b0;
   bit   usb_running = 1'b1;
 
-  always #(ENG_HALF) eng_clk = !eng_clk;
+  bit   eng_running = 1'b1;
+
+  always begin
+    #(ENG_HALF);
+    if (eng_running || eng_clk) eng_clk = !eng_clk;
+  end
   always #(REF_HALF) ref_clk = !ref_clk;
   always begin
     #(USB_HALF);
@@ -37,15 +42,17 @@ module tb_usb;
   logic       usb_cause;
   logic       usb_hold = 1'b1;
   int         usb_quiet = 0;
-  logic [1:0] usb_sync = '0, eng_sync = '0;
-  logic       usb_rst_n, eng_rst_n;
+  logic [1:0] usb_sync = '0, eng_sync = '0, kept_sync = '0;
+  logic       usb_rst_n, eng_rst_n, kept_rst_n;
+  logic       lock_ok = 1'b1;
   logic [5:0] domain_in_reset;
 
   always @(posedge ref_clk) usb_request_synced <= {usb_request_synced[0], reset_request[5]};
   assign usb_cause = usb_stopped || usb_request_synced[1] || force_usb_reset;
 
-  // Each reset is held for 16 ref cycles after its cause clears and released
-  // through two flops of its own clock, as the sequencer does.
+  // Each reset is held for 16 ref cycles after its cause clears, and it is
+  // asserted and released through two flops of its own clock, as the
+  // sequencer does. Only a stopped usb_clk and a loss of lock assert at once.
   always @(posedge ref_clk)
     if (usb_cause) begin
       usb_hold  <= 1'b1;
@@ -53,22 +60,25 @@ module tb_usb;
     end else if (usb_quiet < 16) usb_quiet <= usb_quiet + 1;
     else usb_hold <= 1'b0;
 
-  always @(posedge usb_clk or posedge usb_hold)
-    if (usb_hold) usb_sync <= '0;
-    else          usb_sync <= {usb_sync[0], 1'b1};
+  always @(posedge usb_clk or posedge usb_stopped)
+    if (usb_stopped) usb_sync <= '0;
+    else             usb_sync <= {usb_sync[0], !usb_hold};
 
-  always @(posedge eng_clk or posedge eng_hold)
-    if (eng_hold) eng_sync <= '0;
-    else          eng_sync <= {eng_sync[0], 1'b1};
+  always @(posedge eng_clk or negedge lock_ok)
+    if (!lock_ok) eng_sync <= '0;
+    else          eng_sync <= {eng_sync[0], !eng_hold};
 
-  assign usb_rst_n = usb_sync[1];
-  assign eng_rst_n = eng_sync[1];
+  always @(posedge eng_clk) kept_sync <= {kept_sync[0], ref_rst_n && lock_ok};
+
+  assign usb_rst_n  = usb_sync[1];
+  assign eng_rst_n  = eng_sync[1];
+  assign kept_rst_n = kept_sync[1];
   assign domain_in_reset = {!usb_rst_n, other_domains[4], other_domains[3], other_domains[2], !eng_rst_n, other_domains[0]};
 
   // DUT
   wire  [7:0]  usb_data;
   logic        usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n;
-  logic        bus_valid, bus_write, bus_done;
+  logic        bus_valid, bus_write, bus_done, bus_kept_write;
   logic [15:0] bus_addr;
   logic [31:0] bus_wdata, bus_rdata;
   logic [2:0]  bus_status;
@@ -76,10 +86,10 @@ module tb_usb;
   toe_usb dut (
     .usb_clk(usb_clk), .usb_rst_n(usb_rst_n), .usb_data(usb_data), .usb_rxf_n(usb_rxf_n),
     .usb_txe_n(usb_txe_n), .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n),
-    .domain_in_reset(domain_in_reset), .reset_request(reset_request),
-    .eng_clk(eng_clk), .eng_rst_n(eng_rst_n),
+    .domain_in_reset(domain_in_reset), .lock_ok(lock_ok), .reset_request(reset_request),
+    .eng_clk(eng_clk), .eng_rst_n(eng_rst_n), .kept_rst_n(kept_rst_n),
     .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
-    .bus_done(bus_done), .bus_rdata(bus_rdata), .bus_status(bus_status));
+    .bus_kept_write(bus_kept_write), .bus_done(bus_done), .bus_rdata(bus_rdata), .bus_status(bus_status));
 
   toe_usb_monitor monitor (.ref_clk(ref_clk), .ref_rst_n(ref_rst_n), .usb_clk(usb_clk), .usb_stopped(usb_stopped));
 
@@ -89,7 +99,9 @@ module tb_usb;
 
   // REGISTER FILE MODEL
   // Registers from 0x020 to 0x3FC exist. 0x08C answers busy while busy_flag
-  // is set, and 0x254 returns a new word on every read.
+  // is set, and 0x254 returns a new word on every read. The kept registers
+  // 0x028 and 0x02C load on the bus_valid edge, as the register file's do,
+  // and only kept_rst_n clears them.
   logic [31:0] registers [256];            // 0x000 to 0x3FC by word
   bit          busy_flag = 1'b0;
   int          latency_min = 0, latency_max = 3;
@@ -112,6 +124,18 @@ module tb_usb;
     return addr >= 16'h0020 && addr < 16'h0400 && addr[1:0] == 2'b00;
   endfunction
 
+  function automatic bit is_kept(input logic [15:0] addr);
+    return addr == 16'h0028 || addr == 16'h002C;
+  endfunction
+
+  assign bus_kept_write = bus_write && is_kept(bus_addr);
+
+  always @(posedge eng_clk)
+    if (!kept_rst_n) begin
+      registers[10] = 32'h0010_0005;
+      registers[11] = 32'h0000_0000;
+    end
+
   always @(posedge eng_rst_n) eng_release_time = $time;
 
   always @(posedge eng_clk or negedge eng_rst_n)
@@ -132,8 +156,13 @@ module tb_usb;
         pending_data  <= bus_wdata;
         pending_write <= bus_write;
         latency_left  <= $urandom_range(latency_max, latency_min);
+        if (bus_write && is_kept(bus_addr) && kept_rst_n) begin
+          registers[bus_addr[9:2]] = bus_wdata;
+          log_addr.push_back(bus_addr);
+          log_data.push_back(bus_wdata);
+        end
       end
-      if (pending && (bus_addr != pending_addr || (pending_write && bus_wdata != pending_data)))
+      if (pending && (bus_addr != pending_addr || bus_write != pending_write || bus_wdata != pending_data))
         error("bus request changed before bus_done");
       if (pending && !bus_done) begin
         if (latency_left > 0) latency_left <= latency_left - 1;
@@ -149,9 +178,11 @@ module tb_usb;
           end else begin
             bus_status <= 3'd0;
             if (pending_write) begin
-              registers[pending_addr[9:2]] = pending_data;
-              log_addr.push_back(pending_addr);
-              log_data.push_back(pending_data);
+              if (!is_kept(pending_addr)) begin
+                registers[pending_addr[9:2]] = pending_data;
+                log_addr.push_back(pending_addr);
+                log_data.push_back(pending_data);
+              end
               bus_rdata <= '0;
             end else if (pending_addr == 16'h0254) begin
               bus_rdata  <= trace_word;
@@ -164,19 +195,20 @@ module tb_usb;
       end
     end
 
-  // ABORT RULE
-  // A request still up when the eng reset begins must be withdrawn within
-  // 16 ref cycles, the shortest eng reset, so it is never seen after it.
+  // ANSWER IN RESET
+  // The eng side answers a request itself while the eng domain is in reset,
+  // so a request still up when the reset begins must be answered and
+  // withdrawn within 16 ref cycles, the shortest eng reset.
   longint eng_reset_start = -1;
-  int     abort_bound_failures = 0;
+  int     answer_bound_failures = 0;
 
   always @(negedge eng_rst_n) eng_reset_start = $time;
 
   always @(posedge ref_clk)
     if (!eng_rst_n && eng_reset_start >= 0 && dut.logic_core.crossing.request === 1'b1
         && $time - eng_reset_start >= 16 * 2 * REF_HALF) begin
-      abort_bound_failures++;
-      error("request not withdrawn within 16 ref cycles of the eng reset");
+      answer_bound_failures++;
+      error("request not answered within 16 ref cycles of the eng reset");
     end
 
   // RECEIVE FIFO BOUND

@@ -327,6 +327,64 @@ task automatic test_usb_self_reset;
   read_register(16'h000C, 32'd0);
 endtask
 
+// A usb reset, requested or from a stopped usb_clk, lands at every usb cycle
+// from the last command byte to past the end of the access. The model checks
+// that the bus request stays put until bus_done, and a write sent as soon as
+// the usb domain is back must wait for the old access and then be carried out.
+int reset_after_issue = 0, reset_before_issue = 0;
+
+task automatic usb_reset_during_access(input int offset, input bit stop_clock);
+  logic [31:0] first_tag, second_tag;
+  int count, issued, first_written, second_written;
+  first_tag  = 32'h6100_0000 + offset + (stop_clock ? 32'h1000 : 32'h0);
+  second_tag = first_tag ^ 32'h00FF_0000;
+  latency_min = stop_clock ? 400 : 40;
+  latency_max = latency_min;
+  count = accesses;
+  chip.from_fpga.delete();
+
+  send('{8'h01, 8'h50, 8'h00, first_tag[7:0], first_tag[15:8], first_tag[23:16], first_tag[31:24]});
+  while (chip.to_fpga.size() != 0) @(posedge usb_clk);
+  repeat (offset) @(posedge usb_clk);
+  if (stop_clock) clock_stop(3000);
+  else begin
+    force_usb_reset = 1'b1;
+    wait (usb_rst_n === 1'b0);
+    force_usb_reset = 1'b0;
+  end
+  issued = accesses - count;
+  if (issued != 0) reset_after_issue++;
+  else             reset_before_issue++;
+  wait (usb_rst_n === 1'b1);
+
+  chip.from_fpga.delete();
+  send('{8'h01, 8'h54, 8'h00, second_tag[7:0], second_tag[15:8], second_tag[23:16], second_tag[31:24]});
+  expect_bytes('{8'h81, 8'h00}, $sformatf("offset %0d: write sent after the usb reset", offset), 40);
+  latency_min = 0;
+  latency_max = 3;
+  read_register(16'h0054, second_tag);
+
+  first_written = 0;
+  second_written = 0;
+  foreach (log_addr[index]) begin
+    if (log_addr[index] == 16'h0050 && log_data[index] == first_tag) first_written++;
+    if (log_addr[index] == 16'h0054 && log_data[index] == second_tag) second_written++;
+  end
+  if (first_written > 1 || (issued != 0 && first_written != 1))
+    error($sformatf("offset %0d: write issued %0d times before the usb reset written %0d times",
+                    offset, issued, first_written));
+  if (second_written != 1)
+    error($sformatf("offset %0d: write after the usb reset written %0d times", offset, second_written));
+endtask
+
+task automatic test_usb_reset_hold;
+  for (int offset = 0; offset < 64; offset++) usb_reset_during_access(offset, 1'b0);
+  for (int offset = 0; offset < 400; offset += 50) usb_reset_during_access(offset, 1'b1);
+  $display("  usb reset after the access was issued %0d times, before it %0d times", reset_after_issue,
+           reset_before_issue);
+  if (reset_after_issue == 0 || reset_before_issue == 0) error("usb resets did not land on both sides of the issue");
+endtask
+
 // RUN
 task automatic run(input string name);
   int errors_before = errors;
@@ -349,6 +407,7 @@ task automatic run(input string name);
   else if (name == "clock_stop") test_clock_stop();
   else if (name == "usb_reset") test_usb_reset_command();
   else if (name == "usb_self_reset") test_usb_self_reset();
+  else if (name == "usb_reset_hold") test_usb_reset_hold();
   else error("no such test");
   usb_cycles(50);
   if (chip.errors != 0) begin
@@ -391,8 +450,9 @@ initial begin
   run("clock_stop");
   run("usb_reset");
   run("usb_self_reset");
+  run("usb_reset_hold");
 
-  if (abort_bound_failures != 0) $display("abort bound missed %0d times", abort_bound_failures);
+  if (answer_bound_failures != 0) $display("answer bound missed %0d times", answer_bound_failures);
   $display("usb-test: %0d passed, %0d failed", passed, failed);
   if (failed != 0 || passed == 0) $fatal(1, "usb-test failed");
   $finish;

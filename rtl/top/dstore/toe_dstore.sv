@@ -17,7 +17,9 @@ module toe_dstore import toe_pkg::*; #(
   input  logic                     eng_clk,
   input  logic                     eng_rst_n,
   input  logic                     mem_clk,
-  input  logic                     mem_rst_n,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                     mem_rst_n,          // also blocks the kept pointer and pin loads
+  /* verilator lint_on SYNCASYNCNET */
 
   output logic [1:0]               hdl_valid,
   output logic [2*HANDLE_BITS-1:0] hdl_handle,

@@ -581,7 +581,7 @@ module toe_dstore_sdram #(
   assign buffer_word = data_buffer[32*buffer_beat +: 32];
 
   always_ff @(posedge mem_clk) begin
-    dq_out_q <= mem_rst_n ? buffer_word : '0;
+    dq_out_q <= buffer_word;
     dq_in_q  <= sdram_dq_in;
   end
 

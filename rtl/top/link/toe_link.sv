@@ -4,7 +4,9 @@ module toe_link (
   input  logic         eng_clk,
   input  logic         tx_eclk_raw,
   input  logic         ref_rst_n,
-  input  logic         eng_rst_n,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic         eng_rst_n,           // also blocks the session and try number loads
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         tx_rst_n,
   input  logic         rx_rst_request,
   input  logic         flush_request,

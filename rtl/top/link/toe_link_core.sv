@@ -74,7 +74,10 @@ module toe_link_core
     .stop(tx_stop), .gear_reset(tx_gear_reset), .ready(tx_gear_ready));
 
   // DOMAIN RESETS
-  logic rx_rst_n, tx_logic_rst_n;
+  /* verilator lint_off SYNCASYNCNET */
+  logic rx_rst_n;                        // also blocks the held address load
+  /* verilator lint_on SYNCASYNCNET */
+  logic tx_logic_rst_n;
 
   // A requested reset reaches the rx and tx logic through two flops of its
   // own clock, long before the monitor or the gearing start-up stops that

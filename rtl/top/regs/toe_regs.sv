@@ -1,7 +1,9 @@
 // Register file in eng_clk: status, limits, counts, counter access, latency monitor and the trace bus.
 module toe_regs import toe_pkg::*; (
   input  logic                  eng_clk,
-  input  logic                  eng_rst_n,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                  eng_rst_n,          // also blocks the kept register loads
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                  kept_rst_n,         // synchronous, ref reset or loss of lock
 
   // REGISTER BUS

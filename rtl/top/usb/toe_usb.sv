@@ -2,7 +2,9 @@
 module toe_usb (
   // BRIDGE CHIP
   input  logic        usb_clk,
-  input  logic        usb_rst_n,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        usb_rst_n,           // also blocks the held access loads
+  /* verilator lint_on SYNCASYNCNET */
   inout  wire  [7:0]  usb_data,
   input  logic        usb_rxf_n,
   input  logic        usb_txe_n,

@@ -1,0 +1,398 @@
+// Bridge and register file together: kept-register writes and other accesses cut by an eng reset or a loss of lock.
+`timescale 1ps/1ps
+module tb_usb_kept;
+  import toe_pkg::*;
+
+  localparam int USB_HALF = 8333;
+  localparam int ENG_HALF = 10000;
+  localparam int REF_HALF = 20000;
+
+  // CLOCKS
+  // A stretch delays one edge of a clock once, to move its phase.
+  logic usb_clk = 1'b0, eng_clk = 1'b0, ref_clk = 1'b0;
+  bit   eng_running = 1'b1;
+  int   usb_stretch = 0, eng_stretch = 0;
+
+  always #(REF_HALF) ref_clk = !ref_clk;
+
+  always begin
+    #(USB_HALF + usb_stretch);
+    usb_stretch = 0;
+    usb_clk = !usb_clk;
+  end
+
+  always begin
+    #(ENG_HALF + eng_stretch);
+    eng_stretch = 0;
+    if (eng_running || eng_clk) eng_clk = !eng_clk;
+  end
+
+  // CHECK COUNTS
+  int passed = 0, failed = 0, errors = 0;
+  string test_name = "";
+
+  task automatic error(input string what);
+    errors++;
+    if (errors <= 20) $display("ERROR %0t [%s] %s", $time, test_name, what);
+  endtask
+
+  // RESETS
+  // The output stage of the reset sequencer: a requested reset passes two
+  // flops of its own clock, a loss of lock clears the eng reset at once, and
+  // the kept registers are cleared through two plain eng_clk flops.
+  logic       ref_rst_n = 1'b0;
+  logic       lock_ok = 1'b1;
+  bit         eng_hold = 1'b1;
+  bit         usb_hold = 1'b1;
+  logic [1:0] eng_sync = '0, usb_sync = '0, kept_sync = '0;
+  logic       eng_rst_n, usb_rst_n, kept_rst_n;
+  logic [5:0] reset_request;
+  logic [5:0] domain_in_reset;
+
+  always @(posedge eng_clk or negedge lock_ok)
+    if (!lock_ok) eng_sync <= '0;
+    else          eng_sync <= {eng_sync[0], !eng_hold};
+
+  always @(posedge usb_clk) usb_sync <= {usb_sync[0], !usb_hold};
+  always @(posedge eng_clk) kept_sync <= {kept_sync[0], ref_rst_n && lock_ok};
+
+  assign eng_rst_n  = eng_sync[1];
+  assign usb_rst_n  = usb_sync[1];
+  assign kept_rst_n = kept_sync[1];
+  assign domain_in_reset = {!usb_rst_n, 3'b000, !eng_rst_n, !ref_rst_n};
+
+  // BRIDGE
+  wire  [7:0]  usb_data;
+  logic        usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n;
+  logic        bus_valid, bus_write, bus_done, bus_kept_write;
+  logic [15:0] bus_addr;
+  logic [31:0] bus_wdata, bus_rdata;
+  logic [2:0]  bus_status;
+
+  toe_usb bridge (
+    .usb_clk(usb_clk), .usb_rst_n(usb_rst_n), .usb_data(usb_data), .usb_rxf_n(usb_rxf_n),
+    .usb_txe_n(usb_txe_n), .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n),
+    .domain_in_reset(domain_in_reset), .lock_ok(lock_ok), .reset_request(reset_request),
+    .eng_clk(eng_clk), .eng_rst_n(eng_rst_n), .kept_rst_n(kept_rst_n),
+    .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
+    .bus_kept_write(bus_kept_write), .bus_done(bus_done), .bus_rdata(bus_rdata), .bus_status(bus_status));
+
+  usb_chip chip (
+    .clk(usb_clk), .enabled(1'b1), .data(usb_data), .rxf_n(usb_rxf_n), .txe_n(usb_txe_n),
+    .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n), .fpga_drive(!bridge.data_pin[0].release_q));
+
+  // REGISTER FILE
+  logic                  trc_bus_valid, trc_bus_write, trc_bus_done = 1'b0;
+  logic [7:0]            trc_bus_addr;
+  logic [31:0]           trc_bus_wdata, trc_bus_rdata = '0;
+  logic [SEQ_BITS-1:0]   cfg_seq_start;
+  logic [LIMIT_BITS-1:0] cfg_fanout_limit, cfg_chain_limit;
+
+  toe_regs regs (
+    .eng_clk(eng_clk), .eng_rst_n(eng_rst_n), .kept_rst_n(kept_rst_n),
+    .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
+    .bus_kept_write(bus_kept_write), .bus_done(bus_done), .bus_rdata(bus_rdata), .bus_status(bus_status),
+    .trc_bus_valid(trc_bus_valid), .trc_bus_write(trc_bus_write), .trc_bus_addr(trc_bus_addr),
+    .trc_bus_wdata(trc_bus_wdata), .trc_bus_done(trc_bus_done), .trc_bus_rdata(trc_bus_rdata),
+    .trace_state(2'd0), .trace_lost(1'b0),
+    .cfg_seq_start(cfg_seq_start), .cfg_fanout_limit(cfg_fanout_limit), .cfg_chain_limit(cfg_chain_limit),
+    .init_done(1'b1), .stat_hold_step('0),
+    .link_in_valid(2'b00), .link_in_ready(), .link_in_data('0), .in_valid(), .in_ready(1'b1), .in_data(),
+    .tx_msg_valid(1'b0), .tx_msg_ready(1'b0), .tx_msg_op(4'd0), .tx_msg_status(3'd0), .tx_msg_trigger('0),
+    .tx_msg_removed('0), .ctr_reply_valid(1'b0), .ctr_reply_value('0),
+    .link_up(1'b1), .rx_aligned(1'b1), .rx_clock_lost(1'b0), .rx_framing_error(1'b0),
+    .loss_count(32'd0), .framing_errors(32'd0), .retrain_count(32'd0), .lane_taps(72'd0),
+    .lane_slips(32'd0), .lane_check_failures(32'd0), .lane_state(24'd0),
+    .status_clear(), .lock_ok(lock_ok), .handshake_timeout(1'b0));
+
+  // TRACE UNIT STUB
+  // Answers after trace_latency eng cycles and is cleared by the eng reset.
+  int trace_latency = 4;
+  int trace_left = 0;
+
+  always @(posedge eng_clk or negedge eng_rst_n)
+    if (!eng_rst_n) begin
+      trace_left   <= 0;
+      trc_bus_done <= 1'b0;
+    end else begin
+      trc_bus_done <= 1'b0;
+      if (trc_bus_valid) begin
+        trace_left    <= trace_latency;
+        trc_bus_rdata <= {24'h7A_C0DE, trc_bus_addr};
+      end else if (trace_left == 1) begin
+        trace_left   <= 0;
+        trc_bus_done <= 1'b1;
+      end else if (trace_left > 1) begin
+        trace_left <= trace_left - 1;
+      end
+    end
+
+  // CUT ACCESSES
+  // Counts the accesses that the crossing answered itself with status 0,
+  // which shows that a sweep reached the edges between the load and the reply.
+  int committed_answers = 0;
+
+  always @(posedge eng_clk)
+    if (bridge.logic_core.crossing.eng_state == 2'b01 && !eng_rst_n && bridge.logic_core.crossing.committed)
+      committed_answers++;
+
+  // HOST SIDE
+  task send(input byte unsigned bytes []);
+    foreach (bytes[index]) chip.to_fpga.push_back(bytes[index]);
+  endtask
+
+  task get_byte(output byte unsigned value, input int timeout_us = 50);
+    longint limit;
+    limit = $time + longint'(timeout_us) * 1000000;
+    while (chip.from_fpga.size() == 0 && $time < limit) @(posedge ref_clk);
+    if (chip.from_fpga.size() == 0) begin
+      error("reply byte missing");
+      value = 8'h00;
+    end else value = chip.from_fpga.pop_front();
+  endtask
+
+  task automatic write_reply(input logic [15:0] addr, input logic [31:0] value);
+    send('{8'h01, addr[7:0], addr[15:8], value[7:0], value[15:8], value[23:16], value[31:24]});
+  endtask
+
+  task automatic read_command(input logic [15:0] addr);
+    send('{8'h02, addr[7:0], addr[15:8]});
+  endtask
+
+  task automatic take_write_reply(input logic [15:0] addr, output byte unsigned status);
+    byte unsigned head;
+    get_byte(head);
+    get_byte(status);
+    if (head != 8'h81) error($sformatf("write %04h: header %02h", addr, head));
+  endtask
+
+  task automatic take_read_reply(input logic [15:0] addr, output logic [31:0] value, output byte unsigned status);
+    byte unsigned head, part;
+    get_byte(head);
+    if (head != 8'h82) error($sformatf("read %04h: header %02h", addr, head));
+    value = '0;
+    for (int index = 0; index < 4; index++) begin
+      get_byte(part);
+      value[8*index +: 8] = part;
+    end
+    get_byte(status);
+  endtask
+
+  task automatic read_register(input logic [15:0] addr, output logic [31:0] value);
+    byte unsigned status;
+    read_command(addr);
+    take_read_reply(addr, value, status);
+    if (status != 0) error($sformatf("read %04h outside a reset: status %0d", addr, status));
+  endtask
+
+  task automatic write_register(input logic [15:0] addr, input logic [31:0] value);
+    byte unsigned status;
+    write_reply(addr, value);
+    take_write_reply(addr, status);
+    if (status != 0) error($sformatf("write %04h outside a reset: status %0d", addr, status));
+  endtask
+
+  // ENG RESET
+  // The level behind the two eng_clk flops rises offset_ps after the last
+  // command byte has left the chip, and is held for 16 ref cycles.
+  task automatic eng_reset_after_command(input int offset_ps);
+    while (chip.to_fpga.size() != 0) @(posedge usb_clk);
+    #(offset_ps);
+    eng_hold = 1'b1;
+    repeat (16) @(posedge ref_clk);
+    eng_hold = 1'b0;
+  endtask
+
+  function automatic logic [31:0] kept_mask(input logic [15:0] addr);
+    return (addr == 16'h0028) ? 32'h07FF_07FF : 32'hFFFF_FFFF;
+  endfunction
+
+  // KEPT-REGISTER WRITE MEETS AN ENG RESET
+  // Outcome rule: status 1 and the old value, or status 0 and the new value,
+  // in every bit of the register.
+  localparam int SWEEP_STEP  = 4000;       // five offsets per eng_clk cycle
+  localparam int SWEEP_STEPS = 90;         // 18 eng cycles from the last byte
+
+  task automatic kept_sweep(input logic [15:0] addr);
+    logic [31:0] old_value, new_value, value;
+    byte unsigned status;
+    int done_count = 0, refused_count = 0, committed_before;
+    committed_before = committed_answers;
+    read_register(addr, old_value);
+    for (int phase = 0; phase < 8; phase++) begin
+      eng_stretch = (phase * 3719) % (2 * ENG_HALF);
+      usb_stretch = (phase * 2531) % (2 * USB_HALF);
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        // in odd phases a completed write to the same register goes just ahead
+        if (phase % 2 == 1) begin
+          old_value = $urandom & kept_mask(addr);
+          write_register(addr, old_value);
+        end
+        do new_value = $urandom & kept_mask(addr);
+        while (new_value == old_value);
+        write_reply(addr, new_value);
+        eng_reset_after_command(step * SWEEP_STEP);
+        take_write_reply(addr, status);
+        wait (eng_rst_n === 1'b1);
+        read_register(addr, value);
+        if (status == 0 && value === new_value) done_count++;
+        else if (status == 1 && value === old_value) refused_count++;
+        else error($sformatf("write %04h at offset %0d ps, phase %0d: status %0d, read %08h, old %08h, new %08h",
+                             addr, step * SWEEP_STEP, phase, status, value, old_value, new_value));
+        old_value = value;
+      end
+    end
+    $display("  %04h: %0d written with status 0, %0d refused with status 1, %0d answered by the crossing after the load",
+             addr, done_count, refused_count, committed_answers - committed_before);
+    if (done_count == 0 || refused_count == 0 || committed_answers == committed_before)
+      error($sformatf("sweep of %04h did not reach both outcomes and the cut reply", addr));
+  endtask
+
+  task automatic test_kept_sweep;
+    kept_sweep(16'h0028);
+    kept_sweep(16'h002C);
+  endtask
+
+  // OTHER ACCESSES MEET AN ENG RESET
+  // Each gets status 1, or status 0 with its proper data, and never hangs.
+  task automatic other_sweep;
+    logic [31:0] limits, value;
+    byte unsigned status;
+    int answered = 0, refused = 0;
+    read_register(16'h0028, limits);
+    for (int phase = 0; phase < 3; phase++) begin
+      eng_stretch = phase * ENG_HALF / 3;
+      usb_stretch = phase * USB_HALF / 2;
+      for (int step = 0; step < SWEEP_STEPS; step += 2) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          logic [15:0] addr;
+          addr = (kind == 0) ? 16'h0080 : (kind == 1) ? 16'h0028 : (kind == 2) ? 16'h0208 : 16'h0254;
+          trace_latency = 1 + step % 7;
+          if (kind == 0 || kind == 2) write_reply(addr, 32'h0000_0100 + step);
+          else                        read_command(addr);
+          eng_reset_after_command(step * SWEEP_STEP);
+          if (kind == 0 || kind == 2) begin
+            take_write_reply(addr, status);
+            value = '0;
+          end else begin
+            take_read_reply(addr, value, status);
+          end
+          wait (eng_rst_n === 1'b1);
+          if (status == 1 && value == 0) refused++;
+          else if (status == 0 && (kind == 0 || kind == 2) && value == 0) answered++;
+          else if (status == 0 && kind == 1 && value == limits) answered++;
+          else if (status == 0 && kind == 3 && value == 32'h7AC0_DE54) answered++;
+          else error($sformatf("access %04h at offset %0d ps: status %0d, data %08h", addr, step * SWEEP_STEP,
+                               status, value));
+        end
+      end
+    end
+    trace_latency = 4;
+    $display("  other accesses: %0d answered, %0d refused", answered, refused);
+    if (answered == 0 || refused == 0) error("sweep of other accesses did not reach both outcomes");
+  endtask
+
+  // LOSS OF LOCK
+  // The usb side ends the access in flight with status 1 at once, whether or
+  // not eng_clk keeps running, and the kept registers read their defaults.
+  task automatic lock_loss(input bit stop_clock);
+    logic [31:0] value;
+    byte unsigned status;
+    longint lost_at, answered_at;
+    write_register(16'h0028, 32'h0033_0007);
+    write_register(16'h002C, 32'h8000_0010);
+    trace_latency = 1000000;
+    read_command(16'h0254);
+    wait (trc_bus_valid === 1'b1);
+    repeat (3) @(posedge eng_clk);
+    #(1234);
+    lock_ok = 1'b0;
+    eng_hold = 1'b1;
+    lost_at = $time;
+    if (stop_clock) eng_running = 1'b0;
+    take_read_reply(16'h0254, value, status);
+    answered_at = $time;
+    if (status != 1 || value != 0) error($sformatf("access in flight at the loss of lock: status %0d data %08h",
+                                                   status, value));
+    $display("  %s: answered %0d ns after the loss of lock", stop_clock ? "eng_clk stopped" : "eng_clk running",
+             (answered_at - lost_at) / 1000);
+    if (answered_at - lost_at > 40 * 2 * USB_HALF) error("access not ended within 40 usb cycles of the loss of lock");
+
+    // accesses while the lock is lost
+    read_command(16'h002C);
+    take_read_reply(16'h002C, value, status);
+    if (status != 1) error($sformatf("read while the lock is lost: status %0d", status));
+
+    // the clock returns first, then the filtered lock
+    #(2000000);
+    eng_running = 1'b1;
+    #(3000000);
+    lock_ok = 1'b1;
+    repeat (16) @(posedge ref_clk);
+    eng_hold = 1'b0;
+    wait (eng_rst_n === 1'b1);
+    trace_latency = 4;
+    read_register(16'h0028, value);
+    if (value != 32'h0010_0005) error($sformatf("limits after the loss of lock: %08h", value));
+    read_register(16'h002C, value);
+    if (value != 32'h0) error($sformatf("sequence start after the loss of lock: %08h", value));
+    write_register(16'h0028, 32'h0023_0009);
+    read_register(16'h0028, value);
+    if (value != 32'h0023_0009) error("write after the loss of lock not carried out");
+  endtask
+
+  task automatic test_lock_loss;
+    lock_loss(1'b1);
+    lock_loss(1'b0);
+  endtask
+
+  // RUN
+  string only_test = "";
+
+  task automatic run(input string name);
+    int errors_before = errors;
+    if (only_test.len() != 0 && only_test != name) return;
+    test_name = name;
+    $display("test %s", name);
+    if (name == "kept_sweep") test_kept_sweep();
+    else if (name == "other_sweep") other_sweep();
+    else if (name == "lock_loss") test_lock_loss();
+    else error("no such test");
+    repeat (50) @(posedge usb_clk);
+    if (chip.errors != 0) begin
+      errors += chip.errors;
+      chip.errors = 0;
+    end
+    if (errors == errors_before) passed++;
+    else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("only=%s", only_test)) only_test = "";
+    repeat (4) @(posedge ref_clk);
+    ref_rst_n = 1'b1;
+    eng_hold = 1'b0;
+    usb_hold = 1'b0;
+    wait (usb_rst_n === 1'b1 && eng_rst_n === 1'b1 && kept_rst_n === 1'b1);
+    repeat (10) @(posedge usb_clk);
+
+    run("kept_sweep");
+    run("other_sweep");
+    run("lock_loss");
+
+    $display("usb-kept-test: %0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed == 0) $fatal(1, "usb-kept-test failed");
+    $finish;
+  end
+
+  // The whole run has a time limit, so a hang fails.
+  initial begin
+    #(longint'(100) * 1000000000);
+    $display("usb-kept-test: time limit reached");
+    $fatal(1, "usb-kept-test hung");
+  end
+
+endmodule
