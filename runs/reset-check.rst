@@ -20,7 +20,9 @@ enable and data over the registers that feed them. A kept register fails
 if it can take a moving value on any edge until the state stops changing.
 The kept registers are the survivors of the specification's reset table
 (the pattern list at the top of the script), and every register of the
-domain clock that drives an output port, a pad or a tristate buffer. If the
+domain clock that drives an output port, a pad or the enable of a tristate
+buffer (the far side sees tristated data only while the enable drives it).
+If the
 net is asserted asynchronously, nothing blocks, and every kept register that
 samples what the reset clears fails. A missing member, clock or kept pattern,
 an unknown cell type, a combinational loop or a state that does not settle
@@ -47,7 +49,10 @@ assertion could leave a value nobody wrote. The bridge also lost its done
 state to the reset, so a kept-register write could end with status 1 after
 it had taken effect.
 
-Fix (662ac40, c4d9032). A requested reset now passes two plain flops of the
+Fix (662ac40, c4d9032, 89392ce; the last takes the reset term out of the
+SDRAM write data register again, because it gave that register a synchronous
+clear and the I/O cell it shares with the read capture has one LSR net, so
+nextpnr refused to pack the image). A requested reset now passes two plain flops of the
 domain clock, and the second drives the clears, so they begin just after an
 edge. Only a stopped clock clears the net at once. Every kept register loads
 only while the net is high. The bridge's eng side left the eng reset, is
@@ -63,7 +68,7 @@ gearing start-up stops their clocks, and the sequencer samples
 
    * - reset
      - netlist of 740df4d
-     - netlist of c4d9032
+     - netlist of 89392ce
    * - ref
      - fails, 19 bits: the sequencer's usb domain (state, hold, handshake,
        timer) from ``usb_stopped``, and its rx hold, which the reset clears
@@ -74,9 +79,8 @@ gearing start-up stops their clocks, and the sequencer samples
        bridge's eng state, read data and status
      - passes
    * - mem
-     - fails, 122 bits: the store's return buffer write, ``power_up_done``,
-       the request and write queue pointers and their Gray copies, the SDRAM
-       write data pins
+     - fails, 90 bits: the store's return buffer write, ``power_up_done``,
+       the request and write queue pointers and their Gray copies
      - passes
    * - tx
      - fails, 9 bits: every lane's output DDR register from the framer's
@@ -92,9 +96,9 @@ gearing start-up stops their clocks, and the sequencer samples
        and the data pins' output and release registers
      - passes
 
-On the netlist of c4d9032 the check took 36 s. It judged 109 kept elements
-on ref_clk, 106 on eng_clk, 123 on mem_clk (33 of them pin registers), 10
-on tx_sclk, 85 on rx_sclk and 68 on usb_clk (19 pin registers), and the
+On the netlist of 89392ce the check took 29 s. It judged 109 kept elements
+on ref_clk, 106 on eng_clk, 91 on mem_clk, 10 on tx_sclk (all pin
+registers), 85 on rx_sclk and 68 on usb_clk (19 pin registers), and the
 reset state settled within 12 edges. The registers outside a reset that
 sample what it clears but keep nothing across it (eng 20,504 elements, most
 of them engine data registers that the engine reloads before use) are
