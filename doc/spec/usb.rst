@@ -289,7 +289,11 @@ while ``usb_rst_n`` is high. The usb reset is asserted on a usb_clk edge, so
 a usb reset never changes ``bus_addr``, ``bus_write`` or ``bus_wdata`` under
 an access that the eng side is still carrying out. After a usb reset the usb
 side waits for four cycles of an idle eng side before its first access, so it
-cannot mistake the end of an older access for its own.
+cannot mistake the end of an older access for its own. An access that the
+usb side starts on the very edge at which the usb reset is asserted can reach
+the eng side as a request shorter than a cycle. It is then carried out once
+with its held address and data, or not at all, and its reply is dropped, as
+for any access that a usb reset cuts.
 
 The eng side is outside the eng reset. ``kept_rst_n`` (the ref reset or a
 loss of lock, through two eng_clk flops) clears it synchronously, as it
