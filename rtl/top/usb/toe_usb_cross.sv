@@ -17,7 +17,8 @@ module toe_usb_cross (
   // ENG SIDE
   input  logic        eng_clk,
   input  logic        eng_rst_n,
-  input  logic        kept_rst_n,          // synchronous
+  input  logic        kept_rst_n,          // synchronous, low while the kept registers are cleared
+  input  logic        lock_ok,             // asynchronous
   output logic        bus_valid,
   output logic        bus_write,
   output logic [15:0] bus_addr,
@@ -110,25 +111,37 @@ module toe_usb_cross (
     end
 
   // ENG SIDE
-  // The eng side keeps its state across the eng reset and answers every
-  // request itself while the domain is in reset, so the usb side learns the
-  // outcome from one place. An access issued before the reset is recorded as
-  // committed on the edge that loads a kept register, and is answered with
-  // status 0 even if the reset then cuts the register file's reply.
+  // The eng side keeps its state across the eng and ref resets and answers
+  // every request itself while the eng domain is in reset, so the usb side
+  // learns the outcome from one place. Only a loss of lock clears it, when
+  // the usb side withdraws the request anyway; clearing it under an access
+  // would let the still raised request run that access twice. It starts no
+  // access while the kept registers are cleared. A write to a kept register
+  // is recorded as committed on the edge and terms that load the register,
+  // and is answered by that record, whatever the register file replies.
   logic request_meta;
+  logic [1:0] lock_sync;
+  logic bus_rst_n;
 
   always_ff @(posedge eng_clk) begin
     request_meta   <= request;
     request_synced <= request_meta;
+    lock_sync      <= {lock_sync[0], lock_ok};
   end
+
+  assign bus_rst_n = lock_sync[1];
 
   logic issued;
   logic answer_now;
+  logic commit_now;
+  logic kept_lost;
 
   assign answer_now = !eng_rst_n || !issued;
+  assign commit_now = bus_valid && eng_rst_n && kept_rst_n;
+  assign kept_lost  = bus_kept_write && !committed && !commit_now;
 
   always_ff @(posedge eng_clk)
-    if (!kept_rst_n) begin
+    if (!bus_rst_n) begin
       eng_state <= ENG_IDLE;
       bus_valid <= 1'b0;
       issued    <= 1'b0;
@@ -136,10 +149,10 @@ module toe_usb_cross (
     end else begin
       bus_valid <= 1'b0;
       if (bus_valid && eng_rst_n)
-        committed <= bus_kept_write;
+        committed <= bus_kept_write && kept_rst_n;
       case (eng_state)
         ENG_IDLE:
-          if (request_synced) begin
+          if (request_synced && kept_rst_n) begin
             eng_state <= ENG_WAIT;
             bus_valid <= eng_rst_n;
             issued    <= eng_rst_n;
@@ -160,7 +173,7 @@ module toe_usb_cross (
       eng_status    <= committed ? 3'd0 : STATUS_IN_RESET;
     end else if (eng_state == ENG_WAIT && bus_done) begin
       eng_read_data <= bus_rdata;
-      eng_status    <= bus_status;
+      eng_status    <= kept_lost ? STATUS_IN_RESET : bus_status;
     end
 
   assign bus_write = held_write;

@@ -424,7 +424,7 @@ module toe_usb_logic #(
     .ready(cross_ready), .start(cross_start), .write(is_write), .address(address),
     .write_data(arguments[47:16]), .done(cross_done), .read_data(cross_data), .status(cross_status),
     .request(),
-    .eng_clk(eng_clk), .eng_rst_n(eng_rst_n), .kept_rst_n(kept_rst_n),
+    .eng_clk(eng_clk), .eng_rst_n(eng_rst_n), .kept_rst_n(kept_rst_n), .lock_ok(lock_ok),
     .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_kept_write(bus_kept_write), .bus_done(bus_done), .bus_rdata(bus_rdata), .bus_status(bus_status));
 
