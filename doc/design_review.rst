@@ -668,3 +668,118 @@ through the specification.
      - 0x0B4 reads 0 while link control does not use the receive status.
      - far run of ``make link-lane-skew``, clock stop toward B, and the
        faults run's rx reset (not yet built)
+
+Domain reset review
+-------------------
+
+The change that asserts every requested domain reset on an edge of its own
+clock, blocks the registers kept across a reset with the reset net and keeps
+the bridge's eng side across the eng reset was reviewed from its written
+specification by a reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - A ref reset written to 0x008, followed at once by a trace block read:
+       the first read is issued, then ``kept_rst_n`` clears the bridge's eng
+       side while the usb side still holds ``request``, and the eng side
+       issues the same read again when ``kept_rst_n`` rises. The host gets
+       the next word, and a counter access or a write-1-to-clear would be
+       taken twice.
+     - serious
+     - The eng side is cleared only by a loss of lock, when the usb side
+       withdraws. It starts no access while ``kept_rst_n`` is low, runs a
+       started one to its end, and answers a kept-register write that
+       loses to the kept clear with status 1 (0ef15e6).
+     - ``ref_sweep`` of ``make usb-kept-test`` with its issue monitor in
+       every test; planted fault in ``make usb-faults``
+   * - D2
+     - A tx reset falls on the edge at which the nibble register takes the
+       second half of a word; the output cells sample the register on the
+       next edge while its asynchronous clear settles, untimed, and a
+       corrupted word could pass its frame check.
+     - serious
+     - Already so in the RTL, not in the text: the output cells take the
+       reset pattern straight from the reset net (``toe_link_tx_word``),
+       and the link section now says so.
+     - ``make reset-check``, tx reset: the output DDR registers are kept
+       registers and pass on 89392ce, fail on 740df4d
+   * - D3
+     - The rule "every kept register loads only while the net is high"
+       would stop the clock monitor's free-running divider in an rx reset,
+       so the clock's return is never seen (R7 again).
+     - minor
+     - The rule covers kept registers that take anything from the state the
+       reset clears; free-running dividers and the bridge's eng side are
+       named as outside it.
+     - ``make reset-check`` judges the kept set by what each register
+       samples; ``top_r7_clock_stop``
+   * - D4
+     - A partner clock that stops for under 1 us while an rx reset is
+       requested, or returns just before the monitor declares a loss, lets
+       the monitor's hold clear the rx reset net while rx_sclk runs.
+     - minor
+     - None in this change. The committed pointer can then take a split
+       update. Listed in the known issues.
+     - none
+   * - D5
+     - A cause that clears only the net's flop would release the net
+       asynchronously when it ends.
+     - minor
+     - Every at-once clear holds both flops of the path (so in the RTL);
+       the specification now says so.
+     - ``make reset-check`` (the net must be a flop of the domain clock)
+   * - D6
+     - A loss of lock during the eng flush could leave ``flush_request``
+       pending after the release.
+     - minor
+     - None needed: the sequencer drops every handshake request in its
+       close step while the domain is still in reset, a loss of lock
+       included.
+     - none (read from the sequencer's RTL); no case at the pins loses
+       lock during a flush
+   * - D7
+     - After a loss of lock while mem_clk still toggles, the store's return
+       write and pointer can be split, and a stale return could reach the
+       restarted engine.
+     - minor
+     - None in this change: no register of the PLL domains is protected
+       after a loss of lock. Listed in the known issues.
+     - none
+   * - D8
+     - The duration column understates the tx and rx resets (about 1.9 us
+       with the gearing start-up), and ``domain_in_reset`` bits 3 and 4
+       come from the sequencer, so 0x004 can show them out of reset early.
+     - minor
+     - None in this change, listed in the known issues.
+     - none
+   * - D9
+     - A usb_clk stop that spans a ref reset: the ref reset clears
+       ``usb_stopped``, and a clock that returns before the monitor raises it
+       again releases the usb domain at once.
+     - minor
+     - None in this change, listed in the known issues.
+     - none
+   * - D10
+     - A write to 0x028 sent right after a ref reset request can finish
+       before or after ``kept_rst_n`` falls, so the register reads the new
+       value or the default.
+     - minor
+     - The order is free: the interface says the host reads 0x004 before
+       relying on a reset having taken place.
+     - none
+   * - D11
+     - Statements that disagreed: the ref row's survivors, the closest
+       routed crossings, the edge at which the defaults apply, ``lock_ok``
+       against LOCK.
+     - minor
+     - Corrected in the clocks and resets, registers and USB bridge
+       sections.
+     - none (``scripts/check_docs.py`` checks the form only)

@@ -308,8 +308,10 @@ that ended with status 0 just before the loss.
 
 Registers marked *kept* hold their value through an eng reset and return to
 their reset value only at configuration, on a ref reset and after a loss of
-PLL lock. An access that meets a ref reset waits until the ref reset ends and
-is then carried out.
+PLL lock. An access that arrives during a ref reset waits until the ref reset
+ends and is then carried out; one already started runs to its end, and a
+write to a kept register that loses to the ref reset's clear ends with
+status 1.
 Every count is 32 bits wide and wraps. The counts from 0x040 to 0x078, from
 0x090 to 0x098 and at 0x0B0 are cleared by an eng reset and by writing 0x07C,
 and the latency counts by an eng reset and by bit 31 of 0x0A0. A write to a
@@ -344,9 +346,11 @@ range that has no trace register ends with status 3.
      - W
      - 0
      - usb
-     - writing 1 to bit d requests a reset of domain d alone (same bit order).
-       The request is held for 32 ``usb_clk`` cycles and then clears itself.
-       Reads return 0.
+     - writing 1 to bit d requests a reset of domain d (same bit order); a
+       ref reset also resets rx and tx. The request is held for 32
+       ``usb_clk`` cycles and then clears itself. Reads return 0. An access
+       sent right after the write may run before or after the reset takes
+       hold, so the host reads 0x004 first where the order matters.
    * - 0x00C
      - bridge errors
      - R

@@ -56,9 +56,13 @@ nextpnr refused to pack the image). A requested reset now passes two plain flops
 domain clock, and the second drives the clears, so they begin just after an
 edge. Only a stopped clock clears the net at once. Every kept register loads
 only while the net is high. The bridge's eng side left the eng reset, is
-cleared with the kept registers by ``kept_rst_n`` (ref reset or loss of
-lock), answers requests itself during an eng reset and records a
-kept-register write on the edge that loads the register. The ref reset also
+cleared only by a loss of lock, starts no access while ``kept_rst_n`` (ref
+reset or loss of lock) clears the kept registers, answers requests itself
+during an eng reset and records a kept-register write on the edge that loads
+the register. A design review of the change found that clearing the eng side
+with ``kept_rst_n``, as 662ac40 first did, ran an access twice when a ref
+reset met it, because the usb side still held its request (0ef15e6 mends
+it). The ref reset also
 requests the rx and tx resets, so their own two-flop paths assert before the
 gearing start-up stops their clocks, and the sequencer samples
 ``usb_stopped`` only while ``ref_rst_n`` is high.

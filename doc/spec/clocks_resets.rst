@@ -171,15 +171,20 @@ Registers kept across a reset
 A register that keeps its value across a domain reset runs on the domain
 clock while the reset clears the state around it. The clears are asynchronous,
 so no timing report covers what a kept register samples while they settle.
-Every kept register therefore loads only while the domain's reset net is
-high. The net falls on a clock edge, so at that edge nothing it clears has
+Every kept register that takes anything from the state the reset clears
+therefore loads only while the domain's reset net is high. Free-running
+dividers, which take nothing from that state, keep running, and the
+bridge's eng side answers requests during the eng reset from the reset net
+itself. The net falls on a clock edge, so at that edge nothing it clears has
 moved yet, and from the next edge on the kept register is held by the net
 itself, a timed path. The kept registers of each domain are the survivors in
 the table below, and the pin registers of the domain, whose values the chip
 on the far side takes.
 
 Only a cause that leaves the clock stopped or unusable clears a reset net at
-once, because nothing samples on a stopped clock:
+once, because nothing samples on a stopped clock. Such a cause clears both
+flops of the path, so the net is released only on the second edge after the
+cause ends:
 
 .. list-table::
    :header-rows: 1
@@ -204,14 +209,15 @@ A requested rx or tx reset reaches its net through two flops of rx_sclk or
 tx_sclk (13.3 ns), and the monitor and the gearing start-up follow it at the
 earliest one ref_clk edge (40 ns) later, so their clear finds the net already
 low. The ref reset restarts both gearings, so the sequencer requests the rx
-and tx resets whenever it holds the ref reset. Those requests fall with the
+and tx resets whenever it holds the ref reset, and its row in the table
+below counts them. Those requests fall with the
 sequencer's ref flop, two ref_clk edges before ``ref_rst_n`` clears the
 monitor and the start-up. After a loss of lock no register of the eng, mem or
 tx domain is protected, because their clock itself is in question. The kept
-registers of the register file and the bridge's eng side are then reloaded
-with their defaults (``kept_rst_n``, two plain eng_clk flops of
-``ref_rst_n`` and ``lock_ok``), and the link's session and try number are
-left as the loss found them.
+registers of the register file are then reloaded with their defaults
+(``kept_rst_n``, two plain eng_clk flops of ``ref_rst_n`` and ``lock_ok``),
+the bridge's eng side is cleared (two eng_clk flops of ``lock_ok``), and the
+link's session and try number are left as the loss found them.
 
 ``make reset-check`` proves this structure on the synthesized netlist
 (runs/reset-check.rst).
@@ -275,10 +281,10 @@ release synchronizer.
      - the link's ref_clk logic (clock monitor, gearing start-up), the USB
        clock monitor, and the kept registers (limits and sequence start); the
        sequencer itself is never reset
-     - every other domain, the sequencer
+     - eng, mem and usb logic, the sequencer
      - the rx and tx resets are requested with it, and the link's monitor
        and gearing start-up restart (the link section gives the effect); the
-       engine sees the default limits from the second or third eng_clk edge
+       engine sees the default limits from the third or fourth eng_clk edge
        after ``ref_rst_n`` falls (registers section, Kept registers)
      - 16 + 4 ref cycles (0.8 us)
    * - eng
@@ -417,10 +423,16 @@ flop, which nextpnr reports but does not constrain.
    * - ``ref_rst_n`` and ``lock_ok`` into ``kept_rst_n``
      - ref_clk
      - eng_clk (kept registers, the bridge's eng side)
-     - two flops; the kept registers and the bridge's eng side are cleared
-       synchronously from the second
+     - two flops; the kept registers are cleared synchronously from the
+       second, and the bridge's eng side starts no access while it is low
      - two to three eng_clk cycles (60 ns) after either edge of
        ``ref_rst_n``; the ref reset lasts 20 ref cycles, far longer
+   * - ``lock_ok`` into the bridge's eng side
+     - ref_clk
+     - eng_clk
+     - two flops; the eng side is cleared synchronously from the second
+     - two to three eng_clk cycles after either edge; ``lock_ok`` stays low
+       for at least 10.2 us
    * - ``lock_ok``, ``handshake_timeout``
      - ref_clk
      - eng_clk (status and sticky flag registers)
@@ -531,8 +543,13 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
    * - ref_clk to eng_clk
      - ``ref_rst_n`` and ``lock_ok`` into ``kept_rst_n``
      - top, registers, bridge
-     - two flops, the kept registers and the bridge's eng side cleared
-       synchronously from the second
+     - two flops, the kept registers cleared synchronously from the second
+     - 20.00
+     - 4.74 (seed 4)
+   * - ref_clk to eng_clk
+     - ``lock_ok`` into the bridge's eng side
+     - bridge
+     - two flops, the eng side cleared synchronously from the second
      - 20.00
      - 4.74 (seed 4)
    * - eng_clk to ref_clk
@@ -786,8 +803,9 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
      - none
      - none
 
-Every figure is inside its bound. The closest are usb_clk to eng_clk, 12.37 of
-16.67 ns, and ref_clk to mem_clk, 5.70 of 10.00 ns. The bridge's payload rows
+Every figure is inside its bound. The closest are usb_clk to eng_clk, 12.08
+of 16.67 ns, ref_clk to mem_clk, 6.11 of 10.00 ns, and ref_clk to tx_sclk,
+4.58 of 6.67 ns. The bridge's payload rows
 have a looser bound of their own, which the period bound covers.
 
 The summary gives no figure for the last seven rows:

@@ -726,10 +726,12 @@ Resets
 ``flush_done`` is low while ``eng_rst_n`` is asserted. After the reset it is
 high again while ``flush_request`` stays high.
 
-The tx reset reaches the framer asynchronously, while the gearing keeps
-sending for two or three ``ref_clk`` cycles until ``tx_stop`` takes effect.
-The framer's nibble register therefore resets to a high frame lane and zero
-data. A reset that falls between the two halves of a word then sends 1111
+A requested tx reset reaches the framer on a ``tx_sclk`` edge, while the
+gearing keeps sending until ``tx_stop`` takes effect. The output cells take
+the reset pattern (a high frame lane and zero data) straight from the reset
+net from the next edge on, and the framer's nibble register is cleared to the
+same pattern, so the cells never sample the register while its clear
+settles. A reset that falls between the two halves of a word then sends 1111
 1111 on the frame lane, which no receiver takes for a word. A low frame lane
 would complete the pattern, and a partner that checks only what the link
 layer requires would commit a cut last word (runs/link-history.rst).

@@ -60,18 +60,20 @@ and by a loss of PLL lock, and not by the eng reset. ``ref_rst_n`` and
 ``lock_ok`` enter eng_clk through two synchronizer flops (``kept_rst_n``),
 and the kept registers are cleared synchronously from the second, because
 every slice samples the limits on every eng_clk edge while the engine runs.
-The defaults therefore apply from an eng_clk edge, the second or third after
-``ref_rst_n`` falls, as a bus write's value would. The bridge's eng side is
-held by the same net, so an access that meets a ref reset waits until it
-ends and is then carried out.
+The defaults therefore apply from an eng_clk edge, the third or fourth after
+``ref_rst_n`` falls, as a bus write's value would. The bridge's eng side
+starts no access while ``kept_rst_n`` is low, so an access that meets a ref
+reset waits until it ends and is then carried out, and an access already
+started runs to its end. A write to a kept register that loses to the clear
+ends with status 1.
 
 A kept register loads only while ``eng_rst_n`` is high. The eng reset is
 asserted on an eng_clk edge, so the load is blocked from the edge after the
 assertion, before anything that the reset clears asynchronously can reach the
 register. The bridge's eng side records a write to a kept register on the
-same edge and with the same terms (``bus_valid`` and ``eng_rst_n``), and
-answers it with status 0 even if the reset then cuts the register file's
-reply. A write to 0x028 or 0x02C therefore ends with status 0 exactly when it
+same edge and with the same terms (``bus_valid``, ``eng_rst_n`` and
+``kept_rst_n``), and answers it from that record, status 0 even if the reset
+then cuts the register file's reply. A write to 0x028 or 0x02C therefore ends with status 0 exactly when it
 changed the register, and with status 1 when the register kept its old
 value.
 

@@ -295,25 +295,30 @@ the eng side as a request shorter than a cycle. It is then carried out once
 with its held address and data, or not at all, and its reply is dropped, as
 for any access that a usb reset cuts.
 
-The eng side is outside the eng reset. ``kept_rst_n`` (the ref reset or a
-loss of lock, through two eng_clk flops) clears it synchronously, as it
-clears the kept registers. While ``eng_rst_n`` is low the eng side answers a
+The eng side is outside the eng and ref resets. Only a loss of lock clears
+it (two eng_clk flops of ``lock_ok``), because the usb side withdraws its
+request then. A clear under a request that is still up would let the eng
+side issue the same access again. While ``kept_rst_n`` (the ref reset or a
+loss of lock, through two eng_clk flops) is low the eng side starts no
+access, and an access it has started runs to its end, so every access is
+carried out at most once. While ``eng_rst_n`` is low the eng side answers a
 request itself with status 1 and read data 0, and raises no ``bus_valid``.
-An access issued before the reset began is answered by the register file, or
-with status 1 if the reset cuts the reply, except a write to a kept register
-(0x028, 0x02C). The register file flags such a write on ``bus_kept_write``,
-and the eng side records it on the edge that loads the register, with the
-same terms (``bus_valid`` and ``eng_rst_n``), and answers it with status 0.
-A write to a kept register therefore ends with status 0 exactly when it
-changed the register.
+An access issued before the eng reset began is answered by the register
+file, or with status 1 if the reset cuts the reply, except a write to a kept
+register (0x028, 0x02C). The register file flags such a write on
+``bus_kept_write``, and the eng side records it on the edge that loads the
+register, with the same terms (``bus_valid``, ``eng_rst_n`` and
+``kept_rst_n``), and answers it from that record: status 0 if it loaded,
+status 1 if it lost to either reset. A write to a kept register therefore
+ends with status 0 exactly when it changed the register.
 
 When the eng domain is in reset (``domain_in_reset[1]``, which the top level
 takes from ``eng_rst_n``), the parser ends an access with status 1 before
 issuing it. The usb side withdraws a request on its own only when PLL lock is
 lost (``lock_ok``, two ``usb_clk`` flops), because eng_clk may then have
 stopped. It drops ``request`` and ends the access with status 1 without
-waiting. The eng side and the kept registers are then reloaded with their
-defaults, so nothing of the withdrawn request survives.
+waiting. The eng side is then cleared and the kept registers are reloaded
+with their defaults, so nothing of the withdrawn request survives.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -364,9 +369,9 @@ clocks and resets section (Crossings at the routed delays).
 
 The withdrawal bound is a margin of time. The usb side sees ``lock_ok`` low
 within three ``usb_clk`` cycles (50 ns) and drops ``request`` in the next.
-``kept_rst_n`` stays low until ``lock_ok`` has been high again for 2^8 ref
-cycles (10.2 us), so ``request`` is low long before the eng side can see it
-again.
+``lock_ok`` returns only after LOCK has been high for 2^8 ref cycles
+(10.2 us), and the eng side stays cleared until then, so ``request`` is low
+long before the eng side can see it again.
 
 The earliest access after an eng reset reaches the register file in the fifth
 eng_clk cycle after ``eng_rst_n`` rises (two ``usb_clk`` flops for
@@ -566,7 +571,11 @@ fails. Icarus runs every test except ``block_long`` with four-state values, so
 an unknown strobe after reset fails there too.
 
 ``make usb-kept-test`` builds ``tb/usb/tb_usb_kept.sv`` in Verilator and in
-Icarus with the bridge, the real register file and the same reset stand-in:
+Icarus with the bridge, the real register file, the same reset stand-in, a
+trace unit stub and an engine stub that answers counter accesses. In every
+test it counts the ``bus_valid`` pulses since the usb side last raised
+``request`` and fails on the second one, so an access carried out twice is
+caught wherever it happens:
 
 .. list-table::
    :header-rows: 1
@@ -589,6 +598,20 @@ Icarus with the bridge, the real register file and the same reset stand-in:
      - loss of lock with eng_clk stopped and with it running: the access ends
        with status 1 within 40 usb_clk cycles, and 0x028 and 0x02C then read
        their defaults
+   * - ``ref_sweep``
+     - a ref reset of 20 ref cycles, reaching ``kept_rst_n`` through two
+       eng_clk flops, against a kept write (0x028 and 0x02C in turn), a
+       counter access start (0x08C), a trace read (0x254) and a kept read,
+       with the command started 0 to 396 ns after a ref_clk edge in 4 ns
+       steps and the reset asserted 12 ref cycles after that edge, at 4
+       usb_clk and eng_clk phase settings (1,600 trials). A kept write must
+       end with status 0 exactly when the register took its value, and read
+       back that value only when it was taken after the clear. A kept read
+       returns the register's value at its ``bus_valid`` edge, and every
+       other access ends with status 0 and exactly one effect. Each trial
+       gets exactly one reply, and the run requires every kind to finish
+       before the clear, be in flight at it and wait for its end, and every
+       kept outcome
 
 ``make usb-faults`` shows each check failing once. It plants one fault per run,
 either a bad input from the testbench (a corrupted reply byte, wrong register
@@ -600,10 +623,13 @@ request, no answer from the eng side in an eng reset, status 0 instead of 1
 in an eng reset, a 44-cycle stop threshold, held registers cleared by the usb
 reset, no withdrawal on a loss of lock, a kept load without ``eng_rst_n``,
 two faults in the eng side's record of a kept write, 0x02C missing from
-``bus_kept_write``, and a kept clear blocked during an eng reset. Dropping
-``eng_rst_n`` from the record itself changes no answer, because the eng side
-answers from the record's earlier value on the first edge of a reset, so that
-fault is equivalent and not in the list. ``make usb-pack`` fails when any pin register
+``bus_kept_write``, a kept clear blocked during an eng reset, the eng side
+cleared by ``kept_rst_n`` instead of a loss of lock (caught by the count of
+``bus_valid`` pulses in ``ref_sweep``), and ``kept_rst_n`` dropped from the
+eng side's record of a kept write (status 0 for a write that lost to the
+kept clear). Dropping ``eng_rst_n`` from the record itself changes no
+answer, because the eng side answers from the record's earlier value on the
+first edge of a reset, so that fault is equivalent and not in the list. ``make usb-pack`` fails when any pin register
 is missing from its I/O cell. It was seen to fail on a copy of the placed
 netlist with the RXF# cell removed.
 

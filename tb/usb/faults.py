@@ -76,7 +76,7 @@ FAULTS = [
      ("toe_regs.sv", "end else if (eng_rst_n) begin", "end else begin"),
      "status 1 and the old value, or status 0 and the new value"),
     ("commit_lost", "tb_usb_kept:kept_sweep",
-     ("toe_usb_cross.sv", "committed <= bus_kept_write;", "committed <= 1'b0;"),
+     ("toe_usb_cross.sv", "committed <= kept_access && kept_rst_n;", "committed <= 1'b0;"),
      "status 1 and the old value, or status 0 and the new value"),
     ("commit_stale", "tb_usb_kept:kept_sweep",
      ("toe_usb_cross.sv", "            committed <= 1'b0;\n", ""),
@@ -87,6 +87,12 @@ FAULTS = [
     ("kept_clear", "tb_usb_kept:lock_loss",
      ("toe_regs.sv", KEPT_CLEAR, KEPT_CLEAR.replace("!kept_rst_n", "!kept_rst_n && eng_rst_n")),
      "kept registers at their defaults after the loss of lock"),
+    ("cross_kept_clear", "tb_usb_kept:ref_sweep",
+     ("toe_usb_cross.sv", "    if (!bus_rst_n) begin", "    if (!kept_rst_n) begin"),
+     "at most one bus_valid per request"),
+    ("commit_in_kept_clear", "tb_usb_kept:ref_sweep",
+     ("toe_usb_cross.sv", "committed <= kept_access && kept_rst_n;", "committed <= kept_access;"),
+     "kept write status 0 exactly when it changed the register"),
 ]
 
 

@@ -1,4 +1,4 @@
-// Bridge and register file together: kept-register writes and other accesses cut by an eng reset or a loss of lock.
+// Bridge and register file together: kept-register writes and other accesses cut by an eng reset, a ref reset or a loss of lock.
 `timescale 1ps/1ps
 module tb_usb_kept;
   import toe_pkg::*;
@@ -87,6 +87,10 @@ module tb_usb_kept;
   logic [31:0]           trc_bus_wdata, trc_bus_rdata = '0;
   logic [SEQ_BITS-1:0]   cfg_seq_start;
   logic [LIMIT_BITS-1:0] cfg_fanout_limit, cfg_chain_limit;
+  logic [1:0]            in_valid;
+  logic [511:0]          in_data;
+  logic                  ctr_reply_valid = 1'b0;
+  logic [VALUE_BITS-1:0] ctr_reply_value = '0;
 
   toe_regs regs (
     .eng_clk(eng_clk), .eng_rst_n(eng_rst_n), .kept_rst_n(kept_rst_n),
@@ -97,9 +101,9 @@ module tb_usb_kept;
     .trace_state(2'd0), .trace_lost(1'b0),
     .cfg_seq_start(cfg_seq_start), .cfg_fanout_limit(cfg_fanout_limit), .cfg_chain_limit(cfg_chain_limit),
     .init_done(1'b1), .stat_hold_step('0),
-    .link_in_valid(2'b00), .link_in_ready(), .link_in_data('0), .in_valid(), .in_ready(1'b1), .in_data(),
+    .link_in_valid(2'b00), .link_in_ready(), .link_in_data('0), .in_valid(in_valid), .in_ready(1'b1), .in_data(in_data),
     .tx_msg_valid(1'b0), .tx_msg_ready(1'b0), .tx_msg_op(4'd0), .tx_msg_status(3'd0), .tx_msg_trigger('0),
-    .tx_msg_removed('0), .ctr_reply_valid(1'b0), .ctr_reply_value('0),
+    .tx_msg_removed('0), .ctr_reply_valid(ctr_reply_valid), .ctr_reply_value(ctr_reply_value),
     .link_up(1'b1), .rx_aligned(1'b1), .rx_clock_lost(1'b0), .rx_framing_error(1'b0),
     .loss_count(32'd0), .framing_errors(32'd0), .retrain_count(32'd0), .lane_taps(72'd0),
     .lane_slips(32'd0), .lane_check_failures(32'd0), .lane_state(24'd0),
@@ -110,6 +114,8 @@ module tb_usb_kept;
   int trace_latency = 4;
   int trace_left = 0;
 
+  int trace_accesses = 0;
+
   always @(posedge eng_clk or negedge eng_rst_n)
     if (!eng_rst_n) begin
       trace_left   <= 0;
@@ -117,6 +123,7 @@ module tb_usb_kept;
     end else begin
       trc_bus_done <= 1'b0;
       if (trc_bus_valid) begin
+        trace_accesses++;
         trace_left    <= trace_latency;
         trc_bus_rdata <= {24'h7A_C0DE, trc_bus_addr};
       end else if (trace_left == 1) begin
@@ -126,6 +133,53 @@ module tb_usb_kept;
         trace_left <= trace_left - 1;
       end
     end
+
+  // ENGINE STUB FOR COUNTER ACCESSES
+  // Every counter access offered to the engine is counted and answered six
+  // eng cycles later.
+  int counter_accesses = 0;
+  int counter_wait = 0;
+
+  always @(posedge eng_clk) begin
+    ctr_reply_valid <= 1'b0;
+    for (int lane = 0; lane < 2; lane++)
+      if (in_valid[lane] && (in_data[256*lane + HDR_OP_LSB +: 4] == OP_CTR_READ
+                             || in_data[256*lane + HDR_OP_LSB +: 4] == OP_CTR_WRITE)) begin
+        counter_accesses++;
+        counter_wait = 6;
+      end
+    if (counter_wait == 1) begin
+      ctr_reply_valid <= 1'b1;
+      ctr_reply_value <= 64'h0000_00C0_FFEE_0001;
+    end
+    if (counter_wait > 0) counter_wait--;
+  end
+
+  // ONE ISSUE PER REQUEST
+  // Every bus_valid since the usb side last raised request is counted, so an
+  // access carried out twice fails in every test.
+  int request_issues = 0;
+  int double_issues = 0;
+
+  always @(posedge bridge.logic_core.crossing.request) request_issues = 0;
+
+  // Where the access stood while kept_rst_n was low, for ref_sweep.
+  bit met_clear_waiting = 1'b0;
+  bit met_clear_issued = 1'b0;
+
+  always @(posedge eng_clk) begin
+    if (bus_valid === 1'b1) begin
+      request_issues++;
+      if (request_issues > 1) begin
+        double_issues++;
+        error($sformatf("bus_valid %0d times for one request, access %04h", request_issues, bus_addr));
+      end
+    end
+    if (!kept_rst_n && bridge.logic_core.crossing.request === 1'b1) begin
+      if (request_issues == 0) met_clear_waiting = 1'b1;
+      else                     met_clear_issued = 1'b1;
+    end
+  end
 
   // CUT ACCESSES
   // Counts the accesses that the crossing answered itself with status 0,
@@ -346,6 +400,194 @@ module tb_usb_kept;
     lock_loss(1'b0);
   endtask
 
+  // REF RESET
+  // As the sequencer drives it: a ref_clk level, low for REF_HOLD ref cycles
+  // from ref_reset_lead edges after ref_reset_start, reaching kept_rst_n
+  // through the two plain eng_clk flops above. The level moves 1 ps after the
+  // ref_clk edge, as a flop output would, so it never races an eng_clk edge.
+  localparam int REF_HOLD = 20;
+
+  event ref_reset_start;
+  int   ref_reset_lead = 12;
+  bit   ref_reset_busy = 1'b0;
+
+  always begin
+    @(ref_reset_start);
+    ref_reset_busy = 1'b1;
+    repeat (ref_reset_lead) @(posedge ref_clk);
+    #1 ref_rst_n = 1'b0;
+    repeat (REF_HOLD) @(posedge ref_clk);
+    #1 ref_rst_n = 1'b1;
+    ref_reset_busy = 1'b0;
+  end
+
+  // Watched during a ref_sweep trial: when the kept register first held the
+  // written value, its value at the access's bus_valid edge, and when the
+  // kept clear ended.
+  bit          watch_on = 1'b0;
+  logic [15:0] watch_addr = 16'h0028;
+  logic [31:0] watch_value = '0;
+  logic [31:0] issue_value = '0;
+  longint      watch_loaded = -1;
+  longint      kept_released = -1;
+
+  function automatic logic [31:0] kept_value(input logic [15:0] addr);
+    if (addr == 16'h0028) return {5'd0, regs.cfg_chain_limit, 5'd0, regs.cfg_fanout_limit};
+    return regs.sequence_start;
+  endfunction
+
+  function automatic logic [31:0] kept_default(input logic [15:0] addr);
+    return (addr == 16'h0028) ? 32'h0010_0005 : 32'h0;
+  endfunction
+
+  always @(negedge eng_clk)
+    if (watch_on && watch_loaded < 0 && kept_value(watch_addr) === watch_value) watch_loaded = $time;
+
+  always @(posedge kept_rst_n) kept_released = $time;
+
+  always @(posedge eng_clk)
+    if (watch_on && bus_valid === 1'b1) issue_value = kept_value(watch_addr);
+
+  // REF RESET MEETS AN ACCESS
+  // The command starts REF_STEP later on each step, so the kept clear falls
+  // before, during and after the access. A kept write must end with status 0
+  // exactly when it changed the register, and read back the written value
+  // only when it changed the register after the clear. Every other access is
+  // carried out once with status 0.
+  localparam int REF_STEP  = 4000;
+  localparam int REF_STEPS = 100;
+  localparam int KINDS     = 4;            // kept write, counter access start, trace read, kept read
+
+  int ref_before [KINDS], ref_cut [KINDS], ref_waited [KINDS];
+  int kept_early = 0, kept_late = 0, kept_lost = 0, read_old = 0, read_default = 0;
+
+  task automatic ref_sweep;
+    logic [15:0] addr;
+    logic [31:0] old_value, new_value, value, expected;
+    byte unsigned status, check_status;
+    int counter_before, trace_before, trials = 0;
+    string outcome, kind_name;
+    for (int kind = 0; kind < KINDS; kind++) begin
+      ref_before[kind] = 0;
+      ref_cut[kind] = 0;
+      ref_waited[kind] = 0;
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      eng_stretch = (phase * 3719) % (2 * ENG_HALF);
+      usb_stretch = (phase * 2531) % (2 * USB_HALF);
+      for (int step = 0; step < REF_STEPS; step++) begin
+        for (int kind = 0; kind < KINDS; kind++) begin
+          addr = (kind == 1) ? 16'h008C : (kind == 2) ? 16'h0254 : (step % 2 == 0) ? 16'h0028 : 16'h002C;
+          if (kind == 0 || kind == 3) begin
+            do old_value = $urandom & kept_mask(addr);
+            while (old_value == kept_default(addr));
+            write_register(addr, old_value);
+          end
+          do new_value = $urandom & kept_mask(addr);
+          while (new_value == old_value || new_value == kept_default(addr));
+          trace_latency  = 2 + step % 9;
+          counter_before = counter_accesses;
+          trace_before   = trace_accesses;
+          watch_addr     = addr;
+          watch_value    = new_value;
+          watch_loaded   = -1;
+          kept_released  = -1;
+          issue_value    = 'x;
+          met_clear_waiting = 1'b0;
+          met_clear_issued  = 1'b0;
+          watch_on = 1'b1;
+
+          // command and ref reset
+          @(posedge ref_clk);
+          -> ref_reset_start;
+          #(step * REF_STEP);
+          value = '0;
+          if (kind == 0) begin
+            write_reply(addr, new_value);
+            take_write_reply(addr, status);
+          end else if (kind == 1) begin
+            write_reply(addr, 32'd1);
+            take_write_reply(addr, status);
+          end else begin
+            read_command(addr);
+            take_read_reply(addr, value, status);
+          end
+          wait (ref_reset_busy == 1'b0);
+          wait (kept_rst_n === 1'b1);
+          repeat (40) @(posedge usb_clk);
+          watch_on = 1'b0;
+          trials++;
+          if (chip.from_fpga.size() != 0) error($sformatf("access %04h at step %0d: %0d extra reply bytes", addr,
+                                                          step, chip.from_fpga.size()));
+          if (kept_released < 0) error("kept clear never ended");
+
+          // outcome
+          if (met_clear_waiting)     ref_waited[kind]++;
+          else if (met_clear_issued) ref_cut[kind]++;
+          else                       ref_before[kind]++;
+          case (kind)
+            0: begin
+              if (watch_loaded < 0) begin
+                outcome = "register not changed";
+                kept_lost++;
+              end else if (watch_loaded > kept_released) begin
+                outcome = "changed after the clear";
+                kept_late++;
+              end else begin
+                outcome = "changed before the clear";
+                kept_early++;
+              end
+              expected     = (watch_loaded >= 0 && watch_loaded > kept_released) ? new_value : kept_default(addr);
+              check_status = (watch_loaded >= 0) ? 8'd0 : 8'd1;
+              read_register(addr, value);
+              if (status != check_status || value !== expected || (met_clear_waiting && value !== new_value))
+                error($sformatf("kept write %04h at step %0d, phase %0d: status %0d, read %08h, old %08h, new %08h, %s",
+                                addr, step, phase, status, value, old_value, new_value, outcome));
+            end
+            1: begin
+              read_register(addr, value);
+              if (status != 0 || counter_accesses != counter_before + 1 || value != 32'h2)
+                error($sformatf("counter access start at step %0d, phase %0d: status %0d, %0d accesses, 0x08C %08h",
+                                step, phase, status, counter_accesses - counter_before, value));
+            end
+            2:
+              if (status != 0 || value != 32'h7AC0_DE54 || trace_accesses != trace_before + 1)
+                error($sformatf("trace read at step %0d, phase %0d: status %0d, data %08h, %0d accesses", step,
+                                phase, status, value, trace_accesses - trace_before));
+            default: begin
+              if (status != 0 || value !== issue_value || (value != old_value && value != kept_default(addr))
+                  || (met_clear_waiting && value != kept_default(addr)))
+                error($sformatf("kept read %04h at step %0d, phase %0d: status %0d, read %08h, old %08h, at issue %08h",
+                                addr, step, phase, status, value, old_value, issue_value));
+              if (value == old_value) read_old++;
+              else read_default++;
+            end
+          endcase
+        end
+      end
+    end
+    trace_latency = 4;
+    $display("  %0d trials, %0d bus_valid pulses beyond the first of a request", trials, double_issues);
+    for (int kind = 0; kind < KINDS; kind++) begin
+      case (kind)
+        0:       kind_name = "kept writes";
+        1:       kind_name = "counter access starts";
+        2:       kind_name = "trace reads";
+        default: kind_name = "kept reads";
+      endcase
+      $display("  %s: %0d done before the clear, %0d in flight at the clear, %0d waited for its end",
+               kind_name, ref_before[kind], ref_cut[kind], ref_waited[kind]);
+    end
+    $display("  kept writes: %0d changed before the clear, %0d lost to it with status 1, %0d changed after it",
+             kept_early, kept_lost, kept_late);
+    $display("  kept reads: %0d old value, %0d default", read_old, read_default);
+    for (int kind = 0; kind < KINDS; kind++)
+      if (ref_before[kind] == 0 || ref_cut[kind] == 0 || ref_waited[kind] == 0)
+        error("ref sweep did not put the clear before, during and after every kind of access");
+    if (kept_early == 0 || kept_lost == 0 || kept_late == 0 || read_old == 0 || read_default == 0)
+      error("ref sweep did not reach every kept outcome");
+  endtask
+
   // RUN
   string only_test = "";
 
@@ -357,6 +599,7 @@ module tb_usb_kept;
     if (name == "kept_sweep") test_kept_sweep();
     else if (name == "other_sweep") other_sweep();
     else if (name == "lock_loss") test_lock_loss();
+    else if (name == "ref_sweep") ref_sweep();
     else error("no such test");
     repeat (50) @(posedge usb_clk);
     if (chip.errors != 0) begin
@@ -382,6 +625,7 @@ module tb_usb_kept;
     run("kept_sweep");
     run("other_sweep");
     run("lock_loss");
+    run("ref_sweep");
 
     $display("usb-kept-test: %0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "usb-kept-test failed");

@@ -132,30 +132,33 @@ module toe_usb_cross (
   assign bus_rst_n = lock_sync[1];
 
   logic issued;
+  logic kept_access;                     // the access writes a kept register
   logic answer_now;
   logic commit_now;
   logic kept_lost;
 
   assign answer_now = !eng_rst_n || !issued;
   assign commit_now = bus_valid && eng_rst_n && kept_rst_n;
-  assign kept_lost  = bus_kept_write && !committed && !commit_now;
+  assign kept_lost  = kept_access && !committed && !commit_now;
 
   always_ff @(posedge eng_clk)
     if (!bus_rst_n) begin
       eng_state <= ENG_IDLE;
       bus_valid <= 1'b0;
       issued    <= 1'b0;
+      kept_access <= 1'b0;
       committed <= 1'b0;
     end else begin
       bus_valid <= 1'b0;
       if (bus_valid && eng_rst_n)
-        committed <= bus_kept_write && kept_rst_n;
+        committed <= kept_access && kept_rst_n;
       case (eng_state)
         ENG_IDLE:
           if (request_synced && kept_rst_n) begin
             eng_state <= ENG_WAIT;
             bus_valid <= eng_rst_n;
             issued    <= eng_rst_n;
+            kept_access <= bus_kept_write;
             committed <= 1'b0;
           end
         ENG_WAIT:
