@@ -22,7 +22,7 @@ IMAGE_DOMAINS = [
     ("eng", "regs.level_meta", "eng_clk", ["resets.lock_held"],
      [r"regs\.(cfg_fanout_limit|cfg_chain_limit|sequence_start)",
       r"link\.core\.ctrl\.(session|try_number)",
-      r"usb\.logic_core\.crossing\.(eng_state|bus_valid|issued|committed|eng_read_data|eng_status)"]),
+      r"usb\.logic_core\.crossing\.(eng_state|bus_valid|issued|kept_access|committed|eng_read_data|eng_status)"]),
     ("mem", "store.u_core.u_sdram.stopped", "mem_clk", ["resets.lock_held"],
      [r"store\.u_core\.u_sdram\.(request_issue|request_issue_gray|request_retire|write_issue|write_retire"
       r"|retire_gray_q|retire_gray|return_gray_q|return_gray|power_up_done)",
