@@ -710,7 +710,7 @@ specification by a reviewer who had no part in it.
        reset pattern straight from the reset net (``toe_link_tx_word``),
        and the link section now says so.
      - ``make reset-check``, tx reset: the output DDR registers are kept
-       registers and pass on 89392ce, fail on 740df4d
+       registers and pass on 019c8fe, fail on 740df4d
    * - D3
      - The rule "every kept register loads only while the net is high"
        would stop the clock monitor's free-running divider in an rx reset,

@@ -3,21 +3,32 @@ Release 1.3 runs
 
 Release 1.3 is release 1.2 with every domain reset asserted on an edge of
 its own clock, the registers kept across a reset blocked by the reset net,
-and the bridge's eng side kept across the eng reset (662ac40, c4d9032,
-89392ce). Its RTL is that of 89392ce, and 2f6227e adds only records. The
-reset structure check gates all six domain resets (runs/reset-check.rst).
-Every figure below comes from a clean clone of 2f6227e with ``build/`` empty
-on the 15-core machine, the three runs side by side:
+and the bridge's eng side kept across the eng reset and cleared only by a
+loss of lock (662ac40, c4d9032, 89392ce, 0ef15e6, 06b561a). Its RTL is that
+of 06b561a, and 019c8fe adds only a pattern of the reset check. The reset
+structure check gates all six domain resets (runs/reset-check.rst). Every
+figure below comes from a clean clone of 019c8fe with ``build/`` empty on
+the 15-core machine, the four runs side by side:
 
-- ``make -k image-plot``, 08:25 to 09:22 UTC;
-- ``make -k -j5`` of every other ``make full`` target, 08:25 to 08:50 UTC,
+- ``make -k image-plot``, from 12:48 UTC; seeds 1 and 4 finished, seeds 2
+  and 3 were stopped unrouted (runs/image.rst);
+- ``make -k -j5`` of every other ``make full`` target, 12:48 to 13:23 UTC,
   which ended with status 0;
-- ``bash .ci/run`` with an empty HOME, 08:25 to 08:42 UTC.
+- ``bash .ci/run`` with an empty HOME, 12:48 to 13:09 UTC;
+- ``make -k model model-selftest``, 13:13 to 13:48 UTC, which ended with
+  status 0.
+
+An earlier set of the same runs in clean clones of 019c8fe, on the machine
+this one replaced, gave the same figures for everything but run times, and
+was cut off with image seeds 2 and 3 still routing.
+
+An earlier candidate, 2f6227e, whose bridge cleared its eng side with the
+kept registers, was laid out on all four seeds, every one met (runs/image.rst)
+before the design review found that clear running an access twice.
 
 The engine RTL, the reference model and the Murphi models are unchanged
-since release 1.2 (``git diff 3252699 2f6227e -- rtl/engine ref model`` is
-empty), so ``make model`` was not run again. Its figures are those of
-release 1.2 (runs/model-history.rst).
+since release 1.2 (``git diff 3252699 019c8fe -- rtl/engine ref model`` is
+empty), and they were run again from the clean clone.
 
 Sign-off items
 --------------
@@ -57,27 +68,29 @@ Sign-off items
        faults; the four one-second runs equal to the model
      - CI ``engine-regression``, ``enginetb-full``
    * - every clock and hold on four seeds
-     - met: eng_clk 55.20, 54.24, 52.59 and 58.09 MHz on seeds 1 to 4,
-       mem_clk 121.91 to 128.42, rx_sclk 188.32 to 204.79, tx_sclk 198.53
-       to 236.29, usb_clk 82.37 to 87.74 MHz; no seed has a hold line;
-       ``committed seed 1: met; other seeds met: [2, 3, 4]``; 68,969
-       TRELLIS_COMB cells (82.5%), 29,200 flip-flops, 158 block RAMs
+     - met on the committed seed and seed 4: eng_clk 58.31 and 58.27 MHz,
+       mem_clk 121.57 and 124.24, rx_sclk 197.82 and 185.32, tx_sclk 236.57
+       and 218.72, usb_clk 86.72 and 85.11 MHz, no hold line (``committed
+       seed 1: met; other seeds met: [4]``); not reported for seeds 2 and 3,
+       stopped while still routing; 69,428 TRELLIS_COMB cells (83.0%),
+       29,203 flip-flops, 158 block RAMs
      - ``image`` (runs/image.rst)
    * - every crossing bounded in the routed delays
-     - every pair inside its bound on every seed, the largest usb_clk to
-       eng_clk 12.08 of 16.67 ns and ref_clk to mem_clk 6.11 of 10.00 ns
-       (the clocks and resets section, Crossings at the routed delays)
+     - every pair inside its bound on seeds 1 and 4, the largest usb_clk
+       to eng_clk 11.40 of 16.67 ns and ref_clk to mem_clk 6.15 of
+       10.00 ns (the clocks and resets section, Crossings at the routed
+       delays)
      - ``image``
    * - bitstream
-     - ``ecppack --compress`` packed seed 1 (1,700,156 bytes); the
+     - ``ecppack --compress`` packed seed 1 (1,707,386 bytes); the
        bridge-alone image packs (``usb-pack``)
      - ``image``, ``usb-pack``
    * - reset structure
-     - all six domain resets pass on the netlist of 89392ce; all six fail
+     - all six domain resets pass on the netlist of 019c8fe; all six fail
        on that of 740df4d
      - CI ``synth-pack`` (``make reset-check``)
    * - line coverage
-     - top level 97.9% of 3,730 lines; engine 97.9% of 1,944 line and
+     - top level 97.9% of 3,733 lines; engine 97.9% of 1,944 line and
        branch points
      - ``toptb-coverage``, ``enginetb-coverage``
    * - netlist smoke case and four-state run
@@ -89,21 +102,28 @@ Sign-off items
        78.46 MHz (67); router and arbiter 89.90 MHz (67); store 70.8 and
        149.1 MHz (67 and 133); link rx_sclk 203.7 to 210.7 and tx_sclk
        224.5 to 237.4 MHz (200), eng_clk 81.9 to 86.7 MHz (67); bridge
-       158.5 and 367.0 MHz (80 and 67); register file 88.8 MHz (67); trace
+       145.4 and 302.9 MHz (80 and 67); register file 88.8 MHz (67); trace
        capture 70.4 MHz (67)
      - ``slice-ooc``, ``engine-ooc-router``, ``dstore-ooc``, ``link-ooc``,
        ``usb-ooc``, ``regs-ooc``, ``trace-ooc``
+   * - Murphi models
+     - 27 configurations, no error found, the largest
+       ``message_faults_10`` with 11,533,182 states in 34.1 s and the
+       longest ``message_cancel_recovery`` in 76.1 s (15 threads, the
+       default); 25 self-test copies, every one rejected
+     - ``make model``, ``make model-selftest``
    * - CI
-     - 3,668 passed and 2 failed, the two listed misses, so CI passes, in
-       about 17 minutes beside the other runs; nine planted faults caught
+     - 3,670 passed and 2 failed, the two listed misses, so CI passes, in
+       about 20 minutes beside the other runs; nine planted faults caught
      - ``bash .ci/run``
 
 Against release 1.2, the store meets its eng_clk target by 3.8 MHz out of
 context (74.8 MHz at db37ce0), after the mem-side pointers, the return write
 and the power-up flag took the reset term, and the bridge's eng_clk figure
-falls from 478.2 to 367.0 MHz with its eng side out of the eng reset. The
-image's largest crossing, usb_clk to eng_clk, is 12.08 ns (12.37 at
+falls from 478.2 to 302.9 MHz with its eng side out of the eng reset. The
+image's largest crossing, usb_clk to eng_clk, is 11.40 ns (12.37 at
 acdc864).
 
-Not run: ``make model`` (models unchanged). No ECO script or patch exists in
-the tree, and the layout uses none.
+Not met: seeds 2 and 3 of the image of 019c8fe, whose routing did not
+converge (runs/image.rst). No ECO script or patch exists in the tree, and
+the layout uses none.

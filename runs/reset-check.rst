@@ -49,7 +49,7 @@ assertion could leave a value nobody wrote. The bridge also lost its done
 state to the reset, so a kept-register write could end with status 1 after
 it had taken effect.
 
-Fix (662ac40, c4d9032, 89392ce; the last takes the reset term out of the
+Fix (662ac40, c4d9032, 89392ce, 0ef15e6, 06b561a; the third takes the reset term out of the
 SDRAM write data register again, because it gave that register a synchronous
 clear and the I/O cell it shares with the read capture has one LSR net, so
 nextpnr refused to pack the image). A requested reset now passes two plain flops of the
@@ -72,7 +72,7 @@ gearing start-up stops their clocks, and the sequencer samples
 
    * - reset
      - netlist of 740df4d
-     - netlist of 89392ce
+     - netlist of 019c8fe
    * - ref
      - fails, 19 bits: the sequencer's usb domain (state, hold, handshake,
        timer) from ``usb_stopped``, and its rx hold, which the reset clears
@@ -100,8 +100,8 @@ gearing start-up stops their clocks, and the sequencer samples
        and the data pins' output and release registers
      - passes
 
-On the netlist of 89392ce the check took 29 s. It judged 109 kept elements
-on ref_clk, 106 on eng_clk, 91 on mem_clk, 10 on tx_sclk (all pin
+On the netlist of 019c8fe the check took about 30 s. It judged 109 kept
+elements on ref_clk, 107 on eng_clk, 91 on mem_clk, 10 on tx_sclk (all pin
 registers), 85 on rx_sclk and 68 on usb_clk (19 pin registers), and the
 reset state settled within 12 edges. The registers outside a reset that
 sample what it clears but keep nothing across it (eng 20,504 elements, most

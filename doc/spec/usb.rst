@@ -646,12 +646,17 @@ Results
        read_slang)
    * - ``make usb-test``
      - Verilator 15 passed, 0 failed (9 ms simulated, 4.8 s). Icarus 14
+       passed, 0 failed. At 06b561a, with ``usb_reset_hold``, 16 and 15
        passed, 0 failed. Truncation reply 4,103 cycles after the last byte,
        reset request 32 cycles, ``usb_stopped`` 2,116 to 2,162 ns after the
        last edge and cleared 2,716 to 2,762 ns after the restart, earliest
        access in the fifth eng cycle after an eng reset
    * - ``make usb-faults``
-     - 12 passed, 0 failed: every planted fault made its test fail
+     - 21 passed, 0 failed: every planted fault made its test fail (RTL of
+       06b561a)
+   * - ``make usb-kept-test``
+     - Verilator 4 passed, 0 failed; Icarus 4 passed, 0 failed (RTL of
+       06b561a); ``ref_sweep`` 1,600 trials with no second ``bus_valid``
    * - ``make usb-pack``
      - 1 passed: 13 SIOLOGIC cells, every data pin with input, output and
        tristate registers, every input on the falling edge
