@@ -13,10 +13,12 @@ import time
 # IMAGE
 # Each domain: a register that its reset clears (the reset net is the flop
 # that drives that register's clear), the clock, the nets allowed to clear the
-# reset net at once because the clock is then stopped or unusable,
+# reset net at once because the clock is then unusable (a loss of PLL lock),
 # and the registers that keep their values across the reset (the survivors
 # column of the specification's reset table). Pin registers of the clock are
-# kept as well, because the far side sees them.
+# kept as well, because the far side sees them. A clock that comes from a
+# CLKDIVF may also be cleared at once by a flop that can rise only after the
+# divider's RST has been high for two cycles, because RST holds the clock low.
 IMAGE_DOMAINS = [
     ("ref", "usb_monitor.toggle_sync.meta", "ref_clk", [], [r"resets\.g_domain\[\d\]\..*"]),
     ("eng", "regs.level_meta", "eng_clk", ["resets.lock_held"],
@@ -27,12 +29,12 @@ IMAGE_DOMAINS = [
      [r"store\.u_core\.u_sdram\.(request_issue|request_issue_gray|request_retire|write_issue|write_retire"
       r"|retire_gray_q|retire_gray|return_gray_q|return_gray|power_up_done)",
       r"store\.u_core\.return_memory \(LUT RAM write port\)"]),
-    ("tx", "link.core.tx_word.phase", "tx_sclk", ["link.core.tx_gear_ready"], []),
-    ("rx", "link.core.rx_word.aligned", "rx_sclk", ["link.core.rx_hold"],
+    ("tx", "link.core.tx_word.phase", "tx_sclk", [], []),
+    ("rx", "link.core.rx_word.aligned", "rx_sclk", [],
      [r"link\.core\.rx_word\.(write_address|commit_address|held_address|commit_count|commit_gray"
       r"|commit_words|held_length|commit_next|ram_write)",
       r"link\.core\.rx_ram\..* \(block RAM (port A|write port)\)"]),
-    ("usb", "usb.logic_core.crossing.request", "usb_clk", ["usb_stopped"],
+    ("usb", "usb.logic_core.crossing.request", "usb_clk", [],
      [r"usb\.logic_core\.crossing\.(held_write|held_address|held_data|bus_write|bus_addr|bus_wdata)"]),
 ]
 IMAGE_CLOCKS = [
@@ -46,15 +48,21 @@ IMAGE_CLOCKS = [
 IMAGE_EDGE_CLOCKS = [("tx_eclk", "link.tx_phy.eclk"), ("rx_eclk", "link.rx_phy.eclk")]
 
 # SELF-TEST
-# (case, expected exit code, register that must be named in the findings)
-SELF_TEST_CASES = [
-    ("reset_check_async", 1, "limit"),
-    ("reset_check_unblocked", 1, "limit"),
-    ("reset_check_chain", 1, "limit"),
-    ("reset_check_sync", 0, None),
-]
+# (case, expected exit code, register that must be named in the findings,
+# domains and clocks when not those of the eng cases)
 SELF_TEST_DOMAINS = [("eng", "write_q", "eng_clk", [], [r"limit"])]
 SELF_TEST_CLOCKS = [("eng_clk", "eng_clk")]
+GEARED_DOMAINS = [("rx", "write_q", "sclk", [], [r"limit"])]
+GEARED_CLOCKS = [("sclk", "sclk"), ("ref_clk", "ref_clk")]
+SELF_TEST_CASES = [
+    ("reset_check_async", 1, "limit", None),
+    ("reset_check_unblocked", 1, "limit", None),
+    ("reset_check_chain", 1, "limit", None),
+    ("reset_check_sync", 0, None, None),
+    ("reset_check_gated", 0, None, (GEARED_DOMAINS, GEARED_CLOCKS)),
+    ("reset_check_declared", 1, "limit", (GEARED_DOMAINS, GEARED_CLOCKS)),
+    ("reset_check_held_once", 1, "limit", (GEARED_DOMAINS, GEARED_CLOCKS)),
+]
 
 AUTO_NAME = re.compile(r"\$|_(TRELLIS_FF|TRELLIS_DPR16X4|LUT4|CCU2C|PFUMX|L6MUX21|DP16KD|PDPW16KD)_")
 
@@ -339,6 +347,58 @@ def clear_active(netlist, evaluator, element):
     if invert:
         levels = [{ZERO: ONE, ONE: ZERO}.get(level, level) for level in levels]
     return ONE in levels
+
+
+def clear_inactive(netlist, evaluator, element):
+    group = netlist.sequentials[element]
+    cell = netlist.cells[group.cell]
+    invert = group.kind == "flop" and str(cell.get("parameters", {}).get("LSRMUX", "LSR")).strip() == "INV"
+    levels = [evaluator.exact(bit) for _, bit in group.clears]
+    if invert:
+        levels = [{ZERO: ONE, ONE: ZERO}.get(level, level) for level in levels]
+    return all(level == ZERO for level in levels)
+
+
+def divider_gate(netlist, clock, element, net_flop):
+    """Why the flop cannot clear the reset net at once while the clock runs, or None if it can.
+
+    The clock must come from a CLKDIVF whose RST is a flop. RST holds the
+    divided clock low, and the flop may rise only after RST and a one-cycle
+    copy of it were both high, so RST has been high for two cycles."""
+    dividers = [name for name, cell in netlist.cells.items() if cell["type"] == "CLKDIVF"
+                and cell["connections"].get("CDIVX", [None])[0] == clock]
+    if len(dividers) != 1:
+        return None
+    rst = netlist.cells[dividers[0]]["connections"].get("RST", ["0"])[0]
+    driver = netlist.driver.get(rst)
+    if not driver or driver[0] != "seq" or netlist.sequentials[driver[1]].kind != "flop":
+        return None
+    gate = netlist.sequentials[driver[1]]
+    cause = netlist.sequentials[element]
+    if cause.kind != "flop" or cause.clock != gate.clock or len(cause.outputs) != 1:
+        return None
+    if cause.clears and reset_value(netlist, element) == ONE:
+        return None
+    out = cause.outputs[0][1]
+
+    def inactive_after(values):
+        level = flop_next(Evaluator(netlist, None, values), netlist, element, STABLE)
+        return level in (ZERO, ONE) and clear_inactive(netlist, Evaluator(netlist, None, {out: level}), net_flop)
+
+    def follows_gate(copy):
+        low = flop_next(Evaluator(netlist, None, {rst: ZERO}), netlist, copy, STABLE)
+        high = flop_next(Evaluator(netlist, None, {rst: ONE}), netlist, copy, STABLE)
+        return (low, high) == (ZERO, ONE)
+
+    if not inactive_after({rst: ZERO}):
+        return None
+    copies = {load[1] for load in netlist.loads.get(rst, []) if load[0] == "data" and load[1] != element
+              and netlist.sequentials[load[1]].kind == "flop" and netlist.sequentials[load[1]].clock == gate.clock
+              and len(netlist.sequentials[load[1]].outputs) == 1}
+    for copy in sorted(copies):
+        if follows_gate(copy) and inactive_after({netlist.sequentials[copy].outputs[0][1]: ZERO}):
+            return f"{netlist.register(driver[1])[0]} (RST of {dividers[0]}) held for two cycles"
+    return None
 
 
 def reset_value(netlist, element):
@@ -975,8 +1035,10 @@ def check(netlist_path, domains, clocks, out, detail=None, edge_clocks=()):
 
         # LAUNCH
         # The reset net must be a flop of the domain clock whose asynchronous
-        # clear, if any, comes only from the declared stopped-clock causes.
+        # clear, if any, comes only from the declared causes (loss of lock) or
+        # from a flop that the clock's divider reset gates.
         problems = []
+        gates = []
         if flop.kind != "flop":
             problems.append("the net is not driven by a flop")
         else:
@@ -985,9 +1047,14 @@ def check(netlist_path, domains, clocks, out, detail=None, edge_clocks=()):
             stops = {netlist.net_bit(net) for net in causes} - {None}
             for _, bit in flop.clears:
                 for kind, what in drivers_of(netlist, bit, stops):
-                    if kind != "cause":
-                        label = netlist.register(what)[0] if kind == "seq" else what
-                        problems.append(f"cleared at once by {label}")
+                    if kind == "cause":
+                        continue
+                    gate = divider_gate(netlist, clock, what, root_element) if kind == "seq" else None
+                    if gate:
+                        gates.append(f"{netlist.register(what)[0]} after {gate}")
+                        continue
+                    label = netlist.register(what)[0] if kind == "seq" else what
+                    problems.append(f"cleared at once by {label} while {clock_name} may run")
         launched = not problems
         cleared = cleared_by(netlist, root, asserted)
 
@@ -1008,6 +1075,7 @@ def check(netlist_path, domains, clocks, out, detail=None, edge_clocks=()):
         per_clock = collections.Counter(netlist.clock_name(netlist.sequentials[e].clock) for e in cleared)
         print(f"\n{domain} reset: net from the {spec} (clears {member}), "
               + (f"asserted on {clock_name}" if launched else "asserted asynchronously (" + "; ".join(sorted(set(problems))) + ")")
+              + "".join(f", cleared at once by {gate}" for gate in sorted(set(gates)))
               + ", clears asynchronously "
               + (", ".join(f"{count} on {name}" for name, count in sorted(per_clock.items())) or "nothing"),
               file=out)
@@ -1016,7 +1084,7 @@ def check(netlist_path, domains, clocks, out, detail=None, edge_clocks=()):
               file=out)
         for element in inside:
             reached[element] = 0
-        verdict = "FAIL" if reached else "ok"
+        verdict = "FAIL" if reached or problems else "ok"
         registers = collections.defaultdict(lambda: {"bits": set(), "step": 99})
         for element, step in reached.items():
             name, position = netlist.register(element)
@@ -1036,7 +1104,7 @@ def check(netlist_path, domains, clocks, out, detail=None, edge_clocks=()):
             for name, bits in sorted(others.items()):
                 tag = "kept" if any(index in kept for index in names.get(name, [])) else "not kept"
                 print(f"  {clock_name:8s} {name}{bit_ranges(bits)} ({len(bits)}, {tag})", file=detail)
-        if reached:
+        if reached or problems:
             failed.append(domain)
     print(f"\nchecked in {time.time() - start:.1f} s", file=out)
     return failed
@@ -1076,11 +1144,26 @@ def self_test(cases, work):
         results.append(good)
         print(f"self-test {name}: {'ok' if good else 'WRONG'} ({detail})")
 
+    # The geared cases instantiate CLKDIVF, which read_slang knows only as a
+    # black box.
+    blackboxes = work / "ecp5_blackboxes.v"
+    try:
+        share = subprocess.run(["yosys-config", "--datdir"], check=True, capture_output=True, text=True,
+                               timeout=60).stdout.strip()
+        with open(blackboxes, "w") as handle:
+            subprocess.run([sys.executable, str(pathlib.Path(__file__).with_name("blackboxes.py")),
+                            f"{share}/ecp5/cells_bb.v", f"{share}/ecp5/cells_sim.v"],
+                           check=True, stdout=handle, timeout=60)
+    except (OSError, subprocess.SubprocessError) as error:
+        print(f"self-test: cannot write the ECP5 black boxes: {error}")
+        return 1
+
     netlists = {}
-    for name, expected, register in SELF_TEST_CASES:
+    for name, expected, register, setting in SELF_TEST_CASES:
+        domains, clocks = setting or (SELF_TEST_DOMAINS, SELF_TEST_CLOCKS)
         netlist = work / f"{name}.json"
         command = ["yosys", "-q", "-l", str(work / f"{name}.log"), "-p",
-                   f"read_slang {cases / (name + '.sv')}; synth_ecp5 -nowidelut -top {name}; write_json {netlist}"]
+                   f"read_slang -v {blackboxes} {cases / (name + '.sv')}; synth_ecp5 -nowidelut -top {name}; write_json {netlist}"]
         netlist.unlink(missing_ok=True)
         try:
             subprocess.run(command, check=True, stdout=subprocess.DEVNULL, timeout=300)
@@ -1090,8 +1173,8 @@ def self_test(cases, work):
         netlists[name] = netlist
         report = work / f"{name}.txt"
         with open(report, "w") as handle:
-            code, _ = run_check(netlist, SELF_TEST_DOMAINS, SELF_TEST_CLOCKS, handle)
-        named = register is None or re.search(rf"^  eng_clk\s+{register}\[", report.read_text(), re.M)
+            code, _ = run_check(netlist, domains, clocks, handle)
+        named = register is None or re.search(rf"^  {domains[0][2]}\s+{register}\[", report.read_text(), re.M)
         verdict(name, code == expected and bool(named), f"exit {code}, expected {expected}, see {report}")
 
     # A check that cannot run must fail, never pass.

@@ -209,14 +209,14 @@ module toe_resets #(
   assign mem_stop_request  = handshake[MEM];
 
   // RESET OUTPUTS
-  // A requested reset is asserted and released through two flops of the
-  // domain's own clock, so every register that keeps its value across the
-  // reset can block its load with the reset net from the first edge after
-  // the assertion. Only a cause that leaves the clock unusable asserts a
-  // reset at once: loss of PLL lock for eng and mem, a stopped usb_clk for
-  // usb.
+  // Every reset is asserted and released through two flops of the domain's
+  // own clock, so every register that keeps its value across the reset can
+  // block its load with the reset net from the first edge after the
+  // assertion. Only a loss of PLL lock asserts the eng and mem resets at
+  // once. A stopped usb_clk asserts the usb reset on the first edges after
+  // it returns, because the monitor cannot tell a stopped clock from one
+  // that has just come back.
   logic       ref_hold_n;
-  logic       usb_running;
   logic [1:0] ref_sync = '0;
   logic [1:0] eng_sync = '0;
   logic [1:0] mem_sync = '0;
@@ -224,7 +224,6 @@ module toe_resets #(
   logic [1:0] kept_sync = '0;
 
   assign ref_hold_n  = hold_n[REF];
-  assign usb_running = !usb_stopped;
 
   always_ff @(posedge ref_clk)
     ref_sync <= {ref_sync[0], ref_hold_n};
@@ -243,12 +242,8 @@ module toe_resets #(
       mem_sync <= {mem_sync[0], hold_n[MEM]};
   end
 
-  always_ff @(posedge usb_clk or negedge usb_running) begin
-    if (!usb_running)
-      usb_sync <= '0;
-    else
-      usb_sync <= {usb_sync[0], hold_n[USB]};
-  end
+  always_ff @(posedge usb_clk)
+    usb_sync <= {usb_sync[0], hold_n[USB]};
 
   // KEPT REGISTER RESET
   // The ref reset and a loss of lock reach the kept registers through two
@@ -264,10 +259,10 @@ module toe_resets #(
   assign mem_rst_n      = mem_sync[1];
   assign usb_rst_n      = usb_sync[1];
   assign kept_rst_n     = kept_sync[1];
-  // A ref reset restarts the link's gearing, which stops rx_sclk and tx_sclk
-  // and asserts their resets at once. The ref reset therefore also requests
-  // the rx and tx resets, which their two-flop paths assert within 14 ns,
-  // well before ref_rst_n falls two ref_clk edges later.
+  // A ref reset restarts the link's gearing, which stops rx_sclk and tx_sclk.
+  // The ref reset therefore also requests the rx and tx resets, which their
+  // two-flop paths assert within 14 ns, well before ref_rst_n falls two
+  // ref_clk edges later.
   assign tx_rst_n       = hold_n[TX] && hold_n[REF] && lock_ok;
   assign rx_rst_request = !hold_n[RX] || !hold_n[REF];
 

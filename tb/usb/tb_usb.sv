@@ -52,7 +52,8 @@ module tb_usb;
 
   // Each reset is held for 16 ref cycles after its cause clears, and it is
   // asserted and released through two flops of its own clock, as the
-  // sequencer does. Only a stopped usb_clk and a loss of lock assert at once.
+  // sequencer does. Only a loss of lock asserts at once, and a stopped
+  // usb_clk asserts the usb reset on the first edges after it returns.
   always @(posedge ref_clk)
     if (usb_cause) begin
       usb_hold  <= 1'b1;
@@ -60,9 +61,8 @@ module tb_usb;
     end else if (usb_quiet < 16) usb_quiet <= usb_quiet + 1;
     else usb_hold <= 1'b0;
 
-  always @(posedge usb_clk or posedge usb_stopped)
-    if (usb_stopped) usb_sync <= '0;
-    else             usb_sync <= {usb_sync[0], !usb_hold};
+  always @(posedge usb_clk)
+    usb_sync <= {usb_sync[0], !usb_hold};
 
   always @(posedge eng_clk or negedge lock_ok)
     if (!lock_ok) eng_sync <= '0;

@@ -51,8 +51,8 @@ module toe_link_core
   // The rx_sclk / 16 divider has no reset, so it keeps toggling through an rx
   // reset and the monitor can see the clock come back.
   logic [3:0] toggle_divider;
-  logic       rx_running, rx_lost;
-  (* keep *) logic rx_hold;              // the only net that may clear the rx reset at once
+  logic       rx_running, rx_lost, rx_hold;
+  (* keep *) logic rx_gear_clear;        // the only net that may clear the rx reset at once
 
   initial toggle_divider = '0;
 
@@ -61,17 +61,26 @@ module toe_link_core
 
   toe_link_monitor monitor (
     .clk(ref_clk), .rst_n(ref_rst_n), .toggle(toggle_divider[3]), .reset_request(rx_rst_request),
-    .stop(rx_stop), .gear_reset(rx_gear_reset), .hold(rx_hold), .running(rx_running), .lost(rx_lost));
+    .stop(rx_stop), .gear_reset(rx_gear_reset), .clear(rx_gear_clear), .hold(rx_hold), .running(rx_running),
+    .lost(rx_lost));
 
   // TRANSMIT GEARING START-UP
-  logic tx_rst_synced;
-  (* keep *) logic tx_gear_ready;        // the only net that may clear the tx reset at once
+  logic tx_rst_synced, tx_gear_ready;
+  (* keep *) logic tx_gear_clear;        // the only net that may clear the tx reset at once
 
   toe_link_sync #(.WIDTH(1)) tx_reset_sync (.clk(ref_clk), .rst_n(ref_rst_n), .d(tx_rst_n), .q(tx_rst_synced));
 
   toe_link_gear_start tx_gear_start (
     .clk(ref_clk), .rst_n(ref_rst_n), .hold(!tx_rst_synced),
-    .stop(tx_stop), .gear_reset(tx_gear_reset), .ready(tx_gear_ready));
+    .stop(tx_stop), .gear_reset(tx_gear_reset), .ready(tx_gear_ready), .clear(tx_gear_clear));
+
+  // The tx logic leaves reset only once the gearing runs again, and the level
+  // it takes through its two flops comes from one flop.
+  logic tx_ready;
+
+  always_ff @(posedge ref_clk or negedge ref_rst_n)
+    if (!ref_rst_n) tx_ready <= 1'b0;
+    else            tx_ready <= tx_gear_ready;
 
   // DOMAIN RESETS
   /* verilator lint_off SYNCASYNCNET */
@@ -79,13 +88,15 @@ module toe_link_core
   /* verilator lint_on SYNCASYNCNET */
   logic tx_logic_rst_n;
 
-  // A requested reset reaches the rx and tx logic through two flops of its
-  // own clock, long before the monitor or the gearing start-up stops that
-  // clock, so the registers kept across it can block their loads with the
-  // reset net. The gearing start-up asserts at once only while the clock is
-  // stopped or lost.
-  toe_link_reset_sync rx_reset (.clk(rx_sclk), .arst_n(!rx_hold), .request_n(!rx_rst_request), .rst_n(rx_rst_n));
-  toe_link_reset_sync tx_reset (.clk(tx_sclk), .arst_n(tx_gear_ready), .request_n(tx_rst_n), .rst_n(tx_logic_rst_n));
+  // Every reset reaches the rx and tx logic through two flops of its own
+  // clock: a request, the monitor's hold and the gearing start-up alike, so
+  // the registers kept across it can block their loads with the reset net.
+  // The clear at once comes only from the start-up while it holds the
+  // divider, and so sclk, in reset.
+  toe_link_reset_sync rx_reset (.clk(rx_sclk), .arst_n(!rx_gear_clear), .request_n(!rx_rst_request && !rx_hold),
+                                .rst_n(rx_rst_n));
+  toe_link_reset_sync tx_reset (.clk(tx_sclk), .arst_n(!tx_gear_clear), .request_n(tx_rst_n && tx_ready),
+                                .rst_n(tx_logic_rst_n));
 
   // RECEIVE, rx_sclk
   logic        retrain, trained, aligned, accept, accept_synced, accepting;

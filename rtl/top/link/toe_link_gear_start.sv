@@ -5,7 +5,8 @@ module toe_link_gear_start (
   input  logic hold,                     // synchronous; restart the sequence
   output logic stop,                     // to ECLKSYNCB
   output logic gear_reset,               // to CLKDIVF and every DDR cell of the group
-  output logic ready                     // sclk runs in phase with the DDR cells
+  output logic ready,                    // sclk runs in phase with the DDR cells
+  output logic clear                     // the divider has been held in reset for two cycles
 );
 
   // The edge clock is stopped before the divider and the DDR cells leave reset
@@ -33,8 +34,25 @@ module toe_link_gear_start (
         endcase
     end
 
-  assign stop       = (state == RESET) || (state == RELEASE);
-  assign gear_reset = (state == RESET);
-  assign ready      = (state == RUN);
+  assign ready = (state == RUN);
+
+  // GEARING CONTROLS
+  // STOP and RST come straight from flops. A held RST keeps sclk low whatever
+  // the edge clock does, so a domain reset may be cleared at once only from
+  // the second cycle of RST on.
+  logic gear_reset_held;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stop            <= 1'b1;
+      gear_reset      <= 1'b1;
+      gear_reset_held <= 1'b0;
+      clear           <= 1'b0;
+    end else begin
+      stop            <= (state == RESET) || (state == RELEASE);
+      gear_reset      <= (state == RESET);
+      gear_reset_held <= gear_reset;
+      clear           <= gear_reset && gear_reset_held;
+    end
 
 endmodule

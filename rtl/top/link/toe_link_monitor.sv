@@ -10,6 +10,7 @@ module toe_link_monitor #(
   input  logic reset_request,            // rx reset from the sequencer, asynchronous
   output logic stop,
   output logic gear_reset,
+  output logic clear,                    // clear the rx reset at once, rx_sclk is held
   output logic hold,                     // keep the rx logic in reset
   output logic running,                  // gearing restarted and the clock is present
   output logic lost                      // high from a loss until the restart
@@ -48,14 +49,19 @@ module toe_link_monitor #(
     end
 
   // STATE
-  // WAIT keeps the gearing running, so rx_sclk can show the clock's return.
-  // RESTART masks the monitor while the gearing holds CLKDIVF in reset.
+  // The hold reaches the rx logic through two rx_sclk flops. A loss also
+  // restarts the gearing at once, so the rx reset is cleared while the
+  // divider holds rx_sclk low, and never between two edges of a clock that
+  // came back just before the loss was declared. WAIT then keeps the gearing
+  // running, so rx_sclk can show the clock's return. RESTART masks the
+  // monitor while the gearing holds CLKDIVF in reset.
   logic   restart_hold;
   logic   gear_ready;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state        <= WAIT;
+      hold         <= 1'b1;
       restart_hold <= 1'b0;
       lost         <= 1'b0;
     end else begin
@@ -70,22 +76,26 @@ module toe_link_monitor #(
           if (request_synced) state <= WAIT;
           else if (gear_ready && !restart_hold) begin
             state <= RUN;
+            hold  <= 1'b0;
             lost  <= 1'b0;
           end
         default:
-          if (request_synced) state <= WAIT;
-          else if (gap >= 5'(LOSS_CYCLES)) begin
+          if (request_synced) begin
             state <= WAIT;
-            lost  <= 1'b1;
+            hold  <= 1'b1;
+          end else if (gap >= 5'(LOSS_CYCLES)) begin
+            state        <= WAIT;
+            hold         <= 1'b1;
+            restart_hold <= 1'b1;
+            lost         <= 1'b1;
           end
       endcase
     end
 
   toe_link_gear_start gear_start (
     .clk(clk), .rst_n(rst_n), .hold(restart_hold),
-    .stop(stop), .gear_reset(gear_reset), .ready(gear_ready));
+    .stop(stop), .gear_reset(gear_reset), .ready(gear_ready), .clear(clear));
 
-  assign hold    = (state != RUN);
   assign running = (state == RUN);
 
 endmodule

@@ -1,7 +1,7 @@
-// Reset synchronizer: a request is asserted and released on the second edge, a stopped clock asserts at once.
+// Reset synchronizer: a request is asserted and released on the second edge, a held divider clears at once.
 module toe_link_reset_sync (
   input  logic clk,
-  input  logic arst_n,                   // only while clk is stopped or about to stop
+  input  logic arst_n,                   // only while the gearing holds clk low
   input  logic request_n,                // asynchronous level
   output logic rst_n
 );
