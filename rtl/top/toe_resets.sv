@@ -3,7 +3,8 @@ module toe_resets #(
   parameter int DEBOUNCE_BITS = 16,       // button stable for 2^16 ref cycles (2.6 ms)
   parameter int LOCK_FILTER_BITS = 8,     // PLL lock stable for 2^8 ref cycles before release
   parameter int HOLD_CYCLES = 16,         // shortest reset, in ref cycles
-  parameter int TIMEOUT_CYCLES = 4096     // longest wait for flush_done or mem_stopped
+  parameter int TIMEOUT_CYCLES = 4096,    // longest wait for flush_done or mem_stopped
+  parameter int REQUEST_CYCLES = 64       // longest request taken from the bridge, in ref cycles
 ) (
   input  logic       ref_clk,
   input  logic       eng_clk,
@@ -103,6 +104,36 @@ module toe_resets #(
     done_sync    <= done_meta;
   end
 
+  // REQUEST LENGTH
+  // The bridge holds a request for 32 usb_clk cycles, and a usb_clk that
+  // stops meanwhile freezes it. A request is therefore taken for at most
+  // REQUEST_CYCLES, and again only after it has been seen low.
+  localparam int AGE_BITS = $clog2(REQUEST_CYCLES + 1);
+  logic [DOMAINS-1:0] request_taken;
+
+  for (genvar domain = 0; domain < DOMAINS; domain++) begin : g_request
+    logic [AGE_BITS-1:0] age = '0;
+
+    always_ff @(posedge ref_clk)
+      if (!request_sync[domain])                 age <= '0;
+      else if (age != AGE_BITS'(REQUEST_CYCLES)) age <= age + 1'b1;
+
+    assign request_taken[domain] = request_sync[domain] && (age != AGE_BITS'(REQUEST_CYCLES));
+  end
+
+  // USB STOP
+  // The usb reset that a stop requests can take effect only on usb_clk
+  // edges, so the request stands until the usb net has been seen low, even
+  // if a ref reset clears usb_stopped first.
+  logic [1:0] usb_low_sync = '0;
+  logic       usb_pending = 1'b0;
+
+  always_ff @(posedge ref_clk) begin
+    usb_low_sync <= {usb_low_sync[0], !usb_rst_n};
+    if (usb_stopped && ref_rst_n) usb_pending <= 1'b1;
+    else if (usb_low_sync[1])     usb_pending <= 1'b0;
+  end
+
   // DOMAIN SEQUENCERS
   typedef enum logic [1:0] {
     RUN,        // out of reset
@@ -122,7 +153,8 @@ module toe_resets #(
   logic               timeout_seen = 1'b0;
 
   assign urgent = PLL_DOMAINS & {DOMAINS{!lock_ok}};
-  assign cause  = urgent | {DOMAINS{button_pressed}} | request_sync | (DOMAINS'(usb_stopped && ref_rst_n) << USB);
+  assign cause  = urgent | {DOMAINS{button_pressed}} | request_taken
+                | (DOMAINS'((usb_stopped && ref_rst_n) || usb_pending) << USB);
 
   // The store completes a flush only while its mem side runs, so a mem reset
   // waits while the engine flush is in progress (the button asks for both).

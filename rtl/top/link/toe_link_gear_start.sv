@@ -37,9 +37,10 @@ module toe_link_gear_start (
   assign ready = (state == RUN);
 
   // GEARING CONTROLS
-  // STOP and RST come straight from flops. A held RST keeps sclk low whatever
-  // the edge clock does, so a domain reset may be cleared at once only from
-  // the second cycle of RST on.
+  // STOP and RST come straight from flops, and RST follows STOP by a cycle,
+  // so the edge clock has stopped when the divider's reset rises. A held RST
+  // keeps sclk low whatever the edge clock does, so a domain reset may be
+  // cleared at once only after two cycles of RST.
   logic gear_reset_held;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -50,7 +51,7 @@ module toe_link_gear_start (
       clear           <= 1'b0;
     end else begin
       stop            <= (state == RESET) || (state == RELEASE);
-      gear_reset      <= (state == RESET);
+      gear_reset      <= (state == RESET) && stop;
       gear_reset_held <= gear_reset;
       clear           <= gear_reset && gear_reset_held;
     end
