@@ -30,6 +30,13 @@ toptb-full:
 toptb-full-cancel:
 	$(TOPTB_RUN) --full 10000 --cancel-rate
 
+# Every reset net falls on a clock edge or with its clock stopped while the
+# partner's clock stops for 0.90 to 1.28 us in steps of 10 ns and usb_clk for
+# 1.95 to 2.35 us (CI runs the partner in steps of 20 ns), about four minutes.
+.PHONY: toptb-clock-edges
+toptb-clock-edges:
+	$(TOPTB_RUN) top_reset_clock_edges_full
+
 # One whole case four-state in Icarus, with no unknown control output after
 # reset (about three minutes).
 toptb-icarus:

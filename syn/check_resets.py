@@ -20,7 +20,8 @@ import time
 # CLKDIVF may also be cleared at once by a flop that can rise only after the
 # divider's RST has been high for two cycles, because RST holds the clock low.
 IMAGE_DOMAINS = [
-    ("ref", "usb_monitor.toggle_sync.meta", "ref_clk", [], [r"resets\.g_domain\[\d\]\..*"]),
+    ("ref", "usb_monitor.toggle_sync.meta", "ref_clk", [],
+     [r"resets\.g_domain\[\d\]\..*", r"resets\.(usb_pending|g_request\[\d\]\..*)"]),
     ("eng", "regs.level_meta", "eng_clk", ["resets.lock_held"],
      [r"regs\.(cfg_fanout_limit|cfg_chain_limit|sequence_start)",
       r"link\.core\.ctrl\.(session|try_number)",

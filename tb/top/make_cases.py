@@ -1291,6 +1291,38 @@ def latency_case():
           "bridge", host)
 
 
+def reset_clock_edges_case(name, partner_step):
+    """Partner clock and usb_clk stops around their monitors' loss times, each recovered before the next."""
+    rng = random.Random(45)
+    traffic = Directed(0x70000045)
+    counters = rng.sample(range(8192), 8)
+    host = ["on 1"]
+    for length in range(1950, 2351, 10):
+        host += ["stop %d" % length, "delay 6000", "read 0x000 expect=0x544f4501 label=after_usb_stop", "quiet 1000"]
+    host.append("read 0x00c expect=0 mask=0xffff")
+    traffic.event("usb 1")
+    traffic.extend(generated("uniform", 181, 60))
+    # The first wait outlasts a loss declared after the clock has returned,
+    # which takes the link down during it. The second then runs after the
+    # retrain, so the next stop finds the link up. Stops are made before word
+    # 2 or 3 of a POST, because a stop right after the header word that is
+    # not taken as a loss before the clock returns can change a bit of the
+    # stored header, a separate fault.
+    for index, length in enumerate(range(900, 1281, partner_step)):
+        counter = counters[index % len(counters)]
+        traffic.event("wait 4000")
+        traffic.event("wait 2000")
+        traffic.event("stop %d %d 0" % (2 + index % 2, length))
+        traffic.post(counter, traffic.values.get(counter, 0) + 2)
+        traffic.inc(counter)
+        traffic.inc(counter)
+        for _ in range(3):
+            traffic.inc(counters[rng.randrange(len(counters))])
+    reads(traffic, set(counters))
+    write(name, traffic.lines, "partner clock stops of 0.90 to 1.28 us in steps of %d ns and usb_clk stops of 1.95 "
+          "to 2.35 us in steps of 10 ns, each recovered before the next, light traffic" % partner_step, host)
+
+
 def smoke_case():
     traffic = Directed(0x70000030)
     traffic.extend(generated("uniform", 101, 120))
@@ -1913,6 +1945,8 @@ def release_cases():
     stale_aged_case()
     credit_spacing_case()
     domain_reset_cases()
+    reset_clock_edges_case("top_reset_clock_edges", 20)
+    reset_clock_edges_case("top_reset_clock_edges_full", 10)
     smoke_case()
     register_case()
     bridge_case()

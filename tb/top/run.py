@@ -339,6 +339,9 @@ for domain in ("ref", "eng", "mem", "tx", "rx", "usb"):
         sessions=2 if domain == "eng" else 1, eng_resets=1 if domain == "eng" else 0, resets={domain: 1},
         host_checks=["check_waiting_in_reset"] if domain == "usb" else [],
         about="%s reset alone mid-traffic, traffic in the first cycle after it" % domain)
+CASES["top_reset_clock_edges"] = dict(
+    trf="top_reset_clock_edges.trf", ppm=-60, delays=SKEWED, timeout_us=3000, sessions=1,
+    about="partner clock and usb_clk stopped around their monitors' loss times, every reset net fall on a clock edge")
 
 # CANCEL
 CASES.update({
@@ -382,6 +385,11 @@ CASES["top_cancel_df_reads"] = dict(
     about="top_cancel_df with a READ in place of each CANCEL, so nothing is reclaimed")
 CANCEL_GROUP = [name for name in CASES if name.startswith("top_cancel_")]
 QUICK = list(CASES)
+
+# The partner clock sweep of top_reset_clock_edges in steps of 10 ns, outside CI (make toptb-clock-edges).
+CASES["top_reset_clock_edges_full"] = dict(
+    CASES["top_reset_clock_edges"], trf="top_reset_clock_edges_full.trf", timeout_us=4000,
+    about="top_reset_clock_edges with the partner clock stops in steps of 10 ns")
 
 # top_cancel_df and its twin on six more backgrounds, written into the build folder by make_cases.py
 DF_SEEDS = (63, 64, 65, 67, 68, 69)
@@ -604,6 +612,10 @@ def analyse_host(case, directory, config, operations, figures):
                                 % (counted, ended))
     for check in case.get("host_checks", []):
         problems += globals()[check](case, directory, operations, results, figures)
+    planned = sum(1 for operation in operations if operation.name == "stop")
+    if "usb_stops_recovered" in figures and figures["usb_stops_recovered"] < planned:
+        problems.append("%d usb_clk stops recovered, the host script makes %d"
+                        % (figures["usb_stops_recovered"], planned))
     return problems
 
 
@@ -889,7 +901,56 @@ def analyse(case, directory, config, log_text):
     if case.get("one_bank"):
         problems[:0] = one_bank_problems(case, log_text, figures)
     problems += cancel_case_problems(case, log_text, figures)
+    problems += reset_net_problems(case, log_text, figures)
     return problems, figures
+
+
+# A longer stop must be taken as one: the receive monitor declares a loss at
+# most 1.2 us after the last edge, the USB monitor raises usb_stopped at most
+# 2.24 us after it (ns).
+RX_LOSS_BY_NS = 1200
+USB_STOP_BY_NS = 2240
+RESET_NET = re.compile(r"tb: reset net (\S+) \((\w+)\): (\d+) falls, (\d+) on a clock edge, (\d+) with the clock stopped, "
+                       r"(\d+) on a loss of lock, (\d+) between edges")
+STOPS_RECOVERED = re.compile(r"tb: clock stops recovered: partner (\d+) of (\d+), usb_clk (\d+) of (\d+)")
+PARTNER_STOP = re.compile(r"tb: partner clock stop (\d+) of (\d+) ns: (loss declared|no loss), rx reset net fell (\d+) times "
+                          r"\((\d+) between edges\)")
+USB_STOP = re.compile(r"tb: usb_clk stop (\d+), ([0-9.]+) ns between rising edges: usb_stopped (raised|low), "
+                      r"usb reset net fell (\d+) times \((\d+) between edges\)")
+
+
+def reset_net_problems(case, log_text, figures):
+    """The reset net watch must have run on all six nets, and every clock stop of the case must have recovered."""
+    if "tb: reset nets and clock stops not watched on the netlist" in log_text:
+        return []
+    nets = RESET_NET.findall(log_text)
+    if len(nets) != 6:
+        return ["%d reset net summaries in the log, the testbench watches 6" % len(nets)]
+    figures["falls_between_edges"] = {clock: int(between) for _, clock, _, _, _, _, between in nets if int(between)}
+    recovered = STOPS_RECOVERED.search(log_text)
+    if not recovered:
+        return ["no clock stop summary in the log"]
+    problems = []
+    partner_recovered, partner_stops, usb_recovered, usb_stops = (int(value) for value in recovered.groups())
+    figures["usb_stops_recovered"] = usb_recovered
+    trf = case.get("trf_path") or ROOT / "tests" / "cases" / case["trf"]
+    planned = sum(1 for text in open(trf) if text.split()[:2] == ["#@", "stop"])
+    if partner_recovered < planned or partner_recovered != partner_stops:
+        problems.append("%d partner clock stops recovered of %d made, the case plans %d"
+                        % (partner_recovered, partner_stops, planned))
+    if usb_recovered != usb_stops:
+        problems.append("%d usb_clk stops recovered of %d made" % (usb_recovered, usb_stops))
+    for number, length, outcome, _, _ in PARTNER_STOP.findall(log_text):
+        if int(length) > RX_LOSS_BY_NS and outcome == "no loss":
+            problems.append("partner clock stop %s of %s ns was not declared a loss" % (number, length))
+    for number, gap, outcome, _, _ in USB_STOP.findall(log_text):
+        if float(gap) > USB_STOP_BY_NS and outcome == "low":
+            problems.append("usb_clk stop %s, %s ns between edges, did not raise usb_stopped" % (number, gap))
+    if figures["falls_between_edges"]:
+        figures["stops_flagged"] = {
+            "partner": sum(1 for match in PARTNER_STOP.findall(log_text) if int(match[4])),
+            "usb_clk": sum(1 for match in USB_STOP.findall(log_text) if int(match[4]))}
+    return problems
 
 
 # Words from the prototype without a CREDIT or LINKUP while it is up: 64,
@@ -1227,6 +1288,11 @@ def summary_line(name, problems, figures):
         parts.append("%d bytes from the bridge" % figures["usb_bytes"])
     if "credit_run_max" in figures:
         parts.append("longest run without a CREDIT %d words" % figures["credit_run_max"])
+    if figures.get("falls_between_edges"):
+        parts.append("reset net falls between edges: " + ", ".join(
+            "%s %d" % item for item in figures["falls_between_edges"].items()))
+    if figures.get("stops_flagged"):
+        parts.append("stops with such a fall: " + ", ".join("%s %d" % item for item in figures["stops_flagged"].items()))
     parts.append("%s simulated in %.0f s" % (figures.get("simulated", "?"), figures.get("wall_s", 0)))
     verdict = "PASS" if not problems else "FAIL " + problems[0]
     return "%-26s %s (%s)" % (name, verdict, ", ".join(parts))

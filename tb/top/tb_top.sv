@@ -250,6 +250,301 @@ module tb_top;
       $display("%0t tb: no engine message within 20,000 eng cycles after the reset of domain %0d", $realtime, domain);
   endtask
 
+  // RESET NET EDGES
+  // A domain's reset net must fall on a rising edge of its own clock, or at
+  // once while that clock is stopped. A fall with a rising edge less than a
+  // period before it and another less than a period after it is an error,
+  // except on the eng, mem and tx nets while lock_ok is low. A fall is
+  // judged at the next edge, so the order of the two events within one time
+  // step does not matter. Nets are indexed as the domains (ref, eng, mem,
+  // tx, rx, usb).
+  localparam int  NETS = 6;
+  localparam real EDGE_WINDOW = 1.05;            // of the nominal period
+
+  logic [NETS-1:0] net_clock;
+  logic [NETS-1:0] net_reset;
+  logic [NETS-1:0] net_exempt;
+
+  assign net_clock  = {dut.resets.usb_clk, dut.link.core.rx_sclk, dut.link.core.tx_sclk, dut.mem_clk, dut.eng_clk,
+                       dut.ref_clk};
+  assign net_reset  = {dut.usb_rst_n, dut.link.core.rx_rst_n, dut.link.core.tx_logic_rst_n, dut.mem_rst_n,
+                       dut.eng_rst_n, dut.ref_rst_n};
+  assign net_exempt = {2'b00, {3{!dut.lock_ok}}, 1'b0};
+
+  realtime net_last_edge [NETS];
+  realtime net_fall_time [NETS];
+  realtime net_edge_before [NETS];
+  logic    net_fall_open [NETS];
+  logic    net_fall_exempt [NETS];
+  logic    net_high [NETS];
+  int      net_falls [NETS];
+  int      net_falls_on_edge [NETS];
+  int      net_falls_stopped [NETS];
+  int      net_falls_lock [NETS];
+  int      net_falls_between [NETS];
+
+  initial
+    for (int net = 0; net < NETS; net++) begin
+      net_last_edge[net] = -1.0e12;
+      net_fall_time[net] = 0.0;
+      net_edge_before[net] = 0.0;
+      net_fall_open[net] = 1'b0;
+      net_fall_exempt[net] = 1'b0;
+      net_high[net] = 1'b0;
+      net_falls[net] = 0;
+      net_falls_on_edge[net] = 0;
+      net_falls_stopped[net] = 0;
+      net_falls_lock[net] = 0;
+      net_falls_between[net] = 0;
+    end
+
+  function automatic string net_name(input int net);
+    case (net)
+      0: return "ref_rst_n";
+      1: return "eng_rst_n";
+      2: return "mem_rst_n";
+      3: return "link.core.tx_logic_rst_n";
+      4: return "link.core.rx_rst_n";
+      default: return "usb_rst_n";
+    endcase
+  endfunction
+
+  function automatic string net_clock_name(input int net);
+    case (net)
+      0: return "ref_clk";
+      1: return "eng_clk";
+      2: return "mem_clk";
+      3: return "tx_sclk";
+      4: return "rx_sclk";
+      default: return "usb_clk";
+    endcase
+  endfunction
+
+  // nominal period (ps)
+  function automatic real net_period(input int net);
+    case (net)
+      0: return 40000.0;
+      1: return 20000.0;
+      2: return 10000.0;
+      3, 4: return 6667.0;
+      default: return 16667.0;
+    endcase
+  endfunction
+
+  function automatic void judge_fall(input int net, input realtime edge_after);
+    realtime window;
+    window = EDGE_WINDOW * net_period(net);
+    net_fall_open[net] = 1'b0;
+    if (edge_after == net_fall_time[net])
+      net_falls_on_edge[net]++;
+    else if (net_fall_time[net] - net_edge_before[net] <= window && edge_after - net_fall_time[net] <= window) begin
+      if (net_fall_exempt[net])
+        net_falls_lock[net]++;
+      else begin
+        net_falls_between[net]++;
+        fail($sformatf("%s fell at %0.3f ns, between %s edges at %0.3f and %0.3f ns", net_name(net),
+                       net_fall_time[net] / 1000.0, net_clock_name(net), net_edge_before[net] / 1000.0,
+                       edge_after / 1000.0));
+      end
+    end else
+      net_falls_stopped[net]++;
+  endfunction
+
+  for (genvar net = 0; net < NETS; net++) begin : g_reset_net
+    always @(posedge net_clock[net]) begin
+      if (net_fall_open[net])
+        judge_fall(net, $realtime);
+      net_last_edge[net] = $realtime;
+    end
+
+    always @(negedge net_reset[net]) begin
+      if (net_high[net]) begin
+        net_falls[net]++;
+        if (net_fall_open[net])
+          judge_fall(net, 1.0e15);
+        if (net_last_edge[net] == $realtime)
+          net_falls_on_edge[net]++;
+        else begin
+          net_fall_open[net] = 1'b1;
+          net_fall_time[net] = $realtime;
+          net_edge_before[net] = net_last_edge[net];
+          net_fall_exempt[net] = net_exempt[net];
+        end
+      end
+      net_high[net] = 1'b0;
+    end
+
+    always @(posedge net_reset[net])
+      net_high[net] = (net_reset[net] === 1'b1);
+  end
+
+  // DIVIDER RESET
+  // RST of a gearing divider cuts a running sclk, so it may rise only with
+  // the domain's reset net low or after STOP has stopped the clock. A clock
+  // that returns while STOP waits for an input edge lets one pulse through,
+  // and RST can then end that pulse early. That single pulse is counted and
+  // shown, not failed.
+  realtime divider_edge_last [2];             // transmit, receive
+  realtime divider_edge_before [2];
+  int      divider_single_pulses [2];
+
+  initial
+    for (int side = 0; side < 2; side++) begin
+      divider_edge_last[side] = -1.0e12;
+      divider_edge_before[side] = -1.0e12;
+      divider_single_pulses[side] = 0;
+    end
+
+  always @(posedge dut.link.core.tx_sclk) begin
+    divider_edge_before[0] = divider_edge_last[0];
+    divider_edge_last[0] = $realtime;
+  end
+
+  always @(posedge dut.link.core.rx_sclk) begin
+    divider_edge_before[1] = divider_edge_last[1];
+    divider_edge_last[1] = $realtime;
+  end
+
+  function automatic void judge_divider_reset(input int side, input logic released);
+    realtime window;
+    realtime last_edge;
+    window = EDGE_WINDOW * net_period(side == 0 ? 3 : 4);
+    last_edge = divider_edge_last[side];
+    if (!released || $realtime - last_edge > window)
+      return;
+    if (last_edge - divider_edge_before[side] <= window)
+      fail($sformatf("%s divider reset rose with the clock running (edges at %0.3f and %0.3f ns) and the reset released",
+                     side == 0 ? "transmit" : "receive", divider_edge_before[side] / 1000.0, last_edge / 1000.0));
+    else begin
+      divider_single_pulses[side]++;
+      $display("%0t tb: %s divider reset rose %0.3f ns after a single returning sclk pulse", $realtime,
+               side == 0 ? "transmit" : "receive", ($realtime - last_edge) / 1000.0);
+    end
+  endfunction
+
+  always @(posedge dut.link.rx_gear_reset)
+    judge_divider_reset(1, dut.link.core.rx_rst_n === 1'b1);
+
+  always @(posedge dut.link.tx_gear_reset)
+    judge_divider_reset(0, dut.link.core.tx_logic_rst_n === 1'b1);
+
+  // CLOCK STOPS
+  // Each stop of the partner's clock or of usb_clk must be followed by the
+  // domain's recovery before the next stop: the receive monitor running and
+  // the link up, or usb_stopped low and the usb domain out of reset. A loss
+  // declared late is seen within about 0.3 us of the clock's return, so
+  // recovery is judged from 3 us after it.
+  int   partner_stops = 0;
+  int   partner_stops_recovered = 0;
+  logic partner_stop_open = 1'b0;
+  int   usb_stops = 0;
+  int   usb_stops_recovered = 0;
+  logic usb_stop_open = 1'b0;
+  int   link_downs = 0;
+  int   usb_stopped_rises = 0;
+
+  always @(negedge dut.link_up)
+    link_downs++;
+
+  always @(posedge dut.usb_stopped)
+    usb_stopped_rises++;
+
+  always @(posedge partner.clock_stopped)
+    start_partner_stop_watch();
+
+  always @(negedge usb.running)
+    start_usb_stop_watch();
+
+  task automatic start_partner_stop_watch();
+    fork
+      partner_stop_watch();
+    join_none
+  endtask
+
+  task automatic start_usb_stop_watch();
+    fork
+      usb_stop_watch();
+    join_none
+  endtask
+
+  task automatic partner_stop_watch();
+    int          number;
+    realtime     stopped_at;
+    realtime     restarted_at;
+    logic [31:0] losses;
+    int          downs;
+    int          falls;
+    int          between;
+    if (partner_stop_open)
+      fail($sformatf("partner clock stopped again before the link recovered from stop %0d", partner_stops));
+    partner_stops++;
+    number = partner_stops;
+    partner_stop_open = 1'b1;
+    stopped_at = $realtime;
+    losses = dut.loss_count;
+    downs = link_downs;
+    falls = net_falls[4];
+    between = net_falls_between[4];
+    wait (partner.clock_stopped === 1'b0);
+    restarted_at = $realtime;
+
+    repeat (75) @(posedge clk_25m);
+    while (!(dut.link.core.rx_running && dut.link_up) && $realtime - restarted_at < 200.0e6)
+      @(posedge clk_25m);
+    if (!(dut.link.core.rx_running && dut.link_up)) begin
+      fail($sformatf("the link did not recover within 200 us of the end of partner clock stop %0d", number));
+      return;
+    end
+    if (dut.loss_count != losses && net_falls[4] == falls)
+      fail($sformatf("partner clock stop %0d: a loss was declared, but the rx reset net never fell", number));
+    $display("%0t tb: partner clock stop %0d of %0.0f ns: %s, rx reset net fell %0d times (%0d between edges), link %s, up %0.2f us after the clock returned",
+             $realtime, number, (restarted_at - stopped_at) / 1000.0,
+             dut.loss_count != losses ? "loss declared" : "no loss", net_falls[4] - falls,
+             net_falls_between[4] - between, link_downs != downs ? "went down" : "stayed up",
+             ($realtime - restarted_at) / 1.0e6);
+    partner_stops_recovered++;
+    partner_stop_open = 1'b0;
+  endtask
+
+  task automatic usb_stop_watch();
+    int      number;
+    realtime last_edge;
+    realtime restarted_at;
+    realtime first_edge;
+    int      rises;
+    int      falls;
+    int      between;
+    if (usb_stop_open)
+      fail($sformatf("usb_clk stopped again before the usb domain recovered from stop %0d", usb_stops));
+    usb_stops++;
+    number = usb_stops;
+    usb_stop_open = 1'b1;
+    last_edge = net_last_edge[5];
+    rises = usb_stopped_rises;
+    falls = net_falls[5];
+    between = net_falls_between[5];
+    wait (usb.running === 1'b1);
+    restarted_at = $realtime;
+    @(posedge dut.resets.usb_clk);
+    first_edge = $realtime;
+
+    repeat (75) @(posedge clk_25m);
+    while (!(!dut.usb_stopped && dut.usb_rst_n) && $realtime - restarted_at < 20.0e6)
+      @(posedge clk_25m);
+    if (dut.usb_stopped || !dut.usb_rst_n) begin
+      fail($sformatf("the usb domain did not recover within 20 us of the end of usb_clk stop %0d", number));
+      return;
+    end
+    if (usb_stopped_rises != rises && net_falls[5] == falls)
+      fail($sformatf("usb_clk stop %0d: usb_stopped rose, but the usb reset net never fell", number));
+    $display("%0t tb: usb_clk stop %0d, %0.1f ns between rising edges: %s, usb reset net fell %0d times (%0d between edges), out of reset %0.2f us after the clock returned",
+             $realtime, number, (first_edge - last_edge) / 1000.0,
+             usb_stopped_rises != rises ? "usb_stopped raised" : "usb_stopped low", net_falls[5] - falls,
+             net_falls_between[5] - between, ($realtime - restarted_at) / 1.0e6);
+    usb_stops_recovered++;
+    usb_stop_open = 1'b0;
+  endtask
+
   // INGRESS AND EGRESS LOG
   // Every message the engine takes and every RELEASE the transmit link
   // takes, with its time, for the latency monitor's offsets and the place
@@ -711,9 +1006,28 @@ module tb_top;
     $display("%0t tb: handles held by the engine at the end: %0d", $realtime, handles_held);
     $display("%0t tb: %0d CANCEL records, %0d after hold steps, %0d hold steps, %0d RECLAIM records, %0d handles through df",
              $realtime, cancel_records, cancels_after_hold, hold_steps, reclaim_records, handle_returns);
+
+    // A fall still open met no later edge, so its clock stayed stopped.
+    for (int net = 0; net < NETS; net++) begin
+      if (net_fall_open[net])
+        judge_fall(net, 1.0e15);
+      $display("%0t tb: reset net %s (%s): %0d falls, %0d on a clock edge, %0d with the clock stopped, %0d on a loss of lock, %0d between edges",
+               $realtime, net_name(net), net_clock_name(net), net_falls[net], net_falls_on_edge[net],
+               net_falls_stopped[net], net_falls_lock[net], net_falls_between[net]);
+      if (domain_resets[net] > 0 && net_falls[net] == 0)
+        fail($sformatf("%0d resets of domain %0d were requested, but %s never fell", domain_resets[net], net,
+                       net_name(net)));
+    end
+    if (partner_stop_open)
+      fail($sformatf("the link had not recovered from partner clock stop %0d at the end", partner_stops));
+    if (usb_stop_open)
+      fail($sformatf("the usb domain had not recovered from usb_clk stop %0d at the end", usb_stops));
+    $display("%0t tb: clock stops recovered: partner %0d of %0d, usb_clk %0d of %0d", $realtime,
+             partner_stops_recovered, partner_stops, usb_stops_recovered, usb_stops);
 `endif
 `ifdef NETLIST
     $display("%0t tb: handle account not kept on the netlist", $realtime);
+    $display("%0t tb: reset nets and clock stops not watched on the netlist", $realtime);
 `endif
 `ifndef NETLIST
     if (latency_fd != 0)

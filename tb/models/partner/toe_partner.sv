@@ -28,6 +28,7 @@ module toe_partner (
   // pipeline: 40 ns to the RAM write and one rx_sclk cycle to the commit,
   // 3.5 words. A message that ended 4 words before the stop must be accepted.
   localparam int STOP_MARGIN_WORDS = 4;
+  localparam int LOSS_NS = 1200;                  // latest loss after the last clock edge
   localparam real SAMPLE_DELAY = 833.0;           // ps after a transmit clock edge, mid-bit
 
   // Stimulus line kinds and event codes, written by tb/top/run.py.
@@ -928,7 +929,9 @@ module toe_partner (
     stop_words_before = words_out;
     stop_check_armed = 1'b1;
     stop_must_have = fault == "stop_check" ? current_index + 1 : must_have;
-    stop_cut_index = current_index;
+    // A stop no longer than the prototype's latest loss time may end before
+    // the loss, so the cut message can then finish and be accepted.
+    stop_cut_index = stop_ns > LOSS_NS ? current_index : -1;
     $display("%0t partner: clock stopped for %0d ns in word %0d of message %0d, %0d words unread",
              $realtime, stop_ns, current_word, current_index, unread_words());
     clock_stopped = 1'b1;
