@@ -726,9 +726,12 @@ specification by a reviewer who had no part in it.
        requested, or returns just before the monitor declares a loss, lets
        the monitor's hold clear the rx reset net while rx_sclk runs.
      - minor
-     - None in this change. The committed pointer can then take a split
-       update. Listed in the known issues.
-     - none
+     - Mended at 5c301da: the hold reaches the net through its two flops,
+       and only the gearing start-up clears it at once, after holding the
+       divider in reset for two ref_clk cycles. A declared loss restarts
+       the gearing at once for this.
+     - ``make reset-check``, rx reset (fails on 3fcc3c0);
+       ``top_reset_clock_edges``
    * - D5
      - A cause that clears only the net's flop would release the net
        asynchronously when it ends.
@@ -758,15 +761,20 @@ specification by a reviewer who had no part in it.
        with the gearing start-up), and ``domain_in_reset`` bits 3 and 4
        come from the sequencer, so 0x004 can show them out of reset early.
      - minor
-     - None in this change, listed in the known issues.
-     - none
+     - Documented: the domain reset table gives the gearing restart and the
+       measured durations, and the 0x004 row says that bits 3 and 4 end
+       before it.
+     - ``top_reset_tx``, ``top_reset_rx`` and ``top_reset_ref`` with the
+       RTL of 935fb40 (runs/reset-edges.rst)
    * - D9
      - A usb_clk stop that spans a ref reset: the ref reset clears
        ``usb_stopped``, and a clock that returns before the monitor raises it
        again releases the usb domain at once.
      - minor
-     - None in this change, listed in the known issues.
-     - none
+     - Mended at 935fb40: ``usb_stopped`` no longer clears the usb net, and
+       the usb request that a stop raises stands until the sequencer has
+       seen the usb net low, which a ref reset does not cancel.
+     - none; E3 below is the same case with the button
    * - D10
      - A write to 0x028 sent right after a ref reset request can finish
        before or after ``kept_rst_n`` falls, so the register reads the new
@@ -783,3 +791,80 @@ specification by a reviewer who had no part in it.
      - Corrected in the clocks and resets, registers and USB bridge
        sections.
      - none (``scripts/check_docs.py`` checks the form only)
+
+Reset edge review
+-----------------
+
+The change that lets only the gearing start-up clear the rx and tx reset
+nets at once, and nothing clear the usb net at once (5c301da), was reviewed
+from its written specification by a reviewer who had no part in it. E1 to E3
+were mended in the RTL at 935fb40, the rest in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - The partner clock returns 170 ns before the monitor declares a loss.
+       If the loss restart raised STOP and RST as the hold rose, RST could
+       cut an rx_sclk pulse short while the rx reset net was still high,
+       and the committed pointer could take a split update.
+     - serious
+     - STOP rises two ref_clk cycles after the hold and RST one cycle after
+       STOP, so a running clock has taken the hold through its two flops
+       (13.3 ns) first. The specification now states both delays.
+     - ``top_reset_clock_edges``: the divider reset assertion in
+       ``tb_top.sv`` fails a planted copy whose hold does not reach the
+       net's flops (runs/reset-edges.rst)
+   * - E2
+     - A write of bit 2 of 0x008 followed 100 ns later by a usb_clk stop:
+       the bridge's request bit freezes, and with no at-once usb clear the
+       mem reset lasts the whole stop, so the SDRAM is not refreshed.
+     - serious
+     - The sequencer takes a request for at most 64 ref cycles and again
+       only after it has been seen low.
+     - ``top_usb_stop_request`` cases (runs/reset-edges.rst)
+   * - E3
+     - A button press during a usb_clk stop clears ``usb_stopped`` through
+       the ref reset, and a clock that returns before the monitor raises it
+       again finds the usb domain out of reset, with a stale partial
+       command that the host's resynchronization bytes can complete.
+     - minor
+     - The usb request that a stop raises stands until two ref_clk flops
+       have seen the usb net low.
+     - ``top_usb_stop_request`` ref case, with the ref reset from 0x008;
+       the button's 2.6 ms debounce is not run
+   * - E4
+     - The clocks and resets section said that a requested rx reset
+       restarts the gearing at once, the link section that it does not.
+     - minor
+     - Only a loss restarts it at once; the texts agree.
+     - none
+   * - E5
+     - Crossing rows and the usb duration still named ``usb_stopped`` as an
+       at-once clear, and two texts gave the clear's delay differently.
+     - minor
+     - Rows corrected; the clear rises after two cycles of RST in every
+       text. ``make reset-check`` holds the one rule.
+     - ``make reset-check`` fails tx, rx and usb on the netlist of 3fcc3c0
+   * - E6
+     - The tx and rx durations, the loss reaction and the loss table did
+       not match the design.
+     - minor
+     - Durations measured and stated; the loss restart is a row of the
+       clock loss table.
+     - ``top_reset_tx``, ``top_reset_rx``, ``top_reset_ref`` with the RTL
+       of 935fb40
+   * - E7
+     - The stated reason for the eng and mem at-once clear was that the
+       clock does not run, but a PLL can drop LOCK with its outputs
+       running.
+     - minor
+     - Reworded: after a loss of lock the clocks are in question and no
+       register of those domains is protected.
+     - none; the PLL model drops LOCK only with its outputs stopped

@@ -278,14 +278,17 @@ unknown byte restarts at the next byte, so a host that has lost its place
 sends at least seven 0x00 bytes, waits 100 us and reads the replies until the
 FIFO is empty.
 
-If ``usb_clk`` stops for more than 2 us, a monitor in ref_clk holds the usb
-domain in reset until the clock has toggled steadily again. A partial
+If ``usb_clk`` stops for more than 2 us, a monitor in ref_clk requests a
+usb reset, which takes effect on the second ``usb_clk`` edge after the clock
+returns and lasts until the clock has toggled steadily for 2.56 us. A partial
 command, a reply not yet sent and a register access in flight are dropped,
 and no reply is sent for them. A reply in progress can be cut at any byte,
 so after a usb reset the host resynchronizes as above. The pin registers
 take a usb reset at the next ``usb_clk`` edge rather than at once, so that no
-strobe moves inside the chip's setup window, and a byte that the chip hands
-over at that edge is dropped with the partial command. The engine, the link
+strobe moves inside the chip's setup window. A byte that the chip hands over
+at that edge, or at the first three edges after a stop, is dropped with the
+partial command, so a host that sends commands right after a stop puts
+three 0x00 bytes ahead of them. The engine, the link
 and the store are not affected, and a register write whose access had
 already been issued to the eng domain completes there.
 
@@ -339,8 +342,10 @@ range that has no trace register ends with status 3.
      - --
      - usb
      - [5:0] domain in reset (0 ref, 1 eng, 2 mem, 3 tx, 4 rx, 5 usb),
-       synchronized into usb_clk; the rx bit shows the reset sequencer's rx
-       reset, not the link's own hold during a receive clock loss
+       synchronized into usb_clk; bits 3 and 4 show the sequencer's tx and
+       rx resets, which end before the gearing restart that follows them,
+       and the rx bit does not show the link's own hold during a receive
+       clock loss
    * - 0x008
      - domain reset
      - W

@@ -648,9 +648,13 @@ transfer while the logic behind it is in reset.
      - the reply to the reset write can be cut, so the host resynchronizes
 
 An eng reset first waits for the link and the store to flush what they hold
-for the engine, so no old data reaches the restarted engine. The other resets
-end 0.8 us after the request clears, about 1.4 us after the write, and are
-usually over before the host's next access returns. A write to the limits or
+for the engine, so no old data reaches the restarted engine. The mem and usb
+resets end 0.8 us after the request clears, about 1.4 us after the write,
+and are usually over before the host's next access returns. The tx and rx
+resets end after the gearing restart, about 1.6 us after the request clears.
+Of the resets that a ref reset requests, tx ends about 1.7 us and rx about
+5.1 us after the request clears, because the receive clock monitor restarts
+with it and first waits for the clock to be steady. A write to the limits or
 the sequence start that ends with status 1 left the old value in place, and
 one that ends with status 0 took effect, even when an eng reset began in the
 middle of it.
@@ -720,9 +724,9 @@ USB cable pulled
 ----------------
 
 The bridge chip drives ``usb_clk``, and we expect it to stop the clock when
-the cable is pulled. After 2.08 to 2.24 us without a clock edge the usb
-domain is held in reset, until the clock has toggled steadily for 2.56 us
-again. The reset drops a partial command, a reply not yet sent and the
+the cable is pulled. After 2.04 to 2.24 us without a clock edge a usb reset
+is requested. It takes effect on the second clock edge after the clock
+returns and lasts until the clock has toggled steadily for 2.56 us. The reset drops a partial command, a reply not yet sent and the
 host's side of an access in flight. A write that had already reached the
 register file completes there. The engine, the link and the store see
 nothing. If the clock keeps running instead, the bridge drops a partial

@@ -11,9 +11,14 @@ CI with the pack check.
 
 For each domain it finds the reset net as the flop that drives the clear of
 a known member of the domain, and requires that flop to be clocked by the
-domain clock and cleared at once only by the declared stopped-clock nets
-(``lock_held`` for eng and mem, ``tx_gear_ready``, ``rx_hold``,
-``usb_stopped``). It then steps the domain clock with the net asserted.
+domain clock and cleared at once only by a loss of lock (``lock_held`` for
+eng and mem) or, where the clock comes from a CLKDIVF, by a flop that can
+rise only after the divider's RST flop and a one-cycle copy of it were both
+high. The check proves the latter from the flop's next-state function with
+RST, and then its copy, held low. A net cleared at once by anything else
+fails. Before 5c301da the stopped-clock causes were declared by name
+(``tx_gear_ready``, ``rx_hold``, ``usb_stopped``), and a clock monitor could
+clear a net while its clock ran again (runs/reset-edges.rst). It then steps the domain clock with the net asserted.
 Everything the reset clears is taken as moving, everything else as stable,
 and each register's next value is decided from a truth table of its clear,
 enable and data over the registers that feed them. A kept register fails
@@ -28,11 +33,13 @@ samples what the reset clears fails. A missing member, clock or kept pattern,
 an unknown cell type, a combinational loop or a state that does not settle
 in 64 steps is an error.
 
-The self-test synthesizes four cases of ``tests/cases``: a kept limit behind
+The self-test synthesizes seven cases of ``tests/cases``: a kept limit behind
 an asynchronously asserted reset, one behind a synchronous reset with no
 reset term in its load, one fed over two cycles through an unreset data
 register, which must all fail and name ``limit``, and a twin with the
-reset term, which must pass. Five more runs (missing member, missing clock,
+reset term, which must pass. Three more put the net on a CLKDIVF's clock:
+cleared at once after two cycles of RST, which must pass, and by a monitor's
+declaration or after one cycle of RST, which must fail. Five more runs (missing member, missing clock,
 unmatched kept pattern, unknown cell type, missing netlist) must end with the
 check's error status.
 

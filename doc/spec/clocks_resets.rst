@@ -156,10 +156,16 @@ domain in reset. A domain is reset by any of these causes:
 
 The bridge holds each ``reset_request`` bit for 32 usb_clk cycles (533 ns)
 after the host writes it, and the domain stays in reset for as long as the bit
-is high, plus the minimum hold below. ``usb_stopped`` is a ref_clk level that
+is high, plus the minimum hold below. A usb_clk that stops within those
+533 ns freezes the bit, so the sequencer takes a bit for at most 64 ref
+cycles (2.56 us) and again only after it has been seen low. ``usb_stopped`` is a ref_clk level that
 the monitor raises after 2 us without a usb_clk toggle and drops once the
-clock has toggled steadily again, so the usb domain is held in reset for the
-whole stop.
+clock has toggled steadily again. The usb reset's two flops cannot assert it
+while usb_clk is stopped, so it takes effect on the second usb_clk edge after
+the clock returns and lasts until the monitor has seen the clock steady. The
+request stands until the sequencer has seen the usb net low through two
+ref_clk flops, so a ref reset that clears ``usb_stopped`` during the stop
+does not cancel it.
 
 PLL lock is filtered. Any drop of LOCK clears ``lock_ok`` at once, and
 ``lock_ok`` returns only after LOCK has been high for 2^8 ref cycles
@@ -181,10 +187,11 @@ itself, a timed path. The kept registers of each domain are the survivors in
 the table below, and the pin registers of the domain, whose values the chip
 on the far side takes.
 
-Only a cause that leaves the clock stopped or unusable clears a reset net at
-once, because nothing samples on a stopped clock. Such a cause clears both
-flops of the path, so the net is released only on the second edge after the
-cause ends:
+A reset net is cleared at once only where its clock is known not to run. A
+clock monitor is no such cause, because it sees a clock return only some
+cycles late and could clear the net between two edges of a clock that has
+just come back. Each cause below clears both flops of the path, so the net
+is released only on the second edge after the cause ends:
 
 .. list-table::
    :header-rows: 1
@@ -194,25 +201,30 @@ cause ends:
      - why the clock does not run
    * - eng, mem
      - ``lock_ok`` low
-     - the PLL has lost lock
-   * - tx
-     - the transmit gearing start-up (``tx_gear_ready`` low)
-     - the start-up stops the edge clock and holds the divider in reset
-   * - rx
-     - the clock monitor's hold (``rx_hold``)
-     - the receive clock is lost, or the start-up holds the divider in reset
+     - the PLL has lost lock, so its outputs are in question and no
+       register of these domains is protected (below)
+   * - tx, rx
+     - the gearing start-up's clear (``tx_gear_clear``, ``rx_gear_clear``),
+       a ref_clk flop that rises only after the divider's RST has been high
+       for two ref_clk cycles
+     - RST holds the divided clock low whatever the edge clock does
    * - usb
-     - ``usb_stopped``
-     - usb_clk has not toggled for 2 us
+     - nothing
+     - usb_clk comes from the bridge chip, and nothing here can stop it
 
-A requested rx or tx reset reaches its net through two flops of rx_sclk or
-tx_sclk (13.3 ns), and the monitor and the gearing start-up follow it at the
-earliest one ref_clk edge (40 ns) later, so their clear finds the net already
-low. The ref reset restarts both gearings, so the sequencer requests the rx
-and tx resets whenever it holds the ref reset, and its row in the table
-below counts them. Those requests fall with the
-sequencer's ref flop, two ref_clk edges before ``ref_rst_n`` clears the
-monitor and the start-up. After a loss of lock no register of the eng, mem or
+Every other cause reaches the net through its two flops: a requested reset,
+the receive clock monitor's hold (rx), the transmit start-up's ready (tx,
+through one ref_clk flop) and ``usb_stopped`` (usb). A declared loss also
+restarts the receive gearing. STOP rises two ref_clk cycles after the hold,
+RST one cycle later and the clear two cycles after RST, so a clock that
+returned just before the loss was declared has taken the hold on its own
+edges (13.3 ns) before STOP, and a lost clock has its net cleared while the
+divider holds rx_sclk low. A requested rx
+or tx reset reaches its net in two rx_sclk or tx_sclk cycles (13.3 ns). The
+ref reset restarts both gearings, so the sequencer requests the rx and tx
+resets whenever it holds the ref reset, and its row in the table below
+counts them. Those requests fall with the sequencer's ref flop, two ref_clk
+edges before ``ref_rst_n`` clears the monitor and the start-up. After a loss of lock no register of the eng, mem or
 tx domain is protected, because their clock itself is in question. The kept
 registers of the register file are then reloaded with their defaults
 (``kept_rst_n``, two plain eng_clk flops of ``ref_rst_n`` and ``lock_ok``),
@@ -267,7 +279,9 @@ Domain resets
 
 The duration is the time from assertion to release, counted from the moment
 the last cause clears. It adds two cycles of the domain's own clock for the
-release synchronizer.
+release synchronizer. The tx, rx and ref figures are those of the top-level
+cases ``top_reset_tx``, ``top_reset_rx`` and ``top_reset_ref`` with the RTL
+of 935fb40 (runs/reset-edges.rst).
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +300,9 @@ release synchronizer.
        and gearing start-up restart (the link section gives the effect); the
        engine sees the default limits from the third or fourth eng_clk edge
        after ``ref_rst_n`` falls (registers section, Kept registers)
-     - 16 + 4 ref cycles (0.8 us)
+     - 16 + 4 ref cycles (0.8 us); the tx reset it requests ends 1.65 us
+       and the rx reset 5.05 us after the request clears, because the
+       restarted monitor first waits for 2.56 us of steady receive clock
    * - eng
      - the engine (counters, pending tables, sequence numbers), the link's
        and the store's engine sides, the egress merge, the LEDs, the register
@@ -315,14 +331,16 @@ release synchronizer.
      - the link goes down and comes up again through the handshake. Our
        receiver stays aligned, so the retrain count, which counts its
        trainings, does not step
-     - 16 + 4 ref cycles
+     - 16 + 4 ref cycles, then the gearing restart (24 ref cycles): 1.59 us
+       after the request clears
    * - rx
      - as a receive clock loss: the partial message, the word aligner and
        its lane slips
      - the receive FIFO's committed words and write-side pointers, the clock
        monitor's divider, every pending command
      - the link goes down and retrains; the retrain count steps
-     - 16 + 4 ref cycles
+     - 16 + 4 ref cycles, then the monitor's return step and the gearing
+       restart: 1.66 us after the request clears
    * - usb
      - the bridge's usb_clk logic: a partial command, a reply not yet sent,
        the bridge error counts and the domain reset register
@@ -330,7 +348,9 @@ release synchronizer.
        the register file included
      - a register access already issued to the eng domain completes there,
        and its reply is dropped; the engine, link and store see nothing
-     - 16 + 4 ref cycles, or as long as ``usb_stopped`` is high
+     - 16 + 4 ref cycles; after a usb_clk stop, from the second usb_clk
+       edge after the return until 16 + 4 ref cycles after ``usb_stopped``
+       falls
 
 No port accepts a transfer while the logic behind it is in reset. The egress
 merge holds ``rd_ready``, ``rpl_ready`` and ``tx_msg_valid`` low from the
@@ -418,8 +438,14 @@ flop, which nextpnr reports but does not constrain.
      - ref_clk
      - own clock
      - two flops of the own clock for assertion and release; eng and mem are
-       also cleared at once by ``lock_ok``, usb by ``usb_stopped``
+       also cleared at once by ``lock_ok``
      - assertion and release two own-clock cycles after the sequencer's flop
+   * - ``usb_rst_n`` into the sequencer
+     - usb_clk
+     - ref_clk
+     - two flops; the usb request that a stop raised stands until they show
+       the net low
+     - a level that stays low for at least 16 ref cycles
    * - ``ref_rst_n`` and ``lock_ok`` into ``kept_rst_n``
      - ref_clk
      - eng_clk (kept registers, the bridge's eng side)
@@ -581,7 +607,8 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
    * - ref_clk to rx_sclk
      - rx domain reset (``rx_rst_request``, the clock monitor's hold)
      - link
-     - two flops for the request, cleared at once only by the hold
+     - two flops for the request and the hold, cleared at once only by the
+       start-up while it holds the divider in reset
      - 6.67
      - 3.67 (seed 1)
    * - ref_clk to rx_sclk
@@ -593,7 +620,8 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
    * - ref_clk to tx_sclk
      - tx domain reset (``tx_rst_n`` and the gearing's ready)
      - link
-     - two flops for the request, cleared at once only by the start-up
+     - two flops for the request and the ready, cleared at once only by the
+       start-up while it holds the divider in reset
      - 6.67
      - 4.07 (seed 1)
    * - ref_clk to tx_sclk
@@ -605,7 +633,7 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
    * - ref_clk to usb_clk
      - ``usb_rst_n``
      - top
-     - two flops, cleared at once only by ``usb_stopped``
+     - two flops for assertion and release
      - 16.67
      - 4.85 (seed 1)
    * - ref_clk to usb_clk
@@ -760,6 +788,12 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
      - ``usb_clk`` / 16 toggle
      - bridge
      - two flops
+     - 16.67
+     - 1.12 (seed 4)
+   * - usb_clk to ref_clk
+     - ``usb_rst_n`` into the sequencer
+     - top
+     - two flops, a level low for at least 16 ref cycles
      - 16.67
      - 1.12 (seed 4)
    * - rx_sclk to eng_clk

@@ -101,7 +101,7 @@ gearing models need, and it was not checked against the note's text.
      - duration
    * - reset
      - 1
-     - 1
+     - 1 from the second cycle
      - 8 ``ref_clk`` cycles (320 ns)
    * - release
      - 1
@@ -115,6 +115,13 @@ gearing models need, and it was not checked against the note's text.
      - 0
      - 0
      - until the next restart
+
+STOP and RST are driven by ref_clk flops, one cycle behind the step, and
+RST follows STOP by a cycle so that the edge clock has stopped when the
+divider's reset rises. A start-up that is itself reset (``ref_rst_n``) sets
+both at once. From the second cycle of RST the start-up raises its clear,
+the only signal that may clear the rx or tx reset net at once (Clocks and
+resets, Registers kept across a reset).
 
 The transmit sequence runs after ``tx_rst_n`` rises. The logic on ``tx_sclk``
 leaves reset only when the sequence is ready. The receive sequence is run by
@@ -674,9 +681,10 @@ These are all the crossings in the unit.
    * - ``ref_clk`` and ports
      - ``rx_sclk``, ``tx_sclk``
      - domain resets
-     - two flops for a requested reset, assertion and release; cleared at
-       once only by the monitor's hold or the gearing start-up, while the
-       clock is stopped
+     - two flops for a requested reset, the monitor's hold and the
+       transmit start-up's ready, assertion and release; cleared at once
+       only by the gearing start-up after it has held the divider, and so
+       the clock, in reset for two ref_clk cycles
 
 Each FIFO clear works the same way. The requester freezes its pointer and
 raises the request. The responder waits for a message boundary, zeroes its own
@@ -749,16 +757,24 @@ that has no reset, so it toggles every 53 ns while the partner's clock runs.
      - rule
      - time
    * - loss
-     - no toggle for 25 ``ref_clk`` cycles
+     - no toggle for 25 ``ref_clk`` cycles; a returning clock is seen up to
+       0.18 us late, so a stop shorter than 0.85 us is never taken for a
+       loss
      - 1.0 to 1.2 us after the last edge
    * - reaction
      - rx logic held in reset, ``rx_clock_lost`` set, ``loss_count``
        incremented, link DOWN, TRAIN sent, queued messages held
      - 3 ``eng_clk`` cycles after the loss
+   * - loss restart
+     - receive gearing sequence; STOP rises 80 ns after the hold, so a
+       clock that came back takes the hold on its own edges first, and
+       the rx reset is cleared 80 ns after RST; toggles count toward the
+       return only after it
+     - 0.96 us
    * - return
      - 64 ``ref_clk`` cycles of toggles with no gap of 8 cycles or more
      - 2.56 us
-   * - restart
+   * - return restart
      - receive gearing sequence, monitor masked
      - 0.96 us
    * - retrain and handshake
@@ -767,8 +783,10 @@ that has no reset, so it toggles every 53 ns while the partner's clock runs.
        and second watches, both sides were up 57 us after ``ref_rst_n``
        rose, gearing start-up included)
 
-An ``rx_rst_request`` takes the same path without counting a loss. A loss
-that lasts past the end of an eng reset is counted and flagged again after it.
+An ``rx_rst_request`` takes the same path without counting a loss. Its
+clock still runs, so the gearing is not restarted until the return step. A
+loss that lasts past the end of an eng reset is counted and flagged again
+after it.
 
 Status
 ------

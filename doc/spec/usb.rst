@@ -110,7 +110,7 @@ Ports
    * - ``usb_stopped``
      - out
      - ref_clk
-     - ``usb_clk`` has stopped, the usb domain must be held in reset
+     - ``usb_clk`` has stopped, the usb domain is to be reset
 
 Pin registers
 -------------
@@ -397,16 +397,31 @@ ref_clk. The rule is:
 
 - ``usb_stopped`` rises when the synchronized bit has not changed for 52 ref
   cycles. The bit changes every 8 ``usb_clk`` cycles (133 ns) and takes two
-  or three ref cycles to be seen, so ``usb_stopped`` rises 2.08 to 2.24 us
-  after the last ``usb_clk`` edge, and a shorter stop is never taken as one.
+  or three ref cycles to be seen, so ``usb_stopped`` rises 2.04 to 2.24 us
+  after the last ``usb_clk`` edge. A returning clock is seen up to 0.25 us
+  late, so a stop shorter than 1.8 us is never taken as one, and one of 1.8
+  to 2.24 us can be (``top_reset_clock_edges`` saw stops from 1.97 us
+  taken).
 - ``usb_stopped`` falls when the bit has changed at least every 8 ref cycles
   (320 ns) for 64 ref cycles (2.56 us) in a row.
 - A ref reset clears the counters and ``usb_stopped``, so a ref reset alone
-  does not reset the usb domain.
+  does not reset the usb domain, but it does not cancel a usb reset that a
+  stop has already requested (below).
 
-The sequencer holds the usb domain in reset while ``usb_stopped`` is high and
-releases it as after any other cause (16 + 4 ref cycles, then two ``usb_clk``
-flops).
+The sequencer requests the usb reset while ``usb_stopped`` is high. The
+reset reaches the usb domain through its two ``usb_clk`` flops like any other
+cause, because the monitor cannot tell a stopped clock from one that has just
+returned, and a reset cleared at once on that word could fall between two
+edges of a running clock. The usb logic therefore keeps the state, pins
+included, in which the clock stopped, runs the first edge after the return
+with it, and is reset from the second edge on. It is released 16 + 4 ref
+cycles after ``usb_stopped`` falls, then two ``usb_clk`` flops. The pins
+take the reset on the third edge, so RD# can still be low at the first
+three edges. A byte that the chip hands over at them is lost with the
+partial command, even one that the host queued after the clock stopped, and
+a reply can lose its tail, as in any usb reset. The request stands until
+the sequencer has seen the usb reset, so a ref reset during the stop does
+not cancel it.
 
 Pin timing budget
 -----------------
