@@ -1170,6 +1170,60 @@ def bridge_case():
           "toward the host during uniform traffic", host)
 
 
+# USB CLOCK STOP UNDER A RESET REQUEST
+# usb_clk stops while the bridge still holds the request, which freezes it.
+# The mark after the flush times the last byte of the write, and run.py
+# finds the stop 100 to 300 ns after it.
+USB_STOP_NS = 100000
+USB_STOP_DELAY_NS = 250
+USB_STOP_MARK = 300
+LIMITS_CHANGED = 0x00110006                     # limits one above the defaults, never reached by the traffic
+
+
+def usb_stop_reset_case(domain, salt):
+    traffic = Directed(salt)
+    counters = list(range(200, 264))
+    identity = "0x544f4501"
+    defaults = "0x%08x" % (FANOUT_LIMIT_DEFAULT | (CHAIN_LIMIT_DEFAULT << 16))
+
+    # errors and a kept register to be cleared
+    host = ["raw 55 reply=ff5504", "read 0x00c expect=0x1 mask=0xffffff"]
+    if domain == "ref":
+        host += ["write 0x028 0x%08x" % LIMITS_CHANGED, "read 0x028 expect=0x%08x" % LIMITS_CHANGED]
+
+    # request, then the stop inside the request's hold
+    host += ["on 1",
+             "write 0x008 0x%x" % (1 << ("ref", "eng", "mem").index(domain)),
+             "flush", "mark %d" % USB_STOP_MARK, "delay %d" % USB_STOP_DELAY_NS, "stop %d" % USB_STOP_NS,
+             "resync %d" % (USB_STOP_MARK + 1),
+             "read 0x000 expect=%s" % identity,
+             "read 0x00c expect=0 mask=0xffffff",
+             "read 0x028 expect=%s" % defaults,
+             "read 0x004 expect=0 mask=0x3f",
+             "read 0x020 expect=0x9 mask=0x9"]
+
+    # Four stored commands per counter, the INCs that release them paced
+    # across the stop, and POSTs that stay pending among them.
+    for threshold in range(1, 5):
+        for counter in counters:
+            traffic.post(counter, threshold)
+    traffic.event("reset %s 1000" % domain)
+    for step in range(4 * len(counters)):
+        traffic.inc(counters[step % len(counters)])
+        if step % 8 == 7:
+            traffic.post(counters[step % len(counters)], 100)
+        traffic.gap(25)
+    reads(traffic, counters)
+    write("top_usb_stop_%s" % domain, traffic.lines,
+          "usb_clk stopped for %d us inside the hold of a %s reset request, with releases paced across the stop"
+          % (USB_STOP_NS // 1000, domain), host)
+
+
+def usb_stop_reset_cases():
+    usb_stop_reset_case("mem", 0x70000046)
+    usb_stop_reset_case("ref", 0x70000047)
+
+
 # Trace captures: name, trigger kinds, trigger counter, counter mask, occurrence.
 TRACE_PRE_DEPTH = 40
 TRACE_POST_DEPTH = 7
@@ -1950,6 +2004,7 @@ def release_cases():
     smoke_case()
     register_case()
     bridge_case()
+    usb_stop_reset_cases()
     trace_case()
     counter_write_case()
     latency_case()

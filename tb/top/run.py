@@ -343,6 +343,15 @@ CASES["top_reset_clock_edges"] = dict(
     trf="top_reset_clock_edges.trf", ppm=-60, delays=SKEWED, timeout_us=3000, sessions=1,
     about="partner clock and usb_clk stopped around their monitors' loss times, every reset net fall on a clock edge")
 
+# USB CLOCK STOP UNDER A RESET REQUEST
+# The reset event runs the host file's block 1, which writes the request and
+# stops usb_clk inside its hold.
+for domain in ("mem", "ref"):
+    CASES["top_usb_stop_%s" % domain] = dict(
+        trf="top_usb_stop_%s.trf" % domain, ppm=30, delays=SKEWED, start_ns=260000, timeout_us=3000, sessions=1,
+        reset_block=1, stop_reset=domain, host_checks=["check_reset_in_stop"],
+        about="usb_clk stopped for 100 us inside the hold of a %s reset request" % domain)
+
 # CANCEL
 CASES.update({
     "top_cancel_hot": dict(
@@ -579,7 +588,9 @@ def host_operations(case, trf, config, events):
     operations = preamble(config) + blocks[None]
     for index, fields in enumerate(events, 1):
         operations += host_script.parse_operations("event %d\nmark %d" % (index, 100 + index))
-        if fields[0] == "reset":
+        if fields[0] == "reset" and "reset_block" in case:
+            operations += blocks.get(case["reset_block"], [])
+        elif fields[0] == "reset":
             operations += reset_operations("rx" if case.get("reset_domain") else fields[1])
         else:
             operations += blocks.get(int(fields[1]), [])
@@ -1133,6 +1144,88 @@ def check_waiting_in_reset(case, directory, operations, results, figures):
     if not match or int(match.group(1)) == 0:
         return ["no command arrived while the usb domain was in reset"]
     return []
+
+
+STOP_AFTER_WRITE_NS = (100.0, 300.0)
+# The sequencer takes a frozen request for 64 ref cycles (2.56 us), the reset
+# then ends within its 16 + 4 ref cycles (0.8 us), and 0.2 us is left for the
+# synchronizers.
+STOP_RESET_BOUND_US = 2.56 + 0.8 + 0.2
+
+
+def check_reset_in_stop(case, directory, operations, results, figures):
+    """A reset requested just before usb_clk stops must end while the clock is still stopped.
+
+    The stop must start 100 to 300 ns after the write's last byte left the
+    chip, with the write's reply already sent, so that it falls inside the
+    bridge's 533 ns hold of the request. A mem case must also show releases,
+    which need the SDRAM, at the pins between the end of the reset and the
+    clock's return.
+    """
+    import make_cases
+    domain = case["stop_reset"]
+    received, marks, stops = [], {}, []
+    for text in open(directory / "usb_received.txt"):
+        fields = text.split()
+        if fields[0] == "R":
+            received.append((int(fields[1]), int(fields[2], 16)))
+        elif fields[0] == "M":
+            marks[int(fields[2])] = int(fields[1])
+        elif fields[0] == "C":
+            stops.append((int(fields[1]), int(fields[1]) + 1000 * int(fields[2])))
+    if len(stops) != 1 or make_cases.USB_STOP_MARK not in marks:
+        return ["%d usb_clk stops and %s write mark in the chip log, the case needs one of each"
+                % (len(stops), "a" if make_cases.USB_STOP_MARK in marks else "no")]
+    start, end = stops[0]
+    written = marks[make_cases.USB_STOP_MARK]
+    problems = []
+    after = (start - written) / 1000.0
+    if not STOP_AFTER_WRITE_NS[0] <= after <= STOP_AFTER_WRITE_NS[1]:
+        problems.append("usb_clk stopped %.0f ns after the write, outside %.0f to %.0f ns"
+                        % ((after,) + STOP_AFTER_WRITE_NS))
+    between = bytes(value for time, value in received if written <= time <= start)
+    if between != bytes([0x81, 0x00]):
+        problems.append("the bridge sent %s between the write and the stop, not the write's reply 8100"
+                        % (between.hex() or "nothing"))
+
+    log_text = (directory / "sim.log").read_text(errors="replace")
+    number = DOMAINS[domain]
+    asserted = [int(time) for time in re.findall(r"^(\d+) tb: domain %d in reset$" % number, log_text, re.M)]
+    released = [int(time) for time in re.findall(r"^(\d+) tb: domain %d out of reset$" % number, log_text, re.M)]
+    if len(asserted) != 1 or len(released) != 1:
+        return problems + ["%d assertions and %d releases of the %s reset in the log, the case needs one of each"
+                           % (len(asserted), len(released), domain)]
+    replied = [time for time, _ in received if written <= time <= start]
+    figures["stop_reset"] = ("stop %.0f ns after the write's last byte and %.0f ns after its reply began, %s reset "
+                             "%.2f us long, released %.2f us into the %.0f us stop"
+                             % (after, (start - replied[0]) / 1000.0 if replied else float("nan"), domain,
+                                (released[0] - asserted[0]) / 1.0e6, (released[0] - start) / 1.0e6,
+                                (end - start) / 1.0e6))
+    if released[0] >= end:
+        problems.append("the %s reset lasted %.2f us and ended %.2f us after usb_clk returned, not while it was "
+                        "stopped" % (domain, (released[0] - asserted[0]) / 1.0e6, (released[0] - end) / 1.0e6))
+    elif released[0] - start > STOP_RESET_BOUND_US * 1.0e6:
+        problems.append("the %s reset ended %.2f us into the stop, later than %.2f us"
+                        % (domain, (released[0] - start) / 1.0e6, STOP_RESET_BOUND_US))
+    elif released[0] <= start:
+        problems.append("the %s reset ended before usb_clk stopped, so the stop did not meet the request" % domain)
+
+    if domain == "mem":
+        during = 0
+        for segment in split_sessions(directory / "received.out"):
+            for line in segment:
+                details = release_details(line) if line.startswith("REL") else None
+                if details and max(released[0], start) < details[2] < end:
+                    during += 1
+        # INCs come every 500 ns and each releases a stored command, so one
+        # release a microsecond is a loose floor.
+        wanted = int((end - max(released[0], start)) / 1.0e6)
+        figures["stop_reset"] += ", %d releases at the pins after it" % during
+        if during < wanted:
+            problems.append("%d releases at the pins between the end of the mem reset and the return of usb_clk, "
+                            "the case needs %d" % (during, wanted))
+    (directory / "usb_stop.txt").write_text(figures["stop_reset"] + "\n")
+    return problems
 
 
 def check_backpressure(case, directory, operations, results, figures):

@@ -909,11 +909,9 @@ module tb_top;
   task automatic reconfigure(input int hold_ns);
     $display("%0t tb: reconfiguration, prototype session %02h, held %0d ns", $realtime,
              dut.link.core.ctrl.session, hold_ns);
-`ifdef VERILATOR
-    force dut.reset_request = 6'b111111;
-`else
-    force dut.resets.reset_request = 6'b111111;
-`endif
+    // The sequencer takes a bridge request for 64 ref cycles at most, so the
+    // hold is forced behind that limit.
+    force dut.resets.request_taken = 6'b111111;
     wait (!dut.ref_rst_n && !dut.eng_rst_n && !dut.mem_rst_n && !dut.tx_rst_n && dut.rx_rst_request
           && !dut.usb_rst_n);
     force dut.link.core.ctrl.session = '0;
@@ -921,11 +919,7 @@ module tb_top;
     #(1000.0 * hold_ns);
     release dut.link.core.ctrl.session;
     release dut.link.core.ctrl.try_number;
-`ifdef VERILATOR
-    release dut.reset_request;
-`else
-    release dut.resets.reset_request;
-`endif
+    release dut.resets.request_taken;
     $display("%0t tb: reconfiguration done", $realtime);
   endtask
 
