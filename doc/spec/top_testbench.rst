@@ -352,6 +352,23 @@ to the new session.
        CANCEL waited for hold steps, at least one RECLAIM record (cancel
        cases that ask for it)
      - runner
+   * - every fall of a domain reset net is on a rising edge of its clock or
+       with that clock stopped, never with an edge less than a period before
+       and after it (the eng, mem and tx nets are let off while ``lock_ok``
+       is low); each net's falls are counted and printed
+     - testbench, runner (the counts must be present)
+   * - a gearing divider's RST rises only with the domain's reset net low or
+       the clock stopped; a single pulse of a clock that returns between
+       STOP and RST is counted, not failed
+     - testbench
+   * - every stop of the partner's clock or of usb_clk is followed by the
+       domain's recovery (monitor running and link up within 200 us, or
+       ``usb_stopped`` low and the usb domain out of reset within 20 us),
+       and as many stops recovered as the case makes
+     - testbench, runner
+   * - a reset requested just before a usb_clk stop ends within 3.56 us of
+       the stop, while the clock is still stopped (``top_usb_stop_*``)
+     - runner
 
 A reset is requested by a register write, which the bridge holds for 32
 ``usb_clk`` cycles. The first clock edge after each reset ends meets traffic:
@@ -499,6 +516,18 @@ The case files are ``tests/cases/top_*.trf``, written by
    * - ``top_reset_<domain>``
      - uniform traffic with a reset of one domain (ref, eng, mem, tx, rx,
        usb) in the middle, requested through the bridge
+   * - ``top_reset_clock_edges``
+     - light traffic while the partner's clock stops for 0.90 to 1.28 us in
+       20 ns steps (10 ns in ``top_reset_clock_edges_full``, outside CI),
+       each stop before the second or third word of a POST, and usb_clk
+       stops for 1.95 to 2.35 us in 10 ns steps, each stop recovered before
+       the next
+   * - ``top_usb_stop_mem``, ``top_usb_stop_ref``
+     - a mem or ref reset request written to 0x008, and usb_clk stopped
+       250 ns later for 100 us, inside the bridge's hold of the request,
+       with INCs releasing stored commands throughout; after the stop the
+       host resynchronizes and reads the error counts (cleared by the usb
+       reset), the limits (defaults after the ref reset) and 0x004
    * - ``top_registers``
      - full-load traffic while every writable register gets four patterns
        and its reset value back, every read-only register is read, and the
@@ -508,8 +537,9 @@ The case files are ``tests/cases/top_*.trf``, written by
    * - ``top_bridge``
      - an unknown command byte, a truncated command (status 5 after 68 us), a
        block read meeting an address with no register, ``usb_clk`` stopped
-       for 5 us after the first two bytes of a write, four reads queued while
-       the monitor holds the usb domain in reset, the bridge error counts
+       for 5 us after the first two bytes of a write, three no-operation
+       bytes and four reads queued while the usb domain is in reset after
+       it, the bridge error counts
        cleared by that reset, and 2,400 bytes of replies while the host
        stops reading, so TXE# goes high
    * - ``top_trace``

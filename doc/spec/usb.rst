@@ -406,7 +406,9 @@ ref_clk. The rule is:
   (320 ns) for 64 ref cycles (2.56 us) in a row.
 - A ref reset clears the counters and ``usb_stopped``, so a ref reset alone
   does not reset the usb domain, but it does not cancel a usb reset that a
-  stop has already requested (below).
+  stop has already requested (below). The monitor counts again from the end
+  of the ref reset, so a stop that begins during a ref reset is taken only
+  once it has lasted 2.04 us past its end.
 
 The sequencer requests the usb reset while ``usb_stopped`` is high. The
 reset reaches the usb domain through its two ``usb_clk`` flops like any other
