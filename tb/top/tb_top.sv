@@ -910,8 +910,18 @@ module tb_top;
     $display("%0t tb: reconfiguration, prototype session %02h, held %0d ns", $realtime,
              dut.link.core.ctrl.session, hold_ns);
     // The sequencer takes a bridge request for 64 ref cycles at most, so the
-    // hold is forced behind that limit.
-    force dut.resets.request_taken = 6'b111111;
+    // requests' ages are held at zero as well.
+`ifdef VERILATOR
+    force dut.reset_request = 6'b111111;
+`else
+    force dut.resets.reset_request = 6'b111111;
+`endif
+    force dut.resets.g_request[0].age = '0;
+    force dut.resets.g_request[1].age = '0;
+    force dut.resets.g_request[2].age = '0;
+    force dut.resets.g_request[3].age = '0;
+    force dut.resets.g_request[4].age = '0;
+    force dut.resets.g_request[5].age = '0;
     wait (!dut.ref_rst_n && !dut.eng_rst_n && !dut.mem_rst_n && !dut.tx_rst_n && dut.rx_rst_request
           && !dut.usb_rst_n);
     force dut.link.core.ctrl.session = '0;
@@ -919,7 +929,17 @@ module tb_top;
     #(1000.0 * hold_ns);
     release dut.link.core.ctrl.session;
     release dut.link.core.ctrl.try_number;
-    release dut.resets.request_taken;
+`ifdef VERILATOR
+    release dut.reset_request;
+`else
+    release dut.resets.reset_request;
+`endif
+    release dut.resets.g_request[0].age;
+    release dut.resets.g_request[1].age;
+    release dut.resets.g_request[2].age;
+    release dut.resets.g_request[3].age;
+    release dut.resets.g_request[4].age;
+    release dut.resets.g_request[5].age;
     $display("%0t tb: reconfiguration done", $realtime);
   endtask
 
