@@ -828,7 +828,7 @@ were mended in the RTL at 935fb40, the rest in the text.
      - serious
      - The sequencer takes a request for at most 64 ref cycles and again
        only after it has been seen low.
-     - ``top_usb_stop_request`` cases (runs/reset-edges.rst)
+     - ``top_usb_stop_mem`` (runs/reset-edges.rst)
    * - E3
      - A button press during a usb_clk stop clears ``usb_stopped`` through
        the ref reset, and a clock that returns before the monitor raises it
@@ -837,8 +837,9 @@ were mended in the RTL at 935fb40, the rest in the text.
      - minor
      - The usb request that a stop raises stands until two ref_clk flops
        have seen the usb net low.
-     - ``top_usb_stop_request`` ref case, with the ref reset from 0x008;
-       the button's 2.6 ms debounce is not run
+     - none at the pins: the button's 2.6 ms debounce is not run, and a
+       ref reset written to 0x008 comes before a stop is declared
+       (``top_usb_stop_ref`` shows the usb reset after such a stop)
    * - E4
      - The clocks and resets section said that a requested rx reset
        restarts the gearing at once, the link section that it does not.

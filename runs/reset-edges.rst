@@ -121,6 +121,37 @@ pulse passed, and RST ended the rx_sclk pulse 2.63 ns after its rising
 edge. The testbench counts such a single pulse and does not fail it (known
 issues).
 
+Requests frozen by a usb_clk stop
+---------------------------------
+
+``top_usb_stop_mem`` and ``top_usb_stop_ref`` write a mem or ref reset
+request to 0x008 and stop usb_clk 250 ns later for 100 us, inside the
+bridge's 533 ns hold of the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - RTL of 5c301da
+     - RTL of 935fb40
+   * - ``top_usb_stop_mem``
+     - fails: the mem reset lasted 100.04 us, ended 0.37 us after usb_clk
+       returned, and the SDRAM model saw no refresh for 7,820 ns
+     - passes: the mem reset lasted 2.40 us, ended 2.73 us into the stop,
+       and 225 releases left the pins during the stop
+   * - ``top_usb_stop_ref``
+     - fails: the ref reset lasted 100.68 us and ended 0.77 us after
+       usb_clk returned
+     - passes: the ref reset lasted 2.72 us and ended 2.81 us into the stop
+
+A copy with a request limit of 128 ref cycles fails the cases' bound of
+3.56 us (the mem reset ended 5.29 us into the stop). In
+``top_usb_stop_ref`` the ref reset holds the USB clock monitor until 2.8 us
+into the stop, so the usb reset comes from a stop declared after the ref
+reset, and the request that outlasts a ref reset (design review E3) is not
+reached from the pins. A 4 us stop that begins with a ref reset does not
+reset the usb domain at all (README, known issues).
+
 Durations
 ---------
 
