@@ -19,6 +19,9 @@ documents, not the RTL. The runs, side by side on the 15-core machine:
   19:12 UTC.
 - ``make -k model model-selftest`` in a clean clone of 89da90e, 19:32 to
   20:11 UTC, which ended with status 0.
+- ``bash .ci/run`` with an empty HOME in a clean clone of 6cf5f0a, the
+  commit of this record, 20:14 to 20:31 UTC: 3,676 passed and the 2 listed
+  misses, status 0.
 
 The engine RTL, the reference model and the Murphi models are unchanged
 since release 1.2 (``git diff 3252699 89da90e -- rtl/engine ref model`` is
