@@ -148,10 +148,12 @@ Rules where requests meet:
   slices lowest-numbered first. A rejected POST's handle goes ahead of any
   reclaimed handle not yet shown on ``df``. The order between ``df`` and the
   release and reply streams is free.
-- A change of ``cfg_fanout_limit`` or ``cfg_chain_limit`` applies from some
-  message between the change and the next idle engine. Which one is free, so
-  the limits are changed only with the engine idle when results must match
-  the model.
+- A change of ``cfg_fanout_limit`` or ``cfg_chain_limit`` applies in each
+  slice from some message that the slice has not yet decided at the change,
+  which may have been taken before it, and at the latest from the next idle
+  engine. Which message is free, and it need not lie at the same place of the
+  stream in every slice, so the limits are changed only with the engine idle
+  when results must match the model.
 
 A CANCEL meets other requests on its counter only through the stream order,
 so its outcome depends on sequence numbers alone and never on the cycles in

@@ -248,8 +248,10 @@ limit is rejected (status 3 or 2) and counted, and nothing is dropped. Both
 are in the limits register (0x028), fan-out in bits [10:0] and chain in bits
 [26:16], with defaults of 5 and 16. The register is kept through an eng
 reset and returns to its defaults at configuration and on a ref reset. A
-write applies from some message between the write and the next time the
-engine is idle, so we change the limits only while no traffic runs.
+write made while messages are in flight can apply to messages taken before
+it, and each slice may start at a different place of the stream (Interfaces,
+Engine ports), so we change the limits only while no traffic
+runs.
 
 The defaults are the largest that keep the 2 us release bound with cancel
 traffic within the stated cancel rate. The bound runs

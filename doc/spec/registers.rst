@@ -303,7 +303,8 @@ Where accesses meet traffic
    * - a sticky flag written with 1 in the cycle of its event
      - the flag stays set
    * - a limits write while the engine is busy
-     - applies from some message between the write and the next idle engine
+     - applies as a change of the limits at the engine's ports (Interfaces,
+       Engine ports)
    * - a sequence start write
      - applies at the end of the next eng reset
    * - an eng reset with a counter access in flight

@@ -277,7 +277,8 @@ first whose condition holds applies.
 
 ``n`` and ``L`` are compared with the limits as integers. The slice
 registers ``cfg_fanout_limit`` and ``cfg_chain_limit`` twice before it uses
-them, so a change takes effect two cycles later. A walk is never needed to
+them, and decides every POST that it still holds with the values it has at
+the time. A walk is never needed to
 decide a POST whose filter does not hit, or whose ``n + L`` is below the
 fan-out limit, because the chain then cannot lift its count to the limit.
 A bucket that has a free way always has an empty chain, because every
