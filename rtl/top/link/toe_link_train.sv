@@ -4,7 +4,8 @@ module toe_link_train
 #(
   parameter int SETTLE_CYCLES  = 6,      // after a tap move, through DELAYF and IDDRX2F
   parameter int OBSERVE_CYCLES = 16,     // eight words per tap
-  parameter int MIN_EYE        = 8       // taps, narrowest eye accepted
+  parameter int MIN_EYE        = 8,      // taps, narrowest eye accepted
+  parameter int NEAR_TAP       = 33      // centre of the first bit after a clock edge at tap 0
 ) (
   input  logic        clk,               // rx_sclk
   input  logic        rst_n,
@@ -19,16 +20,18 @@ module toe_link_train
 );
 
   // The first sweep finds the frame lane's eye from its fixed 11110000
-  // pattern. The second sweep finds, for each data lane, the eye nearest the
-  // frame lane's centre, judged by whether the lane repeats itself from word
-  // to word, which any repeated word gives. A data lane with no eye takes
-  // the frame lane's tap and is failed by the lane check.
+  // pattern. The second sweep finds the data lanes' eyes, judged by whether
+  // a lane repeats itself from word to word, which any repeated word gives.
+  // A data lane with no eye takes the frame lane's tap and is failed by the
+  // lane check.
   //
-  // The frame lane takes the eye whose centre is nearest the middle of the
-  // range rather than its widest eye, so that it lies at least 30 taps from
-  // either end. A data lane prefers a whole run to one cut by an end of the
-  // range, whose centre is not the centre of its eye. The lane check takes
-  // back the bit that the eye may be off by.
+  // Every lane takes the run whose centre is nearest NEAR_TAP, cut by an end
+  // of the range or not. A bit must reach its IDDRX2F less than a bit after
+  // the edge that launched it, because a bit still in the delay line when
+  // the partner stops its clock is overwritten by the next one. Near
+  // NEAR_TAP lies the eye of the first bit after the edge, and the eye of
+  // the bit before it is the only other one that can be taken. The lane
+  // check takes back the bit that the two differ by.
   //
   // The partner's word may change while a data tap is watched, which splits
   // an eye. A data tap that fails at tap 0, or after a good tap, is watched
@@ -109,7 +112,7 @@ module toe_link_train
   end
 
   // EYE SEARCH
-  logic [8:0] found, best_cut;
+  logic [8:0] found;
   logic [6:0] run_start  [RX_LANES];
   logic [6:0] best_centre[RX_LANES];
   logic [6:0] best_distance[RX_LANES];
@@ -117,9 +120,8 @@ module toe_link_train
 
   // A run closes at the first bad tap, or at the last tap of the sweep. Its
   // width, centre and distance are registered one step at a time, because
-  // the sweep has cycles to spare. A data lane measures from the frame
-  // lane's centre and the frame lane from the middle of the range (63.5).
-  logic [8:0] closing, cut;
+  // the sweep has cycles to spare.
+  logic [8:0] closing;
   logic [7:0] width [RX_LANES];
   logic [6:0] centre[RX_LANES];
   logic [7:0] centre_offset[RX_LANES];
@@ -143,33 +145,27 @@ module toe_link_train
     if (state == MEASURE)
       for (int lane = 0; lane < RX_LANES; lane++) begin
         closing[lane] <= in_run[lane] && (!good[lane] || last_tap);
-        cut[lane]     <= LANE_CHECK && lane != FRAME_LANE && (run_start[lane] == '0 || (good[lane] && last_tap));
         width[lane]   <= good[lane] ? span_good[lane] : span[lane];
         centre[lane]  <= good[lane] ? middle_good[lane] : middle[lane];
       end
     else if (state == COMPARE)
       for (int lane = 0; lane < RX_LANES; lane++)
-        centre_offset[lane] <= {1'b0, centre[lane]} - {1'b0, frame_centre};
+        centre_offset[lane] <= {1'b0, centre[lane]} - 8'(NEAR_TAP);
     else if (state == MAGNITUDE)
       for (int lane = 0; lane < RX_LANES; lane++)
-        if (lane == FRAME_LANE)
-          centre_distance[lane] <= {1'b0, centre[lane][6] ? centre[lane][5:0] : ~centre[lane][5:0]};
-        else
-          centre_distance[lane] <= centre_offset[lane][7] ? 7'(-centre_offset[lane]) : centre_offset[lane][6:0];
+        centre_distance[lane] <= centre_offset[lane][7] ? 7'(-centre_offset[lane]) : centre_offset[lane][6:0];
 
   // Loaded in every cycle. Only EVALUATE reads it, and its inputs hold from
   // MAGNITUDE to EVALUATE.
   always_ff @(posedge clk)
     for (int lane = 0; lane < RX_LANES; lane++)
       keep[lane] <= closing[lane] && width[lane] >= 8'(MIN_EYE) &&
-                    (!found[lane] || (best_cut[lane] && !cut[lane]) ||
-                     (best_cut[lane] == cut[lane] && centre_distance[lane] < best_distance[lane]));
+                    (!found[lane] || centre_distance[lane] < best_distance[lane]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       in_run   <= '0;
       found    <= '0;
-      best_cut <= '0;
       for (int lane = 0; lane < RX_LANES; lane++) begin
         run_start[lane]     <= '0;
         best_centre[lane]   <= '0;
@@ -180,7 +176,6 @@ module toe_link_train
       for (int lane = 0; lane < RX_LANES; lane++)
         if ((lane == FRAME_LANE) != data_pass) begin
           found[lane]         <= 1'b0;
-          best_cut[lane]      <= 1'b0;
           best_distance[lane] <= '1;
         end
     end else if (state == EVALUATE) begin
@@ -194,7 +189,6 @@ module toe_link_train
         if (keep[lane]) begin
           best_distance[lane] <= centre_distance[lane];
           best_centre[lane]   <= centre[lane];
-          best_cut[lane]      <= cut[lane];
           found[lane]         <= 1'b1;
         end
       end
