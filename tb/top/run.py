@@ -924,9 +924,9 @@ USB_STOP_BY_NS = 2240
 RESET_NET = re.compile(r"tb: reset net (\S+) \((\w+)\): (\d+) falls, (\d+) on a clock edge, (\d+) with the clock stopped, "
                        r"(\d+) on a loss of lock, (\d+) between edges")
 STOPS_RECOVERED = re.compile(r"tb: clock stops recovered: partner (\d+) of (\d+), usb_clk (\d+) of (\d+)")
-PARTNER_STOP = re.compile(r"tb: partner clock stop (\d+) of (\d+) ns: (loss declared|no loss), rx reset net fell (\d+) times "
+PARTNER_STOP = re.compile(r"tb: partner clock stop (\d+) of (\d+) ns:\s+(loss declared|no loss), rx reset net fell (\d+) times "
                           r"\((\d+) between edges\)")
-USB_STOP = re.compile(r"tb: usb_clk stop (\d+), ([0-9.]+) ns between rising edges: usb_stopped (raised|low), "
+USB_STOP = re.compile(r"tb: usb_clk stop (\d+), ([0-9.]+) ns between rising edges:\s+usb_stopped (raised|low), "
                       r"usb reset net fell (\d+) times \((\d+) between edges\)")
 
 
