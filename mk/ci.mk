@@ -4,5 +4,5 @@ ci:
 
 # Full-size runs, outside CI.
 full: enginetb-full toptb-full toptb-full-cancel toptb-coverage toptb-netlist toptb-icarus toptb-clock-edges \
-  enginetb-coverage \
+  toptb-late enginetb-coverage \
   slice-ooc engine-ooc-router dstore-ooc link-ooc usb-ooc regs-ooc trace-ooc usb-pack image image-plot

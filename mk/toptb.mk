@@ -37,6 +37,12 @@ toptb-full-cancel:
 toptb-clock-edges:
 	$(TOPTB_RUN) top_reset_clock_edges_full
 
+# top_late_launch_stops on four more traffic seeds and lane delays, with 122
+# clock stops each in steps of 10 ns (about a minute).
+.PHONY: toptb-late
+toptb-late:
+	$(TOPTB_RUN) --group late
+
 # One whole case four-state in Icarus, with no unknown control output after
 # reset (about three minutes).
 toptb-icarus:

@@ -369,6 +369,12 @@ to the new session.
    * - a reset requested just before a usb_clk stop ends within 3.56 us of
        the stop, while the clock is still stopped (``top_usb_stop_*``)
      - runner
+   * - every partner clock stop shorter than a loss passes with no loss and
+       the link up, and the loss count, framing error count and sticky bits
+       0 and 1 read through the bridge are zero before the first stop and
+       after the last, with the retrain count unchanged
+       (``top_late_launch_stops``)
+     - testbench, runner
 
 A reset is requested by a register write, which the bridge holds for 32
 ``usb_clk`` cycles. The first clock edge after each reset ends meets traffic:
@@ -522,6 +528,16 @@ The case files are ``tests/cases/top_*.trf``, written by
        each stop before the second or third word of a POST, and usb_clk
        stops for 1.95 to 2.35 us in 10 ns steps, each stop recovered before
        the next
+   * - ``top_late_launch_stops``
+     - the partner launching each bit 100 to 160 ps after its clock edge
+       (frame and data pins that far behind the clock pin, 151 ps on the
+       frame lane and data lane 5), and its clock stopped for 0.20 to
+       0.80 us in 50 ns steps before word 1 or word 3 of every fourth POST.
+       Each of the 104 POSTs is stored and released by later INCs, and
+       bytes 6 and 7 of its first payload word differ in four bits or more.
+       A bit still in the delay line at a stop would be overwritten by the
+       next one, which changes bit 53 of the header or byte 6 of that
+       payload word (LVDS link, Training and alignment).
    * - ``top_usb_stop_mem``, ``top_usb_stop_ref``
      - a mem or ref reset request written to 0x008, and usb_clk stopped
        250 ns later for 100 us, inside the bridge's hold of the request,
@@ -823,6 +839,10 @@ Runs
        ``--group cancel`` writes one group, ``--out DIR`` elsewhere)
    * - ``python3 tb/top/run.py --group cancel``
      - the cancel cases, which are not yet in the CI set
+   * - ``python3 tb/top/run.py --group late``
+     - ``top_late_launch_stops`` on four more traffic seeds, each with its
+       own clock pin delay and lane order, and 122 stops in 10 ns steps
+       (outside CI, about 40 s on four jobs)
 
 The runner prints one line per case and ends with ``N passed, N failed``. It
 exits with zero only when every failing case is listed in
@@ -882,6 +902,12 @@ taken by the transmit link to its first bit at the transmit pins. The largest
 latency at the pins was 792 ns, inside the 778 to 858 ns that the monitor's
 maximum and those offsets allow. Results of earlier trees are in
 runs/top-level.rst.
+
+With the RTL of 0794672, ``top_late_launch_stops`` passes (26 stops with no
+loss and the link up, 104 releases, retrain count 1 before the stops and
+after them), and so do the four cases of ``--group late`` (122 stops and 488
+releases each). The same cases fail with the training of release 1.4
+(runs/late-launch.rst).
 
 Cancel cases
 ~~~~~~~~~~~~

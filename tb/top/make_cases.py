@@ -37,9 +37,10 @@ class Directed:
         self.values[counter] = self.values.get(counter, 0) + 1
         self.lines.append("INC %d" % counter)
 
-    def post(self, counter, threshold):
-        self.lines.append("POST %d %d %x %032x" % (counter, self.posts & 0xFFFF, threshold,
-                                                  (self.salt << 96) | self.posts))
+    def post(self, counter, threshold, payload=None):
+        if payload is None:
+            payload = (self.salt << 96) | self.posts
+        self.lines.append("POST %d %d %x %032x" % (counter, self.posts & 0xFFFF, threshold, payload))
         self.posts += 1
 
     def read(self, counter, tag=0):
@@ -1359,9 +1360,7 @@ def reset_clock_edges_case(name, partner_step):
     # The first wait outlasts a loss declared after the clock has returned,
     # which takes the link down during it. The second then runs after the
     # retrain, so the next stop finds the link up. Stops are made before word
-    # 2 or 3 of a POST, because a stop right after the header word that is
-    # not taken as a loss before the clock returns can change a bit of the
-    # stored header, a separate fault.
+    # 2 or 3 of a POST.
     for index, length in enumerate(range(900, 1281, partner_step)):
         counter = counters[index % len(counters)]
         traffic.event("wait 4000")
@@ -1375,6 +1374,88 @@ def reset_clock_edges_case(name, partner_step):
     reads(traffic, set(counters))
     write(name, traffic.lines, "partner clock stops of 0.90 to 1.28 us in steps of %d ns and usb_clk stops of 1.95 "
           "to 2.35 us in steps of 10 ns, each recovered before the next, light traffic" % partner_step, host)
+
+
+# LATE LAUNCH
+# The partner launches every bit 100 to 160 ps after its clock edge (pin
+# delays in run.py) and stops its clock for less than a loss before word 1 or
+# word 3 of every fourth POST. A bit taken two edges after its launch would
+# still be in the delay line at the stop, so the last bit before the stop
+# would replace bit time 6: bit 53 of the header, or byte 6 of the first
+# payload word.
+LATE_STOP_NS = range(200, 801, 50)
+LATE_STOP_NS_FULL = range(200, 801, 10)
+LATE_SEED = 46
+LATE_SEEDS_FULL = (47, 48, 49, 50)
+LINK_COUNT_READS = ["read 0x05c expect=0", "read 0x024 expect=0 mask=0x3", "read 0x064 expect=0"]
+
+
+def late_payload(rng, index):
+    """A unique payload whose first word has bytes 6 and 7 differing in four to eight bits."""
+    flips = 0
+    while bin(flips).count("1") < 4:
+        flips = rng.getrandbits(8)
+    low = rng.getrandbits(56)
+    low |= (((low >> 48) ^ flips) & 0xFF) << 56
+    return (((rng.getrandbits(32) << 32) | index) << 64) | low
+
+
+def late_launch_case(name, seed, lengths):
+    rng = random.Random(seed)
+    traffic = Followed(0x70000046)
+    counters = rng.sample(range(8192), 24)
+    highest = {}
+
+    def post():
+        counter = rng.choice(counters)
+        threshold = traffic.values.get(counter, 0) + rng.randint(1, 3)
+        highest[counter] = max(highest.get(counter, 0), threshold)
+        traffic.post(counter, threshold, late_payload(rng, traffic.posts))
+
+    def inc():
+        waiting = [counter for counter in counters if highest.get(counter, 0) > traffic.values.get(counter, 0)]
+        traffic.inc(rng.choice(waiting or counters))
+
+    host = (["on 1"] + LINK_COUNT_READS + ["read 0x060 label=retrains_before"]
+            + ["on 2"] + LINK_COUNT_READS + ["read 0x060 label=retrains_after"])
+    traffic.event("quiet 5000")
+    traffic.event("usb 1")
+    traffic.event("wait 20000")
+
+    # Each stopped POST follows a wait that outlasts the testbench's 3 us
+    # watch of the previous stop, and three INCs, so words are in flight.
+    stops = [(word, length) for length in lengths for word in (1, 3)]
+    for word, length in stops:
+        traffic.event("wait 4000")
+        for _ in range(3):
+            inc()
+        traffic.event("stop %d %d 0" % (word, length))
+        post()
+        for _ in range(3):
+            inc()
+            post()
+            inc()
+
+    # every command released
+    for counter in counters:
+        while traffic.values.get(counter, 0) < highest.get(counter, 0):
+            traffic.inc(counter)
+    reads(traffic, counters)
+    traffic.step()
+    records = [record for index in sorted(traffic.results) for record in traffic.results[index]]
+    statuses = [record[3] for record in records if record[0] == "CPL"]
+    releases = sum(1 for record in records if record[0] == "REL")
+    if statuses != [0] * traffic.posts or releases != traffic.posts:
+        raise ValueError("%s: %d POSTs, statuses %s, %d releases" % (name, traffic.posts, sorted(set(statuses)),
+                                                                   releases))
+
+    traffic.event("quiet 5000")
+    traffic.event("usb 2")
+    traffic.event("wait 20000")
+    traffic.read(counters[0], 0xFFFF)
+    write(name, traffic.lines, "%d POSTs, every one stored and released, the partner's clock stopped for %d to %d "
+          "ns before word 1 or 3 of every fourth POST, link counts read before and after" % (
+              traffic.posts, lengths[0], lengths[-1]), host)
 
 
 def smoke_case():
@@ -1945,23 +2026,30 @@ BURST_CASES = {
 def main(argv=None):
     global CASES
     parser = argparse.ArgumentParser(description="Write the top-level test cases")
-    parser.add_argument("--group", choices=["all", "release", "cancel", "df", "bursts"], default="all",
+    parser.add_argument("--group", choices=["all", "release", "cancel", "df", "bursts", "late"], default="all",
                         help="release: the cases of release 1.0, cancel: the top_cancel cases, "
                         "df: top_cancel_df on the backgrounds of --seeds, "
-                        "bursts: top_s6 to top_s13 on the backgrounds of --seeds (neither committed)")
-    parser.add_argument("--seeds", type=int, nargs="*", default=[], help="background seeds of the df or bursts group")
+                        "bursts: top_s6 to top_s13 on the backgrounds of --seeds, "
+                        "late: top_late_launch_stops on the traffic seeds of --seeds with stops in steps of 10 ns "
+                        "(none of the three committed)")
+    parser.add_argument("--seeds", type=int, nargs="*", default=[],
+                        help="background seeds of the df or bursts group, traffic seeds of the late group")
     parser.add_argument("--cases", nargs="*", default=list(BURST_CASES), choices=list(BURST_CASES),
                         help="the cases of the bursts group to write (default all)")
     parser.add_argument("--out", help="folder to write to instead of tests/cases")
     arguments = parser.parse_args(argv)
     if arguments.out:
         CASES = Path(arguments.out)
-    if arguments.group in ("df", "bursts") and CASES.resolve() == (ROOT / "tests" / "cases").resolve():
+    if arguments.group in ("df", "bursts", "late") and CASES.resolve() == (ROOT / "tests" / "cases").resolve():
         parser.error("the %s group is written into a build folder, give --out" % arguments.group)
     CASES.mkdir(parents=True, exist_ok=True)
     if arguments.group == "df":
         for seed in arguments.seeds:
             cancel_df_case(seed, "top_cancel_df_b%d" % seed)
+        return 0
+    if arguments.group == "late":
+        for seed in arguments.seeds:
+            late_launch_case("top_late_launch_stops_s%d" % seed, seed, LATE_STOP_NS_FULL)
         return 0
     if arguments.group == "bursts":
         for name in arguments.cases:
@@ -2001,6 +2089,7 @@ def release_cases():
     domain_reset_cases()
     reset_clock_edges_case("top_reset_clock_edges", 20)
     reset_clock_edges_case("top_reset_clock_edges_full", 10)
+    late_launch_case("top_late_launch_stops", LATE_SEED, LATE_STOP_NS)
     smoke_case()
     register_case()
     bridge_case()

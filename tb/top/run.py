@@ -5,6 +5,7 @@ import concurrent.futures
 import fcntl
 import hashlib
 import os
+import random
 import re
 import subprocess
 import sys
@@ -234,6 +235,15 @@ def build_icarus():
 SKEWED = [800, 700, 300, 1100, 500, 900, 400, 1000, 650, 750]
 EVEN = [600] * 10
 
+
+# The partner launches 100 to 160 ps after its clock edge: frame and data pins
+# that far behind the clock pin, 151 ps on the frame lane and data lane 5.
+def late_delays(clock, seed=None):
+    data = [104, 138, 160, 117, 129, 100, 143]
+    if seed is not None:
+        random.Random(seed).shuffle(data)
+    return [clock, clock + 151] + [clock + offset for offset in data[:5] + [151] + data[5:]]
+
 CASES = {
     "top_smoke": dict(
         trf="top_smoke.trf", delays=SKEWED, ppm=50, start_ns=260000, timeout_us=2000, sessions=1,
@@ -342,6 +352,10 @@ for domain in ("ref", "eng", "mem", "tx", "rx", "usb"):
 CASES["top_reset_clock_edges"] = dict(
     trf="top_reset_clock_edges.trf", ppm=-60, delays=SKEWED, timeout_us=3000, sessions=1,
     about="partner clock and usb_clk stopped around their monitors' loss times, every reset net fall on a clock edge")
+CASES["top_late_launch_stops"] = dict(
+    trf="top_late_launch_stops.trf", ppm=-30, delays=late_delays(700), start_ns=260000, timeout_us=3000,
+    sessions=1, stops_kept_up=True, host_checks=["check_no_retrain"],
+    about="partner launching 100 to 160 ps late, clock stops shorter than a loss after POST words 0 and 2")
 
 # USB CLOCK STOP UNDER A RESET REQUEST
 # The reset event runs the host file's block 1, which writes the request and
@@ -399,6 +413,18 @@ QUICK = list(CASES)
 CASES["top_reset_clock_edges_full"] = dict(
     CASES["top_reset_clock_edges"], trf="top_reset_clock_edges_full.trf", timeout_us=4000,
     about="top_reset_clock_edges with the partner clock stops in steps of 10 ns")
+
+# top_late_launch_stops on four more traffic seeds and lane delays, with stops in steps of 10 ns, written
+# into the build folder by make_cases.py (outside CI)
+LATE_SEEDS = {47: 300, 48: 1000, 49: 500, 50: 1300}
+LATE_CASES = BUILD / "late_cases"
+LATE_GROUP = []
+for seed, clock in LATE_SEEDS.items():
+    name = "top_late_launch_stops_s%d" % seed
+    CASES[name] = dict(CASES["top_late_launch_stops"], trf=name + ".trf", trf_path=LATE_CASES / (name + ".trf"),
+                       delays=late_delays(clock, seed), timeout_us=4000,
+                       about="top_late_launch_stops on traffic seed %d, clock pin at %d ps" % (seed, clock))
+    LATE_GROUP.append(name)
 
 # top_cancel_df and its twin on six more backgrounds, written into the build folder by make_cases.py
 DF_SEEDS = (63, 64, 65, 67, 68, 69)
@@ -754,13 +780,20 @@ def analyse(case, directory, config, log_text):
     while len(received) < len(accepted):
         received.append([])
 
-    # Every RELEASE carries the descriptor of its own POST.
+    # Every RELEASE carries the descriptor of its own POST: header, threshold
+    # and payload. A RELEASE whose payload no POST carries is named with the
+    # payload of the POST that its header's counter and tag point to, where
+    # exactly one does.
     posts = {}
+    keys = {}
     for segment in accepted:
         for line in segment:
             fields = line.split()
             if fields[0] == "POST":
                 posts[int(fields[4], 16)] = (int(fields[1]), int(fields[2]), int(fields[3], 16))
+                keys.setdefault((int(fields[1]), int(fields[2])), []).append(int(fields[4], 16))
+    unmatched = []
+    changed = []
     for segment in received:
         for line in segment:
             if not line.startswith("REL"):
@@ -769,12 +802,18 @@ def analyse(case, directory, config, log_text):
             details = release_details(line)
             post = posts.get(payload)
             if post is None or details is None:
-                problems.append("RELEASE with a payload no accepted POST carries: %s" % line)
-                break
+                due = keys.get((details[0] & 0x1FFF, details[0] >> 32 & 0xFFFF), []) if details else []
+                unmatched.append("%s (payload %032x due)" % (line, due[0]) if len(due) == 1 else line)
+                continue
             header = (0x8 << 60) | (post[1] << 32) | post[0]
             if details[0] != header or details[1] != post[2]:
-                problems.append("RELEASE descriptor differs from its POST: %s" % line)
-                break
+                changed.append("%s (header %016x threshold %016x due)" % (line, header, post[2]))
+    if unmatched:
+        problems.append("%d RELEASEs with a payload that no accepted POST carries, the first: %s"
+                        % (len(unmatched), unmatched[0]))
+    if changed:
+        problems.append("%d RELEASEs whose header or threshold differs from their POST's, the first: %s"
+                        % (len(changed), changed[0]))
 
     # Without its rejects the walks of a count-walk case did not happen.
     for status in (3, 5):
@@ -909,6 +948,8 @@ def analyse(case, directory, config, log_text):
                 seen = int(match.group(DOMAINS[domain] + 1))
                 if seen < count:
                     problems.append("%d %s resets took effect, the case needs %d" % (seen, domain, count))
+    if case.get("stops_kept_up"):
+        problems += stops_kept_up_problems(log_text, figures)
     if case.get("one_bank"):
         problems[:0] = one_bank_problems(case, log_text, figures)
     problems += cancel_case_problems(case, log_text, figures)
@@ -928,6 +969,22 @@ PARTNER_STOP = re.compile(r"tb: partner clock stop (\d+) of (\d+) ns:\s+(loss de
                           r"\((\d+) between edges\)")
 USB_STOP = re.compile(r"tb: usb_clk stop (\d+), ([0-9.]+) ns between rising edges:\s+usb_stopped (raised|low), "
                       r"usb reset net fell (\d+) times \((\d+) between edges\)")
+
+
+STOP_LINK = re.compile(r"tb: partner clock stop (\d+) of (\d+) ns:\s+(loss declared|no loss), .*, "
+                       r"link (went down|stayed up)")
+
+
+def stops_kept_up_problems(log_text, figures):
+    """Every partner clock stop of the case is shorter than a loss, so none may be declared or take the link down."""
+    stops = STOP_LINK.findall(log_text)
+    figures["stops_kept_up"] = sum(1 for _, _, loss, link in stops if loss == "no loss" and link == "stayed up")
+    if not stops:
+        return ["no partner clock stop in the log"]
+    for number, length, loss, link in stops:
+        if loss != "no loss" or link != "stayed up":
+            return ["partner clock stop %s of %s ns: %s, link %s" % (number, length, loss, link)]
+    return []
 
 
 def reset_net_problems(case, log_text, figures):
@@ -1228,6 +1285,20 @@ def check_reset_in_stop(case, directory, operations, results, figures):
     return problems
 
 
+def check_no_retrain(case, directory, operations, results, figures):
+    """The link trained before the first clock stop and never again: the retrain counts read before and after agree."""
+    before = results.get("retrains_before", [None])[-1]
+    after = results.get("retrains_after", [None])[-1]
+    if before is None or after is None:
+        return ["no retrain count read before and after the clock stops"]
+    figures["retrains"] = (before[0][0], after[0][0])
+    if before[0][0] == 0:
+        return ["retrain count 0 before the first clock stop, so the link had not trained"]
+    if after[0][0] != before[0][0]:
+        return ["retrain count %d before the clock stops and %d after them" % (before[0][0], after[0][0])]
+    return []
+
+
 def check_backpressure(case, directory, operations, results, figures):
     match = re.search(r"(\d+) cycles with TXE# high for a full buffer", (directory / "sim.log").read_text())
     if not match or int(match.group(1)) == 0:
@@ -1379,6 +1450,10 @@ def summary_line(name, problems, figures):
         parts.append("%d CANCELs after %d hold steps" % (figures["cancels_held"], figures["hold_steps"]))
     if "usb_bytes" in figures:
         parts.append("%d bytes from the bridge" % figures["usb_bytes"])
+    if "stops_kept_up" in figures:
+        parts.append("%d clock stops with no loss and the link up" % figures["stops_kept_up"])
+    if "retrains" in figures:
+        parts.append("retrain count %d before the stops and %d after" % figures["retrains"])
     if "credit_run_max" in figures:
         parts.append("longest run without a CREDIT %d words" % figures["credit_run_max"])
     if figures.get("falls_between_edges"):
@@ -1979,7 +2054,7 @@ def burst_table(names, results):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Top-level testbench runner")
     parser.add_argument("cases", nargs="*", help="case names (default: the CI set)")
-    parser.add_argument("--group", choices=["ci", "cancel", "df", "bursts"], default="ci",
+    parser.add_argument("--group", choices=["ci", "cancel", "df", "bursts", "late"], default="ci",
                         help="case group when no case is named")
     parser.add_argument("--jobs", type=int, default=min(15, os.cpu_count() or 1))
     parser.add_argument("--list", action="store_true")
@@ -2012,8 +2087,11 @@ def main(argv=None):
         for name, case in CASES.items():
             print("%-26s %s" % (name, case["about"]))
         return 0
-    names = arguments.cases or {"cancel": CANCEL_GROUP, "df": DF_GROUP, "bursts": BURST_GROUP}.get(arguments.group,
-                                                                                                 QUICK)
+    names = arguments.cases or {"cancel": CANCEL_GROUP, "df": DF_GROUP, "bursts": BURST_GROUP,
+                                "late": LATE_GROUP}.get(arguments.group, QUICK)
+    if any(name in LATE_GROUP for name in names):
+        subprocess.run([sys.executable, str(ROOT / "tb" / "top" / "make_cases.py"), "--group", "late", "--out",
+                        str(LATE_CASES), "--seeds"] + [str(seed) for seed in LATE_SEEDS], check=True)
     if any(name in DF_GROUP for name in names):
         subprocess.run([sys.executable, str(ROOT / "tb" / "top" / "make_cases.py"), "--group", "df", "--out",
                         str(DF_CASES), "--seeds"] + [str(seed) for seed in DF_SEEDS], check=True)
