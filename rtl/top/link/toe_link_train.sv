@@ -5,7 +5,8 @@ module toe_link_train
   parameter int SETTLE_CYCLES  = 6,      // after a tap move, through DELAYF and IDDRX2F
   parameter int OBSERVE_CYCLES = 16,     // eight words per tap
   parameter int MIN_EYE        = 8,      // taps, narrowest eye accepted
-  parameter int NEAR_TAP       = 33      // centre of the first bit after a clock edge at tap 0
+  parameter int NEAR_TAP       = 33,     // centre of the first bit after a clock edge at tap 0
+  parameter int LAST_CENTRE    = 69      // highest centre taken
 ) (
   input  logic        clk,               // rx_sclk
   input  logic        rst_n,
@@ -26,12 +27,15 @@ module toe_link_train
   // lane check.
   //
   // Every lane takes the run whose centre is nearest NEAR_TAP, cut by an end
-  // of the range or not. A bit must reach its IDDRX2F less than a bit after
-  // the edge that launched it, because a bit still in the delay line when
-  // the partner stops its clock is overwritten by the next one. Near
-  // NEAR_TAP lies the eye of the first bit after the edge, and the eye of
-  // the bit before it is the only other one that can be taken. The lane
-  // check takes back the bit that the two differ by.
+  // of the range or not, among the runs centred at or below LAST_CENTRE. A
+  // bit must reach its IDDRX2F less than a bit after the edge that launched
+  // it, because a bit still in the delay line when the partner stops its
+  // clock is overwritten by the next one. Near NEAR_TAP lies the eye of the
+  // next edge, and the eye of the bit's own edge is the only other one that
+  // can be taken. An eye centred above LAST_CENTRE can belong to the second
+  // edge, so a lane whose next-edge eye was too narrow or split by a change
+  // of word has no eye rather than that one. The lane check takes back the
+  // bit between lanes taken at the two edges.
   //
   // The partner's word may change while a data tap is watched, which splits
   // an eye. A data tap that fails at tap 0, or after a good tap, is watched
@@ -125,6 +129,7 @@ module toe_link_train
   logic [7:0] width [RX_LANES];
   logic [6:0] centre[RX_LANES];
   logic [7:0] centre_offset[RX_LANES];
+  logic [8:0] centre_late;               // centred above LAST_CENTRE
   logic [6:0] centre_distance[RX_LANES];
   logic [8:0] keep;                      // the closed run becomes the lane's best
 
@@ -149,18 +154,23 @@ module toe_link_train
         centre[lane]  <= good[lane] ? middle_good[lane] : middle[lane];
       end
     else if (state == COMPARE)
-      for (int lane = 0; lane < RX_LANES; lane++)
+      for (int lane = 0; lane < RX_LANES; lane++) begin
         centre_offset[lane] <= {1'b0, centre[lane]} - 8'(NEAR_TAP);
+        centre_late[lane]   <= centre[lane] > 7'(LAST_CENTRE);
+      end
     else if (state == MAGNITUDE)
       for (int lane = 0; lane < RX_LANES; lane++)
-        centre_distance[lane] <= centre_offset[lane][7] ? 7'(-centre_offset[lane]) : centre_offset[lane][6:0];
+        if (centre_late[lane])
+          centre_distance[lane] <= '1;
+        else
+          centre_distance[lane] <= centre_offset[lane][7] ? 7'(-centre_offset[lane]) : centre_offset[lane][6:0];
 
   // Loaded in every cycle. Only EVALUATE reads it, and its inputs hold from
-  // MAGNITUDE to EVALUATE.
+  // MAGNITUDE to EVALUATE. A late run's distance equals the best distance
+  // that a sweep starts from, so it is never kept.
   always_ff @(posedge clk)
     for (int lane = 0; lane < RX_LANES; lane++)
-      keep[lane] <= closing[lane] && width[lane] >= 8'(MIN_EYE) &&
-                    (!found[lane] || centre_distance[lane] < best_distance[lane]);
+      keep[lane] <= closing[lane] && width[lane] >= 8'(MIN_EYE) && centre_distance[lane] < best_distance[lane];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
