@@ -21,7 +21,7 @@ pin path, so every budget rests on the sources given.
      - budget
      - figures
    * - LVDS link, receive (``rx_clk``, ``rx_frame``, ``rx_data``)
-     - LVDS link, Pin timing budget (Receive eye, Lane skew)
+     - LVDS link, Pin timing budget (Receive eye, Capture within a bit)
      - The bit time is from the requirements. The IDDRX2F data valid window
        is from the technical note's 400 MHz example and **assumed** to hold
        at 300 MHz. The DELAYF step, bank bridge skew, board and partner

@@ -85,31 +85,47 @@ link-test-icarus: $(call content_stamp,link-tb,$(LINK_RTL) $(LINK_MODELS) $(LINK
 
 # LANE SKEW
 # Two links whose IDDRX2F copy has setup and hold widened to 504 ps, which
-# leaves an eye of 659 ps. The near run keeps the data lanes within 800 ps of
-# the frame lane, the far run puts them up to 1,550 ps away, the faults run
-# holds B's receiver out with three bad lanes, and the split run changes A's
-# word during B's data sweep. The copy built with LANE_CHECK at 0 must fail
-# the far run's traffic check.
+# leaves an eye of 659 ps. The near run takes every lane of a side at one
+# clock edge, the far run takes lanes an edge apart near both ends of the
+# range that skew_limit.py gives and stops the clock toward B for 0.2 to
+# 0.8 us mid-traffic, the faults run holds B's receiver out with three bad
+# lanes, and the split run changes A's word during B's data sweep. The copy
+# built with LANE_CHECK at 0 must fail the far run's traffic check, and the
+# copy with the earlier training must fail the short stops. skew_limit.py
+# must give the specified limits for the training and miss them for the
+# earlier rule. The three builds run side by side.
 LINK_SKEW_TB   := tb/link/toe_link_skew_tb.sv
 LINK_SKEW      := $(LINK_BUILD)/skew
 LINK_PACKAGE   := $(filter %/toe_link_pkg.sv,$(LINK_RTL))
 LINK_NARROW    := sed -e 's/SETUP = 80.0;/SETUP = 504.0;/' -e 's/HOLD  = 80.0;/HOLD  = 504.0;/'
+LINK_SKEW_RUNS := $(addprefix $(LINK_SKEW)/,limit.log limit_old.log near.log far.log faults.log split.log \
+                  no_check.log old_rule.log)
 
-link-lane-skew: $(LINK_SKEW)/checked/toe_link_skew_tb $(LINK_SKEW)/no_check/toe_link_skew_tb
+link-lane-skew:
+	$(MAKE) --no-print-directory -j3 $(addsuffix /toe_link_skew_tb,$(addprefix $(LINK_SKEW)/,checked no_check old_rule))
+	{ python3 tb/link/skew_limit.py --check > $(LINK_SKEW)/limit.log 2>&1; \
+	  python3 tb/link/skew_limit.py --check --old > $(LINK_SKEW)/limit_old.log 2>&1; } & \
 	$(LINK_SKEW)/checked/toe_link_skew_tb > $(LINK_SKEW)/near.log 2>&1 & \
 	$(LINK_SKEW)/checked/toe_link_skew_tb +far > $(LINK_SKEW)/far.log 2>&1 & \
 	$(LINK_SKEW)/checked/toe_link_skew_tb +faults > $(LINK_SKEW)/faults.log 2>&1 & \
 	$(LINK_SKEW)/checked/toe_link_skew_tb +split > $(LINK_SKEW)/split.log 2>&1 & \
 	$(LINK_SKEW)/no_check/toe_link_skew_tb +far +until_traffic > $(LINK_SKEW)/no_check.log 2>&1 & \
+	$(LINK_SKEW)/old_rule/toe_link_skew_tb +far +until_stops > $(LINK_SKEW)/old_rule.log 2>&1 & \
 	wait
-	grep -e '^PASS' -e '^FAIL' -e 'passed, [0-9]* failed' $(addprefix $(LINK_SKEW)/,near.log far.log faults.log split.log no_check.log)
+	grep -e '^PASS' -e '^FAIL' -e 'passed, [0-9]* failed' $(LINK_SKEW_RUNS)
 	status=0; \
-	for run in near:7 far:10 faults:5 split:5; do \
+	for run in near:7 far:11 faults:5 split:5; do \
 	  grep -q "^$${run#*:} passed, 0 failed" $(LINK_SKEW)/$${run%:*}.log || { echo "link-lane-skew: $${run%:*} run failed"; status=1; }; \
 	done; \
+	{ test $$(grep -c '^PASS' $(LINK_SKEW)/limit.log) -eq 3 && ! grep -q '^FAIL' $(LINK_SKEW)/limit.log; } || \
+	  { echo "link-lane-skew: skew_limit.py did not give the specified limits"; status=1; }; \
+	grep -q '^FAIL' $(LINK_SKEW)/limit_old.log || { echo "link-lane-skew: skew_limit.py passed the earlier rule"; status=1; }; \
 	grep -q '^FAIL traffic' $(LINK_SKEW)/no_check.log || { echo "link-lane-skew: the copy without the lane check did not fail its traffic check"; status=1; }; \
+	{ grep -q '^PASS bring-up' $(LINK_SKEW)/old_rule.log && grep -q '^PASS traffic' $(LINK_SKEW)/old_rule.log && \
+	  grep -q '^FAIL short clock stops' $(LINK_SKEW)/old_rule.log; } || \
+	  { echo "link-lane-skew: the copy with the earlier training did not come up and then fail the short stops"; status=1; }; \
 	exit $$status
-	@echo "link-lane-skew: every run passed, and the copy without the lane check failed its traffic check"
+	@echo "link-lane-skew: every run passed, the copy without the lane check failed its traffic check, and the copy with the earlier training failed the short stops"
 
 $(LINK_SKEW)/checked/toe_link_skew_tb: $(call content_stamp,link-skew,$(LINK_RTL) $(LINK_MODELS) $(LINK_SKEW_TB) mk/link.mk)
 	rm -rf $(LINK_SKEW)/checked
@@ -132,6 +148,25 @@ $(LINK_SKEW)/no_check/toe_link_skew_tb: $(call content_stamp,link-skew,$(LINK_RT
 	  $(patsubst $(LINK_PACKAGE),$(LINK_SKEW)/no_check/toe_link_pkg.sv,$(LINK_RTL)) \
 	  $(filter-out %/iddrx2f.sv,$(LINK_MODELS)) $(LINK_SKEW)/no_check/iddrx2f.sv $(LINK_SKEW_TB) \
 	  > $(LINK_SKEW)/no_check/build.log
+
+# The copy's training takes the eye nearest tap 64 with no upper limit on
+# its centre, close to the frame rule of release 1.4 (the eye nearest the
+# middle of the range). Such a lane can wait for the second edge after its
+# own, so a short stop changes a word.
+LINK_TRAIN     := $(filter %/toe_link_train.sv,$(LINK_RTL))
+
+$(LINK_SKEW)/old_rule/toe_link_skew_tb: $(call content_stamp,link-skew,$(LINK_RTL) $(LINK_MODELS) $(LINK_SKEW_TB) mk/link.mk)
+	rm -rf $(LINK_SKEW)/old_rule
+	mkdir -p $(LINK_SKEW)/old_rule
+	$(LINK_NARROW) tb/models/ecp5/iddrx2f.sv > $(LINK_SKEW)/old_rule/iddrx2f.sv
+	test $$(grep -c ' = 504.0;' $(LINK_SKEW)/old_rule/iddrx2f.sv) -eq 2
+	sed -E -e 's/(NEAR_TAP *= *)33\b/\164/' -e 's/(LAST_CENTRE *= *)69\b/\1127/' $(LINK_TRAIN) \
+	  > $(LINK_SKEW)/old_rule/toe_link_train.sv
+	test $$(grep -cE '(NEAR_TAP *= *64|LAST_CENTRE *= *127)\b' $(LINK_SKEW)/old_rule/toe_link_train.sv) -eq 2
+	$(LINK_VERILATOR) -Mdir $(LINK_SKEW)/old_rule -o toe_link_skew_tb --top-module toe_link_skew_tb \
+	  $(patsubst $(LINK_TRAIN),$(LINK_SKEW)/old_rule/toe_link_train.sv,$(LINK_RTL)) \
+	  $(filter-out %/iddrx2f.sv,$(LINK_MODELS)) $(LINK_SKEW)/old_rule/iddrx2f.sv $(LINK_SKEW_TB) \
+	  > $(LINK_SKEW)/old_rule/build.log
 
 # OUT-OF-CONTEXT TIMING
 # The logic above the gearing (toe_link_core), a third faster than each

@@ -285,3 +285,59 @@ but seeds 1 and 2 keep only about 3 MHz, on lane check paths: seed 1 from
 ``offset`` into a lane's window compare (``word_match``) and seed 2 from the
 training's ``centre_distance`` into ``keep``, both 4.92 ns. Neither was
 registered further, and the full image was not rerun.
+
+Capture within a bit
+--------------------
+
+At release 1.4 ``make link-ooc`` in a clean clone of aef40e0 (RTL of
+935fb40) missed ``rx_sclk`` on seed 1 at 192.09 MHz. Its worst path, 5.21 ns
+with 4.09 ns of routing, ran from a ``delay_loadn`` flop through the
+training's ``next_to_last_tap``, ``best_centre``, ``cut`` and ``closing``
+logic. The training's RTL had not changed since the run that met 200 MHz,
+only the reset paths and the gearing start-up around it.
+
+The training now gives every lane the eye nearest tap 33 (LVDS link,
+Training and alignment). The distance is taken from a constant, so the
+frame-relative offset, the cut flags and the whole-run preference are gone
+from ``keep``. ``make -j4 link-ooc`` on the RTL of 0794672 ended with
+``link-ooc: every clock met its target on every seed``:
+
+::
+
+  seed           rx_sclk           tx_sclk           eng_clk           ref_clk
+     1    214.5/  200 MHz    250.1/  200 MHz     91.0/   67 MHz    234.6/   33 MHz
+     2    213.7/  200 MHz    217.8/  200 MHz     84.0/   67 MHz    232.0/   33 MHz
+     3    204.0/  200 MHz    226.6/  200 MHz     82.3/   67 MHz    257.1/   33 MHz
+     4    206.3/  200 MHz    203.7/  200 MHz     81.7/   67 MHz    261.0/   33 MHz
+  placed: 5422 TRELLIS_COMB, 6 DP16KD
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (target)
+     - aef40e0, seeds 1 to 4
+     - 0794672, seeds 1 to 4
+   * - ``rx_sclk`` (200 MHz)
+     - **192.09**, 215.42, 205.55, 216.08 MHz
+     - 214.5, 213.7, 204.0, 206.3 MHz
+
+Seed 3 keeps the least, 4.90 ns from the tap compare ``next_to_last_tap``
+through ``closing`` into a flop enable. The other units' RTL did not change.
+
+b8b7353 adds the limit on the centre (no run centred above tap 69 is
+taken), registered in COMPARE beside the offset, and drops ``found`` from
+``keep``. ``make -j4 link-ooc`` on that RTL again met every clock on every
+seed (5,515 logic cells placed):
+
+::
+
+  seed           rx_sclk           tx_sclk           eng_clk           ref_clk
+     1    222.0/  200 MHz    236.3/  200 MHz     89.0/   67 MHz    247.8/   33 MHz
+     2    222.3/  200 MHz    211.0/  200 MHz     87.9/   67 MHz    252.1/   33 MHz
+     3    219.8/  200 MHz    201.4/  200 MHz     75.7/   67 MHz    272.6/   33 MHz
+     4    220.1/  200 MHz    235.3/  200 MHz     84.9/   67 MHz    241.9/   33 MHz
+
+Seed 3's tx_sclk keeps only 1.4 MHz, from the framer's ``credit_sent``
+through the transmit FIFO's clear response into its read pointer (1.29 ns
+of logic, 3.67 ns of routing). The transmit RTL is that of release 1.4,
+whose run gave 226.45 to 233.92 MHz, so the placement moved.

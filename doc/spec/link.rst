@@ -140,22 +140,14 @@ all, about 1.9 bit times) ahead of its IDDRX2F. The training runs on
    (eight words).
 2. First sweep, frame lane. A tap is good when every nibble is one of the
    eight rotations of 11110000 and is the complement of the one before. A run
-   of 8 good taps (200 ps) or more is an eye. The frame lane takes the eye
-   whose centre is nearest the middle of the range (63.5) and its tap is set
-   to that centre. With no eye the sweep repeats. Eyes recur every bit
-   (66.7 taps), so the frame tap lies at least 30 taps from either end.
+   of 8 good taps (200 ps) or more is an eye. With no eye the sweep repeats.
 3. Second sweep, data lanes. A tap is good when the lane's nibbles repeat every
    two cycles and are not all equal, which any repeated word gives. When a
    data lane is not good at tap 0, or not good at a tap after being good at
    the one before, the tap is watched a second time, starting 64 cycles after
    the first watch ends. A lane is then good at the tap when either watch
-   finds it good. A run
-   of 8 good taps or more is an eye. It is cut when it starts at tap 0 or is
-   still good at tap 127, and whole otherwise. Each data lane takes the
-   centre of the whole run nearest the frame lane's tap, or, if it has no
-   whole run, of the cut run nearest it. Of two runs at the same distance the
-   first one met wins. A lane with no run takes the frame lane's tap and
-   fails the lane check.
+   finds it good. A run of 8 good taps or more is an eye. A data lane with
+   no eye takes the frame lane's tap and fails the lane check.
 4. All taps are loaded to 0 again and each lane is stepped up to its tap.
 5. Word alignment: the frame lane's last twelve bits are compared with
    11110000 at the four bit offsets. An offset that matches on five
@@ -163,15 +155,45 @@ all, about 1.9 bit times) ahead of its IDDRX2F. The training runs on
    cycles the training starts again.
 6. Lane check (below). The receiver is aligned only once the check passes.
 
+Every lane, frame and data alike, takes the centre of the eye whose centre
+is nearest tap 33 (``NEAR_TAP``), whether or not an end of the range cuts
+it, among the eyes centred at or below tap 69 (``LAST_CENTRE``). Of two
+eyes at the same distance the first one met wins. A cut eye's centre is the
+centre of the taps inside the range. A data lane with no such eye takes the
+frame lane's tap and fails the lane check, and a frame lane with none
+repeats its sweep.
+
+The rule keeps every bit within a bit time of the clock edge that launched
+it. A bit travels from the partner's pins through the DELAYF while the
+clock edges travel through the edge clock tree, and the IDDRX2F takes it at
+the first edge that finds it settled. When the bit arrives less than a bit
+after its own edge (between 0 and 1,667 ps at the IDDRX2F), the next edge
+takes it, and when it arrives before its own edge, that edge takes it. A
+later arrival leaves it to the second edge or later. While the clock runs
+that is only a fixed latency, which the word alignment absorbs. But when the
+partner stops its clock after an edge, it holds the bit that edge launched
+on the pin, and a bit still in the delay line behind it is overwritten
+before any edge can take it. The link carries on through a stop shorter
+than a loss (Clock loss), so the word before the stop would be changed and
+committed.
+
+At tap 0 a lane whose pins and paths match arrives 0 ps after its edge,
+and the next edge's eye is then centred at tap 33. The eye of the second
+edge lies a bit (66.7 taps) further up, above tap 69 for every arrival up to
++770 ps, so it is never taken, even when the next edge's eye is too narrow
+for 8 taps at the lane's phase or is split by a change of the partner's
+word. The lane then has no eye and the link stays down, which is safe. The
+pin timing budget (Capture within a bit) derives the range of arrivals over
+which the eye taken belongs to the bit's own edge or the next one, and shows
+that the budget's lanes lie inside it.
+
 Aligned, every word's frame bits are checked. One mismatch drops the alignment
 and any partial message and starts a new training, which the eng side counts
 in ``retrain_count``.
 
-A whole run keeps the sampling point in the middle of its eye, whereas the
-centre of a cut run lies off its eye's centre. The eye taken this way may
-hold a neighbouring bit, which the lane check finds and takes back. The lane
-skew that this allows, 1,650 ps at the IDDRX2F, is derived in the pin timing
-budget (Lane skew).
+Two lanes may be taken one edge apart, one at its own edge and the other at
+the next, so a data lane can be a bit early or late against the frame lane.
+The lane check finds this and takes the bit back.
 
 The partner's word can change while we sweep the data lanes. It goes from
 TRAIN to CHECK when its receiver aligns, back to TRAIN when it retrains, and
@@ -185,8 +207,7 @@ watch of a tap watched twice for another lane's eye edge would otherwise
 fail it. Two changes defeat it only when they are 64 to 96 cycles apart, and
 the two changes around an eng reset are at least the reset's 0.8 us (120
 cycles) apart. A change at the first tap of an eye shortens the run by one
-tap, and at tap 0 the second watch keeps a cut run from passing for a whole
-one. The frame sweep needs no second watch, because the frame pattern is the
+tap. The frame sweep needs no second watch, because the frame pattern is the
 same in every word.
 
 A reset of the partner's transmitter is not a change of word. Done as ours,
@@ -266,11 +287,10 @@ of the previous word. The word is taken in the same cycle either way, so a
 slip adds no latency. The slips return to 0 when a training starts, and the
 recorded lanes are cleared by a passing check and by an rx reset.
 
-The whole-run choice of step 3 and the check are built while ``LANE_CHECK``
-in ``toe_link_pkg`` is 1, which it is in the design. With 0, which only a
-testbench copy uses (Verification), data lanes take the run nearest the frame
-tap, cut or whole, the receiver is aligned once the word alignment is found,
-and every slip stays 0.
+The check is built while ``LANE_CHECK`` in ``toe_link_pkg`` is 1, which it
+is in the design. With 0, which only a testbench copy uses (Verification),
+the receiver is aligned once the word alignment is found, and every slip
+stays 0.
 
 A data lane that fails every attempt, because it had no run, is stuck, or is
 two or more bits off, keeps the receiver from aligning. The training then
@@ -279,7 +299,8 @@ repeats every 53 to 62 us, ``lane_check_failures`` steps each time,
 ``link_up`` and ``retrain_count`` do not move. Our transmitter sends TRAIN
 all along, so the partner stays down as well and no message moves either
 way. Messages queued on both sides are kept, and the engine is not touched.
-Two bits off needs more than the lane skew limit.
+Two bits off needs a lane outside the range of the pin timing budget
+(Capture within a bit).
 
 .. list-table:: Training time
    :header-rows: 1
@@ -783,6 +804,11 @@ that has no reset, so it toggles every 53 ns while the partner's clock runs.
        and second watches, both sides were up 57 us after ``ref_rst_n``
        rose, gearing start-up included)
 
+A shorter stop is not seen at all. The receiver carries on through it, and
+the words on both sides of it arrive unchanged, because every lane is taken
+within a bit of its launching edge (Training and alignment) and the partner
+holds its last bit on the pins while its clock is stopped.
+
 An ``rx_rst_request`` takes the same path without counting a loss. Its
 clock still runs, so the gearing is not restarted until the return step. A
 loss that lasts past the end of an eng reset is counted and flagged again
@@ -1000,7 +1026,8 @@ the primitive models (DELAYF steps and CFLAG, ECLKSYNCB stop, CLKDIVF
 division and ALIGNWD, ODDRX2F to IDDRX2F and IDDRX2F ALIGNWD). It then runs
 two links, A and B, back to back in Verilator, through board traces that put
 each data lane up to 300 ps early or late against the frame lane (500 ps
-between data lanes), with slightly different local clocks on the two sides,
+between data lanes) and every lane between 300 ps before and 450 ps after
+its clock edge, with slightly different local clocks on the two sides,
 random engine stalls and messages whose contents are a function of their
 number. Every check below is made in mid-traffic.
 
@@ -1010,9 +1037,11 @@ number. Every check below is made in mid-traffic.
    * - check
      - what is done
    * - bring-up and traffic
-     - taps against the injected skew and each lane's slip (as in the far
-       run of ``make link-lane-skew`` below), no lane check failure, traffic
-       in both directions, unknown opcodes
+     - every tap within 3 taps of the training's choice for its trace
+       delays and each lane's slip from the edges that take it and the
+       frame lane (none in this layout), as in ``make link-lane-skew``
+       below, no lane check failure, traffic in both directions, unknown
+       opcodes
    * - resets
      - an rx reset alone; six tx resets alone, each cutting the wire at a
        different point of a word; eight tx resets placed from the framer's
@@ -1064,10 +1093,21 @@ never reaches the engine.
 values, outside CI (5 minutes and 28 passed at commit f1f47c4).
 
 ``make link-lane-skew`` runs ``tb/link/toe_link_skew_tb.sv``, two links
-with the eye narrowed to the budget's 659 ps, five times. It is part of
-``make link-test`` and so of CI. Each run moves messages each way whose
-contents are a function of their number, and prints a line for each check and
-``N passed, N failed``.
+with the eye narrowed to the budget's 659 ps, four times as built and once
+with each of two copies of the RTL. It is part of ``make link-test`` and so
+of CI. The three builds run side by side, then the six runs and
+``skew_limit.py``. Each run moves messages each way whose contents are a function of their number,
+and prints a line for each check and ``N passed, N failed``.
+
+A lane's arrival is that of its bits at the IDDRX2F at tap 0 less that of
+the clock edge that launched them, which in the testbench is the lane's
+trace delay less the clock's. From it the testbench works out the tap that
+the training's rule gives and the edge that then takes the bit, 0 for its
+own edge and 1 for the next. A data lane taken an edge later than the
+frame lane must be slipped late, and one taken an edge earlier early. The
+testbench stops with an error before the run if any lane arrives outside
+-2,221 to +758 ps or would be taken by another edge, so every layout keeps
+to the ranges that ``skew_limit.py`` gives (below).
 
 .. list-table::
    :header-rows: 1
@@ -1078,13 +1118,12 @@ contents are a function of their number, and prints a line for each check and
      - required result
    * - near
      - as built
-     - the frame lane's wider eye 15 and 16 taps from the ends of the range,
-       data lanes up to 800 ps from the frame lane
+     - below
      - 7 passed, 0 failed
    * - far (``+far``)
      - as built
      - below
-     - 10 passed, 0 failed
+     - 11 passed, 0 failed
    * - faults (``+faults``)
      - as built
      - near, and toward B data lane 6 two bits (3,334 ps) later, data lane
@@ -1098,30 +1137,37 @@ contents are a function of their number, and prints a line for each check and
      - 5 passed, 0 failed
    * - far, no lane check (``+far +until_traffic``)
      - ``LANE_CHECK`` set to 0
-     - below
+     - far
      - the traffic check fails
+   * - far, earlier training (``+far +until_stops``)
+     - ``NEAR_TAP`` set to 64 and ``LAST_CENTRE`` to 127
+     - far
+     - bring-up and traffic pass, the short clock stops fail
 
-The near run checks bring-up, a frame tap between 30 and 97, every data tap
-against its skew within 3 taps, and 1,500 messages each way before and after
-an rx reset of both sides. Its seventh check requires that no lane is
+In the near run every lane toward B is taken at the next edge and every
+lane toward A at its own, each in a whole eye with 12 taps on either side.
+Toward B the frame lane arrives at 0 ps and the data lanes from -600 to
++500 ps, and toward A the frame lane at -1,700 ps and the data lanes from
+-2,150 to -1,250 ps. The run checks bring-up, the frame tap and every data
+tap within 3 taps of the rule's, and 1,500 messages each way before and
+after an rx reset of both sides. Its seventh check requires that no lane is
 slipped and that ``lane_slips`` and ``lane_check_failures`` read 0 after
-bring-up and after the rx resets. A training that gave the frame lane its
-widest eye failed all six of the other checks (lanes 3 and 5 on the
-neighbouring bit).
+bring-up and after the rx resets.
 
-In the far run the clock delays put the frame tap between 30 and 36 toward B
-and between 91 and 97 toward A, so that one end of the range is near. Data
-lanes are skewed against the frame lane as below, a positive skew arriving
-later, and each is taken as the slip column says. Lanes 2, 3, 5 and 7 lie
-toward the near end, where their own eye is cut or out of range, so they
-take the next whole eye and are slipped. Lanes 4 and 6 lie the other way. Without the check they
-would take the cut eye of the neighbouring bit, and with it they keep their
-own whole eye.
+The far run takes the lanes of each side an edge apart. Toward B the frame
+lane is taken at its own edge, in an eye cut by tap 0, and data lanes 0, 2,
+4, 6 and 7 at the next edge, so they are slipped late. Toward A the frame
+lane is taken at the next edge and data lanes 0, 2, 4 and 6 at their own,
+so they are slipped early. Lanes come within 21 ps of the low end of the
+range and 3 ps of its high end, and six data eyes are cut by tap 0 as well
+as the frame eye toward B. The taps in the table are the rule's, and the
+run with the RTL of b8b7353 gave exactly these on both sides.
 
 .. list-table::
    :header-rows: 1
 
    * - lane
+     - frame
      - 0
      - 1
      - 2
@@ -1130,42 +1176,66 @@ own whole eye.
      - 5
      - 6
      - 7
-   * - skew toward B, ps
-     - +200
-     - -150
-     - +1,550
-     - +750
+   * - arrival toward B, ps
+     - -1,000
+     - +700
+     - -2,200
+     - +600
      - -800
-     - +825
-     - -875
-     - +900
+     - +200
+     - -1,500
+     - +750
+     - -400
+   * - tap at B
+     - 10
+     - 9
+     - 55
+     - 11
+     - 6
+     - 26
+     - 27
+     - 8
+     - 50
    * - slip at B
-     - 0
-     - 0
-     - late
+     -
      - late
      - 0
      - late
      - 0
      - late
-   * - skew toward A, ps
-     - -200
-     - +150
-     - -1,550
-     - -750
-     - +800
-     - -825
-     - +875
+     - 0
+     - late
+     - late
+   * - arrival toward A, ps
+     - -300
+     - -2,100
+     - +300
      - -900
+     - +755
+     - -1,300
+     - 0
+     - -1,800
+     - -600
+   * - tap at A
+     - 46
+     - 51
+     - 22
+     - 8
+     - 8
+     - 19
+     - 34
+     - 39
+     - 58
    * - slip at A
-     - 0
-     - 0
-     - early
+     -
      - early
      - 0
      - early
      - 0
      - early
+     - 0
+     - early
+     - 0
 
 .. list-table:: Checks of the far run
    :header-rows: 1
@@ -1175,18 +1245,25 @@ own whole eye.
    * - bring-up
      - both sides reach link up
    * - frame lane
-     - tap between 30 and 36 at B and between 91 and 97 at A
+     - tap within 3 taps of the rule's on each side
    * - lane slips
      - ``lane_state`` on each side shows the slips of the table and no
        failed lane
    * - lane taps
-     - every data tap within 3 taps of frame tap - (skew - 1,667 x slip) /
-       25, with skew in ps and slip +1 late, -1 early
+     - every data tap within 3 taps of the rule's
    * - lane counts
-     - on each side ``lane_slips`` is four times ``retrain_count``, and
-       ``lane_check_failures`` is 0
+     - ``lane_slips`` is five times ``retrain_count`` at B and four times
+       at A, and ``lane_check_failures`` is 0 on both sides
    * - traffic
      - 1,500 messages each way, none corrupted, lost or repeated
+   * - short clock stops toward B
+     - while 2,000 more messages move each way, A's edge clock is held 16
+       times, 1.5 us apart, for 0.2 to 0.8 us in steps of 40 ns. The
+       stops come right after the edges that launch bit times 0 to 7 of a
+       word, twice each, so two of them fall right after a word ends
+       (bit time 7) and the others in mid-word. A must still have messages
+       to send at every stop, every message must arrive unchanged and in
+       order, and B must count no clock loss, training or framing error
    * - rx resets of both sides
      - mid-traffic, as in the near run: both sides retrain and come up with
        the same slips and taps, and the lane counts still hold
@@ -1252,19 +1329,62 @@ TRAIN and back inside the eye.
      - 300 messages each way after each part, none corrupted, lost or
        repeated
 
-The last run uses a copy of the RTL built with ``LANE_CHECK`` in
+The fifth run uses a copy of the RTL built with ``LANE_CHECK`` in
 ``toe_link_pkg`` set to 0, which gives the training without the lane check.
-Data lanes then take the run nearest the frame tap, cut or whole, the
-receiver is aligned once the word alignment is found, and no lane is
-slipped. The target requires this copy's far run to fail its traffic check,
-either because the link does not come up or because words arrive changed.
-The run stops after that check (``+until_traffic``). The geometry above puts lanes 2, 4 and 6 on
-the neighbouring bit at every frame tap of the run without the check.
+Every lane still takes the eye nearest tap 33, but the receiver is aligned
+once the word alignment is found and no lane is slipped, so the far run's
+five late lanes at B and four early lanes at A are a bit off. The target
+requires this copy's far run to fail its traffic check, either because the
+link does not come up or because words arrive changed. The run stops after
+that check (``+until_traffic``), at once if the link is not up. With the
+RTL of b8b7353 the link does not come up.
 
-``python3 tb/link/skew_limit.py --check`` applies steps 2 and 3 and the
-check's reach of one bit to every phase of the frame eye, and prints the
-skew from which a data lane can be taken two bits off. It must give 83.1
-taps at the default eye and 66.1 taps with ``--eye 1507``.
+The last run uses a copy whose training takes the eye nearest tap 64 with
+no limit on its centre, close to the frame rule of release 1.4 (the eye
+nearest the middle of the range). In the far layout it takes B's frame lane
+at the next edge (tap 74) and data lanes 0, 2, 4 and 6 at the second edge
+after their own (taps 72, 76, 92 and 70). The lane check slips those four
+late, so the link comes up and carries traffic, but a bit that waits for
+the second edge is still in the delay line when the clock stops, and the
+next bit takes its place. The target requires this run to pass bring-up
+and traffic and to fail the short clock stops, and it stops after that
+check (``+until_stops``).
+
+``python3 tb/link/skew_limit.py --check`` applies the training's rule at
+whole taps (eyes of 8 taps or more, centre (start + end + 1) // 2, the eye
+nearest tap 33 among those centred at or below tap 69, the first one met on
+a tie) to a lane whose eye is any whole number of picoseconds from 200 to
+1,507 ps wide, with the 1,667 ps bit and 25 ps taps, at every arrival in
+steps of 1 ps. It prints three ranges of arrivals and compares them with
+the figures that the pin timing budget quotes. With the rule of b8b7353 it
+gives these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - range of arrivals at tap 0
+     - figure
+     - bound by
+   * - taken by the bit's own edge or the next, every eye from 200 to
+       1,507 ps
+     - -891 to +758 ps
+     - at -892 ps and at +759 ps an eye of 200 ps has no run of 8 taps
+       centred at or below tap 69
+   * - never taken by another edge (a lane may have no eye), every eye
+     - -2,221 to +767 ps
+     - at -2,222 ps an eye of 1,507 ps is taken at tap 10 by the edge
+       before its own, at +768 ps an eye of 215 ps at tap 69 by the second
+       edge after its own
+   * - taken by its own edge or the next with 12 taps to each end of the
+       run, eye 659 ps
+     - -696 to +563 ps
+     - at -697 ps the run 0 to 7 wins a tie and keeps 3 taps, at +564 ps
+       the run 0 to 23 keeps 11
+
+With ``--old`` the script applies the frame rule of release 1.4, the eye
+nearest the middle of the range with no limit, and must fail: it takes the
+second edge from +89 ps (eye 223 ps) and +96 ps at the budget's eye.
+``make link-lane-skew`` runs it both ways beside the simulations.
 
 ``make link-accept-lag`` checks that link control waits for the receiver
 however late it accepts. It runs ``tb/link/toe_link_lag_tb.sv``, two links
@@ -1301,14 +1421,17 @@ seeds, a third above each clock (runs/out-of-context.rst). The gearing has no
 I/O cells out of context and is timed in the full image.
 
 Not covered by the unit test: a partner that follows only the specification
-(the top-level test has one), lane skew above 1,550 ps, a ref reset,
-and ``flush_request`` withdrawn without an eng reset.
+(the top-level test has one), arrivals beyond the far run's -2,200 and
++755 ps, short clock stops toward A, a ref reset, and ``flush_request``
+withdrawn without an eng reset.
 
 Known limits
 ------------
 
-- Lane skew relative to the frame lane must stay below 1,650 ps at the
-  IDDRX2F (Pin timing budget, Lane skew).
+- Every lane must arrive at its IDDRX2F, at tap 0, within the range of the
+  pin timing budget (Capture within a bit) of its launching clock edge.
+  Outside it a stop of the partner's clock shorter than a loss can change
+  the word before the stop.
 - Data lanes are checked once per training. A data lane that leaves its eye
   later is not seen until the frame lane fails too.
 - The receive FIFO write side does not check for overflow. It relies on the

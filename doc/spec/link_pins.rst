@@ -48,7 +48,7 @@ Figures
      - technical note, x2 receive aligned example, assumed to apply to a
        capture placed by DELAYF
    * - narrowest eye that the training accepts
-     - 8 taps (``MIN_EYE``), 200 ps
+     - 8 taps at the lane's phase (``MIN_EYE``), 176 to 225 ps
      - ``toe_link_train``
 
 The transmit and receive figures of the technical note come from its
@@ -90,94 +90,93 @@ out of its eye after the check therefore corrupts words without a retrain.
 The range must hold one whole eye at any phase, which needs 127 steps of at
 least (1,667 + 659) / 127 = 18.3 ps. The assumed 25 ps gives 3,175 ps.
 
-Lane skew
-~~~~~~~~~
+Capture within a bit
+~~~~~~~~~~~~~~~~~~~~
 
-Word alignment takes the word from the frame lane alone. Four bit offsets and
-two word phases cover all eight bit times of a word, and the DELAYF covers any
-fraction of a bit, so the frame lane may arrive with any delay against the
-clock. Each data lane is placed in one of its own eyes by its DELAYF and then
-checked against the training pattern, which shows which bit that eye holds. A
-lane found one bit early or late is taken one bit later or earlier from the
-word aligner's shift register (LVDS link, Lane check). The skew between a data
-lane and the frame lane is therefore not bound by half a bit, but by the reach
-of that slip.
+A bit must be taken by the first clock edge after the one that launched it,
+or by that edge itself. When the partner stops its clock it holds the last
+bit on the pin, so any bit still in the delay line behind that one is lost
+(LVDS link, Training and alignment). For a lane we write ``a0`` for the
+arrival of a bit at the IDDRX2F at tap 0, less the arrival of its launching
+clock edge at the IDDRX2F. At tap ``t`` the bit arrives at ``a0 + 25 t``
+ps, its eye is centred at 833 ps plus a whole number of bits, and the
+training takes the eye whose centre is nearest tap 33 among those centred
+at or below tap 69.
 
-The eye is chosen so that the sampling point keeps the receive eye's margin.
-A run of good taps that starts at tap 0 or is still good at tap 127 is cut by
-the range, and its centre is not its eye's centre. A data lane takes the
-centre of the whole run nearest the frame lane's tap, and a cut run only if
-it has no whole run. At any skew every lane is then centred in a whole eye,
-with the 12 taps each side that the budget's 659 ps eye leaves.
-
-The eye taken may hold a neighbouring bit. The check takes back one bit
-either way, so the limit is the skew at which the whole eye nearest the frame
-tap can lie two bits from the lane's own eye. That skew is two bits (133.3
-taps) less the largest distance between the frame tap and the eye taken:
-
-- With an eye of almost a bit (1,507 ps, 60.3 taps) only one whole eye fits
-  in the range, centred between taps 30 and 97. The frame tap lies between
-  30 and 97 as well, so the two can be 67.2 taps apart at whole taps, and the
-  limit is 133.3 - 67.2 = 66.1 taps (1,653 ps).
-- With the budget's 659 ps eye (26.4 taps) whole eyes are centred between
-  taps 13 and 114, the nearest one lies at most 50.2 taps from any frame tap,
-  and the limit is 133.3 - 50.2 = 83.1 taps (2,078 ps).
-
-A sweep of every phase of the frame eye in steps of 0.05 taps, with the
-training's rules at whole taps, gives both figures, and a limit that falls as
-the eye widens (1,903 ps at a 1,000 ps eye, 1,730 ps at 1,347 ps). A smaller
-DELAYF step does not lower it. At steps of 18.3, 19, 21, 23 and 25 ps, and
-eyes from 200 to 1,507 ps in steps of 50 ps wherever the range holds a whole
-eye beside a bit, the sweep gives 1,653 ps or more.
-
-We therefore take 66 taps, 1,650 ps at the IDDRX2F, as the lane skew limit
-for every eye up to 1,507 ps. Its margins are the 12 taps of the
-receive eye on each side of every data lane, which no skew below the limit
-takes away, and the spare against the budget in the table below. Beyond the
-limit a lane can be taken two bits off. The check then finds no match on it,
-as on a lane with no eye, and the link stays down (LVDS link, Lane check). A
-slip of seven bits or more can pass the check as one bit and a whole word,
-but it needs about 10 ns of skew (7 x 1,667 - 67.2 x 25 ps).
-
-.. list-table:: Frame lane against a data lane, at the IDDRX2F
+.. list-table:: Arrival at tap 0 against the clock edge, at the IDDRX2F
    :header-rows: 1
 
    * - term
-     - data lanes 0 to 2 (bank 7, with the frame lane and the clock)
+     - frame lane, data lanes 0 to 2 (bank 7, with the clock)
      - data lanes 3 to 7 (bank 6)
-   * - partner's launch, each within 160 ps of its clock
-     - 320 ps
-     - 320 ps
-   * - board, each within 100 ps
-     - 200 ps
-     - 200 ps
+   * - partner's launch, within 160 ps of its clock
+     - 160 ps either side
+     - 160 ps either side
+   * - board, against the clock pair
+     - 100 ps either side
+     - 100 ps either side
    * - edge clock, bank 6 against bank 7
      - 0
-     - 150 ps
-   * - total
-     - 520 ps
-     - 670 ps
-   * - against the lane skew limit (1,650 ps, eyes up to 1,507 ps)
-     - 1,130 ps to spare
-     - 980 ps to spare
-   * - against half a bit (833 ps)
-     - 313 ps to spare
-     - 163 ps to spare
+     - 150 ps either side
+   * - edge clock against the lane's path at tap 0, inside the FPGA
+     - 0 (assumed)
+     - 0 (assumed)
+   * - ``a0``
+     - 260 ps either side
+     - 410 ps either side
 
-Without the check, a data lane would have to take its own bit from the eye
-nearest the frame tap. An eye cut by an end of the range has its centre
-pulled toward the frame tap, so the neighbouring bit's eye could win from
-702 ps of skew with the budget's eye and from 538 ps with an eye of almost a
-bit (``python3 tb/link/skew_limit.py``), which leaves lanes 3 to 7 132 ps
-short. In a one-off run of the testbench below with the frame tap at 33, a
-data lane 725 ps earlier than the frame lane took tap 4, the link came up,
-and words were corrupted. A lane taken in a cut eye would also keep less
-than the 12 taps of margin, 8 taps (200 ps) at 670 ps of skew.
+No document that we read gives the insertion of the receive edge clock
+(clock pin, ECLKBRIDGECS, ECLKSYNCB) against a data pin's path to its
+IDDRX2F. We assume the two are equal, as in our primitive models, and the
+figures below give how far that assumption may be off.
 
-The link and top-level testbenches keep their data lanes within 400 ps of
-the frame lane. ``make link-lane-skew`` (LVDS link, Verification) places
-lanes 450 to 900 ps toward and away from the nearer end of the range, and one
-lane 1,550 ps from the frame lane, with an eye of 659 ps.
+A sweep of ``a0`` in steps of 1 ps, at whole taps with the training's rules
+and the assumed 25 ps step (``python3 tb/link/skew_limit.py --check``,
+LVDS link, Verification), gives three ranges for eyes of every width from
+200 to 1,507 ps. The spare is against the table's ``a0`` of 410 ps either
+side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - range of ``a0``
+     - spare, early and late
+   * - taken by the bit's own edge or the next, every eye
+     - -891 to +758 ps
+     - 481 and 348 ps
+   * - never taken by another edge, every eye (outside the first range a
+       narrow eye can leave the lane with no eye, and the link stays down)
+     - -2,221 to +767 ps
+     - 1,811 and 357 ps
+   * - taken with at least 12 taps to each end of the run, the budget's
+       659 ps eye
+     - -696 to +563 ps
+     - 286 and 153 ps
+
+Within the second range a stop of the partner's clock changes no bit, so
+the insertion assumption may be off by 1,811 ps early or 357 ps late before
+a stop can change a word. Within the first range the link also comes up
+with the narrowest eye that the training accepts. Outside the third range
+a lane can be taken from a run that tap 0 cuts short: from -697 ps to about
+-1,100 ps the margin falls to between about 3 and 10 taps, because the cut run
+of the bit's own edge wins against the whole run of the next edge or ties
+with it. The ranges hold for the assumed 25 ps step, and another step moves
+them.
+
+An eye counts only if it covers 8 taps at the lane's phase. An eye of 176
+to 224 ps can cover 7 taps at one phase and 8 at another, and a change of
+the partner's word during the data sweep can take a tap off an eye, so a
+lane near the narrowest eye may find none. The training then never takes
+the eye of the second edge instead, because that eye is centred above tap
+69 for every ``a0`` up to +767 ps.
+
+The training centres each lane on its own, and two lanes can be taken one
+edge apart, so a data lane can be a bit early or late against the frame
+lane. The lane check takes back one bit either way (LVDS link, Lane
+check), and two lanes inside the second range are never two bits apart.
+Lanes are therefore bound each against its clock by the ranges above, not
+against each other.
 
 Transmit and the partner's receiver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,10 +219,10 @@ The partner's receiver must therefore:
 
 The partner's transmitter must give our receiver an eye of at least
 200 + 688 = 888 ps per lane at our pins for the training to accept it, and
-the budget above assumes 1,347 ps. At our pins its data lanes must stay
-within the lane skew limit above, 1,650 ps, less our own part of the skew.
-That is 1,650 ps for lanes 0 to 2 and 1,500 ps for lanes 3 to 7, whose
-bridge skew is ours. While we train it must send TRAIN or CHECK and nothing
+the budget above assumes 1,347 ps. At our pins every lane must arrive
+within the first range of Capture within a bit of its clock edge, less our
+own part of ``a0`` (the bridge for lanes 3 to 7 and the insertion
+assumption). While we train it must send TRAIN or CHECK and nothing
 else (link-layer section, Link-up), because a data lane is judged by its
 nibbles repeating every two cycles and then checked against the pattern that
 both words carry. A sweep takes about 25 us, and the data sweep up to 9 us
@@ -253,9 +252,10 @@ In place of an analysis the design relies on:
 
 - the fixed structure of the gearing cells, started in the order of Gearing
   start-up above,
-- the training, which measures each lane at its own IDDRX2F, so the clock's
-  insertion delay, our input paths and the partner's static skew need no
-  figure,
+- the training, which measures each lane at its own IDDRX2F, so the
+  partner's static skew needs no figure for the sampling point, and the
+  insertion of the edge clock against our input paths needs one only to
+  keep the capture within a bit (Capture within a bit),
 - the frame check of every word, which retrains on an error of the frame
   lane,
 - the lane check after every training, which finds the bit of each data lane
@@ -293,8 +293,11 @@ Open
 - The lane check needs TRAIN or CHECK from the partner while we train. A
   partner that sends LINKUP in place of CHECK keeps our receiver from
   aligning, so the link stays down.
-- The lane skew limit above 1,550 ps rests on the sweep alone, because no
-  testbench lane is skewed further.
+- The insertion of the receive edge clock against a lane's path at tap 0
+  is assumed to be zero. The capture stays within a bit while it is off by
+  no more than 1,811 ps early or 357 ps late, which a timing figure of the
+  device or a measurement on a board must confirm. The 12-tap margin needs
+  it within 286 ps early and 153 ps late.
 - Every device figure is assumed or taken from the note's 400 MHz examples,
   not from the data sheet. The bridge skew between banks has no source at
   all.

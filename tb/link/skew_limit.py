@@ -1,143 +1,181 @@
 #!/usr/bin/env python3
-"""Smallest data lane skew at which the receive training takes the wrong bit."""
+"""Lane arrival range over which the receive training takes every bit at its own clock edge or the next."""
 import argparse
 import sys
 
 TAPS = 128
 MIN_EYE = 8
-STEP_PS = 25.0
-BIT_PS = 1667.0
-PERIOD = BIT_PS / STEP_PS
+NEAR_TAP = 33
+LAST_CENTRE = 69
+STEP_PS = 25
+BIT_PS = 1667
+MARGIN_TAPS = 12
+BUDGET_EYE_PS = 659
+WIDEST_EYE_PS = 1507
+NARROWEST_EYE_PS = 200
 
-# Lane skew limits of the pin timing budget, in taps, for the eyes it names.
-SPECIFIED = {659.0: 83.1, 1507.0: 66.1}
+# Limits of a0 in ps, both ends included, that the pin timing budget quotes:
+# taken at its own edge or the next for every eye, never taken at another
+# edge for any eye (a lane may then have no eye), and taken with the margin.
+SPECIFIED_CAPTURE = (-891, 758)
+SPECIFIED_SAFE = (-2221, 767)
+SPECIFIED_MARGIN = (-696, 563)
+
+EDGE_NAMES = {-1: "the edge before its own", 0: "its own edge", 1: "the next edge", 2: "the second edge after its own"}
 
 
-def good_taps(centre, eye):
-    good = []
-    for tap in range(TAPS):
-        offset = (tap - centre) % PERIOD
-        good.append(min(offset, PERIOD - offset) <= eye / 2)
-    return good
-
-
-def eyes(good):
-    runs, start = [], None
-    for tap in range(TAPS):
-        if good[tap] and start is None:
-            start = tap
-        if start is not None and (not good[tap] or tap == TAPS - 1):
-            end = tap if good[tap] else tap - 1
-            if end - start + 1 >= MIN_EYE:
-                runs.append((start, end))
-            start = None
-    return runs
+# A bit arriving a0 + 25 t ps after its launching edge, at tap t, is taken by
+# edge m (0 its own, 1 the next) when it has settled SETUP before the edge and
+# holds HOLD after it, with SETUP = HOLD = (BIT_PS - eye) / 2. The bounds are
+# kept in half picoseconds so that every one is a whole number. Eyes are at
+# least 160 ps (6.4 taps) apart, so each one gives its own run.
+def runs(arrival_ps, eye_ps):
+    found = []
+    closed = BIT_PS - eye_ps
+    twice = 2 * arrival_ps
+    for edge in range(arrival_ps // BIT_PS, (arrival_ps + TAPS * STEP_PS) // BIT_PS + 2):
+        start = max(0, -((twice - 2 * (edge - 1) * BIT_PS - closed) // (2 * STEP_PS)))
+        end = min(TAPS - 1, (2 * edge * BIT_PS - closed - twice) // (2 * STEP_PS))
+        if end - start + 1 >= MIN_EYE:
+            found.append((start, end, edge))
+    return found
 
 
 def centre_of(run):
     return (run[0] + run[1] + 1) // 2
 
 
-def is_cut(run):
-    return run[0] == 0 or run[1] == TAPS - 1
+def distance(centre, old):
+    if old:
+        return centre - 64 if centre >= 64 else 63 - centre
+    return abs(centre - NEAR_TAP)
 
 
-def nearest(runs, frame):
+# The run met first in the sweep wins a tie, as in toe_link_train, and a run
+# centred above LAST_CENTRE is never taken.
+def choose(arrival_ps, eye_ps, old):
     best, best_distance = None, None
-    for run in runs:
-        distance = abs(centre_of(run) - frame)
-        if best is None or distance < best_distance:
-            best, best_distance = centre_of(run), distance
+    for run in runs(arrival_ps, eye_ps):
+        if not old and centre_of(run) > LAST_CENTRE:
+            continue
+        key = distance(centre_of(run), old)
+        if best is None or key < best_distance:
+            best, best_distance = run, key
     return best
 
 
-# The first eye met wins a tie, as in toe_link_train.
-def frame_tap(good, rule):
-    best, best_key = None, None
-    for run in eyes(good):
-        centre = centre_of(run)
-        if rule == "widest":
-            key = -(run[1] - run[0] + 1)
-        else:
-            key = centre - 64 if centre >= 64 else 63 - centre
-        if best is None or key < best_key:
-            best, best_key = centre, key
-    return best
+def taken_well(arrival_ps, eye_ps, old, margin, no_eye=False):
+    run = choose(arrival_ps, eye_ps, old)
+    if run is None:
+        return no_eye
+    if run[2] not in (0, 1):
+        return False
+    tap = centre_of(run)
+    return not margin or min(tap - run[0], run[1] - tap) >= MARGIN_TAPS
 
 
-def data_tap(runs, frame):
-    return nearest(runs, frame)
+def limits(eye_ps, old=False, margin=False, no_eye=False):
+    if not taken_well(0, eye_ps, old, margin, no_eye):
+        return None
+    low = 0
+    while low > -4 * BIT_PS and taken_well(low - 1, eye_ps, old, margin, no_eye):
+        low -= 1
+    high = 0
+    while high < 4 * BIT_PS and taken_well(high + 1, eye_ps, old, margin, no_eye):
+        high += 1
+    return low, high
 
 
-# With the lane check a data lane takes the whole run nearest the frame tap,
-# and a cut run only when it has no whole one.
-def checked_tap(runs, frame):
-    whole = [run for run in runs if not is_cut(run)]
-    return nearest(whole if whole else runs, frame)
+def describe(arrival_ps, eye_ps, old):
+    run = choose(arrival_ps, eye_ps, old)
+    if run is None:
+        return f"at a0 = {arrival_ps:+d} ps and eye {eye_ps} ps no eye is found"
+    tap = centre_of(run)
+    edge = EDGE_NAMES.get(run[2], f"edge {run[2]:+d} from its own")
+    return (f"at a0 = {arrival_ps:+d} ps and eye {eye_ps} ps the run {run[0]}..{run[1]} is taken at tap {tap}, "
+            f"by {edge}, {min(tap - run[0], run[1] - tap)} taps from its nearer end")
 
 
-def wrong_bit(tap, own, eye):
-    return tap is None or abs(tap - own) > eye / 2
+def capture_range(eyes, old, no_eye=False):
+    low, high, low_eye, high_eye = None, None, None, None
+    for eye_ps in eyes:
+        found = limits(eye_ps, old, no_eye=no_eye)
+        if found is None:
+            return None, eye_ps
+        if low is None or found[0] > low:
+            low, low_eye = found[0], eye_ps
+        if high is None or found[1] < high:
+            high, high_eye = found[1], eye_ps
+    return (low, high, low_eye, high_eye), None
 
 
-# The check takes a lane back by one bit either way, so only a lane taken two
-# or more bits off, or with no run, is lost.
-def beyond_check(tap, own, eye):
-    return tap is None or abs(round((tap - own) / PERIOD)) >= 2
-
-
-def limit(eye, rule, choose, lost, start, phase_step=0.05, skew_step=0.1):
-    worst, case = start, None
-    for index in range(int(PERIOD / phase_step)):
-        phase = index * phase_step
-        frame = frame_tap(good_taps(phase, eye), rule)
-        frame_true = min((phase + k * PERIOD for k in range(-3, 4)), key=lambda c: abs(c - frame))
-        for sign in (1, -1):
-            step = 0
-            while step * skew_step < worst:
-                skew = sign * step * skew_step
-                own = frame_true - skew
-                tap = choose(eyes(good_taps(own, eye)), frame)
-                if lost(tap, own, eye):
-                    worst, case = abs(skew), (frame, skew, tap)
-                    break
-                step += 1
-    return worst, case
-
-
-def report(taps, case):
-    frame, skew, tap = case
-    return (f"{taps:.1f} taps ({taps * STEP_PS:.0f} ps), first at frame tap {frame}, "
-            f"skew {skew:+.1f} taps, data tap {tap}")
+def verdict(name, found, specified):
+    text = f"{name}: a0 from {found[0]:+d} to {found[1]:+d} ps, specified {specified[0]:+d} to {specified[1]:+d}"
+    if tuple(found[:2]) == specified:
+        print(f"PASS {text}")
+        return 0
+    print(f"FAIL {text}")
+    return 1
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--eye", type=float, help="eye seen by the training, ps (default 659)")
-    parser.add_argument("--check", action="store_true",
-                        help="training with the lane check: skew from which a lane is two bits off, "
-                             "compared with the specified limits")
+    parser.add_argument("--check", action="store_true", help="compare the figures with the specified limits")
+    parser.add_argument("--old", action="store_true",
+                        help="the frame lane's earlier rule, the eye nearest the middle of the range (63.5)")
+    parser.add_argument("--eye-step", type=int, default=1, help="step of the eye widths swept, ps")
     args = parser.parse_args()
 
-    if not args.check:
-        eye = (args.eye or 659.0) / STEP_PS
-        for rule in ("widest", "middle"):
-            taps, case = limit(eye, rule, data_tap, wrong_bit, PERIOD / 2)
-            print(f"{rule:7s} frame eye: wrong bit from {report(taps, case)}")
-        return 0
+    rule = "eye nearest 63.5" if args.old else f"eye nearest tap {NEAR_TAP} centred at or below {LAST_CENTRE}"
+    eyes = sorted(set(range(NARROWEST_EYE_PS, WIDEST_EYE_PS + 1, args.eye_step)) | {BUDGET_EYE_PS, WIDEST_EYE_PS})
+
+    # Every width alone, for the table of the budget
+    for eye_ps in (200, 400, BUDGET_EYE_PS, 1000, 1347, WIDEST_EYE_PS):
+        found = limits(eye_ps, args.old)
+        if found is None:
+            print(f"eye {eye_ps:4d} ps: a0 = 0 is not taken at its own edge or the next")
+        else:
+            print(f"eye {eye_ps:4d} ps: a0 from {found[0]:+d} to {found[1]:+d} ps")
+
+    capture, broken = capture_range(eyes, args.old)
+    safe, safe_broken = capture_range(eyes, args.old, no_eye=True)
+    margin = limits(BUDGET_EYE_PS, args.old, margin=True)
+    name = f"{rule}, own edge or the next, eyes {eyes[0]} to {eyes[-1]} ps"
+    margin_name = f"{rule}, own edge or the next with {MARGIN_TAPS} taps each side, eye {BUDGET_EYE_PS} ps"
 
     failures = 0
-    for eye_ps in ([args.eye] if args.eye else sorted(SPECIFIED)):
-        taps, case = limit(eye_ps / STEP_PS, "middle", checked_tap, beyond_check, 2 * PERIOD)
-        line = f"eye {eye_ps:.0f} ps: two bits off from {report(taps, case)}"
-        expected = SPECIFIED.get(eye_ps)
-        if expected is None:
-            print(line)
-        elif round(taps, 1) == expected:
-            print(f"PASS {line}, specified {expected:.1f}")
+    if capture is None:
+        print(f"FAIL {name}: {describe(0, broken, args.old)}")
+        failures += 1
+    else:
+        low, high, low_eye, high_eye = capture
+        print(f"lowest a0 bound by eye {low_eye} ps: {describe(low - 1, low_eye, args.old)}")
+        print(f"highest a0 bound by eye {high_eye} ps: {describe(high + 1, high_eye, args.old)}")
+        if args.check:
+            failures += verdict(name, capture, SPECIFIED_CAPTURE)
         else:
-            print(f"FAIL {line}, specified {expected:.1f}")
-            failures += 1
+            print(f"{name}: a0 from {low:+d} to {high:+d} ps")
+    safe_name = f"{rule}, never another edge (or no eye), eyes {eyes[0]} to {eyes[-1]} ps"
+    if safe is None:
+        print(f"FAIL {safe_name}: {describe(0, safe_broken, args.old)}")
+        failures += 1
+    else:
+        print(f"never another edge, lowest a0 bound by eye {safe[2]} ps: {describe(safe[0] - 1, safe[2], args.old)}")
+        print(f"never another edge, highest a0 bound by eye {safe[3]} ps: {describe(safe[1] + 1, safe[3], args.old)}")
+        if args.check:
+            failures += verdict(safe_name, safe, SPECIFIED_SAFE)
+        else:
+            print(f"{safe_name}: a0 from {safe[0]:+d} to {safe[1]:+d} ps")
+    if margin is None:
+        print(f"FAIL {margin_name}: {describe(0, BUDGET_EYE_PS, args.old)}")
+        failures += 1
+    else:
+        print(f"margin lost below: {describe(margin[0] - 1, BUDGET_EYE_PS, args.old)}")
+        print(f"margin lost above: {describe(margin[1] + 1, BUDGET_EYE_PS, args.old)}")
+        if args.check:
+            failures += verdict(margin_name, margin, SPECIFIED_MARGIN)
+        else:
+            print(f"{margin_name}: a0 from {margin[0]:+d} to {margin[1]:+d} ps")
     return 1 if failures else 0
 
 

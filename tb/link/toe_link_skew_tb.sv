@@ -1,16 +1,17 @@
-// Two links back to back with narrow eyes, data lanes skewed beyond a bit and faulty lanes.
+// Two links back to back with narrow eyes, lanes taken a bit apart, short clock stops and faulty lanes.
 `timescale 1ps/1ps
 module toe_link_skew_tb;
 
   // CLOCKS
   logic ref_a = 0, ref_b = 0, eng_a = 0, eng_b = 0, eclk_a = 0, eclk_b = 0;
   logic eclk_a_enable = 1;
+  logic eclk_a_held = 0;                  // short stop, the level kept
 
   always #20000 ref_a = !ref_a;
   always #19996 ref_b = !ref_b;
   always #10000 eng_a = !eng_a;
   always #9990  eng_b = !eng_b;
-  always #1667  eclk_a = eclk_a_enable ? !eclk_a : 1'b0;
+  always #1667  eclk_a = eclk_a_enable ? (eclk_a_held ? eclk_a : !eclk_a) : 1'b0;
   always #1666  eclk_b = !eclk_b;
 
   // RESETS
@@ -21,20 +22,26 @@ module toe_link_skew_tb;
 
   // PINS
   // Trace delays in ps: clock, frame, then data lanes 0 to 7. This build's
-  // IDDRX2F leaves an eye of 659 ps (26 taps). In the near layout the frame
-  // lane's wider eye lies about 15 taps from an end of the range, the low
-  // one toward B and the high one toward A, and data lanes 0, 3, 5 and 7
-  // arrive 450 to 800 ps after the frame lane toward B and as much before it
-  // toward A. The far layout puts the frame tap near 33 toward B and near 94
-  // toward A, with data lanes up to 1,550 ps from the frame lane, of which
-  // lanes 2, 3, 5 and 7 need a slip on each side.
-  int delay_ab[10] = '{316, 775, 1295, 255, 775, 1445, 105, 1575, 475, 1225};
-  int delay_ba[10] = '{1177, 900, 380, 1420, 900, 230, 1570, 100, 1200, 450};
+  // IDDRX2F leaves an eye of 659 ps (26 taps). A lane's arrival is its delay
+  // less the clock's, and it must lie between ARRIVAL_LOW and ARRIVAL_HIGH.
+  // In the near layout every lane toward B is taken at the next edge and
+  // every lane toward A at its own, in whole eyes. The far layout takes the
+  // frame lane toward B at its own edge and data lanes 0, 2, 4, 6 and 7 at
+  // the next (late), and toward A the frame lane at the next edge and data
+  // lanes 0, 2, 4 and 6 at their own (early). Lanes come within 25 ps of
+  // both ends of the range, and the frame eye toward B and six data eyes
+  // are cut by tap 0.
+  int delay_ab[10] = '{1000, 1000, 1450, 550, 1250, 400, 789, 1500, 900, 1350};
+  int delay_ba[10] = '{2400, 700, 1150, 250, 900, 450, 1000, 350, 1100, 550};
 
-  localparam int FAR_AB[10] = '{992, 1000, 1200, 850, 2550, 1750, 200, 1825, 125, 1900};
-  localparam int FAR_BA[10] = '{1550, 1700, 1500, 1850, 150, 950, 2500, 875, 2575, 800};
+  localparam int FAR_AB[10] = '{2400, 1400, 3100, 200, 3000, 1600, 2600, 900, 3150, 2000};
+  localparam int FAR_BA[10] = '{2400, 2100, 300, 2700, 1500, 3155, 1100, 2400, 600, 1800};
 
-  // Expected slip of each data lane, +1 late and -1 early.
+  localparam int ARRIVAL_LOW  = -2221;     // ps, tb/link/skew_limit.py
+  localparam int ARRIVAL_HIGH = 758;
+  localparam int MARGIN       = 504;       // setup and hold of this build's IDDRX2F
+
+  // Expected slip of each data lane, +1 late and -1 early, from the rule.
   int slip_ab[8] = '{default: 0};
   int slip_ba[8] = '{default: 0};
 
@@ -60,7 +67,7 @@ module toe_link_skew_tb;
   // Each trace is four stages of a quarter of its delay, because Verilator
   // reads the right-hand side of a delayed assignment when the delay ends,
   // which is exact only below the narrowest pulse (one bit). The far and
-  // faults layouts need up to 3.8 ns.
+  // faults layouts need up to 4.3 ns.
   for (genvar pin = 0; pin < 10; pin++) begin : g_trace
     logic b1 = 0, b2 = 0, b3 = 0, b4 = 0, b_jittered = 0;
     logic a1 = 0, a2 = 0, a3 = 0, a4 = 0;
@@ -110,7 +117,7 @@ module toe_link_skew_tb;
   logic [2:0]   a_msg_words = 1, b_msg_words = 1;
   logic [255:0] a_msg_data = '0, b_msg_data = '0;
   logic         a_up, b_up, a_aligned, b_aligned, a_flush_done, b_flush_done;
-  logic [31:0]  a_retrains, b_retrains, a_slips, b_slips, a_failures, b_failures;
+  logic [31:0]  a_retrains, b_retrains, a_slips, b_slips, a_failures, b_failures, b_losses, b_framing;
   logic [23:0]  a_state, b_state;
   logic [71:0]  a_taps, b_taps;
 
@@ -135,7 +142,7 @@ module toe_link_skew_tb;
     .in_valid(b_in_valid), .in_ready(b_in_ready), .in_data(b_in_data),
     .tx_msg_valid(b_msg_valid), .tx_msg_ready(b_msg_ready), .tx_msg_words(b_msg_words), .tx_msg_data(b_msg_data),
     .status_clear(1'b0), .link_up(b_up), .rx_aligned(b_aligned), .rx_clock_lost(), .rx_framing_error(),
-    .loss_count(), .framing_errors(), .retrain_count(b_retrains), .lane_taps(b_taps),
+    .loss_count(b_losses), .framing_errors(b_framing), .retrain_count(b_retrains), .lane_taps(b_taps),
     .lane_slips(b_slips), .lane_check_failures(b_failures), .lane_state(b_state));
 
   // SENDERS
@@ -392,22 +399,95 @@ module toe_link_skew_tb;
     return text;
   endfunction
 
-  function automatic int skew_of(input int lane, input bit toward_b);
-    return toward_b ? delay_ab[2 + lane] - delay_ab[1] : delay_ba[2 + lane] - delay_ba[1];
+  // EXPECTED TAPS
+  // The training's rule, for a lane whose bits reach the IDDRX2F `arrival`
+  // ps after the edge that launched them when its tap is 0. The eye of edge
+  // m (0 the bit's own edge, 1 the next) holds the taps at which the bit has
+  // settled MARGIN before the edge and holds MARGIN after it. Of the runs of
+  // 8 taps or more centred at or below tap 69, the lane takes the centre of
+  // the one nearest tap 33, the first one met on a tie.
+  typedef struct packed {
+    int tap;
+    int taken_by;                          // edge, 0 the bit's own
+  } choice_t;
+
+  function automatic int floor_div(input int value, input int divisor);
+    return value >= 0 ? value / divisor : -((divisor - 1 - value) / divisor);
   endfunction
 
-  // A lane that arrives later than the frame lane needs fewer taps, 25 ps
-  // each, and one bit more when it is slipped late.
-  function automatic bit taps_follow_skew(input logic [71:0] taps, input bit toward_b);
-    real expected;
-    int  slip;
-    for (int lane = 0; lane < 8; lane++) begin
-      slip     = toward_b ? slip_ab[lane] : slip_ba[lane];
-      expected = real'(taps[8*8 +: 7]) - (real'(skew_of(lane, toward_b)) - 1667.0 * slip) / 25.0;
-      if (real'(taps[8*lane +: 7]) < expected - 3.0 || real'(taps[8*lane +: 7]) > expected + 3.0) return 0;
+  function automatic choice_t rule_choice(input int arrival, input int bit_ps);
+    choice_t choice;
+    int      first, last, centre, distance, best;
+    best = -1;
+    choice.tap = -1;
+    choice.taken_by = 0;
+    for (int edge_index = -3; edge_index <= 5; edge_index++) begin
+      first = -floor_div(arrival - (edge_index - 1) * bit_ps - MARGIN, 25);
+      last  = floor_div(edge_index * bit_ps - MARGIN - arrival, 25);
+      if (first < 0) first = 0;
+      if (last > 127) last = 127;
+      if (last - first + 1 >= 8 && (first + last + 1) / 2 <= 69) begin
+        centre   = (first + last + 1) / 2;
+        distance = centre > 33 ? centre - 33 : 33 - centre;
+        if (best < 0 || distance < best) begin
+          best = distance;
+          choice.tap = centre;
+          choice.taken_by = edge_index;
+        end
+      end
     end
+    return choice;
+  endfunction
+
+  // Lane 0 to 7 data, 8 frame
+  function automatic int arrival_of(input int lane, input bit toward_b);
+    int pin;
+    pin = lane == 8 ? 1 : 2 + lane;
+    return toward_b ? delay_ab[pin] - delay_ab[0] : delay_ba[pin] - delay_ba[0];
+  endfunction
+
+  // A's edge clock toggles every 1,667 ps and B's every 1,666 ps.
+  function automatic choice_t lane_choice(input int lane, input bit toward_b);
+    return rule_choice(arrival_of(lane, toward_b), toward_b ? 1667 : 1666);
+  endfunction
+
+  function automatic bit tap_follows_rule(input logic [71:0] taps, input int lane, input bit toward_b);
+    choice_t choice;
+    choice = lane_choice(lane, toward_b);
+    return int'(taps[8*lane +: 7]) >= choice.tap - 3 && int'(taps[8*lane +: 7]) <= choice.tap + 3;
+  endfunction
+
+  function automatic bit taps_follow_rule(input logic [71:0] taps, input bit toward_b);
+    for (int lane = 0; lane < 8; lane++) if (!tap_follows_rule(taps, lane, toward_b)) return 0;
     return 1;
   endfunction
+
+  function automatic bit frame_follows_rule(input logic [71:0] taps, input bit toward_b);
+    return tap_follows_rule(taps, 8, toward_b);
+  endfunction
+
+  // A data lane taken an edge later than the frame lane is a bit late.
+  task automatic plan_lanes();
+    choice_t choice, frame;
+    string   text;
+    int      arrival;
+    for (int side = 0; side < 2; side++) begin
+      text = "";
+      frame = lane_choice(8, side == 1);
+      for (int lane = 0; lane < 9; lane++) begin
+        arrival = arrival_of(lane, side == 1);
+        choice = lane_choice(lane, side == 1);
+        if (arrival < ARRIVAL_LOW || arrival > ARRIVAL_HIGH || choice.taken_by < 0 || choice.taken_by > 1)
+          $fatal(1, "lane %0d toward %s arrives %0d ps after its edge, outside the layout's range", lane,
+                 side == 1 ? "B" : "A", arrival);
+        text = {text, $sformatf(" %0d:%0d", arrival, choice.tap)};
+        if (lane < 8 && side == 1) slip_ab[lane] = choice.taken_by - frame.taken_by;
+        else if (lane < 8) slip_ba[lane] = choice.taken_by - frame.taken_by;
+      end
+      $display("toward %s, arrival in ps and expected tap of lanes 0 to 7 and the frame lane:%s",
+               side == 1 ? "B" : "A", text);
+    end
+  endtask
 
   // Slip field of lane_state: 0 none, 1 early, 2 late.
   function automatic logic [23:0] state_of(input bit toward_b);
@@ -424,10 +504,6 @@ module toe_link_skew_tb;
     int count = 0;
     for (int lane = 0; lane < 8; lane++) count += (toward_b ? slip_ab[lane] : slip_ba[lane]) != 0;
     return count;
-  endfunction
-
-  function automatic bit frame_between(input logic [71:0] taps, input int low, input int high);
-    return int'(taps[8*8 +: 7]) >= low && int'(taps[8*8 +: 7]) <= high;
   endfunction
 
   function automatic bit counts_hold();
@@ -484,10 +560,10 @@ module toe_link_skew_tb;
     more_traffic(300);
     bring_up(ok);
     check(ok, "bring-up: both sides reach link up");
-    check(frame_between(a_taps, 30, 97) && frame_between(b_taps, 30, 97),
-          "frame lane: tap at least 30 taps from either end of the range");
-    check(taps_follow_skew(a_taps, 0) && taps_follow_skew(b_taps, 1),
-          "lane skew: every data lane's tap is offset from the frame lane's by its skew, within 3 taps");
+    check(frame_follows_rule(a_taps, 0) && frame_follows_rule(b_taps, 1),
+          "frame lane: tap within 3 taps of the rule's, at the next edge toward B and its own toward A");
+    check(taps_follow_rule(a_taps, 0) && taps_follow_rule(b_taps, 1),
+          "lane taps: every data tap within 3 taps of the rule's, all lanes of a side at one edge");
     quiet = a_state == '0 && b_state == '0 && a_slips == 0 && b_slips == 0 && a_failures == 0 && b_failures == 0;
 
     more_traffic(1200);
@@ -498,12 +574,48 @@ module toe_link_skew_tb;
     more_traffic(1500);
     #3000000;
     rx_resets(ok);
-    check(ok && taps_follow_skew(a_taps, 0) && taps_follow_skew(b_taps, 1),
-          "rx resets of both sides: retrained with every tap following its skew");
+    check(ok && frame_follows_rule(a_taps, 0) && frame_follows_rule(b_taps, 1) &&
+          taps_follow_rule(a_taps, 0) && taps_follow_rule(b_taps, 1),
+          "rx resets of both sides: retrained with every tap within 3 taps of the rule's");
     quiet &= a_state == '0 && b_state == '0 && a_slips == 0 && b_slips == 0 && a_failures == 0 && b_failures == 0;
     drain(300, ok);
     check(ok && errors == 0, "rx resets of both sides: nothing corrupted, lost or repeated");
     check(quiet, "no slip: lane_state, lane_slips and lane_check_failures read 0 after bring-up and after the rx resets");
+  endtask
+
+  // SHORT STOPS
+  // A's edge clock is held right after the edge that launches bit time
+  // `last_bit` of a word, which A's frame pin starts 100 ps after its edge.
+  // B's receive clock then stops with that bit on the pins, and a lane whose
+  // bits wait for the second edge after their own would lose the bit before.
+  task automatic stop_after_bit(input int last_bit, input int hold_ns);
+    @(posedge a_tx_frame);
+    #(last_bit * 1667 + 700);
+    eclk_a_held = 1;
+    #(hold_ns * 1000);
+    eclk_a_held = 0;
+  endtask
+
+  // Sixteen stops of 0.2 to 0.8 us, two after each bit time of a word, each
+  // while A still has messages to send. The monitor takes none of them for
+  // a loss, so the link must carry on through every one.
+  task automatic short_stops(output bit ok);
+    logic [31:0] losses, retrains, framing;
+    int          busy = 0, errors_before;
+    losses = b_losses;
+    retrains = b_retrains;
+    framing = b_framing;
+    errors_before = errors;
+    for (int stop = 0; stop < 16; stop++) begin
+      stop_after_bit(stop % 8, 200 + 40 * stop);
+      busy += a_sent < a_limit;
+      #1500000;
+    end
+    drain(300, ok);
+    show_state("short stops");
+    $display("%t short stops: %0d of 16 with A sending, %0d words wrong, B losses %0d, retrains %0d, framing errors %0d",
+             $realtime, busy, errors - errors_before, b_losses - losses, b_retrains - retrains, b_framing - framing);
+    ok &= busy == 16 && errors == 0 && b_losses == losses && b_retrains == retrains && b_framing == framing;
   endtask
 
   // FAR
@@ -515,23 +627,30 @@ module toe_link_skew_tb;
     more_traffic(300);
     bring_up(ok);
     check(ok, "bring-up: both sides reach link up");
-    check(frame_between(b_taps, 30, 36) && frame_between(a_taps, 91, 97),
-          "frame lane: tap between 30 and 36 at B and between 91 and 97 at A");
-    check(states_match(), "lane slips: lane_state shows the slips of the far table and no failed lane, both sides");
-    check(taps_follow_skew(a_taps, 0) && taps_follow_skew(b_taps, 1),
-          "lane taps: every data tap within 3 taps of frame tap - (skew - 1667 x slip) / 25");
-    check(counts_hold(), "lane counts: lane_slips is four times retrain_count and lane_check_failures is 0, both sides");
+    check(frame_follows_rule(b_taps, 1) && frame_follows_rule(a_taps, 0),
+          "frame lane: tap within 3 taps of the rule's, at its own edge toward B and the next toward A");
+    check(states_match(), "lane slips: lane_state shows the slips that the edges give and no failed lane, both sides");
+    check(taps_follow_rule(a_taps, 0) && taps_follow_rule(b_taps, 1),
+          "lane taps: every data tap within 3 taps of the rule's");
+    check(counts_hold(), "lane counts: lane_slips is 4 times retrain_count at A and 5 times at B, lane_check_failures 0");
 
+    // A link that did not come up moves nothing, so the check fails at once.
     more_traffic(1200);
-    drain(300, ok);
+    if (ok) drain(300, ok);
     check(ok && errors == 0, "traffic: 1500 messages each way, none corrupted, lost or repeated");
     if (until_traffic) finish_run();
+
+    more_traffic(2000);
+    #3000000;
+    short_stops(ok);
+    check(ok, "short clock stops toward B: none corrupted, lost or repeated, no loss, retraining or framing error");
+    if (until_stops) finish_run();
 
     // Receive resets of both sides, mid-traffic
     more_traffic(500);
     #3000000;
     rx_resets(ok);
-    check(ok && states_match() && taps_follow_skew(a_taps, 0) && taps_follow_skew(b_taps, 1) && counts_hold(),
+    check(ok && states_match() && taps_follow_rule(a_taps, 0) && taps_follow_rule(b_taps, 1) && counts_hold(),
           "rx resets of both sides: retrained with the same slips and taps, lane counts still hold");
 
     // Eng reset of A, mid-traffic. A's receiver stays aligned, so it is
@@ -645,9 +764,6 @@ module toe_link_skew_tb;
   localparam real NOMINAL = 29 * SCLK;
   localparam int      TRIES   = 5;
 
-  // IDDRX2F setup and hold of this build, which bound the eye
-  localparam int MARGIN = 504;
-
   int eye_first, eye_last;
 
   function automatic bit good_at(input int lane, input int tap);
@@ -691,7 +807,7 @@ module toe_link_skew_tb;
   task automatic settle_part(output bit up, output bit moved, output bit taps_ok);
     wait_up(300, up);
     show_state("split");
-    taps_ok = taps_follow_skew(b_taps, 1) && b_state == '0;
+    taps_ok = taps_follow_rule(b_taps, 1) && b_state == '0;
     more_traffic(300);
     drain(300, moved);
     moved &= errors == 0;
@@ -830,25 +946,25 @@ module toe_link_skew_tb;
 
     check(hit_first && hit_second && whole_all,
           "change reached: in each part a change of A's word fails a first watch inside lane 4's eye, every such tap is watched twice and lane 4 is good at every tap inside its eye");
-    check(taps_first, "taps after the change: every data tap at B within 3 taps of its skew, no failed lane, no slip");
-    check(taps_second, "taps after the eng reset: every data tap at B within 3 taps of its skew, no failed lane, no slip");
+    check(taps_first, "taps after the change: every data tap at B within 3 taps of the rule's, no failed lane, no slip");
+    check(taps_second, "taps after the eng reset: every data tap at B within 3 taps of the rule's, no failed lane, no slip");
     check(up_all, "bring-up: both sides up after each part");
     check(moved_all, "traffic: 300 messages each way after each part, none corrupted, lost or repeated");
   endtask
 
-  bit far, faults, split, until_traffic;
+  bit far, faults, split, until_traffic, until_stops;
 
   initial begin
     far           = $test$plusargs("far");
     faults        = $test$plusargs("faults");
     split         = $test$plusargs("split");
     until_traffic = $test$plusargs("until_traffic");
+    until_stops   = $test$plusargs("until_stops");
     if (far) begin
       delay_ab = FAR_AB;
       delay_ba = FAR_BA;
-      slip_ab = '{0, 0, 1, 1, 0, 1, 0, 1};
-      slip_ba = '{0, 0, -1, -1, 0, -1, 0, -1};
     end
+    plan_lanes();
     if (far) run_far();
     else if (faults) run_faults();
     else if (split) run_split();

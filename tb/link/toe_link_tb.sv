@@ -33,8 +33,10 @@ module toe_link_tb;
   logic       a_rx_clk, a_rx_frame, b_rx_clk, b_rx_frame;
   logic [7:0] a_rx_data, b_rx_data;
 
-  // Trace delays in ps: clock, frame, then data lanes 0 to 7. The skews stay
-  // within 0.4 UI of the frame lane, the assumption the training relies on.
+  // Trace delays in ps: clock, frame, then data lanes 0 to 7. Every lane
+  // arrives between 300 ps before and 450 ps after its clock edge, well
+  // inside the range over which the training takes a bit at its own edge or
+  // the next (tb/link/skew_limit.py).
   int delay_ab[10] = '{1200, 1000, 1000, 1150, 900, 1300, 1050, 950, 1250, 1100};
   int delay_ba[10] = '{900, 1100, 1200, 1000, 1350, 1100, 850, 1150, 1000, 1300};
 
@@ -456,19 +458,68 @@ module toe_link_tb;
     return text;
   endfunction
 
-  // A lane that arrives later than the frame lane needs fewer taps, 25 ps each.
-  // A lane whose own eye is cut by an end of the range takes a whole eye a
-  // bit away, and the lane check slips it by that bit (+1 late, -1 early).
-  function automatic bit taps_follow_skew(input logic [71:0] taps, input logic [23:0] state, input bit toward_b);
-    int frame_tap, expected, actual, skew, slip;
-    frame_tap = int'(taps[8*8 +: 7]);
+  // EXPECTED TAPS
+  // The training's rule, for a lane whose bits reach the IDDRX2F `arrival`
+  // ps after the edge that launched them when its tap is 0. The eye of edge
+  // m (0 the bit's own edge, 1 the next) holds the taps at which the bit has
+  // settled SETUP before the edge and holds as long after it. Of the runs of
+  // 8 taps or more centred at or below tap 69, the lane takes the centre of
+  // the one nearest tap 33, the first one met on a tie.
+  localparam int SETUP = 80;              // the IDDRX2F model's setup and hold
+
+  typedef struct packed {
+    int tap;
+    int taken_by;                          // edge, 0 the bit's own
+  } choice_t;
+
+  function automatic int floor_div(input int value, input int divisor);
+    return value >= 0 ? value / divisor : -((divisor - 1 - value) / divisor);
+  endfunction
+
+  function automatic choice_t rule_choice(input int arrival, input int bit_ps);
+    choice_t choice;
+    int      first, last, centre, distance, best;
+    best = -1;
+    choice.tap = -1;
+    choice.taken_by = 0;
+    for (int edge_index = -3; edge_index <= 5; edge_index++) begin
+      first = -floor_div(arrival - (edge_index - 1) * bit_ps - SETUP, 25);
+      last  = floor_div(edge_index * bit_ps - SETUP - arrival, 25);
+      if (first < 0) first = 0;
+      if (last > 127) last = 127;
+      if (last - first + 1 >= 8 && (first + last + 1) / 2 <= 69) begin
+        centre   = (first + last + 1) / 2;
+        distance = centre > 33 ? centre - 33 : 33 - centre;
+        if (best < 0 || distance < best) begin
+          best = distance;
+          choice.tap = centre;
+          choice.taken_by = edge_index;
+        end
+      end
+    end
+    return choice;
+  endfunction
+
+  // Lane 0 to 7 data, 8 frame. A's edge clock toggles every 1,667 ps and
+  // B's every 1,666 ps.
+  function automatic choice_t lane_choice(input int lane, input bit toward_b);
+    int pin;
+    pin = lane == 8 ? 1 : 2 + lane;
+    return toward_b ? rule_choice(delay_ab[pin] - delay_ab[0], 1667) : rule_choice(delay_ba[pin] - delay_ba[0], 1666);
+  endfunction
+
+  // Every tap within 3 of the rule's, and each data lane slipped by the
+  // edges between it and the frame lane (lane_state 1 early, 2 late).
+  function automatic bit lanes_follow_rule(input logic [71:0] taps, input logic [23:0] state, input bit toward_b);
+    choice_t choice, frame;
+    int      slip;
+    frame = lane_choice(8, toward_b);
     if (state[23:16] != '0) return 0;
-    for (int lane = 0; lane < 8; lane++) begin
-      skew     = toward_b ? delay_ab[2 + lane] - delay_ab[1] : delay_ba[2 + lane] - delay_ba[1];
-      slip     = state[2*lane +: 2] == 2'd2 ? 1 : state[2*lane +: 2] == 2'd1 ? -1 : 0;
-      expected = frame_tap - (skew - 1667 * slip) / 25;
-      actual   = int'(taps[8*lane +: 7]);
-      if (actual < expected - 3 || actual > expected + 3) return 0;
+    for (int lane = 0; lane < 9; lane++) begin
+      choice = lane_choice(lane, toward_b);
+      if (int'(taps[8*lane +: 7]) < choice.tap - 3 || int'(taps[8*lane +: 7]) > choice.tap + 3) return 0;
+      slip = choice.taken_by - frame.taken_by;
+      if (lane < 8 && state[2*lane +: 2] != (slip > 0 ? 2'd2 : slip < 0 ? 2'd1 : 2'd0)) return 0;
     end
     return 1;
   endfunction
@@ -631,9 +682,9 @@ module toe_link_tb;
     check(ok, "bring-up: both sides reach link up");
     $display("%t taps A:%s  B:%s  lane state A %h B %h", $realtime, taps_text(a_taps), taps_text(b_taps),
              side_a.lane_state, side_b.lane_state);
-    check(taps_follow_skew(a_taps, side_a.lane_state, 0) && taps_follow_skew(b_taps, side_b.lane_state, 1)
+    check(lanes_follow_rule(a_taps, side_a.lane_state, 0) && lanes_follow_rule(b_taps, side_b.lane_state, 1)
           && side_a.lane_check_failures == 0 && side_b.lane_check_failures == 0,
-          "lane skew: every data lane's tap follows its skew and slip within 3 taps, no lane check failure");
+          "lane skew: every tap within 3 taps of the rule's, the slips that the edges give, no lane check failure");
 
     // LINK COUNTS NEAR A WRAP
     // A's framing and retrain counts are preloaded to just below 2^16, so
