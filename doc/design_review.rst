@@ -869,3 +869,62 @@ were mended in the RTL at 935fb40, the rest in the text.
      - Reworded: after a loss of lock the clocks are in question and no
        register of those domains is protected.
      - none; the PLL model drops LOCK only with its outputs stopped
+
+Capture window review
+---------------------
+
+The training rule of 0794672, under which every lane takes the eye nearest
+tap 33 so that each bit is taken within a bit of its launching edge, was
+reviewed from its written specification and RTL by a reviewer who had no
+part in it. T1 and T2 were mended in the RTL at b8b7353, T3 and T4 in the
+text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - Eight good taps span seven steps, so an eye of 176 to 199 ps covers
+       eight taps at some phases and seven at others. Every lane at
+       +6 ps with a 190 ps eye: the next edge's run (taps 30 to 36) is
+       dropped, every lane takes tap 100 (2,506 ps after its edge), the
+       link comes up, and a 500 ns stop after a word changes byte 6 on
+       every data lane with no frame error.
+     - serious
+     - No run centred above tap 69 is taken, so the lane has no eye and
+       the link stays down. The specification states the acceptance as 8
+       taps at the lane's phase.
+     - ``make link-train-test``, which also requires a copy without the
+       limit to fail the case
+   * - T2
+     - +5 ps and a 205 ps eye, so the next edge's run is taps 30 to 37. The
+       partner's word changes from TRAIN to CHECK in the first watch of
+       data tap 30, which gets no second watch, so the run shrinks to seven
+       taps and lane 4 takes tap 100. The lane check slips it by a bit and
+       passes.
+     - serious
+     - As T1.
+     - ``make link-train-test``, as T1
+   * - T3
+     - With the budget's 659 ps eye at -697 ps the run cut by tap 0 (taps
+       0 to 7) ties with the whole next-edge run (taps 49 to 74), and the
+       first one met wins, with 3.7 taps to the eye's edge. From about -697
+       to -1,100 ps cut runs win with 3.7 to 10 taps.
+     - minor
+     - The pin timing budget gives the range with 12 taps and the worst
+       margin outside it. Lanes in the budget, with the insertion
+       assumption, lie inside the range.
+     - the window script (``--check``)
+   * - T4
+     - Figures in the link section and the pin timing budget disagreed
+       with the script, the script's name was wrong, and the window
+       depends on the DELAYF step, which the text did not say.
+     - minor
+     - Figures typed from the script's run with its commit, and the step's
+       effect stated.
+     - the window script (``--check``)

@@ -28,7 +28,7 @@ $(LINK_BUILD)/lint.done: $(call content_stamp,link-lint,$(LINK_RTL) $(LINK_MODEL
 # Directed checks of the primitive models in Icarus, then two links back to
 # back in Verilator. Each run prints 'N passed, N failed' and exits non-zero
 # on any failure.
-link-test: link-test-models link-accept-lag link-lane-skew $(LINK_BUILD)/tb/toe_link_tb
+link-test: link-test-models link-accept-lag link-lane-skew link-train-test $(LINK_BUILD)/tb/toe_link_tb
 	set -o pipefail; $(LINK_BUILD)/tb/toe_link_tb | tee $(LINK_BUILD)/test.log
 
 link-test-models: $(call content_stamp,link-models,$(LINK_MODELS) tb/link/toe_link_models_tb.sv)
@@ -191,3 +191,48 @@ $(LINK_BUILD)/ooc/report_%.json: $(LINK_BUILD)/ooc/core.json $(LINK_BUILD)/ooc/c
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed $* \
 	  --json $< --pre-pack $(LINK_BUILD)/ooc/clocks.py --report $@ \
 	  --log $(LINK_BUILD)/ooc/nextpnr_$*.log > /dev/null 2>&1 || { rm -f $@; tail -20 $(LINK_BUILD)/ooc/nextpnr_$*.log; exit 1; }
+
+# TRAINING RULE
+# toe_link_train alone, fed by a lane model with its own a0 and eye on each
+# lane, against taps that the testbench predicts from the rule. The copy
+# built with LAST_CENTRE at 127, which is the rule of 0794672, must fail the
+# review's T1 and T2 with a lane taken two edges late.
+.PHONY: link-train-test
+
+LINK_TRAIN_TB    := tb/link/toe_link_train_tb.sv
+LINK_TRAIN_BUILD := $(LINK_BUILD)/train
+LINK_TRAIN_FILES := $(filter %_pkg.sv %/toe_link_train.sv,$(LINK_RTL)) $(filter %/delayf.sv,$(LINK_MODELS)) \
+                    $(LINK_TRAIN_TB)
+LINK_TRAIN_LOGS  := $(addprefix $(LINK_TRAIN_BUILD)/,cases.log unlimited_t1.log unlimited_t2.log)
+
+link-train-test:
+	$(MAKE) --no-print-directory -j2 $(addsuffix /toe_link_train_tb,$(addprefix $(LINK_TRAIN_BUILD)/,limited unlimited))
+	$(LINK_TRAIN_BUILD)/limited/toe_link_train_tb > $(LINK_TRAIN_BUILD)/cases.log 2>&1 & \
+	$(LINK_TRAIN_BUILD)/unlimited/toe_link_train_tb +case=t1 > $(LINK_TRAIN_BUILD)/unlimited_t1.log 2>&1 & \
+	$(LINK_TRAIN_BUILD)/unlimited/toe_link_train_tb +case=t2 > $(LINK_TRAIN_BUILD)/unlimited_t2.log 2>&1 & \
+	wait
+	grep -e '^PASS' -e '^FAIL' -e 'passed, [0-9]* failed' $(LINK_TRAIN_LOGS)
+	grep -q '^9 passed, 0 failed' $(LINK_TRAIN_BUILD)/cases.log || { echo "link-train-test: a case failed"; exit 1; }
+	for review in t1 t2; do \
+	  { grep -q "^FAIL $$review:" $(LINK_TRAIN_BUILD)/unlimited_$$review.log && \
+	    grep -q 'two edges late, .*not within a bit' $(LINK_TRAIN_BUILD)/unlimited_$$review.log; } || \
+	  { echo "link-train-test: the copy without the limit did not take a lane two edges late in $$review"; exit 1; }; \
+	done
+	@echo "link-train-test: every case passed, and the copy without the limit failed T1 and T2"
+
+$(LINK_TRAIN_BUILD)/limited/toe_link_train_tb: $(call content_stamp,link-train,$(LINK_TRAIN_FILES) mk/link.mk)
+	rm -rf $(LINK_TRAIN_BUILD)/limited
+	mkdir -p $(LINK_TRAIN_BUILD)/limited
+	$(LINK_VERILATOR) -Mdir $(LINK_TRAIN_BUILD)/limited -o toe_link_train_tb --top-module toe_link_train_tb \
+	  $(LINK_TRAIN_FILES) > $(LINK_TRAIN_BUILD)/limited/build.log
+
+# The copy sets LAST_CENTRE to 127 whatever its value, so no run is too late.
+$(LINK_TRAIN_BUILD)/unlimited/toe_link_train_tb: $(call content_stamp,link-train,$(LINK_TRAIN_FILES) mk/link.mk)
+	rm -rf $(LINK_TRAIN_BUILD)/unlimited
+	mkdir -p $(LINK_TRAIN_BUILD)/unlimited
+	sed -E 's/(parameter int LAST_CENTRE *= *)[0-9]+/\1127/' $(filter %/toe_link_train.sv,$(LINK_RTL)) \
+	  > $(LINK_TRAIN_BUILD)/unlimited/toe_link_train.sv
+	test $$(grep -cE 'parameter int LAST_CENTRE *= *127\b' $(LINK_TRAIN_BUILD)/unlimited/toe_link_train.sv) -eq 1
+	$(LINK_VERILATOR) -Mdir $(LINK_TRAIN_BUILD)/unlimited -o toe_link_train_tb --top-module toe_link_train_tb \
+	  $(patsubst %/toe_link_train.sv,$(LINK_TRAIN_BUILD)/unlimited/toe_link_train.sv,$(LINK_TRAIN_FILES)) \
+	  > $(LINK_TRAIN_BUILD)/unlimited/build.log

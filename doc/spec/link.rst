@@ -1425,6 +1425,103 @@ Not covered by the unit test: a partner that follows only the specification
 +755 ps, short clock stops toward A, a ref reset, and ``flush_request``
 withdrawn without an eng reset.
 
+Training rule
+~~~~~~~~~~~~~
+
+``make link-train-test`` runs ``tb/link/toe_link_train_tb.sv``, which
+drives ``toe_link_train`` alone in Verilator. It is part of ``make
+link-test`` and so of CI. A lane model stands in for the pins and the
+gearing. Each lane has its own arrival at tap 0 (a0) and eye width, and its
+tap is that of a DELAYF model stepped by ``delay_loadn`` and
+``delay_move``. At tap t the bit is taken by the k-th edge after the one
+that launched it when a0 + 25 t lies between (k - 1) T + m and k T - m,
+with T = 1,666.7 ps and m = (T - eye) / 2. Between these windows the sample
+is random. The partner sends TRAIN, and in two cases it changes to CHECK
+twelve cycles after the cells reach a chosen tap of the data sweep, which
+is inside that tap's first watch.
+
+Before each case the testbench applies the rule of Training and alignment,
+second watches included, to its own lane model and predicts every lane's
+tap and ``lanes_found`` bit. After ``trained`` it requires for every lane:
+
+- exactly the predicted tap and ``lanes_found`` bit,
+- the DELAYF model at the tap that ``taps`` reports,
+- for a lane with an eye, an arrival a0 + 25 t between -T and +T, so that
+  its own edge or the next takes the bit,
+- in the two nominal cases, the next edge.
+
+A case must train within 9,200 cycles, which is the training time table
+above without word alignment and lane check, plus the steps between. When
+the frame lane has no eye, ``trained`` must instead stay low for 40,000
+cycles (267 us) while the sweep starts at least three times. Each case
+prints a line per lane and ``PASS`` or ``FAIL``, and the run ends with
+``N passed, N failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - lanes
+     - required taps, data lanes 0 to 7 and frame lane
+   * - ``nominal_659``
+     - a0 from -410 to +410 ps in steps of 102.5 ps, eye 659 ps
+     - 50, 46, 42, 38, 34, 30, 25, 21, 17, every lane at the next edge
+   * - ``nominal_1507``
+     - as ``nominal_659``, eye 1,507 ps
+     - 50, 46, 42, 38, 34, 30, 28, 26, 24, every lane at the next edge (the
+       last four eyes cut by tap 0)
+   * - ``late_end``
+     - a0 +766 ps, data eyes 200, 216, 400, 659, 1,000, 1,300, 1,490 and
+       1,507 ps, frame eye 659 ps
+     - 8, 4, 5, 8, 11, 14, 16, 16, 8, all at the next edge. Lane 0 has no
+       eye (its next-edge run is taps 0 to 6 and its other run is centred
+       at tap 70), so it takes the frame tap
+   * - ``early_end``
+     - a0 -2,221 ps, eyes as ``late_end``
+     - 56 on every lane (arrival -821 ps), all at their own edge
+   * - ``tie``
+     - a0 from -709 to -562 ps and eyes from 659 to 1,507 ps, where the run
+       cut by tap 0 and the next-edge run are equally far from tap 33, and
+       lane 7 (-590 ps, 1,300 ps) one tap short of a tie
+     - 4, 4, 5, 6, 8, 10, 10, 57, 4: the cut run, met first, at the own
+       edge, and lane 7 at the next edge
+   * - ``split_run``
+     - a0 +5 ps, eye 205 ps (taps 30 to 37), word change in the first
+       watch of data tap 33
+     - 34 on every lane, since the second watch keeps lane 4's run whole
+   * - ``t1`` (review T1)
+     - a0 +6 ps, eye 190 ps (next-edge run of taps 30 to 36)
+     - none, ``trained`` stays low
+   * - ``t1_data``
+     - as ``t1``, frame eye 659 ps
+     - no data lane has an eye, every lane at the frame tap 33
+   * - ``t2`` (review T2)
+     - as ``split_run``, word change in the first watch of data tap 30
+     - lane 4 no eye at the frame tap, 34 on every lane
+
+The a0 of ``late_end`` and ``early_end`` are the ends of the range over
+which no eye from 200 to 1,507 ps is taken by an edge other than its own or
+the next, in the testbench's model. ``skew_limit.py`` rounds the bit to
+1,667 ps and puts the high end at +767 ps.
+
+The target also builds a copy of the RTL with ``LAST_CENTRE`` set to 127,
+which is the rule of 0794672, and runs ``t1`` and ``t2`` on it. Both must
+fail with a lane taken two edges late, so the check is seen to fail on
+every run.
+
+With the RTL of b8b7353 every case passed with the taps of the table, and training took 7,927 to 8,967 cycles. In ``t1`` the training
+had started eleven sweeps in 40,000 cycles and was still sweeping. The copy
+without the limit trained ``t1`` after 7,927 cycles with every lane at tap
+100 (2,506 ps, two edges late), and in ``t2`` it took lane 4 to tap 100
+(2,505 ps) with its ``lanes_found`` bit set. The target took 36 to 41 s,
+nearly all of it the two builds side by side, and the runs take under a
+second. The testbench gave the same results in Icarus (46 to 48 s), which
+the target does not run.
+
+Not driven here: ``start`` during a sweep, two changes of word in one
+sweep, and a DELAYF step other than 25 ps. The lane check is outside the
+module.
+
 Known limits
 ------------
 
