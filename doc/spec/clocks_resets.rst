@@ -514,14 +514,15 @@ ref_clk, the others in eng_clk), so they add no crossing.
 Crossings at the routed delays
 ------------------------------
 
-This table lists every clock crossing of the RTL of commit 935fb40, which
-added ``usb_rst_n`` into the sequencer to release 1.3's. It holds the
+This table lists every clock crossing of the RTL of commit b8b7353, whose
+crossings are those of 935fb40, which added ``usb_rst_n`` into the
+sequencer to release 1.3's. It holds the
 top-level crossings above and those that the link, the descriptor store and
 the USB bridge list in their own sections. The register file's synchronizers are among the top-level rows,
 and trace capture runs on eng_clk alone.
 
-The routed figure is the largest of seeds 1, 2 and 3 in the image summary of
-``make image`` at commit 935fb40, the three seeds that finished routing
+The routed figure is the largest of seeds 1, 2 and 4 in the image summary of
+``make image`` at commit b8b7353, the three seeds that finished routing
 (runs/image.rst).
 ``syn/summary.py`` reads nextpnr's report of each seed. The report names one
 path for each ordered pair of clocks, the longest, and the summary prints it
@@ -532,7 +533,7 @@ crossing the path belongs to. The summary calls ref_clk
 ``clk_25m$TRELLIS_IO_IN``, usb_clk ``usb_clk$TRELLIS_IO_IN`` and the link
 clocks ``link.rx_sclk`` and ``link.tx_sclk``.
 
-.. list-table:: Clock crossings, routed figures of commit 935fb40
+.. list-table:: Clock crossings, routed figures of commit b8b7353
    :header-rows: 1
 
    * - clocks
@@ -546,56 +547,56 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
      - top, link, store
      - request of a four-phase handshake, two flops in each receiver
      - 20.00
-     - 3.27 (seed 2)
+     - 3.04 (seed 4)
    * - ref_clk to eng_clk
      - receive clock running, receive clock lost
      - link
      - two flops each
      - 20.00
-     - 3.27 (seed 2)
+     - 3.04 (seed 4)
    * - ref_clk to eng_clk
      - ``lock_ok``, ``handshake_timeout``
      - top, registers
      - two flops per bit, independent bits
      - 20.00
-     - 3.27 (seed 2)
+     - 3.04 (seed 4)
    * - ref_clk to eng_clk
      - ``eng_rst_n``
      - top
      - two flops for assertion and release, cleared at once only by
        ``lock_ok``
      - 20.00
-     - 3.27 (seed 2)
+     - 3.04 (seed 4)
    * - ref_clk to eng_clk
      - ``ref_rst_n`` and ``lock_ok`` into ``kept_rst_n``
      - top, registers, bridge
      - two flops, the kept registers cleared synchronously from the second
      - 20.00
-     - 3.27 (seed 2)
+     - 3.04 (seed 4)
    * - ref_clk to eng_clk
      - ``lock_ok`` into the bridge's eng side
      - bridge
      - two flops, the eng side cleared synchronously from the second
      - 20.00
-     - 3.27 (seed 2)
+     - 3.04 (seed 4)
    * - eng_clk to ref_clk
      - ``flush_done`` of the link and the store
      - top
      - acknowledge of the handshake, two flops each
      - 20.00
-     - 1.13 (seed 2)
+     - 0.97 (seed 2)
    * - ref_clk to mem_clk
      - ``mem_stop_request``
      - top, store
      - request of a four-phase handshake, two flops
      - 10.00
-     - 3.93 (seed 1)
+     - 4.34 (seed 4)
    * - ref_clk to mem_clk
      - ``mem_rst_n``
      - top
      - two flops, cleared at once only by ``lock_ok``
      - 10.00
-     - 3.93 (seed 1)
+     - 4.34 (seed 4)
    * - mem_clk to ref_clk
      - ``mem_stopped``
      - top, store
@@ -608,74 +609,74 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
      - two flops for the request and the hold, cleared at once only by the
        start-up while it holds the divider in reset
      - 6.67
-     - 5.51 (seed 1)
+     - 5.69 (seed 1)
    * - ref_clk to rx_sclk
      - RST of the receive IDDRX2F cells
      - link
      - gearing start-up, released while the edge clock is stopped
      - 6.67
-     - 5.51 (seed 1)
+     - 5.69 (seed 1)
    * - ref_clk to tx_sclk
      - tx domain reset (``tx_rst_n`` and the gearing's ready)
      - link
      - two flops for the request and the ready, cleared at once only by the
        start-up while it holds the divider in reset
      - 6.67
-     - 2.53 (seed 3)
+     - 2.68 (seed 1)
    * - ref_clk to tx_sclk
      - RST of the ODDRX2F cells
      - link
      - gearing start-up, released while the edge clock is stopped
      - 6.67
-     - 2.53 (seed 3)
+     - 2.68 (seed 1)
    * - ref_clk to usb_clk
      - ``usb_rst_n``
      - top
      - two flops for assertion and release
      - 16.67
-     - 2.67 (seed 2)
+     - 2.84 (seed 4)
    * - ref_clk to usb_clk
      - ``domain_in_reset`` bits 0, 3 and 4
      - top, bridge
      - two flops per bit, independent levels
      - 16.67
-     - 2.67 (seed 2)
+     - 2.84 (seed 4)
    * - ref_clk to usb_clk
      - ``lock_ok``
      - bridge
      - two flops, a level low for at least 10.2 us
      - 16.67
-     - 2.67 (seed 2)
+     - 2.84 (seed 4)
    * - eng_clk to rx_sclk
      - ``accept``
      - link
      - level from an eng_clk flip-flop, two flops
      - 6.67
-     - 1.23 (seed 3)
+     - 1.04 (seed 1)
    * - eng_clk to rx_sclk
      - receive FIFO clear request
      - link
      - request level, two flops
      - 6.67
-     - 1.23 (seed 3)
+     - 1.04 (seed 1)
    * - eng_clk to rx_sclk
      - receive status acknowledge
      - link
      - toggle, two flops
      - 6.67
-     - 1.23 (seed 3)
+     - 1.04 (seed 1)
    * - rx_sclk to eng_clk
      - receive FIFO committed message count
      - link
      - 16-bit Gray count, two flops
      - 6.67
-     - 3.17 (seed 2)
+     - 2.84 (seed 2)
    * - rx_sclk to eng_clk
      - receive FIFO clear state
      - link
      - two-bit code stepping one bit at a time, two flops
      - 6.67
-     - 3.17 (seed 2)
+     - 2.84 (seed 2)
    * - rx_sclk to eng_clk
      - receive status (aligned, taps, lane slips and failed lanes,
        ``peer_training``, TRAIN, LINKUP and CREDIT seen with their fields,
@@ -683,117 +684,117 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
      - link
      - toggle request and acknowledge, payload held
      - 6.67
-     - 3.17 (seed 2)
+     - 2.84 (seed 2)
    * - rx_sclk to eng_clk
      - accept acknowledgement, the receiver's accept flop
      - link
      - two flops, level
      - 6.67
-     - 3.17 (seed 2)
+     - 2.84 (seed 2)
    * - rx_sclk to ref_clk
      - ``rx_sclk`` / 16 toggle
      - link
      - two flops
      - 6.67
-     - 0.91 (seed 1)
+     - 0.97 (seed 1)
    * - eng_clk to tx_sclk
      - transmit FIFO write pointer
      - link
      - 3-bit Gray pointer, two flops
      - 6.67
-     - 1.65 (seed 3)
+     - 1.43 (seed 2)
    * - eng_clk to tx_sclk
      - transmit FIFO clear request
      - link
      - request level, two flops
      - 6.67
-     - 1.65 (seed 3)
+     - 1.43 (seed 2)
    * - eng_clk to tx_sclk
      - link control state (62 bits) and its request
      - link
      - toggle request and acknowledge, payload held
      - 6.67
-     - 1.65 (seed 3)
+     - 1.43 (seed 2)
    * - tx_sclk to eng_clk
      - transmit FIFO read pointer
      - link
      - 3-bit Gray pointer, two flops
      - 6.67
-     - 1.43 (seed 3)
+     - 1.16 (seed 1)
    * - tx_sclk to eng_clk
      - transmit FIFO clear state, link control acknowledge
      - link
      - two-bit code and toggle, two flops each
      - 6.67
-     - 1.43 (seed 3)
+     - 1.16 (seed 1)
    * - eng_clk to mem_clk
      - write queue write pointer, read request pointer
      - store
      - 8-bit and 5-bit Gray pointers, two flops
      - 10.00
-     - 2.18 (seed 1)
+     - 2.14 (seed 2)
    * - mem_clk to eng_clk
      - write queue retire pointer, read return pointer
      - store
      - 8-bit and 5-bit Gray pointers, two flops
      - 10.00
-     - 2.15 (seed 2)
+     - 2.15 (seed 1)
    * - usb_clk to eng_clk
      - ``request``
      - bridge
      - two flops, level held until the result is taken
      - 16.67
-     - 11.94 (seed 1)
+     - 11.70 (seed 1)
    * - usb_clk to eng_clk
      - ``bus_addr``, ``bus_write``, ``bus_wdata``
      - bridge
      - held, used two eng_clk cycles after ``request`` arrives (its own
        bound is the delay of ``request`` plus 40 ns)
      - 16.67
-     - 11.94 (seed 1)
+     - 11.70 (seed 1)
    * - eng_clk to usb_clk
      - eng side state
      - bridge
      - two-bit code stepping one bit at a time, two flops
      - 16.67
-     - 5.58 (seed 1)
+     - 4.83 (seed 4)
    * - eng_clk to usb_clk
      - held ``bus_rdata``, ``bus_status``
      - bridge
      - held, taken two usb_clk cycles after the state changes (its own
        bound is the delay of the state plus 33 ns)
      - 16.67
-     - 5.58 (seed 1)
+     - 4.83 (seed 4)
    * - eng_clk to usb_clk
      - ``domain_in_reset`` bit 1
      - top, bridge
      - two flops
      - 16.67
-     - 5.58 (seed 1)
+     - 4.83 (seed 4)
    * - mem_clk to usb_clk
      - ``domain_in_reset`` bit 2
      - top, bridge
      - two flops
      - 10.00
-     - 3.33 (seed 2)
+     - 3.67 (seed 2)
    * - usb_clk to ref_clk
      - ``reset_request[5:0]``
      - top, bridge
      - two flops per bit, each request held 32 usb_clk cycles
      - 16.67
-     - 8.93 (seed 2)
+     - 8.11 (seed 4)
    * - usb_clk to ref_clk
      - ``usb_clk`` / 16 toggle
      - bridge
      - two flops
      - 16.67
-     - 8.93 (seed 2)
+     - 8.11 (seed 4)
    * - usb_clk to ref_clk
      - ``usb_rst_n`` into the sequencer
      - top
      - two flops, a level low for at least 16 ref cycles
      - 16.67
-     - 8.93 (seed 2)
+     - 8.11 (seed 4)
    * - rx_sclk to eng_clk
      - receive FIFO words
      - link
@@ -837,11 +838,11 @@ clocks ``link.rx_sclk`` and ``link.tx_sclk``.
      - none
      - none
 
-Every figure is inside its bound. The closest are ref_clk to rx_sclk, 5.51
-of 6.67 ns, the sequencer's rx request (an OR of two of its flops) across
-the die to the rx net's first flop on seed 1, usb_clk to eng_clk, 11.94 of
-16.67 ns, and usb_clk to ref_clk, 8.93 of 16.67 ns, ``usb_rst_n`` into the
-sequencer on seed 2. The bridge's payload rows
+Every figure is inside its bound. The closest are ref_clk to rx_sclk, 5.69
+of 6.67 ns, the sequencer's rx hold through the monitor's request across
+the die to the rx net's first flop on seed 1, usb_clk to eng_clk, 11.70 of
+16.67 ns on seed 1, and usb_clk to ref_clk, 8.11 of 16.67 ns, ``usb_rst_n``
+into the sequencer on seed 4. The bridge's payload rows
 have a looser bound of their own, which the period bound covers.
 
 The summary gives no figure for the last seven rows:
