@@ -3,7 +3,7 @@ LINK_BUILD  := $(BUILD)/link
 LINK_RTL    := rtl/engine/toe_pkg.sv rtl/top/link/toe_link_pkg.sv \
                $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/link/*.sv)))
 LINK_MODELS := $(addprefix tb/models/ecp5/,iddrx2f.sv oddrx2f.sv delayf.sv eclksyncb.sv eclkbridgecs.sv clkdivf.sv)
-LINK_TB     := tb/link/toe_link_tb.sv
+LINK_TB     := tb/link/toe_link_rule_pkg.sv tb/link/toe_link_tb.sv
 ECP5_CELLS   = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: link-lint link-test link-test-models link-test-icarus link-accept-lag link-lane-skew link-ooc
@@ -94,7 +94,7 @@ link-test-icarus: $(call content_stamp,link-tb,$(LINK_RTL) $(LINK_MODELS) $(LINK
 # copy with the earlier training must fail the short stops. skew_limit.py
 # must give the specified limits for the training and miss them for the
 # earlier rule. The three builds run side by side.
-LINK_SKEW_TB   := tb/link/toe_link_skew_tb.sv
+LINK_SKEW_TB   := tb/link/toe_link_rule_pkg.sv tb/link/toe_link_skew_tb.sv
 LINK_SKEW      := $(LINK_BUILD)/skew
 LINK_PACKAGE   := $(filter %/toe_link_pkg.sv,$(LINK_RTL))
 LINK_NARROW    := sed -e 's/SETUP = 80.0;/SETUP = 504.0;/' -e 's/HOLD  = 80.0;/HOLD  = 504.0;/'

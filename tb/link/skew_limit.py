@@ -140,42 +140,29 @@ def main():
     capture, broken = capture_range(eyes, args.old)
     safe, safe_broken = capture_range(eyes, args.old, no_eye=True)
     margin = limits(BUDGET_EYE_PS, args.old, margin=True)
-    name = f"{rule}, own edge or the next, eyes {eyes[0]} to {eyes[-1]} ps"
-    margin_name = f"{rule}, own edge or the next with {MARGIN_TAPS} taps each side, eye {BUDGET_EYE_PS} ps"
+    if margin is not None:
+        margin = (margin[0], margin[1], BUDGET_EYE_PS, BUDGET_EYE_PS)
+    checks = [
+        (f"{rule}, own edge or the next, eyes {eyes[0]} to {eyes[-1]} ps", "", capture, broken, SPECIFIED_CAPTURE),
+        (f"{rule}, never another edge (or no eye), eyes {eyes[0]} to {eyes[-1]} ps", "never another edge, ",
+         safe, safe_broken, SPECIFIED_SAFE),
+        (f"{rule}, own edge or the next with {MARGIN_TAPS} taps each side, eye {BUDGET_EYE_PS} ps", "margin, ",
+         margin, BUDGET_EYE_PS, SPECIFIED_MARGIN),
+    ]
 
     failures = 0
-    if capture is None:
-        print(f"FAIL {name}: {describe(0, broken, args.old)}")
-        failures += 1
-    else:
-        low, high, low_eye, high_eye = capture
-        print(f"lowest a0 bound by eye {low_eye} ps: {describe(low - 1, low_eye, args.old)}")
-        print(f"highest a0 bound by eye {high_eye} ps: {describe(high + 1, high_eye, args.old)}")
+    for name, prefix, found, broken_eye, specified in checks:
+        if found is None:
+            print(f"FAIL {name}: {describe(0, broken_eye, args.old)}")
+            failures += 1
+            continue
+        low, high, low_eye, high_eye = found
+        print(f"{prefix}lowest a0 bound by eye {low_eye} ps: {describe(low - 1, low_eye, args.old)}")
+        print(f"{prefix}highest a0 bound by eye {high_eye} ps: {describe(high + 1, high_eye, args.old)}")
         if args.check:
-            failures += verdict(name, capture, SPECIFIED_CAPTURE)
+            failures += verdict(name, found, specified)
         else:
             print(f"{name}: a0 from {low:+d} to {high:+d} ps")
-    safe_name = f"{rule}, never another edge (or no eye), eyes {eyes[0]} to {eyes[-1]} ps"
-    if safe is None:
-        print(f"FAIL {safe_name}: {describe(0, safe_broken, args.old)}")
-        failures += 1
-    else:
-        print(f"never another edge, lowest a0 bound by eye {safe[2]} ps: {describe(safe[0] - 1, safe[2], args.old)}")
-        print(f"never another edge, highest a0 bound by eye {safe[3]} ps: {describe(safe[1] + 1, safe[3], args.old)}")
-        if args.check:
-            failures += verdict(safe_name, safe, SPECIFIED_SAFE)
-        else:
-            print(f"{safe_name}: a0 from {safe[0]:+d} to {safe[1]:+d} ps")
-    if margin is None:
-        print(f"FAIL {margin_name}: {describe(0, BUDGET_EYE_PS, args.old)}")
-        failures += 1
-    else:
-        print(f"margin lost below: {describe(margin[0] - 1, BUDGET_EYE_PS, args.old)}")
-        print(f"margin lost above: {describe(margin[1] + 1, BUDGET_EYE_PS, args.old)}")
-        if args.check:
-            failures += verdict(margin_name, margin, SPECIFIED_MARGIN)
-        else:
-            print(f"{margin_name}: a0 from {margin[0]:+d} to {margin[1]:+d} ps")
     return 1 if failures else 0
 
 

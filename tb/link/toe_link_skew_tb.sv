@@ -1,6 +1,7 @@
 // Two links back to back with narrow eyes, lanes taken a bit apart, short clock stops and faulty lanes.
 `timescale 1ps/1ps
 module toe_link_skew_tb;
+  import toe_link_rule_pkg::*;
 
   // CLOCKS
   logic ref_a = 0, ref_b = 0, eng_a = 0, eng_b = 0, eclk_a = 0, eclk_b = 0;
@@ -400,44 +401,6 @@ module toe_link_skew_tb;
   endfunction
 
   // EXPECTED TAPS
-  // The training's rule, for a lane whose bits reach the IDDRX2F `arrival`
-  // ps after the edge that launched them when its tap is 0. The eye of edge
-  // m (0 the bit's own edge, 1 the next) holds the taps at which the bit has
-  // settled MARGIN before the edge and holds MARGIN after it. Of the runs of
-  // 8 taps or more centred at or below tap 69, the lane takes the centre of
-  // the one nearest tap 33, the first one met on a tie.
-  typedef struct packed {
-    int tap;
-    int taken_by;                          // edge, 0 the bit's own
-  } choice_t;
-
-  function automatic int floor_div(input int value, input int divisor);
-    return value >= 0 ? value / divisor : -((divisor - 1 - value) / divisor);
-  endfunction
-
-  function automatic choice_t rule_choice(input int arrival, input int bit_ps);
-    choice_t choice;
-    int      first, last, centre, distance, best;
-    best = -1;
-    choice.tap = -1;
-    choice.taken_by = 0;
-    for (int edge_index = -3; edge_index <= 5; edge_index++) begin
-      first = -floor_div(arrival - (edge_index - 1) * bit_ps - MARGIN, 25);
-      last  = floor_div(edge_index * bit_ps - MARGIN - arrival, 25);
-      if (first < 0) first = 0;
-      if (last > 127) last = 127;
-      if (last - first + 1 >= 8 && (first + last + 1) / 2 <= 69) begin
-        centre   = (first + last + 1) / 2;
-        distance = centre > 33 ? centre - 33 : 33 - centre;
-        if (best < 0 || distance < best) begin
-          best = distance;
-          choice.tap = centre;
-          choice.taken_by = edge_index;
-        end
-      end
-    end
-    return choice;
-  endfunction
 
   // Lane 0 to 7 data, 8 frame
   function automatic int arrival_of(input int lane, input bit toward_b);
@@ -448,7 +411,7 @@ module toe_link_skew_tb;
 
   // A's edge clock toggles every 1,667 ps and B's every 1,666 ps.
   function automatic choice_t lane_choice(input int lane, input bit toward_b);
-    return rule_choice(arrival_of(lane, toward_b), toward_b ? 1667 : 1666);
+    return rule_choice(arrival_of(lane, toward_b), toward_b ? 1667 : 1666, MARGIN);
   endfunction
 
   function automatic bit tap_follows_rule(input logic [71:0] taps, input int lane, input bit toward_b);
