@@ -26,6 +26,10 @@ and the records. The runs, side by side on the 15-core machine:
   b8b7353), 02:35 to 03:01 UTC: 3,677 passed and the 2 listed misses,
   status 0. Its synthesized netlist has the same sha256 as the image's
   (252c5c1b88bc...).
+- ``bash .ci/run`` with an empty HOME in a clean clone of 986234c, the
+  commit of this record, 03:37 to 04:00 UTC: 3,677 passed and the 2 listed
+  misses, status 0, in 1,388 s, the link's unit tests the longest stage
+  (1,159 s) beside a run of the same tests in the checkout.
 
 The first candidate, 0794672, took the eye nearest tap 33 with no limit on
 its centre. A review of it (design review, capture window review) found two
@@ -138,8 +142,10 @@ Against release 1.4 the link out of context meets rx_sclk on every seed
 (192.09 MHz on seed 1 before), with the training's distance taken from a
 constant, but tx_sclk keeps only 1.4 MHz on seed 3 on a transmit path that
 did not change (known issues). CI grew from 22.6 to 26.0 minutes beside the
-other runs, the link's unit tests gaining the lane-skew copy with the
-earlier rule, the stops of the far run, the script's two sweeps and the
-training bench.
+other runs, and took 23.1 minutes for the record commit, the link's unit
+tests gaining the lane-skew copy with the earlier rule, the stops of the
+far run, the script's two sweeps and the training bench. The link's unit
+tests now run their five parts side by side in CI (``make -j3 -Otarget
+link-test``), so the stage no longer waits for each in turn.
 
 No ECO script or patch exists in the tree, and the layout uses none.

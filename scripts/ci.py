@@ -16,7 +16,7 @@ SUITES = [
     ("ref-model", "make --no-print-directory ref-test"),
     ("engine-regression", "make --no-print-directory enginetb-quick"),
     ("engine-four-state", "make --no-print-directory enginetb-icarus"),
-    ("link-unit", "make --no-print-directory link-test"),
+    ("link-unit", "make --no-print-directory -j3 -Otarget link-test"),
     ("dstore-unit", "make --no-print-directory dstore-test"),
     ("usb-unit", "make --no-print-directory usb-test usb-kept-test"),
     ("usb-pack", "make --no-print-directory usb-pack"),
